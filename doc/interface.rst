@@ -1,0 +1,183 @@
+Isar-Demod interface
+====================
+
+This document specifies what you see at the ports and registers of
+``isar_demod``. The function behind them is in the design specification
+(*Isar-Demod design specification*). ``LANES`` is the number of lanes, 6 as
+built.
+
+Ports
+-----
+
+==========================  ====  =====  ==========  ===================================================
+port                        dir   width  clock       function
+==========================  ====  =====  ==========  ===================================================
+``clk``                     in    1                  core clock, 105 MHz
+``axil_clk``                in    1                  AXI4-Lite clock, ``clk`` divided by 2, rising edges aligned
+``rst_n``                   in    1      async       core reset, active low
+``axil_rst_n``              in    1      async       AXI4-Lite reset, active low
+``s_axis_smp_tdata``        in    32     clk         sample word
+``s_axis_smp_tvalid``       in    1      clk         sample valid
+``s_axis_smp_tready``       out   1      clk         sample ready
+``s_axis_smp_tdest``        in    3      clk         lane of the sample
+``m_axis_dec_tdata``        out   8      clk         decision byte
+``m_axis_dec_tvalid``       out   1      clk         byte valid
+``m_axis_dec_tready``       in    1      clk         byte ready
+``m_axis_dec_tdest``        out   3      clk         lane of the byte
+``m_axis_dec_tlast``        out   1      clk         last byte of a packet
+``m_axis_dec_tuser``        out   1      clk         packet aborted, valid with TLAST
+``s_axil_awaddr``           in    12     axil_clk    write address
+``s_axil_awprot``           in    3      axil_clk    write protection, ignored
+``s_axil_awvalid``          in    1      axil_clk
+``s_axil_awready``          out   1      axil_clk
+``s_axil_wdata``            in    32     axil_clk
+``s_axil_wstrb``            in    4      axil_clk    byte enables
+``s_axil_wvalid``           in    1      axil_clk
+``s_axil_wready``           out   1      axil_clk
+``s_axil_bresp``            out   2      axil_clk    OKAY (0) or SLVERR (2)
+``s_axil_bvalid``           out   1      axil_clk
+``s_axil_bready``           in    1      axil_clk
+``s_axil_araddr``           in    12     axil_clk    read address
+``s_axil_arprot``           in    3      axil_clk    read protection, ignored
+``s_axil_arvalid``          in    1      axil_clk
+``s_axil_arready``          out   1      axil_clk
+``s_axil_rdata``            out   32     axil_clk
+``s_axil_rresp``            out   2      axil_clk    OKAY (0) or SLVERR (2)
+``s_axil_rvalid``           out   1      axil_clk
+``s_axil_rready``           in    1      axil_clk
+``scan_en``                 in    1                  scan shift enable, 0 in functional mode
+``scan_mode``               in    1                  scan mode, bypasses the reset synchronizers
+``scan_in``                 in    16                 scan chain inputs, chain 15 in ``axil_clk``
+``scan_out``                out   16                 scan chain outputs, tied low until scan insertion
+==========================  ====  =====  ==========  ===================================================
+
+Every output comes from a register. Each incoming ready (``m_axis_dec_tready``,
+``s_axil_bready``, ``s_axil_rready``) drives only the load enable of its
+output register. Incoming valid and data land in two-entry skid buffers, so
+each outgoing ready comes from a flip-flop. No port accepts a transfer while
+the logic behind it is in reset.
+
+Sample stream
+-------------
+
+The sample stream is an AXI4-Stream slave. Each beat is one sample of the
+lane given by TDEST, in the format of the design specification, *Sample
+word*. ``s_axis_smp_tready`` is high whenever the core is out of reset: the
+stream never stalls on a lane. A beat is taken when TVALID and TREADY are both
+high at a rising edge of ``clk``.
+
+============================================  ======================================================
+case                                          outcome
+============================================  ======================================================
+TDEST names an enabled lane                   the sample enters the lane's write FIFO
+TDEST names a disabled lane                   dropped, counted in that lane's ``DROPS``
+TDEST is ``LANES`` or more                    dropped, counted in ``BAD_DEST``
+the lane's write FIFO or ring is full         dropped, counted in the lane's ``DROPS``
+a sample of a payload in progress dropped     the payload is aborted (see *Decision stream*)
+============================================  ======================================================
+
+One lane can take a burst of four back-to-back beats. After that it takes one
+beat every other cycle, which is the rate at which its FIFO drains into the
+ring. The channelizer interleaves channels, so a lane normally sees a beat
+every 26 cycles.
+
+Decision stream
+---------------
+
+The decision stream is an AXI4-Stream master. Each byte carries the decided
+bits of one lane (TDEST), first bit in bit 0. A packet is the decisions of one
+payload and ends with one TLAST byte. TUSER is set on the TLAST byte of an
+aborted packet and is zero on every other byte.
+
+=============================================  ====================================================
+case                                           outcome
+=============================================  ====================================================
+TREADY low                                     TVALID, TDATA, TDEST, TLAST and TUSER hold
+TREADY drops mid-packet                        the packet pauses; nothing is lost or repeated
+TREADY low for long                            each lane's decision FIFO fills, its frames wait
+                                               and its samples collect in the ring
+TREADY low for more than 120 symbol periods    a lane in a payload may fill its ring, drop a
+                                               sample and abort the payload
+payload aborted                                the packet ends with TLAST and TUSER
+=============================================  ====================================================
+
+Bytes of one lane keep their order. Bytes of different lanes interleave in
+round-robin order, and you must not rely on that order.
+
+Control interface
+-----------------
+
+The control interface is an AXI4-Lite slave with a 12-bit byte address. Only
+aligned 32-bit accesses are meaningful: address bits [1:0] are ignored.
+``WSTRB`` enables each byte of a write. Reads and writes of addresses that no
+register uses complete with OKAY, reads return zero and writes do nothing.
+Reserved bits read as zero and ignore writes.
+
+Each access is handed to the core domain, where the register file lives, and
+its response comes back to the ``axil_clk`` domain. The interface takes one
+access at a time.
+
+=============================================  ====================================================
+case                                           outcome
+=============================================  ====================================================
+write and read presented in one cycle          the write is performed first, so a read of the same
+                                               register returns the new value
+``AWVALID`` before ``WVALID`` or the reverse   the write waits for both, in either order
+``BREADY`` or ``RREADY`` low                   the response holds, and no new access is taken
+a write clears a counter in the cycle          the write wins and the event is not counted
+that the counter counts
+an access cut off by ``rst_n``                 answered with SLVERR, read data zero
+either reset asserted                          ``AWREADY``, ``WREADY`` and ``ARREADY`` low until
+                                               both are released
+=============================================  ====================================================
+
+Registers
+---------
+
+Counters are 16-bit, saturate at 0xFFFF, and are cleared by any write to
+them. All registers reset to the values given.
+
+=======================  ========  ======  =====  ==============================================
+register                 address   bits    reset  function
+=======================  ========  ======  =====  ==============================================
+``ID``                   0x000     [31:0]         0x15AD0100 + LANES, read only
+``LANE_EN``              0x004     [5:0]   0      lane enables, bit l for lane l
+``HYP_CTRL``             0x008     [2:0]   3      leak L of the metric average, 0 to 7
+                                   [6:4]   0      reserved, read as zero
+``LANE_BUSY``            0x00C     [5:0]          read only, bit l is set while lane l is in a
+                                                  payload
+``BAD_DEST``             0x010     [15:0]  0      samples with TDEST of ``LANES`` or more
+``DROPS`` of lane l      0x100     [15:0]  0      samples dropped for lane l
+                         + 0x10 l
+``PACKETS`` of lane l    0x104     [15:0]  0      packets ended with TLAST by lane l, aborted
+                         + 0x10 l                 ones included
+``ABORTS`` of lane l     0x108     [15:0]  0      packets aborted in lane l
+                         + 0x10 l
+``STATUS`` of lane l     0x10C     [2:0]          read only, current hypothesis
+                         + 0x10 l  [25:16]        read only, reference phase of the last release
+=======================  ========  ======  =====  ==============================================
+
+Bits of ``LANE_EN`` and ``LANE_BUSY`` above ``LANES - 1`` are reserved.
+Clearing a bit of ``LANE_EN`` aborts the lane's payload in progress and
+clears the lane. A change of ``HYP_CTRL`` takes effect from the next slot
+that starts.
+
+Resets
+------
+
+Each reset must be held low for at least eight ``axil_clk`` cycles.
+
+==================  =====================================================
+reset alone         what you see
+==================  =====================================================
+``rst_n``           lanes, counters and registers return to their reset
+                    values, the decision stream drops TVALID, a packet in
+                    progress is lost without TLAST, and an access in flight
+                    ends with SLVERR
+``axil_rst_n``      the control interface drops its valid and ready
+                    outputs, an access in flight is lost without response,
+                    and the lanes and registers keep running
+==================  =====================================================
+
+After both resets are released, the first access may start in the first
+``axil_clk`` cycle.

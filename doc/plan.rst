@@ -1,0 +1,411 @@
+Isar-Demod design specification
+===============================
+
+Isar-Demod is a multiple-symbol differential detector for the π/4-DQPSK and
+8DPSK payloads of Bluetooth BR/EDR packets. It is one flat block,
+``isar_demod``, for sky130hd at 105 MHz. Each of its ``LANES`` lanes (six as
+built) takes one radio channel at four samples per symbol, tracks eight timing
+hypotheses per symbol, and releases the decisions of the best one. The
+decisions leave as bytes on an 8-bit AXI4-Stream with the lane in TDEST.
+
+This document is the specification that the reference model, the RTL and the
+testbench are written from. The ports and registers are specified in the
+interface specification (*Isar-Demod interface*). The findings of the design
+review and how each is covered are in *Isar-Demod design review*.
+
+.. contents::
+   :local:
+   :depth: 1
+
+
+Units
+-----
+
+A lane works on a frame of 105 core cycles per symbol: eight hypothesis slots
+of 13 cycles, then one cycle for selection and release. At 105 MHz one frame
+is one symbol period (1 µs), so six lanes carry 6 x 3 bits = 18 Mb/s of
+8DPSK.
+
+=====================  ======================  =====  ===============================================
+unit                   module                  per    function
+=====================  ======================  =====  ===============================================
+input demultiplexer    ``isar_input_demux``    block  AXI4-Stream slave, routes each sample by TDEST
+sample buffer          ``isar_sample_buffer``  lane   write FIFO, 512x32 SRAM used as a sample ring
+interpolator           ``isar_interpolator``   lane   two-branch polyphase FIR, one I/Q per slot
+phase unit             ``isar_phase``          lane   pipelined CORDIC, I/Q to a 10-bit phase
+window search          ``isar_window_search``  lane   phase history, residual sort, candidate scan
+hypothesis selection   ``isar_hyp_select``     lane   256x32 SRAM of decisions and metrics, release
+lane sequencer         ``isar_lane_ctrl``      lane   frames, payload start and end, clock enable
+output packer          ``isar_output_packer``  block  decision FIFOs, bit packing, round-robin
+registers              ``isar_regs``           block  AXI4-Lite slave, control, status, counters
+=====================  ======================  =====  ===============================================
+
+The lane units are grouped in ``isar_lane``. The SRAMs, the clock gate and
+the reset synchronizers sit behind the wrappers ``isar_sram_512x32``,
+``isar_sram_256x32``, ``isar_clock_gate`` and ``isar_reset_sync``.
+
+Number formats
+--------------
+
+Phases are unsigned 10-bit numbers in which 1024 is one full turn (2π). All
+phase arithmetic is modulo 1024 unless a range is given. Symbol phases are
+given as a *code* from 0 to 7 in units of π/4. A right shift of a signed
+number is arithmetic (it rounds toward minus infinity), and ``x mod n`` is
+always in ``[0, n)``.
+
+============  =================  ==========================================
+modulation    code set           residual step Q and offset O (phase units)
+============  =================  ==========================================
+π/4-DQPSK     1, 3, 5, 7         Q = 256, O = 128, M = 4 points
+8DPSK         0 to 7             Q = 128, O = 0, M = 8 points
+============  =================  ==========================================
+
+Sample word
+-----------
+
+Each beat of the sample stream is one complex sample of one channel.
+
+=========  ===================================================================
+bits       content
+=========  ===================================================================
+[11:0]     I, two's complement
+[23:12]    Q, two's complement
+[24]       payload start: this sample is the centre of the first payload symbol
+[25]       modulation of the payload that starts here: 0 π/4-DQPSK, 1 8DPSK
+[26]       payload end: this sample is the centre of the last payload symbol
+[31:27]    reserved, ignored
+=========  ===================================================================
+
+The channelizer streams every channel without pause, four samples per symbol,
+also between packets. The GFSK demodulator sets the start flag on the centre
+sample of the first payload symbol, which is the first symbol after the EDR
+reference symbol. The reference symbol's centre is therefore four samples
+before the start flag. The end flag is set on the centre sample of the last
+payload symbol, so a payload of N symbols has its end flag 4(N - 1) samples
+after its start flag (both on one sample for N = 1). A payload holds at most
+1,024 symbols. The modulation bit is read only on the start sample.
+
+Lane data flow
+--------------
+
+Sample ring
+~~~~~~~~~~~
+
+Every sample for an enabled lane enters the lane's four-entry write FIFO,
+which runs on the ungated clock, and is then written to the next word of the
+512-word ring. The ring index of a sample is its write count modulo 512. When
+a sample carries the start flag, the lane notes its index ``s`` and starts a
+payload. The ring holds 128 symbol periods, which is the backlog the lane can
+absorb while it waits for room in its decision FIFO.
+
+A sample is dropped, and counted in the lane's drop counter, when:
+
+- the lane is disabled,
+- the write FIFO is full, or
+- the ring is full, that is the lane still has to read 500 or more written
+  samples of the payload in progress.
+
+A sample dropped between a payload's start flag and the end of its frames
+aborts that payload (see `Abort`_). A dropped sample that carries a start flag
+starts nothing.
+
+Frames
+~~~~~~
+
+A payload of N symbols is processed in N + 4 or more frames. The first three
+are load frames, which only fill the interpolator's window. The fourth is the
+reference frame (k = 0), which computes the phases of the reference symbol and
+decides nothing. Frames k = 1 to N decide the payload's symbols, and further
+frames follow only while the release count is short of N (see `Release`_).
+
+Frame k (k ≥ 0) has the base sample index ``f(k) = s - 6 + 4k``. Its
+hypothesis h samples the channel at ``f(k) + h/2``, so even hypotheses fall on
+samples and odd ones half-way between them. In frame 1, hypothesis 4 falls on
+the start sample itself.
+
+Each frame (load frames too) reads the four samples ``f(k) + 8`` to
+``f(k) + 11`` from the ring into the interpolator's window, at frame cycles 26
+apart. Load frames k = -3, -2 and -1 read samples ``s - 10`` to ``s + 1``. A
+frame begins only when:
+
+- all four samples that it reads have been written to the ring, and
+- the lane's decision FIFO in the packer has room for three entries, counting
+  entries still in flight.
+
+A lane that waits for either condition stays between frames, and its samples
+collect in the ring. Because samples arrive exactly four per 105 cycles on
+average, frames run back to back at line rate and the lane falls behind only
+while the packer holds it.
+
+Interpolator
+~~~~~~~~~~~~
+
+The window holds 16 complex samples. Hypothesis h = 2j + p (j from 0 to 3,
+branch p from 0 to 1) of frame k gives
+
+.. math::
+
+   y = \Big(\sum_{m=0}^{7} c_p[m] \, x[f(k) - 3 + j + m]\Big) \gg 8
+
+for I and Q alike, with the coefficients below (each branch sums to 256). The
+output is a 14-bit signed pair. Its magnitude stays below 2,112, since the sum
+of the absolute coefficients is at most 264.
+
+======  ====  ====  ====  ====  ====  ====  ====  ====
+branch  c[0]  c[1]  c[2]  c[3]  c[4]  c[5]  c[6]  c[7]
+======  ====  ====  ====  ====  ====  ====  ====  ====
+0       -2    15    66    98    66    15    -2    0
+1       -1    2     38    89    89    38    2     -1
+======  ====  ====  ====  ====  ====  ====  ====  ====
+
+The coefficients are a Hann-windowed lowpass with a 0.75 MHz cutoff, sampled
+at half-sample spacing and normalized per branch, so both branches have unity
+gain at DC.
+
+Phase unit
+~~~~~~~~~~
+
+The phase unit turns each I/Q pair into a phase with a vectoring CORDIC. The
+angle accumulator z counts 16,384 to a turn.
+
+1. If I < 0, negate both I and Q and start with z = 8,192, else z = 0.
+2. For i = 0 to 11: if Q ≥ 0, then ``I, Q, z = I + (Q >> i), Q - (I >> i),
+   z + A[i]``, else ``I, Q, z = I - (Q >> i), Q + (I >> i), z - A[i]``.
+3. The phase is ``((z + 8) >> 4) mod 1024``.
+
+A = 2048, 1209, 639, 324, 163, 81, 41, 20, 10, 5, 3, 1. The shifts in step 2
+use the values from before the step. Internal widths are such that no step
+overflows (the magnitude grows to at most 4,920). An input of I = Q = 0 gives
+the phase 284, as the steps give.
+
+Window search
+~~~~~~~~~~~~~
+
+For each hypothesis the window search keeps, in flip-flops, the last six
+phases before the current one, the last five decisions, and a fill count of
+the stored phases (0 to 6). Payload start clears the fill counts.
+
+In hypothesis h's slot of frame k, let θ(0) be the new phase and θ(k') the
+phase k' frames earlier, d(i) the decision of i frames earlier, and n the fill
+count before the update. Each of the six terms k' = 1 to 6 is valid when
+k' ≤ n. For each valid term:
+
+.. math::
+
+   v_{k'} = \Big(\theta(0) - \theta(k') - 128 \sum_{i=1}^{k'-1} d(i)\Big) \bmod 1024
+
+   r_{k'} = (v_{k'} - O) \bmod Q
+
+Each v is an estimate of the newest symbol's phase step, referred to an older
+symbol through the decisions made since. The residual r is its offset from
+the constellation grid.
+
+With n = 0 (the reference frame) the slot only stores θ(0). Otherwise:
+
+1. Sort the valid residuals in ascending order, ties by ascending k'. Call
+   them ``u[0] ≤ ... ≤ u[n-1]``, and let ``t`` be the position of term 1 in
+   this order.
+2. Take the phasor ``P(a) = (round(511 cos(2πa/1024)), round(511 sin(2πa/1024)))``
+   for a from 0 to 255 from a table. For π/4-DQPSK, ``P(a + 256)`` is
+   ``(-P_y(a), P_x(a))``. For 8DPSK the table covers ``a + 128`` directly.
+3. Start with ``S(0) = Σ P(u[i])`` over the valid terms. For candidates c = 1
+   to n - 1, ``S(c) = S(c - 1) + P(u[c-1] + Q) - P(u[c-1])``, which moves the
+   lowest c residuals up by one grid step.
+4. The best candidate c* is the first c with the largest ``|S(c)|² =
+   S_x² + S_y²`` (a later candidate replaces the best one only when it is
+   strictly greater).
+5. The window metric is ``w = min(|S(c*)|² >> 12, 4095)``.
+6. The mean residual is ``b = ((Σ u[i] + c* Q) R(n) + 2048) >> 12`` with
+   R(1..6) = 4096, 2048, 1365, 1024, 819, 683.
+7. The grid point of term 1 is ``g = ((v_1 - O - r_1) / Q) - [t < c*]``, and
+   the decided step is ``e = (g + ((b + Q/2) >> log2 Q)) mod M``.
+8. The decision code is e for 8DPSK and ``(2e + 1) mod 8`` for π/4-DQPSK.
+9. The reference phase is ``b - ((b + Q/2) >> log2 Q) Q``, a signed offset
+   from the decided point in [-Q/2, Q/2), stored as 10-bit two's complement.
+
+The slot then shifts θ(0) into the phase history and the decision into the
+decision history, and raises the fill count by one up to 6.
+
+The running sum S and the best-candidate register are the only loops: each
+updates once a cycle while the candidates are scanned. The phasor differences
+and the squares are computed in pipeline stages outside them.
+
+Hypothesis selection
+~~~~~~~~~~~~~~~~~~~~
+
+The lane's 256x32 SRAM holds, for each hypothesis and each of the last 32
+symbols, one word at address ``{h[2:0], k mod 32}``:
+
+==========  =============================================
+bits        field
+==========  =============================================
+[2:0]       decision code
+[21:3]      accumulated metric m, unsigned 19 bits
+[31:22]     reference phase
+==========  =============================================
+
+For each decided slot (k ≥ 1) the unit reads hypothesis h's word of frame
+k - 1, takes its metric (or zero if h's valid bit is clear), and writes the
+word of frame k with
+
+.. math::
+
+   m' = \min\big(m - (m \gg L) + w,\; 2^{19} - 1\big)
+
+where L is the leak from ``HYP_CTRL`` (0 to 7), read when the slot starts.
+The valid bits (one for each hypothesis, in flip-flops) are cleared by reset
+and payload start and set by the write. Since w < 2^12 and L ≤ 7, the steady
+state 2^L w stays below 2^19, and the saturation only guards the arithmetic.
+The read-modify-write takes at most five cycles from address to write.
+
+**Selection.** The lane's current hypothesis is 4 at payload start. After
+hypothesis 7's write of frame k (k ≥ 1), at a fixed cycle early in the next
+frame, the unit compares the eight new metrics. It changes to the hypothesis
+with the largest metric (the lowest index among equals) only when that metric
+is strictly greater than the current hypothesis's own.
+
+Release
+~~~~~~~
+
+Hypothesis h's index k and hypothesis h + 1's index k sample the same symbol
+for h < 7, but hypothesis 7's index k and hypothesis 0's index k + 1 sample
+the same symbol too, half a sample apart. A change that crosses the 7/0
+boundary therefore moves the symbol index by one. A change from h_old to h_new
+crosses it upward when the shorter way from h_old to h_new counts up through
+7 to 0 (for example 6 to 0, 7 to 1 or 5 to 0), and downward when it counts
+down through 0 to 7. A change of exactly four steps takes the way that does
+not cross. After the selection in frame k the unit releases, from the new
+current hypothesis:
+
+==================  =========================================
+change              release
+==================  =========================================
+none, no crossing   index k
+upward crossing     nothing, since index k was released already
+downward crossing   index k - 1, then index k
+==================  =========================================
+
+Each release reads one word at port 0 and pushes its decision code to the
+packer. The lane counts its releases and stops at N, so the payload gives
+exactly N decisions, the last of which is marked as the packet's end. Where a
+net upward crossing leaves the count short after frame N, the lane runs one
+more frame for each symbol missing, which needs up to four more samples each
+after the end flag. The lane does not release for a frame k > N except to
+make up that count.
+
+Payload end and abort
+~~~~~~~~~~~~~~~~~~~~~
+
+The end flag fixes N. Once the N-th decision is pushed, the lane returns to
+idle. Samples that follow the payload stay in the ring and are passed over;
+only a new start flag leads to frames. A start flag seen while a payload is
+in progress, before its end flag, aborts that payload and starts the new one.
+A start flag seen after the end flag but before the last frame waits in a
+one-entry register until the lane is idle. Start flags must be at least 48
+samples apart to avoid losing the waiting one, which any real packet gap
+satisfies.
+
+.. _Abort:
+
+**Abort.** A payload is aborted when one of its samples is dropped, when its
+lane is disabled, or when a start flag arrives before its end flag. The lane
+then stops its frames, pushes an end entry marked as aborted, and passes over
+samples until the next start flag. The packet on the decision stream ends with
+TLAST and TUSER set (see the interface specification, *Decision stream*). One
+abort damages one packet only.
+
+**Disable.** Clearing a lane's enable bit aborts a payload in progress as
+above, then clears the lane (sequencer, histories, valid bits and ring
+pointers) synchronously with its clock still running. Samples for a disabled
+lane are dropped and counted. A lane that is enabled again starts clean.
+
+Output packer
+-------------
+
+The packer has one decision FIFO of eight entries for each lane. An entry is a
+decision code with its modulation and a last flag, or an end entry (abort).
+The codes map to bits as the Bluetooth Core Specification gives for EDR, with
+the first bit first:
+
+========  ================  ===========
+code      π/4-DQPSK bits    8DPSK bits
+========  ================  ===========
+0         (not used)        000
+1         00                001
+2         (not used)        011
+3         01                010
+4         (not used)        110
+5         11                111
+6         (not used)        101
+7         10                100
+========  ================  ===========
+
+Bits are packed into bytes least significant bit first: the first bit of a
+packet is bit 0 of its first byte. A packet's last byte is padded with zeros
+above its last bit and carries TLAST. An aborted packet's last byte carries
+TLAST and TUSER. A packet that is aborted before any bit gives one zero byte
+with TLAST and TUSER, so that the link controller sees every started payload
+end. To place TLAST on a byte whose bits are complete, the packer holds each
+completed byte until the lane's next entry shows whether the packet goes on.
+
+Lanes with a byte ready are served round-robin, one byte per cycle at most.
+The order of bytes within one lane is kept, and the order between lanes is
+free.
+
+Clocks, resets and modes
+------------------------
+
+============  ===================================  ============  =========
+clock         source                               func          shift
+============  ===================================  ============  =========
+``clk``       port ``clk``, east edge              9.523 ns      40 ns
+``axil_clk``  port ``axil_clk``, divided by 2      19.046 ns     40 ns
+============  ===================================  ============  =========
+
+The chip's clock controller divides ``axil_clk`` from ``clk`` and delivers
+both with their rising edges aligned, so every transfer between them is a
+timed single-cycle path of the core clock, and no synchronizer stands between
+them. In shift mode the tester drives both ports at 25 MHz. The modes are
+``func`` (``scan_en = 0``, ``scan_mode = 0``) and ``shift`` (both 1).
+
+**Resets.** ``rst_n`` and ``axil_rst_n`` are asynchronous and active low. Each
+reaches every domain that uses it through a two-flop synchronizer
+(``isar_reset_sync``) in that domain, which asserts at once and releases on
+the second clock edge. ``scan_mode`` bypasses the synchronizers. Flip-flops
+that drive the other domain (the halves of the AXI4-Lite hand-off, and the
+front-end registers that feed them) are cleared only synchronously, from a
+reset whose assertion is also synchronized in their own domain. An
+asynchronous clear there would change their outputs inside the setup window
+of the other domain's registers, which may not be in reset.
+
+==================  =====================================================
+reset alone         effect
+==================  =====================================================
+``rst_n``           clears the lanes, demultiplexer, packer and register
+                    file, and both halves of the hand-off. An access that
+                    it cuts off is answered with SLVERR.
+``axil_rst_n``      clears the AXI4-Lite front end and both halves of the
+                    hand-off. The lanes and the register file keep running.
+==================  =====================================================
+
+While either reset is asserted, and until both are released, ``awready``,
+``arready`` and ``s_axis_smp_tready`` stay low as far as the logic behind
+them is in reset, and ``m_axis_dec_tvalid`` is low after a core reset. Each
+reset must be held low for at least eight ``axil_clk`` cycles (16 core
+cycles). That covers two cycles of synchronized assertion, the longest access
+in flight through the hand-off (four core cycles each way), and the clearing
+of the synchronous halves.
+
+**Clock gating.** Each lane's clock passes ``isar_clock_gate``, a wrapper of
+``sky130_fd_sc_hd__sdlclkp_4`` whose test enable is ``scan_en``. Its enable is
+formed on the ungated clock one cycle ahead: the lane is enabled and a payload
+is active, or a sample for the lane is in the demultiplexer's output register
+or the write FIFO, or a start is waiting, or a clear or an abort is pending.
+The write FIFO, the enable logic and the drop detection run on the ungated
+clock. The lane's two SRAMs are on the gated clock.
+
+**Scan.** The design has full scan in 16 chains, 15 in ``clk`` and one in
+``axil_clk``, each of at most about 1,100 flip-flops. Chains are stitched by
+placement and never end on a synchronizer's first stage. The SRAMs are not
+scanned. The scan ports stand in the RTL with the outputs tied low, and scan
+insertion connects them.
