@@ -1,0 +1,128 @@
+// CORDIC phase unit
+
+module isar_phase (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               restart,
+  input  logic               in_valid,
+  input  logic signed [13:0] i_in,
+  input  logic signed [13:0] q_in,
+  output logic               phase_valid,
+  output logic [9:0]         phase
+);
+
+  localparam int STEPS = 12;
+  localparam int SPLIT = 5;
+
+  // Half of 8 - (sum of all angles), modulo 8192
+  localparam logic [12:0] ANGLE_BASE = 13'd5924;
+
+  logic [STEPS+1:0]   stage_valid;
+  logic signed [13:0] x [STEPS-1];
+  logic signed [13:0] y [STEPS-1];
+  logic [STEPS-1:0]   turn [STEPS];
+  logic               left [STEPS];
+  logic signed [13:0] y_last;
+  logic [12:0]        angle_sum;
+  logic [7:0]         fine_sum;
+  logic [12:0]        angle_high;
+  logic [7:0]         angle_low;
+
+  // Angle of step i, 16384 to a turn
+  function automatic logic [12:0] angle(input int step);
+    case (step)
+      0:       angle = 13'd2048;
+      1:       angle = 13'd1209;
+      2:       angle = 13'd639;
+      3:       angle = 13'd324;
+      4:       angle = 13'd163;
+      5:       angle = 13'd81;
+      6:       angle = 13'd41;
+      7:       angle = 13'd20;
+      8:       angle = 13'd10;
+      9:       angle = 13'd5;
+      10:      angle = 13'd3;
+      default: angle = 13'd1;
+    endcase
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+    end else if (restart) begin
+      stage_valid <= '0;
+    end else begin
+      stage_valid <= {stage_valid[STEPS:0], in_valid};
+    end
+  end
+
+  // Fold the left half-plane onto the right one
+  always_ff @(posedge clk) begin
+    left[0] <= i_in < 0;
+    if (i_in < 0) begin
+      x[0] <= -i_in;
+      y[0] <= -q_in;
+    end else begin
+      x[0] <= i_in;
+      y[0] <= q_in;
+    end
+  end
+
+  // Rotate towards the x axis and keep each direction, 1 for a positive angle
+  for (genvar step = 0; step < STEPS - 2; step++) begin : g_step
+    always_ff @(posedge clk) begin
+      if (y[step] >= 0) begin
+        x[step+1] <= x[step] + (y[step] >>> step);
+        y[step+1] <= y[step] - (x[step] >>> step);
+      end else begin
+        x[step+1] <= x[step] - (y[step] >>> step);
+        y[step+1] <= y[step] + (x[step] >>> step);
+      end
+      for (int past = 0; past < step; past++) begin
+        turn[step+1][past] <= turn[step][past];
+      end
+      turn[step+1][step] <= y[step] >= 0;
+      left[step+1] <= left[step];
+    end
+  end
+
+  // The last two steps need only the signs of y
+  assign y_last = (y[STEPS-2] >= 0) ? y[STEPS-2] - (x[STEPS-2] >>> (STEPS - 2)) : y[STEPS-2] + (x[STEPS-2] >>> (STEPS - 2));
+
+  always_ff @(posedge clk) begin
+    for (int past = 0; past < STEPS - 2; past++) begin
+      turn[STEPS-1][past] <= turn[STEPS-2][past];
+    end
+    turn[STEPS-1][STEPS-2] <= y[STEPS-2] >= 0;
+    turn[STEPS-1][STEPS-1] <= y_last >= 0;
+    left[STEPS-1] <= left[STEPS-2];
+  end
+
+  // Angle from the directions: half of z + 8, in two sums
+  always_comb begin
+    angle_sum = ANGLE_BASE + (left[STEPS-1] ? 13'd4096 : 13'd0);
+    for (int step = 0; step < SPLIT; step++) begin
+      if (turn[STEPS-1][step]) begin
+        angle_sum = angle_sum + angle(step);
+      end
+    end
+    fine_sum = '0;
+    for (int step = SPLIT; step < STEPS; step++) begin
+      if (turn[STEPS-1][step]) begin
+        fine_sum = fine_sum + 8'(angle(step));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    angle_high <= angle_sum;
+    angle_low <= fine_sum;
+  end
+
+  always_ff @(posedge clk) begin
+    phase <= 10'((angle_high + {5'd0, angle_low}) >> 3);
+  end
+
+  assign phase_valid = stage_valid[STEPS+1];
+
+endmodule
