@@ -53,9 +53,11 @@ port                        dir   width  clock       function
 
 Every output comes from a register. Each incoming ready (``m_axis_dec_tready``,
 ``s_axil_bready``, ``s_axil_rready``) drives only the load enable of its
-output register. Incoming valid and data land in two-entry skid buffers, so
-each outgoing ready comes from a flip-flop. No port accepts a transfer while
-the logic behind it is in reset.
+output register. Incoming valid and data of the AXI4-Lite channels land in
+two-entry skid buffers, so each outgoing ready comes from a flip-flop. The
+sample stream's ready depends only on the core reset, so its beats land in a
+plain input register. No port accepts a transfer while the logic behind it is
+in reset.
 
 Sample stream
 -------------
@@ -76,10 +78,13 @@ the lane's write FIFO or ring is full         dropped, counted in the lane's ``D
 a sample of a payload in progress dropped     the payload is aborted (see *Decision stream*)
 ============================================  ======================================================
 
-One lane can take a burst of four back-to-back beats. After that it takes one
-beat every other cycle, which is the rate at which its FIFO drains into the
-ring. The channelizer interleaves channels, so a lane normally sees a beat
-every 26 cycles.
+The write FIFO drains into the ring one sample every other cycle, from the
+cycle after a beat arrives. A lane between payloads, with an empty FIFO,
+therefore keeps the first seven beats of a back-to-back burst and every other
+beat after them (a burst of 12 loses beats 8, 10 and 12). During a payload a
+ring read can hold back one write, so one more beat of a burst can be lost.
+The channelizer interleaves channels, so a lane normally sees a beat every 26
+cycles.
 
 Decision stream
 ---------------
@@ -179,5 +184,8 @@ reset alone         what you see
                     and the lanes and registers keep running
 ==================  =====================================================
 
-After both resets are released, the first access may start in the first
-``axil_clk`` cycle.
+A reset takes effect through its synchronizer, so the ports behind it may
+take a transfer in the first two cycles of their clock after the reset falls.
+A beat that the AXI4-Lite interface takes then, while ``rst_n`` is low, is
+answered with SLVERR. After both resets are released, the first access may
+start in the first ``axil_clk`` cycle.

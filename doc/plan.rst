@@ -85,6 +85,12 @@ payload symbol, so a payload of N symbols has its end flag 4(N - 1) samples
 after its start flag (both on one sample for N = 1). A payload holds at most
 1,024 symbols. The modulation bit is read only on the start sample.
 
+The detector assumes that the channelizer has removed the carrier frequency
+offset to within ±10 kHz, since a multiple-symbol reference turns an offset
+into a residual that grows with the reference's age, and that the start flag
+lies within 1.5 samples of the true centre of the first payload symbol, so
+that the best hypothesis is at most three steps from hypothesis 4.
+
 Lane data flow
 --------------
 
@@ -115,8 +121,9 @@ Frames
 A payload of N symbols is processed in N + 4 or more frames. The first three
 are load frames, which only fill the interpolator's window. The fourth is the
 reference frame (k = 0), which computes the phases of the reference symbol and
-decides nothing. Frames k = 1 to N decide the payload's symbols, and further
-frames follow only while the release count is short of N (see `Release`_).
+decides nothing. Frames k = 1 to N decide the payload's symbols. Flush
+steps, and sometimes a few more frames, then complete the release (see
+`Payload end`_).
 
 Frame k (k ≥ 0) has the base sample index ``f(k) = s - 6 + 4k``. Its
 hypothesis h samples the channel at ``f(k) + h/2``, so even hypotheses fall on
@@ -226,6 +233,13 @@ With n = 0 (the reference frame) the slot only stores θ(0). Otherwise:
 The slot then shifts θ(0) into the phase history and the decision into the
 decision history, and raises the fill count by one up to 6.
 
+Note that the decided modulation ``128 Σ d(i)`` reaches the residuals only
+modulo Q. That is zero for 8DPSK, and for π/4-DQPSK, whose codes are odd, it
+is 128 times the parity of k' - 1. The residuals therefore depend only on the
+low eight bits of the older phases, and the RTL keeps θ(1) in full, the low
+eight bits of θ(2) to θ(6), and no decision history. It gives exactly the
+results of the formulas above.
+
 The running sum S and the best-candidate register are the only loops: each
 updates once a cycle while the candidates are scanned. The phasor differences
 and the squares are computed in pipeline stages outside them.
@@ -260,44 +274,63 @@ The read-modify-write takes at most five cycles from address to write.
 
 **Selection.** The lane's current hypothesis is 4 at payload start. After
 hypothesis 7's write of frame k (k ≥ 1), at a fixed cycle early in the next
-frame, the unit compares the eight new metrics. It changes to the hypothesis
-with the largest metric (the lowest index among equals) only when that metric
-is strictly greater than the current hypothesis's own.
+frame, the unit compares the eight new metrics. Let b be the hypothesis with
+the largest metric, the lowest index among equals. When b's metric is strictly
+greater than the current hypothesis's own, the current hypothesis moves one
+step toward b, the shorter way round the eight, and up when b is four steps
+away. Otherwise it stays.
+
+The current hypothesis moves at most one step a frame, which follows any
+drift of the symbol timing (one step is an eighth of a symbol). Larger jumps
+are not made because a jump of four steps is ambiguous, and jumps that the
+noise causes in the first frames would go the wrong way round.
 
 Release
 ~~~~~~~
 
 Hypothesis h's index k and hypothesis h + 1's index k sample the same symbol
 for h < 7, but hypothesis 7's index k and hypothesis 0's index k + 1 sample
-the same symbol too, half a sample apart. A change that crosses the 7/0
-boundary therefore moves the symbol index by one. A change from h_old to h_new
-crosses it upward when the shorter way from h_old to h_new counts up through
-7 to 0 (for example 6 to 0, 7 to 1 or 5 to 0), and downward when it counts
-down through 0 to 7. A change of exactly four steps takes the way that does
-not cross. After the selection in frame k the unit releases, from the new
-current hypothesis:
+the same symbol too, half a sample apart. A step from 7 to 0 (upward) or from
+0 to 7 (downward) therefore moves the symbol index by one. No other step
+crosses that boundary.
 
-==================  =========================================
-change              release
-==================  =========================================
-none, no crossing   index k
-upward crossing     nothing, since index k was released already
-downward crossing   index k - 1, then index k
-==================  =========================================
+Decisions are released eight frames late (delay D = 8), from the hypothesis
+that is current when they are released. The early symbols of a payload are
+therefore released from a hypothesis chosen with eight frames of metrics. The
+lane keeps a release pointer p, the next index to release, which starts at 1
+at payload start. In frame k, after the selection, the unit first moves p by
+the step: plus one after an upward step, since the new hypothesis's index p
+holds the symbol that was released last, and minus one after a downward step,
+but never below 1. It then releases indices p to k - D of the current
+hypothesis in order, advancing p past each. Normally that is one release a
+frame, none after an upward step and two after a downward step.
 
 Each release reads one word at port 0 and pushes its decision code to the
-packer. The lane counts its releases and stops at N, so the payload gives
-exactly N decisions, the last of which is marked as the packet's end. Where a
-net upward crossing leaves the count short after frame N, the lane runs one
-more frame for each symbol missing, which needs up to four more samples each
-after the end flag. The lane does not release for a frame k > N except to
-make up that count.
+packer, at most two in a frame. The lane counts its releases c.
 
-Payload end and abort
-~~~~~~~~~~~~~~~~~~~~~
+Payload end
+~~~~~~~~~~~
 
-The end flag fixes N. Once the N-th decision is pushed, the lane returns to
-idle. Samples that follow the payload stay in the ring and are passed over;
+The end flag fixes N. Frames continue while the indices already decided and
+not yet released, k - p + 1 after frame k, are fewer than N - c. The lane then
+makes flush steps, which read no samples and run no slots. Each releases the
+next index p, in the same cycle of its step as a frame does, until c = N.
+Steps follow each other at most one per 105 cycles. The N-th release is marked
+as the packet's end. Without steps across the boundary, frames run up to
+k = N and are followed by eight flush steps. Each net upward step adds one
+frame, which reads four samples more after the end flag (frame N reads up to
+five samples after it). A payload shorter than eight symbols is released by
+its flush steps alone.
+
+Where the net count of downward steps reaches the release count to N before
+the end flag has been seen, the decisions released are still exactly those of
+the rule above, and the N-th is marked as the end.
+
+Idle and abort
+~~~~~~~~~~~~~~
+
+Once the N-th decision is pushed, the lane returns to idle.
+Samples that follow the payload stay in the ring and are passed over, and
 only a new start flag leads to frames. A start flag seen while a payload is
 in progress, before its end flag, aborts that payload and starts the new one.
 A start flag seen after the end flag but before the last frame waits in a

@@ -1,0 +1,92 @@
+# Isar-Demod scan shift mode
+
+if {![info exists ::clock_tree_built]} {
+    set ::clock_tree_built 0
+}
+
+# Clocks
+
+# The tester drives both clock ports at 25 MHz with their rising edges
+# aligned, so the two are one clock in all but name.
+create_clock -name clk -period 40.0 -waveform {0.0 20.0} [get_ports clk]
+create_clock -name axil_clk -period 40.0 -waveform {0.0 20.0} [get_ports axil_clk]
+
+set_clock_uncertainty -setup 0.3 [get_clocks clk]
+set_clock_uncertainty -setup 0.5 [get_clocks axil_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks {clk axil_clk}]
+
+if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Mode
+
+# Shift mode selects the scan data input of every flop.
+set_case_analysis 1 [get_ports scan_en]
+# Shift mode passes both resets straight to the flops, around their synchronizers.
+set_case_analysis 1 [get_ports scan_mode]
+
+# Derates
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sky130_sram_*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */sky130_sram_*]
+
+# Electrical limits
+
+set_max_transition 1.5 [current_design]
+
+# Drivers and loads
+
+set core_inputs [get_ports {s_axis_smp_tdata[*] s_axis_smp_tvalid s_axis_smp_tdest[*] m_axis_dec_tready
+    scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+    scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_en scan_mode}]
+set core_outputs [get_ports {s_axis_smp_tready m_axis_dec_tdata[*] m_axis_dec_tvalid m_axis_dec_tdest[*]
+    m_axis_dec_tlast m_axis_dec_tuser scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]
+    scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12]
+    scan_out[13] scan_out[14]}]
+set control_inputs [get_ports {s_axil_awaddr[*] s_axil_awprot[*] s_axil_awvalid s_axil_wdata[*] s_axil_wstrb[*]
+    s_axil_wvalid s_axil_bready s_axil_araddr[*] s_axil_arprot[*] s_axil_arvalid s_axil_rready scan_in[15]}]
+set control_outputs [get_ports {s_axil_awready s_axil_wready s_axil_bresp[*] s_axil_bvalid s_axil_arready
+    s_axil_rdata[*] s_axil_rresp[*] s_axil_rvalid scan_out[15]}]
+
+set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X [get_ports {clk axil_clk}]
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs -no_clocks]
+set_load 0.010 [all_outputs]
+set_load 0.020 [get_ports s_axil_*]
+
+# Port delays, 40% of the shift period
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set control [at_mean_arrival axil_clk]
+
+set_input_delay {*}$core -max 16.0 $core_inputs
+set_input_delay {*}$core -min 0.0 $core_inputs
+set_output_delay {*}$core -max 16.0 $core_outputs
+set_output_delay {*}$core -min 0.0 $core_outputs
+set_input_delay {*}$control -max 16.0 $control_inputs
+set_input_delay {*}$control -min 0.0 $control_inputs
+set_output_delay {*}$control -max 16.0 $control_outputs
+set_output_delay {*}$control -min 0.0 $control_outputs
+
+# Resets, east edge
+
+set_input_delay {*}$core -max 16.0 [get_ports rst_n]
+set_input_delay {*}$core -min 0.0 [get_ports rst_n]
+set_input_delay {*}$control -max 16.0 [get_ports axil_rst_n]
+set_input_delay {*}$control -min 0.0 [get_ports axil_rst_n]
+
+# In shift mode the resets bypass their synchronizers and reach every flop
+# directly. The tester holds them released while it shifts, so they are
+# bounded on wire and buffer delay like the functional pins, with no
+# recovery check against the tree and no removal check.
+set_max_delay -ignore_clock_latency 40.0 -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# The same holds for the AXI4-Lite reset, against its own clock.
+set_max_delay -ignore_clock_latency 40.0 -from [get_ports axil_rst_n]
+set_false_path -hold -from [get_ports axil_rst_n]

@@ -1,0 +1,170 @@
+Isar-Demod design review
+========================
+
+The plan of Isar-Demod was reviewed before design work by reading it against
+the requirements: ordinary operation, limits and mode changes, and budgets. A
+second reading of the plan added DR14 to DR18. Each row gives the failing case
+as found, its severity, the fix now in the specification, and the test or run
+that covers it. Bench runs are named by their plusargs in the testbench. A
+run marked *not run yet* is planned and has not produced a result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR1
+     - An idle lane's clock gate closed, and its enable depended on state
+       behind the gate, so the first sample of the next payload was never
+       written and the lane never woke. Disabling a lane mid-packet froze a
+       half-done read-modify-write.
+     - serious
+     - The enable is formed on the ungated clock one cycle ahead. The write
+       FIFO runs on the ungated clock. A disable aborts the payload and
+       clears the lane synchronously with its clock on.
+     - bench run ``test=lanes``: idle lanes wake on payload start, disable
+       mid-packet, re-enable, next packet exact
+   * - DR2
+     - A core reset one cycle after a write was handed to the core left
+       ``bvalid`` low for ever. An AXI4-Lite reset alone left a core-side
+       completion that answered the next read with stale data. The core
+       reset reached the front end unsynchronized.
+     - serious
+     - Either reset clears both halves of the hand-off. Each reset enters
+       each domain through its own synchronizer. A cut-off access gets
+       SLVERR, and the address channels stay not ready until both resets are
+       released. Minimum reset length is eight ``axil_clk`` cycles.
+     - bench run ``test=resets``: each reset alone in each cycle of a write
+       and a read, both together, at the minimum length, first access after
+       release; sign-off crossings check
+   * - DR3
+     - The first packet after reset added window metrics to SRAM words never
+       written and released unwritten decisions. Later packets mixed in the
+       previous packet's metrics, decisions and phases.
+     - serious
+     - Valid bits and fill counts in flip-flops, cleared by reset and payload
+       start. The first update adds to zero, short windows are masked, and
+       the lane releases exactly the payload's symbols.
+     - bench runs ``test=dqpsk`` and ``test=workload``; gate-level runs of
+       sign-off from random and all-ones starts
+   * - DR4
+     - With the best timing near 0.94 symbol, hypotheses 7 and 0 of the next
+       frame see the same symbol, so a change between them doubled or lost
+       a symbol.
+     - serious
+     - A change across the 7/0 boundary skips one release or releases two.
+       The first frame is placed so that the marked timing falls on
+       hypothesis 4.
+     - bench run ``test=wrap``: timing at the wrap with drift across it
+   * - DR5
+     - With a 19-bit metric and a leak up to 15, the average wrapped or
+       froze, and one full-scale window metric overflowed.
+     - serious
+     - Window metric of 12 bits, leak 0 to 7, saturating update, so the
+       steady state stays below 2^19. The late change's margin counts in
+       units of 2^9.
+     - bench run ``test=leak``: leak codes 0 and 7 at full-scale input
+   * - DR6
+     - A registered ``m_axis_dec_tready`` made the packer see ready a cycle
+       late, so a byte was sent twice or lost. The same held for ``bready``
+       and ``rready``.
+     - serious
+     - Each output register loads on ``ready or not valid``, one gate from
+       the pin. Incoming valid and data land in two-entry skid buffers.
+     - bench run ``test=backpressure``: random ready on every cycle on all
+       three channels
+   * - DR7
+     - Six sample buffers in one row needed more width than the core had, and
+       seven lanes did not fit at all.
+     - serious
+     - Rows alternate large and small macros, so each row holds 3,489 um of
+       macros with channels of about 125 um. ``LANES`` is chosen among values
+       whose macros fit.
+     - floorplan run, held by the floorplan check
+   * - DR8
+     - The middle band held most of the logic at 65 to 73% while the channels
+       beside the hypothesis SRAMs sat at 32%.
+     - serious
+     - Hypothesis selection and the phase array are placed beside the
+       hypothesis SRAM and the write FIFO beside the sample buffer, so no
+       region starts above about 60%.
+     - placement run with the per-region utilization of the floorplan check
+   * - DR9
+     - Selection on the cycle of hypothesis 7's write read a stale metric.
+     - minor
+     - Selection and release at a fixed cycle early in the next frame, after
+       that write. The port 0 schedule is given cycle by cycle.
+     - the specification's lane schedule; bench run ``test=workload``
+   * - DR10
+     - A two-entry write skid overflowed on a legal burst to one lane, and a
+       stall from a lane 2 mm away arrived four cycles late.
+     - minor
+     - Four-entry write FIFO, ring reads 26 cycles apart, drop and count when
+       full. The stream never stalls on a lane.
+     - bench run ``test=bursts``: bursts to one lane, drop counter read back
+   * - DR11
+     - Macros flush with the die edge left unused port-1 inputs unreachable.
+     - minor
+     - Core at least 10 um inside the die, port-1 inputs tied.
+     - routing run, *not run yet*
+   * - DR12
+     - A tree across 4.4 mm was estimated at 3.9 to 4.8 ns of insertion
+       against 4.5 ns.
+     - minor
+     - Trunk on met4 and met3 at double width and spacing, with budgets of
+       1.8 ns to a lane gate and 1.7 ns below it.
+     - clock-tree run, *not run yet*
+   * - DR13
+     - The SRAM read window was quoted without its derate.
+     - minor
+     - 0.34 to 0.58 ns after the falling edge, with the 10% derate.
+     - placed timing run at ss
+   * - DR14
+     - A change of hypothesis from 6 to 0 (or 7 to 1) crosses the 7/0
+       boundary as surely as 7 to 0, but only 7 to 0 was corrected, so a
+       symbol was doubled. Changes 0 to 6 and 1 to 7 lost one.
+     - serious
+     - Every change whose shorter way round crosses the boundary skips one
+       release (upward) or releases two (downward). A change of four steps
+       takes the way that does not cross.
+     - bench run ``test=wrap``, whose drift makes the model change over two
+       and three steps
+   * - DR15
+     - Frames started two samples before the start mark gave the first
+       payload symbol no earlier phase, so N payload symbols gave N - 1
+       decisions.
+     - serious
+     - The start flag marks the first payload symbol. A reference frame four
+       samples earlier stores the reference symbol's phases and releases
+       nothing.
+     - every bench run; the model's decisions against the transmitted bits
+   * - DR16
+     - ``axil_rst_n`` alone, asserting just before a core clock edge, cleared
+       the hand-off asynchronously, so a write to a running lane's register
+       could land half done.
+     - serious
+     - Flip-flops that drive the other domain are cleared only
+       synchronously, from a reset whose assertion is synchronized in their
+       own domain. The minimum reset length includes that delay.
+     - bench run ``test=resets``, which asserts ``axil_rst_n`` in each cycle
+       of a write and checks every register afterwards
+   * - DR17
+     - Nothing said what a lane does when its decision FIFO is full, so
+       decisions could vanish and TLAST be lost under a long TREADY stall.
+     - serious
+     - A frame starts only when the lane holds credits for three FIFO
+       entries. The ring absorbs the wait, about 120 symbol periods.
+     - bench run ``test=stall``: a stall that fills the FIFO, and one that
+       fills the ring
+   * - DR18
+     - A dropped sample that carried the payload end left the packet open,
+       and the next start joined two packets.
+     - serious
+     - A sample dropped during a payload aborts it. The packet ends with
+       TLAST and TUSER, and samples are passed over until the next start.
+     - bench run ``test=stall`` (ring full) and ``test=bursts`` (FIFO full
+       inside a payload)

@@ -1,0 +1,122 @@
+# Isar-Demod flow procedures
+
+source flow/config.tcl
+
+set_thread_count $threads
+
+proc read_platform {} {
+    global tech_lef cell_lef sram_lefs slow_libs
+    read_lef $tech_lef
+    read_lef $cell_lef
+    foreach lef $sram_lefs {
+        read_lef $lef
+    }
+    foreach lib $slow_libs {
+        read_liberty $lib
+    }
+}
+
+proc load_stage {stage} {
+    global flow_dir
+    read_platform
+    read_db $flow_dir/$stage.odb
+}
+
+# Wire values for the estimates: the kit's layer figures, with signal wires
+# taken as met2 and met3, which carry most of the long nets here.
+proc set_wire_values {} {
+    source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+    set_wire_rc -signal -layers {met2 met3}
+    set_wire_rc -clock -layers {met3 met4}
+}
+
+proc load_timing {{sdc ""}} {
+    global func_sdc dont_use
+    if {$sdc eq ""} {
+        set sdc $func_sdc
+    }
+    read_sdc $sdc
+    set_wire_values
+    set_dont_use $dont_use
+    set_routing_layers -signal $::routing_layers
+}
+
+proc save_stage {stage {def 0}} {
+    global flow_dir
+    write_db $flow_dir/$stage.odb
+    if {$def} {
+        write_def $flow_dir/$stage.def
+    }
+    puts "saved $flow_dir/$stage.odb"
+}
+
+proc microns {dbu} {
+    return [ord::dbu_to_microns $dbu]
+}
+
+proc dbu {microns} {
+    return [ord::microns_to_dbu $microns]
+}
+
+# The database keeps the netlist's escapes (g_lane\[0\]), which patterns must not see
+proc plain_name {inst} {
+    string map {\\ {}} [$inst getName]
+}
+
+# The spare site of a region: a square at the middle of its first box
+proc spare_box {region} {
+    global spare_site
+    set box [lindex [$region getBoundaries] 0]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set half [expr {[dbu $spare_site] / 2}]
+    list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]
+}
+
+proc spare_regions {} {
+    global spare_regions
+    set found {}
+    foreach region [[ord::get_db_block] getRegions] {
+        foreach pattern $spare_regions {
+            if {[string match $pattern [$region getName]]} {
+                lappend found $region
+                break
+            }
+        }
+    }
+    return $found
+}
+
+# Let cells that joined no region take the region they stand in
+# The legalizer keeps cells outside every region that they are no member of,
+# and the regions cover nearly all rows, so repair and clock buffers would
+# otherwise be pushed far from their nets.
+proc adopt_loose_cells {} {
+    set boxes {}
+    foreach region [[ord::get_db_block] getRegions] {
+        foreach box [$region getBoundaries] {
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $region]
+        }
+    }
+    set adopted 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getRegion] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
+        lassign [$inst getLocation] x y
+        set best ""
+        set nearest 1e30
+        foreach box $boxes {
+            lassign $box x1 y1 x2 y2 region
+            set dx [expr {$x < $x1 ? $x1 - $x : ($x > $x2 ? $x - $x2 : 0)}]
+            set dy [expr {$y < $y1 ? $y1 - $y : ($y > $y2 ? $y - $y2 : 0)}]
+            if {$dx + $dy < $nearest} {
+                set nearest [expr {$dx + $dy}]
+                set best $region
+            }
+        }
+        if {$best ne ""} {
+            $best addInst $inst
+            incr adopted
+        }
+    }
+    puts "$adopted loose cells joined the region they stand in"
+}
