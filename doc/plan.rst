@@ -113,7 +113,9 @@ A sample is dropped, and counted in the lane's drop counter, when:
 
 A sample dropped between a payload's start flag and the end of its frames
 aborts that payload (see `Abort`_). A dropped sample that carries a start flag
-starts nothing.
+starts nothing. The lane also passes over a start flag on any of the first ten
+samples that it writes after reset or after being enabled, because the load
+frames read the ten samples before the start.
 
 Frames
 ~~~~~~
@@ -341,11 +343,13 @@ satisfies.
 .. _Abort:
 
 **Abort.** A payload is aborted when one of its samples is dropped, when its
-lane is disabled, or when a start flag arrives before its end flag. The lane
+lane is disabled, or when a start flag arrives before its end flag. A sample
+dropped while a start waits aborts the waiting payload too, which then ends as
+soon as it begins. The lane
 then stops its frames, pushes an end entry marked as aborted, and passes over
 samples until the next start flag. The packet on the decision stream ends with
-TLAST and TUSER set (see the interface specification, *Decision stream*). One
-abort damages one packet only.
+TLAST and TUSER set (see the interface specification, *Decision stream*). An
+abort damages only the packets whose samples were lost.
 
 **Disable.** Clearing a lane's enable bit aborts a payload in progress as
 above, then clears the lane (sequencer, histories, valid bits and ring
