@@ -13,7 +13,10 @@ module isar_hyp_select (
   input  logic [11:0] result_metric,
   input  logic [2:0]  result_code,
   input  logic [8:0]  result_ref,
+  input  logic        flush_release,
   output logic [2:0]  hypothesis,
+  output logic [3:0]  backlog,
+  output logic        selected,
   output logic        release_valid,
   output logic [2:0]  release_code,
   output logic [9:0]  release_ref,
@@ -22,23 +25,22 @@ module isar_hyp_select (
 
   localparam logic [2:0]  START_HYP = 3'd4;
   localparam logic [18:0] METRIC_MAX = '1;
+  localparam logic [3:0]  DELAY = 4'd8;
   localparam int TAIL = 6;
 
   logic [2:0]      leak_tag [8];
   logic [4:0]      frame_index;
+  logic            many_frames;
   logic [7:0]      hyp_valid;
 
-  logic [2:0]      hold_hyp;
-  logic [11:0]     hold_metric;
-  logic [2:0]      hold_code;
-  logic [8:0]      hold_ref;
-  logic [2:0]      hold_leak;
-  logic            hold_valid;
   logic            rmw_read;
   logic            rmw_wait;
   logic            rmw_data;
   logic            rmw_add;
   logic            rmw_written;
+  logic [2:0]      rmw_leak;
+  logic            rmw_valid;
+  logic [11:0]     rmw_metric;
   logic [18:0]     stored_metric;
   logic [18:0]     leaked;
   logic [19:0]     total;
@@ -48,16 +50,27 @@ module isar_hyp_select (
   logic [18:0]     best_metric;
   logic [2:0]      best_hyp;
   logic [18:0]     current_metric;
+  logic [19:0]     current_bar;
   logic            select_now;
-  logic [2:0]      chosen;
+  logic            better;
+  logic            move;
+  logic            apply_flush;
+  logic            apply;
   logic [2:0]      distance;
-  logic            upward;
-  logic            downward;
+  logic            step_up;
+  logic            step_down;
+  logic [2:0]      next_hyp;
+  logic            above_one;
+  logic            cross_up;
+  logic            cross_down;
+  logic [3:0]      decided;
+  logic [1:0]      releases;
+  logic [4:0]      next_index;
+  logic [4:0]      first_index;
+  logic            release_first;
+  logic            release_second;
+  logic [4:0]      second_index;
 
-  logic [4:0]      release_frame;
-  logic            issue_first;
-  logic            issue_pair;
-  logic            issue_second;
   logic            release_read;
   logic            release_wait;
   logic [TAIL-1:0] tail;
@@ -67,7 +80,7 @@ module isar_hyp_select (
   logic [7:0]      port_addr;
   logic [30:0]     port_din;
   logic [31:0]     ram_dout;
-  logic [31:0]     read_data;
+  logic [30:0]     read_data;
 
   // Leak as it stood when each slot started
   always_ff @(posedge clk) begin
@@ -76,7 +89,10 @@ module isar_hyp_select (
     end
   end
 
-  // Metric read-modify-write: read, wait, data, add, write
+  // Metric read-modify-write: read, wait, data, add, write. The result registers of the
+  // window search hold for the whole slot, so the steps read them directly, except where
+  // they feed arithmetic: the window search sits across the band, so its metric and the
+  // lookups by its hypothesis are taken into registers here first.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rmw_read <= 1'b0;
@@ -98,48 +114,37 @@ module isar_hyp_select (
       rmw_data <= rmw_wait;
       rmw_add <= rmw_data;
       rmw_written <= rmw_add;
-      select_now <= rmw_written & (hold_hyp == 3'd7);
+      select_now <= rmw_written & (result_hyp == 3'd7);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (result_valid) begin
-      hold_hyp <= result_hyp;
-      hold_metric <= result_metric;
-      hold_code <= result_code;
-      hold_ref <= result_ref;
-      hold_leak <= leak_tag[result_hyp];
-      hold_valid <= hyp_valid[result_hyp];
+    if (rmw_read) begin
+      rmw_leak <= leak_tag[result_hyp];
+      rmw_valid <= hyp_valid[result_hyp];
+      rmw_metric <= result_metric;
     end
   end
 
   // A metric counts only once this payload has written it
-  assign stored_metric = hold_valid ? read_data[21:3] : '0;
+  assign stored_metric = rmw_valid ? read_data[21:3] : '0;
 
   always_ff @(posedge clk) begin
     if (rmw_data) begin
-      leaked <= stored_metric - (stored_metric >> hold_leak);
+      leaked <= stored_metric - (stored_metric >> rmw_leak);
     end
   end
 
-  assign total = {1'b0, leaked} + {8'd0, hold_metric};
+  assign total = {1'b0, leaked} + {8'd0, rmw_metric};
   assign new_metric = total[19] ? METRIC_MAX : total[18:0];
 
-  // Valid bits and frame index
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hyp_valid <= '0;
-      frame_index <= 5'd1;
     end else if (payload_begin) begin
       hyp_valid <= '0;
-      frame_index <= 5'd1;
-    end else begin
-      if (rmw_add && !restart) begin
-        hyp_valid[hold_hyp] <= 1'b1;
-      end
-      if (select_now && !restart) begin
-        frame_index <= frame_index + 5'd1;
-      end
+    end else if (rmw_add && !restart) begin
+      hyp_valid[result_hyp] <= 1'b1;
     end
   end
 
@@ -148,69 +153,120 @@ module isar_hyp_select (
 
   always_ff @(posedge clk) begin
     if (rmw_written) begin
-      if (hold_hyp == 3'd0 || written_metric > best_metric) begin
+      if (result_hyp == 3'd0 || written_metric > best_metric) begin
         best_metric <= written_metric;
-        best_hyp <= hold_hyp;
+        best_hyp <= result_hyp;
       end
-      if (hold_hyp == hypothesis) begin
+      if (result_hyp == hypothesis) begin
         current_metric <= written_metric;
       end
     end
   end
 
-  // Selection and the 7/0 crossing; four steps either way does not cross
-  assign chosen = (best_metric > current_metric) ? best_hyp : hypothesis;
-  assign distance = chosen - hypothesis;
-  assign upward = (distance != 3'd0) && !distance[2] && (chosen < hypothesis);
-  assign downward = distance[2] && (distance != 3'd4) && (chosen > hypothesis);
+  // Compare in the cycle after hypothesis 7's write. The current metric is widened to 20 bits
+  // so that a margin can be added to it here.
+  assign current_bar = {1'b0, current_metric};
+  assign better = {1'b0, best_metric} > current_bar;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hypothesis <= START_HYP;
-    end else if (payload_begin) begin
-      hypothesis <= START_HYP;
-    end else if (select_now && !restart) begin
-      hypothesis <= chosen;
+      move <= 1'b0;
+      apply_flush <= 1'b0;
+    end else begin
+      move <= select_now & better & ~restart;
+      apply_flush <= flush_release & ~restart;
     end
   end
 
-  // Release reads: index k, nothing, or index k - 1 then k
+  // The frame's selection is applied in the next cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      issue_first <= 1'b0;
-      issue_pair <= 1'b0;
-      issue_second <= 1'b0;
+      selected <= 1'b0;
+    end else begin
+      selected <= select_now & ~restart;
+    end
+  end
+
+  // One step toward the best hypothesis, the shorter way round, up at four steps
+  assign apply = selected | apply_flush;
+  assign distance = best_hyp - hypothesis;
+  assign step_up = move & (distance != 3'd0) & (~distance[2] | (distance[1:0] == 2'd0));
+  assign step_down = move & distance[2] & (distance[1:0] != 2'd0);
+  assign next_hyp = hypothesis + {2'd0, step_up} - {2'd0, step_down};
+
+  // Release pointer p = frame index + 1 - backlog. A step from 7 to 0 moves p up by one; a
+  // step from 0 to 7 moves it down, but never below 1.
+  assign above_one = many_frames | (frame_index > ({1'b0, backlog} + 5'd1));
+  assign cross_up = step_up & (hypothesis == 3'd7);
+  assign cross_down = step_down & (hypothesis == 3'd0) & above_one;
+  assign decided = backlog + {3'd0, selected} + {3'd0, cross_down} - {3'd0, cross_up};
+
+  // A frame releases the indices up to k - D, a flush step the next one
+  always_comb begin
+    if (apply_flush) begin
+      releases = 2'd1;
+    end else if (decided > DELAY) begin
+      releases = 2'(decided - DELAY);
+    end else begin
+      releases = 2'd0;
+    end
+  end
+
+  assign next_index = frame_index + {4'd0, selected};
+  assign first_index = next_index - {1'b0, decided};
+  assign release_first = apply & (releases != 2'd0);
+
+  // Frame index, current hypothesis and backlog
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_index <= 5'd1;
+      many_frames <= 1'b0;
+      hypothesis <= START_HYP;
+      backlog <= '0;
+    end else if (payload_begin) begin
+      frame_index <= 5'd1;
+      many_frames <= 1'b0;
+      hypothesis <= START_HYP;
+      backlog <= '0;
+    end else if (apply && !restart) begin
+      frame_index <= next_index;
+      many_frames <= many_frames | next_index[4];
+      hypothesis <= next_hyp;
+      backlog <= decided - {2'd0, releases};
+    end
+  end
+
+  // Release reads
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_second <= 1'b0;
       release_read <= 1'b0;
       release_wait <= 1'b0;
       release_valid <= 1'b0;
       tail <= '0;
     end else if (restart) begin
-      issue_first <= 1'b0;
-      issue_pair <= 1'b0;
-      issue_second <= 1'b0;
+      release_second <= 1'b0;
       release_read <= 1'b0;
       release_wait <= 1'b0;
       release_valid <= 1'b0;
       tail <= '0;
     end else begin
-      issue_first <= select_now & ~upward;
-      issue_pair <= select_now & downward;
-      issue_second <= issue_pair;
-      release_read <= issue_first | issue_second;
+      release_second <= apply & (releases == 2'd2);
+      release_read <= release_first | release_second;
       release_wait <= release_read;
       release_valid <= release_wait;
-      tail <= {tail[TAIL-2:0], select_now};
+      tail <= {tail[TAIL-2:0], select_now | flush_release};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (select_now) begin
-      release_frame <= frame_index;
+    if (apply) begin
+      second_index <= first_index + 5'd1;
     end
   end
 
   assign release_code = read_data[2:0];
-  assign release_ref = read_data[31:22];
+  assign release_ref = {read_data[30], read_data[30:22]};
   assign release_done = tail[TAIL-1];
 
   // Port registers beside the macro pins; the reference phase fits 9 bits and is sign-extended at the pin
@@ -219,7 +275,7 @@ module isar_hyp_select (
       port_csb <= 1'b1;
       port_web <= 1'b1;
     end else begin
-      port_csb <= ~(result_valid | rmw_add | issue_first | issue_second);
+      port_csb <= ~(result_valid | rmw_add | release_first | release_second);
       port_web <= ~rmw_add | result_valid;
     end
   end
@@ -228,14 +284,14 @@ module isar_hyp_select (
     if (result_valid) begin
       port_addr <= {result_hyp, frame_index - 5'd1};
     end else if (rmw_add) begin
-      port_addr <= {hold_hyp, frame_index};
-    end else if (issue_first && issue_pair) begin
-      port_addr <= {hypothesis, release_frame - 5'd1};
-    end else if (issue_first || issue_second) begin
-      port_addr <= {hypothesis, release_frame};
+      port_addr <= {result_hyp, frame_index};
+    end else if (release_first) begin
+      port_addr <= {next_hyp, first_index};
+    end else if (release_second) begin
+      port_addr <= {hypothesis, second_index};
     end
     if (rmw_add) begin
-      port_din <= {hold_ref, new_metric, hold_code};
+      port_din <= {result_ref, new_metric, result_code};
     end
   end
 
@@ -249,9 +305,9 @@ module isar_hyp_select (
     .dout  (ram_dout)
   );
 
-  // Read data goes straight into the capture register
+  // Read data goes straight into the capture register; bit 31 repeats bit 30
   always_ff @(posedge clk) begin
-    read_data <= ram_dout;
+    read_data <= ram_dout[30:0];
   end
 
 endmodule

@@ -5,21 +5,27 @@ module isar_interpolator (
   input  logic               rst_n,
   input  logic               restart,
   input  logic               window_valid,
-  input  logic [3:0]         window_index,
   input  logic [23:0]        window_iq,
   input  logic               slot_start,
   input  logic [2:0]         slot_hyp,
-  input  logic [3:0]         frame_base,
   output logic               iq_valid,
   output logic signed [13:0] i_out,
   output logic signed [13:0] q_out
 );
 
-  logic [23:0]        window [16];
+  localparam int WINDOW = 11;
+  localparam logic [3:0] LAST_ENTRY = 4'(WINDOW - 1);
+
+  logic [23:0]        window [WINDOW];
+  logic [3:0]         write_entry;
+  logic [3:0]         frame_entry;
+  logic [3:0]         slot_base;
+  logic [4:0]         slot_entry;
 
   logic               tap_run;
   logic [2:0]         tap_count;
-  logic [3:0]         tap_index;
+  logic [3:0]         tap_entry;
+  logic [23:0]        tap_sample;
   logic               branch;
 
   logic               select_valid;
@@ -64,10 +70,22 @@ module isar_interpolator (
     endcase
   endfunction
 
-  // Sample window, indexed by ring index modulo 16
+  // Sample window of the eleven latest samples. Each new sample replaces the one eleven
+  // older, after the last tap read of it in the frame, so at a frame start the entry to be
+  // written next holds x[f(k) - 3].
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_entry <= '0;
+    end else if (restart) begin
+      write_entry <= '0;
+    end else if (window_valid) begin
+      write_entry <= (write_entry == LAST_ENTRY) ? 4'd0 : write_entry + 4'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (window_valid) begin
-      window[window_index] <= window_iq;
+      window[write_entry] <= window_iq;
     end
   end
 
@@ -88,16 +106,32 @@ module isar_interpolator (
     end
   end
 
+  // First tap of slot h = 2j + p at x[f(k) - 3 + j]
+  assign slot_base = (slot_hyp == 3'd0) ? write_entry : frame_entry;
+  assign slot_entry = {1'b0, slot_base} + {3'd0, slot_hyp[2:1]};
+
   always_ff @(posedge clk) begin
     if (slot_start) begin
-      tap_index <= frame_base + {2'd0, slot_hyp[2:1]};
+      if (slot_hyp == 3'd0) begin
+        frame_entry <= write_entry;
+      end
+      tap_entry <= (slot_entry > 5'(LAST_ENTRY)) ? 4'(slot_entry - 5'(WINDOW)) : slot_entry[3:0];
       branch <= slot_hyp[0];
     end else if (tap_run) begin
-      tap_index <= tap_index + 4'd1;
+      tap_entry <= (tap_entry == LAST_ENTRY) ? 4'd0 : tap_entry + 4'd1;
     end
   end
 
   // Select the tap sample and its coefficient
+  always_comb begin
+    tap_sample = '0;
+    for (int entry = 0; entry < WINDOW; entry++) begin
+      if (tap_entry == 4'(entry)) begin
+        tap_sample = window[entry];
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       select_valid <= 1'b0;
@@ -109,8 +143,8 @@ module isar_interpolator (
   always_ff @(posedge clk) begin
     select_first <= tap_count == 3'd0;
     select_last <= tap_count == 3'd7;
-    select_i <= window[tap_index][11:0];
-    select_q <= window[tap_index][23:12];
+    select_i <= tap_sample[11:0];
+    select_q <= tap_sample[23:12];
     select_coef <= coefficient(branch, tap_count);
   end
 

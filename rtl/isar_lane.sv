@@ -29,9 +29,7 @@ module isar_lane (
   logic [9:0]         accept_index;
   logic               fifo_busy;
   logic               samples_ready;
-  logic [3:0]         read_slot;
   logic               window_valid;
-  logic [3:0]         window_index;
   logic [23:0]        window_iq;
 
   logic               payload_begin;
@@ -41,11 +39,12 @@ module isar_lane (
   logic               ring_read;
   logic               slot_start;
   logic [2:0]         slot_hyp;
-  logic [3:0]         frame_base;
+  logic               flush_release;
 
   logic               iq_valid;
   logic signed [13:0] i_value;
   logic signed [13:0] q_value;
+  logic               phase_early;
   logic               phase_valid;
   logic [9:0]         phase;
 
@@ -55,6 +54,8 @@ module isar_lane (
   logic [2:0]         result_code;
   logic [8:0]         result_ref;
 
+  logic               selected;
+  logic [3:0]         backlog;
   logic               release_valid;
   logic [2:0]         release_code;
   logic [9:0]         release_ref;
@@ -82,7 +83,8 @@ module isar_lane (
     .accept_index   (accept_index),
     .fifo_busy      (fifo_busy),
     .samples_ready  (samples_ready),
-    .read_slot      (read_slot),
+    .selected       (selected),
+    .backlog        (backlog),
     .release_valid  (release_valid),
     .release_code   (release_code),
     .release_ref    (release_ref),
@@ -97,7 +99,7 @@ module isar_lane (
     .ring_read      (ring_read),
     .slot_start     (slot_start),
     .slot_hyp       (slot_hyp),
-    .frame_base     (frame_base),
+    .flush_release  (flush_release),
     .dec_valid      (dec_valid),
     .dec_code       (dec_code),
     .dec_mode       (dec_mode),
@@ -127,9 +129,7 @@ module isar_lane (
     .fifo_busy      (fifo_busy),
     .drop           (drop),
     .samples_ready  (samples_ready),
-    .read_slot      (read_slot),
     .window_valid   (window_valid),
-    .window_index   (window_index),
     .window_iq      (window_iq)
   );
 
@@ -139,11 +139,9 @@ module isar_lane (
     .rst_n        (rst_n),
     .restart      (restart),
     .window_valid (window_valid),
-    .window_index (window_index),
     .window_iq    (window_iq),
     .slot_start   (slot_start),
     .slot_hyp     (slot_hyp),
-    .frame_base   (frame_base),
     .iq_valid     (iq_valid),
     .i_out        (i_value),
     .q_out        (q_value)
@@ -156,6 +154,7 @@ module isar_lane (
     .in_valid    (iq_valid),
     .i_in        (i_value),
     .q_in        (q_value),
+    .phase_early (phase_early),
     .phase_valid (phase_valid),
     .phase       (phase)
   );
@@ -166,6 +165,7 @@ module isar_lane (
     .restart       (restart),
     .payload_begin (payload_begin),
     .mode          (mode),
+    .phase_early   (phase_early),
     .phase_valid   (phase_valid),
     .phase         (phase),
     .result_valid  (result_valid),
@@ -188,7 +188,10 @@ module isar_lane (
     .result_metric (result_metric),
     .result_code   (result_code),
     .result_ref    (result_ref),
+    .flush_release (flush_release),
     .hypothesis    (hypothesis),
+    .backlog       (backlog),
+    .selected      (selected),
     .release_valid (release_valid),
     .release_code  (release_code),
     .release_ref   (release_ref),

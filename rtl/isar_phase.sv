@@ -7,6 +7,7 @@ module isar_phase (
   input  logic               in_valid,
   input  logic signed [13:0] i_in,
   input  logic signed [13:0] q_in,
+  output logic               phase_early,
   output logic               phase_valid,
   output logic [9:0]         phase
 );
@@ -119,10 +120,14 @@ module isar_phase (
     angle_low <= fine_sum;
   end
 
+  // The phase holds for the whole slot
   always_ff @(posedge clk) begin
-    phase <= 10'((angle_high + {5'd0, angle_low}) >> 3);
+    if (stage_valid[STEPS]) begin
+      phase <= 10'((angle_high + {5'd0, angle_low}) >> 3);
+    end
   end
 
+  assign phase_early = stage_valid[STEPS];
   assign phase_valid = stage_valid[STEPS+1];
 
 endmodule

@@ -18,9 +18,7 @@ module isar_sample_buffer (
   output logic        fifo_busy,
   output logic        drop,
   output logic        samples_ready,
-  output logic [3:0]  read_slot,
   output logic        window_valid,
-  output logic [3:0]  window_index,
   output logic [23:0] window_iq
 );
 
@@ -43,8 +41,6 @@ module isar_sample_buffer (
   logic [31:0] ram_dout;
   logic        read_issued;
   logic        read_pending;
-  logic [3:0]  issued_slot;
-  logic [3:0]  pending_slot;
 
   // FIFO and ring occupancy
   assign fifo_used = accept_index[2:0] - write_index[2:0];
@@ -52,7 +48,6 @@ module isar_sample_buffer (
   assign fifo_busy = accept_index != write_index;
   assign unread = write_index - read_index;
   assign samples_ready = unread[9:2] != 8'd0;
-  assign read_slot = read_index[3:0];
 
   // Take a sample unless the lane is disabled or the FIFO or ring is full
   assign accept = sample_valid & enable & ~fifo_full & ~ring_full;
@@ -152,9 +147,6 @@ module isar_sample_buffer (
   end
 
   always_ff @(posedge gated_clk) begin
-    issued_slot <= read_index[3:0];
-    pending_slot <= issued_slot;
-    window_index <= pending_slot;
     window_iq <= ram_dout[23:0];
   end
 

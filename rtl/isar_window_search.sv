@@ -6,6 +6,7 @@ module isar_window_search (
   input  logic        restart,
   input  logic        payload_begin,
   input  logic        mode,
+  input  logic        phase_early,
   input  logic        phase_valid,
   input  logic [9:0]  phase,
   output logic        result_valid,
@@ -17,57 +18,54 @@ module isar_window_search (
 
   localparam int TERMS = 6;
   localparam int LAYERS = 5;
+  localparam int MIDDLE_LAYER = 2;
+  localparam int LAST_LAYER = 4;
   localparam int KEY = 9;
   localparam logic [2:0] LAST_TERM = 3'd5;
   localparam logic [2:0] LAST_DIFFERENCE = 3'd4;
+  localparam logic [3:0] FIRST_CANDIDATE = 4'd5;
+  localparam logic [3:0] LAST_STEP = 4'd10;
+  localparam logic [2:0] FULL = 3'd6;
 
-  // Histories of every hypothesis. The older terms reach the decision only through a
-  // residual modulo Q, at most 256, so of their phases 8 bits are kept, and of the decided
-  // steps, 128 times the code, only the parity of the code.
+  // Phase history of every hypothesis. The older terms reach the decision only through a
+  // residual modulo Q, at most 256, so of their phases 8 bits are kept. The strobe is the
+  // one-hot hypothesis of the next phase, registered beside the array for its write enables
+  // and its read select.
   logic [9:0]         history_newest [8];
   logic [7:0]         history_older [8][TERMS-1];
-  logic [TERMS-2:0]   history_parity [8];
-  logic [2:0]         fill [8];
+  logic [7:0]         history_strobe;
   logic [2:0]         next_hyp;
+  logic [2:0]         fill;
 
-  // Stage A: history of the arriving hypothesis
+  // History of the arriving hypothesis
+  logic [9:0]         read_newest;
+  logic [7:0]         read_older [TERMS-1];
   logic               a_valid;
-  logic [2:0]         a_hyp;
   logic [2:0]         a_fill;
-  logic [9:0]         a_phase;
   logic [9:0]         a_newest;
   logic [7:0]         a_older [TERMS-1];
-  logic [TERMS-2:0]   a_parity;
 
-  // Stage B: residuals
-  logic               parity_sum [TERMS];
+  // Residuals
   logic [9:0]         first_step;
   logic [7:0]         step_phase [TERMS];
   logic [9:0]         grid_offset;
   logic               b_valid;
-  logic [2:0]         b_hyp;
   logic [2:0]         b_fill;
   logic [2:0]         b_grid;
   logic [7:0]         b_residual [TERMS];
   logic [10:0]        residual_sum;
   logic [2:0]         term1_position;
 
-  // Sorting network, one layer a stage, on keys {missing, residual}
-  logic [KEY-1:0]     layer_in [LAYERS][TERMS];
-  logic [KEY-1:0]     layer_out [LAYERS][TERMS];
-  logic [LAYERS-1:0]  sort_valid;
-  logic [2:0]         sort_hyp [LAYERS-1];
-  logic [2:0]         sort_fill [LAYERS-1];
-  logic [2:0]         sort_grid [LAYERS-1];
-  logic [10:0]        sort_sum [LAYERS-1];
-  logic [2:0]         sort_position [LAYERS-1];
-  logic [KEY-1:0]     sort_key [LAYERS-1][TERMS];
-  logic [2:0]         held_hyp;
+  // Sorting network on keys {missing, residual}: two layers a stage, then the last
+  logic               sort_valid;
+  logic [KEY-1:0]     sort_key [TERMS];
+  logic               late_valid;
+  logic [KEY-1:0]     sort_late [TERMS];
+  logic [7:0]         sorted [TERMS];
   logic [2:0]         held_fill;
   logic [2:0]         held_grid;
   logic [10:0]        held_sum;
   logic [2:0]         held_position;
-  logic [7:0]         sorted [TERMS];
 
   // Candidate scan stream
   logic               stream_run;
@@ -75,59 +73,35 @@ module isar_window_search (
   logic [2:0]         stream_term;
   logic               stream_last;
   logic [7:0]         stream_residual;
-  logic               f1_valid;
-  logic               f1_second;
-  logic               f1_include;
-  logic               f1_first;
-  logic               f1_candidate;
-  logic [2:0]         f1_index;
-  logic               f1_done;
-  logic [7:0]         f1_angle;
   logic               f2_valid;
   logic               f2_second;
   logic               f2_include;
-  logic               f2_first;
-  logic               f2_candidate;
-  logic [2:0]         f2_index;
-  logic               f2_done;
   logic [8:0]         f2_cos;
   logic [8:0]         f2_sin;
-  logic [17:0]        delay_line [TERMS];
-  logic [8:0]         base_cos;
-  logic [8:0]         base_sin;
+  logic [8:0]         f2_cos_far;
+  logic [8:0]         f2_sin_far;
   logic               f3_valid;
-  logic               f3_first;
-  logic               f3_candidate;
-  logic [2:0]         f3_index;
-  logic               f3_done;
   logic signed [10:0] f3_x;
   logic signed [9:0]  f3_y;
   logic               sum_valid;
-  logic               sum_candidate;
-  logic [2:0]         sum_index;
-  logic               sum_done;
   logic signed [12:0] sum_x;
   logic signed [12:0] sum_y;
   logic signed [5:0]  high_x;
   logic signed [5:0]  high_y;
   logic               part_valid;
-  logic               part_candidate;
-  logic [2:0]         part_index;
-  logic               part_done;
   logic [9:0]         part_high;
   logic signed [13:0] part_middle;
   logic [14:0]        part_low;
   logic               power_valid;
-  logic               power_candidate;
-  logic [2:0]         power_index;
-  logic               power_done;
   logic [23:0]        power;
+  logic [3:0]         scan_step;
+  logic [2:0]         candidate;
+  logic               counted;
   logic [23:0]        best_power;
   logic [2:0]         best_index;
   logic               scan_done;
 
   // Slot data kept for the decision
-  logic [2:0]         m_hyp;
   logic [2:0]         m_fill;
   logic [2:0]         m_grid;
   logic [10:0]        m_sum;
@@ -148,6 +122,7 @@ module isar_window_search (
   logic [2:0]         decided_step;
   logic [2:0]         code;
   logic [8:0]         reference;
+  logic [2:0]         decided_hyp;
 
   function automatic logic [KEY-1:0] lower(input logic [KEY-1:0] first, input logic [KEY-1:0] second);
     lower = (first < second) ? first : second;
@@ -493,7 +468,9 @@ module isar_window_search (
     end
   endfunction
 
-  // Hypothesis counter, fill counts and phase history
+  // Hypothesis counter and the shared fill count. Every frame runs all eight slots, so the
+  // fill counts of the hypotheses are always equal and one counter stands for them; it
+  // moves on after hypothesis 7.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       next_hyp <= '0;
@@ -506,29 +483,51 @@ module isar_window_search (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int hyp = 0; hyp < 8; hyp++) begin
-        fill[hyp] <= '0;
-      end
+      fill <= '0;
     end else if (payload_begin) begin
-      for (int hyp = 0; hyp < 8; hyp++) begin
-        fill[hyp] <= '0;
-      end
-    end else if (phase_valid && !restart && fill[next_hyp] != 3'd6) begin
-      fill[next_hyp] <= fill[next_hyp] + 3'd1;
+      fill <= '0;
+    end else if (phase_valid && !restart && next_hyp == 3'd7 && fill != FULL) begin
+      fill <= fill + 3'd1;
+    end
+  end
+
+  // Phase history
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      history_strobe <= '0;
+    end else begin
+      history_strobe <= (phase_early & ~restart) ? 8'(1 << next_hyp) : 8'd0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (phase_valid && !restart) begin
-      history_newest[next_hyp] <= phase;
-      history_older[next_hyp][0] <= history_newest[next_hyp][7:0];
-      for (int term = 1; term < TERMS - 1; term++) begin
-        history_older[next_hyp][term] <= history_older[next_hyp][term-1];
+    for (int hyp = 0; hyp < 8; hyp++) begin
+      if (history_strobe[hyp]) begin
+        history_newest[hyp] <= phase;
+        history_older[hyp][0] <= history_newest[hyp][7:0];
+        for (int term = 1; term < TERMS - 1; term++) begin
+          history_older[hyp][term] <= history_older[hyp][term-1];
+        end
       end
     end
   end
 
-  // Stage A: read the history before the update
+  // Read the history before the update
+  always_comb begin
+    read_newest = '0;
+    for (int term = 0; term < TERMS - 1; term++) begin
+      read_older[term] = '0;
+    end
+    for (int hyp = 0; hyp < 8; hyp++) begin
+      if (history_strobe[hyp]) begin
+        read_newest = read_newest | history_newest[hyp];
+        for (int term = 0; term < TERMS - 1; term++) begin
+          read_older[term] = read_older[term] | history_older[hyp][term];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       a_valid <= 1'b0;
@@ -538,26 +537,21 @@ module isar_window_search (
   end
 
   always_ff @(posedge clk) begin
-    a_hyp <= next_hyp;
-    a_fill <= fill[next_hyp];
-    a_phase <= phase;
-    a_newest <= history_newest[next_hyp];
-    a_parity <= history_parity[next_hyp];
+    a_fill <= fill;
+    a_newest <= read_newest;
     for (int term = 0; term < TERMS - 1; term++) begin
-      a_older[term] <= history_older[next_hyp][term];
+      a_older[term] <= read_older[term];
     end
   end
 
-  // Stage B: remove the decided steps, then take the residual modulo Q
+  // Remove the decided steps, then take the residual modulo Q. The phase holds for the slot.
+  // For pi/4-DQPSK every code is odd, so the decisions since term k' add 128 (k' - 1) modulo
+  // 256; for 8DPSK they vanish modulo 128.
   always_comb begin
-    parity_sum[0] = 1'b0;
-    for (int term = 1; term < TERMS; term++) begin
-      parity_sum[term] = parity_sum[term-1] ^ a_parity[term-1];
-    end
-    first_step = a_phase - a_newest;
+    first_step = phase - a_newest;
     step_phase[0] = first_step[7:0];
     for (int term = 1; term < TERMS; term++) begin
-      step_phase[term] = a_phase[7:0] - a_older[term-1] - {parity_sum[term], 7'd0};
+      step_phase[term] = phase[7:0] - a_older[term-1] - {term[0], 7'd0};
     end
   end
 
@@ -571,20 +565,22 @@ module isar_window_search (
     end
   end
 
+  // The residuals hold for the slot, until the sort is done with them
   always_ff @(posedge clk) begin
-    b_hyp <= a_hyp;
-    b_fill <= a_fill;
-    if (mode) begin
-      b_grid <= first_step[9:7];
-    end else begin
-      b_grid <= {1'b0, grid_offset[9:8]};
-    end
-    // Zero the residual of a missing term: its history is not written yet
-    for (int term = 0; term < TERMS; term++) begin
-      if (3'(term) < a_fill) begin
-        b_residual[term] <= {~mode & ~step_phase[term][7], step_phase[term][6:0]};
+    if (a_valid) begin
+      b_fill <= a_fill;
+      if (mode) begin
+        b_grid <= first_step[9:7];
       end else begin
-        b_residual[term] <= '0;
+        b_grid <= {1'b0, grid_offset[9:8]};
+      end
+      // Zero the residual of a missing term: its history is not written yet
+      for (int term = 0; term < TERMS; term++) begin
+        if (3'(term) < a_fill) begin
+          b_residual[term] <= {~mode & ~step_phase[term][7], step_phase[term][6:0]};
+        end else begin
+          b_residual[term] <= '0;
+        end
       end
     end
   end
@@ -604,63 +600,57 @@ module isar_window_search (
   end
 
   // Sort; equal keys carry equal residuals, so their order does not matter
-  always_comb begin
-    for (int term = 0; term < TERMS; term++) begin
-      layer_in[0][term] = {3'(term) >= b_fill, b_residual[term]};
-      for (int layer = 1; layer < LAYERS; layer++) begin
-        layer_in[layer][term] = sort_key[layer-1][term];
+  for (genvar layer = 0; layer < LAYERS; layer++) begin : g_layer
+    logic [KEY-1:0] keys_in [TERMS];
+    logic [KEY-1:0] keys_out [TERMS];
+
+    for (genvar term = 0; term < TERMS; term++) begin : g_term
+      if (layer == 0) begin : g_first
+        assign keys_in[term] = {3'(term) >= b_fill, b_residual[term]};
+      end else if (layer == MIDDLE_LAYER) begin : g_middle
+        assign keys_in[term] = sort_key[term];
+      end else if (layer == LAST_LAYER) begin : g_last
+        assign keys_in[term] = sort_late[term];
+      end else begin : g_chain
+        assign keys_in[term] = g_layer[layer-1].keys_out[term];
       end
-    end
-    for (int layer = 0; layer < LAYERS; layer++) begin
-      for (int term = 0; term < TERMS; term++) begin
-        if (partner(layer, term) == term) begin
-          layer_out[layer][term] = layer_in[layer][term];
-        end else if (partner(layer, term) > term) begin
-          layer_out[layer][term] = lower(layer_in[layer][term], layer_in[layer][partner(layer, term)]);
-        end else begin
-          layer_out[layer][term] = upper(layer_in[layer][term], layer_in[layer][partner(layer, term)]);
-        end
+      if (partner(layer, term) == term) begin : g_pass
+        assign keys_out[term] = keys_in[term];
+      end else if (partner(layer, term) > term) begin : g_low
+        assign keys_out[term] = lower(keys_in[term], keys_in[partner(layer, term)]);
+      end else begin : g_high
+        assign keys_out[term] = upper(keys_in[term], keys_in[partner(layer, term)]);
       end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sort_valid <= '0;
+      sort_valid <= 1'b0;
+      late_valid <= 1'b0;
     end else if (restart) begin
-      sort_valid <= '0;
+      sort_valid <= 1'b0;
+      late_valid <= 1'b0;
     end else begin
-      sort_valid <= {sort_valid[LAYERS-2:0], b_valid};
+      sort_valid <= b_valid;
+      late_valid <= sort_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    sort_hyp[0] <= b_hyp;
-    sort_fill[0] <= b_fill;
-    sort_grid[0] <= b_grid;
-    sort_sum[0] <= residual_sum;
-    sort_position[0] <= term1_position;
-    sort_key[0] <= layer_out[0];
-    for (int layer = 1; layer < LAYERS - 1; layer++) begin
-      sort_hyp[layer] <= sort_hyp[layer-1];
-      sort_fill[layer] <= sort_fill[layer-1];
-      sort_grid[layer] <= sort_grid[layer-1];
-      sort_sum[layer] <= sort_sum[layer-1];
-      sort_position[layer] <= sort_position[layer-1];
-      sort_key[layer] <= layer_out[layer];
-    end
+    sort_key <= g_layer[MIDDLE_LAYER-1].keys_out;
+    sort_late <= g_layer[LAST_LAYER-1].keys_out;
   end
 
-  // The last stage holds while the scan streams from it
+  // The sorted residuals and the slot data hold while the scan streams from them
   always_ff @(posedge clk) begin
-    if (sort_valid[LAYERS-2]) begin
-      held_hyp <= sort_hyp[LAYERS-2];
-      held_fill <= sort_fill[LAYERS-2];
-      held_grid <= sort_grid[LAYERS-2];
-      held_sum <= sort_sum[LAYERS-2];
-      held_position <= sort_position[LAYERS-2];
+    if (late_valid) begin
+      held_fill <= b_fill;
+      held_grid <= b_grid;
+      held_sum <= residual_sum;
+      held_position <= term1_position;
       for (int term = 0; term < TERMS; term++) begin
-        sorted[term] <= layer_out[LAYERS-1][term][7:0];
+        sorted[term] <= g_layer[LAST_LAYER].keys_out[term][7:0];
       end
     end
   end
@@ -677,7 +667,7 @@ module isar_window_search (
       stream_run <= 1'b0;
       stream_second <= 1'b0;
       stream_term <= '0;
-    end else if (sort_valid[LAYERS-1]) begin
+    end else if (late_valid) begin
       stream_run <= 1'b1;
       stream_second <= 1'b0;
       stream_term <= '0;
@@ -703,64 +693,23 @@ module isar_window_search (
     end
   end
 
-  // F1: table address, u or u + Q; candidate c follows step 5 + c
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      f1_valid <= 1'b0;
-    end else begin
-      f1_valid <= stream_run & ~restart;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    f1_second <= stream_second;
-    f1_include <= !stream_second && stream_term < held_fill;
-    f1_first <= !stream_second && stream_term == 3'd0;
-    if (stream_second) begin
-      f1_candidate <= stream_term + 3'd1 < held_fill;
-      f1_index <= stream_term + 3'd1;
-    end else begin
-      f1_candidate <= stream_term == LAST_TERM;
-      f1_index <= 3'd0;
-    end
-    f1_done <= stream_last;
-    if (mode && stream_second) begin
-      f1_angle <= {1'b1, stream_residual[6:0]};
-    end else begin
-      f1_angle <= stream_residual;
-    end
-  end
-
-  // F2: phasor table
+  // F2: phasor tables at u, and for 8DPSK, where u is below 128, also at u + 128
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       f2_valid <= 1'b0;
     end else begin
-      f2_valid <= f1_valid & ~restart;
+      f2_valid <= stream_run & ~restart;
     end
   end
 
   always_ff @(posedge clk) begin
-    f2_second <= f1_second;
-    f2_include <= f1_include;
-    f2_first <= f1_first;
-    f2_candidate <= f1_candidate;
-    f2_index <= f1_index;
-    f2_done <= f1_done;
-    f2_cos <= cosine(f1_angle);
-    f2_sin <= sine(f1_angle);
+    f2_second <= stream_second;
+    f2_include <= !stream_second && stream_term < held_fill;
+    f2_cos <= cosine(stream_residual);
+    f2_sin <= sine(stream_residual);
+    f2_cos_far <= cosine({1'b1, stream_residual[6:0]});
+    f2_sin_far <= sine({1'b1, stream_residual[6:0]});
   end
-
-  // Keep P(u) for six steps, until its difference is formed
-  always_ff @(posedge clk) begin
-    delay_line[0] <= {f2_cos, f2_sin};
-    for (int position = 1; position < TERMS; position++) begin
-      delay_line[position] <= delay_line[position-1];
-    end
-  end
-
-  assign base_cos = delay_line[TERMS-1][17:9];
-  assign base_sin = delay_line[TERMS-1][8:0];
 
   // F3: addend, P(u) or P(u + Q) - P(u); for Q = 256, P(u + Q) is P(u) turned by 90 degrees
   always_ff @(posedge clk or negedge rst_n) begin
@@ -772,10 +721,6 @@ module isar_window_search (
   end
 
   always_ff @(posedge clk) begin
-    f3_first <= f2_first;
-    f3_candidate <= f2_candidate;
-    f3_index <= f2_index;
-    f3_done <= f2_done;
     if (!f2_second) begin
       if (f2_include) begin
         f3_x <= $signed({2'b00, f2_cos});
@@ -785,15 +730,15 @@ module isar_window_search (
         f3_y <= '0;
       end
     end else if (mode) begin
-      f3_x <= $signed({2'b00, f2_cos}) - $signed({2'b00, base_cos});
-      f3_y <= $signed({1'b0, f2_sin}) - $signed({1'b0, base_sin});
+      f3_x <= $signed({2'b00, f2_cos_far}) - $signed({2'b00, f2_cos});
+      f3_y <= $signed({1'b0, f2_sin_far}) - $signed({1'b0, f2_sin});
     end else begin
-      f3_x <= -$signed({2'b00, base_sin}) - $signed({2'b00, base_cos});
-      f3_y <= $signed({1'b0, base_cos}) - $signed({1'b0, base_sin});
+      f3_x <= -$signed({2'b00, f2_sin}) - $signed({2'b00, f2_cos});
+      f3_y <= $signed({1'b0, f2_cos}) - $signed({1'b0, f2_sin});
     end
   end
 
-  // Running sum S, one of the two loops
+  // Running sum S, one of the two loops; a step after an idle cycle starts it
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_valid <= 1'b0;
@@ -803,11 +748,8 @@ module isar_window_search (
   end
 
   always_ff @(posedge clk) begin
-    sum_candidate <= f3_candidate;
-    sum_index <= f3_index;
-    sum_done <= f3_done;
     if (f3_valid) begin
-      if (f3_first) begin
+      if (!sum_valid) begin
         sum_x <= 13'(f3_x);
         sum_y <= 13'(f3_y);
       end else begin
@@ -832,38 +774,37 @@ module isar_window_search (
   end
 
   always_ff @(posedge clk) begin
-    part_candidate <= sum_candidate;
-    part_index <= sum_index;
-    part_done <= sum_done;
     part_high <= 10'(12'(high_x) * 12'(high_x) + 12'(high_y) * 12'(high_y));
     part_middle <= 14'(high_x) * $signed({7'd0, sum_x[6:0]}) + 14'(high_y) * $signed({7'd0, sum_y[6:0]});
     part_low <= {8'd0, sum_x[6:0]} * {8'd0, sum_x[6:0]} + {8'd0, sum_y[6:0]} * {8'd0, sum_y[6:0]};
-    power_candidate <= part_candidate;
-    power_index <= part_index;
-    power_done <= part_done;
     power <= {part_high, 14'd0} + 24'({{2{part_middle[13]}}, part_middle, 8'd0}) + {9'd0, part_low};
   end
 
-  // Best candidate, the other loop: a later one wins only when strictly greater
+  // Best candidate, the other loop. Steps 5 to 10 of the stream are candidates 0 to 5, and a
+  // later one wins only when strictly greater.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      scan_step <= '0;
       scan_done <= 1'b0;
     end else begin
-      scan_done <= power_valid & power_done & ~restart;
+      scan_step <= (power_valid && !restart) ? scan_step + 4'd1 : 4'd0;
+      scan_done <= power_valid & (scan_step == LAST_STEP) & ~restart;
     end
   end
+
+  assign candidate = 3'(scan_step - FIRST_CANDIDATE);
+  assign counted = power_valid && scan_step >= FIRST_CANDIDATE && (candidate == 3'd0 || candidate < m_fill);
 
   always_ff @(posedge clk) begin
-    if (power_valid && power_candidate && (power_index == 3'd0 || power > best_power)) begin
+    if (counted && (candidate == 3'd0 || power > best_power)) begin
       best_power <= power;
-      best_index <= power_index;
+      best_index <= candidate;
     end
   end
 
-  // Keep the slot data before the next slot reaches the last sort stage
+  // Keep the slot data before the next slot reaches the end of the sort
   always_ff @(posedge clk) begin
     if (stream_run && stream_last) begin
-      m_hyp <= held_hyp;
       m_fill <= held_fill;
       m_grid <= held_grid;
       m_sum <= held_sum;
@@ -936,28 +877,31 @@ module isar_window_search (
     end
   end
 
+  // Results come in hypothesis order, eight a deciding frame
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       result_valid <= 1'b0;
+      decided_hyp <= '0;
+    end else if (restart) begin
+      result_valid <= 1'b0;
+      decided_hyp <= '0;
     end else begin
-      result_valid <= g3_valid & (m_fill != 3'd0) & ~restart;
+      result_valid <= g3_valid & (m_fill != 3'd0);
+      if (g3_valid && m_fill != 3'd0) begin
+        decided_hyp <= decided_hyp + 3'd1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (g3_valid) begin
-      result_hyp <= m_hyp;
-      result_metric <= g1_metric;
+      result_hyp <= decided_hyp;
       result_code <= code;
       result_ref <= reference;
     end
   end
 
-  // Decision history
-  always_ff @(posedge clk) begin
-    if (g3_valid && m_fill != 3'd0 && !restart) begin
-      history_parity[m_hyp] <= {history_parity[m_hyp][TERMS-3:0], code[0]};
-    end
-  end
+  // The window metric holds until the next slot's scan ends
+  assign result_metric = g1_metric;
 
 endmodule
