@@ -55,7 +55,7 @@
       "tests/cases"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 11,
+    "seconds": 12,
     "plusargs": [
       "+test=workload",
       "+test=dqpsk",
@@ -65,7 +65,8 @@
       "+test=lanes",
       "+test=ready",
       "+test=stall",
-      "+test=mixed"
+      "+test=mixed",
+      "+test=counters"
     ]
   },
   "spec": "doc/plan.rst",
@@ -76,9 +77,10 @@
   ],
   "platform": "sky130hd",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/config.tcl",
     "sdc": [
-      "constraints/func.sdc"
+      "constraints/func.sdc",
+      "constraints/shift.sdc"
     ]
   },
   "goal": {

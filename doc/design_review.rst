@@ -26,8 +26,12 @@ run marked *not run yet* is planned and has not produced a result.
      - The enable is formed on the ungated clock one cycle ahead. The write
        FIFO runs on the ungated clock. A disable aborts the payload and
        clears the lane synchronously with its clock on.
-     - bench run ``test=lanes``: idle lanes wake on payload start, disable
-       mid-packet, re-enable, next packet exact
+     - bench run ``test=lanes``: lanes 3 to 5 wake after 30 silent frames with
+       0, 2 and 12 samples before the start flag; lane 2 is disabled
+       half-way through a payload (aborted, LANE_BUSY clear) and enabled
+       again, and its next packet is exact; lanes 4 and 5 are enabled 9 and
+       10 samples before a start flag, which lane 4 passes over and lane 5
+       decides exactly
    * - DR2
      - A core reset one cycle after a write was handed to the core left
        ``bvalid`` low for ever. An AXI4-Lite reset alone left a core-side
@@ -38,9 +42,11 @@ run marked *not run yet* is planned and has not produced a result.
        each domain through its own synchronizer. A cut-off access gets
        SLVERR, and the address channels stay not ready until both resets are
        released. Minimum reset length is eight ``axil_clk`` cycles.
-     - bench run ``test=resets``: each reset alone in each cycle of a write
-       and a read, both together, at the minimum length, first access after
-       release; sign-off crossings check
+     - bench run ``test=resets``: each reset alone and both in the middle of
+       every lane's payload, at the minimum length, then every register and
+       the next packets; each reset swept over every cycle of a write and a
+       read, with SLVERR, lost and OKAY outcomes and HYP_CTRL judged, and an
+       access in the first cycle after release; sign-off crossings check
    * - DR3
      - The first packet after reset added window metrics to SRAM words never
        written and released unwritten decisions. Later packets mixed in the
@@ -49,8 +55,10 @@ run marked *not run yet* is planned and has not produced a result.
      - Valid bits and fill counts in flip-flops, cleared by reset and payload
        start. The first update adds to zero, short windows are masked, and
        the lane releases exactly the payload's symbols.
-     - bench runs ``test=dqpsk`` and ``test=workload``; gate-level runs of
-       sign-off from random and all-ones starts
+     - bench runs ``test=dqpsk`` (short payloads, back-to-back starts and
+       modulation changes, every byte exact) and ``test=workload``; the
+       gate-level runs of sign-off from random and all-ones starts, *not run
+       yet*
    * - DR4
      - With the best timing near 0.94 symbol, hypotheses 7 and 0 of the next
        frame see the same symbol, so a change between them doubled or lost
@@ -59,7 +67,9 @@ run marked *not run yet* is planned and has not produced a result.
      - A change across the 7/0 boundary skips one release or releases two.
        The first frame is placed so that the marked timing falls on
        hypothesis 4.
-     - bench run ``test=wrap``: timing at the wrap with drift across it
+     - bench run ``test=wrap``: timing offsets up to 1.5 samples drifting
+       across the wrap and back, every byte exact, with no bit error
+       against the transmitted bits in the model
    * - DR5
      - With a 19-bit metric and a leak up to 15, the average wrapped or
        froze, and one full-scale window metric overflowed.
@@ -67,7 +77,10 @@ run marked *not run yet* is planned and has not produced a result.
      - Window metric of 12 bits, leak 0 to 7, saturating update, so the
        steady state stays below 2^19. The late change's margin counts in
        units of 2^9.
-     - bench run ``test=leak``: leak codes 0 and 7 at full-scale input
+     - bench run ``test=leak``: leak codes 0 and 7 at full-scale input, each
+       packet and STATUS exact; a change from 7 to 1 in the middle of every
+       lane's payload (length, TLAST and TUSER checked) and the next packets
+       exact
    * - DR6
      - A registered ``m_axis_dec_tready`` made the packer see ready a cycle
        late, so a byte was sent twice or lost. The same held for ``bready``
@@ -75,8 +88,9 @@ run marked *not run yet* is planned and has not produced a result.
      - serious
      - Each output register loads on ``ready or not valid``, one gate from
        the pin. Incoming valid and data land in two-entry skid buffers.
-     - bench run ``test=backpressure``: random ready on every cycle on all
-       three channels
+     - bench run ``test=ready``: TREADY high 15 to 90% of cycles at random,
+       BREADY and RREADY at random with background AXI4-Lite traffic, and a
+       hold check on every channel; ``test=mixed`` at 70%
    * - DR7
      - Six sample buffers in one row needed more width than the core had, and
        seven lanes did not fit at all.
@@ -98,14 +112,18 @@ run marked *not run yet* is planned and has not produced a result.
      - minor
      - Selection and release at a fixed cycle early in the next frame, after
        that write. The port 0 schedule is given cycle by cycle.
-     - the specification's lane schedule; bench run ``test=workload``
+     - bench runs ``test=workload`` and ``test=wrap``, every decision byte
+       and STATUS against the model
    * - DR10
      - A two-entry write skid overflowed on a legal burst to one lane, and a
        stall from a lane 2 mm away arrived four cycles late.
      - minor
      - Four-entry write FIFO, ring reads 26 cycles apart, drop and count when
        full. The stream never stalls on a lane.
-     - bench run ``test=bursts``: bursts to one lane, drop counter read back
+     - bench run ``test=lanes``: bursts of 4, 12 and 14 beats to an idle lane
+       drop beats 8, 10, 12 and 14 exactly (DROPS read back), and the next
+       payload's load frames read burst samples; ``test=counters``: DROPS
+       saturates at 0xFFFF on a flood of a disabled lane
    * - DR11
      - Macros flush with the die edge left unused port-1 inputs unreachable.
      - minor
@@ -131,8 +149,8 @@ run marked *not run yet* is planned and has not produced a result.
      - Every change whose shorter way round crosses the boundary skips one
        release (upward) or releases two (downward). A change of four steps
        takes the way that does not cross.
-     - bench run ``test=wrap``, whose drift makes the model change over two
-       and three steps
+     - bench run ``test=wrap``, where the model steps from 7 to 0 and from 0
+       to 7 sixteen times each and every packet is exact
    * - DR15
      - Frames started two samples before the start mark gave the first
        payload symbol no earlier phase, so N payload symbols gave N - 1
@@ -141,7 +159,8 @@ run marked *not run yet* is planned and has not produced a result.
      - The start flag marks the first payload symbol. A reference frame four
        samples earlier stores the reference symbol's phases and releases
        nothing.
-     - every bench run; the model's decisions against the transmitted bits
+     - every bench run; the case generator prints the model's bit errors
+       against the transmitted bits for each run
    * - DR16
      - ``axil_rst_n`` alone, asserting just before a core clock edge, cleared
        the hand-off asynchronously, so a write to a running lane's register
@@ -151,20 +170,24 @@ run marked *not run yet* is planned and has not produced a result.
        synchronously, from a reset whose assertion is synchronized in their
        own domain. The minimum reset length includes that delay.
      - bench run ``test=resets``, which asserts ``axil_rst_n`` in each cycle
-       of a write and checks every register afterwards
+       of a write and a read and checks HYP_CTRL and every register
+       afterwards
    * - DR17
      - Nothing said what a lane does when its decision FIFO is full, so
        decisions could vanish and TLAST be lost under a long TREADY stall.
      - serious
      - A frame starts only when the lane holds credits for three FIFO
        entries. The ring absorbs the wait, about 120 symbol periods.
-     - bench run ``test=stall``: a stall that fills the FIFO, and one that
-       fills the ring
+     - bench run ``test=stall``: TREADY low for 120 symbol periods (the FIFOs
+       fill and nothing is lost) and for 150 (lanes 0 to 3 fill their
+       rings, drop, abort and count it), then exact packets
    * - DR18
      - A dropped sample that carried the payload end left the packet open,
        and the next start joined two packets.
      - serious
      - A sample dropped during a payload aborts it. The packet ends with
        TLAST and TUSER, and samples are passed over until the next start.
-     - bench run ``test=stall`` (ring full) and ``test=bursts`` (FIFO full
-       inside a payload)
+     - bench runs ``test=stall`` (ring full), ``test=lanes`` (a start flag
+       before the end flag, and a drop while a start waits: the payload
+       before it ends whole and the waiting one ends at once with TLAST and
+       TUSER) and ``test=mixed`` (start flags that cut payloads)

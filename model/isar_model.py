@@ -2,6 +2,7 @@
 """Isar-Demod reference model."""
 
 import argparse
+import bisect
 import math
 import sys
 
@@ -15,6 +16,9 @@ WINDOW_METRIC_MAX = 4095
 HYPOTHESES = 8
 HISTORY = 6
 SYMBOL_SAMPLES = 4
+RELEASE_DELAY = 8
+START_GUARD = 10
+MIN_START_SPACING = 48
 
 # residual step, offset, points and log2 of the step by modulation
 GRID = {
@@ -36,6 +40,19 @@ DPSK8_BITS = {
     0: (0, 0, 0), 1: (0, 0, 1), 2: (0, 1, 1), 3: (0, 1, 0),
     4: (1, 1, 0), 5: (1, 1, 1), 6: (1, 0, 1), 7: (1, 0, 0),
 }
+
+# Lane timing in sample periods, with the samples arriving at line rate: a
+# frame or flush step lasts one symbol, and its releases reach the packer
+# about 157 cycles after it starts. Events closer than TIMING_SLACK to a
+# boundary that decides an outcome are refused as timing-dependent.
+STEP_TIME = 4
+RELEASE_TIME = 6
+TIMING_SLACK = 3
+WAIT_SLACK = 16
+
+
+class TimingError(ValueError):
+    """The stimulus puts an event where the outcome depends on exact timing."""
 
 
 # sample words
@@ -127,9 +144,6 @@ class WindowState:
         self.decisions = []
         self.fill = 0
 
-    def clear(self):
-        self.fill = 0
-
 
 class Decision:
     def __init__(self, code, metric, ref_phase):
@@ -205,49 +219,100 @@ def metric_update(metric, valid, window_metric, leak):
     return min(m - (m >> leak) + window_metric, METRIC_MAX)
 
 
+def best_hypothesis(metrics):
+    return max(range(HYPOTHESES), key=lambda h: (metrics[h], -h))
+
+
+def step_toward(current, target):
+    """One step from current toward target, the shorter way, up at four."""
+    distance = (target - current) % HYPOTHESES
+    if distance == 0:
+        return current
+    if distance <= HYPOTHESES // 2:
+        return (current + 1) % HYPOTHESES
+    return (current - 1) % HYPOTHESES
+
+
 def hyp_select(current, metrics):
     """Return the new current hypothesis after a frame's eight writes."""
-    best = max(range(HYPOTHESES), key=lambda h: (metrics[h], -h))
-    return best if metrics[best] > metrics[current] else current
+    best = best_hypothesis(metrics)
+    if metrics[best] > metrics[current]:
+        return step_toward(current, best)
+    return current
 
 
 def crossing(old, new):
-    """Classify a change as 'up', 'down' or None (no 7/0 crossing)."""
-    difference = (new - old) % HYPOTHESES
-    if 1 <= difference <= 3 and new < old:
+    """Classify a step as 'up' (7 to 0), 'down' (0 to 7) or None."""
+    if old == HYPOTHESES - 1 and new == 0:
         return "up"
-    if 5 <= difference <= 7 and new > old:
+    if old == 0 and new == HYPOTHESES - 1:
         return "down"
     return None
 
 
-def release_indices(old, new, k):
-    """Return the symbol indices released after the selection in frame k."""
-    way = crossing(old, new)
-    if way == "up":
-        return []
-    if way == "down":
-        return [k - 1, k]
-    return [k]
+class Sequencer:
+    """Release pointer, release count and end of one payload."""
+
+    def __init__(self, symbols=None):
+        self.symbols = symbols
+        self.pointer = 1
+        self.count = 0
+
+    def frame(self, k, old, new):
+        """Move the pointer by the step of frame k and return the indices released."""
+        way = crossing(old, new)
+        if way == "up":
+            self.pointer += 1
+        elif way == "down":
+            self.pointer = max(1, self.pointer - 1)
+        released = []
+        while self.pointer <= k - RELEASE_DELAY:
+            if self.symbols is not None and self.count >= self.symbols:
+                break
+            released.append(self.pointer)
+            self.pointer += 1
+            self.count += 1
+        return released
+
+    def more_frames(self, k):
+        """Whether another frame follows frame k."""
+        if self.symbols is None:
+            return True
+        return k - self.pointer + 1 < self.symbols - self.count
+
+    def flush(self):
+        """Return the index that one flush step releases."""
+        index = self.pointer
+        self.pointer += 1
+        self.count += 1
+        return index
+
+    def done(self):
+        return self.symbols is not None and self.count >= self.symbols
 
 
-def hyp_select_step(state, window_metrics, leak, k):
-    """Run one frame of hypothesis selection.
+def release_plan(symbols, steps, frames_limit=4096):
+    """Release schedule of a payload from the hypothesis of each frame.
 
-    state holds 'metrics', 'valid', 'current' and 'words' (h -> {k: word}).
-    window_metrics[h] is (decision code, window metric, ref phase).
-    Returns the list of (h, index) released, before the count limit.
+    steps maps a frame k to the current hypothesis after its selection;
+    frames without an entry keep the previous one. Returns the frames run,
+    the indices released in frames as (k, index) and those of the flush steps.
     """
-    for h in range(HYPOTHESES):
-        code, w, ref = window_metrics[h]
-        state["metrics"][h] = metric_update(
-            state["metrics"][h], state["valid"][h], w, leak)
-        state["valid"][h] = True
-        state["words"][h][k] = (code, state["metrics"][h], ref)
-    old = state["current"]
-    new = hyp_select(old, state["metrics"])
-    state["current"] = new
-    return [(new, index) for index in release_indices(old, new, k)]
+    sequencer = Sequencer(symbols)
+    current = 4
+    in_frames = []
+    k = 0
+    while True:
+        k += 1
+        new = steps.get(k, current)
+        in_frames.extend((k, index) for index in sequencer.frame(k, current, new))
+        current = new
+        if not sequencer.more_frames(k) or k >= frames_limit:
+            break
+    flushed = []
+    while not sequencer.done():
+        flushed.append(sequencer.flush())
+    return k, in_frames, flushed
 
 
 # output packer
@@ -298,7 +363,11 @@ class Entry:
 
 
 class Packet:
-    """One payload as the lane decides it."""
+    """One payload as the lane decides it.
+
+    Positions (start, end, last_sample, idle_sample) index the sample list
+    given to the lane model, dropped samples included.
+    """
 
     def __init__(self, start, mode):
         self.start = start
@@ -309,131 +378,305 @@ class Packet:
         self.beats = []
         self.aborted = False
         self.complete = False
+        self.waited = False
         self.status = None
         self.hypotheses = []
+        self.frames = 0
+        self.flush_steps = 0
         self.last_sample = start
+        self.idle_sample = start
 
 
 class LaneModel:
-    """Decisions of one lane from its accepted samples, in order.
+    """Decisions of one lane from the samples sent to it, in order.
 
-    samples are 32-bit sample words in ring order (the samples that the lane
-    accepted). aborts lists sample positions at which the payload in progress
-    is aborted by a drop or a disable; the frames that read only earlier
-    samples complete. An aborted packet lists the most decisions that the lane
-    can release before its abort entry; the lane may release fewer.
+    samples are 32-bit sample words. drops lists the positions of samples
+    that the lane dropped: they never reach the ring, and each aborts the
+    payload whose frames are still running and a start that waits.
+    restarts lists the positions of the first sample written after a reset
+    or an enable: the lane is cleared before it, aborting what is in
+    progress, and passes over start flags on the ten samples from there.
+
+    An aborted packet lists the most decisions that the lane can release
+    before its abort entry; the lane may release fewer. Outcomes that hang
+    on the lane's exact timing raise TimingError.
+
+    leak is the HYP_CTRL leak, or a function of (start, k, h, position)
+    giving the leak read by hypothesis h's slot in frame k of the payload
+    at start, where position is the sample being sent when the slot starts
+    by the lane's timing above.
     """
 
     def __init__(self, leak=3, trace=None):
         self.leak = leak
         self.trace = trace
+        self.slots = {}
 
-    def run(self, samples, aborts=()):
+    def _leak(self, start, k, h, time):
+        if callable(self.leak):
+            return self.leak(start, k, h, self._position_at(time) + h / 2.0)
+        return self.leak
+
+    def _position_at(self, time):
+        """Sample position written at a ring time, past the end at line rate."""
+        if time < len(self.positions):
+            return self.positions[time]
+        return self.positions[-1] + time - len(self.positions) + 1
+
+    def run(self, samples, drops=(), restarts=(0,), aborts=()):
+        key = (id(samples), tuple(sorted(drops)))
+        if getattr(self, "_cache_key", None) != key:
+            self.slots = {}
+            self._cache_key = key
+        dropped = set(drops)
+        self.positions = [n for n in range(len(samples)) if n not in dropped]
+        self.words = [samples[n] for n in self.positions]
         self.samples = samples
-        abort_positions = sorted(aborts)
-        packets = []
-        starts = [n for n, word in enumerate(samples) if sample_start(word)]
-        index = 0
-        idle_from = 0
-        while index < len(starts):
-            start = starts[index]
-            index += 1
-            if start < idle_from:
-                continue
-            packet = Packet(start, sample_mode(samples[start]))
-            packets.append(packet)
+        ring = self._ring_index
 
-            # find the end flag or what cuts the payload short
+        # events by ring index, a drop or a clear (disable or reset)
+        events = sorted([(ring(n), "drop") for n in dropped]
+                        + [(ring(n), "clear") for n in restarts if n > 0]
+                        + [(ring(n), "clear") for n in aborts])
+        guarded = set()
+        for n in restarts:
+            guarded.update(range(ring(n), ring(n) + START_GUARD))
+        starts = [r for r, word in enumerate(self.words)
+                  if sample_start(word) and r not in guarded]
+
+        packets = []
+        position = 0
+        begin = None
+        waited = False
+        while position < len(starts):
+            start = starts[position]
+            position += 1
+            packet = Packet(self.positions[start], sample_mode(self.words[start]))
+            packet.ring_start = start
+            packet.waited = waited
+            packets.append(packet)
+            if begin is None:
+                begin = start
+
+            # find the end flag, or the start flag that cuts the payload short
             end = None
-            for n in range(start, len(samples)):
-                if n > start and sample_start(samples[n]):
+            for r in range(start, len(self.words)):
+                if r > start and sample_start(self.words[r]) and r not in guarded:
                     break
-                if sample_end(samples[n]):
-                    end = n
+                if sample_end(self.words[r]):
+                    end = r
                     break
-            next_start = starts[index] if index < len(starts) else None
-            limit = len(samples)
-            cut = False
-            if next_start is not None and (end is None or next_start < end):
-                limit = next_start
-                cut = True
-            later = [a for a in abort_positions if a > start]
-            if later and later[0] < limit:
-                limit = later[0]
-                cut = True
-            if end is not None:
-                if (end - start) % SYMBOL_SAMPLES:
-                    raise ValueError("end flag at %d is not a whole number of "
-                                     "symbols after the start at %d" % (end, start))
-                packet.end = end
-                packet.symbols = (end - start) // SYMBOL_SAMPLES + 1
-            self._frames(packet, limit)
+            following = starts[position] if position < len(starts) else None
+            cut = following if following is not None and (end is None or following < end) else None
+            if end is not None and cut is None:
+                packet.end = self.positions[end]
+                if (end - start) % SYMBOL_SAMPLES == 0:
+                    packet.symbols = (end - start) // SYMBOL_SAMPLES + 1
+                elif not any(start < r <= end for r, _ in events):
+                    raise ValueError("end flag at %d is not a whole number of symbols "
+                                     "after the start at %d" % (self.positions[end], packet.start))
+
+            # run the frames with nothing in the way, then place the first event
+            limit = cut if cut is not None else len(self.words)
+            timeline = self._frames(packet, limit, begin, True, record=False)
+            event = next(((r, kind) for r, kind in events if start < r < limit), None)
+            abort_at = None
+            if event is not None:
+                r, kind = event
+                if kind == "drop":
+                    abort_at = self._drop_outcome(packet, timeline, r)
+                else:
+                    abort_at = self._clear_outcome(packet, timeline, r)
+            if abort_at is not None:
+                limit = abort_at
+            timeline = self._frames(packet, limit, begin, abort_at is None, record=True)
             if not packet.complete:
-                packet.aborted = True if cut else None
+                packet.aborted = True if (cut is not None or abort_at is not None) else None
             if packet.aborted:
                 packet.entries.append(Entry(0, packet.mode, True, True))
             packet.beats = pack_packet(packet.entries)
+            begin = None
+            waited = False
+
+            # a start after the end flag waits for idle, and a drop meanwhile aborts it
             if packet.complete:
-                idle_from = start + 1
-                if next_start is not None and next_start - start < 48:
-                    raise ValueError("start flags at %d and %d are closer than "
-                                     "48 samples" % (start, next_start))
+                idle = timeline["idle"]
+                later = idle + TIMING_SLACK
+            elif abort_at is not None and end is not None:
+                idle = later = abort_at
             else:
-                idle_from = limit
+                while position < len(starts) and starts[position] < limit:
+                    position += 1
+                continue
+            if position >= len(starts) or starts[position] >= later:
+                continue
+            waiting = starts[position]
+            if position + 1 < len(starts) and starts[position + 1] - waiting < MIN_START_SPACING:
+                raise ValueError("start flags at %d and %d are closer than %d samples"
+                                 % (self.positions[waiting], self.positions[starts[position + 1]],
+                                    MIN_START_SPACING))
+
+            # The next start flag must find this one begun, or it replaces it.
+            # Spacing the flags 48 samples apart does not ensure that behind a
+            # long payload, so a margin of WAIT_SLACK is asked for here.
+            if position + 1 < len(starts) and starts[position + 1] < max(idle, waiting) + WAIT_SLACK:
+                raise TimingError("start flag at %d may come while the one at %d still waits"
+                                  % (self.positions[starts[position + 1]], self.positions[waiting]))
+            if packet.complete:
+                hit = next(((r, kind) for r, kind in events if waiting < r <= idle + TIMING_SLACK), None)
+            else:
+                hit = (abort_at, event[1])
+            if hit is None:
+                begin = max(idle, waiting)
+                waited = True
+                continue
+            r, kind = hit
+            if kind == "clear" or (packet.complete and r > idle - TIMING_SLACK):
+                raise TimingError("event at ring index %d meets the start that waits at %d"
+                                  % (r, self.positions[waiting]))
+            lost = Packet(self.positions[waiting], sample_mode(self.words[waiting]))
+            lost.ring_start = waiting
+            lost.waited = True
+            lost.aborted = True
+            lost.entries.append(Entry(0, lost.mode, True, True))
+            lost.beats = pack_packet(lost.entries)
+            lost.last_sample = lost.idle_sample = self.positions[min(r, len(self.positions) - 1)]
+            packets.append(lost)
+            position += 1
+            while position < len(starts) and starts[position] < r:
+                position += 1
         return packets
 
-    def _iq(self, position):
-        if position < 0 or position >= len(self.samples):
-            raise IndexError("sample %d is outside the stream" % position)
-        return sample_iq(self.samples[position])
+    def _ring_index(self, position):
+        return bisect.bisect_left(self.positions, position)
 
-    def _frames(self, packet, limit):
-        start = packet.start
-        mode = packet.mode
-        windows = [WindowState() for _ in range(HYPOTHESES)]
-        state = {
-            "metrics": [0] * HYPOTHESES,
-            "valid": [False] * HYPOTHESES,
-            "current": 4,
-            "words": [dict() for _ in range(HYPOTHESES)],
-        }
-        count = 0
-        last_word = None
-        k = 0
-        while True:
-            base = start - 6 + 4 * k
-            if base + 11 >= limit:
-                return
+    def _drop_outcome(self, packet, timeline, r):
+        """Ring limit that a drop at ring index r sets for the payload, or None."""
+        last = timeline["last_frame"]
+        if last is None or not timeline["complete"] or r <= last - TIMING_SLACK:
+            return r
+        if r <= last + STEP_TIME + TIMING_SLACK:
+            raise TimingError("drop at ring index %d meets the last frame of the payload "
+                              "at %d" % (r, packet.start))
+        return None
+
+    def _clear_outcome(self, packet, timeline, r):
+        """Ring limit that a clear at ring index r sets for the payload, or None."""
+        idle = timeline["idle"]
+        if not timeline["complete"] or r <= idle - TIMING_SLACK:
+            return r
+        if r <= idle + TIMING_SLACK:
+            raise TimingError("clear at ring index %d meets the end of the payload at %d"
+                              % (r, packet.start))
+        return None
+
+    def _iq(self, r):
+        if r < 0 or r >= len(self.words):
+            raise IndexError("ring sample %d is outside the stream" % r)
+        return sample_iq(self.words[r])
+
+    def _slots(self, start, k, mode):
+        """Slot results of frame k, computed once for every leak."""
+        if start not in self.slots:
+            self.slots[start] = ([WindowState() for _ in range(HYPOTHESES)], [])
+        windows, frames = self.slots[start]
+        while len(frames) <= k:
+            base = start - 6 + 4 * len(frames)
             window = [self._iq(base - 4 + n) for n in range(16)]
-            packet.last_sample = base + 11
             results = []
             for h in range(HYPOTHESES):
                 i, q = interpolate(window, h)
                 phase = cordic_phase(i, q)
                 decision = window_search(windows[h], phase, mode)
-                if decision is not None:
-                    results.append((decision.code, decision.metric, decision.ref_phase))
-                if self.trace is not None:
-                    self.trace.append(("slot", start, k, h, i, q, phase, decision))
+                results.append((i, q, phase, decision))
+            frames.append(results)
+        return frames[k]
+
+    def _frames(self, packet, limit, begin, may_end, record):
+        """Run the payload's frames below the ring limit; return its timeline.
+
+        may_end is false for a payload known to be aborted: its frames run
+        as far as their samples allow, which bounds its releases, and no
+        flush step follows.
+        """
+        start = packet.ring_start
+        mode = packet.mode
+        metrics = [0] * HYPOTHESES
+        valid = [False] * HYPOTHESES
+        current = 4
+        words = [dict() for _ in range(HYPOTHESES)]
+        sequencer = Sequencer(packet.symbols)
+        entries = []
+        hypotheses = []
+        last_word = None
+        time = None
+        last_need = start
+        last_k = -4
+        ended = False
+        k = -3
+        while True:
+            need = start - 6 + 4 * k + 11
+            if need >= limit or need >= len(self.words):
+                break
+            time = max(begin, need) if time is None else max(time + STEP_TIME, need)
+            last_need = need
+            last_k = k
+            if k >= 0:
+                results = self._slots(start, k, mode)
+                if self.trace is not None and record:
+                    for h, (i, q, phase, decision) in enumerate(results):
+                        self.trace.append(("slot", packet.start, k, h, i, q, phase, decision))
             if k >= 1:
-                released = hyp_select_step(state, results, self.leak, k)
-                packet.hypotheses.append(state["current"])
-                if self.trace is not None:
-                    self.trace.append(("select", start, k, list(state["metrics"]),
-                                       state["current"], released))
-                for h, symbol in released:
-                    if packet.symbols is not None and count >= packet.symbols:
-                        break
-                    code, _, ref = state["words"][h][symbol]
-                    count += 1
-                    last = packet.symbols is not None and count == packet.symbols
-                    packet.entries.append(Entry(code, mode, last, False))
+                for h in range(HYPOTHESES):
+                    decision = results[h][3]
+                    leak = self._leak(packet.start, k, h, time)
+                    metrics[h] = metric_update(metrics[h], valid[h], decision.metric, leak)
+                    valid[h] = True
+                    words[h][k] = (decision.code, decision.ref_phase)
+                old = current
+                current = hyp_select(old, metrics)
+                hypotheses.append(current)
+                released = sequencer.frame(k, old, current)
+                for index in released:
+                    code, ref = words[current][index]
+                    last = sequencer.symbols is not None and len(entries) + 1 == sequencer.symbols
+                    entries.append(Entry(code, mode, last, False))
                     last_word = (code, ref)
-                if packet.symbols is not None and count >= packet.symbols:
-                    packet.complete = True
-                    packet.status = (state["current"], last_word[1] & 0x3FF)
-                    return
+                if self.trace is not None and record:
+                    self.trace.append(("select", packet.start, k, list(metrics), best_hypothesis(metrics),
+                                       old, current, sequencer.pointer, released))
+            if k >= 1 and not sequencer.more_frames(k):
+                ended = True
+                break
             k += 1
+
+        # flush steps
+        flush = 0
+        complete = ended and may_end
+        if complete:
+            while not sequencer.done():
+                index = sequencer.flush()
+                flush += 1
+                code, ref = words[current][index]
+                last = len(entries) + 1 == sequencer.symbols
+                entries.append(Entry(code, mode, last, False))
+                last_word = (code, ref)
+                if self.trace is not None and record:
+                    self.trace.append(("flush", packet.start, flush, current, index))
+        timeline = {"last_frame": time, "complete": complete,
+                    "idle": time + STEP_TIME * flush + RELEASE_TIME if complete else None}
+        if record:
+            packet.entries = entries
+            packet.hypotheses = hypotheses
+            packet.frames = max(0, last_k)
+            packet.flush_steps = flush
+            packet.complete = complete
+            packet.last_sample = self.positions[min(last_need, len(self.positions) - 1)]
+            packet.idle_sample = packet.last_sample
+            if complete:
+                packet.status = (current, last_word[1] & 0x3FF)
+                packet.idle_sample = self.positions[min(timeline["idle"], len(self.positions) - 1)]
+        return timeline
 
 
 def status_word(status):
@@ -470,6 +713,10 @@ def _noiseless_lane(codes, mode, phase0=100, amplitude=1500, lead=24, tail=40):
             end = symbol == reference + len(codes) and n == 2
             words.append(sample_word(i, q, start, mode, end))
     return words
+
+
+def _decided(packet):
+    return [entry.code for entry in packet.entries if not entry.abort]
 
 
 def self_test():
@@ -539,16 +786,42 @@ def self_test():
     _check(metric_update(1000, True, 50, 3) == 1000 - 125 + 50, "leak 3")
     _check(metric_update(1000, True, 50, 0) == 50, "leak 0 keeps only the window metric")
     _check(metric_update(METRIC_MAX, True, 4095, 7) == METRIC_MAX, "saturates at 2^19 - 1")
-    _check(hyp_select(4, [5, 9, 9, 0, 8, 0, 0, 0]) == 1, "lowest index among equal best")
+    _check(hyp_select(4, [5, 9, 9, 0, 8, 0, 0, 0]) == 3,
+           "best 1 of equal 1 and 2: one step down from 4 to 3")
     _check(hyp_select(4, [5, 9, 9, 0, 9, 0, 0, 0]) == 4, "equal metric keeps the current one")
-    _check([crossing(6, 0), crossing(7, 1), crossing(5, 0)] == ["up"] * 3,
-           "6 to 0, 7 to 1 and 5 to 0 cross upward")
-    _check([crossing(0, 6), crossing(1, 7), crossing(0, 5)] == ["down"] * 3,
-           "0 to 6, 1 to 7 and 0 to 5 cross downward")
-    _check([crossing(4, 0), crossing(0, 4), crossing(5, 1), crossing(2, 6)] == [None] * 4,
-           "changes of four steps do not cross")
-    _check(release_indices(7, 0, 9) == [] and release_indices(0, 7, 9) == [8, 9],
-           "release after crossings")
+    _check(hyp_select(4, [0, 0, 0, 0, 1, 0, 0, 9]) == 5, "best 7: one step up from 4 to 5")
+    _check(hyp_select(4, [9, 0, 0, 0, 1, 0, 0, 0]) == 5, "best four steps away: one step up")
+    _check(hyp_select(7, [0, 0, 9, 0, 0, 0, 0, 1]) == 0, "best 2 from 7: up across the wrap to 0")
+    _check(hyp_select(1, [0, 1, 0, 0, 0, 9, 0, 0]) == 2, "best 5 from 1, four away: up to 2")
+    _check(hyp_select(0, [1, 0, 0, 0, 0, 9, 0, 0]) == 7, "best 5 from 0: down across the wrap to 7")
+    _check([crossing(7, 0), crossing(0, 7), crossing(6, 7), crossing(1, 0)] == ["up", "down", None, None],
+           "only 7 to 0 and 0 to 7 cross the wrap")
+
+    print("release and payload end")
+    frames, in_frames, flushed = release_plan(20, {})
+    _check(frames == 20 and in_frames == [(k, k - 8) for k in range(9, 21)]
+           and flushed == list(range(13, 21)),
+           "N = 20 without steps: frames 1 to 20 release 1 to 12, eight flush steps 13 to 20")
+    frames, in_frames, flushed = release_plan(20, {11: 7, 12: 0})
+    _check(frames == 21 and [index for k, index in in_frames if k == 12] == []
+           and [index for _, index in in_frames] == list(range(1, 4)) + list(range(5, 14))
+           and flushed == list(range(14, 22)),
+           "N = 20, step 7 to 0 in frame 12: nothing then, one more frame, flush 14 to 21")
+    frames, in_frames, flushed = release_plan(20, {11: 0, 12: 7})
+    _check(frames == 19 and [index for k, index in in_frames if k == 12] == [3, 4]
+           and len(in_frames) + len(flushed) == 20 and flushed == list(range(12, 20)),
+           "N = 20, step 0 to 7 in frame 12: 3 and 4 then, frames end at 19, flush 12 to 19")
+    frames, in_frames, flushed = release_plan(20, {2: 0, 3: 7})
+    _check(frames == 20 and in_frames[0] == (9, 1) and flushed == list(range(13, 21)),
+           "step 0 to 7 before any release keeps the pointer at 1")
+    frames, in_frames, flushed = release_plan(3, {})
+    _check(frames == 3 and in_frames == [] and flushed == [1, 2, 3],
+           "N = 3: three frames, released by three flush steps")
+    frames, in_frames, flushed = release_plan(5, {4: 7, 5: 0})
+    _check(frames == 6 and in_frames == [] and flushed == [2, 3, 4, 5, 6],
+           "N = 5 with a step 7 to 0 in frame 5: one more frame, flush 2 to 6")
+    frames, in_frames, flushed = release_plan(1, {})
+    _check(frames == 1 and flushed == [1], "N = 1: one frame and one flush step")
 
     print("packer")
     _check(code_to_bits(2, DPSK8) == [0, 1, 1] and code_to_bits(7, DQPSK) == [1, 0],
@@ -564,16 +837,15 @@ def self_test():
     print("lane")
     import random
     generator = random.Random(5)
-    for mode, symbols in ((DPSK8, 40), (DQPSK, 25), (DPSK8, 1), (DQPSK, 5), (DPSK8, 33)):
+    for mode, symbols in ((DPSK8, 40), (DQPSK, 25), (DPSK8, 1), (DQPSK, 5), (DPSK8, 8), (DPSK8, 33)):
         if mode == DPSK8:
             codes = [generator.randrange(8) for _ in range(symbols)]
         else:
             codes = [generator.choice((1, 3, 5, 7)) for _ in range(symbols)]
         words = _noiseless_lane(codes, mode)
         packets = LaneModel(3).run(words)
-        decided = [entry.code for entry in packets[0].entries]
-        if len(packets) != 1 or not packets[0].complete or decided != codes:
-            raise AssertionError("noiseless lane of %d symbols gave %s" % (symbols, decided))
+        if len(packets) != 1 or not packets[0].complete or _decided(packets[0]) != codes:
+            raise AssertionError("noiseless lane of %d symbols gave %s" % (symbols, _decided(packets[0])))
         expected = []
         for code in codes:
             expected.extend(code_to_bits(code, mode))
@@ -582,18 +854,81 @@ def self_test():
             bits.extend((value >> n) & 1 for n in range(8))
         if bits[:len(expected)] != expected or any(bits[len(expected):]):
             raise AssertionError("packed bits differ for %d symbols" % symbols)
-        _check(True, "noiseless %s payload of %d symbols decides exactly"
-               % ("8DPSK" if mode else "pi/4-DQPSK", symbols))
-    words = _noiseless_lane([1, 2, 3, 4, 5, 6, 7, 0] * 4, DPSK8)
+        _check(packets[0].frames == symbols and packets[0].flush_steps == min(symbols, 8),
+               "noiseless %s payload of %d symbols decides exactly in %d frames and %d flush steps"
+               % ("8DPSK" if mode else "pi/4-DQPSK", symbols, symbols, min(symbols, 8)))
+    codes = [1, 2, 3, 4, 5, 6, 7, 0] * 4
+    words = _noiseless_lane(codes, DPSK8)
+    first = next(n for n, word in enumerate(words) if sample_start(word))
     cut = list(words)
-    first = next(n for n, word in enumerate(cut) if sample_start(word))
     cut[first + 60] |= 1 << 24
     packets = LaneModel(3).run(cut)
     _check(packets[0].aborted and packets[0].entries[-1].abort
-           and len(packets[0].entries) == 14,
-           "a start flag 15 symbols in aborts the payload after at most 13 decisions")
+           and _decided(packets[0]) == codes[:len(_decided(packets[0]))]
+           and len(_decided(packets[0])) == 5,
+           "a start flag 15 symbols in aborts the payload after at most 5 decisions")
     _check(packets[1].start == first + 60 and packets[1].complete,
            "the start flag that aborts begins the next payload")
+
+    print("start guard")
+    codes = [3, 1, 4, 1, 5, 2, 6]
+    words = _noiseless_lane(codes, DPSK8, lead=40)
+    first = next(n for n, word in enumerate(words) if sample_start(word))
+    packets = LaneModel(3).run(words[first - 9:])
+    _check(packets == [], "start flag on the tenth sample written after the enable is passed over")
+    packets = LaneModel(3).run(words[first - 10:])
+    _check(len(packets) == 1 and _decided(packets[0]) == codes,
+           "start flag on the eleventh sample written is taken and decides exactly")
+    packets = LaneModel(3).run(words, restarts=(0, first - 5))
+    _check(packets == [], "an enable five samples before the start flag passes it over")
+
+    print("drops and waiting starts")
+    codes = [generator.randrange(8) for _ in range(30)]
+    words = _noiseless_lane(codes, DPSK8, lead=24, tail=120)
+    first = next(n for n, word in enumerate(words) if sample_start(word))
+    packets = LaneModel(3).run(words, drops=[first + 40])
+    decided = _decided(packets[0])
+    _check(packets[0].aborted and len(decided) <= 30 and decided == codes[:len(decided)],
+           "a drop ten symbols in aborts the payload with a prefix of its decisions")
+    # frames lag the samples by 7, so the last frame (k = 30) starts at s + 132
+    packets = LaneModel(3).run(words, drops=[first + 150])
+    _check(len(packets) == 1 and packets[0].complete and _decided(packets[0]) == codes,
+           "a drop during the flush steps leaves the payload whole")
+    try:
+        LaneModel(3).run(words, drops=[first + 134])
+        raise AssertionError("a drop on the last frame was not refused")
+    except TimingError:
+        _check(True, "a drop on the last frame is refused as timing-dependent")
+    later = [5, 5, 2, 7, 0, 1, 3, 3, 6, 4, 2, 1]
+    second = _noiseless_lane(later, DPSK8, lead=0, tail=80)
+    end = next(n for n, word in enumerate(words) if sample_end(word))
+    spliced = words[:end + 20] + second
+    waiting = end + 26
+    packets = LaneModel(3).run(spliced)
+    _check(len(packets) == 2 and packets[1].start == waiting and packets[1].waited
+           and packets[1].complete and _decided(packets[1]) == later,
+           "a start flag 26 samples after the end flag waits, then decides exactly")
+    packets = LaneModel(3).run(spliced, drops=[waiting + 8])
+    _check(len(packets) == 2 and packets[0].complete and _decided(packets[0]) == codes
+           and packets[1].waited and packets[1].beats == [(0, True, True)],
+           "a drop while the start waits leaves the payload whole and aborts the waiting one")
+    spliced = words[:end + 2] + second
+    waiting = end + 8
+    packets = LaneModel(3).run(spliced, drops=[waiting + 2])
+    _check(len(packets) == 2 and packets[0].aborted and packets[1].waited
+           and packets[1].beats == [(0, True, True)],
+           "a drop in the last frames, with a start waiting, aborts both")
+    packets = LaneModel(3).run(spliced)
+    _check(len(packets) == 2 and packets[0].complete and packets[1].complete
+           and _decided(packets[1]) == later,
+           "without the drop both payloads decide exactly")
+    third = _noiseless_lane([1, 2], DPSK8, lead=0, tail=80)
+    chained = spliced[:waiting + 48 - 6] + third
+    try:
+        LaneModel(3).run(chained)
+        raise AssertionError("a start flag behind one that waits was not refused")
+    except TimingError:
+        _check(True, "a start flag 48 samples after one that waits behind a long payload is refused")
     print("SELF-TEST PASS")
 
 
@@ -608,23 +943,29 @@ def read_words(path):
     return words
 
 
-def print_lane(words, leak, trace):
+def print_lane(words, leak, trace, drops=(), restarts=(0,)):
     records = [] if trace else None
-    packets = LaneModel(leak, records).run(words)
+    packets = LaneModel(leak, records).run(words, drops=drops, restarts=restarts)
     for record in records or []:
         if record[0] == "slot":
             _, start, k, h, i, q, phase, decision = record
             print("slot   s=%d k=%d h=%d I=%d Q=%d phase=%d %s"
                   % (start, k, h, i, q, phase, decision))
+        elif record[0] == "select":
+            _, start, k, metrics, best, old, new, pointer, released = record
+            print("select s=%d k=%d metrics=%s best=%d current=%d->%d%s pointer=%d released=%s"
+                  % (start, k, metrics, best, old, new,
+                     " (%s)" % crossing(old, new) if crossing(old, new) else "",
+                     pointer, released))
         else:
-            _, start, k, metrics, current, released = record
-            print("select s=%d k=%d metrics=%s current=%d released=%s"
-                  % (start, k, metrics, current, released))
+            _, start, step, current, index = record
+            print("flush  s=%d step=%d current=%d released=[%d]" % (start, step, current, index))
     for packet in packets:
         state = "complete" if packet.complete else (
             "aborted" if packet.aborted else "incomplete")
-        print("packet start=%d symbols=%s mode=%d %s" % (
-            packet.start, packet.symbols, packet.mode, state))
+        print("packet start=%d symbols=%s mode=%d %s frames=%d flush=%d%s" % (
+            packet.start, packet.symbols, packet.mode, state, packet.frames,
+            packet.flush_steps, " (waited)" if packet.waited else ""))
         print("  codes  " + " ".join(str(entry.code) for entry in packet.entries
                                      if not entry.abort))
         print("  bytes  " + " ".join("%02x%s%s" % (value, "L" if last else "",
@@ -641,13 +982,17 @@ def main():
     parser.add_argument("--lane", metavar="FILE",
                         help="decide one lane's sample words (hex, one a line)")
     parser.add_argument("--leak", type=int, default=3, help="leak L from HYP_CTRL")
+    parser.add_argument("--drop", type=int, action="append", default=[], metavar="N",
+                        help="sample N of the file was dropped (repeatable)")
+    parser.add_argument("--enable", type=int, action="append", default=[], metavar="N",
+                        help="sample N is the first written after an enable (repeatable)")
     parser.add_argument("--trace", action="store_true",
-                        help="print every slot and selection")
+                        help="print every slot, selection and flush step")
     args = parser.parse_args()
     if args.self_test:
         self_test()
     elif args.lane:
-        print_lane(read_words(args.lane), args.leak, args.trace)
+        print_lane(read_words(args.lane), args.leak, args.trace, args.drop, [0] + args.enable)
     else:
         parser.print_help()
     return 0
