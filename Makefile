@@ -17,7 +17,8 @@ export FLOW_DIR
 export FLOW_NETLIST := $(NETLIST)
 export FLOW_CELL_AREA
 
-.PHONY: all synth floorplan pdn place placed timing picture check check-selftest early clean FORCE
+.PHONY: all synth floorplan pdn place placed flow netlist timing picture check check-selftest early flow-reports \
+	check-flow check-flow-selftest equivalence gds ci ci-signoff signoff clean FORCE
 all: placed timing check
 
 # Rebuild a stage only when the content of its inputs changes. Each stage
@@ -82,8 +83,34 @@ $(FLOW_DIR)/detail_place.digest: $(FLOW_DIR)/repair.odb flow/detail_place.tcl $(
 
 $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.digest
 	$(call layout,flow/$*.tcl,$(FLOW_DIR)/$*.log)
+	@test -s $@ || { echo "flow/$*.tcl saved no $@"; exit 1; }
 
 $(FLOW_DIR)/placed.def: $(FLOW_DIR)/detail_place.odb
+
+# Stages after detailed placement, as script:database
+# Each joins the flow once its script exists, and reads the database of the
+# stage before it. LAST_STAGE is the database of the furthest one, which
+# the flow checks, the netlist of the layout and CI take.
+LATER_STAGES := cts:cts route_global:route_global route_detail:route route_finish:final
+BUILT_STAGES := detail_place:detail_place \
+	$(foreach stage,$(LATER_STAGES),$(if $(wildcard flow/$(firstword $(subst :, ,$(stage))).tcl),$(stage)))
+LAST_STAGE := $(lastword $(subst :, ,$(lastword $(BUILT_STAGES))))
+SDCS := constraints/func.sdc constraints/shift.sdc
+
+# Rules of a later stage: $(1) database before it, $(2) script, $(3) its database
+define later_stage
+$(FLOW_DIR)/$(3).digest: $(FLOW_DIR)/$(1).odb flow/$(2).tcl $(COMMON) $(wildcard flow/route_common.tcl) $(SDCS) FORCE
+	$$(digest)
+
+$(FLOW_DIR)/$(3).odb: $(FLOW_DIR)/$(3).digest
+	$$(call layout,flow/$(2).tcl,$(FLOW_DIR)/$(2).log)
+	@test -s $$@ || { echo "flow/$(2).tcl saved no $$@"; exit 1; }
+endef
+STAGE_DATABASES := $(foreach stage,$(BUILT_STAGES),$(lastword $(subst :, ,$(stage))))
+STAGE_LINKS := $(join $(addsuffix :,$(filter-out $(lastword $(STAGE_DATABASES)),$(STAGE_DATABASES))),$(wordlist 2,9,$(BUILT_STAGES)))
+$(foreach link,$(STAGE_LINKS),$(eval $(call later_stage,$(word 1,$(subst :, ,$(link))),$(word 2,$(subst :, ,$(link))),$(word 3,$(subst :, ,$(link))))))
+
+flow: $(FLOW_DIR)/$(LAST_STAGE).odb $(FLOW_DIR)/placed.def
 
 # Placed timing at the slow corner
 timing: $(FLOW_DIR)/timing/func_summary.txt $(FLOW_DIR)/timing/shift_summary.txt
@@ -102,9 +129,19 @@ picture: runs/placed.png
 runs/placed.png: $(FLOW_DIR)/placed.def flow/picture.tcl
 	$(call picture,$<,$@,$(FLOW_DIR)/picture.log)
 
+# Netlist of the last stage, for the equivalence check
+netlist: $(FLOW_DIR)/layout.v
+
+$(FLOW_DIR)/layout.digest: $(FLOW_DIR)/$(LAST_STAGE).odb scripts/write_netlist.tcl $(COMMON) FORCE
+	$(digest)
+
+$(FLOW_DIR)/layout.v: $(FLOW_DIR)/layout.digest
+	FLOW_STAGE=$(LAST_STAGE) $(call layout,scripts/write_netlist.tcl,$(FLOW_DIR)/layout.log)
+
 # Floorplan and scan targets
 check: $(FLOW_DIR)/placed.def
-	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/placed.def --start $(FLOW_DIR)/floorplan.def --config flow/config.tcl
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/placed.def --start $(FLOW_DIR)/floorplan.def --config flow/config.tcl \
+		--pending signoff/pending
 
 # The check must fail on a floorplan that breaks the plan
 check-selftest:
@@ -113,9 +150,98 @@ check-selftest:
 	then echo "the check passed a bad floorplan"; exit 1; \
 	else grep -c FAIL $(FLOW_DIR)/check_selftest.log | sed 's/^/failures found: /'; fi
 
+# Reports of the last stage
+# Constraints, placement, macros, supplies and wiring, and the slack of
+# each mode at the slow corner. A routed stage is held to the router's
+# last check of it.
+CHECKS_DIR := $(FLOW_DIR)/checks
+CLOCK_TREE := $(if $(filter-out detail_place,$(LAST_STAGE)),1,0)
+ROUTER_REPORT := $(FLOW_DIR)/reports/$(if $(filter final,$(LAST_STAGE)),final_drc.rpt,route_drc_check.rpt)
+
+flow-reports: $(CHECKS_DIR)/written
+
+$(FLOW_DIR)/checks.digest: $(FLOW_DIR)/$(LAST_STAGE).odb scripts/flow_reports.tcl scripts/flow_timing.tcl $(SDCS) $(COMMON) FORCE
+	$(digest)
+
+$(CHECKS_DIR)/written: $(FLOW_DIR)/checks.digest
+	rm -rf $(CHECKS_DIR)
+	mkdir -p $(CHECKS_DIR)
+	FLOW_STAGE=$(LAST_STAGE) FLOW_REPORTS=$(CHECKS_DIR) FLOW_ROUTER_REPORT=$(ROUTER_REPORT) \
+		$(call layout,scripts/flow_reports.tcl,$(CHECKS_DIR)/layout.log)
+	FLOW_STAGE=$(LAST_STAGE) FLOW_REPORTS=$(CHECKS_DIR) FLOW_CLOCK_TREE=$(CLOCK_TREE) FLOW_MODE=func \
+		$(call layout,scripts/flow_timing.tcl,$(CHECKS_DIR)/timing_func.log)
+	FLOW_STAGE=$(LAST_STAGE) FLOW_REPORTS=$(CHECKS_DIR) FLOW_CLOCK_TREE=$(CLOCK_TREE) FLOW_MODE=shift \
+		$(call layout,scripts/flow_timing.tcl,$(CHECKS_DIR)/timing_shift.log)
+	echo $(LAST_STAGE) > $@
+
+# Fail on every fault that signoff/pending does not list
+check-flow: $(CHECKS_DIR)/written
+	python3 scripts/check_flow.py --reports $(CHECKS_DIR) --pending signoff/pending
+
+# The flow check must fail on bad reports, and on exactly their faults
+check-flow-selftest:
+	@echo "checking deliberately bad flow reports, which must fail"
+	@mkdir -p $(FLOW_DIR)
+	@if python3 scripts/check_flow.py --reports tests/cases/flow_bad --pending tests/cases/flow_bad/pending \
+		> $(FLOW_DIR)/check_flow_selftest.log; \
+	then echo "the check passed bad reports"; exit 1; fi
+	@grep -o '\[flow/[^]:]*' $(FLOW_DIR)/check_flow_selftest.log | tr -d '[' | sort | diff - tests/cases/flow_bad/expected \
+		|| { echo "the check missed or added faults of tests/cases/flow_bad"; exit 1; }
+	@grep -c FAIL $(FLOW_DIR)/check_flow_selftest.log | sed 's/^/failures found: /'
+
+# Equivalence of the last netlist and the RTL
+equivalence: $(FLOW_DIR)/layout.v $(SYNTH_DIR)/$(TOP).v
+	$(call equivalence,$(FLOW_DIR)/layout.v,$(SYNTH_DIR)/stages,$(FLOW_DIR)/equivalence,$(RTL_FILES))
+
 # Constraints and taps before routing
+SIGNOFF_JOBS ?= 4
+
 early: $(FLOW_DIR)/placed.def
-	signoff run signoff/$(TOP).toml --early $(FLOW_DIR)/placed.def --out $(FLOW_DIR)/so_early
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --early $(FLOW_DIR)/placed.def --out $(FLOW_DIR)/so_early
+
+# Continuous integration
+# Coverage joins CI_CHECKS at RTL freeze. Every step runs even after one
+# has failed, so that a run shows all that fails, and the target fails at
+# the end if any did.
+CI_CHECKS := lock,design,bench,mutants
+CI_STEPS := ci-signoff flow early check-flow equivalence check check-selftest check-flow-selftest
+
+ci-signoff:
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --only $(CI_CHECKS) --out $(FLOW_DIR)/so_ci
+
+ci:
+	@echo "flow through $(LAST_STAGE)"
+	@failed=""; \
+	for step in $(CI_STEPS); do \
+		start=$$(date +%s); \
+		echo "== $$step"; \
+		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+		echo "== $$step took $$(( $$(date +%s) - start )) s"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "CI failed:$$failed"; exit 1; fi; \
+	echo "CI passed"
+
+# GDS of the final layout
+KIT := $(PDK_ROOT)/sky130A/libs.ref
+GDS := $(FLOW_DIR)/$(TOP).gds
+GDS_LEFS := $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
+	$(foreach sram,$(SRAMS),$(VIEWS_DIR)/$(sram).lef)
+GDS_LAYOUTS := $(KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+
+$(FLOW_DIR)/final.def: $(FLOW_DIR)/final.odb
+
+gds: $(GDS)
+
+$(GDS): $(FLOW_DIR)/final.def flow/gds.py $(VIEWS)
+	klayout -zz -r flow/gds.py -rd def_file=$< -rd out=$@ -rd tech=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
+		-rd lefs="$(abspath $(GDS_LEFS))" -rd layouts="$(GDS_LAYOUTS)" > $(FLOW_DIR)/gds.log 2>&1 \
+		|| { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
+
+# Whole sign-off
+# It reads the final layout of build/flow, which the routing stages and
+# the GDS merge make, so it fails while the flow ends earlier.
+signoff: $(SYNTH_DIR)/$(TOP).v $(FLOW_DIR)/final.def $(GDS) check check-flow equivalence
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(FLOW_DIR)/signoff
 
 clean:
 	rm -rf $(FLOW_DIR)
@@ -123,3 +249,6 @@ clean:
 FORCE:
 
 .SECONDARY:
+
+# Clock tree and routing targets
+-include flow/route.mk

@@ -102,15 +102,10 @@ set_output_delay {*}$control -min 0.0 $control_scan_output
 
 # Resets, east edge
 
-set_input_delay {*}$core -max 4.762 [get_ports rst_n]
-set_input_delay {*}$core -min 0.0 [get_ports rst_n]
-set_input_delay {*}$control -max 9.523 [get_ports axil_rst_n]
-set_input_delay {*}$control -min 0.0 [get_ports axil_rst_n]
-
 # Both resets assert asynchronously and are released through two-flop
-# synchronizers in every domain, so their pins get a bound on wire and buffer
-# delay to the synchronizers instead of a recovery check against the clock
-# tree, and no removal check.
+# synchronizers in every domain. Their pins therefore carry no input delay and
+# get a bound on wire and buffer delay to the synchronizers instead of a
+# recovery check against the clock tree, and no removal check.
 set_max_delay -ignore_clock_latency 9.523 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 

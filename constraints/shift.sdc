@@ -75,15 +75,11 @@ set_output_delay {*}$control -min 0.0 $control_outputs
 
 # Resets, east edge
 
-set_input_delay {*}$core -max 16.0 [get_ports rst_n]
-set_input_delay {*}$core -min 0.0 [get_ports rst_n]
-set_input_delay {*}$control -max 16.0 [get_ports axil_rst_n]
-set_input_delay {*}$control -min 0.0 [get_ports axil_rst_n]
-
 # In shift mode the resets bypass their synchronizers and reach every flop
 # directly. The tester holds them released while it shifts, so they are
 # bounded on wire and buffer delay like the functional pins, with no
-# recovery check against the tree and no removal check.
+# recovery check against the tree and no removal check. Their pins carry no
+# input delay, since they are asynchronous.
 set_max_delay -ignore_clock_latency 40.0 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 

@@ -5,3 +5,13 @@ place-03,69531,detailed placement,-2.821,-59.420,0.519,0.1858,,4.727,,phase_arra
 place-04,69531,detailed placement,-0.178,-0.178,0.557,0.1219,,4.727,,phase_array_names.rst
 place-05,69531,detailed placement,0.147,0.000,0.578,0.1219,,4.727,926451,
 place-06,69573,detailed placement,0.077,0.000,0.542,0.1012,,4.727,927821,
+place-07,69573,detailed placement,0.175,0.000,0.566,0.1012,,4.727,927506,ci_full_size.rst
+cts-01,69573,clock tree,-0.809,-1.394,0.051,,,4.727,958607,clock_tree.rst
+route-01,69573,global route (stopped on overflow),,,,78425,,4.727,958607,global_route_congestion.rst
+route-02,69573,global route (stopped; trial placement with the phase array in the band),-1.357,-3.516,0.051,2162,,4.727,954936,global_route_congestion.rst
+route-03,69573,global route (stopped; trial placement with phase array and write FIFO in the band),-1.191,-3.760,0.050,260,,4.727,945268,global_route_congestion.rst
+route-04,69573,global route (stopped; as route-03 with the demultiplexer at the band end),-1.147,-2.803,0.051,263,,4.727,952963,global_route_congestion.rst
+cts-02,69573,clock tree (leaves of 8 registers),-0.941,-1.858,0.052,,,4.727,957715,clock_tree.rst
+route-05,69573,global route (stopped on overflow),,,,78800,,4.727,957715,global_route_congestion.rst
+cts-03,67360,clock tree (revised RTL of the working tree),-1.097,-1.898,0.050,,,4.563,873607,clock_tree.rst
+route-06,67360,global route (stopped on overflow; revised RTL of the working tree),,,,76083,,4.563,873607,global_route_congestion.rst

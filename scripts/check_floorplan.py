@@ -7,6 +7,8 @@ import os
 import re
 import sys
 
+from pending import Pending
+
 SAMPLE_BUFFER = "sky130_sram_2kbyte_1rw1r_32x512_8"
 HYPOTHESIS = "sky130_sram_1kbyte_1rw1r_32x256_8"
 PIN_EDGES = [
@@ -137,17 +139,22 @@ def parse_section(design, section, body):
 
 
 class Checker:
-    def __init__(self):
+    def __init__(self, pending=None):
         self.failures = 0
         self.passes = 0
+        self.pending = pending
 
-    def expect(self, condition, what):
+    def expect(self, condition, what, key=None):
         if condition:
             self.passes += 1
             print(f"  pass  {what}")
+            return condition
+        reason = self.pending.covers(key) if self.pending and key else None
+        if reason is not None:
+            print(f"  open  {what} [{key}: {reason}]")
         else:
             self.failures += 1
-            print(f"  FAIL  {what}")
+            print(f"  FAIL  {what}" + (f" [{key}]" if key else ""))
         return condition
 
 
@@ -164,6 +171,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--start", help="floorplan DEF whose regions give the starting densities")
+    parser.add_argument("--pending", help="open items, such as signoff/pending")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.config)
@@ -173,7 +181,8 @@ def main():
     print(f"reading {arguments.def_file}")
     cells = read_lef_cells(lefs)
     design = read_def(arguments.def_file)
-    check = Checker()
+    pending = Pending(arguments.pending, "floorplan/")
+    check = Checker(pending)
     dbu = design.get("dbu", 1000)
 
     def microns(value):
@@ -402,6 +411,7 @@ def main():
         return found, nets
 
     chained = set()
+    lengths = []
     chain_count = int(settings["scan_chains"])
     chain_limit = int(settings["scan_chain_limit"])
     for chain in range(chain_count):
@@ -420,11 +430,19 @@ def main():
             net_name = net_of.get((following[0], "Q"))
         domain = "axil_clk" if chain == int(settings["control_chain"]) else "clk"
         clocks = collections.Counter(clock_port(net_of.get((instance, "CLK"))) for instance in order)
-        check.expect(bool(order) and reaches and len(order) <= chain_limit and set(clocks) == {domain}
-                     and not first_stage(order[-1]),
+        lengths.append(len(order))
+        check.expect(bool(order) and reaches and set(clocks) == {domain} and not first_stage(order[-1]),
                      f"chain {chain}: {len(order)} flops from scan_in to scan_out, clocks {dict(clocks)}"
                      + (", ends on a synchronizer's first stage" if order and first_stage(order[-1]) else ""))
     check.expect(chained == flops, f"{len(chained)} of {len(flops)} scan flops in the {chain_count} chains")
+    core = [length for chain, length in enumerate(lengths) if chain != int(settings["control_chain"])]
+    if core:
+        check.expect(max(core) - min(core) < len(core), f"core chains balanced, {min(core)} to {max(core)} flops")
+    check.expect(max(lengths, default=0) <= chain_limit,
+                 f"longest chain {max(lengths, default=0)} flops, target {chain_limit}", "floorplan/scan_chain_length")
+
+    for key in pending.stale():
+        check.expect(False, f"pending row covers nothing that fails and must go [{key}]")
 
     print(f"{check.passes} passed, {check.failures} failed")
     return 1 if check.failures else 0

@@ -1,0 +1,444 @@
+# Isar-Demod clock tree
+
+source flow/route_common.tcl
+
+load_corners detail_place
+load_timing
+
+set block [ord::get_db_block]
+
+proc place_cell {master name x y} {
+    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+    $inst setLocation [dbu $x] [dbu $y]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+# Chain clock buffers through the given points
+# Returns the nets in order, the input net first.
+proc buffer_chain {input points prefix} {
+    global trunk_buffer
+    set block [ord::get_db_block]
+    set nets [list $input]
+    set index 0
+    foreach point $points {
+        lassign $point x y
+        set inst [place_cell $trunk_buffer ${prefix}_buffer_$index $x $y]
+        set net [odb::dbNet_create $block ${prefix}_$index]
+        $net setSigType CLOCK
+        [$inst findITerm A] connect [lindex $nets end]
+        [$inst findITerm X] connect $net
+        lappend nets $net
+        incr index
+    }
+    return $nets
+}
+
+proc points_between {x1 y1 x2 y2 count} {
+    set points {}
+    for {set step 1} {$step <= $count} {incr step} {
+        set share [expr {double($step) / $count}]
+        lappend points [list [expr {$x1 + ($x2 - $x1) * $share}] [expr {$y1 + ($y2 - $y1) * $share}]]
+    }
+    return $points
+}
+
+proc centroid {insts} {
+    set xs [lsort -integer [lmap inst $insts {lindex [$inst getLocation] 0}]]
+    set ys [lsort -integer [lmap inst $insts {lindex [$inst getLocation] 1}]]
+    set middle [expr {[llength $xs] / 2}]
+    list [microns [lindex $xs $middle]] [microns [lindex $ys $middle]]
+}
+
+proc lane_of {name} {
+    global lane_pattern
+    if {[regexp $lane_pattern $name -> lane]} {
+        return $lane
+    }
+    return ""
+}
+
+# Find the lanes, their macros and the middle band
+set die [$block getDieArea]
+set die_middle [expr {[microns [$die yMax]] / 2}]
+set centre_x [expr {[microns [$die xMax]] / 2}]
+set south_top 0.0
+set north_bottom 1e9
+array set lane_macros {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set lane [lane_of [plain_name $inst]]
+    lappend lane_macros($lane) $inst
+    if {[microns [$box yMax]] < $die_middle + 1 && [microns [$box yMin]] < $die_middle} {
+        set south_top [expr {max($south_top, [microns [$box yMax]])}]
+    } else {
+        set north_bottom [expr {min($north_bottom, [microns [$box yMin]])}]
+    }
+}
+set band_y [expr {($south_top + $north_bottom) / 2}]
+set lanes [lsort -integer [array names lane_macros]]
+foreach lane $lanes {
+    set sum 0.0
+    foreach inst $lane_macros($lane) {
+        set box [$inst getBBox]
+        set sum [expr {$sum + [microns [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+    }
+    set lane_x($lane) [expr {$sum / [llength $lane_macros($lane)]}]
+    puts [format "lane %d column at x %.1f um, %.0f um from the centre" $lane $lane_x($lane) [expr {abs($lane_x($lane) - $centre_x)}]]
+}
+puts [format "band middle at y %.1f um" $band_y]
+
+# Take the SRAM clock pins off the gated nets
+# They are hung on the leaves of their lane's tree once it is built, so
+# that they are not balanced as macros against the registers.
+set sram_clocks {}
+foreach lane $lanes {
+    foreach inst $lane_macros($lane) {
+        foreach pin {clk0 clk1} {
+            set iterm [$inst findITerm $pin]
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                error "[$inst getName]/$pin is open"
+            }
+            dict lappend sram_clocks $lane $iterm
+            $iterm disconnect
+        }
+    }
+}
+
+# Find the lane clock gates
+set clock_net [[$block findBTerm clk] getNet]
+array set gates {}
+foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {![string match *sdlclkp* [[$inst getMaster] getName]]} continue
+    set lane [lane_of [plain_name $inst]]
+    if {$lane eq ""} {
+        error "clock gate [$inst getName] belongs to no lane"
+    }
+    set gates($lane) $inst
+    $iterm disconnect
+}
+if {[llength [array names gates]] != [llength $lanes]} {
+    error "found gates for lanes [lsort [array names gates]], expected $lanes"
+}
+
+# Group the free-running core registers
+# Lane registers go to their lane, the demultiplexer and the control units
+# to their own roots, and the rest to the nearest root.
+set groups {}
+set loose {}
+foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    set name [plain_name $inst]
+    set lane [lane_of $name]
+    if {$lane ne ""} {
+        dict lappend groups lane_$lane $iterm
+    } elseif {[string match u_demux.* $name]} {
+        dict lappend groups demux $iterm
+    } elseif {[string match u_packer.* $name] || [string match u_regs.* $name]} {
+        dict lappend groups control $iterm
+    } else {
+        lappend loose $iterm
+    }
+}
+array set root_place {}
+dict for {group iterms} $groups {
+    set root_place($group) [centroid [lmap iterm $iterms {$iterm getInst}]]
+}
+
+# Place each gate in the band at its lane column, beside its lane's root
+foreach lane $lanes {
+    $gates($lane) setLocation [dbu $lane_x($lane)] [dbu [expr {$band_y - 6.0}]]
+    $gates($lane) setPlacementStatus PLACED
+    set root_place(lane_$lane) [list [expr {$lane_x($lane) + 8.0}] [expr {$band_y - 6.0}]]
+}
+foreach iterm $loose {
+    lassign [[$iterm getInst] getLocation] x y
+    set best ""
+    set nearest 1e30
+    foreach group [array names root_place] {
+        lassign $root_place($group) rx ry
+        set distance [expr {abs([microns $x] - $rx) + abs([microns $y] - $ry)}]
+        if {$distance < $nearest} {
+            set nearest $distance
+            set best $group
+        }
+    }
+    dict lappend groups $best $iterm
+}
+
+# Build the trunk from the east pin to the die centre
+# The last trunk buffer drives the wire into the centre, where every branch
+# starts with a buffer of its own.
+set pin_x [microns [[[$block findBTerm clk] getBBox] xMin]]
+set start_x [expr {$pin_x - 20.0}]
+set stages [expr {int(ceil(($start_x - $centre_x) / $trunk_step))}]
+set trunk_points [list [list $start_x $band_y]]
+for {set stage 1} {$stage < $stages} {incr stage} {
+    lappend trunk_points [list [expr {$start_x - ($start_x - $centre_x) * $stage / $stages}] $band_y]
+}
+set trunk_nets [buffer_chain $clock_net $trunk_points clock_trunk]
+set centre_net [lindex $trunk_nets end]
+puts "trunk of [llength $trunk_points] buffers, [format %.0f [expr {$start_x - $centre_x}]] um"
+
+# Branch from the centre to each root
+# Every branch has the same number of stages, so that the short ones differ
+# from the long ones only by wire, and the longest sets the count. The last
+# stage drives the wire to the gate and root without a buffer of its own.
+set longest 0.0
+foreach group [array names root_place] {
+    lassign $root_place($group) x y
+    set longest [expr {max($longest, abs($x - $centre_x) + abs($y - $band_y))}]
+}
+set branch_stages [expr {1 + int(ceil($longest / $branch_step))}]
+puts [format "branches of %d stages, the longest %.0f um" $branch_stages $longest]
+
+proc build_branch {from x y name} {
+    global centre_x band_y branch_stages
+    set points [concat [list [list $centre_x $band_y]] \
+        [lrange [points_between $centre_x $band_y $x $y [expr {$branch_stages - 1}]] 0 end-1]]
+    buffer_chain $from $points $name
+}
+
+set trunk_nets_all [lrange $trunk_nets 1 end]
+set leaf_nets {}
+array set root_net {}
+foreach group [lsort [array names root_place]] {
+    lassign $root_place($group) x y
+    set branch [build_branch $centre_net $x $y clock_branch_$group]
+    set trunk_nets_all [concat $trunk_nets_all [lrange $branch 1 end]]
+    set end_net [lindex $branch end]
+    set root [place_cell $trunk_buffer clock_root_buffer_$group [expr {$x + 4.0}] $y]
+    set net [odb::dbNet_create $block clock_root_$group]
+    $net setSigType CLOCK
+    [$root findITerm A] connect $end_net
+    [$root findITerm X] connect $net
+    set root_net($group) $net
+    lappend leaf_nets $net
+    foreach iterm [dict get $groups $group] {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    if {[regexp {^lane_([0-9]+)$} $group -> lane]} {
+        [$gates($lane) findITerm CLK] connect $end_net
+        lappend leaf_nets [[$gates($lane) findITerm GCLK] getNet]
+    }
+    puts [format "root %-8s at (%.0f %.0f), %d registers" $group $x $y [llength [dict get $groups $group]]]
+}
+
+# Give axil_clk the same trunk, beside the core one
+# Its branch follows the control branch, so that both clocks reach the
+# register block through the same stages.
+set axil_net [[$block findBTerm axil_clk] getNet]
+set axil_sinks [$axil_net getITerms]
+set axil_points [lmap point $trunk_points {list [lindex $point 0] [expr {[lindex $point 1] + $axil_offset}]}]
+set axil_nets [buffer_chain $axil_net $axil_points axil_trunk]
+lassign $root_place(control) control_x control_y
+set axil_x [expr {$control_x + 12.0}]
+set axil_y [expr {$control_y + $axil_offset}]
+set points [concat [list [list $centre_x [expr {$band_y + $axil_offset}]]] \
+    [lrange [points_between $centre_x [expr {$band_y + $axil_offset}] $axil_x $axil_y [expr {$branch_stages - 1}]] 0 end-1]]
+set axil_branch [buffer_chain [lindex $axil_nets end] $points axil_branch]
+set trunk_nets_all [concat $trunk_nets_all [lrange $axil_nets 1 end] [lrange $axil_branch 1 end]]
+set root [place_cell $trunk_buffer axil_root_buffer $axil_x $axil_y]
+set net [odb::dbNet_create $block axil_root]
+$net setSigType CLOCK
+[$root findITerm A] connect [lindex $axil_branch end]
+[$root findITerm X] connect $net
+set root_net(axil) $net
+lappend leaf_nets $net
+foreach iterm $axil_sinks {
+    $iterm disconnect
+    $iterm connect $net
+}
+puts [format "root axil     at (%.0f %.0f), %d registers" $axil_x $axil_y [llength $axil_sinks]]
+
+# Route the trunk at double width and spacing
+# The routing layers of the trunk and branches are set with the clock
+# layers before global routing.
+create_ndr -name clock_trunk -width {met3 *2 met4 *2} -spacing {met3 *2 met4 *2}
+foreach net $trunk_nets_all {
+    if {[string match *_trunk_* [$net getName]]} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+    }
+}
+
+# Legalize the new cells
+set_placement_padding -masters $tie_cell -left 1 -right 1
+adopt_loose_cells
+detailed_placement
+global_connect
+
+# Build the leaf trees below the roots and gates
+# Options that only the layout tool knows, such as its slew aim, come from
+# its make include.
+clock_tree_synthesis -clk_nets [lmap net $leaf_nets {$net getName}] \
+    -buf_list $leaf_buffers -root_buf sky130_fd_sc_hd__clkbuf_16 \
+    -sink_clustering_size $leaf_cluster -apply_ndr none {*}[setting CTS_EXTRA_ARGS ""]
+adopt_loose_cells
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Find the nets of a tree that drive registers
+proc leaf_nets {net} {
+    set found {}
+    set drives_register 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match *clkbuf* $master] || [string match *__buf_* $master]} {
+            set found [concat $found [leaf_nets [[$inst findITerm X] getNet]]]
+        } else {
+            set drives_register 1
+        }
+    }
+    if {$drives_register} {
+        lappend found $net
+    }
+    return $found
+}
+
+proc mean_latency {iterms} {
+    set sum 0.0
+    foreach iterm $iterms {
+        set sum [expr {$sum + [get_property [sta_pin $iterm] arrival_max_rise]}]
+    }
+    expr {$sum / [llength $iterms]}
+}
+
+# Hang each SRAM clock pin on the nearest leaf of its lane's gated tree
+foreach lane $lanes {
+    set leaves [leaf_nets [[$gates($lane) findITerm GCLK] getNet]]
+    foreach iterm [dict get $sram_clocks $lane] {
+        lassign [$iterm getAvgXY] found x y
+        set best ""
+        set nearest 1e30
+        foreach net $leaves {
+            foreach driver [$net getITerms] {
+                if {![$driver isOutputSignal]} continue
+                lassign [[$driver getInst] getLocation] dx dy
+                set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+                if {$distance < $nearest} {
+                    set nearest $distance
+                    set best $net
+                    set place [list $dx $dy]
+                }
+            }
+        }
+        lassign $place dx dy
+        # A port 1 clock pin on the far edge gets a buffer of its own at
+        # the leaf, which keeps the long wire off the registers' leaf.
+        if {[microns $nearest] > $sram_clock_reach} {
+            set name [$best getName]_[[$iterm getMTerm] getName]
+            set buffer [place_cell sky130_fd_sc_hd__clkbuf_4 clock_sram_buffer_$name [microns $dx] [microns $dy]]
+            set net [odb::dbNet_create $block clock_sram_$name]
+            $net setSigType CLOCK
+            [$buffer findITerm A] connect $best
+            [$buffer findITerm X] connect $net
+            set best $net
+        }
+        $iterm connect $best
+        puts [format "%s/%s on %s, %.0f um from its driver" [plain_name [$iterm getInst]] \
+            [[$iterm getMTerm] getName] [$best getName] [microns $nearest]]
+    }
+}
+
+# Balance the groups of registers
+# Each group is delayed at its own entry (the gate's clock pin or the root
+# buffer) until its mean arrival at the slow corner meets the latest group.
+array set entry {}
+array set members {}
+foreach group [array names root_net] {
+    set members($group) [tree_sinks $root_net($group)]
+    if {$group eq "axil"} {
+        set root_cell [$block findInst axil_root_buffer]
+    } else {
+        set root_cell [$block findInst clock_root_buffer_$group]
+    }
+    set entry($group) [$root_cell findITerm A]
+}
+foreach lane $lanes {
+    set members(gated_$lane) [tree_sinks [[$gates($lane) findITerm GCLK] getNet]]
+    set entry(gated_$lane) [$gates($lane) findITerm CLK]
+}
+
+proc group_means {} {
+    global members
+    set means {}
+    foreach group [lsort [array names members]] {
+        dict set means $group [mean_latency $members($group)]
+    }
+    return $means
+}
+
+set means [group_means]
+foreach lane $lanes {
+    set gate_in [get_property [sta_pin [$gates($lane) findITerm CLK]] arrival_max_rise]
+    set gate_out [get_property [sta_pin [$gates($lane) findITerm GCLK]] arrival_max_rise]
+    puts [format "lane %d gate clock at %.3f ns, gate %.3f ns, registers %.3f ns below the gate" $lane $gate_in [expr {$gate_out - $gate_in}] [expr {[dict get $means gated_$lane] - $gate_in}]]
+}
+dict for {group mean} $means {
+    puts [format "before balancing %-9s %5d registers, mean %.3f ns" $group [llength $members($group)] $mean]
+}
+set target [tcl::mathfunc::max {*}[dict values $means]]
+set added 0
+foreach group [lsort [array names members]] {
+    set step 0.2
+    for {set round 0} {$round < 20} {incr round} {
+        set gap [expr {$target - [mean_latency $members($group)]}]
+        if {$gap < max($balance_tolerance, 0.6 * $step)} break
+        set pin [sta_pin $entry($group)]
+        insert_buffer -buffer_cell $delay_buffer -load_pins [get_full_name $pin] \
+            -buffer_name clock_delay_buffer_${group}_$round -net_name clock_delay_${group}_$round
+        estimate_parasitics -placement
+        set step [expr {$gap - ($target - [mean_latency $members($group)])}]
+        incr added
+    }
+}
+puts "$added delay buffers added"
+
+# Keep repair off the trunk and branches
+foreach net $trunk_nets_all {
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            [$iterm getInst] setDoNotTouch 1
+        }
+    }
+}
+dict for {group mean} [group_means] {
+    puts [format "after balancing  %-9s %5d registers, mean %.3f ns" $group [llength $members($group)] $mean]
+}
+
+adopt_loose_cells
+detailed_placement
+
+# Read the constraints again against the built tree
+load_built_timing
+estimate_parasitics -placement
+corner_summary "after the tree"
+
+# Repair setup at the slow corner, then hold at both
+repair_design
+repair_timing -setup -setup_margin $clock_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+adopt_loose_cells
+detailed_placement
+estimate_parasitics -placement
+corner_summary "after repair"
+
+# Report the tree
+set reports $flow_dir/reports
+file mkdir $reports
+report_clock_latency -clock clk -scene slow > $reports/cts_latency_clk.txt
+report_clock_latency -clock axil_clk -scene slow > $reports/cts_latency_axil_clk.txt
+report_clock_skew -clock clk -scene slow > $reports/cts_skew.txt
+report_checks -path_delay max -scene slow -group_path_count 20 -digits 3 > $reports/cts_setup.txt
+report_checks -path_delay min -scene fast -group_path_count 20 -digits 3 > $reports/cts_hold.txt
+report_design_area
+
+save_stage cts 1

@@ -1,0 +1,117 @@
+# Isar-Demod clock tree and routing settings
+
+source flow/common.tcl
+
+# Corners
+set fast_cell_lib $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set sram_libs [list $views_dir/${sample_buffer_master}_TT_1p8V_25C.lib \
+    $views_dir/${hypothesis_master}_TT_1p8V_25C.lib]
+
+# Clock tree
+set trunk_buffer sky130_fd_sc_hd__clkbuf_16
+set trunk_step 1100.0
+set branch_step 900.0
+set axil_offset 20.0
+set leaf_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set leaf_cluster 8
+set sram_clock_reach 150.0
+set delay_buffer sky130_fd_sc_hd__clkbuf_2
+set balance_tolerance 0.05
+set trunk_layers met3-met4
+set insertion_limit 4.5
+set skew_limit 0.7
+set gate_budget 1.8
+set leaf_budget 1.7
+
+# Timing repair after the tree
+set hold_margin 0.05
+set clock_setup_margin 0.0
+
+# Routing
+set layer_adjustments {met1 0.45 met2 0.35 met3 0.15 met4 0.10}
+set route_threads 8
+set route_seed 0
+set route_iterations 64
+set extraction_rules $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+set antenna_margin 30
+set diode_cell sky130_fd_sc_hd__diode_2
+set tie_cell sky130_fd_sc_hd__conb_1
+set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
+# Read both corners and a stage
+# The SRAMs have a typical view only, which stands in at both corners with
+# the derate that the constraints give it.
+proc load_corners {stage} {
+    global tech_lef cell_lef sram_lefs slow_libs fast_cell_lib sram_libs flow_dir
+    define_corners slow fast
+    read_lef $tech_lef
+    read_lef $cell_lef
+    foreach lef $sram_lefs {
+        read_lef $lef
+    }
+    foreach lib $slow_libs {
+        read_liberty -corner slow $lib
+    }
+    foreach lib [concat [list $fast_cell_lib] $sram_libs] {
+        read_liberty -corner fast $lib
+    }
+    read_db $flow_dir/$stage.odb
+}
+
+# Read the constraints once the tree stands
+# The port delays count from the mean arrival of the tree, so the SDC is
+# read again whenever the tree changes.
+proc load_built_timing {{sdc ""}} {
+    set ::clock_tree_built 1
+    load_timing $sdc
+}
+
+# Collect the register pins below a clock net, through the tree's buffers
+proc tree_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match *clkbuf* $master] || [string match *__buf_* $master]} {
+            set sinks [concat $sinks [tree_sinks [[$inst findITerm X] getNet]]]
+        } elseif {![[$inst getMaster] isBlock]} {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+proc sta_pin {iterm} {
+    get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# Count the markers of a router report
+proc marker_count {report} {
+    if {![file exists $report]} {
+        error "no router report $report"
+    }
+    set count 0
+    set file [open $report]
+    while {[gets $file line] >= 0} {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr count
+        }
+    }
+    close $file
+    return $count
+}
+
+proc worst_slack {side scene} {
+    set paths [find_timing_paths -path_delay $side -scenes $scene -sort_by_slack -group_path_count 1]
+    if {![llength $paths]} {
+        error "no $side paths at $scene"
+    }
+    get_property [lindex $paths 0] slack
+}
+
+proc corner_summary {label} {
+    set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+    puts [format "%-24s setup slow %7.3f ns  tns %9.3f ns  hold slow %7.3f ns  hold fast %7.3f ns" $label \
+        [worst_slack max slow] $tns [worst_slack min slow] [worst_slack min fast]]
+}

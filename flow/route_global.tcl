@@ -1,0 +1,98 @@
+# Isar-Demod global routing
+
+source flow/route_common.tcl
+
+load_corners cts
+load_built_timing
+
+set block [ord::get_db_block]
+set reports $flow_dir/reports
+file mkdir $reports
+
+# Check that every SRAM input is tied or driven
+# Port 1 is unused, and the RTL ties its inputs, so an open pin here means
+# that a tie was lost on the way.
+set open_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+            lappend open_pins "[plain_name $inst]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+if {[llength $open_pins]} {
+    error "[llength $open_pins] SRAM inputs are open: [lrange $open_pins 0 9]"
+}
+puts "every SRAM input is connected"
+
+# Keep tie cells a site apart from their neighbours
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+# Reserve room on the lower layers
+# met1 carries the rails and most pin access, and met2 the pin escapes of
+# the dense band, so they give up the largest share.
+foreach {layer share} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $share
+}
+
+# Keep the clock trunk, branches and upper tree levels on met3 and met4
+set_routing_layers -signal $routing_layers -clock $trunk_layers
+
+# Route, keeping any overflow for the report
+global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt \
+    -allow_congestion -verbose
+
+# Stop on overflow
+# Detailed routing never starts from an overflowing route. The stage is
+# saved for the congestion map, and the run ends with an error.
+proc overflow_count {report} {
+    set count 0
+    set file [open $report]
+    while {[gets $file line] >= 0} {
+        if {[regexp {congestion:([0-9]+)} $line -> over]} {
+            incr count $over
+        }
+    }
+    close $file
+    return $count
+}
+set overflow [overflow_count $reports/congestion.rpt]
+puts "global route overflow: at least $overflow tracks"
+if {$overflow > 0} {
+    save_stage route_global 1
+    error "global routing overflows by at least $overflow tracks, see $reports/congestion.rpt"
+}
+
+# Repair antennas on the global routes
+# The SRAM inputs carry the gate area of the run-time LEF copies, so long
+# nets into them get diodes here as well.
+repair_antennas $diode_cell -ratio_margin $antenna_margin
+check_antennas -report_file $reports/antenna_global.txt
+
+# Repair timing on the global routes
+estimate_parasitics -global_routing
+corner_summary "global route"
+repair_design
+repair_timing -setup -setup_margin $clock_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+adopt_loose_cells
+detailed_placement
+check_placement
+
+# Route again for the repaired cells
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+set overflow [overflow_count $reports/congestion.rpt]
+puts "global route overflow after repair: $overflow tracks"
+if {$overflow > 0} {
+    save_stage route_global 1
+    error "global routing overflows by $overflow tracks after repair, see $reports/congestion.rpt"
+}
+estimate_parasitics -global_routing
+corner_summary "global route, repaired"
+
+report_checks -path_delay max -scene slow -group_path_count 20 -digits 3 > $reports/global_setup.txt
+report_checks -path_delay min -scene fast -group_path_count 20 -digits 3 > $reports/global_hold.txt
+report_design_area
+save_stage route_global 1

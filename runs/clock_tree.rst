@@ -1,0 +1,134 @@
+Clock tree against its budgets
+==============================
+
+The first clock tree (cts-01) was built on the place-07 database as the
+Isar-Demod plan describes it in its section "Clock tree". ``clk`` runs
+from the east pin to the die centre on a trunk of two ``clkbuf_16``
+stages, routed at double width and spacing. Eight branches of three
+stages each start at the centre and end at the six lane clock gates and at
+the roots of the register block and the demultiplexer. Below every gate
+and root the tree builder makes the leaf tree, at most 12 registers to a
+leaf and a slew aim of 0.22 ns at the slow corner. ``axil_clk`` has a
+trunk and branch of the same stages beside the core one, ending at its
+root by the register block. The SRAM clock pins are taken off the gated
+nets before the leaf trees are built and then hung on the nearest leaf
+net of their lane, so that the builder does not balance them as macros.
+Groups of registers are then balanced at the slow corner by delay buffers
+at their entry (44 in this run).
+
+You check the tree with ``make clock-report``, which reads the layout's
+latest stage at the slow corner and fails where a limit or budget is
+missed. ``make clock-report-selftest`` runs it on the placed database,
+whose clock has no tree, and it fails there as it must (insertion delay
+51.6 ns, skew 38.9 ns).
+
+Results
+-------
+
+Figures are at ss_100C_1v60 with the constraints' 5% derates, on wires
+estimated from the placement, for late arrivals at register clock pins.
+SRAM pins and clock gates are left out of insertion delay and skew.
+
+===============================  ==========  ===============
+quantity                         cts-01      limit or budget
+===============================  ==========  ===============
+insertion delay (latest)         4.469 ns    4.5 ns
+mean register latency            4.327 ns
+skew (latest less earliest)      0.249 ns    0.7 ns
+east pin to lanes 0 and 5 gate   2.29 ns     1.8 ns
+through a gate and its leaves    1.93 to     1.7 ns
+                                 2.10 ns
+worst hold slack, ff_n40C_1v95   0.051 ns    0
+worst shift hold, ff_n40C_1v95   0.074 ns    0
+worst setup slack, slow          -0.809 ns   0
+===============================  ==========  ===============
+
+The two lower budgets are missed in every lane::
+
+    lane gate                                   to gate      below registers
+    g_lane[0].u_lane.u_gate.u_cell                2.322      2.009     2697 over the gate budget over the leaf budget
+    g_lane[5].u_lane.u_gate.u_cell                2.317      2.096     2697 over the gate budget over the leaf budget
+    insertion delay 4.469 ns (limit 4.5), skew 0.249 ns (limit 0.7)
+
+The "to gate" figure of the inner lanes includes the delay buffers that
+balance them to lanes 0 and 5.
+
+Cause
+-----
+
+The budget of 1.8 ns to a lane gate cannot be met at the slow corner. A
+``clkbuf_16`` stage takes 0.26 ns with a short load, and the 3.9 mm from
+the east pin to lane 0 add about 0.37 ns a millimetre of load delay,
+whatever the stage length. Stages every 550 um, close to the plan's
+eleven stages, gave 3.47 ns to the lane 0 gate. Stages of about 1 mm, and
+a last branch wire that runs to the gate without a buffer of its own, gave
+2.29 ns, the best of the runs below. The gate itself takes about 0.4 ns,
+and a leaf tree of 2,700 registers over a lane column takes 1.5 to 1.7 ns,
+so the budget of 1.7 ns below the gate is missed as well.
+
+=================================  =============  ============  ===============
+trial                              to lane 0      below the     latest group
+                                   gate           gates         mean
+=================================  =============  ============  ===============
+550 um stages, buffer at the gate  3.47 ns        1.9-2.2 ns    5.56 ns
+1100 um stages                     2.61 ns        1.9-2.2 ns    4.77 ns
+no buffer at the gate              2.29 ns        2.0-2.3 ns    4.54 ns
+leaves of 12 registers             2.29 ns        1.9-2.1 ns    4.31 ns
+=================================  =============  ============  ===============
+
+The insertion delay limit of 4.5 ns is met, by 31 ps, only because the
+leaf trees gain back part of what the trunk loses. The split of the plan
+(1.8 ns and 1.7 ns) should be replaced by the measured one (2.3 ns and
+2.1 ns), which adds to the same limit.
+
+Leaf size
+---------
+
+The margin to 4.5 ns depends on how the tree builder clusters the leaves,
+and the best cluster size changed with the netlist. The revised RTL of the
+working tree (67,360 cells, 2,147 registers a lane) was synthesized and
+placed by the flow in its own folder and given the same tree:
+
+==================  ==================  ==================
+leaves of           place-07 netlist    revised RTL
+==================  ==================  ==================
+12 registers        4.469 ns (cts-01)   4.767 ns
+8 registers         4.549 ns (cts-02)   4.433 ns (cts-03)
+==================  ==================  ==================
+
+Below the gates the revised netlist took 1.97 to 2.08 ns with leaves of 8,
+against 1.83 to 2.40 ns with 10, 16 or 20. The flow now builds leaves of
+8, for the netlist that is to come. On the place-07 database that misses
+the insertion limit by 49 ps, so you must check the tree of every new
+netlist with ``make clock-report``, and the limit is not met with margin
+in either case.
+
+Other findings
+--------------
+
+The worst setup path is not a register path. After the tree, the input
+delay of ``rst_n`` counts from the mean clock arrival (4.34 ns), while
+its ``set_max_delay -ignore_clock_latency`` of 9.523 ns leaves the latency
+out of the required time. The reset pin then has 0.4 ns for its buffers::
+
+    Startpoint: rst_n (input port clocked by clk)
+    Endpoint: u_regs._0830_/B (internal path endpoint)
+       4.762    9.106 v input external delay
+      -0.809   slack (VIOLATED)
+
+Three more reset paths miss in the same way, down to -0.257 ns. Register
+paths meet setup, the worst by 0.311 ns (a window search sum in lane 3).
+The reset pins' constraint must be mended in the constraints, not in the
+layout.
+
+The tree builder takes its slew aim from an option of the layout tool
+(``CTS_EXTRA_ARGS``). Without it the aim falls to 0.16 ns and the latest
+register arrives at 4.87 ns, over the limit.
+
+Unchecked
+---------
+
+Every figure rests on placement estimates and on the typical-only SRAM
+views. The tree has not been routed or extracted, because global routing
+overflows (see the record of the global route), and the typical clock pin
+slew that sign-off limits to 150 ps has not been measured.

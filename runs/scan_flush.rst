@@ -1,0 +1,31 @@
+Scan flush of the clock tree netlist
+====================================
+
+``make scan-shift`` takes the netlist of the layout's latest stage, traces
+every chain from its ``scan_out`` pin back to its ``scan_in`` pin through
+buffers and inverters, and compares the flop count with the stitching
+report (``scan_chains.txt``). It then simulates the netlist in Icarus
+Verilog with the PDK's cell models and the project's SRAM models, in
+shift mode (``scan_en`` and ``scan_mode`` high, both clocks at 25 MHz), and
+shifts a random pattern through all 16 chains at once. Each chain's output
+must equal its input delayed by exactly its length, and no shorter delay
+may match. Flops have a unit delay and the clock tree none, so the tree
+cannot cause a race in the simulation.
+
+On the netlist of cts-01 (78,028 instances) every chain passed in
+2 minutes::
+
+    chain  0: length 1241, measured 1241, 0 wrong bits of 257: ok
+    chain 14: length 1235, measured 1235, 0 wrong bits of 263: ok
+    chain 15: length 106, measured 106, 0 wrong bits of 1392: ok
+    PASS all 16 chains shift intact
+
+``make scan-shift-selftest`` ties the scan input of the last flop of
+chain 3 low in a copy of the netlist and runs the flush on it, which must
+fail. It did::
+
+    FAIL chain 3 is broken at net 1'b0 after 1 flops
+    chain  3: length 1241, measured None, 133 wrong bits of 257: FAIL
+
+The routed netlist has not been flushed, since routing has not run.
+Capture and the functional paths of the scan flops are not simulated.

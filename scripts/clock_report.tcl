@@ -1,0 +1,108 @@
+# Isar-Demod core clock check
+
+source flow/route_common.tcl
+
+set stage [setting CLOCK_STAGE cts]
+load_stage $stage
+load_built_timing
+set block [ord::get_db_block]
+puts "checking the core clock of $flow_dir/$stage.odb at the slow corner"
+
+# Use extracted wires where the layout is routed
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$routed} {
+    extract_parasitics -ext_model_file $extraction_rules
+    puts "wires: extracted"
+} else {
+    estimate_parasitics -placement
+    puts "wires: estimated from placement"
+}
+
+proc late_arrival {pin} {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+        error "no clock arrival at [get_full_name $pin]"
+    }
+    return $arrival
+}
+
+# Collect the register clock pins of clk
+# Clock gates and SRAMs are left out, as sign-off leaves them out of the
+# insertion delay and skew.
+set registers {}
+set gates {}
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property [get_lib_cells -of_objects $cell] name]
+    if {[string match *sram* $master]} continue
+    lappend registers $pin
+}
+foreach inst [$block getInsts] {
+    if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+        lappend gates $inst
+    }
+}
+if {![llength $registers]} {
+    error "clk reaches no register"
+}
+if {![llength $gates]} {
+    error "no lane clock gate found"
+}
+
+set latest 0.0
+set earliest 1e9
+set sum 0.0
+foreach pin $registers {
+    set arrival [late_arrival $pin]
+    set latest [expr {max($latest, $arrival)}]
+    set earliest [expr {min($earliest, $arrival)}]
+    set sum [expr {$sum + $arrival}]
+}
+set mean [expr {$sum / [llength $registers]}]
+set skew [expr {$latest - $earliest}]
+
+# Measure each lane gate and the registers below it
+set failures 0
+puts [format "%-40s %10s %10s %8s" "lane gate" "to gate" "below" registers]
+foreach gate $gates {
+    set gate_name [plain_name $gate]
+    set input [late_arrival [sta_pin [$gate findITerm CLK]]]
+    set below 0.0
+    set count 0
+    foreach iterm [tree_sinks [[$gate findITerm GCLK] getNet]] {
+        set below [expr {max($below, [late_arrival [sta_pin $iterm]] - $input)}]
+        incr count
+    }
+    set flag ""
+    if {$input > $gate_budget} {
+        set flag " over the gate budget"
+        incr failures
+    }
+    if {$below > $leaf_budget} {
+        append flag " over the leaf budget"
+        incr failures
+    }
+    puts [format "%-40s %10.3f %10.3f %8d%s" $gate_name $input $below $count $flag]
+}
+
+# Hold the whole tree to its limits
+puts [format "registers %d, latency %.3f to %.3f ns, mean %.3f ns" [llength $registers] $earliest $latest $mean]
+puts [format "insertion delay %.3f ns (limit %.1f), skew %.3f ns (limit %.1f)" $latest $insertion_limit $skew $skew_limit]
+if {$latest > $insertion_limit} {
+    puts "FAIL insertion delay over its limit"
+    incr failures
+}
+if {$skew > $skew_limit} {
+    puts "FAIL skew over its limit"
+    incr failures
+}
+if {$failures} {
+    error "$failures clock budgets or limits missed"
+}
+puts "PASS every clock budget and limit met"
