@@ -37,7 +37,9 @@ set_keep_hierarchy -all -across
 read_rtl -top $top {*}$::env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -effort high
+# Keep the inner stages, which guide the equivalence check
+file delete -force $results/stages
+synthesize -effort high -stages $results/stages
 report_results > $results/synth_results.txt
 report_cell_usage -flat > $results/synth_cells.txt
 report_checks -path_count 20 > $results/synth_paths.txt

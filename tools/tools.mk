@@ -1,6 +1,8 @@
 # Isar-Demod tool commands
 
 SYNTH_THREADS ?= 8
+EQUIVALENCE_THREADS ?= 4
+EQUIVALENCE_BUDGET ?= 1800
 
 # Synthesis: $(1) top, $(2) source files, $(3) constraints, $(4) results folder
 define synthesize
@@ -18,4 +20,10 @@ endef
 define picture
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_FILE=$(2) \
 	openroad -exit -no_splash flow/picture.tcl > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+endef
+
+# Equivalence of a netlist and the RTL: $(1) netlist, $(2) synthesis stages, $(3) work folder, $(4) RTL
+define equivalence
+	EQUIVALENCE_TOP=$(TOP) EQUIVALENCE_THREADS=$(EQUIVALENCE_THREADS) EQUIVALENCE_BUDGET=$(EQUIVALENCE_BUDGET) \
+	tools/equivalence.sh $(1) $(2) $(3) $(4)
 endef
