@@ -12,13 +12,15 @@
     "rtl/isar_lane_ctrl.sv",
     "rtl/isar_output_packer.sv",
     "rtl/isar_phase.sv",
+    "rtl/isar_phase_history.sv",
     "rtl/isar_regs.sv",
     "rtl/isar_reset_sync.sv",
     "rtl/isar_sample_buffer.sv",
     "rtl/isar_skid_buffer.sv",
     "rtl/isar_sram_256x32.sv",
     "rtl/isar_sram_512x32.sv",
-    "rtl/isar_window_search.sv"
+    "rtl/isar_window_search.sv",
+    "rtl/isar_write_fifo.sv"
   ],
   "inc": [],
   "clocks": [

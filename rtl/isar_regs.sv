@@ -134,6 +134,25 @@ module isar_regs #(
     end
   end
 
+  // Decode the counter clears as the request is taken. The decode of addr_q
+  // and the counter behind it do not fit into one cycle, so each clear is
+  // taken from a flop, in the same cycle as the write strobe.
+  logic             clear_bad_dest_q;
+  logic [LANES-1:0] clear_drops_q;
+  logic [LANES-1:0] clear_packets_q;
+  logic [LANES-1:0] clear_aborts_q;
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      clear_bad_dest_q <= request_write && (request_addr == 10'h004);
+      for (int lane = 0; lane < LANES; lane++) begin
+        clear_drops_q[lane] <= request_write && (request_addr == {4'h1, 4'(lane), 2'd0});
+        clear_packets_q[lane] <= request_write && (request_addr == {4'h1, 4'(lane), 2'd1});
+        clear_aborts_q[lane] <= request_write && (request_addr == {4'h1, 4'(lane), 2'd2});
+      end
+    end
+  end
+
   // Decode the word address
   logic             write_strobe;
   logic             global_page;
@@ -179,7 +198,7 @@ module isar_regs #(
     .clk      (clk),
     .rst_n    (core_rst_n),
     .event_in (bad_dest),
-    .clear    (write_strobe && global_page && (addr_q[5:0] == 6'd4)),
+    .clear    (pending_q && clear_bad_dest_q),
     .count    (bad_dest_count)
   );
 
@@ -188,7 +207,7 @@ module isar_regs #(
       .clk      (clk),
       .rst_n    (core_rst_n),
       .event_in (lane_drop[lane]),
-      .clear    (write_strobe && lane_hit[lane] && (lane_reg == 2'd0)),
+      .clear    (pending_q && clear_drops_q[lane]),
       .count    (drop_count[lane])
     );
 
@@ -196,7 +215,7 @@ module isar_regs #(
       .clk      (clk),
       .rst_n    (core_rst_n),
       .event_in (lane_packet_done[lane]),
-      .clear    (write_strobe && lane_hit[lane] && (lane_reg == 2'd1)),
+      .clear    (pending_q && clear_packets_q[lane]),
       .count    (packet_count[lane])
     );
 
@@ -204,7 +223,7 @@ module isar_regs #(
       .clk      (clk),
       .rst_n    (core_rst_n),
       .event_in (lane_packet_abort[lane]),
-      .clear    (write_strobe && lane_hit[lane] && (lane_reg == 2'd2)),
+      .clear    (pending_q && clear_aborts_q[lane]),
       .count    (abort_count[lane])
     );
   end

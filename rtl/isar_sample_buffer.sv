@@ -26,9 +26,8 @@ module isar_sample_buffer (
   localparam logic [9:0] LOAD_LEAD = 10'd10;
 
   logic [9:0]  write_index;
-  logic [2:0]  fifo_used;
   logic        fifo_full;
-  logic [23:0] fifo_data [4];
+  logic [23:0] fifo_word;
   logic [9:0]  read_index;
   logic [9:0]  unread;
   logic        ring_full;
@@ -42,10 +41,7 @@ module isar_sample_buffer (
   logic        read_issued;
   logic        read_pending;
 
-  // FIFO and ring occupancy
-  assign fifo_used = accept_index[2:0] - write_index[2:0];
-  assign fifo_full = fifo_used[2];
-  assign fifo_busy = accept_index != write_index;
+  // Ring occupancy
   assign unread = write_index - read_index;
   assign samples_ready = unread[9:2] != 8'd0;
 
@@ -55,8 +51,8 @@ module isar_sample_buffer (
   // Drain one sample every other cycle, never in a frame's read cycle
   assign pop = clock_on & enable & fifo_busy & ~ring_read & (port_csb | port_web);
 
-  // Write side on the free-running clock. The ring check is registered, so it is a cycle old;
-  // it skips the begin cycle, in which the read pointer is still being reloaded.
+  // Sample counts on the free-running clock. The ring check is registered, so it is a cycle
+  // old; it skips the begin cycle, in which the read pointer is still being reloaded.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       accept_index <= '0;
@@ -80,11 +76,19 @@ module isar_sample_buffer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      fifo_data[accept_index[1:0]] <= sample_iq;
-    end
-  end
+  // Write FIFO. Its own pointers repeat the low bits of the two counts, so that only the
+  // sample words and the handshake leave the FIFO's placement region.
+  isar_write_fifo u_fifo (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .clear     (~enable),
+    .push      (accept),
+    .push_data (sample_iq),
+    .pop       (pop),
+    .pop_data  (fifo_word),
+    .full      (fifo_full),
+    .busy      (fifo_busy)
+  );
 
   // Port registers beside the macro pins
   always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -104,7 +108,7 @@ module isar_sample_buffer (
       port_addr <= write_index[8:0];
     end
     if (pop) begin
-      port_data <= fifo_data[write_index[1:0]];
+      port_data <= fifo_word;
     end
   end
 

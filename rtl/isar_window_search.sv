@@ -27,23 +27,15 @@ module isar_window_search (
   localparam logic [3:0] LAST_STEP = 4'd10;
   localparam logic [2:0] FULL = 3'd6;
 
-  // Phase history of every hypothesis. The older terms reach the decision only through a
-  // residual modulo Q, at most 256, so of their phases 8 bits are kept. The strobe is the
-  // one-hot hypothesis of the next phase, registered beside the array for its write enables
-  // and its read select.
-  logic [9:0]         history_newest [8];
-  logic [7:0]         history_older [8][TERMS-1];
-  logic [7:0]         history_strobe;
+  // Hypothesis counter and fill count
   logic [2:0]         next_hyp;
   logic [2:0]         fill;
 
   // History of the arriving hypothesis
-  logic [9:0]         read_newest;
-  logic [7:0]         read_older [TERMS-1];
   logic               a_valid;
   logic [2:0]         a_fill;
   logic [9:0]         a_newest;
-  logic [7:0]         a_older [TERMS-1];
+  logic [TERMS-2:0][7:0] a_older;
 
   // Residuals
   logic [9:0]         first_step;
@@ -491,42 +483,18 @@ module isar_window_search (
     end
   end
 
-  // Phase history
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      history_strobe <= '0;
-    end else begin
-      history_strobe <= (phase_early & ~restart) ? 8'(1 << next_hyp) : 8'd0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int hyp = 0; hyp < 8; hyp++) begin
-      if (history_strobe[hyp]) begin
-        history_newest[hyp] <= phase;
-        history_older[hyp][0] <= history_newest[hyp][7:0];
-        for (int term = 1; term < TERMS - 1; term++) begin
-          history_older[hyp][term] <= history_older[hyp][term-1];
-        end
-      end
-    end
-  end
-
-  // Read the history before the update
-  always_comb begin
-    read_newest = '0;
-    for (int term = 0; term < TERMS - 1; term++) begin
-      read_older[term] = '0;
-    end
-    for (int hyp = 0; hyp < 8; hyp++) begin
-      if (history_strobe[hyp]) begin
-        read_newest = read_newest | history_newest[hyp];
-        for (int term = 0; term < TERMS - 1; term++) begin
-          read_older[term] = read_older[term] | history_older[hyp][term];
-        end
-      end
-    end
-  end
+  // Phase history, with the read register at its output
+  isar_phase_history #(
+    .TERMS (TERMS)
+  ) u_history (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .write_early     (phase_early & ~restart),
+    .write_hyp       (next_hyp),
+    .write_phase     (phase),
+    .selected_newest (a_newest),
+    .selected_older  (a_older)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -538,10 +506,6 @@ module isar_window_search (
 
   always_ff @(posedge clk) begin
     a_fill <= fill;
-    a_newest <= read_newest;
-    for (int term = 0; term < TERMS - 1; term++) begin
-      a_older[term] <= read_older[term];
-    end
   end
 
   // Remove the decided steps, then take the residual modulo Q. The phase holds for the slot.

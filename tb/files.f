@@ -9,6 +9,7 @@ rtl/isar_lane.sv
 rtl/isar_lane_ctrl.sv
 rtl/isar_output_packer.sv
 rtl/isar_phase.sv
+rtl/isar_phase_history.sv
 rtl/isar_regs.sv
 rtl/isar_reset_sync.sv
 rtl/isar_sample_buffer.sv
@@ -16,6 +17,7 @@ rtl/isar_skid_buffer.sv
 rtl/isar_sram_256x32.sv
 rtl/isar_sram_512x32.sv
 rtl/isar_window_search.sv
+rtl/isar_write_fifo.sv
 tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
 tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v
 tb/models/sky130_fd_sc_hd__sdlclkp_4.v

@@ -1,0 +1,65 @@
+// Phase history of the hypotheses
+
+module isar_phase_history #(
+  parameter int TERMS = 6
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  write_early,
+  input  logic [2:0]            write_hyp,
+  input  logic [9:0]            write_phase,
+  output logic [9:0]            selected_newest,
+  output logic [TERMS-2:0][7:0] selected_older
+);
+
+  // The older terms reach the decision only through a residual modulo Q, at most 256, so
+  // of their phases 8 bits are kept.
+  logic [9:0]            history_newest [8];
+  logic [7:0]            history_older [8][TERMS-1];
+  logic [7:0]            history_strobe;
+  logic [9:0]            read_newest;
+  logic [TERMS-2:0][7:0] read_older;
+
+  // Decode the hypothesis of the next phase a cycle ahead
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      history_strobe <= '0;
+    end else begin
+      history_strobe <= write_early ? 8'(1 << write_hyp) : 8'd0;
+    end
+  end
+
+  // Shift the new phase in
+  always_ff @(posedge clk) begin
+    for (int hyp = 0; hyp < 8; hyp++) begin
+      if (history_strobe[hyp]) begin
+        history_newest[hyp] <= write_phase;
+        history_older[hyp][0] <= history_newest[hyp][7:0];
+        for (int term = 1; term < TERMS - 1; term++) begin
+          history_older[hyp][term] <= history_older[hyp][term-1];
+        end
+      end
+    end
+  end
+
+  // Select the written hypothesis, before the update
+  always_comb begin
+    read_newest = '0;
+    read_older = '0;
+    for (int hyp = 0; hyp < 8; hyp++) begin
+      if (history_strobe[hyp]) begin
+        read_newest = read_newest | history_newest[hyp];
+        for (int term = 0; term < TERMS - 1; term++) begin
+          read_older[term] = read_older[term] | history_older[hyp][term];
+        end
+      end
+    end
+  end
+
+  // Register the selection, so that it leaves the array from flops
+  always_ff @(posedge clk) begin
+    selected_newest <= read_newest;
+    selected_older <= read_older;
+  end
+
+endmodule
