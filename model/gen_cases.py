@@ -685,10 +685,22 @@ def scenario_wrap(rng, scale, planned):
         ((model.DPSK8, -1.3, ramp(-1.4)), (model.DQPSK, 1.45, swing(0.9, 1.0))),
         ((model.DQPSK, -1.45, swing(-1.1, 1.5)), (model.DPSK8, -1.35, ramp(-1.2))),
     ]
+    # Short payloads whose timing runs from -1.5 past -2.25 samples within six
+    # symbols step from 0 to 7 before the first release, where the release
+    # pointer must stay at 1.
+    def clamped(packet):
+        path = [4] + packet.result.hypotheses
+        steps = list(zip(path, path[1:]))
+        return [k for k, step in enumerate(steps, 1)
+                if step == (0, model.HYPOTHESES - 1) and k <= model.RELEASE_DELAY
+                and (model.HYPOTHESES - 1, 0) not in steps[:k - 1]]
+
+    frames = set()
     for lane, plan in enumerate(plans):
-        # draw again until the model decides the lane without a bit error and
-        # crosses the wrap in each packet, so that a slip shows in the count
-        for _ in range(40):
+        # draw again until the model decides the drifting packets without a
+        # bit error and crosses the wrap in each, so that a slip shows in the
+        # count, and some short payload steps down before its first release
+        for _ in range(100):
             stream = LaneStream(lane, rng, frequency_hz=frequency(rng) / 2, noise=8)
             stream.idle(4 + lane)
             for number, (mode, tau, drift) in enumerate(plan):
@@ -696,16 +708,25 @@ def scenario_wrap(rng, scale, planned):
                 stream.packet(size, mode, tau=tau, drift=lambda j, d=drift, n=size: d(j, n))
                 stream.idle(20)
             stream.packets[-1].check_status = True
+            drifting = list(stream.packets)
+            for _ in range(10):
+                stream.packet(14, rng.randrange(2), tau=rng.uniform(-1.5, -1.2),
+                              drift=lambda j, a=rng.uniform(1.0, 1.6): -a * min(j, 6) / 6)
+                stream.idle(14)
             stream.idle(20)
             stream.render()
             decide([stream], planned)
             crossed = all(any(model.crossing(a, b) for a, b in zip([4] + p.result.hypotheses,
                                                                   p.result.hypotheses))
-                          for p in stream.packets)
-            errors = sum(bit_errors(packet)[0] for packet in stream.packets)
-            if errors == 0 and crossed:
+                          for p in drifting)
+            errors = sum(bit_errors(packet)[0] for packet in drifting)
+            early = [k for packet in stream.packets[len(drifting):] for k in clamped(packet)]
+            if errors == 0 and crossed and len(early) >= 3:
                 break
+        frames.update(early)
         lanes.append(stream)
+    print("wrap      steps from 0 to 7 before the first release in frames %s"
+          % ", ".join(str(k) for k in sorted(frames)))
 
     schedule = Schedule(lanes, rng)
     enable_lanes(schedule)
