@@ -3,7 +3,8 @@ Isar-Demod design review
 
 The plan of Isar-Demod was reviewed before design work by reading it against
 the requirements: ordinary operation, limits and mode changes, and budgets. A
-second reading of the plan added DR14 to DR18. Each row gives the failing case
+second reading of the plan added DR14 to DR18, and the first layout runs
+DR19 and DR20. Each row gives the failing case
 as found, its severity, the fix now in the specification, and the test or run
 that covers it. Bench runs are named by their plusargs in the testbench. A
 run marked *not run yet* is planned and has not produced a result.
@@ -191,3 +192,24 @@ run marked *not run yet* is planned and has not produced a result.
        before the end flag, and a drop while a start waits: the payload
        before it ends whole and the waiting one ends at once with TLAST and
        TUSER) and ``test=mixed`` (start flags that cut payloads)
+   * - DR19
+     - The first global route overflowed by 78,425 tracks. The phase array
+       and the write FIFO sat in the channels, as DR8 placed them, while their
+       multiplexers stayed in the band, so every flip-flop had a net of its
+       own through a channel mouth (62 wires on 5 tracks in the worst gcell
+       column).
+     - serious
+     - Each array and all the logic that writes and reads it form one module
+       (``isar_phase_history``, ``isar_write_fifo``), which the floorplan
+       places by instance path, so only narrow buses cross the mouths.
+     - global route run, *not run yet* on the regrouped netlist; trials with
+       both arrays in the band left 260 tracks
+   * - DR20
+     - The first clock tree met insertion (4.47 ns) and skew (0.25 ns) but not
+       the plan's split: 2.3 ns to a lane gate and 2.0 to 2.1 ns below it,
+       against 1.8 and 1.7 ns. Each buffer stage costs about 0.26 ns, and the
+       3.9 mm to lane 0 about 1.4 ns of wire and buffers.
+     - minor
+     - Not fixed yet. The split is to be revised from measured stage delays,
+       keeping insertion at most 4.5 ns with margin.
+     - clock-tree run with the clock report, which fails on the split
