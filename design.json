@@ -57,7 +57,7 @@
       "tests/cases"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 12,
+    "seconds": 14,
     "plusargs": [
       "+test=workload",
       "+test=dqpsk",

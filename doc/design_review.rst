@@ -70,7 +70,7 @@ run marked *not run yet* is planned and has not produced a result.
        hypothesis 4.
      - bench run ``test=wrap``: timing offsets up to 1.5 samples drifting
        across the wrap and back, every byte exact, with no bit error
-       against the transmitted bits in the model
+       against the transmitted bits in the model for the drifting packets
    * - DR5
      - With a 19-bit metric and a leak up to 15, the average wrapped or
        froze, and one full-scale window metric overflowed.
@@ -150,8 +150,9 @@ run marked *not run yet* is planned and has not produced a result.
      - Every change whose shorter way round crosses the boundary skips one
        release (upward) or releases two (downward). A change of four steps
        takes the way that does not cross.
-     - bench run ``test=wrap``, where the model steps from 7 to 0 and from 0
-       to 7 sixteen times each and every packet is exact
+     - bench run ``test=wrap``, where the model steps from 7 to 0 42 times
+       and from 0 to 7 66 times, at least three times a lane before the
+       first release (release pointer held at 1), and every packet is exact
    * - DR15
      - Frames started two samples before the start mark gave the first
        payload symbol no earlier phase, so N payload symbols gave N - 1

@@ -571,7 +571,9 @@ reaches every domain that uses it through a two-flop synchronizer
 the second clock edge. ``scan_mode`` bypasses the synchronizers. Flip-flops
 that drive the other domain (the halves of the AXI4-Lite hand-off, and the
 front-end registers that feed them) are cleared only synchronously, from a
-reset whose assertion is also synchronized in their own domain. An
+reset whose assertion is also synchronized in their own domain. That reset
+passes one more flip-flop after the synchronizer, so it asserts on the first
+clock edge after the reset pin falls and releases on the third edge. An
 asynchronous clear there would change their outputs inside the setup window
 of the other domain's registers, which may not be in reset.
 

@@ -134,9 +134,9 @@ module isar_regs #(
     end
   end
 
-  // Decode the counter clears as the request is taken. The decode of addr_q
-  // and the counter behind it do not fit into one cycle, so each clear is
-  // taken from a flop, in the same cycle as the write strobe.
+  // Decode the counter clears as the request is taken, so that each clear
+  // comes from a flop in the cycle of the write strobe. Decoding addr_q in
+  // front of the counters took more than the cycle.
   logic             clear_bad_dest_q;
   logic [LANES-1:0] clear_drops_q;
   logic [LANES-1:0] clear_packets_q;

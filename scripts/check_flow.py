@@ -55,7 +55,16 @@ def missing(check, key, path):
     check.expect(False, key, f"{os.path.basename(path)} could not be read")
 
 
-def check_constraints(check, reports, mode):
+def asynchronous_inputs(sdc):
+    """Ports bounded by set_max_delay with no hold check, as asynchronous inputs are."""
+    lines = read_lines(sdc) or []
+    text = "\n".join(line for line in lines if not line.lstrip().startswith("#"))
+    bounded = set(re.findall(r"set_max_delay\b[^\n]*-from \[get_ports (\w+)\]", text))
+    no_hold = set(re.findall(r"set_false_path -hold -from \[get_ports (\w+)\]", text))
+    return bounded & no_hold
+
+
+def check_constraints(check, reports, mode, constraints):
     path = os.path.join(reports, f"sdc_{mode}.txt")
     lines = read_lines(path)
     if lines is None:
@@ -81,7 +90,12 @@ def check_constraints(check, reports, mode):
             groups.setdefault("other", (0, []))[1].append(line.strip())
     if not groups:
         check.expect(True, None, f"{mode} setup check finds no gap")
+    asynchronous = asynchronous_inputs(os.path.join(constraints, f"{mode}.sdc"))
     for name, (count, names) in sorted(groups.items()):
+        if name == "input_ports_missing_set_input_delay" and names and set(names) <= asynchronous:
+            check.expect(True, None, f"{mode}: {len(names)} asynchronous inputs bounded by set_max_delay "
+                         f"instead of an input delay ({', '.join(sorted(names))})")
+            continue
         check.expect(False, f"flow/check_setup/{mode}/{name}", f"{mode}: {count or len(names)} {name.replace('_', ' ')}",
                      names)
 
@@ -162,6 +176,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--reports", required=True, help="folder of the flow's reports")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--constraints", default="constraints", help="folder of the mode's SDC files")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     arguments = parser.parse_args()
 
@@ -170,7 +185,7 @@ def main():
     print(f"reading {arguments.reports}")
     for mode in arguments.modes:
         print(f"{mode} constraints")
-        check_constraints(check, arguments.reports, mode)
+        check_constraints(check, arguments.reports, mode, arguments.constraints)
     print("layout")
     check_layout(check, arguments.reports)
     print("slack")
