@@ -27,3 +27,7 @@ define equivalence
 	EQUIVALENCE_TOP=$(TOP) EQUIVALENCE_THREADS=$(EQUIVALENCE_THREADS) EQUIVALENCE_BUDGET=$(EQUIVALENCE_BUDGET) \
 	tools/equivalence.sh $(1) $(2) $(3) $(4)
 endef
+
+# Clock tree: the builder's own slew bound for its buffers, without which
+# insertion delay at ss came out 0.4 ns longer
+export CTS_EXTRA_ARGS ?= -max_slew 0.22
