@@ -18,7 +18,7 @@ export FLOW_NETLIST := $(NETLIST)
 export FLOW_CELL_AREA
 
 .PHONY: all synth floorplan pdn place placed flow netlist timing picture check check-selftest early flow-reports \
-	check-flow check-flow-selftest equivalence gds ci ci-signoff signoff clean FORCE
+	check-flow check-flow-selftest equivalence gds ci ci-signoff signoff clean reset-x reset-x-netlist FORCE
 all: placed timing check
 
 # Rebuild a stage only when the content of its inputs changes. Each stage
@@ -199,6 +199,15 @@ check-flow-selftest:
 equivalence: $(FLOW_DIR)/layout.v $(SYNTH_DIR)/$(TOP).v
 	$(call equivalence,$(FLOW_DIR)/layout.v,$(SYNTH_DIR)/stages,$(FLOW_DIR)/equivalence,$(RTL_FILES))
 
+# Outputs known after a reset from an unknown state, in four states
+RESET_X_DIR := $(FLOW_DIR)/reset_x
+
+reset-x:
+	RESET_X_OUT=$(RESET_X_DIR) tools/run_reset_x.sh rtl
+
+reset-x-netlist: $(NETLIST)
+	RESET_X_OUT=$(RESET_X_DIR) tools/run_reset_x.sh netlist $(NETLIST)
+
 # Constraints and taps before routing
 SIGNOFF_JOBS ?= 4
 
@@ -206,11 +215,10 @@ early: $(FLOW_DIR)/placed.def
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --early $(FLOW_DIR)/placed.def --out $(FLOW_DIR)/so_early
 
 # Continuous integration
-# Coverage joins CI_CHECKS at RTL freeze. Every step runs even after one
-# has failed, so that a run shows all that fails, and the target fails at
-# the end if any did.
-CI_CHECKS := lock,design,bench,mutants
-CI_STEPS := ci-signoff flow early check-flow equivalence check check-selftest check-flow-selftest
+# Every step runs even after one has failed, so that a run shows all that
+# fails, and the target fails at the end if any did.
+CI_CHECKS := lock,design,bench,coverage,mutants
+CI_STEPS := ci-signoff reset-x flow early check-flow equivalence check check-selftest check-flow-selftest
 
 ci-signoff:
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --only $(CI_CHECKS) --out $(FLOW_DIR)/so_ci
