@@ -182,7 +182,7 @@ $(CHECKS_DIR)/written: $(FLOW_DIR)/checks.digest
 
 # Fail on every fault that signoff/pending does not list
 check-flow: $(CHECKS_DIR)/written
-	python3 scripts/check_flow.py --reports $(CHECKS_DIR) --pending signoff/pending
+	python3 scripts/check_flow.py --reports $(CHECKS_DIR) --pending signoff/pending --config signoff/$(TOP).toml
 
 # The flow check must fail on bad reports, and on exactly their faults
 check-flow-selftest:
@@ -263,6 +263,9 @@ clean:
 	rm -rf $(FLOW_DIR)
 
 FORCE:
+
+# A stage that fails must not leave its database as if it had passed
+.DELETE_ON_ERROR:
 
 .SECONDARY:
 

@@ -27,7 +27,11 @@ proc load_stage {stage} {
 proc set_wire_values {} {
     source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
     set_wire_rc -signal -layers {met2 met3}
-    set_wire_rc -clock -layers {met3 met4}
+    # The trunk and branches, which hold most of the clock wire, run on met3
+    # and met4 at double width, so clock wires get half of those layers'
+    # resistance. At full resistance the tree was balanced against a trunk
+    # 0.2 ns slower than its extracted wires.
+    set_wire_rc -clock -resistance 0.78e-4 -capacitance 1.82e-4
 }
 
 proc load_timing {{sdc ""}} {
@@ -39,6 +43,15 @@ proc load_timing {{sdc ""}} {
     set_wire_values
     set_dont_use $dont_use
     set_routing_layers -signal $::routing_layers
+}
+
+# Extract the routed wires and hand them to timing
+# Extraction alone leaves the timer without the wires, so they pass
+# through a SPEF file, which also serves later reports.
+proc extract_wires {spef} {
+    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
 }
 
 proc save_stage {stage {def 0}} {

@@ -48,8 +48,11 @@ set min_channel 60.0
 set macro_halo 5.0
 set mouth_depth 30.0
 set select_strip_width 340.0
+set fifo_strip_offset 100.0
+set fifo_strip_width 210.0
 set min_box_depth 10.0
 set region_target 0.55
+set spare_channel_density [setting SPARE_CHANNEL_DENSITY 35]
 set spare_region_target 0.53
 set port_region_target 0.45
 set region_density_limit 0.60
@@ -64,8 +67,8 @@ set routing_layers met1-met4
 set lane_pattern {g_lane\[([0-9]+)\]\.u_lane\.}
 set band_patterns {g_lane*.u_lane.* *}
 set select_units {u_select}
-set phase_array_patterns {u_search.history_*}
-set fifo_patterns {u_buffer.fifo_data* u_buffer.accept_index* u_buffer.write_index*}
+set phase_array_patterns {u_search.u_history.*}
+set fifo_patterns {u_buffer.u_fifo.*}
 set demux_pattern u_demux.*
 set control_patterns {u_packer.* u_regs.*}
 set reset_patterns {u_rst_*}
@@ -74,7 +77,7 @@ set reset_width 30.0
 # Power grid
 set rail_width 0.48
 set strap4_width 1.6
-set strap4_pitch 56.0
+set strap4_pitch 112.0
 set strap4_offset 13.6
 set strap5_width 3.2
 set strap5_step 45.0
@@ -101,8 +104,9 @@ set spare_site 40.0
 set spare_regions {select_* control}
 
 # Placement
-set place_density 0.62
+set place_density [setting PLACE_DENSITY 0.60]
 set place_overflow 0.10
+set place_routability [setting PLACE_ROUTABILITY 0]
 
 # Repair
 set max_fanout 20

@@ -150,13 +150,33 @@ proc row_width {row} {
 
 # Derive the outline
 # The cells are to fill the given share of the rows that are left once the
-# macros, their halos and the channel mouths are taken out.
+# macros, their halos, the channel mouths and the unused share of the
+# sparse channel bodies are taken out.
 set core_bottom [snap_up $core_margin $row_height]
 set core_left [snap_up $core_margin $site_width]
 set south_height [tcl::mathfunc::max {*}[lmap inst $south {height_of $inst}]]
 set north_height [tcl::mathfunc::max {*}[lmap inst $north {height_of $inst}]]
 set widest_row [tcl::mathfunc::max [row_width $south] [row_width $north]]
 set most_macros [tcl::mathfunc::max [llength $south] [llength $north]]
+
+# Size the north centre channel for the packer and registers
+set body_height [expr {$north_height - $mouth_depth}]
+set control_width [expr {[dict get $needs control] / $body_height + 2 * $macro_halo}]
+
+# Count the channels that carry only SRAM pins
+# These are the channels west of each sample buffer, apart from the north
+# centre one, and the channels at the east end of the rows. Their bodies
+# are kept sparse, so they count only at that density in the outline.
+foreach row {south north} {
+    set insts [set $row]
+    set spare_count($row) 0
+    for {set index 0} {$index <= [llength $insts]} {incr index} {
+        if {$row eq "north" && $index == [llength $insts] / 2} continue
+        if {$index == [llength $insts] || [[[lindex $insts $index] getMaster] getName] eq $sample_buffer_master} {
+            incr spare_count($row)
+        }
+    }
+}
 
 set halo_area 0.0
 foreach inst [concat $south $north] {
@@ -173,15 +193,20 @@ while 1 {
     set core_width [expr {$core_right - $core_left}]
     set core_area [expr {$core_width * ($core_top - $core_bottom)}]
     set mouth_area [expr {(2 * $core_width - [row_width $south] - [row_width $north]) * $mouth_depth}]
-    set row_area [expr {$core_area - $macro_area - $halo_area - $mouth_area}]
+    set south_channel [expr {($core_width - [row_width $south]) / ([llength $south] + 1) - 2 * $macro_halo}]
+    set north_channel [expr {($core_width - [row_width $north] - $control_width) / [llength $north] - 2 * $macro_halo}]
+    set reserved_area [expr {(1.0 - $spare_channel_density / 100.0) \
+        * ($spare_count(south) * $south_channel * ($south_height - $mouth_depth) \
+        + $spare_count(north) * $north_channel * ($north_height - $mouth_depth))}]
+    set row_area [expr {$core_area - $macro_area - $halo_area - $mouth_area - $reserved_area}]
     set channel [expr {($core_width - $widest_row) / ($most_macros + 2)}]
     if {$row_area * $utilization >= $cell_area && $channel >= $min_channel} {
         break
     }
     set core_top [expr {$core_top + $row_height}]
 }
-puts [format "die %.2f x %.2f um, core (%.2f %.2f) (%.2f %.2f), %.0f um2, rows %.0f um2" \
-    $die_width $die_height $core_left $core_bottom $core_right $core_top $core_area $row_area]
+puts [format "die %.2f x %.2f um, core (%.2f %.2f) (%.2f %.2f), %.0f um2, rows %.0f um2, %.0f um2 kept sparse" \
+    $die_width $die_height $core_left $core_bottom $core_right $core_top $core_area $row_area $reserved_area]
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
@@ -195,12 +220,9 @@ make_tracks met3 -x_offset 0.34 -x_pitch 0.68 -y_offset 0.34 -y_pitch 0.68
 make_tracks met4 -x_offset 0.46 -x_pitch 0.92 -y_offset 0.46 -y_pitch 0.92
 make_tracks met5 -x_offset 1.70 -x_pitch 3.40 -y_offset 1.70 -y_pitch 3.40
 
-# Size the north centre channel for the packer and registers
-# It holds the control region and the write FIFO of the sample buffer east
-# of it. The other gaps of both rows share what is left equally.
-set body_height [expr {$north_height - $mouth_depth}]
-set control_width [expr {([dict get $needs control] + [dict get $needs fifo_[lindex $lanes [expr {[llength $north] / 2}]]]) \
-    / $body_height + 2 * $macro_halo}]
+# Share out the north row
+# The north centre channel holds the control region. The other gaps of both
+# rows share what is left equally.
 set free_width [expr {$core_width - [row_width $north]}]
 set control_share [expr {max(1.0, [llength $north] * $control_width / ($free_width - $control_width))}]
 puts [format "north centre channel %.1f um wide, %.2f shares" $control_width $control_share]
@@ -335,20 +357,23 @@ foreach channel $channels {
     set east [dict get $channel east]
     set is_centre [expr {[dict get $channel index] == $centre($row)}]
     set band_side [expr {$row eq "south" ? "top" : "bottom"}]
+    set left [lindex $body 0]
     if {$is_centre && $row eq "south"} {
-        lassign [box_split $body bottom [dict get $needs demux]] body reserved
-        lappend boxes(demux) $reserved
-    }
-    if {[master_of $east] eq $sample_buffer_master} {
-        lassign [box_split $body $band_side [dict get $needs fifo_[lindex $east 1]]] body fifo
-        lappend boxes(fifo_[lindex $east 1]) $fifo
+        # The demultiplexer's lane buses fan out east and west from here, so
+        # it sits in the band above the channel, and only the sample stream
+        # climbs the channel from the pins.
+        set right [lindex $body 2]
+        set depth [expr {max($min_box_depth, [dict get $needs demux] / ($right - $left))}]
+        set strip [list $left $band_bottom $right [expr {$band_bottom + $depth}]]
+        dict lappend strips bottom $strip
+        lappend boxes(demux) $strip
+        set left [expr {$right + $macro_halo}]
     }
     if {$is_centre && $row eq "north"} {
         lappend boxes(control) $body
     } elseif {[master_of $east] eq $hypothesis_master} {
         set lane [lindex $east 1]
         lappend boxes(select_$lane) $body
-        set left [lindex $body 0]
         set right [expr {[lindex $east 3] + $select_strip_width}]
         set depth [expr {([dict get $needs select_$lane] - [box_area $body]) / ($right - $left)}]
         if {$depth > 0} {
@@ -364,6 +389,34 @@ foreach channel $channels {
     } else {
         lappend spare_channels $body
     }
+}
+
+# Thin out the band's cells in the channel bodies
+# The band's own logic spread into the narrow channels beside the sample
+# buffers and filled them to the band's density, next to the SRAM's address
+# pins, and global routing overflowed there. A partial blockage keeps those
+# bodies sparse and leaves their tracks to the pins and the FIFO.
+foreach body $spare_channels {
+    create_blockage -region $body -max_density $spare_channel_density
+}
+
+# Put each write FIFO in a strip of the band along its sample buffer's
+# data inputs, so that its read data goes straight up into the pins and
+# leaves the channels to the address pins.
+foreach entry $placed {
+    lassign $entry row lane inst left bottom right top
+    if {[[$inst getMaster] getName] ne $sample_buffer_master} continue
+    set x1 [expr {$left + $fifo_strip_offset}]
+    set x2 [expr {$x1 + $fifo_strip_width}]
+    set depth [expr {max($min_box_depth, [dict get $needs fifo_$lane] / ($x2 - $x1))}]
+    if {$row eq "south"} {
+        set strip [list $x1 $band_bottom $x2 [expr {$band_bottom + $depth}]]
+        dict lappend strips bottom $strip
+    } else {
+        set strip [list $x1 [expr {$band_top - $depth}] $x2 $band_top]
+        dict lappend strips top $strip
+    }
+    set boxes(fifo_$lane) [list $strip]
 }
 
 # Keep the reset synchronizers at the east end of the band, by the pins

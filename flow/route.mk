@@ -52,3 +52,32 @@ runs/congestion.png: $(FLOW_DIR)/reports/congestion.rpt scripts/congestion_map.p
 
 runs/routed.png: $(FLOW_DIR)/final.odb flow/picture.tcl
 	$(call picture,$(FLOW_DIR)/final.def,$@,$(FLOW_DIR)/routed_picture.log)
+
+# Hand-off views for chip integration
+# Each corner's timing model and SPEF come from a session that reads that
+# corner alone, and a third session writes the views that need no corner.
+# HANDOFF_STAGE=cts writes the same views from the layout with its tree,
+# ahead of routing, without the GDS.
+.PHONY: handoff
+
+HANDOFF_DIR := $(FLOW_DIR)/handoff
+HANDOFF_STAGE ?= final
+HANDOFF_CORNERS := slow fast
+HANDOFF_INPUTS := $(FLOW_DIR)/$(HANDOFF_STAGE).odb flow/handoff.tcl flow/route_common.tcl $(COMMON) constraints/func.sdc
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.lef .v _pg.v .sdc)
+HANDOFF_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib $(HANDOFF_DIR)/$(TOP)_$(corner).spef)
+
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_MODELS) $(if $(filter final,$(HANDOFF_STAGE)),$(HANDOFF_DIR)/$(TOP).gds)
+	ls -l $(HANDOFF_DIR)
+
+$(HANDOFF_VIEWS) &: $(HANDOFF_INPUTS)
+	@mkdir -p $(HANDOFF_DIR)
+	FLOW_STAGE=$(HANDOFF_STAGE) HANDOFF_CORNER= $(call layout,flow/handoff.tcl,$(FLOW_DIR)/handoff_views.log)
+
+$(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_INPUTS)
+	@mkdir -p $(HANDOFF_DIR)
+	FLOW_STAGE=$(HANDOFF_STAGE) HANDOFF_CORNER=$* $(call layout,flow/handoff.tcl,$(FLOW_DIR)/handoff_$*.log)
+
+$(HANDOFF_DIR)/$(TOP).gds: $(GDS)
+	@mkdir -p $(@D)
+	cp $< $@

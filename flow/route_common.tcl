@@ -16,6 +16,7 @@ set leaf_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_
 set leaf_cluster 8
 set sram_clock_reach 150.0
 set delay_buffer sky130_fd_sc_hd__clkbuf_2
+set delay_buffer_step 0.158
 set balance_tolerance 0.05
 set trunk_layers met3-met4
 set insertion_limit 4.5
@@ -25,10 +26,13 @@ set leaf_budget 1.7
 
 # Timing repair after the tree
 set hold_margin 0.05
+# The constraints already hold every hold check to 50 ps of uncertainty, and
+# a further margin on the global routes added enough buffers to overflow.
+set route_hold_margin [setting ROUTE_HOLD_MARGIN 0.0]
 set clock_setup_margin 0.0
 
 # Routing
-set layer_adjustments {met1 0.45 met2 0.35 met3 0.15 met4 0.10}
+set layer_adjustments [setting LAYER_ADJUSTMENTS {met1 0.35 met2 0.30 met3 0.10 met4 0.10}]
 set route_threads 8
 set route_seed 0
 set route_iterations 64

@@ -16,6 +16,95 @@ set_thread_count $route_threads
 detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -droute_end_iter $route_iterations \
     -or_seed $route_seed -output_drc $reports/route_drc_check.rpt -verbose 1
 
+# Trim the clock balance on extracted wires
+# The tree was balanced on estimated wires, which made the long trunk to
+# the outer lanes about 0.2 ns slower than extracted and gave the inner
+# groups too many delay buffers. Each group that now arrives later than the
+# latest group without delay buffers loses as many of its buffers as it is
+# late, and the changed clock nets are routed again.
+extract_wires $flow_dir/route_untrimmed.spef
+set block [ord::get_db_block]
+array set delay_buffers {}
+foreach inst [$block getInsts] {
+    if {[regexp {^clock_delay_buffer_(.+)_[0-9]+$} [$inst getName] -> group]} {
+        lappend delay_buffers($group) $inst
+    }
+}
+proc register_sinks {net} {
+    set sinks {}
+    foreach iterm [tree_sinks $net] {
+        set inst [$iterm getInst]
+        if {[string match *sdlclkp* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+            set sinks [concat $sinks [register_sinks [[$inst findITerm GCLK] getNet]]]
+        } else {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+proc group_mean {insts} {
+    set sinks [register_sinks [[[lindex $insts 0] findITerm X] getNet]]
+    set sum 0.0
+    foreach iterm $sinks {
+        set sum [expr {$sum + [get_property [sta_pin $iterm] arrival_max_rise]}]
+    }
+    expr {$sum / [llength $sinks]}
+}
+set lanes_with_gates {}
+foreach inst [$block getInsts] {
+    if {[regexp {^g_lane\[([0-9]+)\]\.u_lane\.u_gate\.u_cell$} [plain_name $inst] -> lane]} {
+        lappend lanes_with_gates $lane
+    }
+}
+set target 0.0
+foreach lane $lanes_with_gates {
+    if {![info exists delay_buffers(gated_$lane)]} {
+        set gate [$block findInst g_lane\[$lane\].u_lane.u_gate.u_cell]
+        set sinks [tree_sinks [[$gate findITerm GCLK] getNet]]
+        set sum 0.0
+        foreach iterm $sinks {
+            set sum [expr {$sum + [get_property [sta_pin $iterm] arrival_max_rise]}]
+        }
+        set target [expr {max($target, $sum / [llength $sinks])}]
+    }
+}
+if {$target == 0.0} {
+    error "every lane's gated group has delay buffers, so no group sets the target"
+}
+puts [format "clock trim target %.3f ns, the latest gated group without delay buffers" $target]
+set removed {}
+foreach group [lsort [array names delay_buffers]] {
+    set insts $delay_buffers($group)
+    set mean [group_mean $insts]
+    set count [expr {min([llength $insts], int(floor(($mean - $target) / $delay_buffer_step + 0.4)))}]
+    puts [format "%-10s %2d delay buffers, mean %.3f ns, %d to remove" $group [llength $insts] $mean [expr {max(0, $count)}]]
+    if {$count > 0} {
+        set removed [concat $removed [lrange $insts 0 [expr {$count - 1}]]]
+    }
+}
+if {[llength $removed]} {
+    set nets {}
+    foreach inst $removed {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                lappend nets [$iterm getNet]
+            }
+        }
+        $inst setDoNotTouch 0
+    }
+    global_route -start_incremental
+    remove_buffers {*}[lmap inst $removed {$inst getName}]
+    foreach net [lsort -unique $nets] {
+        if {![catch {$net getName}] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -droute_end_iter $route_iterations \
+        -or_seed $route_seed -output_drc $reports/route_drc_check.rpt -verbose 1
+    puts "removed [llength $removed] clock delay buffers and routed their nets again"
+}
+
 set violations [marker_count $reports/route_drc_check.rpt]
 set antennas [check_antennas -report_file $reports/antenna_route.txt]
 puts "router violations $violations, antenna violations $antennas"
@@ -24,7 +113,7 @@ save_stage route 1
 
 # Time the routed layout with extracted wires
 # Extraction drops the router's patches, so the stage is saved ahead of it.
-extract_parasitics -ext_model_file $extraction_rules
+extract_wires $flow_dir/route.spef
 corner_summary "detailed route"
 report_checks -path_delay max -scene slow -group_path_count 20 -digits 3 > $reports/route_setup.txt
 report_checks -path_delay min -scene fast -group_path_count 20 -digits 3 > $reports/route_hold.txt

@@ -26,7 +26,7 @@ puts "final router violations $violations, antenna violations $antennas"
 save_stage final 1
 
 # Report timing at both corners
-extract_parasitics -ext_model_file $extraction_rules
+extract_wires $flow_dir/final.spef
 corner_summary "final"
 report_checks -path_delay max -scene slow -group_path_count 20 -digits 3 > $reports/final_setup.txt
 report_checks -path_delay min -scene fast -group_path_count 20 -digits 3 > $reports/final_hold.txt

@@ -40,28 +40,35 @@ foreach {layer share} $layer_adjustments {
 set_routing_layers -signal $routing_layers -clock $trunk_layers
 
 # Route, keeping any overflow for the report
+# The router writes its congestion report only where it finds overflow, so
+# its log is kept as well, and the total of its final congestion table
+# decides.
+file delete -force $reports/congestion.rpt
+sta::redirect_file_begin $reports/global_route.log
 global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt \
     -allow_congestion -verbose
+sta::redirect_file_end
 
 # Stop on overflow
 # Detailed routing never starts from an overflowing route. The stage is
 # saved for the congestion map, and the run ends with an error.
-proc overflow_count {report} {
-    set count 0
-    set file [open $report]
-    while {[gets $file line] >= 0} {
-        if {[regexp {congestion:([0-9]+)} $line -> over]} {
-            incr count $over
-        }
-    }
+proc overflow_count {log} {
+    set file [open $log]
+    set text [read $file]
     close $file
+    puts $text
+    set table [string first "Final congestion report" $text]
+    if {$table < 0 || ![regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+ / +\d+ / +(\d+)\s*$} \
+            [string range $text $table end] -> count]} {
+        error "no final congestion table in $log"
+    }
     return $count
 }
-set overflow [overflow_count $reports/congestion.rpt]
-puts "global route overflow: at least $overflow tracks"
+set overflow [overflow_count $reports/global_route.log]
+puts "global route overflow: $overflow tracks"
 if {$overflow > 0} {
     save_stage route_global 1
-    error "global routing overflows by at least $overflow tracks, see $reports/congestion.rpt"
+    error "global routing overflows by $overflow tracks, see $reports/congestion.rpt"
 }
 
 # Repair antennas on the global routes
@@ -74,16 +81,27 @@ check_antennas -report_file $reports/antenna_global.txt
 estimate_parasitics -global_routing
 corner_summary "global route"
 repair_design
-repair_timing -setup -setup_margin $clock_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+
+# Mend setup only where it fails
+# A repair on a route that meets timing still upsized some 3,400 cells for
+# slack, and the rerouted design overflowed again.
+if {[sta::worst_slack_cmd max] < $clock_setup_margin} {
+    repair_timing -setup -setup_margin $clock_setup_margin
+}
+repair_timing -hold -hold_margin $route_hold_margin
 adopt_loose_cells
 detailed_placement
 check_placement
 
 # Route again for the repaired cells
-global_route -start_incremental
-global_route -end_incremental -congestion_report_file $reports/congestion.rpt
-set overflow [overflow_count $reports/congestion.rpt]
+# An incremental route keeps what the repair moved under the old routes and
+# left them overflowing, so the whole design is routed again.
+file delete -force $reports/congestion.rpt
+sta::redirect_file_begin $reports/global_route_repaired.log
+global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt \
+    -allow_congestion -verbose
+sta::redirect_file_end
+set overflow [overflow_count $reports/global_route_repaired.log]
 puts "global route overflow after repair: $overflow tracks"
 if {$overflow > 0} {
     save_stage route_global 1

@@ -10,7 +10,7 @@ module isar_sram_512x32 (
   output logic [31:0] dout
 );
 
-  // Port 1 is not used: deselected, address held at zero
+  // Port 1 is not used: no clock, deselected, address held at zero
   sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
     .clk0   (clk),
     .csb0   (csb),
@@ -19,7 +19,7 @@ module isar_sram_512x32 (
     .addr0  (addr),
     .din0   (din),
     .dout0  (dout),
-    .clk1   (clk),
+    .clk1   (1'b0),
     .csb1   (1'b1),
     .addr1  (9'd0),
     .dout1  ()

@@ -282,6 +282,23 @@ def main():
     expected = {"band", "control", "demux", "reset"} | {f"{kind}_{lane}" for kind in ("select", "fifo")
                                                         for lane in range(len(macros) // 2)}
     check.expect(expected <= set(design["regions"]), f"regions {sorted(expected - set(design['regions'])) or 'all'} present")
+    # Hold each lane's selection, phase array and write FIFO to its region by
+    # instance path, so that a unit renamed in the RTL is seen here.
+    lane_units = ((r"u_select\.", "select"), (r"u_search\.u_history\.", "select"), (r"u_buffer\.u_fifo\.", "fifo"))
+    for pattern, kind in lane_units:
+        members = collections.defaultdict(int)
+        strays = []
+        for name, component in design["components"].items():
+            match = re.match(r"g_lane\[(\d+)\]\.u_lane\." + pattern, plain(name))
+            if match and name not in macros and "__conb_" not in component["master"]:
+                members[match.group(1)] += 1
+                if component["region"] != f"{kind}_{match.group(1)}":
+                    strays.append(plain(name))
+        label = pattern.replace("\\", "").rstrip(".")
+        check.expect(len(members) == len(macros) // 2 and not strays,
+                     f"{label} cells of {len(members)} lanes all in their {kind} region ({len(strays)} outside it)")
+        for name in strays[:10]:
+            print(f"        {name}")
     if arguments.start:
         start = read_def(arguments.start)
         limit = float(settings["region_density_limit"])

@@ -6,6 +6,7 @@ import json
 import os
 import re
 import sys
+import tomllib
 
 from pending import Pending
 
@@ -64,7 +65,24 @@ def asynchronous_inputs(sdc):
     return bounded & no_hold
 
 
-def check_constraints(check, reports, mode, constraints):
+def unread_inputs(config):
+    """Input ports that the sign-off configuration allows to be unread."""
+    if not config:
+        return []
+    with open(config, "rb") as handle:
+        settings = tomllib.load(handle)
+    names = []
+    for entry in settings.get("allow", []):
+        if entry.get("what") == "unread_input":
+            names += entry.get("names", [])
+    return names
+
+
+def is_unread(port, names):
+    return any(port == name or port.split("[")[0] == name for name in names)
+
+
+def check_constraints(check, reports, mode, constraints, unread=()):
     path = os.path.join(reports, f"sdc_{mode}.txt")
     lines = read_lines(path)
     if lines is None:
@@ -80,6 +98,8 @@ def check_constraints(check, reports, mode, constraints):
     groups = {}
     current = None
     for line in lines:
+        if line.startswith("[INFO"):
+            continue
         match = re.match(r"\s*warning:\s*there (?:are|is) (\d+) (.+?)\.?\s*$", line, re.IGNORECASE)
         if match:
             current = re.sub(r"\W+", "_", match.group(2).lower()).strip("_")
@@ -92,6 +112,10 @@ def check_constraints(check, reports, mode, constraints):
         check.expect(True, None, f"{mode} setup check finds no gap")
     asynchronous = asynchronous_inputs(os.path.join(constraints, f"{mode}.sdc"))
     for name, (count, names) in sorted(groups.items()):
+        if name == "unconstrained_endpoints" and names and all(is_unread(port, unread) for port in names):
+            check.expect(True, None, f"{mode}: {len(names)} unconstrained endpoints, all of them input ports "
+                         f"that the sign-off configuration allows to be unread")
+            continue
         if name == "input_ports_missing_set_input_delay" and names and set(names) <= asynchronous:
             check.expect(True, None, f"{mode}: {len(names)} asynchronous inputs bounded by set_max_delay "
                          f"instead of an input delay ({', '.join(sorted(names))})")
@@ -177,6 +201,7 @@ def main():
     parser.add_argument("--reports", required=True, help="folder of the flow's reports")
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--constraints", default="constraints", help="folder of the mode's SDC files")
+    parser.add_argument("--config", help="sign-off configuration, for the inputs allowed to be unread")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     arguments = parser.parse_args()
 
@@ -185,7 +210,7 @@ def main():
     print(f"reading {arguments.reports}")
     for mode in arguments.modes:
         print(f"{mode} constraints")
-        check_constraints(check, arguments.reports, mode, arguments.constraints)
+        check_constraints(check, arguments.reports, mode, arguments.constraints, unread_inputs(arguments.config))
     print("layout")
     check_layout(check, arguments.reports)
     print("slack")

@@ -17,7 +17,7 @@ foreach net [$block getNets] {
     }
 }
 if {$routed} {
-    extract_parasitics -ext_model_file $extraction_rules
+    extract_wires $flow_dir/clock_report.spef
     puts "wires: extracted"
 } else {
     estimate_parasitics -placement

@@ -29,7 +29,7 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 if {$routed} {
-    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+    extract_wires $reports/$stage.spef
 } else {
     estimate_parasitics -placement
 }

@@ -135,30 +135,30 @@ since it reaches only synchronous clears, which the shift constraints time."""
 # Supply feeds at both ends of every met5 strap
 [power]
 sources.VPWR = [
-    ["met5", 1.6, 22.5], ["met5", 4346.88, 22.5],
-    ["met5", 1.6, 112.5], ["met5", 4346.88, 112.5],
-    ["met5", 1.6, 202.5], ["met5", 4346.88, 202.5],
-    ["met5", 1.6, 292.5], ["met5", 4346.88, 292.5],
-    ["met5", 1.6, 382.5], ["met5", 4346.88, 382.5],
-    ["met5", 1.6, 472.5], ["met5", 4346.88, 472.5],
-    ["met5", 1.6, 562.5], ["met5", 4346.88, 562.5],
-    ["met5", 1.6, 652.5], ["met5", 4346.88, 652.5],
-    ["met5", 1.6, 742.5], ["met5", 4346.88, 742.5],
-    ["met5", 1.6, 832.5], ["met5", 4346.88, 832.5],
-    ["met5", 1.6, 922.5], ["met5", 4346.88, 922.5],
-    ["met5", 1.6, 1012.5], ["met5", 4346.88, 1012.5],
+    ["met5", 1.6, 22.5], ["met5", 4357.76, 22.5],
+    ["met5", 1.6, 112.5], ["met5", 4357.76, 112.5],
+    ["met5", 1.6, 202.5], ["met5", 4357.76, 202.5],
+    ["met5", 1.6, 292.5], ["met5", 4357.76, 292.5],
+    ["met5", 1.6, 382.5], ["met5", 4357.76, 382.5],
+    ["met5", 1.6, 472.5], ["met5", 4357.76, 472.5],
+    ["met5", 1.6, 562.5], ["met5", 4357.76, 562.5],
+    ["met5", 1.6, 652.5], ["met5", 4357.76, 652.5],
+    ["met5", 1.6, 742.5], ["met5", 4357.76, 742.5],
+    ["met5", 1.6, 832.5], ["met5", 4357.76, 832.5],
+    ["met5", 1.6, 922.5], ["met5", 4357.76, 922.5],
+    ["met5", 1.6, 1012.5], ["met5", 4357.76, 1012.5],
 ]
 sources.VGND = [
-    ["met5", 1.6, 67.5], ["met5", 4346.88, 67.5],
-    ["met5", 1.6, 157.5], ["met5", 4346.88, 157.5],
-    ["met5", 1.6, 247.5], ["met5", 4346.88, 247.5],
-    ["met5", 1.6, 337.5], ["met5", 4346.88, 337.5],
-    ["met5", 1.6, 427.5], ["met5", 4346.88, 427.5],
-    ["met5", 1.6, 517.5], ["met5", 4346.88, 517.5],
-    ["met5", 1.6, 607.5], ["met5", 4346.88, 607.5],
-    ["met5", 1.6, 697.5], ["met5", 4346.88, 697.5],
-    ["met5", 1.6, 787.5], ["met5", 4346.88, 787.5],
-    ["met5", 1.6, 877.5], ["met5", 4346.88, 877.5],
-    ["met5", 1.6, 967.5], ["met5", 4346.88, 967.5],
-    ["met5", 1.6, 1057.5], ["met5", 4346.88, 1057.5],
+    ["met5", 1.6, 67.5], ["met5", 4357.76, 67.5],
+    ["met5", 1.6, 157.5], ["met5", 4357.76, 157.5],
+    ["met5", 1.6, 247.5], ["met5", 4357.76, 247.5],
+    ["met5", 1.6, 337.5], ["met5", 4357.76, 337.5],
+    ["met5", 1.6, 427.5], ["met5", 4357.76, 427.5],
+    ["met5", 1.6, 517.5], ["met5", 4357.76, 517.5],
+    ["met5", 1.6, 607.5], ["met5", 4357.76, 607.5],
+    ["met5", 1.6, 697.5], ["met5", 4357.76, 697.5],
+    ["met5", 1.6, 787.5], ["met5", 4357.76, 787.5],
+    ["met5", 1.6, 877.5], ["met5", 4357.76, 877.5],
+    ["met5", 1.6, 967.5], ["met5", 4357.76, 967.5],
+    ["met5", 1.6, 1057.5], ["met5", 4357.76, 1057.5],
 ]
