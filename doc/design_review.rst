@@ -3,10 +3,11 @@ Isar-Demod design review
 
 The plan of Isar-Demod was reviewed before design work by reading it against
 the requirements: ordinary operation, limits and mode changes, and budgets. A
-second reading of the plan added DR14 to DR18, and the first layout runs
-DR19 and DR20. Each row gives the failing case
-as found, its severity, the fix now in the specification, and the test or run
-that covers it. Bench runs are named by their plusargs in the testbench. A
+second reading of the plan added DR14 to DR18, the first layout runs
+DR19 and DR20, a count of the model's decisions against the transmitted bits
+DR21, and a check of the start spacing behind a long payload DR22. Each row
+gives the failing case as found, its severity, the fix now in the
+specification, and the test or run that covers it. Bench runs are named by their plusargs in the testbench. A
 run marked *not run yet* is planned and has not produced a result.
 
 .. list-table::
@@ -69,8 +70,8 @@ run marked *not run yet* is planned and has not produced a result.
        The first frame is placed so that the marked timing falls on
        hypothesis 4.
      - bench run ``test=wrap``: timing offsets up to 1.5 samples drifting
-       across the wrap and back, every byte exact, with no bit error
-       against the transmitted bits in the model for the drifting packets
+       across the wrap and back, every byte exact; the bits against the
+       transmitted ones are in DR21
    * - DR5
      - With a 19-bit metric and a leak up to 15, the average wrapped or
        froze, and one full-scale window metric overflowed.
@@ -150,9 +151,11 @@ run marked *not run yet* is planned and has not produced a result.
      - Every change whose shorter way round crosses the boundary skips one
        release (upward) or releases two (downward). A change of four steps
        takes the way that does not cross.
-     - bench run ``test=wrap``, where the model steps from 7 to 0 42 times
-       and from 0 to 7 66 times, at least three times a lane before the
-       first release (release pointer held at 1), and every packet is exact
+     - bench run ``test=wrap``, where the model steps from 7 to 0 37 times
+       and from 0 to 7 16 times, 31 of them in short payloads that drift
+       across the wrap, and every packet is exact. Since DR21 no step comes
+       before frame 6, so a step from 0 to 7 comes after the first release
+       and the release pointer needs no floor.
    * - DR15
      - Frames started two samples before the start mark gave the first
        payload symbol no earlier phase, so N payload symbols gave N - 1
@@ -214,3 +217,44 @@ run marked *not run yet* is planned and has not produced a result.
      - Not fixed yet. The split is to be revised from measured stage delays,
        keeping insertion at most 4.5 ns with margin.
      - clock-tree run with the clock report, which fails on the split
+   * - DR21
+     - The model and the RTL agreed, but their decisions slipped against the
+       transmitted bits: 164 symbols lost or doubled over the ten runs
+       (``test=wrap`` 881 of 8,808 bits wrong, ``test=leak``
+       1,139 of 9,630, ``test=mixed`` 621 of 5,225). The window metric is
+       flat away from the true timing (a sample half-way between symbols
+       scores at least 2,207 of 2,294 for 8DPSK), so the best single
+       hypothesis was often far off. In the first frames, whose metrics
+       differ by a few LSBs, the lowest index among equals often made
+       hypothesis 0 the best, four steps from 4, and the lane stepped up
+       toward it. The lane walked past the point half a
+       symbol from the true timing, and its steps across the 7/0 boundary
+       then shifted the released index. The window metric never saturates.
+     - serious
+     - Selection compares sums of adjacent pairs of metrics and steps toward
+       the best pair's centre. No step before frame 6, never toward the
+       pairs opposite the current hypothesis, and from frame 9 only toward
+       the neighbouring pairs. The floor of the release pointer is removed,
+       since a step from 0 to 7 now comes in frame 10 at the earliest.
+     - every bench run; the case generator prints the bits against the
+       transmitted ones for each run. No slip is left but one 8DPSK payload
+       of ``test=wrap`` (lane 2, timing 1.2 samples off and drifting away,
+       one symbol lost and one doubled) and one payload of ``test=mixed`` at
+       about -4 dB signal-to-noise ratio. For 8DPSK at 1.25 to 1.5 samples off, about one payload
+       in 50 still starts the wrong way at leak 3.
+   * - DR22
+     - Behind a payload that had waited itself, and so finished late, a
+       start flag 48 samples after a waiting one replaced it, and the
+       waiting payload vanished without an end entry, so the 48-sample
+       spacing in the plan did not protect it.
+     - serious
+     - Only one start waits. A start flag that arrives while another one
+       waits is passed over and gives no packet. The plan and the interface
+       state the spacing that keeps every payload: no start flag while
+       another one waits, met by 64 samples after the end flag of the
+       payload two before, when that payload did not wait.
+     - bench run ``test=lanes``: on lane 1, behind a 100-symbol payload that
+       waited, a start flag 48 samples after a waiting one is passed over
+       and the waiting payload decides exactly; the same pair 112 samples
+       apart decides both. With the old lane sequencer the run fails on the
+       missing packet.

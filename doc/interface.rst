@@ -76,7 +76,15 @@ TDEST names a disabled lane                   dropped, counted in that lane's ``
 TDEST is ``LANES`` or more                    dropped, counted in ``BAD_DEST``
 the lane's write FIFO or ring is full         dropped, counted in the lane's ``DROPS``
 a sample of a payload in progress dropped     the payload is aborted (see *Decision stream*)
+a start flag after an end flag, lane busy     waits, its payload begins when the lane is idle
+a start flag while another one waits          passed over, its payload gives no packet
 ============================================  ======================================================
+
+Only one start can wait, so you must not send a start flag while another one
+waits. With the decision stream flowing, send each start flag at least 64
+samples after the end flag of the payload two before it. That is enough when
+that payload did not wait itself. A payload that waited finishes later by as
+long as it waited (see the design specification, *Idle and abort*).
 
 The write FIFO drains into the ring one sample every other cycle, from the
 cycle after a beat arrives. A lane between payloads, with an empty FIFO,

@@ -275,18 +275,60 @@ and payload start and set by the write. Since w < 2^12 and L ≤ 7, the steady
 state 2^L w stays below 2^19, and the saturation only guards the arithmetic.
 The read-modify-write takes at most five cycles from address to write.
 
-**Selection.** The lane's current hypothesis is 4 at payload start. After
+**Selection.** The lane's current hypothesis c is 4 at payload start. After
 hypothesis 7's write of frame k (k ≥ 1), at a fixed cycle early in the next
-frame, the unit compares the eight new metrics. Let b be the hypothesis with
-the largest metric, the lowest index among equals. When b's metric is strictly
-greater than the current hypothesis's own, the current hypothesis moves one
-step toward b, the shorter way round the eight, and up when b is four steps
-away. Otherwise it stays.
+frame, the unit compares sums of adjacent metrics. Pair h holds hypotheses h
+and h + 1, so pair 7 holds hypotheses 7 and 0, and its centre lies half-way
+between them. The lane's own sum is the larger of pairs c - 1 and c, the two
+that hold the current hypothesis. Let b be the pair with the largest sum among
+the pairs in reach, the lowest index among equals, where a pair out of reach
+counts as zero:
+
+=============  ======================================================================
+frame k        pairs in reach
+=============  ======================================================================
+1 to 5         none, the current hypothesis stays
+6 to 8         all but pairs c + 3 and c + 4, which hold hypothesis c + 4
+9 and later    pairs c - 2 to c + 1, whose centres lie within 1.5 steps of c
+=============  ======================================================================
+
+When b's sum is strictly greater than the lane's own, the current hypothesis
+moves one step toward the centre of b, the shorter way round the eight.
+Otherwise it stays. A pair's centre is never four steps away, so the way is
+never in doubt.
 
 The current hypothesis moves at most one step a frame, which follows any
-drift of the symbol timing (one step is an eighth of a symbol). Larger jumps
-are not made because a jump of four steps is ambiguous, and jumps that the
-noise causes in the first frames would go the wrong way round.
+drift of the symbol timing (one step is an eighth of a symbol). The rule is
+shaped by the window metric, which is a weak timing detector. The phasor of a
+residual turns once per 1,024 phase units while a residual spans only Q, so
+even a sample half-way between two symbols, whose residuals fall on the grid
+points or half-way between them, scores at least 96% of the largest window
+metric (2,207 against 2,294 for 8DPSK), and more for some data. The metric
+does not saturate, since ``|S|² >> 12`` stays at or below 2,294, but it is flat
+away from the true timing. The best single hypothesis therefore often lies
+far from the true timing, and the lane used to walk toward it, past the point
+half a symbol from the true timing. Its later steps across the 7/0 boundary
+then released the neighbouring symbols, one symbol late or early for the rest
+of the payload. The rule counters this in four ways:
+
+- A pair sum averages two neighbours. The true timing lifts both members of
+  its pair, while a high metric on the flat part rarely has a high neighbour.
+- The first five frames take no step, because their windows hold one to five
+  terms and their metrics barely differ (frame 1 gives 63 for every
+  hypothesis).
+- The pairs opposite the current hypothesis never compete. They are the ones
+  whose way round the lane could mistake.
+- From the first release on, when the current hypothesis has reached the true
+  timing, only the neighbouring pairs compete, so a high metric elsewhere on
+  the wheel cannot draw the lane round.
+
+A timing that stays within the 1.5 samples given above until the sixth
+payload symbol is within three steps when the first step is taken. For 8DPSK
+the first steps can still go the wrong way. In the reference model, with the
+transmitter of the case generator, this happens to about one payload in 50
+at leak 3 whose timing lies 1.25 to 1.5 samples from the start flag, one in
+100 closer in, and one in 20 to 50 at leak 0. π/4-DQPSK, whose metric falls
+about five times as deep away from the true timing, showed none.
 
 Release
 ~~~~~~~
@@ -303,8 +345,10 @@ therefore released from a hypothesis chosen with eight frames of metrics. The
 lane keeps a release pointer p, the next index to release, which starts at 1
 at payload start. In frame k, after the selection, the unit first moves p by
 the step: plus one after an upward step, since the new hypothesis's index p
-holds the symbol that was released last, and minus one after a downward step,
-but never below 1. It then releases indices p to k - D of the current
+holds the symbol that was released last, and minus one after a downward step.
+Since no step comes before frame 6, a downward step comes in frame 10 at the
+earliest, after the first release, so p is at least 2 before it. It then
+releases indices p to k - D of the current
 hypothesis in order, advancing p past each. Normally that is one release a
 frame, none after an upward step and two after a downward step.
 
@@ -336,10 +380,22 @@ Once the N-th decision is pushed, the lane returns to idle.
 Samples that follow the payload stay in the ring and are passed over, and
 only a new start flag leads to frames. A start flag seen while a payload is
 in progress, before its end flag, aborts that payload and starts the new one.
-A start flag seen after the end flag but before the last frame waits in a
-one-entry register until the lane is idle. Start flags must be at least 48
-samples apart to avoid losing the waiting one, which any real packet gap
-satisfies.
+A start flag seen after the end flag but before the lane is idle waits in a
+one-entry register, and its payload begins when the lane is idle. Only one
+start can wait. A start flag that arrives while another one waits is passed
+over, as in the start guard, and its payload gives no packet.
+
+At line rate a lane is idle about 54 samples after the end flag of a payload
+that began at its own start flag, 4 samples later for each net step from 7 to
+0 in that payload, and later by as long as that payload waited or the packer
+held the lane. A payload that waited keeps that lag to its end, since frames
+never run faster than the samples arrive. The rule that keeps every payload
+is therefore that a start flag must not arrive while another one waits. It is
+met when each start flag comes at least 64 samples after the end flag of the
+payload two before it, provided that payload did not wait. Real packet gaps,
+several hundred samples, meet it without effort. The old rule, start flags 48
+samples apart, is not enough: behind a payload that waited, a second start
+flag 48 samples after a waiting one found it still waiting.
 
 .. _Abort:
 
@@ -424,8 +480,10 @@ Hypothesis SRAM
 ~~~~~~~~~~~~~~~
 
 The read-modify-write of slot h reads in cycle T + 51, applies the leak in
-cycle T + 54 to the word captured in T + 53, and writes in T + 55. The best
-and current metrics take the written value in T + 56. Port 0 serves 18
+cycle T + 54 to the word captured in T + 53, and writes in T + 55. In that
+cycle the written metric is added to the one written before, and for
+hypothesis 7 also to hypothesis 0's, and the best pair and the lane's own sum
+take the new sums in T + 56. Port 0 serves 18
 accesses a frame at most:
 
 =========================  ========================================================
@@ -448,18 +506,19 @@ frames.
 Selection and release
 ~~~~~~~~~~~~~~~~~~~~~
 
-In cycle 147 the lane compares the best of the eight new metrics with the
-current hypothesis's own. The compare has this cycle to itself and the
-current metric is widened to 20 bits, so that a margin can be added to it
-there without touching the rest of the path. In cycle 148 the current
-hypothesis moves one step toward the best one when the compare said so, the
+In cycle 147 the lane compares the best pair sum with its own. The compare
+has this cycle to itself, and the sums are 20 bits wide, so that a margin can
+be added to the lane's own sum there without touching the rest of the path. A
+metric stays below 2^7 × 2,294 = 293,632, so a sum with a margin of up to
+7 × 2^9 still fits. In cycle 148 the current hypothesis moves one step toward
+the best pair when the compare said so and the frame is 6 or later, the
 release pointer follows a step across the 7/0 boundary, and the release reads
 are issued.
 
 The lane keeps the pointer as a backlog B, the number of decided indices not
 yet released, so that p = k + 1 - B after frame k. A frame adds one to B, an
 upward step from 7 to 0 takes one off, and a downward step from 0 to 7 adds
-one unless p is 1. The frame then releases the indices above B = 8, which is
+one. The frame then releases the indices above B = 8, which is
 none, one or two, from the hypothesis that is current after the step. B is
 therefore at most 8 after every frame, and the read addresses are
 {h, (k + 1 - B) mod 32} and the next index.

@@ -685,21 +685,18 @@ def scenario_wrap(rng, scale, planned):
         ((model.DPSK8, -1.3, ramp(-1.4)), (model.DQPSK, 1.45, swing(0.9, 1.0))),
         ((model.DQPSK, -1.45, swing(-1.1, 1.5)), (model.DPSK8, -1.35, ramp(-1.2))),
     ]
-    # Short payloads whose timing runs from -1.5 past -2.25 samples within six
-    # symbols step from 0 to 7 before the first release, where the release
-    # pointer must stay at 1.
-    def clamped(packet):
+    # Short payloads start near either end of the timing range and drift
+    # outward from their sixth symbol, so that the lane crosses the wrap
+    # within the payload, up from hypothesis 7 to 0 or down from 0 to 7.
+    def with_drift(packet):
         path = [4] + packet.result.hypotheses
-        steps = list(zip(path, path[1:]))
-        return [k for k, step in enumerate(steps, 1)
-                if step == (0, model.HYPOTHESES - 1) and k <= model.RELEASE_DELAY
-                and (model.HYPOTHESES - 1, 0) not in steps[:k - 1]]
+        return [(k, model.crossing(a, b)) for k, (a, b) in enumerate(zip(path, path[1:]), 1)
+                if model.crossing(a, b) == packet.way]
 
-    frames = set()
+    found = []
     for lane, plan in enumerate(plans):
-        # draw again until the model decides the drifting packets without a
-        # bit error and crosses the wrap in each, so that a slip shows in the
-        # count, and some short payload steps down before its first release
+        # draw again until the lane crosses the wrap in each drifting packet
+        # and, with the drift, in short ones both ways
         for _ in range(100):
             stream = LaneStream(lane, rng, frequency_hz=frequency(rng) / 2, noise=8)
             stream.idle(4 + lane)
@@ -709,9 +706,12 @@ def scenario_wrap(rng, scale, planned):
                 stream.idle(20)
             stream.packets[-1].check_status = True
             drifting = list(stream.packets)
-            for _ in range(10):
-                stream.packet(14, rng.randrange(2), tau=rng.uniform(-1.5, -1.2),
-                              drift=lambda j, a=rng.uniform(1.0, 1.6): -a * min(j, 6) / 6)
+            for number in range(10):
+                sign = 1 if number % 2 else -1
+                packet = stream.packet(24, rng.randrange(2), tau=sign * rng.uniform(1.2, 1.5),
+                                       drift=lambda j, a=sign * rng.uniform(0.9, 1.4):
+                                       a * min(max(j - 6, 0), 12) / 12)
+                packet.way = "up" if sign > 0 else "down"
                 stream.idle(14)
             stream.idle(20)
             stream.render()
@@ -719,14 +719,15 @@ def scenario_wrap(rng, scale, planned):
             crossed = all(any(model.crossing(a, b) for a, b in zip([4] + p.result.hypotheses,
                                                                   p.result.hypotheses))
                           for p in drifting)
-            errors = sum(bit_errors(packet)[0] for packet in drifting)
-            early = [k for packet in stream.packets[len(drifting):] for k in clamped(packet)]
-            if errors == 0 and crossed and len(early) >= 3:
+            steps = [step for packet in stream.packets[len(drifting):] for step in with_drift(packet)]
+            ways = set(way for _, way in steps)
+            if crossed and ways == {"up", "down"}:
                 break
-        frames.update(early)
+        found.extend(steps)
         lanes.append(stream)
-    print("wrap      steps from 0 to 7 before the first release in frames %s"
-          % ", ".join(str(k) for k in sorted(frames)))
+    for way in ("up", "down"):
+        print("wrap      short payloads step %-4s in frames %s"
+              % (way, ", ".join(str(k) for k in sorted(k for k, w in found if w == way))))
 
     schedule = Schedule(lanes, rng)
     enable_lanes(schedule)
@@ -741,10 +742,13 @@ def scenario_leak(rng, scale, planned):
     lanes = new_lanes(rng, noise=20)
     for stream in lanes:
         stream.idle(2, amplitude=1900)
+    # The modulation alternates by lane and by round, so that every lane runs
+    # both and half of them run pi/4-DQPSK at leak 0, where the selection
+    # follows single window metrics.
     rounds = (0, 7, "change", 1)
-    for round_name in rounds:
+    for number, round_name in enumerate(rounds):
         for lane, stream in enumerate(lanes):
-            mode = model.DPSK8 if lane % 2 == 0 else model.DQPSK
+            mode = (lane + number) % 2
             size = int(rng.randrange(120, 200) * scale) + 8
             if round_name == "change":
                 packet = stream.packet(size, mode, tau=timing(rng) / 2, amplitude=2000)
@@ -867,6 +871,27 @@ def scenario_lanes(rng, scale, planned):
     restart.check_status = True
     lanes[1].idle(40)
 
+    # Lane 1 then gets start flags that wait behind a long payload which
+    # waited itself, so that its frames lag its samples. In the first round
+    # the second start after the long payload comes 48 samples after the
+    # first, while that one still waits, and is passed over. In the second
+    # round it comes 112 samples after it, when its payload has begun, and
+    # all payloads decide.
+    spacing = {}
+    for round_name, gap in (("passed", 48), ("kept", 112)):
+        lanes[1].packet(8, model.DQPSK, tau=timing(rng))
+        lagging = lanes[1].packet(int(80 * scale) + 20, model.DPSK8, tau=timing(rng),
+                                  start=lanes[1].packets[-1].end + 8)
+        held = lanes[1].packet(6, model.DQPSK, tau=0.0, start=lagging.end + 8)
+        held.check_status = True
+        later = lanes[1].packet(8, model.DPSK8, tau=0.0, start=held.start + gap)
+        if round_name == "passed":
+            later.kind = IGNORED
+        else:
+            later.check_status = True
+        spacing[round_name] = (lagging, held, later)
+        lanes[1].idle(60)
+
     # lanes 3, 4 and 5 wake from silence with few samples before the start flag
     wake = {}
     for lane, lead in ((3, 0), (4, 2), (5, 12)):
@@ -941,6 +966,14 @@ def scenario_lanes(rng, scale, planned):
     schedule.run_until(1, restart.end + 60)
     schedule.drain(200)
     read_status(schedule, 1, restart)
+
+    # start flags behind a lagging payload on lane 1, passed over and kept
+    for round_name in ("passed", "kept"):
+        lagging, held, later = spacing[round_name]
+        final = held if round_name == "passed" else later
+        schedule.run_until(1, final.end + 60)
+        schedule.drain(200)
+        read_status(schedule, 1, final)
     check_counters(schedule)
 
     # lanes 3 to 5 wake after 30 silent frames with 0, 2 and 12 new samples

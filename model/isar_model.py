@@ -17,8 +17,10 @@ HYPOTHESES = 8
 HISTORY = 6
 SYMBOL_SAMPLES = 4
 RELEASE_DELAY = 8
+FIRST_STEP_FRAME = 6
+WIDE_PAIRS = (5, 6, 7, 0, 1, 2)
+NEAR_PAIRS = (6, 7, 0, 1)
 START_GUARD = 10
-MIN_START_SPACING = 48
 
 # residual step, offset, points and log2 of the step by modulation
 GRID = {
@@ -48,7 +50,6 @@ DPSK8_BITS = {
 STEP_TIME = 4
 RELEASE_TIME = 6
 TIMING_SLACK = 3
-WAIT_SLACK = 16
 
 
 class TimingError(ValueError):
@@ -219,26 +220,38 @@ def metric_update(metric, valid, window_metric, leak):
     return min(m - (m >> leak) + window_metric, METRIC_MAX)
 
 
-def best_hypothesis(metrics):
-    return max(range(HYPOTHESES), key=lambda h: (metrics[h], -h))
+def pair_sums(metrics):
+    """Return the sum of each hypothesis's metric and the next one's, round the wheel."""
+    return [metrics[h] + metrics[(h + 1) % HYPOTHESES] for h in range(HYPOTHESES)]
 
 
-def step_toward(current, target):
-    """One step from current toward target, the shorter way, up at four."""
-    distance = (target - current) % HYPOTHESES
-    if distance == 0:
+def best_pair(metrics):
+    """Return the low hypothesis of the pair with the largest sum, lowest first among equals."""
+    sums = pair_sums(metrics)
+    return max(range(HYPOTHESES), key=lambda h: (sums[h], -h))
+
+
+def hyp_select(current, metrics, k):
+    """Return the new current hypothesis after the eight writes of frame k.
+
+    The lane steps toward the centre of the best pair when that pair's sum
+    exceeds the better of the two pairs that hold the current hypothesis.
+    Pairs whose centre lies 3.5 steps away, either way round, never compete,
+    and from the first release on only those within 1.5 steps do. Pairs out
+    of reach count as zero.
+    """
+    if k < FIRST_STEP_FRAME:
         return current
-    if distance <= HYPOTHESES // 2:
+    reach = NEAR_PAIRS if k > RELEASE_DELAY else WIDE_PAIRS
+    sums = pair_sums(metrics)
+    own = max(sums[(current - 1) % HYPOTHESES], sums[current])
+    sums = [sums[h] if (h - current) % HYPOTHESES in reach else 0 for h in range(HYPOTHESES)]
+    best = max(range(HYPOTHESES), key=lambda h: (sums[h], -h))
+    if sums[best] <= own:
+        return current
+    if (best - current) % HYPOTHESES < HYPOTHESES // 2:
         return (current + 1) % HYPOTHESES
     return (current - 1) % HYPOTHESES
-
-
-def hyp_select(current, metrics):
-    """Return the new current hypothesis after a frame's eight writes."""
-    best = best_hypothesis(metrics)
-    if metrics[best] > metrics[current]:
-        return step_toward(current, best)
-    return current
 
 
 def crossing(old, new):
@@ -264,7 +277,9 @@ class Sequencer:
         if way == "up":
             self.pointer += 1
         elif way == "down":
-            self.pointer = max(1, self.pointer - 1)
+            if self.pointer == 1:
+                raise ValueError("step from 0 to 7 in frame %d, before the first release" % k)
+            self.pointer -= 1
         released = []
         while self.pointer <= k - RELEASE_DELAY:
             if self.symbols is not None and self.count >= self.symbols:
@@ -443,6 +458,7 @@ class LaneModel:
             guarded.update(range(ring(n), ring(n) + START_GUARD))
         starts = [r for r, word in enumerate(self.words)
                   if sample_start(word) and r not in guarded]
+        passed = set()
 
         packets = []
         position = 0
@@ -461,7 +477,7 @@ class LaneModel:
             # find the end flag, or the start flag that cuts the payload short
             end = None
             for r in range(start, len(self.words)):
-                if r > start and sample_start(self.words[r]) and r not in guarded:
+                if r > start and sample_start(self.words[r]) and r not in guarded and r not in passed:
                     break
                 if sample_end(self.words[r]):
                     end = r
@@ -511,17 +527,15 @@ class LaneModel:
             if position >= len(starts) or starts[position] >= later:
                 continue
             waiting = starts[position]
-            if position + 1 < len(starts) and starts[position + 1] - waiting < MIN_START_SPACING:
-                raise ValueError("start flags at %d and %d are closer than %d samples"
-                                 % (self.positions[waiting], self.positions[starts[position + 1]],
-                                    MIN_START_SPACING))
 
-            # The next start flag must find this one begun, or it replaces it.
-            # Spacing the flags 48 samples apart does not ensure that behind a
-            # long payload, so a margin of WAIT_SLACK is asked for here.
-            if position + 1 < len(starts) and starts[position + 1] < max(idle, waiting) + WAIT_SLACK:
-                raise TimingError("start flag at %d may come while the one at %d still waits"
-                                  % (self.positions[starts[position + 1]], self.positions[waiting]))
+            # Only one start can wait: the lane passes over start flags that
+            # arrive before the waiting one begins.
+            leave = max(idle, waiting)
+            while position + 1 < len(starts) and starts[position + 1] <= leave + TIMING_SLACK:
+                if starts[position + 1] >= leave - TIMING_SLACK:
+                    raise TimingError("start flag at %d meets the begin of the one that waits at %d"
+                                      % (self.positions[starts[position + 1]], self.positions[waiting]))
+                passed.add(starts.pop(position + 1))
             if packet.complete:
                 hit = next(((r, kind) for r, kind in events if waiting < r <= idle + TIMING_SLACK), None)
             else:
@@ -634,7 +648,7 @@ class LaneModel:
                     valid[h] = True
                     words[h][k] = (decision.code, decision.ref_phase)
                 old = current
-                current = hyp_select(old, metrics)
+                current = hyp_select(old, metrics, k)
                 hypotheses.append(current)
                 released = sequencer.frame(k, old, current)
                 for index in released:
@@ -643,7 +657,7 @@ class LaneModel:
                     entries.append(Entry(code, mode, last, False))
                     last_word = (code, ref)
                 if self.trace is not None and record:
-                    self.trace.append(("select", packet.start, k, list(metrics), best_hypothesis(metrics),
+                    self.trace.append(("select", packet.start, k, list(metrics), best_pair(metrics),
                                        old, current, sequencer.pointer, released))
             if k >= 1 and not sequencer.more_frames(k):
                 ended = True
@@ -786,14 +800,25 @@ def self_test():
     _check(metric_update(1000, True, 50, 3) == 1000 - 125 + 50, "leak 3")
     _check(metric_update(1000, True, 50, 0) == 50, "leak 0 keeps only the window metric")
     _check(metric_update(METRIC_MAX, True, 4095, 7) == METRIC_MAX, "saturates at 2^19 - 1")
-    _check(hyp_select(4, [5, 9, 9, 0, 8, 0, 0, 0]) == 3,
-           "best 1 of equal 1 and 2: one step down from 4 to 3")
-    _check(hyp_select(4, [5, 9, 9, 0, 9, 0, 0, 0]) == 4, "equal metric keeps the current one")
-    _check(hyp_select(4, [0, 0, 0, 0, 1, 0, 0, 9]) == 5, "best 7: one step up from 4 to 5")
-    _check(hyp_select(4, [9, 0, 0, 0, 1, 0, 0, 0]) == 5, "best four steps away: one step up")
-    _check(hyp_select(7, [0, 0, 9, 0, 0, 0, 0, 1]) == 0, "best 2 from 7: up across the wrap to 0")
-    _check(hyp_select(1, [0, 1, 0, 0, 0, 9, 0, 0]) == 2, "best 5 from 1, four away: up to 2")
-    _check(hyp_select(0, [1, 0, 0, 0, 0, 9, 0, 0]) == 7, "best 5 from 0: down across the wrap to 7")
+    _check(all(hyp_select(4, [0, 0, 9, 9, 0, 0, 0, 0], k) == 4 for k in range(1, FIRST_STEP_FRAME)),
+           "no step before frame 6")
+    _check(hyp_select(4, [0, 0, 9, 9, 0, 0, 0, 0], 6) == 3, "best pair 2 and 3: one step down from 4 to 3")
+    _check(hyp_select(4, [0, 0, 0, 9, 9, 0, 0, 0], 6) == 4, "best pair holds the current hypothesis: it stays")
+    _check(hyp_select(4, [0, 0, 0, 0, 8, 8, 0, 12], 6) == 4,
+           "a single high metric three steps away does not pull the lane from a stronger pair")
+    _check(hyp_select(4, [0, 0, 0, 9, 0, 9, 0, 0], 6) == 4, "equal pair sums keep the current hypothesis")
+    _check(hyp_select(4, [0, 5, 5, 0, 1, 5, 5, 0], 6) == 3, "equal pairs 1 and 5: the lower one leads, down")
+    _check(hyp_select(4, [9, 0, 0, 0, 1, 0, 0, 0], 6) == 4,
+           "the pairs that hold hypothesis 0, opposite the current one, never pull")
+    _check(hyp_select(4, [0, 9, 9, 0, 1, 0, 0, 0], 6) == 3 and hyp_select(4, [0, 0, 0, 0, 1, 0, 9, 9], 6) == 5,
+           "pairs 1 and 2 pull down and pairs 6 and 7 pull up until frame 8")
+    _check(hyp_select(7, [9, 9, 0, 0, 0, 0, 0, 1], 6) == 0, "best pair 0 and 1 from 7: up across the wrap to 0")
+    _check(hyp_select(0, [1, 0, 0, 0, 0, 0, 9, 9], 6) == 7, "best pair 6 and 7 from 0: down across the wrap to 7")
+    _check(hyp_select(4, [0, 9, 0, 0, 1, 0, 0, 0], 8) == 3 and hyp_select(4, [0, 9, 0, 0, 1, 0, 0, 0], 9) == 4,
+           "the pairs that hold hypothesis 1 stop pulling from frame 9 on")
+    _check(hyp_select(4, [0, 0, 9, 9, 1, 0, 0, 0], 9) == 3 and hyp_select(4, [0, 0, 0, 0, 1, 9, 9, 0], 9) == 5,
+           "from frame 9 on, pairs 2 and 3 and pairs 5 and 6 still pull")
+    _check(hyp_select(0, [1, 0, 0, 0, 0, 0, 9, 9], 9) == 7, "from frame 9 on, pair 6 and 7 pulls 0 down to 7")
     _check([crossing(7, 0), crossing(0, 7), crossing(6, 7), crossing(1, 0)] == ["up", "down", None, None],
            "only 7 to 0 and 0 to 7 cross the wrap")
 
@@ -811,9 +836,14 @@ def self_test():
     _check(frames == 19 and [index for k, index in in_frames if k == 12] == [3, 4]
            and len(in_frames) + len(flushed) == 20 and flushed == list(range(12, 20)),
            "N = 20, step 0 to 7 in frame 12: 3 and 4 then, frames end at 19, flush 12 to 19")
-    frames, in_frames, flushed = release_plan(20, {2: 0, 3: 7})
-    _check(frames == 20 and in_frames[0] == (9, 1) and flushed == list(range(13, 21)),
-           "step 0 to 7 before any release keeps the pointer at 1")
+    frames, in_frames, flushed = release_plan(20, {6: 3, 7: 2, 8: 1, 9: 0, 10: 7})
+    _check(in_frames[0] == (9, 1) and [index for k, index in in_frames if k == 10] == [1, 2],
+           "the earliest step from 0 to 7, in frame 10, releases 1 again and 2 from hypothesis 7")
+    try:
+        release_plan(20, {8: 0, 9: 7})
+        raise AssertionError("a step from 0 to 7 before the first release was not refused")
+    except ValueError:
+        _check(True, "a step from 0 to 7 before the first release is refused")
     frames, in_frames, flushed = release_plan(3, {})
     _check(frames == 3 and in_frames == [] and flushed == [1, 2, 3],
            "N = 3: three frames, released by three flush steps")
@@ -922,13 +952,19 @@ def self_test():
     _check(len(packets) == 2 and packets[0].complete and packets[1].complete
            and _decided(packets[1]) == later,
            "without the drop both payloads decide exactly")
+    short = [3, 6]
+    second = _noiseless_lane(short, DPSK8, lead=0, tail=0)
     third = _noiseless_lane([1, 2], DPSK8, lead=0, tail=80)
-    chained = spliced[:waiting + 48 - 6] + third
-    try:
-        LaneModel(3).run(chained)
-        raise AssertionError("a start flag behind one that waits was not refused")
-    except TimingError:
-        _check(True, "a start flag 48 samples after one that waits behind a long payload is refused")
+    chained = words[:end + 2] + second + third
+    packets = LaneModel(3).run(chained)
+    _check(len(packets) == 2 and packets[0].complete and _decided(packets[0]) == codes
+           and packets[1].waited and _decided(packets[1]) == short,
+           "a start flag 12 samples after one that waits is passed over, and the waiting one decides")
+    chained = words[:end + 2] + second + [second[0]] * 44 + third
+    packets = LaneModel(3).run(chained)
+    _check(len(packets) == 3 and all(packet.complete for packet in packets)
+           and _decided(packets[2]) == [1, 2],
+           "a start flag 56 samples after one that waits finds it begun and decides")
     print("SELF-TEST PASS")
 
 

@@ -47,11 +47,30 @@ module isar_hyp_select (
   logic [18:0]     new_metric;
   logic [18:0]     written_metric;
 
-  logic [18:0]     best_metric;
+  logic [18:0]     first_metric;
+  logic [18:0]     previous_metric;
+  logic [19:0]     pair_low;
+  logic [19:0]     pair_wrap;
+  logic            released;
+  logic [2:0]      low_offset;
+  logic [2:0]      wrap_offset;
+  logic            low_reach;
+  logic            wrap_reach;
+  logic [19:0]     low_entry;
+  logic [19:0]     wrap_entry;
+  logic            low_wins;
+  logic [19:0]     best_after_low;
+  logic            wrap_wins;
+  logic            low_holds;
+  logic            wrap_holds;
+  logic [19:0]     own_after_low;
+  logic [19:0]     own_after_wrap;
+  logic [19:0]     best_pair;
   logic [2:0]      best_hyp;
-  logic [18:0]     current_metric;
+  logic [19:0]     current_pair;
   logic [19:0]     current_bar;
   logic            select_now;
+  logic            steering;
   logic            better;
   logic            move;
   logic            apply_flush;
@@ -60,7 +79,6 @@ module isar_hyp_select (
   logic            step_up;
   logic            step_down;
   logic [2:0]      next_hyp;
-  logic            above_one;
   logic            cross_up;
   logic            cross_down;
   logic [3:0]      decided;
@@ -148,32 +166,68 @@ module isar_hyp_select (
     end
   end
 
-  // Best new metric of the frame, lowest hypothesis first, from the word being written
+  // Pair sums from the word being written. Pair h holds hypotheses h and h + 1, and the
+  // write of hypothesis 7 completes both pair 6 and pair 7, which wraps to hypothesis 0.
   assign written_metric = port_din[21:3];
+  assign pair_low = {1'b0, previous_metric} + {1'b0, written_metric};
+  assign pair_wrap = {1'b0, written_metric} + {1'b0, first_metric};
+
+  // Pairs out of reach enter as zero. The two pairs that hold the hypothesis opposite the
+  // current one are never in reach, and from frame 9 on, the first release, only pairs
+  // centred within 1.5 steps are.
+  assign released = many_frames | (frame_index >= 5'd9);
+  assign low_offset = result_hyp - 3'd1 - hypothesis;
+  assign wrap_offset = 3'd7 - hypothesis;
+  assign low_reach = released ? (low_offset[2] == low_offset[1])
+                              : (low_offset != 3'd3 && low_offset != 3'd4);
+  assign wrap_reach = released ? (wrap_offset[2] == wrap_offset[1])
+                               : (wrap_offset != 3'd3 && wrap_offset != 3'd4);
+  assign low_entry = low_reach ? pair_low : '0;
+  assign wrap_entry = wrap_reach ? pair_wrap : '0;
+
+  // Best pair, lowest first among equals
+  assign low_wins = (result_hyp == 3'd1) | (low_entry > best_pair);
+  assign best_after_low = low_wins ? low_entry : best_pair;
+  assign wrap_wins = (result_hyp == 3'd7) & (wrap_entry > best_after_low);
+
+  // Better of the two pairs that hold the current hypothesis
+  assign low_holds = (result_hyp == hypothesis) | (result_hyp == hypothesis + 3'd1);
+  assign wrap_holds = (result_hyp == 3'd7) & ((hypothesis == 3'd7) | (hypothesis == 3'd0));
+  assign own_after_low = (low_holds && pair_low > current_pair) ? pair_low : current_pair;
+  assign own_after_wrap = (wrap_holds && pair_wrap > own_after_low) ? pair_wrap : own_after_low;
 
   always_ff @(posedge clk) begin
     if (rmw_written) begin
-      if (result_hyp == 3'd0 || written_metric > best_metric) begin
-        best_metric <= written_metric;
-        best_hyp <= result_hyp;
-      end
-      if (result_hyp == hypothesis) begin
-        current_metric <= written_metric;
+      previous_metric <= written_metric;
+      if (result_hyp == 3'd0) begin
+        first_metric <= written_metric;
+        current_pair <= '0;
+      end else begin
+        current_pair <= own_after_wrap;
+        if (wrap_wins) begin
+          best_pair <= wrap_entry;
+          best_hyp <= 3'd7;
+        end else if (low_wins) begin
+          best_pair <= low_entry;
+          best_hyp <= result_hyp - 3'd1;
+        end
       end
     end
   end
 
-  // Compare in the cycle after hypothesis 7's write. The current metric is widened to 20 bits
-  // so that a margin can be added to it here.
-  assign current_bar = {1'b0, current_metric};
-  assign better = {1'b0, best_metric} > current_bar;
+  // Compare in the cycle after hypothesis 7's write. The pair sums are 20 bits wide, so that
+  // a margin can be added to the current one here. No step is taken before frame 6, the
+  // first whose window search holds six terms.
+  assign current_bar = current_pair;
+  assign better = best_pair > current_bar;
+  assign steering = many_frames | (frame_index >= 5'd6);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       move <= 1'b0;
       apply_flush <= 1'b0;
     end else begin
-      move <= select_now & better & ~restart;
+      move <= select_now & better & steering & ~restart;
       apply_flush <= flush_release & ~restart;
     end
   end
@@ -187,18 +241,19 @@ module isar_hyp_select (
     end
   end
 
-  // One step toward the best hypothesis, the shorter way round, up at four steps
+  // One step toward the centre of the best pair, the shorter way round. A move never has the
+  // current hypothesis in the best pair, so the distance is 1 to 6.
   assign apply = selected | apply_flush;
   assign distance = best_hyp - hypothesis;
-  assign step_up = move & (distance != 3'd0) & (~distance[2] | (distance[1:0] == 2'd0));
-  assign step_down = move & distance[2] & (distance[1:0] != 2'd0);
+  assign step_up = move & ~distance[2];
+  assign step_down = move & distance[2];
   assign next_hyp = hypothesis + {2'd0, step_up} - {2'd0, step_down};
 
-  // Release pointer p = frame index + 1 - backlog. A step from 7 to 0 moves p up by one; a
-  // step from 0 to 7 moves it down, but never below 1.
-  assign above_one = many_frames | (frame_index > ({1'b0, backlog} + 5'd1));
+  // Release pointer p = frame index + 1 - backlog. A step from 7 to 0 moves p up by one, a
+  // step from 0 to 7 down by one. The latter comes in frame 10 at the earliest, after the
+  // first release, so p never falls below 1.
   assign cross_up = step_up & (hypothesis == 3'd7);
-  assign cross_down = step_down & (hypothesis == 3'd0) & above_one;
+  assign cross_down = step_down & (hypothesis == 3'd0);
   assign decided = backlog + {3'd0, selected} + {3'd0, cross_down} - {3'd0, cross_up};
 
   // A frame releases the indices up to k - D, a flush step the next one

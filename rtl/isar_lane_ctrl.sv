@@ -69,6 +69,7 @@ module isar_lane_ctrl (
   logic        end_mode;
   logic [3:0]  credits;
 
+  logic        start_seen;
   logic        start_now;
   logic        end_now;
   logic        drop_now;
@@ -119,7 +120,7 @@ module isar_lane_ctrl (
   logic        steps_left;
 
   // Events of this cycle
-  assign start_now = accept & start_flag & warm;
+  assign start_seen = accept & start_flag & warm;
   assign end_now = accept & end_flag;
   assign drop_now = sample_valid & ~accept;
   assign sample_offset = start_now ? 12'd0 : sample_count;
@@ -128,9 +129,10 @@ module isar_lane_ctrl (
   assign is_last = end_seen && (release_count == {1'b0, last_index});
   assign complete_now = push_release & is_last;
 
-  // Disable, a start before the end flag, or a drop before the frames are over
+  // Disable, a start before the end flag, or a drop before the frames are over. While a start
+  // waits, the payload in progress has seen its end flag, so no start aborts it then.
   assign abort_now = payload_active & ~complete_now &
-                     (~enable | (start_now & ~end_seen) | (drop_now & ~frames_done));
+                     (~enable | (start_seen & ~end_seen) | (drop_now & ~frames_done));
 
   // Each aborted payload leaves one end entry, pushed when the packer has room
   assign end_push = end_pending & (credits != 4'd0);
@@ -142,6 +144,9 @@ module isar_lane_ctrl (
   assign promote = can_begin & wait_valid;
   assign promote_begin = promote & ~wait_broken;
   assign promote_end = promote & wait_broken;
+
+  // Only one start can wait, so a start that arrives while another one waits is passed over
+  assign start_now = start_seen & (~wait_valid | promote);
   assign begin_start = start_now & can_begin & ~wait_valid;
   assign to_wait = start_now & ~begin_start;
   assign begin_now = promote_begin | begin_start;
