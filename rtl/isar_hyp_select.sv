@@ -68,6 +68,7 @@ module isar_hyp_select (
   logic [19:0]     best_pair;
   logic [2:0]      best_hyp;
   logic [19:0]     current_pair;
+  logic [19:0]     compare_pair;
   logic [19:0]     current_bar;
   logic            select_now;
   logic            steering;
@@ -202,8 +203,10 @@ module isar_hyp_select (
       if (result_hyp == 3'd0) begin
         first_metric <= written_metric;
         current_pair <= '0;
+        compare_pair <= '0;
       end else begin
         current_pair <= own_after_wrap;
+        compare_pair <= own_after_wrap;
         if (wrap_wins) begin
           best_pair <= wrap_entry;
           best_hyp <= 3'd7;
@@ -216,9 +219,10 @@ module isar_hyp_select (
   end
 
   // Compare in the cycle after hypothesis 7's write. The pair sums are 20 bits wide, so that
-  // a margin can be added to the current one here. No step is taken before frame 6, the
-  // first whose window search holds six terms.
-  assign current_bar = current_pair;
+  // a margin can be added to the current one here. The compare reads a copy of the current
+  // pair that feeds nothing else, which keeps that addition off the accumulation path. No
+  // step is taken before frame 6, the first whose window search holds six terms.
+  assign current_bar = compare_pair;
   assign better = best_pair > current_bar;
   assign steering = many_frames | (frame_index >= 5'd6);
 
