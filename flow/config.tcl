@@ -45,7 +45,7 @@ set gcell_pitch 6.9
 set macro_top_offset 0.8
 set flush_tolerance 0.8
 set min_channel 60.0
-set macro_halo 5.0
+set macro_halo [setting MACRO_HALO 5.0]
 set mouth_depth 30.0
 set select_strip_width 340.0
 set fifo_strip_offset 100.0
@@ -69,7 +69,9 @@ set band_patterns {g_lane*.u_lane.* *}
 set select_units {u_select}
 set phase_array_patterns {u_search.u_history.*}
 set fifo_patterns {u_buffer.u_fifo.*}
-set demux_pattern u_demux.*
+# Only the centre stage of the demultiplexer; its lane stage registers go
+# beside their lanes with the band, so that one bus leaves the centre.
+set demux_patterns {u_demux.centre_* u_demux.ready_q* u_demux.bad_dest*}
 set control_patterns {u_packer.* u_regs.*}
 set reset_patterns {u_rst_*}
 set reset_width 30.0

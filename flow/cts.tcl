@@ -89,9 +89,26 @@ foreach lane $lanes {
 }
 puts [format "band middle at y %.1f um" $band_y]
 
+# Tell a net that a tie cell drives, through buffers
+proc tied_net {net} {
+    foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set master [[$driver getInst] getMaster]
+        if {[string match *conb* [$master getName]]} {
+            return 1
+        }
+        set input [[$driver getInst] findITerm A]
+        if {[string match *buf* [$master getName]] && $input ne "NULL" && [$input getNet] ne "NULL"} {
+            return [tied_net [$input getNet]]
+        }
+    }
+    return 0
+}
+
 # Take the SRAM clock pins off the gated nets
 # They are hung on the leaves of their lane's tree once it is built, so
-# that they are not balanced as macros against the registers.
+# that they are not balanced as macros against the registers. A clock pin
+# of the unused port is tied low and stays so.
 set sram_clocks {}
 foreach lane $lanes {
     foreach inst $lane_macros($lane) {
@@ -100,6 +117,10 @@ foreach lane $lanes {
             set net [$iterm getNet]
             if {$net eq "NULL"} {
                 error "[$inst getName]/$pin is open"
+            }
+            if {[tied_net $net]} {
+                puts "[plain_name $inst]/$pin is tied, not clocked"
+                continue
             }
             dict lappend sram_clocks $lane $iterm
             $iterm disconnect

@@ -71,7 +71,7 @@ foreach lane $lanes {
         [lmap pattern $phase_array_patterns {string cat $prefix$pattern}]]
     dict set unit_patterns fifo_$lane [lmap pattern $fifo_patterns {string cat $prefix$pattern}]
 }
-dict set unit_patterns demux [list $demux_pattern]
+dict set unit_patterns demux $demux_patterns
 dict set unit_patterns control $control_patterns
 dict set unit_patterns reset $reset_patterns
 dict set unit_patterns band $band_patterns
@@ -228,11 +228,13 @@ set control_share [expr {max(1.0, [llength $north] * $control_width / ($free_wid
 puts [format "north centre channel %.1f um wide, %.2f shares" $control_width $control_share]
 
 # Place the macro rows
-# Every SRAM top edge is set 0.8 to 1.6 um above a gcell line, which has
-# been seen to decide whether its pins can be routed. A macro that would
-# miss that on the core edge moves inward by less than a gcell. Port 0 of
-# each SRAM is on its lower edge in R0, so the north row stays R0 and the
-# south row is mirrored (MX) to face the middle band.
+# Port 0 of each SRAM is on its lower edge in R0, so the north row stays R0
+# and the south row is mirrored (MX) to face the middle band. The gcell row
+# along each SRAM's band edge must be free but for a sliver: the south row's
+# top edges are set 0.8 to 1.6 um above a gcell line and the north row's
+# bottom edges 0.8 um below one. An edge 2.5 or 3.6 um into a gcell left
+# that row's pins and wires too few tracks. A macro that would miss that
+# on the core edge moves inward by less than a gcell.
 proc rule_gap {top} {
     global gcell_pitch macro_top_offset
     expr {fmod(fmod($top - $macro_top_offset, $gcell_pitch) + $gcell_pitch, $gcell_pitch)}
@@ -260,8 +262,8 @@ foreach row {south north} {
             set bottom [expr {$core_bottom + ($offset > $flush_tolerance ? $gcell_pitch - $offset : 0)}]
         } else {
             set orient R0
-            set offset [rule_gap $core_top]
-            set bottom [expr {$core_top - ($offset > $flush_tolerance ? $offset : 0) - $height}]
+            set offset [rule_gap [expr {$core_top - $height + 2 * $macro_top_offset}]]
+            set bottom [expr {$core_top - $height - $offset}]
         }
         place_macro -macro_name [$inst getName] -location [list $left $bottom] -orientation $orient -exact
         $inst setPlacementStatus FIRM

@@ -21,8 +21,14 @@ set balance_tolerance 0.05
 set trunk_layers met3-met4
 set insertion_limit 4.5
 set skew_limit 0.7
-set gate_budget 1.8
-set leaf_budget 1.7
+# Budgets to a lane gate and through the gate and its leaves. The first
+# split of 1.8 and 1.7 ns could not be met: the 3.9 mm from the east pin to
+# an outer lane take about 2.2 ns at the slow corner, and a leaf tree of
+# 2,200 registers across a lane column about 1.5 ns behind a 0.4 ns gate.
+# The balancing delay buffers move time from one part to the other, so the
+# budgets leave room for that, and the insertion limit binds their sum.
+set gate_budget 2.45
+set leaf_budget 2.30
 
 # Timing repair after the tree
 set hold_margin 0.05
@@ -36,6 +42,8 @@ set layer_adjustments [setting LAYER_ADJUSTMENTS {met1 0.35 met2 0.30 met3 0.10 
 set route_threads 8
 set route_seed 0
 set route_iterations 64
+set congestion_iterations 100
+set overflow_retry 20
 set extraction_rules $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
 set antenna_margin 30
 set diode_cell sky130_fd_sc_hd__diode_2

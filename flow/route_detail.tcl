@@ -105,6 +105,44 @@ if {[llength $removed]} {
     puts "removed [llength $removed] clock delay buffers and routed their nets again"
 }
 
+# Mend slew, capacitance and hold on extracted wires
+# The estimates before routing came out short of the extracted wires: SRAM
+# read data pins reached 50 fF against their 27.6 fF limit and one scan
+# input 1.74 ns of slew. Repair buffers them on the routed layout, and the
+# changed nets are routed again.
+extract_wires $flow_dir/route_trimmed.spef
+corner_summary "before routed repair"
+global_route -start_incremental
+repair_design
+repair_timing -hold -hold_margin $route_hold_margin
+adopt_loose_cells
+detailed_placement
+global_route -end_incremental
+detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -droute_end_iter $route_iterations \
+    -or_seed $route_seed -output_drc $reports/route_drc_check.rpt -verbose 1
+
+# Repair antennas on the routed wires
+# The router's own check passed a net into the demultiplexer that sign-off
+# found 1% over its ratio. Diodes go in wherever a net comes within the
+# margin of its limit, and the changed nets are routed again.
+proc diode_count {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $::diode_cell} {
+            incr count
+        }
+    }
+    return $count
+}
+set diodes [diode_count]
+repair_antennas $diode_cell -ratio_margin $antenna_margin
+set added [expr {[diode_count] - $diodes}]
+puts "$added diodes added on the routed wires"
+if {$added > 0} {
+    detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -droute_end_iter $route_iterations \
+        -or_seed $route_seed -output_drc $reports/route_drc_check.rpt -verbose 1
+}
+
 set violations [marker_count $reports/route_drc_check.rpt]
 set antennas [check_antennas -report_file $reports/antenna_route.txt]
 puts "router violations $violations, antenna violations $antennas"

@@ -29,29 +29,12 @@ puts "every SRAM input is connected"
 # Keep tie cells a site apart from their neighbours
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
-# Reserve room on the lower layers
-# met1 carries the rails and most pin access, and met2 the pin escapes of
-# the dense band, so they give up the largest share.
-foreach {layer share} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $share
-}
-
 # Keep the clock trunk, branches and upper tree levels on met3 and met4
 set_routing_layers -signal $routing_layers -clock $trunk_layers
 
-# Route, keeping any overflow for the report
+# Read the overflow from the router's final congestion table
 # The router writes its congestion report only where it finds overflow, so
-# its log is kept as well, and the total of its final congestion table
-# decides.
-file delete -force $reports/congestion.rpt
-sta::redirect_file_begin $reports/global_route.log
-global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt \
-    -allow_congestion -verbose
-sta::redirect_file_end
-
-# Stop on overflow
-# Detailed routing never starts from an overflowing route. The stage is
-# saved for the congestion map, and the run ends with an error.
+# its log is kept as well, and the total of that table decides.
 proc overflow_count {log} {
     set file [open $log]
     set text [read $file]
@@ -64,12 +47,37 @@ proc overflow_count {log} {
     }
     return $count
 }
-set overflow [overflow_count $reports/global_route.log]
-puts "global route overflow: $overflow tracks"
-if {$overflow > 0} {
-    save_stage route_global 1
-    error "global routing overflows by $overflow tracks, see $reports/congestion.rpt"
+
+# Route with room reserved on the lower layers
+# met1 carries the rails and most pin access, and met2 the pin escapes of
+# the dense band, so they give up the largest share. Where a few tracks
+# still overflow, the design is routed again with half the reservation,
+# since detailed routing has finished every run in seconds without a
+# violation. Detailed routing never starts from an overflowing route: the
+# stage is then saved for the congestion map, and the run ends with an
+# error.
+proc route_clean {label} {
+    global layer_adjustments congestion_iterations reports overflow_retry
+    set overflow 0
+    foreach scale {1.0 0.5} {
+        foreach {layer share} $layer_adjustments {
+            set_global_routing_layer_adjustment $layer [expr {$share * $scale}]
+        }
+        file delete -force $reports/congestion.rpt
+        sta::redirect_file_begin $reports/${label}_$scale.log
+        global_route -congestion_iterations $congestion_iterations -congestion_report_file $reports/congestion.rpt \
+            -allow_congestion -verbose
+        sta::redirect_file_end
+        set overflow [overflow_count $reports/${label}_$scale.log]
+        puts "$label overflow: $overflow tracks with [expr {$scale * 100}]% of the reserved room"
+        if {$overflow == 0 || $overflow > $overflow_retry} break
+    }
+    if {$overflow > 0} {
+        save_stage route_global 1
+        error "$label overflows by $overflow tracks, see $reports/congestion.rpt"
+    }
 }
+route_clean global_route
 
 # Repair antennas on the global routes
 # The SRAM inputs carry the gate area of the run-time LEF copies, so long
@@ -96,17 +104,7 @@ check_placement
 # Route again for the repaired cells
 # An incremental route keeps what the repair moved under the old routes and
 # left them overflowing, so the whole design is routed again.
-file delete -force $reports/congestion.rpt
-sta::redirect_file_begin $reports/global_route_repaired.log
-global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt \
-    -allow_congestion -verbose
-sta::redirect_file_end
-set overflow [overflow_count $reports/global_route_repaired.log]
-puts "global route overflow after repair: $overflow tracks"
-if {$overflow > 0} {
-    save_stage route_global 1
-    error "global routing overflows by $overflow tracks after repair, see $reports/congestion.rpt"
-}
+route_clean global_route_repaired
 estimate_parasitics -global_routing
 corner_summary "global route, repaired"
 

@@ -8,22 +8,27 @@ related_clocks = [["axil_clk", "clk"]]
 
 [vars]
 rev = "base"
+flow = "build/flow"
 
 # Quiet models with the kit's timing: inputs registered on the rising edge,
-# write and read on the falling edge, read data 3 ns after it.
+# write and read on the falling edge, read data 3 ns after it. The LEF
+# copies of the flow give each input an antenna gate area.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+lef = "$flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+lef = "$flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 # Flow results
+# A trial layout in another folder is judged with -D flow=FOLDER.
 [files]
-synth = "build/flow/synth/isar_demod.v"
-def = "build/flow/final.def"
-gds = "build/flow/isar_demod.gds"
+synth = "$flow/synth/isar_demod.v"
+def = "$flow/final.def"
+gds = "$flow/isar_demod.gds"
 
 # Modes
 [[mode]]
@@ -135,30 +140,30 @@ since it reaches only synchronous clears, which the shift constraints time."""
 # Supply feeds at both ends of every met5 strap
 [power]
 sources.VPWR = [
-    ["met5", 1.6, 22.5], ["met5", 4357.76, 22.5],
-    ["met5", 1.6, 112.5], ["met5", 4357.76, 112.5],
-    ["met5", 1.6, 202.5], ["met5", 4357.76, 202.5],
-    ["met5", 1.6, 292.5], ["met5", 4357.76, 292.5],
-    ["met5", 1.6, 382.5], ["met5", 4357.76, 382.5],
-    ["met5", 1.6, 472.5], ["met5", 4357.76, 472.5],
-    ["met5", 1.6, 562.5], ["met5", 4357.76, 562.5],
-    ["met5", 1.6, 652.5], ["met5", 4357.76, 652.5],
-    ["met5", 1.6, 742.5], ["met5", 4357.76, 742.5],
-    ["met5", 1.6, 832.5], ["met5", 4357.76, 832.5],
-    ["met5", 1.6, 922.5], ["met5", 4357.76, 922.5],
-    ["met5", 1.6, 1012.5], ["met5", 4357.76, 1012.5],
+    ["met5", 1.6, 22.5], ["met5", 4390.40, 22.5],
+    ["met5", 1.6, 112.5], ["met5", 4390.40, 112.5],
+    ["met5", 1.6, 202.5], ["met5", 4390.40, 202.5],
+    ["met5", 1.6, 292.5], ["met5", 4390.40, 292.5],
+    ["met5", 1.6, 382.5], ["met5", 4390.40, 382.5],
+    ["met5", 1.6, 472.5], ["met5", 4390.40, 472.5],
+    ["met5", 1.6, 562.5], ["met5", 4390.40, 562.5],
+    ["met5", 1.6, 652.5], ["met5", 4390.40, 652.5],
+    ["met5", 1.6, 742.5], ["met5", 4390.40, 742.5],
+    ["met5", 1.6, 832.5], ["met5", 4390.40, 832.5],
+    ["met5", 1.6, 922.5], ["met5", 4390.40, 922.5],
+    ["met5", 1.6, 1012.5], ["met5", 4390.40, 1012.5],
 ]
 sources.VGND = [
-    ["met5", 1.6, 67.5], ["met5", 4357.76, 67.5],
-    ["met5", 1.6, 157.5], ["met5", 4357.76, 157.5],
-    ["met5", 1.6, 247.5], ["met5", 4357.76, 247.5],
-    ["met5", 1.6, 337.5], ["met5", 4357.76, 337.5],
-    ["met5", 1.6, 427.5], ["met5", 4357.76, 427.5],
-    ["met5", 1.6, 517.5], ["met5", 4357.76, 517.5],
-    ["met5", 1.6, 607.5], ["met5", 4357.76, 607.5],
-    ["met5", 1.6, 697.5], ["met5", 4357.76, 697.5],
-    ["met5", 1.6, 787.5], ["met5", 4357.76, 787.5],
-    ["met5", 1.6, 877.5], ["met5", 4357.76, 877.5],
-    ["met5", 1.6, 967.5], ["met5", 4357.76, 967.5],
-    ["met5", 1.6, 1057.5], ["met5", 4357.76, 1057.5],
+    ["met5", 1.6, 67.5], ["met5", 4390.40, 67.5],
+    ["met5", 1.6, 157.5], ["met5", 4390.40, 157.5],
+    ["met5", 1.6, 247.5], ["met5", 4390.40, 247.5],
+    ["met5", 1.6, 337.5], ["met5", 4390.40, 337.5],
+    ["met5", 1.6, 427.5], ["met5", 4390.40, 427.5],
+    ["met5", 1.6, 517.5], ["met5", 4390.40, 517.5],
+    ["met5", 1.6, 607.5], ["met5", 4390.40, 607.5],
+    ["met5", 1.6, 697.5], ["met5", 4390.40, 697.5],
+    ["met5", 1.6, 787.5], ["met5", 4390.40, 787.5],
+    ["met5", 1.6, 877.5], ["met5", 4390.40, 877.5],
+    ["met5", 1.6, 967.5], ["met5", 4390.40, 967.5],
+    ["met5", 1.6, 1057.5], ["met5", 4390.40, 1057.5],
 ]
