@@ -7,7 +7,9 @@ SYNTH_DIR := $(FLOW_DIR)/synth
 VIEWS_DIR := $(FLOW_DIR)/views
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 NETLIST ?= $(SYNTH_DIR)/$(TOP).v
-FLOW_CELL_AREA ?=
+# Cell area of the netlist at RTL freeze, with scan flops, which fixes the
+# outline at 55% of the rows left for cells (die 4392.00 x 1098.00 um).
+FLOW_CELL_AREA ?= 819242
 SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 
@@ -223,7 +225,7 @@ CI_STEPS := ci-signoff reset-x flow early check-flow equivalence check check-sel
 ci-signoff:
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --only $(CI_CHECKS) --out $(FLOW_DIR)/so_ci
 
-CI_FLOW_END := detail_place
+CI_FLOW_END := final
 
 ci:
 	@echo "flow through $(CI_FLOW_END)"

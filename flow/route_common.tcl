@@ -46,6 +46,9 @@ set congestion_iterations 100
 set overflow_retry 20
 set extraction_rules $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
 set antenna_margin 30
+# The router counts a diode's diffusion with the gate area, so its ratios on
+# routed nets read several times lower than the antenna rules' own count.
+set routed_antenna_margin [setting ROUTED_ANTENNA_MARGIN 85]
 set diode_cell sky130_fd_sc_hd__diode_2
 set tie_cell sky130_fd_sc_hd__conb_1
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

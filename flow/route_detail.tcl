@@ -135,7 +135,7 @@ proc diode_count {} {
     return $count
 }
 set diodes [diode_count]
-repair_antennas $diode_cell -ratio_margin $antenna_margin
+repair_antennas $diode_cell -ratio_margin $routed_antenna_margin
 set added [expr {[diode_count] - $diodes}]
 puts "$added diodes added on the routed wires"
 if {$added > 0} {
