@@ -4,34 +4,44 @@ Floorplan and clocking
 Isar-Demod is laid out as one flat block in a 4:1 strip. The twelve SRAMs
 stand in two rows along the long edges, one lane to a column with lane 0 at
 the west, and the logic of the lanes fills the middle band between the rows
-and the channels between the macros. The figures below are those of the
-present netlist. The flow derives every one of them from the synthesized
-netlist and the settings in ``flow/config.tcl``, so you get new figures by
-running ``make placed``, and the outline is frozen with the RTL by fixing
-its one parameter, the cell area (``FLOW_CELL_AREA``).
+and the channels between the macros. The flow derives the floorplan from the
+synthesized netlist and the settings in ``flow/config.tcl``. The outline is
+the one exception, since it was frozen with the RTL by fixing the cell area
+(``FLOW_CELL_AREA``). The figures below are those of the final layout at RTL
+freeze, made from a netlist of 72,175 instances (the twelve SRAMs included).
+Run ``make placed`` to get the floorplan figures of a new netlist, and
+``make clock-report CLOCK_STAGE=final`` to get those of the routed clock
+tree.
 
 Outline
 -------
 
-The outline follows from the cell area of the synthesized netlist, counted
-with every flip-flop at the size of its scan twin, since the scan swap comes
-after the floorplan. The cells must fill 55% of the rows that are left for
-them, which is the core less the macros, a 5 um halo round each macro and
-the channel mouths. Halos and mouths hold no cells, so they are left out of
-the share.
+The outline follows from the cell area, counted with every flip-flop at the
+size of its scan twin because the scan swap comes after the floorplan. The
+cells must fill 55% of the rows that are left for them. These rows are the
+core less the macros, a 5 um halo round each macro, the channel mouths and
+the unused share of the sparse channel bodies. Halos and mouths hold no
+cells. The sparse bodies take cells at 35% at most (see *Regions*), so only
+35% of their area counts as rows.
 
-==========================================  ===============
-quantity                                    value
-==========================================  ===============
-macro area (6 x 683.10 x 416.54 um and
-6 x 479.78 x 397.50 um)                     2.8515 mm2
-cell area with scan flops                   0.866 mm2
-rows needed at 55%                          1.574 mm2
-halos and channel mouths                    0.170 mm2
-die                                         4348.48 x 1087.12 um
-core                                        (10.12, 10.88) to (4338.26, 1077.12) um
-rows left for cells                         1.593 mm2
-==========================================  ===============
+At RTL freeze the cell area was fixed at 819242 um2 by ``FLOW_CELL_AREA``
+in the Makefile, and the outline no longer moves when the netlist changes.
+The floorplan log then prints the measured area beside the fixed one.
+
+============================================  ========================================
+quantity                                      value
+============================================  ========================================
+sample buffers (6 x 683.10 x 416.54 um)       1.7072 mm2
+hypothesis SRAMs (6 x 479.78 x 397.50 um)     1.1443 mm2
+cell area with scan flops (fixed)             0.8192 mm2
+rows needed at 55%                            1.4895 mm2
+halos and channel mouths                      0.1728 mm2
+unused 65% of the sparse channel bodies       0.1877 mm2
+die                                           4392.00 x 1098.00 um
+core                                          (10.12, 10.88) to (4381.96, 1088.00) um
+rows left for cells                           1.4970 mm2
+cells of the routed layout, taps included     0.9140 mm2
+============================================  ========================================
 
 The die is exactly four times as wide as it is tall. The core starts on the
 first site and row boundaries past 10 um, so it stands 10.12 um inside the
@@ -52,23 +62,28 @@ therefore placed in R0 and the south row mirrored (MX), so that every port 0
 faces the middle band and its west-edge pins face the channel on the west
 side of the macro.
 
-=====  ===========================  ==============  ===========  ===============
-lane   south row                    north row       orientation  x (south/north)
-=====  ===========================  ==============  ===========  ===============
-0      sample buffer                hypothesis      MX / R0      129.72 / 105.80
-1      hypothesis                   sample buffer   MX / R0      932.88 / 681.26
-2      sample buffer                hypothesis      MX / R0      1532.72 / 1460.04
-3      hypothesis                   sample buffer   MX / R0      2335.42 / 2204.78
-4      sample buffer                hypothesis      MX / R0      2935.26 / 2983.56
-5      hypothesis                   sample buffer   MX / R0      3738.42 / 3559.02
-=====  ===========================  ==============  ===========  ===============
+=====  ===============  ===============  ==================  ==================
+lane   south row (MX)   north row (R0)   south lower left    north lower left
+=====  ===============  ===============  ==================  ==================
+0      sample buffer    hypothesis       (136.16, 12.06)     (114.08, 689.20)
+1      hypothesis       sample buffer    (945.30, 10.88)     (697.82, 668.50)
+2      sample buffer    hypothesis       (1551.12, 12.06)    (1484.88, 689.20)
+3      hypothesis       sample buffer    (2360.72, 10.88)    (2223.64, 668.50)
+4      sample buffer    hypothesis       (2966.54, 12.06)    (3010.70, 689.20)
+5      hypothesis       sample buffer    (3775.68, 10.88)    (3594.44, 668.50)
+=====  ===============  ===============  ==================  ==================
 
-The rows sit on the core edges. Every SRAM top edge must lie 0.8 to 1.6 um
-above a line of the 6.9 um gcell grid, because pins on edges 2.5 and 3.6 um
-above it have been seen to overflow in global routing. A macro that would
-miss that on the core edge is moved inward by less than one gcell. At the
-present outline the south sample buffers are lifted 1.18 um and the north
-row is lowered 5.56 um, and the south hypothesis SRAMs stay on the edge.
+The rows sit on the core edges, and the band edge of every SRAM is aligned
+to the 6.9 um gcell grid, which starts at the die origin. The top edges of
+the south row must lie 0.8 to 1.6 um above a gcell line, and the bottom
+edges of the north row 0.8 um below one. The gcell row along the band edge
+is then free except for a sliver. An edge that cuts 2.5 um or more into
+a gcell leaves that gcell row too few tracks for the SRAM pins and the wires
+that pass them. A macro that would miss the rule on the core edge is moved
+inward by less than one gcell. At the present outline the south sample
+buffers are lifted 1.18 um and the south hypothesis SRAMs stay on the edge,
+with top edges 0.80 and 1.28 um above a gcell line. The north sample buffers
+are lowered 2.96 um and the north hypothesis SRAMs 1.30 um.
 
 Channels and band
 -----------------
@@ -78,14 +93,15 @@ address and control pins are, and one at the east end. The gaps share the
 free width of their row equally, except the north centre gap, which is
 widened to hold the packer and the register block.
 
-=====================  =========
+=====================  ==========================================
 space                  width
-=====================  =========
-south channels         120 um
-north channels         95.7 um
-north centre channel   265 um
-middle band            215 um
-=====================  =========
+=====================  ==========================================
+south channels         126.0 um (126.5 um at the centre and the
+                       east end)
+north channels         104.0 um (104.4 um at the east end)
+north centre channel   259.0 um
+middle band            229.9 um, from y 433.60 to 663.50 um
+=====================  ==========================================
 
 The middle band runs from 5 um above the south macros to 5 um below the
 north ones. A soft placement blockage 30 um deep covers the mouth of every
@@ -101,36 +117,53 @@ Every cell of the netlist belongs to one placement region. The regions are
 inclusive, so buffers that repair adds may enter them, and each is sized
 for its cells at a target density. Hypothesis selection and the register
 block get a lower target, which leaves room for spare cells and a late
-change beside them.
+change beside them. The demultiplexer's target leaves room for the buffers
+of the sample pins.
 
-===========  =================================================  =========  ========
-region       contents and place                                 target     at start
-===========  =================================================  =========  ========
-select_N     ``u_select`` and the window search's phase array   0.53       0.51 to 0.53
-             (``history_*`` registers)
-             in the channel west of the lane's hypothesis
-             SRAM, with a strip of the band along its data
-             pins
-fifo_N       the sample buffer's write FIFO (``fifo_data``,     0.55       0.55
-             ``accept_index``, ``write_index``) at the band
-             end of the channel west of the sample buffer
-demux        ``u_demux`` at the pin end of the south centre     0.45       0.45
+===========  ====================================================  ======  ==========  ========
+region       contents and place                                    cells   target      at start
+===========  ====================================================  ======  ==========  ========
+select_N     ``u_select`` and the window search's phase array      2,941   0.53        0.530
+             (``u_search.u_history``) in the channel west of the
+             lane's hypothesis SRAM, with a strip of the band
+             along its data pins to 340 um east of the SRAM's
+             west edge
+fifo_N       the sample buffer's write FIFO (``u_buffer.u_fifo``)  276     0.55        0.550
+             in a band strip 210 um wide along the sample
+             buffer's data pins, from 100 um east of the buffer's
+             west edge
+demux        the centre stage of ``u_demux`` (``centre_*``,        33      0.45        0.450
+             ``ready_q``, ``bad_dest``) in a band strip above the
+             south centre channel
+control      ``u_packer`` and ``u_regs`` in the north centre       4,527   0.53        0.555
              channel
-control      ``u_packer`` and ``u_regs`` in the north centre    0.53       0.55
-             channel
-reset        the reset synchronizers at the east end of the     30 um      0.04
-             band, by the reset pins                            wide
-band         every other cell: interpolator, phase unit,        rest       0.59
-             window search core, sequencer, sample ring, and
-             the channel bodies that no other region uses
-===========  =================================================  =========  ========
+reset        the reset synchronizers at the east end of the band,  14      30 um wide  0.061
+             by the reset pins
+band         every other cell: interpolator, phase unit, window    48,287  rest        0.496
+             search core, sequencer, sample ring, the
+             demultiplexer's lane stage, and the sparse channel
+             bodies
+===========  ====================================================  ======  ==========  ========
 
-The band alone would start well above 60%, more than placement and routing
-can take, so the channel bodies that no other region claims (east of each
-hypothesis SRAM and at the row ends) join the band region. The floorplan
-writes the densities to ``build/flow/floorplan_regions.txt``, and
-``scripts/check_floorplan.py`` holds every region to 60% at the start and
-70% once placed.
+The selection, FIFO and demultiplexer strips keep each unit next to the SRAM
+pins or lanes that it feeds. Each write FIFO sends its data straight into its
+sample buffer's data pins and leaves the channel to the address pins. Only
+the demultiplexer's centre stage stays at the centre. Its lane stage
+registers sit in the band beside their lanes, so that one bus leaves the
+centre instead of six 27-bit buses.
+
+The channel bodies that carry only SRAM pins are those west of each sample
+buffer (apart from the north centre channel) and at the east end of both
+rows, seven in all. They belong to the band region, under partial placement
+blockages that let the band's cells fill them to 35% at most. Their tracks
+stay free for the SRAM address and control pins, which the band's logic
+would otherwise crowd. Global placement honours the partial blockages, and
+they are then removed, because the taps under them would fail the legality
+check.
+
+The floorplan writes the densities to ``build/flow/floorplan_regions.txt``,
+and ``scripts/check_floorplan.py`` holds every region to 60% at the start
+and 70% once placed.
 
 Pins
 ----
@@ -158,7 +191,8 @@ Power grid
 layer    shapes
 =======  ====================================================================
 met1     rails along the cell rows, 0.48 um
-met4     straps over the logic, 1.6 um wide every 56 um, cut round the macros
+met4     straps over the logic, 1.6 um wide every 112 um, cut round the
+         macros
 met5     straps east-west across the die, 3.2 um wide, one every 45 um from
          22.5 um above the south die edge, VPWR first, then alternating
 =======  ====================================================================
@@ -169,6 +203,12 @@ ends, which is where the IR analysis puts its sources. Where a met5 strap
 crosses an SRAM, vias join it to the macro's met4 ring (``vccd1`` to VPWR,
 ``vssd1`` to VGND). The met4 straps join the rails and the met5 straps.
 The present die holds 24 met5 straps.
+
+Each met4 strap joins the rails through a via stack at every row, and the
+stack blocks the met2 and met3 tracks beside it. At 112 um the straps leave
+the dense band enough horizontal tracks for global routing, while the rail
+drop between two straps stays in the microvolts. The static drop check of
+sign-off judges the grid.
 
 Scan
 ----
@@ -181,32 +221,88 @@ core domain's order is cut into 15 chains of equal length. No chain ends on
 the first stage of a synchronizer. ``scan_en`` gets its buffer tree from
 repair, under a fan-out limit of 20.
 
-The present netlist has 18,724 flip-flops, of which 113 are in
-``axil_clk``, so the core chains hold 1,241 flops each, over the planned
-1,100.
+==========  ============  ===============
+chains      clock         flops per chain
+==========  ============  ===============
+0 to 13     ``clk``       1,053
+14          ``clk``       1,052
+15          ``axil_clk``  108
+==========  ============  ===============
+
+The netlist has 15,902 flip-flops, 15,794 of them in ``clk``, so every core
+chain stays within the planned 1,100 flops.
 
 Clock tree
 ----------
 
-``clk`` enters at the east pin in the middle of the band. A buffered trunk
-on met4 and met3, at double width and spacing, runs west along the band to
-the centre of the die, 2.17 mm from the pin. From there the tree branches
-symmetrically to the six lane clock gates. The lanes stand in pairs about
-the centre, at 0.39 mm (lanes 2 and 3), 1.07 mm (1 and 4) and 1.76 mm
-(0 and 5), and the shorter branches are matched in delay to the longest.
-Each lane's gate has its own leaf tree for the lane's registers and its two
-SRAMs. ``axil_clk`` has a small tree at the register block, balanced to
-``clk`` there.
+``clk`` enters at the east pin in the middle of the band (y 548.4 um). A
+trunk of two large clock buffers on met3 and met4, at double width and
+spacing, runs west along the band to the centre of the die, 2.18 mm from the
+pin. From the centre, every group of registers gets a branch of three buffer
+stages and a root buffer of its own. All branches have the same number of
+stages, so that a short branch differs from a long one only in wire. The
+lanes stand in pairs about the centre, at 0.39 mm (lanes 2 and 3), 1.08 mm
+(1 and 4) and 1.78 mm (0 and 5).
 
-=====================================  ===========
-part of the tree at ss_100C_1v60       budget
-=====================================  ===========
-east pin to a lane gate                1.8 ns
-through the gate and its leaf tree     1.7 ns
-insertion delay                        at most 4.5 ns
-skew                                   at most 0.7 ns
-=====================================  ===========
+========================================  =====================  ===============================
+group                                     registers              entry
+========================================  =====================  ===============================
+lane N, below its clock gate              2,207 each             the gate's clock pin
+lane N, free-running                      226 (234 in lane 5)    the lane's root buffer
+demultiplexer                             201                    its root buffer
+packer and registers                      987                    its root buffer
+``axil_clk``                              108                    its root buffer
+========================================  =====================  ===============================
 
-The trunk and the branch to lanes 0 and 5 add up to 3.9 mm, about eleven
-stages of a large clock buffer every 350 um at the slow corner. The tree is
-checked against this budget after the first clock-tree run.
+Each lane's gate has its own leaf tree below it. The registers that belong
+to no group, such as the reset synchronizers, join the nearest root. The
+``clk0`` pin of each SRAM hangs on the nearest leaf of its lane's gated
+tree, and a pin more than 150 um from that leaf's driver gets a clock buffer
+of its own. The ``clk1`` pins of the unused port are tied low and are not
+on the tree. ``axil_clk`` has a trunk of its own 20 um above the core trunk,
+and its branch follows the branch of the register block, so that both
+clocks reach the register block through the same stages.
+
+The groups are balanced by delay buffers at their entries. In the clock
+tree stage, on estimated wires, each group gets buffers one at a time until
+its mean arrival at ss_100C_1v60 lies within about half a buffer delay of
+the latest group (43 buffers in the present layout). The estimates and the extracted wires do not agree
+exactly, so the detailed route stage trims the balance once the design is
+routed. It takes the latest gated group without delay buffers as the
+target, removes one buffer for every 0.158 ns by which a group is later,
+and routes the changed clock nets again. In the present layout the target
+was 4.260 ns, and one buffer came out of the free-running group of lane 3.
+
+=====================================  ==============  =================
+part of the tree at ss_100C_1v60       budget          measured
+=====================================  ==============  =================
+east pin to a lane gate                2.45 ns         2.061 to 2.412 ns
+through the gate and its leaf tree     2.30 ns         1.913 to 2.250 ns
+insertion delay                        at most 4.5 ns  4.417 ns
+skew                                   at most 0.7 ns  0.412 ns
+=====================================  ==============  =================
+
+The two part budgets add up to more than the insertion limit. The 4.0 mm from
+the east pin to an outer lane take about 2.2 ns at the slow corner, and a
+leaf tree of 2,207 registers across a lane column takes about 1.5 ns behind
+a gate of 0.4 ns. The delay buffers of a gated group sit ahead of its gate,
+so they move time from one part to the other. Each budget leaves room for
+that, and the insertion limit binds the sum.
+
+=====  ==============  ===================
+lane   to the gate     gate and leaf tree
+=====  ==============  ===================
+0      2.237 ns        1.997 ns
+1      2.280 ns        1.913 ns
+2      2.403 ns        1.990 ns
+3      2.412 ns        2.005 ns
+4      2.061 ns        2.250 ns
+5      2.218 ns        2.040 ns
+=====  ==============  ===================
+
+The clock check (``make clock-report``) measures the routed tree on
+extracted wires with the late derate of 1.05. Like sign-off, it leaves the
+SRAM clock pins and the clock gates out of the insertion delay and skew, and
+it fails on any budget or limit that is missed. On the final layout the
+15,794 registers of ``clk`` see their clock between 4.005 and 4.417 ns,
+4.236 ns on average.

@@ -5,7 +5,8 @@ Isar-Demod chip integration
 SRAMs stand in two rows along the long edges, and the logic fills the band
 between the rows and the channels between the macros. Signals use met1 to
 met4, and met5 carries only the power straps. The figures below are those of
-the present layout, and the abstract of each release is binding.
+the final layout at RTL freeze, made from a netlist of 72,175 instances, and
+the abstract of each release is binding.
 
 Hand-off views
 --------------
@@ -35,21 +36,21 @@ process model, so both SPEF files carry the same wires.
 Outline and pins
 ----------------
 
-The block is 4272.32 x 1068.08 um, and its core spans (10.12, 10.88) to
-(4261.90, 1058.08) um. Every signal pin lies on the outline, two tracks from
+The block is 4392.00 x 1098.00 um, and its core spans (10.12, 10.88) to
+(4381.96, 1088.00) um. Every signal pin lies on the outline, two tracks from
 the next one on its layer (0.92 um on met2, 1.84 um on met4, 1.36 um on
 met3), and is reached from outside the block.
 
 =====  ===========================================  =====  ==========  =====================
-edge   pins                                         count  layers      span (um)
+edge   pins                                         count  layers      pin centres (um)
 =====  ===========================================  =====  ==========  =====================
-north  ``m_axis_dec_*``, ``s_axil_*``               127    met2, met4  x 1906.47 to 2161.31
-south  ``s_axis_smp_*``                             37     met2, met4  x 2193.51 to 2278.15
-east   ``scan_in[15:0]``                            16     met3        y 415.14 to 435.54
-east   ``clk``, then ``scan_en``                    2      met3        y 534.14 and 544.34
-east   ``rst_n``, ``axil_rst_n``, ``axil_clk``,     4      met3        y 627.30 to 631.38
-       ``scan_mode``
-east   ``scan_out[15:0]``                           16     met3        y 632.74 to 653.14
+north  ``m_axis_dec_*``, ``s_axil_*``               127    met2, met4  x 1974.78 to 2212.83
+south  ``s_axis_smp_*``                             37     met2, met4  x 2245.03 to 2350.14
+east   ``scan_in[15:0]``                            16     met3        y 428.74 to 449.14
+east   ``clk``, then ``scan_en``                    2      met3        y 548.42 and 553.86
+east   ``rst_n``, ``axil_rst_n``, ``axil_clk``,     20     met3        y 642.26 to 668.10
+       ``scan_mode`` and ``scan_out[15:0]``,
+       interleaved
 west   ``VPWR`` and ``VGND`` only
 =====  ===========================================  =====  ==========  =====================
 
@@ -75,15 +76,18 @@ the block constraints count from that arrival too.
 ============  ============  ============  =======================
 clock         corner        mean arrival  range at the registers
 ============  ============  ============  =======================
-``clk``       ss_100C_1v60  4.28 ns       3.94 to 5.09 ns
-``axil_clk``  ss_100C_1v60  4.28 ns       3.95 to 4.49 ns
-``clk``       ff_n40C_1v95  1.71 ns
-``axil_clk``  ff_n40C_1v95  1.69 ns
+``clk``       ss_100C_1v60  4.03 ns       3.82 to 4.21 ns
+``axil_clk``  ss_100C_1v60  4.11 ns       3.94 to 4.13 ns
+``clk``       ff_n40C_1v95  1.59 ns       1.53 to 1.65 ns
+``axil_clk``  ff_n40C_1v95  1.61 ns       1.56 to 1.62 ns
 ============  ============  ============  =======================
 
-These are estimates from the placed layout with its clock tree, before
-routing, and will be replaced after routing. The range includes the derates
-of 0.95 and 1.05, and its top is the clock pin of an SRAM read port.
+The figures come from the routed layout on extracted wires. Each arrival is
+taken midway between the early and late derates (0.95 and 1.05), as the
+port delays of the block constraints take it, and only flip-flops count,
+without the SRAM clock pins and the lane clock gates. With the late derate,
+``clk`` reaches its registers at ss_100C_1v60 between 4.005 and 4.417 ns,
+with a mean of 4.236 ns and a skew of 0.412 ns.
 
 Timing models
 -------------
@@ -99,8 +103,8 @@ because no path passes them.
 - Inputs without a load: ``s_axil_awaddr[1:0]``, ``s_axil_araddr[1:0]``,
   ``s_axil_awprot``, ``s_axil_arprot``, ``s_axil_wdata[31:6]``,
   ``s_axil_wstrb[3:1]`` and ``s_axis_smp_tdata[31:27]``.
-- Outputs tied low: ``s_axil_rdata[31:29]``, ``s_axil_rdata[27]``,
-  ``s_axil_bresp[0]`` and ``s_axil_rresp[0]``.
+- Outputs tied low, which no register drives: ``s_axil_rdata[31:29]``,
+  ``s_axil_rdata[27]``, ``s_axil_bresp[0]`` and ``s_axil_rresp[0]``.
 
 The SRAMs have timing views at tt_025C_1v80 only. Both models use them, with
 derates of 0.90 (early) and 1.10 (late) on the SRAM cells, so paths through
@@ -114,14 +118,14 @@ port 0 of every SRAM faces the band with its data, mask and two address pins
 (met4), and the channel on its west side with its other address, select,
 write enable and clock pins (met3). Port 1 faces the nearer long edge of the
 block and the channel on its east side. It is not used. Its address inputs
-are tied low and its select high, with wires in the 11 to 12 um between the
-SRAMs' outer edges and the outline, and ``clk1`` is on the clock tree.
+and ``clk1`` are tied low and its select high, with wires in the 10.9 to
+13.0 um between the SRAMs' outer edges and the outline.
 
 Each row leaves a channel west of every SRAM and one at the east end. The
 hypothesis SRAM of an even lane is in the north row and that of an odd lane
 in the south row, with the sample buffer opposite. The south channels are
-about 99 um wide and the north ones about 71 um, the north centre channel is
-266 um wide, and the band is 201 um tall.
+about 126 um wide and the north ones about 104 um, the north centre channel
+is 259 um wide, and the band is 230 um tall.
 
 ====================  ===============================  ===========================
 channel west of       south row                        north row
@@ -129,19 +133,22 @@ channel west of       south row                        north row
 lane 0 SRAM           band cells, sparse               lane 0 selection
 lane 1 SRAM           lane 1 selection                 band cells, sparse
 lane 2 SRAM           band cells, sparse               lane 2 selection
-lane 3 SRAM (centre)  demultiplexer at the pin end,    packer and registers
-                      lane 3 selection above it
+lane 3 SRAM (centre)  lane 3 selection, with the       packer and registers
+                      demultiplexer's centre stage in
+                      the band above it
 lane 4 SRAM           band cells, sparse               lane 4 selection
 lane 5 SRAM           lane 5 selection                 band cells, sparse
 east end              band cells, sparse               band cells, sparse
 ====================  ===============================  ===========================
 
-In the band, each selection takes a strip from its channel to 340 um along
-its SRAM's data edge, each write FIFO a strip 210 um wide along its sample
-buffer's data inputs, and the reset synchronizers the east 30 um. The rest
-holds the interpolators, phase units, window search, sequencers and sample
-rings. A soft placement blockage 30 um deep keeps the placer out of every
-channel mouth, and a partial blockage holds the sparse channels to 25% density, to
+In the band, each selection takes a strip from its channel along its SRAM's
+data edge to 340 um east of the SRAM's west edge, and each write FIFO a strip
+210 um wide along its sample buffer's data inputs. The demultiplexer's
+centre stage takes a strip above the south centre channel, and the reset
+synchronizers the east 30 um. The rest holds the interpolators, phase units,
+window search, sequencers, sample rings and the demultiplexer's lane stage.
+A soft placement blockage 30 um deep keeps the placer out of every channel
+mouth, and partial blockages hold the sparse channels to 35% density, to
 leave tracks for the buses and SRAM address pins.
 
 In the abstract, met1 to met4 are obstructed over the whole block apart from

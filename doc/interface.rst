@@ -51,7 +51,10 @@ port                        dir   width  clock       function
 ``scan_out``                out   16                 scan chain outputs, tied low until scan insertion
 ==========================  ====  =====  ==========  ===================================================
 
-Every output comes from a register. Each incoming ready (``m_axis_dec_tready``,
+Every output comes from a register. The exceptions are
+``s_axil_rdata[31:29]``, ``s_axil_rdata[27]``, ``s_axil_bresp[0]`` and
+``s_axil_rresp[0]``, which are zero in every response and tied low, with no
+register behind them. Each incoming ready (``m_axis_dec_tready``,
 ``s_axil_bready``, ``s_axil_rready``) drives only the load enable of its
 output register. Incoming valid and data of the AXI4-Lite channels land in
 two-entry skid buffers, so each outgoing ready comes from a flip-flop. The
@@ -150,25 +153,25 @@ Registers
 Counters are 16-bit, saturate at 0xFFFF, and are cleared by any write to
 them. All registers reset to the values given.
 
-=======================  ========  ======  =====  ==============================================
-register                 address   bits    reset  function
-=======================  ========  ======  =====  ==============================================
-``ID``                   0x000     [31:0]         0x15AD0100 + LANES, read only
-``LANE_EN``              0x004     [5:0]   0      lane enables, bit l for lane l
-``HYP_CTRL``             0x008     [2:0]   3      leak L of the metric average, 0 to 7
-                                   [6:4]   0      reserved, read as zero
-``LANE_BUSY``            0x00C     [5:0]          read only, bit l is set while lane l is in a
-                                                  payload
-``BAD_DEST``             0x010     [15:0]  0      samples with TDEST of ``LANES`` or more
-``DROPS`` of lane l      0x100     [15:0]  0      samples dropped for lane l
+=======================  ========  =======  =====  ==============================================
+register                 address   bits     reset  function
+=======================  ========  =======  =====  ==============================================
+``ID``                   0x000     [31:0]          0x15AD0100 + LANES, read only
+``LANE_EN``              0x004     [5:0]    0      lane enables, bit l for lane l
+``HYP_CTRL``             0x008     [2:0]    3      leak L of the metric average, 0 to 7
+                                   [6:4]    0      reserved, read as zero
+``LANE_BUSY``            0x00C     [5:0]           read only, bit l is set while lane l is in a
+                                                   payload
+``BAD_DEST``             0x010     [15:0]   0      samples with TDEST of ``LANES`` or more
+``DROPS`` of lane l      0x100     [15:0]   0      samples dropped for lane l
                          + 0x10 l
-``PACKETS`` of lane l    0x104     [15:0]  0      packets ended with TLAST by lane l, aborted
-                         + 0x10 l                 ones included
-``ABORTS`` of lane l     0x108     [15:0]  0      packets aborted in lane l
+``PACKETS`` of lane l    0x104     [15:0]   0      packets ended with TLAST by lane l, aborted
+                         + 0x10 l                  ones included
+``ABORTS`` of lane l     0x108     [15:0]   0      packets aborted in lane l
                          + 0x10 l
-``STATUS`` of lane l     0x10C     [2:0]          read only, current hypothesis
-                         + 0x10 l  [25:16]        read only, reference phase of the last release
-=======================  ========  ======  =====  ==============================================
+``STATUS`` of lane l     0x10C     [2:0]           read only, current hypothesis
+                         + 0x10 l  [25:16]         read only, reference phase of the last release
+=======================  ========  =======  =====  ==============================================
 
 Bits of ``LANE_EN`` and ``LANE_BUSY`` above ``LANES - 1`` are reserved.
 Clearing a bit of ``LANE_EN`` aborts the lane's payload in progress and
