@@ -49,8 +49,11 @@ set macro_halo [setting MACRO_HALO 5.0]
 set mouth_depth 30.0
 set select_strip_width 340.0
 set fifo_strip_offset 100.0
-set fifo_strip_width 210.0
+set fifo_strip_width 440.0
 set min_box_depth 10.0
+# The centre stage of the demultiplexer is small, and its strip must also
+# hold the leaf buffers of its clock root.
+set demux_box_depth 30.0
 set region_target 0.55
 set spare_channel_density [setting SPARE_CHANNEL_DENSITY 35]
 set spare_region_target 0.53
@@ -68,7 +71,9 @@ set lane_pattern {g_lane\[([0-9]+)\]\.u_lane\.}
 set band_patterns {g_lane*.u_lane.* *}
 set select_units {u_select}
 set phase_array_patterns {u_search.u_history.*}
-set fifo_patterns {u_buffer.u_fifo.*}
+# The write FIFO and the read capture registers of each sample buffer go in
+# one strip along its data pins.
+set fifo_patterns {u_buffer.u_fifo.* u_buffer.window_iq*}
 # Only the centre stage of the demultiplexer; its lane stage registers go
 # beside their lanes with the band, so that one bus leaves the centre.
 set demux_patterns {u_demux.centre_* u_demux.ready_q* u_demux.bad_dest*}
@@ -112,6 +117,7 @@ set place_routability [setting PLACE_ROUTABILITY 0]
 
 # Repair
 set max_fanout 20
+set tie_cell sky130_fd_sc_hd__conb_1
 set setup_margin 0.0
 
 # Placed timing

@@ -365,7 +365,7 @@ foreach channel $channels {
         # it sits in the band above the channel, and only the sample stream
         # climbs the channel from the pins.
         set right [lindex $body 2]
-        set depth [expr {max($min_box_depth, [dict get $needs demux] / ($right - $left))}]
+        set depth [expr {max($demux_box_depth, [dict get $needs demux] / ($right - $left))}]
         set strip [list $left $band_bottom $right [expr {$band_bottom + $depth}]]
         dict lappend strips bottom $strip
         lappend boxes(demux) $strip

@@ -17,6 +17,10 @@ set leaf_cluster 8
 set sram_clock_reach 150.0
 set delay_buffer sky130_fd_sc_hd__clkbuf_2
 set delay_buffer_step 0.158
+set trim_guard 0.08
+# The timer's estimate of a routed SRAM read net came out below its extracted
+# load, so the repair on routed wires keeps this margin on capacitance.
+set routed_cap_margin 40
 set balance_tolerance 0.05
 set trunk_layers met3-met4
 set insertion_limit 4.5
@@ -50,7 +54,6 @@ set antenna_margin 30
 # routed nets read several times lower than the antenna rules' own count.
 set routed_antenna_margin [setting ROUTED_ANTENNA_MARGIN 85]
 set diode_cell sky130_fd_sc_hd__diode_2
-set tie_cell sky130_fd_sc_hd__conb_1
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 
 # Read both corners and a stage
@@ -89,8 +92,15 @@ proc tree_sinks {net} {
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
         if {[string match *clkbuf* $master] || [string match *__buf_* $master]} {
-            set sinks [concat $sinks [tree_sinks [[$inst findITerm X] getNet]]]
-        } elseif {![[$inst getMaster] isBlock]} {
+            # A buffer that antenna repair hangs on a net as a load has no
+            # output net.
+            set output [[$inst findITerm X] getNet]
+            if {$output ne "NULL"} {
+                set sinks [concat $sinks [tree_sinks $output]]
+            }
+        } elseif {![[$inst getMaster] isBlock] && [[$iterm getMTerm] getName] eq "CLK"} {
+            # Register and clock gate clock pins only: antenna repair also
+            # hangs diodes and unloaded gates on clock nets.
             lappend sinks $iterm
         }
     }

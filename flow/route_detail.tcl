@@ -21,7 +21,8 @@ detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -droute_end_it
 # the outer lanes about 0.2 ns slower than extracted and gave the inner
 # groups too many delay buffers. Each group that now arrives later than the
 # latest group without delay buffers loses as many of its buffers as it is
-# late, and the changed clock nets are routed again.
+# late, less a guard that keeps the latest register off the insertion
+# limit, and the changed clock nets are routed again.
 extract_wires $flow_dir/route_untrimmed.spef
 set block [ord::get_db_block]
 array set delay_buffers {}
@@ -54,13 +55,13 @@ set lanes_with_gates {}
 foreach inst [$block getInsts] {
     if {[regexp {^g_lane\[([0-9]+)\]\.u_lane\.u_gate\.u_cell$} [plain_name $inst] -> lane]} {
         lappend lanes_with_gates $lane
+        set lane_gate($lane) $inst
     }
 }
 set target 0.0
 foreach lane $lanes_with_gates {
     if {![info exists delay_buffers(gated_$lane)]} {
-        set gate [$block findInst g_lane\[$lane\].u_lane.u_gate.u_cell]
-        set sinks [tree_sinks [[$gate findITerm GCLK] getNet]]
+        set sinks [tree_sinks [[$lane_gate($lane) findITerm GCLK] getNet]]
         set sum 0.0
         foreach iterm $sinks {
             set sum [expr {$sum + [get_property [sta_pin $iterm] arrival_max_rise]}]
@@ -76,7 +77,7 @@ set removed {}
 foreach group [lsort [array names delay_buffers]] {
     set insts $delay_buffers($group)
     set mean [group_mean $insts]
-    set count [expr {min([llength $insts], int(floor(($mean - $target) / $delay_buffer_step + 0.4)))}]
+    set count [expr {min([llength $insts], int(floor(($mean - $target + $trim_guard) / $delay_buffer_step + 0.4)))}]
     puts [format "%-10s %2d delay buffers, mean %.3f ns, %d to remove" $group [llength $insts] $mean [expr {max(0, $count)}]]
     if {$count > 0} {
         set removed [concat $removed [lrange $insts 0 [expr {$count - 1}]]]
@@ -113,7 +114,7 @@ if {[llength $removed]} {
 extract_wires $flow_dir/route_trimmed.spef
 corner_summary "before routed repair"
 global_route -start_incremental
-repair_design
+repair_design -cap_margin $routed_cap_margin
 repair_timing -hold -hold_margin $route_hold_margin
 adopt_loose_cells
 detailed_placement

@@ -15,3 +15,8 @@ cts-02,69573,clock tree (leaves of 8 registers),-0.941,-1.858,0.052,,,4.727,9577
 route-05,69573,global route (stopped on overflow),,,,78800,,4.727,957715,global_route_congestion.rst
 cts-03,67360,clock tree (revised RTL of the working tree),-1.097,-1.898,0.050,,,4.563,873607,clock_tree.rst
 route-06,67360,global route (stopped on overflow; revised RTL of the working tree),,,,76083,,4.563,873607,global_route_congestion.rst
+route-07,67562,global route (stopped on overflow),0.285,0.000,0.335,4110,,4.563,858450,global_route_clean.rst
+route-12,67562,global route (stopped; sparse pin channels at 35%),0.486,0.000,0.294,162,,4.751,865908,global_route_clean.rst
+route-18,67562,global route (repaired and routed again),0.415,0.000,0.046,0,,4.751,869386,global_route_clean.rst
+route-19,67562,detailed route (estimated balance; no wires in timing),,,,0,0,4.751,,global_route_clean.rst
+route-20,67562,final (clock trimmed on extracted wires),0.595,0.000,0.084,0,0,4.751,869452,global_route_clean.rst
