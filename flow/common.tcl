@@ -54,6 +54,41 @@ proc extract_wires {spef} {
     read_spef $spef
 }
 
+# Move each tie cell onto its only load
+# Repair leaves ties and their loads hundreds of microns apart, and the
+# long met4 wire into a small gate breaks the antenna rule. Legalization
+# afterwards puts each tie beside its load.
+proc ties_to_loads {} {
+    global tie_cell
+    set moved 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $tie_cell} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set loads {}
+            foreach other [[$iterm getNet] getITerms] {
+                if {![$other isOutputSignal] && ![string match *diode* [[[$other getInst] getMaster] getName]]} {
+                    lappend loads $other
+                }
+            }
+            if {[llength $loads] != 1} continue
+            lassign [[lindex $loads 0] getAvgXY] found x y
+            if {$found} {
+                # A new tie joins the region of the tie that it splits, which
+                # would pull it back there, so it leaves every region.
+                set region [$inst getRegion]
+                if {$region ne "NULL"} {
+                    $region removeInst $inst
+                }
+                $inst setLocation $x $y
+                $inst setPlacementStatus PLACED
+                incr moved
+            }
+        }
+    }
+    puts "$moved tie cells moved onto their loads"
+}
+
 proc save_stage {stage {def 0}} {
     global flow_dir
     write_db $flow_dir/$stage.odb

@@ -97,6 +97,7 @@ if {[sta::worst_slack_cmd max] < $clock_setup_margin} {
     repair_timing -setup -setup_margin $clock_setup_margin
 }
 repair_timing -hold -hold_margin $route_hold_margin
+ties_to_loads
 adopt_loose_cells
 detailed_placement
 check_placement
