@@ -258,8 +258,9 @@ $(GDS): $(FLOW_DIR)/final.def flow/gds.py $(VIEWS)
 # Whole sign-off
 # It reads the final layout of build/flow, which the routing stages and
 # the GDS merge make, so it fails while the flow ends earlier.
-signoff: $(SYNTH_DIR)/$(TOP).v $(FLOW_DIR)/final.def $(GDS) check check-flow equivalence
+signoff: $(SYNTH_DIR)/$(TOP).v $(FLOW_DIR)/final.def $(GDS) check check-flow equivalence clock-report scan-shift reset-x
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(FLOW_DIR)/signoff
+	$(MAKE) eco-bench eco-equivalence eco-scan-shift eco-signoff
 
 clean:
 	rm -rf $(FLOW_DIR)
@@ -273,3 +274,6 @@ FORCE:
 
 # Clock tree and routing targets
 -include flow/route.mk
+
+# Hysteresis ECO on the base layout
+-include flow/eco.mk

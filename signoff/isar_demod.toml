@@ -1,11 +1,12 @@
-include = "signoff/isar_demod.limits.toml"
-design = "design.json"
+include = ["signoff/isar_demod.limits.toml", "signoff/isar_demod.$rev.toml"]
 name = "isar_demod-$rev"
 
 # axil_clk is divided from clk by the chip's clock controller, with both
 # rising edges aligned, so every transfer between them is timed.
 related_clocks = [["axil_clk", "clk"]]
 
+# The revision's own file holds its design, its unread inputs and, for the
+# ECO, what it keeps of the base layout.
 [vars]
 rev = "base"
 flow = "build/flow"
@@ -90,7 +91,7 @@ ignored by the interface specification."""
 [[allow]]
 what = "unread_input"
 names = [
-    "s_axil_wdata[6]", "s_axil_wdata[7]", "s_axil_wdata[8]", "s_axil_wdata[9]",
+    "s_axil_wdata[7]", "s_axil_wdata[8]", "s_axil_wdata[9]",
     "s_axil_wdata[10]", "s_axil_wdata[11]", "s_axil_wdata[12]", "s_axil_wdata[13]",
     "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[16]", "s_axil_wdata[17]",
     "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]",
@@ -98,8 +99,9 @@ names = [
     "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]",
     "s_axil_wdata[30]", "s_axil_wdata[31]",
 ]
-reason = """The widest writable field is LANE_EN [5:0], and a write clears a counter
-whatever its data, so write data above bit 5 is never stored."""
+reason = """The widest writable field ends at bit 6 (the margin of HYP_CTRL in the
+ECO revision, LANE_EN [5:0] in the base), and a write clears a counter
+whatever its data, so write data above bit 6 is never stored."""
 
 [[allow]]
 what = "unread_input"
