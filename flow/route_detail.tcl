@@ -6,6 +6,11 @@ load_corners route_global
 load_built_timing
 
 set reports $flow_dir/reports
+
+# Keep tie cells a site apart from their neighbours
+# conb_1 next to some cells breaks the kit's npc.2 spacing rule, and this
+# stage legalizes repair buffers, hold buffers and diodes.
+set_placement_padding -masters $tie_cell -left 1 -right 1
 file mkdir $reports
 set_thread_count $route_threads
 
@@ -110,17 +115,22 @@ if {[llength $removed]} {
 # The estimates before routing came out short of the extracted wires: SRAM
 # read data pins reached 50 fF against their 27.6 fF limit and one scan
 # input 1.74 ns of slew. Repair buffers them on the routed layout, and the
-# changed nets are routed again.
-extract_wires $flow_dir/route_trimmed.spef
-corner_summary "before routed repair"
-global_route -start_incremental
-repair_design -cap_margin $routed_cap_margin
-repair_timing -hold -hold_margin $route_hold_margin
-adopt_loose_cells
-detailed_placement
-global_route -end_incremental
-detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -droute_end_iter $route_iterations \
-    -or_seed $route_seed -output_drc $reports/route_drc_check.rpt -verbose 1
+# changed nets are routed again. It runs once more after antenna repair,
+# whose diodes and reroutes add load.
+proc routed_repair {label} {
+    global flow_dir routed_cap_margin route_hold_margin route_iterations route_seed reports
+    extract_wires $flow_dir/route_$label.spef
+    corner_summary "before $label repair"
+    global_route -start_incremental
+    repair_design -cap_margin $routed_cap_margin
+    repair_timing -hold -hold_margin $route_hold_margin
+    adopt_loose_cells
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -droute_end_iter $route_iterations \
+        -or_seed $route_seed -output_drc $reports/route_drc_check.rpt -verbose 1
+}
+routed_repair first
 
 # Repair antennas on the routed wires
 # The router's own check passed a net into the demultiplexer that sign-off
@@ -143,6 +153,8 @@ if {$added > 0} {
     detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -droute_end_iter $route_iterations \
         -or_seed $route_seed -output_drc $reports/route_drc_check.rpt -verbose 1
 }
+
+routed_repair second
 
 set violations [marker_count $reports/route_drc_check.rpt]
 set antennas [check_antennas -report_file $reports/antenna_route.txt]
