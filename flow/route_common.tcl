@@ -21,6 +21,8 @@ set trim_guard 0.08
 # The timer's estimate of a routed SRAM read net came out below its extracted
 # load, so the repair on routed wires keeps this margin on capacitance.
 set routed_cap_margin 40
+set sram_read_reach 40.0
+set sram_read_buffer sky130_fd_sc_hd__buf_4
 set balance_tolerance 0.05
 set trunk_layers met3-met4
 set insertion_limit 4.5

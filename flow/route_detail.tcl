@@ -156,6 +156,46 @@ if {$added > 0} {
 
 routed_repair second
 
+# Buffer SRAM read data at the pins
+# Repair put its buffer for a long read data net at the far end, which
+# left the wire on the SRAM pin over the pin's load limit. A buffer just
+# outside the halo takes that wire.
+set block [ord::get_db_block]
+set read_buffers 0
+global_route -start_incremental
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        if {![string match dout0* [[$iterm getMTerm] getName]]} continue
+        lassign [$iterm getAvgXY] found x y
+        set far 0
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isOutputSignal]} continue
+            lassign [$load getAvgXY] found lx ly
+            set far [expr {max($far, abs($lx - $x) + abs($ly - $y))}]
+        }
+        if {[microns $far] < $sram_read_reach} continue
+        if {$y - [$box yMin] < [$box yMax] - $y} {
+            set place_y [expr {[microns [$box yMin]] - $macro_halo - 2.0}]
+        } else {
+            set place_y [expr {[microns [$box yMax]] + $macro_halo + 2.0}]
+        }
+        insert_buffer -buffer_cell $sram_read_buffer -net [get_full_name [get_nets -of_objects [sta_pin $iterm]]] \
+            -location [list [microns $x] $place_y] -buffer_name sram_read_buffer -net_name sram_read
+        incr read_buffers
+    }
+}
+adopt_loose_cells
+detailed_placement
+global_route -end_incremental
+puts "$read_buffers SRAM read data nets buffered at their pins"
+if {$read_buffers > 0} {
+    detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -droute_end_iter $route_iterations \
+        -or_seed $route_seed -output_drc $reports/route_drc_check.rpt -verbose 1
+}
+
 set violations [marker_count $reports/route_drc_check.rpt]
 set antennas [check_antennas -report_file $reports/antenna_route.txt]
 puts "router violations $violations, antenna violations $antennas"
