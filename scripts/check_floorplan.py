@@ -21,10 +21,13 @@ SIGNAL_LAYERS = {"met1", "met2", "met3", "met4"}
 
 
 def read_settings(path):
-    """Plain 'set name value' lines of the flow settings."""
+    """Plain 'set name value' lines of the flow settings, and the defaults of
+    'set name [setting VARIABLE default]' lines."""
     settings = {}
     for line in open(path):
-        match = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)\s*$", line)
+        match = re.match(r"\s*set\s+(\w+)\s+\[setting\s+\w+\s+(\{[^}]*\}|[^\s\]]+)\]\s*$", line)
+        if not match:
+            match = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2).strip("{}")
     return settings
@@ -238,8 +241,15 @@ def main():
                      f"{component['orient']} {component['status']} (port 0 toward the band needs {orient})")
         edge_gap = box[1] - core[1] if row == "south" else core[3] - box[3]
         check.expect(0 <= edge_gap < pitch * dbu, f"lane {lane} {row} macro {microns(edge_gap):.2f} um from the core edge")
-        top_gap = round((microns(box[3]) - offset) % pitch, 3) % pitch
-        check.expect(top_gap <= tolerance + 1e-6, f"lane {lane} top edge {offset + top_gap:.2f} um above a gcell line")
+        # The band edge of each SRAM: the south row's top edge 0.8 to 1.6 um
+        # above a gcell line, the north row's bottom edge 0.8 um below one
+        if row == "south":
+            gap = round((microns(box[3]) - offset) % pitch, 3) % pitch
+            check.expect(gap <= tolerance + 1e-6, f"lane {lane} top edge {offset + gap:.2f} um above a gcell line")
+        else:
+            gap = round((microns(box[1]) + offset) % pitch, 3) % pitch
+            gap = min(gap, pitch - gap)
+            check.expect(gap <= 0.01, f"lane {lane} bottom edge {offset:.2f} um below a gcell line (off by {gap:.2f} um)")
     channel_floor = float(settings["min_channel"])
     for row, entries in sorted(rows.items()):
         entries.sort()

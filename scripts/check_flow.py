@@ -71,11 +71,24 @@ def unread_inputs(config):
         return []
     with open(config, "rb") as handle:
         settings = tomllib.load(handle)
+    files = [settings]
+    includes = settings.get("include", [])
+    rev = settings.get("vars", {}).get("rev", "base")
+    for path in [includes] if isinstance(includes, str) else includes:
+        path = path.replace("$rev", rev)
+        if not path.endswith(".limits.toml"):
+            with open(path, "rb") as handle:
+                files.append(tomllib.load(handle))
     names = []
-    for entry in settings.get("allow", []):
-        if entry.get("what") == "unread_input":
-            names += entry.get("names", [])
+    for entries in files:
+        for entry in entries.get("allow", []):
+            if entry.get("what") == "unread_input":
+                names += entry.get("names", [])
     return names
+
+
+# SRAM port 1 is unused, and its clock pins are tied low
+UNCLOCKED_ALLOWED = re.compile(r"^g_lane\[\d+\]\.u_lane\.u_(buffer|select)\.u_sram\.u_macro/clk1$")
 
 
 def is_unread(port, names):
@@ -112,6 +125,10 @@ def check_constraints(check, reports, mode, constraints, unread=()):
         check.expect(True, None, f"{mode} setup check finds no gap")
     asynchronous = asynchronous_inputs(os.path.join(constraints, f"{mode}.sdc"))
     for name, (count, names) in sorted(groups.items()):
+        if name == "unclocked_register_latch_pins" and names and all(UNCLOCKED_ALLOWED.match(pin) for pin in names):
+            check.expect(True, None, f"{mode}: {len(names)} unclocked pins, all of them clocks of the unused SRAM "
+                         f"port 1, tied low")
+            continue
         if name == "unconstrained_endpoints" and names and all(is_unread(port, unread) for port in names):
             check.expect(True, None, f"{mode}: {len(names)} unconstrained endpoints, all of them input ports "
                          f"that the sign-off configuration allows to be unread")
