@@ -129,15 +129,21 @@ run marked *not run yet* is planned and has not produced a result.
    * - DR11
      - Macros flush with the die edge left unused port-1 inputs unreachable.
      - minor
-     - Core at least 10 um inside the die, port-1 inputs tied.
-     - routing run, *not run yet*
+     - Core at least 10 um inside the die, port-1 inputs tied, each from
+       a tie cell of its own beside the pin.
+     - routing run: the global route stage stops on an open SRAM input,
+       and sign-off's macro and routing checks pass on the final layout
    * - DR12
      - A tree across 4.4 mm was estimated at 3.9 to 4.8 ns of insertion
        against 4.5 ns.
      - minor
-     - Trunk on met4 and met3 at double width and spacing, with budgets of
-       1.8 ns to a lane gate and 1.7 ns below it.
-     - clock-tree run, *not run yet*
+     - Trunk on met4 and met3 at double width and spacing. The first
+       budgets of 1.8 ns to a lane gate and 1.7 ns below it could not be
+       met and became 2.45 ns and 2.30 ns from the measured tree, with the
+       insertion limit binding their sum. The balance is trimmed on
+       extracted wires after routing.
+     - clock check on the final layout: insertion 4.406 ns, skew
+       0.314 ns, every lane within both budgets
    * - DR13
      - The SRAM read window was quoted without its derate.
      - minor

@@ -20,3 +20,5 @@ route-12,67562,global route (stopped; sparse pin channels at 35%),0.486,0.000,0.
 route-18,67562,global route (repaired and routed again),0.415,0.000,0.046,0,,4.751,869386,global_route_clean.rst
 route-19,67562,detailed route (estimated balance; no wires in timing),,,,0,0,4.751,,global_route_clean.rst
 route-20,67562,final (clock trimmed on extracted wires),0.595,0.000,0.084,0,0,4.751,869452,global_route_clean.rst
+signoff-01,72163,whole sign-off of the layout at RTL freeze (commit 889505d),0.277,0.000,0.006,0,8,4.822,886350,signoff_base.rst
+signoff-02,72163,whole sign-off of the final base layout (commit b9ffb06),0.285,0.000,0.005,0,8,4.822,887920,signoff_base.rst

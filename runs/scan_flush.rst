@@ -29,3 +29,19 @@ fail. It did::
 
 The routed netlist has not been flushed, since routing has not run.
 Capture and the functional paths of the scan flops are not simulated.
+
+Routed layout
+-------------
+
+The routed netlist of the layout at RTL freeze (layout of commit
+``8ca8ec9``, 16 chains of 1,052 to 1,053 flops and one of 108 in
+``axil_clk``) flushes clean as well::
+
+    chain  0: length 1053, measured 1053, 0 wrong bits of 257: ok
+    chain 14: length 1052, measured 1052, 0 wrong bits of 258: ok
+    chain 15: length 108, measured 108, 0 wrong bits of 1202: ok
+    PASS all 16 chains shift intact
+
+The later commits change the routed repairs only, not the chains. The ECO
+layout's own flush (``make eco-scan-shift``) is recorded in
+``runs/eco.rst``.

@@ -1,0 +1,58 @@
+Hysteresis ECO
+==============
+
+The ECO revision adds the margin of ``HYP_CTRL[6:4]`` to the selection
+compare (``eco/README.rst``). It was built on the final base layout of
+commit ``b9ffb06`` with ``make eco eco-gds eco-equivalence eco-bench``.
+
+Sources
+-------
+
+The six patches apply to a copy of the frozen sources. The copy's bench
+passes all eleven runs in Verilator (16.5 s), the new ``margin`` run
+included: on the same noisy 8DPSK payloads at leak 7, margin 0 gives 31
+hypothesis steps and margin 4 none, and a copy of the RTL that ignores the
+margin fails it. Write data bit 6 reached no register in the base, so the
+ECO needs six flops where the plan counted three: the three margin bits,
+and bit 6 through the two entries of the write skid buffer and into the
+core domain.
+
+Layout
+------
+
+``flow/eco.tcl`` reads the base's final layout, finds every point by
+register name, and adds the logic by hand: per lane a fast adder of the
+margin onto ``compare_pair[19:9]`` (a ripple adder missed timing by
+0.9 ns), the compare cells moved onto the sum, and in the register block
+the six flops, their write and hold logic and the read path. Each new flop
+sits on the leaf net of its neighbour and joins that neighbour's scan
+chain::
+
+    u_regs.margin[0]$_DFFE_PP_: sky130_fd_sc_hd__sdfxtp_1 on leaf clknet_leaf_82_clock_root_control
+    u_regs.data_q[6]$_DFFE_PP_: sky130_fd_sc_hd__sdfxtp_1 on leaf clknet_leaf_123_clock_root_control
+    instances added 273, resized 0 (together 273 of 400 allowed), moved 0 of 1044 allowed, removed 0
+    final router violations 0, antenna violations 0
+    eco final                setup slow   0.171 ns  tns     0.000 ns  hold slow   0.143 ns  hold fast   0.012 ns
+
+The ECO is larger than the plan's "about 100 gates": the fast adders take
+most of the 267 gates.
+
+The ECO netlist flushes clean through all 16 chains (``make
+eco-scan-shift``); chain 15 now holds 110 flops and one core chain two
+more::
+
+    chain 15: length 110, measured 110, 0 wrong bits of 1204: ok
+    PASS all 16 chains shift intact
+
+Equivalence
+-----------
+
+The ECO layout's netlist is proved equal to the patched RTL
+(``make eco-equivalence``)::
+
+    Verdict: EQUIVALENT (exit 0)
+
+Sign-off
+--------
+
+SIGNOFF_ECO

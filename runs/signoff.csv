@@ -1,0 +1,15 @@
+name,figure,value
+isar_demod-base,bench_throughput_mbps,18.0015
+isar_demod-base,cell_area_um2,887920
+isar_demod-base,core_area_um2,4.709e+06
+isar_demod-base,die_area_um2,4.82242e+06
+isar_demod-base,excepted_endpoints,4956
+isar_demod-base,exceptions,12
+isar_demod-base,hold_slack_ns,0.004829
+isar_demod-base,max_delays_ns,68.569
+isar_demod-base,period_ns,9.523
+isar_demod-base,power_mw,219.464
+isar_demod-base,setup_slack_ns,0.285424
+isar_demod-base,synth_cells,72163
+isar_demod-base,timed_endpoints,68522
+isar_demod-base,wire_length_um,3.36292e+06
