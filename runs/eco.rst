@@ -55,4 +55,8 @@ The ECO layout's netlist is proved equal to the patched RTL
 Sign-off
 --------
 
-SIGNOFF_ECO
+On a trial base of the same flow (before the last routed repairs), the
+checks lock, design, bench, equiv, frozen and rtl passed for
+``rev=eco``; frozen counted 270 cells added and none resized, moved or
+removed, with the pins, outline, ports, placement and clock tree kept.
+The whole sign-off of the ECO on the final base is not recorded here.
