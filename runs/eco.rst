@@ -55,8 +55,21 @@ The ECO layout's netlist is proved equal to the patched RTL
 Sign-off
 --------
 
-On a trial base of the same flow (before the last routed repairs), the
-checks lock, design, bench, equiv, frozen and rtl passed for
-``rev=eco``; frozen counted 270 cells added and none resized, moved or
-removed, with the pins, outline, ports, placement and clock tree kept.
-The whole sign-off of the ECO on the final base is not recorded here.
+The whole sign-off of ``rev=eco`` ran on the ECO layout of the final base
+(37 minutes, ``--record``, figures in ``runs/signoff.csv``). 27 checks
+pass, frozen among them (pins, outline, ports, placement and clock tree
+kept; only the six new flops join existing leaves), and the same three
+misses as the base stand, since the ECO leaves those nets and cells as
+they were::
+
+    PASS  frozen       6 of 6 items passed, 400 s
+    PASS  equiv        6 of 6 items passed, 281 s
+    PASS  bench        15 of 15 items passed, 1274 s
+    PASS  slack        45 of 45 items passed, 726 s
+    FAIL  antenna      0 of 1 items passed: net4075 ratio 2966.92, at most 2952.08
+    FAIL  electrical   17 of 19 items passed: antload81/A 1.86 ns (at most 1.5)
+    FAIL  drc          3 of 4 items passed: npc.2, 8
+    figures: synth_cells=71507 ... setup_slack_ns=0.14291 hold_slack_ns=0.004832
+    SIGNOFF FAIL isar_demod-eco (not signed off): 27 passed; failed: antenna, drc, electrical
+
+Timing rests on the SRAMs' typical-only views and is an estimate.

@@ -22,3 +22,4 @@ route-19,67562,detailed route (estimated balance; no wires in timing),,,,0,0,4.7
 route-20,67562,final (clock trimmed on extracted wires),0.595,0.000,0.084,0,0,4.751,869452,global_route_clean.rst
 signoff-01,72163,whole sign-off of the layout at RTL freeze (commit 889505d),0.277,0.000,0.006,0,8,4.822,886350,signoff_base.rst
 signoff-02,72163,whole sign-off of the final base layout (commit b9ffb06),0.285,0.000,0.005,0,8,4.822,887920,signoff_base.rst
+eco-01,71507,whole sign-off of the ECO layout on the final base,0.143,0.000,0.005,0,8,4.822,890030,eco.rst

@@ -13,3 +13,17 @@ isar_demod-base,setup_slack_ns,0.285424
 isar_demod-base,synth_cells,72163
 isar_demod-base,timed_endpoints,68522
 isar_demod-base,wire_length_um,3.36292e+06
+isar_demod-eco,bench_throughput_mbps,18.0015
+isar_demod-eco,cell_area_um2,890032
+isar_demod-eco,core_area_um2,4.709e+06
+isar_demod-eco,die_area_um2,4.82242e+06
+isar_demod-eco,excepted_endpoints,4966
+isar_demod-eco,exceptions,12
+isar_demod-eco,hold_slack_ns,0.004832
+isar_demod-eco,max_delays_ns,68.569
+isar_demod-eco,period_ns,9.523
+isar_demod-eco,power_mw,219.525
+isar_demod-eco,setup_slack_ns,0.142912
+isar_demod-eco,synth_cells,71507
+isar_demod-eco,timed_endpoints,68546
+isar_demod-eco,wire_length_um,3.39655e+06
