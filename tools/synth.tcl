@@ -19,11 +19,13 @@ read_lef $kit/sky130_sram_macros/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef
 # Bar cells that the flow must not get
 # Latches, clock gates and scan flops come only from the RTL's wrappers and
 # from scan insertion. Enable flops are barred because their scan twins
-# (sedfxtp) cost about 0.4 ns a path at the slow corner.
+# (sedfxtp) cost about 0.4 ns a path at the slow corner. and2_0 breaks the
+# kit's npc.2 spacing against some cells of the next row.
 set_dont_use {
     sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
     sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlr* sky130_fd_sc_hd__dlclkp_* sky130_fd_sc_hd__sdlclkp_*
     sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__edf*
+    sky130_fd_sc_hd__and2_0
 }
 
 # Keep every register of the RTL
