@@ -667,3 +667,55 @@ clock. The lane's two SRAMs are on the gated clock.
 placement and never end on a synchronizer's first stage. The SRAMs are not
 scanned. The scan ports stand in the RTL with the outputs tied low, and scan
 insertion connects them.
+
+Size
+----
+
+The cell count comes from the synthesis of the RTL frozen at commit
+``b7680ef`` (``make synth``, with its cell count by unit in
+``synth_units.txt`` and by cell type in ``synth_cells.txt``). At
+``LANES = 6`` the netlist has 72,163 standard cells with 15,902 flip-flops,
+and the twelve SRAMs bring it to 72,175 instances. The row *other* holds
+the reset synchronizers and the logic outside the units.
+
+=====================  =====  ==========  ======  ==========
+unit                   per    each lane   cells   flip-flops
+=====================  =====  ==========  ======  ==========
+sample buffer          lane   606         3,636   1,176
+interpolator           lane   1,887       11,322  2,508
+phase unit             lane   1,624       9,744   2,532
+window search          lane   4,588       27,528  5,964
+hypothesis selection   lane   1,777       10,662  1,662
+lane sequencer         lane   601         3,606   756
+clock gate             lane   3           18      0
+input demultiplexer    block              435     201
+output packer          block              2,086   551
+registers              block              2,441   538
+other                  block              685     14
+total                                     72,163  15,902
+=====================  =====  ==========  ======  ==========
+
+A lane takes 11,086 cells, and the six lanes hold 92% of the block. The
+window search alone is 38%. The requirements estimated about 90,000 cells
+for the block. The frozen RTL comes out 20% below that, so the planned size
+is corrected to about 72,000 cells at six lanes and twelve SRAMs.
+
+A seventh lane would add about 11,100 cells, but it cannot be placed,
+because its two SRAMs make fourteen, seven in each row of the 4:1 strip
+(see *Floorplan and clocking*, *Macro rows*). The lanes alternate between
+the rows, so one row would hold four sample buffers and three hypothesis
+SRAMs, with a channel west of each macro and one at the east end:
+
+============================================  ===========
+quantity                                      width
+============================================  ===========
+four sample buffers (4 x 683.10 um)           2,732.40 um
+three hypothesis SRAMs (3 x 479.78 um)        1,439.34 um
+eight channels at the 60 um minimum           480.00 um
+row needed                                    4,651.74 um
+core of the frozen outline                    4,371.84 um
+============================================  ===========
+
+The row is 280 um longer than the core is wide. A 4:1 die that holds it would be
+at least 4,672 x 1,168 um, or 5.46 mm2, against the 4.82 mm2 of the
+outline fixed at RTL freeze, which sign-off holds as the die area goal.
