@@ -38,8 +38,18 @@ COMMON := flow/common.tcl flow/config.tcl
 # The Liberty copies drop the 0.04 ns slew limit on address and mask pins
 # that no cell meets, which stops repair; sign-off lists those pins with
 # their reason. The LEF copies give each input an antenna gate area, which
-# the kit's LEF lacks, so that antenna repair sees the SRAM pins.
-VIEWS := $(foreach sram,$(SRAMS),$(VIEWS_DIR)/$(sram).lef $(VIEWS_DIR)/$(sram)_TT_1p8V_25C.lib)
+# the kit's LEF lacks, so that antenna repair sees the SRAM pins. The copy
+# of the cell LEF takes the gate area off the diode cell's pin: the
+# router's check added it to the gates of each net with a diode and read
+# ratios up to several times under the antenna rules' own count.
+CELL_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+VIEWS := $(foreach sram,$(SRAMS),$(VIEWS_DIR)/$(sram).lef $(VIEWS_DIR)/$(sram)_TT_1p8V_25C.lib) \
+	$(VIEWS_DIR)/sky130_fd_sc_hd.lef
+
+$(VIEWS_DIR)/sky130_fd_sc_hd.lef: $(CELL_LEF)
+	@mkdir -p $(@D)
+	awk '/^MACRO /{diode = ($$2 ~ /__diode_/)} !(diode && /ANTENNAGATEAREA/)' $< > $@
+	test $$(grep -c ANTENNAGATEAREA $<) -eq $$(( $$(grep -c ANTENNAGATEAREA $@) + 1 ))
 
 $(VIEWS_DIR)/%_TT_1p8V_25C.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
 	@mkdir -p $(@D)
@@ -257,10 +267,31 @@ $(GDS): $(FLOW_DIR)/final.def flow/gds.py $(VIEWS)
 
 # Whole sign-off
 # It reads the final layout of build/flow, which the routing stages and
-# the GDS merge make, so it fails while the flow ends earlier.
-signoff: $(SYNTH_DIR)/$(TOP).v $(FLOW_DIR)/final.def $(GDS) check check-flow equivalence clock-report scan-shift reset-x
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(FLOW_DIR)/signoff
-	$(MAKE) eco-bench eco-equivalence eco-scan-shift eco-signoff
+# the GDS merge make, so it fails while the flow ends earlier. Every step
+# of both revisions runs even after one has failed, and the target fails
+# at the end if any did. SIGNOFF_ARGS (such as --record or --release) go to
+# the sign-off runs of both revisions.
+.PHONY: base-signoff
+
+SIGNOFF_ARGS ?=
+SIGNOFF_BASE_STEPS := check check-flow equivalence clock-report scan-shift reset-x base-signoff
+SIGNOFF_ECO_STEPS := eco-bench eco-equivalence eco-scan-shift eco-check-flow eco-clock-report eco-signoff
+
+base-signoff: $(SYNTH_DIR)/$(TOP).v $(FLOW_DIR)/final.def $(GDS)
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(FLOW_DIR)/signoff
+
+signoff: $(SYNTH_DIR)/$(TOP).v $(FLOW_DIR)/final.def $(GDS)
+	@passed=""; failed=""; \
+	for step in $(SIGNOFF_BASE_STEPS) $(SIGNOFF_ECO_STEPS); do \
+		start=$$(date +%s); \
+		echo "== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed="$$passed $$step"; else failed="$$failed $$step"; fi; \
+		echo "== $$step took $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "sign-off steps passed:$${passed:- none}"; \
+	echo "sign-off steps failed:$${failed:- none}"; \
+	if [ -n "$$failed" ]; then echo "sign-off FAILED"; exit 1; fi; \
+	echo "sign-off passed"
 
 clean:
 	rm -rf $(FLOW_DIR)

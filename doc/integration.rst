@@ -4,34 +4,57 @@ Isar-Demod chip integration
 ``isar_demod`` is a hard block for sky130hd that runs at 105 MHz. Its twelve
 SRAMs stand in two rows along the long edges, and the logic fills the band
 between the rows and the channels between the macros. Signals use met1 to
-met4, and met5 carries only the power straps. The figures below are those of
-the final layout at RTL freeze, made from a netlist of 72,175 instances, and
-the abstract of each release is binding.
+met4, and met5 carries only the power straps. The block ships in two
+revisions: the base, and the ECO revision, which adds hysteresis to the
+hypothesis selection on the base layout. Both have the same outline, pins
+and power grid, and the abstract of each release is binding.
+
+The figures below come from the base layout of commit ``b9ffb06`` and the
+ECO layout on it. They will change when the layouts are closed.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the final layout to
-``build/flow/handoff``, one set for each revision of the block.
+``make handoff`` writes the views of the base to ``build/flow/handoff``, and
+``make eco-handoff`` those of the ECO revision to ``build/eco/handoff``. The
+two sets have the same file names.
 
-==================================  ==============================================
-file                                contents
-==================================  ==============================================
-``isar_demod.gds``                  layout, merged with the cell and SRAM layouts
-``isar_demod.lef``                  abstract with pins, obstructions and power pins
-``isar_demod.v``                    netlist without supply pins or taps, for
-                                    timing and simulation
-``isar_demod_pg.v``                 netlist with ``VPWR``, ``VGND`` and every
-                                    cell, for LVS
-``isar_demod.sdc``                  functional constraints with propagated
-                                    clocks, for timing the block on its own
-``isar_demod_slow.lib``, ``.spef``  timing model and parasitics at ss_100C_1v60
-``isar_demod_fast.lib``, ``.spef``  timing model and parasitics at ff_n40C_1v95
-==================================  ==============================================
+===================================  ==================================================
+file                                 contents
+===================================  ==================================================
+``isar_demod.gds``                   layout, merged with the cell and SRAM layouts
+``isar_demod.lef``                   abstract with pins, obstructions and the met5
+                                     straps as power pins
+``isar_demod.v``                     netlist without supply pins, taps or fill, for
+                                     timing and simulation
+``isar_demod_pg.v``                  netlist with ``VPWR``, ``VGND`` and every cell,
+                                     taps and fill included, for LVS
+``isar_demod_func.sdc``              functional constraints with propagated clocks
+``isar_demod_shift.sdc``             scan shift constraints with propagated clocks
+``isar_demod_ss_100C_1v60.lib``      timing model at ss_100C_1v60, functional mode
+``isar_demod_ff_n40C_1v95.lib``      timing model at ff_n40C_1v95, functional mode
+``isar_demod_ss_100C_1v60.spef``     parasitics for ss_100C_1v60
+``isar_demod_ff_n40C_1v95.spef``     parasitics for ff_n40C_1v95
+===================================  ==================================================
 
-The timing models leave out the driving cells of the block constraints, so
-the drivers of your netlist count at the top. The extraction rules hold one
-process model, so both SPEF files carry the same wires.
+Each corner is extracted with the kit's rules at its own extreme, as
+sign-off extracts it.
+
+=============  ==============================================  =====================
+corner         extraction rules                                resistance and
+                                                               capacitance
+=============  ==============================================  =====================
+ss_100C_1v60   ``rules.openrcx.sky130A.max.calibre``           maximum
+ff_n40C_1v95   ``rules.openrcx.sky130A.min.calibre``           minimum
+=============  ==============================================  =====================
+
+Each timing model is written in a session that reads its corner alone, from
+the functional constraints without their driving cells, so the drivers of
+your netlist count at the top. The constraint files name the registers that
+their port delays refer to. These registers are chosen on wires extracted at
+both corners, nearest the mean clock arrival over both. Both constraint
+files keep the block's driving cells and loads, so you can time the block on
+its own with either corner's libraries.
 
 Outline and pins
 ----------------
@@ -39,7 +62,8 @@ Outline and pins
 The block is 4392.00 x 1098.00 um, and its core spans (10.12, 10.88) to
 (4381.96, 1088.00) um. Every signal pin lies on the outline, two tracks from
 the next one on its layer (0.92 um on met2, 1.84 um on met4, 1.36 um on
-met3), and is reached from outside the block.
+met3), and is reached from outside the block. The pins are the same in both
+revisions.
 
 =====  ===========================================  =====  ==========  =====================
 edge   pins                                         count  layers      pin centres (um)
@@ -53,62 +77,6 @@ east   ``rst_n``, ``axil_rst_n``, ``axil_clk``,     20     met3        y 642.26 
        interleaved
 west   ``VPWR`` and ``VGND`` only
 =====  ===========================================  =====  ==========  =====================
-
-Power
------
-
-The supply pins are 24 met5 straps, 3.2 um wide, centred every 45 um from
-22.5 um above the south edge, ``VPWR`` first and then alternating. Each runs
-from the west to the east edge, and the abstract gives its whole length and
-1.6 um at each end as the pin. Feed every strap at both ends from the chip
-grid. The block has no ring.
-
-Clocks
-------
-
-``clk`` and ``axil_clk`` enter on met3 at the east edge, ``clk`` at the middle
-of the band. ``axil_clk`` is ``clk`` divided by 2, and you must deliver the
-two with their rising edges aligned at the pins. The ``axil_clk`` tree of the
-block is balanced to ``clk``. Balance your tree as if each clock pin were a
-sink with the mean arrival below as its insertion delay. The port delays of
-the block constraints count from that arrival too.
-
-============  ============  ============  =======================
-clock         corner        mean arrival  range at the registers
-============  ============  ============  =======================
-``clk``       ss_100C_1v60  4.03 ns       3.82 to 4.21 ns
-``axil_clk``  ss_100C_1v60  4.11 ns       3.94 to 4.13 ns
-``clk``       ff_n40C_1v95  1.59 ns       1.53 to 1.65 ns
-``axil_clk``  ff_n40C_1v95  1.61 ns       1.56 to 1.62 ns
-============  ============  ============  =======================
-
-The figures come from the routed layout on extracted wires. Each arrival is
-taken midway between the early and late derates (0.95 and 1.05), as the
-port delays of the block constraints take it, and only flip-flops count,
-without the SRAM clock pins and the lane clock gates. With the late derate,
-``clk`` reaches its registers at ss_100C_1v60 between 4.005 and 4.417 ns,
-with a mean of 4.236 ns and a skew of 0.412 ns.
-
-Timing models
--------------
-
-Each model has setup and hold arcs for the inputs and clock-to-output arcs
-for the outputs against ``clk`` or ``axil_clk``, the clock tree delays, the
-pulse widths and the least period of each clock. The resets have setup arcs
-only, which bound their delay to the synchronizers. Functional mode holds
-``scan_en`` and ``scan_mode`` at 0, so they have no arcs and you must hold
-them at 0 at the top too. The following ports have no arcs either,
-because no path passes them.
-
-- Inputs without a load: ``s_axil_awaddr[1:0]``, ``s_axil_araddr[1:0]``,
-  ``s_axil_awprot``, ``s_axil_arprot``, ``s_axil_wdata[31:6]``,
-  ``s_axil_wstrb[3:1]`` and ``s_axis_smp_tdata[31:27]``.
-- Outputs tied low, which no register drives: ``s_axil_rdata[31:29]``,
-  ``s_axil_rdata[27]``, ``s_axil_bresp[0]`` and ``s_axil_rresp[0]``.
-
-The SRAMs have timing views at tt_025C_1v80 only. Both models use them, with
-derates of 0.90 (early) and 1.10 (late) on the SRAM cells, so paths through
-the SRAMs are not true corner figures.
 
 Channel use and pin access
 --------------------------
@@ -160,3 +128,171 @@ No signal of the block is routed on met5, and the SRAMs have no met5 shapes,
 so met5 holds the straps alone. You may route over the block on met5 from
 east to west in the 41.8 um between two straps. Each gap holds 10 or 11 met5
 tracks (3.4 um pitch, 1.6 um width and spacing), 251 in all.
+
+Power
+-----
+
+The supply pins are 24 met5 straps, 3.2 um wide, centred every 45 um from
+22.5 um above the south edge, ``VPWR`` first and then alternating. Each runs
+from the west to the east edge, and the abstract gives its whole length and
+1.6 um at each end as the pin. Feed every strap at both ends from the chip
+grid. The block has no ring.
+
+Clocks
+------
+
+``clk`` and ``axil_clk`` enter on met3 at the east edge, ``clk`` at the middle
+of the band. ``axil_clk`` is ``clk`` divided by 2, and you must deliver the
+two with their rising edges aligned at the pins. The ``axil_clk`` tree of the
+block is balanced to ``clk``. Balance your tree as if each clock pin were a
+sink with the mean arrival below as its insertion delay. The port delays of
+the block constraints count from that arrival too.
+
+Each arrival is taken midway between the early and late derates (0.95 and
+1.05), as the port delays of the block constraints take it, and only
+flip-flops count, without the SRAM clock pins and the lane clock gates. The
+wires of each corner are those of its SPEF file. The figures of the ECO
+revision are at most 0.011 ns later.
+
+============  ============  ============  =======================
+clock         corner        mean arrival  range at the registers
+============  ============  ============  =======================
+``clk``       ss_100C_1v60  4.18 ns       4.01 to 4.35 ns
+``axil_clk``  ss_100C_1v60  4.09 ns       4.01 to 4.11 ns
+``clk``       ff_n40C_1v95  1.51 ns       1.44 to 1.56 ns
+``axil_clk``  ff_n40C_1v95  1.48 ns       1.45 to 1.49 ns
+============  ============  ============  =======================
+
+With the late derate, ``clk`` reaches its 15,794 registers at ss_100C_1v60
+between 4.207 and 4.565 ns, with a mean of 4.386 ns and a skew of 0.358 ns.
+
+Timing models
+-------------
+
+Each model has setup and hold arcs for the inputs and clock-to-output arcs
+for the outputs against ``clk`` or ``axil_clk``, the clock tree delays, the
+pulse widths and the least period of each clock. Functional mode holds
+``scan_en`` and ``scan_mode`` at 0, so they have no arcs and you must hold
+them at 0 at the top too. The following ports have no arcs either,
+because no path passes them.
+
+- Inputs without a load: ``s_axil_awaddr[1:0]``, ``s_axil_araddr[1:0]``,
+  ``s_axil_awprot``, ``s_axil_arprot``, ``s_axil_wdata[31:6]``
+  (``s_axil_wdata[31:7]`` in the ECO revision), ``s_axil_wstrb[3:1]`` and
+  ``s_axis_smp_tdata[31:27]``.
+- Outputs tied low, which no register drives: ``s_axil_rdata[31:29]``,
+  ``s_axil_rdata[27]``, ``s_axil_bresp[0]`` and ``s_axil_rresp[0]``.
+
+Time the models with propagated clocks. On an ideal clock the timer takes
+the clock tree delay out of the clock-to-output arcs, which then read about
+4.8 ns short at ss_100C_1v60.
+
+The setup and hold arcs carry the block's derates, but the clock-to-output
+arcs do not. Put a cell delay derate of 1.05 late and 0.95 early on the
+block's instance (``set_timing_derate -cell_delay``), which leaves the setup
+and hold arcs as they are. The table compares the models of the base
+without that derate against the block on its own wires, with the same
+constraints and loads, for 16 ports of all four interfaces. A positive
+difference means that the model asks for more than the block or gives a
+later figure.
+
+====================  ============  ==================================
+figure                corner        model less block
+====================  ============  ==================================
+setup                 both          -0.001 to +0.004 ns
+hold                  ss_100C_1v60  -0.001 to +0.030 ns
+hold                  ff_n40C_1v95  0.000 to +0.011 ns
+clock-to-output, max  ss_100C_1v60  -0.297 to -0.250 ns
+clock-to-output, min  ss_100C_1v60  +0.253 to +0.298 ns
+clock-to-output, max  ff_n40C_1v95  -0.104 to -0.089 ns
+clock-to-output, min  ff_n40C_1v95  +0.090 to +0.104 ns
+====================  ============  ==================================
+
+With the derate on the instance, the clock-to-output of ``m_axis_dec_tvalid``
+at ss_100C_1v60 comes within 0.007 ns of the block's. The hold arcs that
+read most above the block are those of ``s_axis_smp_tvalid`` and
+``m_axis_dec_tready``, which are pessimistic. The ECO models give the same
+differences to 0.001 ns.
+
+The resets have setup arcs only. They time the release at the
+synchronizers against the clock pin, with the clock tree delay in them
+(-3.57 ns from ``rst_n`` to ``clk`` at ss_100C_1v60). The block constraints
+bound the delay from each reset pin to all its loads to one period of the
+reset's clock instead, without the tree, and the models do not carry that
+bound. The block meets it with 2.45 ns from ``rst_n`` and 2.15 ns from
+``axil_rst_n`` at ss_100C_1v60.
+
+The SRAMs have timing views at tt_025C_1v80 only. Both models use them, with
+derates of 0.90 (early) and 1.10 (late) on the SRAM cells, so paths through
+the SRAMs are not true corner figures.
+
+Checks of the views
+-------------------
+
+``make handoff-check`` (``make eco-handoff-check`` for the ECO revision)
+holds the abstract to the final DEF. Every DEF port must be in the
+abstract with the same direction, layer, edge and shapes, the abstract must
+have no other signal pin, every met5 strap of the DEF must be a shape of
+its supply pin, met1 to met4 must be obstructed inside the 10 um edge strip,
+and met5 only by the straps. The netlist for LVS must hold every component
+of the DEF. ``make handoff-check-selftest`` gives the check copies of the
+abstract with a pin moved, a pin dropped, a strap dropped and a hole in the
+met3 obstructions, and each must fail. Both revisions pass, with 202 signal
+pins and 24 straps, and 251,438 instances in the base netlist for LVS and
+251,440 in the ECO one.
+
+``make handoff-timing`` (``make eco-handoff-timing``) writes the model
+comparison above and compares the slack of the views with sign-off, in
+``handoff/checks``. The constraint files are read by OpenSTA on the plain
+netlist and each SPEF file, with the kit's SRAM views, as a chip team reads
+them. The check passes when the worst setup and hold slack come within
+0.002 ns of sign-off. Otherwise it times the views again on sign-off's own
+parasitics, and passes only if the netlist and constraints then give the
+sign-off figures.
+
+The netlists and constraints of both revisions give exactly the sign-off
+slack in both modes and at both corners on sign-off's parasitics. The SPEF
+files of the views do not. The layout tool's extraction reads 10.0% more
+capacitance in all than sign-off's at the maximum rules and 6.3% more at
+the minimum rules, so the slack of the views is off in both directions.
+
+=========  ============  ==============  ==============  ==============  ==============
+revision   corner        setup, views    setup,          hold, views     hold,
+                                         sign-off                        sign-off
+=========  ============  ==============  ==============  ==============  ==============
+base       ss_100C_1v60  +0.127 ns       +0.285 ns       +0.134 ns       +0.114 ns
+base       ff_n40C_1v95  +2.842 ns       +2.793 ns       +0.015 ns       +0.005 ns
+ECO        ss_100C_1v60  -0.039 ns       +0.143 ns       +0.134 ns       +0.114 ns
+ECO        ff_n40C_1v95  +2.842 ns       +2.794 ns       +0.015 ns       +0.005 ns
+=========  ============  ==============  ==============  ==============  ==============
+
+The figures are of functional mode. Scan shift mode has the same hold slack
+and setup slack above 15 ns. Until the extractions agree, take the
+sign-off figures. Note that the views' hold slack at ff_n40C_1v95 is 10 ps
+higher than sign-off's.
+
+Differences between the revisions
+---------------------------------
+
+The ECO revision adds a hysteresis margin to the hypothesis selection. The
+margin is ``HYP_CTRL[6:4]``, which is reserved in the base and reads as zero
+there (see *Isar-Demod interface*, *Registers*).
+
+=================================  ====================  ====================
+item                               base                  ECO
+=================================  ====================  ====================
+instances added by the ECO                               273, none resized or
+                                                         moved
+registers in ``clk``               15,794                15,798
+registers in ``axil_clk``          108                   110
+instances in the netlist for LVS   251,438               251,440
+``HYP_CTRL[6:4]``                  reserved, reads zero  margin M, 0 to 7,
+                                                         reset 0
+arcs of ``s_axil_wdata[6]``        none                  setup and hold
+=================================  ====================  ====================
+
+The six new registers are the three margin bits and write data bit 6, which
+goes through both entries of the write skid buffer into the core domain.
+Outline, pins, power grid and clock trees are those of the base. The
+abstracts differ only in the antenna figures of ``s_axil_wdata[6]`` and in a
+few shapes of the edge strip next to the north pins.

@@ -45,13 +45,27 @@ proc load_timing {{sdc ""}} {
     set_routing_layers -signal $::routing_layers
 }
 
-# Extract the routed wires and hand them to timing
-# Extraction alone leaves the timer without the wires, so they pass
-# through a SPEF file, which also serves later reports.
+# Extract the routed wires of each corner
+# Each corner takes the kit's rules at its own extreme: maximum resistance
+# and capacitance at the slow corner, minimum at the fast one, as the
+# sign-off extracts them. The wires pass to timing through SPEF files,
+# which later reports also read.
 proc extract_wires {spef} {
-    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
-    write_spef $spef
-    read_spef $spef
+    set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+    if {![info exists ::corner_names]} {
+        # A session of one corner, the slow one unless it says otherwise
+        set extreme [expr {[info exists ::extraction_extreme] ? $::extraction_extreme : "max"}]
+        extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$extreme.calibre
+        write_spef $spef
+        read_spef $spef
+        return
+    }
+    foreach {corner extreme} {slow max fast min} {
+        extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$extreme.calibre
+        set file [file rootname $spef]_$corner.spef
+        write_spef $file
+        read_spef -corner $corner $file
+    }
 }
 
 # Move each tie cell onto its only load
@@ -107,6 +121,10 @@ proc dbu {microns} {
 }
 
 # The database keeps the netlist's escapes (g_lane\[0\]), which patterns must not see
+proc sta_pin {iterm} {
+    get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
 proc plain_name {inst} {
     string map {\\ {}} [$inst getName]
 }

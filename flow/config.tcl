@@ -12,7 +12,7 @@ set kit $::env(PDK_ROOT)/sky130A/libs.ref
 set flow_dir [setting FLOW_DIR build/flow]
 set views_dir $flow_dir/views
 set tech_lef $kit/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-set cell_lef $kit/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+set cell_lef $views_dir/sky130_fd_sc_hd.lef
 set sample_buffer_master sky130_sram_2kbyte_1rw1r_32x512_8
 set hypothesis_master sky130_sram_1kbyte_1rw1r_32x256_8
 set sram_lefs [list $views_dir/$sample_buffer_master.lef $views_dir/$hypothesis_master.lef]
@@ -21,11 +21,19 @@ set slow_libs [list \
     $views_dir/${sample_buffer_master}_TT_1p8V_25C.lib \
     $views_dir/${hypothesis_master}_TT_1p8V_25C.lib]
 set site unithd
-set dont_use {
+# Cells that the final layout must not hold. and2_0 broke the kit's npc.2
+# spacing against cells of the next row at eight places of the first full
+# layout.
+set barred_cells {
     sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
+    sky130_fd_sc_hd__and2_0
+}
+# Repair may choose none of those, and no latch, clock gate or flop, which
+# come only from the RTL and scan insertion.
+set dont_use [concat $barred_cells {
     sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlr* sky130_fd_sc_hd__dlclkp_* sky130_fd_sc_hd__sdlclkp_*
     sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__df*
-}
+}]
 set threads 8
 set seed 1
 
@@ -77,7 +85,9 @@ set fifo_patterns {u_buffer.u_fifo.* u_buffer.window_iq*}
 # Only the centre stage of the demultiplexer; its lane stage registers go
 # beside their lanes with the band, so that one bus leaves the centre.
 set demux_patterns {u_demux.centre_* u_demux.ready_q* u_demux.bad_dest*}
-set control_patterns {u_packer.* u_regs.*}
+# The synchronizers of the register block's resets stand with it, so that
+# its clock tree stays small. The core's stay by the reset pins.
+set control_patterns {u_packer.* u_regs.* u_rst_axil.* u_rst_core_axil.*}
 set reset_patterns {u_rst_*}
 set reset_width 30.0
 
@@ -95,6 +105,9 @@ set scan_chains 16
 set control_chain 15
 set scan_chain_limit 1100
 set scan_column 60.0
+set scan_repeat_step 800.0
+set scan_repeat_spread 12.0
+set scan_repeater sky130_fd_sc_hd__buf_4
 set asynchronous_ports {rst_n axil_rst_n}
 
 # Spare cells
@@ -111,7 +124,11 @@ set spare_site 40.0
 set spare_regions {select_* control}
 
 # Placement
-set place_density [setting PLACE_DENSITY 0.60]
+# The band's cells fill half of it. At a target of 0.60 the placer packed
+# the window searches in clumps, whose wiring left a few tracks of global
+# overflow beside the north centre SRAMs; near the band's own fill it
+# spreads them.
+set place_density [setting PLACE_DENSITY 0.52]
 set place_overflow 0.10
 set place_routability [setting PLACE_ROUTABILITY 0]
 

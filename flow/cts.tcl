@@ -146,8 +146,18 @@ if {[llength [array names gates]] != [llength $lanes]} {
 }
 
 # Group the free-running core registers
-# Lane registers go to their lane, the demultiplexer and the control units
-# to their own roots, and the rest to the nearest root.
+# Lane registers go to their lane, the demultiplexer's centre stage and the
+# control units to their own roots, and the rest to the nearest root. The
+# demultiplexer's lane stages stand beside their lanes, across the die, and
+# on a root of their own made that tree the latest.
+proc matches_any {name patterns} {
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
 set groups {}
 set loose {}
 foreach iterm [$clock_net getITerms] {
@@ -156,7 +166,7 @@ foreach iterm [$clock_net getITerms] {
     set lane [lane_of $name]
     if {$lane ne ""} {
         dict lappend groups lane_$lane $iterm
-    } elseif {[string match u_demux.* $name]} {
+    } elseif {[matches_any $name $demux_patterns]} {
         dict lappend groups demux $iterm
     } elseif {[string match u_packer.* $name] || [string match u_regs.* $name]} {
         dict lappend groups control $iterm

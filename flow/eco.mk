@@ -4,7 +4,7 @@
 # of FLOW_DIR.
 
 .PHONY: eco-src eco-bench eco-synth eco eco-netlist eco-equivalence eco-gds eco-scan-shift eco-reports \
-	eco-check-flow eco-signoff eco-handoff
+	eco-check-flow eco-clock-report eco-signoff eco-handoff
 
 ECO_DIR := build/eco
 ECO_SRC := $(ECO_DIR)/src
@@ -89,20 +89,33 @@ eco-reports: $(ECO_DIR)/final.odb
 eco-check-flow: eco-reports
 	python3 scripts/check_flow.py --reports $(ECO_DIR)/checks --pending signoff/pending --config signoff/$(TOP).toml
 
+# Clock tree of the ECO layout at every corner
+eco-clock-report: $(ECO_DIR)/final.odb
+	for corner in $(CLOCK_CORNERS); do \
+		FLOW_DIR=$(ECO_DIR) CLOCK_STAGE=final CLOCK_CORNER=$$corner \
+			$(call layout,scripts/clock_report.tcl,$(ECO_DIR)/clock_report_$$corner.log) || exit 1; \
+		grep -A20 "^checking\|^lane gate" $(ECO_DIR)/clock_report_$$corner.log | grep -v "^wires"; \
+	done
+
 # Sign-off of the ECO revision, a group of checks at a time
 eco-signoff: $(ECO_DIR)/synth/$(TOP).v $(ECO_DIR)/final.def $(ECO_DIR)/$(TOP).gds $(ECO_SRC)/patched
 	signoff run signoff/$(TOP).toml -D rev=eco -D flow=$(ECO_DIR) -D base=$(FLOW_DIR) -j $(SIGNOFF_JOBS) \
-		$(if $(ECO_SO_CHECKS),--only $(ECO_SO_CHECKS)) --out $(ECO_DIR)/signoff
+		$(if $(ECO_SO_CHECKS),--only $(ECO_SO_CHECKS)) $(SIGNOFF_ARGS) --out $(ECO_DIR)/signoff
 
 # Hand-off views of the ECO revision
-# The same script as the base's, run on the ECO folder without make's
-# stage rules, which would rebuild the base flow there.
-eco-handoff: $(ECO_DIR)/final.odb $(ECO_DIR)/$(TOP).gds
-	@mkdir -p $(ECO_DIR)/handoff
-	FLOW_DIR=$(ECO_DIR) FLOW_STAGE=final HANDOFF_CORNER= $(call layout,flow/handoff.tcl,$(ECO_DIR)/handoff_views.log)
-	for corner in $(HANDOFF_CORNERS); do \
-		FLOW_DIR=$(ECO_DIR) FLOW_STAGE=final HANDOFF_CORNER=$$corner \
-			$(call layout,flow/handoff.tcl,$(ECO_DIR)/handoff_$$corner.log) || exit 1; \
-	done
-	cp $(ECO_DIR)/$(TOP).gds $(ECO_DIR)/handoff/
+# The same rules as the base's, on the ECO folder, whose database and
+# views the ECO stage writes.
+.PHONY: eco-handoff-check eco-handoff-timing
+
+ECO_HANDOFF_SIGNOFF ?= $(ECO_DIR)/signoff/out
+
+$(eval $(call handoff_rules,$(ECO_DIR),final))
+
+eco-handoff: $(call handoff_views,$(ECO_DIR),final)
 	ls -l $(ECO_DIR)/handoff
+
+eco-handoff-check: $(call handoff_views,$(ECO_DIR),final) $(ECO_DIR)/final.def scripts/check_handoff.py
+	$(call handoff_check,$(ECO_DIR),final)
+
+eco-handoff-timing: $(call handoff_views,$(ECO_DIR),final) scripts/handoff_timing.tcl
+	$(call handoff_timing,$(ECO_DIR),$(ECO_HANDOFF_SIGNOFF))

@@ -18,6 +18,7 @@ set margin_bits 3
 set added_limit 400
 set moved_limit 0.01
 set eco_setup_margin 0.3
+set eco_routed_margin 0.1
 
 # Note the start
 # The counts at the end compare every cell but fill with this record.
@@ -308,6 +309,46 @@ estimate_parasitics -global_routing
 corner_summary "eco, global route"
 detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -droute_end_iter $route_iterations \
     -or_seed $route_seed -output_drc $reports/eco_drc_check.rpt -verbose 1
+
+# Repair the new paths on extracted wires
+# The margin's nets to the far lanes came out slower extracted than
+# estimated, and missed setup by up to 40 ps. Only the new cells and nets
+# may change here.
+extract_wires $eco_dir/routed.spef
+corner_summary "eco, routed"
+if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $eco_routed_margin} {
+    global_route -start_incremental
+    hold_start
+    repair_timing -setup -setup_margin $eco_routed_margin
+    release_start
+    legalize
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -droute_end_iter $route_iterations \
+        -or_seed $route_seed -output_drc $reports/eco_drc_check.rpt -verbose 1
+    puts "[llength [new_cells]] cells added after repair on extracted wires"
+}
+
+# Repair antennas on the rerouted wires
+# Rerouted long nets can break the rule again. The cells of the base are
+# held in place while diodes go in, and the changed nets are routed again.
+set base_cells {}
+foreach inst [$block getInsts] {
+    if {[dict exists $start [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+        lappend base_cells $inst
+    }
+}
+set before [llength [new_cells]]
+repair_antennas $diode_cell -ratio_margin $routed_antenna_margin
+foreach inst $base_cells {
+    $inst setPlacementStatus PLACED
+}
+set diodes [expr {[llength [new_cells]] - $before}]
+puts "$diodes cells added by antenna repair"
+if {$diodes > 0} {
+    detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -droute_end_iter $route_iterations \
+        -or_seed $route_seed -output_drc $reports/eco_drc_check.rpt -verbose 1
+}
 
 # Fill the rows and check the layout
 filler_placement $fill_cells

@@ -13,9 +13,14 @@ final: $(FLOW_DIR)/final.odb
 # placed database, whose clock nets have no tree.
 CLOCK_STAGE ?= $(if $(filter detail_place,$(LAST_STAGE)),cts,$(LAST_STAGE))
 
+CLOCK_CORNERS := ss tt ff
+
 clock-report: $(FLOW_DIR)/$(CLOCK_STAGE).odb
-	CLOCK_STAGE=$(CLOCK_STAGE) $(call layout,scripts/clock_report.tcl,$(FLOW_DIR)/clock_report.log)
-	grep -A20 "^lane gate" $(FLOW_DIR)/clock_report.log
+	for corner in $(CLOCK_CORNERS); do \
+		CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_CORNER=$$corner \
+			$(call layout,scripts/clock_report.tcl,$(FLOW_DIR)/clock_report_$$corner.log) || exit 1; \
+		grep -A20 "^checking\|^lane gate" $(FLOW_DIR)/clock_report_$$corner.log | grep -v "^wires"; \
+	done
 
 clock-report-selftest: $(FLOW_DIR)/detail_place.odb
 	@echo "checking the placed database, which has no clock tree and must fail"
@@ -54,30 +59,96 @@ runs/routed.png: $(FLOW_DIR)/final.odb flow/picture.tcl
 	$(call picture,$(FLOW_DIR)/final.def,$@,$(FLOW_DIR)/routed_picture.log)
 
 # Hand-off views for chip integration
-# Each corner's timing model and SPEF come from a session that reads that
-# corner alone, and a third session writes the views that need no corner.
-# HANDOFF_STAGE=cts writes the same views from the layout with its tree,
-# ahead of routing, without the GDS.
-.PHONY: handoff
+# Every view comes from a session of its own: the abstract and netlists,
+# the constraints of each mode, and the timing model and parasitics of each
+# corner, which must be read alone. HANDOFF_STAGE=cts writes the same views
+# from the layout with its tree, ahead of routing, without the GDS.
+.PHONY: handoff handoff-check handoff-check-selftest handoff-timing
 
-HANDOFF_DIR := $(FLOW_DIR)/handoff
 HANDOFF_STAGE ?= final
-HANDOFF_CORNERS := slow fast
-HANDOFF_INPUTS := $(FLOW_DIR)/$(HANDOFF_STAGE).odb flow/handoff.tcl flow/route_common.tcl $(COMMON) constraints/func.sdc
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.lef .v _pg.v .sdc)
-HANDOFF_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib $(HANDOFF_DIR)/$(TOP)_$(corner).spef)
+HANDOFF_CORNERS := ss_100C_1v60 ff_n40C_1v95
+HANDOFF_MODES := func shift
+HANDOFF_SCRIPTS := flow/handoff.tcl flow/route_common.tcl $(COMMON)
+# Sign-off results that the hand-off slack is compared with
+HANDOFF_SIGNOFF ?= $(FLOW_DIR)/signoff/out
 
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_MODELS) $(if $(filter final,$(HANDOFF_STAGE)),$(HANDOFF_DIR)/$(TOP).gds)
-	ls -l $(HANDOFF_DIR)
+# Views of a revision: $(1) layout folder, $(2) stage
+handoff_views = $(addprefix $(1)/handoff/$(TOP),.lef .v _pg.v $(HANDOFF_MODES:%=_%.sdc) \
+	$(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_CORNERS:%=_%.spef)) $(if $(filter final,$(2)),$(1)/handoff/$(TOP).gds)
 
-$(HANDOFF_VIEWS) &: $(HANDOFF_INPUTS)
-	@mkdir -p $(HANDOFF_DIR)
-	FLOW_STAGE=$(HANDOFF_STAGE) HANDOFF_CORNER= $(call layout,flow/handoff.tcl,$(FLOW_DIR)/handoff_views.log)
+# Rules of a revision's views: $(1) layout folder, $(2) stage, $(3) further inputs
+define handoff_rules
+$(1)/handoff/$(TOP).lef $(1)/handoff/$(TOP).v $(1)/handoff/$(TOP)_pg.v &: $(1)/$(2).odb $(HANDOFF_SCRIPTS) $(3)
+	@mkdir -p $(1)/handoff
+	FLOW_DIR=$(1) FLOW_STAGE=$(2) HANDOFF_CORNER= HANDOFF_MODE= $$(call layout,flow/handoff.tcl,$(1)/handoff_views.log)
 
-$(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_INPUTS)
-	@mkdir -p $(HANDOFF_DIR)
-	FLOW_STAGE=$(HANDOFF_STAGE) HANDOFF_CORNER=$* $(call layout,flow/handoff.tcl,$(FLOW_DIR)/handoff_$*.log)
+$(1)/handoff/$(TOP)_%.sdc: $(1)/$(2).odb constraints/%.sdc $(HANDOFF_SCRIPTS) $(3)
+	@mkdir -p $(1)/handoff
+	FLOW_DIR=$(1) FLOW_STAGE=$(2) HANDOFF_CORNER= HANDOFF_MODE=$$* $$(call layout,flow/handoff.tcl,$(1)/handoff_$$*.log)
 
-$(HANDOFF_DIR)/$(TOP).gds: $(GDS)
-	@mkdir -p $(@D)
-	cp $< $@
+$(1)/handoff/$(TOP)_%.lib $(1)/handoff/$(TOP)_%.spef: $(1)/$(2).odb constraints/func.sdc $(HANDOFF_SCRIPTS) $(3)
+	@mkdir -p $(1)/handoff
+	FLOW_DIR=$(1) FLOW_STAGE=$(2) HANDOFF_CORNER=$$* HANDOFF_MODE= $$(call layout,flow/handoff.tcl,$(1)/handoff_$$*.log)
+
+$(1)/handoff/$(TOP).gds: $(1)/$(TOP).gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+# Pin and netlist check of a revision's views: $(1) layout folder, $(2) stage
+define handoff_check
+	python3 scripts/check_handoff.py --lef $(1)/handoff/$(TOP).lef --def $(1)/$(2).def --netlist $(1)/handoff/$(TOP)_pg.v
+endef
+
+# Timing models against the block, and slack against sign-off: $(1) layout
+# folder, $(2) sign-off results
+define handoff_timing
+	for corner in $(HANDOFF_CORNERS); do \
+		log=$(1)/handoff_models_$$corner.log; \
+		FLOW_DIR=$(1) HANDOFF_PART=models HANDOFF_CORNER=$$corner \
+			sta -no_init -no_splash -exit scripts/handoff_timing.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+		grep "apart\|one side only" $$log; \
+	done
+	for mode in $(HANDOFF_MODES); do \
+		for corner in $(HANDOFF_CORNERS); do \
+			log=$(1)/handoff_slack_$${mode}_$$corner.log; \
+			FLOW_DIR=$(1) HANDOFF_PART=slack HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_SIGNOFF=$(2) \
+				sta -no_init -no_splash -exit scripts/handoff_timing.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+			grep -A1 "^PASS" $$log; \
+		done; \
+	done
+endef
+
+$(eval $(call handoff_rules,$(FLOW_DIR),$(HANDOFF_STAGE),$(VIEWS)))
+
+handoff: $(call handoff_views,$(FLOW_DIR),$(HANDOFF_STAGE))
+	ls -l $(FLOW_DIR)/handoff
+
+handoff-check: $(call handoff_views,$(FLOW_DIR),$(HANDOFF_STAGE)) $(FLOW_DIR)/$(HANDOFF_STAGE).def scripts/check_handoff.py
+	$(call handoff_check,$(FLOW_DIR),$(HANDOFF_STAGE))
+
+# The check must fail on a copy of the abstract with a pin moved, a pin
+# dropped, a strap dropped or a hole in the met3 obstructions, and name what
+# is wrong
+HANDOFF_SELFTEST := $(FLOW_DIR)/handoff_selftest
+
+handoff-check-selftest: $(FLOW_DIR)/handoff/$(TOP).lef $(FLOW_DIR)/$(HANDOFF_STAGE).def scripts/check_handoff.py
+	@mkdir -p $(HANDOFF_SELFTEST)
+	awk '$$0 == "  PIN s_axis_smp_tvalid" {pin = 1} pin && $$1 == "RECT" && !moved {$$2 += 5; $$4 += 5; moved = 1} \
+		$$0 == "  END s_axis_smp_tvalid" {pin = 0} {print}' $< > $(HANDOFF_SELFTEST)/moved.lef
+	sed '/^  PIN m_axis_dec_tlast$$/,/^  END m_axis_dec_tlast$$/d' $< > $(HANDOFF_SELFTEST)/dropped.lef
+	awk '$$0 == "  PIN VPWR" {pin = 1} pin && $$1 == "RECT" && $$2 == 0 && $$3 < 30 && $$4 > 1000 {next} \
+		$$0 == "  END VPWR" {pin = 0} {print}' $< > $(HANDOFF_SELFTEST)/strap.lef
+	awk '$$1 == "OBS" {obstructions = 1} obstructions && $$1 == "LAYER" {layer = $$2} \
+		layer == "met3" && $$1 == "RECT" && $$4 - $$2 > 100 && !cut {cut = 1; next} {print}' $< > $(HANDOFF_SELFTEST)/hole.lef
+	@for case in moved:s_axis_smp_tvalid dropped:m_axis_dec_tlast strap:VPWR hole:met3; do \
+		name=$${case%%:*}; pin=$${case#*:}; \
+		echo "checking the abstract with $$name $$pin, which must fail"; \
+		if python3 scripts/check_handoff.py --lef $(HANDOFF_SELFTEST)/$$name.lef --def $(FLOW_DIR)/$(HANDOFF_STAGE).def \
+			> $(HANDOFF_SELFTEST)/$$name.log 2>&1; \
+		then echo "the check passed the abstract with $$name $$pin"; exit 1; fi; \
+		grep "^FAIL $$pin" $(HANDOFF_SELFTEST)/$$name.log || { echo "the check missed $$pin"; exit 1; }; \
+	done
+
+handoff-timing: $(call handoff_views,$(FLOW_DIR),$(HANDOFF_STAGE)) scripts/handoff_timing.tcl
+	$(call handoff_timing,$(FLOW_DIR),$(HANDOFF_SIGNOFF))

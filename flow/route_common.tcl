@@ -10,7 +10,10 @@ set sram_libs [list $views_dir/${sample_buffer_master}_TT_1p8V_25C.lib \
 # Clock tree
 set trunk_buffer sky130_fd_sc_hd__clkbuf_16
 set trunk_step 1100.0
-set branch_step 900.0
+# Two branch stages in place of three took 0.2 ns off every lane at the
+# slow corner: a clkbuf_16 there costs more on its own than the longer
+# wire that it would shorten.
+set branch_step [setting BRANCH_STEP 1800.0]
 set axil_offset 20.0
 set leaf_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set leaf_cluster 8
@@ -33,14 +36,20 @@ set skew_limit 0.7
 # 2,200 registers across a lane column about 1.5 ns behind a 0.4 ns gate.
 # The balancing delay buffers move time from one part to the other, so the
 # budgets leave room for that, and the insertion limit binds their sum.
-set gate_budget 2.45
-set leaf_budget 2.30
+# On wires extracted with the maximum resistance and capacitance, the gates
+# were reached by 2.34 ns, and the leaf trees, which reach into the
+# selection strips of the south channels, took up to 2.45 ns.
+set gate_budget 2.40
+set leaf_budget 2.50
 
 # Timing repair after the tree
 set hold_margin 0.05
 # The constraints already hold every hold check to 50 ps of uncertainty, and
 # a further margin on the global routes added enough buffers to overflow.
 set route_hold_margin [setting ROUTE_HOLD_MARGIN 0.0]
+# On the routed wires, extracted at each corner as sign-off extracts them,
+# hold is repaired to this margin so that the fast corner keeps 20 ps.
+set routed_hold_margin [setting ROUTED_HOLD_MARGIN 0.03]
 set clock_setup_margin 0.0
 
 # Routing
@@ -52,9 +61,9 @@ set congestion_iterations 100
 set overflow_retry 20
 set extraction_rules $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
 set antenna_margin 30
-# The router counts a diode's diffusion with the gate area, so its ratios on
-# routed nets read several times lower than the antenna rules' own count.
-set routed_antenna_margin [setting ROUTED_ANTENNA_MARGIN 85]
+# The run-time cell LEF lets the router's check count as the antenna rules
+# do, so the margin only keeps a net clear of small changes of its wires.
+set routed_antenna_margin [setting ROUTED_ANTENNA_MARGIN 15]
 set diode_cell sky130_fd_sc_hd__diode_2
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 
@@ -64,6 +73,7 @@ set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd_
 proc load_corners {stage} {
     global tech_lef cell_lef sram_lefs slow_libs fast_cell_lib sram_libs flow_dir
     define_corners slow fast
+    set ::corner_names {slow fast}
     read_lef $tech_lef
     read_lef $cell_lef
     foreach lef $sram_lefs {
@@ -109,9 +119,6 @@ proc tree_sinks {net} {
     return $sinks
 }
 
-proc sta_pin {iterm} {
-    get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-}
 
 # Count the markers of a router report
 proc marker_count {report} {
@@ -141,4 +148,59 @@ proc corner_summary {label} {
     set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
     puts [format "%-24s setup slow %7.3f ns  tns %9.3f ns  hold slow %7.3f ns  hold fast %7.3f ns" $label \
         [worst_slack max slow] $tns [worst_slack min slow] [worst_slack min fast]]
+}
+
+# Buffer SRAM read data at the pins
+# Repair buffered a long read data net at its far end, or with a chain of
+# small buffers beside the macro, which left the wire on the SRAM pin over
+# the pin's load limit and missed the half-cycle read path by up to 1 ns.
+# A buffer just outside the halo takes the wire of each read data net
+# whose loads lie beyond the reach, and every net on a read data pin is
+# then kept from repair, which had built those chains on it.
+proc buffer_sram_reads {} {
+    global sram_read_reach sram_read_buffer macro_halo
+    set count 0
+    set buffers {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] isDoNotTouch]} continue
+            if {![string match dout0* [[$iterm getMTerm] getName]]} continue
+            lassign [$iterm getAvgXY] found x y
+            set far 0
+            foreach load [[$iterm getNet] getITerms] {
+                if {[$load isOutputSignal]} continue
+                lassign [$load getAvgXY] found lx ly
+                set far [expr {max($far, abs($lx - $x) + abs($ly - $y))}]
+            }
+            if {[microns $far] < $sram_read_reach} continue
+            if {$y - [$box yMin] < [$box yMax] - $y} {
+                set place_y [expr {[microns [$box yMin]] - $macro_halo - 2.0}]
+            } else {
+                set place_y [expr {[microns [$box yMax]] + $macro_halo + 2.0}]
+            }
+            set buffer [insert_buffer -buffer_cell $sram_read_buffer \
+                -net [get_full_name [get_nets -of_objects [sta_pin $iterm]]] \
+                -location [list [microns $x] $place_y] -buffer_name sram_read_buffer -net_name sram_read]
+            lappend buffers [[ord::get_db_block] findInst [get_full_name $buffer]]
+            incr count
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [string match dout0* [[$iterm getMTerm] getName]]} {
+                [$iterm getNet] setDoNotTouch 1
+            }
+        }
+    }
+
+    # Fix the buffers where they stand
+    # Repair moved unfixed read buffers up to 230 um from their pins, even
+    # under dont_touch, so they are legalized at once and kept firm.
+    adopt_loose_cells
+    detailed_placement
+    foreach buffer $buffers {
+        $buffer setDoNotTouch 1
+        $buffer setPlacementStatus FIRM
+    }
+    return $count
 }

@@ -25,9 +25,9 @@ detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -droute_end_it
 # The tree was balanced on estimated wires, which made the long trunk to
 # the outer lanes about 0.2 ns slower than extracted and gave the inner
 # groups too many delay buffers. Each group that now arrives later than the
-# latest group without delay buffers loses as many of its buffers as it is
-# late, less a guard that keeps the latest register off the insertion
-# limit, and the changed clock nets are routed again.
+# target below loses as many of its buffers as it is late, less a guard
+# that keeps the latest register off the insertion limit, and the changed
+# clock nets are routed again.
 extract_wires $flow_dir/route_untrimmed.spef
 set block [ord::get_db_block]
 array set delay_buffers {}
@@ -63,21 +63,28 @@ foreach inst [$block getInsts] {
         set lane_gate($lane) $inst
     }
 }
+# A group's buffers can take it no earlier than its arrival less their
+# delay, and the target is the latest such arrival over all groups. A
+# group without delay buffers sets it at its own arrival.
 set target 0.0
 foreach lane $lanes_with_gates {
-    if {![info exists delay_buffers(gated_$lane)]} {
+    if {[info exists delay_buffers(gated_$lane)]} {
+        set insts $delay_buffers(gated_$lane)
+        set floor [expr {[group_mean $insts] - [llength $insts] * $delay_buffer_step}]
+    } else {
         set sinks [tree_sinks [[$lane_gate($lane) findITerm GCLK] getNet]]
         set sum 0.0
         foreach iterm $sinks {
             set sum [expr {$sum + [get_property [sta_pin $iterm] arrival_max_rise]}]
         }
-        set target [expr {max($target, $sum / [llength $sinks])}]
+        set floor [expr {$sum / [llength $sinks]}]
     }
+    set target [expr {max($target, $floor)}]
 }
 if {$target == 0.0} {
-    error "every lane's gated group has delay buffers, so no group sets the target"
+    error "no lane's gated group sets the trim target"
 }
-puts [format "clock trim target %.3f ns, the latest gated group without delay buffers" $target]
+puts [format "clock trim target %.3f ns" $target]
 set removed {}
 foreach group [lsort [array names delay_buffers]] {
     set insts $delay_buffers($group)
@@ -118,12 +125,12 @@ if {[llength $removed]} {
 # changed nets are routed again. It runs once more after antenna repair,
 # whose diodes and reroutes add load.
 proc routed_repair {label} {
-    global flow_dir routed_cap_margin route_hold_margin route_iterations route_seed reports
+    global flow_dir routed_cap_margin routed_hold_margin route_iterations route_seed reports
     extract_wires $flow_dir/route_$label.spef
     corner_summary "before $label repair"
     global_route -start_incremental
     repair_design -cap_margin $routed_cap_margin
-    repair_timing -hold -hold_margin $route_hold_margin
+    repair_timing -hold -hold_margin $routed_hold_margin
     adopt_loose_cells
     detailed_placement
     global_route -end_incremental
@@ -133,9 +140,8 @@ proc routed_repair {label} {
 routed_repair first
 
 # Repair antennas on the routed wires
-# The router's own check passed a net into the demultiplexer that sign-off
-# found 1% over its ratio. Diodes go in wherever a net comes within the
-# margin of its limit, and the changed nets are routed again.
+# Diodes go in wherever a net comes within the margin of its limit, and
+# the changed nets are routed again.
 proc diode_count {} {
     set count 0
     foreach inst [[ord::get_db_block] getInsts] {
@@ -155,46 +161,6 @@ if {$added > 0} {
 }
 
 routed_repair second
-
-# Buffer SRAM read data at the pins
-# Repair put its buffer for a long read data net at the far end, which
-# left the wire on the SRAM pin over the pin's load limit. A buffer just
-# outside the halo takes that wire.
-set block [ord::get_db_block]
-set read_buffers 0
-global_route -start_incremental
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-        if {![string match dout0* [[$iterm getMTerm] getName]]} continue
-        lassign [$iterm getAvgXY] found x y
-        set far 0
-        foreach load [[$iterm getNet] getITerms] {
-            if {[$load isOutputSignal]} continue
-            lassign [$load getAvgXY] found lx ly
-            set far [expr {max($far, abs($lx - $x) + abs($ly - $y))}]
-        }
-        if {[microns $far] < $sram_read_reach} continue
-        if {$y - [$box yMin] < [$box yMax] - $y} {
-            set place_y [expr {[microns [$box yMin]] - $macro_halo - 2.0}]
-        } else {
-            set place_y [expr {[microns [$box yMax]] + $macro_halo + 2.0}]
-        }
-        insert_buffer -buffer_cell $sram_read_buffer -net [get_full_name [get_nets -of_objects [sta_pin $iterm]]] \
-            -location [list [microns $x] $place_y] -buffer_name sram_read_buffer -net_name sram_read
-        incr read_buffers
-    }
-}
-adopt_loose_cells
-detailed_placement
-global_route -end_incremental
-puts "$read_buffers SRAM read data nets buffered at their pins"
-if {$read_buffers > 0} {
-    detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -droute_end_iter $route_iterations \
-        -or_seed $route_seed -output_drc $reports/route_drc_check.rpt -verbose 1
-}
 
 set violations [marker_count $reports/route_drc_check.rpt]
 set antennas [check_antennas -report_file $reports/antenna_route.txt]

@@ -51,15 +51,16 @@ proc overflow_count {log} {
 # Route with room reserved on the lower layers
 # met1 carries the rails and most pin access, and met2 the pin escapes of
 # the dense band, so they give up the largest share. Where a few tracks
-# still overflow, the design is routed again with half the reservation,
-# since detailed routing has finished every run in seconds without a
-# violation. Detailed routing never starts from an overflowing route: the
-# stage is then saved for the congestion map, and the run ends with an
-# error.
+# still overflow, the design is routed again with half and then a quarter
+# of the reservation, since detailed routing has finished every run in
+# seconds without a violation. The few tracks moved between runs, around
+# single gcells under the north centre SRAMs. Detailed routing never starts
+# from an overflowing route: the stage is then saved for the congestion
+# map, and the run ends with an error.
 proc route_clean {label} {
     global layer_adjustments congestion_iterations reports overflow_retry
     set overflow 0
-    foreach scale {1.0 0.5} {
+    foreach scale {1.0 0.5 0.25} {
         foreach {layer share} $layer_adjustments {
             set_global_routing_layer_adjustment $layer [expr {$share * $scale}]
         }
@@ -84,6 +85,9 @@ route_clean global_route
 # nets into them get diodes here as well.
 repair_antennas $diode_cell -ratio_margin $antenna_margin
 check_antennas -report_file $reports/antenna_global.txt
+
+# Buffer the SRAM read data at the pins
+puts "[buffer_sram_reads] SRAM read data nets buffered at their pins"
 
 # Repair timing on the global routes
 estimate_parasitics -global_routing

@@ -115,6 +115,50 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 }
 lappend chains $control_flops
 
+# Turn each chain into a loop from its ports
+# The scan ports sit on the east edge, so each chain runs west through the
+# upper half of its flops and back east through the lower half. Its first
+# and last flops then stand at its east end, nearest the ports, and no
+# chain ends in the middle of the die with a long wire to its scan output.
+proc column_order {insts column direction upward_end} {
+    set keyed {}
+    foreach inst $insts {
+        lassign [centre $inst] x y
+        set step [expr {$direction * int($x / $column)}]
+        lappend keyed [list $step $y $inst]
+    }
+    set steps [lsort -integer -unique [lmap entry $keyed {lindex $entry 0}]]
+    set last [expr {[llength $steps] - 1}]
+    set ordered {}
+    foreach entry $keyed {
+        lassign $entry step y inst
+        set rank [lsearch -exact -integer $steps $step]
+        set from_end [expr {$upward_end eq "first" ? $rank : $last - $rank}]
+        lappend ordered [list $rank [expr {$from_end % 2 == 0 ? $y : -$y}] $inst]
+    }
+    lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $ordered]] {lindex $entry 2}
+}
+set looped {}
+foreach flops $chains {
+    set heights [lsort -integer [lmap inst $flops {lindex [centre $inst] 1}]]
+    set middle [lindex $heights [expr {[llength $heights] / 2}]]
+    set upper {}
+    set lower {}
+    foreach inst $flops {
+        if {[lindex [centre $inst] 1] >= $middle} {
+            lappend upper $inst
+        } else {
+            lappend lower $inst
+        }
+    }
+    # Start the way out upward from the middle and end the way back
+    # upward towards it, each at the east end.
+    set out [column_order $upper $column -1 first]
+    set back [column_order $lower $column 1 last]
+    lappend looped [concat $out $back]
+}
+set chains $looped
+
 # Keep every chain from ending on a synchronizer's first stage
 # A chain that ends there would send a possibly metastable value to its
 # scan output, so the last flop is swapped with the nearest earlier one
@@ -214,9 +258,13 @@ proc remove_dangling {net} {
     odb::dbNet_destroy $net
 }
 
+proc distance {from to} {
+    expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}
+}
+
 # Stitch the chains
 set report [open $flow_dir/scan_chains.txt w]
-puts $report [format "%-6s %-9s %6s %10s  %s" chain domain flops wire_um last]
+puts $report [format "%-6s %-9s %6s %10s %8s %8s %8s  %s" chain domain flops wire_um in_um out_um least_um last]
 set index 0
 foreach flops $chains {
     set domain [expr {$index == $control_chain ? "axil_clk" : "clk"}]
@@ -235,7 +283,15 @@ foreach flops $chains {
         set place $next
     }
     drive_scan_out "scan_out\[$index\]" $previous
-    puts $report [format "%-6d %-9s %6d %10.0f  %s" $index $domain [llength $flops] [microns $length] \
+
+    # Note how far the ends lie from their ports
+    set in_place [box_centre [[$block findBTerm "scan_in\[$index\]"] getBBox]]
+    set out_place [box_centre [[$block findBTerm "scan_out\[$index\]"] getBBox]]
+    set in_wire [distance $in_place [centre [lindex $flops 0]]]
+    set out_wire [distance [centre [lindex $flops end]] $out_place]
+    set least [tcl::mathfunc::min {*}[lmap inst $flops {distance [centre $inst] $out_place}]]
+    puts $report [format "%-6d %-9s %6d %10.0f %8.0f %8.0f %8.0f  %s" $index $domain [llength $flops] [microns $length] \
+        [microns $in_wire] [microns $out_wire] [microns $least] \
         [expr {[llength $flops] ? [[lindex $flops end] getName] : "-"}]]
     if {[llength $flops] > $scan_chain_limit} {
         puts "warning: chain $index holds [llength $flops] flops, over the limit of $scan_chain_limit"

@@ -19,7 +19,7 @@ def main():
         for line in handle:
             words = line.split()
             if len(words) >= 5 and words[0] == str(arguments.chain):
-                last = words[4]
+                last = words[-1]
     if last is None:
         sys.exit(f"chain {arguments.chain} is not in {arguments.chains}")
 

@@ -187,6 +187,15 @@ def check_layout(check, reports):
                      f"{figures.get('macros', '?')} macros fixed, on grid, inside the core and apart ({illegal} illegal)",
                      lines[2:])
 
+    path = os.path.join(reports, "barred.txt")
+    lines = read_lines(path)
+    if lines is None:
+        missing(check, "flow/barred", path)
+    else:
+        figures = read_figures(lines)
+        barred = int(figures.get("barred", -1))
+        check.expect(barred == 0, "flow/barred", f"no barred cell in the layout ({barred} found)", lines[2:12])
+
     path = os.path.join(reports, "supplies.txt")
     lines = read_lines(path)
     if lines is None:

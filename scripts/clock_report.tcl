@@ -3,10 +3,29 @@
 source flow/route_common.tcl
 
 set stage [setting CLOCK_STAGE cts]
-load_stage $stage
+set corner [setting CLOCK_CORNER ss]
+
+# Read the corner's cells and the SRAMs' typical view
+# Each corner is checked in a session of its own, with the wires extracted
+# by that corner's rules.
+switch $corner {
+    ss {set cell_lib [lindex $slow_libs 0]; set ::extraction_extreme max}
+    tt {set cell_lib $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib; set ::extraction_extreme nom}
+    ff {set cell_lib $fast_cell_lib; set ::extraction_extreme min}
+    default {error "CLOCK_CORNER must be ss, tt or ff, not $corner"}
+}
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $sram_lefs {
+    read_lef $lef
+}
+foreach lib [concat [list $cell_lib] $sram_libs] {
+    read_liberty $lib
+}
+read_db $flow_dir/$stage.odb
 load_built_timing
 set block [ord::get_db_block]
-puts "checking the core clock of $flow_dir/$stage.odb at the slow corner"
+puts "checking the core clock of $flow_dir/$stage.odb at the $corner corner"
 
 # Use extracted wires where the layout is routed
 set routed 0
@@ -17,7 +36,7 @@ foreach net [$block getNets] {
     }
 }
 if {$routed} {
-    extract_wires $flow_dir/clock_report.spef
+    extract_wires $flow_dir/clock_report_$corner.spef
     puts "wires: extracted"
 } else {
     estimate_parasitics -placement

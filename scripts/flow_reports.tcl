@@ -58,6 +58,19 @@ foreach inst $macros {
 }
 write_report macros.txt [concat [list "macros [llength $macros]" "illegal [llength $faults]"] $faults]
 
+# Count the cells that the layout must not hold
+set barred {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    foreach pattern $barred_cells {
+        if {[string match $pattern $master]} {
+            lappend barred "[plain_name $inst] $master"
+            break
+        }
+    }
+}
+write_report barred.txt [concat [list "patterns [join $barred_cells { }]" "barred [llength $barred]"] [lrange $barred 0 199]]
+
 # Find supply pins off the supply nets
 set open_pins {}
 foreach inst [$block getInsts] {

@@ -162,16 +162,13 @@ def main():
     bench = os.path.join(arguments.work, "scan_shift_bench.v")
     write_bench(bench, top, cycles, pattern_file, output_file)
 
-    binary = os.path.join(arguments.work, "scan_shift.vvp")
-    print(f"compiling {len(arguments.models)} model files and the netlist")
-    compile_command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-DUNIT_DELAY=#1", "-o", binary,
-                       "-s", "scan_shift_bench", bench, arguments.netlist] + arguments.models
-    result = subprocess.run(compile_command, capture_output=True, text=True)
-    if result.returncode != 0:
-        print(result.stdout[-3000:], result.stderr[-3000:])
-        sys.exit("FAIL the netlist did not compile")
-    print(f"shifting {cycles} cycles")
-    result = subprocess.run(["vvp", "-n", binary], capture_output=True, text=True)
+    # Remove the last run's output, so that a simulation that writes none cannot pass on it
+    if os.path.exists(output_file):
+        os.remove(output_file)
+    print(f"shifting {cycles} cycles through the netlist with {len(arguments.models)} model files")
+    simulation = os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "tools", "run_scan_shift.sh")
+    result = subprocess.run([simulation, arguments.work, "scan_shift_bench", bench, arguments.netlist] + arguments.models,
+                            capture_output=True, text=True)
     print(result.stdout[-2000:])
     if result.returncode != 0 or not os.path.exists(output_file):
         print(result.stderr[-3000:])
