@@ -9,8 +9,8 @@ revisions: the base, and the ECO revision, which adds hysteresis to the
 hypothesis selection on the base layout. Both have the same outline, pins
 and power grid, and the abstract of each release is binding.
 
-The figures below come from the base layout of commit ``b9ffb06`` and the
-ECO layout on it. They will change when the layouts are closed.
+The figures below come from the closed base layout and the closed ECO
+layout on it, both of commit ``4b4af29``.
 
 Hand-off views
 --------------
@@ -19,26 +19,32 @@ Hand-off views
 ``make eco-handoff`` those of the ECO revision to ``build/eco/handoff``. The
 two sets have the same file names.
 
-===================================  ==================================================
-file                                 contents
-===================================  ==================================================
-``isar_demod.gds``                   layout, merged with the cell and SRAM layouts
-``isar_demod.lef``                   abstract with pins, obstructions and the met5
-                                     straps as power pins
-``isar_demod.v``                     netlist without supply pins, taps or fill, for
-                                     timing and simulation
-``isar_demod_pg.v``                  netlist with ``VPWR``, ``VGND`` and every cell,
-                                     taps and fill included, for LVS
-``isar_demod_func.sdc``              functional constraints with propagated clocks
-``isar_demod_shift.sdc``             scan shift constraints with propagated clocks
-``isar_demod_ss_100C_1v60.lib``      timing model at ss_100C_1v60, functional mode
-``isar_demod_ff_n40C_1v95.lib``      timing model at ff_n40C_1v95, functional mode
-``isar_demod_ss_100C_1v60.spef``     parasitics for ss_100C_1v60
-``isar_demod_ff_n40C_1v95.spef``     parasitics for ff_n40C_1v95
-===================================  ==================================================
+======================================  ==================================================
+file                                    contents
+======================================  ==================================================
+``isar_demod.gds``                      layout, merged with the cell and SRAM layouts
+``isar_demod.lef``                      abstract with pins, obstructions and the met5
+                                        straps as power pins
+``isar_demod.v``                        netlist without supply pins, taps or fill, for
+                                        timing and simulation
+``isar_demod_pg.v``                     netlist with ``VPWR``, ``VGND`` and every cell,
+                                        taps and fill included, for LVS
+``isar_demod_ss_100C_1v60.spef``        parasitics at ss_100C_1v60
+``isar_demod_ff_n40C_1v95.spef``        parasitics at ff_n40C_1v95
+``isar_demod_ss_100C_1v60.lib``         timing model at ss_100C_1v60, functional mode
+``isar_demod_ff_n40C_1v95.lib``         timing model at ff_n40C_1v95, functional mode
+``isar_demod_func_ss_100C_1v60.sdc``    functional constraints at ss_100C_1v60
+``isar_demod_func_ff_n40C_1v95.sdc``    functional constraints at ff_n40C_1v95
+``isar_demod_shift_ss_100C_1v60.sdc``   scan shift constraints at ss_100C_1v60
+``isar_demod_shift_ff_n40C_1v95.sdc``   scan shift constraints at ff_n40C_1v95
+======================================  ==================================================
 
-Each corner is extracted with the kit's rules at its own extreme, as
-sign-off extracts it.
+The SPEF files are extracted by OpenROAD from the final DEF, read with the
+kit's technology LEF and the cell and SRAM LEF files of the layout, exactly
+as sign-off extracts the block. Each corner takes the kit's OpenRCX rules at
+its own extreme. The vias get the cut resistances of the technology LEF
+(9.3 ohm for ``mcon``, 4.5 ohm for ``via``, 3.41 ohm for ``via2`` and
+``via3``, 0.38 ohm for ``via4``), which the rules do not hold.
 
 =============  ==============================================  =====================
 corner         extraction rules                                resistance and
@@ -48,13 +54,33 @@ ss_100C_1v60   ``rules.openrcx.sky130A.max.calibre``           maximum
 ff_n40C_1v95   ``rules.openrcx.sky130A.min.calibre``           minimum
 =============  ==============================================  =====================
 
-Each timing model is written in a session that reads its corner alone, from
-the functional constraints without their driving cells, so the drivers of
-your netlist count at the top. The constraint files name the registers that
-their port delays refer to. These registers are chosen on wires extracted at
-both corners, nearest the mean clock arrival over both. Both constraint
-files keep the block's driving cells and loads, so you can time the block on
-its own with either corner's libraries.
+The SPEF files of the closed base layout hold the same nets, resistors and
+capacitors as sign-off's own extraction of it, and differ only in the order
+of the coupling capacitors of a net. The layout tool's extraction is not
+used for the views, because it reads 9.5% more capacitance in all than
+sign-off's at the maximum rules and 5.8% more at the minimum rules.
+
+=========  ============  ====================  ====================
+revision   corner        total capacitance     layout tool's own
+                         in the SPEF file      extraction
+=========  ============  ====================  ====================
+base       ss_100C_1v60  615.1 pF              673.7 pF
+base       ff_n40C_1v95  507.4 pF              537.0 pF
+ECO        ss_100C_1v60  622.4 pF              681.2 pF
+ECO        ff_n40C_1v95  513.2 pF              542.7 pF
+=========  ============  ====================  ====================
+
+The timing models and the constraints are written by the layout tool on the
+SPEF files, in a session that reads one corner alone. Each model is timed
+with the functional constraints without their driving cells, so the drivers
+of your netlist count at the top.
+
+The constraint files name the registers that their port delays refer to.
+Sign-off picks, at each corner on its own, the register nearest the mean
+clock arrival, so every corner has a constraint file of its own. Read the
+file of the corner that you time. The constraint files set propagated
+clocks and keep the block's driving cells and loads, so you can also time
+the block on its own.
 
 Outline and pins
 ----------------
@@ -152,19 +178,19 @@ Each arrival is taken midway between the early and late derates (0.95 and
 1.05), as the port delays of the block constraints take it, and only
 flip-flops count, without the SRAM clock pins and the lane clock gates. The
 wires of each corner are those of its SPEF file. The figures of the ECO
-revision are at most 0.011 ns later.
+revision are at most 0.008 ns later.
 
 ============  ============  ============  =======================
 clock         corner        mean arrival  range at the registers
 ============  ============  ============  =======================
-``clk``       ss_100C_1v60  4.18 ns       4.01 to 4.35 ns
-``axil_clk``  ss_100C_1v60  4.09 ns       4.01 to 4.11 ns
-``clk``       ff_n40C_1v95  1.51 ns       1.44 to 1.56 ns
-``axil_clk``  ff_n40C_1v95  1.48 ns       1.45 to 1.49 ns
+``clk``       ss_100C_1v60  3.91 ns       3.74 to 4.08 ns
+``axil_clk``  ss_100C_1v60  3.77 ns       3.76 to 3.77 ns
+``clk``       ff_n40C_1v95  1.44 ns       1.38 to 1.50 ns
+``axil_clk``  ff_n40C_1v95  1.40 ns       1.40 to 1.40 ns
 ============  ============  ============  =======================
 
 With the late derate, ``clk`` reaches its 15,794 registers at ss_100C_1v60
-between 4.207 and 4.565 ns, with a mean of 4.386 ns and a skew of 0.358 ns.
+between 3.923 and 4.285 ns, with a mean of 4.100 ns and a skew of 0.362 ns.
 
 Timing models
 -------------
@@ -185,7 +211,7 @@ because no path passes them.
 
 Time the models with propagated clocks. On an ideal clock the timer takes
 the clock tree delay out of the clock-to-output arcs, which then read about
-4.8 ns short at ss_100C_1v60.
+4.4 ns short for ``clk`` and 3.8 ns short for ``axil_clk`` at ss_100C_1v60.
 
 The setup and hold arcs carry the block's derates, but the clock-to-output
 arcs do not. Put a cell delay derate of 1.05 late and 0.95 early on the
@@ -199,28 +225,29 @@ later figure.
 ====================  ============  ==================================
 figure                corner        model less block
 ====================  ============  ==================================
-setup                 both          -0.001 to +0.004 ns
-hold                  ss_100C_1v60  -0.001 to +0.030 ns
-hold                  ff_n40C_1v95  0.000 to +0.011 ns
-clock-to-output, max  ss_100C_1v60  -0.297 to -0.250 ns
-clock-to-output, min  ss_100C_1v60  +0.253 to +0.298 ns
-clock-to-output, max  ff_n40C_1v95  -0.104 to -0.089 ns
-clock-to-output, min  ff_n40C_1v95  +0.090 to +0.104 ns
+setup                 ss_100C_1v60  0.000 to +0.003 ns
+setup                 ff_n40C_1v95  0.000 to +0.001 ns
+hold                  ss_100C_1v60  0.000 to +0.026 ns
+hold                  ff_n40C_1v95  -0.001 to +0.011 ns
+clock-to-output, max  ss_100C_1v60  -0.284 to -0.236 ns
+clock-to-output, min  ss_100C_1v60  +0.237 to +0.283 ns
+clock-to-output, max  ff_n40C_1v95  -0.102 to -0.085 ns
+clock-to-output, min  ff_n40C_1v95  +0.086 to +0.101 ns
 ====================  ============  ==================================
 
 With the derate on the instance, the clock-to-output of ``m_axis_dec_tvalid``
-at ss_100C_1v60 comes within 0.007 ns of the block's. The hold arcs that
-read most above the block are those of ``s_axis_smp_tvalid`` and
-``m_axis_dec_tready``, which are pessimistic. The ECO models give the same
-differences to 0.001 ns.
+at ss_100C_1v60 comes within 0.008 ns of the block's. The hold arcs that
+read most above the block are those of ``m_axis_dec_tready`` at
+ss_100C_1v60 and ``s_axil_rready`` at ff_n40C_1v95, which are pessimistic.
+The ECO models give the same differences to 0.001 ns.
 
 The resets have setup arcs only. They time the release at the
 synchronizers against the clock pin, with the clock tree delay in them
-(-3.57 ns from ``rst_n`` to ``clk`` at ss_100C_1v60). The block constraints
+(-3.69 ns from ``rst_n`` to ``clk`` at ss_100C_1v60). The block constraints
 bound the delay from each reset pin to all its loads to one period of the
 reset's clock instead, without the tree, and the models do not carry that
-bound. The block meets it with 2.45 ns from ``rst_n`` and 2.15 ns from
-``axil_rst_n`` at ss_100C_1v60.
+bound. At ss_100C_1v60 the block meets it with paths of at most 4.45 ns from
+``rst_n`` and 6.50 ns from ``axil_rst_n``.
 
 The SRAMs have timing views at tt_025C_1v80 only. Both models use them, with
 derates of 0.90 (early) and 1.10 (late) on the SRAM cells, so paths through
@@ -238,8 +265,8 @@ and met5 only by the straps. The netlist for LVS must hold every component
 of the DEF. ``make handoff-check-selftest`` gives the check copies of the
 abstract with a pin moved, a pin dropped, a strap dropped and a hole in the
 met3 obstructions, and each must fail. Both revisions pass, with 202 signal
-pins and 24 straps, and 251,438 instances in the base netlist for LVS and
-251,440 in the ECO one.
+pins and 24 straps, and 250,621 instances in the base netlist for LVS and
+250,605 in the ECO one.
 
 ``make handoff-timing`` (``make eco-handoff-timing``) writes the model
 comparison above and compares the slack of the views with sign-off, in
@@ -250,26 +277,27 @@ them. The check passes when the worst setup and hold slack come within
 parasitics, and passes only if the netlist and constraints then give the
 sign-off figures.
 
-The netlists and constraints of both revisions give exactly the sign-off
-slack in both modes and at both corners on sign-off's parasitics. The SPEF
-files of the views do not. The layout tool's extraction reads 10.0% more
-capacitance in all than sign-off's at the maximum rules and 6.3% more at
-the minimum rules, so the slack of the views is off in both directions.
+The views of the closed base layout give the sign-off slack in both modes
+and at both corners, within 0.0002 ns, on their own SPEF files. At
+ff_n40C_1v95 the worst setup path of functional mode ends at a port
+(``scan_out[0]``), so its slack follows the register that the port delays
+refer to. The constraint file names a register whose clock arrival is
+0.0002 ns from that of sign-off's own choice. The ECO figures are those of
+its views, and ``make eco-handoff-timing`` compares them with the sign-off
+of the ECO revision.
 
 =========  ============  ==============  ==============  ==============  ==============
 revision   corner        setup, views    setup,          hold, views     hold,
                                          sign-off                        sign-off
 =========  ============  ==============  ==============  ==============  ==============
-base       ss_100C_1v60  +0.127 ns       +0.285 ns       +0.134 ns       +0.114 ns
-base       ff_n40C_1v95  +2.842 ns       +2.793 ns       +0.015 ns       +0.005 ns
-ECO        ss_100C_1v60  -0.039 ns       +0.143 ns       +0.134 ns       +0.114 ns
-ECO        ff_n40C_1v95  +2.842 ns       +2.794 ns       +0.015 ns       +0.005 ns
+base       ss_100C_1v60  +0.4246 ns      +0.4246 ns      +0.2483 ns      +0.2483 ns
+base       ff_n40C_1v95  +3.1278 ns      +3.1280 ns      +0.0645 ns      +0.0645 ns
+ECO        ss_100C_1v60  +0.3844 ns                      +0.2483 ns
+ECO        ff_n40C_1v95  +3.1260 ns                      +0.0645 ns
 =========  ============  ==============  ==============  ==============  ==============
 
 The figures are of functional mode. Scan shift mode has the same hold slack
-and setup slack above 15 ns. Until the extractions agree, take the
-sign-off figures. Note that the views' hold slack at ff_n40C_1v95 is 10 ps
-higher than sign-off's.
+and setup slack above 18 ns.
 
 Differences between the revisions
 ---------------------------------
@@ -281,11 +309,11 @@ there (see *Isar-Demod interface*, *Registers*).
 =================================  ====================  ====================
 item                               base                  ECO
 =================================  ====================  ====================
-instances added by the ECO                               273, none resized or
+instances added by the ECO                               263, none resized or
                                                          moved
 registers in ``clk``               15,794                15,798
 registers in ``axil_clk``          108                   110
-instances in the netlist for LVS   251,438               251,440
+instances in the netlist for LVS   250,621               250,605
 ``HYP_CTRL[6:4]``                  reserved, reads zero  margin M, 0 to 7,
                                                          reset 0
 arcs of ``s_axil_wdata[6]``        none                  setup and hold
@@ -294,5 +322,5 @@ arcs of ``s_axil_wdata[6]``        none                  setup and hold
 The six new registers are the three margin bits and write data bit 6, which
 goes through both entries of the write skid buffer into the core domain.
 Outline, pins, power grid and clock trees are those of the base. The
-abstracts differ only in the antenna figures of ``s_axil_wdata[6]`` and in a
-few shapes of the edge strip next to the north pins.
+abstracts differ only in the antenna figures of ``s_axil_wdata[6]`` and in
+some shapes of the north edge strip.

@@ -103,8 +103,8 @@ eco-signoff: $(ECO_DIR)/synth/$(TOP).v $(ECO_DIR)/final.def $(ECO_DIR)/$(TOP).gd
 		$(if $(ECO_SO_CHECKS),--only $(ECO_SO_CHECKS)) $(SIGNOFF_ARGS) --out $(ECO_DIR)/signoff
 
 # Hand-off views of the ECO revision
-# The same rules as the base's, on the ECO folder, whose database and
-# views the ECO stage writes.
+# The same rules as the base's, on the ECO folder, whose database, DEF
+# and views the ECO stage writes.
 .PHONY: eco-handoff-check eco-handoff-timing
 
 ECO_HANDOFF_SIGNOFF ?= $(ECO_DIR)/signoff/out

@@ -8,32 +8,45 @@ set mode [setting HANDOFF_MODE ""]
 set handoff_dir $flow_dir/handoff
 file mkdir $handoff_dir
 
-# Corners of the timing models and the kit's extraction rules of each
-# Sign-off extracts the slow corner with the maximum and the fast corner
-# with the minimum resistance and capacitance, and so do the views.
-set corner_rules {ss_100C_1v60 max ff_n40C_1v95 min}
-set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-
-if {$corner ne "" && $mode ne ""} {
-    error "set HANDOFF_CORNER or HANDOFF_MODE, not both"
-}
-if {$corner ne "" && ![dict exists $corner_rules $corner]} {
-    error "HANDOFF_CORNER must be one of [dict keys $corner_rules], not $corner"
+set corners {ss_100C_1v60 ff_n40C_1v95}
+if {$corner ni [concat {""} $corners]} {
+    error "HANDOFF_CORNER must be one of $corners, not $corner"
 }
 if {$mode ni {"" func shift}} {
     error "HANDOFF_MODE must be func or shift, not $mode"
 }
-
-proc routed {} {
-    foreach net [[ord::get_db_block] getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            return 1
-        }
-    }
-    return 0
+if {$mode ne "" && $corner eq ""} {
+    error "HANDOFF_MODE needs a HANDOFF_CORNER"
 }
 
-if {$corner eq "" && $mode eq ""} {
+# Read one corner alone, on its hand-off parasitics
+# With both corners loaded, the model of the fast corner took figures of the
+# slow one (its least period and clock-to-output came out at the slow
+# values, which hides hold). The parasitics are those that
+# flow/handoff_spef.tcl extracts as sign-off does, because the layout
+# tool's own extraction reads about 10% more capacitance.
+proc load_corner {corner} {
+    global tech_lef cell_lef sram_lefs kit sram_libs flow_dir stage handoff_dir top
+    define_corners $corner
+    read_lef $tech_lef
+    read_lef $cell_lef
+    foreach lef $sram_lefs {
+        read_lef $lef
+    }
+    foreach lib [concat [list $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib] $sram_libs] {
+        read_liberty -corner $corner $lib
+    }
+    read_db $flow_dir/$stage.odb
+
+    set spef $handoff_dir/${top}_$corner.spef
+    if {![file exists $spef]} {
+        error "no $spef: write it with flow/handoff_spef.tcl first"
+    }
+    read_spef $spef
+    puts "read $spef"
+}
+
+if {$corner eq ""} {
     load_stage $stage
 
     # Write the abstract
@@ -57,27 +70,19 @@ if {$corner eq "" && $mode eq ""} {
     write_verilog -remove_cells $physical $handoff_dir/$top.v
     write_verilog -include_pwr_gnd $handoff_dir/${top}_pg.v
 } elseif {$mode ne ""} {
-    # Read both corners, as the flow and sign-off time the block
-    # The port delays refer to the register nearest the mean clock arrival
-    # over both corners, and the written constraints name that register.
-    load_corners $stage
-
-    # Extract the wires at both corners ahead of the constraints
-    # The register named by the port delays is chosen on extracted wires, as
-    # sign-off chooses it.
-    if {[routed]} {
-        extract_wires $flow_dir/handoff_$mode.spef
-    } else {
-        puts "warning: $stage is not routed, so the port delays follow placement estimates"
-        estimate_parasitics -placement
-    }
+    # Read the corner alone, as sign-off times it
+    # The port delays refer to the register nearest the mean clock arrival,
+    # which sign-off picks at each corner on its own. A register picked over
+    # both corners moved the port paths of the fast corner by 3 ps, so each
+    # corner has constraints of its own.
+    load_corner $corner
     load_built_timing [expr {$mode eq "shift" ? $shift_sdc : $func_sdc}]
 
-    # Write the mode's constraints with the propagated clocks
-    # write_sdc names the slow library of each driving cell, which a session
-    # of the fast corner alone does not have, so the library is taken out
-    # and the cell is found in whichever library is read.
-    set sdc $handoff_dir/${top}_$mode.sdc
+    # Write the constraints with the propagated clocks
+    # write_sdc names the library of each driving cell. The name is taken
+    # out, so that the cell is found in whichever library of the corner is
+    # read.
+    set sdc $handoff_dir/${top}_${mode}_$corner.sdc
     write_sdc $sdc
     set file [open $sdc]
     set text [read $file]
@@ -87,35 +92,7 @@ if {$corner eq "" && $mode eq ""} {
     close $file
     puts "wrote $sdc"
 } else {
-    # Read one corner alone
-    # With both corners loaded, the model of the fast corner took figures of
-    # the slow one (its least period and clock-to-output came out at the
-    # slow values, which hides hold), so each corner gets a session of its
-    # own.
-    define_corners $corner
-    read_lef $tech_lef
-    read_lef $cell_lef
-    foreach lef $sram_lefs {
-        read_lef $lef
-    }
-    foreach lib [concat [list $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib] $sram_libs] {
-        read_liberty -corner $corner $lib
-    }
-    read_db $flow_dir/$stage.odb
-
-    # Extract the wires with the corner's own rules, or estimate them on a
-    # layout before routing
-    set spef $handoff_dir/${top}_$corner.spef
-    if {[routed]} {
-        set rules $rules_dir/rules.openrcx.sky130A.[dict get $corner_rules $corner].calibre
-        extract_parasitics -ext_model_file $rules
-        write_spef $spef
-        read_spef $spef
-        puts "wrote $spef from [file tail $rules]"
-    } else {
-        puts "warning: $stage is not routed, so $spef holds placement estimates"
-        estimate_parasitics -placement -spef_file $spef
-    }
+    load_corner $corner
 
     # Read the constraints without their driving cells
     # The chip times the pins with its own drivers, so the model must start

@@ -60,9 +60,12 @@ runs/routed.png: $(FLOW_DIR)/final.odb flow/picture.tcl
 
 # Hand-off views for chip integration
 # Every view comes from a session of its own: the abstract and netlists,
-# the constraints of each mode, and the timing model and parasitics of each
-# corner, which must be read alone. HANDOFF_STAGE=cts writes the same views
-# from the layout with its tree, ahead of routing, without the GDS.
+# the parasitics and timing model of each corner, and the constraints of
+# each mode at each corner, since a corner must be read alone. The
+# parasitics are extracted from the DEF in OpenROAD, as sign-off extracts
+# them, and the models and constraints are timed on them. HANDOFF_STAGE=cts
+# writes the same views from the layout with its tree, ahead of routing,
+# without the GDS.
 .PHONY: handoff handoff-check handoff-check-selftest handoff-timing
 
 HANDOFF_STAGE ?= final
@@ -73,8 +76,8 @@ HANDOFF_SCRIPTS := flow/handoff.tcl flow/route_common.tcl $(COMMON)
 HANDOFF_SIGNOFF ?= $(FLOW_DIR)/signoff/out
 
 # Views of a revision: $(1) layout folder, $(2) stage
-handoff_views = $(addprefix $(1)/handoff/$(TOP),.lef .v _pg.v $(HANDOFF_MODES:%=_%.sdc) \
-	$(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_CORNERS:%=_%.spef)) $(if $(filter final,$(2)),$(1)/handoff/$(TOP).gds)
+handoff_views = $(addprefix $(1)/handoff/$(TOP),.lef .v _pg.v $(HANDOFF_CORNERS:%=_%.spef) $(HANDOFF_CORNERS:%=_%.lib) \
+	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=_$(mode)_%.sdc))) $(if $(filter final,$(2)),$(1)/handoff/$(TOP).gds)
 
 # Rules of a revision's views: $(1) layout folder, $(2) stage, $(3) further inputs
 define handoff_rules
@@ -82,11 +85,23 @@ $(1)/handoff/$(TOP).lef $(1)/handoff/$(TOP).v $(1)/handoff/$(TOP)_pg.v &: $(1)/$
 	@mkdir -p $(1)/handoff
 	FLOW_DIR=$(1) FLOW_STAGE=$(2) HANDOFF_CORNER= HANDOFF_MODE= $$(call layout,flow/handoff.tcl,$(1)/handoff_views.log)
 
-$(1)/handoff/$(TOP)_%.sdc: $(1)/$(2).odb constraints/%.sdc $(HANDOFF_SCRIPTS) $(3)
+$(1)/handoff/$(TOP)_%.spef: $(1)/$(2).odb $(1)/$(2).def flow/handoff_spef.tcl $(COMMON) $(3)
 	@mkdir -p $(1)/handoff
-	FLOW_DIR=$(1) FLOW_STAGE=$(2) HANDOFF_CORNER= HANDOFF_MODE=$$* $$(call layout,flow/handoff.tcl,$(1)/handoff_$$*.log)
+	FLOW_DIR=$(1) FLOW_STAGE=$(2) HANDOFF_CORNER=$$* \
+		openroad -exit -no_splash flow/handoff_spef.tcl > $(1)/handoff_spef_$$*.log 2>&1 \
+		|| { tail -20 $(1)/handoff_spef_$$*.log; exit 1; }
 
-$(1)/handoff/$(TOP)_%.lib $(1)/handoff/$(TOP)_%.spef: $(1)/$(2).odb constraints/func.sdc $(HANDOFF_SCRIPTS) $(3)
+$(1)/handoff/$(TOP)_func_%.sdc: $(1)/$(2).odb $(1)/handoff/$(TOP)_%.spef constraints/func.sdc $(HANDOFF_SCRIPTS) $(3)
+	@mkdir -p $(1)/handoff
+	FLOW_DIR=$(1) FLOW_STAGE=$(2) HANDOFF_CORNER=$$* HANDOFF_MODE=func \
+		$$(call layout,flow/handoff.tcl,$(1)/handoff_func_$$*.log)
+
+$(1)/handoff/$(TOP)_shift_%.sdc: $(1)/$(2).odb $(1)/handoff/$(TOP)_%.spef constraints/shift.sdc $(HANDOFF_SCRIPTS) $(3)
+	@mkdir -p $(1)/handoff
+	FLOW_DIR=$(1) FLOW_STAGE=$(2) HANDOFF_CORNER=$$* HANDOFF_MODE=shift \
+		$$(call layout,flow/handoff.tcl,$(1)/handoff_shift_$$*.log)
+
+$(1)/handoff/$(TOP)_%.lib: $(1)/$(2).odb $(1)/handoff/$(TOP)_%.spef constraints/func.sdc $(HANDOFF_SCRIPTS) $(3)
 	@mkdir -p $(1)/handoff
 	FLOW_DIR=$(1) FLOW_STAGE=$(2) HANDOFF_CORNER=$$* HANDOFF_MODE= $$(call layout,flow/handoff.tcl,$(1)/handoff_$$*.log)
 
@@ -140,7 +155,7 @@ handoff-check-selftest: $(FLOW_DIR)/handoff/$(TOP).lef $(FLOW_DIR)/$(HANDOFF_STA
 	awk '$$0 == "  PIN VPWR" {pin = 1} pin && $$1 == "RECT" && $$2 == 0 && $$3 < 30 && $$4 > 1000 {next} \
 		$$0 == "  END VPWR" {pin = 0} {print}' $< > $(HANDOFF_SELFTEST)/strap.lef
 	awk '$$1 == "OBS" {obstructions = 1} obstructions && $$1 == "LAYER" {layer = $$2} \
-		layer == "met3" && $$1 == "RECT" && $$4 - $$2 > 100 && !cut {cut = 1; next} {print}' $< > $(HANDOFF_SELFTEST)/hole.lef
+		layer == "met3" && $$1 == "RECT" && $$4 - $$2 > 100 && $$5 - $$3 > 100 && !cut {cut = 1; next} {print}' $< > $(HANDOFF_SELFTEST)/hole.lef
 	@for case in moved:s_axis_smp_tvalid dropped:m_axis_dec_tlast strap:VPWR hole:met3; do \
 		name=$${case%%:*}; pin=$${case#*:}; \
 		echo "checking the abstract with $$name $$pin, which must fail"; \

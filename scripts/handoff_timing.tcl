@@ -277,7 +277,7 @@ if {$part eq "models"} {
     set signoff_dir [setting HANDOFF_SIGNOFF ""]
     set signoff $signoff_dir/timing/$mode/$corner/sta.tsv
     set signoff_spef $signoff_dir/parasitics/$corner.spef
-    set sdc $handoff_dir/${top}_$mode.sdc
+    set sdc $handoff_dir/${top}_${mode}_$corner.sdc
 
     # Read the sign-off figures
     if {$signoff_dir eq "" || ![file exists $signoff]} {
