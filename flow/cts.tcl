@@ -373,6 +373,15 @@ foreach lane $lanes {
             set best $net
         }
         $iterm connect $best
+        # The SRAM clock pin loads the leaf beyond what the tree builder
+        # sized it for: eight registers on a clkbuf_4 leaf with an SRAM
+        # pin saw 156 ps of clock slew at tt, against 150 ps. A leaf
+        # driver that takes an SRAM pin is made a clkbuf_8 at least.
+        foreach driver [$best getITerms] {
+            if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] eq "sky130_fd_sc_hd__clkbuf_4"} {
+                [$driver getInst] swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+            }
+        }
         puts [format "%s/%s on %s, %.0f um from its driver" [plain_name [$iterm getInst]] \
             [[$iterm getMTerm] getName] [$best getName] [microns $nearest]]
     }
