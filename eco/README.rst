@@ -60,8 +60,14 @@ written for. It then does the following:
    that the hold path of ``compare_pair`` shares with the compare are
    copied for the compare.
 #. It buffers and repairs the new nets with every cell of the base held,
-   legalizes the new cells with every base cell held firm, routes the
-   changed nets and fills the rows again.
+   legalizes the new cells with every base cell held firm and routes the
+   changed nets.
+#. It extracts the routed wires and, where setup is under 0.1 ns, repairs
+   the new paths again with every base cell and net held, and routes them
+   again. The margin's nets to the far lanes came out slower extracted
+   than estimated.
+#. It repairs antennas on the rerouted wires with the base cells held
+   firm, routes the changed nets again and fills the rows.
 #. It counts the cells added, resized and moved against the base, and
    fails above 400 added or resized, above 1% moved, or on any router or
    antenna violation.

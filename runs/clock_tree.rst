@@ -132,3 +132,54 @@ Every figure rests on placement estimates and on the typical-only SRAM
 views. The tree has not been routed or extracted, because global routing
 overflows (see the record of the global route), and the typical clock pin
 slew that sign-off limits to 150 ps has not been measured.
+
+Closed layout, every corner on maximum and minimum wires
+--------------------------------------------------------
+
+Until the closed layout, the clock report extracted the routed wires with
+one typical rule file, and read 4.406 ns at ss on the RTL-freeze layout.
+Extracted with the kit's maximum rules, as sign-off extracts the slow
+corner, the same layout read 4.565 ns, over the limit. The report now
+checks each corner in a session of its own, with that corner's cells and
+rules (``make clock-report``: ss with the maximum rules, tt with the
+nominal, ff with the minimum).
+
+Three changes took the slow corner back under the limit:
+
+- The register block's tree had been the latest group (4.43 ns on
+  estimated wires), because its two reset synchronizers stood at the east
+  edge, 2.3 mm from its root. They now stand with the register block
+  (2.94 ns), and the demultiplexer's lane stages, which stand beside their
+  lanes across the die, join their lanes' roots (its tree from 4.03 to
+  2.69 ns). Every other group had been delayed to match those two.
+- Branches of two stages instead of three took 0.21 ns off every lane:
+  at ss a ``clkbuf_16`` costs 0.17 ns on its own, more than the longer
+  wire adds.
+- The trim on extracted wires sets its target at the latest arrival that a
+  group can reach without its delay buffers, over all groups, since every
+  gated group may now carry some.
+
+Results of the closed base (commit ``0d927c8``, ``build/flow``), register
+clock pins of ``clk``, SRAM pins and gates left out:
+
+======  ===============  ==========  ===============  ==========
+corner  rules            insertion   mean latency     skew
+======  ===============  ==========  ===============  ==========
+ss      maximum          4.359 ns    4.198 ns         0.345 ns
+tt      nominal          2.391 ns    2.301 ns         0.200 ns
+ff      minimum          1.562 ns    1.505 ns         0.124 ns
+======  ===============  ==========  ===============  ==========
+
+The ECO layout reads 4.367, 2.395 and 1.572 ns, with skews of 0.352,
+0.203 and 0.133 ns. The layout tool's extraction reads about 10% more
+capacitance than sign-off's with the same maximum rules, so these
+insertion figures lean to the slow side. The budgets split between the
+branch (2.40 ns to a gate) and the leaves (2.50 ns) are set from these
+runs; the insertion limit binds their sum.
+
+The first whole sign-off of the closed base (commit ``4b4af29``) failed
+only its clock check: eight registers on one ``clkbuf_4`` leaf, which
+also drove lane 1's sample buffer clock pin, saw 156 ps of clock slew at
+tt against 150 ps. The SRAM clock pins are hung on leaves after the tree
+builder has sized them, so a leaf driver that takes one is now made a
+``clkbuf_8``, which cost 18 ps of insertion at ss.

@@ -103,3 +103,30 @@ Unchecked
 
 route-20 is a trial on the netlist before RTL freeze. Its sign-off run is
 recorded in ``runs/signoff.csv`` once made.
+
+Closed layout
+-------------
+
+With the closure changes (barred ``and2_0``, looped scan chains and their
+repeaters, SRAM read buffers before the global-route repair), every
+placement tried left 3 to 16 tracks of overflow at the full reservation,
+in single gcells that moved between runs, most often in the band under
+lane 3's sample buffer beside the north centre channel, and never in the
+channels. Neither a placement target density of 0.52 to 0.62 nor
+routability-driven placement removed it, and half the reservation still
+left 1 or 2 tracks in some runs. The global route now tries a quarter of
+the reservation as a third step before it gives up. The closed base took
+it on the repaired route::
+
+    global_route overflow: 5 tracks with 100.0% of the reserved room
+    global_route overflow: 1 tracks with 50.0% of the reserved room
+    global_route overflow: 0 tracks with 25.0% of the reserved room
+    global_route_repaired overflow: 4 tracks with 100.0% of the reserved room
+    global_route_repaired overflow: 1 tracks with 50.0% of the reserved room
+    global_route_repaired overflow: 0 tracks with 25.0% of the reserved room
+
+Detailed routing then finished with no violation, and the sign-off's
+routing check passed. Detailed routing still starts only from zero
+overflow. The overflow at the full reservation is a weakness: the design
+routes only with less room kept for pin access on met1 and met2 than the
+flow sets out to keep.

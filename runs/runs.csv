@@ -23,3 +23,10 @@ route-20,67562,final (clock trimmed on extracted wires),0.595,0.000,0.084,0,0,4.
 signoff-01,72163,whole sign-off of the layout at RTL freeze (commit 889505d),0.277,0.000,0.006,0,8,4.822,886350,signoff_base.rst
 signoff-02,72163,whole sign-off of the final base layout (commit b9ffb06),0.285,0.000,0.005,0,8,4.822,887920,signoff_base.rst
 eco-01,71507,whole sign-off of the ECO layout on the final base,0.143,0.000,0.005,0,8,4.822,890030,eco.rst
+route-21,71758,final of trial C: each corner extracted at its extreme; SRAM read buffers after repair,-2.438,-42.480,0.056,0,,4.822,,signoff_base.rst
+route-22,71758,final of trial G: clock branches of two stages,0.172,0.000,0.061,0,,4.822,,clock_tree.rst
+route-23,71758,final of trial J: read buffers fixed before the global-route repair; density 0.52,0.122,0.000,0.071,0,,4.822,,global_route_clean.rst
+route-24,71758,final of the closed base (commit 4b4af29; spare inputs low and high),0.257,0.000,0.068,0,,4.822,,signoff_base.rst
+eco-02,71363,ECO layout on the closed base (263 added; flow's own extraction),0.102,0.000,0.068,0,,4.822,,eco.rst
+route-25,71758,final of the closed base (commit 0d927c8; clock leaves with SRAM pins upsized),0.099,0.000,0.065,0,,4.822,,clock_tree.rst
+signoff-03,71758,whole sign-off of the closed base (commit 0d927c8): SIGNOFF PASS,0.222,0.000,0.059,0,0,4.822,878970,signoff_base.rst

@@ -45,3 +45,14 @@ The routed netlist of the layout at RTL freeze (layout of commit
 The later commits change the routed repairs only, not the chains. The ECO
 layout's own flush (``make eco-scan-shift``) is recorded in
 ``runs/eco.rst``.
+
+Closed layouts
+--------------
+
+The chains of the closed base run as loops from their east-edge ports
+(``runs/scan_out_slew.rst``), and the flush now runs in the team's
+simulator, which took about 1 s where Icarus took 2 min 46 s on the same
+bench (``tools/README.rst``). Both revisions of commit ``0d927c8`` flush
+clean through all 16 chains (``make scan-shift``, ``make
+eco-scan-shift``); a copy with chain 3 cut fails (``make
+scan-shift-selftest``).

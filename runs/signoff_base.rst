@@ -71,3 +71,52 @@ scan flush (``scan-shift``)     16 chains intact (``scan_flush.rst``)
 reset run (``reset-x``)         no control output unknown, RTL
 flow and floorplan checks       pass (CI)
 ==============================  ===================================
+
+Closed base: signoff-03
+-----------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran in a clean checkout of commit
+``0d927c8``. It rebuilt every result, ran the project's own checks, and
+then the whole sign-off of the base (35 minutes, ``-j 4``)::
+
+    PASS  antenna      1 of 1 items passed, 464 s
+    PASS  electrical   19 of 19 items passed, 490 s
+    PASS  slack        45 of 45 items passed, 491 s
+    PASS  routing      6 of 6 items passed, 699 s
+    PASS  clocks       16 of 16 items passed, 798 s
+    PASS  lvs          11 of 11 items passed, 1150 s
+    PASS  drc          3 of 3 items passed, 2087 s
+    figures: bench_throughput_mbps=18.002 synth_cells=71758 die_area_um2=4.8224e+06
+    cell_area_um2=8.7897e+05 power_mw=217.49 period_ns=9.523 setup_slack_ns=0.22212
+    hold_slack_ns=0.059183
+    SIGNOFF PASS isar_demod-base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Every check passed: lock, design, size, structure, equiv, crossings,
+coverage, bench, antenna, placement, parasitics, electrical, corners,
+slack, grid, routing, constrained, exceptions, clocks, sdc, power, macros,
+lvs, ir, gatesim, rtl, mutants, drc and goals. The worst hold slack,
+59 ps at the fast corner, keeps the 20 ps margin; the worst setup slack
+is 222 ps.
+
+The run before it, on commit ``4b4af29``, failed only its clock check
+(156 ps of clock slew at tt on one leaf, ``runs/clock_tree.rst``), and an
+earlier one was lost when the disk filled during its power run.
+
+Trial C on the way missed setup by 2.4 ns after the SRAM read buffers
+moved to the routed stage had been joined by repair's chains of small
+buffers beside the macros (``route-21`` in ``runs/runs.csv``); the
+buffers now go in before the global-route repair and are fixed in place.
+
+Own checks of the same run:
+
+==============================  ===================================
+check                           result
+==============================  ===================================
+clock check (``clock-report``)  ss 4.359 ns, tt 2.391 ns, ff 1.562 ns
+                                insertion; skew at most 0.345 ns
+scan flush (``scan-shift``)     16 chains intact
+reset run (``reset-x``)         no control output unknown, RTL
+flow check (``check-flow``)     18 passed
+floorplan check (``check``)     326 passed
+equivalence                     EQUIVALENT, 24 s
+==============================  ===================================
