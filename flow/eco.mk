@@ -107,7 +107,7 @@ eco-signoff: $(ECO_DIR)/synth/$(TOP).v $(ECO_DIR)/final.def $(ECO_DIR)/$(TOP).gd
 # and views the ECO stage writes.
 .PHONY: eco-handoff-check eco-handoff-timing
 
-ECO_HANDOFF_SIGNOFF ?= $(ECO_DIR)/signoff/out
+ECO_HANDOFF_SIGNOFF ?= $(ECO_DIR)/signoff
 
 $(eval $(call handoff_rules,$(ECO_DIR),final))
 

@@ -73,7 +73,7 @@ HANDOFF_CORNERS := ss_100C_1v60 ff_n40C_1v95
 HANDOFF_MODES := func shift
 HANDOFF_SCRIPTS := flow/handoff.tcl flow/route_common.tcl $(COMMON)
 # Sign-off results that the hand-off slack is compared with
-HANDOFF_SIGNOFF ?= $(FLOW_DIR)/signoff/out
+HANDOFF_SIGNOFF ?= $(FLOW_DIR)/signoff
 
 # Views of a revision: $(1) layout folder, $(2) stage
 handoff_views = $(addprefix $(1)/handoff/$(TOP),.lef .v _pg.v $(HANDOFF_CORNERS:%=_%.spef) $(HANDOFF_CORNERS:%=_%.lib) \
