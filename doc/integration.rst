@@ -9,8 +9,8 @@ revisions: the base, and the ECO revision, which adds hysteresis to the
 hypothesis selection on the base layout. Both have the same outline, pins
 and power grid, and the abstract of each release is binding.
 
-The figures below come from the closed base layout and the closed ECO
-layout on it, both of commit ``4b4af29``.
+The figures below come from the closed base layout of commit ``0d927c8``
+and the ECO layout on it.
 
 Hand-off views
 --------------
@@ -40,11 +40,12 @@ file                                    contents
 ======================================  ==================================================
 
 The SPEF files are extracted by OpenROAD from the final DEF, read with the
-kit's technology LEF and the cell and SRAM LEF files of the layout, exactly
-as sign-off extracts the block. Each corner takes the kit's OpenRCX rules at
-its own extreme. The vias get the cut resistances of the technology LEF
-(9.3 ohm for ``mcon``, 4.5 ohm for ``via``, 3.41 ohm for ``via2`` and
-``via3``, 0.38 ohm for ``via4``), which the rules do not hold.
+kit's technology LEF and the cell and SRAM LEF files of the layout, with the
+same rules and cut resistances as sign-off's own extraction. Each corner
+takes the kit's OpenRCX rules at its own extreme. The vias get the cut
+resistances of the technology LEF (9.3 ohm for ``mcon``, 4.5 ohm for
+``via``, 3.41 ohm for ``via2`` and ``via3``, 0.38 ohm for ``via4``), which
+the rules do not hold.
 
 =============  ==============================================  =====================
 corner         extraction rules                                resistance and
@@ -54,20 +55,29 @@ ss_100C_1v60   ``rules.openrcx.sky130A.max.calibre``           maximum
 ff_n40C_1v95   ``rules.openrcx.sky130A.min.calibre``           minimum
 =============  ==============================================  =====================
 
-The SPEF files of the closed base layout hold the same nets, resistors and
-capacitors as sign-off's own extraction of it, and differ only in the order
-of the coupling capacitors of a net. The layout tool's extraction is not
-used for the views, because it reads 9.5% more capacitance in all than
-sign-off's at the maximum rules and 5.8% more at the minimum rules.
+The SPEF files of the closed base layout hold the same 83,553 nets as
+sign-off's own extraction of it. In 49 of them some resistors and
+capacitors differ, by 1.8 fF in all at ss_100C_1v60 and 1.5 fF at
+ff_n40C_1v95 (at most 0.52 fF on one net), and the other nets differ at
+most in the order of their coupling capacitors. Seven of the 49 nets reach
+the reset pin of an ``sdfrtp_1`` flip-flop, and most of the others couple
+to those seven. Sign-off reads the platform's merged cell LEF, which makes
+three li1 shapes inside ``sdfrtp_1`` part of its ``RESET_B`` pin, while
+the kit's cell LEF of the layout has them as obstructions. The worst slack
+is the same on both extractions (see *Checks of the views*).
+
+The layout tool's extraction is not used for the views, because it reads
+9.6% more capacitance in all than sign-off's at the maximum rules and 5.8%
+more at the minimum rules.
 
 =========  ============  ====================  ====================
 revision   corner        total capacitance     layout tool's own
                          in the SPEF file      extraction
 =========  ============  ====================  ====================
-base       ss_100C_1v60  615.1 pF              673.7 pF
-base       ff_n40C_1v95  507.4 pF              537.0 pF
-ECO        ss_100C_1v60  622.4 pF              681.2 pF
-ECO        ff_n40C_1v95  513.2 pF              542.7 pF
+base       ss_100C_1v60  614.0 pF              672.7 pF
+base       ff_n40C_1v95  506.7 pF              536.2 pF
+ECO        ss_100C_1v60  621.2 pF              680.0 pF
+ECO        ff_n40C_1v95  512.4 pF              541.9 pF
 =========  ============  ====================  ====================
 
 The timing models and the constraints are written by the layout tool on the
@@ -97,7 +107,7 @@ edge   pins                                         count  layers      pin centr
 north  ``m_axis_dec_*``, ``s_axil_*``               127    met2, met4  x 1974.78 to 2212.83
 south  ``s_axis_smp_*``                             37     met2, met4  x 2245.03 to 2350.14
 east   ``scan_in[15:0]``                            16     met3        y 428.74 to 449.14
-east   ``clk``, then ``scan_en``                    2      met3        y 548.42 and 553.86
+east   ``scan_en``, then ``clk``                    2      met3        y 544.34 and 548.42
 east   ``rst_n``, ``axil_rst_n``, ``axil_clk``,     20     met3        y 642.26 to 668.10
        ``scan_mode`` and ``scan_out[15:0]``,
        interleaved
@@ -183,14 +193,14 @@ revision are at most 0.008 ns later.
 ============  ============  ============  =======================
 clock         corner        mean arrival  range at the registers
 ============  ============  ============  =======================
-``clk``       ss_100C_1v60  3.91 ns       3.74 to 4.08 ns
-``axil_clk``  ss_100C_1v60  3.77 ns       3.76 to 3.77 ns
-``clk``       ff_n40C_1v95  1.44 ns       1.38 to 1.50 ns
-``axil_clk``  ff_n40C_1v95  1.40 ns       1.40 to 1.40 ns
+``clk``       ss_100C_1v60  3.913 ns      3.745 to 4.080 ns
+``axil_clk``  ss_100C_1v60  3.769 ns      3.765 to 3.774 ns
+``clk``       ff_n40C_1v95  1.445 ns      1.383 to 1.499 ns
+``axil_clk``  ff_n40C_1v95  1.396 ns      1.394 to 1.398 ns
 ============  ============  ============  =======================
 
 With the late derate, ``clk`` reaches its 15,794 registers at ss_100C_1v60
-between 3.923 and 4.285 ns, with a mean of 4.100 ns and a skew of 0.362 ns.
+between 3.932 and 4.283 ns, with a mean of 4.109 ns and a skew of 0.351 ns.
 
 Timing models
 -------------
@@ -227,18 +237,21 @@ figure                corner        model less block
 ====================  ============  ==================================
 setup                 ss_100C_1v60  0.000 to +0.003 ns
 setup                 ff_n40C_1v95  0.000 to +0.001 ns
-hold                  ss_100C_1v60  0.000 to +0.026 ns
+hold                  ss_100C_1v60  -0.001 to +0.039 ns
 hold                  ff_n40C_1v95  -0.001 to +0.011 ns
-clock-to-output, max  ss_100C_1v60  -0.284 to -0.236 ns
-clock-to-output, min  ss_100C_1v60  +0.237 to +0.283 ns
-clock-to-output, max  ff_n40C_1v95  -0.102 to -0.085 ns
-clock-to-output, min  ff_n40C_1v95  +0.086 to +0.101 ns
+clock-to-output, max  ss_100C_1v60  -0.280 to -0.235 ns
+clock-to-output, min  ss_100C_1v60  +0.236 to +0.281 ns
+clock-to-output, max  ff_n40C_1v95  -0.101 to -0.085 ns
+clock-to-output, min  ff_n40C_1v95  +0.086 to +0.100 ns
 ====================  ============  ==================================
 
-With the derate on the instance, the clock-to-output of ``m_axis_dec_tvalid``
-at ss_100C_1v60 comes within 0.008 ns of the block's. The hold arcs that
-read most above the block are those of ``m_axis_dec_tready`` at
-ss_100C_1v60 and ``s_axil_rready`` at ff_n40C_1v95, which are pessimistic.
+With the derate on the instance, the clock-to-output arcs of the four
+outputs checked (``m_axis_dec_tvalid``, ``m_axis_dec_tdata[7]``,
+``s_axis_smp_tready`` and ``s_axil_rdata[0]``) come within 0.010 ns of the
+block's at ss_100C_1v60 and within 0.003 ns at ff_n40C_1v95. The hold arcs
+that read most above the block are those of ``s_axil_rready`` at both
+corners (+0.039 ns at ss_100C_1v60) and ``m_axis_dec_tready`` at
+ss_100C_1v60 (+0.026 ns), which are pessimistic.
 The ECO models give the same differences to 0.001 ns.
 
 The resets have setup arcs only. They time the release at the
@@ -246,8 +259,8 @@ synchronizers against the clock pin, with the clock tree delay in them
 (-3.69 ns from ``rst_n`` to ``clk`` at ss_100C_1v60). The block constraints
 bound the delay from each reset pin to all its loads to one period of the
 reset's clock instead, without the tree, and the models do not carry that
-bound. At ss_100C_1v60 the block meets it with paths of at most 4.45 ns from
-``rst_n`` and 6.50 ns from ``axil_rst_n``.
+bound. At ss_100C_1v60 the block meets it with paths of at most 5.01 ns from
+``rst_n`` and 4.40 ns from ``axil_rst_n``.
 
 The SRAMs have timing views at tt_025C_1v80 only. Both models use them, with
 derates of 0.90 (early) and 1.10 (late) on the SRAM cells, so paths through
@@ -265,8 +278,8 @@ and met5 only by the straps. The netlist for LVS must hold every component
 of the DEF. ``make handoff-check-selftest`` gives the check copies of the
 abstract with a pin moved, a pin dropped, a strap dropped and a hole in the
 met3 obstructions, and each must fail. Both revisions pass, with 202 signal
-pins and 24 straps, and 250,621 instances in the base netlist for LVS and
-250,605 in the ECO one.
+pins and 24 straps, and 251,876 instances in the base netlist for LVS and
+251,864 in the ECO one.
 
 ``make handoff-timing`` (``make eco-handoff-timing``) writes the model
 comparison above and compares the slack of the views with sign-off, in
@@ -277,27 +290,28 @@ them. The check passes when the worst setup and hold slack come within
 parasitics, and passes only if the netlist and constraints then give the
 sign-off figures.
 
-The views of the closed base layout give the sign-off slack in both modes
-and at both corners, within 0.0002 ns, on their own SPEF files. At
-ff_n40C_1v95 the worst setup path of functional mode ends at a port
-(``scan_out[0]``), so its slack follows the register that the port delays
-refer to. The constraint file names a register whose clock arrival is
-0.0002 ns from that of sign-off's own choice. The ECO figures are those of
-its views, and ``make eco-handoff-timing`` compares them with the sign-off
-of the ECO revision.
+Both revisions give the sign-off slack on their own SPEF files, in both
+modes and at both corners. The base matches to 0.0001 ns and the ECO
+revision to 0.0002 ns, against the whole sign-off of each revision on the
+same layout. At ff_n40C_1v95 the worst setup path of functional mode ends at
+a port (``scan_out[0]``), so its slack follows the register that the port
+delays refer to. In the ECO revision the constraint file names a register
+whose clock arrival is 0.0002 ns earlier than that of sign-off's own
+choice, which gives the one difference in the table.
 
-=========  ============  ==============  ==============  ==============  ==============
-revision   corner        setup, views    setup,          hold, views     hold,
-                                         sign-off                        sign-off
-=========  ============  ==============  ==============  ==============  ==============
-base       ss_100C_1v60  +0.4246 ns      +0.4246 ns      +0.2483 ns      +0.2483 ns
-base       ff_n40C_1v95  +3.1278 ns      +3.1280 ns      +0.0645 ns      +0.0645 ns
-ECO        ss_100C_1v60  +0.3844 ns                      +0.2483 ns
-ECO        ff_n40C_1v95  +3.1260 ns                      +0.0645 ns
-=========  ============  ==============  ==============  ==============  ==============
-
-The figures are of functional mode. Scan shift mode has the same hold slack
-and setup slack above 18 ns.
+=========  =====  ============  ==========  ==========  ==========  ==========
+revision   mode   corner        setup,      setup,      hold,       hold,
+                                views       sign-off    views       sign-off
+=========  =====  ============  ==========  ==========  ==========  ==========
+base       func   ss_100C_1v60  +0.2221 ns  +0.2221 ns  +0.2511 ns  +0.2511 ns
+base       func   ff_n40C_1v95  +3.1562 ns  +3.1562 ns  +0.0592 ns  +0.0592 ns
+base       shift  ss_100C_1v60  +18.086 ns  +18.086 ns  +0.2511 ns  +0.2511 ns
+base       shift  ff_n40C_1v95  +18.822 ns  +18.822 ns  +0.0659 ns  +0.0659 ns
+ECO        func   ss_100C_1v60  +0.2198 ns  +0.2198 ns  +0.2511 ns  +0.2511 ns
+ECO        func   ff_n40C_1v95  +3.1542 ns  +3.1544 ns  +0.0597 ns  +0.0597 ns
+ECO        shift  ss_100C_1v60  +18.086 ns  +18.086 ns  +0.2511 ns  +0.2511 ns
+ECO        shift  ff_n40C_1v95  +18.822 ns  +18.822 ns  +0.0659 ns  +0.0659 ns
+=========  =====  ============  ==========  ==========  ==========  ==========
 
 Differences between the revisions
 ---------------------------------
@@ -309,11 +323,11 @@ there (see *Isar-Demod interface*, *Registers*).
 =================================  ====================  ====================
 item                               base                  ECO
 =================================  ====================  ====================
-instances added by the ECO                               263, none resized or
+instances added by the ECO                               261, none resized or
                                                          moved
 registers in ``clk``               15,794                15,798
 registers in ``axil_clk``          108                   110
-instances in the netlist for LVS   250,621               250,605
+instances in the netlist for LVS   251,876               251,864
 ``HYP_CTRL[6:4]``                  reserved, reads zero  margin M, 0 to 7,
                                                          reset 0
 arcs of ``s_axil_wdata[6]``        none                  setup and hold

@@ -1,0 +1,148 @@
+Hand-off views of the final layouts
+===================================
+
+The hand-off views were written from the closed base layout of commit
+``0d927c8`` and the ECO layout on it, with ``make handoff handoff-check
+eco-handoff eco-handoff-check``. Their slack was then compared with the
+whole sign-off of both revisions, which ran in a clean clone of the same
+commit with ``make signoff SIGNOFF_ARGS=--record`` (78 minutes, ``-j 4``).
+signoff-03 is the base run and eco-03 the ECO run. Both pass::
+
+    SIGNOFF PASS isar_demod-base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS isar_demod-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The clone rebuilt both layouts, and its final DEF files are identical to
+those that the views were written from. Its GDS files differ from the
+views' only in the dates of the library and its structures.
+
+Views
+-----
+
+Each revision has the same twelve files in ``handoff/``: the GDS, the
+abstract, the netlist for timing and the one for LVS, and for each of
+ss_100C_1v60 and ff_n40C_1v95 a SPEF file, a timing model and the
+constraints of both modes.
+
+============================  ==============  ==============
+figure                        base            ECO
+============================  ==============  ==============
+nets in the SPEF files        83,553          83,815
+capacitance, ss_100C_1v60     614.0 pF        621.2 pF
+capacitance, ff_n40C_1v95     506.7 pF        512.4 pF
+instances for LVS             251,876         251,864
+registers in ``clk``          15,794          15,798
+registers in ``axil_clk``     108             110
+============================  ==============  ==============
+
+The pin check passes on both abstracts, and the self-test of the check
+fails all four broken copies of the base abstract as it must::
+
+    signal pins: 202 in the DEF, 202 in the abstract
+    met5 straps: 24 in the DEF, VGND 12, VPWR 12 as pins of the abstract
+    obstructions: met1, met2, met3, met4 closed inside 10 um of the edge, 24 on met5
+    netlist for LVS: 251876 instances, 251876 components in the DEF
+    PASS the abstract holds every pin of the layout, and its obstructions close the block
+
+Parasitics against sign-off
+---------------------------
+
+The SPEF files hold the same nets as the parasitics of signoff-03 and
+eco-03, but 49 nets of each revision differ in some resistors and
+capacitors. The hand-off extraction reads the kit's cell LEF, and sign-off
+the platform's merged one, in which three li1 shapes inside ``sdfrtp_1``
+belong to its ``RESET_B`` pin rather than to its obstructions. An
+extraction of the base DEF with the platform's cell LEF in place of the
+kit's gives sign-off's SPEF file exactly. Seven of the 49 nets reach such
+a reset pin, and 38 more couple to those seven.
+
+============  ======================  ===================  =================
+corner        nets that differ        capacitance, in all  worst net
+============  ======================  ===================  =================
+ss_100C_1v60  49 of 83,553            +1.8 fF              +0.52 fF (16 fF)
+ff_n40C_1v95  49 of 83,553            +1.5 fF              +0.45 fF (14 fF)
+============  ======================  ===================  =================
+
+The ECO files show the same 49 nets with the same differences. The slack
+below does not move. The previous base layout (commit ``4b4af29``) had no
+such net, so the note in the integration guide that the extractions agree
+exactly no longer holds and was corrected.
+
+Timing models against the block
+-------------------------------
+
+``make handoff-timing`` and ``make eco-handoff-timing`` time the models
+against the block on its own SPEF file at 16 ports. The differences
+(model less block, without the instance derate) are those of the guide.
+The ECO figures agree with the base ones to 0.001 ns.
+
+====================  ============  ====================
+figure                corner        model less block
+====================  ============  ====================
+setup                 ss_100C_1v60  0.000 to +0.003 ns
+setup                 ff_n40C_1v95  0.000 to +0.001 ns
+hold                  ss_100C_1v60  -0.001 to +0.039 ns
+hold                  ff_n40C_1v95  -0.001 to +0.011 ns
+clock-to-output, max  ss_100C_1v60  -0.280 to -0.235 ns
+clock-to-output, min  ss_100C_1v60  +0.236 to +0.281 ns
+clock-to-output, max  ff_n40C_1v95  -0.101 to -0.085 ns
+clock-to-output, min  ff_n40C_1v95  +0.086 to +0.100 ns
+====================  ============  ====================
+
+The clock-to-output gap is the missing cell derate. With 1.05 late and
+0.95 early on the block's instance, the four outputs that were tried come
+within 0.010 ns at ss_100C_1v60 and 0.003 ns at ff_n40C_1v95. The largest
+hold pessimism is ``s_axil_rready`` at ss_100C_1v60 (+0.039 ns, 0.026 ns
+on the previous layout for ``m_axis_dec_tready``).
+
+Slack against sign-off
+----------------------
+
+All eight comparisons pass on the views' own SPEF files, so the fallback
+onto sign-off's parasitics was never needed::
+
+    parasitics isar_demod_ff_n40C_1v95.spef
+      slack       views   sign-off       diff   worst path
+      setup      3.1542     3.1544    -0.0002   g_lane[0].u_lane.u_select.first_metric[17]$_DFFE_PP_/Q -> scan_out[0]
+      hold       0.0597     0.0597    +0.0000   s_axil_araddr[10] -> u_regs.u_front.u_ar.spare_data_q[8]$_DFFE_PP_/D
+      registers the port delays refer to, with their late clock arrival
+        clk: hand-off g_lane[5].u_lane.u_search.best_power[17]$_DFFE_PP_/CLK (1.5388 ns),
+          sign-off g_lane[5].u_lane.u_interp.low_q[6]$_DFF_P_/CLK (1.5390 ns)
+
+=========  =====  ============  ==========  ==========  ==========  ==========
+revision   mode   corner        setup,      setup,      hold,       hold,
+                                views       sign-off    views       sign-off
+=========  =====  ============  ==========  ==========  ==========  ==========
+base       func   ss_100C_1v60  +0.2221 ns  +0.2221 ns  +0.2511 ns  +0.2511 ns
+base       func   ff_n40C_1v95  +3.1562 ns  +3.1562 ns  +0.0592 ns  +0.0592 ns
+base       shift  ss_100C_1v60  +18.086 ns  +18.086 ns  +0.2511 ns  +0.2511 ns
+base       shift  ff_n40C_1v95  +18.822 ns  +18.822 ns  +0.0659 ns  +0.0659 ns
+ECO        func   ss_100C_1v60  +0.2198 ns  +0.2198 ns  +0.2511 ns  +0.2511 ns
+ECO        func   ff_n40C_1v95  +3.1542 ns  +3.1544 ns  +0.0597 ns  +0.0597 ns
+ECO        shift  ss_100C_1v60  +18.086 ns  +18.086 ns  +0.2511 ns  +0.2511 ns
+ECO        shift  ff_n40C_1v95  +18.822 ns  +18.822 ns  +0.0659 ns  +0.0659 ns
+=========  =====  ============  ==========  ==========  ==========  ==========
+
+The one difference, -0.0002 ns in the ECO's functional setup at
+ff_n40C_1v95, ends at ``scan_out[0]``. Its constraint file refers the port
+delays to a register whose clock arrives 0.0002 ns before that of
+sign-off's own choice.
+
+The default sign-off folder of both targets (``signoff/out`` under the
+layout folder) is not where ``make base-signoff`` and ``make eco-signoff``
+write, so the runs named the folders of signoff-03 and eco-03 with
+``HANDOFF_SIGNOFF`` and ``ECO_HANDOFF_SIGNOFF``. Without them both targets
+stop with an error.
+
+Not checked
+-----------
+
+- The models are compared at 16 ports, in functional mode only. The
+  other ports and the scan shift arcs are not compared.
+- Paths through the SRAMs rest on their typical views with the 10% derate
+  in both the models and sign-off, so they are not true corner figures.
+- No views exist at tt_025C_1v80.
+- The abstract's antenna figures are not compared with sign-off's antenna
+  results.
+- The netlist for LVS is checked for every component of the DEF, and is
+  not run through LVS itself. Sign-off runs LVS on its own export.
+- The pin check self-test ran on the base abstract only.
