@@ -695,6 +695,10 @@ other                  block              685     14
 total                                     72,163  15,902
 =====================  =====  ==========  ======  ==========
 
+The closed layouts are synthesized from the same RTL with ``and2_0``
+barred, which gives 71,758 cells (``runs/drc_npc2.rst``). The largest
+change is in the hypothesis selection, 10,326 cells against 10,662.
+
 A lane takes 11,086 cells, and the six lanes hold 92% of the block. The
 window search alone is 38%. The requirements estimated about 90,000 cells
 for the block. The frozen RTL comes out 20% below that, so the planned size

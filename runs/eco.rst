@@ -73,3 +73,33 @@ they were::
     SIGNOFF FAIL isar_demod-eco (not signed off): 27 passed; failed: antenna, drc, electrical
 
 Timing rests on the SRAMs' typical-only views and is an estimate.
+
+On the closed base: eco-03
+--------------------------
+
+The ECO was run again on the closed base of commit ``0d927c8``. The
+script now repairs the new paths once more on extracted wires, where the
+margin's nets to the far lanes had missed setup by up to 40 ps, and
+repairs antennas on its own reroutes. In the clean checkout of the whole
+sign-off::
+
+    instances added 261, resized 0 (together 261 of 400 allowed), moved 0 of 1035 allowed, removed 0
+    0 cells added by antenna repair
+
+``make signoff`` then ran the ECO's own steps, all passing: the bench of
+the patched copy (11 runs, the ``margin`` run included), equivalence of
+the ECO netlist with the patched RTL, the scan flush of all 16 chains,
+the flow check and the clock check at ss, tt and ff (insertion 4.367,
+2.395 and 1.572 ns). Its whole sign-off (eco-03, ``--record``)::
+
+    PASS  frozen       6 of 6 items passed, 377 s
+            note: clock_tree: frozen.except allows 6 changes
+    PASS  equiv        6 of 6 items passed, 207 s
+    PASS  bench        15 of 15 items passed, 507 s
+    PASS  slack        45 of 45 items passed, 415 s
+    figures: synth_cells=71481 cell_area_um2=8.8103e+05 power_mw=217.54
+    setup_slack_ns=0.21979 hold_slack_ns=0.059657
+    SIGNOFF PASS isar_demod-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The ECO leaves the base's antenna, slew and DRC results as they were:
+antenna, electrical and drc pass here too.

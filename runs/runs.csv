@@ -30,3 +30,4 @@ route-24,71758,final of the closed base (commit 4b4af29; spare inputs low and hi
 eco-02,71363,ECO layout on the closed base (263 added; flow's own extraction),0.102,0.000,0.068,0,,4.822,,eco.rst
 route-25,71758,final of the closed base (commit 0d927c8; clock leaves with SRAM pins upsized),0.099,0.000,0.065,0,,4.822,,clock_tree.rst
 signoff-03,71758,whole sign-off of the closed base (commit 0d927c8): SIGNOFF PASS,0.222,0.000,0.059,0,0,4.822,878970,signoff_base.rst
+eco-03,71481,whole sign-off of the ECO revision on the closed base (commit 0d927c8): SIGNOFF PASS,0.220,0.000,0.060,0,0,4.822,881030,eco.rst
