@@ -31,3 +31,5 @@ eco-02,71363,ECO layout on the closed base (263 added; flow's own extraction),0.
 route-25,71758,final of the closed base (commit 0d927c8; clock leaves with SRAM pins upsized),0.099,0.000,0.065,0,,4.822,,clock_tree.rst
 signoff-03,71758,whole sign-off of the closed base (commit 0d927c8): SIGNOFF PASS,0.222,0.000,0.059,0,0,4.822,878970,signoff_base.rst
 eco-03,71481,whole sign-off of the ECO revision on the closed base (commit 0d927c8): SIGNOFF PASS,0.220,0.000,0.060,0,0,4.822,881030,eco.rst
+release-base,71758,release run of the base (signoff --release at commit 8768820; layout of 0d927c8): SIGNOFF PASS,0.222,0.000,0.059,0,0,4.822,878970,release-1.0.rst
+release-eco,71481,release run of the ECO revision (signoff --release at commit 6f5d5e8; layout of 0d927c8): SIGNOFF PASS,0.220,0.000,0.060,0,0,4.822,881030,release-1.0.rst
