@@ -101,8 +101,9 @@ now tied low in the RTL.
 Unchecked
 ---------
 
-route-20 is a trial on the netlist before RTL freeze. Its sign-off run is
-recorded in ``runs/signoff.csv`` once made.
+route-20 was a trial on the netlist before RTL freeze and had no
+sign-off run of its own. The whole sign-off runs of the later layouts are
+signoff-01 to signoff-03 (``runs/signoff_base.rst``).
 
 Closed layout
 -------------
