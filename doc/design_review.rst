@@ -7,8 +7,8 @@ second reading of the plan added DR14 to DR18, the first layout runs
 DR19 and DR20, a count of the model's decisions against the transmitted bits
 DR21, and a check of the start spacing behind a long payload DR22. Each row
 gives the failing case as found, its severity, the fix now in the
-specification, and the test or run that covers it. Bench runs are named by their plusargs in the testbench. A
-run marked *not run yet* is planned and has not produced a result.
+specification, and the test or run that covers it. Bench runs are named
+by their plusargs in the testbench.
 
 .. list-table::
    :header-rows: 1
@@ -59,8 +59,9 @@ run marked *not run yet* is planned and has not produced a result.
        the lane releases exactly the payload's symbols.
      - bench runs ``test=dqpsk`` (short payloads, back-to-back starts and
        modulation changes, every byte exact) and ``test=workload``; the
-       gate-level runs of sign-off from random and all-ones starts, *not run
-       yet*
+       gate-level runs of sign-off from random and all-ones starts on the
+       synthesized and final netlists, which pass in the whole sign-off
+       runs of both revisions (signoff-03, eco-03)
    * - DR4
      - With the best timing near 0.94 symbol, hypotheses 7 and 0 of the next
        frame see the same symbol, so a change between them doubled or lost
@@ -139,11 +140,12 @@ run marked *not run yet* is planned and has not produced a result.
      - minor
      - Trunk on met4 and met3 at double width and spacing. The first
        budgets of 1.8 ns to a lane gate and 1.7 ns below it could not be
-       met and became 2.45 ns and 2.30 ns from the measured tree, with the
+       met and became 2.40 ns and 2.50 ns from the measured tree, with the
        insertion limit binding their sum. The balance is trimmed on
        extracted wires after routing.
-     - clock check on the final layout: insertion 4.406 ns, skew
-       0.314 ns, every lane within both budgets
+     - clock check on the closed base at ss_100C_1v60 with the maximum
+       extraction rules: insertion 4.359 ns, skew 0.345 ns, every lane
+       within both budgets
    * - DR13
      - The SRAM read window was quoted without its derate.
      - minor
@@ -212,17 +214,21 @@ run marked *not run yet* is planned and has not produced a result.
      - Each array and all the logic that writes and reads it form one module
        (``isar_phase_history``, ``isar_write_fifo``), which the floorplan
        places by instance path, so only narrow buses cross the mouths.
-     - global route run, *not run yet* on the regrouped netlist; trials with
-       both arrays in the band left 260 tracks
+     - global route runs route-07 to route-18 on the regrouped netlist,
+       the last with no overflow; the closed layouts route with no overflow
+       and no router violation, at a quarter of the room reserved for pin
+       access
    * - DR20
      - The first clock tree met insertion (4.47 ns) and skew (0.25 ns) but not
        the plan's split: 2.3 ns to a lane gate and 2.0 to 2.1 ns below it,
        against 1.8 and 1.7 ns. Each buffer stage costs about 0.26 ns, and the
        3.9 mm to lane 0 about 1.4 ns of wire and buffers.
      - minor
-     - Not fixed yet. The split is to be revised from measured stage delays,
-       keeping insertion at most 4.5 ns with margin.
-     - clock-tree run with the clock report, which fails on the split
+     - The split was revised from measured stage delays to 2.40 ns to a
+       gate and 2.50 ns below it, with the insertion limit of 4.5 ns
+       binding their sum. Branches have two stages instead of three.
+     - clock report at ss, tt and ff on the closed layouts, which fails on
+       any budget or limit (4.359 ns at ss on the base)
    * - DR21
      - The model and the RTL agreed, but their decisions slipped against the
        transmitted bits: 164 symbols lost or doubled over the ten runs

@@ -40,7 +40,7 @@ unused 65% of the sparse channel bodies       0.1877 mm2
 die                                           4392.00 x 1098.00 um
 core                                          (10.12, 10.88) to (4381.96, 1088.00) um
 rows left for cells                           1.4970 mm2
-cells of the routed layout, taps included     0.9140 mm2
+cells of the closed base layout, taps         0.9081 mm2
 ============================================  ========================================
 
 The die is exactly four times as wide as it is tall. The core starts on the
@@ -238,71 +238,78 @@ Clock tree
 ``clk`` enters at the east pin in the middle of the band (y 548.4 um). A
 trunk of two large clock buffers on met3 and met4, at double width and
 spacing, runs west along the band to the centre of the die, 2.18 mm from the
-pin. From the centre, every group of registers gets a branch of three buffer
+pin. From the centre, every group of registers gets a branch of two buffer
 stages and a root buffer of its own. All branches have the same number of
 stages, so that a short branch differs from a long one only in wire. The
 lanes stand in pairs about the centre, at 0.39 mm (lanes 2 and 3), 1.08 mm
-(1 and 4) and 1.78 mm (0 and 5).
+(1 and 4) and 1.78 mm (0 and 5). The figures below are those of the closed
+base layout (commit ``0d927c8``).
 
 ========================================  =====================  ===============================
 group                                     registers              entry
 ========================================  =====================  ===============================
 lane N, below its clock gate              2,207 each             the gate's clock pin
-lane N, free-running                      226 (234 in lane 5)    the lane's root buffer
-demultiplexer                             201                    its root buffer
+lane N, free-running                      228 to 279             the lane's root buffer
+demultiplexer, centre stage               46                     its root buffer
 packer and registers                      987                    its root buffer
 ``axil_clk``                              108                    its root buffer
 ========================================  =====================  ===============================
 
-Each lane's gate has its own leaf tree below it. The registers that belong
-to no group, such as the reset synchronizers, join the nearest root. The
+The demultiplexer's lane stages stand beside their lanes, across the die,
+and join their lanes' roots. Each lane's gate has its own leaf tree below
+it. The registers that belong to no group join the nearest root, and the
+register block's reset synchronizers stand with the register block. The
 ``clk0`` pin of each SRAM hangs on the nearest leaf of its lane's gated
-tree, and a pin more than 150 um from that leaf's driver gets a clock buffer
-of its own. The ``clk1`` pins of the unused port are tied low and are not
-on the tree. ``axil_clk`` has a trunk of its own 20 um above the core trunk,
-and its branch follows the branch of the register block, so that both
-clocks reach the register block through the same stages.
+tree, a pin more than 150 um from that leaf's driver gets a clock buffer of
+its own, and a leaf driver that takes an SRAM pin is a ``clkbuf_8``. The
+``clk1`` pins of the unused port are tied low and are not on the tree.
+``axil_clk`` has a trunk of its own 20 um above the core trunk, and its
+branch follows the branch of the register block, so that both clocks reach
+the register block through the same stages.
 
 The groups are balanced by delay buffers at their entries. In the clock
 tree stage, on estimated wires, each group gets buffers one at a time until
 its mean arrival at ss_100C_1v60 lies within about half a buffer delay of
-the latest group (43 buffers in the present layout). The estimates and the extracted wires do not agree
+the latest group. The estimates and the extracted wires do not agree
 exactly, so the detailed route stage trims the balance once the design is
-routed. It takes the latest gated group without delay buffers as the
-target, removes one buffer for every 0.158 ns by which a group is later,
-and routes the changed clock nets again. In the present layout the target
-was 4.260 ns, and one buffer came out of the free-running group of lane 3.
+routed. Its target is the latest mean arrival that any group reaches
+without its delay buffers, and a group that is later loses one buffer for
+every 0.158 ns. The changed clock nets are then routed again. In the closed
+base the target was 4.266 ns, and 11 buffers came out.
 
 =====================================  ==============  =================
 part of the tree at ss_100C_1v60       budget          measured
 =====================================  ==============  =================
-east pin to a lane gate                2.45 ns         2.061 to 2.412 ns
-through the gate and its leaf tree     2.30 ns         1.913 to 2.250 ns
-insertion delay                        at most 4.5 ns  4.417 ns
-skew                                   at most 0.7 ns  0.412 ns
+east pin to a lane gate                2.40 ns         1.904 to 2.178 ns
+through the gate and its leaf tree     2.50 ns         2.056 to 2.443 ns
+insertion delay                        at most 4.5 ns  4.359 ns
+skew                                   at most 0.7 ns  0.345 ns
 =====================================  ==============  =================
 
 The two part budgets add up to more than the insertion limit. The 4.0 mm from
-the east pin to an outer lane take about 2.2 ns at the slow corner, and a
-leaf tree of 2,207 registers across a lane column takes about 1.5 ns behind
-a gate of 0.4 ns. The delay buffers of a gated group sit ahead of its gate,
-so they move time from one part to the other. Each budget leaves room for
-that, and the insertion limit binds the sum.
+the east pin to an outer lane take about 2 ns at the slow corner, and a
+leaf tree of 2,207 registers across a lane column takes about 1.6 to 1.9 ns
+behind a gate of 0.4 to 0.5 ns. The delay buffers of a gated group sit ahead
+of its gate, so they move time from one part to the other. Each budget
+leaves room for that, and the insertion limit binds the sum.
 
 =====  ==============  ===================
 lane   to the gate     gate and leaf tree
 =====  ==============  ===================
-0      2.237 ns        1.997 ns
-1      2.280 ns        1.913 ns
-2      2.403 ns        1.990 ns
-3      2.412 ns        2.005 ns
-4      2.061 ns        2.250 ns
-5      2.218 ns        2.040 ns
+0      2.040 ns        2.243 ns
+1      1.904 ns        2.255 ns
+2      2.142 ns        2.056 ns
+3      2.178 ns        2.085 ns
+4      1.916 ns        2.443 ns
+5      2.064 ns        2.241 ns
 =====  ==============  ===================
 
 The clock check (``make clock-report``) measures the routed tree on
-extracted wires with the late derate of 1.05. Like sign-off, it leaves the
-SRAM clock pins and the clock gates out of the insertion delay and skew, and
-it fails on any budget or limit that is missed. On the final layout the
-15,794 registers of ``clk`` see their clock between 4.005 and 4.417 ns,
-4.236 ns on average.
+extracted wires with the late derate of 1.05, each corner in a session of
+its own with that corner's cells and extraction rules (ss with the maximum,
+tt with the nominal, ff with the minimum). Like sign-off, it leaves the SRAM
+clock pins and the clock gates out of the insertion delay and skew, and it
+fails on any budget or limit that is missed. In the closed base the 15,794
+registers of ``clk`` see their clock between 4.014 and 4.359 ns at
+ss_100C_1v60, 4.198 ns on average. At tt_025C_1v80 the insertion delay is
+2.391 ns and at ff_n40C_1v95 1.562 ns, with skews of 0.200 and 0.124 ns.
