@@ -37,7 +37,8 @@ present report gives 0.175 ns on both databases.
 Unchecked
 ---------
 
-The stages after detailed placement were not run to the end. With the
+At this point the stages after detailed placement were not run to the
+end. With the
 draft clock tree script in place, ``make flow`` ran it from the placed
 database and stopped with an error in that script, so CI fails as soon as
 such a draft joins the repository. Slack after the tree is taken at the

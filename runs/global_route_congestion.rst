@@ -82,7 +82,8 @@ Unchecked
 ---------
 
 Detailed routing, antenna repair on routed wires, fill and the GDS of a
-routed layout have not run, since no global route has been free of
-overflow. The merge script was run on the clock tree stage's DEF only: it
+routed layout had not run at this point, since no global route had been
+free of overflow (the global route was cleared later, see
+``runs/global_route_clean.rst``). The merge script was run on the clock tree stage's DEF only: it
 placed the kit's cell and SRAM layouts (every master found) and copied 274
 pin shapes from datatype 16 to 20.

@@ -48,4 +48,5 @@ Unchecked
 A few cells of the window search still move about 400 um in legalization:
 global placement puts read multiplexers of the phase array next to their
 flops in the selection channels, and the legalizer takes them back to the
-band. Routing has not been run, so the channel mouths are not yet proved.
+band. Routing had not been run at this point, so the channel mouths were not
+yet proved (see ``runs/global_route_clean.rst``).

@@ -27,8 +27,8 @@ fail. It did::
     FAIL chain 3 is broken at net 1'b0 after 1 flops
     chain  3: length 1241, measured None, 133 wrong bits of 257: FAIL
 
-The routed netlist has not been flushed, since routing has not run.
-Capture and the functional paths of the scan flops are not simulated.
+At that stage no routed netlist existed to flush; the routed ones follow
+below. Capture and the functional paths of the scan flops are not simulated.
 
 Routed layout
 -------------
