@@ -57,7 +57,7 @@
       "tests/cases"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 14,
+    "seconds": 16,
     "plusargs": [
       "+test=workload",
       "+test=dqpsk",

@@ -1,5 +1,5 @@
 diff --git a/design.json b/design.json
-index dbfef6a..6f94729 100644
+index 3e77f82..c4d041e 100644
 --- a/design.json
 +++ b/design.json
 @@ -1,26 +1,26 @@
@@ -62,8 +62,8 @@ index dbfef6a..6f94729 100644
 +      "build/eco/src/tests/cases"
      ],
      "timescale": "1ns/1ps",
--    "seconds": 14,
-+    "seconds": 15,
+-    "seconds": 16,
++    "seconds": 17,
      "plusargs": [
 -      "+test=workload",
 -      "+test=dqpsk",

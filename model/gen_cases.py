@@ -87,6 +87,11 @@ RESET_BOTH = 3
 RACE_BAD_DEST = 0
 RACE_DROPS = 8
 
+# A flood's data sets the start flag of every beat and their gap in clk
+# cycles. Without it the beats go back to back with random data.
+FLOOD_STARTS = 1 << 24
+SATURATING_EVENTS = 65540
+
 
 def stim_line(op, sub=0, arg=0, data=0):
     return "%016x" % ((op & 0xF) << 60 | (sub & 0xF) << 56
@@ -1215,6 +1220,19 @@ def scenario_counters(rng, scale, planned):
     schedule.drain(500)
     for lane in range(LANES):
         read_status(schedule, lane, lanes[lane].packets[-1])
+    check_counters(schedule)
+
+    # Saturate PACKETS and ABORTS of lane 1 with start flags alone, each of
+    # which aborts the payload of the one before it; the disable aborts the last.
+    gap = 4
+    schedule.op(OP_FLOOD, 1, SATURATING_EVENTS, FLOOD_STARTS | gap)
+    schedule.cycles += gap * SATURATING_EVENTS
+    schedule.write(LANE_EN, 0x3F & ~(1 << 1))
+    schedule.drain(100)
+    schedule.read(packets_address(1), 0xFFFF, wait=True)
+    schedule.read(aborts_address(1), 0xFFFF, wait=True)
+    schedule.write(packets_address(1), 0)
+    schedule.write(aborts_address(1), 0)
     check_counters(schedule)
     return lanes, schedule
 
