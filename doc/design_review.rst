@@ -126,7 +126,9 @@ by their plusargs in the testbench.
      - bench run ``test=lanes``: bursts of 4, 12 and 14 beats to an idle lane
        drop beats 8, 10, 12 and 14 exactly (DROPS read back), and the next
        payload's load frames read burst samples; ``test=counters``: DROPS
-       saturates at 0xFFFF on a flood of a disabled lane
+       saturates at 0xFFFF on a flood of a disabled lane, and PACKETS and
+       ABORTS of lane 1 at 0xFFFF on 65,540 start flags, each of which
+       aborts the payload before it
    * - DR11
      - Macros flush with the die edge left unused port-1 inputs unreachable.
      - minor
@@ -184,7 +186,8 @@ by their plusargs in the testbench.
        own domain. The minimum reset length includes that delay.
      - bench run ``test=resets``, which asserts ``axil_rst_n`` in each cycle
        of a write and a read and checks HYP_CTRL and every register
-       afterwards
+       afterwards; a write taken 0 or 1 ``clk`` cycles before the reset
+       falls must not reach HYP_CTRL
    * - DR17
      - Nothing said what a lane does when its decision FIFO is full, so
        decisions could vanish and TLAST be lost under a long TREADY stall.
