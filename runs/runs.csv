@@ -33,3 +33,5 @@ signoff-03,71758,whole sign-off of the closed base (commit 0d927c8): SIGNOFF PAS
 eco-03,71481,whole sign-off of the ECO revision on the closed base (commit 0d927c8): SIGNOFF PASS,0.220,0.000,0.060,0,0,4.822,881030,eco.rst
 release-base,71758,release run of the base (signoff --release at commit 8768820; layout of 0d927c8): SIGNOFF PASS,0.222,0.000,0.059,0,0,4.822,878970,release-1.0.rst
 release-eco,71481,release run of the ECO revision (signoff --release at commit 6f5d5e8; layout of 0d927c8): SIGNOFF PASS,0.220,0.000,0.060,0,0,4.822,881030,release-1.0.rst
+release2-base,71758,release run of the base with the stronger bench (signoff --release at commit e1fa936; layout of 0d927c8): SIGNOFF PASS,0.222,0.000,0.059,0,0,4.822,878970,release-1.0.rst
+release2-eco,71481,release run of the ECO revision with the stronger bench (signoff --release at commit e1fa936; layout of 0d927c8): SIGNOFF PASS,0.220,0.000,0.060,0,0,4.822,881030,release-1.0.rst
