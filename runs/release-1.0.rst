@@ -25,8 +25,8 @@ eco-03, ECO, ``--record``                       36 min      SIGNOFF PASS, 30 che
 (commit ``e1fa936``, present bench)
 ``signoff run --release``, ECO                  30 min      SIGNOFF PASS, 31 checks
 (commit ``e1fa936``, present bench)
-``bash .ci/run`` (commits ``bbb3a52``,          12-13 min   CI passed
-``99e53f0``)
+``bash .ci/run`` (commits ``bbb3a52``,          11-13 min   CI passed
+``99e53f0``, ``407056e``)
 ==============================================  ==========  ===========================
 
 signoff-03 and eco-03 are the sign-off runs inside ``make signoff``. The
