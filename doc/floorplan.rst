@@ -267,6 +267,21 @@ its own, and a leaf driver that takes an SRAM pin is a ``clkbuf_8``. The
 branch follows the branch of the register block, so that both clocks reach
 the register block through the same stages.
 
+Each lane also has 24 bank gates (the design specification, section
+*Clock gating*). They are driven, like the lane gate, from the end of the
+lane's branch, and stand in a cluster beside the lane gate in the band.
+Each bank gate has a leaf tree of its own and is a group of the balance.
+Because a bank gate's registers are few, its leaf tree is shallow and its
+group arrives early. Its delay buffers therefore go after the gate, ahead
+of its leaf tree, so that they toggle only in the cycles in which the bank
+loads. Each SRAM's ``clk0`` is the only load of its own gate. That gate's
+output gets a clock buffer beside the pin, and its group is balanced to the
+mean arrival of the registers of its lane rather than to the latest group,
+since the SRAM's read and write paths start and end at those registers. The
+lane gate's own leaf tree keeps about 1,300 registers, against 2,207 before
+the bank gates, so it is expected to remain the latest group and to set the
+insertion delay.
+
 The groups are balanced by delay buffers at their entries. In the clock
 tree stage, on estimated wires, each group gets buffers one at a time until
 its mean arrival at ss_100C_1v60 lies within about half a buffer delay of

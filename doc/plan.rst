@@ -654,13 +654,82 @@ cycles). That covers two cycles of synchronized assertion, the longest access
 in flight through the hand-off (four core cycles each way), and the clearing
 of the synchronous halves.
 
-**Clock gating.** Each lane's clock passes ``isar_clock_gate``, a wrapper of
-``sky130_fd_sc_hd__sdlclkp_4`` whose test enable is ``scan_en``. Its enable is
-formed on the ungated clock one cycle ahead: the lane is enabled and a payload
-is active, or a sample for the lane is in the demultiplexer's output register
-or the write FIFO, or a start is waiting, or a clear or an abort is pending.
-The write FIFO, the enable logic and the drop detection run on the ungated
-clock. The lane's two SRAMs are on the gated clock.
+**Clock gating.** Every clock gate is ``isar_clock_gate``, a wrapper of
+``sky130_fd_sc_hd__sdlclkp_4`` whose test enable is ``scan_en``, so that
+shift clocks every flip-flop. The gate latches its enable while the clock is
+low, so a register behind it loads on an edge exactly when the enable was
+high in the cycle before that edge.
+
+Each lane's clock passes a lane gate. Its enable (``gate_enable``) is formed
+on the ungated clock one cycle ahead: the lane is enabled and a payload is
+active, or a sample for the lane is in the demultiplexer's output register or
+the write FIFO, or a start is waiting, or a clear or an abort is pending. It
+is also high during reset, so that the lane sees clock edges while the reset
+is held. The write FIFO, the enable logic and the drop detection run on the
+ungated clock.
+
+Inside an active lane most registers load far less often than once a cycle.
+The lanes' SRAMs and the register banks below are therefore clocked through
+gates of their own. Each such gate is driven by the ungated clock, beside the
+lane gate, and its enable is the lane gate's enable AND the bank's own load
+condition. A register behind it therefore sees exactly the edges it would see
+behind a second gate placed after the lane gate, but every clocked register
+of the block stands one gate level from the clock port, and the clock tree
+can balance all gates of a lane as equals. Every bank enable is a register
+output of the lane, or a decode of one, so it settles early in the cycle.
+
+=====================  =========================  =====  ===============================  =================
+bank                   registers                  gates  loads when (AND ``gate_enable``)  load rate, active
+=====================  =========================  =====  ===============================  =================
+sample SRAM            ``clk0`` of the 512x32     1      the port register selects it      8 of 105 cycles
+                                                         (``port_csb`` low)
+hypothesis SRAM        ``clk0`` of the 256x32     1      ``port_csb`` low                  18 of 105 cycles
+interpolator window    11 x 24 sample entries     1      a ring word returns               4 of 105 cycles
+                                                         (``window_valid``)
+CORDIC stages          14 stage registers of the  14     the stage ahead holds a valid     8 of 105 cycles
+                       phase unit, 422 flops             value (``in_valid``,
+                                                         ``stage_valid[k]``)
+phase history          8 rows of 50 flops, one    8      the row's strobe                  1 of 105 cycles
+                       per hypothesis                    (``history_strobe[h]``)
+=====================  =========================  =====  ===============================  =================
+
+A lane so has 25 gates: the lane gate and 24 bank gates. A bank gate replaces
+the bank's load condition, so the registers behind it load on every edge
+that they see. Registers that other logic reads between loads (the phase
+output, the window entries, the history) hold their value while the gate is
+closed, as they did before. Registers with an asynchronous reset keep it,
+and a reset acts on them whether or not their clock runs. The bank registers
+themselves have no reset, and their gates are closed during reset because
+every bank condition is low then.
+
+The choice follows the power of release 1.0 at the sustained 8DPSK workload
+(typical corner, extracted wires, activity from the routed netlist). Every
+clocked flip-flop draws about 4.1 uW at 105 MHz whether or not it loads, and
+the clock buffers draw about 2.3 uW more for each. The SRAM views give
+``clk0`` the same internal energy on every edge, selected or not, 27.6 pJ a
+cycle for the 512x32 and 19.2 pJ for the 256x32.
+
+=============================  =========  =============================================
+part                           mW         what draws it
+=============================  =========  =============================================
+flip-flops                     73.7       15,794 core flops clocked every cycle of an
+                                          active lane
+clock tree                     37.8       2,242 buffers and the six lane gates
+combinational                  17.2
+SRAMs, by their views          28.8       sample SRAMs 17.0, hypothesis SRAMs 11.8
+SRAMs, 5 mW each               60.0       fixed by the specification's power-grid limits
+total                          217.5      goal at most 185.0
+=============================  =========  =============================================
+
+The gates above stop about 5,100 flops and all twelve SRAM clocks for more
+than 90% of the cycles of an active lane. At the rates in the table that is
+an estimated 25 mW at the SRAMs, 20 mW at the flip-flops and 10 mW in the
+leaves of the clock tree, less about 2 mW for the 144 new gates and the
+delay buffers that balance them. The estimate is about 160 mW. The
+remaining banks that load on a valid (the window search's sort and scan
+stages, the interpolator's tap stages, the write FIFO) are left on the lane
+clock; they add about 1,500 flops that run at 40 to 60% and would save
+about 4 mW more.
 
 **Scan.** The design has full scan in 16 chains, 15 in ``clk`` and one in
 ``axil_clk``, each of at most about 1,100 flip-flops. Chains are stitched by
