@@ -687,27 +687,38 @@ hypothesis SRAM        ``clk0`` of the 256x32     1      ``port_csb`` low       
 interpolator window    11 x 24 sample entries     1      a ring word returns               4 of 105 cycles
                                                          (``window_valid``)
 CORDIC stages          14 stage registers of the  14     the stage ahead holds a valid     8 of 105 cycles
-                       phase unit, 422 flops             value (``in_valid``,
+                       phase unit, 408 flops             value (``in_valid``,
                                                          ``stage_valid[k]``)
 phase history          8 rows of 50 flops, one    8      the row's strobe                  1 of 105 cycles
                        per hypothesis                    (``history_strobe[h]``)
 =====================  =========================  =====  ===============================  =================
 
-A lane so has 25 gates: the lane gate and 24 bank gates. A bank gate replaces
-the bank's load condition, so the registers behind it load on every edge
-that they see. Registers that other logic reads between loads (the phase
-output, the window entries, the history) hold their value while the gate is
-closed, as they did before. Registers with an asynchronous reset keep it,
-and a reset acts on them whether or not their clock runs. The bank registers
+A lane so has 26 gates: the lane gate and 25 bank gates, 156 in the block.
+The gate of a CORDIC stage, the phase output and a history row replaces the
+bank's load condition, so its registers load on every edge that they see.
+The window gate replaces only the ``window_valid`` term, and the entry
+selected by ``write_entry`` is still the only one that loads. Registers
+that other logic reads between loads (the phase output, the window entries,
+the history) hold their value while their gate is closed, as they did
+before. The CORDIC's ``stage_valid`` chain stays on the lane clock, since
+``restart`` clears it synchronously and a valid bit behind its own stage
+gate could never fall. Registers with an asynchronous reset keep it, and a
+reset acts on them whether or not their clock runs. The bank registers
 themselves have no reset, and their gates are closed during reset because
-every bank condition is low then.
+every bank condition is low then. The registers that the hysteresis ECO adds
+to the register block take the clock leaf of their neighbouring bit of
+``HYP_CTRL``, which passes no gate, and the ECO's script refuses an anchor
+whose clock passes one.
 
 The choice follows the power of release 1.0 at the sustained 8DPSK workload
-(typical corner, extracted wires, activity from the routed netlist). Every
-clocked flip-flop draws about 4.1 uW at 105 MHz whether or not it loads, and
-the clock buffers draw about 2.3 uW more for each. The SRAM views give
-``clk0`` the same internal energy on every edge, selected or not, 27.6 pJ a
-cycle for the 512x32 and 19.2 pJ for the 256x32.
+(typical corner, extracted wires, activity from the routed netlist). A
+clocked flip-flop draws 4.1 to 5.5 uW at 105 MHz, 4.7 uW on average, and
+about 4.1 uW of it whether or not it loads. The clock buffers draw about
+2.3 uW more for each. The SRAM views give ``clk0`` the same internal energy
+on every edge, selected or not, 27.6 pJ a cycle for the 512x32 and 19.2 pJ
+for the 256x32. The goal is set on the sign-off's ``power_mw``, which adds
+the limits' 5 mW for each SRAM to the SRAM views' own figure, so only the
+views' part can be recovered.
 
 =============================  =========  =============================================
 part                           mW         what draws it
@@ -721,15 +732,16 @@ SRAMs, 5 mW each               60.0       fixed by the specification's power-gri
 total                          217.5      goal at most 185.0
 =============================  =========  =============================================
 
-The gates above stop about 5,100 flops and all twelve SRAM clocks for more
-than 90% of the cycles of an active lane. At the rates in the table that is
-an estimated 25 mW at the SRAMs, 20 mW at the flip-flops and 10 mW in the
-leaves of the clock tree, less about 2 mW for the 144 new gates and the
-delay buffers that balance them. The estimate is about 160 mW. The
-remaining banks that load on a valid (the window search's sort and scan
-stages, the interpolator's tap stages, the write FIFO) are left on the lane
-clock; they add about 1,500 flops that run at 40 to 60% and would save
-about 4 mW more.
+The banks above hold 1,072 flops in each lane, 6,432 in the block, which
+are stopped in all but 1 to 8 of 105 cycles. The sample SRAM clocks are
+stopped in 97 of 105 cycles and the hypothesis SRAM clocks in 87. Weighted
+by these rates, the estimate is 25.5 mW at the SRAMs, 25.3 mW at the
+flip-flops (6,162 flop cycles at 4.1 uW) and 14.2 mW in the leaves of the
+clock tree, less about 2 mW for the 150 new gates and the delay buffers that
+balance them, about 155 mW in all. The remaining lane registers that load on
+a valid (the window search's sort and scan stages and the interpolator's tap
+stages) and the write FIFO on the ungated clock are left as they are. They
+hold about 1,500 flops that run at 40 to 60% and would save about 4 mW more.
 
 **Scan.** The design has full scan in 16 chains, 15 in ``clk`` and one in
 ``axil_clk``, each of at most about 1,100 flip-flops. Chains are stitched by

@@ -2,6 +2,9 @@
 
 module isar_hyp_select (
   input  logic        clk,
+  input  logic        core_clk,
+  input  logic        clock_on,
+  input  logic        scan_en,
   input  logic        rst_n,
   input  logic        restart,
   input  logic        payload_begin,
@@ -355,13 +358,15 @@ module isar_hyp_select (
   end
 
   isar_sram_256x32 u_sram (
-    .clk   (clk),
-    .csb   (port_csb),
-    .web   (port_web),
-    .wmask (4'hF),
-    .addr  (port_addr),
-    .din   ({port_din[30], port_din}),
-    .dout  (ram_dout)
+    .clk         (core_clk),
+    .clock_on    (clock_on),
+    .test_enable (scan_en),
+    .csb         (port_csb),
+    .web         (port_web),
+    .wmask       (4'hF),
+    .addr        (port_addr),
+    .din         ({port_din[30], port_din}),
+    .dout        (ram_dout)
   );
 
   // Read data goes straight into the capture register; bit 31 repeats bit 30

@@ -2,6 +2,9 @@
 
 module isar_interpolator (
   input  logic               clk,
+  input  logic               core_clk,
+  input  logic               clock_on,
+  input  logic               scan_en,
   input  logic               rst_n,
   input  logic               restart,
   input  logic               window_valid,
@@ -17,6 +20,7 @@ module isar_interpolator (
   localparam logic [3:0] LAST_ENTRY = 4'(WINDOW - 1);
 
   logic [23:0]        window [WINDOW];
+  logic [WINDOW-1:0]  entry_clk;
   logic [3:0]         write_entry;
   logic [3:0]         frame_entry;
   logic [3:0]         slot_base;
@@ -83,9 +87,17 @@ module isar_interpolator (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (window_valid) begin
-      window[write_entry] <= window_iq;
+  // Clock each entry only when a sample is written to it
+  for (genvar entry = 0; entry < WINDOW; entry++) begin : g_entry
+    isar_clock_gate u_gate (
+      .clk         (core_clk),
+      .enable      (clock_on & window_valid & (write_entry == 4'(entry))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[entry])
+    );
+
+    always_ff @(posedge entry_clk[entry]) begin
+      window[entry] <= window_iq;
     end
   end
 

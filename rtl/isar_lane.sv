@@ -117,6 +117,7 @@ module isar_lane (
     .rst_n          (rst_n),
     .enable         (enable),
     .clock_on       (gate_enable),
+    .scan_en        (scan_en),
     .sample_valid   (sample_valid),
     .sample_iq      (sample_data[23:0]),
     .payload_active (busy),
@@ -136,6 +137,9 @@ module isar_lane (
   // Frame processing on the gated clock
   isar_interpolator u_interp (
     .clk          (gated_clk),
+    .core_clk     (clk),
+    .clock_on     (gate_enable),
+    .scan_en      (scan_en),
     .rst_n        (rst_n),
     .restart      (restart),
     .window_valid (window_valid),
@@ -149,6 +153,9 @@ module isar_lane (
 
   isar_phase u_phase (
     .clk         (gated_clk),
+    .core_clk    (clk),
+    .clock_on    (gate_enable),
+    .scan_en     (scan_en),
     .rst_n       (rst_n),
     .restart     (restart),
     .in_valid    (iq_valid),
@@ -161,6 +168,9 @@ module isar_lane (
 
   isar_window_search u_search (
     .clk           (gated_clk),
+    .core_clk      (clk),
+    .clock_on      (gate_enable),
+    .scan_en       (scan_en),
     .rst_n         (rst_n),
     .restart       (restart),
     .payload_begin (payload_begin),
@@ -177,6 +187,9 @@ module isar_lane (
 
   isar_hyp_select u_select (
     .clk           (gated_clk),
+    .core_clk      (clk),
+    .clock_on      (gate_enable),
+    .scan_en       (scan_en),
     .rst_n         (rst_n),
     .restart       (restart),
     .payload_begin (payload_begin),

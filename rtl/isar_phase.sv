@@ -2,6 +2,9 @@
 
 module isar_phase (
   input  logic               clk,
+  input  logic               core_clk,
+  input  logic               clock_on,
+  input  logic               scan_en,
   input  logic               rst_n,
   input  logic               restart,
   input  logic               in_valid,
@@ -19,6 +22,8 @@ module isar_phase (
   localparam logic [12:0] ANGLE_BASE = 13'd5924;
 
   logic [STEPS+1:0]   stage_valid;
+  logic [STEPS+1:0]   stage_load;
+  logic [STEPS+1:0]   stage_clk;
   logic signed [13:0] x [STEPS-1];
   logic signed [13:0] y [STEPS-1];
   logic [STEPS-1:0]   turn [STEPS];
@@ -57,8 +62,20 @@ module isar_phase (
     end
   end
 
+  // Clock each stage only when the stage ahead of it holds a valid value
+  assign stage_load = {stage_valid[STEPS:0], in_valid};
+
+  for (genvar stage = 0; stage <= STEPS + 1; stage++) begin : g_gate
+    isar_clock_gate u_gate (
+      .clk         (core_clk),
+      .enable      (clock_on & stage_load[stage]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk[stage])
+    );
+  end
+
   // Fold the left half-plane onto the right one
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[0]) begin
     left[0] <= i_in < 0;
     if (i_in < 0) begin
       x[0] <= -i_in;
@@ -71,7 +88,7 @@ module isar_phase (
 
   // Rotate towards the x axis and keep each direction, 1 for a positive angle
   for (genvar step = 0; step < STEPS - 2; step++) begin : g_step
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk[step+1]) begin
       if (y[step] >= 0) begin
         x[step+1] <= x[step] + (y[step] >>> step);
         y[step+1] <= y[step] - (x[step] >>> step);
@@ -90,7 +107,7 @@ module isar_phase (
   // The last two steps need only the signs of y
   assign y_last = (y[STEPS-2] >= 0) ? y[STEPS-2] - (x[STEPS-2] >>> (STEPS - 2)) : y[STEPS-2] + (x[STEPS-2] >>> (STEPS - 2));
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[STEPS-1]) begin
     for (int past = 0; past < STEPS - 2; past++) begin
       turn[STEPS-1][past] <= turn[STEPS-2][past];
     end
@@ -115,16 +132,14 @@ module isar_phase (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[STEPS]) begin
     angle_high <= angle_sum;
     angle_low <= fine_sum;
   end
 
   // The phase holds for the whole slot
-  always_ff @(posedge clk) begin
-    if (stage_valid[STEPS]) begin
-      phase <= 10'((angle_high + {5'd0, angle_low}) >> 3);
-    end
+  always_ff @(posedge stage_clk[STEPS+1]) begin
+    phase <= 10'((angle_high + {5'd0, angle_low}) >> 3);
   end
 
   assign phase_early = stage_valid[STEPS];

@@ -4,6 +4,9 @@ module isar_phase_history #(
   parameter int TERMS = 6
 ) (
   input  logic                  clk,
+  input  logic                  core_clk,
+  input  logic                  clock_on,
+  input  logic                  scan_en,
   input  logic                  rst_n,
   input  logic                  write_early,
   input  logic [2:0]            write_hyp,
@@ -17,6 +20,7 @@ module isar_phase_history #(
   logic [9:0]            history_newest [8];
   logic [7:0]            history_older [8][TERMS-1];
   logic [7:0]            history_strobe;
+  logic [7:0]            row_clk;
   logic [9:0]            read_newest;
   logic [TERMS-2:0][7:0] read_older;
 
@@ -29,15 +33,20 @@ module isar_phase_history #(
     end
   end
 
-  // Shift the new phase in
-  always_ff @(posedge clk) begin
-    for (int hyp = 0; hyp < 8; hyp++) begin
-      if (history_strobe[hyp]) begin
-        history_newest[hyp] <= write_phase;
-        history_older[hyp][0] <= history_newest[hyp][7:0];
-        for (int term = 1; term < TERMS - 1; term++) begin
-          history_older[hyp][term] <= history_older[hyp][term-1];
-        end
+  // Shift the new phase in, each row on a clock of its own
+  for (genvar hyp = 0; hyp < 8; hyp++) begin : g_row
+    isar_clock_gate u_gate (
+      .clk         (core_clk),
+      .enable      (clock_on & history_strobe[hyp]),
+      .test_enable (scan_en),
+      .gated_clk   (row_clk[hyp])
+    );
+
+    always_ff @(posedge row_clk[hyp]) begin
+      history_newest[hyp] <= write_phase;
+      history_older[hyp][0] <= history_newest[hyp][7:0];
+      for (int term = 1; term < TERMS - 1; term++) begin
+        history_older[hyp][term] <= history_older[hyp][term-1];
       end
     end
   end

@@ -6,6 +6,7 @@ module isar_sample_buffer (
   input  logic        rst_n,
   input  logic        enable,
   input  logic        clock_on,
+  input  logic        scan_en,
   input  logic        sample_valid,
   input  logic [23:0] sample_iq,
   input  logic        payload_active,
@@ -124,13 +125,15 @@ module isar_sample_buffer (
   end
 
   isar_sram_512x32 u_sram (
-    .clk   (gated_clk),
-    .csb   (port_csb),
-    .web   (port_web),
-    .wmask (4'hF),
-    .addr  (port_addr),
-    .din   ({8'd0, port_data}),
-    .dout  (ram_dout)
+    .clk         (clk),
+    .clock_on    (clock_on),
+    .test_enable (scan_en),
+    .csb         (port_csb),
+    .web         (port_web),
+    .wmask       (4'hF),
+    .addr        (port_addr),
+    .din         ({8'd0, port_data}),
+    .dout        (ram_dout)
   );
 
   // Read return: data is captured straight from the pins

@@ -2,6 +2,9 @@
 
 module isar_window_search (
   input  logic        clk,
+  input  logic        core_clk,
+  input  logic        clock_on,
+  input  logic        scan_en,
   input  logic        rst_n,
   input  logic        restart,
   input  logic        payload_begin,
@@ -488,6 +491,9 @@ module isar_window_search (
     .TERMS (TERMS)
   ) u_history (
     .clk             (clk),
+    .core_clk        (core_clk),
+    .clock_on        (clock_on),
+    .scan_en         (scan_en),
     .rst_n           (rst_n),
     .write_early     (phase_early & ~restart),
     .write_hyp       (next_hyp),
