@@ -134,6 +134,8 @@ set place_routability [setting PLACE_ROUTABILITY 0]
 
 # Repair
 set max_fanout 20
+set reset_buffer sky130_fd_sc_hd__buf_16
+set reset_trunk_step 700.0
 set tie_cell sky130_fd_sc_hd__conb_1
 set setup_margin 0.0
 

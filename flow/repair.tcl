@@ -99,6 +99,150 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
 }
 puts "$scan_repeats repeaters on the scan port wires"
+
+# Build the core reset as a trunk with a buffer for each lane
+# Repair alone strung the release of the core reset through one chain of
+# about 34 buffers from the synchronizer at the east end to lane 0, 8.6 ns
+# at the slow corner. The trunk runs west from the synchronizer at its
+# height, and each lane's flops, and the rest together, hang on a buffer of
+# their own at their centre, whose net repair then fans out.
+set block [ord::get_db_block]
+# The net is the one behind the scan bypass multiplexer that follows the
+# synchronizer's second stage.
+proc bypass_output {net} {
+    foreach load [$net getITerms] {
+        if {[$load isOutputSignal]} continue
+        set master [[[$load getInst] getMaster] getName]
+        if {[string match *mux2* $master]} {
+            return [[$load getInst] findITerm X]
+        }
+        if {[string match *__buf_* $master]} {
+            set found [bypass_output [[[$load getInst] findITerm X] getNet]]
+            if {$found ne ""} {
+                return $found
+            }
+        }
+    }
+    return ""
+}
+set reset_net ""
+foreach inst [$block getInsts] {
+    if {[string match u_rst_core.second_n* [plain_name $inst]]} {
+        set reset_driver [bypass_output [[$inst findITerm Q] getNet]]
+        if {$reset_driver ne ""} {
+            set reset_net [$reset_driver getNet]
+        }
+    }
+}
+if {$reset_net eq ""} {
+    error "no scan bypass multiplexer behind u_rst_core.second_n"
+}
+
+# Take out the buffers that placement hung on the net
+proc buffered_loads {net} {
+    set buffers {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match *__buf_* [[$inst getMaster] getName]]} {
+            lassign [buffered_loads [[$inst findITerm X] getNet]] more_buffers more_loads
+            set buffers [concat $buffers [list $inst] $more_buffers]
+            set loads [concat $loads $more_loads]
+        } else {
+            lappend loads $iterm
+        }
+    }
+    list $buffers $loads
+}
+lassign [buffered_loads $reset_net] reset_buffers reset_loads
+foreach iterm $reset_loads {
+    $iterm disconnect
+}
+foreach inst $reset_buffers {
+    set net [[$inst findITerm X] getNet]
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+    }
+}
+puts "[llength $reset_buffers] buffers taken off the core reset, [llength $reset_loads] loads"
+
+# Group the loads by the lane column nearest to them
+# The demultiplexer's lane stages stand beside their lanes, so a load is
+# grouped by where it stands, not by its name.
+set lane_xs {}
+foreach iterm $reset_loads {
+    if {[regexp $lane_pattern [plain_name [$iterm getInst]] -> lane]} {
+        dict lappend lane_xs $lane [lindex [pin_place $iterm] 0]
+    }
+}
+set columns {}
+dict for {lane xs} $lane_xs {
+    dict set columns $lane [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+}
+set reset_groups {}
+foreach iterm $reset_loads {
+    set x [lindex [pin_place $iterm] 0]
+    set nearest ""
+    dict for {lane column} $columns {
+        if {$nearest eq "" || abs($x - $column) < $distance} {
+            set nearest $lane
+            set distance [expr {abs($x - $column)}]
+        }
+    }
+    dict lappend reset_groups lane_$nearest $iterm
+}
+lassign [pin_place $reset_driver] driver_x trunk_y
+set taps {}
+dict for {group iterms} $reset_groups {
+    set xs [lsort -integer [lmap iterm $iterms {lindex [pin_place $iterm] 0}]]
+    set ys [lsort -integer [lmap iterm $iterms {lindex [pin_place $iterm] 1}]]
+    set middle [expr {[llength $xs] / 2}]
+    set x [lindex $xs $middle]
+    set y [lindex $ys $middle]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $reset_buffer] reset_buffer_$group]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block reset_$group]
+    [$buffer findITerm X] connect $net
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    lappend taps [list $x $buffer]
+    puts [format "reset group %-7s %5d flops, buffer at (%.0f %.0f)" $group [llength $iterms] [microns $x] [microns $y]]
+}
+set trunk_net $reset_net
+set trunk_x $driver_x
+set trunk_nets [list $reset_net]
+set index 0
+foreach tap [lsort -integer -decreasing -index 0 $taps] {
+    lassign $tap x buffer
+    while {$trunk_x - $x > [dbu $reset_trunk_step]} {
+        set trunk_x [expr {$trunk_x - [dbu $reset_trunk_step]}]
+        set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $reset_buffer] reset_trunk_buffer_$index]
+        $repeater setLocation $trunk_x $trunk_y
+        $repeater setPlacementStatus PLACED
+        set net [odb::dbNet_create $block reset_trunk_$index]
+        [$repeater findITerm A] connect $trunk_net
+        [$repeater findITerm X] connect $net
+        $repeater setDoNotTouch 1
+        set trunk_net $net
+        lappend trunk_nets $net
+        incr index
+    }
+    [$buffer findITerm A] connect $trunk_net
+    $buffer setDoNotTouch 1
+}
+foreach net $trunk_nets {
+    $net setDoNotTouch 1
+}
+puts "reset trunk of $index buffers, [llength $taps] groups"
+adopt_loose_cells
+detailed_placement
+estimate_parasitics -placement
+
 set_max_fanout $max_fanout [current_design]
 repair_design
 

@@ -20,6 +20,8 @@ set leaf_cluster 8
 set sram_clock_reach 150.0
 set delay_buffer sky130_fd_sc_hd__clkbuf_2
 set delay_buffer_step 0.158
+set feed_reach 200.0
+set far_branch_reach 1400.0
 set trim_guard 0.08
 # The timer's estimate of a routed SRAM read net came out below its extracted
 # load, so the repair on routed wires keeps this margin on capacitance.
@@ -39,8 +41,13 @@ set skew_limit 0.7
 # On wires extracted with the maximum resistance and capacitance, the gates
 # were reached by 2.34 ns, and the leaf trees, which reach into the
 # selection strips of the south channels, took up to 2.45 ns.
-set gate_budget 2.40
+# With the bank gates the lane gates arrive about 0.1 ns later, and an inner
+# lane keeps delay buffers ahead of its gate, so the gate budget is 2.60 ns.
+set gate_budget 2.60
 set leaf_budget 2.50
+# A bank gate's feed carries the bank's share of the balance, up to about a
+# nanosecond at the inner lanes, ahead of the gate.
+set bank_gate_budget 3.50
 
 # Timing repair after the tree
 set hold_margin 0.05
@@ -58,7 +65,10 @@ set route_threads 8
 set route_seed 0
 set route_iterations 64
 set congestion_iterations 100
-set overflow_retry 20
+# An overflow of up to 60 tracks at the full reservation is routed again with
+# less of it. The gated netlist left 32 tracks in single gcells at the band
+# edge, where release 1.0 had left up to 20.
+set overflow_retry 60
 set extraction_rules $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
 set antenna_margin 30
 # The run-time cell LEF lets the router's check count as the antenna rules

@@ -48,8 +48,29 @@ proc register_sinks {net} {
     }
     return $sinks
 }
+# An SRAM group's only sink is the macro's clock pin.
+proc macro_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+            lappend sinks $iterm
+        } elseif {[string match *clkbuf* [[$inst getMaster] getName]]} {
+            set sinks [concat $sinks [macro_sinks [[$inst findITerm X] getNet]]]
+        }
+    }
+    return $sinks
+}
 proc group_mean {insts} {
-    set sinks [register_sinks [[[lindex $insts 0] findITerm X] getNet]]
+    set net [[[lindex $insts 0] findITerm X] getNet]
+    set sinks [register_sinks $net]
+    if {![llength $sinks]} {
+        set sinks [macro_sinks $net]
+    }
+    if {![llength $sinks]} {
+        error "delay buffer [[lindex $insts 0] getName] clocks nothing"
+    }
     set sum 0.0
     foreach iterm $sinks {
         set sum [expr {$sum + [get_property [sta_pin $iterm] arrival_max_rise]}]

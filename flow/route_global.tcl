@@ -60,7 +60,7 @@ proc overflow_count {log} {
 proc route_clean {label} {
     global layer_adjustments congestion_iterations reports overflow_retry
     set overflow 0
-    foreach scale {1.0 0.5 0.25} {
+    foreach scale {1.0 0.5 0.25 0.125 0.0} {
         foreach {layer share} $layer_adjustments {
             set_global_routing_layer_adjustment $layer [expr {$share * $scale}]
         }

@@ -71,7 +71,7 @@ if {![llength $registers]} {
     error "clk reaches no register"
 }
 if {![llength $gates]} {
-    error "no lane clock gate found"
+    error "no clock gate found"
 }
 
 set latest 0.0
@@ -86,20 +86,42 @@ foreach pin $registers {
 set mean [expr {$sum / [llength $registers]}]
 set skew [expr {$latest - $earliest}]
 
-# Measure each lane gate and the registers below it
+# Measure each gate and the registers or SRAM clock pin below it
+# A bank gate is reached later than a lane gate, since the feed ahead of it
+# carries the bank's share of the balance, so it has a budget of its own.
+proc gate_sinks {net} {
+    set sinks [tree_sinks $net]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+            lappend sinks $iterm
+        } elseif {![$iterm isOutputSignal] && [string match *clkbuf* [[[$iterm getInst] getMaster] getName]]} {
+            foreach pin [gate_sinks [[[$iterm getInst] findITerm X] getNet]] {
+                if {[[[$pin getInst] getMaster] isBlock]} {
+                    lappend sinks $pin
+                }
+            }
+        }
+    }
+    return $sinks
+}
 set failures 0
-puts [format "%-40s %10s %10s %8s" "lane gate" "to gate" "below" registers]
+puts [format "%-40s %10s %10s %8s" "clock gate" "to gate" "below" sinks]
 foreach gate $gates {
     set gate_name [plain_name $gate]
     set input [late_arrival [sta_pin [$gate findITerm CLK]]]
     set below 0.0
     set count 0
-    foreach iterm [tree_sinks [[$gate findITerm GCLK] getNet]] {
+    foreach iterm [gate_sinks [[$gate findITerm GCLK] getNet]] {
         set below [expr {max($below, [late_arrival [sta_pin $iterm]] - $input)}]
         incr count
     }
+    set budget [expr {[string match *.u_lane.u_gate.u_cell $gate_name] ? $gate_budget : $bank_gate_budget}]
     set flag ""
-    if {$input > $gate_budget} {
+    if {$count == 0} {
+        set flag " clocks nothing"
+        incr failures
+    }
+    if {$input > $budget} {
         set flag " over the gate budget"
         incr failures
     }
@@ -108,6 +130,12 @@ foreach gate $gates {
         incr failures
     }
     puts [format "%-40s %10.3f %10.3f %8d%s" $gate_name $input $below $count $flag]
+}
+
+# Name the latest and earliest registers
+set ranked [lsort -real -index 1 [lmap pin $registers {list [get_full_name $pin] [late_arrival $pin]}]]
+foreach entry [concat [lrange $ranked end-7 end] [lrange $ranked 0 3]] {
+    puts [format "  %-60s %.3f ns" {*}$entry]
 }
 
 # Hold the whole tree to its limits

@@ -269,6 +269,25 @@ proc add_register {name anchor} {
     if {$driver eq "" || ![string match *clkbuf* [$driver getName]]} {
         error "clock net [$clock getName] of [plain_name $anchor] has no leaf buffer"
     }
+    # The new registers belong to the register block, whose clock passes
+    # no gate. A gate up the anchor's tree would clock them only when some
+    # bank loads.
+    set net $clock
+    while {$net ne "NULL"} {
+        set upstream "NULL"
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set cell [[$iterm getInst] getMaster]
+            if {[string match *sdlclkp* [$cell getName]]} {
+                error "clock of [plain_name $anchor] passes the gate [plain_name [$iterm getInst]]"
+            }
+            set input [[$iterm getInst] findITerm A]
+            if {$input ne "NULL"} {
+                set upstream [$input getNet]
+            }
+        }
+        set net $upstream
+    }
     set inst [add_cell $master $name [place_of $anchor] [$anchor getRegion]]
     attach $inst CLK $clock
     attach $inst Q [add_net]
