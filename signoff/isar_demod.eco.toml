@@ -20,3 +20,17 @@ reason = """The ECO's six new registers, the three margin bits of HYP_CTRL and
 write data bit 6 through the AXI4-Lite skid buffer and into the core
 domain, join existing leaf nets of the tree. Its buffers and wires are
 unchanged."""
+
+# Clock gate check
+# The check watches every clock gate cell from inside, which the design's
+# own bench may not do, so it runs as a second bench of the same top: each
+# gated clock must run exactly when its enable was high, and the gates of a
+# lane that has had no sample since the core reset must stay closed.
+[[extra_bench]]
+top = "isar_demod_tb"
+files = ["build/eco/src/tb/isar_demod_tb.sv", "build/eco/src/tb/isar_gate_check.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+    "+test=workload", "+test=dqpsk", "+test=wrap", "+test=leak", "+test=resets",
+    "+test=lanes", "+test=ready", "+test=stall", "+test=mixed", "+test=counters", "+test=margin",
+]
