@@ -57,7 +57,7 @@
       "tests/cases"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 16,
+    "seconds": 18,
     "plusargs": [
       "+test=workload",
       "+test=dqpsk",

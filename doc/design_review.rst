@@ -5,7 +5,9 @@ The plan of Isar-Demod was reviewed before design work by reading it against
 the requirements: ordinary operation, limits and mode changes, and budgets. A
 second reading of the plan added DR14 to DR18, the first layout runs
 DR19 and DR20, a count of the model's decisions against the transmitted bits
-DR21, and a check of the start spacing behind a long payload DR22. Each row
+DR21, and a check of the start spacing behind a long payload DR22. The
+clock gating of release 1.1 was reviewed in the same way, against the
+requirements and the plan, and gave DR23 to DR30. Each row
 gives the failing case as found, its severity, the fix now in the
 specification, and the test or run that covers it. Bench runs are named
 by their plusargs in the testbench.
@@ -273,3 +275,80 @@ by their plusargs in the testbench.
        and the waiting payload decides exactly; the same pair 112 samples
        apart decides both. With the old lane sequencer the run fails on the
        missing packet.
+   * - DR23
+     - The three ``HYP_CTRL[6:4]`` flops of the hysteresis ECO could land
+       behind a bank gate. The clock buffer of lane 3's sample SRAM stands
+       beside the north centre channel, where the register block is, so a
+       new flop hung on the nearest leaf would load only in the 8 of 105
+       cycles in which that SRAM is selected, and never while lane 3 is
+       idle. A write of margin 5 would then read back 0, and the ECO
+       revision would behave as the base.
+     - serious
+     - A new flop takes the clock leaf of its neighbouring bit of
+       ``HYP_CTRL``, not the nearest one, and the ECO's edit script stops
+       with an error if the clock of that anchor passes any gate.
+     - ``make eco``: the edit script traces each anchor's clock to the
+       port; the ECO bench runs (``test=leak`` writes the margin and reads
+       it back) on the routed ECO netlist
+   * - DR24
+     - Read literally, the CORDIC bank of 422 flops put the 14
+       ``stage_valid`` bits behind their own stage gates. A valid bit then
+       could never fall, since its gate opens only while the stage ahead is
+       valid, and ``restart`` could not clear it. A copy of the RTL built
+       that way aborted every packet of ``test=workload``.
+     - minor
+     - The plan counts 408 flops and keeps the valid chain on the lane
+       clock, where its synchronous clear acts.
+     - every bench run; the gate check below
+   * - DR25
+     - "A bank gate replaces the bank's load condition" was false for the
+       interpolator window, where only the entry at ``write_entry`` loads. A
+       copy that loaded all eleven entries failed ``test=workload`` at its
+       first byte.
+     - minor
+     - The window has one gate per entry, whose enable is ``window_valid``
+       and the entry's decode, so each gate is again the whole load
+       condition.
+     - every bench run; the gate check below
+   * - DR26
+     - The plan counted 24 bank gates a lane and 144 new gates, where its
+       own table gave 25 and 150.
+     - minor
+     - Counts corrected. With one gate for each window entry the block has
+       216 gates, 36 in each lane.
+     - synthesis count of ``sdlclkp`` cells; the clock-tree stage log
+   * - DR27
+     - The stop rates and flop counts did not follow from the bank table
+       (1,072 flops a lane, not 5,100 in the block; the hypothesis SRAM is
+       stopped 83% of the time, not over 90%), the power arithmetic gave
+       164.5 mW where the plan said 160, and 4.1 uW a flop disagreed with
+       73.7 mW for 15,794 flops. The SRAMs appeared twice, by their views and
+       at 5 mW each, and only the first can fall.
+     - minor
+     - Figures recomputed. The plan states that the goal is judged on the
+       sign-off's ``power_mw``, which holds both SRAM terms.
+     - the sign-off power runs of the gated layout (``runs/power.rst``)
+   * - DR28
+     - The write FIFO was said to run on the ungated clock in one paragraph
+       and on the lane clock in another.
+     - minor
+     - It runs on the ungated clock, as the RTL has it.
+     - text only
+   * - DR29
+     - The clock budgets had no row for the bank gates or the SRAM gates,
+       although the clock check fails on any budget. With the delay buffers
+       after a bank gate, the bank path's second part came to about 2.45 ns
+       against 2.50 ns.
+     - minor
+     - The clock check reports every gate with its own budgets (to the
+       gate, and below it), and the SRAM clock pins with their arrival.
+     - ``make clock-report`` at ss, tt and ff
+   * - DR30
+     - The testbench reports BENCH PASS with no packets when its stimulus
+       files are missing, so a run that cannot read its input passes.
+     - minor
+     - None in this release, since the testbench is locked at release 1.0.
+       Only ``test=workload`` is held by a figure of its own (the sign-off's
+       ``bench_throughput_mbps`` goal fails without packets). The README
+       lists the weakness.
+     - sign-off goals (``bench_throughput_mbps``) for the workload run only

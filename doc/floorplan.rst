@@ -242,89 +242,119 @@ pin. From the centre, every group of registers gets a branch of two buffer
 stages and a root buffer of its own. All branches have the same number of
 stages, so that a short branch differs from a long one only in wire. The
 lanes stand in pairs about the centre, at 0.39 mm (lanes 2 and 3), 1.08 mm
-(1 and 4) and 1.78 mm (0 and 5). The figures below are those of the closed
-base layout (commit ``0d927c8``).
+(1 and 4) and 1.78 mm (0 and 5).
 
-========================================  =====================  ===============================
+Every lane has 36 clock gates (the design specification, section *Clock
+gating*): the lane gate, 33 bank gates and one gate for each SRAM. All are
+driven by the ungated clock.
+
+========================================  =====================  =====================================
 group                                     registers              entry
-========================================  =====================  ===============================
-lane N, below its clock gate              2,207 each             the gate's clock pin
-lane N, free-running                      228 to 279             the lane's root buffer
-demultiplexer, centre stage               46                     its root buffer
+========================================  =====================  =====================================
+lane N, below its lane gate               1,135 each             the lane gate's clock pin
+lane N, below a bank gate                 10 to 50               after the gate
+lane N, SRAM                              one ``clk0`` pin       after the gate, at the pin
+lane N, free-running                      228 to 281             the lane's root buffer
+demultiplexer, centre stage               45                     its root buffer
 packer and registers                      987                    its root buffer
 ``axil_clk``                              108                    its root buffer
-========================================  =====================  ===============================
+========================================  =====================  =====================================
+
+The lane gate stands in the band at its lane column, on the end of the
+lane's branch, beside the lane's root buffer, as in release 1.0. A bank gate
+whose registers lie within 200 um of the lane column stands in a block of
+rows beside the lane gate, on a feed buffer (``clkbuf_16``) of its own on
+the branch end, so that the 30 or so gate pins do not load the wire that
+clocks the lane gate. The other bank gates, and the SRAM gates, stand beside
+what they clock, in groups of gates within 200 um of each other, each group
+on a ``clkbuf_8`` feed. In the four inner lanes these feeds hang on a hub
+buffer on the branch end. Lanes 0 and 5 are the latest, and there the hub
+made the gates of the phase-history rows, which lie in the channel beside
+the hypothesis SRAM, half a nanosecond later than the lane gate's own
+registers. Their feeds therefore take a branch of their own from the centre,
+which ends among them. Every gate has its own leaf tree, and each SRAM's
+``clk0`` is the only load of its gate. The ``clk1`` pins of the unused port
+are tied low and are not on the tree.
 
 The demultiplexer's lane stages stand beside their lanes, across the die,
-and join their lanes' roots. Each lane's gate has its own leaf tree below
-it. The registers that belong to no group join the nearest root, and the
-register block's reset synchronizers stand with the register block. The
-``clk0`` pin of each SRAM hangs on the nearest leaf of its lane's gated
-tree, a pin more than 150 um from that leaf's driver gets a clock buffer of
-its own, and a leaf driver that takes an SRAM pin is a ``clkbuf_8``. The
-``clk1`` pins of the unused port are tied low and are not on the tree.
-``axil_clk`` has a trunk of its own 20 um above the core trunk, and its
-branch follows the branch of the register block, so that both clocks reach
-the register block through the same stages.
+and join their lanes' roots. The registers that belong to no group join the
+nearest root, and the register block's reset synchronizers stand with the
+register block. ``axil_clk`` has a trunk of its own 20 um above the core
+trunk, and its branch follows the branch of the register block, so that
+both clocks reach the register block through the same stages.
 
-Each lane also has 24 bank gates (the design specification, section
-*Clock gating*). They are driven, like the lane gate, from the end of the
-lane's branch, and stand in a cluster beside the lane gate in the band.
-Each bank gate has a leaf tree of its own and is a group of the balance.
-Because a bank gate's registers are few, its leaf tree is shallow and its
-group arrives early. Its delay buffers therefore go after the gate, ahead
-of its leaf tree, so that they toggle only in the cycles in which the bank
-loads. Each SRAM's ``clk0`` is the only load of its own gate. That gate's
-output gets a clock buffer beside the pin, and its group is balanced to the
-mean arrival of the registers of its lane rather than to the latest group,
-since the SRAM's read and write paths start and end at those registers. The
-lane gate's own leaf tree keeps about 1,300 registers, against 2,207 before
-the bank gates, so it is expected to remain the latest group and to set the
-insertion delay.
-
-The groups are balanced by delay buffers at their entries. In the clock
-tree stage, on estimated wires, each group gets buffers one at a time until
-its mean arrival at ss_100C_1v60 lies within about half a buffer delay of
-the latest group. The estimates and the extracted wires do not agree
+The groups are balanced by delay buffers. In the clock tree stage, on
+estimated wires, the latest mean arrival of any group at ss_100C_1v60 is
+the target. The feed of the gates beside each lane gate gets delay buffers
+first, until the latest of its groups meets the target, since most of a
+lane's bank groups are early by about the same time. Then each group gets
+buffers one at a time, in rounds for all groups together, until its mean
+arrival lies within about half a buffer delay of the target. A root group and
+a lane gate's group take them at their entry, a bank gate's group after the
+gate, ahead of its leaf tree, and an SRAM after its gate, at the pin, so that
+they toggle only in the cycles in which the bank loads. The SRAM pins do not
+set the target. The estimates and the extracted wires do not agree
 exactly, so the detailed route stage trims the balance once the design is
-routed. Its target is the latest mean arrival that any group reaches
-without its delay buffers, and a group that is later loses one buffer for
-every 0.158 ns. The changed clock nets are then routed again. In the closed
-base the target was 4.266 ns, and 11 buffers came out.
+routed. Its target is the latest mean arrival that any lane gate's group
+reaches without its delay buffers, and a group that is later loses one
+buffer for every 0.158 ns. The changed clock nets are then routed again.
+
+The core reset is built in the same way before placement repair. Its
+release left the synchronizer at the east end through one chain of about
+34 buffers to lane 0 in release 1.0 (8.6 ns at the slow corner, the worst
+recovery path of the block), and the gated netlist made that chain miss
+its recovery check. The flow now takes the buffers that placement put on
+the net, groups the asynchronous clears by the lane column nearest to them,
+gives each group a ``buf_16`` at its centre, and joins those buffers by a
+trunk of ``buf_16`` every 700 um along the band from the synchronizer.
+Repair then fans out each group's net. The recovery paths have several
+nanoseconds of slack.
+
+The figures below are those of the layout of release 1.1, measured by
+``make clock-report CLOCK_STAGE=final``.
 
 =====================================  ==============  =================
 part of the tree at ss_100C_1v60       budget          measured
 =====================================  ==============  =================
-east pin to a lane gate                2.40 ns         1.904 to 2.178 ns
-through the gate and its leaf tree     2.50 ns         2.056 to 2.443 ns
-insertion delay                        at most 4.5 ns  4.359 ns
-skew                                   at most 0.7 ns  0.345 ns
+east pin to a lane gate                2.60 ns         2.124 to 2.572 ns
+east pin to a bank gate                3.50 ns         2.561 to 3.338 ns
+through a gate and its leaf tree       2.50 ns         up to 2.327 ns
+SRAM clock pins                                        4.223 to 4.398 ns
+insertion delay                        at most 4.5 ns  4.450 ns
+skew                                   at most 0.7 ns  0.310 ns
 =====================================  ==============  =================
 
-The two part budgets add up to more than the insertion limit. The 4.0 mm from
-the east pin to an outer lane take about 2 ns at the slow corner, and a
-leaf tree of 2,207 registers across a lane column takes about 1.6 to 1.9 ns
-behind a gate of 0.4 to 0.5 ns. The delay buffers of a gated group sit ahead
-of its gate, so they move time from one part to the other. Each budget
-leaves room for that, and the insertion limit binds the sum.
+The part budgets add up to more than the insertion limit. The 4.0 mm from
+the east pin to an outer lane take about 2.1 ns at the slow corner, and a
+leaf tree of 1,135 registers across a lane column takes about 1.4 to 1.8 ns
+behind a gate of 0.4 to 0.6 ns. The delay buffers of a lane gate's group
+sit ahead of its gate, and those of the bank gates' feeds ahead of theirs,
+so they move time from one part to the other. Each budget leaves room for
+that, and the insertion limit binds the sum.
 
 =====  ==============  ===================
 lane   to the gate     gate and leaf tree
 =====  ==============  ===================
-0      2.040 ns        2.243 ns
-1      1.904 ns        2.255 ns
-2      2.142 ns        2.056 ns
-3      2.178 ns        2.085 ns
-4      1.916 ns        2.443 ns
-5      2.064 ns        2.241 ns
+0      2.490 ns        1.876 ns
+1      2.285 ns        1.980 ns
+2      2.417 ns        1.950 ns
+3      2.572 ns        1.837 ns
+4      2.317 ns        1.960 ns
+5      2.124 ns        2.327 ns
 =====  ==============  ===================
+
+The gate level costs the insertion delay 0.09 ns against release 1.0
+(4.359 ns). The lane gates are reached 0.05 to 0.1 ns later, since the
+centre now also drives the far branches of lanes 0 and 5, and the feeds
+load each branch end. The trim of the balance took back the rest.
 
 The clock check (``make clock-report``) measures the routed tree on
 extracted wires with the late derate of 1.05, each corner in a session of
 its own with that corner's cells and extraction rules (ss with the maximum,
 tt with the nominal, ff with the minimum). Like sign-off, it leaves the SRAM
 clock pins and the clock gates out of the insertion delay and skew, and it
-fails on any budget or limit that is missed. In the closed base the 15,794
-registers of ``clk`` see their clock between 4.014 and 4.359 ns at
-ss_100C_1v60, 4.198 ns on average. At tt_025C_1v80 the insertion delay is
-2.391 ns and at ff_n40C_1v95 1.562 ns, with skews of 0.200 and 0.124 ns.
+fails on any budget or limit that is missed. It names the latest and
+earliest registers. In the layout of release 1.1 the 15,794 registers of
+``clk`` see their clock between 4.140 and 4.450 ns at ss_100C_1v60,
+4.304 ns on average. At tt_025C_1v80 the insertion delay is 2.433 ns and at
+ff_n40C_1v95 1.605 ns, with skews of 0.173 and 0.119 ns.

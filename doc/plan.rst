@@ -684,8 +684,9 @@ bank                   registers                  gates  loads when (AND ``gate_
 sample SRAM            ``clk0`` of the 512x32     1      the port register selects it      8 of 105 cycles
                                                          (``port_csb`` low)
 hypothesis SRAM        ``clk0`` of the 256x32     1      ``port_csb`` low                  18 of 105 cycles
-interpolator window    11 x 24 sample entries     1      a ring word returns               4 of 105 cycles
-                                                         (``window_valid``)
+interpolator window    11 sample entries of 24    11     a ring word returns to the        4 of 105 cycles
+                       flops                             entry (``window_valid`` and the   (each entry 4 of
+                                                         ``write_entry`` decode)           1,155)
 CORDIC stages          14 stage registers of the  14     the stage ahead holds a valid     8 of 105 cycles
                        phase unit, 408 flops             value (``in_valid``,
                                                          ``stage_valid[k]``)
@@ -693,14 +694,11 @@ phase history          8 rows of 50 flops, one    8      the row's strobe       
                        per hypothesis                    (``history_strobe[h]``)
 =====================  =========================  =====  ===============================  =================
 
-A lane so has 26 gates: the lane gate and 25 bank gates, 156 in the block.
-The gate of a CORDIC stage, the phase output and a history row replaces the
-bank's load condition, so its registers load on every edge that they see.
-The window gate replaces only the ``window_valid`` term, and the entry
-selected by ``write_entry`` is still the only one that loads. Registers
-that other logic reads between loads (the phase output, the window entries,
-the history) hold their value while their gate is closed, as they did
-before. The CORDIC's ``stage_valid`` chain stays on the lane clock, since
+A lane so has 36 gates: the lane gate and 35 bank gates, 216 in the block.
+Each bank gate replaces its bank's load condition, so the registers behind
+it load on every edge that they see. Registers that other logic reads
+between loads (the phase output, the window entries, the history) hold
+their value while their gate is closed, as they did before. The CORDIC's ``stage_valid`` chain stays on the lane clock, since
 ``restart`` clears it synchronously and a valid bit behind its own stage
 gate could never fall. Registers with an asynchronous reset keep it, and a
 reset acts on them whether or not their clock runs. The bank registers
@@ -737,7 +735,7 @@ are stopped in all but 1 to 8 of 105 cycles. The sample SRAM clocks are
 stopped in 97 of 105 cycles and the hypothesis SRAM clocks in 87. Weighted
 by these rates, the estimate is 25.5 mW at the SRAMs, 25.3 mW at the
 flip-flops (6,162 flop cycles at 4.1 uW) and 14.2 mW in the leaves of the
-clock tree, less about 2 mW for the 150 new gates and the delay buffers that
+clock tree, less about 2 mW for the 210 new gates and the delay buffers that
 balance them, about 155 mW in all. The remaining lane registers that load on
 a valid (the window search's sort and scan stages and the interpolator's tap
 stages) and the write FIFO on the ungated clock are left as they are. They

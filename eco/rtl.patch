@@ -62,10 +62,10 @@ index b239c61..deba7e8 100644
      .lane_hypothesis   (hypothesis),
      .lane_ref_phase    (ref_phase),
 diff --git a/rtl/isar_hyp_select.sv b/rtl/isar_hyp_select.sv
-index 92a2186..60083c6 100644
+index 9a43b28..6958a2c 100644
 --- a/rtl/isar_hyp_select.sv
 +++ b/rtl/isar_hyp_select.sv
-@@ -6,6 +6,7 @@ module isar_hyp_select (
+@@ -9,6 +9,7 @@ module isar_hyp_select (
    input  logic        restart,
    input  logic        payload_begin,
    input  logic [2:0]  leak,
@@ -73,7 +73,7 @@ index 92a2186..60083c6 100644
    input  logic        slot_start,
    input  logic [2:0]  slot_hyp,
    input  logic        result_valid,
-@@ -218,11 +219,12 @@ module isar_hyp_select (
+@@ -221,11 +222,12 @@ module isar_hyp_select (
      end
    end
  
@@ -92,7 +92,7 @@ index 92a2186..60083c6 100644
    assign steering = many_frames | (frame_index >= 5'd6);
  
 diff --git a/rtl/isar_lane.sv b/rtl/isar_lane.sv
-index 04773d2..e615cce 100644
+index 38e419c..0ae464b 100644
 --- a/rtl/isar_lane.sv
 +++ b/rtl/isar_lane.sv
 @@ -6,6 +6,7 @@ module isar_lane (
@@ -103,7 +103,7 @@ index 04773d2..e615cce 100644
    input  logic        sample_valid,
    input  logic [31:0] sample_data,
    output logic        drop,
-@@ -181,6 +182,7 @@ module isar_lane (
+@@ -194,6 +195,7 @@ module isar_lane (
      .restart       (restart),
      .payload_begin (payload_begin),
      .leak          (leak),
