@@ -16,17 +16,14 @@ proc place_cell {master name x y} {
 
 # Chain clock buffers through the given points
 # Returns the nets in order, the input net first.
-proc buffer_chain {input points prefix {master ""}} {
+proc buffer_chain {input points prefix} {
     global trunk_buffer
-    if {$master eq ""} {
-        set master $trunk_buffer
-    }
     set block [ord::get_db_block]
     set nets [list $input]
     set index 0
     foreach point $points {
         lassign $point x y
-        set inst [place_cell $master ${prefix}_buffer_$index $x $y]
+        set inst [place_cell $trunk_buffer ${prefix}_buffer_$index $x $y]
         set net [odb::dbNet_create $block ${prefix}_$index]
         $net setSigType CLOCK
         [$inst findITerm A] connect [lindex $nets end]
@@ -335,11 +332,11 @@ foreach group [array names root_place] {
 set branch_stages [expr {1 + int(ceil($longest / $branch_step))}]
 puts [format "branches of %d stages, the longest %.0f um" $branch_stages $longest]
 
-proc build_branch {from x y name {master ""}} {
+proc build_branch {from x y name} {
     global centre_x band_y branch_stages
     set points [concat [list [list $centre_x $band_y]] \
         [lrange [points_between $centre_x $band_y $x $y [expr {$branch_stages - 1}]] 0 end-1]]
-    buffer_chain $from $points $name $master
+    buffer_chain $from $points $name
 }
 
 set trunk_nets_all [lrange $trunk_nets 1 end]
