@@ -35,3 +35,15 @@ release-base,71758,release run of the base (signoff --release at commit 8768820;
 release-eco,71481,release run of the ECO revision (signoff --release at commit 6f5d5e8; layout of 0d927c8): SIGNOFF PASS,0.220,0.000,0.060,0,0,4.822,881030,release-1.0.rst
 release2-base,71758,release run of the base with the stronger bench (signoff --release at commit e1fa936; layout of 0d927c8): SIGNOFF PASS,0.222,0.000,0.059,0,0,4.822,878970,release-1.0.rst
 release2-eco,71481,release run of the ECO revision with the stronger bench (signoff --release at commit e1fa936; layout of 0d927c8): SIGNOFF PASS,0.220,0.000,0.060,0,0,4.822,881030,release-1.0.rst
+gating-01,69006,global route (bank gates in one block on the lane branch end; clock tree setup +0.178 ns): stopped at 2 tracks of overflow at a quarter of the reservation,0.178,0.000,0.050,2,,4.822,,power.rst
+gating-02,69006,final (global route closed without reservation): reset recovery -0.520 ns; insertion 4.557 ns at the window bank,-0.520,-11.632,0.060,0,0,4.822,,power.rst
+gating-03,69006,final (reset trunk; 52 late bank gates moved to the branch end): insertion 4.644 ns,-0.148,-0.177,0.062,0,0,4.822,,power.rst
+gating-04,69006,clock tree (gates at their registers on a feed tree): lane 5 at 5.367 ns estimated; dropped,,,,,,4.822,,power.rst
+gating-05,67642,clock tree (a gate for each window entry): target 4.440 ns estimated at the history rows,-0.029,0.000,0.054,,,4.822,,power.rst
+gating-06,67642,clock tree (far gates beside their registers; feeds on the block feed): target 4.466 ns estimated,0.015,0.000,0.053,,,4.822,,power.rst
+gating-07,67642,clock tree (far feeds on the branch end): lane 5 gate group 4.498 ns estimated,0.005,0.000,0.057,,,4.822,,power.rst
+gating-08,67642,clock tree (far feeds on a hub buffer): target 4.387 ns estimated,0.027,0.000,0.053,,,4.822,,power.rst
+gating-09,67642,clock tree (root buffers below the bank gates taken out): target 4.688 ns estimated,-0.835,-17.308,0.050,,,4.822,,power.rst
+gating-10,67642,final (far branches from the centre for every lane): insertion 4.502 ns; reset recovery -0.604 ns in the rest group,-0.604,-6.012,0.045,0,0,4.822,,power.rst
+gating-11,67642,clock tree (far branches on clkbuf_8): target 4.811 ns estimated,0.149,0.000,0.051,,,4.822,,power.rst
+gating-12,67642,final (far branches for lanes 0 and 5 only; reset grouped by lane column): insertion 4.450 ns; 152.37 mW,0.183,0.000,0.056,0,0,4.822,,power.rst
