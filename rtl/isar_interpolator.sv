@@ -19,7 +19,7 @@ module isar_interpolator (
   localparam int WINDOW = 11;
   localparam logic [3:0] LAST_ENTRY = 4'(WINDOW - 1);
 
-  logic [23:0]        window [WINDOW];
+  logic [WINDOW-1:0][23:0] window;
   logic [WINDOW-1:0]  entry_clk;
   logic [3:0]         write_entry;
   logic [3:0]         frame_entry;
@@ -96,9 +96,15 @@ module isar_interpolator (
       .gated_clk   (entry_clk[entry])
     );
 
+    // Keep each entry a register of its own, since entries on clocks of
+    // their own would otherwise read as one memory with eleven write ports.
+    logic [23:0] sample;
+
     always_ff @(posedge entry_clk[entry]) begin
-      window[entry] <= window_iq;
+      sample <= window_iq;
     end
+
+    assign window[entry] = sample;
   end
 
   // Step through the eight taps of a slot

@@ -75,46 +75,72 @@ module isar_phase (
   end
 
   // Fold the left half-plane onto the right one
+  // Each stage keeps registers of its own, since stages on clocks of their
+  // own would otherwise read as memories with a write port for each stage.
+  logic signed [13:0] x_first;
+  logic signed [13:0] y_first;
+  logic               left_first;
+
   always_ff @(posedge stage_clk[0]) begin
-    left[0] <= i_in < 0;
+    left_first <= i_in < 0;
     if (i_in < 0) begin
-      x[0] <= -i_in;
-      y[0] <= -q_in;
+      x_first <= -i_in;
+      y_first <= -q_in;
     end else begin
-      x[0] <= i_in;
-      y[0] <= q_in;
+      x_first <= i_in;
+      y_first <= q_in;
     end
   end
 
+  assign x[0] = x_first;
+  assign y[0] = y_first;
+  assign left[0] = left_first;
+
   // Rotate towards the x axis and keep each direction, 1 for a positive angle
   for (genvar step = 0; step < STEPS - 2; step++) begin : g_step
+    logic signed [13:0] x_next;
+    logic signed [13:0] y_next;
+    logic [step:0]      turn_next;
+    logic               left_next;
+
     always_ff @(posedge stage_clk[step+1]) begin
       if (y[step] >= 0) begin
-        x[step+1] <= x[step] + (y[step] >>> step);
-        y[step+1] <= y[step] - (x[step] >>> step);
+        x_next <= x[step] + (y[step] >>> step);
+        y_next <= y[step] - (x[step] >>> step);
       end else begin
-        x[step+1] <= x[step] - (y[step] >>> step);
-        y[step+1] <= y[step] + (x[step] >>> step);
+        x_next <= x[step] - (y[step] >>> step);
+        y_next <= y[step] + (x[step] >>> step);
       end
       for (int past = 0; past < step; past++) begin
-        turn[step+1][past] <= turn[step][past];
+        turn_next[past] <= turn[step][past];
       end
-      turn[step+1][step] <= y[step] >= 0;
-      left[step+1] <= left[step];
+      turn_next[step] <= y[step] >= 0;
+      left_next <= left[step];
     end
+
+    assign x[step+1] = x_next;
+    assign y[step+1] = y_next;
+    assign turn[step+1] = STEPS'(turn_next);
+    assign left[step+1] = left_next;
   end
 
   // The last two steps need only the signs of y
   assign y_last = (y[STEPS-2] >= 0) ? y[STEPS-2] - (x[STEPS-2] >>> (STEPS - 2)) : y[STEPS-2] + (x[STEPS-2] >>> (STEPS - 2));
 
+  logic [STEPS-1:0] turn_last;
+  logic             left_last;
+
   always_ff @(posedge stage_clk[STEPS-1]) begin
     for (int past = 0; past < STEPS - 2; past++) begin
-      turn[STEPS-1][past] <= turn[STEPS-2][past];
+      turn_last[past] <= turn[STEPS-2][past];
     end
-    turn[STEPS-1][STEPS-2] <= y[STEPS-2] >= 0;
-    turn[STEPS-1][STEPS-1] <= y_last >= 0;
-    left[STEPS-1] <= left[STEPS-2];
+    turn_last[STEPS-2] <= y[STEPS-2] >= 0;
+    turn_last[STEPS-1] <= y_last >= 0;
+    left_last <= left[STEPS-2];
   end
+
+  assign turn[STEPS-1] = turn_last;
+  assign left[STEPS-1] = left_last;
 
   // Angle from the directions: half of z + 8, in two sums
   always_comb begin

@@ -17,8 +17,8 @@ module isar_phase_history #(
 
   // The older terms reach the decision only through a residual modulo Q, at most 256, so
   // of their phases 8 bits are kept.
-  logic [9:0]            history_newest [8];
-  logic [7:0]            history_older [8][TERMS-1];
+  logic [7:0][9:0]       history_newest;
+  logic [7:0][TERMS-2:0][7:0] history_older;
   logic [7:0]            history_strobe;
   logic [7:0]            row_clk;
   logic [9:0]            read_newest;
@@ -42,13 +42,21 @@ module isar_phase_history #(
       .gated_clk   (row_clk[hyp])
     );
 
+    // Keep each row registers of its own, since rows on clocks of their
+    // own would otherwise read as one memory with eight write ports.
+    logic [9:0]            newest;
+    logic [TERMS-2:0][7:0] older;
+
     always_ff @(posedge row_clk[hyp]) begin
-      history_newest[hyp] <= write_phase;
-      history_older[hyp][0] <= history_newest[hyp][7:0];
+      newest <= write_phase;
+      older[0] <= newest[7:0];
       for (int term = 1; term < TERMS - 1; term++) begin
-        history_older[hyp][term] <= history_older[hyp][term-1];
+        older[term] <= older[term-1];
       end
     end
+
+    assign history_newest[hyp] = newest;
+    assign history_older[hyp] = older;
   end
 
   // Select the written hypothesis, before the update
