@@ -31,3 +31,10 @@ endef
 # Clock tree: the builder's own slew bound for its buffers, without which
 # insertion delay at ss came out 0.4 ns longer
 export CTS_EXTRA_ARGS ?= -max_slew 0.22
+
+# Proof that a mutant changes no output: $(1) module, $(2) patch, $(3) work folder, $(4) RTL
+MUTANT_BUDGET ?= 900
+
+define prove_mutant
+	PROVE_THREADS=$(EQUIVALENCE_THREADS) PROVE_BUDGET=$(MUTANT_BUDGET) tools/prove_mutant.sh $(1) $(2) $(3) $(4)
+endef
