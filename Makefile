@@ -20,7 +20,8 @@ export FLOW_NETLIST := $(NETLIST)
 export FLOW_CELL_AREA
 
 .PHONY: all synth floorplan pdn place placed flow netlist timing picture check check-selftest early flow-reports \
-	check-flow check-flow-selftest equivalence gds ci ci-signoff signoff clean reset-x reset-x-netlist FORCE
+	check-flow check-flow-selftest equivalence gds ci ci-signoff signoff clean reset-x reset-x-netlist \
+	survivors survivors-selftest FORCE
 all: placed timing check
 
 # Rebuild a stage only when the content of its inputs changes. Each stage
@@ -219,6 +220,40 @@ reset-x:
 
 reset-x-netlist: $(NETLIST)
 	RESET_X_OUT=$(RESET_X_DIR) tools/run_reset_x.sh netlist $(NETLIST)
+
+# Surviving mutants of the sign-off, as number:module
+# Each patch in tests/cases/mutants must be proved to change no output at
+# the ports of its module. The module is the lane where the unit's own ports
+# let the mutant show, and the block where the lane's do.
+SURVIVORS := 25:isar_lane 95:isar_demod 99:isar_lane 101:isar_lane 102:isar_lane
+SURVIVORS_DIR := build/survivors
+
+survivors:
+	@failed=""; \
+	for survivor in $(SURVIVORS); do \
+		number=$${survivor%%:*}; module=$${survivor#*:}; \
+		start=$$(date +%s); \
+		echo "== mutant $$number at the ports of $$module"; \
+		$(call prove_mutant,$$module,tests/cases/mutants/$$number.patch,$(SURVIVORS_DIR)/$$number,$(RTL_FILES)) \
+			|| failed="$$failed $$number"; \
+		echo "== mutant $$number took $$(( $$(date +%s) - start )) s"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "mutants not proved:$$failed"; exit 1; fi; \
+	echo "every surviving mutant is proved to change no output"
+
+# The proof must find the difference of each control mutant
+survivors-selftest:
+	@wrong=""; \
+	for survivor in $(SURVIVORS); do \
+		number=$${survivor%%:*}; module=$${survivor#*:}; \
+		echo "== control of mutant $$number at the ports of $$module, which must differ"; \
+		status=0; \
+		$(call prove_mutant,$$module,tests/cases/mutants/$$number.control.patch,$(SURVIVORS_DIR)/$$number.control,$(RTL_FILES)) \
+			|| status=$$?; \
+		[ $$status -eq 1 ] || wrong="$$wrong $$number"; \
+	done; \
+	if [ -n "$$wrong" ]; then echo "controls not found to differ:$$wrong"; exit 1; fi; \
+	echo "every control differs"
 
 # Constraints and taps before routing
 SIGNOFF_JOBS ?= 4
