@@ -62,8 +62,8 @@ index 3e77f82..c4d041e 100644
 +      "build/eco/src/tests/cases"
      ],
      "timescale": "1ns/1ps",
--    "seconds": 16,
-+    "seconds": 17,
+-    "seconds": 18,
++    "seconds": 20,
      "plusargs": [
 -      "+test=workload",
 -      "+test=dqpsk",

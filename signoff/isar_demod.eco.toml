@@ -31,6 +31,15 @@ top = "isar_demod_tb"
 files = ["build/eco/src/tb/isar_demod_tb.sv", "build/eco/src/tb/isar_gate_check.sv"]
 timescale = "1ns/1ps"
 plusargs = [
-    "+test=workload", "+test=dqpsk", "+test=wrap", "+test=leak", "+test=resets",
-    "+test=lanes", "+test=ready", "+test=stall", "+test=mixed", "+test=counters", "+test=margin",
+    "+test=workload +cases=build/eco/src/tests/cases",
+    "+test=dqpsk +cases=build/eco/src/tests/cases",
+    "+test=wrap +cases=build/eco/src/tests/cases",
+    "+test=leak +cases=build/eco/src/tests/cases",
+    "+test=resets +cases=build/eco/src/tests/cases",
+    "+test=lanes +cases=build/eco/src/tests/cases",
+    "+test=ready +cases=build/eco/src/tests/cases",
+    "+test=stall +cases=build/eco/src/tests/cases",
+    "+test=mixed +cases=build/eco/src/tests/cases",
+    "+test=counters +cases=build/eco/src/tests/cases",
+    "+test=margin +cases=build/eco/src/tests/cases",
 ]
