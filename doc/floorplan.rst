@@ -316,12 +316,12 @@ The figures below are those of the layout of release 1.1, measured by
 =====================================  ==============  =================
 part of the tree at ss_100C_1v60       budget          measured
 =====================================  ==============  =================
-east pin to a lane gate                2.60 ns         2.124 to 2.572 ns
-east pin to a bank gate                3.50 ns         2.561 to 3.338 ns
-through a gate and its leaf tree       2.50 ns         up to 2.327 ns
-SRAM clock pins                                        4.223 to 4.398 ns
-insertion delay                        at most 4.5 ns  4.450 ns
-skew                                   at most 0.7 ns  0.310 ns
+east pin to a lane gate                2.60 ns         1.953 to 2.374 ns
+east pin to a bank gate                3.50 ns         2.612 to 3.252 ns
+through a gate and its leaf tree       2.50 ns         up to 2.207 ns
+SRAM clock pins                                        4.118 to 4.255 ns
+insertion delay                        at most 4.5 ns  4.303 ns
+skew                                   at most 0.7 ns  0.336 ns
 =====================================  ==============  =================
 
 The part budgets add up to more than the insertion limit. The 4.0 mm from
@@ -335,18 +335,18 @@ that, and the insertion limit binds the sum.
 =====  ==============  ===================
 lane   to the gate     gate and leaf tree
 =====  ==============  ===================
-0      2.490 ns        1.876 ns
-1      2.285 ns        1.980 ns
-2      2.417 ns        1.950 ns
-3      2.572 ns        1.837 ns
-4      2.317 ns        1.960 ns
-5      2.124 ns        2.327 ns
+0      2.138 ns        2.148 ns
+1      1.953 ns        2.177 ns
+2      2.370 ns        1.914 ns
+3      2.374 ns        1.827 ns
+4      1.958 ns        2.207 ns
+5      2.110 ns        2.106 ns
 =====  ==============  ===================
 
-The gate level costs the insertion delay 0.09 ns against release 1.0
-(4.359 ns). The lane gates are reached 0.05 to 0.1 ns later, since the
-centre now also drives the far branches of lanes 0 and 5, and the feeds
-load each branch end. The trim of the balance took back the rest.
+The lane gates are reached about 0.05 ns later than in release 1.0, since
+the centre now also drives the far branches of lanes 0 and 5 and the feeds
+load each branch end. The lane gates' own leaf trees are smaller, and the
+insertion delay came out 0.056 ns below release 1.0's 4.359 ns.
 
 The clock check (``make clock-report``) measures the routed tree on
 extracted wires with the late derate of 1.05, each corner in a session of
@@ -355,6 +355,6 @@ tt with the nominal, ff with the minimum). Like sign-off, it leaves the SRAM
 clock pins and the clock gates out of the insertion delay and skew, and it
 fails on any budget or limit that is missed. It names the latest and
 earliest registers. In the layout of release 1.1 the 15,794 registers of
-``clk`` see their clock between 4.140 and 4.450 ns at ss_100C_1v60,
-4.304 ns on average. At tt_025C_1v80 the insertion delay is 2.433 ns and at
-ff_n40C_1v95 1.605 ns, with skews of 0.173 and 0.119 ns.
+``clk`` see their clock between 3.966 and 4.303 ns at ss_100C_1v60,
+4.167 ns on average. At tt_025C_1v80 the insertion delay is 2.357 ns and at
+ff_n40C_1v95 1.539 ns, with skews of 0.187 and 0.119 ns.

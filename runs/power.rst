@@ -70,7 +70,7 @@ Each fix with its gain, read from the same tables: the SRAM gates saved
 window entry gates 6.1 mW in the interpolator and the history row gates
 9.5 mW in the window search (their flops and gates). The clock tree lost
 10.8 mW, most of it in the leaves below the stopped banks, although the
-balance added about 1,000 delay buffers, nearly all of them after a gate.
+balance added 265 delay buffers, nearly all of them after a gate.
 
 What it cost
 ------------
@@ -78,17 +78,17 @@ What it cost
 ==============================  ==============  ==============
 figure                          release 1.0     release 1.1
 ==============================  ==============  ==============
-synthesized cells               71,758          67,642
+synthesized cells               71,758          67,297
 clock gates                     6               216
-setup slack, flow at ss         +0.222 ns       +0.183 ns
-insertion delay at ss           4.359 ns        4.450 ns
-skew at ss                      0.345 ns        0.310 ns
-worst reset recovery slack      +0.64 ns        several ns
+clock delay buffers             52              317
+insertion delay at ss           4.359 ns        4.303 ns
+skew at ss                      0.345 ns        0.336 ns
+worst reset recovery slack      +0.64 ns        +2.08 ns
 ==============================  ==============  ==============
 
 The gated netlist has fewer cells, since a gate takes the place of the load
-multiplexers of its bank. The gate level cost 0.09 ns of insertion delay,
-and the limit of 4.5 ns is 50 ps away.
+multiplexers of its bank. The lane gates' leaf trees are smaller, which paid
+for the gate level, and the insertion delay came out below release 1.0's.
 
 Layouts that decided
 --------------------
@@ -110,6 +110,10 @@ The tree took twelve layouts (``runs.csv``, rows ``gating-01`` to
   gate made them later still.
 - A far branch of their own from the centre, for lanes 0 and 5 only, gave
   insertion 4.450 ns and skew 0.310 ns, and was kept.
+- The RTL check of the sign-off then read the gated stage, entry and row
+  arrays as memories with a write port for each clock. With each of them
+  in registers of its own (``gating-13``) the same flow gave insertion
+  4.303 ns and skew 0.336 ns.
 
 Not done
 --------
