@@ -42,34 +42,38 @@ Results
 ===========================  =============  =============  ==========
 part (mW)                    release 1.0    release 1.1    change
 ===========================  =============  =============  ==========
-flip-flops                   73.71          46.29          -27.42
-clock buffers                38.16          27.40          -10.76
+flip-flops                   73.71          46.27          -27.44
+clock buffers                38.16          28.23          -9.93
 clock gates                  0.08           0.81           +0.73
-other logic                  16.70          14.57          -2.13
-SRAMs, by their views        28.84          3.31           -25.53
+other logic                  16.70          14.05          -2.65
+SRAMs, by their views        28.84          3.30           -25.54
 SRAMs, 5 mW each             60.00          60.00
-``power_mw``                 217.49         152.37         -65.12
+``power_mw``                 217.49         152.66         -64.83
 ===========================  =============  =============  ==========
 
 =====================  ===========  ===========
 unit (six lanes, mW)   release 1.0  release 1.1
 =====================  ===========  ===========
-clock tree, repair     40.32        29.36
-window search          34.73        25.22
-sample buffer          22.31        6.70
-hypothesis selection   19.69        9.75
-phase unit             15.49        2.48
-interpolator           15.40        9.28
+clock tree, repair     40.32        29.95
+window search          34.73        25.07
+sample buffer          22.31        6.71
+hypothesis selection   19.69        9.78
+phase unit             15.49        2.46
+interpolator           15.40        9.14
 lane sequencer         3.86         3.86
 packer, registers,     5.48         5.48
 demultiplexer
 =====================  ===========  ===========
 
+Release 1.1's figures are those of the sign-off run of the layout of
+commit ``c5a6723`` in the working tree (power 152.66 mW), which the clean
+checkout of the release rebuilt exactly.
+
 Each fix with its gain, read from the same tables: the SRAM gates saved
 25.5 mW at the SRAMs, the CORDIC stage gates 13.0 mW in the phase unit, the
-window entry gates 6.1 mW in the interpolator and the history row gates
-9.5 mW in the window search (their flops and gates). The clock tree lost
-10.8 mW, most of it in the leaves below the stopped banks, although the
+window entry gates 6.3 mW in the interpolator and the history row gates
+9.7 mW in the window search (their flops and gates). The clock tree lost
+10.4 mW, most of it in the leaves below the stopped banks, although the
 balance added 265 delay buffers, nearly all of them after a gate.
 
 What it cost
@@ -121,4 +125,4 @@ Not done
 The remaining lane banks that load on a valid (the window search's sort and
 scan stages, the interpolator's tap stages) and the write FIFO still run on
 their lane or ungated clock, about 1,500 flops. With the goal met by
-32.6 mW, they were left as they are.
+32.3 mW, they were left as they are.
