@@ -19,7 +19,7 @@ clock-report: $(FLOW_DIR)/$(CLOCK_STAGE).odb
 	for corner in $(CLOCK_CORNERS); do \
 		CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_CORNER=$$corner \
 			$(call layout,scripts/clock_report.tcl,$(FLOW_DIR)/clock_report_$$corner.log) || exit 1; \
-		grep -A20 "^checking\|^lane gate" $(FLOW_DIR)/clock_report_$$corner.log | grep -v "^wires"; \
+		grep -A20 "^checking\|^clock gate" $(FLOW_DIR)/clock_report_$$corner.log | grep -v "^wires"; \
 	done
 
 clock-report-selftest: $(FLOW_DIR)/detail_place.odb
