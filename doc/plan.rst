@@ -774,9 +774,15 @@ other                  block              685     14
 total                                     72,163  15,902
 =====================  =====  ==========  ======  ==========
 
-The closed layouts are synthesized from the same RTL with ``and2_0``
-barred, which gives 71,758 cells (``runs/drc_npc2.rst``). The largest
-change is in the hypothesis selection, 10,326 cells against 10,662.
+The closed layouts of release 1.0 are synthesized from the same RTL with
+``and2_0`` barred, which gives 71,758 cells (``runs/drc_npc2.rst``). The
+largest change is in the hypothesis selection, 10,326 cells against 10,662.
+
+Release 1.1 adds the bank gates of *Clock gating*. Its netlist has 67,297
+cells with the same 15,902 flip-flops and 216 clock gates. The
+interpolator (9,498 cells) and the window search (25,236) lost the load
+multiplexers of the window entries and the history rows, and the phase
+unit (9,876) gained its 14 stage gates. The outline did not change.
 
 A lane takes 11,086 cells, and the six lanes hold 92% of the block. The
 window search alone is 38%. The requirements estimated about 90,000 cells
