@@ -1,29 +1,29 @@
 name,figure,value
 isar_demod-base,bench_throughput_mbps,18.0015
-isar_demod-base,cell_area_um2,878965
+isar_demod-base,cell_area_um2,870669
 isar_demod-base,core_area_um2,4.709e+06
 isar_demod-base,die_area_um2,4.82242e+06
 isar_demod-base,excepted_endpoints,4954
 isar_demod-base,exceptions,12
-isar_demod-base,hold_slack_ns,0.059183
+isar_demod-base,hold_slack_ns,0.041959
 isar_demod-base,max_delays_ns,68.569
 isar_demod-base,period_ns,9.523
-isar_demod-base,power_mw,217.485
-isar_demod-base,setup_slack_ns,0.222117
-isar_demod-base,synth_cells,71758
-isar_demod-base,timed_endpoints,68521
-isar_demod-base,wire_length_um,3.36791e+06
+isar_demod-base,power_mw,152.665
+isar_demod-base,setup_slack_ns,0.186015
+isar_demod-base,synth_cells,67297
+isar_demod-base,timed_endpoints,68941
+isar_demod-base,wire_length_um,3.3637e+06
 isar_demod-eco,bench_throughput_mbps,18.0015
-isar_demod-eco,cell_area_um2,881030
+isar_demod-eco,cell_area_um2,872721
 isar_demod-eco,core_area_um2,4.709e+06
 isar_demod-eco,die_area_um2,4.82242e+06
 isar_demod-eco,excepted_endpoints,4964
 isar_demod-eco,exceptions,12
-isar_demod-eco,hold_slack_ns,0.059657
+isar_demod-eco,hold_slack_ns,0.038483
 isar_demod-eco,max_delays_ns,68.569
 isar_demod-eco,period_ns,9.523
-isar_demod-eco,power_mw,217.543
-isar_demod-eco,setup_slack_ns,0.219786
-isar_demod-eco,synth_cells,71481
-isar_demod-eco,timed_endpoints,68545
-isar_demod-eco,wire_length_um,3.39947e+06
+isar_demod-eco,power_mw,152.715
+isar_demod-eco,setup_slack_ns,0.186015
+isar_demod-eco,synth_cells,69735
+isar_demod-eco,timed_endpoints,68965
+isar_demod-eco,wire_length_um,3.39517e+06
