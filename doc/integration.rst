@@ -9,8 +9,12 @@ revisions: the base, and the ECO revision, which adds hysteresis to the
 hypothesis selection on the base layout. Both have the same outline, pins
 and power grid, and the abstract of each release is binding.
 
-The figures below come from the closed base layout of commit ``0d927c8``
-and the ECO layout on it.
+The figures below come from the base layout of release 1.1 (commit
+``c5a6723``, rebuilt in a clean checkout of commit ``205eb9b``) and the ECO
+layout on it. Release 1.1 keeps release 1.0's outline, pins, power grid and
+interface, and its power at the sustained workload fell from 217.5 mW to
+152.7 mW, since the SRAM clocks and the register banks that load rarely now
+pass clock gates of their own. The timing figures below changed with it.
 
 Hand-off views
 --------------
@@ -174,6 +178,12 @@ from the west to the east edge, and the abstract gives its whole length and
 1.6 um at each end as the pin. Feed every strap at both ends from the chip
 grid. The block has no ring.
 
+At the sustained 8DPSK workload the block draws 152.7 mW at tt_025C_1v80,
+of which 60 mW is the specification's allowance of 5 mW for each SRAM. Fed
+at both ends of every strap, the static drop within the block is 1.66% on
+``VPWR`` and 1.51% on ``VGND``. Figures that rest on the SRAMs' views are
+estimates.
+
 Clocks
 ------
 
@@ -188,19 +198,21 @@ Each arrival is taken midway between the early and late derates (0.95 and
 1.05), as the port delays of the block constraints take it, and only
 flip-flops count, without the SRAM clock pins and the lane clock gates. The
 wires of each corner are those of its SPEF file. The figures of the ECO
-revision are at most 0.008 ns later.
+revision are within 0.01 ns of them.
 
 ============  ============  ============  =======================
 clock         corner        mean arrival  range at the registers
 ============  ============  ============  =======================
-``clk``       ss_100C_1v60  3.913 ns      3.745 to 4.080 ns
-``axil_clk``  ss_100C_1v60  3.769 ns      3.765 to 3.774 ns
-``clk``       ff_n40C_1v95  1.445 ns      1.383 to 1.499 ns
-``axil_clk``  ff_n40C_1v95  1.396 ns      1.394 to 1.398 ns
+``clk``       ss_100C_1v60  3.885 ns      3.714 to 4.046 ns
+``axil_clk``  ss_100C_1v60  3.885 ns      3.880 to 3.891 ns
+``clk``       ff_n40C_1v95  1.430 ns      1.373 to 1.489 ns
+``axil_clk``  ff_n40C_1v95  1.442 ns      1.439 to 1.444 ns
 ============  ============  ============  =======================
 
 With the late derate, ``clk`` reaches its 15,794 registers at ss_100C_1v60
-between 3.932 and 4.283 ns, with a mean of 4.109 ns and a skew of 0.351 ns.
+between 3.900 and 4.248 ns, with a mean of 4.079 ns and a skew of 0.348 ns.
+The 216 clock gates inside the block are balanced into these figures, so
+the top sees one clock pin for each clock, as in release 1.0.
 
 Timing models
 -------------
@@ -237,30 +249,33 @@ figure                corner        model less block
 ====================  ============  ==================================
 setup                 ss_100C_1v60  0.000 to +0.003 ns
 setup                 ff_n40C_1v95  0.000 to +0.001 ns
-hold                  ss_100C_1v60  -0.001 to +0.039 ns
-hold                  ff_n40C_1v95  -0.001 to +0.011 ns
-clock-to-output, max  ss_100C_1v60  -0.280 to -0.235 ns
-clock-to-output, min  ss_100C_1v60  +0.236 to +0.281 ns
-clock-to-output, max  ff_n40C_1v95  -0.101 to -0.085 ns
-clock-to-output, min  ff_n40C_1v95  +0.086 to +0.100 ns
+hold                  ss_100C_1v60  -0.001 to +0.034 ns
+hold                  ff_n40C_1v95  0.000 to +0.009 ns
+clock-to-output, max  ss_100C_1v60  -0.280 to -0.241 ns
+clock-to-output, min  ss_100C_1v60  +0.243 to +0.283 ns
+clock-to-output, max  ff_n40C_1v95  -0.100 to -0.087 ns
+clock-to-output, min  ff_n40C_1v95  +0.088 to +0.101 ns
 ====================  ============  ==================================
 
-With the derate on the instance, the clock-to-output arcs of the four
-outputs checked (``m_axis_dec_tvalid``, ``m_axis_dec_tdata[7]``,
-``s_axis_smp_tready`` and ``s_axil_rdata[0]``) come within 0.010 ns of the
-block's at ss_100C_1v60 and within 0.003 ns at ff_n40C_1v95. The hold arcs
-that read most above the block are those of ``s_axil_rready`` at both
-corners (+0.039 ns at ss_100C_1v60) and ``m_axis_dec_tready`` at
-ss_100C_1v60 (+0.026 ns), which are pessimistic.
-The ECO models give the same differences to 0.001 ns.
+On release 1.0's models, with the derate on the instance, the
+clock-to-output arcs of the four outputs checked (``m_axis_dec_tvalid``,
+``m_axis_dec_tdata[7]``, ``s_axis_smp_tready`` and ``s_axil_rdata[0]``)
+came within 0.010 ns of the block's at ss_100C_1v60 and within 0.003 ns at
+ff_n40C_1v95. That comparison was not repeated for release 1.1, whose arcs
+without the derate differ from the block's by the same amounts. The hold
+arcs that read most above the block are those of ``s_axil_rready``
+(+0.034 ns at ss_100C_1v60) and ``m_axis_dec_tready`` at ss_100C_1v60
+(+0.026 ns), which are pessimistic.
 
 The resets have setup arcs only. They time the release at the
 synchronizers against the clock pin, with the clock tree delay in them
-(-3.69 ns from ``rst_n`` to ``clk`` at ss_100C_1v60). The block constraints
+(-3.47 ns from ``rst_n`` to ``clk`` at ss_100C_1v60). The block constraints
 bound the delay from each reset pin to all its loads to one period of the
 reset's clock instead, without the tree, and the models do not carry that
-bound. At ss_100C_1v60 the block meets it with paths of at most 5.01 ns from
-``rst_n`` and 4.40 ns from ``axil_rst_n``.
+bound. At ss_100C_1v60 the block meets it with paths of at most 6.91 ns from
+``rst_n`` and 8.77 ns from ``axil_rst_n``. The core reset reaches the lanes
+through a trunk with a buffer for each lane (*Floorplan and clocking*,
+section *Clock tree*).
 
 The SRAMs have timing views at tt_025C_1v80 only. Both models use them, with
 derates of 0.90 (early) and 1.10 (late) on the SRAM cells, so paths through
@@ -278,8 +293,8 @@ and met5 only by the straps. The netlist for LVS must hold every component
 of the DEF. ``make handoff-check-selftest`` gives the check copies of the
 abstract with a pin moved, a pin dropped, a strap dropped and a hole in the
 met3 obstructions, and each must fail. Both revisions pass, with 202 signal
-pins and 24 straps, and 251,876 instances in the base netlist for LVS and
-251,864 in the ECO one.
+pins and 24 straps, and 246,668 instances in the base netlist for LVS and
+246,660 in the ECO one.
 
 ``make handoff-timing`` (``make eco-handoff-timing``) writes the model
 comparison above and compares the slack of the views with sign-off, in
@@ -291,26 +306,25 @@ parasitics, and passes only if the netlist and constraints then give the
 sign-off figures.
 
 Both revisions give the sign-off slack on their own SPEF files, in both
-modes and at both corners. The base matches to 0.0001 ns and the ECO
-revision to 0.0002 ns, against the whole sign-off of each revision on the
-same layout. At ff_n40C_1v95 the worst setup path of functional mode ends at
-a port (``scan_out[0]``), so its slack follows the register that the port
-delays refer to. In the ECO revision the constraint file names a register
-whose clock arrival is 0.0002 ns earlier than that of sign-off's own
-choice, which gives the one difference in the table.
+modes and at both corners, within 0.0003 ns, against the whole sign-off of
+each revision on the same layout. At ff_n40C_1v95 the worst setup path of
+functional mode ends at a port (``scan_out[0]``), so its slack follows the
+register that the port delays refer to. The constraint file names a
+register whose clock arrival differs from that of sign-off's own choice by
+0.0003 ns at most, which gives the differences in the table.
 
 =========  =====  ============  ==========  ==========  ==========  ==========
 revision   mode   corner        setup,      setup,      hold,       hold,
                                 views       sign-off    views       sign-off
 =========  =====  ============  ==========  ==========  ==========  ==========
-base       func   ss_100C_1v60  +0.2221 ns  +0.2221 ns  +0.2511 ns  +0.2511 ns
-base       func   ff_n40C_1v95  +3.1562 ns  +3.1562 ns  +0.0592 ns  +0.0592 ns
-base       shift  ss_100C_1v60  +18.086 ns  +18.086 ns  +0.2511 ns  +0.2511 ns
-base       shift  ff_n40C_1v95  +18.822 ns  +18.822 ns  +0.0659 ns  +0.0659 ns
-ECO        func   ss_100C_1v60  +0.2198 ns  +0.2198 ns  +0.2511 ns  +0.2511 ns
-ECO        func   ff_n40C_1v95  +3.1542 ns  +3.1544 ns  +0.0597 ns  +0.0597 ns
-ECO        shift  ss_100C_1v60  +18.086 ns  +18.086 ns  +0.2511 ns  +0.2511 ns
-ECO        shift  ff_n40C_1v95  +18.822 ns  +18.822 ns  +0.0659 ns  +0.0659 ns
+base       func   ss_100C_1v60  +0.1860 ns  +0.1860 ns  +0.3148 ns  +0.3148 ns
+base       func   ff_n40C_1v95  +2.9307 ns  +2.9310 ns  +0.0420 ns  +0.0420 ns
+base       shift  ss_100C_1v60  +16.136 ns  +16.136 ns  +0.3425 ns  +0.3425 ns
+base       shift  ff_n40C_1v95  +18.197 ns  +18.197 ns  +0.0589 ns  +0.0589 ns
+ECO        func   ss_100C_1v60  +0.1860 ns  +0.1860 ns  +0.3163 ns  +0.3163 ns
+ECO        func   ff_n40C_1v95  +2.9305 ns  +2.9304 ns  +0.0385 ns  +0.0385 ns
+ECO        shift  ss_100C_1v60  +16.136 ns  +16.136 ns  +0.3332 ns  +0.3332 ns
+ECO        shift  ff_n40C_1v95  +18.196 ns  +18.196 ns  +0.0594 ns  +0.0594 ns
 =========  =====  ============  ==========  ==========  ==========  ==========
 
 Differences between the revisions
@@ -327,7 +341,7 @@ instances added by the ECO                               261, none resized or
                                                          moved
 registers in ``clk``               15,794                15,798
 registers in ``axil_clk``          108                   110
-instances in the netlist for LVS   251,876               251,864
+instances in the netlist for LVS   246,668               246,660
 ``HYP_CTRL[6:4]``                  reserved, reads zero  margin M, 0 to 7,
                                                          reset 0
 arcs of ``s_axil_wdata[6]``        none                  setup and hold

@@ -15,6 +15,30 @@ The clone rebuilt both layouts, and its final DEF files are identical to
 those that the views were written from. Its GDS files differ from the
 views' only in the dates of the library and its structures.
 
+Release 1.1
+-----------
+
+The views of release 1.1 were written in the clean checkout of the release
+(``runs/release-1.1.rst``) from the gated layouts, after ``make signoff``
+there, with ``make handoff handoff-check handoff-check-selftest
+handoff-timing`` and ``make eco-handoff eco-handoff-check
+eco-handoff-timing``. Every check passed: 202 signal pins and 24 straps in
+both abstracts, 246,668 and 246,660 instances in the netlists for LVS, the
+four self-test copies of the abstract each failed, and the views' worst
+slack came within 0.0003 ns of sign-off in both modes and at both corners of
+both revisions::
+
+    PASS the abstract holds every pin of the layout, and its obstructions close the block
+    PASS worst setup and hold slack as in sign-off, within 0.002 ns   (8 times)
+
+The models differ from the block as those of release 1.0 did: 31 figures at
+ss_100C_1v60 and 28 at ff_n40C_1v95 more than 0.010 ns apart. At both
+corners 28 of them are clock-to-output arcs without the OCV derate, and at
+ss_100C_1v60 the other three are the pessimistic hold arcs of
+``s_axil_rready`` (both edges) and ``m_axis_dec_tready`` (rising edge). *Isar-Demod chip
+integration* gives the new figures. The rest of this record describes the
+views of release 1.0, which release 1.1 writes in the same way.
+
 Views
 -----
 
