@@ -131,3 +131,25 @@ routing check passed. Detailed routing still starts only from zero
 overflow. The overflow at the full reservation is a weakness: the design
 routes only with less room kept for pin access on met1 and met2 than the
 flow sets out to keep.
+
+Release 1.1
+-----------
+
+The gated netlist of release 1.1 places differently, and its first layout
+(``gating-01``) overflowed by 32 tracks at the full reservation and still
+by 2 at a quarter, in single gcells at the band edge of lane 3. The flow now
+retries up to 60 tracks of overflow and goes on to an eighth and then to
+none of the reservation. The released layout closed at an eighth::
+
+    global_route overflow: 11 tracks with 100.0% of the reserved room
+    global_route overflow: 3 tracks with 50.0% of the reserved room
+    global_route overflow: 1 tracks with 25.0% of the reserved room
+    global_route overflow: 0 tracks with 12.5% of the reserved room
+    global_route_repaired overflow: 12 tracks with 100.0% of the reserved room
+    global_route_repaired overflow: 6 tracks with 50.0% of the reserved room
+    global_route_repaired overflow: 2 tracks with 25.0% of the reserved room
+    global_route_repaired overflow: 0 tracks with 12.5% of the reserved room
+
+Detailed routing finished with no violation, and the sign-off's routing,
+DRC and LVS checks passed. The weakness grew: the design now routes with an
+eighth of the room that the flow sets out to keep for pin access.
