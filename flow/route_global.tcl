@@ -51,9 +51,9 @@ proc overflow_count {log} {
 # Route with room reserved on the lower layers
 # met1 carries the rails and most pin access, and met2 the pin escapes of
 # the dense band, so they give up the largest share. Where a few tracks
-# still overflow, the design is routed again with half and then a quarter
-# of the reservation, since detailed routing has finished every run in
-# seconds without a violation. The few tracks moved between runs, around
+# still overflow, the design is routed again with half, a quarter, an
+# eighth and then none of the reservation, since detailed routing has
+# finished every run in seconds without a violation. The few tracks moved between runs, around
 # single gcells under the north centre SRAMs. Detailed routing never starts
 # from an overflowing route: the stage is then saved for the congestion
 # map, and the run ends with an error.
