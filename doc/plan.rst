@@ -678,21 +678,21 @@ of the block stands one gate level from the clock port, and the clock tree
 can balance all gates of a lane as equals. Every bank enable is a register
 output of the lane, or a decode of one, so it settles early in the cycle.
 
-=====================  =========================  =====  ===============================  =================
-bank                   registers                  gates  loads when (AND ``gate_enable``)  load rate, active
-=====================  =========================  =====  ===============================  =================
-sample SRAM            ``clk0`` of the 512x32     1      the port register selects it      8 of 105 cycles
+=====================  =========================  =====  =================================  =================
+bank                   registers                  gates  loads when (AND ``gate_enable``)   load rate, active
+=====================  =========================  =====  =================================  =================
+sample SRAM            ``clk0`` of the 512x32     1      the port register selects it        8 of 105 cycles
                                                          (``port_csb`` low)
-hypothesis SRAM        ``clk0`` of the 256x32     1      ``port_csb`` low                  18 of 105 cycles
-interpolator window    11 sample entries of 24    11     a ring word returns to the        4 of 105 cycles
-                       flops                             entry (``window_valid`` and the   (each entry 4 of
-                                                         ``write_entry`` decode)           1,155)
-CORDIC stages          14 stage registers of the  14     the stage ahead holds a valid     8 of 105 cycles
+hypothesis SRAM        ``clk0`` of the 256x32     1      ``port_csb`` low                    18 of 105 cycles
+interpolator window    11 sample entries of 24    11     a ring word returns to the          4 of 105 cycles
+                       flops                             entry (``window_valid`` and the     (each entry 4 of
+                                                         ``write_entry`` decode)             1,155)
+CORDIC stages          14 stage registers of the  14     the stage ahead holds a valid       8 of 105 cycles
                        phase unit, 408 flops             value (``in_valid``,
                                                          ``stage_valid[k]``)
-phase history          8 rows of 50 flops, one    8      the row's strobe                  1 of 105 cycles
+phase history          8 rows of 50 flops, one    8      the row's strobe                    1 of 105 cycles
                        per hypothesis                    (``history_strobe[h]``)
-=====================  =========================  =====  ===============================  =================
+=====================  =========================  =====  =================================  =================
 
 A lane so has 36 gates: the lane gate and 35 bank gates, 216 in the block.
 Each bank gate replaces its bank's load condition, so the registers behind
