@@ -223,9 +223,10 @@ reset-x-netlist: $(NETLIST)
 
 # Surviving mutants of the sign-off, as number:module
 # Each patch in tests/cases/mutants must be proved to change no output at
-# the ports of its module. The module is the lane where the unit's own ports
-# let the mutant show, and the block where the lane's do.
-SURVIVORS := 25:isar_lane 95:isar_demod 99:isar_lane 101:isar_lane 102:isar_lane
+# the ports of its module. The module is the unit itself where its own ports
+# cannot show the mutant, the lane where they can, and the block where the
+# lane's can.
+SURVIVORS := 26:isar_lane 27:isar_phase 95:isar_demod 99:isar_lane 101:isar_lane 102:isar_lane 106:isar_lane
 SURVIVORS_DIR := build/survivors
 
 survivors:
@@ -255,6 +256,54 @@ survivors-selftest:
 	if [ -n "$$wrong" ]; then echo "controls not found to differ:$$wrong"; exit 1; fi; \
 	echo "every control differs"
 
+# The bench must fail on a case file that is missing, empty or cut short
+# Bad copies of one case go into a copy of the bench's root, beside an
+# unchanged copy that must pass. A copy is missing, empty, cut in half, cut
+# by its count line alone, or short of one line in its middle, and each bad
+# run must fail on the count line.
+BENCH_SELFTEST_DIR ?= build/bench_selftest
+BENCH_SELFTEST_CASE := resets
+BENCH_SELFTEST_RUNS := stim-missing stim-empty stim-half stim-uncounted stim-gap \
+	exp-missing exp-empty exp-half exp-uncounted exp-gap
+
+.PHONY: bench-selftest
+
+bench-selftest:
+	@root=$(BENCH_SELFTEST_DIR)/root; cases=$$root/tests/cases; runs=$(BENCH_SELFTEST_DIR)/runs.txt; \
+	echo "copying the bench's root to $$root"; \
+	rm -rf $(BENCH_SELFTEST_DIR) && mkdir -p $$cases $$root/tools \
+		&& ln -s $(abspath rtl) $(abspath tb) $$root/ && cp tools/run_bench.sh $$root/tools/ \
+		|| { echo "bench self-test FAILED: no copy of the bench's root"; exit 1; }; \
+	for run in good $(BENCH_SELFTEST_RUNS); do \
+		cp tests/cases/$(BENCH_SELFTEST_CASE).stim.hex $$cases/$$run.stim.hex \
+			&& cp tests/cases/$(BENCH_SELFTEST_CASE).exp.hex $$cases/$$run.exp.hex \
+			|| { echo "bench self-test FAILED: no copy of the $(BENCH_SELFTEST_CASE) case"; exit 1; }; \
+		bad=$$cases/$$run.$${run%%-*}.hex; \
+		case $${run#*-} in \
+		missing) rm $$bad ;; \
+		empty) : > $$bad ;; \
+		half) head -n $$(( $$(wc -l < $$bad) / 2 )) $$bad > $$bad.cut && mv $$bad.cut $$bad ;; \
+		uncounted) sed -i '$$d' $$bad ;; \
+		gap) sed -i '100d' $$bad ;; \
+		esac; \
+		if [ $$run != good ]; then \
+			echo "$$run: $(BENCH_SELFTEST_CASE).$${run%%-*}.hex $${run#*-}, $$(cat $$bad 2>/dev/null | wc -l) lines left"; \
+		fi; \
+	done; \
+	echo "running the bench on the good copy and the $(words $(BENCH_SELFTEST_RUNS)) bad ones"; \
+	BENCH_OUT=$(abspath $(BENCH_SELFTEST_DIR))/bench $$root/tools/run_bench.sh verilator good $(BENCH_SELFTEST_RUNS) \
+		| tee $$runs; \
+	grep -q '^all runs' $$runs || { echo "bench self-test FAILED: the bench did not build or run"; exit 1; }; \
+	wrong=""; \
+	grep -q '^good  *pass' $$runs || wrong="$$wrong good"; \
+	for run in $(BENCH_SELFTEST_RUNS); do \
+		grep -q "^$$run  *FAIL" $$runs \
+			&& grep -q 'missing, empty or cut short' $(BENCH_SELFTEST_DIR)/bench/verilator/$$run.log \
+			|| wrong="$$wrong $$run"; \
+	done; \
+	if [ -n "$$wrong" ]; then echo "bench self-test FAILED, wrong outcome of:$$wrong"; exit 1; fi; \
+	echo "bench self-test passed: the good copy passes and every bad copy fails on its count line"
+
 # Constraints and taps before routing
 SIGNOFF_JOBS ?= 4
 
@@ -265,7 +314,7 @@ early: $(FLOW_DIR)/placed.def
 # Every step runs even after one has failed, so that a run shows all that
 # fails, and the target fails at the end if any did.
 CI_CHECKS := lock,design,bench,coverage,mutants
-CI_STEPS := ci-signoff reset-x flow early check-flow equivalence check check-selftest check-flow-selftest
+CI_STEPS := ci-signoff bench-selftest reset-x flow early check-flow equivalence check check-selftest check-flow-selftest
 
 ci-signoff:
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --only $(CI_CHECKS) --out $(FLOW_DIR)/so_ci
@@ -343,3 +392,6 @@ FORCE:
 
 # Hysteresis ECO on the base layout
 -include flow/eco.mk
+
+# Metal revision on the base layout
+-include flow/metal.mk

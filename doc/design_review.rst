@@ -347,8 +347,11 @@ by their plusargs in the testbench.
      - The testbench reports BENCH PASS with no packets when its stimulus
        files are missing, so a run that cannot read its input passes.
      - minor
-     - None in this release, since the testbench is locked at release 1.0.
-       Only ``test=workload`` is held by a figure of its own (the sign-off's
-       ``bench_throughput_mbps`` goal fails without packets). The README
-       lists the weakness.
-     - sign-off goals (``bench_throughput_mbps``) for the workload run only
+     - The case generator closes every stimulus and expected file with a
+       count line, the number of words before it, after the file's end
+       word. The testbench stops with an error when that line is missing or
+       disagrees, so a run whose file is missing, empty or cut short fails.
+     - every bench run, on its own files; ``make bench-selftest``, in which
+       copies of the ``resets`` case that are missing, empty, cut in half,
+       cut by their count line alone or short of one line each fail, and an
+       unchanged copy passes

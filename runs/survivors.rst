@@ -1,39 +1,191 @@
 Surviving mutants against the RTL
 =================================
 
-Five mutants of the sign-off's draw survived the bench in both revisions of
-release 1.0 (release record, section "Surviving mutants"). Each was
-simulated beside the RTL over the ten bench runs and changed no output bit,
-which is no proof. This record gives the result of comparing a mutated copy
-of the RTL with the unmodified RTL in the equivalence checker, sequentially
-from reset and with no bound on the run. **None of the five is proved.** All
-five stay survivors.
+Seven mutants of the sign-off's draw survived the design's own bench in the
+release run of release 1.1, two of them in the full draw and five in the
+control draw. This record gives, for each, the reason read from the RTL why
+no port of the block can show it, the simulations that back that reason,
+and the proofs that were tried. **By these reasons no bench run can kill
+any of the seven**, so no run was added for them. All seven stay survivors, within the sign-off's
+bars (28 of 30 and 15 of 20 caught, against 26 and 14).
 
 The mutants
 -----------
 
-The sign-off mutates one instance. A patch changes the module, so every
-instance of it carries the mutant, and a proof at the module or at a lane
-covers any single instance. The patches are in ``tests/cases/mutants``, each
-beside a control patch that changes an output. They match on the text
-around the change, so they apply to the RTL with the added clock gates
-(commit ``0885d65``) at a few lines' offset.
+The numbers are those of the release run of the base revision. Release
+1.0's mutant 25 is drawn again as 26, and 95 to 102 keep their numbers.
 
 ======  =====================  ============================================
 mutant  instance               change
 ======  =====================  ============================================
-25      lane 3, ``u_ctrl``     bit 1 of ``releases_due`` stuck at 0 in
+26      lane 3, ``u_ctrl``     bit 1 of ``releases_due`` stuck at 0 in
                                ``settled``
+27      lane 1, ``u_phase``    bit 10 of ``y`` of CORDIC step 7 inverted in
+                               the compare ``y[step] >= 0`` that steers
+                               ``x_next``
 95      lane 0, ``u_ctrl``     ``accept`` stuck at 1 in ``end_now``
 99      lane 2, ``u_search``   ``result_code`` loads in every cycle, not
                                only with ``g3_valid``
 101     lane 0, ``u_select``   ``rmw_leak`` loads in every cycle, not only
                                with ``rmw_read``
 102     lane 3, ``u_ctrl``     ``clear`` has no reset
+106     lane 4, ``u_interp``   ``restart`` left out of ``iq_valid``
 ======  =====================  ============================================
 
-How the check runs
-------------------
+The sign-off mutates one instance. The patches in ``tests/cases/mutants``
+change the module, so every instance carries the mutant there.
+
+Why no port shows them
+----------------------
+
+Cycles are counted as in the design specification, section *Lane
+schedule*: slot h of a frame starts in cycle T = 13h, its decision is ready
+in T + 50 (``g3_valid`` in T + 49), and its metric is read in T + 51 and
+written in T + 55. Slot starts are never closer than 13 cycles.
+
+**26.** ``releases_due`` counts the deciding frames and flush steps whose
+releases are still due. It rises when one starts and falls with
+``release_done`` in cycle 153 of it, which is cycle 48 of the next frame or
+step when they run back to back. It is 2 only from the start of a frame or
+flush step that follows another at once until that cycle. ``settled`` is
+read by ``frame_due`` and ``stop_now`` alone, and both are gated with
+``between``, which is high only in cycle 104 of a frame or step or while
+none runs. In those cycles ``releases_due`` is at most 1. Release 1.0's
+reason named frames only. Flush steps raise the count in the same way.
+
+**27.** ``y[7]`` is a signed 14-bit value, and ``y[7] >= 0`` depends on its
+sign bit (bit 13) alone. Inverting bit 10 leaves the compare unchanged for
+every value. This is the one survivor that is proved (see *Proofs*).
+
+**95.** ``end_now`` differs only in a cycle where the lane's data holds an
+end flag and ``accept`` is low. The input demultiplexer loads a lane's data
+only with a beat for that lane and never resets it, so the flag is that of
+the lane's latest beat, and either that beat is dropped in this cycle or it
+came earlier:
+
+- A dropped beat aborts a payload whose frames are still running (an abort
+  takes priority over the end), and a payload whose frames are done has
+  seen its end already, since ``stop_now`` needs ``end_seen``. A drop also
+  breaks a waiting start, whose payload then gives only its end entry, so
+  its end is never used. A lane with neither ignores the flag.
+- A beat that came earlier had its end flag recorded or ignored when it
+  came, and the lane cannot reach a state that would record it without a
+  new beat. A payload begins either from a new start beat, which replaces
+  the held data, or from a waiting start, and an end flag on a beat after
+  that start is the waiting payload's own end, which ``wait_end_seen``
+  holds already.
+
+Release 1.0's reason said that a dropped sample aborts the payload anyway,
+which is true only until its frames are done. The conclusion stands, for
+the reasons above.
+
+**99.** ``result_code`` is read only when the metric word is written, by
+the port data register in cycle T + 54. The mutant's value there is
+``code`` of cycle T + 53 instead of T + 49. ``code`` is formed from
+``g3_offset``, ``m_grid``, ``g1_moved`` and ``mode``. The next slot's
+candidate stream ends in cycle T + 53 at the earliest and loads ``m_grid``
+at that edge, so the new ``m_grid`` is seen from T + 54 on, one cycle after
+the mutant's read. ``g1_moved`` changes from T + 60 and ``g3_offset`` from
+T + 62. ``mode`` changes only where a payload begins, and the restart that
+comes with it clears the read-modify-write. Release 1.0's reason said that
+the sources change 13 cycles later. For ``m_grid`` the margin is one cycle,
+which holds because slot starts are never closer than 13 cycles.
+
+**101.** ``rmw_leak`` is read only in cycle T + 53, where the leak is
+applied. The mutant's value there is ``leak_tag[result_hyp]`` of T + 52
+instead of T + 51. ``result_hyp`` holds from T + 50 to T + 62, and
+``leak_tag[h]`` is written only when slot h starts again in the next frame,
+at least 105 cycles after T. A restart clears the read-modify-write.
+
+**102.** Without its reset, ``clear`` still loads ``complete_now |
+abort_now`` at every edge of ``clk``, and both are 0 while the lane's reset
+holds ``payload_active`` low. So ``clear``, and ``restart`` with it, can
+differ only from the fall of the lane's reset to the next edge. Every
+register with a restart term is then held by the same reset, and the
+registers without a reset load only on conditions that the reset holds low
+(``slot_start``, ``ring_read``, the valid chains).
+
+**106.** Without ``~restart``, ``iq_valid`` rises in the cycle after a
+restart that falls in cycle T + 10 of a slot, when the last tap product is
+valid. That extra pulse enters the phase unit as a slot of hypothesis 0.
+``restart`` is ``clear | payload_begin``, and three cases are possible:
+
+- A start flag before the end flag aborts the payload, and the waiting
+  start begins one cycle after the clear. That begin's restart clears the
+  phase unit's valid chain before the pulse can enter it. The end entry is
+  never held here, because a frame starts only with credits for its
+  releases and one end entry.
+- A begin and a clear in the same cycle come only when a payload completes
+  while a start waits or arrives. The last release of a payload comes in a
+  flush step, which runs no slots, because every deciding frame leaves at
+  least one decided index unreleased. So no tap product is in flight.
+- A clear alone, from a disable or a drop, leaves the lane idle. The pulse
+  then runs through the idle lane's pipeline: it leaves ``next_hyp`` at 1,
+  writes the history row of hypothesis 0 and, with the old fill count, a
+  metric word of hypothesis 0 at the old frame index. The next payload's
+  begin clears ``next_hyp``, the fill count, the valid bits and every valid
+  chain, and a payload reads only metric words that it has written itself
+  (``hyp_valid`` masks the others), so nothing reaches a port.
+
+A lane restart followed by an exact packet therefore cannot kill it. The
+``lanes`` run already disables lane 2 in a payload and checks its next
+packet exactly, and the experiment below reaches the third case without a
+failure.
+
+Simulation
+----------
+
+Each mutant was applied to its own instance alone in a copy of the RTL
+under ``build/`` (the copy compares the instance's path), and the ten runs
+were made with ``tools/run_bench.sh verilator``. Probes in the copy
+counted the cycles in which the mutant's condition arose. Every run passed
+for every mutant.
+
+======  ===============================================  ===================
+mutant  probe, over the ten runs                          runs
+======  ===============================================  ===================
+26      a frame or stop decision with ``releases_due``   all pass
+        at 2 or more: never
+27      none                                             all pass
+95      32,843 dropped beats with an end flag, and       all pass
+        no cycle in which the mutant would change
+        ``end_seen``, ``wait_end_seen`` or a begun
+        payload's end
+99      ``m_grid`` new from T + 54 (22,392 slots) or     all pass
+        T + 55 (4,062), in four runs
+101     none                                             all pass
+102     ``clear`` high as the reset falls: never         all pass
+106     restart in T + 10 in lane 4: never. With the     all pass
+        mutant in every lane: 3 times in ``mixed``,
+        each a start flag before an end flag
+======  ===============================================  ===================
+
+The module-wide patches of 27 and 106 also pass all ten runs, and their
+controls fail all ten.
+
+Mutant 106 was also run, in every lane, on a case made for the purpose and
+not kept: 480 payloads, in which every lane was disabled or made to drop a
+sample in the middle of a payload 240 times in all, at varied cycles, and
+each abort was followed by a payload checked exactly with its ``STATUS``.
+The mutant fired 4 times (3 disables, 1 drop). Each time the idle lane ran
+the extra slot to its end, the next payload began with ``next_hyp`` at 1,
+its begin cleared it, and its packet was exact. The run passed. The case
+was not kept as a bench run, because it cannot fail on this mutant, and the
+bench has room for one more run only before the ECO revision reaches the
+sign-off's limit of twelve.
+
+The sign-off's own check on the base revision, with the bench that closes
+each case file with a count line, lists the same seven survivors::
+
+    signoff run signoff/isar_demod.toml --only bench,mutants -j 4 --out build/so_mutants
+
+    PASS  bench        14 of 14 items passed, 47 s
+    PASS  mutants      2 of 2 items passed, 813 s
+            note: all: 93.3% by the design's own bench alone, which is what binds at a release
+            note: control: 75.0% by the design's own bench alone, which is what binds at a release
+
+Proofs
+------
 
 ``make survivors`` proves each patch at the module that the ``SURVIVORS``
 list of the Makefile names, and fails, listing the mutants not proved,
@@ -44,64 +196,41 @@ mutant is synthesized with every register kept, its netlist is proved
 against the mutated RTL, and the same netlist is then compared with the
 unmodified RTL in mode ``reset``: the run starts in reset, the resets are
 free after that, the registers are free, and ``scan_en`` and ``scan_mode``
-are held at 0. Only a proof passes. An answer of no result within the
-budget fails like a difference does.
+are held at 0. The SRAMs are boxes whose pins count as outputs. Only a
+proof passes. An answer of no result within the budget fails like a
+difference does.
 
-The runs of this record were made on the frozen RTL (commit ``b7680ef``,
-unchanged to ``244fba4``), with 4 threads a job.
+Each mutant shows at the ports of its own unit, where the unit's inputs
+are free, except 27, which is therefore proved at ``isar_phase``. 26, 99,
+101, 102 and 106 are compared at ``isar_lane``. Mutant 95 shows at the lane
+too, since the lane's data is free in cycles without a beat, so its proof
+needs ``isar_demod``. Release 1.0's runs of 26 (as 25), 95, 99, 101 and
+102 were made on the frozen RTL (commit ``b7680ef``) with 4 threads a job.
+The runs of 27 and 106 were made on the RTL of release 1.1.
 
-Why the units' own ports are not enough
----------------------------------------
-
-Each mutant shows at the ports of its own unit, because there the unit's
-inputs are free. The checker found a difference within seconds in all five:
-
-======  ======================  =========================================
-mutant  module                  first difference
-======  ======================  =========================================
-25      ``isar_lane_ctrl``      ``payload_active``, frame 30
-95      ``isar_lane_ctrl``      ``dec_last``, frame 12
-99      ``isar_window_search``  ``result_code[0]``, frame 5
-101     ``isar_hyp_select``     SRAM pin ``din0[17]``, frame 24
-102     ``isar_lane_ctrl``      ``restart``, frame 10
-======  ======================  =========================================
-
-Mutants 25, 99 and 101 are hidden only by the timing with which the other
-units of the lane answer (``selected`` and ``release_done`` of the
-selection, and the result registers of the window search, which hold for
-a whole slot). Mutant 102 shows at ``restart`` while ``rst_n`` is low,
-and ``restart`` stays inside the lane. So these four were compared at
-``isar_lane``.
-
-Mutant 95 also shows at the lane. The lane's ``sample_data`` is free in
-cycles without ``sample_valid``, and the checker set the end flag in such
-cycles (frame 38, at ``busy``). In the block the input demultiplexer holds
-each lane's data between its beats, so the flag that the mutant reads
-there is that of the lane's last beat. The proof therefore needs
-``isar_demod``.
-
-Results
--------
-
-Every synthesis job passed in 4 to 14 s. The comparisons with the
-unmodified RTL ended as follows:
-
-======  ==============  ======  =========  ==============================
+======  ==============  ======  =========  ====================================
 mutant  module          budget  time       verdict
-======  ==============  ======  =========  ==============================
-25      ``isar_lane``   600 s   577 s      no answer
-95      ``isar_demod``  1200 s  877 s      no answer
-99      ``isar_lane``   600 s   450 s      no answer
-101     ``isar_lane``   600 s   547 s      no answer
-102     ``isar_lane``   900 s   628 s      no answer
-======  ==============  ======  =========  ==============================
+======  ==============  ======  =========  ====================================
+26      ``isar_lane``   1500 s  1027 s     no answer (release 1.0, as 25)
+27      ``isar_phase``  900 s   2 s        **proved**
+95      ``isar_demod``  1200 s  877 s      no answer (release 1.0)
+99      ``isar_lane``   600 s   450 s      no answer (release 1.0)
+101     ``isar_lane``   600 s   547 s      no answer (release 1.0)
+102     ``isar_lane``   1500 s  1032 s     no answer (release 1.0)
+106     ``isar_lane``   900 s   27 s       different: SRAM pin ``csb0`` of
+                                           the hypothesis SRAM, frame 1215
+======  ==============  ======  =========  ====================================
 
-Mutants 25 and 102 were run again with a budget of 1500 s, and again gave
-no answer (search ended at 1027 s and 1032 s). Mutant 102 had also run
-for 600 s with the power-up of the registers
-without a reset coupled between the two designs, and with both designs
-synthesized, with no other result. The lane runs end alike, as in this
-excerpt of mutant 102::
+The difference of 106 is real and expected. The extra slot in an idle lane
+reads and writes a metric word, so the SRAM's pins differ, while the lane's
+decision outputs stayed undecided (the search ran out on 9,968 compare
+points, among them ``dec_valid``, ``dec_code`` and ``busy``). No module
+that holds the SRAM can prove 106 this way, so ``make survivors`` will
+always list it. The checker's trace toggles the lane's enable several
+times, which matches the third case above.
+
+The lane proofs of release 1.0 end alike, as in this excerpt of mutant
+102::
 
     diagnosis: points that differ, with registers paired by name or behaviour (1): _2167_[0]:clear
     diagnosis: no trace: runs made paired registers differ, but no port showed it; 256 registers of the golden stayed unknown
@@ -109,7 +238,7 @@ excerpt of mutant 102::
     no-proof no relation between the registers was found
 
 The checker proves by an inductive relation between the registers of the
-two designs. Here the mutated register really differs from its partner in
+two designs. The mutated registers really differ from their partners in
 reachable states (``clear`` in reset, ``result_code`` and ``rmw_leak``
 between their loads, ``settled`` in cycles 0 to 48 of a frame), and the
 proof needs a relation that says when that difference is not read. The
@@ -125,8 +254,10 @@ must fail with a difference.
 ============  ========================================  ===========  ========================
 control of    change                                    verdict      first difference
 ============  ========================================  ===========  ========================
-25            bit 0 of ``releases_due`` stuck at 0 in   different,   ``busy``, frame 5254
+26            bit 0 of ``releases_due`` stuck at 0 in   different,   ``busy``, frame 5254
               ``settled``                               74 s
+27            sign bit of ``y`` of step 7 inverted in   different,   ``phase[0]``, frame 32
+              the compare                               2 s
 95            ``end_flag`` stuck at 1 in ``end_now``    different,   ``busy``, frame 50
               (at ``isar_lane``)                        13 s
 95            the same, at ``isar_demod``               no answer,   none
@@ -137,53 +268,28 @@ control of    change                                    verdict      first diffe
               ``rmw_leak``'s lookup                     45 s         frame 1548
 102           ``clear`` stuck at 0                      different,   SRAM pin ``addr0[2]``,
                                                         11 s         frame 75
+106           ``product_last`` left out of              different,   SRAM pin ``csb0``,
+              ``iq_valid``                              23 s         frame 868
 ============  ========================================  ===========  ========================
 
-The first controls of 99 and 101 left the register never loaded. The
-synthesis check of such a netlist gave no answer, so they were replaced by
-the ones above. The lane job is therefore seen to fail on a bad input, and finds
-differences thousands of cycles deep. The block job is not: it found no
-difference in the control of mutant 95 within 900 s, since a lane there
-has to be enabled through AXI4-Lite first. A block job is no check until
-it fails on a control.
+The block job is no check until it fails on a control: it found no
+difference in the control of mutant 95 within 900 s, since a lane there has
+to be enabled through AXI4-Lite first.
 
-Why the RTL hides them
-----------------------
+To repeat the runs of this record on the two new mutants, use::
 
-These reasons come from reading the RTL. They are not proved.
-
-- 25: bit 1 of ``releases_due`` is set only when a frame starts at once
-  after another, in its cycles 0 to 48, before the release of the frame
-  before it. ``settled`` is read only between frames (``between``), so
-  never in those cycles.
-- 95: ``end_now`` differs only when the end flag is high and the sample
-  is not accepted. That sample was either dropped, which aborts the
-  payload anyway, or is the held data of a beat that was accepted, and
-  whose end was recorded then.
-- 99: ``result_code`` is read only by the selection's metric write, four
-  cycles after ``result_valid``. Its source (``code``) comes from the
-  G2 registers and ``mode``, which change no sooner than the next slot's
-  scan, 13 cycles later, or at a restart, which clears the write.
-- 101: ``rmw_leak`` is read two cycles after ``rmw_read``, and its inputs
-  (``result_hyp`` and the leak tag of that hypothesis) hold for 13 cycles
-  or more around it.
-- 102: ``clear`` differs only from the fall of ``rst_n`` to the next edge
-  of ``clk``. Every register that ``restart`` reaches is held by that
-  reset, and in the first cycle after it ``restart`` only clears what
-  the reset has just cleared.
+    make survivors SURVIVORS="27:isar_phase 106:isar_lane" SURVIVORS_DIR=build/survivors_new
+    make survivors-selftest SURVIVORS="27:isar_phase 106:isar_lane" SURVIVORS_DIR=build/survivors_new
 
 Not proved
 ----------
 
-- None of the five mutants. The four lane proofs ended without an answer
-  within 450 to 628 s of search, and 25 and 102 again within about
-  1030 s. No relation was given as hints.
-- Mutant 95 has no usable job, since the block job does not fail on its
-  control.
-- The runs used the frozen RTL. On the RTL with the added clock gates
-  (commit ``0885d65``) the patches apply, the unit-level runs of 95 and
-  101 give the same differences, and the control of 25 still differs at
-  the lane (``busy``, frame 5026, 76 s). The lane proofs were not
-  repeated there.
+- 26, 95, 99, 101 and 102: the lane proofs of release 1.0 ended without an
+  answer, and the block job of 95 does not fail on its control. They were
+  not repeated on the RTL of release 1.1, where the patches apply at a few
+  lines' offset.
+- 106 cannot be proved at a module that holds the hypothesis SRAM, since
+  it does change that SRAM's pins in an idle lane. Its reason rests on the
+  reading above and on simulation.
 - The sign-off mutates one instance, the patches every instance. At the
   lane the two are the same claim. At the block they are not.
