@@ -1,0 +1,350 @@
+Start slips of the hypothesis selection
+=======================================
+
+A lane starts every payload at hypothesis 4 and steps at most once a frame
+toward the best pair of metrics. No step is taken before frame 6. Until
+frame 8 every pair but the two that hold the opposite hypothesis competes,
+and from frame 9, the first release, only the neighbouring pairs do
+(*Isar-Demod design specification*, *Hypothesis selection*). For 8DPSK at
+leak 3 with the start flag 1.25 to 1.5 samples from the true timing, about
+one payload in 45 starts the wrong way and releases its symbols from the
+neighbouring one (*Isar-Demod design review*, DR21).
+
+This record counts those slips in the reference model, traces their cause,
+and compares changes of the selection's combinational logic that one spare
+cluster of 20 gates can build. **No change meets all three acceptance
+conditions.** The changes that cut the slips by three quarters do so by
+waiting for more frames of metrics, and the early decisions of payloads
+that wait get worse, so some bench runs lose bits. The only change that
+makes no bench run worse cuts the slips by a quarter.
+
+Population
+----------
+
+You run the study with ``model/slip_study.py``. It draws payloads with the
+case generator's ``LaneStream`` and decides them with the model's
+``LaneModel``, one lane at a constant leak. Each rule is put in place of
+``hyp_select`` inside the worker processes, and neither module is changed.
+
+=====================  =====================================================
+parameter              value
+=====================  =====================================================
+modulations            8DPSK and π/4-DQPSK
+start offset           -2.0 to +2.0 samples in steps of 0.25
+leak                   0, 3 and 7
+payload                200 symbols (the workload run has 1,024, 200 and 60)
+noise                  10 per component, as the workload run
+frequency offset       uniform within ±5 kHz, as the workload run
+amplitude              uniform 400 to 1,800, the generator's default
+payloads a cell        200, and 1,000 in the four 8DPSK cells at ±1.25 and
+                       ±1.5 samples, leak 3 (the target cells)
+total                  102 cells, 23,600 payloads, 4.72 million symbols
+=====================  =====================================================
+
+The interface specification bounds the start offset at 1.5 samples
+(``gen_cases.TIMING_LIMIT``). The study lifts the bound to 2.0 inside its
+own workers only and prints a note of it. At ±2.0 samples the start falls
+half-way between two symbols, and the lane is as right going either way,
+so about half of those payloads slip with any rule.
+
+Payload n of a cell is drawn with ``random.Random(seed + n)``, where the
+cell's seed is 1,000,000 m + 100,000 L + 10,000 (4τ + 8), m is the
+modulation bit of the sample word (1 for 8DPSK), L the leak and τ the
+offset in samples. Every rule sees the same payloads, and a larger draw
+keeps the first ones. The seeds are in the CSV.
+
+Slips
+-----
+
+The n-th decision that a payload releases comes from index i of hypothesis
+h, which samples the channel at f(i) + h/2 = s − 6 + 4i + h/2. The decision
+belongs to the transmitted symbol j whose centre s + 4(j − 1) + τ lies
+nearest to that instant, j = round(i + (h/2 − 2 − τ)/4). **A payload slips
+when any of its decisions has j ≠ n**, that is when the released decisions
+lose or double a symbol against the transmitted ones, or when the payload
+releases a count other than its N symbols. A decision exactly half-way
+between two symbols, which can happen where τ is a multiple of 0.5, is
+taken as symbol n and is not a slip by itself.
+
+A *symbol error* is a decision whose code differs from that of its own
+symbol j, so a slipped stretch is not counted again as errors. The bit
+errors are those that the case generator prints (``bit_errors``), which
+count both. As a check on the definition, the study also counts payloads
+whose released codes align with the transmitted ones at a lower edit
+distance than their Hamming distance. In the base population these are
+1,431 payloads against 1,442 slips.
+
+Base figures
+------------
+
+The figures come from ``python3 model/slip_study.py --rules candidates
+--tag candidates``, which runs every candidate below on the whole
+population in 521 s with 8 workers and writes every cell's figures, the
+seeds of the slipping payloads and the time to the first step to
+``build/slip/slip_candidates.csv``. A smoke test with a few payloads a cell
+is ``--quick`` (12 s).
+
+Slipping payloads of 200, or of 1,000 where marked:
+
+=======  =====  =====  =====  ==========  ==========  ==========
+offset   8DPSK  8DPSK  8DPSK  π/4-DQPSK   π/4-DQPSK   π/4-DQPSK
+samples  L = 0  L = 3  L = 7  L = 0       L = 3       L = 7
+=======  =====  =====  =====  ==========  ==========  ==========
+-2.00    108    96     92     103         102         85
+-1.75    51     47     32     0           0           1
+-1.50    7      22 *   4      0           0           0
+-1.25    11     39 *   6      0           0           0
+-1.00    1      0      0      0           0           0
+-0.75    16     3      2      0           0           0
+-0.50    1      0      0      0           0           0
+-0.25    14     2      2      0           0           0
+0.00     2      0      0      0           0           0
++0.25    6      0      0      0           0           0
++0.50    2      0      0      0           0           0
++0.75    14     1      1      0           0           0
++1.00    3      1      1      0           0           0
++1.25    9      23 *   4      0           0           0
++1.50    6      6 *    2      0           0           0
++1.75    36     23     35     1           0           0
++2.00    96     84     102    48          42          47
+=======  =====  =====  =====  ==========  ==========  ==========
+
+The target cells hold 90 slips in 4,000 payloads (2.3%), every other cell
+1,352 in 19,600, of which 121 lie within the 1.5-sample bound. The cell at
++1.5 samples has only 6 in 1,000, so it was drawn again with 4,000 payloads
+(``--offsets=1.5 --modes 8dpsk --leaks 3 --target-payloads 4000 --tag
+plus15``, 45 s), which gave 48. Negative offsets slip more often. For a
+positive offset the hypotheses on the wrong side see the random idle symbol
+before the reference symbol in their first window, which costs them metric
+in exactly the frames that decide. For a negative offset they see payload
+symbols only. π/4-DQPSK slips only beyond the bound. At leak 0 8DPSK also
+slips within ±1 sample, because each step then rests on one window metric.
+
+Cause
+-----
+
+``python3 model/slip_study.py --cause build/slip/slip_candidates.csv``
+(5 s) replays the 90 slipping payloads of the target cells and finds the
+first step away from the true timing:
+
+- 85 of them step wrong in frame 6, the first frame that may step, 3 in
+  frame 7 and one each in frames 11 and 23, every one from hypothesis 4.
+- In 76 the best pair was the one 2.5 steps away on the wrong side (offset
+  5 for a positive start offset, 2 for a negative one), in 14 the one 1.5
+  steps away.
+- That pair beat the lane's own sum and every pair on the right side by a
+  median of 23 and at most 118, in pair sums of about 10,000.
+
+The window metric is a weak timing detector. Away from the true timing it
+is nearly flat, and for some data a sample 1 to 1.5 samples after the
+previous symbol scores as high as the true timing. In frame 6 the pair sums
+still carry mostly frames 1 to 5, whose windows hold one to five terms and
+barely differ between hypotheses, so a few LSBs decide the direction. One
+step down from hypothesis 4 at +1.5 samples puts the lane on the half-way
+point (hypothesis 3). The pairs at the true timing (6 and 7) are then 3.5
+steps away, so they count as opposite and never compete again, and from
+frame 9 only the neighbouring pairs do. The lane settles on the flank of the
+previous symbol and releases every symbol one index early.
+
+An excerpt of payload 144 of the cell at +1.5 samples, leak 3 (``--trace
+base 8dpsk 1.5 3 144 --frames 10``). The true timing is hypothesis 7, w
+is the window metric of each hypothesis and m the accumulated metric::
+
+    k=6  w     2214   2262   2288   2206   2250   2206   2260   2272
+         m     4860   4972   5018   4854   4933   4847   4966   4993
+         pair  9832   9990   9872   9787   9780   9813   9959   9853  4->3 released []
+    k=7  w     2232   2260   2271   2231   2283   2231   2261   2279
+         pair 13096  13273  13141  13079  13073  13080  13255  13133  3->2 released []
+    k=9  w     2254   2263   2278   2255   2275   2234   2268   2275
+         pair 18498  18674  18549  18484  18453  18446  18658  18554  2->2 released [1]
+    symbol of releases 1 to 12: [0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11]
+
+In frame 6 pair 1 (hypotheses 1 and 2, offset 5) leads pair 6 (hypotheses
+6 and 7) by 31 and wins, and pair 7, which also holds the true timing, is
+opposite. Hypothesis 2 keeps scoring with the true timing (2,278 against
+2,275 in frame 9), so the lane stays there, and the payload releases the
+reference symbol's step first and loses its last symbol.
+
+Candidates
+----------
+
+Each candidate is a change of ``isar_hyp_select`` on the signals of its
+RTL. A gate count is in 2-input gates of one lane's spare cluster (4 nand2,
+4 nor2, 4 inv, 2 mux2, 2 a21oi, 2 o21ai, 2 xor2), where ``>= n`` on
+``frame_index`` is its decode and ``many_frames`` alone is frame 16 and
+later. None needs a flip-flop. The model names are those of the script
+(``--list-rules``). The acceptance conditions are at most 22 slips in the
+target cells (a fall by three quarters), at most 1,352 in every other cell
+together, and no bench run with more bit errors than the base.
+
+============  ============================================================  ======  ======  ======  ==========
+rule          change                                                        gates   target  other   bench runs
+                                                                                    slips   slips   worse
+============  ============================================================  ======  ======  ======  ==========
+base          as built                                                      0       90      1,352
+near6         ``released := steering``                                      0       397     1,936   5
+all6          wide input of the ``low_reach`` and ``wrap_reach`` muxes      0 to 4  69      1,118   none
+              tied high, so the opposite pairs compete until frame 8
+farop6        wide input := nand2(near input, xor2(offset[1],               4       61      1,139   3
+              offset[0])), so the pairs 1.5 steps away do not
+              compete until frame 8
+narrow12      ``released := many_frames | frame_index >= 12``               3       87      1,346   2
+first7        ``steering := many_frames | frame_index >= 7``                6       70      1,368   2
+first8        ``steering := many_frames | frame_index >= 8``                3       54      1,413   3
+f9n10         ``steering := released``, ``released`` from frame 10          3       35      1,408   4
+f10n11        first step in frame 10, ``released`` from frame 11            6       26      1,399   8
+f11n12        first step in frame 11, ``released`` from frame 12            6       20      1,375   8
+f12n13        first step in frame 12, ``released`` from frame 13            5       17      1,354   8
+all_f11n12    f11n12 and all6                                               6       21      1,235   8
+all_f12n13    f12n13 and all6                                               5       16      1,223   8
+farop_f7n16   first7, farop6 and ``released := many_frames``                10      23      1,113   4
+farop_f9n16   farop6, ``steering := released`` and                          4       18      1,164   5
+              ``released := many_frames``
+trunc7        ``best_pair[6:0]`` inputs of the ``better`` compare           0       74      1,288   4
+              tied low
+tie_high      equal sums also win in ``low_wins`` and ``wrap_wins``         ~40     91      1,362   not run
+compare_ge    ``better := best_pair >= compare_pair``                       ~40     101     1,644   not run
+============  ============================================================  ======  ======  ======  ==========
+
+The last two need a 20-bit equality and do not fit. ``all6`` is free where
+the mux input can be tied, and 2 gates for each reach (xor2 and nand2 on
+``released``) where the decode has been merged. Changes that move the first
+step need the release pointer's condition, that a step from 0 to 7 never
+comes before the first release. Every candidate keeps the first step in
+frame 6 or later, and the model raised no pointer fault in any payload.
+
+Three families were swept further on the target cells alone
+(``--modes 8dpsk --leaks 3 --offsets=-1.5,-1.25,1.25,1.5 --tag grid`` with
+the rules of ``build/slip/slip_grid.csv``, 128 s):
+
+================================  ===================================  ================
+family                            target slips                         symbol errors
+================================  ===================================  ================
+first step F, narrow from F + 1   69, 54, 35, 26, 20, 17, 8, 3 for F   845 to 14,059
+                                  = 7, 8, 9, 10, 11, 12, 14, 16
+opposite pairs in reach, narrow   69, 66, 65 for frames 9, 12, 16;     203 to 652
+later (all)                       50 and 33 with the first step in 7
+                                  and 8
+no pairs 1.5 steps away, narrow   61, 50, 33 for frames 9, 12, 16;     692 to 1,619
+later (farop)                     23 and 18 with the first step in 7
+                                  and 9
+margin: compare above bit 6 or    86 and 74 above bit 6 and 7; above   923 to 1,550
+7, or above bit 8 before the      bit 8 until the narrow frame, 38
+narrow frame                      (all, frame 12), 42 (frame 16) and
+                                  17 (farop, frame 14)
+================================  ===================================  ================
+
+The base has 899 symbol errors in these cells. A compare above bit 8 in
+every frame stops a lane at leak 0 from stepping at all, since its pair
+sums are only about 4,500. For 8DPSK at leak 0 within the bound it gives
+111,504 symbol errors against 1,956, and a compare above bit 7 gives 2,833
+(``--rules base,f6n9t7,f6n9t8 --modes 8dpsk --leaks 0`` on the offsets
+-1.5 to 1.5, ``--tag leak0_compare``, 20 s). A margin that acts only
+before the narrow frame needs eight gated ``best_pair`` inputs, about 16
+gates, on top of the reach change, and raises the slips at leak 0.
+
+The counts are small. A figure of 20 slips has a spread of about ±4, so a
+difference of a few slips in one cell means little, although every rule
+sees the same payloads.
+
+Bench runs
+----------
+
+``python3 model/slip_study.py --bench --rules buildable`` (139 s) copies
+the model and the case generator to ``build/slip/bench/RULE/model``, puts
+the rule in place of ``hyp_select`` there, and generates every scenario at
+the bench's seed 2024 into ``build/slip/bench/RULE/cases``. The base copy
+gives the 20 files of ``tests/cases`` byte for byte. The table gives the
+bits that differ from the transmitted ones, as the generator prints them:
+
+=========  ======  =====  =====  ===========  ======  ==========
+scenario   bits    base   all6   farop_f9n16  f11n12  all_f11n12
+=========  ======  =====  =====  ===========  ======  ==========
+workload   23,112  0      0      90           3       3
+dqpsk      5,470   4      4      23           26      26
+wrap       10,350  221    221    21 †         336 †   336 †
+leak       9,499   27     27     31           32      32
+resets     2,399   0      0      0            2       2
+lanes      2,706   3      3      4            10      10
+ready      4,996   13     13     7            7       8
+stall      3,260   0      0      0            3       3
+mixed      5,225   477    467    466          476     476
+counters   593     0      0      1            1       1
+=========  ======  =====  =====  ===========  ======  ==========
+
+† The wrap scenario draws a lane again until its payloads cross the wrap,
+which depends on the rule, so these runs decide other payloads (10,302 and
+10,422 bits) and are not a paired comparison. The other scenarios drew no
+payload again. The runs of every candidate are in ``build/slip/bench.log``.
+
+The late first step costs bits in the first symbols of payloads that start
+more than a sample off, which are released before the lane gets there, and
+in short payloads (``dqpsk``), which end before it steps. ``farop_f9n16``
+loses 90 bits in the workload run. There, with the pairs 1.5 steps away out
+of reach, lane 1's 60-symbol payload swings between hypotheses 4 and 3
+until frame 16, walks down from there, and slips.
+
+Time to the first step
+----------------------
+
+Mean frame of the first step, and the 90th percentile, in the target cells:
+
+=============  ==========  ==========  ==========  ==========
+rule           -1.50       -1.25       +1.25       +1.50
+=============  ==========  ==========  ==========  ==========
+base           6.07, 6     6.06, 6     6.04, 6     6.03, 6
+all6           6.01, 6     6.06, 6     6.04, 6     6.02, 6
+farop_f9n16    9.00, 9     9.01, 9     9.01, 9     9.01, 9
+all_f11n12     11.00, 11   11.01, 11   11.03, 11   11.01, 11
+=============  ==========  ==========  ==========  ==========
+
+Within the 1.5-sample bound the mean over every payload that steps is frame
+10.3 for the base, 10.3 for ``all6``, 14.7 for ``farop_f9n16`` and 15.3 for
+``all_f11n12``. The means are long because payloads that start close to the
+true timing step late or never. The CSV gives both figures for every cell.
+
+Result
+------
+
+No candidate passes. The smallest change that meets the two slip conditions
+is ``farop_f9n16``, with 4 gates (2 xor2, 2 nand2 on the near decodes) and
+no flip-flop, which cuts the target slips from 90 to 18 and the others from
+1,352 to 1,164. It makes five bench runs worse, the workload run by one
+slipped payload. The rules that only delay the first step (``f11n12`` and
+later) meet the first condition, but not the second unless the opposite
+pairs compete as well (``all_f11n12``, 6 gates), and every one of them
+makes eight bench runs worse.
+
+``all6`` is the only candidate that makes no bench run worse. It cuts the
+target slips by a quarter (90 to 69, and 48 to 30 at +1.5 samples in the
+larger draw), the other slips from 1,352 to 1,118, and the symbol errors
+within the bound from 3,626 to 3,181. It lets the pairs that hold the
+opposite hypothesis compete until frame 8, with the step taken toward the
+nearer side of their centre, so a lane at hypothesis 4 with the true timing
+at 7 also sees pair 7::
+
+    low_reach  = ~released | (low_offset[2]  ~^ low_offset[1])
+    wrap_reach = ~released | (wrap_offset[2] ~^ wrap_offset[1])
+
+A larger cut needs more information before the first release than frames
+6 to 8 hold. A release delay of 12 instead of 8 was tried as a check. It is
+not a change of the selection, and it alters the latency and the start
+spacing of the interface (``--release-delay 12``, 32 s, and 18 s for the
+bench). With the first step in frame 10 and all pairs in reach it gives 21
+slips in the target cells and fewer symbol errors than the base rule at
+that delay (229 against 685). The ``dqpsk`` run rises from 4 to 19 bits,
+though, and the base rule at that delay steps from 0 to 7 before the first
+release in the wrap run.
+
+Not run
+-------
+
+- No candidate was put into the RTL or simulated in the testbench. The bench
+  comparison is the model's decisions against the transmitted bits.
+- The gate counts are taken on the RTL's signals. The taped-out netlist may
+  have merged ``steering``, ``released`` and the reach decodes, and the
+  timing of the changed paths was not checked.
+- The hysteresis revision (ECO) was not considered.
+- Only leaks 0, 3 and 7, one payload length, and a constant timing offset
+  without drift were run. The drift is covered only by the bench's ``wrap``
+  and ``mixed`` runs.
