@@ -393,5 +393,3 @@ FORCE:
 # Hysteresis ECO on the base layout
 -include flow/eco.mk
 
-# Metal revision on the base layout
--include flow/metal.mk
