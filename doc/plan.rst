@@ -808,3 +808,95 @@ core of the frozen outline                    4,371.84 um
 The row is 280 um longer than the core is wide. A 4:1 die that holds it would be
 at least 4,672 x 1,168 um, or 5.46 mm2, against the 4.82 mm2 of the
 outline fixed at RTL freeze, which sign-off holds as the die area goal.
+
+Start slip and the metal revision
+---------------------------------
+
+About one 8DPSK payload in 45 whose start flag lies 1.25 to 1.5 samples from
+the true timing is released one symbol off at leak 3, so it loses one symbol
+and doubles another (*Hypothesis selection*, DR21). The run record *Start
+slips of the hypothesis selection* counts it in the reference model on a
+fixed draw of 23,600 payloads of 200 symbols: 90 slipping payloads in the
+4,000 of the four target cells (8DPSK, ±1.25 and ±1.5 samples, leak 3), and
+1,352 in the 19,600 of every other cell from -2 to +2 samples, leak 0, 3 and
+7, both modulations.
+
+Almost every slip (85 of 90) is a wrong first step in frame 6. The pair sums
+of that frame still hold mostly frames 1 to 5, whose windows barely tell the
+hypotheses apart, and the winning pair on the wrong side leads by a median
+of 23 in about 10,000. One or two wrong steps take the lane past the point
+half a symbol from the true timing. The pairs at the true timing then count
+as opposite and never compete again, and the lane settles one symbol off.
+
+Metal-only fix
+~~~~~~~~~~~~~~
+
+The base layout carries seven spare clusters, one in each lane's
+``select_N`` region and one in the ``control`` region, each of 20 gates with
+their inputs tied (4 ``nand2``, 4 ``nor2``, 4 ``inv``, 2 ``mux2``, 2
+``a21oi``, 2 ``o21ai`` and 2 ``xor2``, all of drive 2) and no flip-flop. A
+metal-only fix reconnects pins of these spares, of the tie cells and of the
+existing cells, and reroutes only the nets that change. No cell is added,
+removed, resized or moved, so every layer up to and including li1 keeps its
+shapes and only mcon, the metal and the via masks change.
+
+A fix is accepted only if, on the same draw, the slips of the target cells
+fall to none or at least by three quarters (to 22 or fewer), the slips of
+every other cell together do not rise above 1,352, and no bench run's
+decisions get worse against the transmitted bits. A change of the selection
+can be built by one lane's cluster only if it needs no flip-flop, no adder
+and no wide compare, only rewired constants and a few gates on bits that
+exist, such as ``frame_index``, ``many_frames``, the reach decodes of the
+pair offsets and the inputs of the best-pair compare.
+
+=============  =================================================  ======  ======  ======  ===========
+rule           change                                             gates   target  other   bench runs
+                                                                          slips   slips   worse
+=============  =================================================  ======  ======  ======  ===========
+base           as built                                           0       90      1,352   
+all6           the opposite pairs compete until frame 8           0 to 4  69      1,118   none
+farop6         the pairs 1.5 steps away do not compete until      4       61      1,139   3
+               frame 8
+first8         first step in frame 8                              3       54      1,413   3
+farop_f9n16    first step in frame 9, the pairs 1.5 steps away    4       18      1,164   5
+               out of reach until frame 16
+f11n12         first step in frame 11, narrow from frame 12       6       20      1,375   8
+trunc7         compare above bit 6 of the pair sums               0       74      1,288   4
+=============  =================================================  ======  ======  ======  ===========
+
+No rule that a cluster can build meets all three conditions. The rules that
+cut the slips by three quarters wait for more frames of metrics, so a
+payload that starts more than a sample off releases its first symbols before
+the lane arrives, and a short payload ends before it steps. The only rule
+that makes no bench run worse, ``all6``, removes a quarter of the slips.
+**The metal revision is therefore not made.** DR21 stays open with the
+figure above, and the fix goes into a later revision of all masks.
+
+A metal revision would also need an ID of its own. The cheapest is bit 27 of
+``ID``, which is tied low today. Its output driver can take the read
+response register of bit 26, which is one only in a read of ``ID``, so that
+the revision reads 0x1DAD0100 + LANES with no gate added.
+
+Fix beyond the spares
+~~~~~~~~~~~~~~~~~~~~~
+
+A later revision of all masks may add flip-flops, adders and compares to the
+selection, as long as the interface, the frame schedule, the release delay
+of 8 frames and the window search stay as they are. Six families of rules
+were tried on the same draw: a direction confirmed over two frames, a margin
+over the lane's own sum, a margin between the best pairs on the two sides,
+sums of three metrics, a later first step with steps of two or three, and
+the opposite pairs kept in reach longer. No rule meets all three conditions
+either.
+
+The closest rule keeps the wide reach until frame 15 while the lane is
+within one step of hypothesis 4, lets only the opposite pair whose centre
+lies toward hypothesis 4 compete, and asks a step that takes the lane two or
+more from hypothesis 4 to beat the best pair on the other side by 96. It
+cuts the target slips from 90 to 8 and the other slips to 1,134, and its
+first step stays in frame 6. It costs about 265 gates and 23 flip-flops a
+lane (a second best pair with its index, a side compare and a constant
+add), estimated on the RTL's signals, and it makes two bench runs worse by
+2 bits each (``test=dqpsk`` 6 against 4, ``test=leak`` 29 against 27),
+each from one payload whose early step it holds back. The slip therefore
+stays open, with the figures of the base given above.

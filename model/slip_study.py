@@ -138,6 +138,180 @@ RULES = {name: (make_rule(**arguments), change, gates)
 DEFAULT_RULES = [name for name, _, _, gates in CANDIDATES if gates < 20]
 
 
+# rules beyond the spares
+
+# A rule may keep the directions of earlier frames. Its state is cleared in frame 1, which
+# the lane model selects first in every payload, so one rule serves every lane in turn.
+
+def make_full_rule(first=model.FIRST_STEP_FRAME, narrow=model.RELEASE_DELAY + 1, wide=WIDE,
+                   confirm=0, margin=0, shift=0, side=0, width=2, stride=1, until_step=False,
+                   far_side=0, hold=0, homeward=0, far_shift=0, far_own=0):
+    """Return a hyp_select with optional confirmation, margins, triples, strides and homeward steps."""
+    wide = frozenset(wide)
+    history = []
+
+    def direction(current, metrics, early, bias=None, extra=0):
+        """Return the way toward the best entry that clears the bar, and the steps to it."""
+        count = model.HYPOTHESES
+        if early and width == 3:
+            sums = [metrics[(h - 1) % count] + metrics[h] + metrics[(h + 1) % count]
+                    for h in range(count)]
+            own = sums[current]
+            reach = frozenset(range(count)) - {0, count // 2}
+            centre = 0.0
+        else:
+            sums = model.pair_sums(metrics)
+            own = max(sums[(current - 1) % count], sums[current])
+            reach = wide if early else NEAR
+            centre = 0.5
+        # with homeward 4, only the opposite pair whose centre lies toward hypothesis 4 competes
+        if homeward in (4, 5) and width == 2 and current != 4:
+            reach = reach - {4 if current < 4 else 3}
+        entries = [sums[h] if (h - current) % count in reach else 0 for h in range(count)]
+        best = max(range(count), key=lambda h: (entries[h], -h))
+        way = 1 if (best - current) % count + centre < count / 2 else -1
+
+        # step toward the start hypothesis for the two pairs that hold the opposite one
+        if homeward in (1, 2, 3, 6) and width == 2 and current != 4 and (best - current) % count in (3, 4):
+            way = 1 if current < 4 else -1
+        reach_steps = (best - current) % count if way > 0 else (current - best - 2 * centre) % count
+        bar = own
+        if early:
+            bar += margin + (own >> shift if shift else 0)
+        bar += extra
+        if bias is None:
+            bias = side if early else 0
+        if bias:
+            if bias < 0:
+                bias = own >> -bias
+            other = [entries[h] for h in range(count)
+                     if (1 if (h - current) % count + centre < count / 2 else -1) != way]
+            bar = max(bar, max(other) + bias)
+        opposite[0] = width == 2 and (best - current) % count in (3, 4)
+        return (way, max(1, int(reach_steps))) if entries[best] > bar else (0, 0)
+
+    def select(current, metrics, k):
+        if k == 1:
+            del history[:]
+            stepped[0] = False
+        early = k < narrow or (until_step and not stepped[0])
+
+        # with homeward 3, a released lane within one step of the start keeps to the near pairs,
+        # and with 5 and 6 one two or more steps away does
+        if homeward == 3 and k > model.RELEASE_DELAY and abs(current - 4) < 2:
+            early = False
+        if homeward in (5, 6) and k > model.RELEASE_DELAY and abs(current - 4) >= 2:
+            early = False
+        way, distance = direction(current, metrics, early)
+
+        # a step two or more away from the start hypothesis needs the side margin, and with
+        # homeward 2 so does a step toward the opposite pairs
+        outward = abs((current + way) % 8 - 4) >= 2 or (homeward == 2 and opposite[0])
+        if (k < hold if hold else early) and (far_side or far_shift or far_own) and way and outward:
+            if far_own:
+                way, distance = direction(current, metrics, early, extra=far_own)
+            else:
+                way, distance = direction(current, metrics, early,
+                                          -far_shift if far_shift else max(side, far_side))
+        history.append(way)
+        if k < first or way == 0:
+            return current
+        if early and confirm:
+            if len(history) <= confirm or any(h != way for h in history[-1 - confirm:-1]):
+                return current
+        step = 1
+        if stride > 1 and k <= model.RELEASE_DELAY + 1:
+            step = min(stride, distance)
+
+            # stop at 0 going down, since the pointer cannot fall below index 1 before a release
+            if way < 0:
+                step = min(step, current)
+                if step == 0:
+                    return current
+        stepped[0] = True
+        return (current + way * step) % model.HYPOTHESES
+
+    stepped = [False]
+    opposite = [False]
+    select.stride = stride
+    return select
+
+
+CROSSING = model.crossing
+
+
+def crossing_by_two(old, new):
+    """Classify a step of up to three across the 7/0 boundary as 'up', 'down' or None."""
+    count = model.HYPOTHESES
+    if 1 <= (new - old) % count <= 3 and new < old:
+        return "up"
+    if 1 <= (old - new) % count <= 3 and new > old:
+        return "down"
+    return None
+
+
+FULL_TOKENS = {"c": "confirm", "m": "margin", "r": "shift", "d": "side", "w": "width",
+               "x": "stride", "u": "until_step", "g": "far_side", "h": "hold", "o": "homeward",
+               "q": "far_shift", "p": "far_own", "f": "first", "n": "narrow"}
+
+# Rules beyond the spares, one or two of each family: grid name, the change on the RTL's
+# signals, gates and flip-flops a lane. The side compare keeps a second running best, so
+# that each side of the current hypothesis has one (20 + 3 flip-flops, two more compares
+# for the running maxima, one to pick the side and one against the margin).
+FULL_CANDIDATES = (
+    ("c1", "step in frames 6 to 8 only toward the side of the previous frame's best pair", 6, 2),
+    ("all_c1", "c1 and all6", 6, 2),
+    ("r7", "before frame 9 the best pair must beat own + (own >> 7)", 60, 0),
+    ("all_r7", "r7 and all6", 60, 0),
+    ("d32", "before frame 9 the best pair must beat the best pair on the other side by 32",
+     235, 23),
+    ("all_d64u1", "until the first step the best pair must beat the best on the other side "
+     "by 64, and the opposite pairs compete", 240, 24),
+    ("w3", "before frame 9 sums of three metrics centred on each hypothesis", 70, 41),
+    ("x2f8", "first step in frame 8, steps of up to two before the first release", 30, 0),
+    ("x3f9n16", "first step in frame 9 of up to three, pairs 1.5 to 2.5 steps away compete "
+     "until frame 16", 30, 0),
+    ("all_x3f9n16d32", "x3f9n16 with all pairs, and a side margin of 32 before frame 16",
+     265, 23),
+    ("all_g64n16", "all pairs until frame 16, and until then a step to 2 or more from "
+     "hypothesis 4 needs a side margin of 64", 245, 23),
+    ("all_o1n16", "all pairs until frame 16, a step toward the opposite pairs goes toward "
+     "hypothesis 4", 10, 0),
+    ("all_o1g64n16", "all_o1n16 and the side margin of 64 as all_g64n16", 250, 23),
+    ("all_o1g96n16", "all_o1n16 and a side margin of 96", 250, 23),
+    ("all_o1q7n16", "all_o1n16 and a side margin of own >> 7", 270, 23),
+    ("all_o5g96n16", "opposite pair toward hypothesis 4 only, until frame 16 and from frame 9 "
+     "only within one step of hypothesis 4, and the side margin of 96", 265, 23),
+    ("all_o5q7n16", "all_o5g96n16 with a side margin of own >> 7", 285, 23),
+)
+
+
+def full_rule(name):
+    """Build a rule named [REACH_]<letter><value>... from FULL_TOKENS, or return None."""
+    match = re.fullmatch(r"(?:([a-z]+)_)?((?:[cmrdwxughoqpfn]\d+)+)", name)
+    if match is None or (match.group(1) and match.group(1) not in REACH):
+        return None
+    arguments = {"wide": REACH[match.group(1) or "wide"]}
+    for letter, value in re.findall(r"([a-z])(\d+)", match.group(2)):
+        arguments[FULL_TOKENS[letter]] = int(value)
+    if not set(arguments) & {"confirm", "margin", "shift", "side", "width", "stride", "until_step",
+                              "far_side", "hold", "homeward", "far_shift", "far_own"}:
+        return None
+    arguments["until_step"] = bool(arguments.get("until_step"))
+    text = ", ".join("%s %s" % (key, value) for key, value in sorted(arguments.items())
+                     if key != "wide")
+    return (make_full_rule(**arguments),
+            "grid: %s, reach %s before the narrow frame" % (text, match.group(1) or "wide"), None)
+
+
+def register_full_candidates():
+    for name, change, gates, flip_flops in FULL_CANDIDATES:
+        RULES[name] = (full_rule(name)[0], "%s (%d flip-flops)" % (change, flip_flops), gates)
+
+
+register_full_candidates()
+
+
 def rule(name):
     """Look up a candidate, or build a grid rule named [REACH_]f<F>n<N>[t<S>|e<S>].
 
@@ -147,7 +321,11 @@ def rule(name):
         return RULES[name]
     match = re.fullmatch(r"(?:([a-z]+)_)?f(\d+)n(\d+)(?:t(\d+)|e(\d+))?", name)
     if match is None or (match.group(1) and match.group(1) not in REACH):
-        raise SystemExit("unknown rule %s" % name)
+        found = full_rule(name)
+        if found is None:
+            raise SystemExit("unknown rule %s" % name)
+        RULES[name] = found
+        return found
     reach, first, narrow, truncate, early = match.groups()
     compare = ""
     if truncate:
@@ -165,6 +343,7 @@ def check_base_rule():
     """Fail unless the study's base rule is the model's hyp_select."""
     generator = random.Random(11)
     base = rule("base")[0]
+    full = make_full_rule()
     for _ in range(20000):
         current = generator.randrange(8)
         k = generator.randrange(1, 40)
@@ -172,6 +351,9 @@ def check_base_rule():
         metrics = [generator.randrange(top) for _ in range(8)]
         if base(current, metrics, k) != model.hyp_select(current, metrics, k):
             raise SystemExit("the base rule differs from the model at current=%d k=%d metrics=%s"
+                             % (current, k, metrics))
+        if full(current, metrics, k) != model.hyp_select(current, metrics, k):
+            raise SystemExit("make_full_rule() differs from the model at current=%d k=%d metrics=%s"
                              % (current, k, metrics))
 
 
@@ -275,6 +457,7 @@ def run_payload(mode, offset, leak, seed, symbols, rules):
     outcomes = {}
     for name in rules:
         model.hyp_select = rule(name)[0]
+        model.crossing = crossing_by_two if getattr(model.hyp_select, "stride", 1) > 1 else CROSSING
         lane.trace = []
         try:
             results = lane.run(stream.words)
@@ -612,6 +795,42 @@ def bench(rules, seed, scale, workers, delay=model.RELEASE_DELAY):
     return 1 if failed else 0
 
 
+def paired(scenario, rules, seed, scale):
+    """Decide the draw that each rule makes of a scenario with every rule, for a paired count."""
+    import contextlib
+    import io
+    number = seed * 100 + sorted(gen_cases.SCENARIOS).index(scenario)
+    started = time.time()
+    print("%s, seed %d: bits that differ, by the rule that drew the payloads (rows)" % (scenario, seed))
+    print("%-16s" % "draw" + "".join("%18s" % name for name in rules))
+    for draw in rules:
+        # draw with this rule, as the bench would
+        model.hyp_select = rule(draw)[0]
+        model.crossing = crossing_by_two if getattr(model.hyp_select, "stride", 1) > 1 else CROSSING
+        with contextlib.redirect_stdout(io.StringIO()):
+            lanes, _ = gen_cases.build(scenario, number, scale)
+        planned = [stream.events() for stream in lanes]
+
+        # decide the same lanes with every rule
+        row = []
+        for name in rules:
+            model.hyp_select = rule(name)[0]
+            model.crossing = crossing_by_two if getattr(model.hyp_select, "stride", 1) > 1 else CROSSING
+            gen_cases.decide(lanes, planned)
+            errors = bits = 0
+            for stream in lanes:
+                for packet in stream.packets:
+                    if (packet.result is not None and packet.result.complete
+                            and packet.kind in (gen_cases.EXACT, gen_cases.LOOSE)):
+                        found, count = gen_cases.bit_errors(packet)
+                        errors += found
+                        bits += count
+            row.append("%d/%d" % (errors, bits))
+        print("%-16s" % draw + "".join("%18s" % value for value in row), flush=True)
+    print("paired runs took %.0f s" % (time.time() - started))
+    return 0
+
+
 def bench_worker(name, directory, scenario, seed, scale, delay):
     sys.path.insert(0, os.path.join(directory, "model"))
     for module in ("isar_model", "gen_cases"):
@@ -621,6 +840,8 @@ def bench_worker(name, directory, scenario, seed, scale, delay):
     if os.path.dirname(os.path.abspath(copy_cases.__file__)) != os.path.join(os.path.abspath(directory), "model"):
         raise SystemExit("the scratch copy of the case generator was not the one imported")
     copy_model.hyp_select = rule(name)[0]
+    if getattr(copy_model.hyp_select, "stride", 1) > 1:
+        copy_model.crossing = crossing_by_two
     copy_model.RELEASE_DELAY = delay
     sys.argv = ["gen_cases.py", "--out", os.path.join(directory, "cases"), "--seed", str(seed),
                 "--scale", str(scale), scenario]
@@ -634,7 +855,7 @@ def parse_list(text, kind):
 def main():
     parser = argparse.ArgumentParser(description="Start slips of the hypothesis selection")
     parser.add_argument("--rules", default="base",
-                        help="comma-separated rules, 'candidates' or 'buildable'")
+                        help="comma-separated rules, 'candidates', 'buildable' or 'beyond'")
     parser.add_argument("--list-rules", action="store_true")
     parser.add_argument("--modes", default="8dpsk,dqpsk")
     parser.add_argument("--offsets", default=None, help="comma-separated offsets in samples")
@@ -655,6 +876,8 @@ def main():
                         help="tally the first wrong step of the base rule's slips in a study's CSV")
     parser.add_argument("--bench", action="store_true",
                         help="run the case generator's scenarios with each rule")
+    parser.add_argument("--paired", metavar="SCENARIO",
+                        help="decide each rule's draw of a bench scenario with every rule")
     parser.add_argument("--seed", type=int, default=2024)
     parser.add_argument("--scale", type=float, default=1.0)
     parser.add_argument("--bench-worker", nargs=3, metavar=("RULE", "DIR", "SCENARIO"),
@@ -672,7 +895,8 @@ def main():
     check_base_rule()
     rules = []
     for name in parse_list(args.rules, str):
-        group = {"candidates": [entry[0] for entry in CANDIDATES], "buildable": DEFAULT_RULES}
+        group = {"candidates": [entry[0] for entry in CANDIDATES], "buildable": DEFAULT_RULES,
+                 "beyond": ["base"] + [entry[0] for entry in FULL_CANDIDATES]}
         for member in group.get(name, [name]):
             if member not in rules:
                 rule(member)
@@ -688,6 +912,8 @@ def main():
         mode = model.DPSK8 if mode.lower() == "8dpsk" else model.DQPSK
         print_trace(name, mode, float(offset), int(leak), int(number), args.frames, args.symbols)
         return 0
+    if args.paired:
+        return paired(args.paired, rules, args.seed, args.scale)
     if args.bench:
         return bench(rules, args.seed, args.scale, workers, args.release_delay)
 

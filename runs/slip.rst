@@ -336,15 +336,250 @@ that delay (229 against 685). The ``dqpsk`` run rises from 4 to 19 bits,
 though, and the base rule at that delay steps from 0 to 7 before the first
 release in the wrap run.
 
+Smallest fix beyond the spares
+------------------------------
+
+A full-mask revision may add flip-flops, adders and comparators to the
+selection, as long as the interface, the frame schedule, the release delay
+of 8 frames and the window search stay as they are. Six families of rules
+were tried in the same population. **No rule meets all three acceptance
+conditions.** The closest is ``all_o5g96n16``. It cuts the target slips
+from 90 to 8 and the other slips from 1,352 to 1,134, and it makes two
+bench runs worse by 2 bits each (``dqpsk`` 6 against 4, ``leak`` 29
+against 27). Every rule that cuts the target slips by three quarters holds
+back some step that the base rule takes in frames 6 to 9, and the bench
+has a payload of that kind in both of these runs.
+
+You name a rule of this section by its tokens, with the reach before the
+narrow frame as an optional prefix (``all_``, ``farop_``). ``--list-rules``
+prints the named ones and ``--rules beyond`` runs them:
+
+=========  ==================================================================
+token      meaning
+=========  ==================================================================
+``fN``     first step in frame N (6)
+``nN``     narrow frame N, from which only the near pairs compete (9)
+``cN``     step only if the best pair lay on the same side in the N frames
+           before
+``mN``     before the narrow frame the best pair must beat own + N
+``rN``     as ``m`` with own >> N
+``dN``     before the narrow frame the best pair must beat the best pair
+           on the other side by N
+``u1``     the rules of the frames before the narrow frame hold until the
+           first step
+``w3``     before the narrow frame, sums of three metrics centred on each
+           hypothesis
+``xN``     steps of up to N hypotheses up to frame 9, toward the nearer
+           hypothesis of the best pair
+``gN``     a step to 2 or more from hypothesis 4 must beat the best pair
+           on the other side by N (before the narrow frame, or frame
+           ``hN``)
+``qN``     as ``g`` with own >> N
+``pN``     as ``g`` against own + N
+``o1``     a step toward the two pairs that hold the opposite hypothesis
+           goes toward hypothesis 4
+``o5``     of those two pairs only the one whose centre lies toward
+           hypothesis 4 competes, and from frame 9 only a lane within one
+           step of hypothesis 4 keeps the wide reach
+=========  ==================================================================
+
+``o2``, ``o3``, ``o4`` and ``o6`` are variants of ``o1`` and ``o5`` that
+did no better (see ``make_full_rule``). A rule with ``x`` steps across the
+7/0 boundary by two or three. The study then replaces the model's
+``crossing`` so that the ``Sequencer`` moves the release pointer by one
+for any such step, and the rule stops at hypothesis 0 going down before the
+first release, since the pointer cannot fall below index 1. The RTL then
+needs ``cross_up`` and ``cross_down`` from the carry of ``next_hyp``
+instead of the 7 and 0 decodes, and the same stop on ``step_down``.
+
+Families
+~~~~~~~~
+
+The target figures come from the four target cells (``--modes 8dpsk
+--leaks 3 --offsets=-1.5,-1.25,1.25,1.5``, 52 to 202 s a run with 4 to 8
+workers, ``build/slip/full_target*.log``). The base has 90 slips and 899
+symbol errors there. Costs are a lane's gates and flip-flops on the RTL's
+signals. A side compare (``d``, ``g``, ``q``) keeps a running best pair for
+each side of the current hypothesis (20 + 3 flip-flops, a 20-bit mux in
+front of each running compare), and at the end of the frame picks the side
+(one 20-bit compare), adds the margin to the other side (a constant or
+own >> N) and compares once more, which comes to about 235 gates.
+
+===============  ============  ==========  ======  =====  ==========
+rule             family        gates, FFs  target  other  bench runs
+                                           slips   slips  worse
+===============  ============  ==========  ======  =====  ==========
+c1               confirm       6, 2        81
+all_c1           confirm       6, 2        69
+m64              own margin    30, 0       76
+m128             own margin    30, 0       75
+m256             own margin    30, 0       176
+r7               own margin    60, 0       83
+all_r7           own margin    60, 0       68
+d32              side margin   235, 23     63
+d64              side margin   235, 23     68
+d128             side margin   235, 23     120
+all_d64u1        side margin   240, 24     25              3
+all_d96u1        side margin   240, 24     8
+w3               three sums    70, 41      128
+w3d64            three sums    305, 64     86
+x2f8             stride        30, 0       54
+all_x2f8n16      stride        30, 0       51
+x3f9n16          stride        30, 0       34              3 †
+all_x3f9n16d32   stride        265, 23     20              3 †
+all_x3f9n16d48   stride        265, 23     14
+all_g64n16       opposite      245, 23     19              4
+all_o1n16        opposite      10, 0       32      1,086   2 ‡
+all_o1g64n16     opposite      250, 23     16      1,181   4 ‡
+all_o1g96n16     opposite      250, 23     7       1,296   3 ‡
+all_o1g128n16    opposite      250, 23     3       1,363
+all_o1q7n16      opposite      270, 23     4       1,123   3 ‡
+all_o5g64n16     opposite      265, 23     18      1,087   3
+all_o5g96n16     opposite      265, 23     8       1,134   2
+all_o5q7n16      opposite      285, 23     5       1,063   3 ‡
+===============  ============  ==========  ======  =====  ==========
+
+A blank means that the rule was not run there. † Not counting ``wrap``, which drew other payloads (25 and 675 bits of
+10,302) and was not compared in pairs. ‡ One of them is ``wrap``, worse on
+the rule's own draw by about 210 bits (see below).
+
+Why each family was expected to help, and what happened:
+
+- **Confirmation.** A wrong step that rests on a few LSBs should not repeat
+  in the next frame. It does, because the sums of two consecutive frames
+  share every term but one, so ``c1`` removes only 9 slips.
+- **Margin over the lane's own sum.** In the slipping payloads the wrong
+  pair beats the lane's own sum by a few hundred but beats the best pair
+  on the right side by only 23 (median). The margin therefore delays the
+  right steps as much as the wrong ones, and a lane that reaches frame 9
+  still at hypothesis 4 then sees only the near pairs, where the flank of
+  the previous symbol wins as often.
+- **Side margin.** It measures exactly the quantity that decides a slip, the
+  lead of one side over the other. Before frame 9 alone it holds too few
+  payloads back. Held until the first step it reaches 8, but lanes whose
+  true timing lies within a step wait for many frames, and ``all_d64u1``
+  loses bits in ``dqpsk``, ``wrap`` and ``counters``.
+- **Sums of three metrics.** They average more, but they also widen the
+  flank of the previous symbol, which is as flat as the true peak, and the
+  slips rise.
+- **Later first step with a stride.** A lane that decides in frame 8 or 9
+  and arrives by frame 9 releases from the same hypothesis as the base
+  rule, but the metrics of frames 8 and 9 decide little better than those
+  of frame 6 (54 and 34). With a side margin it reaches 20, or 14 with a
+  margin of 48, but ``all_x3f9n16d32`` loses 14 more bits than the base in
+  the short payloads of ``dqpsk``, which end before the step.
+- **Opposite pairs until frame 16.** A lane that steps to hypothesis 3 at
+  +1.5 samples is at the half-way point and has not slipped yet. It can
+  come back only if the pairs at the true timing, 3.5 steps away, still
+  compete, and the side margin keeps it from the next step to 2 while the
+  evidence is weak. The geometric direction to an opposite pair crosses
+  the 7/0 boundary the wrong way in drifting payloads: ``all_g64n16``
+  loses a 300-symbol payload in ``wrap`` (470 bits against 221 on the
+  base's draw). Steering toward hypothesis 4 (``o1``) fixes that payload
+  but turns a lane of the rule's own ``wrap`` draw away from a timing that
+  drifts toward the boundary (231 bits against 21). ``o5`` keeps only the
+  opposite pair on the side of hypothesis 4, and from frame 9 only for a
+  lane that has not left hypotheses 3 to 5, which no longer loses a
+  drifting payload.
+
+The whole population was run for the rules with an ``other`` figure
+(``--rules base,all6,all_o1n16,all_o1g64n16,all_o1g96n16,all_o1g128n16,all_o1q7n16,all_o1g96n20
+--tag full``, 286 s, and ``--rules base,all_o5g64n16,all_o5g96n16,all_o5q7n16
+--tag full2``, 229 s). ``all_o1g128n16`` (3 target slips) fails the
+second condition with 1,363 other slips, because an absolute margin holds
+back most steps at leak 0, where the pair sums are about 4,500. The
+margin of own >> 7 scales with the sums and gives the fewest other slips.
+
+Bench runs
+~~~~~~~~~~
+
+``--bench --rules base,all_o5g64n16,all_o5g96n16,all_o5q7n16`` (50 s):
+
+=========  ======  =====  ============  ============  ===========
+scenario   bits    base   all_o5g64n16  all_o5g96n16  all_o5q7n16
+=========  ======  =====  ============  ============  ===========
+workload   23,112  0      0             0             0
+dqpsk      5,470   4      6             6             6
+wrap       10,350  221    18 †          18 †          233 †
+leak       9,499   27     29            29            29
+resets     2,399   0      0             0             0
+lanes      2,706   3      1             1             1
+ready      4,996   13     17            4             5
+stall      3,260   0      0             0             0
+mixed      5,225   477    463           462           463
+counters   593     0      0             0             0
+=========  ======  =====  ============  ============  ===========
+
+† A draw of 10,302 bits. Because ``wrap`` draws again until its payloads
+cross the boundary, you compare it in pairs with ``--paired wrap --rules
+...``, which decides every rule's draw with every rule (about 20 s a
+rule):
+
+=============  ============  ============  ============  ============
+draw           base          all_o1g96n16  all_o5g96n16  all_o5q7n16
+=============  ============  ============  ============  ============
+base           221/10,350    23/10,350     24/10,350     26/10,350
+all_o1g96n16   21/10,302     231/10,302    14/10,302     233/10,302
+all_o5g96n16   25/10,302     17/10,302     18/10,302     18/10,302
+all_o5q7n16    21/10,302     231/10,302    14/10,302     233/10,302
+=============  ============  ============  ============  ============
+
+Each row is one draw, each column the rule that decides it (105 s for the
+four). ``all_o5g96n16`` is better than the base on both draws, and the
+rules with ``o1`` or ``q7`` lose one payload of their own draw.
+
+The two bits lost in ``dqpsk`` come from one 33-symbol 8DPSK payload. The
+base rule steps 4, 5, 6 in frames 7 and 8 and decides it without error.
+``all_o5g96n16`` holds the step from 5 to 6 for want of margin, then
+steps back to 4 for three frames toward the opposite pair, and releases
+three symbols from hypothesis 4. In ``leak`` a 128-symbol payload stays at
+hypothesis 3 until frame 16 where the base rule steps to 2 in frame 7.
+Both are steps that the rule is meant to hold back, taken by the base rule
+on the same weak evidence as the wrong ones in the target cells.
+
+Closest rule
+~~~~~~~~~~~~
+
+``all_o5g96n16`` changes the selection as follows, and its model is
+``make_full_rule(narrow=16, wide=all, far_side=96, homeward=5)``:
+
+#. ``released`` becomes ``many_frames | (frame_index >= 9 &
+   hypothesis ∉ {3, 4, 5})``, so the wide reach holds until frame 15 for a
+   lane within one step of hypothesis 4.
+#. In the wide reach every pair competes but one. A lane below hypothesis
+   4 leaves out the pair at offset 4 (``low_offset`` or ``wrap_offset``
+   equal to 4), a lane above it the pair at offset 3.
+#. The running best is kept for each side of the current hypothesis
+   (``low_offset[2]``), and a step that takes ``next_hyp`` to 2 or more
+   from hypothesis 4 in the wide reach needs the winning side's best to
+   exceed the other side's best + 96 as well as the lane's own sum.
+
+It costs about 265 gates and 23 flip-flops a lane. Its first step comes
+in the same frame as the base rule's (mean 6.02 in the target cells, 90th
+percentile frame 6, and 10.0 against 10.3 over every payload within the
+bound that steps). Its symbol errors within the bound are 3,329 against
+3,626, and 326 against 899 in the target cells.
+
 Not run
 -------
 
-- No candidate was put into the RTL or simulated in the testbench. The bench
-  comparison is the model's decisions against the transmitted bits.
+- No rule of this record was put into the RTL or simulated in the
+  testbench. The bench comparison is the model's decisions against the
+  transmitted bits.
 - The gate counts are taken on the RTL's signals. The taped-out netlist may
   have merged ``steering``, ``released`` and the reach decodes, and the
-  timing of the changed paths was not checked.
-- The hysteresis revision (ECO) was not considered.
+  timing of the changed paths was not checked. The side compare puts a
+  20-bit compare, a mux, an adder and a second compare in series after
+  hypothesis 7's write, and whether that fits the cycle of ``better`` or
+  needs one more cycle before ``move`` was not checked either.
+- The hysteresis revision (ECO) was not run. Its margin over the lane's own
+  sum acts in every frame, unlike the own margin of this record, which acts
+  before frame 9 only.
+- The whole population and the bench were run only for the rules with
+  figures in those columns. The others have the target cells only.
+- The third condition turns on single payloads (2 bits in one payload each
+  of ``dqpsk`` and ``leak``). No bench seed other than 2024 was run, so
+  the verdict on the closest rules may not hold for another draw.
 - Only leaks 0, 3 and 7, one payload length, and a constant timing offset
   without drift were run. The drift is covered only by the bench's ``wrap``
   and ``mixed`` runs.
