@@ -7,7 +7,10 @@ second reading of the plan added DR14 to DR18, the first layout runs
 DR19 and DR20, a count of the model's decisions against the transmitted bits
 DR21, and a check of the start spacing behind a long payload DR22. The
 clock gating of release 1.1 was reviewed in the same way, against the
-requirements and the plan, and gave DR23 to DR30. Each row
+requirements and the plan, and gave DR23 to DR30. The plan for the start
+slip and a metal revision of release 1.2 was reviewed in the same way, with
+the reference model and a timing run of the base layout, and gave DR31 to
+DR38. Each row
 gives the failing case as found, its severity, the fix now in the
 specification, and the test or run that covers it. Bench runs are named
 by their plusargs in the testbench.
@@ -257,8 +260,11 @@ by their plusargs in the testbench.
        transmitted ones for each run. No slip is left but one 8DPSK payload
        of ``test=wrap`` (lane 2, timing 1.2 samples off and drifting away,
        one symbol lost and one doubled) and one payload of ``test=mixed`` at
-       about -4 dB signal-to-noise ratio. For 8DPSK at 1.25 to 1.5 samples off, about one payload
-       in 50 still starts the wrong way at leak 3.
+       about -4 dB signal-to-noise ratio. For 8DPSK at 1.25 to 1.5 samples
+       off, 90 of 4,000 payloads still start the wrong way at leak 3
+       (``model/slip_study.py``). No change within the spare gates, nor a
+       larger one, meets the conditions of a fix (DR31 to DR38), so this
+       row stays open.
    * - DR22
      - Behind a payload that had waited itself, and so finished late, a
        start flag 48 samples after a waiting one replaced it, and the
@@ -355,3 +361,80 @@ by their plusargs in the testbench.
        copies of the ``resets`` case that are missing, empty, cut in half,
        cut by their count line alone or short of one line each fail, and an
        unchanged copy passes
+   * - DR31
+     - A spare-built change of the reach or of the frame decodes fails setup
+       in lanes 1, 4 and 5. The decodes and their loads lie 160 to 410 um
+       from the lane's spare cluster, and a cluster ``xor2`` and ``nand2``
+       with wires of 300 um each way take about 2.4 ns at ss, with their
+       slew near the 1.5 ns limit, against +0.6 to +0.8 ns at the
+       ``best_pair`` registers. The netlist has merged the reach decodes, so
+       ``all6`` has no free form that ties a mux input.
+     - serious
+     - The specification counts timing through the cluster as a condition
+       of a metal fix and gives ``all6`` its four gates. No rule is built,
+       since none meets the acceptance conditions either.
+     - the review's timing run of the base layout at ss, through the reach
+       inputs and the ``best_pair`` loads of every lane; no edited layout
+       was made
+   * - DR32
+     - The condition on the other slips is decided by payloads beyond the
+       specified 1.5 samples: 1,231 of the base's 1,352 lie at ±1.75 and
+       ±2 samples. Within the bound ``all6`` has 126 against 121.
+     - minor
+     - The specification and the run record give the slips within the
+       bound beside the total. The condition stays on the total.
+     - ``python3 model/slip_study.py --rules candidates``, the run record's
+       base table by offset
+   * - DR33
+     - The specification described the closest rule beyond the spares
+       wrongly at hypothesis 4, where both opposite pairs compete, and
+       applied its margin of 96 to every step, where the model applies it
+       only in the wide reach (at c = 5 in frame 20, pair 6 at 1,100
+       against 1,060 and 1,040, the model steps and the text held).
+     - minor
+     - Text corrected to the model's rule.
+     - the model's rule ``all_o5g96n16`` in ``model/slip_study.py``
+   * - DR34
+     - The closest rule's side compare, add and second compare cannot follow
+       the present compare in the selection cycle, which already takes
+       about 6.9 ns at ss, so its cost of 265 gates and 23 flip-flops was
+       low.
+     - minor
+     - The specification says that each side's best pair must be
+       registered during the writes, at some more flip-flops. The rule is
+       not built.
+     - not run: the rule was neither synthesized nor timed
+   * - DR35
+     - The payload end text gave eight flush steps for every payload, the
+       last push 1,043 cycles after frame N, release by flush steps alone
+       below eight symbols, and samples read up to five after the end flag.
+       A payload of N ≤ 8 symbols makes N flush steps, its last push comes
+       105 N + 203 cycles after frame N, and frame N waits for samples up to
+       nine after the end flag.
+     - minor
+     - Text corrected.
+     - bench runs with payloads of 1 to 8 symbols (DR3) check their
+       decisions exactly; the flush count and the cycle of the last push
+       are not checked by a test
+   * - DR36
+     - The slip rates in *Hypothesis selection* (one in 50, one in 100 closer
+       in) disagreed with the run record (90 of 4,000, and 7 of 1,800 within
+       one sample).
+     - minor
+     - The record's figures are quoted.
+     - ``python3 model/slip_study.py --rules candidates``
+   * - DR37
+     - The metal revision's ID did not say which database it marks. The
+       hysteresis revision reads the same ID as the base, so a fix of both
+       would read one ID on both.
+     - minor
+     - The metal revision would be made on the base revision only. The
+       hysteresis revision is told from the base by ``HYP_CTRL[6:4]``.
+     - text only; the revision is not made
+   * - DR38
+     - The ``farop`` rows read as if the opposite pairs stayed out of reach,
+       but they compete. With a metric of 1,000 on hypothesis 0 alone at
+       c = 4, ``farop6`` steps from 4 to 3 in frame 6.
+     - minor
+     - Rows reworded: every pair competes but those 1.5 steps away.
+     - ``python3 model/slip_study.py --list-rules``

@@ -325,10 +325,12 @@ of the payload. The rule counters this in four ways:
 A timing that stays within the 1.5 samples given above until the sixth
 payload symbol is within three steps when the first step is taken. For 8DPSK
 the first steps can still go the wrong way. In the reference model, with the
-transmitter of the case generator, this happens to about one payload in 50
-at leak 3 whose timing lies 1.25 to 1.5 samples from the start flag, one in
-100 closer in, and one in 20 to 50 at leak 0. π/4-DQPSK, whose metric falls
-about five times as deep away from the true timing, showed none.
+transmitter of the case generator, this happens at leak 3 to 90 of 4,000
+payloads (one in 44) whose timing lies 1.25 to 1.5 samples from the start
+flag, to 7 of 1,800 within one sample, and at leak 0 to 92 of 2,600 within
+the bound. π/4-DQPSK, whose metric falls about five times as deep away from
+the true timing, slips only beyond the bound (*Start slip and the metal
+revision*).
 
 Release
 ~~~~~~~
@@ -364,10 +366,12 @@ makes flush steps, which read no samples and run no slots. Each releases the
 next index p, in the same cycle of its step as a frame does, until c = N.
 Steps follow each other at most one per 105 cycles. The N-th release is marked
 as the packet's end. Without steps across the boundary, frames run up to
-k = N and are followed by eight flush steps. Each net upward step adds one
-frame, which reads four samples more after the end flag (frame N reads up to
-five samples after it). A payload shorter than eight symbols is released by
-its flush steps alone.
+k = N and are followed by eight flush steps, or by N flush steps when N is
+eight or less. Each net upward step adds one frame, which reads four samples
+more after the end flag. Frame N reads up to nine samples after the end
+flag and waits for them, although the window that it uses ends five samples
+after it. A payload of eight symbols or fewer is released by its flush steps
+alone.
 
 Where the net count of downward steps reaches the release count to N before
 the end flag has been seen, the decisions released are still exactly those of
@@ -545,7 +549,7 @@ frame's selection, with the read in cycle 149. Flush steps run back to back,
 one every 105 cycles, as long as the packer has room. The N-th release
 carries the last flag, and the lane then returns to idle. Without steps
 across the boundary, the last push comes 1,043 cycles after the start of
-frame N.
+frame N for N of eight or more, and 105 N + 203 cycles after it for fewer.
 
 A drop aborts the payload in progress until the lane has decided to stop its
 frames, and a drop or a disable while a start waits aborts the waiting payload
@@ -854,15 +858,29 @@ rule           change                                             gates   target
                                                                           slips   slips   worse
 =============  =================================================  ======  ======  ======  ===========
 base           as built                                           0       90      1,352   
-all6           the opposite pairs compete until frame 8           0 to 4  69      1,118   none
-farop6         the pairs 1.5 steps away do not compete until      4       61      1,139   3
-               frame 8
+all6           the opposite pairs compete until frame 8           4       69      1,118   none
+farop6         until frame 8 every pair competes but those 1.5    4       61      1,139   3
+               steps away
 first8         first step in frame 8                              3       54      1,413   3
-farop_f9n16    first step in frame 9, the pairs 1.5 steps away    4       18      1,164   5
-               out of reach until frame 16
+farop_f9n16    first step in frame 9, and until frame 16 every    4       18      1,164   5
+               pair competes but those 1.5 steps away
 f11n12         first step in frame 11, narrow from frame 12       6       20      1,375   8
 trunc7         compare above bit 6 of the pair sums               0       74      1,288   4
 =============  =================================================  ======  ======  ======  ===========
+
+Most of the other slips lie beyond the 1.5 samples of the interface
+specification: 1,231 of the base's 1,352, and 1,005 of them at ±2 samples,
+where the start falls half-way between two symbols. Within the bound the base
+has 121 and ``all6`` 126.
+
+A rule that changes the reach or the frame decodes must also meet timing
+through the spare cluster. The synthesized netlist has merged the reach
+decodes into the compare logic, so even ``all6`` needs its four gates. In
+lanes 1, 4 and 5 the decodes and their loads lie 160 to 410 um from the
+cluster, and an ``xor2`` and a ``nand2`` of the cluster with wires of 300 um
+each way take about 2.4 ns at ss, against 0.6 to 0.8 ns of setup slack at the
+``best_pair`` registers. These rules would fail setup in those lanes even if
+their figures passed.
 
 No rule that a cluster can build meets all three conditions. The rules that
 cut the slips by three quarters wait for more frames of metrics, so a
@@ -872,10 +890,12 @@ that makes no bench run worse, ``all6``, removes a quarter of the slips.
 **The metal revision is therefore not made.** DR21 stays open with the
 figure above, and the fix goes into a later revision of all masks.
 
-A metal revision would also need an ID of its own. The cheapest is bit 27 of
-``ID``, which is tied low today. Its output driver can take the read
-response register of bit 26, which is one only in a read of ``ID``, so that
-the revision reads 0x1DAD0100 + LANES with no gate added.
+A metal revision would also need an ID of its own. It would be made on the
+base revision's database only, since the hysteresis revision is told from
+the base by the margin bits of ``HYP_CTRL``, which read back as written. The
+cheapest ID is bit 27 of ``ID``, which is tied low today. Its output driver
+can take the read response register of bit 26, which is one only in a read
+of ``ID``, so that the revision reads 0x1DAD0100 + LANES with no gate added.
 
 Fix beyond the spares
 ~~~~~~~~~~~~~~~~~~~~~
@@ -889,14 +909,19 @@ sums of three metrics, a later first step with steps of two or three, and
 the opposite pairs kept in reach longer. No rule meets all three conditions
 either.
 
-The closest rule keeps the wide reach until frame 15 while the lane is
-within one step of hypothesis 4, lets only the opposite pair whose centre
-lies toward hypothesis 4 compete, and asks a step that takes the lane two or
-more from hypothesis 4 to beat the best pair on the other side by 96. It
-cuts the target slips from 90 to 8 and the other slips to 1,134, and its
-first step stays in frame 6. It costs about 265 gates and 23 flip-flops a
-lane (a second best pair with its index, a side compare and a constant
-add), estimated on the RTL's signals, and it makes two bench runs worse by
+The closest rule keeps the wide reach of frames 6 to 8 until frame 15 while
+the lane is within one step of hypothesis 4. In the wide reach every pair
+competes at hypothesis 4, and elsewhere every pair but the opposite one
+whose centre lies away from hypothesis 4. Within the wide reach only, a step
+that takes the lane two or more from hypothesis 4 must also beat the best
+pair on the other side by 96. It cuts the target slips from 90 to 8 and the
+other slips to 1,134, and its first step stays in frame 6. It costs about
+265 gates and 23 flip-flops a lane (a second best pair with its index, a
+side compare and a constant add), estimated on the RTL's signals and not
+synthesized. The side compare, the add and the second compare cannot follow
+the present compare in the cycle of the selection, which leaves 1.1 to
+1.5 ns at ss, so the best pair of each side would have to be registered
+during the writes, at some more flip-flops. The rule makes two bench runs worse by
 2 bits each (``test=dqpsk`` 6 against 4, ``test=leak`` 29 against 27),
 each from one payload whose early step it holds back. The slip therefore
 stays open, with the figures of the base given above.

@@ -1,0 +1,42 @@
+Sign-off with the count-line testbench
+======================================
+
+The testbench now fails a run whose stimulus or expected file is missing,
+empty or cut short (DR30), and every case file carries a count line. The
+cases are otherwise those of release 1.1 (each old file equals its new one
+without the last line). The layouts did not change: a rebuild of the base
+layout from commit ``b0ef085`` gave a ``final.def`` and a layout netlist
+byte for byte equal to those of the release's clean checkout.
+
+``make signoff SIGNOFF_JOBS=8`` ran in the working checkout at commit
+``8baed5f`` (with the slip study's files modified but not committed). Every
+step of the base passed. The ECO's sign-off step stopped at once with
+``SIGNOFF ERROR``, because its output folder held files of an earlier run
+that the sign-off had not written. After that folder was removed, ``make
+eco-signoff SIGNOFF_JOBS=8`` passed.
+
+::
+
+    SIGNOFF PASS isar_demod-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS isar_demod-eco: 31 passed; not applicable: rebuilt, levels, faults
+    sign-off steps passed: check check-flow equivalence clock-report scan-shift reset-x base-signoff
+      eco-bench eco-equivalence eco-scan-shift eco-check-flow eco-clock-report
+
+======================  ===========  ===========  ===========
+figure                  release 1.1  base         ECO
+======================  ===========  ===========  ===========
+bench, gate simulation  pass         14 and 20    15 and 22
+                                     items pass   items pass
+mutants                 pass         2 of 2       2 of 2
+setup slack             +0.186 ns    +0.18602 ns  +0.18602 ns
+hold slack              +0.042 ns    +0.041959    +0.038483
+                                     ns           ns
+power                   152.66 mW    152.66 mW    152.72 mW
+record                  16 of 16     16 of 16     16 of 16
+======================  ===========  ===========  ===========
+
+The base sign-off took 27.6 minutes and the ECO's 27.7, at ``-j 8``. These
+runs are not release runs and were not made from a clean checkout. The
+mutant check with the new testbench, run alone (``--only bench,mutants``),
+gave the same survivors as the release: 26 and 27 of the full draw, 95, 99,
+101, 102 and 106 of the control draw.
