@@ -878,9 +878,10 @@ through the spare cluster. The synthesized netlist has merged the reach
 decodes into the compare logic, so even ``all6`` needs its four gates. In
 lanes 1, 4 and 5 the decodes and their loads lie 160 to 410 um from the
 cluster, and an ``xor2`` and a ``nand2`` of the cluster with wires of 300 um
-each way take about 2.4 ns at ss, against 0.6 to 0.8 ns of setup slack at the
-``best_pair`` registers. These rules would fail setup in those lanes even if
-their figures passed.
+each way take about 2.4 ns at ss, by an estimate of the design review
+(DR31), against 0.6 to 0.8 ns of setup slack at the ``best_pair``
+registers. These rules would fail setup in those lanes even if their
+figures passed.
 
 No rule that a cluster can build meets all three conditions. The rules that
 cut the slips by three quarters wait for more frames of metrics, so a
