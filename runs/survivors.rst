@@ -206,20 +206,26 @@ are free, except 27, which is therefore proved at ``isar_phase``. 26, 99,
 too, since the lane's data is free in cycles without a beat, so its proof
 needs ``isar_demod``. Release 1.0's runs of 26 (as 25), 95, 99, 101 and
 102 were made on the frozen RTL (commit ``b7680ef``) with 4 threads a job.
-The runs of 27 and 106 were made on the RTL of release 1.1.
+Every proof was then made again on the RTL of release 1.1, with a budget of
+900 s and 4 threads a job (``make survivors`` at commit ``696ed45``, 52
+minutes for the five older mutants).
 
-======  ==============  ======  =========  ====================================
-mutant  module          budget  time       verdict
-======  ==============  ======  =========  ====================================
-26      ``isar_lane``   1500 s  1027 s     no answer (release 1.0, as 25)
-27      ``isar_phase``  900 s   2 s        **proved**
-95      ``isar_demod``  1200 s  877 s      no answer (release 1.0)
-99      ``isar_lane``   600 s   450 s      no answer (release 1.0)
-101     ``isar_lane``   600 s   547 s      no answer (release 1.0)
-102     ``isar_lane``   1500 s  1032 s     no answer (release 1.0)
-106     ``isar_lane``   900 s   27 s       different: SRAM pin ``csb0`` of
-                                           the hypothesis SRAM, frame 1215
-======  ==============  ======  =========  ====================================
+======  ==============  ===============  ===============  ==========================
+mutant  module          release 1.0      release 1.1      verdict
+                        budget, time     budget, time
+======  ==============  ===============  ===============  ==========================
+26      ``isar_lane``   1500 s, 1027 s   900 s, 697 s     no answer in either
+27      ``isar_phase``                   900 s, 2 s       **proved**
+95      ``isar_demod``  1200 s, 877 s    900 s, 665 s     no answer in either
+99      ``isar_lane``   600 s, 450 s     900 s, 465 s     no answer in either; 1.1:
+                                                          no proof and no difference
+101     ``isar_lane``   600 s, 547 s     900 s, 489 s     no answer in either; 1.1:
+                                                          no proof and no difference
+102     ``isar_lane``   1500 s, 1032 s   900 s, 738 s     no answer in either
+106     ``isar_lane``                    900 s, 27 s      different: SRAM pin
+                                                          ``csb0`` of the hypothesis
+                                                          SRAM, frame 1215
+======  ==============  ===============  ===============  ==========================
 
 The difference of 106 is real and expected. The extra slot in an idle lane
 reads and writes a metric word, so the SRAM's pins differ, while the lane's
@@ -284,10 +290,10 @@ To repeat the runs of this record on the two new mutants, use::
 Not proved
 ----------
 
-- 26, 95, 99, 101 and 102: the lane proofs of release 1.0 ended without an
-  answer, and the block job of 95 does not fail on its control. They were
-  not repeated on the RTL of release 1.1, where the patches apply at a few
-  lines' offset.
+- 26, 95, 99, 101 and 102: the proofs ended without an answer, on the RTL
+  of release 1.0 and again on that of release 1.1, where the patches apply
+  at a few lines' offset. The block job of 95 does not fail on its
+  control.
 - 106 cannot be proved at a module that holds the hypothesis SRAM, since
   it does change that SRAM's pins in an idle lane. Its reason rests on the
   reading above and on simulation.
