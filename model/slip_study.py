@@ -792,6 +792,41 @@ def bench(rules, seed, scale, workers, delay=model.RELEASE_DELAY):
                 row.append("%22s" % ("%d/%d%s" % (value[0], value[1], " r%d" % value[2] if value[2] else "")))
         print("%-9s%s" % (scenario, "".join(row)))
     print("bench runs took %.0f s" % (time.time() - started))
+    return (1 if failed else 0), results
+
+
+def bench_seeds(rules, seeds, scale, workers, delay):
+    """Run the bench on several seeds and count the runs that each rule makes worse than the base."""
+    if rules[0] != "base":
+        rules = ["base"] + [name for name in rules if name != "base"]
+    started = time.time()
+    failed = 0
+    tally = {name: [0, 0, 0, 0] for name in rules}
+    for seed in seeds:
+        print("== seed %d" % seed, flush=True)
+        status, results = bench(rules, seed, scale, workers, delay)
+        failed |= status
+        for scenario in gen_cases.SCENARIOS:
+            # wrap draws again for each rule, so its counts are not paired
+            if scenario == "wrap":
+                continue
+            reference = results.get(("base", scenario))
+            for name in rules:
+                value = results.get((name, scenario))
+                if value is None or reference is None:
+                    failed = 1
+                    continue
+                tally[name][0] += value[0] > reference[0]
+                tally[name][1] += value[0] < reference[0]
+                tally[name][2] += value[0]
+                tally[name][3] += value[1]
+    print()
+    print("seeds %s, every scenario but wrap: runs worse and better than the base rule, bits that differ"
+          % ",".join(str(seed) for seed in seeds))
+    for name in rules:
+        worse, better, errors, bits = tally[name]
+        print("%-14s worse %3d  better %3d  bits %6d of %d" % (name, worse, better, errors, bits))
+    print("bench runs on %d seeds took %.0f s" % (len(seeds), time.time() - started))
     return 1 if failed else 0
 
 
@@ -879,6 +914,8 @@ def main():
     parser.add_argument("--paired", metavar="SCENARIO",
                         help="decide each rule's draw of a bench scenario with every rule")
     parser.add_argument("--seed", type=int, default=2024)
+    parser.add_argument("--seeds", default=None,
+                        help="with --bench, comma-separated seeds, each run in turn and tallied")
     parser.add_argument("--scale", type=float, default=1.0)
     parser.add_argument("--bench-worker", nargs=3, metavar=("RULE", "DIR", "SCENARIO"),
                         help=argparse.SUPPRESS)
@@ -914,8 +951,10 @@ def main():
         return 0
     if args.paired:
         return paired(args.paired, rules, args.seed, args.scale)
+    if args.bench and args.seeds:
+        return bench_seeds(rules, parse_list(args.seeds, int), args.scale, workers, args.release_delay)
     if args.bench:
-        return bench(rules, args.seed, args.scale, workers, args.release_delay)
+        return bench(rules, args.seed, args.scale, workers, args.release_delay)[0]
 
     # run the study
     modes = [model.DPSK8 if name.lower() == "8dpsk" else model.DQPSK

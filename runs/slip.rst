@@ -284,6 +284,40 @@ loses 90 bits in the workload run. There, with the pairs 1.5 steps away out
 of reach, lane 1's 60-symbol payload swings between hypotheses 4 and 3
 until frame 16, walks down from there, and slips.
 
+Other seeds
+~~~~~~~~~~~
+
+The bench holds one draw of each scenario, seed 2024, and several of the
+verdicts above turn on a single payload. ``python3 model/slip_study.py
+--bench --seeds 2024,2025,2026,2027,2028,2029,2030,2031,2032 --rules
+base,all6,farop6,farop_f9n16,first8,f9n10,all_o5g96n16`` (693 s, 7
+workers) generates every scenario on nine seeds with each rule and counts,
+for every scenario but ``wrap``, the runs in which the rule's decisions
+differ from the transmitted bits in more bits than the base rule's, and
+in fewer. ``wrap`` is left out because it draws again for each rule.
+
+==============  ===========  ===========  ===================
+rule            runs worse   runs better  bits that differ
+                (of 81)      (of 81)      (of 538,688)
+==============  ===========  ===========  ===================
+base                                      7,483
+all6            9            8            7,386
+farop6          18           10           7,640
+farop_f9n16     41           17           6,675
+first8          17           8            7,371
+f9n10           34           12           7,785
+all_o5g96n16    12           27           6,641
+==============  ===========  ===========  ===================
+
+``all6``, which makes no run of seed 2024 worse, makes 9 of the 72 runs
+of the other seeds worse, the largest a ``stall`` run of seed 2027 (284
+bits against none) and a ``ready`` run of seed 2028 (108 against none). So
+no spare-built candidate meets the third condition on other draws either.
+``farop_f9n16`` loses 11% fewer bits over all runs than the base, but it
+is worse in 41 runs, 20 of them by 5 bits or more. The closest rule beyond
+the spares, ``all_o5g96n16``, also loses 11% fewer bits, and it is better
+in 27 runs and worse in 12, in 9 of those by one or two bits.
+
 Time to the first step
 ----------------------
 
@@ -315,7 +349,8 @@ later) meet the first condition, but not the second unless the opposite
 pairs compete as well (``all_f11n12``, 6 gates), and every one of them
 makes eight bench runs worse.
 
-``all6`` is the only candidate that makes no bench run worse. It cuts the
+``all6`` is the only candidate that makes no bench run worse on the
+bench's seed (on eight other seeds it makes 9 of 72 runs worse). It cuts the
 target slips by a quarter (90 to 69, and 48 to 30 at +1.5 samples in the
 larger draw), the other slips from 1,352 to 1,118, and the symbol errors
 within the bound from 3,626 to 3,181. It lets the pairs that hold the
@@ -578,8 +613,8 @@ Not run
 - The whole population and the bench were run only for the rules with
   figures in those columns. The others have the target cells only.
 - The third condition turns on single payloads (2 bits in one payload each
-  of ``dqpsk`` and ``leak``). No bench seed other than 2024 was run, so
-  the verdict on the closest rules may not hold for another draw.
+  of ``dqpsk`` and ``leak``). Eight more seeds were run for the rules of
+  *Other seeds* only, and only in the model.
 - Only leaks 0, 3 and 7, one payload length, and a constant timing offset
   without drift were run. The drift is covered only by the bench's ``wrap``
   and ``mixed`` runs.
