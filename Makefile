@@ -256,15 +256,17 @@ survivors-selftest:
 	if [ -n "$$wrong" ]; then echo "controls not found to differ:$$wrong"; exit 1; fi; \
 	echo "every control differs"
 
-# The bench must fail on a case file that is missing, empty or cut short
+# The bench must fail on a case file that is missing, empty, cut short or changed
 # Bad copies of one case go into a copy of the bench's root, beside an
 # unchanged copy that must pass. A copy is missing, empty, cut in half, cut
-# by its count line alone, or short of one line in its middle, and each bad
-# run must fail on the count line.
+# by its count and digest lines, cut by its digest line alone, or short of
+# one line in its middle, and each of these must fail on the count line
+# or on a missing digest line. A copy with one hex digit changed in a middle
+# line, two middle lines swapped or one line appended must fail on the digest.
 BENCH_SELFTEST_DIR ?= build/bench_selftest
 BENCH_SELFTEST_CASE := resets
-BENCH_SELFTEST_RUNS := stim-missing stim-empty stim-half stim-uncounted stim-gap \
-	exp-missing exp-empty exp-half exp-uncounted exp-gap
+BENCH_SELFTEST_RUNS := $(foreach file,stim exp,$(addprefix $(file)-,missing empty half uncounted undigested gap \
+	digit swap appended))
 
 .PHONY: bench-selftest
 
@@ -279,15 +281,23 @@ bench-selftest:
 			&& cp tests/cases/$(BENCH_SELFTEST_CASE).exp.hex $$cases/$$run.exp.hex \
 			|| { echo "bench self-test FAILED: no copy of the $(BENCH_SELFTEST_CASE) case"; exit 1; }; \
 		bad=$$cases/$$run.$${run%%-*}.hex; \
+		middle=$$(( $$(cat $$bad 2>/dev/null | wc -l) / 2 )); \
 		case $${run#*-} in \
 		missing) rm $$bad ;; \
 		empty) : > $$bad ;; \
-		half) head -n $$(( $$(wc -l < $$bad) / 2 )) $$bad > $$bad.cut && mv $$bad.cut $$bad ;; \
-		uncounted) sed -i '$$d' $$bad ;; \
+		half) head -n $$middle $$bad > $$bad.cut && mv $$bad.cut $$bad ;; \
+		uncounted) sed -i '$$d' $$bad && sed -i '$$d' $$bad ;; \
+		undigested) sed -i '$$d' $$bad ;; \
 		gap) sed -i '100d' $$bad ;; \
+		digit) awk -v line=$$middle 'NR == line { digit = substr($$0, length($$0)); \
+			$$0 = substr($$0, 1, length($$0) - 1) (digit == "0" ? "1" : "0") } { print }' $$bad > $$bad.cut \
+			&& mv $$bad.cut $$bad ;; \
+		swap) awk -v line=$$middle 'NR == line { held = $$0; next } { print } NR == line + 1 { print held }' \
+			$$bad > $$bad.cut && mv $$bad.cut $$bad ;; \
+		appended) sed -n "$${middle}p" $$bad >> $$bad ;; \
 		esac; \
 		if [ $$run != good ]; then \
-			echo "$$run: $(BENCH_SELFTEST_CASE).$${run%%-*}.hex $${run#*-}, $$(cat $$bad 2>/dev/null | wc -l) lines left"; \
+			echo "$$run: $(BENCH_SELFTEST_CASE).$${run%%-*}.hex $${run#*-}, $$(cat $$bad 2>/dev/null | wc -l) lines"; \
 		fi; \
 	done; \
 	echo "running the bench on the good copy and the $(words $(BENCH_SELFTEST_RUNS)) bad ones"; \
@@ -297,12 +307,18 @@ bench-selftest:
 	wrong=""; \
 	grep -q '^good  *pass' $$runs || wrong="$$wrong good"; \
 	for run in $(BENCH_SELFTEST_RUNS); do \
+		case $${run#*-} in \
+		undigested) problem="has no digest line" ;; \
+		digit|swap) problem="its digest line gives" ;; \
+		appended) problem="is followed by more words" ;; \
+		*) problem="count line" ;; \
+		esac; \
 		grep -q "^$$run  *FAIL" $$runs \
-			&& grep -q 'missing, empty or cut short' $(BENCH_SELFTEST_DIR)/bench/verilator/$$run.log \
+			&& grep -q "missing, empty, cut short or changed: .*$$problem" $(BENCH_SELFTEST_DIR)/bench/verilator/$$run.log \
 			|| wrong="$$wrong $$run"; \
 	done; \
 	if [ -n "$$wrong" ]; then echo "bench self-test FAILED, wrong outcome of:$$wrong"; exit 1; fi; \
-	echo "bench self-test passed: the good copy passes and every bad copy fails on its count line"
+	echo "bench self-test passed: the good copy passes and every bad copy fails on its count or digest line"
 
 # Constraints and taps before routing
 SIGNOFF_JOBS ?= 4
