@@ -23,3 +23,4 @@ tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v
 tb/models/sky130_fd_sc_hd__sdlclkp_4.v
 tb/isar_demod_tb.sv
 tb/isar_gate_check.sv
+tb/isar_flush_check.sv
