@@ -222,7 +222,7 @@ reset-x-netlist: $(NETLIST)
 	RESET_X_OUT=$(RESET_X_DIR) tools/run_reset_x.sh netlist $(NETLIST)
 
 # Surviving mutants of the sign-off, as number:module
-# Each patch in tests/cases/mutants must be proved to change no output at
+# Each numbered patch in tests/cases/mutants must be proved to change no output at
 # the ports of its module. The module is the unit itself where its own ports
 # cannot show the mutant, the lane where they can, and the block where the
 # lane's can.
@@ -320,6 +320,49 @@ bench-selftest:
 	if [ -n "$$wrong" ]; then echo "bench self-test FAILED, wrong outcome of:$$wrong"; exit 1; fi; \
 	echo "bench self-test passed: the good copy passes and every bad copy fails on its count or digest line"
 
+# The flush check must fail on a lane sequencer that flushes wrongly
+# Each patch in FLUSH_MUTANTS changes the sequencer in a copy of the RTL,
+# one with an extra flush step and one with every flush push a cycle late,
+# neither of which the bench's own checks see. Every run of each copy must
+# fail on the flush check, and the unchanged RTL must pass all ten runs
+# with payloads checked.
+FLUSH_SELFTEST_DIR ?= build/flush_selftest
+FLUSH_MUTANTS := flush_step flush_late
+FLUSH_SELFTEST_TESTS := dqpsk workload wrap
+
+.PHONY: flush-check-selftest
+
+flush-check-selftest:
+	@out=$(abspath $(FLUSH_SELFTEST_DIR)); wrong=""; \
+	rm -rf $$out && mkdir -p $$out || { echo "flush check self-test FAILED: no folder $$out"; exit 1; }; \
+	echo "== unchanged RTL, every run"; \
+	BENCH_OUT=$$out/good tools/run_bench.sh verilator | tee $$out/good.txt; \
+	grep -q '^all runs' $$out/good.txt || wrong="$$wrong good"; \
+	if grep -q ' FAIL ' $$out/good.txt; then wrong="$$wrong good"; fi; \
+	for log in $$out/good/verilator/*.log; do \
+		[ $$log = $$out/good/verilator/build.log ] && continue; \
+		grep -q '^FLUSH [1-9][0-9]* payloads checked.* 0 failed' $$log || wrong="$$wrong good:$$(basename $$log .log)"; \
+	done; \
+	for mutant in $(FLUSH_MUTANTS); do \
+		root=$$out/$$mutant; \
+		echo "== $$mutant.patch on a copy of the RTL in $$root"; \
+		mkdir -p $$root/tools $$root/tests && cp -r rtl $$root/ \
+			&& ln -s $(abspath tb) $$root/tb && ln -s $(abspath tests/cases) $$root/tests/cases \
+			&& cp tools/run_bench.sh $$root/tools/ \
+			&& patch -d $$root/rtl -p1 --fuzz=0 --no-backup-if-mismatch -s < tests/cases/mutants/$$mutant.patch \
+			|| { echo "flush check self-test FAILED: $$mutant.patch does not apply"; exit 1; }; \
+		BENCH_OUT=$$root/bench $$root/tools/run_bench.sh verilator $(FLUSH_SELFTEST_TESTS) | tee $$out/$$mutant.txt; \
+		grep -q '^all runs' $$out/$$mutant.txt || wrong="$$wrong $$mutant"; \
+		for test in $(FLUSH_SELFTEST_TESTS); do \
+			grep -q "^$$test  *FAIL" $$out/$$mutant.txt \
+				&& grep -q 'ERROR flush check: lane' $$root/bench/verilator/$$test.log \
+				&& grep 'ERROR flush check: lane' $$root/bench/verilator/$$test.log | head -1 \
+				|| wrong="$$wrong $$mutant:$$test"; \
+		done; \
+	done; \
+	if [ -n "$$wrong" ]; then echo "flush check self-test FAILED, wrong outcome of:$$wrong"; exit 1; fi; \
+	echo "flush check self-test passed: the unchanged RTL passes every run and each mutant fails on the flush check"
+
 # Constraints and taps before routing
 SIGNOFF_JOBS ?= 4
 
@@ -330,7 +373,7 @@ early: $(FLOW_DIR)/placed.def
 # Every step runs even after one has failed, so that a run shows all that
 # fails, and the target fails at the end if any did.
 CI_CHECKS := lock,design,bench,coverage,mutants
-CI_STEPS := ci-signoff bench-selftest reset-x flow early check-flow equivalence check check-selftest check-flow-selftest
+CI_STEPS := ci-signoff bench-selftest flush-check-selftest reset-x flow early check-flow equivalence check check-selftest check-flow-selftest
 
 ci-signoff:
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --only $(CI_CHECKS) --out $(FLOW_DIR)/so_ci
