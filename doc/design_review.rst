@@ -357,10 +357,15 @@ by their plusargs in the testbench.
        count line, the number of words before it, after the file's end
        word. The testbench stops with an error when that line is missing or
        disagrees, so a run whose file is missing, empty or cut short fails.
-     - every bench run, on its own files; ``make bench-selftest``, in which
-       copies of the ``resets`` case that are missing, empty, cut in half,
-       cut by their count line alone or short of one line each fail, and an
-       unchanged copy passes
+     - every bench run, on its own files, which also close with a digest
+       line (the CRC-32 of the words before the count line) that the bench
+       checks, together with array entries left unread after it;
+       ``make bench-selftest``, in which copies of the ``resets`` case that
+       are missing, empty, cut in half, cut by their count and digest lines,
+       cut by their digest line alone or short of one line fail on the count
+       or digest line, copies with one hex digit changed in a middle line,
+       two middle lines swapped or one line appended fail on the digest, in
+       both the stimulus and the expected file, and an unchanged copy passes
    * - DR31
      - A spare-built change of the reach or of the frame decodes fails setup
        in lanes 1, 4 and 5. The decodes and their loads lie 160 to 410 um
@@ -413,9 +418,15 @@ by their plusargs in the testbench.
        nine after the end flag.
      - minor
      - Text corrected.
-     - bench runs with payloads of 1 to 8 symbols (DR3) check their
-       decisions exactly; the flush count and the cycle of the last push
-       are not checked by a test
+     - the flush check of the testbench, in every bench run of both
+       revisions: in each payload that completes with no step across the
+       7/0 boundary and no flush step held for credits, frames end at
+       k = N, and the flush steps and the cycle of the last push match the
+       figures above (every run of the ten checks payloads, 36 of them
+       shorter than eight symbols in ``test=dqpsk``);
+       ``make flush-check-selftest``, in which an extra flush step and a
+       flush push one cycle late each fail the check, while the bench's
+       own checks pass them
    * - DR36
      - The slip rates in *Hypothesis selection* (one in 50, one in 100 closer
        in) disagreed with the run record (90 of 4,000, and 7 of 1,800 within
