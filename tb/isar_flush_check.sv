@@ -183,7 +183,6 @@ module isar_flush_watch;
 
   longint reported = 0;
   longint ended = 0;
-  bit     skipped = 1'b0;
 
   // count the packets that end whole at the decision stream
   always @(posedge isar_demod_tb.clk)
@@ -202,18 +201,11 @@ module isar_flush_watch;
       end
     end
 
-  // Sign-off's mutant runs simulate a flattened netlist, which has no lane
-  // sequencer to watch. FLUSH_CHECK_SKIP_NETLIST lets such a design pass
-  // unchecked with a notice. Without it the check must find every lane.
+  // check that every lane is watched
   initial begin
     @(negedge isar_demod_tb.clk);
     $display("%0t flush check: %0d lane sequencers found", $time, lanes);
-`ifdef FLUSH_CHECK_SKIP_NETLIST
-    skipped = lanes == 0;
-`endif
-    if (skipped)
-      $display("%0t flush check: not run, the design has no lane sequencer in its hierarchy", $time);
-    else if (lanes != isar_demod_tb.LANES) begin
+    if (lanes != isar_demod_tb.LANES) begin
       isar_demod_tb.fail($sformatf("flush check: %0d lane sequencers found, %0d expected", lanes,
                                    isar_demod_tb.LANES));
       $error("flush check: %0d lane sequencers found, %0d expected", lanes, isar_demod_tb.LANES);
@@ -224,7 +216,7 @@ module isar_flush_watch;
   final begin
     $display("FLUSH %0d payloads checked (%0d of fewer than %0d symbols), %0d skipped (%0d with a step across 7/0, %0d with flush steps held by credits), %0d failed; %0d aborted and %0d cut by a reset, not counted; %0d packets ended whole",
              checked, checked_short, DELAY, crossed + held, crossed, held, failures, aborted, reset_cut, ended);
-    if (!skipped && checked == 0 && ended + crossed + held > 0) begin
+    if (checked == 0 && ended + crossed + held > 0) begin
       isar_demod_tb.fail("flush check: payloads completed, but none was checked");
       $error("flush check: payloads completed, but none was checked");
     end
