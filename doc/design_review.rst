@@ -418,8 +418,8 @@ by their plusargs in the testbench.
        nine after the end flag.
      - minor
      - Text corrected.
-     - the flush check of the testbench, in every bench run of both
-       revisions: in each payload that completes with no step across the
+     - the flush check of the testbench, in the project's bench runs of
+       both revisions (not in sign-off's): in each payload that completes with no step across the
        7/0 boundary and no flush step held for credits, frames end at
        k = N, and the flush steps and the cycle of the last push match the
        figures above (every run of the ten checks payloads, 36 of them
