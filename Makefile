@@ -262,11 +262,13 @@ survivors-selftest:
 # by its count and digest lines, cut by its digest line alone, or short of
 # one line in its middle, and each of these must fail on the count line
 # or on a missing digest line. A copy with one hex digit changed in a middle
-# line, two middle lines swapped or one line appended must fail on the digest.
+# line, two middle lines swapped or one line appended must fail on the digest,
+# and a fill word appended, which leaves the bench's array as it was, on the
+# count of the file's lines.
 BENCH_SELFTEST_DIR ?= build/bench_selftest
 BENCH_SELFTEST_CASE := resets
 BENCH_SELFTEST_RUNS := $(foreach file,stim exp,$(addprefix $(file)-,missing empty half uncounted undigested gap \
-	digit swap appended))
+	digit swap appended filled))
 
 .PHONY: bench-selftest
 
@@ -295,6 +297,7 @@ bench-selftest:
 		swap) awk -v line=$$middle 'NR == line { held = $$0; next } { print } NR == line + 1 { print held }' \
 			$$bad > $$bad.cut && mv $$bad.cut $$bad ;; \
 		appended) sed -n "$${middle}p" $$bad >> $$bad ;; \
+		filled) if [ $${run%%-*} = stim ]; then echo f000000000000000; else echo f0000000; fi >> $$bad ;; \
 		esac; \
 		if [ $$run != good ]; then \
 			echo "$$run: $(BENCH_SELFTEST_CASE).$${run%%-*}.hex $${run#*-}, $$(cat $$bad 2>/dev/null | wc -l) lines"; \
@@ -311,6 +314,7 @@ bench-selftest:
 		undigested) problem="has no digest line" ;; \
 		digit|swap) problem="its digest line gives" ;; \
 		appended) problem="is followed by more words" ;; \
+		filled) problem="lines of words, but its digest line is line" ;; \
 		*) problem="count line" ;; \
 		esac; \
 		grep -q "^$$run  *FAIL" $$runs \

@@ -364,8 +364,10 @@ by their plusargs in the testbench.
        are missing, empty, cut in half, cut by their count and digest lines,
        cut by their digest line alone or short of one line fail on the count
        or digest line, copies with one hex digit changed in a middle line,
-       two middle lines swapped or one line appended fail on the digest, in
-       both the stimulus and the expected file, and an unchanged copy passes
+       two middle lines swapped or one line appended fail on the digest,
+       copies with the bench's fill word appended fail on the count of the
+       file's lines, in both the stimulus and the expected file, and an
+       unchanged copy passes
    * - DR31
      - A spare-built change of the reach or of the frame decodes fails setup
        in lanes 1, 4 and 5. The decodes and their loads lie 160 to 410 um
