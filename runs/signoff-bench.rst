@@ -47,6 +47,15 @@ count or digest line) and ``make flush-check-selftest`` (two lane
 sequencers that flush wrongly, each failing the flush check in three runs,
 and the unchanged RTL passing all ten with 291 payloads checked).
 
+Commit ``fdc8cd5`` then made the testbench count each case file's word
+lines as well, so that a fill word appended after the digest line fails.
+The whole sign-off was not run again for it. CI passed on a clean checkout
+of that commit, which runs the base revision's lock, design, bench,
+coverage and mutant checks and both self-tests (20 bad copies), and ``make
+eco-signoff ECO_SO_CHECKS=lock,design,bench,coverage,mutants`` passed all
+five on the ECO revision (523 s at ``-j 6``), with the same seven
+survivors.
+
 Count line
 ----------
 
