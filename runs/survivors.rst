@@ -227,6 +227,18 @@ mutant  module          release 1.0      release 1.1      verdict
                                                           SRAM, frame 1215
 ======  ==============  ===============  ===============  ==========================
 
+The three proofs that had come closest to their budget were made once more
+with a budget of 3,600 s and 4 threads a job, by ``tools/prove_mutant.sh``
+on the RTL of commit ``fdc8cd5``. None gave an answer: 26 after 1,225 s,
+95 after 1,764 s and 102 after 2,907 s, each with no relation found. The
+checker suggested that 26 might hold if the registers that no reset sets
+were chosen after the reset. Its job was run twice more by hand, with a
+budget of 1,800 s and 3 threads, once with those registers chosen after
+the reset and once with them powering up alike in both designs. Both
+ended without an answer (1,117 s and 938 s). These two variants are not
+kept as a target, and a proof under either would have said less than the
+proof that ``make survivors`` asks for.
+
 The difference of 106 is real and expected. The extra slot in an idle lane
 reads and writes a metric word, so the SRAM's pins differ, while the lane's
 decision outputs stayed undecided (the search ran out on 9,968 compare
