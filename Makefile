@@ -422,7 +422,7 @@ $(GDS): $(FLOW_DIR)/final.def flow/gds.py $(VIEWS)
 
 SIGNOFF_ARGS ?=
 SIGNOFF_BASE_STEPS := check check-flow equivalence clock-report scan-shift reset-x base-signoff
-SIGNOFF_ECO_STEPS := eco-bench eco-equivalence eco-scan-shift eco-check-flow eco-clock-report eco-signoff
+SIGNOFF_ECO_STEPS := eco-bench eco-reset-x eco-equivalence eco-scan-shift eco-check-flow eco-clock-report eco-signoff
 
 base-signoff: $(SYNTH_DIR)/$(TOP).v $(FLOW_DIR)/final.def $(GDS)
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(FLOW_DIR)/signoff

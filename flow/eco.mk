@@ -3,7 +3,7 @@
 # in build/eco/src, and its layout is flow/eco.tcl run on the base layout
 # of FLOW_DIR.
 
-.PHONY: eco-src eco-bench eco-synth eco eco-netlist eco-equivalence eco-gds eco-scan-shift eco-reports \
+.PHONY: eco-src eco-bench eco-reset-x eco-synth eco eco-netlist eco-equivalence eco-gds eco-scan-shift eco-reports \
 	eco-check-flow eco-clock-report eco-signoff eco-handoff
 
 ECO_DIR := build/eco
@@ -18,11 +18,12 @@ ECO_SO_CHECKS ?=
 # Copy the sources and patch the copy
 eco-src: $(ECO_SRC)/patched
 
-$(ECO_SRC)/patched: $(ECO_PATCHES) $(shell find $(ECO_SOURCES) -type f -not -path '*__pycache__*') tools/run_bench.sh
+$(ECO_SRC)/patched: $(ECO_PATCHES) $(shell find $(ECO_SOURCES) -type f -not -path '*__pycache__*') tools/run_bench.sh \
+		tools/run_reset_x.sh
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)/tools
 	cp -r $(ECO_SOURCES) $(ECO_SRC)/
-	cp tools/run_bench.sh $(ECO_SRC)/tools/
+	cp tools/run_bench.sh tools/run_reset_x.sh $(ECO_SRC)/tools/
 	for patch in $(ECO_PATCHES); do \
 		echo "applying $$patch"; \
 		patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; \
@@ -34,6 +35,10 @@ $(ECO_RTL): $(ECO_SRC)/patched
 # Bench of the copy, run from inside it
 eco-bench: $(ECO_SRC)/patched
 	BENCH_OUT=$(abspath $(ECO_DIR)/bench) $(ECO_SRC)/tools/run_bench.sh verilator $(ECO_TESTS)
+
+# Four-state reset run of the copy, with the margin flops of HYP_CTRL
+eco-reset-x: $(ECO_SRC)/patched
+	RESET_X_OUT=$(abspath $(ECO_DIR)/reset_x) $(ECO_SRC)/tools/run_reset_x.sh rtl
 
 # Synthesis of the patched RTL
 eco-synth: $(ECO_DIR)/synth/$(TOP).v
@@ -94,7 +99,7 @@ eco-clock-report: $(ECO_DIR)/final.odb
 	for corner in $(CLOCK_CORNERS); do \
 		FLOW_DIR=$(ECO_DIR) CLOCK_STAGE=final CLOCK_CORNER=$$corner \
 			$(call layout,scripts/clock_report.tcl,$(ECO_DIR)/clock_report_$$corner.log) || exit 1; \
-		grep -A20 "^checking\|^lane gate" $(ECO_DIR)/clock_report_$$corner.log | grep -v "^wires"; \
+		grep -A20 "^checking\|^clock gate" $(ECO_DIR)/clock_report_$$corner.log | grep -v "^wires"; \
 	done
 
 # Sign-off of the ECO revision, a group of checks at a time
