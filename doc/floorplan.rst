@@ -348,13 +348,16 @@ the centre now also drives the far branches of lanes 0 and 5 and the feeds
 load each branch end. The lane gates' own leaf trees are smaller, and the
 insertion delay came out 0.056 ns below release 1.0's 4.359 ns.
 
-The clock check (``make clock-report``) measures the routed tree on
-extracted wires with the late derate of 1.05, each corner in a session of
+The clock check (``make clock-report``) measures the routed tree on the
+layout tool's own extraction with the late derate of 1.05, each corner in a
+session of
 its own with that corner's cells and extraction rules (ss with the maximum,
 tt with the nominal, ff with the minimum). Like sign-off, it leaves the SRAM
 clock pins and the clock gates out of the insertion delay and skew, and it
 fails on any budget or limit that is missed. It names the latest and
 earliest registers. In the layout of release 1.1 the 15,794 registers of
 ``clk`` see their clock between 3.966 and 4.303 ns at ss_100C_1v60,
-4.167 ns on average. At tt_025C_1v80 the insertion delay is 2.357 ns and at
+4.167 ns on average. On the hand-off parasitics, which are sign-off's, the
+range is 3.900 to 4.248 ns (*Isar-Demod chip integration*, *Clocks*). At
+tt_025C_1v80 the insertion delay is 2.357 ns and at
 ff_n40C_1v95 1.539 ns, with skews of 0.187 and 0.119 ns.

@@ -11,10 +11,16 @@ and power grid, and the abstract of each release is binding.
 
 The figures below come from the base layout of release 1.1 (commit
 ``c5a6723``, rebuilt in a clean checkout of commit ``205eb9b``) and the ECO
-layout on it. Release 1.1 keeps release 1.0's outline, pins, power grid and
-interface, and its power at the sustained workload fell from 217.5 mW to
-152.7 mW, since the SRAM clocks and the register banks that load rarely now
-pass clock gates of their own. The timing figures below changed with it.
+layout on it. Release 1.1 keeps release 1.0's outline, macros, power grid
+and interface, and its power at the sustained workload fell from 217.5 mW
+to 152.7 mW, since the SRAM clocks and the register banks that load rarely
+now pass clock gates of their own. The timing figures below changed with
+it. The signal pins stay on the same edges, but the pin placer put them
+again on the new placement. 162 of the 202 moved along their edge (by
+8 um at the median and 211 um at most), 67 of them to the other layer of
+their edge, so the abstract of release 1.1 replaces that of release 1.0
+and your top must be routed to it again (``scripts/compare_views.py pins``
+on the two abstracts).
 
 Hand-off views
 --------------
@@ -59,29 +65,24 @@ ss_100C_1v60   ``rules.openrcx.sky130A.max.calibre``           maximum
 ff_n40C_1v95   ``rules.openrcx.sky130A.min.calibre``           minimum
 =============  ==============================================  =====================
 
-The SPEF files of the closed base layout hold the same 83,553 nets as
-sign-off's own extraction of it. In 49 of them some resistors and
-capacitors differ, by 1.8 fF in all at ss_100C_1v60 and 1.5 fF at
-ff_n40C_1v95 (at most 0.52 fF on one net), and the other nets differ at
-most in the order of their coupling capacitors. Seven of the 49 nets reach
-the reset pin of an ``sdfrtp_1`` flip-flop, and most of the others couple
-to those seven. Sign-off reads the platform's merged cell LEF, which makes
-three li1 shapes inside ``sdfrtp_1`` part of its ``RESET_B`` pin, while
-the kit's cell LEF of the layout has them as obstructions. The worst slack
-is the same on both extractions (see *Checks of the views*).
+The SPEF files of release 1.1 hold the same nets, with the same resistors
+and capacitors, as sign-off's own extraction of each layout at each corner
+(80,341 nets in the base and 80,603 in the ECO revision, compared net by
+net after the name maps are resolved). Release 1.0's files differed from
+sign-off's in 49 nets near the reset pin of ``sdfrtp_1``, by 1.8 fF in all.
 
 The layout tool's extraction is not used for the views, because it reads
-9.6% more capacitance in all than sign-off's at the maximum rules and 5.8%
-more at the minimum rules.
+about 9% more capacitance in all than sign-off's at the maximum rules and
+about 6% more at the minimum rules.
 
 =========  ============  ====================  ====================
 revision   corner        total capacitance     layout tool's own
                          in the SPEF file      extraction
 =========  ============  ====================  ====================
-base       ss_100C_1v60  614.0 pF              672.7 pF
-base       ff_n40C_1v95  506.7 pF              536.2 pF
-ECO        ss_100C_1v60  621.2 pF              680.0 pF
-ECO        ff_n40C_1v95  512.4 pF              541.9 pF
+base       ss_100C_1v60  618.2 pF              675.6 pF
+base       ff_n40C_1v95  509.1 pF              537.7 pF
+ECO        ss_100C_1v60  625.1 pF              682.6 pF
+ECO        ff_n40C_1v95  514.7 pF              543.2 pF
 =========  ============  ====================  ====================
 
 The timing models and the constraints are written by the layout tool on the
@@ -103,19 +104,20 @@ The block is 4392.00 x 1098.00 um, and its core spans (10.12, 10.88) to
 (4381.96, 1088.00) um. Every signal pin lies on the outline, two tracks from
 the next one on its layer (0.92 um on met2, 1.84 um on met4, 1.36 um on
 met3), and is reached from outside the block. The pins are the same in both
-revisions.
+revisions. The table gives the pins of release 1.1.
 
 =====  ===========================================  =====  ==========  =====================
 edge   pins                                         count  layers      pin centres (um)
 =====  ===========================================  =====  ==========  =====================
-north  ``m_axis_dec_*``, ``s_axil_*``               127    met2, met4  x 1974.78 to 2212.83
+north  ``m_axis_dec_*``, ``s_axil_*``               127    met2, met4  x 1975.47 to 2212.83
 south  ``s_axis_smp_*``                             37     met2, met4  x 2245.03 to 2350.14
 east   ``scan_in[15:0]``                            16     met3        y 428.74 to 449.14
-east   ``scan_en``, then ``clk``                    2      met3        y 544.34 and 548.42
+east   ``scan_en``, then ``clk``                    2      met3        y 545.70 and 548.42
 east   ``rst_n``, ``axil_rst_n``, ``axil_clk``,     20     met3        y 642.26 to 668.10
        ``scan_mode`` and ``scan_out[15:0]``,
        interleaved
-west   ``VPWR`` and ``VGND`` only
+west   ``VPWR`` and ``VGND`` only                   24     met5        see *Power*
+east   ``VPWR`` and ``VGND`` only                   24     met5        see *Power*
 =====  ===========================================  =====  ==========  =====================
 
 Channel use and pin access
@@ -214,6 +216,35 @@ between 3.900 and 4.248 ns, with a mean of 4.079 ns and a skew of 0.348 ns.
 The 216 clock gates inside the block are balanced into these figures, so
 the top sees one clock pin for each clock, as in release 1.0.
 
+Port budgets
+------------
+
+The block was closed with these external delays, counted from the mean
+clock arrival above. Minimum delays are 0 on every port. Your logic and
+wires outside the block must fit in the given share of the period, and
+must add at least the hold margin of the block's models at the fast
+corner.
+
+==================================  ============  ==========  ==========
+ports                               clock         functional  scan shift
+                                                  (max, ns)   (max, ns)
+==================================  ============  ==========  ==========
+sample stream, in and out           ``clk``       3.8         16.0
+decision stream, in and out         ``clk``       4.3         16.0
+AXI4-Lite, in and out               ``axil_clk``  9.5         16.0
+``scan_in[14:0]``,                  ``clk``       4.762       16.0
+``scan_out[14:0]``, ``scan_en``,
+``scan_mode``
+``scan_in[15]``, ``scan_out[15]``   ``axil_clk``  9.523       16.0
+==================================  ============  ==========  ==========
+
+The resets have no port delay. Both assert asynchronously and are released
+through two-flop synchronizers, so the block constraints bound the delay
+from ``rst_n`` to all its loads to 9.523 ns and from ``axil_rst_n`` to
+19.046 ns in functional mode, and both to 40 ns in scan shift, without the
+clock tree, and do not check hold from them. Functional mode holds ``scan_en`` and
+``scan_mode`` at 0 by case analysis, and scan shift at 1.
+
 Timing models
 -------------
 
@@ -280,6 +311,19 @@ section *Clock tree*).
 The SRAMs have timing views at tt_025C_1v80 only. Both models use them, with
 derates of 0.90 (early) and 1.10 (late) on the SRAM cells, so paths through
 the SRAMs are not true corner figures.
+
+The layout was built and signed off with run-time copies of the SRAM views,
+which ``make`` writes from the kit's files. The Liberty copies leave out the
+0.04 ns transition limit of the address and write mask pins, which no cell
+of the kit meets through a wire and beyond which the views' tables do not
+reach. Those 252 pins (``addr0``, ``addr1`` and ``wmask0`` of the twelve
+SRAMs) are held to the constraints' 1.5 ns instead, and the worst of them
+is ``addr0[3]`` of lane 5's hypothesis SRAM at 1.098 ns at ss_100C_1v60.
+If you time the block with the kit's own views, these pins show as
+transition violations that sign-off lists as exceptions. The LEF copies
+give every SRAM input pin an antenna gate area of 0.06 um2, which the kit's
+LEF lacks, so that antenna repair saw the SRAM pins. The abstract and GDS
+are not affected by either copy.
 
 Checks of the views
 -------------------
@@ -351,4 +395,5 @@ The six new registers are the three margin bits and write data bit 6, which
 goes through both entries of the write skid buffer into the core domain.
 Outline, pins, power grid and clock trees are those of the base. The
 abstracts differ only in the antenna figures of ``s_axil_wdata[6]`` and in
-some shapes of the north edge strip.
+obstruction shapes of the edge strips, most of them in the north strip
+where the new wires run, and a few in the west and south strips.

@@ -24,8 +24,9 @@ them over the bars, among them the reset bypass mux of
 part of CI until RTL freeze, and the routing stages add their run time
 once they join the flow.
 
-The open item is the longest scan chain, 1,241 flops against the target
-of 1,100::
+The open item at that point was the longest scan chain, 1,241 flops
+against the target of 1,100. The chains were later balanced by the stitch
+script, and those of release 1.1 hold at most 1,053 flops::
 
     open  longest chain 1241 flops, target 1100 [floorplan/scan_chain_length: ...]
 

@@ -36,8 +36,51 @@ ss_100C_1v60 and 28 at ff_n40C_1v95 more than 0.010 ns apart. At both
 corners 28 of them are clock-to-output arcs without the OCV derate, and at
 ss_100C_1v60 the other three are the pessimistic hold arcs of
 ``s_axil_rready`` (both edges) and ``m_axis_dec_tready`` (rising edge). *Isar-Demod chip
-integration* gives the new figures. The rest of this record describes the
-views of release 1.0, which release 1.1 writes in the same way.
+integration* gives the new figures.
+
+The views of release 1.1 were later compared with
+``scripts/compare_views.py`` in the build folder of the same checkout.
+Each SPEF file holds the same nets, with the same resistors and
+capacitors, as sign-off's own extraction of the release run at the same
+corner, so the 49 nets of release 1.0 that differed (below) have no
+counterpart::
+
+    flow/release/parasitics/ss_100C_1v60.spef: 80341 nets, 618.2 in capacitance units of the file
+    flow/handoff/isar_demod_ss_100C_1v60.spef: 80341 nets, 618.2 in capacitance units of the file
+    nets in one file only: 0
+    nets whose elements differ: 0, total capacitance change +0.0000
+    PASS the views agree
+
+==============  ============  ===========  =============  ===================
+revision        corner        nets         capacitance    layout tool's own
+                                                          extraction
+==============  ============  ===========  =============  ===================
+base            ss_100C_1v60  80,341       618.2 pF       675.6 pF
+base            ff_n40C_1v95  80,341       509.1 pF       537.7 pF
+ECO             ss_100C_1v60  80,603       625.1 pF       682.6 pF
+ECO             ff_n40C_1v95  80,603       514.7 pF       543.2 pF
+==============  ============  ===========  =============  ===================
+
+The base against the ECO file at ss_100C_1v60 fails as it must (262 nets
+in one file only, 9,221 that differ).
+
+The signal pins of the release 1.1 abstract stand on the same edges as
+those of release 1.0 (its ECO abstract, whose pins are the base's), but
+162 of the 202 moved and 67 are on the other layer of their edge, since
+the pin placer ran again on the new placement::
+
+    signal pins: 202 and 202
+    pins in one abstract only: 0
+    pins on another edge: 0
+    pins moved or on another layer: 162, on another layer: 67
+    distance moved: median 8.16 um, largest 210.68 um
+    FAIL the views differ
+
+The base and ECO abstracts of release 1.1 have the same pins (the same
+comparison passes).
+
+The rest of this record describes the views of release 1.0, which release
+1.1 writes in the same way.
 
 Views
 -----
@@ -151,11 +194,11 @@ ff_n40C_1v95, ends at ``scan_out[0]``. Its constraint file refers the port
 delays to a register whose clock arrives 0.0002 ns before that of
 sign-off's own choice.
 
-The default sign-off folder of both targets (``signoff/out`` under the
-layout folder) is not where ``make base-signoff`` and ``make eco-signoff``
-write, so the runs named the folders of signoff-03 and eco-03 with
-``HANDOFF_SIGNOFF`` and ``ECO_HANDOFF_SIGNOFF``. Without them both targets
-stop with an error.
+At that time the default sign-off folder of both targets was not where
+``make base-signoff`` and ``make eco-signoff`` write, so the runs named the
+folders of signoff-03 and eco-03 with ``HANDOFF_SIGNOFF`` and
+``ECO_HANDOFF_SIGNOFF``. Both targets now default to those folders, and the
+release 1.1 runs gave neither variable.
 
 Not checked
 -----------

@@ -87,8 +87,10 @@ clock gates                     6               216
 clock delay buffers             52              317
 insertion delay at ss           4.359 ns        4.303 ns
 skew at ss                      0.345 ns        0.336 ns
-worst reset recovery slack      +0.64 ns        +2.08 ns
+worst reset recovery slack      +0.64 ns        +2.21 ns
 ==============================  ==============  ==============
+
+The recovery slacks are sign-off's, at ss_100C_1v60.
 
 The gated netlist has fewer cells, since a gate takes the place of the load
 multiplexers of its bank. The lane gates' leaf trees are smaller, which paid

@@ -49,8 +49,8 @@ gating-11,67642,clock tree (far branches on clkbuf_8): target 4.811 ns estimated
 gating-12,67642,final (far branches for lanes 0 and 5 only; reset grouped by lane column): insertion 4.450 ns; 152.37 mW,0.183,0.000,0.056,0,0,4.822,,power.rst
 gating-13,67297,whole sign-off of the layout of c5a6723 (registers in every gated stage): 28 checks passed; goals failed only on the stale pending row and record on the figures of release 1.0; 152.66 mW,0.186,0.000,0.042,0,0,4.822,870669,power.rst
 release11-base,67297,release run of the base (signoff --release at commit e11cfdf; layout of c5a6723): SIGNOFF PASS,0.186,0.000,0.042,0,0,4.822,870669,release-1.1.rst
-release11-eco,69735,release run of the ECO revision (signoff --release at commit 6918364; layout of c5a6723): SIGNOFF PASS,0.186,0.000,0.038,0,0,4.822,872720,release-1.1.rst
+release11-eco,69735,release run of the ECO revision (signoff --release at commit 6918364; layout of c5a6723): SIGNOFF PASS,0.186,0.000,0.038,0,0,4.822,872721,release-1.1.rst
 bench-count-base,67297,whole sign-off of the base with the count-line testbench (make signoff in a working checkout at commit 8baed5f; layout of release 1.1): SIGNOFF PASS,0.186,0.000,0.042,0,0,4.822,870669,signoff-bench.rst
-bench-count-eco,69735,whole sign-off of the ECO revision with the count-line testbench (make eco-signoff at commit 8baed5f after a stale output folder was removed): SIGNOFF PASS,0.186,0.000,0.038,0,0,4.822,872720,signoff-bench.rst
+bench-count-eco,69735,whole sign-off of the ECO revision with the count-line testbench (make eco-signoff at commit 8baed5f after a stale output folder was removed): SIGNOFF PASS,0.186,0.000,0.038,0,0,4.822,872721,signoff-bench.rst
 bench-digest-base,67297,whole sign-off of the base with the digest line and flush check (make signoff --record in a clean checkout of commit a552d67): SIGNOFF PASS,0.186,0.000,0.042,0,0,4.822,870669,signoff-bench.rst
-bench-digest-eco,69735,whole sign-off of the ECO revision in the same run: SIGNOFF PASS,0.186,0.000,0.038,0,0,4.822,872720,signoff-bench.rst
+bench-digest-eco,69735,whole sign-off of the ECO revision in the same run: SIGNOFF PASS,0.186,0.000,0.038,0,0,4.822,872721,signoff-bench.rst
