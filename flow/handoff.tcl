@@ -88,6 +88,11 @@ if {$corner eq ""} {
     set text [read $file]
     close $file
     set file [open $sdc w]
+    puts $file "# Reasons for the exceptions below"
+    puts $file "# Both resets assert asynchronously and are released through two-flop"
+    puts $file "# synchronizers in every domain, so their pins get a set_max_delay on wire"
+    puts $file "# and buffer delay without the clock tree, and no hold check. scan_en and"
+    puts $file "# scan_mode are held by case analysis at the values of the mode."
     puts -nonewline $file [regsub -all {(set_driving_cell) -library \S+} $text {\1}]
     close $file
     puts "wrote $sdc"
