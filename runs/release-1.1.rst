@@ -161,3 +161,8 @@ Not run or open
 - ``make survivors`` fails, since no proof was decided.
 - The release runs judge the design's own bench only, so the clock gate
   check does not count there.
+- The four-state reset run ran on the base only, as in release 1.0. It
+  was added for the ECO revision after the release (``runs/reset_x.rst``).
+- Sign-off's reports note what they leave out: metal density, the inside
+  of the SRAMs in DRC and LVS, crossings in scan shift mode, the listed
+  crossing of ``rst_n`` and glitch power. The README lists them since.
