@@ -36,11 +36,15 @@ set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
+# The SRAMs have a typical view only, which stands in at every corner, so
+# their cells get twice the OCV derate.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sky130_sram_*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */sky130_sram_*]
 
 # Electrical limits
 
+# The cell library's own default limit, set on the design so that it also
+# holds the ports and the SRAM pins whose views ask for 0.04 ns.
 set_max_transition 1.5 [current_design]
 
 # Drivers and loads
@@ -61,6 +65,9 @@ set control_scan_input [get_ports {scan_in[15]}]
 set control_scan_output [get_ports {scan_out[15]}]
 set test_inputs [get_ports {scan_en scan_mode}]
 
+# The chip's clock tree ends in a strong clock buffer, and each neighbour
+# drives its pins from a small buffer. The AXI4-Lite pins see the longer
+# wire to the distant fabric, so twice the load of the other outputs.
 set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X [get_ports {clk axil_clk}]
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs -no_clocks]
 set_load 0.010 [all_outputs]
@@ -73,12 +80,16 @@ set core [at_mean_arrival clk]
 set control [at_mean_arrival axil_clk]
 
 # Sample stream, south edge
+# The channelizer abuts, so its 3.8 ns holds in both directions, tready
+# included.
 set_input_delay {*}$core -max 3.8 $sample_inputs
 set_input_delay {*}$core -min 0.0 $sample_inputs
 set_output_delay {*}$core -max 3.8 $sample_outputs
 set_output_delay {*}$core -min 0.0 $sample_outputs
 
 # Decision stream, north edge
+# The 4.3 ns of the decision stream holds in both directions, tready
+# included.
 set_input_delay {*}$core -max 4.3 $decision_inputs
 set_input_delay {*}$core -min 0.0 $decision_inputs
 set_output_delay {*}$core -max 4.3 $decision_outputs

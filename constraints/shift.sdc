@@ -32,11 +32,15 @@ set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
+# The SRAMs have a typical view only, which stands in at every corner, so
+# their cells get twice the OCV derate.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sky130_sram_*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */sky130_sram_*]
 
 # Electrical limits
 
+# The cell library's own default limit, set on the design so that it also
+# holds the ports and the SRAM pins whose views ask for 0.04 ns.
 set_max_transition 1.5 [current_design]
 
 # Drivers and loads
@@ -53,6 +57,9 @@ set control_inputs [get_ports {s_axil_awaddr[*] s_axil_awprot[*] s_axil_awvalid 
 set control_outputs [get_ports {s_axil_awready s_axil_wready s_axil_bresp[*] s_axil_bvalid s_axil_arready
     s_axil_rdata[*] s_axil_rresp[*] s_axil_rvalid scan_out[15]}]
 
+# The chip's clock tree ends in a strong clock buffer, and each neighbour
+# drives its pins from a small buffer. The AXI4-Lite pins see the longer
+# wire to the distant fabric, so twice the load of the other outputs.
 set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X [get_ports {clk axil_clk}]
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs -no_clocks]
 set_load 0.010 [all_outputs]

@@ -27,10 +27,11 @@ proc load_stage {stage} {
 proc set_wire_values {} {
     source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
     set_wire_rc -signal -layers {met2 met3}
-    # The trunk and branches, which hold most of the clock wire, run on met3
-    # and met4 at double width, so clock wires get half of those layers'
-    # resistance. At full resistance the tree was balanced against a trunk
-    # 0.2 ns slower than its extracted wires.
+    # Clock wires get half the resistance of met3 and met4. Only the trunk
+    # runs there at double width, and the branches run at normal width, but
+    # at full resistance the tree was balanced against a trunk 0.2 ns slower
+    # than its extracted wires. The trim after detailed routing corrects
+    # the balance on extracted wires.
     set_wire_rc -clock -resistance 0.78e-4 -capacitance 1.82e-4
 }
 

@@ -419,6 +419,7 @@ foreach group [lsort [array names root_place]] {
             incr index
         }
     }
+    lassign $root_place($group) x y
     puts [format "root %-8s at (%.0f %.0f), %d registers" $group $x $y [llength [dict get $groups $group]]]
 }
 

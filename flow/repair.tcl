@@ -16,9 +16,7 @@ repair_tie_fanout -separation 1.0 $tie_cell/HI
 # Move each tie cell onto its load
 ties_to_loads
 
-# Buffer the ports and the high-fanout nets
-# The fan-out limit applies to repair alone, so that scan_en and the
-# synchronized resets get buffer trees instead of one long net.
+# Buffer the ports
 buffer_ports -inputs -outputs
 
 # Put repeaters on the long scan wires
@@ -243,6 +241,9 @@ adopt_loose_cells
 detailed_placement
 estimate_parasitics -placement
 
+# Buffer the high-fanout nets
+# The fan-out limit applies to repair alone, so that scan_en and the
+# synchronized resets get buffer trees instead of one long net.
 set_max_fanout $max_fanout [current_design]
 repair_design
 

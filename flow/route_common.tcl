@@ -35,7 +35,8 @@ set skew_limit 0.7
 # Budgets to a lane gate and through the gate and its leaves. The first
 # split of 1.8 and 1.7 ns could not be met: the 3.9 mm from the east pin to
 # an outer lane take about 2.2 ns at the slow corner, and a leaf tree of
-# 2,200 registers across a lane column about 1.5 ns behind a 0.4 ns gate.
+# 2,200 registers across a lane column (the ungated netlist of release 1.0)
+# about 1.5 ns behind a 0.4 ns gate.
 # The balancing delay buffers move time from one part to the other, so the
 # budgets leave room for that, and the insertion limit binds their sum.
 # On wires extracted with the maximum resistance and capacitance, the gates
@@ -69,7 +70,6 @@ set congestion_iterations 100
 # less of it. The gated netlist left 32 tracks in single gcells at the band
 # edge, where release 1.0 had left up to 20.
 set overflow_retry 60
-set extraction_rules $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
 set antenna_margin 30
 # The run-time cell LEF lets the router's check count as the antenna rules
 # do, so the margin only keeps a net clear of small changes of its wires.
