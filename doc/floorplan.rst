@@ -7,11 +7,14 @@ the west, and the logic of the lanes fills the middle band between the rows
 and the channels between the macros. The flow derives the floorplan from the
 synthesized netlist and the settings in ``flow/config.tcl``. The outline is
 the one exception, since it was frozen with the RTL by fixing the cell area
-(``FLOW_CELL_AREA``). The figures below are those of the final layout at RTL
-freeze, made from a netlist of 72,175 instances (the twelve SRAMs included).
-Run ``make placed`` to get the floorplan figures of a new netlist, and
-``make clock-report CLOCK_STAGE=final`` to get those of the routed clock
-tree.
+(``FLOW_CELL_AREA``). Every figure below is taken from the layout of release
+1.1 (commit ``c5a6723``), made from a netlist of 67,309 instances (67,297
+cells and the twelve SRAMs). The floorplan figures come from its floorplan
+log and region report, the placed and routed figures from its DEF files,
+the clock figures from its clock tree log and clock check, and the supply
+drop and clock slew from its sign-off. Run ``make placed`` to get the
+floorplan figures of a new netlist, and ``make clock-report
+CLOCK_STAGE=final`` to get those of the routed clock tree.
 
 Outline
 -------
@@ -26,7 +29,8 @@ cells. The sparse bodies take cells at 35% at most (see *Regions*), so only
 
 At RTL freeze the cell area was fixed at 819242 um2 by ``FLOW_CELL_AREA``
 in the Makefile, and the outline no longer moves when the netlist changes.
-The floorplan log then prints the measured area beside the fixed one.
+The floorplan log then prints the measured area beside the fixed one
+(785,930 um2 for the netlist of release 1.1).
 
 ============================================  ========================================
 quantity                                      value
@@ -40,7 +44,7 @@ unused 65% of the sparse channel bodies       0.1877 mm2
 die                                           4392.00 x 1098.00 um
 core                                          (10.12, 10.88) to (4381.96, 1088.00) um
 rows left for cells                           1.4970 mm2
-cells of the closed base layout, taps         0.9081 mm2
+cells and taps of the routed layout           0.8997 mm2
 ============================================  ========================================
 
 The die is exactly four times as wide as it is tall. The core starts on the
@@ -67,8 +71,8 @@ lane   south row (MX)   north row (R0)   south lower left    north lower left
 =====  ===============  ===============  ==================  ==================
 0      sample buffer    hypothesis       (136.16, 12.06)     (114.08, 689.20)
 1      hypothesis       sample buffer    (945.30, 10.88)     (697.82, 668.50)
-2      sample buffer    hypothesis       (1551.12, 12.06)    (1484.88, 689.20)
-3      hypothesis       sample buffer    (2360.72, 10.88)    (2223.64, 668.50)
+2      sample buffer    hypothesis       (1551.12, 12.06)    (1485.34, 689.20)
+3      hypothesis       sample buffer    (2360.72, 10.88)    (2223.18, 668.50)
 4      sample buffer    hypothesis       (2966.54, 12.06)    (3010.70, 689.20)
 5      hypothesis       sample buffer    (3775.68, 10.88)    (3594.44, 668.50)
 =====  ===============  ===============  ==================  ==================
@@ -91,15 +95,17 @@ Channels and band
 Each row leaves seven gaps: one west of every macro, where its port 0
 address and control pins are, and one at the east end. The gaps share the
 free width of their row equally, except the north centre gap, which is
-widened to hold the packer and the register block.
+widened to hold the packer and the register block. The widths below run
+from macro edge to macro edge (or to the core edge) and include the halos.
 
 =====================  ==========================================
 space                  width
 =====================  ==========================================
 south channels         126.0 um (126.5 um at the centre and the
                        east end)
-north channels         104.0 um (104.4 um at the east end)
-north centre channel   259.0 um
+north channels         104.0 um (104.4 um west of lanes 2 and 4
+                       and at the east end)
+north centre channel   258.1 um
 middle band            229.9 um, from y 433.60 to 663.50 um
 =====================  ==========================================
 
@@ -120,26 +126,31 @@ block get a lower target, which leaves room for spare cells and a late
 change beside them. The demultiplexer's target leaves room for the buffers
 of the sample pins.
 
+The table gives the region report of release 1.1
+(``build/flow/floorplan_regions.txt``). Its cell counts add up to the
+67,297 cells of the netlist.
+
 ===========  ====================================================  ======  ==========  ========
 region       contents and place                                    cells   target      at start
 ===========  ====================================================  ======  ==========  ========
-select_N     ``u_select`` and the window search's phase array      2,941   0.53        0.530
+select_N     ``u_select`` and the window search's phase array      2,438   0.53        0.530
              (``u_search.u_history``) in the channel west of the
              lane's hypothesis SRAM, with a strip of the band
              along its data pins to 340 um east of the SRAM's
              west edge
-fifo_N       the sample buffer's write FIFO (``u_buffer.u_fifo``)  276     0.55        0.550
-             in a band strip 210 um wide along the sample
+fifo_N       the sample buffer's write FIFO (``u_buffer.u_fifo``)  244     0.55        0.550
+             and read-capture registers (``u_buffer.window_iq*``)
+             in a band strip 440 um wide along the sample
              buffer's data pins, from 100 um east of the buffer's
              west edge
-demux        the centre stage of ``u_demux`` (``centre_*``,        33      0.45        0.450
-             ``ready_q``, ``bad_dest``) in a band strip above the
-             south centre channel
-control      ``u_packer`` and ``u_regs`` in the north centre       4,527   0.53        0.555
-             channel
-reset        the reset synchronizers at the east end of the band,  14      30 um wide  0.061
-             by the reset pins
-band         every other cell: interpolator, phase unit, window    48,287  rest        0.496
+demux        the centre stage of ``u_demux`` (``centre_*``,        33      0.45        0.252
+             ``ready_q``, ``bad_dest``) in a band strip 30 um
+             deep above the south centre channel
+control      ``u_packer``, ``u_regs`` and the register block's     4,480   0.53        0.556
+             reset synchronizers in the north centre channel
+reset        the core reset synchronizers at the east end of the   8       30 um wide  0.035
+             band, by the reset pins
+band         every other cell: interpolator, phase unit, window    46,684  rest        0.468
              search core, sequencer, sample ring, the
              demultiplexer's lane stage, and the sparse channel
              bodies
@@ -147,8 +158,14 @@ band         every other cell: interpolator, phase unit, window    48,287  rest 
 
 The selection, FIFO and demultiplexer strips keep each unit next to the SRAM
 pins or lanes that it feeds. Each write FIFO sends its data straight into its
-sample buffer's data pins and leaves the channel to the address pins. Only
-the demultiplexer's centre stage stays at the centre. Its lane stage
+sample buffer's data pins and leaves the channel to the address pins. The
+read-capture registers take the read data beside the same pins, because
+sign-off found the SRAM read data pins over their load limit when the
+registers stood further away. The strip was widened from 210 um to 440 um
+to hold them, so that in lane 0 it runs from x 236.16 to 676.16 um. The
+demultiplexer's strip is deeper than its cells need, because it must also
+hold the leaf buffers of its clock root, which leaves it at a density of
+0.252. Only the demultiplexer's centre stage stays at the centre. Its lane stage
 registers sit in the band beside their lanes, so that one bus leaves the
 centre instead of six 27-bit buses.
 
@@ -191,8 +208,9 @@ Power grid
 layer    shapes
 =======  ====================================================================
 met1     rails along the cell rows, 0.48 um
-met4     straps over the logic, 1.6 um wide every 112 um, cut round the
-         macros
+met4     straps over the logic, 1.6 um wide, VPWR and VGND alternating
+         one every 56 um (a pair every 112 um), the first VPWR strap
+         at x 23.72 um, 13.6 um inside the core, cut round the macros
 met5     straps east-west across the die, 3.2 um wide, one every 45 um from
          22.5 um above the south die edge, VPWR first, then alternating
 =======  ====================================================================
@@ -205,10 +223,13 @@ crosses an SRAM, vias join it to the macro's met4 ring (``vccd1`` to VPWR,
 The present die holds 24 met5 straps.
 
 Each met4 strap joins the rails through a via stack at every row, and the
-stack blocks the met2 and met3 tracks beside it. At 112 um the straps leave
-the dense band enough horizontal tracks for global routing, while the rail
-drop between two straps stays in the microvolts. The static drop check of
-sign-off judges the grid.
+stack blocks the met2 and met3 tracks beside it. A pair every 112 um leaves
+the dense band enough horizontal tracks for global routing. With a pair
+every 56 um, the last tracks of global overflow lay in the band right under
+the straps (*Global route free of overflow*, *Fixes*). The static drop
+check of sign-off judges the grid. In the layout of release 1.1 the worst
+drop is 29.8 mV (1.66%) on VPWR and 27.2 mV on VGND, against a limit of
+3%, both at the clock branch buffers at the die centre.
 
 Scan
 ----
@@ -236,13 +257,16 @@ Clock tree
 ----------
 
 ``clk`` enters at the east pin in the middle of the band (y 548.4 um). A
-trunk of two large clock buffers on met3 and met4, at double width and
-spacing, runs west along the band to the centre of the die, 2.18 mm from the
-pin. From the centre, every group of registers gets a branch of two buffer
-stages and a root buffer of its own. All branches have the same number of
-stages, so that a short branch differs from a long one only in wire. The
-lanes stand in pairs about the centre, at 0.39 mm (lanes 2 and 3), 1.08 mm
-(1 and 4) and 1.78 mm (0 and 5).
+trunk of two ``clkbuf_16`` on met3 and met4, at double width and spacing,
+runs west along the band to the centre of the die. Its first buffer stands
+20 um inside the pin, 2.18 mm from the centre, and the second halfway. At
+the centre every group of registers gets a ``clkbuf_16`` branch buffer of
+its own, which drives the unbuffered wire to the group's root buffer. The
+flow counts that wire as the second stage of the branch. It sets the stage
+count from the longest branch (1,794 um) and a step of 1,800 um, so every
+branch has the same single buffer, and a short branch differs from a long
+one only in wire. The lanes stand in pairs about the centre, at 0.39 mm
+(lanes 2 and 3), 1.08 mm (1 and 4) and 1.78 mm (0 and 5).
 
 Every lane has 36 clock gates (the design specification, section *Clock
 gating*): the lane gate, 33 bank gates and one gate for each SRAM. All are
@@ -254,7 +278,7 @@ group                                     registers              entry
 lane N, below its lane gate               1,135 each             the lane gate's clock pin
 lane N, below a bank gate                 10 to 50               after the gate
 lane N, SRAM                              one ``clk0`` pin       after the gate, at the pin
-lane N, free-running                      228 to 281             the lane's root buffer
+lane N, free-running                      235 to 281             the lane's root buffer
 demultiplexer, centre stage               45                     its root buffer
 packer and registers                      987                    its root buffer
 ``axil_clk``                              108                    its root buffer
@@ -262,19 +286,34 @@ packer and registers                      987                    its root buffer
 
 The lane gate stands in the band at its lane column, on the end of the
 lane's branch, beside the lane's root buffer, as in release 1.0. A bank gate
-whose registers lie within 200 um of the lane column stands in a block of
-rows beside the lane gate, on a feed buffer (``clkbuf_16``) of its own on
-the branch end, so that the 30 or so gate pins do not load the wire that
-clocks the lane gate. The other bank gates, and the SRAM gates, stand beside
-what they clock, in groups of gates within 200 um of each other, each group
-on a ``clkbuf_8`` feed. In the four inner lanes these feeds hang on a hub
-buffer on the branch end. Lanes 0 and 5 are the latest, and there the hub
-made the gates of the phase-history rows, which lie in the channel beside
-the hypothesis SRAM, half a nanosecond later than the lane gate's own
-registers. Their feeds therefore take a branch of their own from the centre,
-which ends among them. Every gate has its own leaf tree, and each SRAM's
-``clk0`` is the only load of its gate. The ``clk1`` pins of the unused port
-are tied low and are not on the tree.
+whose registers lie within 200 um (Manhattan) of the lane's feed buffer
+stands in a block of rows beside the lane gate, on that feed buffer
+(``clkbuf_16``) on the branch end, so that the gate pins do not load the
+wire that clocks the lane gate. The other bank gates, and the SRAM gates,
+stand beside what they clock, in groups of gates within 200 um of each
+other, each group on a ``clkbuf_8`` feed. In the four inner lanes these
+feeds hang on a hub buffer on the branch end. Lanes 0 and 5 are the latest,
+and there the hub made the gates of the phase-history rows, which lie in the
+channel beside the hypothesis SRAM, half a nanosecond later than the lane
+gate's own registers. Their feeds therefore take a branch of their own from
+the centre, which ends among them. Every gate has its own leaf tree, and
+each SRAM's ``clk0`` is the only load of its gate. The ``clk1`` pins of the
+unused port are tied low and are not on the tree.
+
+=====  ===================  ==================  =====================
+lane   gates beside the     groups of gates     far feeds hang on
+       lane gate            further away
+=====  ===================  ==================  =====================
+0      13                   4                   far branch
+1      10                   4                   hub
+2      11                   4                   hub
+3      0                    6                   hub
+4      0                    7                   hub
+5      0                    7                   far branch
+=====  ===================  ==================  =====================
+
+In lanes 3 to 5 no gate has its registers that close to the feed buffer,
+so those feed buffers are built but drive nothing.
 
 The demultiplexer's lane stages stand beside their lanes, across the die,
 and join their lanes' roots. The registers that belong to no group join the
@@ -282,6 +321,18 @@ nearest root, and the register block's reset synchronizers stand with the
 register block. ``axil_clk`` has a trunk of its own 20 um above the core
 trunk, and its branch follows the branch of the register block, so that
 both clocks reach the register block through the same stages.
+
+Only the trunk nets (``clock_trunk_*`` and ``axil_trunk_*``) carry the
+double-width rule, and the last of them includes the short fan-out to the
+branch buffers at the centre. Every branch and hub net is routed at normal
+width. A branch buffer reaches its farthest load 0.19 mm away (the
+demultiplexer) to 1.83 mm away (lane 0). Each far branch of lanes 0 and 5
+is one buffer at the centre that drives 4 and 7 ``clkbuf_8`` feeds, 1.56 to
+2.55 mm away, over 2.7 and 3.3 mm of routed wire. The hub nets of lanes 1
+to 4 carry 1.0 to 1.9 mm of wire. The tree meets its limits on these wires.
+The insertion delay and skew are in the tables below, and the worst clock
+slew at a register is 117.9 ps at tt_025C_1v80, against the 150 ps that
+sign-off's clock check allows.
 
 The groups are balanced by delay buffers. In the clock tree stage, on
 estimated wires, the latest mean arrival of any group at ss_100C_1v60 is
@@ -296,8 +347,9 @@ they toggle only in the cycles in which the bank loads. The SRAM pins do not
 set the target. The estimates and the extracted wires do not agree
 exactly, so the detailed route stage trims the balance once the design is
 routed. Its target is the latest mean arrival that any lane gate's group
-reaches without its delay buffers, and a group that is later loses one
-buffer for every 0.158 ns. The changed clock nets are then routed again.
+reaches without its delay buffers (4.245 ns in release 1.1). A group that
+is later loses one buffer for every 0.158 ns of its lateness, counted with
+80 ps added. The changed clock nets are then routed again.
 
 The core reset is built in the same way before placement repair. Its
 release left the synchronizer at the east end through one chain of about
@@ -307,8 +359,9 @@ its recovery check. The flow now takes the buffers that placement put on
 the net, groups the asynchronous clears by the lane column nearest to them,
 gives each group a ``buf_16`` at its centre, and joins those buffers by a
 trunk of ``buf_16`` every 700 um along the band from the synchronizer.
-Repair then fans out each group's net. The recovery paths have several
-nanoseconds of slack.
+Repair then fans out each group's net. In sign-off the worst recovery
+path, from the synchronizer to lane 0, has 2.21 ns of slack at
+ss_100C_1v60.
 
 The figures below are those of the layout of release 1.1, measured by
 ``make clock-report CLOCK_STAGE=final``.
@@ -350,9 +403,8 @@ insertion delay came out 0.056 ns below release 1.0's 4.359 ns.
 
 The clock check (``make clock-report``) measures the routed tree on the
 layout tool's own extraction with the late derate of 1.05, each corner in a
-session of
-its own with that corner's cells and extraction rules (ss with the maximum,
-tt with the nominal, ff with the minimum). Like sign-off, it leaves the SRAM
+session of its own with that corner's cells and extraction rules (ss with
+the maximum, tt with the nominal, ff with the minimum). Like sign-off, it leaves the SRAM
 clock pins and the clock gates out of the insertion delay and skew, and it
 fails on any budget or limit that is missed. It names the latest and
 earliest registers. In the layout of release 1.1 the 15,794 registers of
