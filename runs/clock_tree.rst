@@ -159,6 +159,9 @@ Three changes took the slow corner back under the limit:
   group can reach without its delay buffers, over all groups, since every
   gated group may now carry some.
 
+Trial G (route-22 in the run table), which brought in the branches of two
+stages, finished with 0.172 ns of setup slack and 0.061 ns of hold slack.
+
 Results of the closed base (commit ``0d927c8``, ``build/flow``), register
 clock pins of ``clk``, SRAM pins and gates left out:
 
@@ -182,4 +185,6 @@ only its clock check: eight registers on one ``clkbuf_4`` leaf, which
 also drove lane 1's sample buffer clock pin, saw 156 ps of clock slew at
 tt against 150 ps. The SRAM clock pins are hung on leaves after the tree
 builder has sized them, so a leaf driver that takes one is now made a
-``clkbuf_8``, which cost 18 ps of insertion at ss.
+``clkbuf_8``, which cost 18 ps of insertion at ss. With that change the
+closed base of commit ``0d927c8`` (route-25 in the run table) finished with
+0.099 ns of setup slack and 0.065 ns of hold slack.

@@ -86,6 +86,10 @@ sign-off::
     instances added 261, resized 0 (together 261 of 400 allowed), moved 0 of 1035 allowed, removed 0
     0 cells added by antenna repair
 
+An earlier ECO run on the closed base (eco-02 in the run table) added 263
+instances and finished with 0.102 ns of setup slack and 0.068 ns of hold
+slack on the layout tool's own extraction.
+
 ``make signoff`` then ran the ECO's own steps, all passing: the bench of
 the patched copy (11 runs, the ``margin`` run included), equivalence of
 the ECO netlist with the patched RTL, the scan flush of all 16 chains,

@@ -127,7 +127,10 @@ it on the repaired route::
     global_route_repaired overflow: 0 tracks with 25.0% of the reserved room
 
 Detailed routing then finished with no violation, and the sign-off's
-routing check passed. Detailed routing still starts only from zero
+routing check passed. Trial J on the way (route-23 in the run table),
+placed at a target density of 0.52 with the SRAM read buffers fixed before
+the global-route repair, finished with 0.122 ns of setup slack and
+0.071 ns of hold slack. Detailed routing still starts only from zero
 overflow. The overflow at the full reservation is a weakness: the design
 routes only with less room kept for pin access on met1 and met2 than the
 flow sets out to keep.
