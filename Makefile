@@ -160,14 +160,55 @@ $(FLOW_DIR)/layout.v: $(FLOW_DIR)/layout.digest
 # Floorplan and scan targets
 check: $(FLOW_DIR)/placed.def
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/placed.def --start $(FLOW_DIR)/floorplan.def --config flow/config.tcl \
-		--pending signoff/pending
+		--signoff signoff/$(TOP).toml --pending signoff/pending
 
-# The check must fail on a floorplan that breaks the plan
-check-selftest:
-	@echo "checking a deliberately bad floorplan, which must fail"
-	@if python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad/placed.def --config flow/config.tcl > $(FLOW_DIR)/check_selftest.log; \
-	then echo "the check passed a bad floorplan"; exit 1; \
-	else grep -c FAIL $(FLOW_DIR)/check_selftest.log | sed 's/^/failures found: /'; fi
+# The check must fail on a bad floorplan, and on exactly its faults
+# The hand-written DEF in tests/cases/floorplan_bad breaks most rules at
+# once. The check must end with status 1 on it and fail exactly the rules
+# in its expected list, and it must pass the placed design itself. A
+# status of 2 means that the check could not run.
+FLOORPLAN_BAD := tests/cases/floorplan_bad
+FLOORPLAN_SELFTEST := $(FLOW_DIR)/check_selftest
+
+# Link the inputs of a case into folder $(1): placed DEF $(2), floorplan DEF $(3)
+define floorplan_inputs
+	@mkdir -p $(1)
+	@ln -sfn $(abspath $(2)) $(1)/placed.def && ln -sfn $(abspath $(3)) $(1)/floorplan.def \
+		&& ln -sfn $(abspath flow/config.tcl) $(1)/config.tcl && ln -sfn $(abspath signoff/$(TOP).toml) $(1)/signoff.toml
+endef
+
+# Check the inputs in folder $(1), wanting status $(2) and the failing rules of list $(3)
+define floorplan_case
+	@status=0; \
+	python3 scripts/check_floorplan.py --def $(1)/placed.def --start $(1)/floorplan.def --config $(1)/config.tcl \
+		--signoff $(1)/signoff.toml > $(1).log 2>&1 || status=$$?; \
+	grep -o '\[floorplan/[^]:]*' $(1).log | tr -d '[' | LC_ALL=C sort -u > $(1).found; \
+	if [ $$status -ne $(2) ]; then \
+		tail -5 $(1).log; echo "$(notdir $(1)): the check ended with status $$status, not $(2)"; exit 1; \
+	fi; \
+	if ! diff $(1).found $(3) > $(1).diff; then \
+		sed -e 's/^</  failed, not expected:/' -e 's/^>/  expected, did not fail:/' $(1).diff | grep '^ '; \
+		echo "$(notdir $(1)): the check missed or added faults, see $(1).log"; exit 1; \
+	fi; \
+	if [ $$status -eq 0 ]; then echo "$(notdir $(1)): passed"; \
+	else echo "$(notdir $(1)): failed as it must, on $$(tr '\n' ' ' < $(1).found)"; fi; \
+	cp $(1).found $(1).result
+endef
+
+check-selftest: $(FLOW_DIR)/placed.def
+	@rm -rf $(FLOORPLAN_SELFTEST) && mkdir -p $(FLOORPLAN_SELFTEST)
+	@echo "checking the placed design, which must pass, and the hand-written DEF, which must fail"
+	@$(MAKE) --no-print-directory -k $(FLOORPLAN_SELFTEST)/good.result $(FLOORPLAN_SELFTEST)/written.result \
+		|| { echo "floorplan check self-test FAILED"; exit 1; }
+	@echo "floorplan check self-test passed: the placed design passes and the bad DEF fails exactly its rules"
+
+$(FLOORPLAN_SELFTEST)/good.result: FORCE
+	$(call floorplan_inputs,$(basename $@),$(FLOW_DIR)/placed.def,$(FLOW_DIR)/floorplan.def)
+	$(call floorplan_case,$(basename $@),0,/dev/null)
+
+$(FLOORPLAN_SELFTEST)/written.result: $(FLOORPLAN_BAD)/expected FORCE
+	$(call floorplan_inputs,$(basename $@),$(FLOORPLAN_BAD)/placed.def,$(FLOORPLAN_BAD)/placed.def)
+	$(call floorplan_case,$(basename $@),1,$<)
 
 # Reports of the last stage
 # Constraints, placement, macros, supplies and wiring, and the slack of
