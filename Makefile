@@ -162,13 +162,19 @@ check: $(FLOW_DIR)/placed.def
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/placed.def --start $(FLOW_DIR)/floorplan.def --config flow/config.tcl \
 		--signoff signoff/$(TOP).toml --pending signoff/pending
 
-# The check must fail on a bad floorplan, and on exactly its faults
+# The check must fail on bad floorplans, and on exactly their faults
 # The hand-written DEF in tests/cases/floorplan_bad breaks most rules at
-# once. The check must end with status 1 on it and fail exactly the rules
-# in its expected list, and it must pass the placed design itself. A
-# status of 2 means that the check could not run.
+# once. Every other case is a copy of the placed design, or of the
+# floorplan, settings or sign-off configuration that go with it, with one
+# fault, which scripts/break_floorplan.py writes from the good files. A
+# fault that moves a macro, a strap or a chain also fails the rules that
+# follow from it. The check must end with status 1 on each bad case and
+# fail exactly the rules in its expected list, and it must pass the
+# placed design itself. A status of 2 means that the check could not run.
 FLOORPLAN_BAD := tests/cases/floorplan_bad
 FLOORPLAN_SELFTEST := $(FLOW_DIR)/check_selftest
+FLOORPLAN_CASES := $(basename $(notdir $(wildcard $(FLOORPLAN_BAD)/*.expected)))
+FLOORPLAN_SELFTEST_JOBS ?= 4
 
 # Link the inputs of a case into folder $(1): placed DEF $(2), floorplan DEF $(3)
 define floorplan_inputs
@@ -197,10 +203,16 @@ endef
 
 check-selftest: $(FLOW_DIR)/placed.def
 	@rm -rf $(FLOORPLAN_SELFTEST) && mkdir -p $(FLOORPLAN_SELFTEST)
-	@echo "checking the placed design, which must pass, and the hand-written DEF, which must fail"
-	@$(MAKE) --no-print-directory -k $(FLOORPLAN_SELFTEST)/good.result $(FLOORPLAN_SELFTEST)/written.result \
+	@cases=$$(python3 scripts/break_floorplan.py --list) || { echo "scripts/break_floorplan.py did not run"; exit 1; }; \
+	if [ "$$(echo $$cases | tr ' ' '\n' | sort)" != "$$(echo $(FLOORPLAN_CASES) | tr ' ' '\n' | sort)" ]; then \
+		echo "the cases of scripts/break_floorplan.py and the expected lists in $(FLOORPLAN_BAD) differ"; exit 1; \
+	fi
+	@echo "checking the placed design, which must pass, and the hand-written DEF and $(words $(FLOORPLAN_CASES)) bad" \
+		"copies, which must fail"
+	@$(MAKE) --no-print-directory -k -j $(FLOORPLAN_SELFTEST_JOBS) \
+		$(addprefix $(FLOORPLAN_SELFTEST)/,$(addsuffix .result,good written $(FLOORPLAN_CASES))) \
 		|| { echo "floorplan check self-test FAILED"; exit 1; }
-	@echo "floorplan check self-test passed: the placed design passes and the bad DEF fails exactly its rules"
+	@echo "floorplan check self-test passed: the placed design passes and every bad case fails exactly its rules"
 
 $(FLOORPLAN_SELFTEST)/good.result: FORCE
 	$(call floorplan_inputs,$(basename $@),$(FLOW_DIR)/placed.def,$(FLOW_DIR)/floorplan.def)
@@ -209,6 +221,15 @@ $(FLOORPLAN_SELFTEST)/good.result: FORCE
 $(FLOORPLAN_SELFTEST)/written.result: $(FLOORPLAN_BAD)/expected FORCE
 	$(call floorplan_inputs,$(basename $@),$(FLOORPLAN_BAD)/placed.def,$(FLOORPLAN_BAD)/placed.def)
 	$(call floorplan_case,$(basename $@),1,$<)
+
+# The copies are as large as the placed DEF, so a case that passes drops them
+$(FLOORPLAN_SELFTEST)/%.result: $(FLOORPLAN_BAD)/%.expected FORCE
+	@mkdir -p $(@D)
+	@python3 scripts/break_floorplan.py --case $* --def $(FLOW_DIR)/placed.def --start $(FLOW_DIR)/floorplan.def \
+		--config flow/config.tcl --signoff signoff/$(TOP).toml --out $(basename $@) > $(basename $@).made 2>&1 \
+		|| { cat $(basename $@).made; echo "$*: the bad copy could not be written"; exit 1; }
+	$(call floorplan_case,$(basename $@),1,$<)
+	@rm -f $(basename $@)/placed.def $(basename $@)/floorplan.def
 
 # Reports of the last stage
 # Constraints, placement, macros, supplies and wiring, and the slack of
