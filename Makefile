@@ -171,15 +171,18 @@ check-selftest:
 
 # Reports of the last stage
 # Constraints, placement, macros, supplies and wiring, and the slack of
-# each mode at the slow corner. A routed stage is held to the router's
-# last check of it.
+# each mode at the slow and fast corners. A routed stage is held to the
+# router's last check of it.
 CHECKS_DIR := $(FLOW_DIR)/checks
 CLOCK_TREE := $(if $(filter-out detail_place,$(LAST_STAGE)),1,0)
 ROUTER_REPORT := $(FLOW_DIR)/reports/$(if $(filter final,$(LAST_STAGE)),final_drc.rpt,route_drc_check.rpt)
+FLOW_MODES := func shift
+FLOW_CORNERS := ss ff
 
 flow-reports: $(CHECKS_DIR)/written
 
-$(FLOW_DIR)/checks.digest: $(FLOW_DIR)/$(LAST_STAGE).odb scripts/flow_reports.tcl scripts/flow_timing.tcl $(SDCS) $(COMMON) FORCE
+$(FLOW_DIR)/checks.digest: $(FLOW_DIR)/$(LAST_STAGE).odb scripts/flow_reports.tcl scripts/flow_timing.tcl $(SDCS) $(COMMON) \
+		flow/route_common.tcl FORCE
 	$(digest)
 
 $(CHECKS_DIR)/written: $(FLOW_DIR)/checks.digest
@@ -187,15 +190,20 @@ $(CHECKS_DIR)/written: $(FLOW_DIR)/checks.digest
 	mkdir -p $(CHECKS_DIR)
 	FLOW_STAGE=$(LAST_STAGE) FLOW_REPORTS=$(CHECKS_DIR) FLOW_ROUTER_REPORT=$(ROUTER_REPORT) \
 		$(call layout,scripts/flow_reports.tcl,$(CHECKS_DIR)/layout.log)
-	FLOW_STAGE=$(LAST_STAGE) FLOW_REPORTS=$(CHECKS_DIR) FLOW_CLOCK_TREE=$(CLOCK_TREE) FLOW_MODE=func \
-		$(call layout,scripts/flow_timing.tcl,$(CHECKS_DIR)/timing_func.log)
-	FLOW_STAGE=$(LAST_STAGE) FLOW_REPORTS=$(CHECKS_DIR) FLOW_CLOCK_TREE=$(CLOCK_TREE) FLOW_MODE=shift \
-		$(call layout,scripts/flow_timing.tcl,$(CHECKS_DIR)/timing_shift.log)
+	for mode in $(FLOW_MODES); do \
+		for corner in $(FLOW_CORNERS); do \
+			echo "timing $$mode mode at $$corner"; \
+			FLOW_STAGE=$(LAST_STAGE) FLOW_REPORTS=$(CHECKS_DIR) FLOW_CLOCK_TREE=$(CLOCK_TREE) FLOW_MODE=$$mode \
+				FLOW_CORNER=$$corner $(call layout,scripts/flow_timing.tcl,$(CHECKS_DIR)/timing_$${mode}_$$corner.log) \
+				|| exit 1; \
+		done; \
+	done
 	echo $(LAST_STAGE) > $@
 
 # Fail on every fault that signoff/pending does not list
 check-flow: $(CHECKS_DIR)/written
-	python3 scripts/check_flow.py --reports $(CHECKS_DIR) --pending signoff/pending --config signoff/$(TOP).toml
+	python3 scripts/check_flow.py --reports $(CHECKS_DIR) --pending signoff/pending --config signoff/$(TOP).toml \
+		--modes $(FLOW_MODES) --corners $(FLOW_CORNERS)
 
 # The flow check must fail on bad reports, and on exactly their faults
 check-flow-selftest:

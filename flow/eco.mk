@@ -86,13 +86,18 @@ eco-reports: $(ECO_DIR)/final.odb
 	mkdir -p $(ECO_DIR)/checks
 	FLOW_DIR=$(ECO_DIR) FLOW_STAGE=final FLOW_REPORTS=$(ECO_DIR)/checks FLOW_ROUTER_REPORT=$(ECO_DIR)/reports/final_drc.rpt \
 		$(call layout,scripts/flow_reports.tcl,$(ECO_DIR)/checks/layout.log)
-	for mode in func shift; do \
-		FLOW_DIR=$(ECO_DIR) FLOW_STAGE=final FLOW_REPORTS=$(ECO_DIR)/checks FLOW_CLOCK_TREE=1 FLOW_MODE=$$mode \
-			$(call layout,scripts/flow_timing.tcl,$(ECO_DIR)/checks/timing_$$mode.log) || exit 1; \
+	for mode in $(FLOW_MODES); do \
+		for corner in $(FLOW_CORNERS); do \
+			echo "timing $$mode mode at $$corner"; \
+			FLOW_DIR=$(ECO_DIR) FLOW_STAGE=final FLOW_REPORTS=$(ECO_DIR)/checks FLOW_CLOCK_TREE=1 FLOW_MODE=$$mode \
+				FLOW_CORNER=$$corner $(call layout,scripts/flow_timing.tcl,$(ECO_DIR)/checks/timing_$${mode}_$$corner.log) \
+				|| exit 1; \
+		done; \
 	done
 
 eco-check-flow: eco-reports
-	python3 scripts/check_flow.py --reports $(ECO_DIR)/checks --pending signoff/pending --config signoff/$(TOP).toml
+	python3 scripts/check_flow.py --reports $(ECO_DIR)/checks --pending signoff/pending --config signoff/$(TOP).toml \
+		--modes $(FLOW_MODES) --corners $(FLOW_CORNERS)
 
 # Clock tree of the ECO layout at every corner
 eco-clock-report: $(ECO_DIR)/final.odb

@@ -95,19 +95,19 @@ def is_unread(port, names):
     return any(port == name or port.split("[")[0] == name for name in names)
 
 
-def check_constraints(check, reports, mode, constraints, unread=()):
-    path = os.path.join(reports, f"sdc_{mode}.txt")
+def check_constraints(check, reports, mode, corner, constraints, unread=()):
+    path = os.path.join(reports, f"sdc_{mode}_{corner}.txt")
     lines = read_lines(path)
     if lines is None:
-        return missing(check, f"flow/sdc/{mode}", path)
+        return missing(check, f"flow/sdc/{mode}/{corner}", path)
     messages = [line for line in lines if re.match(r"\s*\[?(warning|error)", line, re.IGNORECASE)]
-    check.expect(not messages, f"flow/sdc/{mode}",
-                 f"{mode} constraints read without a warning ({len(messages)} found)", messages)
+    check.expect(not messages, f"flow/sdc/{mode}/{corner}",
+                 f"{mode} constraints read at {corner} without a warning ({len(messages)} found)", messages)
 
-    path = os.path.join(reports, f"check_setup_{mode}.txt")
+    path = os.path.join(reports, f"check_setup_{mode}_{corner}.txt")
     lines = read_lines(path)
     if lines is None:
-        return missing(check, f"flow/check_setup/{mode}", path)
+        return missing(check, f"flow/check_setup/{mode}/{corner}", path)
     groups = {}
     current = None
     for line in lines:
@@ -122,41 +122,48 @@ def check_constraints(check, reports, mode, constraints, unread=()):
         elif line.strip():
             groups.setdefault("other", (0, []))[1].append(line.strip())
     if not groups:
-        check.expect(True, None, f"{mode} setup check finds no gap")
+        check.expect(True, None, f"{mode} setup check at {corner} finds no gap")
     asynchronous = asynchronous_inputs(os.path.join(constraints, f"{mode}.sdc"))
     for name, (count, names) in sorted(groups.items()):
         if name == "unclocked_register_latch_pins" and names and all(UNCLOCKED_ALLOWED.match(pin) for pin in names):
-            check.expect(True, None, f"{mode}: {len(names)} unclocked pins, all of them clocks of the unused SRAM "
-                         f"port 1, tied low")
+            check.expect(True, None, f"{mode} at {corner}: {len(names)} unclocked pins, all of them clocks of the "
+                         f"unused SRAM port 1, tied low")
             continue
         if name == "unconstrained_endpoints" and names and all(is_unread(port, unread) for port in names):
-            check.expect(True, None, f"{mode}: {len(names)} unconstrained endpoints, all of them input ports "
-                         f"that the sign-off configuration allows to be unread")
+            check.expect(True, None, f"{mode} at {corner}: {len(names)} unconstrained endpoints, all of them "
+                         f"input ports that the sign-off configuration allows to be unread")
             continue
         if name == "input_ports_missing_set_input_delay" and names and set(names) <= asynchronous:
-            check.expect(True, None, f"{mode}: {len(names)} asynchronous inputs bounded by set_max_delay "
-                         f"instead of an input delay ({', '.join(sorted(names))})")
+            check.expect(True, None, f"{mode} at {corner}: {len(names)} asynchronous inputs bounded by "
+                         f"set_max_delay instead of an input delay ({', '.join(sorted(names))})")
             continue
-        check.expect(False, f"flow/check_setup/{mode}/{name}", f"{mode}: {count or len(names)} {name.replace('_', ' ')}",
-                     names)
+        check.expect(False, f"flow/check_setup/{mode}/{corner}/{name}",
+                     f"{mode} at {corner}: {count or len(names)} {name.replace('_', ' ')}", names)
 
 
-def check_slack(check, reports, mode):
-    path = os.path.join(reports, f"slack_{mode}.txt")
+def check_slack(check, reports, mode, corner):
+    path = os.path.join(reports, f"slack_{mode}_{corner}.txt")
     lines = read_lines(path)
     if lines is None:
-        return missing(check, f"flow/slack/{mode}", path)
+        return missing(check, f"flow/slack/{mode}/{corner}", path)
     figures = read_figures(lines)
+    # A report of another mode or corner under this name would hide this one
+    for name, want in (("mode", mode), ("corner", corner)):
+        if figures.get(name) != want:
+            check.expect(False, f"flow/slack/{mode}/{corner}",
+                         f"{os.path.basename(path)} gives {name} {figures.get(name, 'none')}, not {want}")
+            return
     for kind in ("setup", "hold"):
         try:
             slack = float(figures[f"{kind}_ns"])
         except (KeyError, ValueError):
-            check.expect(False, f"flow/slack/{mode}/{kind}", f"{mode} {kind} slack missing from {path}")
+            check.expect(False, f"flow/slack/{mode}/{corner}/{kind}",
+                         f"{mode} {kind} slack at {corner} missing from {path}")
             continue
         paths = [line.strip() for line in lines if line.startswith("  ")]
         failing = figures.get(f"failing_{kind}", "?")
-        check.expect(slack >= 0.0, f"flow/slack/{mode}/{kind}",
-                     f"{mode} {kind} slack {slack:.3f} ns ({failing} failing endpoints)",
+        check.expect(slack >= 0.0, f"flow/slack/{mode}/{corner}/{kind}",
+                     f"{mode} {kind} slack at {corner} {slack:.3f} ns ({failing} failing endpoints)",
                      paths if slack < 0.0 else ())
 
 
@@ -229,19 +236,23 @@ def main():
     parser.add_argument("--constraints", default="constraints", help="folder of the mode's SDC files")
     parser.add_argument("--config", help="sign-off configuration, for the inputs allowed to be unread")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    parser.add_argument("--corners", nargs="+", default=["ss", "ff"])
     arguments = parser.parse_args()
 
     pending = Pending(arguments.pending, "flow/")
     check = Checker(pending)
     print(f"reading {arguments.reports}")
     for mode in arguments.modes:
-        print(f"{mode} constraints")
-        check_constraints(check, arguments.reports, mode, arguments.constraints, unread_inputs(arguments.config))
+        for corner in arguments.corners:
+            print(f"{mode} constraints at {corner}")
+            check_constraints(check, arguments.reports, mode, corner, arguments.constraints,
+                              unread_inputs(arguments.config))
     print("layout")
     check_layout(check, arguments.reports)
     print("slack")
     for mode in arguments.modes:
-        check_slack(check, arguments.reports, mode)
+        for corner in arguments.corners:
+            check_slack(check, arguments.reports, mode, corner)
 
     for key in pending.stale():
         check.expect(False, None, f"pending row covers nothing that fails and must go [{key}]")
