@@ -385,7 +385,8 @@ early: $(FLOW_DIR)/placed.def
 # Every step runs even after one has failed, so that a run shows all that
 # fails, and the target fails at the end if any did.
 CI_CHECKS := lock,design,bench,coverage,mutants
-CI_STEPS := ci-signoff bench-selftest flush-check-selftest reset-x flow early check-flow equivalence check check-selftest check-flow-selftest
+CI_STEPS := ci-signoff bench-selftest flush-check-selftest reset-x flow early check-flow equivalence check check-selftest \
+	check-flow-selftest clock-report-selftest scan-shift-selftest
 
 ci-signoff:
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --only $(CI_CHECKS) --out $(FLOW_DIR)/so_ci
@@ -429,7 +430,8 @@ $(GDS): $(FLOW_DIR)/final.def flow/gds.py $(VIEWS)
 .PHONY: base-signoff
 
 SIGNOFF_ARGS ?=
-SIGNOFF_BASE_STEPS := check check-flow equivalence clock-report scan-shift reset-x base-signoff
+SIGNOFF_BASE_STEPS := check check-flow equivalence clock-report clock-report-selftest scan-shift scan-shift-selftest \
+	handoff-check-selftest reset-x base-signoff
 SIGNOFF_ECO_STEPS := eco-bench eco-reset-x eco-equivalence eco-scan-shift eco-check-flow eco-clock-report eco-signoff
 
 base-signoff: $(SYNTH_DIR)/$(TOP).v $(FLOW_DIR)/final.def $(GDS)

@@ -22,11 +22,26 @@ clock-report: $(FLOW_DIR)/$(CLOCK_STAGE).odb
 		grep -A20 "^checking\|^clock gate" $(FLOW_DIR)/clock_report_$$corner.log | grep -v "^wires"; \
 	done
 
-clock-report-selftest: $(FLOW_DIR)/detail_place.odb
+# The check must fail the placed database on its insertion delay and skew
+# limits, not on an error of the script, and pass the stage with the tree
+CLOCK_SELFTEST_FAILS := "^FAIL insertion delay over its limit" "^FAIL skew over its limit" \
+	"[0-9][0-9]* clock budgets or limits missed"
+
+clock-report-selftest: $(FLOW_DIR)/detail_place.odb $(FLOW_DIR)/$(CLOCK_STAGE).odb
 	@echo "checking the placed database, which has no clock tree and must fail"
-	@if ( CLOCK_STAGE=detail_place $(call layout,scripts/clock_report.tcl,$(FLOW_DIR)/clock_report_selftest.log) ) > /dev/null; \
-	then echo "the clock check passed a layout without a tree"; exit 1; \
-	else grep "insertion delay\|FAIL\|Error" $(FLOW_DIR)/clock_report_selftest.log; fi
+	@log=$(FLOW_DIR)/clock_report_selftest.log; \
+	if ( CLOCK_STAGE=detail_place CLOCK_CORNER=ss $(call layout,scripts/clock_report.tcl,$$log) ) > /dev/null; \
+	then echo "clock check self-test FAILED: the check passed a layout without a tree"; exit 1; fi; \
+	for line in $(CLOCK_SELFTEST_FAILS); do \
+		grep -q "$$line" $$log || { echo "clock check self-test FAILED: no '$$line' in $$log"; tail -5 $$log; exit 1; }; \
+	done; \
+	grep "^insertion delay\|^FAIL\|budgets or limits missed" $$log
+	@echo "checking $(CLOCK_STAGE), which has its tree and must pass"
+	@log=$(FLOW_DIR)/clock_report_selftest_$(CLOCK_STAGE).log; \
+	if ! ( CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_CORNER=ss $(call layout,scripts/clock_report.tcl,$$log) ); \
+	then echo "clock check self-test FAILED: the check failed $(CLOCK_STAGE)"; exit 1; fi; \
+	grep "^insertion delay\|^PASS" $$log
+	@echo "clock check self-test passed"
 
 # Scan flush of the layout's netlist
 CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
@@ -36,14 +51,32 @@ SCAN_DIR := $(FLOW_DIR)/scan_shift
 scan-shift: $(FLOW_DIR)/layout.v $(FLOW_DIR)/scan_stitch.odb
 	python3 scripts/scan_shift.py --netlist $< --expect $(FLOW_DIR)/scan_chains.txt --models $(SCAN_MODELS) --work $(SCAN_DIR)
 
-# The flush must fail on a copy of the netlist with one chain cut
+# The flush must fail on a copy of the netlist with one chain cut, on that
+# chain alone after a full simulation, and pass the netlist as it is
+SCAN_SELFTEST_CHAIN := 3
+
 scan-shift-selftest: $(FLOW_DIR)/layout.v $(FLOW_DIR)/scan_stitch.odb
 	@mkdir -p $(SCAN_DIR)_broken
-	python3 scripts/break_chain.py --netlist $< --chains $(FLOW_DIR)/scan_chains.txt --chain 3 --out $(SCAN_DIR)_broken/layout.v
-	@if python3 scripts/scan_shift.py --netlist $(SCAN_DIR)_broken/layout.v --expect $(FLOW_DIR)/scan_chains.txt \
-		--models $(SCAN_MODELS) --work $(SCAN_DIR)_broken > $(SCAN_DIR)_broken/flush.log 2>&1; \
-	then echo "the flush passed a broken chain"; exit 1; \
-	else grep "FAIL" $(SCAN_DIR)_broken/flush.log; fi
+	python3 scripts/break_chain.py --netlist $< --chains $(FLOW_DIR)/scan_chains.txt --chain $(SCAN_SELFTEST_CHAIN) \
+		--out $(SCAN_DIR)_broken/layout.v
+	@echo "flushing the copy with chain $(SCAN_SELFTEST_CHAIN) cut, which must fail on that chain alone"
+	@log=$(SCAN_DIR)_broken/flush.log; \
+	if python3 scripts/scan_shift.py --netlist $(SCAN_DIR)_broken/layout.v --expect $(FLOW_DIR)/scan_chains.txt \
+		--models $(SCAN_MODELS) --work $(SCAN_DIR)_broken > $$log 2>&1; \
+	then echo "scan flush self-test FAILED: the flush passed a broken chain"; exit 1; fi; \
+	grep -q "^simulation ended" $$log || { echo "scan flush self-test FAILED: the simulation did not end, see $$log"; exit 1; }; \
+	grep -q "^FAIL chain $(SCAN_SELFTEST_CHAIN) is broken at net 1'b0" $$log \
+		|| { echo "scan flush self-test FAILED: the trace did not find chain $(SCAN_SELFTEST_CHAIN) cut"; exit 1; }; \
+	failed=$$(grep ': FAIL$$' $$log | awk '{print $$2}' | tr -d : | paste -sd ' '); \
+	[ "$$failed" = "$(SCAN_SELFTEST_CHAIN)" ] \
+		|| { echo "scan flush self-test FAILED: chains that failed the flush: $${failed:-none}"; exit 1; }; \
+	grep "FAIL" $$log
+	@echo "flushing the netlist as it is, which must pass"
+	@log=$(SCAN_DIR)_selftest.log; \
+	python3 scripts/scan_shift.py --netlist $< --expect $(FLOW_DIR)/scan_chains.txt --models $(SCAN_MODELS) \
+		--work $(SCAN_DIR) > $$log 2>&1 || { tail -5 $$log; echo "scan flush self-test FAILED: the netlist failed"; exit 1; }; \
+	grep "^PASS" $$log
+	@echo "scan flush self-test passed"
 
 # Pictures for the run records
 congestion-picture: runs/congestion.png
@@ -143,11 +176,16 @@ handoff-check: $(call handoff_views,$(FLOW_DIR),$(HANDOFF_STAGE)) $(FLOW_DIR)/$(
 	$(call handoff_check,$(FLOW_DIR),$(HANDOFF_STAGE))
 
 # The check must fail on a copy of the abstract with a pin moved, a pin
-# dropped, a strap dropped or a hole in the met3 obstructions, and name what
-# is wrong
+# dropped, a strap dropped or a hole in the met3 obstructions, with exactly
+# the FAIL lines of each case, and pass the abstract as it is. Each case
+# lists the object of every FAIL line that it must give. A dropped strap is
+# also a met5 obstruction that no pin matches.
 HANDOFF_SELFTEST := $(FLOW_DIR)/handoff_selftest
+HANDOFF_SELFTEST_CASES := moved:s_axis_smp_tvalid,s_axis_smp_tvalid dropped:m_axis_dec_tlast strap:VPWR,VPWR,met5 \
+	hole:met3
 
-handoff-check-selftest: $(FLOW_DIR)/handoff/$(TOP).lef $(FLOW_DIR)/$(HANDOFF_STAGE).def scripts/check_handoff.py
+handoff-check-selftest: $(FLOW_DIR)/handoff/$(TOP).lef $(FLOW_DIR)/handoff/$(TOP)_pg.v $(FLOW_DIR)/$(HANDOFF_STAGE).def \
+		scripts/check_handoff.py
 	@mkdir -p $(HANDOFF_SELFTEST)
 	awk '$$0 == "  PIN s_axis_smp_tvalid" {pin = 1} pin && $$1 == "RECT" && !moved {$$2 += 5; $$4 += 5; moved = 1} \
 		$$0 == "  END s_axis_smp_tvalid" {pin = 0} {print}' $< > $(HANDOFF_SELFTEST)/moved.lef
@@ -156,14 +194,22 @@ handoff-check-selftest: $(FLOW_DIR)/handoff/$(TOP).lef $(FLOW_DIR)/$(HANDOFF_STA
 		$$0 == "  END VPWR" {pin = 0} {print}' $< > $(HANDOFF_SELFTEST)/strap.lef
 	awk '$$1 == "OBS" {obstructions = 1} obstructions && $$1 == "LAYER" {layer = $$2} \
 		layer == "met3" && $$1 == "RECT" && $$4 - $$2 > 100 && $$5 - $$3 > 100 && !cut {cut = 1; next} {print}' $< > $(HANDOFF_SELFTEST)/hole.lef
-	@for case in moved:s_axis_smp_tvalid dropped:m_axis_dec_tlast strap:VPWR hole:met3; do \
-		name=$${case%%:*}; pin=$${case#*:}; \
+	@for case in $(HANDOFF_SELFTEST_CASES); do \
+		name=$${case%%:*}; objects=$${case#*:}; pin=$${objects%%,*}; log=$(HANDOFF_SELFTEST)/$$name.log; \
 		echo "checking the abstract with $$name $$pin, which must fail"; \
 		if python3 scripts/check_handoff.py --lef $(HANDOFF_SELFTEST)/$$name.lef --def $(FLOW_DIR)/$(HANDOFF_STAGE).def \
-			> $(HANDOFF_SELFTEST)/$$name.log 2>&1; \
-		then echo "the check passed the abstract with $$name $$pin"; exit 1; fi; \
-		grep "^FAIL $$pin" $(HANDOFF_SELFTEST)/$$name.log || { echo "the check missed $$pin"; exit 1; }; \
+			> $$log 2>&1; \
+		then echo "hand-off check self-test FAILED: the check passed the abstract with $$name $$pin"; exit 1; fi; \
+		found=$$(grep '^FAIL ' $$log | awk '{print $$2}' | tr -d : | paste -sd ,); \
+		[ "$$found" = "$$objects" ] || { echo "hand-off check self-test FAILED: FAIL lines of $$name name" \
+			"$${found:-nothing}, not $$objects"; cat $$log; exit 1; }; \
+		grep '^FAIL ' $$log; \
 	done
+	@echo "checking the abstract as it is, which must pass"
+	@$(call handoff_check,$(FLOW_DIR),$(HANDOFF_STAGE)) > $(HANDOFF_SELFTEST)/unchanged.log 2>&1 \
+		|| { cat $(HANDOFF_SELFTEST)/unchanged.log; echo "hand-off check self-test FAILED: the abstract failed"; exit 1; }
+	@grep -v '^reading' $(HANDOFF_SELFTEST)/unchanged.log
+	@echo "hand-off check self-test passed"
 
 handoff-timing: $(call handoff_views,$(FLOW_DIR),$(HANDOFF_STAGE)) scripts/handoff_timing.tcl
 	$(call handoff_timing,$(FLOW_DIR),$(HANDOFF_SIGNOFF))
