@@ -33,6 +33,22 @@ define digest
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(basename $(@F)) changed"; fi
 endef
 
+# Digest of a layout stage
+# A setting that a stage's scripts read with [setting NAME default] comes
+# from the environment, so the digest holds the value of each one that the
+# environment sets, with the names read from those scripts. It also holds
+# tools/tools.mk, which gives the layout tool's command and the clock tree
+# builder's options.
+settings_of = $(sort $(shell grep -ho '\[setting [A-Z][A-Z0-9_]*' $(1) /dev/null | cut -d' ' -f2))
+
+define layout_digest
+	@mkdir -p $(@D)
+	@{ echo "$(NETLIST) $(FLOW_CELL_AREA)"; \
+		for name in $(call settings_of,$(filter %.tcl,$^)); do [ -z "$${!name}" ] || echo "$$name=$${!name}"; done; \
+		sha256sum tools/tools.mk $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(basename $(@F)) changed"; fi
+endef
+
 COMMON := flow/common.tcl flow/config.tcl
 
 # Run-time views of the SRAMs
@@ -78,21 +94,21 @@ place: $(FLOW_DIR)/place.odb
 placed: $(FLOW_DIR)/placed.def
 
 $(FLOW_DIR)/floorplan.digest: $(NETLIST) $(VIEWS) constraints/func.sdc flow/floorplan.tcl $(COMMON) FORCE
-	$(digest)
+	$(layout_digest)
 $(FLOW_DIR)/pdn.digest: $(FLOW_DIR)/floorplan.odb flow/pdn.tcl $(COMMON) FORCE
-	$(digest)
+	$(layout_digest)
 $(FLOW_DIR)/scan_swap.digest: $(FLOW_DIR)/pdn.odb flow/scan_swap.tcl $(COMMON) FORCE
-	$(digest)
+	$(layout_digest)
 $(FLOW_DIR)/place.digest: $(FLOW_DIR)/scan_swap.odb constraints/func.sdc flow/place.tcl $(COMMON) FORCE
-	$(digest)
+	$(layout_digest)
 $(FLOW_DIR)/scan_stitch.digest: $(FLOW_DIR)/place.odb flow/scan_stitch.tcl $(COMMON) FORCE
-	$(digest)
+	$(layout_digest)
 $(FLOW_DIR)/spares.digest: $(FLOW_DIR)/scan_stitch.odb flow/spares.tcl $(COMMON) FORCE
-	$(digest)
+	$(layout_digest)
 $(FLOW_DIR)/repair.digest: $(FLOW_DIR)/spares.odb constraints/func.sdc flow/repair.tcl $(COMMON) FORCE
-	$(digest)
+	$(layout_digest)
 $(FLOW_DIR)/detail_place.digest: $(FLOW_DIR)/repair.odb flow/detail_place.tcl $(COMMON) FORCE
-	$(digest)
+	$(layout_digest)
 
 $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.digest
 	$(call layout,flow/$*.tcl,$(FLOW_DIR)/$*.log)
@@ -119,7 +135,7 @@ SDCS := constraints/func.sdc constraints/shift.sdc
 # Rules of a later stage: $(1) database before it, $(2) script, $(3) its database
 define later_stage
 $(FLOW_DIR)/$(3).digest: $(FLOW_DIR)/$(1).odb flow/$(2).tcl $(COMMON) $(wildcard flow/route_common.tcl) $(SDCS) FORCE
-	$$(digest)
+	$$(layout_digest)
 
 $(FLOW_DIR)/$(3).odb: $(FLOW_DIR)/$(3).digest
 	$$(call layout,flow/$(2).tcl,$(FLOW_DIR)/$(2).log)
@@ -135,7 +151,7 @@ flow: $(FLOW_DIR)/$(LAST_STAGE).odb $(FLOW_DIR)/placed.def
 timing: $(FLOW_DIR)/timing/func_summary.txt $(FLOW_DIR)/timing/shift_summary.txt
 
 $(FLOW_DIR)/timing_%.digest: $(FLOW_DIR)/detail_place.odb constraints/%.sdc flow/report_placed.tcl $(COMMON) FORCE
-	$(digest)
+	$(layout_digest)
 
 $(FLOW_DIR)/timing/%_summary.txt: $(FLOW_DIR)/timing_%.digest
 	@mkdir -p $(@D)
@@ -152,7 +168,7 @@ runs/placed.png: $(FLOW_DIR)/placed.def flow/picture.tcl
 netlist: $(FLOW_DIR)/layout.v
 
 $(FLOW_DIR)/layout.digest: $(FLOW_DIR)/$(LAST_STAGE).odb scripts/write_netlist.tcl $(COMMON) FORCE
-	$(digest)
+	$(layout_digest)
 
 $(FLOW_DIR)/layout.v: $(FLOW_DIR)/layout.digest
 	FLOW_STAGE=$(LAST_STAGE) $(call layout,scripts/write_netlist.tcl,$(FLOW_DIR)/layout.log)
@@ -183,7 +199,7 @@ flow-reports: $(CHECKS_DIR)/written
 
 $(FLOW_DIR)/checks.digest: $(FLOW_DIR)/$(LAST_STAGE).odb scripts/flow_reports.tcl scripts/flow_timing.tcl $(SDCS) $(COMMON) \
 		flow/route_common.tcl FORCE
-	$(digest)
+	$(layout_digest)
 
 $(CHECKS_DIR)/written: $(FLOW_DIR)/checks.digest
 	rm -rf $(CHECKS_DIR)
