@@ -336,7 +336,9 @@ its supply pin, met1 to met4 must be obstructed inside the 10 um edge strip,
 and met5 only by the straps. The netlist for LVS must hold every component
 of the DEF. ``make handoff-check-selftest`` gives the check copies of the
 abstract with a pin moved, a pin dropped, a strap dropped and a hole in the
-met3 obstructions, and each must fail. Both revisions pass, with 202 signal
+met3 obstructions, and each must fail with the FAIL lines of its own fault
+alone, while the abstract as it is must pass. ``make signoff`` runs it on
+the base revision. Both revisions pass, with 202 signal
 pins and 24 straps, and 246,668 instances in the base netlist for LVS and
 246,660 in the ECO one.
 
