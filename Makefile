@@ -33,6 +33,22 @@ define digest
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(basename $(@F)) changed"; fi
 endef
 
+# Digest of a layout stage
+# A setting that a stage's scripts read with [setting NAME default] comes
+# from the environment, so the digest holds the value of each one that the
+# environment sets, with the names read from those scripts. It also holds
+# tools/tools.mk, which gives the layout tool's command and the clock tree
+# builder's options.
+settings_of = $(sort $(shell grep -ho '\[setting [A-Z][A-Z0-9_]*' $(1) /dev/null | cut -d' ' -f2))
+
+define layout_digest
+	@mkdir -p $(@D)
+	@{ echo "$(NETLIST) $(FLOW_CELL_AREA)"; \
+		for name in $(call settings_of,$(filter %.tcl,$^)); do [ -z "$${!name}" ] || echo "$$name=$${!name}"; done; \
+		sha256sum tools/tools.mk $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(basename $(@F)) changed"; fi
+endef
+
 COMMON := flow/common.tcl flow/config.tcl
 
 # Run-time views of the SRAMs
@@ -78,21 +94,21 @@ place: $(FLOW_DIR)/place.odb
 placed: $(FLOW_DIR)/placed.def
 
 $(FLOW_DIR)/floorplan.digest: $(NETLIST) $(VIEWS) constraints/func.sdc flow/floorplan.tcl $(COMMON) FORCE
-	$(digest)
+	$(layout_digest)
 $(FLOW_DIR)/pdn.digest: $(FLOW_DIR)/floorplan.odb flow/pdn.tcl $(COMMON) FORCE
-	$(digest)
+	$(layout_digest)
 $(FLOW_DIR)/scan_swap.digest: $(FLOW_DIR)/pdn.odb flow/scan_swap.tcl $(COMMON) FORCE
-	$(digest)
+	$(layout_digest)
 $(FLOW_DIR)/place.digest: $(FLOW_DIR)/scan_swap.odb constraints/func.sdc flow/place.tcl $(COMMON) FORCE
-	$(digest)
+	$(layout_digest)
 $(FLOW_DIR)/scan_stitch.digest: $(FLOW_DIR)/place.odb flow/scan_stitch.tcl $(COMMON) FORCE
-	$(digest)
+	$(layout_digest)
 $(FLOW_DIR)/spares.digest: $(FLOW_DIR)/scan_stitch.odb flow/spares.tcl $(COMMON) FORCE
-	$(digest)
+	$(layout_digest)
 $(FLOW_DIR)/repair.digest: $(FLOW_DIR)/spares.odb constraints/func.sdc flow/repair.tcl $(COMMON) FORCE
-	$(digest)
+	$(layout_digest)
 $(FLOW_DIR)/detail_place.digest: $(FLOW_DIR)/repair.odb flow/detail_place.tcl $(COMMON) FORCE
-	$(digest)
+	$(layout_digest)
 
 $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.digest
 	$(call layout,flow/$*.tcl,$(FLOW_DIR)/$*.log)
@@ -119,7 +135,7 @@ SDCS := constraints/func.sdc constraints/shift.sdc
 # Rules of a later stage: $(1) database before it, $(2) script, $(3) its database
 define later_stage
 $(FLOW_DIR)/$(3).digest: $(FLOW_DIR)/$(1).odb flow/$(2).tcl $(COMMON) $(wildcard flow/route_common.tcl) $(SDCS) FORCE
-	$$(digest)
+	$$(layout_digest)
 
 $(FLOW_DIR)/$(3).odb: $(FLOW_DIR)/$(3).digest
 	$$(call layout,flow/$(2).tcl,$(FLOW_DIR)/$(2).log)
@@ -135,7 +151,7 @@ flow: $(FLOW_DIR)/$(LAST_STAGE).odb $(FLOW_DIR)/placed.def
 timing: $(FLOW_DIR)/timing/func_summary.txt $(FLOW_DIR)/timing/shift_summary.txt
 
 $(FLOW_DIR)/timing_%.digest: $(FLOW_DIR)/detail_place.odb constraints/%.sdc flow/report_placed.tcl $(COMMON) FORCE
-	$(digest)
+	$(layout_digest)
 
 $(FLOW_DIR)/timing/%_summary.txt: $(FLOW_DIR)/timing_%.digest
 	@mkdir -p $(@D)
@@ -152,7 +168,7 @@ runs/placed.png: $(FLOW_DIR)/placed.def flow/picture.tcl
 netlist: $(FLOW_DIR)/layout.v
 
 $(FLOW_DIR)/layout.digest: $(FLOW_DIR)/$(LAST_STAGE).odb scripts/write_netlist.tcl $(COMMON) FORCE
-	$(digest)
+	$(layout_digest)
 
 $(FLOW_DIR)/layout.v: $(FLOW_DIR)/layout.digest
 	FLOW_STAGE=$(LAST_STAGE) $(call layout,scripts/write_netlist.tcl,$(FLOW_DIR)/layout.log)
@@ -233,31 +249,39 @@ $(FLOORPLAN_SELFTEST)/%.result: $(FLOORPLAN_BAD)/%.expected FORCE
 
 # Reports of the last stage
 # Constraints, placement, macros, supplies and wiring, and the slack of
-# each mode at the slow corner. A routed stage is held to the router's
-# last check of it.
+# each mode at the slow and fast corners. A routed stage is held to the
+# router's last check of it.
 CHECKS_DIR := $(FLOW_DIR)/checks
 CLOCK_TREE := $(if $(filter-out detail_place,$(LAST_STAGE)),1,0)
 ROUTER_REPORT := $(FLOW_DIR)/reports/$(if $(filter final,$(LAST_STAGE)),final_drc.rpt,route_drc_check.rpt)
+FLOW_MODES := func shift
+FLOW_CORNERS := ss ff
 
 flow-reports: $(CHECKS_DIR)/written
 
-$(FLOW_DIR)/checks.digest: $(FLOW_DIR)/$(LAST_STAGE).odb scripts/flow_reports.tcl scripts/flow_timing.tcl $(SDCS) $(COMMON) FORCE
-	$(digest)
+$(FLOW_DIR)/checks.digest: $(FLOW_DIR)/$(LAST_STAGE).odb scripts/flow_reports.tcl scripts/flow_timing.tcl $(SDCS) $(COMMON) \
+		flow/route_common.tcl FORCE
+	$(layout_digest)
 
 $(CHECKS_DIR)/written: $(FLOW_DIR)/checks.digest
 	rm -rf $(CHECKS_DIR)
 	mkdir -p $(CHECKS_DIR)
 	FLOW_STAGE=$(LAST_STAGE) FLOW_REPORTS=$(CHECKS_DIR) FLOW_ROUTER_REPORT=$(ROUTER_REPORT) \
 		$(call layout,scripts/flow_reports.tcl,$(CHECKS_DIR)/layout.log)
-	FLOW_STAGE=$(LAST_STAGE) FLOW_REPORTS=$(CHECKS_DIR) FLOW_CLOCK_TREE=$(CLOCK_TREE) FLOW_MODE=func \
-		$(call layout,scripts/flow_timing.tcl,$(CHECKS_DIR)/timing_func.log)
-	FLOW_STAGE=$(LAST_STAGE) FLOW_REPORTS=$(CHECKS_DIR) FLOW_CLOCK_TREE=$(CLOCK_TREE) FLOW_MODE=shift \
-		$(call layout,scripts/flow_timing.tcl,$(CHECKS_DIR)/timing_shift.log)
+	for mode in $(FLOW_MODES); do \
+		for corner in $(FLOW_CORNERS); do \
+			echo "timing $$mode mode at $$corner"; \
+			FLOW_STAGE=$(LAST_STAGE) FLOW_REPORTS=$(CHECKS_DIR) FLOW_CLOCK_TREE=$(CLOCK_TREE) FLOW_MODE=$$mode \
+				FLOW_CORNER=$$corner $(call layout,scripts/flow_timing.tcl,$(CHECKS_DIR)/timing_$${mode}_$$corner.log) \
+				|| exit 1; \
+		done; \
+	done
 	echo $(LAST_STAGE) > $@
 
 # Fail on every fault that signoff/pending does not list
 check-flow: $(CHECKS_DIR)/written
-	python3 scripts/check_flow.py --reports $(CHECKS_DIR) --pending signoff/pending --config signoff/$(TOP).toml
+	python3 scripts/check_flow.py --reports $(CHECKS_DIR) --pending signoff/pending --config signoff/$(TOP).toml \
+		--modes $(FLOW_MODES) --corners $(FLOW_CORNERS)
 
 # The flow check must fail on bad reports, and on exactly their faults
 check-flow-selftest:
@@ -439,7 +463,8 @@ early: $(FLOW_DIR)/placed.def
 # Every step runs even after one has failed, so that a run shows all that
 # fails, and the target fails at the end if any did.
 CI_CHECKS := lock,design,bench,coverage,mutants
-CI_STEPS := ci-signoff bench-selftest flush-check-selftest reset-x flow early check-flow equivalence check check-selftest check-flow-selftest
+CI_STEPS := ci-signoff bench-selftest flush-check-selftest reset-x flow early check-flow equivalence check check-selftest \
+	check-flow-selftest clock-report-selftest scan-shift-selftest
 
 ci-signoff:
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --only $(CI_CHECKS) --out $(FLOW_DIR)/so_ci
@@ -483,7 +508,8 @@ $(GDS): $(FLOW_DIR)/final.def flow/gds.py $(VIEWS)
 .PHONY: base-signoff
 
 SIGNOFF_ARGS ?=
-SIGNOFF_BASE_STEPS := check check-flow equivalence clock-report scan-shift reset-x base-signoff
+SIGNOFF_BASE_STEPS := check check-flow equivalence clock-report clock-report-selftest scan-shift scan-shift-selftest \
+	handoff-check-selftest reset-x base-signoff
 SIGNOFF_ECO_STEPS := eco-bench eco-reset-x eco-equivalence eco-scan-shift eco-check-flow eco-clock-report eco-signoff
 
 base-signoff: $(SYNTH_DIR)/$(TOP).v $(FLOW_DIR)/final.def $(GDS)
