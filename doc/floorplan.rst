@@ -30,7 +30,12 @@ cells. The sparse bodies take cells at 35% at most (see *Regions*), so only
 At RTL freeze the cell area was fixed at 819242 um2 by ``FLOW_CELL_AREA``
 in the Makefile, and the outline no longer moves when the netlist changes.
 The floorplan log then prints the measured area beside the fixed one
-(785,930 um2 for the netlist of release 1.1).
+(785,930 um2 for the netlist of release 1.1). The floorplan check holds
+the placed design to the same 55%, counted on its cells without taps and
+with the rows worked out as above, within 2.5 points either side, since
+repair and the spare cells add about two points and the netlist may shrink
+below the area that froze the outline. The placed design of release 1.1
+fills 54.1% (812,845 um2 in 1,503,392 um2 of rows).
 
 ============================================  ========================================
 quantity                                      value

@@ -1,0 +1,105 @@
+Review of the hand-off, the floorplan, the flow and the project's checks
+========================================================================
+
+The repository was read twice as a receiving physical design engineer
+would read it: once for the hand-off views and the integration notes, and
+once for the floorplan, the flow scripts, the run records and the
+project's own checks. Each reading listed faults with their evidence. This
+record gives what was fixed, what was left and why, and the runs that
+show that the layouts of release 1.1 did not change.
+
+Fixed
+-----
+
+=================================  ======================================  ========================================
+fault                              before                                  after
+=================================  ======================================  ========================================
+pins of release 1.1                said to be release 1.0's                162 of 202 moved along their edge, 67
+                                                                           on the other layer; the abstract of
+                                                                           release 1.1 replaces release 1.0's
+hand-off SPEF figures              release 1.0's (83,553 nets, 49 that     release 1.1's (80,341 nets, equal to
+                                   differ from sign-off's)                 sign-off's net by net)
+port budgets, SRAM run-time        in the constraints and the Makefile     tables and text in the integration
+views                              only                                    notes
+hand-off constraint files          exceptions without their reasons        a header with the reasons
+reset run                          base only, ``ID`` and one status read   both revisions, every register read
+                                                                           against its reset value
+floorplan check                    no utilization, mouth depth, pin        39 rules, each with a bad case that
+                                   layer, channel, east span or feed       fails it and only its expected rules
+                                   point rules; most rules never seen to
+                                   fail; its self-test passed on a crash
+flow check in CI                   hold and setup at ss only               ss and ff, each in a session of its own
+self-tests of the clock check,     passed on any error line; run by        require their own FAIL lines and a pass
+scan flush and hand-off check      neither CI nor ``make signoff``         of the good input; in ``make signoff``,
+                                                                           the first two in CI too
+stage digests                      file hashes only                        also the settings that the environment
+                                                                           sets and the tool make include
+constraints                        no reasons for the SRAM derate, the     a reason for each
+                                   transition limit, drivers, loads and
+                                   the both-way stream budgets
+floorplan document                 tables of the netlist at RTL freeze     tables of release 1.1, the FIFO strip
+                                                                           of 440 um, the clock branches as built
+run table                          four rows named records without their   a line for each run in its record
+                                   runs
+=================================  ======================================  ========================================
+
+The new checks were seen to fail. The floorplan check failed each of its
+33 bad cases on exactly its expected rules, and its self-test failed on a
+check that could not start (status 2) and on an expected list with one key
+too many. The flow check failed a fast-corner hold miss of -0.012 ns. The
+clock check's self-test failed on a clock script stopped by a Tcl error,
+the scan flush self-test on a run without the SRAM models, and the
+hand-off self-test on an expected list one line short. The reset run
+failed on a copy of the ECO RTL without the reset of the ``HYP_CTRL``
+margin, which the old run passed (``runs/reset_x.rst``).
+``scripts/compare_views.py`` failed on the base against the ECO SPEF file
+(9,221 nets differ) and on release 1.0's pins against release 1.1's.
+
+With the new flow check, the routed base layout reads at ff_n40C_1v95 a
+hold slack of +0.041 ns in functional mode and +0.071 ns in scan shift,
+and a setup slack of +2.900 ns. The figures at ss are those of before.
+
+Layouts unchanged
+-----------------
+
+The comments of the constraints and the flow scripts changed, the clock
+tree stage prints the real root positions, and the digests now hold more
+text, so ``make flow`` redid every stage twice. Each time the final DEF was
+byte for byte that of a clean checkout of commit ``5d8aff3``, which is
+again byte for byte the release's. ``make signoff`` in that clean checkout
+passed every step in 50.8 minutes at ``-j 8``::
+
+    SIGNOFF PASS isar_demod-base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS isar_demod-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    sign-off steps failed: none
+
+Its ``--record`` wrote ``runs/signoff.csv`` with the figures it held.
+
+Left as they are
+----------------
+
+These findings concern the frozen layouts of release 1.1, which no change
+here may alter, or were not taken up:
+
+- Only the clock trunk is routed at double width. The branches, 0.4 to
+  2.5 mm long, are routed at normal width, and the far branches of lanes 0
+  and 5 run about 2.5 mm from one buffer at the centre. The tree was
+  balanced on clock wires of half resistance and then trimmed on extracted
+  wires, and the measured insertion delay, skew and clock slew meet their
+  limits.
+- The feed buffers of lanes 3 to 5 (``clock_feed_buffer_3`` to ``_5``,
+  each a ``clkbuf_16``) drive no load, since no gate of those lanes lay
+  close enough to join them. They load their lane branches and draw about
+  17 uW each, within every limit, and removing them changes the layout.
+- The layout stages, the router and synthesis run with 8 threads, as the
+  recorded runs did. The runs repeat exactly at a fixed thread count, so
+  the count stays.
+- Many settings of the clock tree and placement scripts are numbers
+  without a reason (placement scatter, clock cell offsets, round limits),
+  and some track pitches are typed in rather than read from the technology.
+- The floorplan check's utilization tolerance of 2.5 points is the
+  project's own choice, given in the floorplan document.
+- Five bad cases of the floorplan check fail several rules, since their
+  fault drags others with it.
+- The self-tests of the ECO revision's clock check and scan flush are not
+  separate steps, as the ECO uses the same scripts.
