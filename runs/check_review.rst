@@ -75,6 +75,20 @@ passed every step in 50.8 minutes at ``-j 8``::
 
 Its ``--record`` wrote ``runs/signoff.csv`` with the figures it held.
 
+After the review's changes were merged, ``make signoff`` in a clean
+checkout of commit ``abdfa70`` ran the 17 steps that it now has, the new
+self-tests and the ECO reset run among them, and passed every one in 57.9
+minutes at ``-j 8`` (base sign-off 25.2 minutes, ECO 26.1). Its final DEF
+files are byte for byte those of the run before, and its record wrote
+``runs/signoff.csv`` unchanged::
+
+    SIGNOFF PASS isar_demod-base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS isar_demod-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    sign-off steps passed: check check-flow equivalence clock-report clock-report-selftest scan-shift
+      scan-shift-selftest handoff-check-selftest reset-x base-signoff eco-bench eco-reset-x
+      eco-equivalence eco-scan-shift eco-check-flow eco-clock-report eco-signoff
+    sign-off steps failed: none
+
 Left as they are
 ----------------
 

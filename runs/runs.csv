@@ -54,3 +54,7 @@ bench-count-base,67297,whole sign-off of the base with the count-line testbench 
 bench-count-eco,69735,whole sign-off of the ECO revision with the count-line testbench (make eco-signoff at commit 8baed5f after a stale output folder was removed): SIGNOFF PASS,0.186,0.000,0.038,0,0,4.822,872721,signoff-bench.rst
 bench-digest-base,67297,whole sign-off of the base with the digest line and flush check (make signoff --record in a clean checkout of commit a552d67): SIGNOFF PASS,0.186,0.000,0.042,0,0,4.822,870669,signoff-bench.rst
 bench-digest-eco,69735,whole sign-off of the ECO revision in the same run: SIGNOFF PASS,0.186,0.000,0.038,0,0,4.822,872721,signoff-bench.rst
+clean-5d8aff3-base,67297,whole sign-off of the base (make signoff --record in a clean checkout of commit 5d8aff3; layout of release 1.1): SIGNOFF PASS,0.186,0.000,0.042,0,0,4.822,870669,check_review.rst
+clean-5d8aff3-eco,69735,whole sign-off of the ECO revision in the same run: SIGNOFF PASS,0.186,0.000,0.038,0,0,4.822,872721,check_review.rst
+review-base,67297,whole sign-off of the base after the review of the checks (make signoff --record in a clean checkout of commit abdfa70; layout of release 1.1; 17 steps): SIGNOFF PASS,0.186,0.000,0.042,0,0,4.822,870669,check_review.rst
+review-eco,69735,whole sign-off of the ECO revision in the same run: SIGNOFF PASS,0.186,0.000,0.038,0,0,4.822,872721,check_review.rst
