@@ -89,6 +89,11 @@ files are byte for byte those of the run before, and its record wrote
       eco-equivalence eco-scan-shift eco-check-flow eco-clock-report eco-signoff
     sign-off steps failed: none
 
+CI (``bash .ci/run`` with an empty ``HOME``) passed in a clean checkout
+of commit ``84bc3fb`` in 18.8 minutes, with the floorplan check's 33 bad
+cases, the flow check at both corners and the clock check and scan flush
+self-tests among its steps.
+
 Left as they are
 ----------------
 

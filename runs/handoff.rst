@@ -79,6 +79,17 @@ the pin placer ran again on the new placement::
 The base and ECO abstracts of release 1.1 have the same pins (the same
 comparison passes).
 
+After the review of the checks (``runs/check_review.rst``), the views of
+both revisions were written again in the clean checkout of commit
+``abdfa70``, after its ``make signoff``, with ``make handoff handoff-check
+handoff-timing eco-handoff eco-handoff-check eco-handoff-timing`` (425 s).
+Every check passed, with the same pin and instance counts as above and
+the views' worst slack within 0.002 ns of sign-off in both modes at both
+corners of both revisions. The abstracts, netlists and timing models are
+byte for byte the release's, the SPEF files differ only in their date
+line, and the constraint files only in the new header that gives the
+reasons for their exceptions.
+
 The rest of this record describes the views of release 1.0, which release
 1.1 writes in the same way.
 
