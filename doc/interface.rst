@@ -54,7 +54,8 @@ port                        dir   width  clock       function
 Every output comes from a register. The exceptions are
 ``s_axil_rdata[31:29]``, ``s_axil_rdata[27]``, ``s_axil_bresp[0]`` and
 ``s_axil_rresp[0]``, which are zero in every response and tied low, with no
-register behind them. Each incoming ready (``m_axis_dec_tready``,
+register behind them, and ``scan_out``, which is tied low in the RTL and
+driven by the last flip-flop of its chain once the chains are stitched. Each incoming ready (``m_axis_dec_tready``,
 ``s_axil_bready``, ``s_axil_rready``) drives only the load enable of its
 output register. Incoming valid and data of the AXI4-Lite channels land in
 two-entry skid buffers, so each outgoing ready comes from a flip-flop. The
@@ -79,8 +80,15 @@ TDEST names a disabled lane                   dropped, counted in that lane's ``
 TDEST is ``LANES`` or more                    dropped, counted in ``BAD_DEST``
 the lane's write FIFO or ring is full         dropped, counted in the lane's ``DROPS``
 a sample of a payload in progress dropped     the payload is aborted (see *Decision stream*)
+a start flag before the end flag of the       the payload in progress is aborted, and the new one
+payload in progress                           begins at this flag
 a start flag after an end flag, lane busy     waits, its payload begins when the lane is idle
 a start flag while another one waits          passed over, its payload gives no packet
+a start flag in the first ten samples after   ignored
+reset or after the lane is enabled
+a start flag on a dropped sample              starts nothing
+a sample dropped or the lane disabled while   the waiting payload is aborted too and gives an
+a start waits                                 aborted packet of its own
 ============================================  ======================================================
 
 Only one start can wait, so you must not send a start flag while another one
@@ -115,7 +123,11 @@ TREADY low for long                            each lane's decision FIFO fills, 
 TREADY low for more than 120 symbol periods    a lane in a payload may fill its ring, drop a
                                                sample and abort the payload
 payload aborted                                the packet ends with TLAST and TUSER
+payload aborted before any decision            one zero byte with TLAST and TUSER
 =============================================  ====================================================
+
+The bits of a packet fill each byte from bit 0, and the last byte is
+padded with zeros above its last bit.
 
 Bytes of one lane keep their order. Bytes of different lanes interleave in
 round-robin order, and you must not rely on that order.
@@ -138,8 +150,18 @@ case                                           outcome
 =============================================  ====================================================
 write and read presented in one cycle          the write is performed first, so a read of the same
                                                register returns the new value
+a write with address and data, and a read,     the write is performed first, also when the read
+both waiting                                   came earlier, so reads wait while complete writes
+                                               keep arriving
+a write that lacks its data, and a read        the read is performed first; you must not rely on
+                                               the order of a read and a write that are not
+                                               presented together
 ``AWVALID`` before ``WVALID`` or the reverse   the write waits for both, in either order
-``BREADY`` or ``RREADY`` low                   the response holds, and no new access is taken
+``BREADY`` or ``RREADY`` low                   the response holds; each channel still takes up to
+                                               two beats into its skid buffer, and those accesses
+                                               are performed in order once the response is taken
+a write to a counter                           clears it, whatever its data and ``WSTRB``
+a write to a read-only register                completes with OKAY and changes nothing
 a write clears a counter in the cycle          the write wins and the event is not counted
 that the counter counts
 an access cut off by ``rst_n``                 answered with SLVERR, read data zero
@@ -160,7 +182,7 @@ register                 address   bits     reset  function
 ``LANE_EN``              0x004     [5:0]    0      lane enables, bit l for lane l
 ``HYP_CTRL``             0x008     [2:0]    3      leak L of the metric average, 0 to 7
                                    [6:4]    0      reserved, read as zero
-``LANE_BUSY``            0x00C     [5:0]           read only, bit l is set while lane l is in a
+``LANE_BUSY``            0x00C     [5:0]    0      read only, bit l is set while lane l is in a
                                                    payload
 ``BAD_DEST``             0x010     [15:0]   0      samples with TDEST of ``LANES`` or more
 ``DROPS`` of lane l      0x100     [15:0]   0      samples dropped for lane l
@@ -169,14 +191,20 @@ register                 address   bits     reset  function
                          + 0x10 l                  ones included
 ``ABORTS`` of lane l     0x108     [15:0]   0      packets aborted in lane l
                          + 0x10 l
-``STATUS`` of lane l     0x10C     [2:0]           read only, current hypothesis
-                         + 0x10 l  [25:16]         read only, reference phase of the last release
+``STATUS`` of lane l     0x10C     [2:0]    4      read only, current hypothesis
+                         + 0x10 l  [25:16]  0      read only, reference phase of the last release
 =======================  ========  =======  =====  ==============================================
 
 Bits of ``LANE_EN`` and ``LANE_BUSY`` above ``LANES - 1`` are reserved.
 Clearing a bit of ``LANE_EN`` aborts the lane's payload in progress and
 clears the lane. A change of ``HYP_CTRL`` takes effect from the next slot
 that starts.
+
+The hypothesis in ``STATUS`` returns to 4 at the start of each payload, and
+a disable leaves ``STATUS`` as it is. ``PACKETS`` and ``ABORTS`` count, and
+the lane's ``LANE_BUSY`` bit falls, when the lane ends the packet, which
+can be well before its TLAST byte leaves the port while TREADY is low. A
+core reset in between loses that byte.
 
 Resets
 ------
@@ -191,12 +219,16 @@ reset alone         what you see
                     progress is lost without TLAST, and an access in flight
                     ends with SLVERR
 ``axil_rst_n``      the control interface drops its valid and ready
-                    outputs, an access in flight is lost without response,
+                    outputs, an access in flight is lost without response
+                    (a write cut off this way may or may not take effect),
                     and the lanes and registers keep running
 ==================  =====================================================
 
 A reset takes effect through its synchronizer, so the ports behind it may
 take a transfer in the first two cycles of their clock after the reset falls.
 A beat that the AXI4-Lite interface takes then, while ``rst_n`` is low, is
-answered with SLVERR. After both resets are released, the first access may
-start in the first ``axil_clk`` cycle.
+answered with SLVERR. After both resets are released, you may present the
+first access in the first ``axil_clk`` cycle. It is taken once ``AWREADY``,
+``WREADY`` or ``ARREADY`` rises, by the fourth rising edge of ``axil_clk``
+after the release, and ``s_axis_smp_tready`` rises by the third rising edge
+of ``clk``.

@@ -1,18 +1,17 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 698f48d..f287c0d 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -159,7 +159,8 @@ register                 address   bits     reset  function
+@@ -181,7 +181,8 @@
  ``ID``                   0x000     [31:0]          0x15AD0100 + LANES, read only
  ``LANE_EN``              0x004     [5:0]    0      lane enables, bit l for lane l
  ``HYP_CTRL``             0x008     [2:0]    3      leak L of the metric average, 0 to 7
 -                                   [6:4]    0      reserved, read as zero
 +                                   [6:4]    0      hysteresis margin M of the hypothesis
 +                                                   selection, in units of 2^9, 0 to 7
- ``LANE_BUSY``            0x00C     [5:0]           read only, bit l is set while lane l is in a
+ ``LANE_BUSY``            0x00C     [5:0]    0      read only, bit l is set while lane l is in a
                                                     payload
  ``BAD_DEST``             0x010     [15:0]   0      samples with TDEST of ``LANES`` or more
-@@ -175,8 +176,8 @@ register                 address   bits     reset  function
+@@ -197,8 +198,8 @@
  
  Bits of ``LANE_EN`` and ``LANE_BUSY`` above ``LANES - 1`` are reserved.
  Clearing a bit of ``LANE_EN`` aborts the lane's payload in progress and
@@ -21,8 +20,8 @@ index 698f48d..f287c0d 100644
 +clears the lane. A change of the leak takes effect from the next slot that
 +starts, and a change of the margin from the next selection.
  
- Resets
- ------
+ The hypothesis in ``STATUS`` returns to 4 at the start of each payload, and
+ a disable leaves ``STATUS`` as it is. ``PACKETS`` and ``ABORTS`` count, and
 diff --git a/doc/plan.rst b/doc/plan.rst
 index 877bb2d..57fef1e 100644
 --- a/doc/plan.rst
