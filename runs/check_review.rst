@@ -94,6 +94,43 @@ of commit ``84bc3fb`` in 18.8 minutes, with the floorplan check's 33 bad
 cases, the flow check at both corners and the clock check and scan flush
 self-tests among its steps.
 
+Interface specification against the RTL
+---------------------------------------
+
+A third reading worked the interface specification against the RTL and
+the testbench, case by case, with a directed testbench of its own in the
+simulator (not kept). It found no fault of the RTL. Where the
+specification gave an outcome, the RTL met it. It found eleven places
+where the specification said less than the ports show, or said it
+differently, and the specification now states each:
+
+- While a response waits, each AXI4-Lite channel still takes up to two
+  beats into its skid buffer (the text said that no access is taken).
+- A write with address and data goes before a waiting read, also one that
+  came earlier, and a read goes before a write that lacks its data.
+- A write cut off by ``axil_rst_n`` may or may not take effect.
+- Any write clears a counter, whatever its data and ``WSTRB``, and a write
+  to a read-only register completes with OKAY and changes nothing.
+- ``PACKETS``, ``ABORTS`` and ``LANE_BUSY`` change when the lane ends the
+  packet, not when its TLAST byte leaves.
+- A disable or a dropped sample while a start waits aborts the waiting
+  payload too, with an aborted packet of its own.
+- ``STATUS`` resets to 0x00000004 and ``LANE_BUSY`` to 0.
+- The start and abort rules of the design specification that show at the
+  ports (a start before the end flag, a start in the first ten samples, a
+  start on a dropped sample, the padding of the last byte, an abort before
+  any decision) are now rows of the interface tables.
+- The readies rise by the fourth ``axil_clk`` edge and the third ``clk``
+  edge after the release of both resets.
+- ``scan_out`` is the fourth exception to outputs from registers.
+
+The ECO revision's specification patch was written again so that it
+applies to the new text without offset. The reset run now checks the reset
+value of ``STATUS`` and the readiness edges (``runs/reset_x.rst``). These
+stated outcomes have no bench run: a disable while a start waits (the
+reference model refuses that case), a counter write with ``WSTRB`` 0, and
+both orders of a read and a write that are not presented together.
+
 Left as they are
 ----------------
 

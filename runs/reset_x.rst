@@ -48,6 +48,19 @@ The run on the copy without the reset of ``margin`` fails as it must::
 The bad copies were made by hand in a scratch folder and are not kept as
 cases.
 
+A later reading of the interface specification against the RTL added
+two checks to the same run. ``STATUS`` of every lane must read its reset
+value 0x00000004, and the readies must be up by the edges that the
+specification now gives: ``s_axis_smp_tready`` after the third rising
+edge of ``clk`` after the release, and ``AWREADY``, ``WREADY`` and
+``ARREADY`` after the fourth rising edge of ``axil_clk``. Both revisions
+pass. A copy of the RTL whose reset synchronizers release one cycle later
+fails both readiness checks::
+
+    180937 cycle 19 ERROR s_axis_smp_tready is 0 after the third clk edge after release
+    219029 cycle 23 ERROR AXI4-Lite ready aw 0 w 0 ar 0 after the fourth axil_clk edge after release
+    RESET X FAIL: 2 errors
+
 Not checked
 -----------
 
