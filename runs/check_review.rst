@@ -131,6 +131,10 @@ stated outcomes have no bench run: a disable while a start waits (the
 reference model refuses that case), a counter write with ``WSTRB`` 0, and
 both orders of a read and a write that are not presented together.
 
+CI passed on a clean checkout of commit ``123b401``, with the new reset
+run, in 20.8 minutes. ``make eco-bench eco-reset-x`` passed on the ECO
+revision with the new specification patch.
+
 Left as they are
 ----------------
 
