@@ -126,10 +126,29 @@ differently, and the specification now states each:
 
 The ECO revision's specification patch was written again so that it
 applies to the new text without offset. The reset run now checks the reset
-value of ``STATUS`` and the readiness edges (``runs/reset_x.rst``). These
-stated outcomes have no bench run: a disable while a start waits (the
-reference model refuses that case), a counter write with ``WSTRB`` 0, and
-both orders of a read and a write that are not presented together.
+value of ``STATUS`` and the readiness edges (``runs/reset_x.rst``). The
+register test of the bench (``test=lanes``) now also checks the reset value
+of ``STATUS`` in every lane, clears ``BAD_DEST`` after a sample for lane 7
+with a write that enables no byte, and presents a write whose data comes
+three cycles late together with a read, which must return the old value.
+The ECO's testbench patch was written again to apply without offset, and
+every run of both revisions passes. Each new check fails on a copy of the
+RTL made for it and not kept:
+
+======================================  ==========================================================
+copy of the RTL                         failure in ``test=lanes``
+======================================  ==========================================================
+counter clear needs a byte strobe       BAD_DEST after a write with no byte strobe: 0x00000001,
+                                        expected 0x00000000
+hypothesis resets to 0                  STATUS reset value: 0x00000000, expected 0x00000004
+a read waits for a write that has only  write without its data and read: read 0x00000005,
+its address                             expected the old value 0x00000006
+======================================  ==========================================================
+
+Two stated outcomes still have no bench run: a disable while a start
+waits (the reference model refuses that case), and a complete write that
+goes ahead of a read that came earlier, which needs responses held while
+both wait.
 
 CI passed on a clean checkout of commit ``123b401``, with the new reset
 run, in 20.8 minutes. ``make eco-bench eco-reset-x`` passed on the ECO
