@@ -154,6 +154,14 @@ CI passed on a clean checkout of commit ``123b401``, with the new reset
 run, in 20.8 minutes. ``make eco-bench eco-reset-x`` passed on the ECO
 revision with the new specification patch.
 
+With the bench's new register checks, CI passed on a clean checkout of
+commit ``e9496d4`` in 19.4 minutes (bench 14 of 14, coverage, mutants). On
+the ECO revision, ``make eco-signoff
+ECO_SO_CHECKS=lock,design,bench,coverage,mutants,gatesim`` passed all six
+(765 s at ``-j 6``), and sign-off's gate-level check passed on the base
+(20 of 20 items, ``--only gatesim``). The mutant checks list the same
+seven survivors as before.
+
 Left as they are
 ----------------
 
