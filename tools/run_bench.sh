@@ -3,7 +3,8 @@
 #
 #   tools/run_bench.sh [verilator | poppy | poppy-random] [test ...]
 #
-# Logs go to $BENCH_OUT/SIMULATOR (default build/bench).
+# Logs go to $BENCH_OUT/SIMULATOR (default build/bench). $BENCH_PLUSARGS
+# is passed to every run.
 
 set -e
 cd "$(dirname "$0")/.."
@@ -32,14 +33,14 @@ for test in $tests; do
     start=$(date +%s.%N)
     case $simulator in
     verilator)
-        "$out/obj/bench" +test=$test +period_ns=$period > "$log" 2>&1 || true ;;
+        "$out/obj/bench" +test=$test +period_ns=$period $BENCH_PLUSARGS > "$log" 2>&1 || true ;;
     poppy)
         poppy sim -f tb/files.f --timescale 1ns/1ps --top isar_demod_tb --seed 1 --threads 4 --build-threads 4 \
-            +test=$test +period_ns=$period > "$log" 2>&1 || true ;;
+            +test=$test +period_ns=$period $BENCH_PLUSARGS > "$log" 2>&1 || true ;;
     poppy-random)
         # two-state from a random start, as the gate-level runs of sign-off
         poppy sim -f tb/files.f --timescale 1ns/1ps --top isar_demod_tb --seed 2 --threads 4 --build-threads 4 \
-            --two-state=random:2 --two-state-module isar_demod +test=$test +period_ns=$period \
+            --two-state=random:2 --two-state-module isar_demod +test=$test +period_ns=$period $BENCH_PLUSARGS \
             > "$log" 2>&1 || true ;;
     *)
         echo "unknown simulator $simulator"; exit 2 ;;
