@@ -411,14 +411,29 @@ bench-selftest:
 	echo "bench self-test passed: the good copy passes and every bad copy fails on its count or digest line"
 
 # The flush check must fail on a lane sequencer that flushes wrongly
-# Each patch in FLUSH_MUTANTS changes the sequencer in a copy of the RTL,
-# one with an extra flush step and one with every flush push a cycle late,
-# neither of which the bench's own checks see. Every run of each copy must
-# fail on the flush check, and the unchanged RTL must pass all ten runs
-# with payloads checked.
+# Each patch changes the sequencer in a copy of the RTL, and every run of
+# each copy must fail on the flush check:
+#
+#   flush_step      an extra flush step
+#   flush_late      every flush push a cycle late
+#   flush_credit    each flush step waits for all eight credits
+#   flush_boundary  a step from 0 to 7 releases one index, not two, which
+#                   leaves a backlog of nine and adds a flush step
+#   flush_due       a flush step does not count the step before it as due
+#
+# Only the wrap and mixed runs step from 0 to 7, and no run of the ten holds
+# a flush step for credits, so the held mutants run wrap with TREADY held
+# low from each end flag for FLUSH_HOLD cycles. The unchanged RTL must pass
+# all ten runs with payloads checked, check payloads with a step from 0 to 7
+# in wrap and mixed, and pass the held wrap run with held payloads checked.
 FLUSH_SELFTEST_DIR ?= build/flush_selftest
-FLUSH_MUTANTS := flush_step flush_late
+FLUSH_MUTANTS := flush_step flush_late flush_credit
 FLUSH_SELFTEST_TESTS := dqpsk workload wrap
+FLUSH_BOUNDARY_MUTANTS := flush_boundary
+FLUSH_BOUNDARY_TESTS := wrap mixed
+FLUSH_HELD_MUTANTS := flush_due
+FLUSH_HELD_TESTS := wrap
+FLUSH_HOLD := 1500
 
 .PHONY: flush-check-selftest
 
@@ -433,17 +448,35 @@ flush-check-selftest:
 		[ $$log = $$out/good/verilator/build.log ] && continue; \
 		grep -q '^FLUSH [1-9][0-9]* payloads checked.* 0 failed' $$log || wrong="$$wrong good:$$(basename $$log .log)"; \
 	done; \
-	for mutant in $(FLUSH_MUTANTS); do \
+	for test in $(FLUSH_BOUNDARY_TESTS); do \
+		grep -q '^FLUSH .*, [1-9][0-9]* with a step across 7/0, [1-9][0-9]* of them 0 to 7,' \
+			$$out/good/verilator/$$test.log || wrong="$$wrong good:$$test:boundary"; \
+	done; \
+	echo "== unchanged RTL, TREADY held for $(FLUSH_HOLD) cycles from each end flag"; \
+	BENCH_OUT=$$out/held BENCH_PLUSARGS=+flush_hold=$(FLUSH_HOLD) tools/run_bench.sh verilator $(FLUSH_HELD_TESTS) \
+		| tee $$out/held.txt; \
+	grep -q '^all runs' $$out/held.txt || wrong="$$wrong held"; \
+	if grep -q ' FAIL ' $$out/held.txt; then wrong="$$wrong held"; fi; \
+	for test in $(FLUSH_HELD_TESTS); do \
+		grep -q '^FLUSH .*, [1-9][0-9]* with flush steps held by credits).* 0 failed' $$out/held/verilator/$$test.log \
+			&& grep '^FLUSH' $$out/held/verilator/$$test.log | cut -d';' -f1 \
+			|| wrong="$$wrong held:$$test"; \
+	done; \
+	for mutant in $(FLUSH_MUTANTS) $(FLUSH_BOUNDARY_MUTANTS) $(FLUSH_HELD_MUTANTS); do \
 		root=$$out/$$mutant; \
-		echo "== $$mutant.patch on a copy of the RTL in $$root"; \
+		tests="$(FLUSH_SELFTEST_TESTS)"; \
+		plusargs=""; \
+		case " $(FLUSH_BOUNDARY_MUTANTS) " in *" $$mutant "*) tests="$(FLUSH_BOUNDARY_TESTS)";; esac; \
+		case " $(FLUSH_HELD_MUTANTS) " in *" $$mutant "*) tests="$(FLUSH_HELD_TESTS)"; plusargs=+flush_hold=$(FLUSH_HOLD);; esac; \
+		echo "== $$mutant.patch on a copy of the RTL in $$root, runs $$tests $$plusargs"; \
 		mkdir -p $$root/tools $$root/tests && cp -r rtl $$root/ \
 			&& ln -s $(abspath tb) $$root/tb && ln -s $(abspath tests/cases) $$root/tests/cases \
 			&& cp tools/run_bench.sh $$root/tools/ \
 			&& patch -d $$root/rtl -p1 --fuzz=0 --no-backup-if-mismatch -s < tests/cases/mutants/$$mutant.patch \
 			|| { echo "flush check self-test FAILED: $$mutant.patch does not apply"; exit 1; }; \
-		BENCH_OUT=$$root/bench $$root/tools/run_bench.sh verilator $(FLUSH_SELFTEST_TESTS) | tee $$out/$$mutant.txt; \
+		BENCH_OUT=$$root/bench BENCH_PLUSARGS=$$plusargs $$root/tools/run_bench.sh verilator $$tests | tee $$out/$$mutant.txt; \
 		grep -q '^all runs' $$out/$$mutant.txt || wrong="$$wrong $$mutant"; \
-		for test in $(FLUSH_SELFTEST_TESTS); do \
+		for test in $$tests; do \
 			grep -q "^$$test  *FAIL" $$out/$$mutant.txt \
 				&& grep -q 'ERROR flush check: lane' $$root/bench/verilator/$$test.log \
 				&& grep 'ERROR flush check: lane' $$root/bench/verilator/$$test.log | head -1 \
