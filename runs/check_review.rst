@@ -162,6 +162,100 @@ ECO_SO_CHECKS=lock,design,bench,coverage,mutants,gatesim`` passed all six
 (20 of 20 items, ``--only gatesim``). The mutant checks list the same
 seven survivors as before.
 
+Flush check
+-----------
+
+The flush check in the testbench now holds every payload that completes,
+also those with a step across the 7/0 boundary and those whose flush steps
+wait for packer credits, which it counted and skipped before. It replays
+each payload's backlog and horizon as the design specification keeps them
+(section *Selection and release*), from the steps across 7/0 that it sees
+in cycle 148 of their frames. The frames must end at the first frame whose
+horizon reaches N and release the indices that the replay gives, and the
+flush steps must release the rest. Each flush step must start 105 cycles
+after the one before, later only while the lane holds fewer than two
+credits, or three while the step before is due. The last push must come
+105 F + 203 cycles after the start of the last frame, for F flush steps,
+plus the cycles that the steps waited. Without steps across the boundary
+and without waits these are the figures that the check held before. The
+credits are counted from the lane's pushes and the packer's pops.
+
+All ten runs pass with the unchanged RTL, in Verilator and in Poppy with
+the same ``FLUSH`` lines, and check 336 payloads where they checked 291:
+
+==========  =======  ==============  ===========  =========  ======
+run         checked  step across     of them      held by    before
+                     7/0             0 to 7       credits
+==========  =======  ==============  ===========  =========  ======
+workload    18       0               0            0          18
+dqpsk       90       0               0            0          90
+wrap        72       43              14           0          29
+leak        24       0               0            0          24
+resets      12       0               0            0          12
+lanes       23       0               0            0          23
+ready       36       0               0            0          36
+stall       12       0               0            0          12
+mixed       43       2               1            0          41
+counters    6        0               0            0          6
+==========  =======  ==============  ===========  =========  ======
+
+No run of the ten holds a flush step for credits. At every flush step of
+every run the lane held seven or eight credits, also in ``ready``, which
+raises TREADY in only 15% of cycles for a time, and in ``stall``. The
+plusarg ``+flush_hold=CYCLES`` therefore holds TREADY low for that many
+cycles from each end flag, and ``wrap`` with 1,500 cycles checks 29 held
+payloads and passes::
+
+    FLUSH 72 payloads checked (0 of fewer than 8 symbols, 43 with a step across 7/0, 14 of them 0 to 7,
+      29 with flush steps held by credits), 0 skipped (end flag after the last frame began), 0 failed
+
+``make flush-check-selftest`` requires that run, payloads with a step from
+0 to 7 in ``wrap`` and ``mixed``, and a failure of the flush check in every
+run of five mutants. It passed. The check as it was before passed
+``dqpsk`` with ``flush_credit`` and ``wrap`` with ``flush_boundary``, and
+had no run in which ``flush_due`` changes a payload. The counts below come
+from runs that went on past the first error:
+
+==============  ======================================  ==========================================
+mutant          change                                  flush check
+==============  ======================================  ==========================================
+flush_credit    each flush step waits for all eight     84 of 90 payloads of ``dqpsk`` and all
+                credits                                 of ``workload`` and ``wrap`` fail (flush
+                                                        step 2 starts 312 cycles after frame N
+                                                        where 261 are due)
+flush_boundary  a step from 0 to 7 releases one index   12 payloads of ``wrap`` and one of
+                in its frame, not two, and leaves a     ``mixed`` fail (291 releases in frames
+                backlog of nine                         where 292 are due, 9 flush steps where 8
+                                                        are due)
+flush_due       a flush step leaves out the step        54 of 72 payloads of the held ``wrap``
+                before it, which is still due           run fail (flush step 7 starts 786 cycles
+                                                        after frame N where 940 are due)
+==============  ======================================  ==========================================
+
+The bench's own checks see none of them, except two wrong bytes of one
+packet in ``mixed`` with ``flush_boundary``.
+
+Some payloads are still counted and skipped, and some cases are not
+reached:
+
+- A payload whose end flag comes after its last frame began is skipped,
+  because the specification does not say how soon the lane stops once the
+  flag comes. Only a payload with two or more net steps from 0 to 7 can
+  have one, and no run has one.
+- No run has a step from 0 to 7 in the frame that takes the horizon from
+  N - 1 to N + 1, or a step across the boundary in a payload of eight
+  symbols or fewer, and every payload with a step across the boundary made
+  eight flush steps.
+- The specification gives the last push 1,043 cycles after the start of
+  frame N, from which the check takes the start of the first flush step in
+  cycle 156 and its push in cycle 152. It does not say in which cycle a
+  pop gives its credit back (the RTL counts it in the next cycle) or
+  whether a flush step is still due in its cycle 153 (the RTL counts it
+  so). The check follows the RTL there, and the other reading of cycle 153
+  gave the same outcome in the held runs of ``wrap``, ``leak`` and
+  ``workload``.
+- The check still runs only in the project's own bench runs and in CI.
+
 Left as they are
 ----------------
 
