@@ -411,6 +411,10 @@ class LaneModel:
     restarts lists the positions of the first sample written after a reset
     or an enable: the lane is cleared before it, aborting what is in
     progress, and passes over start flags on the ten samples from there.
+    aborts lists the positions of the first sample sent after a disable or
+    a core reset. It aborts the payload in progress unless that payload has
+    pushed its last decision, and a start that waits gives an aborted packet
+    of its own, one zero byte. A disable near the last push is refused.
 
     An aborted packet lists the most decisions that the lane can release
     before its abort entry; the lane may release fewer. Outcomes that hang
@@ -497,15 +501,17 @@ class LaneModel:
             timeline = self._frames(packet, limit, begin, True, record=False)
             event = next(((r, kind) for r, kind in events if start < r < limit), None)
             abort_at = None
+            cleared = None
             if event is not None:
                 r, kind = event
                 if kind == "drop":
                     abort_at = self._drop_outcome(packet, timeline, r)
                 else:
-                    abort_at = self._clear_outcome(packet, timeline, r)
+                    abort_at = cleared = self._clear_outcome(packet, timeline, r)
             if abort_at is not None:
                 limit = abort_at
-            timeline = self._frames(packet, limit, begin, abort_at is None, record=True)
+            timeline = self._frames(packet, limit, begin, abort_at is None, record=True,
+                                    flush_before=cleared)
             if not packet.complete:
                 packet.aborted = True if (cut is not None or abort_at is not None) else None
             if packet.aborted:
@@ -545,7 +551,7 @@ class LaneModel:
                 waited = True
                 continue
             r, kind = hit
-            if kind == "clear" or (packet.complete and r > idle - TIMING_SLACK):
+            if packet.complete and (kind == "clear" or r > idle - TIMING_SLACK):
                 raise TimingError("event at ring index %d meets the start that waits at %d"
                                   % (r, self.positions[waiting]))
             lost = Packet(self.positions[waiting], sample_mode(self.words[waiting]))
@@ -606,12 +612,13 @@ class LaneModel:
             frames.append(results)
         return frames[k]
 
-    def _frames(self, packet, limit, begin, may_end, record):
+    def _frames(self, packet, limit, begin, may_end, record, flush_before=None):
         """Run the payload's frames below the ring limit; return its timeline.
 
         may_end is false for a payload known to be aborted: its frames run
         as far as their samples allow, which bounds its releases, and no
-        flush step follows.
+        flush step follows. A clear at ring index flush_before leaves the
+        flush steps that may release before it.
         """
         start = packet.ring_start
         mode = packet.mode
@@ -665,10 +672,14 @@ class LaneModel:
             k += 1
 
         # flush steps
+        # A disable stops the flush steps but not the releases already
+        # pushed, so count every step that may release before it.
         flush = 0
         complete = ended and may_end
-        if complete:
+        if complete or (ended and flush_before is not None):
             while not sequencer.done():
+                if not complete and time + STEP_TIME * (flush + 1) + RELEASE_TIME >= flush_before + TIMING_SLACK:
+                    break
                 index = sequencer.flush()
                 flush += 1
                 code, ref = words[current][index]
@@ -965,6 +976,43 @@ def self_test():
     _check(len(packets) == 3 and all(packet.complete for packet in packets)
            and _decided(packets[2]) == [1, 2],
            "a start flag 56 samples after one that waits finds it begun and decides")
+
+    print("disable while a start waits")
+    second = _noiseless_lane(later, DPSK8, lead=0, tail=80)
+    spliced = words[:end + 20] + second
+    waiting = end + 26
+    idle = LaneModel(3).run(spliced)[0].idle_sample
+    after = [4, 0, 6, 3, 7, 2]
+    stream = spliced + _noiseless_lane(after, DPSK8, lead=24, tail=60)
+
+    def disabled(samples, at, back=40):
+        return LaneModel(3).run(samples, drops=range(at, at + back), restarts=(0, at + back), aborts=[at])
+
+    packets = disabled(stream, waiting + 4)
+    decided = _decided(packets[0])
+    _check(len(packets) == 3 and packets[0].aborted and packets[0].flush_steps == 2
+           and len(decided) == 24 and decided == codes[:24],
+           "a disable 4 samples after a start that waits aborts the payload after its second flush step")
+    _check(packets[1].waited and packets[1].aborted and packets[1].beats == [(0, True, True)],
+           "the waiting payload gives one zero byte with TLAST and TUSER")
+    _check(packets[2].complete and _decided(packets[2]) == after,
+           "the payload after the enable decides exactly")
+    chained = words[:end + 2] + second + _noiseless_lane(after, DPSK8, lead=24, tail=60)
+    packets = disabled(chained, end + 10)
+    _check(len(packets) == 3 and packets[0].aborted and packets[0].flush_steps == 0
+           and packets[1].waited and packets[1].beats == [(0, True, True)],
+           "a disable in the last frames, with a start waiting, aborts both")
+    for at in (idle - 2, idle + 2):
+        try:
+            disabled(stream, at)
+            raise AssertionError("a disable %d samples from the last push was not refused" % (at - idle))
+        except TimingError:
+            pass
+    _check(True, "a disable within 3 samples of the last push is refused as timing-dependent")
+    packets = disabled(stream, idle + 8)
+    _check(len(packets) == 3 and packets[0].complete and _decided(packets[0]) == codes
+           and packets[1].waited and packets[1].beats == [(0, True, True)],
+           "a disable after the last push leaves the payload whole and aborts the one begun from the wait")
     print("SELF-TEST PASS")
 
 
@@ -979,9 +1027,9 @@ def read_words(path):
     return words
 
 
-def print_lane(words, leak, trace, drops=(), restarts=(0,)):
+def print_lane(words, leak, trace, drops=(), restarts=(0,), aborts=()):
     records = [] if trace else None
-    packets = LaneModel(leak, records).run(words, drops=drops, restarts=restarts)
+    packets = LaneModel(leak, records).run(words, drops=drops, restarts=restarts, aborts=aborts)
     for record in records or []:
         if record[0] == "slot":
             _, start, k, h, i, q, phase, decision = record
@@ -1022,13 +1070,15 @@ def main():
                         help="sample N of the file was dropped (repeatable)")
     parser.add_argument("--enable", type=int, action="append", default=[], metavar="N",
                         help="sample N is the first written after an enable (repeatable)")
+    parser.add_argument("--disable", type=int, action="append", default=[], metavar="N",
+                        help="sample N is the first sent after a disable (repeatable)")
     parser.add_argument("--trace", action="store_true",
                         help="print every slot, selection and flush step")
     args = parser.parse_args()
     if args.self_test:
         self_test()
     elif args.lane:
-        print_lane(read_words(args.lane), args.leak, args.trace, args.drop, [0] + args.enable)
+        print_lane(read_words(args.lane), args.leak, args.trace, args.drop, [0] + args.enable, args.disable)
     else:
         parser.print_help()
     return 0
