@@ -867,7 +867,7 @@ def scenario_resets(rng, scale, planned):
 
 
 def scenario_lanes(rng, scale, planned):
-    """Idle lanes waking, disable mid-packet, the start guard, bursts and waiting starts."""
+    """Idle lanes waking, disables mid-packet and while a start waits, the start guard, bursts and waiting starts."""
     lanes = new_lanes(rng, lead=6)
     for stream in lanes:
         stream.packet(int(rng.randrange(30, 60) * scale) + 10, rng.randrange(2), tau=timing(rng))
@@ -943,6 +943,17 @@ def scenario_lanes(rng, scale, planned):
     lanes[0].idle(40)
     last = lanes[0].packet(int(40 * scale) + 10, model.DPSK8, tau=0.1)
     last.check_status = True
+
+    # Lane 2 is disabled again in the flush steps of a payload, 20 samples
+    # after a start flag that waits behind it and 22 before the last push.
+    # Both payloads are aborted, and the waiting one gives one zero byte.
+    flushing = lanes[2].packet(24, model.DPSK8, tau=timing(rng))
+    flushing.kind = ABORTED
+    behind = lanes[2].packet(12, model.DQPSK, tau=0.0, start=flushing.end + 12)
+    lanes[2].idle(60)
+    after_disable = lanes[2].packet(20, model.DPSK8, tau=timing(rng))
+    after_disable.check_status = True
+    lanes[2].idle(40)
     render(lanes)
     decide(lanes, planned)
 
@@ -977,6 +988,21 @@ def scenario_lanes(rng, scale, planned):
     schedule.run_until(2, after_enable.end + 60)
     schedule.drain(200)
     read_status(schedule, 2, after_enable)
+
+    # disable lane 2 while a start flag waits for the flush steps before it
+    schedule.run_until(2, behind.start + 20)
+    schedule.write(LANE_EN, 0x3F & ~(1 << 2))
+    flushing.finished = True
+    behind.finished = True
+    schedule.read(LANE_BUSY, 0, wait=True)
+    schedule.resync()
+    schedule.run_until(2, after_disable.start - 24)
+    schedule.write(LANE_EN, 0x3F)
+    schedule.resync()
+    schedule.run_until(2, after_disable.end + 40)
+    schedule.drain(200)
+    read_status(schedule, 2, after_disable)
+    check_counters(schedule, [2])
 
     # start flag before the end flag on lane 1
     schedule.silent = {0, 2, 3, 4, 5}
