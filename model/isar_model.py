@@ -1027,9 +1027,9 @@ def read_words(path):
     return words
 
 
-def print_lane(words, leak, trace, drops=(), restarts=(0,), aborts=()):
+def print_lane(words, leak, trace, drops=(), restarts=(0,)):
     records = [] if trace else None
-    packets = LaneModel(leak, records).run(words, drops=drops, restarts=restarts, aborts=aborts)
+    packets = LaneModel(leak, records).run(words, drops=drops, restarts=restarts)
     for record in records or []:
         if record[0] == "slot":
             _, start, k, h, i, q, phase, decision = record
@@ -1070,15 +1070,13 @@ def main():
                         help="sample N of the file was dropped (repeatable)")
     parser.add_argument("--enable", type=int, action="append", default=[], metavar="N",
                         help="sample N is the first written after an enable (repeatable)")
-    parser.add_argument("--disable", type=int, action="append", default=[], metavar="N",
-                        help="sample N is the first sent after a disable (repeatable)")
     parser.add_argument("--trace", action="store_true",
                         help="print every slot, selection and flush step")
     args = parser.parse_args()
     if args.self_test:
         self_test()
     elif args.lane:
-        print_lane(read_words(args.lane), args.leak, args.trace, args.drop, [0] + args.enable, args.disable)
+        print_lane(read_words(args.lane), args.leak, args.trace, args.drop, [0] + args.enable)
     else:
         parser.print_help()
     return 0
