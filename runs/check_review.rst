@@ -145,10 +145,64 @@ a read waits for a write that has only  write without its data and read: read 0x
 its address                             expected the old value 0x00000006
 ======================================  ==========================================================
 
-Two stated outcomes still have no bench run: a disable while a start
-waits (the reference model refuses that case), and a complete write that
-goes ahead of a read that came earlier, which needs responses held while
-both wait.
+Two stated outcomes had no bench run, and ``test=lanes`` now runs both.
+A sample dropped while a start waits was run already. In lane 3 a burst
+drops a sample while the start of a 20-symbol payload waits, the payload
+before it ends whole, and the waiting one gives one zero byte with TLAST
+and TUSER.
+
+The reference model refused a disable while a start waits. It now gives
+what the lane sequencer does. A disable before the last push of the
+payload in progress aborts that payload, which keeps the decisions already
+pushed, and the waiting payload then gives one zero byte with TLAST and
+TUSER. A disable after the last push finds the waiting payload begun and
+aborts it before its first release, with the same byte. Only the outcome
+of the payload in progress depends on the cycle of the register write, so
+a disable within three samples of the last push is still refused. The
+model also counts the flush steps that may release before a disable,
+where it counted none before. Its self-test covers a disable in the flush
+steps, in the last frames, near the last push and after it. Every case
+file generated again with the new model was byte for byte as before.
+
+The lanes run now disables lane 2 in the flush steps of a 24-symbol 8DPSK
+payload, 20 samples after a start flag that waits behind it and about 22
+samples before the last push, and enables it again for a payload that
+must decide exactly. The bench expects an aborted packet whose bytes are a
+prefix of the model's decisions (at most 19, and the RTL gives 7 bytes),
+then one zero byte with TLAST and TUSER, and reads the lane's ``PACKETS``
+and ``ABORTS`` after them. Only the two case files of the lanes run
+changed.
+
+The register test of the same run holds a write response with BREADY low
+while a read of ``HYP_CTRL`` and then a complete write arrive, and sends a
+third write while the second is performed. The responses must come as the
+three writes and then the read, and the read must return the third
+write's value.
+
+Each of these checks fails on a copy of the RTL made for it and not kept.
+Each copy passes all ten runs of the bench as it was before:
+
+======================================  ==========================================================
+copy of the RTL                         failure in ``test=lanes``
+======================================  ==========================================================
+a read that has waited a cycle goes     writes passing a waiting read: responses write0 read
+before a complete write                 write1 write2, read 0x00000001; expected write0 write1
+                                        write2 read, read 0x00000002 from the last write
+a disable drops the waiting start       lane 2 packet 4 byte 0: 0x21 last 0 user 0, expected 0x00
+without its end entry                   last 1 user 1
+the end entry of the waiting start is   the same
+lost behind the first one
+======================================  ==========================================================
+
+A copy in which a disable leaves the waiting start as it is passes every
+run. The start then begins in the cycle after the abort, and the same
+disable aborts it at once, so the port shows the same zero byte.
+
+With these checks the ten runs of the bench pass in 21.9 s, and so do the
+bench self-test, the flush check self-test and sign-off's lock, design and
+bench checks (bench 14 of 14). The ECO revision's patches still apply,
+with offsets in its model and testbench patches, and its eleven runs pass.
+CI was not run again.
 
 CI passed on a clean checkout of commit ``123b401``, with the new reset
 run, in 20.8 minutes. ``make eco-bench eco-reset-x`` passed on the ECO
