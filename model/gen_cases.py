@@ -867,7 +867,7 @@ def scenario_resets(rng, scale, planned):
 
 
 def scenario_lanes(rng, scale, planned):
-    """Idle lanes waking, disables mid-packet and while a start waits, the start guard, bursts and waiting starts."""
+    """Idle lanes waking, disables, the start guard, bursts and waiting starts."""
     lanes = new_lanes(rng, lead=6)
     for stream in lanes:
         stream.packet(int(rng.randrange(30, 60) * scale) + 10, rng.randrange(2), tau=timing(rng))
