@@ -87,8 +87,10 @@ a start flag while another one waits          passed over, its payload gives no 
 a start flag in the first ten samples after   ignored
 reset or after the lane is enabled
 a start flag on a dropped sample              starts nothing
-a sample dropped or the lane disabled while   the waiting payload is aborted too and gives an
-a start waits                                 aborted packet of its own
+a sample dropped or the lane disabled while   the waiting payload is aborted and gives an aborted
+a start waits                                 packet of its own. A disable aborts the payload in
+                                              progress as well, a drop only while that payload's
+                                              frames still run
 ============================================  ======================================================
 
 Only one start can wait, so you must not send a start flag while another one
