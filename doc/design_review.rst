@@ -38,7 +38,10 @@ by their plusargs in the testbench.
        half-way through a payload (aborted, LANE_BUSY clear) and enabled
        again, and its next packet is exact; lanes 4 and 5 are enabled 9 and
        10 samples before a start flag, which lane 4 passes over and lane 5
-       decides exactly
+       decides exactly; lane 2 is disabled in the flush steps of a payload
+       while a start waits, which gives an aborted packet of the decisions
+       released so far and one zero byte with TLAST and TUSER for the
+       waiting payload
    * - DR2
      - A core reset one cycle after a write was handed to the core left
        ``bvalid`` low for ever. An AXI4-Lite reset alone left a core-side
@@ -421,14 +424,17 @@ by their plusargs in the testbench.
      - minor
      - Text corrected.
      - the flush check of the testbench, in the project's bench runs of
-       both revisions (not in sign-off's): in each payload that completes with no step across the
-       7/0 boundary and no flush step held for credits, frames end at
-       k = N, and the flush steps and the cycle of the last push match the
-       figures above (every run of the ten checks payloads, 36 of them
-       shorter than eight symbols in ``test=dqpsk``);
-       ``make flush-check-selftest``, in which an extra flush step and a
-       flush push one cycle late each fail the check, while the bench's
-       own checks pass them
+       both revisions (not in sign-off's): in each payload that completes,
+       frames end at k = N, and the flush steps and the cycle of the last
+       push match the figures above, with steps across the 7/0 boundary
+       replayed and flush steps that wait for packer credits timed from
+       the credits (336 payloads in the ten runs, 45 of them with a step
+       across the boundary, 36 shorter than eight symbols in
+       ``test=dqpsk``); ``make flush-check-selftest``, in which five lane
+       sequencers that flush wrongly each fail the check, while the
+       bench's own checks pass all but one of them, and ``test=wrap``
+       with TREADY held from each end flag checks 29 payloads held by
+       credits
    * - DR36
      - The slip rates in *Hypothesis selection* (one in 50, one in 100 closer
        in) disagreed with the run record (90 of 4,000, and 7 of 1,800 within
