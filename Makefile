@@ -544,3 +544,50 @@ FORCE:
 # Hysteresis ECO on the base layout
 -include flow/eco.mk
 
+
+# Layer density for chip fill
+# Sign-off does not check density. The report fails on a window over a
+# maximum, which fill cannot mend, and lists the windows under a minimum
+# for the chip's fill. DENSITY_GDS and ECO_DENSITY_GDS may name layouts
+# built elsewhere.
+DENSITY_GDS ?= $(GDS)
+ECO_DENSITY_GDS ?= $(ECO_DIR)/$(TOP).gds
+DENSITY_THREADS ?= 4
+DENSITY_SELFTEST := $(FLOW_DIR)/density_selftest
+
+.PHONY: density eco-density density-selftest
+
+# Density report: $(1) GDS, $(2) folder, $(3) revision
+define density_report
+	@mkdir -p $(2)
+	@set -o pipefail; klayout -zz -r scripts/density.py -rd gds=$(abspath $(1)) -rd out=$(abspath $(2)) -rd revision=$(3) \
+		-rd threads=$(DENSITY_THREADS) 2>&1 | tee $(2)/density.log
+endef
+
+density: $(DENSITY_GDS)
+	$(call density_report,$<,$(FLOW_DIR)/density,base)
+
+eco-density: $(ECO_DENSITY_GDS)
+	$(call density_report,$<,$(ECO_DIR)/density,eco)
+
+# The report must stop with status 2 on a missing GDS, on a GDS without
+# met1 and on an output folder that cannot be made, each with its own error
+density-selftest: $(DENSITY_GDS)
+	@rm -rf $(DENSITY_SELFTEST) && mkdir -p $(DENSITY_SELFTEST) && touch $(DENSITY_SELFTEST)/file
+	klayout -zz -r scripts/strip_layer.py -rd gds=$(abspath $<) -rd layer=68 -rd out=$(DENSITY_SELFTEST)/no_met1.gds
+	@wrong=""; \
+	for case in missing:$(DENSITY_SELFTEST)/none.gds:$(DENSITY_SELFTEST)/missing:"no GDS at" \
+		no_met1:$(DENSITY_SELFTEST)/no_met1.gds:$(DENSITY_SELFTEST)/no_met1:"layer met1 (68) is absent" \
+		unwritable:$(abspath $<):$(DENSITY_SELFTEST)/file/out:"cannot write"; do \
+		IFS=: read name gds out message <<< "$$case"; \
+		status=0; \
+		klayout -zz -r scripts/density.py -rd gds=$$gds -rd out=$$out -rd revision=$$name \
+			> $(DENSITY_SELFTEST)/$$name.log 2>&1 || status=$$?; \
+		if [ $$status -eq 2 ] && grep -q "^error: $$message" $(DENSITY_SELFTEST)/$$name.log; then \
+			echo "$$name: failed as it must, $$(grep '^error:' $(DENSITY_SELFTEST)/$$name.log)"; \
+		else \
+			echo "$$name: ended with status $$status, see $(DENSITY_SELFTEST)/$$name.log"; wrong="$$wrong $$name"; \
+		fi; \
+	done; \
+	if [ -n "$$wrong" ]; then echo "density self-test FAILED:$$wrong"; exit 1; fi; \
+	echo "density self-test passed: every bad input stops the report with its own error"
