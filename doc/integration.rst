@@ -373,6 +373,85 @@ ECO        shift  ss_100C_1v60  +16.136 ns  +16.136 ns  +0.3332 ns  +0.3332 ns
 ECO        shift  ff_n40C_1v95  +18.196 ns  +18.196 ns  +0.0594 ns  +0.0594 ns
 =========  =====  ============  ==========  ==========  ==========  ==========
 
+Density and fill
+----------------
+
+The block carries no fill, and sign-off does not check density, so your
+chip fill must bring the block to the kit's density limits. ``make
+density`` (``make eco-density`` for the ECO revision) reports the density
+of each layer of the GDS in ``build/flow/density`` (``build/eco/density``).
+It takes the kit's windows of 700 um stepped by 70 um (m1.pd.2a and
+m1.pd.2b, and the same for met2 to met4) from the block's lower left
+corner, and the outline cuts the windows at the north and east edges. A
+window of your chip that reaches past the block reads differently, so
+check density again on the filled chip. The target fails only on a window
+over a maximum, because fill can't remove metal.
+
+The table gives the base layout as drawn. The ECO revision differs by
+0.2 point at most. The limits apply to each of the 378 windows of a layer,
+and the whole block stays within the whole-chip maxima (li1.pd.1d and
+m1.pd.1d to m5.pd.1d: at most 60%, and 76% on met5).
+
+=====  =============  ===========  ==========  ============  ===============
+layer  window limits  whole block  inside the  outside the   windows
+                                   SRAMs       SRAMs
+=====  =============  ===========  ==========  ============  ===============
+diff   33 to 57%      13.6%        10.6%       18.1%         13.5 to 17.8%
+poly   none           12.6%        13.1%       12.0%         10.7 to 15.6%
+li1    35 to 60%      20.3%        17.2%       24.9%         18.5 to 26.0%
+met1   35 to 60%      22.9%        20.3%       26.8%         20.6 to 28.5%
+met2   35 to 60%      15.5%        20.1%       8.7%          10.9 to 18.0%
+met3   35 to 60%      8.6%         5.3%        13.3%         8.9 to 12.3%
+met4   35 to 60%      5.1%         2.7%        8.6%          3.7 to 7.7%
+met5   45 to 76%      7.0%         7.2%        6.6%          6.9 to 7.3%
+=====  =============  ===========  ==========  ============  ===============
+
+Every window of every layer with a minimum is under it, and no window is
+over its maximum. Add fill as follows:
+
+- Fill diff, poly, li1 and met1 to met4 outside the twelve SRAM outlines
+  (*Floorplan and clocking*, section *Macro rows*), with the kit's spacing
+  to the block's shapes. Keep every fill shape of these layers out of the
+  SRAM outlines, since the SRAMs are the kit's own macro layout and draw
+  all of them.
+- Fill met5 over the whole block, SRAMs included, since they have no met5.
+  Keep the kit's spacing to the 24 straps and to your own routes between
+  them. The kit's coarse met5 pattern alone brings every window to about
+  53%.
+- The cells and wires of the band leave little room 3 um from their own
+  shapes, where the kit's coarse pattern goes, so most of the fill in the
+  band must come from the finer patterns.
+
+The SRAMs cover 38 to 60% of every window, at low density on the upper
+layers. Some windows therefore stay under the minimum even if the rest of
+the window outside the SRAMs were brought to the layer's maximum:
+
+=====  ==============  =======================================================
+layer  windows out of  where
+       reach
+=====  ==============  =======================================================
+met4   357 of 378      every window in which the SRAMs take 44% or more. Most
+                       of the others hold the north centre channel (x 1400 to
+                       1960 um, y 350 and 420 um).
+met3   338 of 378      every window in which the SRAMs take 47% or more, and
+                       a few from 46%
+diff   225 of 378      every window in which the SRAMs take 54% or more, and
+                       some from 50%
+li1    17 of 378       windows at x 140, 700, 1260, 2800, 3010 and 3570 um,
+                       in which the SRAMs take 53% or more
+met1   4 of 378        (140, 280), (140, 350), (700, 70) and (3010, 350), in
+                       which the SRAMs take 54 to 57%
+met2   4 of 378        as met1
+=====  ==============  =======================================================
+
+Windows are named by their lower left corners. These windows follow from
+the kit's SRAMs and the two rows of the floorplan, not from the block's
+routing, so fill cannot mend them and they need a waiver at chip sign-off.
+
+The block's timing was closed without fill. Fill on met1 to met4 inside
+the block adds capacitance to its wires, and its setup margin is
+0.186 ns, so extract the block with your fill before you time the chip.
+
 Differences between the revisions
 ---------------------------------
 
