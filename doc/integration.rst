@@ -406,6 +406,7 @@ met4   35 to 60%      5.1%         2.7%        8.6%          3.7 to 7.7%
 met5   45 to 76%      7.0%         7.2%        6.6%          6.9 to 7.3%
 =====  =============  ===========  ==========  ============  ===============
 
+On met5 the figure inside the SRAMs is that of the straps that cross them.
 Every window of every layer with a minimum is under it, and no window is
 over its maximum. Add fill as follows:
 
@@ -418,9 +419,10 @@ over its maximum. Add fill as follows:
   Keep the kit's spacing to the 24 straps and to your own routes between
   them. The kit's coarse met5 pattern alone brings every window to about
   53%.
-- The cells and wires of the band leave little room 3 um from their own
-  shapes, where the kit's coarse pattern goes, so most of the fill in the
-  band must come from the finer patterns.
+
+The cells and wires of the band leave little room 3 um from their own
+shapes, where the kit's coarse pattern goes, so most of the fill in the
+band must come from the finer patterns.
 
 The SRAMs cover 38 to 60% of every window, at low density on the upper
 layers. Some windows therefore stay under the minimum even if the rest of

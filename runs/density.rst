@@ -95,8 +95,17 @@ tile reaches the minimum.
 .. image:: density_met4.png
    :alt: met4 density of the base per 70 um tile, under the minimum everywhere
 
-Cross-check with the kit's deck
--------------------------------
+Cross-checks with the kit
+-------------------------
+
+The kit's density script, which runs magic over 70 um tiles, was run on
+the base GDS (``check_density.py isar_demod.gds``, 33 minutes). Like the
+report, it puts all 378 windows of diff, li1 and met1 to met5 under their
+minimum and none over the maximum. Its 318 windows clear of the north and
+east edges agree with the report within 0.2 point on every layer. The 60
+windows that the edges cut read 0.3 to 3.4 points higher in the script,
+because it prorates them by the part of the last tile that lies outside
+the outline rather than inside it.
 
 The kit's KLayout density deck, run on the base GDS, gives the clear area
 of each layer over the whole outline. Its figures match the script's
