@@ -38,3 +38,7 @@ MUTANT_BUDGET ?= 900
 define prove_mutant
 	PROVE_THREADS=$(EQUIVALENCE_THREADS) PROVE_BUDGET=$(MUTANT_BUDGET) tools/prove_mutant.sh $(1) $(2) $(3) $(4)
 endef
+
+# Workload window on a netlist for the glitch estimate, with the netlist,
+# the SDF or none, and the activity file as arguments
+export GLITCH_SIMULATOR ?= tools/run_window.sh
