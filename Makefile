@@ -528,6 +528,23 @@ signoff: $(SYNTH_DIR)/$(TOP).v $(FLOW_DIR)/final.def $(GDS)
 	if [ -n "$$failed" ]; then echo "sign-off FAILED"; exit 1; fi; \
 	echo "sign-off passed"
 
+# Glitch power of a window of the workload
+# The window runs on the final netlist without delays and with the typical
+# corner's SDF, and the difference of the two power figures is the glitch
+# power that sign-off leaves out. From 30 us on, every lane takes samples at
+# the full rate and delivers decisions. A layout in another folder is read
+# with GLITCH_LAYOUT=FOLDER.
+GLITCH_LAYOUT ?= $(FLOW_DIR)
+GLITCH_DIR ?= build/glitch
+GLITCH_FROM_NS := 30000
+GLITCH_TO_NS := 50000
+
+.PHONY: glitch-power
+
+glitch-power: $(if $(filter $(FLOW_DIR),$(GLITCH_LAYOUT)),$(FLOW_DIR)/final.def $(VIEWS))
+	GLITCH_LAYOUT=$(GLITCH_LAYOUT) GLITCH_DIR=$(GLITCH_DIR) GLITCH_FROM_NS=$(GLITCH_FROM_NS) GLITCH_TO_NS=$(GLITCH_TO_NS) \
+		scripts/glitch_power.sh
+
 clean:
 	rm -rf $(FLOW_DIR)
 
