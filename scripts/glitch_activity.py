@@ -55,8 +55,7 @@ def main():
         for name, (toggle, t1, tx) in sorted(nets.items()):
             known = ticks - tx
             duty = t1 / known if known > 0 else 0.5
-            key = name.replace("[", "\\[").replace("]", "\\]")
-            table.write(f"set ::window({key}) {{{toggle / seconds:.6g} {duty:.6g}}}\n")
+            table.write(f"set {{::window({name})}} {{{toggle / seconds:.6g} {duty:.6g}}}\n")
     print(f"{arguments.saif}: {len(nets)} nets, {toggles} toggles in {seconds * 1e6:.3f} us")
     print(f"{len(unknown)} nets unknown for part of the window, "
           f"{sum(1 for name in unknown if nets[name][2] >= ticks)} for all of it")
