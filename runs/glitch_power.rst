@@ -120,6 +120,9 @@ It left out the following:
   delays act as inertial delays. Partial swings of such pulses are not
   counted.
 
+Icarus could not annotate this SDF, since it splits the escaped names of
+the flat netlist at their dots (``tools/README.rst``).
+
 Timing checks are only reported. The timed run reported two, both before
 the window: removal on the two flops of the synchronizer
 ``u_rst_axil_core``, where the bench releases ``rst_n`` a quarter period
