@@ -6,7 +6,6 @@ module isar_glitch_window;
 
   real from_ns;
   real to_ns;
-  string vcd_file;
   longint cycles = 0;
   longint beats [LANES];
   longint bytes [LANES];
@@ -41,18 +40,12 @@ module isar_glitch_window;
     #(from_ns);
     open = 1'b1;
     $display("WINDOW open at %.1f ns", $realtime);
-    // The VCD is dumped only for the simulator without an activity file of its own
-    if ($value$plusargs("window_vcd=%s", vcd_file)) begin
-      $dumpfile(vcd_file);
-      $dumpvars(0, isar_demod_tb.dut);
-    end
 
     #(to_ns - from_ns);
     open = 1'b0;
     $display("WINDOW closed at %.1f ns after %0d core cycles", $realtime, cycles);
     for (int lane = 0; lane < LANES; lane++)
       $display("WINDOW lane %0d: %0d sample beats, %0d decision bytes", lane, beats[lane], bytes[lane]);
-    $dumpflush;
     $finish;
   end
 
