@@ -111,7 +111,7 @@ It left out the following:
 - The 72 wires from a cell to an output port, which have no load inside
   the block.
 - 1,872 empty delay values, the rising entries of the flops' reset-to-Q
-  paths, which have no rising transition.
+  paths, since a reset only clears Q.
 - The read timing of the SRAMs. The SDF's 768 clock-to-data paths of the
   twelve macros are applied at their pins, but the project's SRAM models
   keep their own timing (data 3 ns after the falling edge). In a test of
@@ -123,10 +123,12 @@ It left out the following:
 Icarus could not annotate this SDF, since it splits the escaped names of
 the flat netlist at their dots (``tools/README.rst``).
 
-Timing checks are only reported. The timed run reported two, both before
-the window: removal on the two flops of the synchronizer
-``u_rst_axil_core``, where the bench releases ``rst_n`` a quarter period
-before a clock edge, which the synchronizer is there to absorb::
+Timing checks are only reported. The timed run reported two, both at the
+reset release long before the window: removal, by 36 ps, on the two flops
+of ``u_rst_axil_core``, which synchronizes ``axil_rst_n`` to ``clk``. The
+release reached them at 149.834 ns, 0.29 ns from the clock edge at
+150.124 ns, and a release close to the clock is what the synchronizer is
+there to absorb::
 
     149834  isar_demod_tb.dut.u_rst_axil_core.first_n$_DFF_PN0_   sdfrtp_1  $removal  ... 326  36
     149834  isar_demod_tb.dut.u_rst_axil_core.second_n$_DFF_PN0_  sdfrtp_1  $removal  ... 326  36
@@ -138,9 +140,10 @@ activity counts no transition into or out of an unknown value. Such
 intervals touch 3,727 nets in the zero-delay run and 3,959 in the timed
 one. 464 of them are unknown for the whole window: the read data of the
 SRAMs' unused second port (384) and the spare registers of the AXI4-Lite
-skid buffers with their buffers (80), which nothing loads. The SRAM read paths are therefore undercounted in both
-runs alike. 71 nets of the hypothesis selection behind them toggled less
-in the timed run (2,037 toggles in all).
+skid buffers with their buffers (80), which nothing loads. The SRAM read
+paths are therefore undercounted in both runs alike. 71 nets of the
+hypothesis selection behind them toggled less in the timed run (2,037
+toggles in all).
 
 Checks of the script
 --------------------
@@ -169,5 +172,7 @@ Limits
 
 The figure is an estimate. It rests on the SRAMs' typical-only view, like
 sign-off's power, on one window of 20 us of one workload at one seed, and
-on the typical corner alone. The whole run takes about 10 minutes, most of
-it the timed simulation (7 minutes).
+on the typical corner alone. The last whole run from the committed files
+took 3 min 14 s, 44 s of it in the timed simulation. An earlier run took
+9 min 39 s, 412 s of it in the timed simulation, and gave the same
+tables.
