@@ -235,8 +235,8 @@ plus the cycles that the steps waited. Without steps across the boundary
 and without waits these are the figures that the check held before. The
 credits are counted from the lane's pushes and the packer's pops.
 
-All ten runs pass with the unchanged RTL, in Verilator and in Poppy with
-the same ``FLUSH`` lines, and check 336 payloads where they checked 291:
+All ten runs pass with the unchanged RTL, in both simulators of the bench
+with the same ``FLUSH`` lines, and check 336 payloads where they checked 291:
 
 ==========  =======  ==============  ===========  =========  ======
 run         checked  step across     of them      held by    before
