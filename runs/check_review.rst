@@ -201,9 +201,9 @@ disable aborts it at once, so the port shows the same zero byte.
 With these checks the ten runs of the bench pass in 22 s, and so do the
 bench self-test, the flush check self-test and sign-off's lock, design,
 bench, coverage and mutant checks (bench 14 of 14, the same seven
-survivors). The ECO revision's patches still apply, with offsets in its
-model and testbench patches, and its eleven runs pass. CI was not run
-again.
+survivors). The ECO revision's model, testbench and document patches were
+written again against the new base, so that they apply without offset,
+and its eleven runs pass.
 
 CI passed on a clean checkout of commit ``123b401``, with the new reset
 run, in 20.8 minutes. ``make eco-bench eco-reset-x`` passed on the ECO
