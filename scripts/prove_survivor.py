@@ -1,0 +1,300 @@
+#!/usr/bin/env python3
+# Surviving mutant proofs with the open formal tools
+
+import argparse
+import json
+import re
+import shutil
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+FORMAL = ROOT / "tests" / "formal"
+SRAM_PINS = ("csb0", "web0", "wmask0", "addr0", "din0")
+SETTINGS = {"may differ": "differ", "free at start": "free", "engine": "engine", "depth": "depth",
+            "control depth": "control_depth", "invariant engine": "invariant_engine",
+            "invariant cuts": "cuts", "control engine": "control_engine", "control start": "control_start"}
+REFERENCE = re.compile(r"\b(gold|gate)((?:\.[A-Za-z_][A-Za-z0-9_]*)+)(\[[0-9]+\])?")
+
+
+def log(message):
+    print(f"[{time.strftime('%H:%M:%S')}] {message}", flush=True)
+
+
+def fail(message, status=3):
+    log(message)
+    sys.exit(status)
+
+
+def read_properties(path):
+    settings = {"differ": [], "free": [], "cuts": [], "engine": "smtbmc z3", "depth": "2",
+                "control_depth": "40", "invariant_engine": "abc pdr", "control_engine": "smtbmc z3",
+                "control_start": "equal"}
+    text = ""
+    if path is None:
+        return settings, text
+    text = path.read_text()
+
+    # Read the settings from the comment lines at the top
+    for line in text.splitlines():
+        match = re.match(r"\s*//\s*([a-z ]+):\s*(.*)$", line)
+        if not match or match.group(1) not in SETTINGS:
+            continue
+        key = SETTINGS[match.group(1)]
+        if key in ("differ", "free", "cuts"):
+            settings[key] += match.group(2).split()
+        else:
+            settings[key] = match.group(2).strip()
+    return settings, text
+
+
+def escaped(name):
+    return "\\" + name + " "
+
+
+def wire_name(copy, name):
+    return copy + "__" + re.sub(r"[^A-Za-z0-9_]", "_", name)
+
+
+def prepare_copy(copy, module, rtl, work, probes):
+    script = work / f"{copy}.ys"
+    lines = [
+        f"read_verilog -sv {FORMAL / 'cells.sv'}",
+        f"read_slang --top {module} " + " ".join(str(path) for path in rtl),
+        f"hierarchy -top {module}",
+        "proc",
+        "flatten",
+        "delete t:$scopeinfo",
+        "memory -nomap",
+        "memory_map",
+        "opt_clean",
+        "formalff -declockgate",
+        f"techmap -map {FORMAL / 'transparent_latch.v'} t:$dlatch",
+        "opt_clean",
+        "expose -evert t:sky130_sram_*",
+    ]
+    for name in probes:
+        lines.append(f"expose w:{name}")
+    lines += [
+        "expose -dff w:*",
+        f"rename {module} {copy}",
+        f"write_rtlil {work / (copy + '.il')}",
+        f"write_json -noscopeinfo {work / (copy + '.json')}",
+    ]
+    script.write_text("\n".join(lines) + "\n")
+
+    result = subprocess.run(["yosys", "-q", "-l", str(work / f"{copy}.yosys.log"), str(script)],
+                            capture_output=True, text=True)
+    if result.returncode != 0:
+        fail(f"yosys could not prepare the {copy} copy, see {work / (copy + '.yosys.log')}")
+
+    design = json.loads((work / f"{copy}.json").read_text())["modules"][copy]
+    exposed = set()
+    for port in design["ports"].values():
+        if port["direction"] == "output":
+            exposed.update(bit for bit in port["bits"] if isinstance(bit, int))
+    unexposed = 0
+    for cell in design["cells"].values():
+        if "ff" in cell["type"]:
+            unexposed += sum(1 for bit in cell["connections"]["Q"] if bit not in exposed)
+    if unexposed:
+        fail(f"{unexposed} register bits of the {copy} copy have no port to compare")
+    return {name: (port["direction"], len(port["bits"])) for name, port in design["ports"].items()}
+
+
+def reference(match, ports):
+    copy, name, index = match.group(1), match.group(2)[1:], match.group(3) or ""
+    if name + index in ports:
+        return wire_name(copy, name + index)
+    if name not in ports:
+        fail(f"the properties name {name}, which is no signal of the module")
+    return wire_name(copy, name) + index
+
+
+def write_miter(work, gold_ports, gate_ports, settings, properties):
+    if set(gold_ports) != set(gate_ports):
+        fail("the two copies expose different ports: "
+             + " ".join(sorted(set(gold_ports) ^ set(gate_ports))))
+
+    inputs = [name for name, (direction, _) in gold_ports.items() if direction == "input"]
+    outputs = [name for name, (direction, _) in gold_ports.items() if direction == "output"]
+    resets = [name for name in inputs if "." not in name and re.search(r"rst|reset", name)]
+    held = [name for name in inputs if name in ("scan_en", "scan_mode")]
+
+    lines = ["// Miter of the original and the mutated module", "",
+             "module miter ("]
+    lines.append(",\n".join(f"  input wire [{gold_ports[name][1] - 1}:0] {escaped(name)}"
+                            for name in inputs))
+    lines += [");", ""]
+
+    for name in outputs:
+        width = gold_ports[name][1]
+        lines.append(f"  wire [{width - 1}:0] {wire_name('gold', name)}, {wire_name('gate', name)};")
+    lines.append("")
+
+    for copy in ("gold", "gate"):
+        connections = [f"    .{escaped(name)}({escaped(name)})" for name in inputs]
+        connections += [f"    .{escaped(name)}({wire_name(copy, name)})" for name in outputs]
+        lines += [f"  {copy} u_{copy} (", ",\n".join(connections), "  );", ""]
+
+    # Assume the start in reset and the functional mode
+    lines.append("  always @* begin")
+    for name in resets:
+        lines.append(f"    if ($initstate) assume ({escaped(name)} == 1'b0);")
+    for name in held:
+        lines.append(f"    assume ({escaped(name)} == 1'b0);")
+    lines += ["  end", ""]
+
+    # Compare outputs, SRAM pins and registers
+    compared = []
+    for name in outputs:
+        if name.rsplit(".", 1)[-1] in ("clk0", "clk1"):
+            continue
+        if "u_macro." in name and name.rsplit(".", 1)[-1] not in SRAM_PINS + ("csb1", "addr1"):
+            continue
+        if name in settings["differ"]:
+            continue
+        compared.append(name)
+    lines.append("  always @* begin")
+    registers = [name for name in outputs
+                 if "." in name and "u_macro." not in name and name not in settings["free"]]
+    for number, name in enumerate(registers):
+        lines.append(f"    if ($initstate) initial_equal_{number}: "
+                     f"assume ({wire_name('gold', name)} == {wire_name('gate', name)});")
+    for name in compared:
+        lines.append(f"    assert ({wire_name('gold', name)} == {wire_name('gate', name)});")
+    lines += ["  end", ""]
+
+    # Add the helper properties
+    if properties:
+        body = REFERENCE.sub(lambda match: reference(match, gold_ports), properties)
+        lines += [body, ""]
+
+    lines.append("endmodule")
+    (work / "miter.sv").write_text("\n".join(lines) + "\n")
+    return len(compared)
+
+
+def write_sby(work, settings, timeout, control, invariants):
+    if control:
+        # Zero is one of the free start values, alike in both copies, and lets the
+        # AIG engines share the two copies' logic
+        start = "setundef -zero -init" if settings["control_start"] == "zero" else ""
+        tasks = {"control": ("bmc", settings["control_depth"], settings["control_engine"], start)}
+    else:
+        tasks = {"equal": ("prove", settings["depth"], settings["engine"],
+                           "chformal -assert2assume c:invariant_*")}
+        if invariants:
+            tasks = {"invariants": ("prove", "1", settings["invariant_engine"],
+                                    "chformal -assert -remove c:* c:invariant_* %d\n"
+                                    "invariants: chformal -assume -remove c:initial_equal_*"
+                                    + "".join(f"\ninvariants: cutpoint w:u_gold.{name}"
+                                              for name in settings["cuts"])), **tasks}
+
+    lines = ["[tasks]", *tasks, "", "[options]"]
+    for task, (mode, depth, _, _) in tasks.items():
+        lines += [f"{task}: mode {mode}", f"{task}: depth {depth}"]
+    lines += [f"timeout {timeout}", "multiclock off", "", "[engines]"]
+    lines += [f"{task}: {engine}" for task, (_, _, engine, _) in tasks.items()]
+    lines += ["", "[script]", "read_rtlil gold.il", "read_rtlil gate.il",
+              "read_verilog -formal -sv miter.sv", "prep -flatten -top miter"]
+    lines += [f"{task}: {command}" for task, (_, _, _, command) in tasks.items() if command]
+    lines += ["", "[files]", str(work / "gold.il"), str(work / "gate.il"), str(work / "miter.sv"), ""]
+    (work / "proof.sby").write_text("\n".join(lines))
+    return list(tasks)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("number")
+    parser.add_argument("module")
+    parser.add_argument("patch", type=Path)
+    parser.add_argument("work", type=Path)
+    parser.add_argument("rtl", nargs="+", type=Path)
+    parser.add_argument("--properties", type=Path)
+    parser.add_argument("--timeout", type=int, default=1200)
+    parser.add_argument("--task", help="run this task of the proof alone")
+    parser.add_argument("--control", action="store_true",
+                        help="look for a difference by BMC, for a control patch")
+    args = parser.parse_args()
+
+    properties = args.properties
+    if properties is None and (FORMAL / f"{args.number}.sv").exists():
+        properties = FORMAL / f"{args.number}.sv"
+    settings, text = read_properties(properties)
+    probes = sorted({match.group(2)[1:] for match in REFERENCE.finditer(text)})
+
+    # Copy the RTL twice and mutate one copy
+    work = args.work.resolve()
+    if work.exists():
+        shutil.rmtree(work)
+    for copy in ("gold", "gate"):
+        (work / copy / "rtl").mkdir(parents=True)
+        for path in args.rtl:
+            shutil.copy(ROOT / path, work / copy / "rtl" / Path(path).name)
+    result = subprocess.run(["patch", "--batch", "--forward", "-p0", "-d", str(work / "gate"),
+                             "-i", str(args.patch.resolve())], capture_output=True, text=True)
+    if result.returncode != 0:
+        fail(f"{args.patch} does not apply:\n{result.stdout}{result.stderr}")
+    log(f"mutant {args.number}: {args.patch} applied to the gate copy of {args.module}")
+
+    # Prepare both copies and the miter
+    ports = {}
+    for copy in ("gold", "gate"):
+        rtl = sorted((work / copy / "rtl").glob("*.sv"))
+        ports[copy] = prepare_copy(copy, args.module, rtl, work, probes)
+    compared = write_miter(work, ports["gold"], ports["gate"], settings, text)
+    tasks = write_sby(work, settings, args.timeout, args.control, "invariant_" in text)
+    if args.control:
+        log(f"miter written, {compared} compared ports and registers, "
+            f"BMC by {settings['control_engine']} to depth {settings['control_depth']}")
+    else:
+        log(f"miter written, {compared} compared ports and registers, engine {settings['engine']}, "
+            f"depth {settings['depth']}, properties {properties}")
+
+    # Run the proof
+    start = time.time()
+    if args.task:
+        tasks = [args.task]
+    process = subprocess.Popen(["sby", "-f", "proof.sby", *tasks], cwd=work,
+                               stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    verdicts = {}
+    for line in process.stdout:
+        line = line.rstrip()
+        (work / "sby.log").open("a").write(line + "\n")
+        if re.search(r"summary|DONE|Status|status|failed|Assert|error", line, re.IGNORECASE):
+            print(line, flush=True)
+        match = re.search(r"\[proof_(\w+)\] DONE \((\w+)", line)
+        if match:
+            verdicts[match.group(1)] = match.group(2)
+    process.wait()
+    results = [verdicts.get(task, "ERROR") for task in tasks]
+    if all(result == "PASS" for result in results):
+        verdict = "PASS"
+    elif "FAIL" in results:
+        verdict = "FAIL"
+    else:
+        verdict = next(result for result in results if result != "PASS")
+    seconds = int(time.time() - start)
+    summary = {"mutant": args.number, "module": args.module, "patch": str(args.patch),
+               "control": args.control,
+               "engine": settings["control_engine"] if args.control else settings["engine"],
+               "depth": settings["control_depth"] if args.control else settings["depth"],
+               "tasks": verdicts, "verdict": verdict, "seconds": seconds}
+    (work / "proof.json").write_text(json.dumps(summary, indent=2) + "\n")
+    log(f"mutant {args.number}: {verdict} after {seconds} s")
+
+    if verdict == "PASS" and args.task:
+        log("a single task proves nothing alone")
+        return 2
+    if verdict == "PASS":
+        return 0
+    if verdict == "FAIL":
+        return 1
+    return 2
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,54 @@
+// Cell models for the formal proofs
+
+// Clock gate with a latch that is open while the clock is low
+module sky130_fd_sc_hd__sdlclkp_4 (
+  input  logic CLK,
+  input  logic GATE,
+  input  logic SCE,
+  output logic GCLK
+);
+
+  logic enable_latch;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latch = GATE | SCE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
+
+// The SRAM macros stay boxes, so their pins become ports of the miter
+(* blackbox *)
+module sky130_sram_2kbyte_1rw1r_32x512_8 (
+  input  logic        clk0,
+  input  logic        csb0,
+  input  logic        web0,
+  input  logic [3:0]  wmask0,
+  input  logic [8:0]  addr0,
+  input  logic [31:0] din0,
+  output logic [31:0] dout0,
+  input  logic        clk1,
+  input  logic        csb1,
+  input  logic [8:0]  addr1,
+  output logic [31:0] dout1
+);
+endmodule
+
+(* blackbox *)
+module sky130_sram_1kbyte_1rw1r_32x256_8 (
+  input  logic        clk0,
+  input  logic        csb0,
+  input  logic        web0,
+  input  logic [3:0]  wmask0,
+  input  logic [7:0]  addr0,
+  input  logic [31:0] din0,
+  output logic [31:0] dout0,
+  input  logic        clk1,
+  input  logic        csb1,
+  input  logic [7:0]  addr1,
+  output logic [31:0] dout1
+);
+endmodule
