@@ -206,6 +206,39 @@ def write_sby(work, settings, timeout, control, invariants):
     return list(tasks)
 
 
+def simulate(args, settings, work):
+    script = work / "simulate.ys"
+    script.write_text("\n".join([
+        "read_rtlil gold.il",
+        "read_rtlil gate.il",
+        "read_verilog -formal -sv miter.sv",
+        f"read_verilog -formal -sv {FORMAL / 'lane_stimulus.sv'}",
+        "prep -flatten -top lane_stimulus",
+        "chformal -lower",
+        f"sim -clock clk -n {settings['control_depth']} -zinit -assert",
+    ]) + "\n")
+    start = time.time()
+    log(f"simulating {settings['control_depth']} cycles of a payload")
+    result = subprocess.run(["yosys", "-q", "-l", "simulate.log", "simulate.ys"], cwd=work,
+                            capture_output=True, text=True)
+    seconds = int(time.time() - start)
+    output = (work / "simulate.log").read_text()
+    failure = re.search(r"ERROR: Assertion .*failed", output)
+    if result.returncode != 0 and failure:
+        # Yosys counts both clock edges as cycles
+        steps = re.findall(r"Simulating cycle (\d+)", output)
+        cycle = int(steps[-1]) // 2 if steps else "?"
+        line = re.search(r"miter\.sv:(\d+)", failure.group(0)).group(1)
+        check = (work / "miter.sv").read_text().splitlines()[int(line) - 1].strip()
+        log(f"mutant {args.number}: FAIL after {seconds} s, in cycle {cycle}: {check}")
+        return 1
+    if result.returncode != 0:
+        log(f"mutant {args.number}: simulation error, see {work / 'simulate.log'}")
+        return 3
+    log(f"mutant {args.number}: no difference in {settings['control_depth']} cycles, {seconds} s")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("number")
@@ -253,6 +286,10 @@ def main():
     else:
         log(f"miter written, {compared} compared ports and registers, engine {settings['engine']}, "
             f"depth {settings['depth']}, properties {properties}")
+
+    # Simulate a control on the fixed stimulus where its difference lies beyond BMC
+    if args.control and settings["control_engine"] == "sim":
+        return simulate(args, settings, work)
 
     # Run the proof
     start = time.time()
