@@ -342,6 +342,45 @@ survivors-selftest:
 	if [ -n "$$wrong" ]; then echo "controls not found to differ:$$wrong"; exit 1; fi; \
 	echo "every control differs"
 
+# Surviving mutants proved with the open formal tools, as number:module
+# Each proof is a miter of the original and the mutated module in SBY,
+# unbounded, with the helper properties of tests/formal/NUMBER.sv. Only a pass of
+# every task counts; an unknown, a time-out or an error fails like a difference.
+SURVIVOR_PROOFS := 26:isar_lane 99:isar_lane 101:isar_lane 102:isar_lane
+SURVIVOR_PROOFS_DIR := build/survivor_proofs
+SURVIVOR_PROOF_BUDGET := 1200
+
+.PHONY: survivor-proofs survivor-proofs-selftest
+
+survivor-proofs:
+	@failed=""; \
+	for survivor in $(SURVIVOR_PROOFS); do \
+		number=$${survivor%%:*}; module=$${survivor#*:}; \
+		start=$$(date +%s); \
+		echo "== mutant $$number at the ports of $$module, by SBY"; \
+		scripts/prove_survivor.py --timeout $(SURVIVOR_PROOF_BUDGET) $$number $$module \
+			tests/cases/mutants/$$number.patch $(SURVIVOR_PROOFS_DIR)/$$number $(RTL_FILES) \
+			|| failed="$$failed $$number"; \
+		echo "== mutant $$number took $$(( $$(date +%s) - start )) s"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "mutants not proved:$$failed"; exit 1; fi; \
+	echo "every listed mutant is proved to change no output"
+
+# The same miter must show a difference for each control mutant, by BMC
+survivor-proofs-selftest:
+	@wrong=""; \
+	for survivor in $(SURVIVOR_PROOFS); do \
+		number=$${survivor%%:*}; module=$${survivor#*:}; \
+		echo "== control of mutant $$number at the ports of $$module, which must differ"; \
+		status=0; \
+		scripts/prove_survivor.py --control --timeout $(SURVIVOR_PROOF_BUDGET) $$number $$module \
+			tests/cases/mutants/$$number.control.patch $(SURVIVOR_PROOFS_DIR)/$$number.control $(RTL_FILES) \
+			|| status=$$?; \
+		[ $$status -eq 1 ] || wrong="$$wrong $$number"; \
+	done; \
+	if [ -n "$$wrong" ]; then echo "controls not found to differ:$$wrong"; exit 1; fi; \
+	echo "every control differs"
+
 # The bench must fail on a case file that is missing, empty, cut short or changed
 # Bad copies of one case go into a copy of the bench's root, beside an
 # unchanged copy that must pass. A copy is missing, empty, cut in half, cut
