@@ -345,10 +345,10 @@ survivors-selftest:
 # Surviving mutants proved with the open formal tools, as number:module
 # Each proof is a miter of the original and the mutated module in SBY,
 # unbounded, with the helper properties of tests/formal/NUMBER.sv. Only a pass of
-# every task counts; an unknown, a time-out or an error fails like a difference.
+# every task counts, and an unknown, a time-out or an error fails like a difference.
 SURVIVOR_PROOFS := 26:isar_lane 99:isar_lane 101:isar_lane 102:isar_lane
 SURVIVOR_PROOFS_DIR := build/survivor_proofs
-SURVIVOR_PROOF_BUDGET := 1200
+SURVIVOR_PROOF_BUDGET := 1800
 
 .PHONY: survivor-proofs survivor-proofs-selftest
 
@@ -366,7 +366,8 @@ survivor-proofs:
 	if [ -n "$$failed" ]; then echo "mutants not proved:$$failed"; exit 1; fi; \
 	echo "every listed mutant is proved to change no output"
 
-# The same miter must show a difference for each control mutant, by BMC
+# The same miter must show a difference for each control mutant, by BMC or by
+# simulating a payload
 survivor-proofs-selftest:
 	@wrong=""; \
 	for survivor in $(SURVIVOR_PROOFS); do \

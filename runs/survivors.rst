@@ -311,3 +311,228 @@ Not proved
   reading above and on simulation.
 - The sign-off mutates one instance, the patches every instance. At the
   lane the two are the same claim. At the block they are not.
+
+Proofs with the open tools
+--------------------------
+
+Since the equivalence checker gave no answer on five of the mutants, the
+open formal tools stand in for that step. ``make survivor-proofs`` proves
+each mutant of the ``SURVIVOR_PROOFS`` list of the Makefile with SBY and
+fails, listing the mutants not proved, unless every proof passes.
+``make survivor-proofs-selftest`` runs the same job on each control patch
+and fails unless each is found to differ. Both call
+``scripts/prove_survivor.py``, which works in
+``build/survivor_proofs/NUMBER`` as follows:
+
+#. It copies the RTL twice and applies the patch to one copy (``gate``).
+   The other copy (``gold``) stays as it is.
+#. Yosys reads each copy with ``read_slang``, flattens it at the module
+   and maps the memories to registers. The clock gates come from a model
+   of the gating cell (``tests/formal/cells.sv``) whose latch is open while
+   the clock is low. ``formalff -declockgate`` then turns each register on
+   a gated clock into a register on ``clk`` whose enable is the gate's
+   enable in that cycle, which is exactly when the gated clock rises, and
+   the latch is made transparent (``tests/formal/transparent_latch.v``).
+#. The SRAM macros stay boxes. Their input pins become outputs of the copy,
+   and their read data becomes an input that both copies share. Every
+   register becomes an output too.
+#. ``miter.sv`` drives both copies from the same inputs and asserts that
+   every output, every SRAM input pin (``csb0``, ``web0``, ``wmask0``,
+   ``addr0``, ``din0``, and the constant ``csb1`` and ``addr1``) and every
+   register agrees in every cycle. The only registers left out are those
+   that the mutant's property file lists. The macros' clock pins are not
+   compared, since their gates' enables (``csb`` and the lane's
+   ``gate_enable``) are. The file's helper properties follow, with
+   ``gold.`` and ``gate.`` naming a signal of either copy.
+#. SBY runs the tasks below with a budget of 1,800 s each, and the script
+   exits 0 only if every task passes.
+
+The miter holds these assumptions and no others:
+
+====================  ==================================================
+signal or state       assumption
+====================  ==================================================
+``rst_n``             asserted in the first cycle, free after it
+``scan_en``           0 in every cycle
+other inputs          free in every cycle, the same in both copies
+SRAM read data        free in every cycle, the same in both copies
+registers             free at the start, equal in both copies, except
+                      those that a property file lists as free at the
+                      start
+====================  ==================================================
+
+A fact about the original design that a proof needs is written in the
+property file as an assertion labelled ``invariant_``. The task
+``invariants`` proves these facts with ``abc pdr``. It removes every other
+assertion and the assumptions of equal start values, so only the ``gold``
+copy is left. To keep the datapath out of the search, the signals that
+decide only when frames start and when a payload completes are cut there
+into free inputs: ``more_sure``, ``over_sure``, ``steps_left``,
+``complete_now`` and ``credits`` of ``u_ctrl``, and the lane's
+``samples_ready``. A free signal allows every behaviour of the real one
+and more, so an invariant proved with the cuts holds in the design. The
+task ``equal`` then proves the comparisons and the remaining helper
+assertions by k-induction with ``smtbmc z3``, with the invariants as
+assumptions. This is sound because the first task proves them in every
+reachable state of the same miter. No job uses Yices. An unknown, an error
+or a budget that runs out fails like a difference does. In the model an
+asynchronous reset takes effect at the resolution of a cycle, as every
+other signal does.
+
+Each proof is also run on its control patch, with every assertion of the
+proof. For 99 and 102 this is a bounded check from the reset over 40
+cycles (``control depth`` in the file). A difference found there is real,
+since its trace starts in a state that the assumptions allow. For 102 the
+free start values are set to zero (``control start: zero``), one choice
+among those allowed, which lets ``abc bmc3`` share the logic of the two
+copies. The controls of 26 and 101 differ only once a payload has run
+three load frames and a searching frame, about 1,000 cycles after the
+reset, which is far beyond a bounded check of the lane. Their miters are
+therefore simulated with Yosys' ``sim`` for 8,000 cycles on a fixed
+stimulus (``tests/formal/lane_stimulus.sv``): a beat every 32 cycles, a
+payload of 24 symbols that starts on beat 16, a phase that turns by a
+varying step, a leak that changes every few slots, and read data that
+changes in every cycle. Zero start values are used there as well. The
+same simulation of the four proof miters, over 6,000 cycles or more, runs
+the whole payload with no assertion failing, which also tries the helper
+properties on a real payload.
+
+Results
+~~~~~~~
+
+Every run below was made at ``isar_lane`` on this revision, with 4 threads
+a job at most, and every pass of task ``equal`` is at k = 1.
+
+======  ==================  ==================  ==========================
+mutant  ``invariants``      ``equal``           control
+        (abc pdr)           (smtbmc z3)
+======  ==================  ==================  ==========================
+102     none needed         pass, 95 s          different, BMC, 23 s:
+                                                ``clear`` in cycle 17
+99      pass, 206 s         pass, 109 s         different, BMC, 3 s:
+                                                ``result_hyp`` in cycle 1
+101     pass, 523 s         pass, 67 s          different, simulation,
+                                                5 s: ``rmw_leak`` in
+                                                cycle 1033
+26      not proved          pass, 101 s         different, simulation,
+                                                5 s: ``between`` in
+                                                cycle 1073
+======  ==================  ==================  ==========================
+
+So 99, 101 and 102 are proved. 26 is proved only under its invariant,
+which holds in the simulation of a payload but has no proof.
+
+**102** needs no invariant. The mutant's ``clear`` starts free and is left
+out of the register comparison, and the file asserts instead that both
+copies' ``clear`` agree in every cycle in which ``rst_n`` is high. With
+every other register equal this is inductive at k = 1. While the reset is
+asserted, ``payload_active`` is low, so the mutant's ``clear`` loads 0 at
+the next edge and the original's is held at 0. This proves the reason
+given above, in the slightly stronger form that ``clear`` can differ only
+in cycles in which the reset is asserted.
+
+**99.** The invariant ``invariant_sources`` states that none of the loads
+of ``code``'s sources comes in a cycle of ``g3_valid``, ``result_valid``,
+``rmw_read`` or ``rmw_wait``. The loads are ``g2_valid`` for
+``g3_offset``, ``scan_done`` for ``g1_moved`` and the last stream step for
+``m_grid``. With it, task ``equal`` proves that ``code`` still equals the
+original's ``result_code`` in every cycle from ``result_valid`` to
+``rmw_data`` that has no restart. The mutant's ``result_code`` therefore
+agrees with the original's in the cycles of ``rmw_data`` and ``rmw_add``,
+and only ``rmw_add`` reads it. A change of ``mode`` comes with a begin,
+whose restart clears the read-modify-write in the next cycle. The proof
+needed one fact that the reason above takes for granted: the gated clock
+runs in every cycle in which ``restart`` is high, because a clear or a
+begin comes only from a lane with a payload, a waiting start or an
+accepted beat. The file asserts it, and task ``equal`` proves it.
+
+**101.** The invariant ``invariant_tag`` states that in the cycle of
+``rmw_wait`` the original's ``rmw_leak`` still equals
+``leak_tag[result_hyp]``. Given it, task ``equal`` proves that the
+mutant's ``rmw_leak`` agrees in the cycles of ``rmw_wait`` and
+``rmw_data``, and only ``rmw_data`` reads it. The invariant holds when
+``result_hyp`` does not load and slot ``result_hyp`` does not start in the
+cycle of ``rmw_read``. The window search knows the hypothesis of a slot
+only by counting (``next_hyp`` after the phase, ``decided_hyp`` at the
+decision), so the proof ties these counts to the sequencer's slot counter
+in steps. Given alone, ``invariant_tag`` gave PDR no answer in two runs of
+15 minutes each. With the steps below, all 14 invariants are proved
+together.
+
+=====================  =============================================
+invariant              states
+=====================  =============================================
+``invariant_taps``,    a slot in the interpolator is in ticks 1 to
+``_select``,           11 of its own slot, and in ``stage_valid[0]``
+``_product``,          of the phase unit in tick 12
+``_iq``, ``_stage``
+``invariant_single``   at most one slot in the phase unit's stages
+                       0 to 12
+``invariant_count``    the slots started in this frame, less
+                       ``next_hyp``, are the slots in the
+                       interpolator and the phase unit
+``invariant_slot``     a slot starts at most one ahead of
+                       ``next_hyp``
+``invariant_search``,  ``next_hyp`` less ``decided_hyp`` is the
+``_reference``         number of deciding slots in the window search,
+                       with each slot counted once by the stages it
+                       holds (a or b, then sort to stream, then scan
+                       step 6 to g3); in the reference frame
+                       ``decided_hyp`` stays 0
+``invariant_decided``  ``result_hyp`` is one behind ``decided_hyp``
+                       from ``result_valid`` to ``rmw_read``
+``invariant_result``   no ``g3_valid`` in the cycle of ``rmw_read``
+``invariant_phase``    ``next_hyp`` is 1 or 2 ahead of
+                       ``result_hyp`` in the cycle of ``rmw_read``
+``invariant_tag``      the statement above
+=====================  =============================================
+
+**26.** The invariant ``invariant_due`` states that ``releases_due`` is at
+most 1 in every cycle in which a payload is active with its frames not
+done, no restart comes, and the lane is ``between``. These are the only
+cycles in which ``frame_due`` and ``stop_now`` read ``settled``, so task
+``equal`` proves that every register and output agrees under it.
+Given alone, the invariant gave PDR no answer in 3,000 s. The file now
+adds the steps of 101 and a count of the selections and releases due.
+``invariant_selects`` states that ``selects_due`` is the number of
+deciding frames whose hypothesis 7 has not yet been selected, each found
+where that slot is: not yet started, in the interpolator or the phase
+unit, in the window search, in the read-modify-write, or in
+``select_now`` and ``selected``. ``invariant_releases`` adds the
+selections still in ``tail``, and ``invariant_late`` and
+``invariant_early`` place those stages in the sequencer's frame. In the
+30 minutes of its run PDR proved 17 of the file's 20 invariants, among
+them every step of 101, but not ``invariant_selects``,
+``invariant_releases`` and ``invariant_due``. One more candidate, that
+``restart`` comes only with the gated clock on, is true in the design but
+false in the task, because the cut ``complete_now`` can raise ``clear`` in
+an idle lane, so it is not in the file.
+
+Not proved with the open tools
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- 26, as above. It stays in ``SURVIVOR_PROOFS``, so
+  ``make survivor-proofs`` fails and lists it.
+- 95 was not tried. The lane's data is free in cycles without a beat, so
+  the mutant shows at the lane. A proof at the lane would need the
+  assumption that the lane's data changes only with a beat, discharged as
+  an assertion on ``isar_input_demux`` (its lane register loads only with
+  ``hit``, which also raises ``lane_valid``, with care for the reset that
+  clears ``lane_valid`` but not the data), and invariants that tie a held
+  end flag to ``end_seen`` and ``wait_end_seen``. A miter of the block was
+  not tried.
+- 106 was not tried. It changes the hypothesis SRAM's pins in an idle lane,
+  so a miter that compares those pins cannot prove it. It needs the SRAM
+  kept as a memory in both copies and only the lane's ports compared.
+- The proofs compare two copies of the whole lane, with the mutant in
+  every instance, as the patches do. The sign-off mutates one instance,
+  which at the lane is the same claim.
+
+No finding in the RTL contradicts the reasons given above. The proof of
+99 adds the fact about the gated clock in restart cycles, and that of 102
+gives its reason in a stronger form.
+
+To repeat the runs, use::
+
+    make survivor-proofs
+    make survivor-proofs-selftest

@@ -7,7 +7,7 @@
 // control engine: sim
 // invariant cuts: u_ctrl.more_sure u_ctrl.over_sure u_ctrl.steps_left u_ctrl.complete_now u_ctrl.credits samples_ready
 
-  // select the leak tag of the decided hypothesis
+  // Select the leak tag of the decided hypothesis
   reg [2:0] result_tag;
 
   always @* begin
@@ -23,16 +23,16 @@
     endcase
   end
 
-  // check that the tag read for the leak still holds a cycle later
+  // Check that the tag read for the leak still holds a cycle later
   always @* begin
     if (gold.u_select.rmw_wait) invariant_tag: assert (gold.u_select.rmw_leak == result_tag);
   end
 
-  // check the hypothesis counts that keep the slot in the read cycle off the decided one
+  // Check the hypothesis counts that keep the slot in the read cycle off the decided one
   wire [2:0] slot_ahead = gold.u_ctrl.slot_hyp - gold.u_search.next_hyp;
   wire [2:0] phase_ahead = gold.u_search.next_hyp - gold.u_search.result_hyp;
 
-  // check that the slots started in this frame and not yet through the phase unit make up
+  // Check that the slots started in this frame and not yet through the phase unit make up
   // the lead of the sequencer's slot over next_hyp
   wire       in_taps = gold.u_interp.tap_run || gold.u_interp.select_valid ||
                        gold.u_interp.product_valid || gold.u_interp.iq_valid;
@@ -63,9 +63,9 @@
       invariant_stage: assert (slotting && gold.u_ctrl.tick == 4'd12);
   end
 
-  // check that the deciding slots past the phase and not yet decided make up the lead of
-  // next_hyp over decided_hyp, with the stages of a slot placed as
-  // a, b: the first two cycles; sort, late, stream: the next 13; scan from step 6 to g3: the last 9
+  // Check that the deciding slots past the phase and not yet decided make up the lead of
+  // next_hyp over decided_hyp. A slot is counted by a or b in its first two cycles, by sort
+  // to stream in the next 13, and by scan step 6 to g3 in the last 9.
   wire deciding_front = (gold.u_search.a_valid && gold.u_search.a_fill != 3'd0) ||
                         (gold.u_search.b_valid && gold.u_search.b_fill != 3'd0);
   wire deciding_middle = ((gold.u_search.sort_valid || gold.u_search.late_valid) &&
@@ -95,7 +95,7 @@
     end
   end
 
-  // check that rmw_leak differs only where it is not read
+  // Check that rmw_leak differs only where it is not read
   always @* begin
     if (gold.u_select.rmw_wait || gold.u_select.rmw_data)
       assert (gold.u_select.rmw_leak == gate.u_select.rmw_leak);

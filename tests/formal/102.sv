@@ -7,7 +7,7 @@
 // control engine: abc bmc3
 // control start: zero
 
-  // check that clear differs only while the reset is asserted
+  // Check that clear differs only while the reset is asserted
   always @* begin
     if (rst_n) assert (gold.u_ctrl.clear == gate.u_ctrl.clear);
   end

@@ -6,7 +6,7 @@
 // control depth: 40
 // invariant cuts: u_ctrl.more_sure u_ctrl.over_sure u_ctrl.steps_left u_ctrl.complete_now u_ctrl.credits samples_ready
 
-  // check that no source of code loads from g3_valid to the metric read
+  // Check that no source of code loads from g3_valid to the metric read
   always @* begin
     if (gold.u_search.g3_valid || gold.u_search.result_valid || gold.u_select.rmw_read ||
         gold.u_select.rmw_wait)
@@ -14,7 +14,7 @@
                                  !(gold.u_search.stream_run && gold.u_search.stream_last));
   end
 
-  // check that the code read for the metric word is the one of g3_valid
+  // Check that the code read for the metric word is the one of g3_valid
   always @* begin
     if ((gold.u_search.result_valid || gold.u_select.rmw_read || gold.u_select.rmw_wait ||
          gold.u_select.rmw_data) && !gold.u_ctrl.restart)
@@ -23,7 +23,7 @@
       assert (gold.u_ctrl.gate_enable);
   end
 
-  // check that result_code differs only where it is not read
+  // Check that result_code differs only where it is not read
   always @* begin
     if (gold.u_select.rmw_data || gold.u_select.rmw_add)
       assert (gold.u_search.result_code == gate.u_search.result_code);
