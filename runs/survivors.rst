@@ -455,8 +455,8 @@ mutant's ``rmw_leak`` agrees in the cycles of ``rmw_wait`` and
 cycle of ``rmw_read``. The window search knows the hypothesis of a slot
 only by counting (``next_hyp`` after the phase, ``decided_hyp`` at the
 decision), so the proof ties these counts to the sequencer's slot counter
-in steps. Given alone, ``invariant_tag`` gave PDR no answer in two runs of
-15 minutes each. With the steps below, all 14 invariants are proved
+in steps. Given alone, ``invariant_tag`` gave PDR no answer in three runs
+of up to 15 minutes. With the steps below, all 14 invariants are proved
 together.
 
 =====================  =============================================
@@ -492,7 +492,8 @@ most 1 in every cycle in which a payload is active with its frames not
 done, no restart comes, and the lane is ``between``. These are the only
 cycles in which ``frame_due`` and ``stop_now`` read ``settled``, so task
 ``equal`` proves that every register and output agrees under it.
-Given alone, the invariant gave PDR no answer in 3,000 s. The file now
+Given alone, the invariant gave PDR no answer in two runs of about 20
+minutes each. The file now
 adds the steps of 101 and a count of the selections and releases due.
 ``invariant_selects`` states that ``selects_due`` is the number of
 deciding frames whose hypothesis 7 has not yet been selected, each found
