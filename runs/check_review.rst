@@ -311,6 +311,24 @@ reached:
   ``workload``.
 - The check still runs only in the project's own bench runs and in CI.
 
+Whole runs of the new checks
+----------------------------
+
+``make signoff`` in a clean checkout of commit ``d57c351``, before the
+bench runs and the flush check above, passed every one of its 17 steps in
+58.6 minutes at ``-j 8``. After them, ``make signoff`` in a clean checkout
+of commit ``8a79ba4`` passed every step in 59.2 minutes::
+
+    SIGNOFF PASS isar_demod-base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS isar_demod-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    sign-off steps failed: none
+
+In both runs the final DEF files of both revisions were byte for byte those
+of the run at ``abdfa70``, and every figure of both sign-off reports, run
+times aside, was the same. CI passed on a clean checkout of commit
+``0177c4b`` in 21.4 minutes, with the new bench runs, the flush check and
+its self-test.
+
 Left as they are
 ----------------
 

@@ -60,3 +60,5 @@ review-base,67297,whole sign-off of the base after the review of the checks (mak
 review-eco,69735,whole sign-off of the ECO revision in the same run: SIGNOFF PASS,0.186,0.000,0.038,0,0,4.822,872721,check_review.rst
 clean-d57c351-base,67297,whole sign-off of the base (make signoff --record in a clean checkout of commit d57c351; layout of release 1.1; 17 steps; 3516 s): SIGNOFF PASS,0.186,0.000,0.042,0,0,4.822,870669,check_review.rst
 clean-d57c351-eco,69735,whole sign-off of the ECO revision in the same run: SIGNOFF PASS,0.186,0.000,0.038,0,0,4.822,872721,check_review.rst
+clean-8a79ba4-base,67297,whole sign-off of the base with the new bench runs and flush check (make signoff --record in a clean checkout of commit 8a79ba4; layout of release 1.1; 17 steps; 3549 s): SIGNOFF PASS,0.186,0.000,0.042,0,0,4.822,870669,check_review.rst
+clean-8a79ba4-eco,69735,whole sign-off of the ECO revision in the same run: SIGNOFF PASS,0.186,0.000,0.038,0,0,4.822,872721,check_review.rst

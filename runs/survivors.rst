@@ -6,8 +6,11 @@ release run of release 1.1, two of them in the full draw and five in the
 control draw. This record gives, for each, the reason read from the RTL why
 no port of the block can show it, the simulations that back that reason,
 and the proofs that were tried. **By these reasons no bench run can kill
-any of the seven**, so no run was added for them. All seven stay survivors, within the sign-off's
-bars (28 of 30 and 15 of 20 caught, against 26 and 14).
+any of the seven**, so no run was added for them. All seven stay
+survivors of the sign-off's draw, within its bars (28 of 30 and 15 of 20
+caught, against 26 and 14). Four of them are proved to change no output:
+27 at its unit by the equivalence checker, and 99, 101 and 102 at the
+lane by the open formal tools (*Proofs with the open tools*).
 
 The mutants
 -----------
