@@ -327,7 +327,11 @@ In both runs the final DEF files of both revisions were byte for byte those
 of the run at ``abdfa70``, and every figure of both sign-off reports, run
 times aside, was the same. CI passed on a clean checkout of commit
 ``0177c4b`` in 21.4 minutes, with the new bench runs, the flush check and
-its self-test.
+its self-test. After the open-tool proofs were merged, CI passed on a
+clean checkout of commit ``1ab95c8`` in 20.7 minutes, and ``make
+survivor-proofs-selftest`` and ``make survivor-proofs`` with 99, 101 and
+102 passed in the repository (26 is left out of that run, since its
+invariant needs more than the budget, as ``runs/survivors.rst`` records).
 
 Left as they are
 ----------------
