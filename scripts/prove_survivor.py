@@ -15,7 +15,8 @@ FORMAL = ROOT / "tests" / "formal"
 SRAM_PINS = ("csb0", "web0", "wmask0", "addr0", "din0")
 SETTINGS = {"may differ": "differ", "free at start": "free", "engine": "engine", "depth": "depth",
             "control depth": "control_depth", "invariant engine": "invariant_engine",
-            "invariant cuts": "cuts", "control engine": "control_engine", "control start": "control_start"}
+            "invariant cuts": "cuts", "control engine": "control_engine", "control start": "control_start",
+            "stimulus": "stimulus"}
 REFERENCE = re.compile(r"\b(gold|gate)((?:\.[A-Za-z_][A-Za-z0-9_]*)+)(\[[0-9]+\])?")
 
 
@@ -31,7 +32,7 @@ def fail(message, status=3):
 def read_properties(path):
     settings = {"differ": [], "free": [], "cuts": [], "engine": "smtbmc z3", "depth": "2",
                 "control_depth": "40", "invariant_engine": "abc pdr", "control_engine": "smtbmc z3",
-                "control_start": "equal"}
+                "control_start": "equal", "stimulus": "lane_stimulus.sv"}
     text = ""
     if path is None:
         return settings, text
@@ -212,8 +213,8 @@ def simulate(args, settings, work):
         "read_rtlil gold.il",
         "read_rtlil gate.il",
         "read_verilog -formal -sv miter.sv",
-        f"read_verilog -formal -sv {FORMAL / 'lane_stimulus.sv'}",
-        "prep -flatten -top lane_stimulus",
+        f"read_verilog -formal -sv {FORMAL / settings['stimulus']}",
+        f"prep -flatten -top {Path(settings['stimulus']).stem}",
         "chformal -lower",
         f"sim -clock clk -n {settings['control_depth']} -zinit -assert",
     ]) + "\n")
