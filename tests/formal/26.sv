@@ -6,13 +6,6 @@
 // control engine: sim
 // invariant cuts: u_ctrl.more_sure u_ctrl.over_sure u_ctrl.steps_left u_ctrl.complete_now u_ctrl.credits samples_ready
 
-  // Check that at most one release is due where a frame or a stop is decided
-  always @* begin
-    if (gold.u_ctrl.payload_active && !gold.u_ctrl.restart && !gold.u_ctrl.frames_done &&
-        gold.u_ctrl.between)
-      invariant_due: assert (!gold.u_ctrl.releases_due[1]);
-  end
-
   // Check that a slot starts at most one hypothesis ahead of next_hyp
   wire [2:0] slot_ahead = gold.u_ctrl.slot_hyp - gold.u_search.next_hyp;
 
@@ -102,7 +95,6 @@
   always @* begin
     if (!gold.u_ctrl.frames_done) begin
       invariant_frames: assert (!gold.u_ctrl.stepping && gold.u_ctrl.step_tail == 6'd0);
-      invariant_selects: assert ({1'b0, gold.u_ctrl.selects_due} == selects_owed);
       if (gold.u_ctrl.running && !gold.u_ctrl.stepping && gold.u_ctrl.frame_number == 3'd4 &&
           gold.u_ctrl.slot != 4'd0)
         invariant_filled: assert (gold.u_search.fill != 3'd0);
@@ -111,11 +103,74 @@
       if (hyp7_phase)
         invariant_early: assert (!gold.u_ctrl.running || gold.u_ctrl.slot == 4'd0 ||
                                  gold.u_ctrl.slot >= 4'd7);
-      invariant_releases: assert ({1'b0, gold.u_ctrl.releases_due} + gold.u_select.selected ==
-                                  {1'b0, gold.u_ctrl.selects_due} + tail_count);
     end
     if (gold.u_search.result_valid || gold.u_select.rmw_read || gold.u_select.rmw_wait ||
         gold.u_select.rmw_data || gold.u_select.rmw_add || gold.u_select.rmw_written)
       invariant_written: assert (!gold.u_search.g3_valid);
   end
 
+  // Check that one slot at a time is in the read-modify-write and the selection
+  always @* begin
+    invariant_pipeline: assert ($onehot0({gold.u_search.result_valid, gold.u_select.rmw_read,
+                                          gold.u_select.rmw_wait, gold.u_select.rmw_data,
+                                          gold.u_select.rmw_add, gold.u_select.rmw_written,
+                                          gold.u_select.select_now, gold.u_select.selected}));
+  end
+
+  // Check by induction on the invariants where the sequencer's slots and frames are
+  always @* begin
+    link_number: assert (gold.u_ctrl.frame_number <= 3'd4 || gold.u_ctrl.frame_number == 3'd7);
+    link_tick: assert (gold.u_ctrl.tick <= 4'd12 &&
+                       (gold.u_ctrl.slot < 4'd8 || (gold.u_ctrl.slot == 4'd8 && gold.u_ctrl.tick == 4'd0)));
+    if (slotting && gold.u_ctrl.tick != 4'd0)
+      link_started: assert (gold.u_ctrl.tick == 4'd12 ? gold.u_phase.stage_valid[0] : in_taps);
+    if (gold.u_ctrl.payload_begin)
+      link_begin: assert (gold.u_ctrl.gate_enable);
+    if (gold.u_ctrl.clear && gold.u_ctrl.payload_active)
+      link_clear: assert (gold.u_ctrl.payload_begin);
+    if (gold.u_ctrl.frame_number < 3'd3 || gold.u_ctrl.frame_number == 3'd7)
+      link_load: assert (!in_taps && in_phase == 4'd0 && gold.u_search.next_hyp == 3'd0);
+    if (gold.u_ctrl.running && !gold.u_ctrl.stepping && gold.u_ctrl.slot == 4'd0 &&
+        gold.u_phase.stage_valid[13:1] != 13'd0)
+      link_previous: assert (gold.u_ctrl.frame_number == 3'd4);
+  end
+
+  // Check that a slot in stage i of the phase unit is in tick i - 1 of the next slot, or
+  // within the first i - 1 ticks of a frame started after its own
+  for (genvar stage = 1; stage < 14; stage++) begin : g_stage
+    always @* begin
+      if (gold.u_phase.stage_valid[stage])
+        assert (!gold.u_ctrl.running ||
+                (gold.u_ctrl.slot != 4'd0 && gold.u_ctrl.tick == 4'(stage - 1)) ||
+                (gold.u_ctrl.slot == 4'd0 && stage >= 2 && gold.u_ctrl.tick <= 4'(stage - 2)));
+    end
+  end
+
+  // Check that the fill count stays 0 from a begin to the end of the reference frame
+  always @* begin
+    if ((gold.u_ctrl.frame_number == 3'd7 && gold.u_ctrl.payload_active && !gold.u_ctrl.restart) ||
+        gold.u_ctrl.frame_number < 3'd3 ||
+        (gold.u_ctrl.frame_number == 3'd3 && gold.u_ctrl.running && !gold.u_ctrl.stepping))
+      link_fill: assert (gold.u_search.fill == 3'd0);
+  end
+
+  // Check that at most one hypothesis 7 is on its way from the phase unit to its release,
+  // so that one more can only wait for its slot
+  always @* begin
+    if (!gold.u_ctrl.frames_done) begin
+      link_tail: assert (gold.u_select.tail[0] == gold.u_select.selected);
+      link_single_tail: assert ($onehot0(gold.u_select.tail));
+      link_flight: assert ($onehot0({hyp7_phase, hyp7_search, hyp7_write, hyp7_select,
+                                     gold.u_select.tail[5:1] != 5'd0}));
+      link_selects: assert ({1'b0, gold.u_ctrl.selects_due} == selects_owed);
+      link_releases: assert ({1'b0, gold.u_ctrl.releases_due} + gold.u_select.selected ==
+                             {1'b0, gold.u_ctrl.selects_due} + tail_count);
+    end
+  end
+
+  // Check that at most one release is due where a frame or a stop is decided
+  always @* begin
+    if (gold.u_ctrl.payload_active && !gold.u_ctrl.restart && !gold.u_ctrl.frames_done &&
+        gold.u_ctrl.between)
+      link_due: assert (!gold.u_ctrl.releases_due[1]);
+  end
