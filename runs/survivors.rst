@@ -6,11 +6,14 @@ release run of release 1.1, two of them in the full draw and five in the
 control draw. This record gives, for each, the reason read from the RTL why
 no port of the block can show it, the simulations that back that reason,
 and the proofs that were tried. **By these reasons no bench run can kill
-any of the seven**, so no run was added for them. All seven stay
-survivors of the sign-off's draw, within its bars (28 of 30 and 15 of 20
-caught, against 26 and 14). Four of them are proved to change no output:
-27 at its unit by the equivalence checker, and 99, 101 and 102 at the
-lane by the open formal tools (*Proofs with the open tools*).
+six of the seven.** The reason for 95 misses one cycle, in which a
+simulation of the lane shows the mutant at the lane's ports (*Not proved
+with the open tools*), so a bench run aimed at that cycle could kill it.
+No run was added. All seven stay survivors of the sign-off's draw, within
+its bars (28 of 30 and 15 of 20 caught, against 26 and 14). Five of them
+are proved to change no output: 27 at its unit by the equivalence
+checker, and 26, 99, 101 and 102 at the lane by the open formal tools
+(*Proofs with the open tools*).
 
 The mutants
 -----------
@@ -79,8 +82,14 @@ came earlier:
   holds already.
 
 Release 1.0's reason said that a dropped sample aborts the payload anyway,
-which is true only until its frames are done. The conclusion stands, for
-the reasons above.
+which is true only until its frames are done.
+
+The first case misses the cycle after a begin that comes in the cycle of a
+completion. ``frames_done`` still holds the completed payload's value
+there, because the begin's restart clears it only at the next edge. A drop
+in that cycle therefore aborts nothing, in the original as in the mutant,
+and the mutant takes the dropped beat's end flag as the new payload's end.
+The lane simulation in *Not proved with the open tools* reaches this cycle.
 
 **99.** ``result_code`` is read only when the metric word is written, by
 the port data register in cycle T + 54. The mutant's value there is
@@ -377,7 +386,10 @@ and more, so an invariant proved with the cuts holds in the design. The
 task ``equal`` then proves the comparisons and the remaining helper
 assertions by k-induction with ``smtbmc z3``, with the invariants as
 assumptions. This is sound because the first task proves them in every
-reachable state of the same miter. No job uses Yices. An unknown, an error
+reachable state of the same miter. A fact about the original design that
+follows from the invariants by induction is labelled ``link_`` (or has no
+label) and is left to task ``equal``, which proves it together with the
+comparisons and without the cuts. No job uses Yices. An unknown, an error
 or a budget that runs out fails like a difference does. In the model an
 asynchronous reset takes effect at the resolution of a cycle, as every
 other signal does.
@@ -395,10 +407,11 @@ therefore simulated with Yosys' ``sim`` for 8,000 cycles on a fixed
 stimulus (``tests/formal/lane_stimulus.sv``): a beat every 32 cycles, a
 payload of 24 symbols that starts on beat 16, a phase that turns by a
 varying step, a leak that changes every few slots, and read data that
-changes in every cycle. Zero start values are used there as well. The
-same simulation of the four proof miters, over 6,000 cycles or more, runs
-the whole payload with no assertion failing, which also tries the helper
-properties on a real payload.
+changes in every cycle. Zero start values are used there as well. A
+property file can name another stimulus of ``tests/formal`` with the
+setting ``stimulus``. The same simulation of the four proof miters, over
+6,000 cycles or more, runs the whole payload with no assertion failing,
+which also tries the helper properties on a real payload.
 
 Results
 ~~~~~~~
@@ -417,13 +430,13 @@ mutant  ``invariants``      ``equal``           control
 101     pass, 523 s         pass, 67 s          different, simulation,
                                                 5 s: ``rmw_leak`` in
                                                 cycle 1033
-26      not proved          pass, 101 s         different, simulation,
-                                                5 s: ``between`` in
+26      pass, 387 s         pass, 92 s          different, simulation,
+                                                6 s: ``between`` in
                                                 cycle 1073
 ======  ==================  ==================  ==========================
 
-So 99, 101 and 102 are proved. 26 is proved only under its invariant,
-which holds in the simulation of a payload but has no proof.
+So 26, 99, 101 and 102 are proved. The two tasks of a proof run at the
+same time, so the job of 26 takes 389 s.
 
 **102** needs no invariant. The mutant's ``clear`` starts free and is left
 out of the register comparison, and the file asserts instead that both
@@ -490,41 +503,113 @@ invariant              states
 ``invariant_tag``      the statement above
 =====================  =============================================
 
-**26.** The invariant ``invariant_due`` states that ``releases_due`` is at
-most 1 in every cycle in which a payload is active with its frames not
-done, no restart comes, and the lane is ``between``. These are the only
-cycles in which ``frame_due`` and ``stop_now`` read ``settled``, so task
-``equal`` proves that every register and output agrees under it.
-Given alone, the invariant gave PDR no answer in two runs of about 20
-minutes each. The file now
-adds the steps of 101 and a count of the selections and releases due.
-``invariant_selects`` states that ``selects_due`` is the number of
-deciding frames whose hypothesis 7 has not yet been selected, each found
-where that slot is: not yet started, in the interpolator or the phase
-unit, in the window search, in the read-modify-write, or in
-``select_now`` and ``selected``. ``invariant_releases`` adds the
-selections still in ``tail``, and ``invariant_late`` and
-``invariant_early`` place those stages in the sequencer's frame. In the
-30 minutes of its run PDR proved 17 of the file's 20 invariants, among
-them every step of 101, but not ``invariant_selects``,
-``invariant_releases`` and ``invariant_due``. One more candidate, that
-``restart`` comes only with the gated clock on, is true in the design but
-false in the task, because the cut ``complete_now`` can raise ``clear`` in
-an idle lane, so it is not in the file.
+**26.** The file asserts that ``releases_due`` is at most 1 in every cycle
+in which a payload is active with its frames not done, no restart comes,
+and the lane is ``between`` (``link_due``). These are the only cycles in
+which ``frame_due`` and ``stop_now`` read ``settled``, so with this fact
+task ``equal`` proves that every register and output agrees. The fact
+rests on a count of the selections and releases due. ``selects_due`` is
+the number of deciding frames whose hypothesis 7 has not yet been
+selected, each found where that slot is: not yet started, in the
+interpolator or the phase unit, in the window search, in the
+read-modify-write, or in ``select_now`` and ``selected``. ``releases_due``
+adds the selections still in ``tail``. At most one hypothesis 7 is on its
+way at a time, so at most one more can wait for its slot, and none waits
+in a ``between`` cycle.
+
+Given as invariants, the count and ``link_due`` gave PDR no answer in
+30 minutes, while it proved the other 17 invariants, every step of 101
+among them. The count is not a fact that PDR has to find, though. Given
+the invariants below, it is inductive at k = 1, so the file states it as
+links that task ``equal`` proves. The links also need the places of the
+slots in the sequencer's frame, which are inductive in the same way.
+
+==========================  ==========================================
+invariant (abc pdr)         states
+==========================  ==========================================
+12 steps of 101             as in the table of 101, all but
+                            ``invariant_phase`` and ``invariant_tag``
+``invariant_frames``        no flush step or step tail before the
+                            frames are done
+``invariant_filled``        the fill count is not 0 after slot 0 of a
+                            deciding frame
+``invariant_late``,         a hypothesis 7 past the phase unit, or a
+``_early``                  selection in ``tail``, is there only while no
+                            frame runs or in slots 0 to 3. One in the
+                            interpolator or the phase unit is there
+                            only while none runs or in slot 0, 7 or 8.
+``invariant_written``       no ``g3_valid`` from ``result_valid`` to
+                            ``rmw_written``
+``invariant_pipeline``      at most one stage of ``result_valid`` to
+                            ``selected`` is valid
+==========================  ==========================================
+
+==========================  ==========================================
+link (smtbmc z3)            states
+==========================  ==========================================
+``link_number``,            the frame number is 0 to 4 or 7, the tick
+``link_tick``               0 to 12, and slot 8 has only tick 0
+``link_started``            a started slot is in the interpolator in
+                            ticks 1 to 11 and in stage 0 of the phase
+                            unit in tick 12
+stage lag (no label)        a slot in stage i of the phase unit is in
+                            tick i - 1 of the next slot, or within the
+                            first i - 1 ticks of a frame that started
+                            after it
+``link_load``               before the reference frame no slot runs and
+                            ``next_hyp`` is 0
+``link_previous``           a slot left in the phase unit in slot 0 of
+                            a frame comes from a searching frame
+``link_fill``               the fill count is 0 from a begin to the end
+                            of the reference frame
+``link_begin``,             ``payload_begin`` comes with the gated clock
+``link_clear``              on, and a clear with an active payload only
+                            with a begin
+``link_tail``,              ``tail[0]`` is ``selected``, and at most one
+``link_single_tail``        bit of ``tail`` is set
+``link_flight``             at most one hypothesis 7 is in the phase
+                            unit, the window search, the
+                            read-modify-write, the selection or
+                            ``tail``
+``link_selects``,           the count described above
+``link_releases``
+``link_due``                the statement above
+==========================  ==========================================
+
+The fill count is cleared only by a begin, so ``link_fill`` needs the
+begin to come with the gated clock on. The candidate that every
+``restart`` does is false in the invariants task, where the cut
+``complete_now`` can raise ``clear`` in an idle lane. ``link_begin`` is
+the part of it that the proof needs, and task ``equal`` proves it without
+the cuts.
 
 Not proved with the open tools
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- 26, as above. It stays in ``SURVIVOR_PROOFS``, so
-  ``make survivor-proofs`` fails and lists it.
-- 95 was not tried. The lane's data is free in cycles without a beat, so
-  the mutant shows at the lane. A proof at the lane would need the
-  assumption that the lane's data changes only with a beat, discharged as
-  an assertion on ``isar_input_demux`` (its lane register loads only with
-  ``hit``, which also raises ``lane_valid``, with care for the reset that
-  clears ``lane_valid`` but not the data), and invariants that tie a held
-  end flag to ``end_seen`` and ``wait_end_seen``. A miter of the block was
-  not tried.
+- 95 cannot be proved at the lane, because it changes the lane's outputs
+  on a stimulus that holds the lane's data between beats, as the input
+  demultiplexer does. The stimulus ``tests/formal/lane_drop_stimulus.sv``
+  runs the payload of ``lane_stimulus.sv`` and a second start on beat 110,
+  which waits. The first payload completes in cycle 4849 and the waiting
+  start begins there. A burst of beats in every cycle from 4843 fills the
+  write FIFO, so that its first drop falls in cycle 4850, on a beat with
+  the end flag. ``frames_done`` is still set in that cycle, so the drop
+  aborts nothing. The original ignores the beat and its payload runs on.
+  The mutant takes the end flag, sets ``end_seen`` with ``last_index`` 12,
+  and completes the payload in cycle 7643 with ``packet_done`` and
+  ``dec_last``, which the original does not do within 9,000 cycles.
+  The miter reports the first difference::
+
+      mutant 95: FAIL after 28 s, in cycle 4851: assert (gold__u_ctrl_end_seen == gate__u_ctrl_end_seen);
+
+  At the block, the demultiplexer can pass a beat to a lane in every
+  cycle, so the same sequence can reach lane 0, with its cycles moved by
+  the demultiplexer's two stages. The drop must fall exactly in the cycle
+  after the completion, which a bench would have to aim at. The SRAM
+  read data of this run is the stimulus's and not that of a real payload,
+  so the completion cycle of a bench run differs. The lane assumption on
+  the held data was not discharged on ``isar_input_demux``, since the
+  difference does not depend on it.
 - 106 was not tried. It changes the hypothesis SRAM's pins in an idle lane,
   so a miter that compares those pins cannot prove it. It needs the SRAM
   kept as a memory in both copies and only the lane's ports compared.
@@ -532,11 +617,17 @@ Not proved with the open tools
   every instance, as the patches do. The sign-off mutates one instance,
   which at the lane is the same claim.
 
-No finding in the RTL contradicts the reasons given above. The proof of
-99 adds the fact about the gated clock in restart cycles, and that of 102
+The simulation of 95 contradicts its reason in the one cycle described
+above. No other finding contradicts the reasons given. The proof of 99
+adds the fact about the gated clock in restart cycles, and that of 102
 gives its reason in a stronger form.
 
 To repeat the runs, use::
 
     make survivor-proofs
     make survivor-proofs-selftest
+
+To repeat the simulation of 95, use::
+
+    scripts/prove_survivor.py --control 95 isar_lane tests/cases/mutants/95.patch \
+        build/survivor_proofs/95.drop rtl/*.sv
