@@ -423,20 +423,22 @@ a job at most, and every pass of task ``equal`` is at k = 1.
 mutant  ``invariants``      ``equal``           control
         (abc pdr)           (smtbmc z3)
 ======  ==================  ==================  ==========================
-102     none needed         pass, 95 s          different, BMC, 23 s:
+102     none needed         pass, 80 s          different, BMC, 18 s:
                                                 ``clear`` in cycle 17
-99      pass, 206 s         pass, 109 s         different, BMC, 3 s:
+99      pass, 51 s          pass, 99 s          different, BMC, 3 s:
                                                 ``result_hyp`` in cycle 1
-101     pass, 523 s         pass, 67 s          different, simulation,
+101     pass, 275 s         pass, 81 s          different, simulation,
                                                 5 s: ``rmw_leak`` in
                                                 cycle 1033
-26      pass, 387 s         pass, 92 s          different, simulation,
+26      pass, 138 s         pass, 86 s          different, simulation,
                                                 6 s: ``between`` in
                                                 cycle 1073
 ======  ==================  ==================  ==========================
 
 So 26, 99, 101 and 102 are proved. The two tasks of a proof run at the
-same time, so the job of 26 takes 389 s.
+same time, and ``make survivor-proofs`` takes 599 s for the four. The
+times of PDR vary with the load of the machine: the invariants of 26 took
+387 s in a run beside three other jobs.
 
 **102** needs no invariant. The mutant's ``clear`` starts free and is left
 out of the register comparison, and the file asserts instead that both
