@@ -10,7 +10,7 @@ clock gating of release 1.1 was reviewed in the same way, against the
 requirements and the plan, and gave DR23 to DR30. The plan for the start
 slip and a metal revision of release 1.2 was reviewed in the same way, with
 the reference model and a timing run of the base layout, and gave DR31 to
-DR38. Each row
+DR38. The proofs of the surviving mutants found DR39. Each row
 gives the failing case as found, its severity, the fix now in the
 specification, and the test or run that covers it. Bench runs are named
 by their plusargs in the testbench.
@@ -457,3 +457,18 @@ by their plusargs in the testbench.
      - minor
      - Rows reworded: every pair competes but those 1.5 steps away.
      - ``python3 model/slip_study.py --list-rules``
+   * - DR39
+     - A start that waits begins in the cycle in which the payload before
+       it completes. In the next cycle the lane's ``frames_done`` still
+       holds the old payload's value, so a beat for the lane that is
+       dropped there (write FIFO or ring full) aborts
+       nothing. The new payload runs without that sample (past its end,
+       if that beat held the end flag) and gives no aborted packet, where
+       the interface specification gives an abort.
+       Found by the proof of mutant 95, whose lane simulation reaches it.
+     - serious
+     - None in the layouts of release 1.1, which are kept. Taking the drop
+       into the abort term while ``payload_begin`` is high would give the
+       specified abort; that change was neither made nor simulated.
+     - open: the lane simulation of ``tests/formal/lane_drop_stimulus.sv``
+       (``runs/survivors.rst``); no bench run reaches that cycle

@@ -612,6 +612,11 @@ Not proved with the open tools
   so the completion cycle of a bench run differs. The lane assumption on
   the held data was not discharged on ``isar_input_demux``, since the
   difference does not depend on it.
+
+  The original's outcome there is itself a defect: the interface
+  specification aborts a payload whose sample is dropped, and the new
+  payload runs on without the sample and without an abort. The design
+  review lists it as DR39, open.
 - 106 was not tried. It changes the hypothesis SRAM's pins in an idle lane,
   so a miter that compares those pins cannot prove it. It needs the SRAM
   kept as a memory in both copies and only the lane's ports compared.
