@@ -331,7 +331,9 @@ its self-test. After the open-tool proofs were merged, CI passed on a
 clean checkout of commit ``1ab95c8`` in 20.7 minutes, and ``make
 survivor-proofs-selftest`` and ``make survivor-proofs`` with 99, 101 and
 102 passed in the repository (26 is left out of that run, since its
-invariant needs more than the budget, as ``runs/survivors.rst`` records).
+invariant needed more than the budget then). With the proof of 26 and the
+records of DR39, CI passed on a clean checkout of commit ``7cbce01`` in
+20.9 minutes.
 
 Left as they are
 ----------------
