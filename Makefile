@@ -681,3 +681,17 @@ density-selftest: $(DENSITY_GDS)
 	done; \
 	if [ -n "$$wrong" ]; then echo "density self-test FAILED:$$wrong"; exit 1; fi; \
 	echo "density self-test passed: every bad input stops the report with its own error"
+
+# Trial of the one-gate fix of DR39 through spare multiplexers
+# The trial reconnects one spare mux2 a lane in a session of the final
+# layout, estimates every net from placement before and after, and lists
+# slack through each lane's abort gate and the slew and capacitance
+# violators. It writes no layout. SPARES may name other spares, one a lane.
+SPARE_TRIAL_LOG := $(FLOW_DIR)/spare_trial.log
+
+.PHONY: spare-trial
+
+spare-trial: $(FLOW_DIR)/final.odb
+	$(call layout,scripts/spare_trial.tcl,$(SPARE_TRIAL_LOG))
+	@grep -E '^(before|after|lane) ' $(SPARE_TRIAL_LOG)
+	@sed -n '/^max slew/,$$p' $(SPARE_TRIAL_LOG) | grep -v '^$$'
