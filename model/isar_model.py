@@ -51,6 +51,10 @@ STEP_TIME = 4
 RELEASE_TIME = 6
 TIMING_SLACK = 3
 
+# Three load frames, the reference frame and frame 1 run before the step
+# that can release a payload's first decision.
+FIRST_RELEASE_STEPS = 5
+
 
 class TimingError(ValueError):
     """The stimulus puts an event where the outcome depends on exact timing."""
@@ -542,8 +546,14 @@ class LaneModel:
                     raise TimingError("start flag at %d meets the begin of the one that waits at %d"
                                       % (self.positions[starts[position + 1]], self.positions[waiting]))
                 passed.add(starts.pop(position + 1))
+            # A drop from the wait until the waiting payload could release
+            # its first decision aborts that payload before any decision,
+            # whether it falls just before the begin or just after it.
             if packet.complete:
-                hit = next(((r, kind) for r, kind in events if waiting < r <= idle + TIMING_SLACK), None)
+                release_from = max(idle, waiting) + FIRST_RELEASE_STEPS * STEP_TIME + RELEASE_TIME
+                hit = next(((r, kind) for r, kind in events if r > waiting), None)
+                if hit is not None and hit[0] > (release_from if hit[1] == "drop" else idle) + TIMING_SLACK:
+                    hit = None
             else:
                 hit = (abort_at, event[1])
             if hit is None:
@@ -551,9 +561,12 @@ class LaneModel:
                 waited = True
                 continue
             r, kind = hit
-            if packet.complete and (kind == "clear" or r > idle - TIMING_SLACK):
+            if packet.complete and kind == "clear":
                 raise TimingError("event at ring index %d meets the start that waits at %d"
                                   % (r, self.positions[waiting]))
+            if packet.complete and r > release_from - TIMING_SLACK:
+                raise TimingError("drop at ring index %d meets the first release of the payload "
+                                  "that waited at %d" % (r, self.positions[waiting]))
             lost = Packet(self.positions[waiting], sample_mode(self.words[waiting]))
             lost.ring_start = waiting
             lost.waited = True
@@ -953,6 +966,29 @@ def self_test():
     _check(len(packets) == 2 and packets[0].complete and _decided(packets[0]) == codes
            and packets[1].waited and packets[1].beats == [(0, True, True)],
            "a drop while the start waits leaves the payload whole and aborts the waiting one")
+    idle = LaneModel(3).run(spliced)[0].idle_sample
+    release_from = idle + FIRST_RELEASE_STEPS * STEP_TIME + RELEASE_TIME
+    for at in (idle - 2, idle, idle + 2, release_from - TIMING_SLACK):
+        packets = LaneModel(3).run(spliced, drops=[at])
+        if not (len(packets) == 2 and packets[0].complete and _decided(packets[0]) == codes
+                and packets[1].waited and packets[1].beats == [(0, True, True)]):
+            raise AssertionError("a drop %d samples from the begin of the waiting payload gave %s"
+                                 % (at - idle, [packet.beats for packet in packets]))
+    _check(True, "a drop from 2 samples before the begin of the waiting payload to %d after it "
+           "aborts that payload before any decision" % (release_from - TIMING_SLACK - idle))
+    for at in (release_from - 2, release_from, release_from + 2):
+        try:
+            LaneModel(3).run(spliced, drops=[at])
+            raise AssertionError("a drop %d samples from the first release was not refused"
+                                 % (at - release_from))
+        except TimingError:
+            pass
+    _check(True, "a drop within 3 samples of the first release of the waiting payload is refused")
+    packets = LaneModel(3).run(spliced, drops=[release_from + 8])
+    decided = _decided(packets[1])
+    _check(len(packets) == 2 and packets[0].complete and packets[1].waited and packets[1].aborted
+           and decided and decided == later[:len(decided)],
+           "a drop after the first release aborts the waiting payload with a prefix of its decisions")
     spliced = words[:end + 2] + second
     waiting = end + 8
     packets = LaneModel(3).run(spliced, drops=[waiting + 2])
