@@ -1275,6 +1275,79 @@ def scenario_counters(rng, scale, planned):
     return lanes, schedule
 
 
+# Payload pair of each handover attempt, noiseless, so that lane 0 runs
+# the same cycles in every attempt
+HANDOVER_FIRST = (3, 6, 1, 4, 7, 2, 5, 0, 6, 3, 1, 4, 2, 7, 5, 0)
+HANDOVER_SECOND = (1, 3, 5, 7, 7, 5, 3, 1, 5, 1, 7, 3, 3, 7)
+
+# Cycles from the first payload's start beat to the beat that reaches lane
+# 0 in the cycle in which that payload completes and the waiting one begins.
+# A probe in a build copy of the bench gave it; the offsets of the attempts
+# count from that cycle, so the attempt at offset 1 drops its beat in the
+# cycle after the begin.
+HANDOVER_BEGIN = 3091
+HANDOVER_OFFSETS = range(-12, 13)
+HANDOVER_SETTLE = 3000
+
+
+def scenario_handover(rng, scale, planned):
+    """A drop on every cycle around the begin of a start that waited."""
+    # one attempt: the first payload, a start that waits behind it and a tail
+    template = LaneStream(0, rng, noise=0.0)
+    template.idle(6, amplitude=1000)
+    first = template.packet(len(HANDOVER_FIRST), model.DPSK8, amplitude=1200,
+                            codes=list(HANDOVER_FIRST))
+    second = template.packet(len(HANDOVER_SECOND), model.DQPSK, amplitude=1200,
+                             codes=list(HANDOVER_SECOND), start=first.end + 8)
+    template.idle(12, amplitude=1000)
+    words = template.render()
+    length = len(words)
+
+    # repeat it on lane 0; the other lanes stay silent and disabled
+    lanes = [LaneStream(lane, rng) for lane in range(LANES)]
+    for stream in lanes[1:]:
+        stream.render(length=0)
+    lanes[0].words = words * len(HANDOVER_OFFSETS)
+    for number in range(len(HANDOVER_OFFSETS)):
+        for packet in (first, second):
+            lanes[0].packets.append(TxPacket(packet.start + number * length, packet.symbols,
+                                             packet.mode, packet.codes, True))
+    decide(lanes, planned)
+
+    schedule = Schedule(lanes, rng)
+    schedule.silent = set(range(1, LANES))
+    for number, offset in enumerate(HANDOVER_OFFSETS):
+        base = number * length
+        enable_lanes(schedule, 1)
+        schedule.resync()
+
+        # the second payload's samples at line rate up to the burst
+        schedule.run_until(0, base + first.start + 1)
+        start_cycle = schedule.last_cycle
+        end = base + second.end
+        burst_cycle = start_cycle + HANDOVER_BEGIN + offset - 7
+        schedule.run_until(0, end - 7)
+        if schedule.last_cycle > burst_cycle - 4:
+            raise ValueError("handover attempt %d: the burst meets the beats before it" % number)
+
+        # Eight beats back to back into an empty write FIFO: the eighth,
+        # which holds the end flag, is the first that it drops.
+        for beat in range(8):
+            schedule._send(burst_cycle + beat, 0)
+        lanes[0].drops.append(end)
+        schedule.op(OP_DROPS, 0, 0, 1)
+        schedule.resync()
+        schedule.run_until(0, base + length)
+
+        # A payload that runs on must have ended before the disable clears the lane.
+        schedule.wait(HANDOVER_SETTLE)
+        schedule.write(LANE_EN, 0)
+        schedule.drain(100)
+    schedule.read(LANE_BUSY, 0)
+    check_counters(schedule, [0])
+    return lanes, schedule
+
+
 SCENARIOS = {
     "workload": scenario_workload,
     "dqpsk": scenario_dqpsk,
@@ -1293,7 +1366,8 @@ def build(name, seed, scale):
     """Run a scenario until the events that its schedule records stand still."""
     planned = None
     for _ in range(4):
-        lanes, schedule = SCENARIOS[name](random.Random(seed), scale, planned)
+        scenario = SCENARIOS.get(name) or AIMED[name]
+        lanes, schedule = scenario(random.Random(seed), scale, planned)
         found = [stream.events() for stream in lanes]
         if found == planned:
             if schedule.problems:
@@ -1301,6 +1375,14 @@ def build(name, seed, scale):
             return lanes, schedule.end()
         planned = found
     raise ValueError("%s: the recorded events do not settle" % name)
+
+
+# Runs aimed at one defect, outside the sign-off's list. Their seeds lie
+# clear of the scenarios', and they are never drawn again.
+AIMED = {
+    "handover": scenario_handover,
+}
+AIMED_SEED = 50
 
 
 def closed(lines, bits):
@@ -1362,6 +1444,19 @@ def main():
     parser.add_argument("names", nargs="*", help="scenarios (default: all)")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
+    # aimed runs
+    for number, name in enumerate(AIMED):
+        if args.names and name not in args.names:
+            continue
+        try:
+            lanes, stim = build(name, args.seed * 100 + AIMED_SEED + number, args.scale)
+        except model.TimingError as error:
+            raise SystemExit("%s: %s" % (name, error))
+        write_case(name, lanes, stim, args.out)
+    if args.names and all(name in AIMED for name in args.names):
+        return 0
+    args.names = [name for name in args.names if name not in AIMED]
+
     names = args.names or list(SCENARIOS)
     for name in names:
         # A draw that puts an event on a timing boundary is drawn again.
