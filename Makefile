@@ -526,6 +526,64 @@ flush-check-selftest:
 	if [ -n "$$wrong" ]; then echo "flush check self-test FAILED, wrong outcome of:$$wrong"; exit 1; fi; \
 	echo "flush check self-test passed: the unchanged RTL passes every run and each mutant fails on the flush check"
 
+# The handover run must show DR39 on the RTL and not with its fix
+# Each attempt of the handover case drops the end flag of a payload that
+# waited, from 12 cycles before to 12 after the cycle in which it begins;
+# attempt HANDOVER_HIT drops it in the cycle after the begin. The run goes
+# on the RTL and on copies with the fix patch, with mutant 95 and with both.
+# The fix must pass with and without the mutant, and the mutant alone must
+# fail with packets or errors that differ from the RTL's. The RTL fails on
+# attempt HANDOVER_HIT while DR39 is open, and the target fails with it.
+HANDOVER_DIR ?= build/handover
+HANDOVER_FIX := tests/cases/fixes/handover.patch
+HANDOVER_MUTANT := tests/cases/mutants/95.patch
+HANDOVER_HIT := 14
+
+.PHONY: handover
+
+handover:
+	@out=$(abspath $(HANDOVER_DIR)); wrong=""; \
+	rm -rf $$out && mkdir -p $$out || { echo "handover run FAILED: no folder $$out"; exit 1; }; \
+	for run in rtl fix mutant both; do \
+		root=$$out/$$run/root; \
+		echo "== handover on $$run in $$root"; \
+		mkdir -p $$root/tools $$root/tests && cp -r rtl $$root/ \
+			&& ln -s $(abspath tb) $$root/tb && ln -s $(abspath tests/cases) $$root/tests/cases \
+			&& cp tools/run_bench.sh $$root/tools/ \
+			|| { echo "handover run FAILED: no copy of the bench's root"; exit 1; }; \
+		case $$run in fix|both) patch -d $$root/rtl -p1 --fuzz=0 --no-backup-if-mismatch -s < $(HANDOVER_FIX) \
+			|| { echo "handover run FAILED: $(HANDOVER_FIX) does not apply"; exit 1; };; esac; \
+		case $$run in mutant|both) patch -d $$root/rtl -p1 --fuzz=0 --no-backup-if-mismatch -s < $(HANDOVER_MUTANT) \
+			|| { echo "handover run FAILED: $(HANDOVER_MUTANT) does not apply"; exit 1; };; esac; \
+		BENCH_OUT=$$out/$$run/bench $$root/tools/run_bench.sh verilator handover > $$out/$$run.txt; \
+		log=$$out/$$run/bench/verilator/handover.log; \
+		grep -E '^[0-9]+ lane [0-9]+ packet [0-9]+: |ERROR' $$log 2>/dev/null | sed -E 's/^[0-9]+ (cycle [0-9]+ )?//' \
+			> $$out/$$run.outcome; \
+		if ! grep -q '^all runs' $$out/$$run.txt; then \
+			echo "$$run: the bench did not build or run"; wrong="$$wrong $$run"; \
+		elif grep -q '^handover  *pass' $$out/$$run.txt; then \
+			echo "$$run: pass"; \
+		else \
+			packet=$$(grep -m1 -oE 'ERROR lane 0 packet [0-9]+' $$log | grep -oE '[0-9]+$$'); \
+			attempt=$${packet:+$$(( packet / 2 + 1 ))}; \
+			echo "$$run: FAIL, first on attempt $${attempt:-none}:"; \
+			grep -m1 'ERROR' $$log; \
+			[ -n "$$packet" ] && grep -E "^[0-9]+ lane 0 packet $$packet: " $$log; \
+			echo "$${attempt:-none}" > $$out/$$run.attempt; \
+		fi; \
+	done; \
+	for run in fix both; do grep -q '^handover  *pass' $$out/$$run.txt || wrong="$$wrong $$run"; done; \
+	grep -q '^handover  *FAIL' $$out/mutant.txt || wrong="$$wrong mutant"; \
+	if cmp -s $$out/rtl.outcome $$out/mutant.outcome; then wrong="$$wrong mutant:same-as-rtl"; fi; \
+	if [ -n "$$wrong" ]; then echo "handover run FAILED, wrong outcome of:$$wrong"; exit 1; fi; \
+	echo "the fix passes with and without mutant 95, and the mutant alone fails unlike the RTL"; \
+	if grep -q '^handover  *pass' $$out/rtl.txt; then echo "the RTL passes the handover run"; exit 0; fi; \
+	if [ "$$(cat $$out/rtl.attempt)" != $(HANDOVER_HIT) ]; then \
+		echo "handover run FAILED: the RTL fails first on attempt $$(cat $$out/rtl.attempt), not $(HANDOVER_HIT)"; exit 1; \
+	fi; \
+	echo "DR39 open: the RTL fails the handover run on attempt $(HANDOVER_HIT), the drop in the cycle after the begin"; \
+	exit 1
+
 # Constraints and taps before routing
 SIGNOFF_JOBS ?= 4
 
