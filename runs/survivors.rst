@@ -8,8 +8,9 @@ no port of the block can show it, the simulations that back that reason,
 and the proofs that were tried. **By these reasons no bench run can kill
 six of the seven.** The reason for 95 misses one cycle, in which a
 simulation of the lane shows the mutant at the lane's ports (*Not proved
-with the open tools*), so a bench run aimed at that cycle could kill it.
-No run was added. All seven stay survivors of the sign-off's draw, within
+with the open tools*). A bench run aimed at that cycle (*The handover
+run*) shows the mutant at the block's ports, but the RTL fails that run as
+well (DR39), so the run does not kill 95. All seven stay survivors of the sign-off's draw, within
 its bars (28 of 30 and 15 of 20 caught, against 26 and 14). Five of them
 are proved to change no output: 27 at its unit by the equivalence
 checker, and 26, 99, 101 and 102 at the lane by the open formal tools
@@ -607,7 +608,7 @@ Not proved with the open tools
   At the block, the demultiplexer can pass a beat to a lane in every
   cycle, so the same sequence can reach lane 0, with its cycles moved by
   the demultiplexer's two stages. The drop must fall exactly in the cycle
-  after the completion, which a bench would have to aim at. The SRAM
+  after the completion, which the handover run below aims at. The SRAM
   read data of this run is the stimulus's and not that of a real payload,
   so the completion cycle of a bench run differs. The lane assumption on
   the held data was not discharged on ``isar_input_demux``, since the
@@ -638,3 +639,111 @@ To repeat the simulation of 95, use::
 
     scripts/prove_survivor.py --control 95 isar_lane tests/cases/mutants/95.patch \
         build/survivor_proofs/95.drop rtl/*.sv
+
+The handover run
+----------------
+
+The bench run ``test=handover`` reaches the cycle of DR39 at the block's
+ports. Only lane 0 is enabled, and TREADY stays high. Each of its 25
+attempts sends the same noiseless pair of payloads at line rate: 16 symbols
+of 8DPSK, and 8 samples after their end flag the start flag of 14 symbols
+of π/4-DQPSK, which waits for the flush steps of the first payload. The 7
+samples before the second payload's end flag then go back to back, with
+the end flag as the eighth beat, which the full write FIFO drops. The
+attempts differ only in the cycle of that burst. Counted at the lane from
+the cycle in which the first payload completes and the waiting one begins,
+the drop falls in cycles -12 to +12, one attempt a cycle.
+
+A gap of 3,000 cycles and a disable and enable of the lane separate the
+attempts. On the RTL the payload of the attempt that hits the defect runs
+on without an end flag. A start flag of the next attempt would abort it
+and begin one cycle late, which would move every later drop by a cycle, so
+the disable clears the lane instead.
+
+The reference model gives every attempt the same outcome: the first
+payload whole, and one zero byte with TLAST and TUSER for the waiting one.
+The interface specification gives this outcome for a drop anywhere from the
+end of the first payload's frames to the first release that the waiting
+payload could make (*Sample stream*). Before the begin the drop breaks the
+waiting start, which then gives only its end entry. After the begin it
+aborts the new payload, which has released nothing, because three load
+frames, the reference frame and frame 1 come before any release. At line
+rate that release comes at the earliest 26 sample periods after the begin
+(five frames and the release delay). The model uses this window and still
+refuses a drop within 3 samples of either end of it, where the outcome
+depends on the cycle. Its self-test checks drops 2 samples before the
+begin, at it, and 2 and 23 samples after it, the refused edge, and a drop
+beyond the edge, which aborts with a prefix of the decisions.
+
+A probe bound into a copy of the bench under ``build/`` (not kept) found
+the begin 3,093 cycles after the first payload's start beat at the port in
+every attempt, and each burst's first drop in its planned cycle. Beats
+reach the lane two cycles after the port. Attempt 14 drops in the cycle
+after the begin.
+
+===========  ===========  ============================================  ==========================
+attempts     drop, from   lane at the drop                              RTL
+             the begin
+===========  ===========  ============================================  ==========================
+1 to 13      -12 to 0     start waiting (in cycle 0 the completion)     waiting payload gives its
+                                                                        end entry alone
+14           +1           ``payload_begin`` high, ``frames_done``       no abort (DR39)
+                          still 1
+15 to 25     +2 to +12    payload begun, ``frames_done`` 0              abort, one end entry
+===========  ===========  ============================================  ==========================
+
+``make handover`` runs the case with ``tools/run_bench.sh verilator`` on the
+RTL and on copies with the fix patch ``tests/cases/fixes/handover.patch``
+(the gate of DR39), with mutant 95 and with both. Each run takes about
+3 s, and the target 104 s with its four builds.
+
+=========================  =======  ==================================================
+copy of the RTL            result   attempt 14, second packet (lane 0 packet 27)
+=========================  =======  ==================================================
+unchanged                  FAIL     5 bytes, the last with TUSER: decisions until
+                                    the disable aborts the payload
+fix                        pass     one zero byte with TLAST and TUSER
+mutant 95                  FAIL     4 bytes without TUSER: the payload completes at
+                                    the dropped end flag
+fix and mutant 95          pass     one zero byte with TLAST and TUSER
+=========================  =======  ==================================================
+
+The unchanged RTL fails on attempt 14 alone, with 5 errors::
+
+    1175224000 cycle 123409 ERROR lane 0 packet 27 byte 0: 0x78 last 0 user 0, expected 0x00 last 1 user 1
+    1202955000 lane 0 packet 27: 5 bytes, aborted
+
+Mutant 95 fails on the same byte and then ends the packet whole, with 4
+errors::
+
+    1175224000 cycle 123409 ERROR lane 0 packet 27 byte 0: 0x78 last 0 user 0, expected 0x00 last 1 user 1
+    1185194000 lane 0 packet 27: 4 bytes
+
+The target ends with::
+
+    the fix passes with and without mutant 95, and the mutant alone fails unlike the RTL
+    DR39 open: the RTL fails the handover run on attempt 14, the drop in the cycle after the begin
+
+The run on the unchanged RTL in the four-state simulator fails in the same
+way, with the same 5 errors in the same cycles. All ten runs of the
+sign-off's bench pass on a copy of the RTL with the fix (23.4 s in all,
+throughput 18.0015 Mb/s).
+
+So the run tells mutant 95 from the RTL, in attempt 14 alone, but does not
+kill it, since the RTL fails there too. With the fix the drop in that
+cycle aborts the payload, and in the payload register an abort takes
+priority over an end flag, so the mutant's use of the dropped end flag
+never counts and 95 cannot show in this run. The one cycle that the
+reason for 95 missed then aborts like the others. 95 stays a survivor of
+the sign-off's draw, and the run is in neither the sign-off's list nor
+``make ci``.
+
+The fix is in no layout, and it went through no synthesis, timing or
+equivalence run. The four-state simulator ran the case on the unchanged
+RTL only. The run drops beats from a full write FIFO; a drop from a full
+ring in that cycle was not run, and the ECO revision's bench does not
+include the case.
+
+To repeat the run, use::
+
+    make handover
