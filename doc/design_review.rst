@@ -468,7 +468,12 @@ by their plusargs in the testbench.
        Found by the proof of mutant 95, whose lane simulation reaches it.
      - serious
      - None in the layouts of release 1.1, which are kept. Taking the drop
-       into the abort term while ``payload_begin`` is high would give the
-       specified abort; that change was neither made nor simulated.
-     - open: the lane simulation of ``tests/formal/lane_drop_stimulus.sv``
-       (``runs/survivors.rst``); no bench run reaches that cycle
+       into the abort term while ``payload_begin`` is high gives the
+       specified abort (``tests/cases/fixes/handover.patch``). A copy of
+       the RTL with it passes the handover run and the ten bench runs.
+     - open: bench run ``test=handover`` (``make handover``). Its 25
+       attempts drop the waiting payload's end flag from 12 cycles before
+       to 12 after its begin, and the RTL fails attempt 14, in the cycle
+       after the begin, where the payload runs on and is not aborted. The
+       lane simulation of ``tests/formal/lane_drop_stimulus.sv``
+       (*Surviving mutants against the RTL*) found the defect
