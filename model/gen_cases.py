@@ -1282,7 +1282,7 @@ HANDOVER_SECOND = (1, 3, 5, 7, 7, 5, 3, 1, 5, 1, 7, 3, 3, 7)
 
 # Cycles from the first payload's start beat to the beat that reaches lane
 # 0 in the cycle in which that payload completes and the waiting one begins.
-# A probe in a build copy of the bench gave it; the offsets of the attempts
+# A probe in a build copy of the bench gave it. The offsets of the attempts
 # count from that cycle, so the attempt at offset 1 drops its beat in the
 # cycle after the begin.
 HANDOVER_BEGIN = 3091
@@ -1303,7 +1303,7 @@ def scenario_handover(rng, scale, planned):
     words = template.render()
     length = len(words)
 
-    # repeat it on lane 0; the other lanes stay silent and disabled
+    # repeat it on lane 0, the other lanes silent and disabled
     lanes = [LaneStream(lane, rng) for lane in range(LANES)]
     for stream in lanes[1:]:
         stream.render(length=0)
@@ -1321,9 +1321,11 @@ def scenario_handover(rng, scale, planned):
         enable_lanes(schedule, 1)
         schedule.resync()
 
-        # the second payload's samples at line rate up to the burst
+        # first payload at line rate
         schedule.run_until(0, base + first.start + 1)
         start_cycle = schedule.last_cycle
+
+        # second payload at line rate up to the burst
         end = base + second.end
         burst_cycle = start_cycle + HANDOVER_BEGIN + offset - 7
         schedule.run_until(0, end - 7)
