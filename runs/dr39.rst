@@ -1,0 +1,79 @@
+Abort of a payload that has just begun (DR39)
+=============================================
+
+A start that waits begins in the cycle in which the payload before it
+completes. In the next cycle ``frames_done`` of the lane controller still
+holds the completed payload's value, so a beat for the lane that is dropped
+in that cycle aborts nothing (*Isar-Demod design review*, DR39). The
+interface specification aborts the new payload there. This record gives the
+fix in the RTL, the bench runs made on it, and a trial of the same fix in
+the base layout with the spare gates. No layout was changed.
+
+Fix in the RTL
+--------------
+
+The drop term of ``abort_now`` also counts in the cycle after a begin:
+
+.. code-block:: systemverilog
+
+   (drop_now & (~frames_done | payload_begin))
+
+The change is ``tests/cases/fixes/handover.patch``. The bench run
+``test=handover`` drops a beat in each cycle from 12 before to 12 after
+such a begin, one attempt a cycle. ``make handover`` runs it on the RTL,
+which fails the attempt in the cycle after the begin, and on a copy with
+the fix, which passes (*Surviving mutants against the RTL*, *The handover
+run*). The ten bench runs of the sign-off were also made on a copy of the
+RTL with the fix, by ``tools/run_bench.sh verilator``. Every run passed,
+with the throughput of the base (18.0015 Mb/s in ``test=workload``), and
+the flush check found no failure in any run (337 payloads checked).
+
+Trial in the layout
+-------------------
+
+In the base layout the drop term enters each lane through input A1 of the
+lane controller's ``_0823_`` (``o221ai_1``), which carries ``frames_done``.
+A metal-only fix puts a spare ``mux2_2`` in front of that input, with
+``frames_done`` on A0, ``payload_begin`` on S and A1 on a low tie, so that
+the gate sees ``frames_done`` except in the cycle after a begin. No cell is
+added, and each lane needs one of the two multiplexers of a spare cluster.
+
+``make spare-trial`` makes these connections in a session of the final
+layout, estimates every net from placement before and after, and reports the
+setup slack through each lane's ``_0823_`` and the slew and capacitance
+violators at the slow corner. It writes no layout. Each lane takes the
+nearest cluster with a free multiplexer. The clusters lie in the selection
+strips, and in lanes 0 to 2 a lane's own cluster lies 750 to 880 um from
+its abort gate, so these lanes take a neighbour's cluster or the control
+region's. The figures are placement estimates on the SRAMs' typical-only view.
+
+====  =====================  ===========  ==========  ==========  ==================================
+lane  spare                  distance to  slack       slack       limits broken after the change
+                             the gate     before      after
+====  =====================  ===========  ==========  ==========  ==================================
+0     ``spare_select_1_12``  655 um       1.977 ns    1.869 ns    slew at ``frames_done`` 1.83 ns
+                                                                  (limit 1.50), load 0.14 pF
+                                                                  (limit 0.12)
+1     ``spare_select_2_12``  393 um       2.261 ns    2.261 ns    none
+2     ``spare_control_12``   585 um       2.374 ns    2.369 ns    slew at ``payload_begin`` 1.53 ns
+3     ``spare_select_3_12``  430 um       2.051 ns    2.051 ns    none
+4     ``spare_select_4_13``  419 um       1.856 ns    1.856 ns    none
+5     ``spare_select_5_12``  458 um       2.390 ns    2.390 ns    none
+====  =====================  ===========  ==========  ==========  ==================================
+
+Setup holds in every lane with more than 1.8 ns. The limit is the drive of
+the registers: ``frames_done`` comes from an ``sdfrtp_1``, and the wire to a
+spare 655 um away loads it beyond its slew and capacitance limits. Lanes 1,
+3, 4 and 5 meet every limit. Lane 2 misses the slew limit by 0.03 ns, and
+lane 0 by 0.33 ns. No buffered copy of ``frames_done`` exists in lane 0,
+and no spare lies nearer, so a metal-only fix of lane 0 breaks the slew
+limit by this estimate. Only a routed trial could tell whether the routed
+wire does.
+
+Not done
+--------
+
+- No metal revision was made. The routed trial, the equivalence proof of a
+  patched netlist, and the sign-off of such a revision were not run.
+- The fix was simulated in the ten bench runs above only. It was not run in
+  the gate-level simulations or through the mutants of the sign-off.
