@@ -16,7 +16,7 @@ SRAM_PINS = ("csb0", "web0", "wmask0", "addr0", "din0")
 SETTINGS = {"may differ": "differ", "free at start": "free", "engine": "engine", "depth": "depth",
             "control depth": "control_depth", "invariant engine": "invariant_engine",
             "invariant cuts": "cuts", "control engine": "control_engine", "control start": "control_start",
-            "stimulus": "stimulus"}
+            "stimulus": "stimulus", "hold": "hold"}
 REFERENCE = re.compile(r"\b(gold|gate)((?:\.[A-Za-z_][A-Za-z0-9_]*)+)(\[[0-9]+\])?")
 
 
@@ -30,7 +30,7 @@ def fail(message, status=3):
 
 
 def read_properties(path):
-    settings = {"differ": [], "free": [], "cuts": [], "engine": "smtbmc z3", "depth": "2",
+    settings = {"differ": [], "free": [], "cuts": [], "hold": [], "engine": "smtbmc z3", "depth": "2",
                 "control_depth": "40", "invariant_engine": "abc pdr", "control_engine": "smtbmc z3",
                 "control_start": "equal", "stimulus": "lane_stimulus.sv"}
     text = ""
@@ -44,7 +44,7 @@ def read_properties(path):
         if not match or match.group(1) not in SETTINGS:
             continue
         key = SETTINGS[match.group(1)]
-        if key in ("differ", "free", "cuts"):
+        if key in ("differ", "free", "cuts", "hold"):
             settings[key] += match.group(2).split()
         else:
             settings[key] = match.group(2).strip()
@@ -148,6 +148,15 @@ def write_miter(work, gold_ports, gate_ports, settings, properties):
         lines.append(f"    assume ({escaped(name)} == 1'b0);")
     lines += ["  end", ""]
 
+    # Assume that each held input keeps its value in every cycle out of reset without its valid
+    for data, valid in zip(settings["hold"][0::2], settings["hold"][1::2]):
+        if data not in inputs or valid not in inputs or "clk" not in inputs:
+            fail(f"the setting hold names {data} and {valid}, which are not both inputs of a module on clk")
+        condition = " && ".join(["!$initstate", *(escaped(name) for name in resets), "!" + escaped(valid)])
+        lines += [f"  reg [{gold_ports[data][1] - 1}:0] held_{data};",
+                  f"  always @(posedge clk) held_{data} <= {escaped(data)};",
+                  f"  always @* if ({condition}) hold_{data}: assume ({escaped(data)} == held_{data});", ""]
+
     # Compare outputs, SRAM pins and registers
     compared = []
     for name in outputs:
@@ -247,7 +256,10 @@ def main():
     parser.add_argument("patch", type=Path)
     parser.add_argument("work", type=Path)
     parser.add_argument("rtl", nargs="+", type=Path)
+    parser.add_argument("--base", type=Path, action="append", default=[],
+                        help="patch applied to both copies before the mutant")
     parser.add_argument("--properties", type=Path)
+    parser.add_argument("--stimulus", help="stimulus of tests/formal for a simulated control")
     parser.add_argument("--timeout", type=int, default=1200)
     parser.add_argument("--task", help="run this task of the proof alone")
     parser.add_argument("--control", action="store_true",
@@ -258,6 +270,10 @@ def main():
     if properties is None and (FORMAL / f"{args.number}.sv").exists():
         properties = FORMAL / f"{args.number}.sv"
     settings, text = read_properties(properties)
+    if len(settings["hold"]) % 2:
+        fail("the setting hold takes pairs of a data input and its valid")
+    if args.stimulus:
+        settings["stimulus"] = args.stimulus
     probes = sorted({match.group(2)[1:] for match in REFERENCE.finditer(text)})
 
     # Copy the RTL twice and mutate one copy
@@ -268,10 +284,17 @@ def main():
         (work / copy / "rtl").mkdir(parents=True)
         for path in args.rtl:
             shutil.copy(ROOT / path, work / copy / "rtl" / Path(path).name)
-    result = subprocess.run(["patch", "--batch", "--forward", "-p0", "-d", str(work / "gate"),
-                             "-i", str(args.patch.resolve())], capture_output=True, text=True)
-    if result.returncode != 0:
-        fail(f"{args.patch} does not apply:\n{result.stdout}{result.stderr}")
+
+    # Apply the base patches to both copies, then the mutant to the gate copy
+    steps = [(base, ("gold", "gate")) for base in args.base] + [(args.patch, ("gate",))]
+    for patch, copies in steps:
+        for copy in copies:
+            result = subprocess.run(["patch", "--batch", "--forward", "-p0", "-d", str(work / copy),
+                                     "-i", str(patch.resolve())], capture_output=True, text=True)
+            if result.returncode != 0:
+                fail(f"{patch} does not apply to the {copy} copy:\n{result.stdout}{result.stderr}")
+    for base in args.base:
+        log(f"mutant {args.number}: base {base} applied to both copies")
     log(f"mutant {args.number}: {args.patch} applied to the gate copy of {args.module}")
 
     # Prepare both copies and the miter
@@ -317,7 +340,7 @@ def main():
         verdict = next(result for result in results if result != "PASS")
     seconds = int(time.time() - start)
     summary = {"mutant": args.number, "module": args.module, "patch": str(args.patch),
-               "control": args.control,
+               "base": [str(base) for base in args.base], "control": args.control,
                "engine": settings["control_engine"] if args.control else settings["engine"],
                "depth": settings["control_depth"] if args.control else settings["depth"],
                "tasks": verdicts, "verdict": verdict, "seconds": seconds}
