@@ -382,6 +382,49 @@ survivor-proofs-selftest:
 	if [ -n "$$wrong" ]; then echo "controls not found to differ:$$wrong"; exit 1; fi; \
 	echo "every control differs"
 
+# Mutant 95 on the RTL with the fix of DR39, which both copies take as a base
+# patch. The proof must pass, its control and the same proof on the RTL without
+# the fix must fail, the lane simulations must give no difference on the drop
+# stimulus and a difference on a one-symbol start that breaks the start rule,
+# and the demultiplexer must be proved to hold each lane's data between its
+# beats, with its own control failing. The expected exit status comes first.
+SURVIVOR_FIX := tests/cases/fixes/handover.patch
+SURVIVOR_FIXED_DIR := $(SURVIVOR_PROOFS_DIR)/95_fixed
+
+.PHONY: survivor-proof-95-fixed
+
+survivor-proof-95-fixed:
+	@wrong=""; dir=$(SURVIVOR_FIXED_DIR); \
+	prove="scripts/prove_survivor.py --timeout $(SURVIVOR_PROOF_BUDGET) --properties tests/formal/95_fixed.sv"; \
+	fixed="$$prove --base $(SURVIVOR_FIX)"; \
+	expect() { \
+		want=$$1; name=$$2; shift 2; status=0; start=$$(date +%s); \
+		echo "== $$name"; \
+		"$$@" || status=$$?; \
+		echo "== $$name: exit $$status, $$want expected, $$(( $$(date +%s) - start )) s"; \
+		[ $$status -eq $$want ] || wrong="$$wrong $$name"; \
+	}; \
+	rm -rf $$dir; mkdir -p $$dir/demux_control/rtl; \
+	expect 0 "proof on the fixed RTL" $$fixed 95 isar_lane tests/cases/mutants/95.patch \
+		$$dir/proof $(RTL_FILES); \
+	expect 1 "control on the fixed RTL" $$fixed --control 95 isar_lane tests/cases/mutants/95.control.patch \
+		$$dir/control $(RTL_FILES); \
+	expect 1 "proof on the RTL without the fix" $$prove 95 isar_lane tests/cases/mutants/95.patch \
+		$$dir/unfixed $(RTL_FILES); \
+	expect 0 "drop after a promoted start, fixed RTL" $$fixed --control 95 isar_lane \
+		tests/cases/mutants/95.patch $$dir/drop $(RTL_FILES); \
+	expect 1 "one-symbol start as a waiting start begins, fixed RTL" scripts/prove_survivor.py \
+		--base $(SURVIVOR_FIX) --stimulus lane_start_stimulus.sv --control 95 isar_lane \
+		tests/cases/mutants/95.patch $$dir/start $(RTL_FILES); \
+	expect 0 "demultiplexer holds the lane data" sby -f --prefix $$dir/demux tests/formal/demux_hold.sby; \
+	cp rtl/isar_input_demux.sv $$dir/demux_control/rtl/; \
+	patch --batch -s -p0 -d $$dir/demux_control -i $(CURDIR)/tests/formal/demux_hold.control.patch; \
+	sed "s#^rtl/#$$dir/demux_control/rtl/#" tests/formal/demux_hold.sby > $$dir/demux_control/demux_hold.sby; \
+	expect 2 "control of the demultiplexer" sby -f --prefix $$dir/demux_control/demux \
+		$$dir/demux_control/demux_hold.sby prove; \
+	if [ -n "$$wrong" ]; then echo "not as expected:$$wrong"; exit 1; fi; \
+	echo "mutant 95 is proved on the fixed RTL, and every check fails where it must"
+
 # The bench must fail on a case file that is missing, empty, cut short or changed
 # Bad copies of one case go into a copy of the bench's root, beside an
 # unchanged copy that must pass. A copy is missing, empty, cut in half, cut
