@@ -337,7 +337,8 @@ and fails unless each is found to differ. Both call
 ``build/survivor_proofs/NUMBER`` as follows:
 
 #. It copies the RTL twice and applies the patch to one copy (``gate``).
-   The other copy (``gold``) stays as it is.
+   The other copy (``gold``) stays as it is. A base patch given with
+   ``--base`` is applied to both copies first.
 #. Yosys reads each copy with ``read_slang``, flattens it at the module
    and maps the memories to registers. The clock gates come from a model
    of the gating cell (``tests/formal/cells.sv``) whose latch is open while
@@ -372,6 +373,9 @@ registers             free at the start, equal in both copies, except
                       those that a property file lists as free at the
                       start
 ====================  ==================================================
+
+A property file can add assumptions of its own, as ``95_fixed.sv`` does
+(*Mutant 95 with the fix of DR39*).
 
 A fact about the original design that a proof needs is written in the
 property file as an assertion labelled ``invariant_``. The task
@@ -585,12 +589,144 @@ begin to come with the gated clock on. The candidate that every
 the part of it that the proof needs, and task ``equal`` proves it without
 the cuts.
 
+Mutant 95 with the fix of DR39
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fix of DR39 in ``tests/cases/fixes/handover.patch`` adds
+``payload_begin`` to the drop term of ``abort_now``, so a beat dropped in
+the cycle after a begin aborts the new payload. The RTL itself is not
+changed. ``make survivor-proof-95-fixed`` applies the fix to both copies
+of the miter (option ``--base`` of ``scripts/prove_survivor.py``), applies
+``95.patch`` to the gate copy, and proves the miter at ``isar_lane`` with
+``tests/formal/95_fixed.sv``, by the two tasks described above. The
+target also runs the checks below that must fail, and it fails unless
+every run gives its expected outcome.
+
+The property file adds two assumptions to those of the miter:
+
+==========================  ==============================================
+assumption                  source
+==========================  ==============================================
+``sample_data`` keeps its   the input demultiplexer, proved below
+value in every cycle in     (setting ``hold``, which also gives the
+which ``rst_n`` is high     miter a register ``held_sample_data`` with
+and ``sample_valid`` is     the data of the latest beat)
+low
+no beat with a start flag   the interface specification's rule that you
+while ``wait_valid`` is     must not send a start flag while another one
+high (``rule_start``)       waits. Not proved, since it binds the source
+                            of the stream.
+==========================  ==============================================
+
+``wait_end_seen`` and ``wait_last`` are left out of the register
+comparison. A dropped beat with an end flag sets them in the mutant while
+a start waits, but the same drop marks the start as lost, and a lost start
+never reads them. The file asserts instead that both copies agree on them
+while a start waits and is not lost. With the invariants below, task
+``equal`` proves this and every other register and output at k = 1.
+
+=====================  ==============================================
+invariant (abc pdr)    states
+=====================  ==============================================
+``invariant_wait``     a waiting start that is not lost has recorded
+                       the end flag of the lane's latest beat
+``invariant_payload``  an active payload has recorded the end flag of
+                       the lane's latest beat
+``invariant_done``     an active payload's frames are done only after
+                       its end flag, except in the cycle after its
+                       begin
+``invariant_clock``    the gated clock runs in the cycle after a begin
+=====================  ==============================================
+
+The invariants task cuts ``more_sure``, ``steps_left``, ``complete_now``,
+``credits``, ``horizon``, ``selected`` and ``release_done`` of ``u_ctrl``,
+the lane's ``samples_ready``, and ``ring_full`` and ``fifo_full`` of
+``u_buffer``. A beat can then be dropped in any cycle, which brings the
+cycle of DR39 within a few steps of the reset.
+
+The demultiplexer's part is proved by ``tests/formal/demux_hold.sby`` on
+``isar_input_demux`` with its six lanes. It asserts that each lane's
+``lane_data`` equals its value of the cycle before in every cycle in
+which ``rst_n`` is high and the lane's ``lane_valid`` is low, with every
+input free. At ``isar_demod`` each lane takes ``sample_valid`` from
+``lane_valid``, ``sample_data`` from ``{5'd0, lane_data}`` and the same
+core reset, so the lane's assumption holds in every lane. Cycles with the
+reset asserted must be left out, in the assumption as in the proof: a beat
+that reaches a lane at the edge where the reset is asserted changes its
+data while the reset holds ``lane_valid`` low. The proof fails without
+that condition.
+
+All runs were made at ``isar_lane`` on this revision by one
+``make survivor-proof-95-fixed``, with 4 threads at most. The simulations
+run 9,000 cycles.
+
+=============================  ==========  ===============================
+run                            RTL         outcome
+=============================  ==========  ===============================
+proof with ``95_fixed.sv``     fixed       **pass**: ``invariants`` 2 s,
+                                           ``equal`` 125 s
+control patch, simulation of   fixed       different, 5 s: ``end_seen``
+``lane_drop_stimulus.sv``                  in cycle 577
+proof with ``95_fixed.sv``     unfixed     **fail**: ``invariants`` 3 s,
+                                           ``invariant_payload`` in step
+                                           16 of the PDR trace
+mutant, simulation of          fixed       no difference, 51 s
+``lane_drop_stimulus.sv``
+mutant, simulation of          fixed       different, 42 s: ``end_seen``
+``lane_start_stimulus.sv``                 in cycle 4851
+hold proof of                  unchanged   pass, under 1 s, and each
+``isar_input_demux``                       lane's cover reached
+the same with                  control     fail, under 1 s
+``demux_hold.control.patch``
+=============================  ==========  ===============================
+
+So 95 is proved on the fixed RTL, given the held data, which is proved,
+and the start rule, which is assumed. The whole target takes 354 s.
+
+The proof fails on the RTL without the fix, with the same file and both
+assumptions, in the cycle of DR39. Task ``equal`` passes there too (118
+s), but only over the invariants that the first task finds false. The PDR
+trace reaches that cycle by a path that the design review does not name: a
+new start flag begins a payload in the cycle in which the payload before
+it completes, without waiting. In the next cycle ``frames_done`` still
+holds the old payload's value, a beat with the end flag is dropped and
+aborts nothing, and the payload runs on with ``end_seen`` low while the
+held data carries the end flag. The fix covers this begin as well, since
+``payload_begin`` follows every begin. On ``lane_drop_stimulus.sv`` the
+fixed RTL aborts the new payload in cycle 4850 in both copies and gives
+``packet_abort`` in cycle 4852.
+
+The start rule cannot be dropped. Without ``rule_start``, PDR finds
+``invariant_payload`` false on the fixed RTL: a start flag arrives in the
+cycle in which a waiting start begins. That start waits in its turn, and
+the payload that begins has seen no end flag. If the beat also carries
+the end flag, which is a payload of one symbol, the mutant reads the held
+flag in the next cycle as the running payload's end. The stimulus
+``tests/formal/lane_start_stimulus.sv`` sends such a beat in cycle 4849 of
+``lane_drop_stimulus.sv``, without the burst. The mutant sets ``end_seen``
+in cycle 4851, and the lane's outputs first differ in cycle 5581
+(``dec_valid``, ``dec_code``, ``packet_done`` and ``ref_phase``), then
+``dec_last`` in 6279 and ``busy`` in 6316. A source that keeps the
+interface's start rule cannot send this beat, so a bench that keeps the
+rule cannot kill 95 on the fixed RTL. In the original the new start then
+waits behind a payload that has not seen its end flag. It is not passed
+over, as a start that arrives while another one waits would be, and it
+does not abort that payload, as a start before the end flag would. The
+interface specification forbids this start flag and gives no outcome for
+it.
+
+To repeat these runs, use::
+
+    make survivor-proof-95-fixed
+
 Not proved with the open tools
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- 95 cannot be proved at the lane, because it changes the lane's outputs
-  on a stimulus that holds the lane's data between beats, as the input
-  demultiplexer does. The stimulus ``tests/formal/lane_drop_stimulus.sv``
+- 95 cannot be proved at the lane on the RTL of release 1.1, because it
+  changes the lane's outputs on a stimulus that holds the lane's data
+  between beats, as the input demultiplexer does. With the fix of DR39 it
+  is proved, given the interface's start rule (*Mutant 95 with the fix of
+  DR39*). The stimulus ``tests/formal/lane_drop_stimulus.sv``
   runs the payload of ``lane_stimulus.sv`` and a second start on beat 110,
   which waits. The first payload completes in cycle 4849 and the waiting
   start begins there. A burst of beats in every cycle from 4843 fills the
@@ -609,9 +745,9 @@ Not proved with the open tools
   the demultiplexer's two stages. The drop must fall exactly in the cycle
   after the completion, which a bench would have to aim at. The SRAM
   read data of this run is the stimulus's and not that of a real payload,
-  so the completion cycle of a bench run differs. The lane assumption on
-  the held data was not discharged on ``isar_input_demux``, since the
-  difference does not depend on it.
+  so the completion cycle of a bench run differs. The held data that the
+  stimulus gives the lane is proved of ``isar_input_demux`` in the section
+  on the fix.
 
   The original's outcome there is itself a defect: the interface
   specification aborts a payload whose sample is dropped, and the new
@@ -625,7 +761,9 @@ Not proved with the open tools
   which at the lane is the same claim.
 
 The simulation of 95 contradicts its reason in the one cycle described
-above. No other finding contradicts the reasons given. The proof of 99
+above. The proof with the fix of DR39 finds one more case, which only a
+start flag against the interface's start rule reaches. No other finding
+contradicts the reasons given. The proof of 99
 adds the fact about the gated clock in restart cycles, and that of 102
 gives its reason in a stronger form.
 
