@@ -10,7 +10,7 @@ clock gating of release 1.1 was reviewed in the same way, against the
 requirements and the plan, and gave DR23 to DR30. The plan for the start
 slip and a metal revision of release 1.2 was reviewed in the same way, with
 the reference model and a timing run of the base layout, and gave DR31 to
-DR38. The proofs of the surviving mutants found DR39. Each row
+DR38. The proofs of the surviving mutants found DR39 and DR40. Each row
 gives the failing case as found, its severity, the fix now in the
 specification, and the test or run that covers it. Bench runs are named
 by their plusargs in the testbench.
@@ -458,14 +458,17 @@ by their plusargs in the testbench.
      - Rows reworded: every pair competes but those 1.5 steps away.
      - ``python3 model/slip_study.py --list-rules``
    * - DR39
-     - A start that waits begins in the cycle in which the payload before
-       it completes. In the next cycle the lane's ``frames_done`` still
+     - A start that waits, or a start flag that arrives then, begins in
+       the cycle in which the payload before it completes. In the next
+       cycle the lane's ``frames_done`` still
        holds the old payload's value, so a beat for the lane that is
        dropped there (write FIFO or ring full) aborts
        nothing. The new payload runs without that sample (past its end,
        if that beat held the end flag) and gives no aborted packet, where
        the interface specification gives an abort.
-       Found by the proof of mutant 95, whose lane simulation reaches it.
+       Found by the proof of mutant 95, whose lane simulation reaches it
+       through a waiting start. The proof of 95 with the fix reaches it
+       through a start flag that begins at once.
      - serious
      - None in the layouts of release 1.1, which are kept. Taking the drop
        into the abort term while ``payload_begin`` is high gives the
@@ -476,4 +479,23 @@ by their plusargs in the testbench.
        to 12 after its begin, and the RTL fails attempt 14, in the cycle
        after the begin, where the payload runs on and is not aborted. The
        lane simulation of ``tests/formal/lane_drop_stimulus.sv``
-       (*Surviving mutants against the RTL*) found the defect
+       (*Surviving mutants against the RTL*) found the defect, and
+       ``make survivor-proof-95-fixed`` fails on the RTL without the fix
+       and proves mutant 95 with it
+   * - DR40
+     - A start flag arrives in the cycle in which a waiting start begins.
+       It waits in its turn, and the payload that begins has not yet seen
+       its end flag. The new start is neither passed over, as a start
+       that arrives while another one waits is, nor does it abort the
+       payload that began, as a start before the end flag does. If the
+       beat also carries the end flag (a payload of one symbol), mutant
+       95 reads that flag in the next cycle as the running payload's end.
+       Found by the proof of mutant 95 with the fix of DR39.
+     - minor
+     - None. The interface specification forbids a start flag while
+       another one waits, and a source that keeps its start spacing
+       (*Sample stream*) never sends one in that cycle, so no outcome is
+       specified.
+     - ``make survivor-proof-95-fixed``: the lane simulation of
+       ``tests/formal/lane_start_stimulus.sv`` shows the case, and the
+       proof of 95 assumes the start rule
