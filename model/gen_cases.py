@@ -32,6 +32,11 @@ COUNT_TAG = 0xE
 # An expected file has 28 bits below the tag and keeps the low 28 of the CRC.
 DIGEST_TAG = 0xD
 
+# An expected file then closes with a high digest line, this tag over the
+# top four bits of the CRC-32. The tag is none of the expected words' kinds
+# (0xA, 0xB, 0xC and the end word's 0xF).
+DIGEST_HIGH_TAG = 0x9
+
 # register map
 ID = 0x000
 LANE_EN = 0x004
@@ -1391,15 +1396,19 @@ def closed(lines, bits):
     """Append the count and digest lines to a file of words of the given width.
 
     The digest is the CRC-32 of zlib over the words in file order, each
-    word as bytes with its most significant byte first.
+    word as bytes with its most significant byte first. Where the bits
+    below the tag cannot hold it, a high digest line carries the rest.
     """
     words = [line for line in lines if not line.startswith("//")]
     digest = 0
     for word in words:
         digest = zlib.crc32(int(word, 16).to_bytes(bits // 8, "big"), digest)
     below_tag = (1 << (bits - 4)) - 1
-    return lines + ["%0*x" % (bits // 4, COUNT_TAG << (bits - 4) | len(words)),
-                    "%0*x" % (bits // 4, DIGEST_TAG << (bits - 4) | digest & below_tag)]
+    lines = lines + ["%0*x" % (bits // 4, COUNT_TAG << (bits - 4) | len(words)),
+                     "%0*x" % (bits // 4, DIGEST_TAG << (bits - 4) | digest & below_tag)]
+    if bits - 4 < 32:
+        lines.append("%0*x" % (bits // 4, DIGEST_HIGH_TAG << (bits - 4) | digest >> (bits - 4)))
+    return lines
 
 
 def write_case(name, lanes, stim, directory):
