@@ -385,16 +385,19 @@ survivor-proofs-selftest:
 # The bench must fail on a case file that is missing, empty, cut short or changed
 # Bad copies of one case go into a copy of the bench's root, beside an
 # unchanged copy that must pass. A copy is missing, empty, cut in half, cut
-# by its count and digest lines, cut by its digest line alone, or short of
+# by its count and digest lines, cut by its digest lines alone, or short of
 # one line in its middle, and each of these must fail on the count line
 # or on a missing digest line. A copy with one hex digit changed in a middle
 # line, two middle lines swapped or one line appended must fail on the digest,
 # and a fill word appended, which leaves the bench's array as it was, on the
-# count of the file's lines.
+# count of the file's lines. An expected file closes with a high digest line
+# as well. A copy without it must fail for that, and so must a copy with a
+# changed word whose digest line was rewritten to match, so that only the
+# top four bits of the CRC-32 differ.
 BENCH_SELFTEST_DIR ?= build/bench_selftest
 BENCH_SELFTEST_CASE := resets
 BENCH_SELFTEST_RUNS := $(foreach file,stim exp,$(addprefix $(file)-,missing empty half uncounted undigested gap \
-	digit swap appended filled))
+	digit swap appended filled)) exp-unhigh exp-high
 
 .PHONY: bench-selftest
 
@@ -410,12 +413,16 @@ bench-selftest:
 			|| { echo "bench self-test FAILED: no copy of the $(BENCH_SELFTEST_CASE) case"; exit 1; }; \
 		bad=$$cases/$$run.$${run%%-*}.hex; \
 		middle=$$(( $$(cat $$bad 2>/dev/null | wc -l) / 2 )); \
+		if [ $${run%%-*} = exp ]; then digests=2; else digests=1; fi; \
 		case $${run#*-} in \
 		missing) rm $$bad ;; \
 		empty) : > $$bad ;; \
 		half) head -n $$middle $$bad > $$bad.cut && mv $$bad.cut $$bad ;; \
-		uncounted) sed -i '$$d' $$bad && sed -i '$$d' $$bad ;; \
-		undigested) sed -i '$$d' $$bad ;; \
+		uncounted) head -n -$$(( digests + 1 )) $$bad > $$bad.cut && mv $$bad.cut $$bad ;; \
+		undigested) head -n -$$digests $$bad > $$bad.cut && mv $$bad.cut $$bad ;; \
+		unhigh) sed -i '$$d' $$bad ;; \
+		high) python3 scripts/break_digest.py $$bad --out $$bad.cut && mv $$bad.cut $$bad \
+			|| { echo "bench self-test FAILED: no copy with a changed high digest"; exit 1; } ;; \
 		gap) sed -i '100d' $$bad ;; \
 		digit) awk -v line=$$middle 'NR == line { digit = substr($$0, length($$0)); \
 			$$0 = substr($$0, 1, length($$0) - 1) (digit == "0" ? "1" : "0") } { print }' $$bad > $$bad.cut \
@@ -438,9 +445,11 @@ bench-selftest:
 	for run in $(BENCH_SELFTEST_RUNS); do \
 		case $${run#*-} in \
 		undigested) problem="has no digest line" ;; \
+		unhigh) problem="has no high digest line" ;; \
 		digit|swap) problem="its digest line gives" ;; \
+		high) problem="its high digest line gives" ;; \
 		appended) problem="is followed by more words" ;; \
-		filled) problem="lines of words, but its digest line is line" ;; \
+		filled) problem="lines of words, but its .*digest line is line" ;; \
 		*) problem="count line" ;; \
 		esac; \
 		grep -q "^$$run  *FAIL" $$runs \
@@ -448,7 +457,7 @@ bench-selftest:
 			|| wrong="$$wrong $$run"; \
 	done; \
 	if [ -n "$$wrong" ]; then echo "bench self-test FAILED, wrong outcome of:$$wrong"; exit 1; fi; \
-	echo "bench self-test passed: the good copy passes and every bad copy fails on its count or digest line"
+	echo "bench self-test passed: the good copy passes and every bad copy fails on its count or digest lines"
 
 # The flush check must fail on a lane sequencer that flushes wrongly
 # Each patch changes the sequencer in a copy of the RTL, and every run of
