@@ -361,15 +361,18 @@ by their plusargs in the testbench.
        word. The testbench stops with an error when that line is missing or
        disagrees, so a run whose file is missing, empty or cut short fails.
      - every bench run, on its own files, which also close with a digest
-       line (the CRC-32 of the words before the count line) that the bench
-       checks, together with array entries left unread after it;
+       line (the CRC-32 of the words before the count line, whose top four
+       bits an expected file keeps in a high digest line after it) that the
+       bench checks, together with array entries left unread after it;
        ``make bench-selftest``, in which copies of the ``resets`` case that
        are missing, empty, cut in half, cut by their count and digest lines,
-       cut by their digest line alone or short of one line fail on the count
+       cut by their digest lines alone or short of one line fail on the count
        or digest line, copies with one hex digit changed in a middle line,
        two middle lines swapped or one line appended fail on the digest,
        copies with the bench's fill word appended fail on the count of the
-       file's lines, in both the stimulus and the expected file, and an
+       file's lines, in both the stimulus and the expected file, expected
+       copies without the high digest line or with a word changed and the
+       digest line rewritten to match fail on the high digest line, and an
        unchanged copy passes
    * - DR31
      - A spare-built change of the reach or of the frame decodes fails setup

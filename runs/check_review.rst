@@ -335,6 +335,67 @@ invariant needed more than the budget then). With the proof of 26 and the
 records of DR39, CI passed on a clean checkout of commit ``7cbce01`` in
 20.9 minutes.
 
+Digest of the expected files
+----------------------------
+
+Every case file closes with a count line and a digest line after its end
+word. A stimulus line is 64 bits wide, and its digest line holds the whole
+CRC-32. An expected line is 32 bits wide, and below the tag 0xD its digest
+line has room for the low 28 bits only, so a changed expected file passed
+the bench's file check with a chance of one in 2^28.
+
+An expected file now closes with a third line, the high digest line: 0x9 in
+bits [31:28], the top four bits of the CRC-32 in bits [3:0] and zeros
+between. The tag is none of the kinds of an expected word (0xA, 0xB, 0xC
+and 0xF for the end word), and the line comes after the end word, where the
+bench reads no packets. The count and digest lines stay as they were, so
+the eleven expected files generated again differ from the old ones by that
+last line alone, and the stimulus files did not change. Two 16-bit digest
+lines would have changed the digest line as well. The bench compares the
+digest line with the low 28 bits of the CRC-32 it computes and the high
+digest line with the top four, and it counts the word lines and the array
+entries of the file behind the high digest line.
+
+``make bench-selftest`` runs the ``resets`` case with 22 bad copies, where
+it ran 20. Copies cut by their count and digest lines, or by their digest
+lines alone, lose both digest lines of an expected file. The two new copies
+are expected files:
+
+=====================================  =====================================================
+copy                                   bench message
+=====================================  =====================================================
+high digest line removed               its digest line at word 487 has no high digest line
+                                       after it
+word 243 changed from ``c0000072`` to  its high digest line gives a, but its words give 2
+``c0000073``, digest line rewritten
+to ``d477157f`` to match
+=====================================  =====================================================
+
+``scripts/break_digest.py`` writes the second copy. It changes the last
+digit of a middle word until the top four bits of the CRC-32 move, and
+writes the low 28 bits of the new CRC-32 into the digest line. The bench of
+the commit before loaded that copy without its high digest line and failed
+only later, on lane 3's byte 0x72 where the changed word expects 0x73.
+
+=============================  ==========  =========
+expected file                  before      after
+=============================  ==========  =========
+closing lines                  2           3
+CRC-32 bits checked            28          32
+self-test bad copies           20          22
+=============================  ==========  =========
+
+The ECO revision's ``margin`` expected file gained the same line. Its test,
+testbench and generator patches were written again and apply with
+``--fuzz=0`` and no offset, and its generator gives the 24 case files of
+its copy byte for byte. These runs passed: the ten bench runs (23.0 s),
+``make bench-selftest``, ``make flush-check-selftest``, ``make eco-bench``
+(eleven runs) and sign-off's bench check (``--only bench``, 14 of 14
+items). ``make handover`` gave its known outcome: the RTL fails on
+attempt 14, the fix passes with and without mutant 95, and the mutant
+alone fails unlike the RTL. The whole sign-off and CI were not run for
+this change, which touches neither the RTL nor the layouts.
+
 Left as they are
 ----------------
 
