@@ -333,7 +333,13 @@ survivor-proofs-selftest`` and ``make survivor-proofs`` with 99, 101 and
 102 passed in the repository (26 is left out of that run, since its
 invariant needed more than the budget then). With the proof of 26 and the
 records of DR39, CI passed on a clean checkout of commit ``7cbce01`` in
-20.9 minutes.
+20.9 minutes. With the handover run, the proof of mutant 95 on the fixed
+RTL and the high digest line of the expected files, which changes every
+expected file that the sign-off's bench, gate-level and mutant runs read,
+``make signoff`` in a clean checkout of commit ``e8c9bc3`` passed every
+step in 62.1 minutes, with the same two verdicts, final DEF files byte for
+byte those of ``8a79ba4``, and the same figures (setup +0.186 ns, hold
++0.042 ns and +0.038 ns, power 152.66 mW and 152.72 mW).
 
 Digest of the expected files
 ----------------------------

@@ -62,3 +62,5 @@ clean-d57c351-base,67297,whole sign-off of the base (make signoff --record in a 
 clean-d57c351-eco,69735,whole sign-off of the ECO revision in the same run: SIGNOFF PASS,0.186,0.000,0.038,0,0,4.822,872721,check_review.rst
 clean-8a79ba4-base,67297,whole sign-off of the base with the new bench runs and flush check (make signoff --record in a clean checkout of commit 8a79ba4; layout of release 1.1; 17 steps; 3549 s): SIGNOFF PASS,0.186,0.000,0.042,0,0,4.822,870669,check_review.rst
 clean-8a79ba4-eco,69735,whole sign-off of the ECO revision in the same run: SIGNOFF PASS,0.186,0.000,0.038,0,0,4.822,872721,check_review.rst
+clean-e8c9bc3-base,67297,whole sign-off of the base with the high digest line of the expected files (make signoff --record in a clean checkout of commit e8c9bc3; layout of release 1.1; 17 steps; 3725 s): SIGNOFF PASS,0.186,0.000,0.042,0,0,4.822,870669,check_review.rst
+clean-e8c9bc3-eco,69735,whole sign-off of the ECO revision in the same run: SIGNOFF PASS,0.186,0.000,0.038,0,0,4.822,872721,check_review.rst
