@@ -744,6 +744,9 @@ FORCE:
 # Hysteresis ECO on the base layout
 -include flow/eco.mk
 
+# Metal revision on the base layout
+-include flow/metal.mk
+
 
 # Layer density for chip fill
 # Sign-off does not check density. The report fails on a window over a
