@@ -167,3 +167,18 @@ metal-handoff-check: $(call handoff_views,$(METAL_DIR),final) $(METAL_DIR)/final
 
 metal-handoff-timing: $(call handoff_views,$(METAL_DIR),final) scripts/handoff_timing.tcl
 	$(call handoff_timing,$(METAL_DIR),$(METAL_HANDOFF_SIGNOFF))
+
+# Abort path timing of the base and the metal layout
+# Each corner is timed in a session of its own on the SPEF of its extreme,
+# the base on its own files, the metal layout on those of its timing step.
+.PHONY: metal-abort-timing
+
+metal-abort-timing: $(METAL_DIR)/final.odb scripts/abort_timing.tcl
+	for corner in ss ff; do \
+		TIMING_CORNER=$$corner TIMING_REPORT=$(METAL_DIR)/abort_base_$$corner.txt TIMING_PLAN=$(METAL_DIR)/changed_nets.txt \
+			$(call layout,scripts/abort_timing.tcl,$(METAL_DIR)/abort_base_$$corner.log) || exit 1; \
+		FLOW_DIR=$(METAL_DIR) TIMING_CORNER=$$corner TIMING_REPORT=$(METAL_DIR)/abort_metal_$$corner.txt \
+			TIMING_PLAN=$(METAL_DIR)/changed_nets.txt TIMING_BASE_VIOLATORS=$(METAL_DIR)/abort_base_$${corner}_violators.txt \
+			$(call layout,scripts/abort_timing.tcl,$(METAL_DIR)/abort_metal_$$corner.log) || exit 1; \
+	done
+	cat $(METAL_DIR)/abort_base_ss.txt $(METAL_DIR)/abort_metal_ss.txt $(METAL_DIR)/abort_base_ff.txt $(METAL_DIR)/abort_metal_ff.txt

@@ -890,10 +890,30 @@ edit {
                     set inst [lindex $loads 0]
                 }
                 spare {
+                    set near ""
+                    if {[set index [lsearch -exact $args -near]] >= 0} {
+                        set near [cell_of [lindex $args [expr {$index + 1}]]]
+                        set args [lreplace $args $index [expr {$index + 1}]]
+                    }
                     lassign $args region spare_master
                     lassign [free_spares $region $spare_master] free blocked
                     set inst [lindex $free 0]
                     set note ", the first of [llength $free] free in $region, $blocked more under other wires"
+                    if {$near ne ""} {
+                        # Take the free spare nearest the cell, by its origin
+                        lassign [$near getLocation] near_x near_y
+                        set nearest 1e30
+                        foreach candidate $free {
+                            lassign [$candidate getLocation] x y
+                            set distance [expr {abs($x - $near_x) + abs($y - $near_y)}]
+                            if {$distance < $nearest} {
+                                set nearest $distance
+                                set inst $candidate
+                            }
+                        }
+                        set note [format ", the nearest to %s (%.0f um) of %d free in %s, %d more under other wires" \
+                            [::plain_name $near] [::microns $nearest] [llength $free] $region $blocked]
+                    }
                     lappend ::taken $inst
                 }
                 default {

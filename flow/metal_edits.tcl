@@ -7,7 +7,9 @@
 #   cell NAME driver NET [-master PATTERN]   the cell that drives a net
 #   cell NAME load NET [-pin PIN] [-master PATTERN]
 #                                            the one cell that reads a net
-#   cell NAME spare REGION MASTER            a free spare of a cluster
+#   cell NAME spare REGION MASTER [-near CELL]
+#                                            a free spare of a cluster, the
+#                                            first by name or the nearest
 #   net NAME                                 a new net
 #   connect CELL PIN NET                     a pin onto a net, off its old one
 #   disconnect CELL PIN
@@ -17,15 +19,96 @@
 #
 # A NET is {port NAME}, {pin CELL PIN}, {net NAME} or {tie REGION low|high}.
 
-# Read ID with bit 27 set (0x1DAD0100 + LANES)
-# The buffer of s_axil_rdata[27] takes the bit 26 read response, which is
-# 1 only in a read of ID, and leaves its tie cell unloaded.
-edit id_bit_27 {
-    cell buffer driver {port s_axil_rdata[27]} -master sky130_fd_sc_hd__clkbuf_*
-    cell tie driver {pin buffer A} -master sky130_fd_sc_hd__conb_1
-    expect {pin buffer A} is {pin tie LO}
-    cell response register u_regs.u_front.s_axil_rdata[26]
-    expect {pin response Q} reaches s_axil_rdata[26] s_axil_rdata[28]
-    connect buffer A {pin response Q}
-    expect {pin tie LO} unloaded
+# Abort of a payload that has just begun (DR39)
+# In each lane a spare multiplexer takes the place of frames_done at input
+# A1 of the lane controller's abort gate. It passes frames_done (A0) but
+# for the cycle after a begin (S on payload_begin), in which it gives the
+# cluster's low tie (A1). Each lane takes the free multiplexer nearest its
+# gate, in the cluster that the placement trial chose.
+
+edit lane_0_abort {
+    cell done_0 register {g_lane[0].u_lane.u_ctrl.frames_done}
+    cell begin_0 register {g_lane[0].u_lane.u_ctrl.payload_begin}
+    cell gate_0 load {pin done_0 Q} -pin A1 -master sky130_fd_sc_hd__o221ai_1
+    cell mux_0 spare select_1 sky130_fd_sc_hd__mux2_2 -near gate_0
+    net abort_held_0
+    connect mux_0 A0 {pin done_0 Q}
+    connect mux_0 S {pin begin_0 Q}
+    connect mux_0 A1 {tie select_1 low}
+    connect gate_0 A1 {net abort_held_0}
+    connect mux_0 X {net abort_held_0}
+    expect {pin gate_0 A1} is {pin mux_0 X}
+}
+
+edit lane_1_abort {
+    cell done_1 register {g_lane[1].u_lane.u_ctrl.frames_done}
+    cell begin_1 register {g_lane[1].u_lane.u_ctrl.payload_begin}
+    cell gate_1 load {pin done_1 Q} -pin A1 -master sky130_fd_sc_hd__o221ai_1
+    cell mux_1 spare select_2 sky130_fd_sc_hd__mux2_2 -near gate_1
+    net abort_held_1
+    connect mux_1 A0 {pin done_1 Q}
+    connect mux_1 S {pin begin_1 Q}
+    connect mux_1 A1 {tie select_2 low}
+    connect gate_1 A1 {net abort_held_1}
+    connect mux_1 X {net abort_held_1}
+    expect {pin gate_1 A1} is {pin mux_1 X}
+}
+
+edit lane_2_abort {
+    cell done_2 register {g_lane[2].u_lane.u_ctrl.frames_done}
+    cell begin_2 register {g_lane[2].u_lane.u_ctrl.payload_begin}
+    cell gate_2 load {pin done_2 Q} -pin A1 -master sky130_fd_sc_hd__o221ai_1
+    cell mux_2 spare control sky130_fd_sc_hd__mux2_2 -near gate_2
+    net abort_held_2
+    connect mux_2 A0 {pin done_2 Q}
+    connect mux_2 S {pin begin_2 Q}
+    connect mux_2 A1 {tie control low}
+    connect gate_2 A1 {net abort_held_2}
+    connect mux_2 X {net abort_held_2}
+    expect {pin gate_2 A1} is {pin mux_2 X}
+}
+
+edit lane_3_abort {
+    # Take payload_begin from the buffer beside its register, which stands
+    # nearer the spare
+    cell done_3 register {g_lane[3].u_lane.u_ctrl.frames_done}
+    cell begin_3 register {g_lane[3].u_lane.u_ctrl.payload_begin}
+    cell gate_3 load {pin done_3 Q} -pin A1 -master sky130_fd_sc_hd__o221ai_1
+    cell mux_3 spare select_3 sky130_fd_sc_hd__mux2_2 -near gate_3
+    cell begin_copy_3 load {pin begin_3 Q} -master sky130_fd_sc_hd__buf_2
+    net abort_held_3
+    connect mux_3 A0 {pin done_3 Q}
+    connect mux_3 S {pin begin_copy_3 X}
+    connect mux_3 A1 {tie select_3 low}
+    connect gate_3 A1 {net abort_held_3}
+    connect mux_3 X {net abort_held_3}
+    expect {pin gate_3 A1} is {pin mux_3 X}
+}
+
+edit lane_4_abort {
+    cell done_4 register {g_lane[4].u_lane.u_ctrl.frames_done}
+    cell begin_4 register {g_lane[4].u_lane.u_ctrl.payload_begin}
+    cell gate_4 load {pin done_4 Q} -pin A1 -master sky130_fd_sc_hd__o221ai_1
+    cell mux_4 spare select_4 sky130_fd_sc_hd__mux2_2 -near gate_4
+    net abort_held_4
+    connect mux_4 A0 {pin done_4 Q}
+    connect mux_4 S {pin begin_4 Q}
+    connect mux_4 A1 {tie select_4 low}
+    connect gate_4 A1 {net abort_held_4}
+    connect mux_4 X {net abort_held_4}
+    expect {pin gate_4 A1} is {pin mux_4 X}
+}
+
+edit lane_5_abort {
+    cell done_5 register {g_lane[5].u_lane.u_ctrl.frames_done}
+    cell begin_5 register {g_lane[5].u_lane.u_ctrl.payload_begin}
+    cell gate_5 load {pin done_5 Q} -pin A1 -master sky130_fd_sc_hd__o221ai_1
+    cell mux_5 spare select_5 sky130_fd_sc_hd__mux2_2 -near gate_5
+    net abort_held_5
+    connect mux_5 A0 {pin done_5 Q}
+    connect mux_5 S {pin begin_5 Q}
+    connect mux_5 A1 {tie select_5 low}
+    connect gate_5 A1 {net abort_held_5}
+    connect mux_5 X {net abort_held_5}
+    expect {pin gate_5 A1} is {pin mux_5 X}
 }
