@@ -8,132 +8,55 @@ are tied to ``spare_<region>_low`` and ``spare_<region>_high`` by a
 ``conb_1`` each), the tie cells and the logic itself. Only their
 connections change. No cell is added, removed, resized or moved, fill and
 decap included, so only the masks from mcon upwards differ from the base.
-Its first edit is the revision's own ID: ``ID`` reads 0x1DAD0106 at six
-lanes, with bit 27 set.
+Its edit is the fix of an abort in the cycle after a begin (*Isar-Demod
+design review*, DR39).
 
 The base sources, flow and layout stay as they are, and the revision is
 built beside them in ``build/metal``.
 
-ID edit
--------
+Abort fix
+---------
 
-The read response register holds read data bits 26 to 0 only. Bit 28 of
-the read data repeats bit 26, which is 1 only in a read of ``ID``, and bit
-27 is a buffer whose input is tied low. The edit moves the input of
-that buffer from its tie cell to the response register's output net,
-which leaves the tie cell unloaded.
+A drop aborts a payload through input A1 of the lane controller's
+``_0823_`` (``o221ai_1``), which reads ``frames_done``. In each lane a
+spare ``mux2_2`` is put in front of that input:
 
-=========================  ==================================================
-object                     found by
-=========================  ==================================================
-bit 27 buffer              the cell that drives ``s_axil_rdata[27]``, which
-                           must be a ``clkbuf``
-its tie cell               the cell that drives the buffer's input, which
-                           must be a ``conb_1`` through ``LO``
-bit 26 response register   the register ``u_regs.u_front.s_axil_rdata[26]``,
-                           whose output must reach ``s_axil_rdata[26]`` and
-                           ``s_axil_rdata[28]`` through buffers only
-=========================  ==================================================
+==========  =========================================================
+mux pin     net
+==========  =========================================================
+A0          ``frames_done``, the output of its register
+S           ``payload_begin``, the output of its register
+A1          the cluster's low tie
+X           A1 of ``_0823_``
+==========  =========================================================
 
-In the base layout the response register drives the bit 26 output buffer
-directly, and the bit 28 output buffer through a ``buf_2`` that stands
-near the bit 27 buffer, in the middle of the die.
+The gate then sees ``frames_done`` except in the cycle after a begin, as
+in the RTL fix. Each lane takes the free multiplexer nearest its gate in
+the cluster below. In lane 3 the select comes from the buffer that
+repair put beside the ``payload_begin`` register, which stands nearer the
+spare than the register does.
+
+====  ===========  ==============================
+lane  cluster      multiplexer in the base layout
+====  ===========  ==============================
+0     select_1     ``spare_select_1_12``
+1     select_2     ``spare_select_2_12``
+2     control      ``spare_control_12``
+3     select_3     ``spare_select_3_12``
+4     select_4     ``spare_select_4_13``
+5     select_5     ``spare_select_5_12``
+====  ===========  ==============================
 
 Sources
 -------
 
-The changes to the sources are patches in this folder. ``make metal-src``
-copies ``rtl``, ``tb``, ``model``, ``tests``, ``doc`` and ``design.json``
-into ``build/metal/src`` and applies every patch here with ``patch -p1``.
-The hysteresis revision's patches in ``eco/`` are not applied.
-
-==================  ==========================================================
-patch               what it changes
-==================  ==========================================================
-``rtl.patch``       ``ID`` in ``isar_regs`` to 0x1DAD0100 + LANES, and read
-                    data bit 27 to repeat bit 26 of the read response, as
-                    bit 28 does
-``tb.patch``        ``ID_VALUE`` in the testbench and in the reset
-                    testbench, and the ``+cases=FOLDER`` option for the case
-                    files
-``model.patch``     ``ID_VALUE`` in the case generator
-``tests.patch``     the expected ``ID`` reads in the case files
-``doc.patch``       ``ID`` in the interface specification, and what bit 27
-                    tells
-``design.patch``    the design file of the copy, for sign-off from the
-                    project's root
-==================  ==========================================================
-
-Remaking the patches
-~~~~~~~~~~~~~~~~~~~~
-
-The testbench, the case generator and the case files change often in the
-base, so you remake the patches against the current base rather than
-merge them. Start from a clean copy:
-
-.. code-block:: sh
-
-   rm -rf build/metal/src
-   mkdir -p build/metal/src
-   cp -r rtl tb model tests doc design.json build/metal/src/
-
-Then make each change in the copy.
-
-``rtl/isar_regs.sv``
-   Set ``localparam ID`` to ``32'h1DAD0100 + 32'(LANES)``. Replace the read
-   data assignment with
-   ``assign s_axil_rdata = {3'b000, rdata[26], rdata[26], rdata};``, so that
-   bits 28 and 27 both repeat bit 26. Let the comment above ``READ_BITS``
-   name ID bits 28 and 27.
-
-``tb/isar_demod_tb.sv`` and ``tb/isar_reset_x_tb.sv``
-   Set ``ID_VALUE`` to ``32'h1DAD0100 + LANES``. In ``isar_demod_tb.sv``,
-   add the ``+cases=FOLDER`` option as the hysteresis revision's
-   ``tb.patch`` does: a ``string case_dir`` that defaults to
-   ``tests/cases``, the stimulus and expected file names built from it in
-   ``load_cases``, and ``$value$plusargs("cases=%s", case_dir)`` beside the
-   reading of ``+test``.
-
-``model/gen_cases.py``
-   Set ``ID_VALUE`` to ``0x1DAD0100 + LANES``.
-
-``tests/cases``
-   Run the case generator of the copy, which writes into the copy's case
-   folder:
-
-   .. code-block:: sh
-
-      python3 -B build/metal/src/model/gen_cases.py
-
-   The new files must differ from the base's only in the lines that expect
-   an ``ID`` read (data field ``15ad0106``, now ``1dad0106``). Today these
-   are one line each of ``counters``, ``resets`` and ``workload``. If more
-   differs, the generator in ``model/`` does not reproduce the base's cases,
-   and you change the ``ID`` lines by hand instead.
-
-``doc/interface.rst``
-   Set the ``ID`` row of the register table to 0x1DAD0100 + LANES, and say
-   under the table that bit 27 is set in the metal revision only.
-
-``design.json``
-   Prefix every RTL file, the bench file, the case folder, ``spec`` and
-   ``model`` with ``build/metal/src/``, and add
-   ``+cases=build/metal/src/tests/cases`` to every ``+test`` argument.
-
-Write the patches with paths that start at ``rtl/``, ``tb/`` and so on:
-
-.. code-block:: sh
-
-   for part in rtl tb model tests doc; do
-       git diff --no-index $part build/metal/src/$part | sed 's#b/build/metal/src/#b/#g' > eco/metal/$part.patch
-   done
-   git diff --no-index design.json build/metal/src/design.json \
-       | sed 's#b/build/metal/src/#b/#g' > eco/metal/design.patch
-
-Check that no ``__pycache__`` file found its way into ``model.patch``, then
-run ``make metal-src metal-bench``. Every bench run reads ``ID`` at least
-once after a reset, so each one fails on a copy that lacks a part of the
-change.
+The change to the sources is the patch ``rtl.patch`` in this folder, the
+RTL fix of the abort term. ``make metal-src`` copies ``rtl``, ``tb``,
+``model``, ``tests``, ``doc`` and ``design.json`` into ``build/metal/src``
+and applies every patch here with ``patch -p1``. The hysteresis revision's
+patches in ``eco/`` are not applied. The bench, case files and
+specification need no change: the ten bench runs of the sign-off pass on
+the fixed RTL as they are (*Abort of a payload that has just begun*).
 
 Layout
 ------
@@ -211,8 +134,7 @@ Edit file
 ``flow/metal_edits.tcl`` is a list of edits. Each edit has a name and a
 body of the commands below, which run in order. The names that ``cell`` and
 ``net`` bind hold for the rest of the list, so they must be unique over the
-list, and a later edit can use a spare or a net of an earlier one. The
-``ID`` edit comes first.
+list, and a later edit can use a spare or a net of an earlier one.
 
 ===================================================  ==============================================
 command                                              what it does
@@ -222,10 +144,11 @@ command                                              what it does
                                                      its master
 ``cell NAME load NET [-pin PIN] [-master PATTERN]``  binds the one cell that reads a net, at a pin
                                                      of that name if given
-``cell NAME spare REGION MASTER``                    binds a free spare of the cluster in a region:
-                                                     the first by name whose inputs are all still
-                                                     tied, whose output is open, and whose pins
-                                                     keep a landing clear of other wires
+``cell NAME spare REGION MASTER [-near CELL]``       binds a free spare of the cluster in a region:
+                                                     one whose inputs are all still tied, whose
+                                                     output is open, and whose pins keep a landing
+                                                     clear of other wires; the first by name, or
+                                                     the nearest to a bound cell
 ``net NAME``                                         makes the net ``metal_NAME``
 ``connect CELL PIN NET``                             moves a pin onto a net; a spare input leaves
                                                      its tie net
@@ -255,7 +178,7 @@ place of a register's data input reads as follows:
        connect target D {net lane_3_product}
    }
 
-Only the ``ID`` edit is in the list today.
+The list holds the abort fix, one edit a lane.
 
 Targets
 -------
@@ -288,6 +211,10 @@ target                         what it does
 ``make metal-signoff``         sign-off of the metal revision, for the checks
                                in ``METAL_SO_CHECKS``
 ``make metal-handoff``         the hand-off views of the metal revision
+``make metal-abort-timing``    the abort path of each lane, its limits, the
+                               whole layout's slack and limit violators, and
+                               the changed wires, at ss and ff, in the base
+                               and the metal layout
 =============================  ================================================
 
 Mask comparison
@@ -314,7 +241,6 @@ Sign-off judges the metal revision with:
 
 Its ``[frozen]`` table starts from the base's final DEF and keeps the base
 layers, placement, pins and their order, the outline, the ports and the
-clock tree, and the wires and vias of via3, met4, via4 and met5.
-``s_axil_rdata[27]`` is no longer constant in this revision, so the
-revision's file leaves out the entry that the base and hysteresis files
-give it.
+clock tree, and the wires and vias of via3, met4, via4 and met5. That
+table is in the revision's own sign-off file, which the abort fix does not
+have yet, so ``make metal-signoff`` fails until it is written.
