@@ -625,14 +625,21 @@ proc trim_wire {lines lost kept clearance} {
 # The router is given the middle of the segment as a pin of the net. The
 # segment must lie on a layer of the change, and its middle must keep the
 # clearance from both ends, where the vias and pads of the old wire stand,
-# and still be long enough to land a via on.
+# and still be long enough to land a via on. A segment above the bottom
+# layer and a long one are preferred, in that order, to the nearest: met1
+# runs among the cell pins, and on a met1 anchor and on a met2 jog of
+# 1.7 um the router of the abort fix found no landing that kept clear of
+# a neighbour.
+set anchor_length 4.0
+
 proc anchor_segment {lines indices focus} {
-    global bottom_layer top_layer anchor_clearance
+    global bottom_layer top_layer anchor_clearance anchor_length
     set tech [ord::get_db_tech]
     set low [routing_level [$tech findLayer $bottom_layer]]
     set high [routing_level [$tech findLayer $top_layer]]
     lassign $focus x y
     set best ""
+    set best_rank 4
     set nearest 1e30
     foreach index $indices {
         set line [lindex $lines $index]
@@ -641,9 +648,12 @@ proc anchor_segment {lines indices focus} {
         if {$level < $low || $level > $high} continue
         lassign [lindex [line_boxes $line] 0] layer x1 y1 x2 y2
         set end [dbu $anchor_clearance]
-        if {max($x2 - $x1, $y2 - $y1) < 2 * $end + 600} continue
+        set length [expr {max($x2 - $x1, $y2 - $y1)}]
+        if {$length < 2 * $end + 600} continue
+        set rank [expr {($level == $low) * 2 + ($length < [dbu $anchor_length])}]
         set distance [expr {abs(($x1 + $x2) / 2 - $x) + abs(($y1 + $y2) / 2 - $y)}]
-        if {$distance < $nearest} {
+        if {$rank < $best_rank || ($rank == $best_rank && $distance < $nearest)} {
+            set best_rank $rank
             set nearest $distance
             set best [list $layer $x1 $y1 $x2 $y2]
         }
@@ -890,29 +900,26 @@ edit {
                     set inst [lindex $loads 0]
                 }
                 spare {
-                    set near ""
-                    if {[set index [lsearch -exact $args -near]] >= 0} {
-                        set near [cell_of [lindex $args [expr {$index + 1}]]]
+                    set wanted ""
+                    if {[set index [lsearch -exact $args -name]] >= 0} {
+                        set wanted [lindex $args [expr {$index + 1}]]
                         set args [lreplace $args $index [expr {$index + 1}]]
                     }
                     lassign $args region spare_master
-                    lassign [free_spares $region $spare_master] free blocked
-                    set inst [lindex $free 0]
-                    set note ", the first of [llength $free] free in $region, $blocked more under other wires"
-                    if {$near ne ""} {
-                        # Take the free spare nearest the cell, by its origin
-                        lassign [$near getLocation] near_x near_y
-                        set nearest 1e30
-                        foreach candidate $free {
-                            lassign [$candidate getLocation] x y
-                            set distance [expr {abs($x - $near_x) + abs($y - $near_y)}]
-                            if {$distance < $nearest} {
-                                set nearest $distance
-                                set inst $candidate
+                    if {$wanted eq ""} {
+                        lassign [free_spares $region $spare_master] free blocked
+                        set inst [lindex $free 0]
+                        set note ", the first of [llength $free] free in $region, $blocked more under other wires"
+                    } else {
+                        set inst [named_spare $region $spare_master $wanted]
+                        set closed {}
+                        foreach iterm [$inst getITerms] {
+                            if {([$iterm isInputSignal] || [$iterm isOutputSignal]) && ![::pin_open $iterm]} {
+                                lappend closed [[$iterm getMTerm] getName]
                             }
                         }
-                        set note [format ", the nearest to %s (%.0f um) of %d free in %s, %d more under other wires" \
-                            [::plain_name $near] [::microns $nearest] [llength $free] $region $blocked]
+                        set note [expr {[llength $closed] ? ", taken by name, with no clear landing at [join $closed {, }]" \
+                            : ", taken by name"}]
                     }
                     lappend ::taken $inst
                 }
@@ -977,6 +984,28 @@ edit {
                 ::fail "$::edit_name: no free $master left in the spares of $region ($blocked under other wires)"
             }
             return [list $free $blocked]
+        }
+
+        # A spare taken by name must be unused as well, but its pins are
+        # not tested for a landing: a pin may lie under the very tie net
+        # that the edit gives it.
+        proc named_spare {region master name} {
+            set block [ord::get_db_block]
+            set inst [$block findInst $name]
+            if {$inst eq "NULL" || ![string match $master [[$inst getMaster] getName]]} {
+                ::fail "$::edit_name: no $master named $name"
+            }
+            if {$inst in $::taken} {
+                ::fail "$::edit_name: $name is taken by an earlier edit"
+            }
+            set ties [lmap level {low high} {$block findNet spare_${region}_$level}]
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {([$iterm isInputSignal] && $net ni $ties) || ([$iterm isOutputSignal] && $net ne "NULL")} {
+                    ::fail "$::edit_name: $name is in use at [[$iterm getMTerm] getName]"
+                }
+            }
+            return $inst
         }
 
         proc net {name} {
