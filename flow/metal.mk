@@ -15,6 +15,8 @@ METAL_PATCHES := $(sort $(wildcard eco/metal/*.patch))
 METAL_RTL := $(addprefix $(METAL_SRC)/,$(RTL_FILES))
 METAL_TESTS := workload dqpsk wrap leak resets lanes ready stall mixed counters
 METAL_STEPS := edit route finish timing
+# The edit list, which a trial may replace
+export METAL_EDITS ?= flow/metal_edits.tcl
 # Options of the router for the changed nets, which the tools' make include
 # may give
 export METAL_ROUTE_EXTRA_ARGS
@@ -65,7 +67,7 @@ $(METAL_DIR)/base.digest: FORCE
 # changed nets in a scratch layout, the splice and its checks, and timing.
 metal: $(METAL_DIR)/final.odb
 
-$(METAL_DIR)/final.odb: $(METAL_DIR)/base.digest flow/metal.tcl flow/metal_edits.tcl scripts/eco_edit.tcl \
+$(METAL_DIR)/final.odb: $(METAL_DIR)/base.digest flow/metal.tcl $(METAL_EDITS) flow/metal_edits.tcl scripts/eco_edit.tcl \
 		flow/route_common.tcl $(COMMON) $(SDCS)
 	@mkdir -p $(METAL_DIR)/views
 	cp $(FLOW_DIR)/views/* $(METAL_DIR)/views/

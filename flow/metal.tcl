@@ -809,6 +809,7 @@ edit {
     set bound_cells [dict create]
     set bound_nets [dict create]
     set taken {}
+    set spaced_nets {}
     namespace eval edit_commands {
         proc cell_of {name} {
             if {![dict exists $::bound_cells $name]} {
@@ -1043,6 +1044,14 @@ edit {
             puts "  [::plain_name $inst]/$pin: [expr {$old eq "NULL" ? "open" : [$old getName]}] -> [$net getName]"
         }
 
+        # Route a changed net's new wire at twice the spacing on met2 and
+        # met3, which cuts its coupling to the wires beside it
+        proc space {reference} {
+            set net [net_of $reference]
+            lappend ::spaced_nets [$net getName]
+            puts "  [$net getName]: new wire spaced"
+        }
+
         proc disconnect {cell pin} {
             set inst [cell_of $cell]
             set old [[::pin $inst $pin] getNet]
@@ -1225,7 +1234,8 @@ edit {
             }
         }
         dict incr counts $kind
-        lappend plan [list net $name kind $kind anchors $anchors join $join gained $gained lost $lost drop $drop]
+        lappend plan [list net $name kind $kind anchors $anchors join $join gained $gained lost $lost drop $drop \
+            spaced [expr {$name in $spaced_nets}]]
         puts [format "  %-7s %s: %d terminals, gained {%s}, lost {%s}%s%s" $kind $name [llength $now] \
             [join [lmap term $gained {join $term /}] {, }] [join [lmap term $lost {join $term /}] {, }] \
             [expr {[llength $drop] ? ", [llength $drop] lines of the wire trimmed" : ""}] \
@@ -1233,6 +1243,11 @@ edit {
     }
     if {![llength $plan]} {
         fail "the edits changed no connection"
+    }
+    foreach name $spaced_nets {
+        if {[lsearch -exact -index 1 $plan $name] < 0} {
+            fail "net $name is to be spaced, but the edits leave it as it is"
+        }
     }
     puts "changed nets [llength $plan]: [dict get $counts extend] extended, [dict get $counts reroute] rerouted,\
         [dict get $counts clear] left without wire"
@@ -1383,6 +1398,21 @@ route {
     # A router that cures antennas by adding diodes must be told not to,
     # through METAL_ROUTE_EXTRA_ARGS: a metal-only change adds no cell, and
     # antennas may be mended by routing alone.
+    # Give the spaced nets their rule
+    set spaced {}
+    dict for {name line} $plan {
+        if {[dict exists $line spaced] && [dict get $line spaced]} {
+            lappend spaced $name
+        }
+    }
+    if {[llength $spaced]} {
+        create_ndr -name metal_spaced -spacing {met2:met3 *2}
+        foreach name $spaced {
+            assign_ndr -ndr metal_spaced -net $name
+        }
+        puts "[llength $spaced] nets spaced: [join $spaced {, }]"
+    }
+
     set violations 0
     set cells [llength [$block getInsts]]
     if {$routed} {
@@ -1462,7 +1492,27 @@ route {
             odb::dbSWire_destroy $special
         }
     }
+
+    # Take the rule off the nets and out of the DEF, which must keep the
+    # base's sections. The wires stay where the router put them, at the
+    # default width that the rule keeps.
+    foreach name $spaced {
+        [$block findNet $name] setNonDefaultRule NULL
+    }
     write_def $metal_dir/routed.def
+    if {[llength $spaced]} {
+        set routed_def [read_def_text $metal_dir/routed.def]
+        set patched_def [read_def_text $metal_dir/patched.def]
+        foreach key {count:NONDEFAULTRULES section:NONDEFAULTRULES} {
+            dict set routed_def $key [dict get $patched_def $key]
+        }
+        set nets [dict get $routed_def nets]
+        foreach name $spaced {
+            dict set nets $name [string map {" TAPERRULE metal_spaced  " " " " TAPERRULE metal_spaced " " "} \
+                [dict get $nets $name]]
+        }
+        write_def_text $routed_def $nets $metal_dir/routed.def
+    }
     if {$violations > 0} {
         fail "the router left $violations violations on the changed nets"
     }

@@ -88,13 +88,21 @@ proc pin_checks {iterm} {
     return $checks
 }
 
+proc slack_through {side pin} {
+    set paths [find_timing_paths -path_delay $side -through $pin -sort_by_slack -group_path_count 1]
+    expr {[llength $paths] ? [format %.3f [get_property [lindex $paths 0] slack]] : "-"}
+}
+
+# Give each pin's limits and the worst slack of the paths through it
 proc report_pin {label iterm} {
     set checks [pin_checks $iterm]
     lassign [dict get $checks slew] slew_limit slew slew_slack
     lassign [dict get $checks cap] cap_limit cap cap_slack
     lassign [dict get $checks fanout] fanout_limit fanout fanout_slack
-    say [format "  %-9s %-58s slew %6s (limit %5s, slack %6s)  load %6s pF (limit %5s, slack %6s)  fanout %3s" \
-        $label [get_full_name [sta_pin $iterm]] $slew $slew_limit $slew_slack $cap $cap_limit $cap_slack $fanout]
+    set pin [sta_pin $iterm]
+    say [format "  %-9s %-58s slew %6s (limit %5s, slack %6s)  load %6s pF (limit %5s, slack %6s)  fanout %3s\
+        setup %6s  hold %6s" $label [get_full_name $pin] $slew $slew_limit $slew_slack $cap $cap_limit $cap_slack \
+        $fanout [slack_through max $pin] [slack_through min $pin]]
 }
 
 proc distance {first second} {

@@ -108,9 +108,12 @@ The stage stops where either of these would take a wire off via3 or above.
 
 In the scratch layout an extended or trimmed net hands its old wire and
 old terminals to a special holder net. The router joins the new terminals,
-and one anchor in each piece, the one nearest the change: the middle of a
-plain met1 to met3 segment at least 1.6 um long, which stands in as a pin
-of the net, or else the terminal itself, with the holder's shapes within
+and one anchor in each piece: the middle of a plain met1 to met3 segment
+at least 1.6 um long, which stands in as a pin of the net, or else the
+terminal nearest the change. Of the segments, one on met2 or met3 comes
+first, then one at least 4 um long, then the one nearest the change,
+because the router found no clean landing on a met1 anchor or a short jog
+among the cell pins. A terminal anchor is joined with the holder's shapes within
 0.5 um of it left out. The router reports shorts between the new wire and
 its own holder, and marks where the anchor pin meets the held ends of its
 segment. Those are one net in the finished layout and are left to its
@@ -119,7 +122,10 @@ check.
 Spares are taken only where every pin keeps a landing clear of other
 nets' wires. The base was routed over unused spares, and the router finds
 no access to a pin under a wire of another net that stays fixed. On the
-base layout, 128 of the 140 spare gates pass this test.
+base layout, 128 of the 140 spare gates pass this test. The test runs
+before the edits, on the spare's tie connections, so it fails a pin that
+lies under the tie net that the edit then gives it (A1 of both
+multiplexers of select_4). A spare taken by name skips the test.
 
 A router that cures antennas with diodes of its own must be given the
 option that turns this off in ``METAL_ROUTE_EXTRA_ARGS``: in the scratch
@@ -144,15 +150,19 @@ command                                              what it does
                                                      its master
 ``cell NAME load NET [-pin PIN] [-master PATTERN]``  binds the one cell that reads a net, at a pin
                                                      of that name if given
-``cell NAME spare REGION MASTER [-near CELL]``       binds a free spare of the cluster in a region:
-                                                     one whose inputs are all still tied, whose
-                                                     output is open, and whose pins keep a landing
-                                                     clear of other wires; the first by name, or
-                                                     the nearest to a bound cell
+``cell NAME spare REGION MASTER``                    binds a free spare of the cluster in a region:
+                                                     the first by name whose inputs are all still
+                                                     tied, whose output is open, and whose pins
+                                                     keep a landing clear of other wires
+``cell NAME spare REGION MASTER -name INSTANCE``     binds the spare of that name, which must be
+                                                     unused; its pins are not tested, and the
+                                                     router must find the landings
 ``net NAME``                                         makes the net ``metal_NAME``
 ``connect CELL PIN NET``                             moves a pin onto a net; a spare input leaves
                                                      its tie net
 ``disconnect CELL PIN``                              leaves a pin open
+``space NET``                                        routes the new wire of a changed net at twice
+                                                     the spacing on met2 and met3
 ``expect NET reaches PORT ...``                      checks that a net reaches every port through
                                                      buffers only
 ``expect NET is NET``                                checks that both name one net
@@ -178,7 +188,13 @@ place of a register's data input reads as follows:
        connect target D {net lane_3_product}
    }
 
-The list holds the abort fix, one edit a lane.
+The list holds the abort fix, one edit a lane. ``flow/metal_edits_spaced.tcl``
+is the same list with the long wires of lanes 0 and 2 spaced. You give
+another list to the stage, in a folder of its own, with
+
+.. code-block:: sh
+
+   make metal metal-abort-timing METAL_DIR=build/metal_spaced METAL_EDITS=flow/metal_edits_spaced.tcl
 
 Targets
 -------
