@@ -43,6 +43,6 @@ endef
 # the SDF or none, and the activity file as arguments
 export GLITCH_SIMULATOR ?= tools/run_window.sh
 
-# Router options for the metal revision's changed nets: no antenna diodes,
+# Router options for the metal-only stage's changed nets: no antenna diodes,
 # because a metal-only change adds no cell
 export METAL_ROUTE_EXTRA_ARGS ?= -skip_antennas
