@@ -744,7 +744,7 @@ FORCE:
 # Hysteresis ECO on the base layout
 -include flow/eco.mk
 
-# Metal revision on the base layout
+# Metal-only trial of the DR39 fix on the base layout
 -include flow/metal.mk
 
 

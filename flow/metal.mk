@@ -1,12 +1,11 @@
-# Metal revision
+# Metal-only trial of the DR39 fix
 # A metal-only change of the base layout: the spares, ties and cells in
 # place take new connections, and only the metal and via masks change.
 # The sources are a patched copy of the base's in build/metal/src, and the
 # layout is flow/metal.tcl run on the base layout of FLOW_DIR.
 
 .PHONY: metal-src metal-bench metal-synth metal metal-netlist metal-equivalence metal-gds metal-masks \
-	metal-masks-selftest metal-scan-shift metal-reports metal-check-flow metal-clock-report metal-signoff \
-	metal-handoff metal-handoff-check metal-handoff-timing
+	metal-masks-selftest metal-scan-shift metal-reports metal-check-flow metal-clock-report
 
 METAL_DIR := build/metal
 METAL_SRC := $(METAL_DIR)/src
@@ -20,8 +19,6 @@ export METAL_EDITS ?= flow/metal_edits.tcl
 # Options of the router for the changed nets, which the tools' make include
 # may give
 export METAL_ROUTE_EXTRA_ARGS
-# Empty runs every check; a list runs those alone.
-METAL_SO_CHECKS ?=
 
 # Copy the sources and patch the copy
 metal-src: $(METAL_SRC)/patched
@@ -52,7 +49,7 @@ $(METAL_DIR)/synth/$(TOP).v: $(METAL_SRC)/patched constraints/func.sdc tools/syn
 	cat $(METAL_DIR)/synth/synth_units.txt
 
 # The signed-off base layout
-# The metal revision reads it and never rebuilds it, so its targets hang
+# The metal stage reads it and never rebuilds it, so its targets hang
 # on a digest of the base's files rather than on the base's rules. Build
 # the base first with make flow gds.
 BASE_FILES := $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def
@@ -97,7 +94,7 @@ $(METAL_DIR)/$(TOP).gds: $(METAL_DIR)/final.def flow/gds.py
 		-rd lefs="$(abspath $(GDS_LEFS))" -rd layouts="$(GDS_LAYOUTS)" > $(METAL_DIR)/gds.log 2>&1 \
 		|| { tail -20 $(METAL_DIR)/gds.log; exit 1; }
 
-# Masks of the metal revision against the base's
+# Masks of the metal layout against the base's
 # Every layer up to li1 and every placement must be as in the base.
 MASKS_TECH := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
 
@@ -150,25 +147,6 @@ metal-clock-report: $(METAL_DIR)/final.odb
 			$(call layout,scripts/clock_report.tcl,$(METAL_DIR)/clock_report_$$corner.log) || exit 1; \
 		grep -A20 "^checking\|^lane gate" $(METAL_DIR)/clock_report_$$corner.log | grep -v "^wires"; \
 	done
-
-# Sign-off of the metal revision, a group of checks at a time
-metal-signoff: $(METAL_DIR)/synth/$(TOP).v $(METAL_DIR)/final.def $(METAL_DIR)/$(TOP).gds $(METAL_SRC)/patched
-	signoff run signoff/$(TOP).toml -D rev=metal -D flow=$(METAL_DIR) -D base=$(FLOW_DIR) -j $(SIGNOFF_JOBS) \
-		$(if $(METAL_SO_CHECKS),--only $(METAL_SO_CHECKS)) $(SIGNOFF_ARGS) --out $(METAL_DIR)/signoff
-
-# Hand-off views of the metal revision
-METAL_HANDOFF_SIGNOFF ?= $(METAL_DIR)/signoff
-
-$(eval $(call handoff_rules,$(METAL_DIR),final))
-
-metal-handoff: $(call handoff_views,$(METAL_DIR),final)
-	ls -l $(METAL_DIR)/handoff
-
-metal-handoff-check: $(call handoff_views,$(METAL_DIR),final) $(METAL_DIR)/final.def scripts/check_handoff.py
-	$(call handoff_check,$(METAL_DIR),final)
-
-metal-handoff-timing: $(call handoff_views,$(METAL_DIR),final) scripts/handoff_timing.tcl
-	$(call handoff_timing,$(METAL_DIR),$(METAL_HANDOFF_SIGNOFF))
 
 # Abort path timing of the base and the metal layout
 # Each corner is timed in a session of its own on the SPEF of its extreme,

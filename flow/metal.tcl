@@ -1,4 +1,4 @@
-# Isar-Demod metal revision
+# Isar-Demod metal-only change
 
 source flow/route_common.tcl
 source scripts/eco_edit.tcl

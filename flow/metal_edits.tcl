@@ -1,4 +1,4 @@
-# Isar-Demod metal revision edits
+# Isar-Demod metal-only edits
 
 # Each edit binds cells and nets by query, checks what it found, and then
 # reconnects pins. Names bound by cell and net hold for the whole list.

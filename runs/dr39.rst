@@ -7,7 +7,8 @@ holds the completed payload's value, so a beat for the lane that is dropped
 in that cycle aborts nothing (*Isar-Demod design review*, DR39). The
 interface specification aborts the new payload there. This record gives the
 fix in the RTL, the bench runs made on it, and a trial of the same fix in
-the base layout with the spare gates. No layout was changed.
+the base layout with the spare gates. No layout of either revision was
+changed.
 
 Fix in the RTL
 --------------
@@ -66,14 +67,25 @@ the registers: ``frames_done`` comes from an ``sdfrtp_1``, and the wire to a
 spare 655 um away loads it beyond its slew and capacitance limits. Lanes 1,
 3, 4 and 5 meet every limit. Lane 2 misses the slew limit by 0.03 ns, and
 lane 0 by 0.33 ns. No buffered copy of ``frames_done`` exists in lane 0,
-and no spare lies nearer, so a metal-only fix of lane 0 breaks the slew
-limit by this estimate. Only a routed trial could tell whether the routed
-wire does.
+and no spare lies nearer.
+
+The same connections were then routed into the base layout by a metal-only
+stage and extracted at both corners (*Routed trial of the abort fix through
+spare multiplexers*). The routed wires break the limits by more: lane 0
+misses the slew limit at ``frames_done`` by 0.65 ns and its load limit by
+0.052 pF, lane 2 misses both at both registers, and lane 1 ends exactly on
+the load limit of ``frames_done``. Setup and hold of the whole layout stay
+as in the base, the metal netlist is equivalent to the RTL with the fix,
+and only the masks from mcon upwards change. Routing the long wires of
+lanes 0 and 2 at twice the spacing does not mend them.
+
+So the spare clusters of the base layout cannot carry this fix within the
+slew and load limits, and the fix goes into a later revision of all masks,
+which can place the gate beside the lane controller.
 
 Not done
 --------
 
-- No metal revision was made. The routed trial, the equivalence proof of a
-  patched netlist, and the sign-off of such a revision were not run.
+- No metal revision was made, and the routed trial has no sign-off.
 - The fix was simulated in the ten bench runs above only. It was not run in
   the gate-level simulations or through the mutants of the sign-off.

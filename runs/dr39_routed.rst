@@ -6,7 +6,7 @@ input A1 of the lane controller's ``_0823_``: A0 on ``frames_done``, S on
 ``payload_begin`` and A1 on the cluster's low tie (*Abort of a payload that
 has just begun*). On placement estimates it broke the slew and load limits
 of two register outputs. This trial routed the six connections into the
-signed-off base layout with the metal revision stage, extracted the result
+signed-off base layout with the metal-only stage, extracted the result
 at both corners, and timed it against the base on the base's own SPEF. No
 layout of the flow was changed.
 

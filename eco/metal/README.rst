@@ -1,17 +1,21 @@
-Metal revision
-==============
+Metal-only trial of the DR39 fix
+================================
 
-The metal revision of Isar-Demod is a metal-only change of the base
-layout. It uses only the cells that the base already places: the spare
+This folder and ``flow/metal.tcl`` build a metal-only change of the base
+layout, as a trial of the fix of an abort in the cycle after a begin
+(*Isar-Demod design review*, DR39). The trial is no revision of the block:
+it breaks slew and load limits in two lanes (*Routed trial of the abort fix
+through spare multiplexers*), so it has no ID, no sign-off file and no
+hand-off views, and no layout of it ships.
+
+The change uses only the cells that the base already places: the spare
 clusters (seven clusters of 20 gates, ``spare_<region>_<n>``, whose inputs
 are tied to ``spare_<region>_low`` and ``spare_<region>_high`` by a
 ``conb_1`` each), the tie cells and the logic itself. Only their
 connections change. No cell is added, removed, resized or moved, fill and
 decap included, so only the masks from mcon upwards differ from the base.
-Its edit is the fix of an abort in the cycle after a begin (*Isar-Demod
-design review*, DR39).
 
-The base sources, flow and layout stay as they are, and the revision is
+The base sources, flow and layout stay as they are, and the trial is
 built beside them in ``build/metal``.
 
 Abort fix
@@ -199,7 +203,7 @@ another list to the stage, in a folder of its own, with
 Targets
 -------
 
-Each target builds what it needs before it. The revision reads the base
+Each target builds what it needs before it. The trial reads the base
 layout and never rebuilds it, so build the base first with
 ``make flow gds``.
 
@@ -224,9 +228,6 @@ target                         what it does
                                layout
 ``make metal-clock-report``    the clock tree of the metal layout at ss, tt and
                                ff
-``make metal-signoff``         sign-off of the metal revision, for the checks
-                               in ``METAL_SO_CHECKS``
-``make metal-handoff``         the hand-off views of the metal revision
 ``make metal-abort-timing``    the abort path of each lane, its limits, the
                                whole layout's slack and limit violators, and
                                the changed wires, at ss and ff, in the base
@@ -249,14 +250,8 @@ mask of li1 and below that changed.
 Sign-off
 --------
 
-Sign-off judges the metal revision with:
-
-.. code-block:: sh
-
-   signoff run signoff/isar_demod.toml -D rev=metal -D flow=build/metal -D base=build/flow
-
-Its ``[frozen]`` table starts from the base's final DEF and keeps the base
-layers, placement, pins and their order, the outline, the ports and the
-clock tree, and the wires and vias of via3, met4, via4 and met5. That
-table is in the revision's own sign-off file, which the abort fix does not
-have yet, so ``make metal-signoff`` fails until it is written.
+The trial has no sign-off file. A revision built with this stage would
+need one, with a ``[frozen]`` table that starts from the base's final DEF
+and keeps the base layers, placement, pins and their order, the outline,
+the ports and the clock tree, and the wires and vias of via3, met4, via4
+and met5, and an ID of its own.
