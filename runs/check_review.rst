@@ -339,7 +339,9 @@ expected file that the sign-off's bench, gate-level and mutant runs read,
 ``make signoff`` in a clean checkout of commit ``e8c9bc3`` passed every
 step in 62.1 minutes, with the same two verdicts, final DEF files byte for
 byte those of ``8a79ba4``, and the same figures (setup +0.186 ns, hold
-+0.042 ns and +0.038 ns, power 152.66 mW and 152.72 mW).
++0.042 ns and +0.038 ns, power 152.66 mW and 152.72 mW). CI passed on
+clean checkouts of commit ``e8c9bc3`` in 25.5 minutes and, with the
+metal-only trial of the DR39 fix, of commit ``d8b092f`` in 23.9 minutes.
 
 Digest of the expected files
 ----------------------------
