@@ -480,3 +480,40 @@ Outline, pins, power grid and clock trees are those of the base. The
 abstracts differ only in the antenna figures of ``s_axil_wdata[6]`` and in
 obstruction shapes of the edge strips, most of them in the north strip
 where the new wires run, and a few in the west and south strips.
+
+Known defects
+-------------
+
+Both revisions carry two open defects of the function (see *Isar-Demod
+design review*, DR21 and DR39). Neither needs a change at the chip, but
+the software that reads the decision stream should know them.
+
+Start slip (DR21). The hypothesis selection can start a payload the wrong
+way when the start flag lies 1.25 to 1.5 samples from the true symbol
+timing. The payload then loses one symbol and repeats another, so its
+packet fails the link layer's CRC and is sent again. In the reference
+model, which the RTL follows bit for bit in every bench run, 90 of 4,000
+8DPSK payloads of 200 symbols slip at these offsets with leak 3 (2.3%).
+Over every other combination of offset within the 1.5-sample bound of the
+interface specification, leak 0, 3 or 7 and modulation, 121 of 14,800
+payloads slip, 92 of them 8DPSK at leak 0. π/4-DQPSK slips only beyond the bound. The
+figures come from the record *Start slips of the hypothesis selection*.
+
+Missing abort at a handover (DR39). When a payload completes and the next
+one begins in the same cycle, a sample for that lane that is dropped in the
+following cycle does not abort the new payload. That payload runs on
+without the sample, and if the dropped beat carried its end flag, it runs
+past its end until the next start flag or a disable aborts it. A lane drops
+a sample only when its write FIFO or its ring is full: the first takes
+back-to-back beats to one lane, the second TREADY of the decision stream
+held low for more than 120 symbol periods. The channelizer's interleaved
+traffic with the decision stream flowing gives neither, so the defect does
+not arise in normal operation. Where drops can happen, treat a packet as
+suspect if the lane's ``DROPS`` count rose while the packet ran and the
+packet ended without TUSER. This also discards some whole packets, since a
+drop during a payload's flush steps leaves it whole.
+
+A one-term fix of the abort condition is given in the record *Abort of a
+payload that has just begun*. It is in no layout. A metal-only change
+through the base layout's spare gates breaks the slew and load limits of
+two lanes, so the fix waits for a revision of all masks.
