@@ -806,5 +806,5 @@ SPARE_TRIAL_LOG := $(FLOW_DIR)/spare_trial.log
 
 spare-trial: $(FLOW_DIR)/final.odb
 	$(call layout,scripts/spare_trial.tcl,$(SPARE_TRIAL_LOG))
-	@grep -E '^(before|after|lane) ' $(SPARE_TRIAL_LOG)
+	@grep -E '^(rank|before|after|lane) ' $(SPARE_TRIAL_LOG)
 	@sed -n '/^max slew/,$$p' $(SPARE_TRIAL_LOG) | grep -v '^$$'

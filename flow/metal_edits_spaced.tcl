@@ -1,10 +1,10 @@
-# Isar-Demod metal revision edits, long wires spaced
+# Isar-Demod metal trial edits, long wires spaced
 
 source flow/metal_edits.tcl
 
 # Space the long wires of lanes 0 and 2
-# Their register outputs carry 480 to 680 um of new wire to the spares, and
-# on extracted wires broke the slew and load limits of their sdfrtp_1.
+# Their register outputs carry 480 to 750 um of new wire to the spares, and
+# on extracted wires broke the slew and load limits of three of them.
 edit lane_0_spacing {
     space {pin done_0 Q}
     space {pin begin_0 Q}

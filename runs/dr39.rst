@@ -24,10 +24,11 @@ The change is ``tests/cases/fixes/handover.patch``. The bench run
 such a begin, one attempt a cycle. ``make handover`` runs it on the RTL,
 which fails the attempt in the cycle after the begin, and on a copy with
 the fix, which passes (*Surviving mutants against the RTL*, *The handover
-run*). The ten bench runs of the sign-off were also made on a copy of the
-RTL with the fix, by ``tools/run_bench.sh verilator``. Every run passed,
+run*). ``make metal-bench`` runs the ten bench runs of the sign-off and
+the handover run on a copy of the sources with the fix. Every run passed,
 with the throughput of the base (18.0015 Mb/s in ``test=workload``), and
-the flush check found no failure in any run (337 payloads checked).
+the flush check found no failure in any run (337 payloads checked in the
+ten runs).
 
 Trial in the layout
 -------------------
@@ -42,11 +43,13 @@ added, and each lane needs one of the two multiplexers of a spare cluster.
 ``make spare-trial`` makes these connections in a session of the final
 layout, estimates every net from placement before and after, and reports the
 setup slack through each lane's ``_0823_`` and the slew and capacitance
-violators at the slow corner. It writes no layout. Each lane takes the
-nearest cluster with a free multiplexer. The clusters lie in the selection
-strips, and in lanes 0 to 2 a lane's own cluster lies 750 to 880 um from
-its abort gate, so these lanes take a neighbour's cluster or the control
-region's. The figures are placement estimates on the SRAMs' typical-only view.
+violators at the slow corner. It writes no layout. It also ranks the 14
+spare multiplexers by their distance from each lane's gate (lines
+``rank``). The spares of the trial are named in the script, one from the
+cluster nearest each gate. The clusters lie in the selection strips, and
+in lanes 0 to 2 a lane's own cluster lies 746 to 879 um from its abort
+gate, so these lanes take a neighbour's cluster or the control region's.
+The figures are placement estimates on the SRAMs' typical-only view.
 
 ====  =====================  ===========  ==========  ==========  ==================================
 lane  spare                  distance to  slack       slack       limits broken after the change
@@ -56,7 +59,8 @@ lane  spare                  distance to  slack       slack       limits broken 
                                                                   (limit 1.50), load 0.14 pF
                                                                   (limit 0.12)
 1     ``spare_select_2_12``  393 um       2.261 ns    2.261 ns    none
-2     ``spare_control_12``   585 um       2.374 ns    2.369 ns    slew at ``payload_begin`` 1.53 ns
+2     ``spare_control_12``   585 um       2.374 ns    2.369 ns    slew at ``payload_begin`` 1.53 ns,
+                                                                  load at its limit of 0.12 pF
 3     ``spare_select_3_12``  430 um       2.051 ns    2.051 ns    none
 4     ``spare_select_4_13``  419 um       1.856 ns    1.856 ns    none
 5     ``spare_select_5_12``  458 um       2.390 ns    2.390 ns    none
@@ -65,8 +69,9 @@ lane  spare                  distance to  slack       slack       limits broken 
 Setup holds in every lane with more than 1.8 ns. The limit is the drive of
 the registers: ``frames_done`` comes from an ``sdfrtp_1``, and the wire to a
 spare 655 um away loads it beyond its slew and capacitance limits. Lanes 1,
-3, 4 and 5 meet every limit. Lane 2 misses the slew limit by 0.03 ns, and
-lane 0 by 0.33 ns. No buffered copy of ``frames_done`` exists in lane 0,
+3, 4 and 5 meet every limit. Lane 2 misses the slew limit by 0.03 ns and
+reaches its load limit (both shown as violated), and lane 0 misses the slew
+limit by 0.33 ns. No buffered copy of ``frames_done`` exists in lane 0,
 and no spare lies nearer.
 
 The same connections were then routed into the base layout by a metal-only
@@ -75,8 +80,11 @@ spare multiplexers*). The routed wires break the limits by more: lane 0
 misses the slew limit at ``frames_done`` by 0.65 ns and its load limit by
 0.052 pF, lane 2 misses both at both registers, and lane 1 ends exactly on
 the load limit of ``frames_done``. Setup and hold of the whole layout stay
-as in the base, the metal netlist is equivalent to the RTL with the fix,
-and only the masks from mcon upwards change. Routing the long wires of
+as in the base on the layout tool's own extraction, and only the masks
+from mcon upwards change. The equivalence checker found the metal netlist
+equivalent to the RTL with the fix, with registers matched by behaviour
+and both scan inputs held low, but its control against the RTL without
+the fix ended without a verdict, so that check has not been seen to fail. Routing the long wires of
 lanes 0 and 2 at twice the spacing does not mend them.
 
 So the spare clusters of the base layout cannot carry this fix within the
@@ -87,5 +95,6 @@ Not done
 --------
 
 - No metal revision was made, and the routed trial has no sign-off.
-- The fix was simulated in the ten bench runs above only. It was not run in
-  the gate-level simulations or through the mutants of the sign-off.
+- The fix was simulated in the eleven bench runs above only, on the RTL.
+  It was not run in the gate-level simulations or through the mutants of
+  the sign-off.

@@ -7,8 +7,12 @@ input A1 of the lane controller's ``_0823_``: A0 on ``frames_done``, S on
 has just begun*). On placement estimates it broke the slew and load limits
 of two register outputs. This trial routed the six connections into the
 signed-off base layout with the metal-only stage, extracted the result
-at both corners, and timed it against the base on the base's own SPEF. No
-layout of the flow was changed.
+at both corners with the layout tool's own extraction, and timed it
+against the base on the base's SPEF from the same extraction. No layout of
+the flow was changed. Every figure below rests on that extraction, which
+reads more capacitance than sign-off's (*Isar-Demod chip integration*,
+section *Hand-off views*), and on the SRAMs' typical-only view, so all are
+estimates.
 
 Run
 ---
@@ -64,8 +68,12 @@ new terminals to it.
 
 The mask comparison with the base GDS passes: li1 and every placement are
 as in the base, and mcon, met1, via, met2, via2 and met3 change. The
-metal netlist is equivalent to the RTL with the fix (*Verdict:
-EQUIVALENT*).
+equivalence checker gave *Verdict: EQUIVALENT* for the metal netlist
+against the RTL with the fix, with registers matched by behaviour rather
+than one to one, the RTL free to start in any state and both scan inputs
+held low. Its negative control, against the RTL without the fix, ended
+without a verdict (see *Not done*), so the check has not been seen to tell
+the fix from its absence.
 
 The first two routes left one violation each on a changed net. The router
 anchored lane 2's ``frames_done`` on a met1 segment among cell pins
@@ -103,15 +111,23 @@ and from the ``buf_2`` copy in lane 3.
 The routed wires break the limits by more than the estimate did. Lane 0
 misses the slew limit by 0.65 ns (estimate 0.33 ns) and the load limit by
 0.052 pF, and lane 2 misses them at both registers, ``payload_begin`` by
-0.17 ns and 0.014 pF and ``frames_done`` by 0.07 ns and 0.006 pF, which the
-estimate had within its limits. Lane 1 ends exactly on the load limit of
+0.17 ns and 0.014 pF and ``frames_done`` by 0.07 ns and 0.006 pF. The
+placement estimate had already put ``payload_begin`` of lane 2 at its load
+limit and over its slew limit, but ``frames_done`` within both. Lane 2
+misses by 5 to 12% of the limit, which is of the order of the difference
+between this extraction and sign-off's, so the verdict that the spares
+cannot carry the fix rests on lane 0, which misses its load limit by 45%. Lane 1 ends exactly on the load limit of
 ``frames_done`` (slack 0.000 pF, slew slack 0.014 ns), and lane 5 leaves
 0.005 pF at ``payload_begin``. Lanes 3 and 4 keep at least 0.012 pF.
 
 The new violators at ss are 17 slew and 3 load checks, all on the nets of
-lanes 0 and 2. No fanout violator is new (15 in both layouts), and ff has
-none. Setup and hold of the whole layout are as in the base: 0.055 ns at ss
-and 0.041 ns at ff. The slower register outputs take slack from their
+lanes 0 and 2. No fanout violator is new (15 in both layouts, at ss and
+at ff), and ff has no new violator. Setup and hold of the whole layout are
+as in the base on this extraction: 0.055 ns of setup at ss and 0.041 ns of
+hold at ff, each corner in a session of its own (sign-off gives the base
++0.186 and +0.042 ns on its own extraction). The stage's own report, with
+both corners in one session, gives 0.044 ns of hold at ff for the metal
+layout. The slower register outputs take slack from their
 other paths, most from ``payload_begin``: its worst path falls from 1.328
 to 0.190 ns in lane 2, from 1.543 to 0.230 ns in lane 5 and from 0.776 to
 0.269 ns in lane 1.

@@ -52,16 +52,16 @@ release11-base,67297,release run of the base (signoff --release at commit e11cfd
 release11-eco,69735,release run of the ECO revision (signoff --release at commit 6918364; layout of c5a6723): SIGNOFF PASS,0.186,0.000,0.038,0,0,4.822,872721,release-1.1.rst
 bench-count-base,67297,whole sign-off of the base with the count-line testbench (make signoff in a working checkout at commit 8baed5f; layout of release 1.1): SIGNOFF PASS,0.186,0.000,0.042,0,0,4.822,870669,signoff-bench.rst
 bench-count-eco,69735,whole sign-off of the ECO revision with the count-line testbench (make eco-signoff at commit 8baed5f after a stale output folder was removed): SIGNOFF PASS,0.186,0.000,0.038,0,0,4.822,872721,signoff-bench.rst
-bench-digest-base,67297,whole sign-off of the base with the digest line and flush check (make signoff --record in a clean checkout of commit a552d67): SIGNOFF PASS,0.186,0.000,0.042,0,0,4.822,870669,signoff-bench.rst
+bench-digest-base,67297,whole sign-off of the base with the digest line and flush check (make signoff SIGNOFF_ARGS=--record in a clean checkout of commit a552d67): SIGNOFF PASS,0.186,0.000,0.042,0,0,4.822,870669,signoff-bench.rst
 bench-digest-eco,69735,whole sign-off of the ECO revision in the same run: SIGNOFF PASS,0.186,0.000,0.038,0,0,4.822,872721,signoff-bench.rst
-clean-5d8aff3-base,67297,whole sign-off of the base (make signoff --record in a clean checkout of commit 5d8aff3; layout of release 1.1): SIGNOFF PASS,0.186,0.000,0.042,0,0,4.822,870669,check_review.rst
+clean-5d8aff3-base,67297,whole sign-off of the base (make signoff SIGNOFF_ARGS=--record in a clean checkout of commit 5d8aff3; layout of release 1.1): SIGNOFF PASS,0.186,0.000,0.042,0,0,4.822,870669,check_review.rst
 clean-5d8aff3-eco,69735,whole sign-off of the ECO revision in the same run: SIGNOFF PASS,0.186,0.000,0.038,0,0,4.822,872721,check_review.rst
-review-base,67297,whole sign-off of the base after the review of the checks (make signoff --record in a clean checkout of commit abdfa70; layout of release 1.1; 17 steps): SIGNOFF PASS,0.186,0.000,0.042,0,0,4.822,870669,check_review.rst
+review-base,67297,whole sign-off of the base after the review of the checks (make signoff SIGNOFF_ARGS=--record in a clean checkout of commit abdfa70; layout of release 1.1; 17 steps): SIGNOFF PASS,0.186,0.000,0.042,0,0,4.822,870669,check_review.rst
 review-eco,69735,whole sign-off of the ECO revision in the same run: SIGNOFF PASS,0.186,0.000,0.038,0,0,4.822,872721,check_review.rst
-clean-d57c351-base,67297,whole sign-off of the base (make signoff --record in a clean checkout of commit d57c351; layout of release 1.1; 17 steps; 3516 s): SIGNOFF PASS,0.186,0.000,0.042,0,0,4.822,870669,check_review.rst
+clean-d57c351-base,67297,whole sign-off of the base (make signoff SIGNOFF_ARGS=--record in a clean checkout of commit d57c351; layout of release 1.1; 17 steps; 3516 s): SIGNOFF PASS,0.186,0.000,0.042,0,0,4.822,870669,check_review.rst
 clean-d57c351-eco,69735,whole sign-off of the ECO revision in the same run: SIGNOFF PASS,0.186,0.000,0.038,0,0,4.822,872721,check_review.rst
-clean-8a79ba4-base,67297,whole sign-off of the base with the new bench runs and flush check (make signoff --record in a clean checkout of commit 8a79ba4; layout of release 1.1; 17 steps; 3549 s): SIGNOFF PASS,0.186,0.000,0.042,0,0,4.822,870669,check_review.rst
+clean-8a79ba4-base,67297,whole sign-off of the base with the new bench runs and flush check (make signoff SIGNOFF_ARGS=--record in a clean checkout of commit 8a79ba4; layout of release 1.1; 17 steps; 3549 s): SIGNOFF PASS,0.186,0.000,0.042,0,0,4.822,870669,check_review.rst
 clean-8a79ba4-eco,69735,whole sign-off of the ECO revision in the same run: SIGNOFF PASS,0.186,0.000,0.038,0,0,4.822,872721,check_review.rst
-clean-e8c9bc3-base,67297,whole sign-off of the base with the high digest line of the expected files (make signoff --record in a clean checkout of commit e8c9bc3; layout of release 1.1; 17 steps; 3725 s): SIGNOFF PASS,0.186,0.000,0.042,0,0,4.822,870669,check_review.rst
+clean-e8c9bc3-base,67297,whole sign-off of the base with the high digest line of the expected files (make signoff SIGNOFF_ARGS=--record in a clean checkout of commit e8c9bc3; layout of release 1.1; 17 steps; 3725 s): SIGNOFF PASS,0.186,0.000,0.042,0,0,4.822,870669,check_review.rst
 clean-e8c9bc3-eco,69735,whole sign-off of the ECO revision in the same run: SIGNOFF PASS,0.186,0.000,0.038,0,0,4.822,872721,check_review.rst
-metal-dr39-trial,67307,metal-only trial of the DR39 fix on the base layout (make metal; 6 spare mux2 reconnected; 30 nets rerouted on met1 to met3; equivalent to the fixed RTL; masks from mcon up changed): 20 new slew and load violators at ss in lanes 0 and 2; not a revision,0.055,0.000,0.041,,0,4.822,870669,dr39_routed.rst
+metal-dr39-trial,67297,metal-only trial of the DR39 fix on the base layout (make metal; 6 spare mux2 reconnected; 30 nets rerouted on met1 to met3; equivalence checker: equivalent to the fixed RTL with registers matched by behaviour and its control undecided; masks from mcon up changed; slack on the layout tool's own extraction and the SRAMs' typical-only view; estimates): 20 new slew and load violators at ss in lanes 0 and 2; not a revision,0.055,0.000,0.041,,0,4.822,870669,dr39_routed.rst

@@ -70,6 +70,24 @@ proc distance {from to} {
     expr {(abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])) / 1000.0}
 }
 
+# Rank the spare multiplexers by distance from each lane's abort gate
+set spare_muxes {}
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [string match *__mux2_* [[$inst getMaster] getName]]} {
+        lappend spare_muxes $inst
+    }
+}
+foreach lane {0 1 2 3 4 5} {
+    set gate [lane_cell $lane $abort_gate]
+    set ranked {}
+    foreach mux $spare_muxes {
+        lappend ranked [list [distance $mux $gate] [$mux getName]]
+    }
+    set ranked [lsort -real -index 0 $ranked]
+    puts [format "rank lane %d  %d spare multiplexers, nearest: %s" $lane [llength $ranked] \
+        [join [lmap entry [lrange $ranked 0 3] {format "%s %.0f um" [lindex $entry 1] [lindex $entry 0]}] ", "]]
+}
+
 # Gate frames_done with payload_begin in one spare multiplexer a lane
 # A1 goes to the cluster's low tie, so X is frames_done except in the cycle
 # after a begin. The spares carry dont_touch from their

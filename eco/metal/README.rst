@@ -35,15 +35,18 @@ X           A1 of ``_0823_``
 ==========  =========================================================
 
 The gate then sees ``frames_done`` except in the cycle after a begin, as
-in the RTL fix. Each lane takes the free multiplexer nearest its gate in
-the cluster below. In lane 3 the select comes from the buffer that
-repair put beside the ``payload_begin`` register, which stands nearer the
-spare than the register does.
+in the RTL fix. Each lane takes a multiplexer of the cluster nearest its
+gate (``make spare-trial`` lists the four nearest multiplexers of each
+lane), named in ``flow/metal_edits.tcl``. Lane 0 takes the second one of
+its cluster, because the first has no pin landing clear of other nets'
+wires. In lane 3 the select comes from the buffer that repair put beside
+the ``payload_begin`` register, which stands nearer the spare than the
+register does.
 
 ====  ===========  ==============================
 lane  cluster      multiplexer in the base layout
 ====  ===========  ==============================
-0     select_1     ``spare_select_1_12``
+0     select_1     ``spare_select_1_13``
 1     select_2     ``spare_select_2_12``
 2     control      ``spare_control_12``
 3     select_3     ``spare_select_3_12``
@@ -59,8 +62,9 @@ RTL fix of the abort term. ``make metal-src`` copies ``rtl``, ``tb``,
 ``model``, ``tests``, ``doc`` and ``design.json`` into ``build/metal/src``
 and applies every patch here with ``patch -p1``. The hysteresis revision's
 patches in ``eco/`` are not applied. The bench, case files and
-specification need no change: the ten bench runs of the sign-off pass on
-the fixed RTL as they are (*Abort of a payload that has just begun*).
+specification need no change: the ten bench runs of the sign-off and the
+handover run pass on the fixed RTL as they are (*Abort of a payload that
+has just begun*).
 
 Layout
 ------
@@ -211,7 +215,8 @@ layout and never rebuilds it, so build the base first with
 target                         what it does
 =============================  ================================================
 ``make metal-src``             the patched copy of the sources
-``make metal-bench``           every bench run of the copy
+``make metal-bench``           the ten bench runs of the sign-off and the
+                               handover run on the copy
 ``make metal-synth``           synthesis of the patched RTL into
                                ``build/metal/synth``
 ``make metal``                 the metal stage on the base layout
