@@ -8,8 +8,8 @@ DR19 and DR20, a count of the model's decisions against the transmitted bits
 DR21, and a check of the start spacing behind a long payload DR22. The
 clock gating of release 1.1 was reviewed in the same way, against the
 requirements and the plan, and gave DR23 to DR30. The plan for the start
-slip and a metal revision of release 1.2 was reviewed in the same way, with
-the reference model and a timing run of the base layout, and gave DR31 to
+slip and a possible metal revision was reviewed in the same way, with the
+reference model and a timing estimate of the base layout, and gave DR31 to
 DR38. The proofs of the surviving mutants found DR39 and DR40. Each row
 gives the failing case as found, its severity, the fix now in the
 specification, and the test or run that covers it. Bench runs are named
@@ -386,9 +386,10 @@ by their plusargs in the testbench.
      - The specification counts timing through the cluster as a condition
        of a metal fix and gives ``all6`` its four gates. No rule is built,
        since none meets the acceptance conditions either.
-     - the review's timing run of the base layout at ss, through the reach
-       inputs and the ``best_pair`` loads of every lane; no edited layout
-       was made
+     - the review's timing estimate of the base layout at ss, through the
+       reach inputs and the ``best_pair`` loads of every lane; its run and
+       reports were not kept, so the figures above are estimates, and no
+       edited layout was made
    * - DR32
      - The condition on the other slips is decided by payloads beyond the
        specified 1.5 samples: 1,231 of the base's 1,352 lie at ±1.75 and
@@ -431,7 +432,7 @@ by their plusargs in the testbench.
        frames end at k = N, and the flush steps and the cycle of the last
        push match the figures above, with steps across the 7/0 boundary
        replayed and flush steps that wait for packer credits timed from
-       the credits (336 payloads in the ten runs, 45 of them with a step
+       the credits (337 payloads in the ten runs, 45 of them with a step
        across the boundary, 36 shorter than eight symbols in
        ``test=dqpsk``); ``make flush-check-selftest``, in which five lane
        sequencers that flush wrongly each fail the check, while the
@@ -495,10 +496,12 @@ by their plusargs in the testbench.
        95 reads that flag in the next cycle as the running payload's end.
        Found by the proof of mutant 95 with the fix of DR39.
      - minor
-     - None. The interface specification forbids a start flag while
-       another one waits, and a source that keeps its start spacing
-       (*Sample stream*) never sends one in that cycle, so no outcome is
-       specified.
+     - The interface specification (*Sample stream*) forbids a start
+       flag while another one waits, and now says that a flag that breaks
+       this rule can reach the lane in the cycle in which the waiting
+       payload begins, with no specified outcome. A source that keeps its
+       start spacing never sends one in that cycle. The RTL is not
+       changed.
      - ``make survivor-proof-95-fixed``: the lane simulation of
        ``tests/formal/lane_start_stimulus.sv`` shows the case, and the
        proof of 95 assumes the start rule

@@ -496,8 +496,12 @@ model, which the RTL follows bit for bit in every bench run, 90 of 4,000
 8DPSK payloads of 200 symbols slip at these offsets with leak 3 (2.3%).
 Over every other combination of offset within the 1.5-sample bound of the
 interface specification, leak 0, 3 or 7 and modulation, 121 of 14,800
-payloads slip, 92 of them 8DPSK at leak 0. π/4-DQPSK slips only beyond the bound. The
-figures come from the record *Start slips of the hypothesis selection*.
+payloads slip, 92 of them 8DPSK at leak 0. π/4-DQPSK slips only beyond the
+bound. The figures come from the record *Start slips of the hypothesis
+selection*, which models the base revision's selection. The ECO revision
+selects exactly as the base while ``HYP_CTRL[6:4]`` is 0, its reset value,
+so the figures hold for it then. Its rate with a margin set was not
+measured.
 
 Missing abort at a handover (DR39). When a payload completes and the next
 one begins in the same cycle, a sample for that lane that is dropped in the

@@ -254,6 +254,11 @@ mixed       43       2               1            0          41
 counters    6        0               0            0          6
 ==========  =======  ==============  ===========  =========  ======
 
+A later change of the ``lanes`` case added a payload, a disable in the
+flush steps of a payload while a start waits, so the check now finds 24
+payloads there and 337 in all (``make flush-check-selftest`` at commit
+``639dd2a`` and later).
+
 No run of the ten holds a flush step for credits. At every flush step of
 every run the lane held seven or eight credits, also in ``ready``, which
 raises TREADY in only 15% of cycles for a time, and in ``stall``. The
