@@ -311,6 +311,24 @@ def register_full_candidates():
 
 register_full_candidates()
 
+# named groups of --rules
+GRID = ("base", "f7n8", "f8n9", "f9n10", "f10n11", "f11n12", "f12n13", "f14n15", "f16n17",
+        "f6n12", "f6n16", "all_f6n9", "all_f6n12", "all_f6n16", "all_f7n16", "all_f8n16",
+        "farop_f6n9", "farop_f6n12", "farop_f6n16", "farop_f7n16", "farop_f9n16", "far_f9n16",
+        "f6n9t6", "f6n9t7", "farop_f7n16t6", "farop_f6n14e8", "all_f6n12e8", "wide_f6n16e8")
+FAMILIES = ("base", "c1", "all_c1", "m64", "m128", "m256", "r7", "all_r7", "d32", "d64", "d128",
+            "all_d64u1", "all_d96u1", "w3", "w3d64", "x2f8", "all_x2f8n16", "x3f9n16",
+            "all_x3f9n16d32", "all_x3f9n16d48", "all_g64n16", "all_o1n16", "all_o1g64n16",
+            "all_o1g96n16", "all_o1g128n16", "all_o1q7n16", "all_o5g64n16", "all_o5g96n16",
+            "all_o5q7n16")
+GROUPS = {
+    "candidates": [entry[0] for entry in CANDIDATES],
+    "buildable": DEFAULT_RULES,
+    "beyond": ["base"] + [entry[0] for entry in FULL_CANDIDATES],
+    "grid": list(GRID),
+    "families": list(FAMILIES),
+}
+
 
 def rule(name):
     """Look up a candidate, or build a grid rule named [REACH_]f<F>n<N>[t<S>|e<S>].
@@ -791,6 +809,23 @@ def bench(rules, seed, scale, workers, delay=model.RELEASE_DELAY):
             else:
                 row.append("%22s" % ("%d/%d%s" % (value[0], value[1], " r%d" % value[2] if value[2] else "")))
         print("%-9s%s" % (scenario, "".join(row)))
+
+    # list the runs that each rule makes worse than the base
+    if "base" in rules:
+        print()
+        print("runs with more bits that differ than base (* other payloads, since the bits differ)")
+        for name in rules:
+            if name == "base":
+                continue
+            worse = []
+            for scenario in gen_cases.SCENARIOS:
+                value = results.get((name, scenario))
+                reference = results.get(("base", scenario))
+                if value is None or reference is None or value[0] <= reference[0]:
+                    continue
+                worse.append("%s %d/%d%s" % (scenario, value[0], reference[0],
+                                             "*" if value[1] != reference[1] else ""))
+            print("%-14s %2d  %s" % (name, len(worse), " ".join(worse)))
     print("bench runs took %.0f s" % (time.time() - started))
     return (1 if failed else 0), results
 
@@ -802,6 +837,7 @@ def bench_seeds(rules, seeds, scale, workers, delay):
     started = time.time()
     failed = 0
     tally = {name: [0, 0, 0, 0] for name in rules}
+    worse_runs = {name: [] for name in rules}
     for seed in seeds:
         print("== seed %d" % seed, flush=True)
         status, results = bench(rules, seed, scale, workers, delay)
@@ -817,6 +853,8 @@ def bench_seeds(rules, seeds, scale, workers, delay):
                     failed = 1
                     continue
                 tally[name][0] += value[0] > reference[0]
+                if value[0] > reference[0]:
+                    worse_runs[name].append("%d %s %d/%d" % (seed, scenario, value[0], reference[0]))
                 tally[name][1] += value[0] < reference[0]
                 tally[name][2] += value[0]
                 tally[name][3] += value[1]
@@ -826,6 +864,10 @@ def bench_seeds(rules, seeds, scale, workers, delay):
     for name in rules:
         worse, better, errors, bits = tally[name]
         print("%-14s worse %3d  better %3d  bits %6d of %d" % (name, worse, better, errors, bits))
+    print()
+    print("runs worse than the base: seed, scenario, bits that differ against the base's")
+    for name in rules[1:]:
+        print("%-14s %s" % (name, ", ".join(worse_runs[name])))
     print("bench runs on %d seeds took %.0f s" % (len(seeds), time.time() - started))
     return 1 if failed else 0
 
@@ -890,7 +932,7 @@ def parse_list(text, kind):
 def main():
     parser = argparse.ArgumentParser(description="Start slips of the hypothesis selection")
     parser.add_argument("--rules", default="base",
-                        help="comma-separated rules, 'candidates', 'buildable' or 'beyond'")
+                        help="comma-separated rules or groups (%s)" % ", ".join(GROUPS))
     parser.add_argument("--list-rules", action="store_true")
     parser.add_argument("--modes", default="8dpsk,dqpsk")
     parser.add_argument("--offsets", default=None, help="comma-separated offsets in samples")
@@ -924,6 +966,11 @@ def main():
     if args.list_rules:
         for name, (_, change, gates) in RULES.items():
             print("%-11s %3s  %s" % (name, gates, change))
+        print()
+        for group, members in GROUPS.items():
+            for member in members:
+                rule(member)
+            print("group %s: %s" % (group, ",".join(members)))
         return 0
     if args.bench_worker:
         name, directory, scenario = args.bench_worker
@@ -932,9 +979,7 @@ def main():
     check_base_rule()
     rules = []
     for name in parse_list(args.rules, str):
-        group = {"candidates": [entry[0] for entry in CANDIDATES], "buildable": DEFAULT_RULES,
-                 "beyond": ["base"] + [entry[0] for entry in FULL_CANDIDATES]}
-        for member in group.get(name, [name]):
+        for member in GROUPS.get(name, [name]):
             if member not in rules:
                 rule(member)
                 rules.append(member)
