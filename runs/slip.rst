@@ -6,9 +6,9 @@ toward the best pair of metrics. No step is taken before frame 6. Until
 frame 8 every pair but the two that hold the opposite hypothesis competes,
 and from frame 9, the first release, only the neighbouring pairs do
 (*Isar-Demod design specification*, *Hypothesis selection*). For 8DPSK at
-leak 3 with the start flag 1.25 to 1.5 samples from the true timing, about
-one payload in 45 starts the wrong way and releases its symbols from the
-neighbouring one (*Isar-Demod design review*, DR21).
+leak 3 with the start flag 1.25 to 1.5 samples from the true timing, 90 of
+4,000 payloads (one in 44) start the wrong way and release their symbols
+from the neighbouring one (*Isar-Demod design review*, DR21).
 
 This record counts those slips in the reference model, traces their cause,
 and compares changes of the selection's combinational logic that one spare
