@@ -183,7 +183,7 @@ rule          change                                                        gate
 ============  ============================================================  ======  ======  ======  ==========
 base          as built                                                      0       90      1,352
 near6         ``released := steering``                                      0       397     1,936   5
-all6          wide input of the ``low_reach`` and ``wrap_reach`` muxes      0 to 4  69      1,118   none
+all6          wide input of the ``low_reach`` and ``wrap_reach`` muxes      4       69      1,118   none
               tied high, so the opposite pairs compete until frame 8
 farop6        wide input := nand2(near input, xor2(offset[1],               4       61      1,139   3
               offset[0])), so the pairs 1.5 steps away do not
@@ -206,9 +206,10 @@ tie_high      equal sums also win in ``low_wins`` and ``wrap_wins``         ~40 
 compare_ge    ``better := best_pair >= compare_pair``                       ~40     101     1,644   not run
 ============  ============================================================  ======  ======  ======  ==========
 
-The last two need a 20-bit equality and do not fit. ``all6`` is free where
-the mux input can be tied, and 2 gates for each reach (xor2 and nand2 on
-``released``) where the decode has been merged. Changes that move the first
+The last two need a 20-bit equality and do not fit. The synthesized
+netlist has merged the reach decodes into the compare logic (*Isar-Demod
+design review*, DR31), so no mux input can be tied, and ``all6`` needs an
+xor2 and a nand2 on ``released`` for each reach, 4 gates. Changes that move the first
 step need the release pointer's condition, that a step from 0 to 7 never
 comes before the first release. Every candidate keeps the first step in
 frame 6 or later, and the model raised no pointer fault in any payload.
@@ -348,6 +349,15 @@ slipped payload. The rules that only delay the first step (``f11n12`` and
 later) meet the first condition, but not the second unless the opposite
 pairs compete as well (``all_f11n12``, 6 gates), and every one of them
 makes eight bench runs worse.
+
+Timing rules out the spare-built forms in any case, although this study
+timed nothing. By an estimate of the design review (DR31) on the base
+layout at ss, the decodes and their loads lie 160 to 410 um from the lane's
+spare cluster in lanes 1, 4 and 5, and a cluster ``xor2`` and ``nand2`` with
+wires of 300 um each way take about 2.4 ns, with their slew near the 1.5 ns
+limit, against +0.6 to +0.8 ns of slack at the ``best_pair`` registers. A
+spare-built change of the reach or of the frame decodes would therefore fail
+setup in those lanes. No run, report or command of that estimate was kept.
 
 ``all6`` is the only candidate that makes no bench run worse on the
 bench's seed (on eight other seeds it makes 9 of 72 runs worse). It cuts the
@@ -601,12 +611,11 @@ Not run
 - No rule of this record was put into the RTL or simulated in the
   testbench. The bench comparison is the model's decisions against the
   transmitted bits.
-- The gate counts are taken on the RTL's signals. The taped-out netlist may
-  have merged ``steering``, ``released`` and the reach decodes, and the
-  timing of the changed paths was not checked. The side compare puts a
-  20-bit compare, a mux, an adder and a second compare in series after
-  hypothesis 7's write, and whether that fits the cycle of ``better`` or
-  needs one more cycle before ``move`` was not checked either.
+- The study timed nothing. The gate counts are taken on the RTL's signals,
+  and the only timing figures for the spare-built changes are the design
+  review's estimate under *Result*, of which no run was kept. No rule
+  beyond the spares was synthesized or timed. Their costs leave out the
+  registers of each side's best pair that DR34 asks for.
 - The hysteresis revision (ECO) was not run. Its margin over the lane's own
   sum acts in every frame, unlike the own margin of this record, which acts
   before frame 9 only.
