@@ -599,7 +599,11 @@ Closest rule
    from hypothesis 4 in the wide reach needs the winning side's best to
    exceed the other side's best + 96 as well as the lane's own sum.
 
-It costs about 265 gates and 23 flip-flops a lane. Its first step comes
+It costs at least 265 gates and 23 flip-flops a lane, plus the registers
+that hold each side's best pair during the writes. The design review asks
+for those (DR34), because the side compare, add and second compare cannot
+follow the present compare, which already takes about 6.9 ns at ss, in the
+selection cycle. Its first step comes
 in the same frame as the base rule's (mean 6.02 in the target cells, 90th
 percentile frame 6, and 10.0 against 10.3 over every payload within the
 bound that steps). Its symbol errors within the bound are 3,329 against
