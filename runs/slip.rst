@@ -175,14 +175,15 @@ RTL. A gate count is in 2-input gates of one lane's spare cluster (4 nand2,
 later. None needs a flip-flop. The model names are those of the script
 (``--list-rules``). The acceptance conditions are at most 22 slips in the
 target cells (a fall by three quarters), at most 1,352 in every other cell
-together, and no bench run with more bit errors than the base.
+together, and no bench run with more bit errors than the base. The last
+column counts those runs at the bench's seed (see *Bench runs*).
 
 ============  ============================================================  ======  ======  ======  ==========
 rule          change                                                        gates   target  other   bench runs
                                                                                     slips   slips   worse
 ============  ============================================================  ======  ======  ======  ==========
 base          as built                                                      0       90      1,352
-near6         ``released := steering``                                      0       397     1,936   5
+near6         ``released := steering``                                      0       397     1,936   6
 all6          wide input of the ``low_reach`` and ``wrap_reach`` muxes      4       69      1,118   none
               tied high, so the opposite pairs compete until frame 8
 farop6        wide input := nand2(near input, xor2(offset[1],               4       61      1,139   3
@@ -191,16 +192,16 @@ farop6        wide input := nand2(near input, xor2(offset[1],               4   
 narrow12      ``released := many_frames | frame_index >= 12``               3       87      1,346   2
 first7        ``steering := many_frames | frame_index >= 7``                6       70      1,368   2
 first8        ``steering := many_frames | frame_index >= 8``                3       54      1,413   3
-f9n10         ``steering := released``, ``released`` from frame 10          3       35      1,408   4
+f9n10         ``steering := released``, ``released`` from frame 10          3       35      1,408   5
 f10n11        first step in frame 10, ``released`` from frame 11            6       26      1,399   8
 f11n12        first step in frame 11, ``released`` from frame 12            6       20      1,375   8
 f12n13        first step in frame 12, ``released`` from frame 13            5       17      1,354   8
 all_f11n12    f11n12 and all6                                               6       21      1,235   8
 all_f12n13    f12n13 and all6                                               5       16      1,223   8
-farop_f7n16   first7, farop6 and ``released := many_frames``                10      23      1,113   4
+farop_f7n16   first7, farop6 and ``released := many_frames``                10      23      1,113   5
 farop_f9n16   farop6, ``steering := released`` and                          4       18      1,164   5
               ``released := many_frames``
-trunc7        ``best_pair[6:0]`` inputs of the ``better`` compare           0       74      1,288   4
+trunc7        ``best_pair[6:0]`` inputs of the ``better`` compare           0       74      1,288   5
               tied low
 tie_high      equal sums also win in ``low_wins`` and ``wrap_wins``         ~40     91      1,362   not run
 compare_ge    ``better := best_pair >= compare_pair``                       ~40     101     1,644   not run
@@ -251,12 +252,15 @@ sees the same payloads.
 Bench runs
 ----------
 
-``python3 model/slip_study.py --bench --rules buildable`` (139 s) copies
-the model and the case generator to ``build/slip/bench/RULE/model``, puts
-the rule in place of ``hyp_select`` there, and generates every scenario at
-the bench's seed 2024 into ``build/slip/bench/RULE/cases``. The base copy
-gives the 20 files of ``tests/cases`` byte for byte. The table gives the
-bits that differ from the transmitted ones, as the generator prints them:
+``python3 model/slip_study.py --bench --rules buildable --workers 7``
+(154 s) copies the model and the case generator to
+``build/slip/bench/RULE/model``, puts the rule in place of ``hyp_select``
+there, and generates every scenario at the bench's seed 2024 into
+``build/slip/bench/RULE/cases``. The base copy gives the 20 case files of
+the ten scenarios in ``tests/cases`` byte for byte. The run was made again
+after the ``lanes`` case changed to disable lane 2 during the flush steps
+(commit 639dd2a), and only the ``lanes`` row moved. The table gives the bits
+that differ from the transmitted ones, as the generator prints them:
 
 =========  ======  =====  =====  ===========  ======  ==========
 scenario   bits    base   all6   farop_f9n16  f11n12  all_f11n12
@@ -266,7 +270,7 @@ dqpsk      5,470   4      4      23           26      26
 wrap       10,350  221    221    21 †         336 †   336 †
 leak       9,499   27     27     31           32      32
 resets     2,399   0      0      0            2       2
-lanes      2,706   3      3      4            10      10
+lanes      2,766   2      2      5            12      12
 ready      4,996   13     13     7            7       8
 stall      3,260   0      0      0            3       3
 mixed      5,225   477    467    466          476     476
@@ -276,7 +280,10 @@ counters   593     0      0      1            1       1
 † The wrap scenario draws a lane again until its payloads cross the wrap,
 which depends on the rule, so these runs decide other payloads (10,302 and
 10,422 bits) and are not a paired comparison. The other scenarios drew no
-payload again. The runs of every candidate are in ``build/slip/bench.log``.
+payload again. The run prints every candidate's figures and then the runs
+that each makes worse than the base, ``wrap`` included and marked where it
+drew other payloads. Those counts are the last column of the candidates'
+table.
 
 The late first step costs bits in the first symbols of payloads that start
 more than a sample off, which are released before the lane gets there, and
