@@ -298,33 +298,36 @@ Other seeds
 The bench holds one draw of each scenario, seed 2024, and several of the
 verdicts above turn on a single payload. ``python3 model/slip_study.py
 --bench --seeds 2024,2025,2026,2027,2028,2029,2030,2031,2032 --rules
-base,all6,farop6,farop_f9n16,first8,f9n10,all_o5g96n16`` (693 s, 7
-workers) generates every scenario on nine seeds with each rule and counts,
-for every scenario but ``wrap``, the runs in which the rule's decisions
-differ from the transmitted bits in more bits than the base rule's, and
-in fewer. ``wrap`` is left out because it draws again for each rule.
+base,all6,farop6,farop_f9n16,first8,f9n10,all_o5g96n16 --workers 7`` (747
+s) generates every scenario on nine seeds with each rule. For every
+scenario but ``wrap`` it counts the runs in which the rule's decisions
+differ from the transmitted bits in more bits than the base rule's, and in
+fewer, and it lists the runs that are worse. ``wrap`` is left out because
+it draws again for each rule. Every count below is over the same 81 runs,
+nine scenarios on each of the nine seeds, seed 2024 included:
 
 ==============  ===========  ===========  ===================
 rule            runs worse   runs better  bits that differ
-                (of 81)      (of 81)      (of 538,688)
+                (of 81)      (of 81)      (of 539,228)
 ==============  ===========  ===========  ===================
-base                                      7,483
-all6            9            8            7,386
-farop6          18           10           7,640
-farop_f9n16     41           17           6,675
-first8          17           8            7,371
-f9n10           34           12           7,785
-all_o5g96n16    12           27           6,641
+base                                      7,491
+all6            9            8            7,394
+farop6          17           11           7,615
+farop_f9n16     42           16           6,684
+first8          16           9            7,376
+f9n10           34           12           7,811
+all_o5g96n16    13           26           6,658
 ==============  ===========  ===========  ===================
 
-``all6``, which makes no run of seed 2024 worse, makes 9 of the 72 runs
-of the other seeds worse, the largest a ``stall`` run of seed 2027 (284
-bits against none) and a ``ready`` run of seed 2028 (108 against none). So
-no spare-built candidate meets the third condition on other draws either.
-``farop_f9n16`` loses 11% fewer bits over all runs than the base, but it
-is worse in 41 runs, 20 of them by 5 bits or more. The closest rule beyond
-the spares, ``all_o5g96n16``, also loses 11% fewer bits, and it is better
-in 27 runs and worse in 12, in 9 of those by one or two bits.
+``all6`` makes 9 of the 81 runs worse, none of them on seed 2024. The
+largest are a ``stall`` run of seed 2027 (284 bits against none) and a
+``ready`` run of seed 2028 (108 against none), so no spare-built candidate
+meets the third condition on other draws either. ``farop_f9n16`` loses 11%
+fewer bits than the base over the 81 runs, but it is worse in 42 of them,
+18 by 5 bits or more. The closest rule beyond the spares,
+``all_o5g96n16``, also loses 11% fewer bits (6,658 against 7,491). It is
+better in 26 of the 81 runs and worse in 13, 11 of those by one or two
+bits. Two of the 13 are the ``dqpsk`` and ``leak`` runs of seed 2024.
 
 Time to the first step
 ----------------------
@@ -367,7 +370,8 @@ spare-built change of the reach or of the frame decodes would therefore fail
 setup in those lanes. No run, report or command of that estimate was kept.
 
 ``all6`` is the only candidate that makes no bench run worse on the
-bench's seed (on eight other seeds it makes 9 of 72 runs worse). It cuts the
+bench's seed. Over the 81 runs of nine seeds in *Other seeds* it makes 9
+worse, none of them on that seed. It cuts the
 target slips by a quarter (90 to 69, and 48 to 30 at +1.5 samples in the
 larger draw), the other slips from 1,352 to 1,118, and the symbol errors
 within the bound from 3,626 to 3,181. It lets the pairs that hold the
