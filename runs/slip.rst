@@ -215,9 +215,10 @@ step need the release pointer's condition, that a step from 0 to 7 never
 comes before the first release. Every candidate keeps the first step in
 frame 6 or later, and the model raised no pointer fault in any payload.
 
-Three families were swept further on the target cells alone
-(``--modes 8dpsk --leaks 3 --offsets=-1.5,-1.25,1.25,1.5 --tag grid`` with
-the rules of ``build/slip/slip_grid.csv``, 128 s):
+Three families were swept further on the target cells alone with
+``--rules grid --modes 8dpsk --leaks 3 --offsets=-1.5,-1.25,1.25,1.5 --tag
+grid`` (153 s with 7 workers). ``--list-rules`` prints the 28 rules of the
+group ``grid``, and the table gives their figures by family:
 
 ================================  ===================================  ================
 family                            target slips                         symbol errors
