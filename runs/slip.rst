@@ -299,8 +299,8 @@ Other seeds
 The bench holds one draw of each scenario, seed 2024, and several of the
 verdicts above turn on a single payload. ``python3 model/slip_study.py
 --bench --seeds 2024,2025,2026,2027,2028,2029,2030,2031,2032 --rules
-base,all6,farop6,farop_f9n16,first8,f9n10,all_o5g96n16 --workers 7`` (747
-s) generates every scenario on nine seeds with each rule. For every
+base,all6,farop6,farop_f9n16,first8,f9n10,all_o5g96n16 --workers 7``
+generates every scenario on nine seeds with each rule, in 747 s. For every
 scenario but ``wrap`` it counts the runs in which the rule's decisions
 differ from the transmitted bits in more bits than the base rule's, and in
 fewer, and it lists the runs that are worse. ``wrap`` is left out because
