@@ -386,12 +386,18 @@ at 7 also sees pair 7::
 A larger cut needs more information before the first release than frames
 6 to 8 hold. A release delay of 12 instead of 8 was tried as a check. It is
 not a change of the selection, and it alters the latency and the start
-spacing of the interface (``--release-delay 12``, 32 s, and 18 s for the
-bench). With the first step in frame 10 and all pairs in reach it gives 21
-slips in the target cells and fewer symbol errors than the base rule at
-that delay (229 against 685). The ``dqpsk`` run rises from 4 to 19 bits,
-though, and the base rule at that delay steps from 0 to 7 before the first
-release in the wrap run.
+spacing of the interface. The target cells were run with ``python3
+model/slip_study.py --release-delay 12 --rules
+base,f10n13,all_f10n13,all_f11n13 --modes 8dpsk --leaks 3
+--offsets=-1.5,-1.25,1.25,1.5 --tag delay12 --workers 7`` (39 s), and
+the bench with ``python3 model/slip_study.py --bench --release-delay 12
+--rules base,all_f10n13,all_f11n13 --workers 7`` (18 s). With the first
+step in frame 10 and all pairs in reach (``all_f10n13``) it gives 21 slips
+in the target cells and fewer symbol errors than the base rule at that
+delay (229 against 685). The ``dqpsk`` run rises from 4 to 19 bits,
+though. The base rule at that delay steps from 0 to 7 before the first
+release in the ``wrap`` run, which the model refuses, so the bench command
+reports that run as failed and exits with 1.
 
 Smallest fix beyond the spares
 ------------------------------
