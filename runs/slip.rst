@@ -458,53 +458,64 @@ instead of the 7 and 0 decodes, and the same stop on ``step_down``.
 Families
 ~~~~~~~~
 
-The target figures come from the four target cells (``--modes 8dpsk
---leaks 3 --offsets=-1.5,-1.25,1.25,1.5``, 52 to 202 s a run with 4 to 8
-workers, ``build/slip/full_target*.log``). The base has 90 slips and 899
-symbol errors there. Costs are a lane's gates and flip-flops on the RTL's
+The target figures come from the four target cells, ``python3
+model/slip_study.py --rules families --modes 8dpsk --leaks 3
+--offsets=-1.5,-1.25,1.25,1.5 --tag families --workers 7`` (148 s), and
+the bench column from ``python3 model/slip_study.py --bench --rules
+families --workers 7`` (230 s). The base has 90 slips and 899 symbol errors
+in those cells. Costs are a lane's gates and flip-flops on the RTL's
 signals. A side compare (``d``, ``g``, ``q``) keeps a running best pair for
 each side of the current hypothesis (20 + 3 flip-flops, a 20-bit mux in
 front of each running compare), and at the end of the frame picks the side
 (one 20-bit compare), adds the margin to the other side (a constant or
-own >> N) and compares once more, which comes to about 235 gates.
+own >> N) and compares once more, which comes to about 235 gates. Every
+cost with a side compare is a lower bound, since each side's best pair
+must also be registered during the writes (DR34).
 
 ===============  ============  ==========  ======  =====  ==========
 rule             family        gates, FFs  target  other  bench runs
                                            slips   slips  worse
 ===============  ============  ==========  ======  =====  ==========
-c1               confirm       6, 2        81
-all_c1           confirm       6, 2        69
-m64              own margin    30, 0       76
-m128             own margin    30, 0       75
-m256             own margin    30, 0       176
-r7               own margin    60, 0       83
-all_r7           own margin    60, 0       68
-d32              side margin   235, 23     63
-d64              side margin   235, 23     68
-d128             side margin   235, 23     120
-all_d64u1        side margin   240, 24     25              3
-all_d96u1        side margin   240, 24     8
-w3               three sums    70, 41      128
-w3d64            three sums    305, 64     86
-x2f8             stride        30, 0       54
-all_x2f8n16      stride        30, 0       51
-x3f9n16          stride        30, 0       34              3 †
-all_x3f9n16d32   stride        265, 23     20              3 †
-all_x3f9n16d48   stride        265, 23     14
-all_g64n16       opposite      245, 23     19              4
-all_o1n16        opposite      10, 0       32      1,086   2 ‡
-all_o1g64n16     opposite      250, 23     16      1,181   4 ‡
-all_o1g96n16     opposite      250, 23     7       1,296   3 ‡
-all_o1g128n16    opposite      250, 23     3       1,363
-all_o1q7n16      opposite      270, 23     4       1,123   3 ‡
-all_o5g64n16     opposite      265, 23     18      1,087   3
-all_o5g96n16     opposite      265, 23     8       1,134   2
-all_o5q7n16      opposite      285, 23     5       1,063   3 ‡
+c1               confirm       6, 2        81             2 ‡
+all_c1           confirm       6, 2        69             2 ‡
+m64              own margin    30, 0       76             5 ‡
+m128             own margin    30, 0       75             5 ‡
+m256             own margin    30, 0       176            5 ‡
+r7               own margin    60, 0       83             5 ‡
+all_r7           own margin    60, 0       68             5 ‡
+d32              side margin   235, 23     63             1
+d64              side margin   235, 23     68             4
+d128             side margin   235, 23     120            6 ‡
+all_d64u1        side margin   240, 24     25             5
+all_d96u1        side margin   240, 24     8              4
+w3               three sums    70, 41      128            6 ‡
+w3d64            three sums    305, 64     86             4 ‡
+x2f8             stride        30, 0       54             3 ‡
+all_x2f8n16      stride        30, 0       51             3 ‡
+x3f9n16          stride        30, 0       34             4
+all_x3f9n16d32   stride        265, 23     20             5 ‡
+all_x3f9n16d48   stride        265, 23     14             5 ‡
+all_g64n16       opposite      245, 23     19             4 ‡
+all_o1n16        opposite      10, 0       32      1,086  2 ‡
+all_o1g64n16     opposite      250, 23     16      1,181  4 ‡
+all_o1g96n16     opposite      250, 23     7       1,296  3 ‡
+all_o1g128n16    opposite      250, 23     3       1,363  4 ‡
+all_o1q7n16      opposite      270, 23     4       1,123  3 ‡
+all_o5g64n16     opposite      265, 23     18      1,087  3
+all_o5g96n16     opposite      265, 23     8       1,134  2
+all_o5q7n16      opposite      285, 23     5       1,063  3 ‡
 ===============  ============  ==========  ======  =====  ==========
 
-A blank means that the rule was not run there. † Not counting ``wrap``, which drew other payloads (25 and 675 bits of
-10,302) and was not compared in pairs. ‡ One of them is ``wrap``, worse on
-the rule's own draw by about 210 bits (see below).
+A blank means that the rule was not run on the whole population. The
+bench column counts every scenario at seed 2024, ``wrap`` included.
+‡ One of them is ``wrap``, on a draw of other payloads than the base's
+(10,302 or 10,422 bits against 10,350), so that run is not a paired
+comparison. The paired runs below show that ``all_o1g96n16`` and
+``all_o5q7n16`` lose about 210 bits on their own draw.
+
+Every rule of the table makes at least one bench run worse. ``d32`` comes
+nearest, worse only in ``lanes`` (4 bits against 2), but it leaves 63 of the
+90 target slips.
 
 Why each family was expected to help, and what happened:
 
@@ -521,7 +532,7 @@ Why each family was expected to help, and what happened:
   lead of one side over the other. Before frame 9 alone it holds too few
   payloads back. Held until the first step it reaches 8, but lanes whose
   true timing lies within a step wait for many frames, and ``all_d64u1``
-  loses bits in ``dqpsk``, ``wrap`` and ``counters``.
+  makes five bench runs worse, ``dqpsk`` by 3 bits.
 - **Sums of three metrics.** They average more, but they also widen the
   flank of the previous symbol, which is as flat as the true peak, and the
   slips rise.
@@ -556,7 +567,7 @@ margin of own >> 7 scales with the sums and gives the fewest other slips.
 Bench runs
 ~~~~~~~~~~
 
-``--bench --rules base,all_o5g64n16,all_o5g96n16,all_o5q7n16`` (50 s):
+The bench run of the families gives for the ``o5`` rules:
 
 =========  ======  =====  ============  ============  ===========
 scenario   bits    base   all_o5g64n16  all_o5g96n16  all_o5q7n16
@@ -566,7 +577,7 @@ dqpsk      5,470   4      6             6             6
 wrap       10,350  221    18 †          18 †          233 †
 leak       9,499   27     29            29            29
 resets     2,399   0      0             0             0
-lanes      2,706   3      1             1             1
+lanes      2,766   2      2             2             2
 ready      4,996   13     17            4             5
 stall      3,260   0      0             0             0
 mixed      5,225   477    463           462           463
@@ -587,8 +598,9 @@ all_o5g96n16   25/10,302     17/10,302     18/10,302     18/10,302
 all_o5q7n16    21/10,302     231/10,302    14/10,302     233/10,302
 =============  ============  ============  ============  ============
 
-Each row is one draw, each column the rule that decides it (105 s for the
-four). ``all_o5g96n16`` is better than the base on both draws, and the
+Each row is one draw, each column the rule that decides it (``python3
+model/slip_study.py --paired wrap --rules
+base,all_o1g96n16,all_o5g96n16,all_o5q7n16``, 120 s). ``all_o5g96n16`` is better than the base on both draws, and the
 rules with ``o1`` or ``q7`` lose one payload of their own draw.
 
 The two bits lost in ``dqpsk`` come from one 33-symbol 8DPSK payload. The
@@ -641,8 +653,9 @@ Not run
 - The hysteresis revision (ECO) was not run. Its margin over the lane's own
   sum acts in every frame, unlike the own margin of this record, which acts
   before frame 9 only.
-- The whole population and the bench were run only for the rules with
-  figures in those columns. The others have the target cells only.
+- The whole population was run only for the rules with a figure in the
+  *other slips* columns. The other rules beyond the spares have the target
+  cells and the bench only.
 - The third condition turns on single payloads (2 bits in one payload each
   of ``dqpsk`` and ``leak``). Eight more seeds were run for the rules of
   *Other seeds* only, and only in the model.
