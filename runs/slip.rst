@@ -112,8 +112,9 @@ samples  L = 0  L = 3  L = 7  L = 0       L = 3       L = 7
 The target cells hold 90 slips in 4,000 payloads (2.3%), every other cell
 1,352 in 19,600, of which 121 lie within the 1.5-sample bound. The cell at
 +1.5 samples has only 6 in 1,000, so it was drawn again with 4,000 payloads
-(``--offsets=1.5 --modes 8dpsk --leaks 3 --target-payloads 4000 --tag
-plus15``, 45 s), which gave 48. Negative offsets slip more often. For a
+(``--rules base,all6,farop6,f11n12,all_f11n12,all_f12n13,farop_f9n16
+--offsets=1.5 --modes 8dpsk --leaks 3 --target-payloads 4000 --tag
+plus15``, 52 s with 7 workers), which gave 48. Negative offsets slip more often. For a
 positive offset the hypotheses on the wrong side see the random idle symbol
 before the reference symbol in their first window, which costs them metric
 in exactly the frames that decide. For a negative offset they see payload
@@ -241,8 +242,9 @@ The base has 899 symbol errors in these cells. A compare above bit 8 in
 every frame stops a lane at leak 0 from stepping at all, since its pair
 sums are only about 4,500. For 8DPSK at leak 0 within the bound it gives
 111,504 symbol errors against 1,956, and a compare above bit 7 gives 2,833
-(``--rules base,f6n9t7,f6n9t8 --modes 8dpsk --leaks 0`` on the offsets
--1.5 to 1.5, ``--tag leak0_compare``, 20 s). A margin that acts only
+(``--rules base,f6n9t7,f6n9t8 --modes 8dpsk --leaks 0
+--offsets=-1.5,-1.25,-1,-0.75,-0.5,-0.25,0,0.25,0.5,0.75,1,1.25,1.5 --tag
+leak0_compare``, 24 s with 7 workers). A margin that acts only
 before the narrow frame needs eight gated ``best_pair`` inputs, about 16
 gates, on top of the reach change, and raises the slips at leak 0.
 
