@@ -16,7 +16,9 @@ cluster of 20 gates can build. **No change meets all three acceptance
 conditions.** The changes that cut the slips by three quarters do so by
 waiting for more frames of metrics, and the early decisions of payloads
 that wait get worse, so some bench runs lose bits. The only change that
-makes no bench run worse cuts the slips by a quarter.
+makes no bench run worse cuts the slips by a quarter. A timing estimate of
+the design review, of which no run was kept, rules out the spare-built
+forms as well.
 
 Population
 ----------
@@ -374,9 +376,8 @@ setup in those lanes. No run, report or command of that estimate was kept.
 
 ``all6`` is the only candidate that makes no bench run worse on the
 bench's seed. Over the 81 runs of nine seeds in *Other seeds* it makes 9
-worse, none of them on that seed. It cuts the
-target slips by a quarter (90 to 69, and 48 to 30 at +1.5 samples in the
-larger draw), the other slips from 1,352 to 1,118, and the symbol errors
+worse, none of them on that seed. It cuts the target slips by a quarter
+(90 to 69, and 48 to 30 at +1.5 samples in the larger draw), the other slips from 1,352 to 1,118, and the symbol errors
 within the bound from 3,626 to 3,181. It lets the pairs that hold the
 opposite hypothesis compete until frame 8, with the step taken toward the
 nearer side of their centre, so a lane at hypothesis 4 with the true timing
@@ -417,7 +418,8 @@ has a payload of that kind in both of these runs.
 
 You name a rule of this section by its tokens, with the reach before the
 narrow frame as an optional prefix (``all_``, ``farop_``). ``--list-rules``
-prints the named ones and ``--rules beyond`` runs them:
+prints the named ones and the groups, ``--rules beyond`` runs the named
+ones, and ``--rules families`` the rules of the *Families* table:
 
 =========  ==================================================================
 token      meaning
