@@ -663,6 +663,14 @@ Not run
 - The third condition turns on single payloads (2 bits in one payload each
   of ``dqpsk`` and ``leak``). Eight more seeds were run for the rules of
   *Other seeds* only, and only in the model.
+- After the ``lanes`` case changed, every bench command of this record was
+  run again with 7 workers, and so were the grid, the *Families* target
+  run, the release-delay run, the +1.5-sample redraw, the leak-0 compare
+  and the trace, whose figures match the earlier ones. The whole-population
+  runs (``--rules candidates``, ``--tag full`` and ``--tag full2``) were
+  run again in their quick forms only (``--quick``, 6 to 13 s, and
+  ``--cause`` on the quick CSV), since they take 4 to 9 minutes and draw no
+  bench case. Their figures are those of the first runs.
 - Only leaks 0, 3 and 7, one payload length, and a constant timing offset
   without drift were run. The drift is covered only by the bench's ``wrap``
   and ``mixed`` runs.
