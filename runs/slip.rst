@@ -116,12 +116,13 @@ The target cells hold 90 slips in 4,000 payloads (2.3%), every other cell
 +1.5 samples has only 6 in 1,000, so it was drawn again with 4,000 payloads
 (``--rules base,all6,farop6,f11n12,all_f11n12,all_f12n13,farop_f9n16
 --offsets=1.5 --modes 8dpsk --leaks 3 --target-payloads 4000 --tag
-plus15``, 52 s with 7 workers), which gave 48. Negative offsets slip more often. For a
-positive offset the hypotheses on the wrong side see the random idle symbol
-before the reference symbol in their first window, which costs them metric
-in exactly the frames that decide. For a negative offset they see payload
-symbols only. π/4-DQPSK slips only beyond the bound. At leak 0 8DPSK also
-slips within ±1 sample, because each step then rests on one window metric.
+plus15``, 52 s with 7 workers), which gave 48. Negative offsets slip more
+often. For a positive offset the hypotheses on the wrong side see the
+random idle symbol before the reference symbol in their first window, which
+costs them metric in exactly the frames that decide. For a negative offset
+they see payload symbols only. π/4-DQPSK slips only beyond the bound. At
+leak 0 8DPSK also slips within ±1 sample, because each step then rests on
+one window metric.
 
 Cause
 -----
@@ -210,13 +211,13 @@ tie_high      equal sums also win in ``low_wins`` and ``wrap_wins``         ~40 
 compare_ge    ``better := best_pair >= compare_pair``                       ~40     101     1,644   not run
 ============  ============================================================  ======  ======  ======  ==========
 
-The last two need a 20-bit equality and do not fit. The synthesized
-netlist has merged the reach decodes into the compare logic (*Isar-Demod
-design review*, DR31), so no mux input can be tied, and ``all6`` needs an
-xor2 and a nand2 on ``released`` for each reach, 4 gates. Changes that move the first
-step need the release pointer's condition, that a step from 0 to 7 never
-comes before the first release. Every candidate keeps the first step in
-frame 6 or later, and the model raised no pointer fault in any payload.
+The last two need a 20-bit equality and do not fit. The synthesized netlist
+has merged the reach decodes into the compare logic (*Isar-Demod design
+review*, DR31), so no mux input can be tied, and ``all6`` needs an xor2 and
+a nand2 on ``released`` for each reach, 4 gates. Changes that move the
+first step need the release pointer's condition, that a step from 0 to 7
+never comes before the first release. Every candidate keeps the first step
+in frame 6 or later, and the model raised no pointer fault in any payload.
 
 Three families were swept further on the target cells alone with
 ``--rules grid --modes 8dpsk --leaks 3 --offsets=-1.5,-1.25,1.25,1.5 --tag
@@ -374,14 +375,14 @@ limit, against +0.6 to +0.8 ns of slack at the ``best_pair`` registers. A
 spare-built change of the reach or of the frame decodes would therefore fail
 setup in those lanes. No run, report or command of that estimate was kept.
 
-``all6`` is the only candidate that makes no bench run worse on the
-bench's seed. Over the 81 runs of nine seeds in *Other seeds* it makes 9
-worse, none of them on that seed. It cuts the target slips by a quarter
-(90 to 69, and 48 to 30 at +1.5 samples in the larger draw), the other slips from 1,352 to 1,118, and the symbol errors
-within the bound from 3,626 to 3,181. It lets the pairs that hold the
-opposite hypothesis compete until frame 8, with the step taken toward the
-nearer side of their centre, so a lane at hypothesis 4 with the true timing
-at 7 also sees pair 7::
+``all6`` is the only candidate that makes no bench run worse on the bench's
+seed. Over the 81 runs of nine seeds in *Other seeds* it makes 9 worse,
+none of them on that seed. It cuts the target slips by a quarter (90 to 69,
+and 48 to 30 at +1.5 samples in the larger draw), the other slips from
+1,352 to 1,118, and the symbol errors within the bound from 3,626 to 3,181.
+It lets the pairs that hold the opposite hypothesis compete until frame 8,
+with the step taken toward the nearer side of their centre, so a lane at
+hypothesis 4 with the true timing at 7 also sees pair 7::
 
     low_reach  = ~released | (low_offset[2]  ~^ low_offset[1])
     wrap_reach = ~released | (wrap_offset[2] ~^ wrap_offset[1])
@@ -536,7 +537,7 @@ Why each family was expected to help, and what happened:
   lead of one side over the other. Before frame 9 alone it holds too few
   payloads back. Held until the first step it reaches 8, but lanes whose
   true timing lies within a step wait for many frames, and ``all_d64u1``
-  makes five bench runs worse, ``dqpsk`` by 3 bits.
+  makes five bench runs worse, among them ``dqpsk`` (7 bits against 4).
 - **Sums of three metrics.** They average more, but they also widen the
   flank of the previous symbol, which is as flat as the true peak, and the
   slips rise.
@@ -604,8 +605,9 @@ all_o5q7n16    21/10,302     231/10,302    14/10,302     233/10,302
 
 Each row is one draw, each column the rule that decides it (``python3
 model/slip_study.py --paired wrap --rules
-base,all_o1g96n16,all_o5g96n16,all_o5q7n16``, 120 s). ``all_o5g96n16`` is better than the base on both draws, and the
-rules with ``o1`` or ``q7`` lose one payload of their own draw.
+base,all_o1g96n16,all_o5g96n16,all_o5q7n16``, 120 s). ``all_o5g96n16`` is
+better than the base on both draws, and the rules with ``o1`` or ``q7``
+lose one payload of their own draw.
 
 The two bits lost in ``dqpsk`` come from one 33-symbol 8DPSK payload. The
 base rule steps 4, 5, 6 in frames 7 and 8 and decides it without error.
