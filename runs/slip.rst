@@ -6,9 +6,9 @@ toward the best pair of metrics. No step is taken before frame 6. Until
 frame 8 every pair but the two that hold the opposite hypothesis competes,
 and from frame 9, the first release, only the neighbouring pairs do
 (*Isar-Demod design specification*, *Hypothesis selection*). For 8DPSK at
-leak 3 with the start flag 1.25 to 1.5 samples from the true timing, about
-one payload in 45 starts the wrong way and releases its symbols from the
-neighbouring one (*Isar-Demod design review*, DR21).
+leak 3 with the start flag 1.25 to 1.5 samples from the true timing, 90 of
+4,000 payloads (one in 44) start the wrong way and release their symbols
+from the neighbouring one (*Isar-Demod design review*, DR21).
 
 This record counts those slips in the reference model, traces their cause,
 and compares changes of the selection's combinational logic that one spare
@@ -16,7 +16,9 @@ cluster of 20 gates can build. **No change meets all three acceptance
 conditions.** The changes that cut the slips by three quarters do so by
 waiting for more frames of metrics, and the early decisions of payloads
 that wait get worse, so some bench runs lose bits. The only change that
-makes no bench run worse cuts the slips by a quarter.
+makes no bench run worse cuts the slips by a quarter. A timing estimate of
+the design review, of which no run was kept, rules out the spare-built
+forms as well.
 
 Population
 ----------
@@ -112,13 +114,15 @@ samples  L = 0  L = 3  L = 7  L = 0       L = 3       L = 7
 The target cells hold 90 slips in 4,000 payloads (2.3%), every other cell
 1,352 in 19,600, of which 121 lie within the 1.5-sample bound. The cell at
 +1.5 samples has only 6 in 1,000, so it was drawn again with 4,000 payloads
-(``--offsets=1.5 --modes 8dpsk --leaks 3 --target-payloads 4000 --tag
-plus15``, 45 s), which gave 48. Negative offsets slip more often. For a
-positive offset the hypotheses on the wrong side see the random idle symbol
-before the reference symbol in their first window, which costs them metric
-in exactly the frames that decide. For a negative offset they see payload
-symbols only. π/4-DQPSK slips only beyond the bound. At leak 0 8DPSK also
-slips within ±1 sample, because each step then rests on one window metric.
+(``--rules base,all6,farop6,f11n12,all_f11n12,all_f12n13,farop_f9n16
+--offsets=1.5 --modes 8dpsk --leaks 3 --target-payloads 4000 --tag
+plus15``, 52 s with 7 workers), which gave 48. Negative offsets slip more
+often. For a positive offset the hypotheses on the wrong side see the
+random idle symbol before the reference symbol in their first window, which
+costs them metric in exactly the frames that decide. For a negative offset
+they see payload symbols only. π/4-DQPSK slips only beyond the bound. At
+leak 0 8DPSK also slips within ±1 sample, because each step then rests on
+one window metric.
 
 Cause
 -----
@@ -175,15 +179,16 @@ RTL. A gate count is in 2-input gates of one lane's spare cluster (4 nand2,
 later. None needs a flip-flop. The model names are those of the script
 (``--list-rules``). The acceptance conditions are at most 22 slips in the
 target cells (a fall by three quarters), at most 1,352 in every other cell
-together, and no bench run with more bit errors than the base.
+together, and no bench run with more bit errors than the base. The last
+column counts those runs at the bench's seed (see *Bench runs*).
 
 ============  ============================================================  ======  ======  ======  ==========
 rule          change                                                        gates   target  other   bench runs
                                                                                     slips   slips   worse
 ============  ============================================================  ======  ======  ======  ==========
 base          as built                                                      0       90      1,352
-near6         ``released := steering``                                      0       397     1,936   5
-all6          wide input of the ``low_reach`` and ``wrap_reach`` muxes      0 to 4  69      1,118   none
+near6         ``released := steering``                                      0       397     1,936   6
+all6          wide input of the ``low_reach`` and ``wrap_reach`` muxes      4       69      1,118   none
               tied high, so the opposite pairs compete until frame 8
 farop6        wide input := nand2(near input, xor2(offset[1],               4       61      1,139   3
               offset[0])), so the pairs 1.5 steps away do not
@@ -191,31 +196,33 @@ farop6        wide input := nand2(near input, xor2(offset[1],               4   
 narrow12      ``released := many_frames | frame_index >= 12``               3       87      1,346   2
 first7        ``steering := many_frames | frame_index >= 7``                6       70      1,368   2
 first8        ``steering := many_frames | frame_index >= 8``                3       54      1,413   3
-f9n10         ``steering := released``, ``released`` from frame 10          3       35      1,408   4
+f9n10         ``steering := released``, ``released`` from frame 10          3       35      1,408   5
 f10n11        first step in frame 10, ``released`` from frame 11            6       26      1,399   8
 f11n12        first step in frame 11, ``released`` from frame 12            6       20      1,375   8
 f12n13        first step in frame 12, ``released`` from frame 13            5       17      1,354   8
 all_f11n12    f11n12 and all6                                               6       21      1,235   8
 all_f12n13    f12n13 and all6                                               5       16      1,223   8
-farop_f7n16   first7, farop6 and ``released := many_frames``                10      23      1,113   4
+farop_f7n16   first7, farop6 and ``released := many_frames``                10      23      1,113   5
 farop_f9n16   farop6, ``steering := released`` and                          4       18      1,164   5
               ``released := many_frames``
-trunc7        ``best_pair[6:0]`` inputs of the ``better`` compare           0       74      1,288   4
+trunc7        ``best_pair[6:0]`` inputs of the ``better`` compare           0       74      1,288   5
               tied low
 tie_high      equal sums also win in ``low_wins`` and ``wrap_wins``         ~40     91      1,362   not run
 compare_ge    ``better := best_pair >= compare_pair``                       ~40     101     1,644   not run
 ============  ============================================================  ======  ======  ======  ==========
 
-The last two need a 20-bit equality and do not fit. ``all6`` is free where
-the mux input can be tied, and 2 gates for each reach (xor2 and nand2 on
-``released``) where the decode has been merged. Changes that move the first
-step need the release pointer's condition, that a step from 0 to 7 never
-comes before the first release. Every candidate keeps the first step in
-frame 6 or later, and the model raised no pointer fault in any payload.
+The last two need a 20-bit equality and do not fit. The synthesized netlist
+has merged the reach decodes into the compare logic (*Isar-Demod design
+review*, DR31), so no mux input can be tied, and ``all6`` needs an xor2 and
+a nand2 on ``released`` for each reach, 4 gates. Changes that move the
+first step need the release pointer's condition, that a step from 0 to 7
+never comes before the first release. Every candidate keeps the first step
+in frame 6 or later, and the model raised no pointer fault in any payload.
 
-Three families were swept further on the target cells alone
-(``--modes 8dpsk --leaks 3 --offsets=-1.5,-1.25,1.25,1.5 --tag grid`` with
-the rules of ``build/slip/slip_grid.csv``, 128 s):
+Three families were swept further on the target cells alone with
+``--rules grid --modes 8dpsk --leaks 3 --offsets=-1.5,-1.25,1.25,1.5 --tag
+grid`` (153 s with 7 workers). ``--list-rules`` prints the 28 rules of the
+group ``grid``, and the table gives their figures by family:
 
 ================================  ===================================  ================
 family                            target slips                         symbol errors
@@ -238,8 +245,9 @@ The base has 899 symbol errors in these cells. A compare above bit 8 in
 every frame stops a lane at leak 0 from stepping at all, since its pair
 sums are only about 4,500. For 8DPSK at leak 0 within the bound it gives
 111,504 symbol errors against 1,956, and a compare above bit 7 gives 2,833
-(``--rules base,f6n9t7,f6n9t8 --modes 8dpsk --leaks 0`` on the offsets
--1.5 to 1.5, ``--tag leak0_compare``, 20 s). A margin that acts only
+(``--rules base,f6n9t7,f6n9t8 --modes 8dpsk --leaks 0
+--offsets=-1.5,-1.25,-1,-0.75,-0.5,-0.25,0,0.25,0.5,0.75,1,1.25,1.5 --tag
+leak0_compare``, 24 s with 7 workers). A margin that acts only
 before the narrow frame needs eight gated ``best_pair`` inputs, about 16
 gates, on top of the reach change, and raises the slips at leak 0.
 
@@ -250,12 +258,15 @@ sees the same payloads.
 Bench runs
 ----------
 
-``python3 model/slip_study.py --bench --rules buildable`` (139 s) copies
-the model and the case generator to ``build/slip/bench/RULE/model``, puts
-the rule in place of ``hyp_select`` there, and generates every scenario at
-the bench's seed 2024 into ``build/slip/bench/RULE/cases``. The base copy
-gives the 20 files of ``tests/cases`` byte for byte. The table gives the
-bits that differ from the transmitted ones, as the generator prints them:
+``python3 model/slip_study.py --bench --rules buildable --workers 7``
+(154 s) copies the model and the case generator to
+``build/slip/bench/RULE/model``, puts the rule in place of ``hyp_select``
+there, and generates every scenario at the bench's seed 2024 into
+``build/slip/bench/RULE/cases``. The base copy gives the 20 case files of
+the ten scenarios in ``tests/cases`` byte for byte. The run was made again
+after the ``lanes`` case changed to disable lane 2 during the flush steps
+(commit 639dd2a), and only the ``lanes`` row moved. The table gives the bits
+that differ from the transmitted ones, as the generator prints them:
 
 =========  ======  =====  =====  ===========  ======  ==========
 scenario   bits    base   all6   farop_f9n16  f11n12  all_f11n12
@@ -265,7 +276,7 @@ dqpsk      5,470   4      4      23           26      26
 wrap       10,350  221    221    21 †         336 †   336 †
 leak       9,499   27     27     31           32      32
 resets     2,399   0      0      0            2       2
-lanes      2,706   3      3      4            10      10
+lanes      2,766   2      2      5            12      12
 ready      4,996   13     13     7            7       8
 stall      3,260   0      0      0            3       3
 mixed      5,225   477    467    466          476     476
@@ -275,7 +286,10 @@ counters   593     0      0      1            1       1
 † The wrap scenario draws a lane again until its payloads cross the wrap,
 which depends on the rule, so these runs decide other payloads (10,302 and
 10,422 bits) and are not a paired comparison. The other scenarios drew no
-payload again. The runs of every candidate are in ``build/slip/bench.log``.
+payload again. The run prints every candidate's figures and then the runs
+that each makes worse than the base, ``wrap`` included and marked where it
+drew other payloads. Those counts are the last column of the candidates'
+table.
 
 The late first step costs bits in the first symbols of payloads that start
 more than a sample off, which are released before the lane gets there, and
@@ -290,33 +304,36 @@ Other seeds
 The bench holds one draw of each scenario, seed 2024, and several of the
 verdicts above turn on a single payload. ``python3 model/slip_study.py
 --bench --seeds 2024,2025,2026,2027,2028,2029,2030,2031,2032 --rules
-base,all6,farop6,farop_f9n16,first8,f9n10,all_o5g96n16`` (693 s, 7
-workers) generates every scenario on nine seeds with each rule and counts,
-for every scenario but ``wrap``, the runs in which the rule's decisions
-differ from the transmitted bits in more bits than the base rule's, and
-in fewer. ``wrap`` is left out because it draws again for each rule.
+base,all6,farop6,farop_f9n16,first8,f9n10,all_o5g96n16 --workers 7``
+generates every scenario on nine seeds with each rule, in 747 s. For every
+scenario but ``wrap`` it counts the runs in which the rule's decisions
+differ from the transmitted bits in more bits than the base rule's, and in
+fewer, and it lists the runs that are worse. ``wrap`` is left out because
+it draws again for each rule. Every count below is over the same 81 runs,
+nine scenarios on each of the nine seeds, seed 2024 included:
 
 ==============  ===========  ===========  ===================
 rule            runs worse   runs better  bits that differ
-                (of 81)      (of 81)      (of 538,688)
+                (of 81)      (of 81)      (of 539,228)
 ==============  ===========  ===========  ===================
-base                                      7,483
-all6            9            8            7,386
-farop6          18           10           7,640
-farop_f9n16     41           17           6,675
-first8          17           8            7,371
-f9n10           34           12           7,785
-all_o5g96n16    12           27           6,641
+base                                      7,491
+all6            9            8            7,394
+farop6          17           11           7,615
+farop_f9n16     42           16           6,684
+first8          16           9            7,376
+f9n10           34           12           7,811
+all_o5g96n16    13           26           6,658
 ==============  ===========  ===========  ===================
 
-``all6``, which makes no run of seed 2024 worse, makes 9 of the 72 runs
-of the other seeds worse, the largest a ``stall`` run of seed 2027 (284
-bits against none) and a ``ready`` run of seed 2028 (108 against none). So
-no spare-built candidate meets the third condition on other draws either.
-``farop_f9n16`` loses 11% fewer bits over all runs than the base, but it
-is worse in 41 runs, 20 of them by 5 bits or more. The closest rule beyond
-the spares, ``all_o5g96n16``, also loses 11% fewer bits, and it is better
-in 27 runs and worse in 12, in 9 of those by one or two bits.
+``all6`` makes 9 of the 81 runs worse, none of them on seed 2024. The
+largest are a ``stall`` run of seed 2027 (284 bits against none) and a
+``ready`` run of seed 2028 (108 against none), so no spare-built candidate
+meets the third condition on other draws either. ``farop_f9n16`` loses 11%
+fewer bits than the base over the 81 runs, but it is worse in 42 of them,
+18 by 5 bits or more. The closest rule beyond the spares,
+``all_o5g96n16``, also loses 11% fewer bits (6,658 against 7,491). It is
+better in 26 of the 81 runs and worse in 13, 11 of those by one or two
+bits. Two of the 13 are the ``dqpsk`` and ``leak`` runs of seed 2024.
 
 Time to the first step
 ----------------------
@@ -349,14 +366,23 @@ later) meet the first condition, but not the second unless the opposite
 pairs compete as well (``all_f11n12``, 6 gates), and every one of them
 makes eight bench runs worse.
 
-``all6`` is the only candidate that makes no bench run worse on the
-bench's seed (on eight other seeds it makes 9 of 72 runs worse). It cuts the
-target slips by a quarter (90 to 69, and 48 to 30 at +1.5 samples in the
-larger draw), the other slips from 1,352 to 1,118, and the symbol errors
-within the bound from 3,626 to 3,181. It lets the pairs that hold the
-opposite hypothesis compete until frame 8, with the step taken toward the
-nearer side of their centre, so a lane at hypothesis 4 with the true timing
-at 7 also sees pair 7::
+Timing rules out the spare-built forms in any case, although this study
+timed nothing. By an estimate of the design review (DR31) on the base
+layout at ss, the decodes and their loads lie 160 to 410 um from the lane's
+spare cluster in lanes 1, 4 and 5, and a cluster ``xor2`` and ``nand2`` with
+wires of 300 um each way take about 2.4 ns, with their slew near the 1.5 ns
+limit, against +0.6 to +0.8 ns of slack at the ``best_pair`` registers. A
+spare-built change of the reach or of the frame decodes would therefore fail
+setup in those lanes. No run, report or command of that estimate was kept.
+
+``all6`` is the only candidate that makes no bench run worse on the bench's
+seed. Over the 81 runs of nine seeds in *Other seeds* it makes 9 worse,
+none of them on that seed. It cuts the target slips by a quarter (90 to 69,
+and 48 to 30 at +1.5 samples in the larger draw), the other slips from
+1,352 to 1,118, and the symbol errors within the bound from 3,626 to 3,181.
+It lets the pairs that hold the opposite hypothesis compete until frame 8,
+with the step taken toward the nearer side of their centre, so a lane at
+hypothesis 4 with the true timing at 7 also sees pair 7::
 
     low_reach  = ~released | (low_offset[2]  ~^ low_offset[1])
     wrap_reach = ~released | (wrap_offset[2] ~^ wrap_offset[1])
@@ -364,12 +390,18 @@ at 7 also sees pair 7::
 A larger cut needs more information before the first release than frames
 6 to 8 hold. A release delay of 12 instead of 8 was tried as a check. It is
 not a change of the selection, and it alters the latency and the start
-spacing of the interface (``--release-delay 12``, 32 s, and 18 s for the
-bench). With the first step in frame 10 and all pairs in reach it gives 21
-slips in the target cells and fewer symbol errors than the base rule at
-that delay (229 against 685). The ``dqpsk`` run rises from 4 to 19 bits,
-though, and the base rule at that delay steps from 0 to 7 before the first
-release in the wrap run.
+spacing of the interface. The target cells were run with ``python3
+model/slip_study.py --release-delay 12 --rules
+base,f10n13,all_f10n13,all_f11n13 --modes 8dpsk --leaks 3
+--offsets=-1.5,-1.25,1.25,1.5 --tag delay12 --workers 7`` (39 s), and
+the bench with ``python3 model/slip_study.py --bench --release-delay 12
+--rules base,all_f10n13,all_f11n13 --workers 7`` (18 s). With the first
+step in frame 10 and all pairs in reach (``all_f10n13``) it gives 21 slips
+in the target cells and fewer symbol errors than the base rule at that
+delay (229 against 685). The ``dqpsk`` run rises from 4 to 19 bits,
+though. The base rule at that delay steps from 0 to 7 before the first
+release in the ``wrap`` run, which the model refuses, so the bench command
+reports that run as failed and exits with 1.
 
 Smallest fix beyond the spares
 ------------------------------
@@ -387,7 +419,8 @@ has a payload of that kind in both of these runs.
 
 You name a rule of this section by its tokens, with the reach before the
 narrow frame as an optional prefix (``all_``, ``farop_``). ``--list-rules``
-prints the named ones and ``--rules beyond`` runs them:
+prints the named ones and the groups, ``--rules beyond`` runs the named
+ones, and ``--rules families`` the rules of the *Families* table:
 
 =========  ==================================================================
 token      meaning
@@ -430,53 +463,64 @@ instead of the 7 and 0 decodes, and the same stop on ``step_down``.
 Families
 ~~~~~~~~
 
-The target figures come from the four target cells (``--modes 8dpsk
---leaks 3 --offsets=-1.5,-1.25,1.25,1.5``, 52 to 202 s a run with 4 to 8
-workers, ``build/slip/full_target*.log``). The base has 90 slips and 899
-symbol errors there. Costs are a lane's gates and flip-flops on the RTL's
+The target figures come from the four target cells, ``python3
+model/slip_study.py --rules families --modes 8dpsk --leaks 3
+--offsets=-1.5,-1.25,1.25,1.5 --tag families --workers 7`` (148 s), and
+the bench column from ``python3 model/slip_study.py --bench --rules
+families --workers 7`` (230 s). The base has 90 slips and 899 symbol errors
+in those cells. Costs are a lane's gates and flip-flops on the RTL's
 signals. A side compare (``d``, ``g``, ``q``) keeps a running best pair for
 each side of the current hypothesis (20 + 3 flip-flops, a 20-bit mux in
 front of each running compare), and at the end of the frame picks the side
 (one 20-bit compare), adds the margin to the other side (a constant or
-own >> N) and compares once more, which comes to about 235 gates.
+own >> N) and compares once more, which comes to about 235 gates. Every
+cost with a side compare is a lower bound, since each side's best pair
+must also be registered during the writes (DR34).
 
 ===============  ============  ==========  ======  =====  ==========
 rule             family        gates, FFs  target  other  bench runs
                                            slips   slips  worse
 ===============  ============  ==========  ======  =====  ==========
-c1               confirm       6, 2        81
-all_c1           confirm       6, 2        69
-m64              own margin    30, 0       76
-m128             own margin    30, 0       75
-m256             own margin    30, 0       176
-r7               own margin    60, 0       83
-all_r7           own margin    60, 0       68
-d32              side margin   235, 23     63
-d64              side margin   235, 23     68
-d128             side margin   235, 23     120
-all_d64u1        side margin   240, 24     25              3
-all_d96u1        side margin   240, 24     8
-w3               three sums    70, 41      128
-w3d64            three sums    305, 64     86
-x2f8             stride        30, 0       54
-all_x2f8n16      stride        30, 0       51
-x3f9n16          stride        30, 0       34              3 †
-all_x3f9n16d32   stride        265, 23     20              3 †
-all_x3f9n16d48   stride        265, 23     14
-all_g64n16       opposite      245, 23     19              4
-all_o1n16        opposite      10, 0       32      1,086   2 ‡
-all_o1g64n16     opposite      250, 23     16      1,181   4 ‡
-all_o1g96n16     opposite      250, 23     7       1,296   3 ‡
-all_o1g128n16    opposite      250, 23     3       1,363
-all_o1q7n16      opposite      270, 23     4       1,123   3 ‡
-all_o5g64n16     opposite      265, 23     18      1,087   3
-all_o5g96n16     opposite      265, 23     8       1,134   2
-all_o5q7n16      opposite      285, 23     5       1,063   3 ‡
+c1               confirm       6, 2        81             2 ‡
+all_c1           confirm       6, 2        69             2 ‡
+m64              own margin    30, 0       76             5 ‡
+m128             own margin    30, 0       75             5 ‡
+m256             own margin    30, 0       176            5 ‡
+r7               own margin    60, 0       83             5 ‡
+all_r7           own margin    60, 0       68             5 ‡
+d32              side margin   235, 23     63             1
+d64              side margin   235, 23     68             4
+d128             side margin   235, 23     120            6 ‡
+all_d64u1        side margin   240, 24     25             5
+all_d96u1        side margin   240, 24     8              4
+w3               three sums    70, 41      128            6 ‡
+w3d64            three sums    305, 64     86             4 ‡
+x2f8             stride        30, 0       54             3 ‡
+all_x2f8n16      stride        30, 0       51             3 ‡
+x3f9n16          stride        30, 0       34             4
+all_x3f9n16d32   stride        265, 23     20             5 ‡
+all_x3f9n16d48   stride        265, 23     14             5 ‡
+all_g64n16       opposite      245, 23     19             4 ‡
+all_o1n16        opposite      10, 0       32      1,086  2 ‡
+all_o1g64n16     opposite      250, 23     16      1,181  4 ‡
+all_o1g96n16     opposite      250, 23     7       1,296  3 ‡
+all_o1g128n16    opposite      250, 23     3       1,363  4 ‡
+all_o1q7n16      opposite      270, 23     4       1,123  3 ‡
+all_o5g64n16     opposite      265, 23     18      1,087  3
+all_o5g96n16     opposite      265, 23     8       1,134  2
+all_o5q7n16      opposite      285, 23     5       1,063  3 ‡
 ===============  ============  ==========  ======  =====  ==========
 
-A blank means that the rule was not run there. † Not counting ``wrap``, which drew other payloads (25 and 675 bits of
-10,302) and was not compared in pairs. ‡ One of them is ``wrap``, worse on
-the rule's own draw by about 210 bits (see below).
+A blank means that the rule was not run on the whole population. The
+bench column counts every scenario at seed 2024, ``wrap`` included.
+‡ One of them is ``wrap``, on a draw of other payloads than the base's
+(10,302 or 10,422 bits against 10,350), so that run is not a paired
+comparison. The paired runs below show that ``all_o1g96n16`` and
+``all_o5q7n16`` lose about 210 bits on their own draw.
+
+Every rule of the table makes at least one bench run worse. ``d32`` comes
+nearest, worse only in ``lanes`` (4 bits against 2), but it leaves 63 of the
+90 target slips.
 
 Why each family was expected to help, and what happened:
 
@@ -493,7 +537,7 @@ Why each family was expected to help, and what happened:
   lead of one side over the other. Before frame 9 alone it holds too few
   payloads back. Held until the first step it reaches 8, but lanes whose
   true timing lies within a step wait for many frames, and ``all_d64u1``
-  loses bits in ``dqpsk``, ``wrap`` and ``counters``.
+  makes five bench runs worse, among them ``dqpsk`` (7 bits against 4).
 - **Sums of three metrics.** They average more, but they also widen the
   flank of the previous symbol, which is as flat as the true peak, and the
   slips rise.
@@ -528,7 +572,7 @@ margin of own >> 7 scales with the sums and gives the fewest other slips.
 Bench runs
 ~~~~~~~~~~
 
-``--bench --rules base,all_o5g64n16,all_o5g96n16,all_o5q7n16`` (50 s):
+The bench run of the families gives for the ``o5`` rules:
 
 =========  ======  =====  ============  ============  ===========
 scenario   bits    base   all_o5g64n16  all_o5g96n16  all_o5q7n16
@@ -538,7 +582,7 @@ dqpsk      5,470   4      6             6             6
 wrap       10,350  221    18 †          18 †          233 †
 leak       9,499   27     29            29            29
 resets     2,399   0      0             0             0
-lanes      2,706   3      1             1             1
+lanes      2,766   2      2             2             2
 ready      4,996   13     17            4             5
 stall      3,260   0      0             0             0
 mixed      5,225   477    463           462           463
@@ -559,9 +603,11 @@ all_o5g96n16   25/10,302     17/10,302     18/10,302     18/10,302
 all_o5q7n16    21/10,302     231/10,302    14/10,302     233/10,302
 =============  ============  ============  ============  ============
 
-Each row is one draw, each column the rule that decides it (105 s for the
-four). ``all_o5g96n16`` is better than the base on both draws, and the
-rules with ``o1`` or ``q7`` lose one payload of their own draw.
+Each row is one draw, each column the rule that decides it (``python3
+model/slip_study.py --paired wrap --rules
+base,all_o1g96n16,all_o5g96n16,all_o5q7n16``, 120 s). ``all_o5g96n16`` is
+better than the base on both draws, and the rules with ``o1`` or ``q7``
+lose one payload of their own draw.
 
 The two bits lost in ``dqpsk`` come from one 33-symbol 8DPSK payload. The
 base rule steps 4, 5, 6 in frames 7 and 8 and decides it without error.
@@ -589,7 +635,11 @@ Closest rule
    from hypothesis 4 in the wide reach needs the winning side's best to
    exceed the other side's best + 96 as well as the lane's own sum.
 
-It costs about 265 gates and 23 flip-flops a lane. Its first step comes
+It costs at least 265 gates and 23 flip-flops a lane, plus the registers
+that hold each side's best pair during the writes. The design review asks
+for those (DR34), because the side compare, add and second compare cannot
+follow the present compare, which already takes about 6.9 ns at ss, in the
+selection cycle. Its first step comes
 in the same frame as the base rule's (mean 6.02 in the target cells, 90th
 percentile frame 6, and 10.0 against 10.3 over every payload within the
 bound that steps). Its symbol errors within the bound are 3,329 against
@@ -601,20 +651,28 @@ Not run
 - No rule of this record was put into the RTL or simulated in the
   testbench. The bench comparison is the model's decisions against the
   transmitted bits.
-- The gate counts are taken on the RTL's signals. The taped-out netlist may
-  have merged ``steering``, ``released`` and the reach decodes, and the
-  timing of the changed paths was not checked. The side compare puts a
-  20-bit compare, a mux, an adder and a second compare in series after
-  hypothesis 7's write, and whether that fits the cycle of ``better`` or
-  needs one more cycle before ``move`` was not checked either.
+- The study timed nothing. The gate counts are taken on the RTL's signals,
+  and the only timing figures for the spare-built changes are the design
+  review's estimate under *Result*, of which no run was kept. No rule
+  beyond the spares was synthesized or timed. Their costs leave out the
+  registers of each side's best pair that DR34 asks for.
 - The hysteresis revision (ECO) was not run. Its margin over the lane's own
   sum acts in every frame, unlike the own margin of this record, which acts
   before frame 9 only.
-- The whole population and the bench were run only for the rules with
-  figures in those columns. The others have the target cells only.
+- The whole population was run only for the rules with a figure in the
+  *other slips* columns. The other rules beyond the spares have the target
+  cells and the bench only.
 - The third condition turns on single payloads (2 bits in one payload each
   of ``dqpsk`` and ``leak``). Eight more seeds were run for the rules of
   *Other seeds* only, and only in the model.
+- After the ``lanes`` case changed, every bench command of this record was
+  run again with 7 workers, and so were the grid, the *Families* target
+  run, the release-delay run, the +1.5-sample redraw, the leak-0 compare
+  and the trace, whose figures match the earlier ones. The whole-population
+  runs (``--rules candidates``, ``--tag full`` and ``--tag full2``) were
+  run again in their quick forms only (``--quick``, 6 to 13 s, and
+  ``--cause`` on the quick CSV), since they take 4 to 9 minutes and draw no
+  bench case. Their figures are those of the first runs.
 - Only leaks 0, 3 and 7, one payload length, and a constant timing offset
   without drift were run. The drift is covered only by the bench's ``wrap``
   and ``mixed`` runs.
