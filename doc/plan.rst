@@ -822,7 +822,7 @@ outline fixed at RTL freeze, which sign-off holds as the die area goal.
 Start slip and the metal revision
 ---------------------------------
 
-About one 8DPSK payload in 45 whose start flag lies 1.25 to 1.5 samples from
+About one 8DPSK payload in 44 whose start flag lies 1.25 to 1.5 samples from
 the true timing is released one symbol off at leak 3, so it loses one symbol
 and doubles another (*Hypothesis selection*, DR21). The run record *Start
 slips of the hypothesis selection* counts it in the reference model on a
@@ -885,7 +885,7 @@ decodes into the compare logic, so even ``all6`` needs its four gates. In
 lanes 1, 4 and 5 the decodes and their loads lie 160 to 410 um from the
 cluster, and an ``xor2`` and a ``nand2`` of the cluster with wires of 300 um
 each way take about 2.4 ns at ss, by an estimate of the design review
-(DR31), against 0.6 to 0.8 ns of setup slack at the ``best_pair``
+(DR31) whose run was not kept, against 0.6 to 0.8 ns of setup slack at the ``best_pair``
 registers. These rules would fail setup in those lanes even if their
 figures passed.
 
@@ -922,10 +922,10 @@ competes at hypothesis 4, and elsewhere every pair but the opposite one
 whose centre lies away from hypothesis 4. Within the wide reach only, a step
 that takes the lane two or more from hypothesis 4 must also beat the best
 pair on the other side by 96. It cuts the target slips from 90 to 8 and the
-other slips to 1,134, and its first step stays in frame 6. It costs about
-265 gates and 23 flip-flops a lane (a second best pair with its index, a
+other slips to 1,134, and its first step stays in frame 6. It costs at
+least 265 gates and 23 flip-flops a lane (a second best pair with its index, a
 side compare and a constant add), estimated on the RTL's signals and not
-synthesized. The side compare, the add and the second compare cannot follow
+synthesized, and more for the registers below. The side compare, the add and the second compare cannot follow
 the present compare in the cycle of the selection, which leaves 1.1 to
 1.5 ns at ss, so the best pair of each side would have to be registered
 during the writes, at some more flip-flops. The rule makes two bench runs worse by
