@@ -4,7 +4,7 @@
 # The sources are a patched copy of the base's in build/metal/src, and the
 # layout is flow/metal.tcl run on the base layout of FLOW_DIR.
 
-.PHONY: metal-src metal-bench metal-synth metal metal-netlist metal-equivalence metal-gds metal-masks \
+.PHONY: metal-gate-bench metal-src metal-bench metal-synth metal metal-netlist metal-equivalence metal-gds metal-masks \
 	metal-masks-selftest metal-scan-shift metal-reports metal-check-flow metal-clock-report
 
 METAL_DIR := build/metal
@@ -86,6 +86,32 @@ $(METAL_DIR)/layout.v: $(METAL_DIR)/final.odb scripts/write_netlist.tcl $(COMMON
 # Equivalence of the metal layout and the patched RTL
 metal-equivalence: $(METAL_DIR)/layout.v $(METAL_DIR)/synth/$(TOP).v
 	$(call equivalence,$(METAL_DIR)/layout.v,$(METAL_DIR)/synth/stages,$(METAL_DIR)/equivalence,$(METAL_RTL))
+
+# Bench runs on the netlists of the layouts
+# The base's final netlist must fail the handover run in the cycle after
+# the begin, as the RTL does, and the metal netlist must pass every run.
+# This shows the fix at gate level, which the equivalence proof, with its
+# control undecided, does not.
+METAL_GATE_DIR := $(METAL_DIR)/gate
+METAL_GATE_HIT := cycle 123409 ERROR lane 0 packet 27 byte 0
+
+metal-gate-bench: $(METAL_DIR)/layout.v $(FLOW_DIR)/final.odb scripts/write_netlist.tcl
+	@rm -rf $(METAL_GATE_DIR) && mkdir -p $(METAL_GATE_DIR)/base
+	@ln -s $(abspath $(FLOW_DIR))/final.odb $(abspath $(FLOW_DIR))/views $(METAL_GATE_DIR)/base/
+	FLOW_DIR=$(METAL_GATE_DIR)/base FLOW_STAGE=final $(call layout,scripts/write_netlist.tcl,$(METAL_GATE_DIR)/base/layout.log)
+	@echo "== base netlist, handover run, which must fail in the cycle after the begin"
+	@if tools/run_gate_bench.sh $(METAL_GATE_DIR)/base/layout.v handover $(METAL_GATE_DIR)/base/handover.log; then \
+		echo "metal gate bench FAILED: the base netlist passes the handover run"; exit 1; fi
+	@grep -m1 ' ERROR ' $(METAL_GATE_DIR)/base/handover.log | grep -q '$(METAL_GATE_HIT)' \
+		|| { echo "metal gate bench FAILED: the base netlist fails elsewhere"; grep -m3 ' ERROR ' $(METAL_GATE_DIR)/base/handover.log; exit 1; }
+	@grep -m1 ' ERROR ' $(METAL_GATE_DIR)/base/handover.log
+	@echo "== metal netlist, every run"
+	@failed=""; for test in $(METAL_TESTS); do \
+		tools/run_gate_bench.sh $(METAL_DIR)/layout.v $$test $(METAL_GATE_DIR)/metal/$$test.log || failed="$$failed $$test"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "metal gate bench FAILED, the metal netlist fails:$$failed"; exit 1; fi
+	@grep -h '^FIGURE' $(METAL_GATE_DIR)/metal/workload.log || true
+	@echo "metal gate bench passed: the base netlist fails the handover run in the cycle after the begin, and the metal netlist passes every run"
 
 metal-gds: $(METAL_DIR)/$(TOP).gds
 

@@ -95,6 +95,8 @@ Not done
 --------
 
 - No metal revision was made, and the routed trial has no sign-off.
-- The fix was simulated in the eleven bench runs above only, on the RTL.
-  It was not run in the gate-level simulations or through the mutants of
-  the sign-off.
+- The fix was simulated on the RTL in the eleven bench runs above, and on
+  the routed trial's netlist at zero delay in the same runs (``make
+  metal-gate-bench``, *Routed trial of the abort fix through spare
+  multiplexers*). It was not run in sign-off's gate-level simulations or
+  through the mutants of the sign-off.

@@ -22,7 +22,7 @@ You rerun the trial with the base's final layout in ``build/flow``:
 .. code-block:: sh
 
    make metal metal-abort-timing
-   make metal-equivalence metal-masks
+   make metal-equivalence metal-masks metal-gate-bench
    make metal metal-abort-timing METAL_DIR=build/metal_spaced METAL_EDITS=flow/metal_edits_spaced.tcl
 
 The edits are in ``flow/metal_edits.tcl``, one a lane, and the connections
@@ -176,13 +176,36 @@ onto met1, which takes back most of the coupling saved, so both lanes still
 break the limits (14 new violators at ss). The route and the stage's checks
 were as clean as in the main run.
 
+Gate-level runs
+---------------
+
+``make metal-gate-bench`` runs the bench on the netlists of both layouts in
+the four-state simulator at zero delay. The base's final netlist fails the
+handover run in the cycle after the begin, exactly as the RTL does, and the
+metal netlist passes the handover run and the ten bench runs of the
+sign-off (18.0015 Mb/s in ``test=workload``). So the routed netlist carries
+the fix::
+
+    == base netlist, handover run, which must fail in the cycle after the begin
+    handover on build/metal/gate/base/layout.v: FAIL (simulator status 0), 10 s, see build/metal/gate/base/handover.log
+    1175224000 cycle 123409 ERROR lane 0 packet 27 byte 0: 0x78 last 0 user 0, expected 0x00 last 1 user 1
+    == metal netlist, every run
+    workload on build/metal/layout.v: pass, 9 s
+    ...
+    handover on build/metal/layout.v: pass, 7 s
+    metal gate bench passed: the base netlist fails the handover run in the cycle after the begin, and the metal netlist passes every run
+
+The target took 93 s. The runs carry no delays, so they say nothing of the
+timing of the long wires.
+
 Not done
 --------
 
 - The negative control of the equivalence, the metal netlist against the
   RTL without the fix, ended inconclusive after 770 s (no register
-  matching) rather than with a counterexample.
-- No sign-off of the revision, gate-level simulation or scan check was
-  run. The revision has no sign-off file of its own.
+  matching) rather than with a counterexample. The gate-level runs below
+  show the difference instead.
+- No sign-off of the revision, timed gate-level simulation or scan check
+  was run. The revision has no sign-off file of its own.
 - The SRAMs are timed on their typical view at both corners, as in the
   flow.

@@ -227,6 +227,10 @@ target                         what it does
                                ``build/metal/masks.txt``
 ``make metal-masks-selftest``  the comparison on a copy of the base GDS with
                                one cell moved, which must fail
+``make metal-gate-bench``      the handover run on the base's final netlist,
+                               which must fail in the cycle after the begin,
+                               and every run of ``metal-bench`` on the metal
+                               netlist, which must pass, at zero delay
 ``make metal-scan-shift``      the scan flush of the metal netlist on the
                                base's chains
 ``make metal-check-flow``      the flow reports and their check on the metal
