@@ -1193,6 +1193,140 @@ def scenario_stall(rng, scale, planned):
     return lanes, schedule
 
 
+# A frame or flush step that a hold of the decision stream keeps waiting is
+# taken to start this many cycles after the hold, once the packer has given
+# back its credits. A start flag must come this long after the lane began
+# the payload before it, so that no two starts wait at once.
+CREDIT_RECOVERY = 200
+START_CLEARANCE = 400
+
+# Samples that a lane's frames may fall behind its writes in a hold, well
+# below the ring's 500
+HELD_SAMPLES = 240
+
+
+def arrival(lane, position):
+    """Cycle of a lane's sample at line rate, counted from the first slot."""
+    return (LANES * position + lane) * FRAME_CYCLES // SLOTS_PER_FRAME
+
+
+def held_timing(stream, holds):
+    """Latest begin and idle cycle of each payload, and the most samples that its frames lag.
+
+    A frame or flush step that falls in a hold starts after it, which is
+    later than the lane can start it, so the figures bound the lane's lag.
+    """
+    def after_holds(cycle):
+        for begin, length in holds:
+            if begin <= cycle < begin + length + CREDIT_RECOVERY:
+                cycle = begin + length + CREDIT_RECOVERY
+        return cycle
+
+    timing = []
+    idle = 0
+    for packet in stream.packets:
+        begin = max(arrival(stream.lane, packet.start), idle)
+        time = begin
+        lag = 0
+        for k in range(-3, packet.symbols + 2):
+            need = arrival(stream.lane, packet.start - 6 + 4 * k + 11)
+            time = after_holds(max(time + FRAME_CYCLES, need))
+            lag = max(lag, time - need)
+        for _ in range(min(packet.symbols, model.RELEASE_DELAY) + 1):
+            time = after_holds(time + FRAME_CYCLES)
+        idle = time + 2 * FRAME_CYCLES
+        timing.append((begin, idle, lag * SLOTS_PER_FRAME // (LANES * FRAME_CYCLES)))
+    return timing
+
+
+def holds_fit(lanes, holds):
+    """Whether every lane keeps its start flags apart and its ring clear under the holds."""
+    for stream in lanes:
+        timing = held_timing(stream, holds)
+        for (begin, _, lag), packet in zip(timing, stream.packets[1:] + [None]):
+            if lag > HELD_SAMPLES:
+                return False
+            if packet is not None and arrival(stream.lane, packet.start) < begin + START_CLEARANCE:
+                return False
+    return True
+
+
+def scenario_credits(rng, scale, planned):
+    """Decision stream held from end flags, so that flush steps wait for packer credits."""
+    # Each round holds TREADY low from one end flag. Long payloads of other
+    # lanes end in the hold and reach their flush steps with their packer
+    # FIFOs nearly full, so the steps wait. A short payload that starts
+    # right after a long one waits for the long one's flush steps, and a
+    # hold from its end flag leaves it enough credits to run its frames in
+    # the hold but too few for all of its flush steps.
+    lanes = new_lanes(rng, lead=4, spread=0)
+    rounds = []
+    for number in range(max(3, int(10 * scale))):
+        groups = []
+        for lane in range(LANES):
+            kind = rng.choice(("long", "long", "short", "pair"))
+            if kind == "short":
+                sizes = [rng.randrange(1, 8)]
+            elif kind == "long":
+                sizes = [rng.randrange(12, 40)]
+            else:
+                sizes = [rng.randrange(12, 40), rng.randrange(5, 8)]
+            groups.append(sizes)
+
+        # The round's hold starts at its anchor, in two rounds of three the
+        # end flag of a pair's short payload, else the round's first end
+        # flag. The other lanes' first payloads end 1 to 11 symbols after it.
+        pairs = [lane for lane in range(LANES) if len(groups[lane]) > 1]
+        singles = [lane for lane in range(LANES) if lane not in pairs]
+        leader = rng.choice(pairs if pairs and (number % 3 or not singles) else singles)
+        offsets = [4 * offset for offset in rng.sample(range(1, 12), LANES)]
+        offsets[leader] = -4 * (groups[leader][1] + 1) if leader in pairs else 0
+        anchor = int(max(stream.pointer + 4 * (rng.randrange(36, 46) + sizes[0]) - offset
+                         for stream, sizes, offset in zip(lanes, groups, offsets)))
+        for lane, stream in enumerate(lanes):
+            mode = (number + lane) % 2
+            sizes = groups[lane]
+            end = anchor + offsets[lane]
+            packet = stream.packet(sizes[0], mode, tau=timing(rng), start=end - 4 * (sizes[0] - 1))
+            if len(sizes) > 1:
+                stream.packet(sizes[1], 1 - mode, tau=timing(rng),
+                              start=max(packet.end + 8, packet.start + 48))
+        rounds.append((anchor, leader, leader in pairs))
+    for stream in lanes:
+        stream.packets[-1].check_status = True
+    render(lanes, 40)
+    decide(lanes, planned)
+
+    # Hold TREADY low from the anchor, or up to four symbols after it, for
+    # 1,300 to 2,900 cycles, or 2,500 to 3,200 where the anchor ends a
+    # pair, so that the short payload's flush steps fall in the hold. A hold
+    # that would let a lane's frames lag its writes too far, or two of its
+    # starts wait at once, is left out.
+    holds = []
+    for anchor, lane, pair in rounds:
+        begin = arrival(lane, anchor) + rng.choice((0, 0, rng.randrange(1, 100), rng.randrange(100, 420)))
+        length = rng.randrange(2500, 3200) if pair else rng.randrange(1300, 2900)
+        if holds_fit(lanes, holds + [(begin, length)]):
+            holds.append((begin, length))
+
+    schedule = Schedule(lanes, rng)
+    enable_lanes(schedule)
+    for begin, length in holds:
+        while schedule._slot_cycle(schedule.slot) <= begin:
+            schedule.step()
+        schedule.op(OP_READY, 0, 1)
+        while schedule._slot_cycle(schedule.slot) <= begin + length:
+            schedule.step()
+        schedule.op(OP_READY, 0, 0)
+    schedule.run_out()
+    schedule.drain(1000)
+    check_counters(schedule)
+    if planned is not None:
+        print("credits   %d of %d rounds held, for %d to %d cycles"
+              % (len(holds), len(rounds), min(length for _, length in holds), max(length for _, length in holds)))
+    return lanes, schedule
+
+
 def scenario_mixed(rng, scale, planned):
     """Random traffic with leak 5, random ready and start flags that cut payloads."""
     lanes = []
@@ -1366,7 +1500,13 @@ SCENARIOS = {
     "stall": scenario_stall,
     "mixed": scenario_mixed,
     "counters": scenario_counters,
+    "credits": scenario_credits,
 }
+
+# The first ten runs take their seeds in name order, and later runs the
+# next seeds in the order in which they came, the ECO's margin run first,
+# so that no case changes when a run is added.
+SEED_ORDER = sorted(set(SCENARIOS) - {"credits"}) + ["margin", "credits"]
 
 
 def build(name, seed, scale):
@@ -1471,7 +1611,7 @@ def main():
     names = args.names or list(SCENARIOS)
     for name in names:
         # A draw that puts an event on a timing boundary is drawn again.
-        seed = args.seed * 100 + sorted(SCENARIOS).index(name)
+        seed = args.seed * 100 + SEED_ORDER.index(name)
         for attempt in range(8):
             try:
                 lanes, stim = build(name, seed + 1000 * attempt, args.scale)
