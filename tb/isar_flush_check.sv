@@ -24,6 +24,8 @@ package isar_flush_check_pkg;
   longint crossed = 0;
   longint crossed_down = 0;
   longint held = 0;
+  longint held_short = 0;
+  longint held_by_lane [SLOTS] = '{default: 0};
   longint late_end = 0;
   longint steps_up = 0;
   longint steps_down = 0;
@@ -228,8 +230,13 @@ module isar_flush_probe (
       crossed++;
     if (downs > 0)
       crossed_down++;
-    if (wait_seen)
+    if (wait_seen) begin
       held++;
+      if (lane >= 0)
+        held_by_lane[lane]++;
+      if (symbols < DELAY)
+        held_short++;
+    end
     if (problem != "") begin
       failures++;
       messages.push_back($sformatf("flush check: lane %0d payload %0d of %0d symbols, %0d steps 7 to 0 and %0d 0 to 7%s",
@@ -385,8 +392,14 @@ module isar_flush_watch;
 
   // report the run
   final begin
+    string by_lane;
     if (hold_cycles > 0)
       $display("flush check: decision stream held %0d times for %0d cycles", holds, hold_cycles);
+    by_lane = "";
+    for (int lane = 0; lane < isar_demod_tb.LANES && lane < SLOTS; lane++)
+      by_lane = {by_lane, $sformatf(" %0d", held_by_lane[lane])};
+    $display("flush check: payloads with flush steps held by credits by lane:%s, %0d of them of fewer than %0d symbols",
+             by_lane, held_short, DELAY);
     $display("FLUSH %0d payloads checked (%0d of fewer than %0d symbols, %0d with a step across 7/0, %0d of them 0 to 7, %0d with flush steps held by credits), %0d skipped (end flag after the last frame began), %0d failed; %0d steps 7 to 0 and %0d 0 to 7; %0d aborted and %0d cut by a reset, not counted; %0d packets ended whole",
              checked, checked_short, DELAY, crossed, crossed_down, held, late_end, failures, steps_up, steps_down,
              aborted, reset_cut, ended);
