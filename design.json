@@ -68,7 +68,8 @@
       "+test=ready",
       "+test=stall",
       "+test=mixed",
-      "+test=counters"
+      "+test=counters",
+      "+test=credits"
     ]
   },
   "spec": "doc/plan.rst",
