@@ -11,7 +11,7 @@ cd "$(dirname "$0")/.."
 
 simulator=${1:-verilator}
 [ $# -gt 0 ] && shift
-tests=${*:-"workload dqpsk wrap leak resets lanes ready stall mixed counters"}
+tests=${*:-"workload dqpsk wrap leak resets lanes ready stall mixed counters credits"}
 period=9.523
 out=${BENCH_OUT:-build/bench}/$simulator
 mkdir -p "$out"
