@@ -1506,7 +1506,8 @@ SCENARIOS = {
 # The first ten runs take their seeds in name order, and later runs the
 # next seeds in the order in which they came, the ECO's margin run first,
 # so that no case changes when a run is added.
-SEED_ORDER = sorted(set(SCENARIOS) - {"credits"}) + ["margin", "credits"]
+LATER_RUNS = ["margin", "credits"]
+SEED_ORDER = sorted(set(SCENARIOS) - set(LATER_RUNS)) + LATER_RUNS
 
 
 def build(name, seed, scale):
