@@ -1,5 +1,5 @@
 diff --git a/design.json b/design.json
-index 3e77f82..c4d041e 100644
+index 8bcfb62..8292bfe 100644
 --- a/design.json
 +++ b/design.json
 @@ -1,26 +1,26 @@
@@ -49,7 +49,7 @@ index 3e77f82..c4d041e 100644
    ],
    "inc": [],
    "clocks": [
-@@ -50,29 +50,30 @@
+@@ -50,30 +50,31 @@
    "bench": {
      "top": "isar_demod_tb",
      "files": [
@@ -74,7 +74,8 @@ index 3e77f82..c4d041e 100644
 -      "+test=ready",
 -      "+test=stall",
 -      "+test=mixed",
--      "+test=counters"
+-      "+test=counters",
+-      "+test=credits"
 +      "+test=workload +cases=build/eco/src/tests/cases",
 +      "+test=dqpsk +cases=build/eco/src/tests/cases",
 +      "+test=wrap +cases=build/eco/src/tests/cases",
@@ -85,6 +86,7 @@ index 3e77f82..c4d041e 100644
 +      "+test=stall +cases=build/eco/src/tests/cases",
 +      "+test=mixed +cases=build/eco/src/tests/cases",
 +      "+test=counters +cases=build/eco/src/tests/cases",
++      "+test=credits +cases=build/eco/src/tests/cases",
 +      "+test=margin +cases=build/eco/src/tests/cases"
      ]
    },

@@ -11,7 +11,7 @@ ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_SOURCES := rtl tb model tests design.json doc
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-ECO_TESTS := workload dqpsk wrap leak resets lanes ready stall mixed counters margin
+ECO_TESTS := workload dqpsk wrap leak resets lanes ready stall mixed counters credits margin
 # Empty runs every check; a list runs those alone.
 ECO_SO_CHECKS ?=
 
