@@ -513,19 +513,26 @@ bench-selftest:
 #                   leaves a backlog of nine and adds a flush step
 #   flush_due       a flush step does not count the step before it as due
 #
-# Only the wrap and mixed runs step from 0 to 7, and no run of the ten holds
-# a flush step for credits, so the held mutants run wrap with TREADY held
-# low from each end flag for FLUSH_HOLD cycles. The unchanged RTL must pass
-# all ten runs with payloads checked, check payloads with a step from 0 to 7
-# in wrap and mixed, and pass the held wrap run with held payloads checked.
+# Only the wrap and mixed runs step from 0 to 7. The credits run holds
+# TREADY low from end flags through its case files, so flush steps wait for
+# credits there, and flush_due runs on it as it is and on wrap with TREADY
+# held low from each end flag for FLUSH_HOLD cycles. The unchanged RTL must
+# pass every run with payloads checked, check payloads with a step from 0
+# to 7 in wrap and mixed, check at least FLUSH_CREDITS_LEAST payloads held
+# by credits on at least FLUSH_CREDITS_LANES lanes in credits, and pass the
+# held wrap run with held payloads checked.
 FLUSH_SELFTEST_DIR ?= build/flush_selftest
 FLUSH_MUTANTS := flush_step flush_late flush_credit
-FLUSH_SELFTEST_TESTS := dqpsk workload wrap
+FLUSH_SELFTEST_TESTS := dqpsk workload wrap credits
 FLUSH_BOUNDARY_MUTANTS := flush_boundary
 FLUSH_BOUNDARY_TESTS := wrap mixed
 FLUSH_HELD_MUTANTS := flush_due
 FLUSH_HELD_TESTS := wrap
 FLUSH_HOLD := 1500
+FLUSH_CREDITS_MUTANTS := flush_due
+FLUSH_CREDITS_TESTS := credits
+FLUSH_CREDITS_LEAST := 10
+FLUSH_CREDITS_LANES := 4
 
 .PHONY: flush-check-selftest
 
@@ -544,6 +551,16 @@ flush-check-selftest:
 		grep -q '^FLUSH .*, [1-9][0-9]* with a step across 7/0, [1-9][0-9]* of them 0 to 7,' \
 			$$out/good/verilator/$$test.log || wrong="$$wrong good:$$test:boundary"; \
 	done; \
+	for test in $(FLUSH_CREDITS_TESTS); do \
+		log=$$out/good/verilator/$$test.log; \
+		held=$$(sed -n 's/^FLUSH .*, \([0-9]*\) with flush steps held by credits).* 0 failed;.*/\1/p' $$log); \
+		lanes=$$(sed -n 's/^flush check: payloads with flush steps held by credits by lane:\([0-9 ]*\),.*/\1/p' $$log \
+			| tr ' ' '\n' | grep -c '^[1-9]'); \
+		echo "$$test: $${held:-no} payloads held by credits, on $$lanes lanes"; \
+		[ "$${held:-0}" -ge $(FLUSH_CREDITS_LEAST) ] && [ "$$lanes" -ge $(FLUSH_CREDITS_LANES) ] \
+			&& grep '^FLUSH' $$log | cut -d';' -f1 && grep '^flush check: payloads with flush steps held' $$log \
+			|| wrong="$$wrong good:$$test:credits"; \
+	done; \
 	echo "== unchanged RTL, TREADY held for $(FLUSH_HOLD) cycles from each end flag"; \
 	BENCH_OUT=$$out/held BENCH_PLUSARGS=+flush_hold=$(FLUSH_HOLD) tools/run_bench.sh verilator $(FLUSH_HELD_TESTS) \
 		| tee $$out/held.txt; \
@@ -554,25 +571,27 @@ flush-check-selftest:
 			&& grep '^FLUSH' $$out/held/verilator/$$test.log | cut -d';' -f1 \
 			|| wrong="$$wrong held:$$test"; \
 	done; \
-	for mutant in $(FLUSH_MUTANTS) $(FLUSH_BOUNDARY_MUTANTS) $(FLUSH_HELD_MUTANTS); do \
-		root=$$out/$$mutant; \
+	for run in $(FLUSH_MUTANTS) $(FLUSH_BOUNDARY_MUTANTS) $(FLUSH_HELD_MUTANTS) $(FLUSH_CREDITS_MUTANTS:=-credits); do \
+		mutant=$${run%-credits}; \
+		root=$$out/$$run; \
 		tests="$(FLUSH_SELFTEST_TESTS)"; \
 		plusargs=""; \
 		case " $(FLUSH_BOUNDARY_MUTANTS) " in *" $$mutant "*) tests="$(FLUSH_BOUNDARY_TESTS)";; esac; \
 		case " $(FLUSH_HELD_MUTANTS) " in *" $$mutant "*) tests="$(FLUSH_HELD_TESTS)"; plusargs=+flush_hold=$(FLUSH_HOLD);; esac; \
+		case $$run in *-credits) tests="$(FLUSH_CREDITS_TESTS)"; plusargs="";; esac; \
 		echo "== $$mutant.patch on a copy of the RTL in $$root, runs $$tests $$plusargs"; \
 		mkdir -p $$root/tools $$root/tests && cp -r rtl $$root/ \
 			&& ln -s $(abspath tb) $$root/tb && ln -s $(abspath tests/cases) $$root/tests/cases \
 			&& cp tools/run_bench.sh $$root/tools/ \
 			&& patch -d $$root/rtl -p1 --fuzz=0 --no-backup-if-mismatch -s < tests/cases/mutants/$$mutant.patch \
 			|| { echo "flush check self-test FAILED: $$mutant.patch does not apply"; exit 1; }; \
-		BENCH_OUT=$$root/bench BENCH_PLUSARGS=$$plusargs $$root/tools/run_bench.sh verilator $$tests | tee $$out/$$mutant.txt; \
-		grep -q '^all runs' $$out/$$mutant.txt || wrong="$$wrong $$mutant"; \
+		BENCH_OUT=$$root/bench BENCH_PLUSARGS=$$plusargs $$root/tools/run_bench.sh verilator $$tests | tee $$out/$$run.txt; \
+		grep -q '^all runs' $$out/$$run.txt || wrong="$$wrong $$run"; \
 		for test in $$tests; do \
-			grep -q "^$$test  *FAIL" $$out/$$mutant.txt \
+			grep -q "^$$test  *FAIL" $$out/$$run.txt \
 				&& grep -q 'ERROR flush check: lane' $$root/bench/verilator/$$test.log \
 				&& grep 'ERROR flush check: lane' $$root/bench/verilator/$$test.log | head -1 \
-				|| wrong="$$wrong $$mutant:$$test"; \
+				|| wrong="$$wrong $$run:$$test"; \
 		done; \
 	done; \
 	if [ -n "$$wrong" ]; then echo "flush check self-test FAILED, wrong outcome of:$$wrong"; exit 1; fi; \
