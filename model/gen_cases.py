@@ -1257,8 +1257,8 @@ def scenario_credits(rng, scale, planned):
     # lanes end in the hold and reach their flush steps with their packer
     # FIFOs nearly full, so the steps wait. A short payload that starts
     # right after a long one waits for the long one's flush steps, and a
-    # hold from its end flag leaves it enough credits to run its frames in
-    # the hold but too few for all of its flush steps.
+    # hold from its end flag can leave it credits enough to run its frames
+    # in the hold but too few for all of its flush steps.
     lanes = new_lanes(rng, lead=4, spread=0)
     rounds = []
     for number in range(max(3, int(10 * scale))):
