@@ -57,7 +57,7 @@
       "tests/cases"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 18,
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
       "+test=dqpsk",

@@ -1,5 +1,5 @@
 diff --git a/design.json b/design.json
-index 8bcfb62..8292bfe 100644
+index 4a2d0a0..2f855a9 100644
 --- a/design.json
 +++ b/design.json
 @@ -1,26 +1,26 @@
@@ -62,8 +62,8 @@ index 8bcfb62..8292bfe 100644
 +      "build/eco/src/tests/cases"
      ],
      "timescale": "1ns/1ps",
--    "seconds": 18,
-+    "seconds": 20,
+-    "seconds": 20,
++    "seconds": 22,
      "plusargs": [
 -      "+test=workload",
 -      "+test=dqpsk",
