@@ -432,13 +432,17 @@ by their plusargs in the testbench.
        frames end at k = N, and the flush steps and the cycle of the last
        push match the figures above, with steps across the 7/0 boundary
        replayed and flush steps that wait for packer credits timed from
-       the credits (337 payloads in the ten runs, 45 of them with a step
-       across the boundary, 36 shorter than eight symbols in
-       ``test=dqpsk``); ``make flush-check-selftest``, in which five lane
-       sequencers that flush wrongly each fail the check, while the
-       bench's own checks pass all but one of them, and ``test=wrap``
-       with TREADY held from each end flag checks 29 payloads held by
-       credits
+       the credits (408 payloads in the eleven runs, 45 of them with a
+       step across the boundary, 36 shorter than eight symbols in
+       ``test=dqpsk`` and 28 in ``test=credits``). ``test=credits``
+       holds TREADY low from end flags through its case files and checks
+       24 payloads whose flush steps wait for credits, on all six lanes.
+       Sign-off runs it too, without the flush check. In ``make
+       flush-check-selftest`` five lane sequencers that flush wrongly each
+       fail the check, while the bench's own checks pass all but one of
+       them, ``flush_due`` fails on ``test=credits`` as it is, and
+       ``test=wrap`` with TREADY held from each end flag checks 29
+       payloads held by credits
    * - DR36
      - The slip rates in *Hypothesis selection* (one in 50, one in 100 closer
        in) disagreed with the run record (90 of 4,000, and 7 of 1,800 within
