@@ -1514,7 +1514,7 @@ def build(name, seed, scale):
     """Run a scenario until the events that its schedule records stand still."""
     planned = None
     for _ in range(4):
-        scenario = SCENARIOS.get(name) or AIMED[name]
+        scenario = SCENARIOS.get(name) or AIMED.get(name) or KEPT[name][0]
         lanes, schedule = scenario(random.Random(seed), scale, planned)
         found = [stream.events() for stream in lanes]
         if found == planned:
@@ -1531,6 +1531,86 @@ AIMED = {
     "handover": scenario_handover,
 }
 AIMED_SEED = 50
+
+
+# Draws that failed on the RTL, kept as they were drawn. Each has its own
+# copy of the scenario as it stood then and the seed that drew it, and
+# ignores --seed and --scale, so that its case files never change. Each
+# runs in a make target of its own, which fails while the defect is open.
+# None is in design.json, the bench script's default list or the ECO's
+# list, because sign-off's bench holds twelve runs at most and the ECO's
+# list already has twelve.
+
+def scenario_credits_late(rng, scale, planned):
+    """The credits run before its leader rule changed, drawn with --seed 4."""
+    # This draw holds the last flush step of lane 0's second payload for
+    # credits until the step before it is no longer due (DR41). Leave the
+    # function as it is, because any change to it draws another case.
+    lanes = new_lanes(rng, lead=4, spread=0)
+    rounds = []
+    for number in range(max(3, int(10 * scale))):
+        groups = []
+        for lane in range(LANES):
+            kind = rng.choice(("long", "long", "short", "pair"))
+            if kind == "short":
+                sizes = [rng.randrange(1, 8)]
+            elif kind == "long":
+                sizes = [rng.randrange(12, 40)]
+            else:
+                sizes = [rng.randrange(12, 40), rng.randrange(5, 8)]
+            groups.append(sizes)
+
+        # anchor at a pair's short payload seven times in ten, else any lane's first
+        pairs = [lane for lane in range(LANES) if len(groups[lane]) > 1]
+        leader = rng.choice(pairs) if pairs and rng.random() < 0.7 else rng.randrange(LANES)
+        offsets = [4 * offset for offset in rng.sample(range(1, 12), LANES)]
+        offsets[leader] = -4 * (groups[leader][1] + 1) if leader in pairs else 0
+        anchor = int(max(stream.pointer + 4 * (rng.randrange(36, 46) + sizes[0]) - offset
+                         for stream, sizes, offset in zip(lanes, groups, offsets)))
+        for lane, stream in enumerate(lanes):
+            mode = (number + lane) % 2
+            sizes = groups[lane]
+            end = anchor + offsets[lane]
+            packet = stream.packet(sizes[0], mode, tau=timing(rng), start=end - 4 * (sizes[0] - 1))
+            if len(sizes) > 1:
+                stream.packet(sizes[1], 1 - mode, tau=timing(rng),
+                              start=max(packet.end + 8, packet.start + 48))
+        rounds.append((anchor, leader, leader in pairs))
+    for stream in lanes:
+        stream.packets[-1].check_status = True
+    render(lanes, 40)
+    decide(lanes, planned)
+
+    # holds that fit
+    holds = []
+    for anchor, lane, pair in rounds:
+        begin = arrival(lane, anchor) + rng.choice((0, 0, rng.randrange(1, 100), rng.randrange(100, 420)))
+        length = rng.randrange(2500, 3200) if pair else rng.randrange(1300, 2900)
+        if holds_fit(lanes, holds + [(begin, length)]):
+            holds.append((begin, length))
+
+    schedule = Schedule(lanes, rng)
+    enable_lanes(schedule)
+    for begin, length in holds:
+        while schedule._slot_cycle(schedule.slot) <= begin:
+            schedule.step()
+        schedule.op(OP_READY, 0, 1)
+        while schedule._slot_cycle(schedule.slot) <= begin + length:
+            schedule.step()
+        schedule.op(OP_READY, 0, 0)
+    schedule.run_out()
+    schedule.drain(1000)
+    check_counters(schedule)
+    if planned is not None:
+        print("credits_late %d of %d rounds held, for %d to %d cycles"
+              % (len(holds), len(rounds), min(length for _, length in holds), max(length for _, length in holds)))
+    return lanes, schedule
+
+
+# name: scenario, seed
+KEPT = {
+    "credits_late": (scenario_credits_late, 411),
+}
 
 
 def closed(lines, bits):
@@ -1605,9 +1685,21 @@ def main():
         except model.TimingError as error:
             raise SystemExit("%s: %s" % (name, error))
         write_case(name, lanes, stim, args.out)
-    if args.names and all(name in AIMED for name in args.names):
+
+    # kept draws
+    for name, (_, seed) in KEPT.items():
+        if args.names and name not in args.names:
+            continue
+        try:
+            lanes, stim = build(name, seed, 1.0)
+        except model.TimingError as error:
+            raise SystemExit("%s: %s" % (name, error))
+        write_case(name, lanes, stim, args.out)
+
+    drawn = set(AIMED) | set(KEPT)
+    if args.names and all(name in drawn for name in args.names):
         return 0
-    args.names = [name for name in args.names if name not in AIMED]
+    args.names = [name for name in args.names if name not in drawn]
 
     names = args.names or list(SCENARIOS)
     for name in names:
