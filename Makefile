@@ -655,6 +655,45 @@ handover:
 	echo "DR39 open: the RTL fails the handover run on attempt $(HANDOVER_HIT), the drop in the cycle after the begin"; \
 	exit 1
 
+# The kept credits_late case must show DR41 on the RTL
+# The case is a draw of the credits run that the generator no longer makes.
+# The run goes on past the first error, and the flush check must fail once,
+# on CREDITS_LATE_HIT, with no other error of the bench or the check. The
+# target fails while DR41 is open, and fails with other messages if the RTL
+# passes the case or fails it elsewhere. CREDITS_LATE_RTL names the RTL
+# folder that the run copies, so that a changed copy can be tried.
+CREDITS_LATE_DIR ?= build/credits_late
+CREDITS_LATE_RTL ?= rtl
+CREDITS_LATE_HIT := lane 0 payload 1 of 16 symbols, 0 steps 7 to 0 and 0 0 to 7, flush step 8 starts 942 cycles after the start of frame 16 where 941 are due
+
+.PHONY: credits-late
+
+credits-late:
+	@out=$(abspath $(CREDITS_LATE_DIR)); root=$$out/root; log=$$out/bench/verilator/credits_late.log; \
+	rm -rf $$out && mkdir -p $$root/tools $$root/tests && cp -r $(CREDITS_LATE_RTL) $$root/rtl \
+		&& ln -s $(abspath tb) $$root/tb && ln -s $(abspath tests/cases) $$root/tests/cases \
+		&& cp tools/run_bench.sh $$root/tools/ \
+		|| { echo "credits_late run FAILED: no copy of the bench's root"; exit 1; }; \
+	echo "== credits_late on a copy of $(CREDITS_LATE_RTL) in $$root, through every error"; \
+	BENCH_OUT=$$out/bench BENCH_PLUSARGS=+verilator+error+limit+1000 $$root/tools/run_bench.sh verilator credits_late \
+		| tee $$out/run.txt; \
+	if ! grep -q '^all runs' $$out/run.txt || ! grep -q '^FLUSH ' $$log; then \
+		echo "credits_late run FAILED: the bench did not build or did not run to its end"; exit 1; \
+	fi; \
+	grep '^FLUSH ' $$log | cut -d';' -f1; \
+	if grep -q '^credits_late  *pass' $$out/run.txt; then \
+		echo "credits_late run FAILED: the RTL passes the case, so DR41 no longer shows and its row must change"; exit 1; \
+	fi; \
+	errors=$$(grep -c ' ERROR ' $$log); asserts=$$(grep -c '%Error' $$log); \
+	if [ "$$errors" != 1 ] || [ "$$asserts" != 1 ] || ! grep -q '^FLUSH .* 1 failed;' $$log \
+		|| ! grep -q " ERROR flush check: $(CREDITS_LATE_HIT)$$" $$log; then \
+		echo "credits_late run FAILED: the RTL fails the case elsewhere ($$errors errors, $$asserts assertions):"; \
+		grep -m 10 ' ERROR \|%Error' $$log; exit 1; \
+	fi; \
+	grep ' ERROR ' $$log; \
+	echo "DR41 open: the RTL starts flush step 8 of lane 0's payload 1 a cycle after the credit rule allows, 942 cycles after frame 16 where 941 are due"; \
+	exit 1
+
 # Constraints and taps before routing
 SIGNOFF_JOBS ?= 4
 
