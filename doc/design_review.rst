@@ -10,7 +10,8 @@ clock gating of release 1.1 was reviewed in the same way, against the
 requirements and the plan, and gave DR23 to DR30. The plan for the start
 slip and a possible metal revision was reviewed in the same way, with the
 reference model and a timing estimate of the base layout, and gave DR31 to
-DR38. The proofs of the surviving mutants found DR39 and DR40. Each row
+DR38. The proofs of the surviving mutants found DR39 and DR40, and an
+earlier draw of the credits bench run found DR41. Each row
 gives the failing case as found, its severity, the fix now in the
 specification, and the test or run that covers it. Bench runs are named
 by their plusargs in the testbench.
@@ -509,3 +510,28 @@ by their plusargs in the testbench.
      - ``make survivor-proof-95-fixed``: the lane simulation of
        ``tests/formal/lane_start_stimulus.sv`` shows the case, and the
        proof of 95 assumes the start rule
+   * - DR41
+     - The last flush step of a payload, held by packer credits until the
+       step before it is no longer due, starts a cycle after the credit rule
+       allows. The lane sequencer registers ``steps_left`` from the release
+       count plus the releases still due, and both count a step's release
+       in its cycles 152 and 153. The last step therefore cannot start from
+       a decision in cycle 153 or 154 of the step before it, and it starts
+       two cycles late when the lane regains its third credit in that cycle
+       153. No byte changes. Found by an earlier draw of ``test=credits``,
+       in which flush step 8 of lane 0's 16-symbol payload 1 starts 942
+       cycles after the start of frame 16, where the rule gives 941.
+     - minor
+     - None in the layouts of release 1.1, which are kept. A later
+       revision should form the step's go condition in its own cycle from
+       the release count and the releases still due, less one while a
+       release is counted but its step is still due. A copy of the RTL
+       with that change (a trial, not kept) passes ``test=credits_late``,
+       the same case with TREADY forced high two cycles before the case
+       raises it, and the eleven bench runs. The unregistered sum alone
+       still starts the step a cycle late in the second case.
+     - open: bench run ``test=credits_late`` (``make credits-late``), the
+       failing draw kept in the case generator with its own seed. The RTL
+       fails the flush check there at flush step 8 of lane 0's payload 1
+       and nowhere else, and the target fails with ``DR41 open`` while it
+       does
