@@ -348,18 +348,42 @@ reached:
   so). The check follows the RTL there, and the other reading of cycle 153
   gave the same outcome in the held runs of ``wrap``, ``leak`` and
   ``workload``.
-- An earlier draw of the ``credits`` run, with another seed, failed the
-  check on the unchanged RTL. The last flush step of a 16-symbol payload,
-  held by credits, started 942 cycles after the start of frame N, where
-  the credit rule gives 941. The sequencer's register that tells whether a
-  step is left is formed a cycle late from the release count and the
-  releases still due, and both of them count a step's release in its
-  cycles 152 and 153. A last step held by credits until the step before
-  it is no longer due therefore starts a cycle after the rule allows. This
-  departs from the rule of the design specification by one cycle and
-  changes no byte. The draw that the project keeps does not reach it,
-  nor did 36 other seeds of the present generator, and the RTL and the
-  check were left as they are.
+- An earlier draw of the ``credits`` run, made with ``--seed 4`` before
+  its leader rule changed, fails the check on the unchanged RTL (DR41).
+  It is kept as the case ``credits_late``, which the case generator makes
+  from its own copy of that scenario with seed 411, and ``make
+  credits-late`` runs it. It is in none of the bench lists. Flush step 8
+  of lane 0's 16-symbol payload 1, held by credits, starts 942 cycles
+  after the start of frame 16, where the credit rule gives 941. The lane
+  sequencer registers ``steps_left`` from the release count plus the
+  releases still due, and both count a step's release in its cycles 152
+  and 153. The table gives the registers of lane 0 in the last cycles of
+  flush step 7, whose release is index 15, the last but one:
+
+  =====  =======  ========  ========  ===========  =========================
+  cycle  credits  release   releases  steps_left   step 8
+                  count     due
+  =====  =======  ========  ========  ===========  =========================
+  151    2        14        1         1            held, 3 credits needed
+  152    1        15        1         1            held, 3 credits needed
+  153    2        15        1         0            held, 3 credits needed
+  154    3        15        0         0            may start by the rule
+  155    4        15        0         1            ``step_go``
+  =====  =======  ========  ========  ===========  =========================
+
+  The RTL departs from the rule at the last flush step only, when the
+  rule would start it from a decision in cycle 153 or 154 of the step
+  before. It is a cycle late, or two where the lane regains its third
+  credit in cycle 153. The second case was shown by forcing TREADY high
+  two cycles before the case raises it, which gives 942 cycles where 940
+  are due. Under the other reading of cycle 153 this draw too is two
+  cycles late, so the miss does not rest on the check's reading. No byte
+  changes. Of seeds 1 to 40, only seed 4 of the earlier generator reaches
+  it, and no seed of the present one. ``make credits-late`` fails on the
+  RTL with ``DR41 open``. On a copy of the RTL that forms the step's go
+  condition from the unregistered sum, which passes the case, it fails
+  with the message that DR41 no longer shows. The RTL and the check are
+  left as they are.
 - The check still runs only in the project's own bench runs and in CI.
 
 Whole runs of the new checks
