@@ -20,4 +20,5 @@ timescale = "1ns/1ps"
 plusargs = [
     "+test=workload", "+test=dqpsk", "+test=wrap", "+test=leak", "+test=resets",
     "+test=lanes", "+test=ready", "+test=stall", "+test=mixed", "+test=counters",
+    "+test=credits",
 ]

@@ -41,5 +41,6 @@ plusargs = [
     "+test=stall +cases=build/eco/src/tests/cases",
     "+test=mixed +cases=build/eco/src/tests/cases",
     "+test=counters +cases=build/eco/src/tests/cases",
+    "+test=credits +cases=build/eco/src/tests/cases",
     "+test=margin +cases=build/eco/src/tests/cases",
 ]
