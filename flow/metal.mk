@@ -12,7 +12,7 @@ METAL_SRC := $(METAL_DIR)/src
 METAL_SOURCES := rtl tb model tests design.json doc
 METAL_PATCHES := $(sort $(wildcard eco/metal/*.patch))
 METAL_RTL := $(addprefix $(METAL_SRC)/,$(RTL_FILES))
-METAL_TESTS := workload dqpsk wrap leak resets lanes ready stall mixed counters handover
+METAL_TESTS := workload dqpsk wrap leak resets lanes ready stall mixed counters credits handover
 METAL_STEPS := edit route finish timing
 # The edit list, which a trial may replace
 export METAL_EDITS ?= flow/metal_edits.tcl

@@ -24,11 +24,11 @@ The change is ``tests/cases/fixes/handover.patch``. The bench run
 such a begin, one attempt a cycle. ``make handover`` runs it on the RTL,
 which fails the attempt in the cycle after the begin, and on a copy with
 the fix, which passes (*Surviving mutants against the RTL*, *The handover
-run*). ``make metal-bench`` runs the ten bench runs of the sign-off and
-the handover run on a copy of the sources with the fix. Every run passed,
-with the throughput of the base (18.0015 Mb/s in ``test=workload``), and
-the flush check found no failure in any run (337 payloads checked in the
-ten runs).
+run*). ``make metal-bench`` runs the eleven bench runs of the sign-off
+and the handover run on a copy of the sources with the fix. Every run
+passed, with the throughput of the base (18.0015 Mb/s in
+``test=workload``), and the flush check found no failure in any run (408
+payloads checked in the eleven runs).
 
 Trial in the layout
 -------------------
@@ -95,7 +95,7 @@ Not done
 --------
 
 - No metal revision was made, and the routed trial has no sign-off.
-- The fix was simulated on the RTL in the eleven bench runs above, and on
+- The fix was simulated on the RTL in the twelve bench runs above, and on
   the routed trial's netlist at zero delay in the same runs (``make
   metal-gate-bench``, *Routed trial of the abort fix through spare
   multiplexers*). It was not run in sign-off's gate-level simulations or

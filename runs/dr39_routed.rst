@@ -182,7 +182,7 @@ Gate-level runs
 ``make metal-gate-bench`` runs the bench on the netlists of both layouts in
 the four-state simulator at zero delay. The base's final netlist fails the
 handover run in the cycle after the begin, exactly as the RTL does, and the
-metal netlist passes the handover run and the ten bench runs of the
+metal netlist passes the handover run and the eleven bench runs of the
 sign-off (18.0015 Mb/s in ``test=workload``). So the routed netlist carries
 the fix::
 

@@ -62,7 +62,7 @@ RTL fix of the abort term. ``make metal-src`` copies ``rtl``, ``tb``,
 ``model``, ``tests``, ``doc`` and ``design.json`` into ``build/metal/src``
 and applies every patch here with ``patch -p1``. The hysteresis revision's
 patches in ``eco/`` are not applied. The bench, case files and
-specification need no change: the ten bench runs of the sign-off and the
+specification need no change: the bench runs of the sign-off and the
 handover run pass on the fixed RTL as they are (*Abort of a payload that
 has just begun*).
 
@@ -215,7 +215,7 @@ layout and never rebuilds it, so build the base first with
 target                         what it does
 =============================  ================================================
 ``make metal-src``             the patched copy of the sources
-``make metal-bench``           the ten bench runs of the sign-off and the
+``make metal-bench``           the bench runs of the sign-off and the
                                handover run on the copy
 ``make metal-synth``           synthesis of the patched RTL into
                                ``build/metal/synth``
