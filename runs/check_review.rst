@@ -417,6 +417,18 @@ byte those of ``8a79ba4``, and the same figures (setup +0.186 ns, hold
 +0.042 ns and +0.038 ns, power 152.66 mW and 152.72 mW). CI passed on
 clean checkouts of commit ``e8c9bc3`` in 25.5 minutes and, with the
 metal-only trial of the DR39 fix, of commit ``d8b092f`` in 23.9 minutes.
+With the corrected records of the start slip and the DR39 trial, CI passed
+on a clean checkout of commit ``ee12743`` in 23.9 minutes. With the
+``credits`` run in the sign-off's bench and in the clock gate check's
+second bench, ``make signoff`` in a clean checkout of commit ``212d20e``
+passed every step in 58.1 minutes, with the same two verdicts, base bench
+15 of 15 items and ECO bench 16 of 16, the same seven survivors, final DEF
+files byte for byte those of the release, and the same figures (setup
++0.186 ns, hold +0.042 ns and +0.038 ns, power 152.66 mW and 152.72 mW).
+A first clean run of the same commit stopped in the ECO revision's
+sign-off step when the build machine's disk filled up, after every other
+step had passed. The disk was cleared of old build folders and the whole
+run was made again in a fresh checkout.
 
 Digest of the expected files
 ----------------------------

@@ -65,3 +65,5 @@ clean-8a79ba4-eco,69735,whole sign-off of the ECO revision in the same run: SIGN
 clean-e8c9bc3-base,67297,whole sign-off of the base with the high digest line of the expected files (make signoff SIGNOFF_ARGS=--record in a clean checkout of commit e8c9bc3; layout of release 1.1; 17 steps; 3725 s): SIGNOFF PASS,0.186,0.000,0.042,0,0,4.822,870669,check_review.rst
 clean-e8c9bc3-eco,69735,whole sign-off of the ECO revision in the same run: SIGNOFF PASS,0.186,0.000,0.038,0,0,4.822,872721,check_review.rst
 metal-dr39-trial,67297,metal-only trial of the DR39 fix on the base layout (make metal; 6 spare mux2 reconnected; 30 nets rerouted on met1 to met3; equivalence checker: equivalent to the fixed RTL with registers matched by behaviour and its control undecided; masks from mcon up changed; slack on the layout tool's own extraction and the SRAMs' typical-only view; estimates): 20 new slew and load violators at ss in lanes 0 and 2; not a revision,0.055,0.000,0.041,,0,4.822,870669,dr39_routed.rst
+clean-212d20e-base,67297,whole sign-off of the base with the credits run in its bench (make signoff SIGNOFF_ARGS=--record in a clean checkout of commit 212d20e; layout of release 1.1; 17 steps; 3488 s): SIGNOFF PASS,0.186,0.000,0.042,0,0,4.822,870669,check_review.rst
+clean-212d20e-eco,69735,whole sign-off of the ECO revision in the same run: SIGNOFF PASS,0.186,0.000,0.038,0,0,4.822,872721,check_review.rst
