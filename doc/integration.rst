@@ -484,9 +484,9 @@ where the new wires run, and a few in the west and south strips.
 Known defects
 -------------
 
-Both revisions carry two open defects of the function (see *Isar-Demod
-design review*, DR21 and DR39). Neither needs a change at the chip, but
-the software that reads the decision stream should know them.
+Both revisions carry three open defects of the function (see *Isar-Demod
+design review*, DR21, DR39 and DR41). None needs a change at the chip, but
+the software that reads the decision stream should know the first two.
 
 Start slip (DR21). The hypothesis selection can start a payload the wrong
 way when the start flag lies 1.25 to 1.5 samples from the true symbol
@@ -521,3 +521,8 @@ A one-term fix of the abort condition is given in the record *Abort of a
 payload that has just begun*. It is in no layout. A metal-only change
 through the base layout's spare gates breaks the slew and load limits of
 two lanes, so the fix waits for a revision of all masks.
+
+Late last flush step (DR41). When the decision stream has held a lane
+short of packer credits, the last flush step of a payload can start one or
+two cycles later than the design specification's credit rule gives. Only
+the cycle of the packet's last byte moves. No byte changes.
