@@ -2,6 +2,7 @@
 # Surviving mutant proofs with the open formal tools
 
 import argparse
+import fnmatch
 import json
 import re
 import shutil
@@ -16,8 +17,8 @@ SRAM_PINS = ("csb0", "web0", "wmask0", "addr0", "din0")
 SETTINGS = {"may differ": "differ", "free at start": "free", "engine": "engine", "depth": "depth",
             "control depth": "control_depth", "invariant engine": "invariant_engine",
             "invariant cuts": "cuts", "control engine": "control_engine", "control start": "control_start",
-            "stimulus": "stimulus", "hold": "hold"}
-REFERENCE = re.compile(r"\b(gold|gate)((?:\.[A-Za-z_][A-Za-z0-9_]*)+)(\[[0-9]+\])?")
+            "stimulus": "stimulus", "hold": "hold", "memory": "memory"}
+REFERENCE = re.compile(r"\b(gold|gate)((?:\.[A-Za-z_][A-Za-z0-9_]*(?:\[[0-9]+\](?=\.))?)+)(\[[0-9]+\])?")
 
 
 def log(message):
@@ -30,8 +31,8 @@ def fail(message, status=3):
 
 
 def read_properties(path):
-    settings = {"differ": [], "free": [], "cuts": [], "hold": [], "engine": "smtbmc z3", "depth": "2",
-                "control_depth": "40", "invariant_engine": "abc pdr", "control_engine": "smtbmc z3",
+    settings = {"differ": [], "free": [], "cuts": [], "hold": [], "memory": [], "engine": "smtbmc z3",
+                "depth": "2", "control_depth": "40", "invariant_engine": "abc pdr", "control_engine": "smtbmc z3",
                 "control_start": "equal", "stimulus": "lane_stimulus.sv"}
     text = ""
     if path is None:
@@ -44,11 +45,16 @@ def read_properties(path):
         if not match or match.group(1) not in SETTINGS:
             continue
         key = SETTINGS[match.group(1)]
-        if key in ("differ", "free", "cuts", "hold"):
+        if key in ("differ", "free", "cuts", "hold", "memory"):
             settings[key] += match.group(2).split()
         else:
             settings[key] = match.group(2).strip()
     return settings, text
+
+
+def listed(name, patterns):
+    return any(fnmatch.fnmatchcase(name, pattern) if "*" in pattern else name == pattern
+               for pattern in patterns)
 
 
 def escaped(name):
@@ -77,7 +83,8 @@ def prepare_copy(copy, module, rtl, work, probes):
         "expose -evert t:sky130_sram_*",
     ]
     for name in probes:
-        lines.append(f"expose w:{name}")
+        if "[" not in name:
+            lines.append(f"expose w:{name}")
     lines += [
         "expose -dff w:*",
         f"rename {module} {copy}",
@@ -121,13 +128,28 @@ def write_miter(work, gold_ports, gate_ports, settings, properties):
 
     inputs = [name for name, (direction, _) in gold_ports.items() if direction == "input"]
     outputs = [name for name, (direction, _) in gold_ports.items() if direction == "output"]
+
+    # Each kept memory reads its own data in each copy, the other inputs are shared
+    kept = {}
+    for memory in settings["memory"]:
+        macro = memory + ".u_macro."
+        pins = {pin: macro + pin for pin in SRAM_PINS + ("dout0",)}
+        pins["clock_on"] = memory + ".clock_on"
+        missing = [name for name in pins.values() if name not in gold_ports]
+        if missing:
+            fail(f"the memory {memory} has no pins " + " ".join(missing))
+        kept[memory] = pins
+    own = [pins["dout0"] for pins in kept.values()]
+    shared = [name for name in inputs if name not in own]
     resets = [name for name in inputs if "." not in name and re.search(r"rst|reset", name)]
     held = [name for name in inputs if name in ("scan_en", "scan_mode")]
 
     lines = ["// Miter of the original and the mutated module", "",
              "module miter ("]
-    lines.append(",\n".join(f"  input wire [{gold_ports[name][1] - 1}:0] {escaped(name)}"
-                            for name in inputs))
+    declarations = [f"  input wire [{gold_ports[name][1] - 1}:0] {escaped(name)}" for name in shared]
+    declarations += [f"  input wire [{gold_ports[name][1] - 1}:0] {wire_name(copy, name)}"
+                     for name in own for copy in ("gold", "gate")]
+    lines.append(",\n".join(declarations))
     lines += [");", ""]
 
     for name in outputs:
@@ -136,7 +158,8 @@ def write_miter(work, gold_ports, gate_ports, settings, properties):
     lines.append("")
 
     for copy in ("gold", "gate"):
-        connections = [f"    .{escaped(name)}({escaped(name)})" for name in inputs]
+        connections = [f"    .{escaped(name)}({escaped(name)})" for name in shared]
+        connections += [f"    .{escaped(name)}({wire_name(copy, name)})" for name in own]
         connections += [f"    .{escaped(name)}({wire_name(copy, name)})" for name in outputs]
         lines += [f"  {copy} u_{copy} (", ",\n".join(connections), "  );", ""]
 
@@ -157,6 +180,41 @@ def write_miter(work, gold_ports, gate_ports, settings, properties):
                   f"  always @(posedge clk) held_{data} <= {escaped(data)};",
                   f"  always @* if ({condition}) hold_{data}: assume ({escaped(data)} == held_{data});", ""]
 
+    # Model each kept memory by a taint bit a word: a word is tainted when a copy writes
+    # it and the other does not write the same data in the same cycle, and clean when
+    # both write the same data to it. The macro acts only when its gated clock runs.
+    # Read data is free in each copy, and equal in the cycle after both read the same
+    # clean word, when the macro gives it.
+    for memory, pins in kept.items():
+        name = re.sub(r"[^A-Za-z0-9_]", "_", memory)
+        words = 1 << gold_ports[pins["addr0"]][1]
+        pin = {(copy, key): wire_name(copy, signal) for copy in ("gold", "gate")
+               for key, signal in pins.items()}
+        lines += [f"  reg [{words - 1}:0] taint_{name} = {words}'d0;",
+                  f"  reg read_equal_{name} = 1'b0;",
+                  f"  wire same_address_{name} = {pin['gold', 'addr0']} == {pin['gate', 'addr0']};"]
+        for copy in ("gold", "gate"):
+            lines += [f"  wire {copy}_write_{name} = !{pin[copy, 'csb0']} && !{pin[copy, 'web0']} && "
+                      f"{pin[copy, 'clock_on']};",
+                      f"  wire {copy}_read_{name} = !{pin[copy, 'csb0']} && {pin[copy, 'web0']} && "
+                      f"{pin[copy, 'clock_on']};"]
+        lines += [f"  wire clean_write_{name} = gold_write_{name} && gate_write_{name} && "
+                  f"same_address_{name} &&",
+                  f"    {pin['gold', 'wmask0']} == 4'hf && {pin['gate', 'wmask0']} == 4'hf &&",
+                  f"    {pin['gold', 'din0']} == {pin['gate', 'din0']};", "",
+                  "  always @(posedge clk) begin",
+                  f"    if (clean_write_{name}) begin",
+                  f"      taint_{name}[{pin['gold', 'addr0']}] <= 1'b0;",
+                  "    end else begin",
+                  f"      if (gold_write_{name}) taint_{name}[{pin['gold', 'addr0']}] <= 1'b1;",
+                  f"      if (gate_write_{name}) taint_{name}[{pin['gate', 'addr0']}] <= 1'b1;",
+                  "    end",
+                  f"    read_equal_{name} <= gold_read_{name} && gate_read_{name} && same_address_{name} &&",
+                  f"      !taint_{name}[{pin['gold', 'addr0']}];",
+                  "  end", "",
+                  f"  always @* if (read_equal_{name}) memory_{name}: "
+                  f"assume ({pin['gold', 'dout0']} == {pin['gate', 'dout0']});", ""]
+
     # Compare outputs, SRAM pins and registers
     compared = []
     for name in outputs:
@@ -164,12 +222,15 @@ def write_miter(work, gold_ports, gate_ports, settings, properties):
             continue
         if "u_macro." in name and name.rsplit(".", 1)[-1] not in SRAM_PINS + ("csb1", "addr1"):
             continue
-        if name in settings["differ"]:
+        if any(name.startswith(memory + ".") for memory in kept):
+            continue
+        if listed(name, settings["differ"]):
             continue
         compared.append(name)
     lines.append("  always @* begin")
     registers = [name for name in outputs
-                 if "." in name and "u_macro." not in name and name not in settings["free"]]
+                 if "." in name and "u_macro." not in name and not listed(name, settings["free"])
+                 and not any(name.startswith(memory + ".") for memory in kept)]
     for number, name in enumerate(registers):
         lines.append(f"    if ($initstate) initial_equal_{number}: "
                      f"assume ({wire_name('gold', name)} == {wire_name('gate', name)});")
@@ -200,6 +261,7 @@ def write_sby(work, settings, timeout, control, invariants):
             tasks = {"invariants": ("prove", "1", settings["invariant_engine"],
                                     "chformal -assert -remove c:* c:invariant_* %d\n"
                                     "invariants: chformal -assume -remove c:initial_equal_*"
+                                    + (" c:memory_*" if settings["memory"] else "")
                                     + "".join(f"\ninvariants: cutpoint w:u_gold.{name}"
                                               for name in settings["cuts"])), **tasks}
 
@@ -274,7 +336,8 @@ def main():
         fail("the setting hold takes pairs of a data input and its valid")
     if args.stimulus:
         settings["stimulus"] = args.stimulus
-    probes = sorted({match.group(2)[1:] for match in REFERENCE.finditer(text)})
+    probes = sorted({match.group(2)[1:] for match in REFERENCE.finditer(text)} |
+                    {memory + ".clock_on" for memory in settings["memory"]})
 
     # Copy the RTL twice and mutate one copy
     work = args.work.resolve()
