@@ -121,10 +121,14 @@ def reference(match, ports):
     return wire_name(copy, name) + index
 
 
-def write_miter(work, gold_ports, gate_ports, settings, properties):
-    if set(gold_ports) != set(gate_ports):
-        fail("the two copies expose different ports: "
-             + " ".join(sorted(set(gold_ports) ^ set(gate_ports))))
+def write_miter(work, gold_ports, gate_ports, settings, properties, filename="miter.sv"):
+    # A register that the mutant leaves unused is gone from its copy, and is left out
+    alone = set(gold_ports) ^ set(gate_ports)
+    if any("." not in port or "u_macro." in port for port in alone):
+        fail("the two copies expose different ports: " + " ".join(sorted(alone)))
+    if alone and filename == "miter.sv":
+        log("registers of one copy alone, not compared: " + " ".join(sorted(alone)))
+    gold_ports = {port: value for port, value in gold_ports.items() if port not in alone}
 
     inputs = [name for name, (direction, _) in gold_ports.items() if direction == "input"]
     outputs = [name for name, (direction, _) in gold_ports.items() if direction == "output"]
@@ -141,6 +145,9 @@ def write_miter(work, gold_ports, gate_ports, settings, properties):
         kept[memory] = pins
     own = [pins["dout0"] for pins in kept.values()]
     shared = [name for name in inputs if name not in own]
+
+    # A simulation models each kept memory from the copy's pins, so they leave the miter
+    pins_out = [pins[key] for pins in kept.values() for key in SRAM_PINS + ("clock_on",)]
     resets = [name for name in inputs if "." not in name and re.search(r"rst|reset", name)]
     held = [name for name in inputs if name in ("scan_en", "scan_mode")]
 
@@ -149,10 +156,14 @@ def write_miter(work, gold_ports, gate_ports, settings, properties):
     declarations = [f"  input wire [{gold_ports[name][1] - 1}:0] {escaped(name)}" for name in shared]
     declarations += [f"  input wire [{gold_ports[name][1] - 1}:0] {wire_name(copy, name)}"
                      for name in own for copy in ("gold", "gate")]
+    declarations += [f"  output wire [{gold_ports[name][1] - 1}:0] {wire_name(copy, name)}"
+                     for name in pins_out for copy in ("gold", "gate")]
     lines.append(",\n".join(declarations))
     lines += [");", ""]
 
     for name in outputs:
+        if name in pins_out:
+            continue
         width = gold_ports[name][1]
         lines.append(f"  wire [{width - 1}:0] {wire_name('gold', name)}, {wire_name('gate', name)};")
     lines.append("")
@@ -244,7 +255,7 @@ def write_miter(work, gold_ports, gate_ports, settings, properties):
         lines += [body, ""]
 
     lines.append("endmodule")
-    (work / "miter.sv").write_text("\n".join(lines) + "\n")
+    (work / filename).write_text("\n".join(lines) + "\n")
     return len(compared)
 
 
@@ -283,7 +294,7 @@ def simulate(args, settings, work):
     script.write_text("\n".join([
         "read_rtlil gold.il",
         "read_rtlil gate.il",
-        "read_verilog -formal -sv miter.sv",
+        f"read_verilog -formal -sv {args.miter}",
         f"read_verilog -formal -sv {FORMAL / settings['stimulus']}",
         f"prep -flatten -top {Path(settings['stimulus']).stem}",
         "chformal -lower",
@@ -300,8 +311,8 @@ def simulate(args, settings, work):
         # Yosys counts both clock edges as cycles
         steps = re.findall(r"Simulating cycle (\d+)", output)
         cycle = int(steps[-1]) // 2 if steps else "?"
-        line = re.search(r"miter\.sv:(\d+)", failure.group(0)).group(1)
-        check = (work / "miter.sv").read_text().splitlines()[int(line) - 1].strip()
+        line = re.search(re.escape(args.miter) + r":(\d+)", failure.group(0)).group(1)
+        check = (work / args.miter).read_text().splitlines()[int(line) - 1].strip()
         log(f"mutant {args.number}: FAIL after {seconds} s, in cycle {cycle}: {check}")
         return 1
     if result.returncode != 0:
@@ -326,7 +337,10 @@ def main():
     parser.add_argument("--task", help="run this task of the proof alone")
     parser.add_argument("--control", action="store_true",
                         help="look for a difference by BMC, for a control patch")
+    parser.add_argument("--compare-only", action="store_true",
+                        help="simulate the comparisons without the helper properties")
     args = parser.parse_args()
+    args.miter = "compare.sv" if args.compare_only else "miter.sv"
 
     properties = args.properties
     if properties is None and (FORMAL / f"{args.number}.sv").exists():
@@ -366,6 +380,8 @@ def main():
         rtl = sorted((work / copy / "rtl").glob("*.sv"))
         ports[copy] = prepare_copy(copy, args.module, rtl, work, probes)
     compared = write_miter(work, ports["gold"], ports["gate"], settings, text)
+    if args.compare_only:
+        write_miter(work, ports["gold"], ports["gate"], settings, "", "compare.sv")
     tasks = write_sby(work, settings, args.timeout, args.control, "invariant_" in text)
     if args.control:
         log(f"miter written, {compared} compared ports and registers, "
