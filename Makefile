@@ -425,6 +425,36 @@ survivor-proof-95-fixed:
 	if [ -n "$$wrong" ]; then echo "not as expected:$$wrong"; exit 1; fi; \
 	echo "mutant 95 is proved on the fixed RTL, and every check fails where it must"
 
+# Mutant 106 with the hypothesis SRAM kept as a memory in each copy. The proof
+# must pass, the control and a mutant that writes the current hypothesis's metric
+# word one index ahead must differ at the lane's ports on the stimulus with an
+# aborted payload, and the mutant itself must give no difference there with every
+# helper property checked. The expected exit status comes first.
+SURVIVOR_106_DIR := $(SURVIVOR_PROOFS_DIR)/106_memory
+
+.PHONY: survivor-proof-106
+
+survivor-proof-106:
+	@wrong=""; dir=$(SURVIVOR_106_DIR); \
+	prove="scripts/prove_survivor.py --timeout $(SURVIVOR_PROOF_BUDGET)"; \
+	expect() { \
+		want=$$1; name=$$2; shift 2; status=0; start=$$(date +%s); \
+		echo "== $$name"; \
+		"$$@" || status=$$?; \
+		echo "== $$name: exit $$status, $$want expected, $$(( $$(date +%s) - start )) s"; \
+		[ $$status -eq $$want ] || wrong="$$wrong $$name"; \
+	}; \
+	rm -rf $$dir; \
+	expect 0 "proof" $$prove 106 isar_lane tests/cases/mutants/106.patch $$dir/proof $(RTL_FILES); \
+	expect 1 "control" $$prove --control --compare-only 106 isar_lane \
+		tests/cases/mutants/106.control.patch $$dir/control $(RTL_FILES); \
+	expect 1 "metric word written ahead" $$prove --control --compare-only 106 isar_lane \
+		tests/cases/mutants/metric_write_ahead.control.patch $$dir/ahead $(RTL_FILES); \
+	expect 0 "mutant on the aborted payload" $$prove --control 106 isar_lane \
+		tests/cases/mutants/106.patch $$dir/abort $(RTL_FILES); \
+	if [ -n "$$wrong" ]; then echo "not as expected:$$wrong"; exit 1; fi; \
+	echo "mutant 106 is proved at the lane with the SRAM kept, and every check fails where it must"
+
 # The bench must fail on a case file that is missing, empty, cut short or changed
 # Bad copies of one case go into a copy of the bench's root, beside an
 # unchanged copy that must pass. A copy is missing, empty, cut in half, cut
