@@ -17,7 +17,7 @@ SRAM_PINS = ("csb0", "web0", "wmask0", "addr0", "din0")
 SETTINGS = {"may differ": "differ", "free at start": "free", "engine": "engine", "depth": "depth",
             "control depth": "control_depth", "invariant engine": "invariant_engine",
             "invariant cuts": "cuts", "control engine": "control_engine", "control start": "control_start",
-            "stimulus": "stimulus", "hold": "hold", "memory": "memory"}
+            "stimulus": "stimulus", "hold": "hold", "memory": "memory", "count depth": "count_depth"}
 REFERENCE = re.compile(r"\b(gold|gate)((?:\.[A-Za-z_][A-Za-z0-9_]*(?:\[[0-9]+\](?=\.))?)+)(\[[0-9]+\])?")
 
 
@@ -32,7 +32,8 @@ def fail(message, status=3):
 
 def read_properties(path):
     settings = {"differ": [], "free": [], "cuts": [], "hold": [], "memory": [], "engine": "smtbmc z3",
-                "depth": "2", "control_depth": "40", "invariant_engine": "abc pdr", "control_engine": "smtbmc z3",
+                "depth": "2", "control_depth": "40", "count_depth": "2", "invariant_engine": "abc pdr",
+                "control_engine": "smtbmc z3",
                 "control_start": "equal", "stimulus": "lane_stimulus.sv"}
     text = ""
     if path is None:
@@ -259,7 +260,7 @@ def write_miter(work, gold_ports, gate_ports, settings, properties, filename="mi
     return len(compared)
 
 
-def write_sby(work, settings, timeout, control, invariants):
+def write_sby(work, settings, timeout, control, invariants, counts):
     if control:
         # Zero is one of the free start values, alike in both copies, and lets the
         # AIG engines share the two copies' logic
@@ -267,7 +268,16 @@ def write_sby(work, settings, timeout, control, invariants):
         tasks = {"control": ("bmc", settings["control_depth"], settings["control_engine"], start)}
     else:
         tasks = {"equal": ("prove", settings["depth"], settings["engine"],
-                           "chformal -assert2assume c:invariant_*")}
+                           "chformal -assert2assume c:invariant_*" + (" c:count_*" if counts else ""))}
+
+        # Facts of the original design that the cuts of the invariants would break are
+        # proved by induction of their own, given the invariants, and assumed by task equal
+        if counts:
+            tasks = {"counts": ("prove", settings["count_depth"], settings["engine"],
+                                "chformal -assert -remove c:* c:invariant_* c:count_* %u %d\n"
+                                "counts: chformal -assert2assume c:invariant_*\n"
+                                "counts: chformal -assume -remove c:initial_equal_*"
+                                + (" c:memory_*" if settings["memory"] else "")), **tasks}
         if invariants:
             tasks = {"invariants": ("prove", "1", settings["invariant_engine"],
                                     "chformal -assert -remove c:* c:invariant_* %d\n"
@@ -382,7 +392,8 @@ def main():
     compared = write_miter(work, ports["gold"], ports["gate"], settings, text)
     if args.compare_only:
         write_miter(work, ports["gold"], ports["gate"], settings, "", "compare.sv")
-    tasks = write_sby(work, settings, args.timeout, args.control, "invariant_" in text)
+    tasks = write_sby(work, settings, args.timeout, args.control, "invariant_" in text,
+                      "count_" in text)
     if args.control:
         log(f"miter written, {compared} compared ports and registers, "
             f"BMC by {settings['control_engine']} to depth {settings['control_depth']}")
