@@ -448,4 +448,10 @@ def main():
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    # A crash must not pass for a difference, which also exits with 1
+    try:
+        status = main()
+    except Exception as error:
+        log(f"error: {error!r}")
+        status = 3
+    sys.exit(status)
