@@ -124,7 +124,7 @@
         gold.u_search.result_valid || gold.u_select.rmw_read || gold.u_select.rmw_wait ||
         gold.u_select.rmw_data || gold.u_select.rmw_add || gold.u_select.rmw_written ||
         gold.u_select.select_now || gold.u_select.selected)
-      invariant_owed: assert (gold.u_ctrl.selects_due != 2'd0);
+      count_owed: assert (gold.u_ctrl.selects_due != 2'd0);
     if ((gold.u_search.a_valid && gold.u_search.a_fill == 3'd0) ||
         ((gold.u_search.b_valid || gold.u_search.sort_valid || gold.u_search.late_valid) &&
          gold.u_search.b_fill == 3'd0) ||
@@ -133,10 +133,23 @@
           gold.u_search.g1_valid || gold.u_search.g2_valid || gold.u_search.g3_valid) &&
          gold.u_search.m_fill == 3'd0))
       invariant_reference_late: assert (gold.u_search.fill <= 3'd1);
+    if (gold.u_search.a_valid)
+      invariant_stage_fill_a: assert (gold.u_search.a_fill <= gold.u_search.fill &&
+                                      gold.u_search.a_fill + 3'd1 >= gold.u_search.fill);
+    if (gold.u_search.b_valid || gold.u_search.sort_valid || gold.u_search.late_valid)
+      invariant_stage_fill_b: assert (gold.u_search.b_fill <= gold.u_search.fill &&
+                                      gold.u_search.b_fill + 3'd1 >= gold.u_search.fill);
+    if (gold.u_search.stream_run)
+      invariant_stage_fill_held: assert (gold.u_search.held_fill <= gold.u_search.fill &&
+                                         gold.u_search.held_fill + 3'd1 >= gold.u_search.fill);
+    if ((gold.u_search.power_valid && gold.u_search.scan_step >= 4'd6) || gold.u_search.scan_done ||
+        gold.u_search.g1_valid || gold.u_search.g2_valid || gold.u_search.g3_valid)
+      invariant_stage_fill_m: assert (gold.u_search.m_fill <= gold.u_search.fill &&
+                                      gold.u_search.m_fill + 3'd1 >= gold.u_search.fill);
     if (hyp7_search || hyp7_write || hyp7_select)
-      invariant_selecting: assert (gold.u_search.fill >= 3'd2);
+      count_selecting: assert (gold.u_search.fill >= 3'd2);
     if (gold.u_search.fill <= 3'd1)
-      invariant_first: assert (gold.u_select.frame_index == 5'd1 && !gold.u_select.many_frames);
+      count_first: assert (gold.u_select.frame_index == 5'd1 && !gold.u_select.many_frames);
   end
 
   // Check that one slot at a time is in the read-modify-write and the selection
@@ -665,9 +678,11 @@
     if (pending != 12'd0)
       invariant_release_gap: assert (!gold.u_select.select_now && !gold.u_select.selected &&
                                      !gold.u_select.apply_flush);
-    invariant_pending: assert (pending <= 12'd2);
-    if (gold.u_select.apply_flush) invariant_flush_done: assert (gold.u_ctrl.frames_done);
-    if (gold.u_select.move) invariant_move: assert (gold.u_select.selected);
+    count_pending: assert (pending <= 12'd2);
+    if (gold.u_select.tail != 6'd0) invariant_tail_quiet: assert (gold.u_ctrl.step_tail == 6'd0);
+    if (pending != 12'd0) invariant_tail_pending: assert (gold.u_select.tail[4:1] != 4'd0);
+    if (gold.u_select.apply_flush) count_flush_done: assert (gold.u_ctrl.frames_done);
+    if (gold.u_select.move) count_move: assert (gold.u_select.selected);
     if (gold.u_ctrl.frames_done && gold.u_ctrl.running) count_running: assert (gold.u_ctrl.stepping);
   end
 
@@ -718,4 +733,108 @@
     if (gold.u_select.rmw_data && gold.u_select.rmw_valid)
       assert (gold.u_select.read_data == gate.u_select.read_data);
     if (gold.u_select.release_valid) assert (gold.u_select.read_data == gate.u_select.read_data);
+  end
+
+  // Check by induction on the invariants where the sequencer's slots and frames are
+  always @* begin
+    count_link_number: assert (gold.u_ctrl.frame_number <= 3'd4 || gold.u_ctrl.frame_number == 3'd7);
+    count_link_tick: assert (gold.u_ctrl.tick <= 4'd12 &&
+                       (gold.u_ctrl.slot < 4'd8 || (gold.u_ctrl.slot == 4'd8 && gold.u_ctrl.tick == 4'd0)));
+    if (slotting && gold.u_ctrl.tick != 4'd0)
+      count_link_started: assert (gold.u_ctrl.tick == 4'd12 ? gold.u_phase.stage_valid[0] : in_taps);
+    if (gold.u_ctrl.payload_begin)
+      count_link_begin: assert (gold.u_ctrl.gate_enable);
+    if (gold.u_ctrl.clear && gold.u_ctrl.payload_active)
+      count_link_clear: assert (gold.u_ctrl.payload_begin);
+    if (gold.u_ctrl.frame_number < 3'd3 || gold.u_ctrl.frame_number == 3'd7)
+      count_link_load: assert (!in_taps && in_phase == 4'd0 && gold.u_search.next_hyp == 3'd0);
+    if (gold.u_ctrl.running && !gold.u_ctrl.stepping && gold.u_ctrl.slot == 4'd0 &&
+        gold.u_phase.stage_valid[13:1] != 13'd0)
+      count_link_previous: assert (gold.u_ctrl.frame_number == 3'd4);
+  end
+
+  // Check that a slot in stage i of the phase unit is in tick i - 1 of the next slot, or
+  // within the first i - 1 ticks of a frame started after its own
+  always @* begin
+    if (gold.u_phase.stage_valid[1])
+      count_lag_1: assert (!gold.u_ctrl.running ||
+                             (gold.u_ctrl.slot != 4'd0 && gold.u_ctrl.tick == 4'd0) ||
+                             (1'b0));
+    if (gold.u_phase.stage_valid[2])
+      count_lag_2: assert (!gold.u_ctrl.running ||
+                             (gold.u_ctrl.slot != 4'd0 && gold.u_ctrl.tick == 4'd1) ||
+                             (gold.u_ctrl.slot == 4'd0 && gold.u_ctrl.tick <= 4'd0));
+    if (gold.u_phase.stage_valid[3])
+      count_lag_3: assert (!gold.u_ctrl.running ||
+                             (gold.u_ctrl.slot != 4'd0 && gold.u_ctrl.tick == 4'd2) ||
+                             (gold.u_ctrl.slot == 4'd0 && gold.u_ctrl.tick <= 4'd1));
+    if (gold.u_phase.stage_valid[4])
+      count_lag_4: assert (!gold.u_ctrl.running ||
+                             (gold.u_ctrl.slot != 4'd0 && gold.u_ctrl.tick == 4'd3) ||
+                             (gold.u_ctrl.slot == 4'd0 && gold.u_ctrl.tick <= 4'd2));
+    if (gold.u_phase.stage_valid[5])
+      count_lag_5: assert (!gold.u_ctrl.running ||
+                             (gold.u_ctrl.slot != 4'd0 && gold.u_ctrl.tick == 4'd4) ||
+                             (gold.u_ctrl.slot == 4'd0 && gold.u_ctrl.tick <= 4'd3));
+    if (gold.u_phase.stage_valid[6])
+      count_lag_6: assert (!gold.u_ctrl.running ||
+                             (gold.u_ctrl.slot != 4'd0 && gold.u_ctrl.tick == 4'd5) ||
+                             (gold.u_ctrl.slot == 4'd0 && gold.u_ctrl.tick <= 4'd4));
+    if (gold.u_phase.stage_valid[7])
+      count_lag_7: assert (!gold.u_ctrl.running ||
+                             (gold.u_ctrl.slot != 4'd0 && gold.u_ctrl.tick == 4'd6) ||
+                             (gold.u_ctrl.slot == 4'd0 && gold.u_ctrl.tick <= 4'd5));
+    if (gold.u_phase.stage_valid[8])
+      count_lag_8: assert (!gold.u_ctrl.running ||
+                             (gold.u_ctrl.slot != 4'd0 && gold.u_ctrl.tick == 4'd7) ||
+                             (gold.u_ctrl.slot == 4'd0 && gold.u_ctrl.tick <= 4'd6));
+    if (gold.u_phase.stage_valid[9])
+      count_lag_9: assert (!gold.u_ctrl.running ||
+                             (gold.u_ctrl.slot != 4'd0 && gold.u_ctrl.tick == 4'd8) ||
+                             (gold.u_ctrl.slot == 4'd0 && gold.u_ctrl.tick <= 4'd7));
+    if (gold.u_phase.stage_valid[10])
+      count_lag_10: assert (!gold.u_ctrl.running ||
+                             (gold.u_ctrl.slot != 4'd0 && gold.u_ctrl.tick == 4'd9) ||
+                             (gold.u_ctrl.slot == 4'd0 && gold.u_ctrl.tick <= 4'd8));
+    if (gold.u_phase.stage_valid[11])
+      count_lag_11: assert (!gold.u_ctrl.running ||
+                             (gold.u_ctrl.slot != 4'd0 && gold.u_ctrl.tick == 4'd10) ||
+                             (gold.u_ctrl.slot == 4'd0 && gold.u_ctrl.tick <= 4'd9));
+    if (gold.u_phase.stage_valid[12])
+      count_lag_12: assert (!gold.u_ctrl.running ||
+                             (gold.u_ctrl.slot != 4'd0 && gold.u_ctrl.tick == 4'd11) ||
+                             (gold.u_ctrl.slot == 4'd0 && gold.u_ctrl.tick <= 4'd10));
+    if (gold.u_phase.stage_valid[13])
+      count_lag_13: assert (!gold.u_ctrl.running ||
+                             (gold.u_ctrl.slot != 4'd0 && gold.u_ctrl.tick == 4'd12) ||
+                             (gold.u_ctrl.slot == 4'd0 && gold.u_ctrl.tick <= 4'd11));
+  end
+
+  // Check that the fill count stays 0 from a begin to the end of the reference frame
+  always @* begin
+    if ((gold.u_ctrl.frame_number == 3'd7 && gold.u_ctrl.payload_active && !gold.u_ctrl.restart) ||
+        gold.u_ctrl.frame_number < 3'd3 ||
+        (gold.u_ctrl.frame_number == 3'd3 && gold.u_ctrl.running && !gold.u_ctrl.stepping))
+      count_link_fill: assert (gold.u_search.fill == 3'd0);
+  end
+
+  // Check that at most one hypothesis 7 is on its way from the phase unit to its release,
+  // so that one more can only wait for its slot
+  always @* begin
+    if (!gold.u_ctrl.frames_done) begin
+      count_link_tail: assert (gold.u_select.tail[0] == gold.u_select.selected);
+      count_link_single_tail: assert ($onehot0(gold.u_select.tail));
+      count_link_flight: assert ($onehot0({hyp7_phase, hyp7_search, hyp7_write, hyp7_select,
+                                     gold.u_select.tail[5:1] != 5'd0}));
+      count_link_selects: assert ({1'b0, gold.u_ctrl.selects_due} == selects_owed);
+      count_link_releases: assert ({1'b0, gold.u_ctrl.releases_due} + gold.u_select.selected ==
+                             {1'b0, gold.u_ctrl.selects_due} + tail_count);
+    end
+  end
+
+  // Check that at most one release is due where a frame or a stop is decided
+  always @* begin
+    if (gold.u_ctrl.payload_active && !gold.u_ctrl.restart && !gold.u_ctrl.frames_done &&
+        gold.u_ctrl.between)
+      count_link_due: assert (!gold.u_ctrl.releases_due[1]);
   end
