@@ -2,6 +2,7 @@
 # Surviving mutant proofs with the open formal tools
 
 import argparse
+import fnmatch
 import json
 import re
 import shutil
@@ -16,8 +17,8 @@ SRAM_PINS = ("csb0", "web0", "wmask0", "addr0", "din0")
 SETTINGS = {"may differ": "differ", "free at start": "free", "engine": "engine", "depth": "depth",
             "control depth": "control_depth", "invariant engine": "invariant_engine",
             "invariant cuts": "cuts", "control engine": "control_engine", "control start": "control_start",
-            "stimulus": "stimulus", "hold": "hold"}
-REFERENCE = re.compile(r"\b(gold|gate)((?:\.[A-Za-z_][A-Za-z0-9_]*)+)(\[[0-9]+\])?")
+            "stimulus": "stimulus", "hold": "hold", "memory": "memory", "count depth": "count_depth"}
+REFERENCE = re.compile(r"\b(gold|gate)((?:\.[A-Za-z_][A-Za-z0-9_]*(?:\[[0-9]+\](?=\.))?)+)(\[[0-9]+\])?")
 
 
 def log(message):
@@ -30,8 +31,9 @@ def fail(message, status=3):
 
 
 def read_properties(path):
-    settings = {"differ": [], "free": [], "cuts": [], "hold": [], "engine": "smtbmc z3", "depth": "2",
-                "control_depth": "40", "invariant_engine": "abc pdr", "control_engine": "smtbmc z3",
+    settings = {"differ": [], "free": [], "cuts": [], "hold": [], "memory": [], "engine": "smtbmc z3",
+                "depth": "2", "control_depth": "40", "count_depth": "2", "invariant_engine": "abc pdr",
+                "control_engine": "smtbmc z3",
                 "control_start": "equal", "stimulus": "lane_stimulus.sv"}
     text = ""
     if path is None:
@@ -44,11 +46,16 @@ def read_properties(path):
         if not match or match.group(1) not in SETTINGS:
             continue
         key = SETTINGS[match.group(1)]
-        if key in ("differ", "free", "cuts", "hold"):
+        if key in ("differ", "free", "cuts", "hold", "memory"):
             settings[key] += match.group(2).split()
         else:
             settings[key] = match.group(2).strip()
     return settings, text
+
+
+def listed(name, patterns):
+    return any(fnmatch.fnmatchcase(name, pattern) if "*" in pattern else name == pattern
+               for pattern in patterns)
 
 
 def escaped(name):
@@ -77,7 +84,8 @@ def prepare_copy(copy, module, rtl, work, probes):
         "expose -evert t:sky130_sram_*",
     ]
     for name in probes:
-        lines.append(f"expose w:{name}")
+        if "[" not in name:
+            lines.append(f"expose w:{name}")
     lines += [
         "expose -dff w:*",
         f"rename {module} {copy}",
@@ -114,29 +122,56 @@ def reference(match, ports):
     return wire_name(copy, name) + index
 
 
-def write_miter(work, gold_ports, gate_ports, settings, properties):
-    if set(gold_ports) != set(gate_ports):
-        fail("the two copies expose different ports: "
-             + " ".join(sorted(set(gold_ports) ^ set(gate_ports))))
+def write_miter(work, gold_ports, gate_ports, settings, properties, filename="miter.sv"):
+    # A register that the mutant leaves unused is gone from its copy, and is left out
+    alone = set(gold_ports) ^ set(gate_ports)
+    if any("." not in port or "u_macro." in port for port in alone):
+        fail("the two copies expose different ports: " + " ".join(sorted(alone)))
+    if alone and filename == "miter.sv":
+        log("registers of one copy alone, not compared: " + " ".join(sorted(alone)))
+    gold_ports = {port: value for port, value in gold_ports.items() if port not in alone}
 
     inputs = [name for name, (direction, _) in gold_ports.items() if direction == "input"]
     outputs = [name for name, (direction, _) in gold_ports.items() if direction == "output"]
+
+    # Each kept memory reads its own data in each copy, the other inputs are shared
+    kept = {}
+    for memory in settings["memory"]:
+        macro = memory + ".u_macro."
+        pins = {pin: macro + pin for pin in SRAM_PINS + ("dout0",)}
+        pins["clock_on"] = memory + ".clock_on"
+        missing = [name for name in pins.values() if name not in gold_ports]
+        if missing:
+            fail(f"the memory {memory} has no pins " + " ".join(missing))
+        kept[memory] = pins
+    own = [pins["dout0"] for pins in kept.values()]
+    shared = [name for name in inputs if name not in own]
+
+    # A simulation models each kept memory from the copy's pins, so they leave the miter
+    pins_out = [pins[key] for pins in kept.values() for key in SRAM_PINS + ("clock_on",)]
     resets = [name for name in inputs if "." not in name and re.search(r"rst|reset", name)]
     held = [name for name in inputs if name in ("scan_en", "scan_mode")]
 
     lines = ["// Miter of the original and the mutated module", "",
              "module miter ("]
-    lines.append(",\n".join(f"  input wire [{gold_ports[name][1] - 1}:0] {escaped(name)}"
-                            for name in inputs))
+    declarations = [f"  input wire [{gold_ports[name][1] - 1}:0] {escaped(name)}" for name in shared]
+    declarations += [f"  input wire [{gold_ports[name][1] - 1}:0] {wire_name(copy, name)}"
+                     for name in own for copy in ("gold", "gate")]
+    declarations += [f"  output wire [{gold_ports[name][1] - 1}:0] {wire_name(copy, name)}"
+                     for name in pins_out for copy in ("gold", "gate")]
+    lines.append(",\n".join(declarations))
     lines += [");", ""]
 
     for name in outputs:
+        if name in pins_out:
+            continue
         width = gold_ports[name][1]
         lines.append(f"  wire [{width - 1}:0] {wire_name('gold', name)}, {wire_name('gate', name)};")
     lines.append("")
 
     for copy in ("gold", "gate"):
-        connections = [f"    .{escaped(name)}({escaped(name)})" for name in inputs]
+        connections = [f"    .{escaped(name)}({escaped(name)})" for name in shared]
+        connections += [f"    .{escaped(name)}({wire_name(copy, name)})" for name in own]
         connections += [f"    .{escaped(name)}({wire_name(copy, name)})" for name in outputs]
         lines += [f"  {copy} u_{copy} (", ",\n".join(connections), "  );", ""]
 
@@ -157,6 +192,41 @@ def write_miter(work, gold_ports, gate_ports, settings, properties):
                   f"  always @(posedge clk) held_{data} <= {escaped(data)};",
                   f"  always @* if ({condition}) hold_{data}: assume ({escaped(data)} == held_{data});", ""]
 
+    # Model each kept memory by a taint bit a word: a word is tainted when a copy writes
+    # it and the other does not write the same data in the same cycle, and clean when
+    # both write the same data to it. The macro acts only when its gated clock runs.
+    # Read data is free in each copy, and equal in the cycle after both read the same
+    # clean word, when the macro gives it.
+    for memory, pins in kept.items():
+        name = re.sub(r"[^A-Za-z0-9_]", "_", memory)
+        words = 1 << gold_ports[pins["addr0"]][1]
+        pin = {(copy, key): wire_name(copy, signal) for copy in ("gold", "gate")
+               for key, signal in pins.items()}
+        lines += [f"  reg [{words - 1}:0] taint_{name} = {words}'d0;",
+                  f"  reg read_equal_{name} = 1'b0;",
+                  f"  wire same_address_{name} = {pin['gold', 'addr0']} == {pin['gate', 'addr0']};"]
+        for copy in ("gold", "gate"):
+            lines += [f"  wire {copy}_write_{name} = !{pin[copy, 'csb0']} && !{pin[copy, 'web0']} && "
+                      f"{pin[copy, 'clock_on']};",
+                      f"  wire {copy}_read_{name} = !{pin[copy, 'csb0']} && {pin[copy, 'web0']} && "
+                      f"{pin[copy, 'clock_on']};"]
+        lines += [f"  wire clean_write_{name} = gold_write_{name} && gate_write_{name} && "
+                  f"same_address_{name} &&",
+                  f"    {pin['gold', 'wmask0']} == 4'hf && {pin['gate', 'wmask0']} == 4'hf &&",
+                  f"    {pin['gold', 'din0']} == {pin['gate', 'din0']};", "",
+                  "  always @(posedge clk) begin",
+                  f"    if (clean_write_{name}) begin",
+                  f"      taint_{name}[{pin['gold', 'addr0']}] <= 1'b0;",
+                  "    end else begin",
+                  f"      if (gold_write_{name}) taint_{name}[{pin['gold', 'addr0']}] <= 1'b1;",
+                  f"      if (gate_write_{name}) taint_{name}[{pin['gate', 'addr0']}] <= 1'b1;",
+                  "    end",
+                  f"    read_equal_{name} <= gold_read_{name} && gate_read_{name} && same_address_{name} &&",
+                  f"      !taint_{name}[{pin['gold', 'addr0']}];",
+                  "  end", "",
+                  f"  always @* if (read_equal_{name}) memory_{name}: "
+                  f"assume ({pin['gold', 'dout0']} == {pin['gate', 'dout0']});", ""]
+
     # Compare outputs, SRAM pins and registers
     compared = []
     for name in outputs:
@@ -164,12 +234,15 @@ def write_miter(work, gold_ports, gate_ports, settings, properties):
             continue
         if "u_macro." in name and name.rsplit(".", 1)[-1] not in SRAM_PINS + ("csb1", "addr1"):
             continue
-        if name in settings["differ"]:
+        if any(name.startswith(memory + ".") for memory in kept):
+            continue
+        if listed(name, settings["differ"]):
             continue
         compared.append(name)
     lines.append("  always @* begin")
     registers = [name for name in outputs
-                 if "." in name and "u_macro." not in name and name not in settings["free"]]
+                 if "." in name and "u_macro." not in name and not listed(name, settings["free"])
+                 and not any(name.startswith(memory + ".") for memory in kept)]
     for number, name in enumerate(registers):
         lines.append(f"    if ($initstate) initial_equal_{number}: "
                      f"assume ({wire_name('gold', name)} == {wire_name('gate', name)});")
@@ -183,11 +256,11 @@ def write_miter(work, gold_ports, gate_ports, settings, properties):
         lines += [body, ""]
 
     lines.append("endmodule")
-    (work / "miter.sv").write_text("\n".join(lines) + "\n")
+    (work / filename).write_text("\n".join(lines) + "\n")
     return len(compared)
 
 
-def write_sby(work, settings, timeout, control, invariants):
+def write_sby(work, settings, timeout, control, invariants, counts):
     if control:
         # Zero is one of the free start values, alike in both copies, and lets the
         # AIG engines share the two copies' logic
@@ -195,11 +268,21 @@ def write_sby(work, settings, timeout, control, invariants):
         tasks = {"control": ("bmc", settings["control_depth"], settings["control_engine"], start)}
     else:
         tasks = {"equal": ("prove", settings["depth"], settings["engine"],
-                           "chformal -assert2assume c:invariant_*")}
+                           "chformal -assert2assume c:invariant_*" + (" c:count_*" if counts else ""))}
+
+        # Facts of the original design that the cuts of the invariants would break are
+        # proved by induction of their own, given the invariants, and assumed by task equal
+        if counts:
+            tasks = {"counts": ("prove", settings["count_depth"], settings["engine"],
+                                "chformal -assert -remove c:* c:invariant_* c:count_* %u %d\n"
+                                "counts: chformal -assert2assume c:invariant_*\n"
+                                "counts: chformal -assume -remove c:initial_equal_*"
+                                + (" c:memory_*" if settings["memory"] else "")), **tasks}
         if invariants:
             tasks = {"invariants": ("prove", "1", settings["invariant_engine"],
                                     "chformal -assert -remove c:* c:invariant_* %d\n"
                                     "invariants: chformal -assume -remove c:initial_equal_*"
+                                    + (" c:memory_*" if settings["memory"] else "")
                                     + "".join(f"\ninvariants: cutpoint w:u_gold.{name}"
                                               for name in settings["cuts"])), **tasks}
 
@@ -221,7 +304,7 @@ def simulate(args, settings, work):
     script.write_text("\n".join([
         "read_rtlil gold.il",
         "read_rtlil gate.il",
-        "read_verilog -formal -sv miter.sv",
+        f"read_verilog -formal -sv {args.miter}",
         f"read_verilog -formal -sv {FORMAL / settings['stimulus']}",
         f"prep -flatten -top {Path(settings['stimulus']).stem}",
         "chformal -lower",
@@ -238,8 +321,8 @@ def simulate(args, settings, work):
         # Yosys counts both clock edges as cycles
         steps = re.findall(r"Simulating cycle (\d+)", output)
         cycle = int(steps[-1]) // 2 if steps else "?"
-        line = re.search(r"miter\.sv:(\d+)", failure.group(0)).group(1)
-        check = (work / "miter.sv").read_text().splitlines()[int(line) - 1].strip()
+        line = re.search(re.escape(args.miter) + r":(\d+)", failure.group(0)).group(1)
+        check = (work / args.miter).read_text().splitlines()[int(line) - 1].strip()
         log(f"mutant {args.number}: FAIL after {seconds} s, in cycle {cycle}: {check}")
         return 1
     if result.returncode != 0:
@@ -264,7 +347,10 @@ def main():
     parser.add_argument("--task", help="run this task of the proof alone")
     parser.add_argument("--control", action="store_true",
                         help="look for a difference by BMC, for a control patch")
+    parser.add_argument("--compare-only", action="store_true",
+                        help="simulate the comparisons without the helper properties")
     args = parser.parse_args()
+    args.miter = "compare.sv" if args.compare_only else "miter.sv"
 
     properties = args.properties
     if properties is None and (FORMAL / f"{args.number}.sv").exists():
@@ -274,7 +360,8 @@ def main():
         fail("the setting hold takes pairs of a data input and its valid")
     if args.stimulus:
         settings["stimulus"] = args.stimulus
-    probes = sorted({match.group(2)[1:] for match in REFERENCE.finditer(text)})
+    probes = sorted({match.group(2)[1:] for match in REFERENCE.finditer(text)} |
+                    {memory + ".clock_on" for memory in settings["memory"]})
 
     # Copy the RTL twice and mutate one copy
     work = args.work.resolve()
@@ -303,7 +390,10 @@ def main():
         rtl = sorted((work / copy / "rtl").glob("*.sv"))
         ports[copy] = prepare_copy(copy, args.module, rtl, work, probes)
     compared = write_miter(work, ports["gold"], ports["gate"], settings, text)
-    tasks = write_sby(work, settings, args.timeout, args.control, "invariant_" in text)
+    if args.compare_only:
+        write_miter(work, ports["gold"], ports["gate"], settings, "", "compare.sv")
+    tasks = write_sby(work, settings, args.timeout, args.control, "invariant_" in text,
+                      "count_" in text)
     if args.control:
         log(f"miter written, {compared} compared ports and registers, "
             f"BMC by {settings['control_engine']} to depth {settings['control_depth']}")
@@ -358,4 +448,10 @@ def main():
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    # A crash must not pass for a difference, which also exits with 1
+    try:
+        status = main()
+    except Exception as error:
+        log(f"error: {error!r}")
+        status = 3
+    sys.exit(status)
