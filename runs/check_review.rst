@@ -428,7 +428,9 @@ files byte for byte those of the release, and the same figures (setup
 A first clean run of the same commit stopped in the ECO revision's
 sign-off step when the build machine's disk filled up, after every other
 step had passed. The disk was cleared of old build folders and the whole
-run was made again in a fresh checkout.
+run was made again in a fresh checkout. CI passed on clean checkouts of
+commit ``10eb932`` in 23.9 minutes and, with the memory miter of mutant
+106, of commit ``8e67d7d`` in 22.1 minutes.
 
 Digest of the expected files
 ----------------------------
