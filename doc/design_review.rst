@@ -279,7 +279,9 @@ by their plusargs in the testbench.
        waits is passed over and gives no packet. The plan and the interface
        state the spacing that keeps every payload: no start flag while
        another one waits, met by 64 samples after the end flag of the
-       payload two before, when that payload did not wait.
+       payload two before, when that payload did not wait and made at most
+       one net step from 7 to 0, and by 4 samples more for each further
+       net step.
      - bench run ``test=lanes``: on lane 1, behind a 100-symbol payload that
        waited, a start flag 48 samples after a waiting one is passed over
        and the waiting payload decides exactly; the same pair 112 samples

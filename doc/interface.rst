@@ -95,11 +95,13 @@ a start waits                                 packet of its own. A disable abort
 
 Only one start can wait, so you must not send a start flag while another one
 waits. With the decision stream flowing, send each start flag at least 64
-samples after the end flag of the payload two before it. That is enough when
-that payload did not wait itself. A payload that waited finishes later by as
-long as it waited (see the design specification, *Idle and abort*). A start
-flag that breaks this rule can reach the lane in the cycle in which the
-waiting payload begins, and its outcome is then not specified.
+samples after the end flag of the payload two before it, when that payload
+did not wait itself and made at most one net step of its hypothesis from 7
+to 0, and 4 samples later for each further net step. A payload that waited
+finishes later by as long as it waited (see the design specification, *Idle
+and abort*). A start flag that breaks this rule can reach the lane in the
+cycle in which the waiting payload begins, and its outcome is then not
+specified.
 
 Both revisions of the block keep one defect of the drop row above: a sample
 dropped in the cycle after a payload begins at the completion of the one

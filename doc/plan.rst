@@ -395,17 +395,22 @@ aborts nothing, because the lane still holds the completed payload's
 frame state then (*Isar-Demod design review*, DR39, and *Isar-Demod chip
 integration*, section *Known defects*).
 
-At line rate a lane is idle about 54 samples after the end flag of a payload
+At line rate a lane is idle about 58 samples after the end flag of a payload
 that began at its own start flag, 4 samples later for each net step from 7 to
 0 in that payload, and later by as long as that payload waited or the packer
-held the lane. A payload that waited keeps that lag to its end, since frames
-never run faster than the samples arrive. The rule that keeps every payload
-is therefore that a start flag must not arrive while another one waits. It is
-met when each start flag comes at least 64 samples after the end flag of the
-payload two before it, provided that payload did not wait. Real packet gaps,
-several hundred samples, meet it without effort. The old rule, start flags 48
-samples apart, is not enough: behind a payload that waited, a second start
-flag 48 samples after a waiting one found it still waiting.
+held the lane. Such a payload starts each frame seven samples after the last
+sample that the frame reads, its last frame waits 49 cycles more for the
+selection before it, and the last push comes 1,043 cycles after that frame
+starts. A payload that waited stays late by its wait to its end, since
+frames never run faster than the samples arrive. The rule that keeps every
+payload is therefore that a start flag must not arrive while another one
+waits. It is met when each start flag comes at least 64 samples after the
+end flag of the payload two before it, provided that payload did not wait
+and made at most one net step from 7 to 0, and 4 samples later for each
+further net step. Real packet gaps, several hundred samples, meet it without
+effort. The old rule, start flags 48 samples apart, is not enough: behind a
+payload that waited, a second start flag 48 samples after a waiting one found
+it still waiting.
 
 .. _Abort:
 

@@ -1,8 +1,8 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index cd774f8..4d648b4 100644
+index f0de009..b831bc0 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -190,7 +190,8 @@ register                 address   bits     reset  function
+@@ -192,7 +192,8 @@ register                 address   bits     reset  function
  ``ID``                   0x000     [31:0]          0x15AD0100 + LANES, read only
  ``LANE_EN``              0x004     [5:0]    0      lane enables, bit l for lane l
  ``HYP_CTRL``             0x008     [2:0]    3      leak L of the metric average, 0 to 7
@@ -12,7 +12,7 @@ index cd774f8..4d648b4 100644
  ``LANE_BUSY``            0x00C     [5:0]    0      read only, bit l is set while lane l is in a
                                                     payload
  ``BAD_DEST``             0x010     [15:0]   0      samples with TDEST of ``LANES`` or more
-@@ -206,8 +207,8 @@ register                 address   bits     reset  function
+@@ -208,8 +209,8 @@ register                 address   bits     reset  function
  
  Bits of ``LANE_EN`` and ``LANE_BUSY`` above ``LANES - 1`` are reserved.
  Clearing a bit of ``LANE_EN`` aborts the lane's payload in progress and
@@ -24,7 +24,7 @@ index cd774f8..4d648b4 100644
  The hypothesis in ``STATUS`` returns to 4 at the start of each payload, and
  a disable leaves ``STATUS`` as it is. ``PACKETS`` and ``ABORTS`` count, and
 diff --git a/doc/plan.rst b/doc/plan.rst
-index b4705dd..0bc3b91 100644
+index b222df9..af25804 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -297,6 +297,16 @@ moves one step toward the centre of b, the shorter way round the eight.
