@@ -297,9 +297,9 @@ moves one step toward the centre of b, the shorter way round the eight.
 Otherwise it stays. A pair's centre is never four steps away, so the way is
 never in doubt.
 
-The current hypothesis moves at most one step a frame, which follows any
-drift of the symbol timing (one step is an eighth of a symbol). The rule is
-shaped by the window metric, which is a weak timing detector. The phasor of a
+The current hypothesis moves at most one step a frame (one step is an eighth
+of a symbol), which follows the symbol timing drift of a Bluetooth link
+(±20 ppm). The rule is shaped by the window metric, which is a weak timing detector. The phasor of a
 residual turns once per 1,024 phase units while a residual spans only Q, so
 even a sample half-way between two symbols, whose residuals fall on the grid
 points or half-way between them, scores at least 96% of the largest window
