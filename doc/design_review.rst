@@ -247,8 +247,8 @@ by their plusargs in the testbench.
        (``test=wrap`` 881 of 8,808 bits wrong, ``test=leak``
        1,139 of 9,630, ``test=mixed`` 621 of 5,225). The window metric is
        flat away from the true timing (a sample half-way between symbols
-       scores at least 2,207 of 2,294 for 8DPSK), so the best single
-       hypothesis was often far off. In the first frames, whose metrics
+       scores at least 2,207 against 2,295 on the true timing for 8DPSK),
+       so the best single hypothesis was often far off. In the first frames, whose metrics
        differ by a few LSBs, the lowest index among equals often made
        hypothesis 0 the best, four steps from 4, and the lane stepped up
        toward it. The lane walked past the point half a

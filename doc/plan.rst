@@ -299,17 +299,18 @@ never in doubt.
 
 The current hypothesis moves at most one step a frame (one step is an eighth
 of a symbol), which follows the symbol timing drift of a Bluetooth link
-(±20 ppm). The rule is shaped by the window metric, which is a weak timing detector. The phasor of a
-residual turns once per 1,024 phase units while a residual spans only Q, so
-even a sample half-way between two symbols, whose residuals fall on the grid
-points or half-way between them, scores at least 96% of the largest window
-metric (2,207 against 2,294 for 8DPSK), and more for some data. The metric
-does not saturate, since ``|S|² >> 12`` stays at or below 2,294, but it is flat
-away from the true timing. The best single hypothesis therefore often lies
-far from the true timing, and the lane used to walk toward it, past the point
-half a symbol from the true timing. Its later steps across the 7/0 boundary
-then released the neighbouring symbols, one symbol late or early for the rest
-of the payload. The rule counters this in four ways:
+(±20 ppm). The rule is shaped by the window metric, which is a weak timing
+detector. The phasor of a residual turns once per 1,024 phase units while a
+residual spans only Q, so even a sample half-way between two symbols, whose
+residuals fall on the grid points or half-way between them, scores at least
+96% of the metric on the true timing (2,207 against 2,295 for 8DPSK), and more
+for some data. The metric does not saturate, since ``|S|² >> 12`` stays at or
+below 2,299 (six equal residuals of 99, whose rounded phasor is longest), but
+it is flat away from the true timing. The best single hypothesis therefore
+often lies far from the true timing, and the lane used to walk toward it, past
+the point half a symbol from the true timing. Its later steps across the 7/0
+boundary then released the neighbouring symbols, one symbol late or early for
+the rest of the payload. The rule counters this in four ways:
 
 - A pair sum averages two neighbours. The true timing lifts both members of
   its pair, while a high metric on the flat part rarely has a high neighbour.
@@ -524,9 +525,9 @@ Selection and release
 In cycle 147 the lane compares the best pair sum with its own. The compare
 has this cycle to itself, and the sums are 20 bits wide, so that a margin can
 be added to the lane's own sum there without touching the rest of the path. A
-metric stays below 2^7 × 2,294 = 293,632, so a sum with a margin of up to
-7 × 2^9 still fits. In cycle 148 the current hypothesis moves one step toward
-the best pair when the compare said so and the frame is 6 or later, the
+metric stays at or below 2^7 × 2,299 = 294,272, so a sum with a margin of up
+to 7 × 2^9 still fits. In cycle 148 the current hypothesis moves one step
+toward the best pair when the compare said so and the frame is 6 or later, the
 release pointer follows a step across the 7/0 boundary, and the release reads
 are issued.
 

@@ -24,7 +24,7 @@ index f0de009..b831bc0 100644
  The hypothesis in ``STATUS`` returns to 4 at the start of each payload, and
  a disable leaves ``STATUS`` as it is. ``PACKETS`` and ``ABORTS`` count, and
 diff --git a/doc/plan.rst b/doc/plan.rst
-index a4e011f..51dc1dd 100644
+index ca2231a..a2dbae5 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -297,6 +297,16 @@ moves one step toward the centre of b, the shorter way round the eight.
@@ -38,9 +38,9 @@ index a4e011f..51dc1dd 100644
 +turns, and without a margin it steps back and forth on noise. In the case
 +generator's noisy 8DPSK at leak 7, the 2,048 of M = 4 cut such steps from 31
 +to none in six payloads. The margin should stay small against the pair sums
-+of the leak in use (about 2^(L+1) × 2,294), because it also holds back the
++of the leak in use (about 2^(L+1) × 2,295), because it also holds back the
 +steps toward a true timing offset.
 +
  The current hypothesis moves at most one step a frame (one step is an eighth
  of a symbol), which follows the symbol timing drift of a Bluetooth link
- (±20 ppm). The rule is shaped by the window metric, which is a weak timing detector. The phasor of a
+ (±20 ppm). The rule is shaped by the window metric, which is a weak timing

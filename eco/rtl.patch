@@ -84,8 +84,8 @@ index 9a43b28..6958a2c 100644
 -  assign current_bar = compare_pair;
 +  // Compare in the cycle after hypothesis 7's write, with the margin added to the lane's own
 +  // pair in units of 2^9. The compare reads a copy of the current pair that feeds nothing
-+  // else, which keeps the addition off the accumulation path. A metric stays below 293,632,
-+  // so a pair sum is below 587,264 and the sum with the largest margin (3,584) still fits in
++  // else, which keeps the addition off the accumulation path. A metric is at most 294,272,
++  // so a pair sum is at most 588,544 and the sum with the largest margin (3,584) still fits in
 +  // 20 bits. No step is taken before frame 6, the first whose window search holds six terms.
 +  assign current_bar = compare_pair + {8'd0, margin, 9'd0};
    assign better = best_pair > current_bar;

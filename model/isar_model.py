@@ -799,7 +799,7 @@ def self_test():
         if decision.code != code or decision.ref_phase != 0:
             raise AssertionError("noiseless 8DPSK step %d gave %r" % (code, decision))
     _check(True, "noiseless 8DPSK steps decide exactly with reference phase 0")
-    _check(decision.metric == (6 * 511) ** 2 >> 12, "full window of six aligned terms gives 2294")
+    _check(decision.metric == (6 * 511) ** 2 >> 12, "full window of six aligned terms gives 2295")
     state = WindowState()
     phases = [900]
     codes = [1, 3, 5, 7, 7, 5, 3, 1]
