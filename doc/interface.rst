@@ -81,7 +81,8 @@ TDEST is ``LANES`` or more                    dropped, counted in ``BAD_DEST``
 the lane's write FIFO or ring is full         dropped, counted in the lane's ``DROPS``
 a sample of a payload in progress dropped     the payload is aborted (see *Decision stream*)
 a start flag before the end flag of the       the payload in progress is aborted, and the new one
-payload in progress                           begins at this flag
+payload in progress                           is in progress from this flag, also while the
+                                              aborted one's end entry waits
 a start flag after an end flag, lane busy     waits, its payload begins when the lane is idle
 a start flag while another one waits          passed over, its payload gives no packet
 a start flag in the first ten samples after   ignored
@@ -211,8 +212,9 @@ Clearing a bit of ``LANE_EN`` aborts the lane's payload in progress and
 clears the lane. A change of ``HYP_CTRL`` takes effect from the next slot
 that starts.
 
-The hypothesis in ``STATUS`` returns to 4 at the start of each payload, and
-a disable leaves ``STATUS`` as it is. ``PACKETS`` and ``ABORTS`` count, and
+The hypothesis in ``STATUS`` returns to 4 at the start of each payload. A
+disable, and a waiting payload that is aborted before it begins, leave
+``STATUS`` as it is. ``PACKETS`` and ``ABORTS`` count, and
 the lane's ``LANE_BUSY`` bit falls, when the lane ends the packet, which
 can be well before its TLAST byte leaves the port while TREADY is low. A
 core reset in between loses that byte.
@@ -239,7 +241,7 @@ A reset takes effect through its synchronizer, so the ports behind it may
 take a transfer in the first two cycles of their clock after the reset falls.
 A beat that the AXI4-Lite interface takes then, while ``rst_n`` is low, is
 answered with SLVERR. After both resets are released, you may present the
-first access in the first ``axil_clk`` cycle. It is taken once ``AWREADY``,
-``WREADY`` or ``ARREADY`` rises, by the fourth rising edge of ``axil_clk``
-after the release, and ``s_axis_smp_tready`` rises by the third rising edge
-of ``clk``.
+first access in the first ``axil_clk`` cycle. ``AWREADY``, ``WREADY`` and
+``ARREADY`` rise at the fourth rising edge of ``axil_clk`` after the release,
+so an access presented at once is taken at the fifth, and
+``s_axis_smp_tready`` rises at the third rising edge of ``clk``.

@@ -84,7 +84,8 @@ reference symbol. The reference symbol's centre is therefore four samples
 before the start flag. The end flag is set on the centre sample of the last
 payload symbol, so a payload of N symbols has its end flag 4(N - 1) samples
 after its start flag (both on one sample for N = 1). A payload holds at most
-1,024 symbols. The modulation bit is read only on the start sample.
+1,024 symbols. An end flag must come 4(N - 1) samples after the start flag of
+the payload in progress. The modulation bit is read only on the start sample.
 
 The detector assumes that the channelizer has removed the carrier frequency
 offset to within ±10 kHz, since a multiple-symbol reference turns an offset
@@ -109,8 +110,8 @@ A sample is dropped, and counted in the lane's drop counter, when:
 
 - the lane is disabled,
 - the write FIFO is full, or
-- the ring is full, that is the lane still has to read 500 or more written
-  samples of the payload in progress.
+- the ring is full, that is 500 or more written samples lie behind the lane's
+  last read while a payload is in progress, its flush steps included.
 
 A sample dropped between a payload's start flag and the end of its frames
 aborts that payload (see `Abort`_). A dropped sample that carries a start flag
@@ -543,16 +544,16 @@ Payload end
 ~~~~~~~~~~~
 
 With the release count c, the horizon c + B is the count that the lane would
-reach if it stopped its frames now. Frames go on while the horizon is below
-N, and a selection still due can raise it by at most two. At the end of a
-frame the lane therefore starts the next frame at once only if the horizon
-plus two is below N. Otherwise it waits for the selection and the releases of
-the frame in flight (cycle 153) and decides then, so the last frame or two of
-a payload start in cycle 154 instead of 105. Before the end flag has been
-seen, N is bounded from below by the samples written since the start flag,
-and the lane waits for more samples when that bound does not settle the
-question. This happens only after several net downward steps in one
-payload.
+reach if it stopped its frames now. Frames go on while the horizon is below N,
+and a selection still due can raise it by at most two. At the end of a frame
+the lane therefore starts the next frame at once only if the horizon, plus two
+while a selection is still due, is below N. Otherwise it waits for the
+selection and the releases of the frame in flight (cycle 153) and decides
+then, so the last frame or two of a payload start in cycle 154 instead of 105.
+Before the end flag has been seen, N is bounded from below by the samples
+written since the start flag, and the lane waits for more samples when that
+bound does not settle the question. This happens only after several net
+downward steps in one payload.
 
 Once the horizon reaches N, the lane makes flush steps. A flush step is a
 frame of 105 cycles that reads no samples and starts no slots. It releases
@@ -587,9 +588,10 @@ its releases have been counted. A frame needs room for its two releases and
 one end entry, a flush step for its one release and one end entry. Since the
 previous frame's releases are still due when a frame starts back to back, that
 frame needs 5 credits. An end entry is pushed as soon as one credit is free,
-and the next payload begins only after it. Two end entries can follow each
-other when a drop or a disable hits a payload and a waiting start together,
-and the second then waits for a pop.
+and the next payload begins only after it. A payload that a start flag began
+is in progress from that flag, also while the end entry before it waits. Two
+end entries can follow each other when a drop or a disable hits a payload and
+a waiting start together, and the second then waits for a pop.
 
 Output packer
 -------------
@@ -619,6 +621,8 @@ TLAST and TUSER. A packet that is aborted before any bit gives one zero byte
 with TLAST and TUSER, so that the link controller sees every started payload
 end. To place TLAST on a byte whose bits are complete, the packer holds each
 completed byte until the lane's next entry shows whether the packet goes on.
+With TREADY high and no other lane's byte ready, the byte that holds the last
+push is taken 6 to 9 cycles after it, by where the last bits fall in the byte.
 
 Lanes with a byte ready are served round-robin, one byte per cycle at most.
 The order of bytes within one lane is kept, and the order between lanes is

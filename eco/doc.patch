@@ -1,8 +1,8 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index f0de009..b831bc0 100644
+index daf6c44..4e98afb 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -192,7 +192,8 @@ register                 address   bits     reset  function
+@@ -193,7 +193,8 @@ register                 address   bits     reset  function
  ``ID``                   0x000     [31:0]          0x15AD0100 + LANES, read only
  ``LANE_EN``              0x004     [5:0]    0      lane enables, bit l for lane l
  ``HYP_CTRL``             0x008     [2:0]    3      leak L of the metric average, 0 to 7
@@ -12,7 +12,7 @@ index f0de009..b831bc0 100644
  ``LANE_BUSY``            0x00C     [5:0]    0      read only, bit l is set while lane l is in a
                                                     payload
  ``BAD_DEST``             0x010     [15:0]   0      samples with TDEST of ``LANES`` or more
-@@ -208,8 +209,8 @@ register                 address   bits     reset  function
+@@ -209,8 +210,8 @@ register                 address   bits     reset  function
  
  Bits of ``LANE_EN`` and ``LANE_BUSY`` above ``LANES - 1`` are reserved.
  Clearing a bit of ``LANE_EN`` aborts the lane's payload in progress and
@@ -21,13 +21,13 @@ index f0de009..b831bc0 100644
 +clears the lane. A change of the leak takes effect from the next slot that
 +starts, and a change of the margin from the next selection.
  
- The hypothesis in ``STATUS`` returns to 4 at the start of each payload, and
- a disable leaves ``STATUS`` as it is. ``PACKETS`` and ``ABORTS`` count, and
+ The hypothesis in ``STATUS`` returns to 4 at the start of each payload. A
+ disable, and a waiting payload that is aborted before it begins, leave
 diff --git a/doc/plan.rst b/doc/plan.rst
-index ca2231a..a2dbae5 100644
+index f364636..5e6da7e 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
-@@ -297,6 +297,16 @@ moves one step toward the centre of b, the shorter way round the eight.
+@@ -298,6 +298,16 @@ moves one step toward the centre of b, the shorter way round the eight.
  Otherwise it stays. A pair's centre is never four steps away, so the way is
  never in doubt.
  
