@@ -156,22 +156,25 @@ branch p from 0 to 1) of frame k gives
 
 .. math::
 
-   y = \Big(\sum_{m=0}^{7} c_p[m] \, x[f(k) - 3 + j + m]\Big) \gg 8
+   y = \Big(\sum_{m=0}^{7} c_p[m] \, x[f(k) - 3 + j + m]\Big) \gg 7
 
-for I and Q alike, with the coefficients below (each branch sums to 256). The
-output is a 14-bit signed pair. Its magnitude stays below 2,112, since the sum
-of the absolute coefficients is at most 264.
+for I and Q alike, with the coefficients below (each branch sums to 128). The
+output is a 14-bit signed pair. Its magnitude is at most 2,560, since the sum
+of the absolute coefficients is at most 160.
 
 ======  ====  ====  ====  ====  ====  ====  ====  ====
 branch  c[0]  c[1]  c[2]  c[3]  c[4]  c[5]  c[6]  c[7]
 ======  ====  ====  ====  ====  ====  ====  ====  ====
-0       -2    15    66    98    66    15    -2    0
-1       -1    2     38    89    89    38    2     -1
+0       -1    -7    32    80    32    -7    -1    0
+1       0     -5    3     66    66    3     -5    0
 ======  ====  ====  ====  ====  ====  ====  ====  ====
 
-The coefficients are a Hann-windowed lowpass with a 0.75 MHz cutoff, sampled
+The coefficients are a Hann-windowed lowpass with a 1.25 MHz cutoff, sampled
 at half-sample spacing and normalized per branch, so both branches have unity
-gain at DC.
+gain at DC. The cutoff lies above the band of raised-cosine pulses with a
+roll-off of 0.4 (0.7 MHz), so the filter adds little intersymbol interference:
+without noise, the differential phase of a sample on the true timing is off
+by about one phase unit (rms), and by about 7 units a quarter of a sample away.
 
 Phase unit
 ~~~~~~~~~~
@@ -186,15 +189,17 @@ angle accumulator z counts 16,384 to a turn.
 
 A = 2048, 1209, 639, 324, 163, 81, 41, 20, 10, 5, 3, 1. The shifts in step 2
 use the values from before the step. Internal widths are such that no step
-overflows (the magnitude grows to at most 4,920). An input of I = Q = 0 gives
+overflows (the magnitude grows to at most 5,962). An input of I = Q = 0 gives
 the phase 284, as the steps give.
 
 Window search
 ~~~~~~~~~~~~~
 
 For each hypothesis the window search keeps, in flip-flops, the last six
-phases before the current one, the last five decisions, and a fill count of
-the stored phases (0 to 6). Payload start clears the fill counts.
+phases before the current one, the last five decisions, a fill count of the
+stored phases (0 to 6) and a rotation estimate E. The lane keeps the frame
+count since payload start, which stops at 17. Payload start clears the fill
+counts, the estimates and the frame count.
 
 In hypothesis h's slot of frame k, let θ(0) be the new phase and θ(k') the
 phase k' frames earlier, d(i) the decision of i frames earlier, and n the fill
@@ -203,13 +208,16 @@ k' ≤ n. For each valid term:
 
 .. math::
 
-   v_{k'} = \Big(\theta(0) - \theta(k') - 128 \sum_{i=1}^{k'-1} d(i)\Big) \bmod 1024
+   v_{k'} = \Big(\theta(0) - \theta(k') - 128 \sum_{i=1}^{k'-1} d(i) - \rho_{k'}\Big) \bmod 1024
 
    r_{k'} = (v_{k'} - O) \bmod Q
 
 Each v is an estimate of the newest symbol's phase step, referred to an older
 symbol through the decisions made since. The residual r is its offset from
-the constellation grid.
+the constellation grid. A carrier offset turns every symbol by the same
+angle, so term k' carries k' times that turn. The estimate E holds the turn a
+symbol in units of 1/16 phase unit, and from frame 4 on each term has
+``ρ(k') = (k' E + 8) >> 4`` removed (ρ = 0 in frames 1 to 3).
 
 With n = 0 (the reference frame) the slot only stores θ(0). Otherwise:
 
@@ -234,8 +242,21 @@ With n = 0 (the reference frame) the slot only stores θ(0). Otherwise:
 9. The reference phase is ``b - ((b + Q/2) >> log2 Q) Q``, a signed offset
    from the decided point in [-Q/2, Q/2), stored as 10-bit two's complement.
 
-The slot then shifts θ(0) into the phase history and the decision into the
-decision history, and raises the fill count by one up to 6.
+From frame 2 on, the slot then updates the estimate from the newest term
+alone, without its ρ, centred on the grid:
+
+.. math::
+
+   a = \big((\theta(0) - \theta(1) - O + Q/2) \bmod Q\big) - Q/2
+
+   E' = E + \big((16 a - E) \gg g\big), \quad g = \min(4, \lfloor \log_2 (k - 1) \rfloor)
+
+so the estimate takes the first turns at a high gain and averages over about
+16 symbols from frame 17 on. Frame 1's term reaches back to the reference
+symbol, whose phase carries the interference of the signal before the
+payload, so it is left out. E stays within -2,048 to 2,032 (12 bits), since a
+lies in [-Q/2, Q/2). The slot then shifts θ(0) into the phase history and the
+decision into the decision history, and raises the fill count by one up to 6.
 
 Note that the decided modulation ``128 Σ d(i)`` reaches the residuals only
 modulo Q. That is zero for 8DPSK, and for π/4-DQPSK, whose codes are odd, it
@@ -271,6 +292,8 @@ word of frame k with
    m' = \min\big(m - (m \gg L) + w,\; 2^{19} - 1\big)
 
 where L is the leak from ``HYP_CTRL`` (0 to 7), read when the slot starts.
+Frames 1 to 8 are the acquisition and add w without the leak term, so each
+metric is the plain sum of its first eight window metrics, whatever the leak.
 The valid bits (one for each hypothesis, in flip-flops) are cleared by reset
 and payload start and set by the write. Since w < 2^12 and L ≤ 7, the steady
 state 2^L w stays below 2^19, and the saturation only guards the arithmetic.
@@ -281,58 +304,57 @@ hypothesis 7's write of frame k (k ≥ 1), at a fixed cycle early in the next
 frame, the unit compares sums of adjacent metrics. Pair h holds hypotheses h
 and h + 1, so pair 7 holds hypotheses 7 and 0, and its centre lies half-way
 between them. The lane's own sum is the larger of pairs c - 1 and c, the two
-that hold the current hypothesis. Let b be the pair with the largest sum among
-the pairs in reach, the lowest index among equals, where a pair out of reach
-counts as zero:
+that hold the current hypothesis.
 
 =============  ======================================================================
-frame k        pairs in reach
+frame k        selection
 =============  ======================================================================
-1 to 5         none, the current hypothesis stays
-6 to 8         all but pairs c + 3 and c + 4, which hold hypothesis c + 4
-9 and later    pairs c - 2 to c + 1, whose centres lie within 1.5 steps of c
+1 to 7         none, the current hypothesis stays
+8              jump: b is the pair with the largest sum among pairs 1 to 6, the
+               lowest index among equals. When b's sum is strictly greater than
+               the lane's own, the current hypothesis becomes the member of b
+               with the larger metric (h among equals).
+9 and later    step: b is the pair with the largest sum among pairs c - 2 to c + 1,
+               whose centres lie within 1.5 steps of c, the lowest index among
+               equals. Each frame in which b's sum is strictly greater than the
+               lane's own is a win toward b's centre, the shorter way round the
+               eight. After four wins in a row toward the same side, the current
+               hypothesis moves one step that way, and the count starts again.
 =============  ======================================================================
 
-When b's sum is strictly greater than the lane's own, the current hypothesis
-moves one step toward the centre of b, the shorter way round the eight.
-Otherwise it stays. A pair's centre is never four steps away, so the way is
-never in doubt.
+A frame without a win clears the count, and a win toward the other side
+counts as the first of a new row. Payload start clears the count. A payload
+of fewer than eight symbols has fewer than eight frames, and makes its jump
+after its last frame, frame N, instead.
 
-The current hypothesis moves at most one step a frame (one step is an eighth
-of a symbol), which follows the symbol timing drift of a Bluetooth link
-(±20 ppm). The rule is shaped by the window metric, which is a weak timing
-detector. The phasor of a residual turns once per 1,024 phase units while a
-residual spans only Q, so even a sample half-way between two symbols, whose
-residuals fall on the grid points or half-way between them, scores at least
-96% of the metric on the true timing (2,207 against 2,295 for 8DPSK), and more
-for some data. The metric does not saturate, since ``|S|² >> 12`` stays at or
-below 2,299 (six equal residuals of 99, whose rounded phasor is longest), but
-it is flat away from the true timing. The best single hypothesis therefore
-often lies far from the true timing, and the lane used to walk toward it, past
-the point half a symbol from the true timing. Its later steps across the 7/0
-boundary then released the neighbouring symbols, one symbol late or early for
-the rest of the payload. The rule counters this in four ways:
+Pairs 1 to 6 have their centres within 2.5 steps of hypothesis 4, so the
+jump lands within three steps of it and never crosses the 7/0 boundary. The
+start flag lies within 1.5 samples (three steps) of the true timing, so the
+jump never needs to go farther. After the jump, a step is a small correction,
+and four wins in a row follow the symbol timing drift of a Bluetooth link
+(±20 ppm) with a wide margin, since that drift moves the timing by less than
+half a step over the longest payload.
 
-- A pair sum averages two neighbours. The true timing lifts both members of
-  its pair, while a high metric on the flat part rarely has a high neighbour.
-- The first five frames take no step, because their windows hold one to five
-  terms and their metrics barely differ (frame 1 gives 63 for every
-  hypothesis).
-- The pairs opposite the current hypothesis never compete. They are the ones
-  whose way round the lane could mistake.
-- From the first release on, when the current hypothesis has reached the true
-  timing, only the neighbouring pairs compete, so a high metric elsewhere on
-  the wheel cannot draw the lane round.
+The rule is shaped by the window metric, which is a weak timing detector. The
+phasor of a residual turns once per 1,024 phase units while a residual spans
+only Q, so even a sample half-way between two symbols, whose residuals fall
+on the grid points or half-way between them, scores at least 96% of the
+metric on the true timing (2,207 against 2,295 for 8DPSK), and more for some
+data. The metric does not saturate, since ``|S|² >> 12`` stays at or below
+2,299 (six equal residuals of 99, whose rounded phasor is longest), but it is
+flat away from the true timing, and a few frames of data can rank a
+hypothesis 2.5 steps away as high as the true timing. Summed over frames 1 to
+8, the pair around the true timing leads. A step after the jump needs the
+same side to lead in four frames in a row, so single frames of misleading
+data, which is all a leak of 0 keeps, move the lane nowhere.
 
-A timing that stays within the 1.5 samples given above until the sixth
-payload symbol is within three steps when the first step is taken. For 8DPSK
-the first steps can still go the wrong way. In the reference model, with the
-transmitter of the case generator, this happens at leak 3 to 90 of 4,000
-payloads (one in 44) whose timing lies 1.25 to 1.5 samples from the start
-flag, to 7 of 1,800 within one sample, and at leak 0 to 92 of 2,600 within
-the bound. π/4-DQPSK, whose metric falls about five times as deep away from
-the true timing, slips only beyond the bound (*Start slip and the metal
-revision*).
+In the reference model, with the case generator's transmitter and no noise,
+no payload of 200 symbols whose start flag lies within 1.5 samples of the
+true timing, at a carrier offset within ±10 kHz, is released other than as
+sent, at any leak, for either modulation (*Detection before and after the
+mend*). Payloads of a few symbols are released from a jump over fewer frames,
+and the first symbol of every payload is decided from the reference symbol
+alone, so a short payload can still fail there.
 
 Release
 ~~~~~~~
@@ -350,8 +372,9 @@ lane keeps a release pointer p, the next index to release, which starts at 1
 at payload start. In frame k, after the selection, the unit first moves p by
 the step: plus one after an upward step, since the new hypothesis's index p
 holds the symbol that was released last, and minus one after a downward step.
-Since no step comes before frame 6, a downward step comes in frame 10 at the
-earliest, after the first release, so p is at least 2 before it. It then
+The jump never crosses the boundary, and a step needs four wins from frame 9
+on, so a step from 0 to 7 comes in frame 16 at the earliest, after the first
+release, and p is at least 2 before it. It then
 releases indices p to k - D of the current
 hypothesis in order, advancing p past each. Normally that is one release a
 frame, none after an upward step and two after a downward step.
@@ -828,117 +851,3 @@ core of the frozen outline                    4,371.84 um
 The row is 280 um longer than the core is wide. A 4:1 die that holds it would be
 at least 4,672 x 1,168 um, or 5.46 mm2, against the 4.82 mm2 of the
 outline fixed at RTL freeze, which sign-off holds as the die area goal.
-
-Start slip and the metal revision
----------------------------------
-
-About one 8DPSK payload in 44 whose start flag lies 1.25 to 1.5 samples from
-the true timing is released one symbol off at leak 3, so it loses one symbol
-and doubles another (*Hypothesis selection*, DR21). The run record *Start
-slips of the hypothesis selection* counts it in the reference model on a
-fixed draw of 23,600 payloads of 200 symbols: 90 slipping payloads in the
-4,000 of the four target cells (8DPSK, ±1.25 and ±1.5 samples, leak 3), and
-1,352 in the 19,600 of every other cell from -2 to +2 samples, leak 0, 3 and
-7, both modulations.
-
-Almost every slip (85 of 90) is a wrong first step in frame 6. The pair sums
-of that frame still hold mostly frames 1 to 5, whose windows barely tell the
-hypotheses apart, and the winning pair on the wrong side leads by a median
-of 23 in about 10,000. One or two wrong steps take the lane past the point
-half a symbol from the true timing. The pairs at the true timing then count
-as opposite and never compete again, and the lane settles one symbol off.
-
-Metal-only fix
-~~~~~~~~~~~~~~
-
-The base layout carries seven spare clusters, one in each lane's
-``select_N`` region and one in the ``control`` region, each of 20 gates with
-their inputs tied (4 ``nand2``, 4 ``nor2``, 4 ``inv``, 2 ``mux2``, 2
-``a21oi``, 2 ``o21ai`` and 2 ``xor2``, all of drive 2) and no flip-flop. A
-metal-only fix reconnects pins of these spares, of the tie cells and of the
-existing cells, and reroutes only the nets that change. No cell is added,
-removed, resized or moved, so every layer up to and including li1 keeps its
-shapes and only mcon, the metal and the via masks change.
-
-A fix is accepted only if, on the same draw, the slips of the target cells
-fall to none or at least by three quarters (to 22 or fewer), the slips of
-every other cell together do not rise above 1,352, and no bench run's
-decisions get worse against the transmitted bits. A change of the selection
-can be built by one lane's cluster only if it needs no flip-flop, no adder
-and no wide compare, only rewired constants and a few gates on bits that
-exist, such as ``frame_index``, ``many_frames``, the reach decodes of the
-pair offsets and the inputs of the best-pair compare.
-
-=============  =================================================  ======  ======  ======  ===========
-rule           change                                             gates   target  other   bench runs
-                                                                          slips   slips   worse
-=============  =================================================  ======  ======  ======  ===========
-base           as built                                           0       90      1,352   
-all6           the opposite pairs compete until frame 8           4       69      1,118   none
-farop6         until frame 8 every pair competes but those 1.5    4       61      1,139   3
-               steps away
-first8         first step in frame 8                              3       54      1,413   3
-farop_f9n16    first step in frame 9, and until frame 16 every    4       18      1,164   5
-               pair competes but those 1.5 steps away
-f11n12         first step in frame 11, narrow from frame 12       6       20      1,375   8
-trunc7         compare above bit 6 of the pair sums               0       74      1,288   4
-=============  =================================================  ======  ======  ======  ===========
-
-Most of the other slips lie beyond the 1.5 samples of the interface
-specification: 1,231 of the base's 1,352, and 1,005 of them at ±2 samples,
-where the start falls half-way between two symbols. Within the bound the base
-has 121 and ``all6`` 126.
-
-A rule that changes the reach or the frame decodes must also meet timing
-through the spare cluster. The synthesized netlist has merged the reach
-decodes into the compare logic, so even ``all6`` needs its four gates. In
-lanes 1, 4 and 5 the decodes and their loads lie 160 to 410 um from the
-cluster, and an ``xor2`` and a ``nand2`` of the cluster with wires of 300 um
-each way take about 2.4 ns at ss, by an estimate of the design review
-(DR31) whose run was not kept, against 0.6 to 0.8 ns of setup slack at the ``best_pair``
-registers. These rules would fail setup in those lanes even if their
-figures passed.
-
-No rule that a cluster can build meets all three conditions. The rules that
-cut the slips by three quarters wait for more frames of metrics, so a
-payload that starts more than a sample off releases its first symbols before
-the lane arrives, and a short payload ends before it steps. The only rule
-that makes no bench run worse, ``all6``, removes a quarter of the slips.
-**The metal revision is therefore not made.** DR21 stays open with the
-figure above, and the fix goes into a later revision of all masks.
-
-A metal revision would also need an ID of its own. It would be made on the
-base revision's database only, since the hysteresis revision is told from
-the base by the margin bits of ``HYP_CTRL``, which read back as written. The
-cheapest ID is bit 27 of ``ID``, which is tied low today. Its output driver
-can take the read response register of bit 26, which is one only in a read
-of ``ID``, so that the revision reads 0x1DAD0100 + LANES with no gate added.
-
-Fix beyond the spares
-~~~~~~~~~~~~~~~~~~~~~
-
-A later revision of all masks may add flip-flops, adders and compares to the
-selection, as long as the interface, the frame schedule, the release delay
-of 8 frames and the window search stay as they are. Six families of rules
-were tried on the same draw: a direction confirmed over two frames, a margin
-over the lane's own sum, a margin between the best pairs on the two sides,
-sums of three metrics, a later first step with steps of two or three, and
-the opposite pairs kept in reach longer. No rule meets all three conditions
-either.
-
-The closest rule keeps the wide reach of frames 6 to 8 until frame 15 while
-the lane is within one step of hypothesis 4. In the wide reach every pair
-competes at hypothesis 4, and elsewhere every pair but the opposite one
-whose centre lies away from hypothesis 4. Within the wide reach only, a step
-that takes the lane two or more from hypothesis 4 must also beat the best
-pair on the other side by 96. It cuts the target slips from 90 to 8 and the
-other slips to 1,134, and its first step stays in frame 6. It costs at
-least 265 gates and 23 flip-flops a lane (a second best pair with its index, a
-side compare and a constant add), estimated on the RTL's signals and not
-synthesized, and more for the registers below. The side compare, the add and the second compare cannot follow
-the present compare in the cycle of the selection, which leaves 1.1 to
-1.5 ns at ss, so the best pair of each side would have to be registered
-during the writes, at some more flip-flops. The rule makes two bench runs worse by
-2 bits each (``test=dqpsk`` 6 against 4, ``test=leak`` 29 against 27),
-each from one payload whose early step it holds back. The slip therefore
-stays open, with the figures of the base given above.
