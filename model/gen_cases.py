@@ -1372,6 +1372,16 @@ def scenario_counters(rng, scale, planned):
         stream.packet(int(rng.randrange(20, 40) * scale) + 8, rng.randrange(2), tau=timing(rng))
         stream.packets[-1].check_status = True
     render(lanes, 30)
+    ends = {lane: len(stream.words) for lane, stream in enumerate(lanes)}
+
+    # Lane 0 then takes the handover attempts, drawn from a generator of
+    # their own so that the draw above stays as it was.
+    attempt_rng = random.Random(HANDOVER_DRAW)
+    attempts = []
+    for at_once in (False, True):
+        words, first, second = handover_attempt(attempt_rng, at_once)
+        base = add_handover_attempts(lanes[0], words, first, second, len(HANDOVER_NEAR))
+        attempts.append((base, words, first, second, at_once))
     decide(lanes, planned)
 
     schedule = Schedule(lanes, rng)
@@ -1393,10 +1403,10 @@ def scenario_counters(rng, scale, planned):
     check_counters(schedule)
 
     enable_lanes(schedule)
-    schedule.run_out()
+    schedule.run_each_until(ends)
     schedule.drain(500)
     for lane in range(LANES):
-        read_status(schedule, lane, lanes[lane].packets[-1])
+        read_status(schedule, lane, lanes[lane].packets[0])
     check_counters(schedule)
 
     # Saturate PACKETS and ABORTS of lane 1 with start flags alone, each of
@@ -1410,6 +1420,16 @@ def scenario_counters(rng, scale, planned):
     schedule.read(aborts_address(1), 0xFFFF, wait=True)
     schedule.write(packets_address(1), 0)
     schedule.write(aborts_address(1), 0)
+    check_counters(schedule)
+
+    # Drop a beat of lane 0 around the cycle in which a payload begins as
+    # the one before it completes, a start that waited and one that comes
+    # then (DR39). Each attempt's second payload must end aborted.
+    schedule.write(LANE_EN, 0)
+    schedule.silent = set(range(1, LANES))
+    for base, words, first, second, at_once in attempts:
+        run_handover_attempts(schedule, base, words, first, second, HANDOVER_NEAR, at_once)
+    schedule.read(LANE_BUSY, 0)
     check_counters(schedule)
     return lanes, schedule
 
@@ -1428,62 +1448,93 @@ HANDOVER_BEGIN = 3091
 HANDOVER_OFFSETS = range(-12, 13)
 HANDOVER_SETTLE = 3000
 
+# The counters run repeats the attempts nearest the begin, and the same
+# attempts with a second payload whose start flag comes as the first one
+# completes. Its start flag, 112 samples after the first start flag, rides
+# on the seventh beat of the burst, so that the begin at once and the drop
+# fall one cycle apart.
+HANDOVER_NEAR = range(-2, 3)
+HANDOVER_AT_ONCE_START = 112
+HANDOVER_DRAW = 39
 
-def scenario_handover(rng, scale, planned):
-    """A drop on every cycle around the begin of a start that waited."""
-    # one attempt: the first payload, a start that waits behind it and a tail
+
+def handover_attempt(rng, at_once=False):
+    """Samples of one attempt: a payload, and a second one that waits behind it or starts at its completion."""
     template = LaneStream(0, rng, noise=0.0)
     template.idle(6, amplitude=1000)
     first = template.packet(len(HANDOVER_FIRST), model.DPSK8, amplitude=1200,
                             codes=list(HANDOVER_FIRST))
+    second_start = first.start + HANDOVER_AT_ONCE_START if at_once else first.end + 8
     second = template.packet(len(HANDOVER_SECOND), model.DQPSK, amplitude=1200,
-                             codes=list(HANDOVER_SECOND), start=first.end + 8)
+                             codes=list(HANDOVER_SECOND), start=second_start)
     template.idle(12, amplitude=1000)
-    words = template.render()
-    length = len(words)
+    return template.render(), first, second
 
-    # repeat it on lane 0, the other lanes silent and disabled
-    lanes = [LaneStream(lane, rng) for lane in range(LANES)]
-    for stream in lanes[1:]:
-        stream.render(length=0)
-    lanes[0].words = words * len(HANDOVER_OFFSETS)
-    for number in range(len(HANDOVER_OFFSETS)):
+
+def add_handover_attempts(stream, words, first, second, count):
+    """Append count copies of an attempt to a lane, with their packets."""
+    base = len(stream.words)
+    stream.words = stream.words + words * count
+    for number in range(count):
         for packet in (first, second):
-            lanes[0].packets.append(TxPacket(packet.start + number * length, packet.symbols,
-                                             packet.mode, packet.codes, True))
-    decide(lanes, planned)
+            stream.packets.append(TxPacket(packet.start + base + number * len(words), packet.symbols,
+                                           packet.mode, packet.codes, True))
+    return base
 
-    schedule = Schedule(lanes, rng)
-    schedule.silent = set(range(1, LANES))
-    for number, offset in enumerate(HANDOVER_OFFSETS):
-        base = number * length
+
+def run_handover_attempts(schedule, base, words, first, second, offsets, at_once=False):
+    """Drop a beat of lane 0 at each offset from the cycle in which the second payload begins."""
+    lanes = schedule.lanes
+    length = len(words)
+    for number, offset in enumerate(offsets):
+        origin = base + number * length
         enable_lanes(schedule, 1)
         schedule.resync()
 
         # first payload at line rate
-        schedule.run_until(0, base + first.start + 1)
+        schedule.run_until(0, origin + first.start + 1)
         start_cycle = schedule.last_cycle
 
-        # second payload at line rate up to the burst
-        end = base + second.end
+        # Eight beats back to back into an empty write FIFO: the eighth is
+        # the first that it drops. It holds the second payload's end flag,
+        # or, where that payload starts at once, the sample after its start
+        # flag, which the seventh beat carries.
+        if at_once:
+            dropped = origin + second.start + 1
+        else:
+            dropped = origin + second.end
         burst_cycle = start_cycle + HANDOVER_BEGIN + offset - 7
-        schedule.run_until(0, end - 7)
+        schedule.run_until(0, dropped - 7)
         if schedule.last_cycle > burst_cycle - 4:
             raise ValueError("handover attempt %d: the burst meets the beats before it" % number)
-
-        # Eight beats back to back into an empty write FIFO: the eighth,
-        # which holds the end flag, is the first that it drops.
         for beat in range(8):
             schedule._send(burst_cycle + beat, 0)
-        lanes[0].drops.append(end)
+        lanes[0].drops.append(dropped)
         schedule.op(OP_DROPS, 0, 0, 1)
         schedule.resync()
-        schedule.run_until(0, base + length)
+        schedule.run_until(0, origin + length)
 
         # A payload that runs on must have ended before the disable clears the lane.
         schedule.wait(HANDOVER_SETTLE)
         schedule.write(LANE_EN, 0)
         schedule.drain(100)
+
+
+def scenario_handover(rng, scale, planned):
+    """A drop on every cycle around the begin of a start that waited."""
+    # one attempt: the first payload, a start that waits behind it and a tail
+    words, first, second = handover_attempt(rng)
+
+    # repeat it on lane 0, the other lanes silent and disabled
+    lanes = [LaneStream(lane, rng) for lane in range(LANES)]
+    for stream in lanes:
+        stream.render(length=0)
+    base = add_handover_attempts(lanes[0], words, first, second, len(HANDOVER_OFFSETS))
+    decide(lanes, planned)
+
+    schedule = Schedule(lanes, rng)
+    schedule.silent = set(range(1, LANES))
+    run_handover_attempts(schedule, base, words, first, second, HANDOVER_OFFSETS)
     schedule.read(LANE_BUSY, 0)
     check_counters(schedule, [0])
     return lanes, schedule
