@@ -100,6 +100,11 @@ RESET_CORE = 1
 RESET_AXIL = 2
 RESET_BOTH = 3
 
+# reset sweeps: each reset over every cycle of an access, or an access
+# presented as rst_n or axil_rst_n alone falls and a response held by it
+SWEEP_ACCESS_CYCLES = 0
+SWEEP_PRESENTED = 1
+
 # counter races: BAD_DEST, or DROPS of lane sub - 8
 RACE_BAD_DEST = 0
 RACE_DROPS = 8
@@ -534,9 +539,9 @@ class Schedule:
             self.enabled = 0
             self.leak = RESET_LEAK
 
-    def sweep(self):
-        """Resets over every cycle of an access; the lanes must be idle."""
-        self.op(OP_SWEEP)
+    def sweep(self, kind=SWEEP_ACCESS_CYCLES):
+        """Resets over every cycle of an access, or with accesses presented as they fall; the lanes must be idle."""
+        self.op(OP_SWEEP, kind)
         for lane in range(LANES):
             self.lanes[lane].aborts.append(self.cursor[lane])
         self.enabled = 0
@@ -830,6 +835,7 @@ def scenario_resets(rng, scale, planned):
     decide(lanes, planned)
 
     schedule = Schedule(lanes, rng)
+    schedule.sweep(SWEEP_PRESENTED)
     enable_lanes(schedule)
     for round_kind in rounds:
         packets = [[p for p in stream.packets if p.tag == round_kind][0] for stream in lanes]
