@@ -32,6 +32,11 @@ COUNT_TAG = 0xE
 # An expected file has 28 bits below the tag and keeps the low 28 of the CRC.
 DIGEST_TAG = 0xD
 
+# A packet of more than 1,023 bytes or 2,047 decisions is followed by a
+# size line, this tag over its byte count in [27:14] and its decision count
+# in [13:0], which the bench takes instead of those of the packet line.
+SIZE_TAG = 0x8
+
 # An expected file then closes with a high digest line, this tag over the
 # top four bits of the CRC-32. The tag is none of the expected words' kinds
 # (0xA, 0xB, 0xC and the end word's 0xF).
@@ -159,6 +164,7 @@ class TxPacket:
         self.check_status = False
         self.result = None
         self.tag = None
+        self.transmitted = False
 
 
 class LaneStream:
@@ -256,6 +262,104 @@ class LaneStream:
         return words
 
 
+# Clean payloads: no noise, each drawn from a seed of its own and appended
+# to a lane's samples, so that a draw never changes with the scenario
+# around it. Their expected packets are the transmitted bits.
+
+CLEAN_AMPLITUDE = 1000
+CLEAN_LEAD = 6
+CLEAN_TAIL = 40
+
+
+def clean_segment(seed, symbols, mode, tau=0.0, frequency_hz=0.0):
+    """Samples of one clean payload between idle symbols, and its packet."""
+    rng = random.Random(seed)
+    stream = LaneStream(0, rng, frequency_hz=frequency_hz, noise=0.0)
+    stream.idle(CLEAN_LEAD, amplitude=CLEAN_AMPLITUDE)
+    packet = stream.packet(symbols, mode, tau=tau, amplitude=CLEAN_AMPLITUDE)
+    stream.idle(CLEAN_TAIL, amplitude=CLEAN_AMPLITUDE)
+    packet.transmitted = True
+    return stream.render(), packet
+
+
+def append_segment(stream, words, packet):
+    """Append a segment's samples to a rendered lane, and its packet."""
+    base = len(stream.words)
+    stream.words = stream.words + words
+    packet.start += base
+    if packet.end is not None:
+        packet.end += base
+    stream.packets.append(packet)
+    return packet
+
+
+# Clean 8DPSK and pi/4-DQPSK payloads of 200 symbols at the bounds of the
+# start timing (samples) and the carrier offset (Hz), by leak. Each
+# condition has CLEAN_POPULATION draws with the seeds CLEAN_SEED + 100 i + n
+# for condition i and draw n.
+CLEAN_SYMBOLS = 200
+CLEAN_LEAKS = (0, 7, 3)
+CLEAN_SEED = 7000
+CLEAN_POPULATION = 1
+CLEAN_CONDITIONS = [
+    (model.DPSK8, 1.25, 0.0, 0), (model.DPSK8, -1.25, 0.0, 0),
+    (model.DPSK8, 1.5, 0.0, 0), (model.DPSK8, -1.5, 0.0, 0),
+    (model.DPSK8, 1.25, 0.0, 7), (model.DPSK8, -1.25, 0.0, 7),
+    (model.DPSK8, 1.5, 0.0, 7), (model.DPSK8, -1.5, 0.0, 7),
+    (model.DPSK8, 1.25, 0.0, 3), (model.DPSK8, -1.25, 0.0, 3),
+    (model.DPSK8, 1.5, 0.0, 3), (model.DPSK8, -1.5, 0.0, 3),
+    (model.DPSK8, 0.0, 10e3, 3), (model.DPSK8, 0.0, -10e3, 3),
+    (model.DPSK8, 1.25, 10e3, 3), (model.DPSK8, -1.25, 10e3, 3),
+    (model.DPSK8, 1.25, -10e3, 3), (model.DPSK8, -1.25, -10e3, 3),
+    (model.DQPSK, 1.5, 0.0, 3), (model.DQPSK, -1.5, 0.0, 3),
+    (model.DQPSK, 0.0, 10e3, 3), (model.DQPSK, 0.0, -10e3, 3),
+]
+
+# Draws beyond the population that the model decided wrongly when they
+# were chosen, as (condition, seed), searched from CLEAN_SEED + 100 i + 50.
+CLEAN_CHOSEN = [(2, 7256), (3, 7352), (4, 7465), (5, 7593), (8, 7881), (9, 7962), (12, 8250), (13, 8350)]
+
+# What a clean payload whose model decisions differ from its transmitted
+# bits does to the generator: "warn" prints it, "error" stops it. The model
+# slips some 8DPSK starts within 1.5 samples (DR21) and decides symbols
+# wrongly at 10 kHz of carrier offset, so the chosen draws differ today.
+TRANSMITTED_DISAGREEMENT = "warn"
+
+
+def clean_draws():
+    """Every clean draw by leak, as (seed, modulation, timing, offset) in condition order."""
+    draws = {}
+    for number, (mode, tau, frequency_hz, leak) in enumerate(CLEAN_CONDITIONS):
+        for draw in range(CLEAN_POPULATION):
+            draws.setdefault(leak, []).append((CLEAN_SEED + 100 * number + draw, mode, tau, frequency_hz))
+    for number, seed in CLEAN_CHOSEN:
+        mode, tau, frequency_hz, leak = CLEAN_CONDITIONS[number]
+        draws.setdefault(leak, []).append((seed, mode, tau, frequency_hz))
+    return draws
+
+
+def condition_name(mode, tau, frequency_hz):
+    return "%s %+.2f samples %+.0f kHz" % ("8DPSK" if mode == model.DPSK8 else "pi/4-DQPSK", tau,
+                                          frequency_hz / 1e3)
+
+
+def report_transmitted(name, lanes):
+    """Compare the model's decisions of clean payloads with their transmitted bits."""
+    clean = [(stream.lane, packet) for stream in lanes for packet in stream.packets if packet.transmitted]
+    if not clean:
+        return
+    wrong = [(lane, packet) for lane, packet in clean
+             if packet.result is None or packet.result.beats != transmitted_beats(packet)]
+    print("%-9s %d of %d clean payloads decided unlike their transmitted bits in the model, %d symbols"
+          % (name, len(wrong), len(clean), sum(symbol_errors(packet) for _, packet in wrong)))
+    for lane, packet in wrong:
+        print("%-9s   lane %d payload at %d, %s: %d of %d symbols differ"
+              % (name, lane, packet.start, packet.tag, symbol_errors(packet), packet.symbols))
+    if wrong and TRANSMITTED_DISAGREEMENT == "error":
+        raise SystemExit("%s: the model decides %d clean payloads unlike their transmitted bits"
+                         % (name, len(wrong)))
+
+
 # expected decisions
 
 LEAK_WINDOW = 12.0
@@ -338,6 +442,19 @@ def bit_errors(packet):
     return errors + abs(len(sent) - len(got)), len(sent)
 
 
+def transmitted_beats(packet):
+    """Beats of a whole packet that carries exactly the transmitted bits."""
+    return model.pack_packet([model.Entry(code, packet.mode, False, False) for code in packet.codes])
+
+
+def symbol_errors(packet):
+    """Count payload symbols that the model decides differently from the transmitter."""
+    if packet.result is None:
+        return packet.symbols
+    got = [entry.code for entry in packet.result.entries if not entry.abort]
+    return sum(1 for a, b in zip(got, packet.codes) if a != b) + abs(len(got) - len(packet.codes))
+
+
 def deterministic(packet):
     """Whether the model's result is the one and only outcome."""
     result = packet.result
@@ -358,20 +475,29 @@ def expected_lines(lanes):
             result = packet.result
             if result is None:
                 continue
-            if packet.kind in (EXACT, LOOSE) and not deterministic(packet):
-                raise ValueError("lane %d packet at %d has no single outcome in the model"
-                                 % (stream.lane, packet.start))
-            if not result.complete and result.aborted is None and packet.kind != LOST:
-                raise ValueError("lane %d packet at %d never ends" % (stream.lane, packet.start))
-            decided = sum(1 for entry in result.entries if not entry.abort)
-            beats = result.beats
-            check = packet.check_status and packet.kind == EXACT and result.complete
+            if packet.transmitted:
+                decided = packet.symbols
+                beats = transmitted_beats(packet)
+                check = False
+                mode = packet.mode
+            else:
+                if packet.kind in (EXACT, LOOSE) and not deterministic(packet):
+                    raise ValueError("lane %d packet at %d has no single outcome in the model"
+                                     % (stream.lane, packet.start))
+                if not result.complete and result.aborted is None and packet.kind != LOST:
+                    raise ValueError("lane %d packet at %d never ends" % (stream.lane, packet.start))
+                decided = sum(1 for entry in result.entries if not entry.abort)
+                beats = result.beats
+                check = packet.check_status and packet.kind == EXACT and result.complete
+                mode = result.mode
             header = (0xA << 28 | stream.lane << 25 | packet.kind << 23
-                      | int(check) << 22 | result.mode << 21
-                      | len(beats) << 11 | decided)
+                      | int(check) << 22 | mode << 21
+                      | (len(beats) & 0x3FF) << 11 | decided & 0x7FF)
             lines.append("%08x" % header)
             if check:
                 lines.append("%08x" % (0xB << 28 | model.status_word(result.status)))
+            if len(beats) > 0x3FF or decided > 0x7FF:
+                lines.append("%08x" % (SIZE_TAG << 28 | len(beats) << 14 | decided))
             for value, last, user in beats:
                 lines.append("%08x" % (0xC << 28 | int(user) << 9 | int(last) << 8 | value))
     lines.append("%08x" % (0xF << 28))
@@ -679,6 +805,12 @@ def scenario_dqpsk(rng, scale, planned):
                 next_start = packet.start + 48
         stream.packets[-1].check_status = True
     render(lanes, 40)
+
+    # then one full payload of each long EDR type, lanes 0 to 3 at once
+    for lane, (name, mode, symbols) in enumerate(EDR_PAYLOADS):
+        words, packet = clean_segment(EDR_SEED + lane, symbols, mode)
+        packet.tag = "%s, %d symbols" % (name, symbols)
+        append_segment(lanes[lane], words, packet)
     decide(lanes, planned)
 
     schedule = Schedule(lanes, rng)
@@ -686,7 +818,19 @@ def scenario_dqpsk(rng, scale, planned):
     schedule.run_out()
     schedule.drain(2000)
     check_counters(schedule)
+    for lane in range(len(EDR_PAYLOADS)):
+        packets = [packet for packet in lanes[lane].packets if packet.result is not None]
+        schedule.read(packets_address(lane), len(packets))
+        schedule.read(aborts_address(lane), sum(1 for packet in packets
+                                                if packet.result.aborted and not packet.transmitted))
     return lanes, schedule
+
+
+# The DPSK payloads of full 3- and 5-slot EDR packets, payload header and
+# CRC included: 367, 552, 679 and 1,021 user bytes
+EDR_PAYLOADS = (("2-DH3", model.DQPSK, 1484), ("3-DH3", model.DPSK8, 1483),
+                ("2-DH5", model.DQPSK, 2732), ("3-DH5", model.DPSK8, 2734))
+EDR_SEED = 7500
 
 
 def scenario_wrap(rng, scale, planned):
@@ -787,6 +931,19 @@ def scenario_leak(rng, scale, planned):
             packet.tag = round_name
             stream.idle(30, amplitude=2300)
     render(lanes, 10)
+
+    # then clean payloads at the bounds of timing and carrier offset, six at a time
+    clean_rounds = []
+    draws = clean_draws()
+    for leak in CLEAN_LEAKS:
+        group = draws.get(leak, [])
+        for first in range(0, len(group), LANES):
+            packets = []
+            for lane, (seed, mode, tau, frequency_hz) in enumerate(group[first:first + LANES]):
+                words, packet = clean_segment(seed, CLEAN_SYMBOLS, mode, tau, frequency_hz)
+                packet.tag = "%s, leak %d, seed %d" % (condition_name(mode, tau, frequency_hz), leak, seed)
+                packets.append(append_segment(lanes[lane], words, packet))
+            clean_rounds.append((leak, packets))
     decide(lanes, planned)
 
     schedule = Schedule(lanes, rng)
@@ -814,6 +971,16 @@ def scenario_leak(rng, scale, planned):
         for lane, packet in enumerate(packets):
             if packet.kind == EXACT:
                 read_status(schedule, lane, packet)
+        schedule.resync()
+    for leak, packets in clean_rounds:
+        schedule.write(HYP_CTRL, leak)
+        schedule.read(HYP_CTRL, leak, wait=True)
+        # a lane without a payload in the round holds
+        targets = dict(enumerate(schedule.cursor))
+        targets.update({lane: max(packet.end + 60, packet.result.last_sample + 8)
+                        for lane, packet in enumerate(packets)})
+        schedule.run_each_until(targets)
+        schedule.drain(300)
         schedule.resync()
     schedule.run_out()
     schedule.drain(500)
@@ -1690,6 +1857,7 @@ def closed(lines, bits):
 
 
 def write_case(name, lanes, stim, directory):
+    report_transmitted(name, lanes)
     expected = expected_lines(lanes)
     with open(os.path.join(directory, name + ".stim.hex"), "w") as stream:
         stream.write("\n".join(closed(stim, 64)) + "\n")
