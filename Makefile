@@ -468,7 +468,8 @@ survivor-proof-106:
 # changed word whose digest line was rewritten to match, so that only the
 # top four bits of the CRC-32 differ.
 BENCH_SELFTEST_DIR ?= build/bench_selftest
-BENCH_SELFTEST_CASE := resets
+# The unchanged copy must pass, so the case is one that no open defect touches.
+BENCH_SELFTEST_CASE := ready
 BENCH_SELFTEST_RUNS := $(foreach file,stim exp,$(addprefix $(file)-,missing empty half uncounted undigested gap \
 	digit swap appended filled)) exp-unhigh exp-high
 
