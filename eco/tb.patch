@@ -1,8 +1,8 @@
 diff --git a/tb/isar_demod_tb.sv b/tb/isar_demod_tb.sv
-index e40bba1..61c509c 100644
+index 5772ec7..81449e8 100644
 --- a/tb/isar_demod_tb.sv
 +++ b/tb/isar_demod_tb.sv
-@@ -172,6 +172,7 @@ module isar_demod_tb;
+@@ -173,6 +173,7 @@ module isar_demod_tb;
    longint accesses_checked = 0;
    longint cycle_limit = 64'd2_000_000;
    string test_name = "workload";
@@ -10,7 +10,7 @@ index e40bba1..61c509c 100644
  
    bit finished = 1'b0;
  
-@@ -376,8 +377,8 @@ module isar_demod_tb;
+@@ -398,8 +399,8 @@ module isar_demod_tb;
      int extra_lines;
      int first_extra;
      packet_t packet;
@@ -21,7 +21,7 @@ index e40bba1..61c509c 100644
      foreach (stim[n])
        stim[n] = {4'(OP_END), 60'd0};
      foreach (expect_words[n])
-@@ -486,6 +487,7 @@ module isar_demod_tb;
+@@ -514,6 +515,7 @@ module isar_demod_tb;
    // tracked register state
    logic [5:0]  lane_en_shadow = '0;
    logic [2:0]  leak_shadow = 3'd3;
@@ -29,7 +29,7 @@ index e40bba1..61c509c 100644
    logic [15:0] drops_tracked [LANES];
    logic [15:0] packets_tracked [LANES];
    logic [15:0] aborts_tracked [LANES];
-@@ -498,6 +500,7 @@ module isar_demod_tb;
+@@ -526,6 +528,7 @@ module isar_demod_tb;
    task automatic core_reset_tracking();
      lane_en_shadow = '0;
      leak_shadow = 3'd3;
@@ -37,7 +37,7 @@ index e40bba1..61c509c 100644
      bad_dest_tracked = '0;
      for (int lane = 0; lane < LANES; lane++) begin
        drops_tracked[lane] = '0;
-@@ -516,7 +519,7 @@ module isar_demod_tb;
+@@ -544,7 +547,7 @@ module isar_demod_tb;
      if (word == ADDR_LANE_EN)
        return {26'd0, lane_en_shadow};
      if (word == ADDR_HYP_CTRL)
@@ -46,7 +46,7 @@ index e40bba1..61c509c 100644
      if (word == ADDR_BAD_DEST)
        return {16'd0, bad_dest_tracked};
      if (word[11:8] == 4'h1 && lane < LANES) begin
-@@ -538,8 +541,10 @@ module isar_demod_tb;
+@@ -566,8 +569,10 @@ module isar_demod_tb;
      lane = int'(word[7:4]);
      if (word == ADDR_LANE_EN && strobe[0])
        lane_en_shadow = data[5:0];
@@ -58,7 +58,7 @@ index e40bba1..61c509c 100644
      if (word == ADDR_BAD_DEST)
        bad_dest_tracked = '0;
      if (word[11:8] == 4'h1 && lane < LANES) begin
-@@ -991,7 +996,7 @@ module isar_demod_tb;
+@@ -1019,7 +1024,7 @@ module isar_demod_tb;
            4: queue_access(1'b0, 12'h100 + 12'(16 * $urandom_range(0, LANES - 1)), 0, CHECK_TRACKED);
            5: queue_access(1'b0, 12'h7F0, 0);
            6: queue_access(1'b1, 12'h020, $urandom, CHECK_EXACT, 4'($urandom), int'($urandom_range(0, 6)) - 3);
@@ -67,7 +67,7 @@ index e40bba1..61c509c 100644
                            CHECK_EXACT, 4'hF, int'($urandom_range(0, 6)) - 3);
            default: queue_access(1'b1, ADDR_LANE_EN, ($urandom & 32'hFFFF_FFC0) | 32'(lane_en_shadow),
                                  CHECK_EXACT, 4'hF, int'($urandom_range(0, 6)) - 3);
-@@ -1381,6 +1386,7 @@ module isar_demod_tb;
+@@ -1413,6 +1418,7 @@ module isar_demod_tb;
          fail($sformatf("%s: HYP_CTRL is %0d after the write that followed the reset", label, final_value));
      end
      leak_shadow = final_value[2:0];
@@ -75,7 +75,7 @@ index e40bba1..61c509c 100644
    endtask
  
    task automatic reset_sweep();
-@@ -1583,13 +1589,13 @@ module isar_demod_tb;
+@@ -1862,13 +1868,13 @@ module isar_demod_tb;
      read_checked(ADDR_LANE_EN, 32'h3F, "LANE_EN reserved bits");
      write_checked(ADDR_LANE_EN, 32'd0);
      write_checked(ADDR_HYP_CTRL, 32'hFFFF_FFFF);
@@ -94,7 +94,7 @@ index e40bba1..61c509c 100644
      write_checked(ADDR_LANE_EN, 32'h0000_002A, 4'h0);
      read_checked(ADDR_LANE_EN, 32'h0, "LANE_EN after a write with no strobe");
      write_checked(ADDR_LANE_EN, 32'h0000_002A, 4'h1);
-@@ -1750,6 +1756,8 @@ module isar_demod_tb;
+@@ -2029,6 +2035,8 @@ module isar_demod_tb;
      longint start;
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
