@@ -365,7 +365,7 @@ by their plusargs in the testbench.
        line (the CRC-32 of the words before the count line, whose top four
        bits an expected file keeps in a high digest line after it) that the
        bench checks, together with array entries left unread after it;
-       ``make bench-selftest``, in which copies of the ``resets`` case that
+       ``make bench-selftest``, in which copies of the ``ready`` case that
        are missing, empty, cut in half, cut by their count and digest lines,
        cut by their digest lines alone or short of one line fail on the count
        or digest line, copies with one hex digit changed in a middle line,
