@@ -32,6 +32,11 @@ COUNT_TAG = 0xE
 # An expected file has 28 bits below the tag and keeps the low 28 of the CRC.
 DIGEST_TAG = 0xD
 
+# A packet of more than 1,023 bytes or 2,047 decisions is followed by a
+# size line, this tag over its byte count in [27:14] and its decision count
+# in [13:0], which the bench takes instead of those of the packet line.
+SIZE_TAG = 0x8
+
 # An expected file then closes with a high digest line, this tag over the
 # top four bits of the CRC-32. The tag is none of the expected words' kinds
 # (0xA, 0xB, 0xC and the end word's 0xF).
@@ -100,6 +105,11 @@ RESET_CORE = 1
 RESET_AXIL = 2
 RESET_BOTH = 3
 
+# reset sweeps: each reset over every cycle of an access, or an access
+# presented as rst_n or axil_rst_n alone falls and a response held by it
+SWEEP_ACCESS_CYCLES = 0
+SWEEP_PRESENTED = 1
+
 # counter races: BAD_DEST, or DROPS of lane sub - 8
 RACE_BAD_DEST = 0
 RACE_DROPS = 8
@@ -154,6 +164,7 @@ class TxPacket:
         self.check_status = False
         self.result = None
         self.tag = None
+        self.transmitted = False
 
 
 class LaneStream:
@@ -251,6 +262,104 @@ class LaneStream:
         return words
 
 
+# Clean payloads: no noise, each drawn from a seed of its own and appended
+# to a lane's samples, so that a draw never changes with the scenario
+# around it. Their expected packets are the transmitted bits.
+
+CLEAN_AMPLITUDE = 1000
+CLEAN_LEAD = 6
+CLEAN_TAIL = 40
+
+
+def clean_segment(seed, symbols, mode, tau=0.0, frequency_hz=0.0):
+    """Samples of one clean payload between idle symbols, and its packet."""
+    rng = random.Random(seed)
+    stream = LaneStream(0, rng, frequency_hz=frequency_hz, noise=0.0)
+    stream.idle(CLEAN_LEAD, amplitude=CLEAN_AMPLITUDE)
+    packet = stream.packet(symbols, mode, tau=tau, amplitude=CLEAN_AMPLITUDE)
+    stream.idle(CLEAN_TAIL, amplitude=CLEAN_AMPLITUDE)
+    packet.transmitted = True
+    return stream.render(), packet
+
+
+def append_segment(stream, words, packet):
+    """Append a segment's samples to a rendered lane, and its packet."""
+    base = len(stream.words)
+    stream.words = stream.words + words
+    packet.start += base
+    if packet.end is not None:
+        packet.end += base
+    stream.packets.append(packet)
+    return packet
+
+
+# Clean 8DPSK and pi/4-DQPSK payloads of 200 symbols at the bounds of the
+# start timing (samples) and the carrier offset (Hz), by leak. Each
+# condition has CLEAN_POPULATION draws with the seeds CLEAN_SEED + 100 i + n
+# for condition i and draw n.
+CLEAN_SYMBOLS = 200
+CLEAN_LEAKS = (0, 7, 3)
+CLEAN_SEED = 7000
+CLEAN_POPULATION = 1
+CLEAN_CONDITIONS = [
+    (model.DPSK8, 1.25, 0.0, 0), (model.DPSK8, -1.25, 0.0, 0),
+    (model.DPSK8, 1.5, 0.0, 0), (model.DPSK8, -1.5, 0.0, 0),
+    (model.DPSK8, 1.25, 0.0, 7), (model.DPSK8, -1.25, 0.0, 7),
+    (model.DPSK8, 1.5, 0.0, 7), (model.DPSK8, -1.5, 0.0, 7),
+    (model.DPSK8, 1.25, 0.0, 3), (model.DPSK8, -1.25, 0.0, 3),
+    (model.DPSK8, 1.5, 0.0, 3), (model.DPSK8, -1.5, 0.0, 3),
+    (model.DPSK8, 0.0, 10e3, 3), (model.DPSK8, 0.0, -10e3, 3),
+    (model.DPSK8, 1.25, 10e3, 3), (model.DPSK8, -1.25, 10e3, 3),
+    (model.DPSK8, 1.25, -10e3, 3), (model.DPSK8, -1.25, -10e3, 3),
+    (model.DQPSK, 1.5, 0.0, 3), (model.DQPSK, -1.5, 0.0, 3),
+    (model.DQPSK, 0.0, 10e3, 3), (model.DQPSK, 0.0, -10e3, 3),
+]
+
+# Draws beyond the population that the model decided wrongly when they
+# were chosen, as (condition, seed), searched from CLEAN_SEED + 100 i + 50.
+CLEAN_CHOSEN = [(2, 7256), (3, 7352), (4, 7465), (5, 7593), (8, 7881), (9, 7962), (12, 8250), (13, 8350)]
+
+# What a clean payload whose model decisions differ from its transmitted
+# bits does to the generator: "warn" prints it, "error" stops it. The model
+# slips some 8DPSK starts within 1.5 samples (DR21) and decides symbols
+# wrongly at 10 kHz of carrier offset, so the chosen draws differ today.
+TRANSMITTED_DISAGREEMENT = "warn"
+
+
+def clean_draws():
+    """Every clean draw by leak, as (seed, modulation, timing, offset) in condition order."""
+    draws = {}
+    for number, (mode, tau, frequency_hz, leak) in enumerate(CLEAN_CONDITIONS):
+        for draw in range(CLEAN_POPULATION):
+            draws.setdefault(leak, []).append((CLEAN_SEED + 100 * number + draw, mode, tau, frequency_hz))
+    for number, seed in CLEAN_CHOSEN:
+        mode, tau, frequency_hz, leak = CLEAN_CONDITIONS[number]
+        draws.setdefault(leak, []).append((seed, mode, tau, frequency_hz))
+    return draws
+
+
+def condition_name(mode, tau, frequency_hz):
+    return "%s %+.2f samples %+.0f kHz" % ("8DPSK" if mode == model.DPSK8 else "pi/4-DQPSK", tau,
+                                          frequency_hz / 1e3)
+
+
+def report_transmitted(name, lanes):
+    """Compare the model's decisions of clean payloads with their transmitted bits."""
+    clean = [(stream.lane, packet) for stream in lanes for packet in stream.packets if packet.transmitted]
+    if not clean:
+        return
+    wrong = [(lane, packet) for lane, packet in clean
+             if packet.result is None or packet.result.beats != transmitted_beats(packet)]
+    print("%-9s %d of %d clean payloads decided unlike their transmitted bits in the model, %d symbols"
+          % (name, len(wrong), len(clean), sum(symbol_errors(packet) for _, packet in wrong)))
+    for lane, packet in wrong:
+        print("%-9s   lane %d payload at %d, %s: %d of %d symbols differ"
+              % (name, lane, packet.start, packet.tag, symbol_errors(packet), packet.symbols))
+    if wrong and TRANSMITTED_DISAGREEMENT == "error":
+        raise SystemExit("%s: the model decides %d clean payloads unlike their transmitted bits"
+                         % (name, len(wrong)))
+
+
 # expected decisions
 
 LEAK_WINDOW = 12.0
@@ -333,6 +442,19 @@ def bit_errors(packet):
     return errors + abs(len(sent) - len(got)), len(sent)
 
 
+def transmitted_beats(packet):
+    """Beats of a whole packet that carries exactly the transmitted bits."""
+    return model.pack_packet([model.Entry(code, packet.mode, False, False) for code in packet.codes])
+
+
+def symbol_errors(packet):
+    """Count payload symbols that the model decides differently from the transmitter."""
+    if packet.result is None:
+        return packet.symbols
+    got = [entry.code for entry in packet.result.entries if not entry.abort]
+    return sum(1 for a, b in zip(got, packet.codes) if a != b) + abs(len(got) - len(packet.codes))
+
+
 def deterministic(packet):
     """Whether the model's result is the one and only outcome."""
     result = packet.result
@@ -353,20 +475,29 @@ def expected_lines(lanes):
             result = packet.result
             if result is None:
                 continue
-            if packet.kind in (EXACT, LOOSE) and not deterministic(packet):
-                raise ValueError("lane %d packet at %d has no single outcome in the model"
-                                 % (stream.lane, packet.start))
-            if not result.complete and result.aborted is None and packet.kind != LOST:
-                raise ValueError("lane %d packet at %d never ends" % (stream.lane, packet.start))
-            decided = sum(1 for entry in result.entries if not entry.abort)
-            beats = result.beats
-            check = packet.check_status and packet.kind == EXACT and result.complete
+            if packet.transmitted:
+                decided = packet.symbols
+                beats = transmitted_beats(packet)
+                check = False
+                mode = packet.mode
+            else:
+                if packet.kind in (EXACT, LOOSE) and not deterministic(packet):
+                    raise ValueError("lane %d packet at %d has no single outcome in the model"
+                                     % (stream.lane, packet.start))
+                if not result.complete and result.aborted is None and packet.kind != LOST:
+                    raise ValueError("lane %d packet at %d never ends" % (stream.lane, packet.start))
+                decided = sum(1 for entry in result.entries if not entry.abort)
+                beats = result.beats
+                check = packet.check_status and packet.kind == EXACT and result.complete
+                mode = result.mode
             header = (0xA << 28 | stream.lane << 25 | packet.kind << 23
-                      | int(check) << 22 | result.mode << 21
-                      | len(beats) << 11 | decided)
+                      | int(check) << 22 | mode << 21
+                      | (len(beats) & 0x3FF) << 11 | decided & 0x7FF)
             lines.append("%08x" % header)
             if check:
                 lines.append("%08x" % (0xB << 28 | model.status_word(result.status)))
+            if len(beats) > 0x3FF or decided > 0x7FF:
+                lines.append("%08x" % (SIZE_TAG << 28 | len(beats) << 14 | decided))
             for value, last, user in beats:
                 lines.append("%08x" % (0xC << 28 | int(user) << 9 | int(last) << 8 | value))
     lines.append("%08x" % (0xF << 28))
@@ -534,9 +665,9 @@ class Schedule:
             self.enabled = 0
             self.leak = RESET_LEAK
 
-    def sweep(self):
-        """Resets over every cycle of an access; the lanes must be idle."""
-        self.op(OP_SWEEP)
+    def sweep(self, kind=SWEEP_ACCESS_CYCLES):
+        """Resets over every cycle of an access, or with accesses presented as they fall; the lanes must be idle."""
+        self.op(OP_SWEEP, kind)
         for lane in range(LANES):
             self.lanes[lane].aborts.append(self.cursor[lane])
         self.enabled = 0
@@ -674,6 +805,12 @@ def scenario_dqpsk(rng, scale, planned):
                 next_start = packet.start + 48
         stream.packets[-1].check_status = True
     render(lanes, 40)
+
+    # then one full payload of each long EDR type, lanes 0 to 3 at once
+    for lane, (name, mode, symbols) in enumerate(EDR_PAYLOADS):
+        words, packet = clean_segment(EDR_SEED + lane, symbols, mode)
+        packet.tag = "%s, %d symbols" % (name, symbols)
+        append_segment(lanes[lane], words, packet)
     decide(lanes, planned)
 
     schedule = Schedule(lanes, rng)
@@ -681,7 +818,19 @@ def scenario_dqpsk(rng, scale, planned):
     schedule.run_out()
     schedule.drain(2000)
     check_counters(schedule)
+    for lane in range(len(EDR_PAYLOADS)):
+        packets = [packet for packet in lanes[lane].packets if packet.result is not None]
+        schedule.read(packets_address(lane), len(packets))
+        schedule.read(aborts_address(lane), sum(1 for packet in packets
+                                                if packet.result.aborted and not packet.transmitted))
     return lanes, schedule
+
+
+# The DPSK payloads of full 3- and 5-slot EDR packets, payload header and
+# CRC included: 367, 552, 679 and 1,021 user bytes
+EDR_PAYLOADS = (("2-DH3", model.DQPSK, 1484), ("3-DH3", model.DPSK8, 1483),
+                ("2-DH5", model.DQPSK, 2732), ("3-DH5", model.DPSK8, 2734))
+EDR_SEED = 7500
 
 
 def scenario_wrap(rng, scale, planned):
@@ -782,6 +931,19 @@ def scenario_leak(rng, scale, planned):
             packet.tag = round_name
             stream.idle(30, amplitude=2300)
     render(lanes, 10)
+
+    # then clean payloads at the bounds of timing and carrier offset, six at a time
+    clean_rounds = []
+    draws = clean_draws()
+    for leak in CLEAN_LEAKS:
+        group = draws.get(leak, [])
+        for first in range(0, len(group), LANES):
+            packets = []
+            for lane, (seed, mode, tau, frequency_hz) in enumerate(group[first:first + LANES]):
+                words, packet = clean_segment(seed, CLEAN_SYMBOLS, mode, tau, frequency_hz)
+                packet.tag = "%s, leak %d, seed %d" % (condition_name(mode, tau, frequency_hz), leak, seed)
+                packets.append(append_segment(lanes[lane], words, packet))
+            clean_rounds.append((leak, packets))
     decide(lanes, planned)
 
     schedule = Schedule(lanes, rng)
@@ -810,6 +972,16 @@ def scenario_leak(rng, scale, planned):
             if packet.kind == EXACT:
                 read_status(schedule, lane, packet)
         schedule.resync()
+    for leak, packets in clean_rounds:
+        schedule.write(HYP_CTRL, leak)
+        schedule.read(HYP_CTRL, leak, wait=True)
+        # a lane without a payload in the round holds
+        targets = dict(enumerate(schedule.cursor))
+        targets.update({lane: max(packet.end + 60, packet.result.last_sample + 8)
+                        for lane, packet in enumerate(packets)})
+        schedule.run_each_until(targets)
+        schedule.drain(300)
+        schedule.resync()
     schedule.run_out()
     schedule.drain(500)
     check_counters(schedule)
@@ -830,6 +1002,7 @@ def scenario_resets(rng, scale, planned):
     decide(lanes, planned)
 
     schedule = Schedule(lanes, rng)
+    schedule.sweep(SWEEP_PRESENTED)
     enable_lanes(schedule)
     for round_kind in rounds:
         packets = [[p for p in stream.packets if p.tag == round_kind][0] for stream in lanes]
@@ -1372,6 +1545,16 @@ def scenario_counters(rng, scale, planned):
         stream.packet(int(rng.randrange(20, 40) * scale) + 8, rng.randrange(2), tau=timing(rng))
         stream.packets[-1].check_status = True
     render(lanes, 30)
+    ends = {lane: len(stream.words) for lane, stream in enumerate(lanes)}
+
+    # Lane 0 then takes the handover attempts, drawn from a generator of
+    # their own so that the draw above stays as it was.
+    attempt_rng = random.Random(HANDOVER_DRAW)
+    attempts = []
+    for at_once in (False, True):
+        words, first, second = handover_attempt(attempt_rng, at_once)
+        base = add_handover_attempts(lanes[0], words, first, second, len(HANDOVER_NEAR))
+        attempts.append((base, words, first, second, at_once))
     decide(lanes, planned)
 
     schedule = Schedule(lanes, rng)
@@ -1393,10 +1576,10 @@ def scenario_counters(rng, scale, planned):
     check_counters(schedule)
 
     enable_lanes(schedule)
-    schedule.run_out()
+    schedule.run_each_until(ends)
     schedule.drain(500)
     for lane in range(LANES):
-        read_status(schedule, lane, lanes[lane].packets[-1])
+        read_status(schedule, lane, lanes[lane].packets[0])
     check_counters(schedule)
 
     # Saturate PACKETS and ABORTS of lane 1 with start flags alone, each of
@@ -1410,6 +1593,16 @@ def scenario_counters(rng, scale, planned):
     schedule.read(aborts_address(1), 0xFFFF, wait=True)
     schedule.write(packets_address(1), 0)
     schedule.write(aborts_address(1), 0)
+    check_counters(schedule)
+
+    # Drop a beat of lane 0 around the cycle in which a payload begins as
+    # the one before it completes, a start that waited and one that comes
+    # then (DR39). Each attempt's second payload must end aborted.
+    schedule.write(LANE_EN, 0)
+    schedule.silent = set(range(1, LANES))
+    for base, words, first, second, at_once in attempts:
+        run_handover_attempts(schedule, base, words, first, second, HANDOVER_NEAR, at_once)
+    schedule.read(LANE_BUSY, 0)
     check_counters(schedule)
     return lanes, schedule
 
@@ -1428,62 +1621,93 @@ HANDOVER_BEGIN = 3091
 HANDOVER_OFFSETS = range(-12, 13)
 HANDOVER_SETTLE = 3000
 
+# The counters run repeats the attempts nearest the begin, and the same
+# attempts with a second payload whose start flag comes as the first one
+# completes. Its start flag, 112 samples after the first start flag, rides
+# on the seventh beat of the burst, so that the begin at once and the drop
+# fall one cycle apart.
+HANDOVER_NEAR = range(-2, 3)
+HANDOVER_AT_ONCE_START = 112
+HANDOVER_DRAW = 39
 
-def scenario_handover(rng, scale, planned):
-    """A drop on every cycle around the begin of a start that waited."""
-    # one attempt: the first payload, a start that waits behind it and a tail
+
+def handover_attempt(rng, at_once=False):
+    """Samples of one attempt: a payload, and a second one that waits behind it or starts at its completion."""
     template = LaneStream(0, rng, noise=0.0)
     template.idle(6, amplitude=1000)
     first = template.packet(len(HANDOVER_FIRST), model.DPSK8, amplitude=1200,
                             codes=list(HANDOVER_FIRST))
+    second_start = first.start + HANDOVER_AT_ONCE_START if at_once else first.end + 8
     second = template.packet(len(HANDOVER_SECOND), model.DQPSK, amplitude=1200,
-                             codes=list(HANDOVER_SECOND), start=first.end + 8)
+                             codes=list(HANDOVER_SECOND), start=second_start)
     template.idle(12, amplitude=1000)
-    words = template.render()
-    length = len(words)
+    return template.render(), first, second
 
-    # repeat it on lane 0, the other lanes silent and disabled
-    lanes = [LaneStream(lane, rng) for lane in range(LANES)]
-    for stream in lanes[1:]:
-        stream.render(length=0)
-    lanes[0].words = words * len(HANDOVER_OFFSETS)
-    for number in range(len(HANDOVER_OFFSETS)):
+
+def add_handover_attempts(stream, words, first, second, count):
+    """Append count copies of an attempt to a lane, with their packets."""
+    base = len(stream.words)
+    stream.words = stream.words + words * count
+    for number in range(count):
         for packet in (first, second):
-            lanes[0].packets.append(TxPacket(packet.start + number * length, packet.symbols,
-                                             packet.mode, packet.codes, True))
-    decide(lanes, planned)
+            stream.packets.append(TxPacket(packet.start + base + number * len(words), packet.symbols,
+                                           packet.mode, packet.codes, True))
+    return base
 
-    schedule = Schedule(lanes, rng)
-    schedule.silent = set(range(1, LANES))
-    for number, offset in enumerate(HANDOVER_OFFSETS):
-        base = number * length
+
+def run_handover_attempts(schedule, base, words, first, second, offsets, at_once=False):
+    """Drop a beat of lane 0 at each offset from the cycle in which the second payload begins."""
+    lanes = schedule.lanes
+    length = len(words)
+    for number, offset in enumerate(offsets):
+        origin = base + number * length
         enable_lanes(schedule, 1)
         schedule.resync()
 
         # first payload at line rate
-        schedule.run_until(0, base + first.start + 1)
+        schedule.run_until(0, origin + first.start + 1)
         start_cycle = schedule.last_cycle
 
-        # second payload at line rate up to the burst
-        end = base + second.end
+        # Eight beats back to back into an empty write FIFO: the eighth is
+        # the first that it drops. It holds the second payload's end flag,
+        # or, where that payload starts at once, the sample after its start
+        # flag, which the seventh beat carries.
+        if at_once:
+            dropped = origin + second.start + 1
+        else:
+            dropped = origin + second.end
         burst_cycle = start_cycle + HANDOVER_BEGIN + offset - 7
-        schedule.run_until(0, end - 7)
+        schedule.run_until(0, dropped - 7)
         if schedule.last_cycle > burst_cycle - 4:
             raise ValueError("handover attempt %d: the burst meets the beats before it" % number)
-
-        # Eight beats back to back into an empty write FIFO: the eighth,
-        # which holds the end flag, is the first that it drops.
         for beat in range(8):
             schedule._send(burst_cycle + beat, 0)
-        lanes[0].drops.append(end)
+        lanes[0].drops.append(dropped)
         schedule.op(OP_DROPS, 0, 0, 1)
         schedule.resync()
-        schedule.run_until(0, base + length)
+        schedule.run_until(0, origin + length)
 
         # A payload that runs on must have ended before the disable clears the lane.
         schedule.wait(HANDOVER_SETTLE)
         schedule.write(LANE_EN, 0)
         schedule.drain(100)
+
+
+def scenario_handover(rng, scale, planned):
+    """A drop on every cycle around the begin of a start that waited."""
+    # one attempt: the first payload, a start that waits behind it and a tail
+    words, first, second = handover_attempt(rng)
+
+    # repeat it on lane 0, the other lanes silent and disabled
+    lanes = [LaneStream(lane, rng) for lane in range(LANES)]
+    for stream in lanes:
+        stream.render(length=0)
+    base = add_handover_attempts(lanes[0], words, first, second, len(HANDOVER_OFFSETS))
+    decide(lanes, planned)
+
+    schedule = Schedule(lanes, rng)
+    schedule.silent = set(range(1, LANES))
+    run_handover_attempts(schedule, base, words, first, second, HANDOVER_OFFSETS)
     schedule.read(LANE_BUSY, 0)
     check_counters(schedule, [0])
     return lanes, schedule
@@ -1633,6 +1857,7 @@ def closed(lines, bits):
 
 
 def write_case(name, lanes, stim, directory):
+    report_transmitted(name, lanes)
     expected = expected_lines(lanes)
     with open(os.path.join(directory, name + ".stim.hex"), "w") as stream:
         stream.write("\n".join(closed(stim, 64)) + "\n")
