@@ -51,8 +51,10 @@ by their plusargs in the testbench.
      - serious
      - Either reset clears both halves of the hand-off. Each reset enters
        each domain through its own synchronizer. A cut-off access gets
-       SLVERR, and the address channels stay not ready until both resets are
-       released. Minimum reset length is eight ``axil_clk`` cycles.
+       SLVERR. The AXI4-Lite readies fall as soon as either reset falls and
+       stay low until both are released, and ``bvalid`` and ``rvalid`` fall
+       with ``axil_rst_n``. Minimum reset length is eight ``axil_clk``
+       cycles.
      - bench run ``test=resets``: each reset alone and both in the middle of
        every lane's payload, at the minimum length, then every register and
        the next packets; each reset swept over every cycle of a write and a
@@ -192,7 +194,9 @@ by their plusargs in the testbench.
      - serious
      - Flip-flops that drive the other domain are cleared only
        synchronously, from a reset whose assertion is synchronized in their
-       own domain. The minimum reset length includes that delay.
+       own domain. The minimum reset length includes that delay. The
+       readies in front of them are cleared asynchronously, so no beat is
+       taken before that reset asserts.
      - bench run ``test=resets``, which asserts ``axil_rst_n`` in each cycle
        of a write and a read and checks HYP_CTRL and every register
        afterwards; a write taken 0 or 1 ``clk`` cycles before the reset

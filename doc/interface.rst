@@ -237,11 +237,11 @@ reset alone         what you see
                     and the lanes and registers keep running
 ==================  =====================================================
 
-A reset takes effect through its synchronizer, so the ports behind it may
-take a transfer in the first two cycles of their clock after the reset falls.
-A beat that the AXI4-Lite interface takes then, while ``rst_n`` is low, is
-answered with SLVERR. After both resets are released, you may present the
-first access in the first ``axil_clk`` cycle. ``AWREADY``, ``WREADY`` and
-``ARREADY`` rise at the fourth rising edge of ``axil_clk`` after the release,
-so an access presented at once is taken at the fifth, and
-``s_axis_smp_tready`` rises at the third rising edge of ``clk``.
+Each reset acts on the ports as soon as it falls, and ``BVALID`` and
+``RVALID`` are low while ``axil_rst_n`` is low. An access that you present
+during a reset waits, and is taken and answered with OKAY after both resets
+are released. You may present the first access in the first ``axil_clk``
+cycle after the release. ``AWREADY``, ``WREADY`` and ``ARREADY`` rise at the
+fourth rising edge of ``axil_clk`` after the release, so an access presented
+at once is taken at the fifth, and ``s_axis_smp_tready`` rises at the third
+rising edge of ``clk``.

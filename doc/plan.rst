@@ -677,7 +677,12 @@ reset whose assertion is also synchronized in their own domain. That reset
 passes one more flip-flop after the synchronizer, so it asserts on the first
 clock edge after the reset pin falls and releases on the third edge. An
 asynchronous clear there would change their outputs inside the setup window
-of the other domain's registers, which may not be in reset.
+of the other domain's registers, which may not be in reset. The readies of
+the three skid buffers and the two response valids of the AXI4-Lite port are
+cleared asynchronously instead, from synchronizers in ``axil_clk`` that
+assert at once. The readies take either reset and the valids ``axil_rst_n``
+alone. The skid buffer entries and the hand-off behind them still clear on
+the edge at which their own reset asserts.
 
 ==================  =====================================================
 reset alone         effect
@@ -689,9 +694,9 @@ reset alone         effect
                     hand-off. The lanes and the register file keep running.
 ==================  =====================================================
 
-While either reset is asserted, and until both are released, ``awready``,
-``arready`` and ``s_axis_smp_tready`` stay low as far as the logic behind
-them is in reset, and ``m_axis_dec_tvalid`` is low after a core reset. Each
+From the moment either reset falls until both are released, ``awready``,
+``wready`` and ``arready`` are low. ``s_axis_smp_tready`` and
+``m_axis_dec_tvalid`` are low from the moment ``rst_n`` falls. Each
 reset must be held low for at least eight ``axil_clk`` cycles (16 core
 cycles). That covers two cycles of synchronized assertion, the longest access
 in flight through the hand-off (four core cycles each way), and the clearing

@@ -7,6 +7,8 @@ module isar_axil_front #(
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  core_rst_n,
+  input  logic                  response_rst_n,
+  input  logic                  ready_rst_n,
 
   input  logic [11:0]           s_axil_awaddr,
   input  logic                  s_axil_awvalid,
@@ -39,7 +41,7 @@ module isar_axil_front #(
   logic core_down;
   logic allow;
 
-  // Resets seen in this domain. Both are asserted synchronously.
+  // Synchronous resets of the entries and the request
   assign clear = !rst_n;
   assign core_down = !core_rst_n;
   assign allow = rst_n & core_rst_n;
@@ -60,6 +62,7 @@ module isar_axil_front #(
 
   isar_skid_buffer #(.WIDTH(10)) u_aw (
     .clk       (clk),
+    .rst_n     (ready_rst_n),
     .clear     (clear),
     .allow     (allow),
     .mark      (core_down),
@@ -75,6 +78,7 @@ module isar_axil_front #(
   // Store only the write data bits that some register takes
   isar_skid_buffer #(.WIDTH(WRITE_BITS + 1)) u_w (
     .clk       (clk),
+    .rst_n     (ready_rst_n),
     .clear     (clear),
     .allow     (allow),
     .mark      (core_down),
@@ -89,6 +93,7 @@ module isar_axil_front #(
 
   isar_skid_buffer #(.WIDTH(10)) u_ar (
     .clk       (clk),
+    .rst_n     (ready_rst_n),
     .clear     (clear),
     .allow     (allow),
     .mark      (core_down),
@@ -114,6 +119,9 @@ module isar_axil_front #(
   logic finish;
   logic cut_off;
 
+  // The response valids fall at once with axil_rst_n, so a request can
+  // still start at the first edge after the fall. The core half of the
+  // hand-off is held clear by the time it samples that request.
   assign idle = !request_q & !acknowledge & !s_axil_bvalid & !s_axil_rvalid;
   assign write_ready = idle & aw_valid & w_valid;
   assign read_ready = idle & !(aw_valid & w_valid) & ar_valid;
@@ -159,8 +167,8 @@ module isar_axil_front #(
   assign b_event = aw_pop;
   assign b_error = (cut_off & request_write_q) | fail_write;
 
-  always_ff @(posedge clk) begin
-    if (clear) begin
+  always_ff @(posedge clk or negedge response_rst_n) begin
+    if (!response_rst_n) begin
       s_axil_bvalid <= 1'b0;
       s_axil_bresp_error <= 1'b0;
     end else if (s_axil_bready || !s_axil_bvalid) begin
@@ -176,8 +184,8 @@ module isar_axil_front #(
   assign r_event = ar_pop;
   assign r_error = (cut_off & !request_write_q) | fail_read;
 
-  always_ff @(posedge clk) begin
-    if (clear) begin
+  always_ff @(posedge clk or negedge response_rst_n) begin
+    if (!response_rst_n) begin
       s_axil_rvalid <= 1'b0;
       s_axil_rresp_error <= 1'b0;
       s_axil_rdata <= '0;

@@ -49,12 +49,18 @@ module isar_demod #(
   // Reset synchronizers. The lanes, demultiplexer and packer take the
   // core reset with asynchronous assertion. The register file and both
   // halves of the hand-off take resets whose assertion is synchronized
-  // in their own domain, so they clear only on a clock edge.
+  // in their own domain, so they clear only on a clock edge. The
+  // AXI4-Lite readies (either reset) and response valids (axil_rst_n)
+  // take resets in axil_clk with asynchronous assertion, so the port
+  // drops them at once.
   logic core_rst_n;
   logic core_sync_rst_n;
   logic axil_rst_core_n;
   logic axil_sync_rst_n;
   logic core_rst_axil_n;
+  logic axil_async_rst_n;
+  logic core_async_rst_axil_n;
+  logic ready_rst_n;
 
   isar_reset_sync #(.SYNC_ASSERT(1'b0)) u_rst_core (
     .clk       (clk),
@@ -90,6 +96,23 @@ module isar_demod #(
     .scan_mode (scan_mode),
     .rst_out_n (core_rst_axil_n)
   );
+
+  isar_reset_sync #(.SYNC_ASSERT(1'b0)) u_rst_axil_async (
+    .clk       (axil_clk),
+    .rst_n     (axil_rst_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (axil_async_rst_n)
+  );
+
+  isar_reset_sync #(.SYNC_ASSERT(1'b0)) u_rst_core_axil_async (
+    .clk       (axil_clk),
+    .rst_n     (rst_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (core_async_rst_axil_n)
+  );
+
+  // Clear the readies on either reset
+  assign ready_rst_n = axil_async_rst_n & core_async_rst_axil_n;
 
   // Sample stream to the lanes
   logic [LANES-1:0]       sample_valid;
@@ -174,6 +197,8 @@ module isar_demod #(
     .axil_rst_core_n   (axil_rst_core_n),
     .axil_rst_n        (axil_sync_rst_n),
     .core_rst_axil_n   (core_rst_axil_n),
+    .axil_async_rst_n  (axil_async_rst_n),
+    .ready_rst_n       (ready_rst_n),
     .s_axil_awaddr     (s_axil_awaddr),
     .s_axil_awvalid    (s_axil_awvalid),
     .s_axil_awready    (s_axil_awready),

@@ -9,6 +9,8 @@ module isar_regs #(
   input  logic                  axil_rst_core_n,
   input  logic                  axil_rst_n,
   input  logic                  core_rst_axil_n,
+  input  logic                  axil_async_rst_n,
+  input  logic                  ready_rst_n,
 
   input  logic [11:0]           s_axil_awaddr,
   input  logic                  s_axil_awvalid,
@@ -65,6 +67,8 @@ module isar_regs #(
     .clk                (axil_clk),
     .rst_n              (axil_rst_n),
     .core_rst_n         (core_rst_axil_n),
+    .response_rst_n     (axil_async_rst_n),
+    .ready_rst_n        (ready_rst_n),
     .s_axil_awaddr      (s_axil_awaddr),
     .s_axil_awvalid     (s_axil_awvalid),
     .s_axil_awready     (s_axil_awready),

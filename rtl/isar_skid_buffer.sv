@@ -4,6 +4,7 @@ module isar_skid_buffer #(
   parameter int WIDTH = 8
 ) (
   input  logic             clk,
+  input  logic             rst_n,
   input  logic             clear,
   input  logic             allow,
   input  logic             mark,
@@ -35,16 +36,23 @@ module isar_skid_buffer #(
 
   assign spare_valid_next = spare_valid_q ? !out_pop : (accept & main_valid_q & !out_pop);
 
+  // Drop ready as soon as a reset falls
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= allow & !spare_valid_next;
+    end
+  end
+
   // Clear only synchronously, since these entries reach the core domain
   always_ff @(posedge clk) begin
     if (clear) begin
-      ready_q <= 1'b0;
       main_valid_q <= 1'b0;
       main_mark_q <= 1'b0;
       spare_valid_q <= 1'b0;
       spare_mark_q <= 1'b0;
     end else begin
-      ready_q <= allow & !spare_valid_next;
       spare_valid_q <= spare_valid_next;
 
       // Set the mark on every entry present or arriving

@@ -132,12 +132,12 @@ only through two-flop synchronizers in axil_clk and in clk."""
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n"]
+from = ["rst_n", "axil_rst_n"]
 modes = ["shift"]
-reason = """scan_mode passes rst_n around its synchronizers straight to the
-asynchronous clears of the lanes, demultiplexer and packer. The tester
-holds it released for the whole shift. axil_rst_n needs no entry here,
-since it reaches only synchronous clears, which the shift constraints time."""
+reason = """scan_mode passes both resets around their synchronizers. rst_n
+reaches the asynchronous clears of the lanes, demultiplexer and packer, and
+both reach those of the AXI4-Lite readies, axil_rst_n also those of the
+response valids. The tester holds both released for the whole shift."""
 
 # Supply feeds at both ends of every met5 strap
 [power]
