@@ -17,9 +17,13 @@ HYPOTHESES = 8
 HISTORY = 6
 SYMBOL_SAMPLES = 4
 RELEASE_DELAY = 8
-FIRST_STEP_FRAME = 6
-WIDE_PAIRS = (5, 6, 7, 0, 1, 2)
+ACQUISITION_FRAMES = 8
+ACQUISITION_PAIRS = range(1, 7)
 NEAR_PAIRS = (6, 7, 0, 1)
+STEP_PERSISTENCE = 4
+ROTATION_FRACTION = 4
+ROTATION_FIRST_UPDATE = 2
+ROTATION_FIRST_USE = 4
 START_GUARD = 10
 
 # residual step, offset, points and log2 of the step by modulation
@@ -29,9 +33,10 @@ GRID = {
 }
 
 COEFFICIENTS = (
-    (-2, 15, 66, 98, 66, 15, -2, 0),
-    (-1, 2, 38, 89, 89, 38, 2, -1),
+    (-1, -7, 32, 80, 32, -7, -1, 0),
+    (0, -5, 3, 66, 66, 3, -5, 0),
 )
+COEFFICIENT_SHIFT = 7
 
 CORDIC_ANGLES = (2048, 1209, 639, 324, 163, 81, 41, 20, 10, 5, 3, 1)
 
@@ -104,7 +109,7 @@ def interpolate(window, h):
         i, q = window[1 + j + m]
         sum_i += coefficients[m] * i
         sum_q += coefficients[m] * q
-    return sum_i >> 8, sum_q >> 8
+    return sum_i >> COEFFICIENT_SHIFT, sum_q >> COEFFICIENT_SHIFT
 
 
 # phase unit
@@ -142,12 +147,14 @@ def phasor(a):
 
 
 class WindowState:
-    """Phase and decision history of one hypothesis."""
+    """Phase and decision history and rotation estimate of one hypothesis."""
 
     def __init__(self):
         self.phases = []
         self.decisions = []
         self.fill = 0
+        self.frame = 0
+        self.rotation = 0
 
 
 class Decision:
@@ -168,15 +175,17 @@ def window_search(state, phase, mode):
     ref_phase is the signed offset from the decided point.
     """
     n = state.fill
+    frame = state.frame
     decision = None
     if n > 0:
         step, offset, points, shift = GRID[mode]
 
-        # form residuals of the valid terms
+        # form residuals of the valid terms, less the rotation of each age
         terms = []
         for k in range(1, n + 1):
             v = (phase - state.phases[k - 1]
                  - 128 * sum(state.decisions[:k - 1])) % PHASE_TURN
+            v = (v - rotation_term(state.rotation, k, frame)) % PHASE_TURN
             r = (v - offset) % step
             terms.append((r, k, v))
         order = sorted(terms, key=lambda term: (term[0], term[1]))
@@ -208,19 +217,51 @@ def window_search(state, phase, mode):
         ref_phase = mean - rounded * step
         decision = Decision(code, metric, ref_phase)
 
+        # track the rotation a symbol from the newest term's own residual
+        if frame >= ROTATION_FIRST_UPDATE:
+            raw = (phase - state.phases[0] - offset + step // 2) % step - step // 2
+            state.rotation = rotation_update(state.rotation, raw, frame)
+
     # shift histories
     state.phases = ([phase] + state.phases)[:HISTORY]
     if decision is not None:
         state.decisions = ([decision.code] + state.decisions)[:HISTORY - 1]
     state.fill = min(n + 1, HISTORY)
+    state.frame = min(frame + 1, ROTATION_FRAME_MAX)
     return decision
+
+
+# The estimate counts 2^ROTATION_FRACTION to a phase unit. Its gain falls
+# from 1 in frame 2 to 1/16 from frame 17 on, and it is used from frame 4.
+ROTATION_FRAME_MAX = (1 << ROTATION_FRACTION) + 1
+
+
+def rotation_gain_shift(frame):
+    return min(ROTATION_FRACTION, (frame - 1).bit_length() - 1)
+
+
+def rotation_update(rotation, residual, frame):
+    """Return the rotation estimate after frame's term-1 residual (frame >= 2)."""
+    return rotation + (((residual << ROTATION_FRACTION) - rotation) >> rotation_gain_shift(frame))
+
+
+def rotation_term(rotation, age, frame):
+    """Phase that the estimate removes from the term of the given age."""
+    if frame < ROTATION_FIRST_USE:
+        return 0
+    return (age * rotation + (1 << (ROTATION_FRACTION - 1))) >> ROTATION_FRACTION
 
 
 # hypothesis selection
 
-def metric_update(metric, valid, window_metric, leak):
-    """Return the accumulated metric written for one decided slot."""
+def metric_update(metric, valid, window_metric, leak, k=ACQUISITION_FRAMES + 1):
+    """Return the accumulated metric written for one decided slot of frame k.
+
+    The acquisition frames 1 to 8 sum the window metrics without a leak.
+    """
     m = metric if valid else 0
+    if k <= ACQUISITION_FRAMES:
+        return min(m + window_metric, METRIC_MAX)
     return min(m - (m >> leak) + window_metric, METRIC_MAX)
 
 
@@ -235,27 +276,50 @@ def best_pair(metrics):
     return max(range(HYPOTHESES), key=lambda h: (sums[h], -h))
 
 
-def hyp_select(current, metrics, k):
+class SelectState:
+    """Persistence count of the lane's selection."""
+
+    def __init__(self):
+        self.way = 0
+        self.count = 0
+
+
+def hyp_select(current, metrics, k, state, last=False):
     """Return the new current hypothesis after the eight writes of frame k.
 
-    The lane steps toward the centre of the best pair when that pair's sum
-    exceeds the better of the two pairs that hold the current hypothesis.
-    Pairs whose centre lies 3.5 steps away, either way round, never compete,
-    and from the first release on only those within 1.5 steps do. Pairs out
-    of reach count as zero.
+    After frame 8, or after a shorter payload's last frame (last), the lane
+    jumps to the stronger member of the best pair among pairs 1 to 6, whose
+    centres lie within 2.5 steps of hypothesis 4, when that pair's sum
+    exceeds the better pair that holds the current hypothesis.
+    From frame 9 on, only the pairs within 1.5 steps compete, and the lane
+    steps toward the best of them when it has beaten the better pair that
+    holds the current hypothesis, in the same direction, in four frames in
+    a row. state is the lane's SelectState.
     """
-    if k < FIRST_STEP_FRAME:
-        return current
-    reach = NEAR_PAIRS if k > RELEASE_DELAY else WIDE_PAIRS
     sums = pair_sums(metrics)
     own = max(sums[(current - 1) % HYPOTHESES], sums[current])
-    sums = [sums[h] if (h - current) % HYPOTHESES in reach else 0 for h in range(HYPOTHESES)]
+    if k < ACQUISITION_FRAMES and not last:
+        return current
+    if k <= ACQUISITION_FRAMES:
+        best = max(ACQUISITION_PAIRS, key=lambda h: (sums[h], -h))
+        if sums[best] <= own:
+            return current
+        upper = (best + 1) % HYPOTHESES
+        return best if metrics[best] >= metrics[upper] else upper
+    sums = [sums[h] if (h - current) % HYPOTHESES in NEAR_PAIRS else 0 for h in range(HYPOTHESES)]
     best = max(range(HYPOTHESES), key=lambda h: (sums[h], -h))
     if sums[best] <= own:
+        state.way = 0
+        state.count = 0
         return current
-    if (best - current) % HYPOTHESES < HYPOTHESES // 2:
-        return (current + 1) % HYPOTHESES
-    return (current - 1) % HYPOTHESES
+    way = 1 if (best - current) % HYPOTHESES < HYPOTHESES // 2 else -1
+    state.count = state.count + 1 if way == state.way else 1
+    state.way = way
+    if state.count < STEP_PERSISTENCE:
+        return current
+    state.way = 0
+    state.count = 0
+    return (current + way) % HYPOTHESES
 
 
 def crossing(old, new):
@@ -636,6 +700,7 @@ class LaneModel:
         start = packet.ring_start
         mode = packet.mode
         metrics = [0] * HYPOTHESES
+        select_state = SelectState()
         valid = [False] * HYPOTHESES
         current = 4
         words = [dict() for _ in range(HYPOTHESES)]
@@ -664,11 +729,12 @@ class LaneModel:
                 for h in range(HYPOTHESES):
                     decision = results[h][3]
                     leak = self._leak(packet.start, k, h, time)
-                    metrics[h] = metric_update(metrics[h], valid[h], decision.metric, leak)
+                    metrics[h] = metric_update(metrics[h], valid[h], decision.metric, leak, k)
                     valid[h] = True
                     words[h][k] = (decision.code, decision.ref_phase)
                 old = current
-                current = hyp_select(old, metrics, k)
+                last = sequencer.symbols is not None and k == sequencer.symbols
+                current = hyp_select(old, metrics, k, select_state, last)
                 hypotheses.append(current)
                 released = sequencer.frame(k, old, current)
                 for index in released:
@@ -781,11 +847,11 @@ def self_test():
            "constant window passes at unity gain on every hypothesis")
     impulse = [(0, 0)] * 16
     impulse[6] = (256, -256)
-    _check(interpolate(impulse, 4) == (98, -98), "hypothesis 4 centres on x[f(k) + 2]")
-    _check(interpolate(impulse, 5) == (89, -89), "hypothesis 5 falls half-way to x[f(k) + 3]")
+    _check(interpolate(impulse, 4) == (160, -160), "hypothesis 4 centres on x[f(k) + 2]")
+    _check(interpolate(impulse, 5) == (132, -132), "hypothesis 5 falls half-way to x[f(k) + 3]")
     full = [(2047, -2048), (-2048, 2047)] * 8
     y = interpolate(full, 1)
-    _check(abs(y[0]) < 2112 and abs(y[1]) < 2112, "full-scale output stays below 2112")
+    _check(abs(y[0]) <= 2560 and abs(y[1]) <= 2560, "full-scale output stays within 2560")
 
     print("window search")
     state = WindowState()
@@ -799,7 +865,7 @@ def self_test():
         if decision.code != code or decision.ref_phase != 0:
             raise AssertionError("noiseless 8DPSK step %d gave %r" % (code, decision))
     _check(True, "noiseless 8DPSK steps decide exactly with reference phase 0")
-    _check(decision.metric == (6 * 511) ** 2 >> 12, "full window of six aligned terms gives 2294")
+    _check(decision.metric == (6 * 511) ** 2 >> 12, "full window of six aligned terms gives 2295")
     state = WindowState()
     phases = [900]
     codes = [1, 3, 5, 7, 7, 5, 3, 1]
@@ -824,25 +890,41 @@ def self_test():
     _check(metric_update(1000, True, 50, 3) == 1000 - 125 + 50, "leak 3")
     _check(metric_update(1000, True, 50, 0) == 50, "leak 0 keeps only the window metric")
     _check(metric_update(METRIC_MAX, True, 4095, 7) == METRIC_MAX, "saturates at 2^19 - 1")
-    _check(all(hyp_select(4, [0, 0, 9, 9, 0, 0, 0, 0], k) == 4 for k in range(1, FIRST_STEP_FRAME)),
-           "no step before frame 6")
-    _check(hyp_select(4, [0, 0, 9, 9, 0, 0, 0, 0], 6) == 3, "best pair 2 and 3: one step down from 4 to 3")
-    _check(hyp_select(4, [0, 0, 0, 9, 9, 0, 0, 0], 6) == 4, "best pair holds the current hypothesis: it stays")
-    _check(hyp_select(4, [0, 0, 0, 0, 8, 8, 0, 12], 6) == 4,
-           "a single high metric three steps away does not pull the lane from a stronger pair")
-    _check(hyp_select(4, [0, 0, 0, 9, 0, 9, 0, 0], 6) == 4, "equal pair sums keep the current hypothesis")
-    _check(hyp_select(4, [0, 5, 5, 0, 1, 5, 5, 0], 6) == 3, "equal pairs 1 and 5: the lower one leads, down")
-    _check(hyp_select(4, [9, 0, 0, 0, 1, 0, 0, 0], 6) == 4,
-           "the pairs that hold hypothesis 0, opposite the current one, never pull")
-    _check(hyp_select(4, [0, 9, 9, 0, 1, 0, 0, 0], 6) == 3 and hyp_select(4, [0, 0, 0, 0, 1, 0, 9, 9], 6) == 5,
-           "pairs 1 and 2 pull down and pairs 6 and 7 pull up until frame 8")
-    _check(hyp_select(7, [9, 9, 0, 0, 0, 0, 0, 1], 6) == 0, "best pair 0 and 1 from 7: up across the wrap to 0")
-    _check(hyp_select(0, [1, 0, 0, 0, 0, 0, 9, 9], 6) == 7, "best pair 6 and 7 from 0: down across the wrap to 7")
-    _check(hyp_select(4, [0, 9, 0, 0, 1, 0, 0, 0], 8) == 3 and hyp_select(4, [0, 9, 0, 0, 1, 0, 0, 0], 9) == 4,
-           "the pairs that hold hypothesis 1 stop pulling from frame 9 on")
-    _check(hyp_select(4, [0, 0, 9, 9, 1, 0, 0, 0], 9) == 3 and hyp_select(4, [0, 0, 0, 0, 1, 9, 9, 0], 9) == 5,
-           "from frame 9 on, pairs 2 and 3 and pairs 5 and 6 still pull")
-    _check(hyp_select(0, [1, 0, 0, 0, 0, 0, 9, 9], 9) == 7, "from frame 9 on, pair 6 and 7 pulls 0 down to 7")
+    _check(metric_update(1000, True, 50, 0, 8) == 1050, "acquisition frames sum without a leak")
+    _check(metric_update(1000, True, 50, 0, 9) == 50, "from frame 9 on the leak applies")
+
+    def select(current, metrics, frames, state=None):
+        state = state or SelectState()
+        for k in frames:
+            current = hyp_select(current, metrics, k, state)
+        return current
+
+    _check(all(select(4, [0, 0, 9, 9, 0, 0, 0, 0], [k]) == 4 for k in range(1, ACQUISITION_FRAMES)),
+           "no step before frame 8")
+    _check(select(4, [0, 0, 9, 8, 0, 0, 0, 0], [8]) == 2, "frame 8 jumps to the stronger member of the best pair")
+    _check(hyp_select(4, [0, 0, 9, 8, 0, 0, 0, 0], 5, SelectState(), last=True) == 2,
+           "a payload's last frame before frame 8 jumps too")
+    _check(select(4, [5, 5, 5, 5, 5, 5, 5, 5], [8]) == 4, "equal metrics keep hypothesis 4")
+    _check(select(4, [0, 0, 0, 9, 8, 0, 0, 0], [8]) == 4, "a best pair that holds hypothesis 4 keeps it")
+    _check(select(4, [0, 0, 8, 9, 0, 0, 0, 0], [8]) == 3, "the upper member when it is stronger")
+    _check(select(4, [0, 5, 5, 0, 1, 5, 5, 0], [8]) == 1, "equal pairs 1 and 5: the lower pair, equal members: the lower")
+    _check(select(4, [9, 9, 0, 0, 1, 0, 0, 9], [8]) == 1, "pairs 7 and 0 never take part in the jump")
+    _check(select(4, [0, 0, 0, 0, 1, 0, 8, 9], [8]) == 7, "pair 6 takes the lane to 7")
+    _check(select(4, [0, 0, 9, 9, 1, 0, 0, 0], [9, 10, 11]) == 4, "three wins in a row take no step")
+    _check(select(4, [0, 0, 9, 9, 1, 0, 0, 0], [9, 10, 11, 12]) == 3, "the fourth win in a row steps toward pair 2")
+    _check(select(4, [0, 0, 0, 0, 1, 9, 9, 0], [9, 10, 11, 12]) == 5, "pair 5 pulls up")
+    _check(select(4, [0, 9, 0, 0, 1, 0, 0, 0], [9, 10, 11, 12]) == 4, "pairs beyond 1.5 steps never pull")
+    _check(select(4, [0, 0, 0, 9, 9, 0, 0, 0], [9, 10, 11, 12]) == 4, "best pair holds the current hypothesis: it stays")
+    _check(select(0, [1, 0, 0, 0, 0, 0, 9, 9], [9, 10, 11, 12]) == 7, "pair 6 pulls 0 down to 7 across the wrap")
+    _check(select(7, [9, 9, 0, 0, 0, 0, 0, 1], [9, 10, 11, 12]) == 0, "pair 0 pulls 7 up to 0 across the wrap")
+    state = SelectState()
+    select(4, [0, 0, 9, 9, 1, 0, 0, 0], [9, 10, 11], state)
+    _check(select(4, [0, 0, 0, 0, 1, 9, 9, 0], [12], state) == 4 and state.count == 1,
+           "a win the other way starts the count again")
+    state = SelectState()
+    select(4, [0, 0, 9, 9, 1, 0, 0, 0], [9, 10, 11], state)
+    _check(select(4, [0, 0, 0, 9, 9, 0, 0, 0], [12], state) == 4 and state.count == 0,
+           "a frame without a win clears the count")
     _check([crossing(7, 0), crossing(0, 7), crossing(6, 7), crossing(1, 0)] == ["up", "down", None, None],
            "only 7 to 0 and 0 to 7 cross the wrap")
 
