@@ -1,6 +1,9 @@
 Start slips of the hypothesis selection
 =======================================
 
+This record studies the selection of commit ``8a23377``, and *Detection
+of the reference model after the mend* covers the model after its mend.
+
 A lane starts every payload at hypothesis 4 and steps at most once a frame
 toward the best pair of metrics. No step is taken before frame 6. Until
 frame 8 every pair but the two that hold the opposite hypothesis competes,
