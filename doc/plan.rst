@@ -349,12 +349,14 @@ same side to lead in four frames in a row, so single frames of misleading
 data, which is all a leak of 0 keeps, move the lane nowhere.
 
 In the reference model, with the case generator's transmitter and no noise,
-no payload of 6 symbols or more whose start flag lies within 1.5 samples of
-the true timing, at a carrier offset within ±10 kHz and a drift within
-±20 ppm, is released other than as sent, at any leak, for either modulation
-(run record *Detection of the reference model after the mend*). A payload of
-fewer symbols makes its jump from nearly equal metrics, and its first symbol
-is decided from the reference symbol alone, so it can still fail.
+none of the record's payloads of 6 symbols or more whose start flag lies
+within 1.5 samples of the true timing, at a carrier offset within ±10 kHz and
+a drift within ±20 ppm, was released other than as sent, at any leak, for
+either modulation (run record *Detection of the reference model after the
+mend*). A payload of fewer symbols makes its jump from nearly equal metrics.
+The first symbol of every payload is decided from the reference symbol alone,
+whose phase carries the interference of the signal before it, so it can still
+be wrong where that signal is much stronger than the payload.
 
 Release
 ~~~~~~~
