@@ -382,13 +382,13 @@ survivor-proofs-selftest:
 	if [ -n "$$wrong" ]; then echo "controls not found to differ:$$wrong"; exit 1; fi; \
 	echo "every control differs"
 
-# Mutant 95 on the RTL with the fix of DR39, which both copies take as a base
-# patch. The proof must pass, its control and the same proof on the RTL without
-# the fix must fail, the lane simulations must give no difference on the drop
+# Mutant 95 on the RTL. The proof must pass, and its control and the same proof
+# on a copy with DR39 put back (SURVIVOR_DEFECT as a base patch of both copies)
+# must fail. The lane simulations must give no difference on the drop
 # stimulus and a difference on a one-symbol start that breaks the start rule,
 # and the demultiplexer must be proved to hold each lane's data between its
 # beats, with its own control failing. The expected exit status comes first.
-SURVIVOR_FIX := tests/cases/fixes/handover.patch
+SURVIVOR_DEFECT := tests/cases/mutants/begin_drop.patch
 SURVIVOR_FIXED_DIR := $(SURVIVOR_PROOFS_DIR)/95_fixed
 
 .PHONY: survivor-proof-95-fixed
@@ -396,7 +396,7 @@ SURVIVOR_FIXED_DIR := $(SURVIVOR_PROOFS_DIR)/95_fixed
 survivor-proof-95-fixed:
 	@wrong=""; dir=$(SURVIVOR_FIXED_DIR); \
 	prove="scripts/prove_survivor.py --timeout $(SURVIVOR_PROOF_BUDGET) --properties tests/formal/95_fixed.sv"; \
-	fixed="$$prove --base $(SURVIVOR_FIX)"; \
+	defect="$$prove --base $(SURVIVOR_DEFECT)"; \
 	expect() { \
 		want=$$1; name=$$2; shift 2; status=0; start=$$(date +%s); \
 		echo "== $$name"; \
@@ -405,16 +405,16 @@ survivor-proof-95-fixed:
 		[ $$status -eq $$want ] || wrong="$$wrong $$name"; \
 	}; \
 	rm -rf $$dir; mkdir -p $$dir/demux_control/rtl; \
-	expect 0 "proof on the fixed RTL" $$fixed 95 isar_lane tests/cases/mutants/95.patch \
+	expect 0 "proof on the RTL" $$prove 95 isar_lane tests/cases/mutants/95.patch \
 		$$dir/proof $(RTL_FILES); \
-	expect 1 "control on the fixed RTL" $$fixed --control 95 isar_lane tests/cases/mutants/95.control.patch \
+	expect 1 "control on the RTL" $$prove --control 95 isar_lane tests/cases/mutants/95.control.patch \
 		$$dir/control $(RTL_FILES); \
-	expect 1 "proof on the RTL without the fix" $$prove 95 isar_lane tests/cases/mutants/95.patch \
+	expect 1 "proof on the RTL with DR39 put back" $$defect 95 isar_lane tests/cases/mutants/95.patch \
 		$$dir/unfixed $(RTL_FILES); \
-	expect 0 "drop after a promoted start, fixed RTL" $$fixed --control 95 isar_lane \
+	expect 0 "drop after a promoted start" $$prove --control 95 isar_lane \
 		tests/cases/mutants/95.patch $$dir/drop $(RTL_FILES); \
-	expect 1 "one-symbol start as a waiting start begins, fixed RTL" scripts/prove_survivor.py \
-		--base $(SURVIVOR_FIX) --stimulus lane_start_stimulus.sv --control 95 isar_lane \
+	expect 1 "one-symbol start as a waiting start begins" scripts/prove_survivor.py \
+		--stimulus lane_start_stimulus.sv --control 95 isar_lane \
 		tests/cases/mutants/95.patch $$dir/start $(RTL_FILES); \
 	expect 0 "demultiplexer holds the lane data" sby -f --prefix $$dir/demux tests/formal/demux_hold.sby; \
 	cp rtl/isar_input_demux.sv $$dir/demux_control/rtl/; \
@@ -423,7 +423,7 @@ survivor-proof-95-fixed:
 	expect 2 "control of the demultiplexer" sby -f --prefix $$dir/demux_control/demux \
 		$$dir/demux_control/demux_hold.sby prove; \
 	if [ -n "$$wrong" ]; then echo "not as expected:$$wrong"; exit 1; fi; \
-	echo "mutant 95 is proved on the fixed RTL, and every check fails where it must"
+	echo "mutant 95 is proved on the RTL, and every check fails where it must"
 
 # Mutant 106 with the hypothesis SRAM kept as a memory in each copy. The proof
 # must pass, the control and a mutant that writes the current hypothesis's metric
@@ -627,16 +627,18 @@ flush-check-selftest:
 	if [ -n "$$wrong" ]; then echo "flush check self-test FAILED, wrong outcome of:$$wrong"; exit 1; fi; \
 	echo "flush check self-test passed: the unchanged RTL passes every run and each mutant fails on the flush check"
 
-# The handover run must show DR39 on the RTL and not with its fix
+# The handover run must pass on the RTL and fail where DR39 is put back
 # Each attempt of the handover case drops the end flag of a payload that
 # waited, from 12 cycles before to 12 after the cycle in which it begins;
 # attempt HANDOVER_HIT drops it in the cycle after the begin. The run goes
-# on the RTL and on copies with the fix patch, with mutant 95 and with both.
-# The fix must pass with and without the mutant, and the mutant alone must
-# fail with packets or errors that differ from the RTL's. The RTL fails on
-# attempt HANDOVER_HIT while DR39 is open, and the target fails with it.
+# on the RTL and on copies with DR39 put back by HANDOVER_DEFECT, alone and
+# with mutant 95. The RTL must pass, the copy with DR39 must fail first on
+# attempt HANDOVER_HIT, and mutant 95 on that copy must fail with packets or
+# errors that differ from the copy's. Mutant 95 on the RTL itself passes the
+# run, because the abort by the drop takes priority over the end flag that
+# the mutant reads.
 HANDOVER_DIR ?= build/handover
-HANDOVER_FIX := tests/cases/fixes/handover.patch
+HANDOVER_DEFECT := tests/cases/mutants/begin_drop.patch
 HANDOVER_MUTANT := tests/cases/mutants/95.patch
 HANDOVER_HIT := 14
 
@@ -645,16 +647,16 @@ HANDOVER_HIT := 14
 handover:
 	@out=$(abspath $(HANDOVER_DIR)); wrong=""; \
 	rm -rf $$out && mkdir -p $$out || { echo "handover run FAILED: no folder $$out"; exit 1; }; \
-	for run in rtl fix mutant both; do \
+	for run in rtl defect both; do \
 		root=$$out/$$run/root; \
 		echo "== handover on $$run in $$root"; \
 		mkdir -p $$root/tools $$root/tests && cp -r rtl $$root/ \
 			&& ln -s $(abspath tb) $$root/tb && ln -s $(abspath tests/cases) $$root/tests/cases \
 			&& cp tools/run_bench.sh $$root/tools/ \
 			|| { echo "handover run FAILED: no copy of the bench's root"; exit 1; }; \
-		case $$run in fix|both) patch -d $$root/rtl -p1 --fuzz=0 --no-backup-if-mismatch -s < $(HANDOVER_FIX) \
-			|| { echo "handover run FAILED: $(HANDOVER_FIX) does not apply"; exit 1; };; esac; \
-		case $$run in mutant|both) patch -d $$root/rtl -p1 --fuzz=0 --no-backup-if-mismatch -s < $(HANDOVER_MUTANT) \
+		case $$run in defect|both) patch -d $$root/rtl -p1 --fuzz=0 --no-backup-if-mismatch -s < $(HANDOVER_DEFECT) \
+			|| { echo "handover run FAILED: $(HANDOVER_DEFECT) does not apply"; exit 1; };; esac; \
+		case $$run in both) patch -d $$root/rtl -p1 --fuzz=0 --no-backup-if-mismatch -s < $(HANDOVER_MUTANT) \
 			|| { echo "handover run FAILED: $(HANDOVER_MUTANT) does not apply"; exit 1; };; esac; \
 		BENCH_OUT=$$out/$$run/bench $$root/tools/run_bench.sh verilator handover > $$out/$$run.txt; \
 		log=$$out/$$run/bench/verilator/handover.log; \
@@ -673,17 +675,13 @@ handover:
 			echo "$${attempt:-none}" > $$out/$$run.attempt; \
 		fi; \
 	done; \
-	for run in fix both; do grep -q '^handover  *pass' $$out/$$run.txt || wrong="$$wrong $$run"; done; \
-	grep -q '^handover  *FAIL' $$out/mutant.txt || wrong="$$wrong mutant"; \
-	if cmp -s $$out/rtl.outcome $$out/mutant.outcome; then wrong="$$wrong mutant:same-as-rtl"; fi; \
+	grep -q '^handover  *pass' $$out/rtl.txt || wrong="$$wrong rtl"; \
+	grep -q '^handover  *FAIL' $$out/defect.txt && [ "$$(cat $$out/defect.attempt 2>/dev/null)" = $(HANDOVER_HIT) ] \
+		|| wrong="$$wrong defect"; \
+	grep -q '^handover  *FAIL' $$out/both.txt || wrong="$$wrong both"; \
+	if cmp -s $$out/defect.outcome $$out/both.outcome; then wrong="$$wrong both:same-as-defect"; fi; \
 	if [ -n "$$wrong" ]; then echo "handover run FAILED, wrong outcome of:$$wrong"; exit 1; fi; \
-	echo "the fix passes with and without mutant 95, and the mutant alone fails unlike the RTL"; \
-	if grep -q '^handover  *pass' $$out/rtl.txt; then echo "the RTL passes the handover run"; exit 0; fi; \
-	if [ "$$(cat $$out/rtl.attempt)" != $(HANDOVER_HIT) ]; then \
-		echo "handover run FAILED: the RTL fails first on attempt $$(cat $$out/rtl.attempt), not $(HANDOVER_HIT)"; exit 1; \
-	fi; \
-	echo "DR39 open: the RTL fails the handover run on attempt $(HANDOVER_HIT), the drop in the cycle after the begin"; \
-	exit 1
+	echo "the RTL passes the handover run, and with DR39 put back it fails on attempt $(HANDOVER_HIT), the drop in the cycle after the begin, and unlike that with mutant 95"
 
 # The kept credits_late case must show DR41 on the RTL
 # The case is a draw of the credits run that the generator no longer makes.

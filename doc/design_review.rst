@@ -479,18 +479,20 @@ by their plusargs in the testbench.
        through a waiting start. The proof of 95 with the fix reaches it
        through a start flag that begins at once.
      - serious
-     - None in the layouts of release 1.1, which are kept. Taking the drop
-       into the abort term while ``payload_begin`` is high gives the
-       specified abort (``tests/cases/fixes/handover.patch``). A copy of
-       the RTL with it passes the handover run and the ten bench runs.
-     - open: bench run ``test=handover`` (``make handover``). Its 25
-       attempts drop the waiting payload's end flag from 12 cycles before
-       to 12 after its begin, and the RTL fails attempt 14, in the cycle
-       after the begin, where the payload runs on and is not aborted. The
-       lane simulation of ``tests/formal/lane_drop_stimulus.sv``
-       (*Surviving mutants against the RTL*) found the defect, and
-       ``make survivor-proof-95-fixed`` fails on the RTL without the fix
-       and proves mutant 95 with it
+     - The abort term of the lane sequencer takes a drop also while
+       ``payload_begin`` is high, the cycle in which the frame state is
+       still the old payload's. The other terms that read the old state in
+       that cycle are the frame, flush step and stop decisions and the ring
+       reads, which ``restart`` holds off, and the last-release compare,
+       whose old release count meets no push there. The layouts of release
+       1.1 keep the defect.
+     - bench run ``test=handover`` (``make handover``), which the RTL
+       passes. Its 25 attempts drop the waiting payload's end flag from 12
+       cycles before to 12 after its begin. A copy of the RTL with the new
+       term taken out (``tests/cases/mutants/begin_drop.patch``) fails
+       attempt 14, in the cycle after the begin, where the payload runs
+       on and is not aborted. ``make survivor-proof-95-fixed`` proves
+       mutant 95 on the RTL and fails on that copy
    * - DR40
      - A start flag arrives in the cycle in which a waiting start begins.
        It waits in its turn, and the payload that begins has not yet seen

@@ -484,9 +484,10 @@ where the new wires run, and a few in the west and south strips.
 Known defects
 -------------
 
-Both revisions carry three open defects of the function (see *Isar-Demod
-design review*, DR21, DR39 and DR41). None needs a change at the chip, but
-the software that reads the decision stream should know the first two.
+Both revisions carry three defects of the function (see *Isar-Demod design
+review*, DR21, DR39 and DR41). The RTL mends DR39, and the layouts of
+release 1.1 keep it. None needs a change at the chip, but the software that
+reads the decision stream should know the first two.
 
 Start slip (DR21). The hypothesis selection can start a payload the wrong
 way when the start flag lies 1.25 to 1.5 samples from the true symbol
@@ -517,10 +518,10 @@ suspect if the lane's ``DROPS`` count rose while the packet ran and the
 packet ended without TUSER. This also discards some whole packets, since a
 drop during a payload's flush steps leaves it whole.
 
-A one-term fix of the abort condition is given in the record *Abort of a
-payload that has just begun*. It is in no layout. A metal-only change
-through the base layout's spare gates breaks the slew and load limits of
-two lanes, so the fix waits for a revision of all masks.
+The RTL carries a one-term fix of the abort condition (record *Abort of a
+payload that has just begun*). A metal-only change through the base
+layout's spare gates breaks the slew and load limits of two lanes, so the
+fix waits for a revision of all masks.
 
 Late last flush step (DR41). When the decision stream has held a lane
 short of packer credits, the last flush step of a payload can start one or

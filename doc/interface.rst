@@ -101,11 +101,6 @@ long as it waited (see the design specification, *Idle and abort*). A start
 flag that breaks this rule can reach the lane in the cycle in which the
 waiting payload begins, and its outcome is then not specified.
 
-Both revisions of the block keep one defect of the drop row above: a sample
-dropped in the cycle after a payload begins at the completion of the one
-before it aborts nothing (*Isar-Demod chip integration*, section *Known
-defects*).
-
 The write FIFO drains into the ring one sample every other cycle, from the
 cycle after a beat arrives. A lane between payloads, with an empty FIFO,
 therefore keeps the first seven beats of a back-to-back burst and every other

@@ -389,12 +389,6 @@ one-entry register, and its payload begins when the lane is idle. Only one
 start can wait. A start flag that arrives while another one waits is passed
 over, as in the start guard, and its payload gives no packet.
 
-Both revisions keep one defect of the abort by a drop. A sample dropped in
-the cycle after a payload begins at the completion of the one before it
-aborts nothing, because the lane still holds the completed payload's
-frame state then (*Isar-Demod design review*, DR39, and *Isar-Demod chip
-integration*, section *Known defects*).
-
 At line rate a lane is idle about 54 samples after the end flag of a payload
 that began at its own start flag, 4 samples later for each net step from 7 to
 0 in that payload, and later by as long as that payload waited or the packer

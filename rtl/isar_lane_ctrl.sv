@@ -76,6 +76,7 @@ module isar_lane_ctrl (
   logic        push_release;
   logic        is_last;
   logic        complete_now;
+  logic        frames_over;
   logic        abort_now;
   logic        end_push;
   logic        end_held;
@@ -130,9 +131,12 @@ module isar_lane_ctrl (
   assign complete_now = push_release & is_last;
 
   // Disable, a start before the end flag, or a drop before the frames are over. While a start
-  // waits, the payload in progress has seen its end flag, so no start aborts it then.
+  // waits, the payload in progress has seen its end flag, so no start aborts it then. In the
+  // cycle after a begin the frame state is still that of the payload before, whose frames
+  // may be over, so the drop counts there whatever frames_done says.
+  assign frames_over = frames_done & ~payload_begin;
   assign abort_now = payload_active & ~complete_now &
-                     (~enable | (start_seen & ~end_seen) | (drop_now & ~frames_done));
+                     (~enable | (start_seen & ~end_seen) | (drop_now & ~frames_over));
 
   // Each aborted payload leaves one end entry, pushed when the packer has room
   assign end_push = end_pending & (credits != 4'd0);

@@ -1,4 +1,4 @@
-// Mutant 95 on the RTL with the fix of DR39, end flag taken without accept
+// Mutant 95 on the RTL, end flag taken without accept
 // hold: sample_data sample_valid
 // may differ: u_ctrl.wait_end_seen u_ctrl.wait_last
 // engine: smtbmc z3
