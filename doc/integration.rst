@@ -485,9 +485,10 @@ Known defects
 -------------
 
 Both revisions carry three defects of the function (see *Isar-Demod design
-review*, DR21, DR39 and DR41). The RTL mends DR39, and the layouts of
-release 1.1 keep it. None needs a change at the chip, but the software that
-reads the decision stream should know the first two.
+review*, DR21, DR39 and DR41) and a limit of the payload length. The RTL
+mends DR39 and the payload length, and the layouts of release 1.1 keep
+both. None needs a change at the chip, but the software that reads the
+decision stream should know all but DR41.
 
 Start slip (DR21). The hypothesis selection can start a payload the wrong
 way when the start flag lies 1.25 to 1.5 samples from the true symbol
@@ -522,6 +523,12 @@ The RTL carries a one-term fix of the abort condition (record *Abort of a
 payload that has just begun*). A metal-only change through the base
 layout's spare gates breaks the slew and load limits of two lanes, so the
 fix waits for a revision of all masks.
+
+Payload length. Both revisions take payloads of at most 1,024 symbols.
+The payload of every full 3-slot or 5-slot EDR packet is longer, and its
+packet ends with TLAST and TUSER after 253 bytes (π/4-DQPSK) or 380 bytes
+(8DPSK), which the lane's ``ABORTS`` counts. The RTL takes payloads of up
+to 4,096 symbols (design specification, section *Sample word*).
 
 Late last flush step (DR41). When the decision stream has held a lane
 short of packer credits, the last flush step of a payload can start one or

@@ -84,7 +84,9 @@ reference symbol. The reference symbol's centre is therefore four samples
 before the start flag. The end flag is set on the centre sample of the last
 payload symbol, so a payload of N symbols has its end flag 4(N - 1) samples
 after its start flag (both on one sample for N = 1). A payload holds at most
-1,024 symbols. The modulation bit is read only on the start sample.
+4,096 symbols, so a full 3-DH5 packet fits with its synchronization symbols
+and trailer (2,746 symbols). The modulation bit is read only on the start
+sample.
 
 The detector assumes that the channelizer has removed the carrier frequency
 offset to within ±10 kHz, since a multiple-symbol reference turns an offset

@@ -53,16 +53,16 @@ module isar_lane_ctrl (
 
   // Payload state, on the free-running clock
   logic        end_seen;
-  logic [9:0]  last_index;
-  logic [10:0] release_count;
-  logic [11:0] sample_count;
-  logic [11:0] sample_offset;
+  logic [11:0] last_index;
+  logic [12:0] release_count;
+  logic [13:0] sample_count;
+  logic [13:0] sample_offset;
   logic        warm;
   logic        wait_valid;
   logic [9:0]  wait_index;
   logic        wait_mode;
   logic        wait_end_seen;
-  logic [9:0]  wait_last;
+  logic [11:0] wait_last;
   logic        wait_lost;
   logic        clear;
   logic        end_pending;
@@ -112,10 +112,10 @@ module isar_lane_ctrl (
   logic [5:0]  step_tail;
 
   // Frame decisions from the state of the previous cycle
-  logic [11:0] horizon;
-  logic [11:0] horizon_most;
-  logic [11:0] count_bound;
-  logic [11:0] end_bound;
+  logic [13:0] horizon;
+  logic [13:0] horizon_most;
+  logic [13:0] count_bound;
+  logic [13:0] end_bound;
   logic        more_sure;
   logic        over_sure;
   logic        steps_left;
@@ -124,7 +124,7 @@ module isar_lane_ctrl (
   assign start_seen = accept & start_flag & warm;
   assign end_now = accept & end_flag;
   assign drop_now = sample_valid & ~accept;
-  assign sample_offset = start_now ? 12'd0 : sample_count;
+  assign sample_offset = start_now ? 14'd0 : sample_count;
 
   assign push_release = release_valid & payload_active & ~clear;
   assign is_last = end_seen && (release_count == {1'b0, last_index});
@@ -174,7 +174,7 @@ module isar_lane_ctrl (
         if (wait_end_seen) begin
           last_index <= wait_last;
         end else begin
-          last_index <= sample_offset[11:2];
+          last_index <= sample_offset[13:2];
         end
       end else begin
         start_index <= accept_index;
@@ -187,7 +187,7 @@ module isar_lane_ctrl (
     end else begin
       if (end_now && payload_active && !end_seen) begin
         end_seen <= 1'b1;
-        last_index <= sample_offset[11:2];
+        last_index <= sample_offset[13:2];
       end
     end
   end
@@ -199,16 +199,17 @@ module isar_lane_ctrl (
     end else if (payload_begin) begin
       release_count <= '0;
     end else if (push_release) begin
-      release_count <= release_count + 11'd1;
+      release_count <= release_count + 13'd1;
     end
   end
 
-  // Samples since the latest start, for the symbol count
+  // Samples since the latest start, for the symbol count. Its 14 bits hold the 16,381
+  // samples up to the end flag of the longest payload, 4,096 symbols.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_count <= '0;
     end else if (accept) begin
-      sample_count <= sample_offset + 12'd1;
+      sample_count <= sample_offset + 14'd1;
     end
   end
 
@@ -248,7 +249,7 @@ module isar_lane_ctrl (
       end
       if (end_now && !wait_end_seen) begin
         wait_end_seen <= 1'b1;
-        wait_last <= sample_offset[11:2];
+        wait_last <= sample_offset[13:2];
       end
     end
   end
@@ -332,9 +333,9 @@ module isar_lane_ctrl (
   // old, which only delays a decision, because the counts that they miss keep the lane
   // unsettled for that cycle. They stay clear through a restart, since the backlog of the
   // payload before is cleared a cycle after its release count.
-  assign horizon = {1'b0, release_count} + {8'd0, backlog};
-  assign horizon_most = horizon + {10'd0, selects_due != 2'd0, 1'b0};
-  assign count_bound = (sample_count + 12'd3) >> 2;
+  assign horizon = {1'b0, release_count} + {10'd0, backlog};
+  assign horizon_most = horizon + {12'd0, selects_due != 2'd0, 1'b0};
+  assign count_bound = (sample_count + 14'd3) >> 2;
   assign end_bound = {2'd0, last_index};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -345,7 +346,7 @@ module isar_lane_ctrl (
     end else begin
       more_sure <= ~restart & (horizon_most <= (end_seen ? end_bound : count_bound));
       over_sure <= ~restart & end_seen & (horizon > end_bound);
-      steps_left <= ~restart & ({1'b0, release_count} + {10'd0, releases_due} <= end_bound);
+      steps_left <= ~restart & ({1'b0, release_count} + {12'd0, releases_due} <= end_bound);
     end
   end
 

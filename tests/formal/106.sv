@@ -665,55 +665,55 @@
   // Check the release counts: the indices decided in the payload, pushed or not, with two
   // for each selection due, stay within a few of the payload's end, or of the samples while
   // its end is unknown
-  wire [11:0] pending = gold.u_select.release_second + gold.u_select.release_read +
+  wire [13:0] pending = gold.u_select.release_second + gold.u_select.release_read +
                         gold.u_select.release_wait + gold.u_select.release_valid;
-  wire [11:0] promised = {1'b0, gold.u_ctrl.release_count} + {8'd0, gold.u_select.backlog} + pending +
-                         {9'd0, gold.u_ctrl.selects_due, 1'b0};
-  wire [11:0] known_end = {2'd0, gold.u_ctrl.last_index};
-  wire [11:0] sample_bound = (gold.u_ctrl.sample_count + 12'd3) >> 2;
+  wire [13:0] promised = {1'b0, gold.u_ctrl.release_count} + {10'd0, gold.u_select.backlog} + pending +
+                         {11'd0, gold.u_ctrl.selects_due, 1'b0};
+  wire [13:0] known_end = {2'd0, gold.u_ctrl.last_index};
+  wire [13:0] sample_bound = (gold.u_ctrl.sample_count + 14'd3) >> 2;
 
   // Check that no selection or flush comes while releases are on their way, and that
   // flushes come only after the frames
   always @* begin
-    if (pending != 12'd0)
+    if (pending != 14'd0)
       invariant_release_gap: assert (!gold.u_select.select_now && !gold.u_select.selected &&
                                      !gold.u_select.apply_flush);
-    count_pending: assert (pending <= 12'd2);
+    count_pending: assert (pending <= 14'd2);
     if (gold.u_select.tail != 6'd0) invariant_tail_quiet: assert (gold.u_ctrl.step_tail == 6'd0);
-    if (pending != 12'd0) invariant_tail_pending: assert (gold.u_select.tail[4:1] != 4'd0);
+    if (pending != 14'd0) invariant_tail_pending: assert (gold.u_select.tail[4:1] != 4'd0);
     if (gold.u_select.apply_flush) count_flush_done: assert (gold.u_ctrl.frames_done);
     if (gold.u_select.move) count_move: assert (gold.u_select.selected);
     if (gold.u_ctrl.frames_done && gold.u_ctrl.running) count_running: assert (gold.u_ctrl.stepping);
   end
 
-  // Assume the interface's limit of 1,024 symbols a payload: no beat of a payload or a
-  // waiting start without its end flag comes more than 4,092 samples after its start
+  // Assume the specification's limit of 4,096 symbols a payload: no beat of a payload or a
+  // waiting start without its end flag comes more than 16,380 samples after its start
   wire open_payload = (gold.u_ctrl.payload_active && !gold.u_ctrl.end_seen) ||
                       (gold.u_ctrl.wait_valid && !gold.u_ctrl.wait_end_seen);
 
   always @* begin
     if (gold.u_ctrl.accept && open_payload && !gold.u_ctrl.start_now)
-      rule_length: assume (gold.u_ctrl.sample_count < 12'd4092 ||
-                           (gold.u_ctrl.sample_count == 12'd4092 && sample_data[26]));
-    if (open_payload) count_length: assert (gold.u_ctrl.sample_count <= 12'd4093);
+      rule_length: assume (gold.u_ctrl.sample_count < 14'd16380 ||
+                           (gold.u_ctrl.sample_count == 14'd16380 && sample_data[26]));
+    if (open_payload) count_length: assert (gold.u_ctrl.sample_count <= 14'd16381);
   end
 
   always @* begin
     if (active) begin
-      if (gold.u_ctrl.end_seen) count_end: assert (promised <= known_end + 12'd7);
-      else count_samples: assert (promised <= sample_bound + 12'd6);
-      if ((pending != 12'd0 || gold.u_ctrl.release_count != 11'd0) && !gold.u_ctrl.frames_done)
+      if (gold.u_ctrl.end_seen) count_end: assert (promised <= known_end + 14'd7);
+      else count_samples: assert (promised <= sample_bound + 14'd6);
+      if ((pending != 14'd0 || gold.u_ctrl.release_count != 13'd0) && !gold.u_ctrl.frames_done)
         count_held: assert (gold.u_select.backlog == 4'd8);
       if (gold.u_search.fill <= 3'd1)
-        count_early: assert (gold.u_ctrl.release_count == 11'd0 && gold.u_select.backlog == 4'd0 &&
-                             pending == 12'd0);
+        count_early: assert (gold.u_ctrl.release_count == 13'd0 && gold.u_select.backlog == 4'd0 &&
+                             pending == 14'd0);
       if (gold.u_ctrl.end_seen) count_released: assert (gold.u_ctrl.release_count <= {1'b0, gold.u_ctrl.last_index});
       if (gold.u_ctrl.complete_now) count_complete: assert (gold.u_ctrl.frames_done);
       if (gold.u_ctrl.frames_done) begin
         count_ended: assert (gold.u_ctrl.end_seen && gold.u_ctrl.selects_due == 2'd0);
         count_idle: assert (!gold.u_interp.tap_run && !gold.u_interp.select_valid &&
                             !gold.u_interp.product_valid && gold_slots_empty);
-        count_stop: assert ({1'b0, gold.u_ctrl.release_count} + {8'd0, gold.u_select.backlog} + pending >
+        count_stop: assert ({1'b0, gold.u_ctrl.release_count} + {10'd0, gold.u_select.backlog} + pending >
                             known_end);
       end
     end
