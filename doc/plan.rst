@@ -84,8 +84,10 @@ reference symbol. The reference symbol's centre is therefore four samples
 before the start flag. The end flag is set on the centre sample of the last
 payload symbol, so a payload of N symbols has its end flag 4(N - 1) samples
 after its start flag (both on one sample for N = 1). A payload holds at most
-1,024 symbols. An end flag must come 4(N - 1) samples after the start flag of
-the payload in progress. The modulation bit is read only on the start sample.
+4,096 symbols, so a full 3-DH5 packet fits with its synchronization symbols
+and trailer (2,746 symbols). An end flag must come 4(N - 1) samples after the
+start flag of the payload in progress. The modulation bit is read only on the
+start sample.
 
 The detector assumes that the channelizer has removed the carrier frequency
 offset to within ±10 kHz, since a multiple-symbol reference turns an offset
@@ -415,12 +417,6 @@ A start flag seen after the end flag but before the lane is idle waits in a
 one-entry register, and its payload begins when the lane is idle. Only one
 start can wait. A start flag that arrives while another one waits is passed
 over, as in the start guard, and its payload gives no packet.
-
-Both revisions keep one defect of the abort by a drop. A sample dropped in
-the cycle after a payload begins at the completion of the one before it
-aborts nothing, because the lane still holds the completed payload's
-frame state then (*Isar-Demod design review*, DR39, and *Isar-Demod chip
-integration*, section *Known defects*).
 
 At line rate a lane is idle about 58 samples after the end flag of a payload
 that began at its own start flag, 4 samples later for each net step from 7 to
