@@ -199,9 +199,9 @@ Window search
 
 For each hypothesis the window search keeps, in flip-flops, the last six
 phases before the current one, the last five decisions, a fill count of the
-stored phases (0 to 6) and a rotation estimate E. The lane keeps the frame
-count since payload start, which stops at 17. Payload start clears the fill
-counts, the estimates and the frame count.
+stored phases (0 to 6) and a rotation estimate E. The lane keeps a copy of
+the frame index k (0 in the reference frame) that stops at 17. Payload start
+clears the fill counts, the estimates and that copy.
 
 In hypothesis h's slot of frame k, let θ(0) be the new phase and θ(k') the
 phase k' frames earlier, d(i) the decision of i frames earlier, and n the fill
@@ -317,8 +317,8 @@ frame k        selection
                the lane's own, the current hypothesis becomes the member of b
                with the larger metric (h among equals).
 9 and later    step: b is the pair with the largest sum among pairs c - 2 to c + 1,
-               whose centres lie within 1.5 steps of c, the lowest index among
-               equals. Each frame in which b's sum is strictly greater than the
+               whose centres lie within 1.5 steps of c, the lowest pair number
+               (0 to 7) among equals. Each frame in which b's sum is strictly greater than the
                lane's own is a win toward b's centre, the shorter way round the
                eight. After four wins in a row toward the same side, the current
                hypothesis moves one step that way, and the count starts again.
@@ -334,8 +334,8 @@ jump lands within three steps of it and never crosses the 7/0 boundary. The
 start flag lies within 1.5 samples (three steps) of the true timing, so the
 jump never needs to go farther. After the jump, a step is a small correction,
 and four wins in a row follow the symbol timing drift of a Bluetooth link
-(±20 ppm) with a wide margin, since that drift moves the timing by less than
-half a step over the longest payload.
+(±20 ppm) with a wide margin, since that drift moves the timing by about two
+thirds of a step over the longest payload (4,096 symbols).
 
 The rule is shaped by the window metric, which is a weak timing detector. The
 phasor of a residual turns once per 1,024 phase units while a residual spans
