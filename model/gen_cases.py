@@ -315,15 +315,13 @@ CLEAN_CONDITIONS = [
     (model.DQPSK, 0.0, 10e3, 3), (model.DQPSK, 0.0, -10e3, 3),
 ]
 
-# Draws beyond the population that the model decided wrongly when they
-# were chosen, as (condition, seed), searched from CLEAN_SEED + 100 i + 50.
+# Draws beyond the population that the detection of release 1.1 decided
+# wrongly, as (condition, seed), searched from CLEAN_SEED + 100 i + 50.
 CLEAN_CHOSEN = [(2, 7256), (3, 7352), (4, 7465), (5, 7593), (8, 7881), (9, 7962), (12, 8250), (13, 8350)]
 
 # What a clean payload whose model decisions differ from its transmitted
-# bits does to the generator: "warn" prints it, "error" stops it. The model
-# slips some 8DPSK starts within 1.5 samples (DR21) and decides symbols
-# wrongly at 10 kHz of carrier offset, so the chosen draws differ today.
-TRANSMITTED_DISAGREEMENT = "warn"
+# bits does to the generator: "warn" prints it, "error" stops it.
+TRANSMITTED_DISAGREEMENT = "error"
 
 
 def clean_draws():
