@@ -55,22 +55,22 @@ module isar_interpolator (
   // Branch 0 falls on a sample, branch 1 half-way between samples
   function automatic logic signed [7:0] coefficient(input logic phase, input logic [2:0] tap);
     case ({phase, tap})
-      4'd0:    coefficient = -8'sd2;
-      4'd1:    coefficient = 8'sd15;
-      4'd2:    coefficient = 8'sd66;
-      4'd3:    coefficient = 8'sd98;
-      4'd4:    coefficient = 8'sd66;
-      4'd5:    coefficient = 8'sd15;
-      4'd6:    coefficient = -8'sd2;
+      4'd0:    coefficient = -8'sd1;
+      4'd1:    coefficient = -8'sd7;
+      4'd2:    coefficient = 8'sd32;
+      4'd3:    coefficient = 8'sd80;
+      4'd4:    coefficient = 8'sd32;
+      4'd5:    coefficient = -8'sd7;
+      4'd6:    coefficient = -8'sd1;
       4'd7:    coefficient = 8'sd0;
-      4'd8:    coefficient = -8'sd1;
-      4'd9:    coefficient = 8'sd2;
-      4'd10:   coefficient = 8'sd38;
-      4'd11:   coefficient = 8'sd89;
-      4'd12:   coefficient = 8'sd89;
-      4'd13:   coefficient = 8'sd38;
-      4'd14:   coefficient = 8'sd2;
-      default: coefficient = -8'sd1;
+      4'd8:    coefficient = 8'sd0;
+      4'd9:    coefficient = -8'sd5;
+      4'd10:   coefficient = 8'sd3;
+      4'd11:   coefficient = 8'sd66;
+      4'd12:   coefficient = 8'sd66;
+      4'd13:   coefficient = 8'sd3;
+      4'd14:   coefficient = -8'sd5;
+      default: coefficient = 8'sd0;
     endcase
   endfunction
 
@@ -208,8 +208,9 @@ module isar_interpolator (
     end
   end
 
-  // Drop eight fraction bits; the result fits 13 bits
-  assign i_out = 14'(sum_i >>> 8);
-  assign q_out = 14'(sum_q >>> 8);
+  // Drop seven fraction bits. The sum stays within 160 x 2048, so the result
+  // lies in [-2560, 2558] and fits 13 bits.
+  assign i_out = 14'(sum_i >>> 7);
+  assign q_out = 14'(sum_q >>> 7);
 
 endmodule

@@ -96,7 +96,9 @@ module isar_phase (
   assign y[0] = y_first;
   assign left[0] = left_first;
 
-  // Rotate towards the x axis and keep each direction, 1 for a positive angle
+  // Rotate towards the x axis and keep each direction, 1 for a positive angle.
+  // Inputs within [-2560, 2558] take x to at most 5,962 from step 6 on, so
+  // 14 bits hold every stage.
   for (genvar step = 0; step < STEPS - 2; step++) begin : g_step
     logic signed [13:0] x_next;
     logic signed [13:0] y_next;
