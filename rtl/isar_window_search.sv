@@ -29,20 +29,40 @@ module isar_window_search (
   localparam logic [3:0] FIRST_CANDIDATE = 4'd5;
   localparam logic [3:0] LAST_STEP = 4'd10;
   localparam logic [2:0] FULL = 3'd6;
+  localparam logic [4:0] LAST_FRAME = 5'd17;
+  localparam logic [4:0] FIRST_UPDATE = 5'd2;
+  localparam logic [4:0] FIRST_USE = 5'd4;
 
-  // Hypothesis counter and fill count
+  // Hypothesis counter and frame count
   logic [2:0]         next_hyp;
-  logic [2:0]         fill;
+  logic [4:0]         frame;
+
+  // Rotation estimate of each hypothesis, 16 to a phase unit
+  logic [7:0][11:0]   estimate;
+  logic [11:0]        slot_estimate;
+  logic [11:0]        scaled [TERMS];
+  logic [11:0]        stored_estimate;
+  logic signed [12:0] estimate_error;
+  logic [11:0]        estimate_next;
 
   // History of the arriving hypothesis
   logic               a_valid;
   logic [2:0]         a_fill;
+  logic [2:0]         a_hyp;
+  logic               a_track;
+  logic [2:0]         a_gain;
+  logic [7:0]         a_rotation [TERMS];
   logic [9:0]         a_newest;
   logic [TERMS-2:0][7:0] a_older;
 
   // Residuals
   logic [9:0]         first_step;
+  logic [9:0]         first_term;
   logic [7:0]         step_phase [TERMS];
+  logic [2:0]         b_hyp;
+  logic               b_track;
+  logic [2:0]         b_gain;
+  logic [7:0]         b_raw;
   logic [9:0]         grid_offset;
   logic               b_valid;
   logic [2:0]         b_fill;
@@ -463,9 +483,24 @@ module isar_window_search (
     end
   endfunction
 
-  // Hypothesis counter and the shared fill count. Every frame runs all eight slots, so the
-  // fill counts of the hypotheses are always equal and one counter stands for them; it
-  // moves on after hypothesis 7.
+  // Gain of the estimate update as a right shift, from 1 in frame 2 to 1/16 from frame 17
+  function automatic logic [2:0] gain_shift(input logic [4:0] count);
+    if (count >= 5'd17) begin
+      gain_shift = 3'd4;
+    end else if (count >= 5'd9) begin
+      gain_shift = 3'd3;
+    end else if (count >= 5'd5) begin
+      gain_shift = 3'd2;
+    end else if (count >= 5'd3) begin
+      gain_shift = 3'd1;
+    end else begin
+      gain_shift = 3'd0;
+    end
+  endfunction
+
+  // Hypothesis counter and the shared frame count. Every frame runs all eight slots, so the
+  // frame and fill counts of the hypotheses are always equal and one counter stands for
+  // them; it moves on after hypothesis 7 and stops at 17, the last frame whose gain differs.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       next_hyp <= '0;
@@ -478,11 +513,11 @@ module isar_window_search (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fill <= '0;
+      frame <= '0;
     end else if (payload_begin) begin
-      fill <= '0;
-    end else if (phase_valid && !restart && next_hyp == 3'd7 && fill != FULL) begin
-      fill <= fill + 3'd1;
+      frame <= '0;
+    end else if (phase_valid && !restart && next_hyp == 3'd7 && frame != LAST_FRAME) begin
+      frame <= frame + 5'd1;
     end
   end
 
@@ -511,21 +546,43 @@ module isar_window_search (
   end
 
   always_ff @(posedge clk) begin
-    a_fill <= fill;
+    a_fill <= (frame > 5'(FULL)) ? FULL : frame[2:0];
   end
 
-  // Remove the decided steps, then take the residual modulo Q. The phase holds for the slot.
-  // For pi/4-DQPSK every code is odd, so the decisions since term k' add 128 (k' - 1) modulo
-  // 256; for 8DPSK they vanish modulo 128.
+  // Scale the slot's estimate by the age of each term, rounded to phase units. Only the low
+  // eight bits reach a residual, and term 1's eight bits hold its whole range of +-128.
+  assign slot_estimate = estimate[next_hyp];
+
   always_comb begin
-    first_step = phase - a_newest;
-    step_phase[0] = first_step[7:0];
-    for (int term = 1; term < TERMS; term++) begin
-      step_phase[term] = phase[7:0] - a_older[term-1] - {term[0], 7'd0};
+    for (int term = 0; term < TERMS; term++) begin
+      scaled[term] = 12'(slot_estimate * 12'(term + 1)) + 12'd8;
     end
   end
 
-  assign grid_offset = first_step - 10'd128;
+  always_ff @(posedge clk) begin
+    if (phase_valid) begin
+      a_hyp <= next_hyp;
+      a_track <= frame >= FIRST_UPDATE;
+      a_gain <= gain_shift(frame);
+      for (int term = 0; term < TERMS; term++) begin
+        a_rotation[term] <= (frame >= FIRST_USE) ? scaled[term][11:4] : 8'd0;
+      end
+    end
+  end
+
+  // Remove the decided steps and the rotation of each age, then take the residual modulo Q.
+  // The phase holds for the slot. For pi/4-DQPSK every code is odd, so the decisions since
+  // term k' add 128 (k' - 1) modulo 256; for 8DPSK they vanish modulo 128.
+  always_comb begin
+    first_step = phase - a_newest;
+    first_term = first_step - {{2{a_rotation[0][7]}}, a_rotation[0]};
+    step_phase[0] = first_term[7:0];
+    for (int term = 1; term < TERMS; term++) begin
+      step_phase[term] = phase[7:0] - a_older[term-1] - {term[0], 7'd0} - a_rotation[term];
+    end
+  end
+
+  assign grid_offset = first_term - 10'd128;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -540,7 +597,7 @@ module isar_window_search (
     if (a_valid) begin
       b_fill <= a_fill;
       if (mode) begin
-        b_grid <= first_step[9:7];
+        b_grid <= first_term[9:7];
       end else begin
         b_grid <= {1'b0, grid_offset[9:8]};
       end
@@ -552,6 +609,32 @@ module isar_window_search (
           b_residual[term] <= '0;
         end
       end
+    end
+  end
+
+  // Term 1's residual without the rotation, centred on the grid point
+  always_ff @(posedge clk) begin
+    if (a_valid) begin
+      b_hyp <= a_hyp;
+      b_track <= a_track;
+      b_gain <= a_gain;
+      b_raw <= {mode ? first_step[6] : ~first_step[7], first_step[6:0]};
+    end
+  end
+
+  // Move the estimate toward 16 times that residual. It stays within the range of its
+  // targets, [-2048, 2032], so twelve bits hold it.
+  assign stored_estimate = estimate[b_hyp];
+  assign estimate_error = {b_raw[7], b_raw, 4'd0} - {stored_estimate[11], stored_estimate};
+  assign estimate_next = stored_estimate + 12'(estimate_error >>> b_gain);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      estimate <= '0;
+    end else if (payload_begin) begin
+      estimate <= '0;
+    end else if (b_valid && b_track && !restart) begin
+      estimate[b_hyp] <= estimate_next;
     end
   end
 
