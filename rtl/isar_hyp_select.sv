@@ -9,6 +9,7 @@ module isar_hyp_select (
   input  logic        restart,
   input  logic        payload_begin,
   input  logic [2:0]  leak,
+  input  logic [2:0]  short_symbols,
   input  logic        slot_start,
   input  logic [2:0]  slot_hyp,
   input  logic        result_valid,
@@ -29,12 +30,15 @@ module isar_hyp_select (
   localparam logic [2:0]  START_HYP = 3'd4;
   localparam logic [18:0] METRIC_MAX = '1;
   localparam logic [3:0]  DELAY = 4'd8;
+  localparam logic [4:0]  LAST_ACQUISITION = 5'd8;
+  localparam logic [1:0]  LAST_WIN = 2'd3;
   localparam int TAIL = 6;
 
   logic [2:0]      leak_tag [8];
   logic [4:0]      frame_index;
   logic            many_frames;
   logic [7:0]      hyp_valid;
+  logic            acquiring;
 
   logic            rmw_read;
   logic            rmw_wait;
@@ -42,6 +46,7 @@ module isar_hyp_select (
   logic            rmw_add;
   logic            rmw_written;
   logic [2:0]      rmw_leak;
+  logic            rmw_acquire;
   logic            rmw_valid;
   logic [11:0]     rmw_metric;
   logic [18:0]     stored_metric;
@@ -70,18 +75,24 @@ module isar_hyp_select (
   logic [19:0]     own_after_wrap;
   logic [19:0]     best_pair;
   logic [2:0]      best_hyp;
+  logic            best_upper;
   logic [19:0]     current_pair;
   logic [19:0]     compare_pair;
   logic [19:0]     current_bar;
   logic            select_now;
-  logic            steering;
+  logic            jump_frame;
   logic            better;
+  logic            same_way;
+  logic [1:0]      wins;
+  logic            win_down;
   logic            move;
+  logic            jump;
   logic            apply_flush;
   logic            apply;
   logic [2:0]      distance;
   logic            step_up;
   logic            step_down;
+  logic [2:0]      jump_hyp;
   logic [2:0]      next_hyp;
   logic            cross_up;
   logic            cross_down;
@@ -140,8 +151,12 @@ module isar_hyp_select (
     end
   end
 
+  // Frames 1 to 8 sum the window metrics without a leak
+  assign acquiring = ~many_frames & (frame_index <= LAST_ACQUISITION);
+
   always_ff @(posedge clk) begin
     if (rmw_read) begin
+      rmw_acquire <= acquiring;
       rmw_leak <= leak_tag[result_hyp];
       rmw_valid <= hyp_valid[result_hyp];
       rmw_metric <= result_metric;
@@ -153,7 +168,7 @@ module isar_hyp_select (
 
   always_ff @(posedge clk) begin
     if (rmw_data) begin
-      leaked <= stored_metric - (stored_metric >> rmw_leak);
+      leaked <= rmw_acquire ? stored_metric : stored_metric - (stored_metric >> rmw_leak);
     end
   end
 
@@ -176,16 +191,14 @@ module isar_hyp_select (
   assign pair_low = {1'b0, previous_metric} + {1'b0, written_metric};
   assign pair_wrap = {1'b0, written_metric} + {1'b0, first_metric};
 
-  // Pairs out of reach enter as zero. The two pairs that hold the hypothesis opposite the
-  // current one are never in reach, and from frame 9 on, the first release, only pairs
-  // centred within 1.5 steps are.
-  assign released = many_frames | (frame_index >= 5'd9);
+  // Pairs out of reach enter as zero. Up to frame 8 pairs 1 to 6 are in reach, whose centres
+  // lie within 2.5 steps of hypothesis 4, and from frame 9 on, the first release, only pairs
+  // centred within 1.5 steps of the current hypothesis.
+  assign released = many_frames | (frame_index > LAST_ACQUISITION);
   assign low_offset = result_hyp - 3'd1 - hypothesis;
   assign wrap_offset = 3'd7 - hypothesis;
-  assign low_reach = released ? (low_offset[2] == low_offset[1])
-                              : (low_offset != 3'd3 && low_offset != 3'd4);
-  assign wrap_reach = released ? (wrap_offset[2] == wrap_offset[1])
-                               : (wrap_offset != 3'd3 && wrap_offset != 3'd4);
+  assign low_reach = released ? (low_offset[2] == low_offset[1]) : (result_hyp[2:1] != 2'd0);
+  assign wrap_reach = released & (wrap_offset[2] == wrap_offset[1]);
   assign low_entry = low_reach ? pair_low : '0;
   assign wrap_entry = wrap_reach ? pair_wrap : '0;
 
@@ -216,6 +229,7 @@ module isar_hyp_select (
         end else if (low_wins) begin
           best_pair <= low_entry;
           best_hyp <= result_hyp - 3'd1;
+          best_upper <= written_metric > previous_metric;
         end
       end
     end
@@ -223,18 +237,46 @@ module isar_hyp_select (
 
   // Compare in the cycle after hypothesis 7's write. The pair sums are 20 bits wide, so that
   // a margin can be added to the current one here. The compare reads a copy of the current
-  // pair that feeds nothing else, which keeps that addition off the accumulation path. No
-  // step is taken before frame 6, the first whose window search holds six terms.
+  // pair that feeds nothing else, which keeps that addition off the accumulation path.
   assign current_bar = compare_pair;
   assign better = best_pair > current_bar;
-  assign steering = many_frames | (frame_index >= 5'd6);
+
+  // Jump once, after frame 8 or after the last frame of a shorter payload. Before it no
+  // step is taken, so the lane still stands at hypothesis 4 and the jump never crosses 7/0.
+  assign jump_frame = ~many_frames &
+                      ((frame_index == LAST_ACQUISITION) | (frame_index == {2'd0, short_symbols}));
+
+  // From frame 9 on, step after four wins in a row in one direction. A win never has the
+  // current hypothesis in the best pair, so distance[2] gives its direction.
+  assign same_way = (wins != 2'd0) & (win_down == distance[2]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wins <= '0;
+      win_down <= 1'b0;
+    end else if (payload_begin) begin
+      wins <= '0;
+      win_down <= 1'b0;
+    end else if (select_now && released && !restart) begin
+      if (!better || (same_way && wins == LAST_WIN)) begin
+        wins <= '0;
+      end else if (same_way) begin
+        wins <= wins + 2'd1;
+      end else begin
+        wins <= 2'd1;
+        win_down <= distance[2];
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       move <= 1'b0;
+      jump <= 1'b0;
       apply_flush <= 1'b0;
     end else begin
-      move <= select_now & better & steering & ~restart;
+      move <= select_now & better & released & same_way & (wins == LAST_WIN) & ~restart;
+      jump <= select_now & better & jump_frame & ~restart;
       apply_flush <= flush_release & ~restart;
     end
   end
@@ -248,16 +290,17 @@ module isar_hyp_select (
     end
   end
 
-  // One step toward the centre of the best pair, the shorter way round. A move never has the
-  // current hypothesis in the best pair, so the distance is 1 to 6.
+  // One step toward the centre of the best pair, the shorter way round, or the jump to the
+  // stronger member of the best pair, the lower one among equals
   assign apply = selected | apply_flush;
   assign distance = best_hyp - hypothesis;
   assign step_up = move & ~distance[2];
   assign step_down = move & distance[2];
-  assign next_hyp = hypothesis + {2'd0, step_up} - {2'd0, step_down};
+  assign jump_hyp = best_hyp + {2'd0, best_upper};
+  assign next_hyp = jump ? jump_hyp : hypothesis + {2'd0, step_up} - {2'd0, step_down};
 
   // Release pointer p = frame index + 1 - backlog. A step from 7 to 0 moves p up by one, a
-  // step from 0 to 7 down by one. The latter comes in frame 10 at the earliest, after the
+  // step from 0 to 7 down by one. The latter comes in frame 16 at the earliest, after the
   // first release, so p never falls below 1.
   assign cross_up = step_up & (hypothesis == 3'd7);
   assign cross_down = step_down & (hypothesis == 3'd0);

@@ -36,6 +36,7 @@ module isar_lane (
   logic               restart;
   logic [9:0]         start_index;
   logic               mode;
+  logic [2:0]         short_symbols;
   logic               ring_read;
   logic               slot_start;
   logic [2:0]         slot_hyp;
@@ -96,6 +97,7 @@ module isar_lane (
     .restart        (restart),
     .start_index    (start_index),
     .mode           (mode),
+    .short_symbols  (short_symbols),
     .ring_read      (ring_read),
     .slot_start     (slot_start),
     .slot_hyp       (slot_hyp),
@@ -194,6 +196,7 @@ module isar_lane (
     .restart       (restart),
     .payload_begin (payload_begin),
     .leak          (leak),
+    .short_symbols (short_symbols),
     .slot_start    (slot_start),
     .slot_hyp      (slot_hyp),
     .result_valid  (result_valid),
