@@ -62,7 +62,7 @@ index b239c61..deba7e8 100644
      .lane_hypothesis   (hypothesis),
      .lane_ref_phase    (ref_phase),
 diff --git a/rtl/isar_hyp_select.sv b/rtl/isar_hyp_select.sv
-index 9a43b28..6958a2c 100644
+index a59477a..efdd063 100644
 --- a/rtl/isar_hyp_select.sv
 +++ b/rtl/isar_hyp_select.sv
 @@ -9,6 +9,7 @@ module isar_hyp_select (
@@ -70,29 +70,28 @@ index 9a43b28..6958a2c 100644
    input  logic        payload_begin,
    input  logic [2:0]  leak,
 +  input  logic [2:0]  margin,
+   input  logic [2:0]  short_symbols,
    input  logic        slot_start,
    input  logic [2:0]  slot_hyp,
-   input  logic        result_valid,
-@@ -221,11 +222,12 @@ module isar_hyp_select (
+@@ -235,10 +236,12 @@ module isar_hyp_select (
      end
    end
  
 -  // Compare in the cycle after hypothesis 7's write. The pair sums are 20 bits wide, so that
 -  // a margin can be added to the current one here. The compare reads a copy of the current
--  // pair that feeds nothing else, which keeps that addition off the accumulation path. No
--  // step is taken before frame 6, the first whose window search holds six terms.
+-  // pair that feeds nothing else, which keeps that addition off the accumulation path.
 -  assign current_bar = compare_pair;
-+  // Compare in the cycle after hypothesis 7's write, with the margin added to the lane's own
-+  // pair in units of 2^9. The compare reads a copy of the current pair that feeds nothing
-+  // else, which keeps the addition off the accumulation path. A metric stays below 293,632,
-+  // so a pair sum is below 587,264 and the sum with the largest margin (3,584) still fits in
-+  // 20 bits. No step is taken before frame 6, the first whose window search holds six terms.
-+  assign current_bar = compare_pair + {8'd0, margin, 9'd0};
++  // Compare in the cycle after hypothesis 7's write. From frame 9 on the margin is added to
++  // the lane's own pair in units of 2^9, and the jump after frame 8 takes none. The compare
++  // reads a copy of the current pair that feeds nothing else, which keeps the addition off
++  // the accumulation path. A metric stays below 2^7 x 2,296 = 293,888, so a pair sum with
++  // the largest margin (3,584) still fits in 20 bits.
++  assign current_bar = compare_pair + {8'd0, released ? margin : 3'd0, 9'd0};
    assign better = best_pair > current_bar;
-   assign steering = many_frames | (frame_index >= 5'd6);
  
+   // Jump once, after frame 8 or after the last frame of a shorter payload. Before it no
 diff --git a/rtl/isar_lane.sv b/rtl/isar_lane.sv
-index 38e419c..0ae464b 100644
+index cb4bf76..a600ebd 100644
 --- a/rtl/isar_lane.sv
 +++ b/rtl/isar_lane.sv
 @@ -6,6 +6,7 @@ module isar_lane (
@@ -103,14 +102,14 @@ index 38e419c..0ae464b 100644
    input  logic        sample_valid,
    input  logic [31:0] sample_data,
    output logic        drop,
-@@ -194,6 +195,7 @@ module isar_lane (
+@@ -196,6 +197,7 @@ module isar_lane (
      .restart       (restart),
      .payload_begin (payload_begin),
      .leak          (leak),
 +    .margin        (margin),
+     .short_symbols (short_symbols),
      .slot_start    (slot_start),
      .slot_hyp      (slot_hyp),
-     .result_valid  (result_valid),
 diff --git a/rtl/isar_regs.sv b/rtl/isar_regs.sv
 index 211275f..778babe 100644
 --- a/rtl/isar_regs.sv
