@@ -62,7 +62,7 @@ index b239c61..deba7e8 100644
      .lane_hypothesis   (hypothesis),
      .lane_ref_phase    (ref_phase),
 diff --git a/rtl/isar_hyp_select.sv b/rtl/isar_hyp_select.sv
-index a59477a..efdd063 100644
+index 1a4f7cd..0ae7105 100644
 --- a/rtl/isar_hyp_select.sv
 +++ b/rtl/isar_hyp_select.sv
 @@ -9,6 +9,7 @@ module isar_hyp_select (
@@ -73,7 +73,7 @@ index a59477a..efdd063 100644
    input  logic [2:0]  short_symbols,
    input  logic        slot_start,
    input  logic [2:0]  slot_hyp,
-@@ -235,10 +236,12 @@ module isar_hyp_select (
+@@ -236,10 +237,12 @@ module isar_hyp_select (
      end
    end
  

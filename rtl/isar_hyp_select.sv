@@ -83,6 +83,7 @@ module isar_hyp_select (
   logic            jump_frame;
   logic            better;
   logic            same_way;
+  logic            won;
   logic [1:0]      wins;
   logic            win_down;
   logic            move;
@@ -247,8 +248,16 @@ module isar_hyp_select (
                       ((frame_index == LAST_ACQUISITION) | (frame_index == {2'd0, short_symbols}));
 
   // From frame 9 on, step after four wins in a row in one direction. A win never has the
-  // current hypothesis in the best pair, so distance[2] gives its direction.
+  // current hypothesis in the best pair, so distance[2] gives its direction. The count
+  // takes the compare's result a cycle later, in the cycle of the step, so that only the
+  // step itself follows the compare in its cycle, which leaves room for the margin there.
   assign same_way = (wins != 2'd0) & (win_down == distance[2]);
+
+  always_ff @(posedge clk) begin
+    if (select_now) begin
+      won <= better;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -257,8 +266,8 @@ module isar_hyp_select (
     end else if (payload_begin) begin
       wins <= '0;
       win_down <= 1'b0;
-    end else if (select_now && released && !restart) begin
-      if (!better || (same_way && wins == LAST_WIN)) begin
+    end else if (selected && released && !restart) begin
+      if (!won || (same_way && wins == LAST_WIN)) begin
         wins <= '0;
       end else if (same_way) begin
         wins <= wins + 2'd1;
