@@ -41,7 +41,6 @@ module isar_window_search (
   logic [7:0][11:0]   estimate;
   logic [11:0]        slot_estimate;
   logic [11:0]        scaled [TERMS];
-  logic [11:0]        stored_estimate;
   logic signed [12:0] estimate_error;
   logic [11:0]        estimate_next;
 
@@ -63,6 +62,7 @@ module isar_window_search (
   logic               b_track;
   logic [2:0]         b_gain;
   logic [7:0]         b_raw;
+  logic [11:0]        b_estimate;
   logic [9:0]         grid_offset;
   logic               b_valid;
   logic [2:0]         b_fill;
@@ -619,14 +619,14 @@ module isar_window_search (
       b_track <= a_track;
       b_gain <= a_gain;
       b_raw <= {mode ? first_step[6] : ~first_step[7], first_step[6:0]};
+      b_estimate <= estimate[a_hyp];
     end
   end
 
   // Move the estimate toward 16 times that residual. It stays within the range of its
   // targets, [-2048, 2032], so twelve bits hold it.
-  assign stored_estimate = estimate[b_hyp];
-  assign estimate_error = {b_raw[7], b_raw, 4'd0} - {stored_estimate[11], stored_estimate};
-  assign estimate_next = stored_estimate + 12'(estimate_error >>> b_gain);
+  assign estimate_error = {b_raw[7], b_raw, 4'd0} - {b_estimate[11], b_estimate};
+  assign estimate_next = b_estimate + 12'(estimate_error >>> b_gain);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
