@@ -114,7 +114,7 @@ proc bypass_output {net} {
         if {[string match *mux2* $master]} {
             return [[$load getInst] findITerm X]
         }
-        if {[string match *__buf_* $master]} {
+        if {[string match *__buf_* $master] || [string match *__clkbuf_* $master]} {
             set found [bypass_output [[[$load getInst] findITerm X] getNet]]
             if {$found ne ""} {
                 return $found
