@@ -1,8 +1,8 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index daf6c44..4e98afb 100644
+index 05b8069..8f7f126 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -193,7 +193,8 @@ register                 address   bits     reset  function
+@@ -188,7 +188,8 @@ register                 address   bits     reset  function
  ``ID``                   0x000     [31:0]          0x15AD0100 + LANES, read only
  ``LANE_EN``              0x004     [5:0]    0      lane enables, bit l for lane l
  ``HYP_CTRL``             0x008     [2:0]    3      leak L of the metric average, 0 to 7
@@ -12,7 +12,7 @@ index daf6c44..4e98afb 100644
  ``LANE_BUSY``            0x00C     [5:0]    0      read only, bit l is set while lane l is in a
                                                     payload
  ``BAD_DEST``             0x010     [15:0]   0      samples with TDEST of ``LANES`` or more
-@@ -209,8 +210,8 @@ register                 address   bits     reset  function
+@@ -204,8 +205,8 @@ register                 address   bits     reset  function
  
  Bits of ``LANE_EN`` and ``LANE_BUSY`` above ``LANES - 1`` are reserved.
  Clearing a bit of ``LANE_EN`` aborts the lane's payload in progress and
@@ -24,23 +24,25 @@ index daf6c44..4e98afb 100644
  The hypothesis in ``STATUS`` returns to 4 at the start of each payload. A
  disable, and a waiting payload that is aborted before it begins, leave
 diff --git a/doc/plan.rst b/doc/plan.rst
-index f364636..5e6da7e 100644
+index d92e458..ef32cb2 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
-@@ -298,6 +298,16 @@ moves one step toward the centre of b, the shorter way round the eight.
- Otherwise it stays. A pair's centre is never four steps away, so the way is
- never in doubt.
+@@ -329,6 +329,18 @@ counts as the first of a new row. Payload start clears the count. A payload
+ of fewer than eight symbols has fewer than eight frames, and makes its jump
+ after its last frame, frame N, instead.
  
-+**Hysteresis.** The lane's own sum is raised by the margin M × 2^9 before the
-+compare, where M is ``HYP_CTRL[6:4]`` (0 to 7), so that b must lead by more
-+than the margin. A margin of 0 gives the rule above exactly. A lane whose
-+timing lies about half-way between two hypotheses sees their pair sums lead by
-+turns, and without a margin it steps back and forth on noise. In the case
-+generator's noisy 8DPSK at leak 7, the 2,048 of M = 4 cut such steps from 31
-+to none in six payloads. The margin should stay small against the pair sums
-+of the leak in use (about 2^(L+1) × 2,295), because it also holds back the
-+steps toward a true timing offset.
++**Hysteresis.** From frame 9 on, the lane's own sum is raised by the margin
++M × 2^9 before the compare, where M is ``HYP_CTRL[6:4]`` (0 to 7), so that b
++must lead by more than the margin to win. A margin of 0 gives the rule above
++exactly. The jump after frame 8 ignores the margin, because it places the
++lane once from the acquisition's sums, and a margin there would hold the lane
++at hypothesis 4 when the timing lies up to three steps away. A lane whose
++timing lies about half-way between two hypotheses sees their pair sums lead
++by turns on noise, and the margin keeps such wins from adding up to a step.
++It should stay small against the pair sums of the leak in use (about
++2^(L+1) × 2,295), because it also holds back the steps toward a true timing
++offset.
 +
- The current hypothesis moves at most one step a frame (one step is an eighth
- of a symbol), which follows the symbol timing drift of a Bluetooth link
- (±20 ppm). The rule is shaped by the window metric, which is a weak timing
+ Pairs 1 to 6 have their centres within 2.5 steps of hypothesis 4, so the
+ jump lands within three steps of it and never crosses the 7/0 boundary. The
+ start flag lies within 1.5 samples (three steps) of the true timing, so the

@@ -1,8 +1,8 @@
 diff --git a/rtl/isar_axil_front.sv b/rtl/isar_axil_front.sv
-index 7ee348e..2a3087c 100644
+index 09c25ba..024dc9c 100644
 --- a/rtl/isar_axil_front.sv
 +++ b/rtl/isar_axil_front.sv
-@@ -72,7 +72,9 @@ module isar_axil_front #(
+@@ -75,7 +75,9 @@ module isar_axil_front #(
      .out_pop   (aw_pop)
    );
  
@@ -12,8 +12,8 @@ index 7ee348e..2a3087c 100644
 +  // up sits above it, so WRITE_BITS must be 7 or more.
    isar_skid_buffer #(.WIDTH(WRITE_BITS + 1)) u_w (
      .clk       (clk),
-     .clear     (clear),
-@@ -80,7 +82,7 @@ module isar_axil_front #(
+     .rst_n     (ready_rst_n),
+@@ -84,7 +86,7 @@ module isar_axil_front #(
      .mark      (core_down),
      .in_valid  (s_axil_wvalid),
      .in_ready  (s_axil_wready),
@@ -22,7 +22,7 @@ index 7ee348e..2a3087c 100644
      .out_valid (w_valid),
      .out_data  (w_payload),
      .out_mark  (w_cut),
-@@ -144,8 +146,8 @@ module isar_axil_front #(
+@@ -152,8 +154,8 @@ module isar_axil_front #(
    assign request = request_q;
    assign request_write = request_write_q;
    assign request_addr = request_write_q ? aw_addr : ar_addr;
@@ -34,10 +34,10 @@ index 7ee348e..2a3087c 100644
    // Release the buffer entries of a finished access
    assign aw_pop = ((finish || cut_off) && request_write_q) || fail_write;
 diff --git a/rtl/isar_demod.sv b/rtl/isar_demod.sv
-index b239c61..deba7e8 100644
+index 50f0218..8cf1d6c 100644
 --- a/rtl/isar_demod.sv
 +++ b/rtl/isar_demod.sv
-@@ -111,6 +111,7 @@ module isar_demod #(
+@@ -134,6 +134,7 @@ module isar_demod #(
    // Lanes
    logic [LANES-1:0]       lane_enable;
    logic [2:0]             leak;
@@ -45,7 +45,7 @@ index b239c61..deba7e8 100644
    logic [LANES-1:0]       drop;
    logic [LANES-1:0]       dec_pop;
    logic [LANES-1:0]       dec_valid;
-@@ -131,6 +132,7 @@ module isar_demod #(
+@@ -154,6 +155,7 @@ module isar_demod #(
        .scan_en      (scan_en),
        .enable       (lane_enable[lane]),
        .leak         (leak),
@@ -53,7 +53,7 @@ index b239c61..deba7e8 100644
        .sample_valid (sample_valid[lane]),
        .sample_data  ({5'd0, sample_data[lane]}),
        .drop         (drop[lane]),
-@@ -193,6 +195,7 @@ module isar_demod #(
+@@ -218,6 +220,7 @@ module isar_demod #(
      .s_axil_rready     (s_axil_rready),
      .lane_enable       (lane_enable),
      .leak              (leak),
@@ -111,10 +111,10 @@ index cb4bf76..a600ebd 100644
      .slot_start    (slot_start),
      .slot_hyp      (slot_hyp),
 diff --git a/rtl/isar_regs.sv b/rtl/isar_regs.sv
-index 211275f..778babe 100644
+index 00510ab..ba6a5cd 100644
 --- a/rtl/isar_regs.sv
 +++ b/rtl/isar_regs.sv
-@@ -30,6 +30,7 @@ module isar_regs #(
+@@ -32,6 +32,7 @@ module isar_regs #(
  
    output logic [LANES-1:0]      lane_enable,
    output logic [2:0]            leak,
@@ -122,7 +122,7 @@ index 211275f..778babe 100644
    input  logic [LANES-1:0]      lane_busy,
    input  logic [LANES-1:0][2:0] lane_hypothesis,
    input  logic [LANES-1:0][9:0] lane_ref_phase,
-@@ -44,7 +45,8 @@ module isar_regs #(
+@@ -46,7 +47,8 @@ module isar_regs #(
    // Register bits above 26 are zero but for ID bit 28, which equals ID
    // bit 26, so the read path carries bits 26 to 0 only.
    localparam int READ_BITS = 27;
@@ -132,7 +132,7 @@ index 211275f..778babe 100644
  
    // Front end in the axil_clk domain
    logic                  request;
-@@ -178,12 +180,14 @@ module isar_regs #(
+@@ -182,12 +184,14 @@ module isar_regs #(
      if (!core_rst_n) begin
        lane_enable <= '0;
        leak <= 3'd3;
@@ -147,7 +147,7 @@ index 211275f..778babe 100644
        end
      end
    end
-@@ -237,7 +241,7 @@ module isar_regs #(
+@@ -241,7 +245,7 @@ module isar_regs #(
      case (addr_q[5:0])
        6'd0: global_data = ID;
        6'd1: global_data = 32'(lane_enable);
