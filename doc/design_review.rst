@@ -11,7 +11,10 @@ requirements and the plan, and gave DR23 to DR30. The plan for the start
 slip and a possible metal revision was reviewed in the same way, with the
 reference model and a timing estimate of the base layout, and gave DR31 to
 DR38. The proofs of the surviving mutants found DR39 and DR40, and an
-earlier draw of the credits bench run found DR41. Each row
+earlier draw of the credits bench run found DR41. Five defects seen at the
+ports of release 1.1 gave DR42 to DR44 and the fixes of DR21 and DR39, and
+the review of the mended plan, in the same way as the first, gave DR45 to
+DR48. Each row
 gives the failing case as found, its severity, the fix now in the
 specification, and the test or run that covers it. Bench runs are named
 by their plusargs in the testbench.
@@ -59,7 +62,8 @@ by their plusargs in the testbench.
        every lane's payload, at the minimum length, then every register and
        the next packets; each reset swept over every cycle of a write and a
        read, with SLVERR, lost and OKAY outcomes and HYP_CTRL judged, and an
-       access in the first cycle after release; sign-off crossings check
+       access in the first cycle after release; sign-off crossings check.
+       DR44 covers the readies in reset
    * - DR3
      - The first packet after reset added window metrics to SRAM words never
        written and released unwritten decisions. Later packets mixed in the
@@ -259,20 +263,22 @@ by their plusargs in the testbench.
        symbol from the true timing, and its steps across the 7/0 boundary
        then shifted the released index. The window metric never saturates.
      - serious
-     - Selection compares sums of adjacent pairs of metrics and steps toward
-       the best pair's centre. No step before frame 6, never toward the
-       pairs opposite the current hypothesis, and from frame 9 only toward
-       the neighbouring pairs. The floor of the release pointer is removed,
-       since a step from 0 to 7 now comes in frame 10 at the earliest.
-     - every bench run; the case generator prints the bits against the
-       transmitted ones for each run. No slip is left but one 8DPSK payload
-       of ``test=wrap`` (lane 2, timing 1.2 samples off and drifting away,
-       one symbol lost and one doubled) and one payload of ``test=mixed`` at
-       about -4 dB signal-to-noise ratio. For 8DPSK at 1.25 to 1.5 samples
-       off, 90 of 4,000 payloads still start the wrong way at leak 3
-       (``model/slip_study.py``). No change within the spare gates, nor a
-       larger one, meets the conditions of a fix (DR31 to DR38), so this
-       row stays open.
+     - The interpolator's cutoff rises from 0.75 to 1.25 MHz, which takes
+       the intersymbol interference on the true timing from about 20 phase
+       units to 1. The selection sums the window metrics of frames 1 to 8
+       without the leak, jumps once after frame 8 to the stronger member of
+       the best pair among pairs 1 to 6, and from frame 9 steps only after
+       four wins in a row (DR42 gives the carrier offset's part).
+     - bench run ``test=leak``: 30 noiseless 200-symbol payloads, 8DPSK
+       at ±1.25 and ±1.5 samples with leak 0, 3 and 7 and at ±10 kHz, and
+       π/4-DQPSK at ±1.5 samples and ±10 kHz, each checked against its
+       transmitted bits, eight of them draws that release 1.1 decided
+       wrongly; the case generator stops if the model decides any
+       of them unlike its bits. In the reference model no payload of 6
+       symbols or more within the start bound is released wrongly without
+       noise, at any leak (run record *Detection of the reference model
+       after the mend*), and the slips of the noisy population at 1.25 to
+       1.5 samples and leak 3 fall from 90 to 2 of 4,000
    * - DR22
      - Behind a payload that had waited itself, and so finished late, a
        start flag 48 samples after a waiting one replaced it, and the
@@ -498,7 +504,10 @@ by their plusargs in the testbench.
        term taken out (``tests/cases/mutants/begin_drop.patch``) fails
        attempt 14, in the cycle after the begin, where the payload runs
        on and is not aborted. ``make survivor-proof-95-fixed`` proves
-       mutant 95 on the RTL and fails on that copy
+       mutant 95 on the RTL and fails on that copy. In sign-off, bench run
+       ``test=counters`` ends with ten such attempts on lane 0, from a
+       waiting start and from a start flag that begins at once, dropped
+       from two cycles before to two after the begin
    * - DR40
      - A start flag arrives in the cycle in which a waiting start begins.
        It waits in its turn, and the payload that begins has not yet seen
@@ -543,3 +552,99 @@ by their plusargs in the testbench.
        fails the flush check there at flush step 8 of lane 0's payload 1
        and nowhere else, and the target fails with ``DR41 open`` while it
        does
+   * - DR42
+     - A clean 8DPSK payload at a carrier offset of ±10 kHz, within the
+       bound of the design specification, had 1 to 6 of 200 symbols decided
+       wrongly. Each term of the window carries the offset's turn times its
+       age (3.6 degrees a symbol at 10 kHz), on top of the interpolator's
+       interference. Even the hypothesis nearest the true timing decided
+       wrongly whenever that timing lay a quarter of a sample from it, and
+       the flattened metric drew the selection away from the true timing.
+     - serious
+     - Each hypothesis keeps an estimate of the turn a symbol from its
+       newest term and removes age times the estimate from every term from
+       frame 4 on, together with the wider interpolator and the selection
+       of DR21.
+     - bench run ``test=leak``: noiseless 8DPSK at +10 and -10 kHz, on
+       time and at ±1.25 samples, and π/4-DQPSK at ±10 kHz, checked against
+       their transmitted bits. In the reference model, 1,000 payloads a
+       modulation within ±10 kHz and ±1.5 samples, leaks 0 to 7, none
+       released wrongly (run record *Detection of the reference model
+       after the mend*)
+   * - DR43
+     - A full 2-DH3, 3-DH3, 2-DH5 or 3-DH5 packet was aborted after 253
+       bytes (π/4-DQPSK) or 380 bytes (8DPSK). The lane's 12-bit sample
+       count wrapped at 4,096 samples, the frames then waited for samples
+       that were never counted, the ring filled and a drop aborted the
+       payload.
+     - serious
+     - Every count that a payload's length bounds is widened in the lane
+       sequencer (samples since the start flag 14 bits, symbol index 12
+       bits, release count 13 bits), and a payload holds up to 4,096
+       symbols.
+     - bench run ``test=dqpsk``: one full packet of each of the four types
+       on lanes 0 to 3, 1,484 to 2,734 symbols, checked against the
+       transmitted bits, then PACKETS and ABORTS read exactly
+   * - DR44
+     - The AXI4-Lite port took AW, W and AR beats at the first two
+       ``axil_clk`` edges after either reset fell, because the readies were
+       cleared from synchronizers that assert at the first edge. After
+       ``axil_rst_n`` those beats were never answered. A response held by
+       BREADY or RREADY stayed valid for two edges into the reset.
+     - serious
+     - The readies of the three skid buffers and the response valids clear
+       from synchronizers that assert at once and release synchronously,
+       so nothing is taken while either reset is low, and BVALID and RVALID
+       are low during ``axil_rst_n``. The hand-off halves stay cleared
+       synchronously (DR16).
+     - bench run ``test=resets``: each reset alone, a write and a read
+       presented at the fall and one ``axil_clk`` cycle later, held until
+       taken, taken only after the release and answered OKAY; a response
+       held by BREADY or RREADY low as ``axil_rst_n`` falls; from then on in
+       that run, readies low from each fall and responses low from the first
+       edge
+   * - DR45
+     - Review of the mended selection: when the best pair after frame 8 is
+       one of the two that hold hypothesis 4, the lane stays at 4 even if
+       the pair's other member is stronger. With noise 12 at leak 7 and the
+       timing half a sample off, 30 of 40 payloads stay one step off, some
+       for the whole payload. No decision was wrong in that population.
+     - minor
+     - None. Taking the stronger member there made a noiseless 9-symbol
+       payload at +10 kHz fail in the model, where the rule as it stands
+       released it correctly, so the rule is kept and the behaviour is
+       described in the design specification.
+     - design specification, *Hypothesis selection*; reference model
+   * - DR46
+     - Review of the mended selection: payloads of 1 to 5 symbols make
+       their jump from nearly equal metrics, and a 1-symbol payload gives
+       every hypothesis the metric 63. In the model, without noise, within
+       the start and carrier bounds, up to 12 of 100 8DPSK payloads of one
+       symbol and 4 to 10 of 100 of two or three symbols are released
+       wrongly.
+     - minor
+     - None in the RTL. The design specification says that only payloads
+       of 6 symbols or more are covered, and why. An EDR payload is longer.
+     - run record *Detection of the reference model after the mend*
+   * - DR47
+     - Review of the mended selection: the frame count of the rotation
+       estimate could be read as counting the load frames, and the order
+       of equal step pairs that wrap round the eight was open. Two correct
+       readings would differ.
+     - minor
+     - The design specification names the frame index k and the pair
+       number 0 to 7.
+     - design specification; the model's self-test and the RTL agree in
+       every bench run
+   * - DR48
+     - Review of the mended selection: the hysteresis revision's document
+       patch no longer applied to the new text, so ``make eco-src`` and
+       everything behind it failed.
+     - serious
+     - The revision's patches are written against the mended base. The
+       margin gates the step compare from frame 9 and not the jump, since a
+       margin there would hold the lane at hypothesis 4 for timing up to
+       three steps away.
+     - ``make eco-src``, the revision's twelve bench runs including
+       ``test=margin``, which fails when the margin is ignored and when it
+       also holds back the jump
