@@ -484,53 +484,26 @@ where the new wires run, and a few in the west and south strips.
 Known defects
 -------------
 
-Both revisions carry three defects of the function (see *Isar-Demod design
-review*, DR21, DR39 and DR41) and a limit of the payload length. The RTL
-mends DR39 and the payload length, and the layouts of release 1.1 keep
-both. None needs a change at the chip, but the software that reads the
-decision stream should know all but DR41.
-
-Start slip (DR21). The hypothesis selection can start a payload the wrong
-way when the start flag lies 1.25 to 1.5 samples from the true symbol
-timing. The payload then loses one symbol and repeats another, so its
-packet fails the link layer's CRC and is sent again. In the reference
-model, which the RTL follows bit for bit in every bench run, 90 of 4,000
-8DPSK payloads of 200 symbols slip at these offsets with leak 3 (2.3%).
-Over every other combination of offset within the 1.5-sample bound of the
-interface specification, leak 0, 3 or 7 and modulation, 121 of 14,800
-payloads slip, 92 of them 8DPSK at leak 0. π/4-DQPSK slips only beyond the
-bound. The figures come from the record *Start slips of the hypothesis
-selection*, which models the base revision's selection. The ECO revision
-selects exactly as the base while ``HYP_CTRL[6:4]`` is 0, its reset value,
-so the figures hold for it then. Its rate with a margin set was not
-measured.
-
-Missing abort at a handover (DR39). When a payload completes and the next
-one begins in the same cycle, a sample for that lane that is dropped in the
-following cycle does not abort the new payload. That payload runs on
-without the sample, and if the dropped beat carried its end flag, it runs
-past its end until the next start flag or a disable aborts it. A lane drops
-a sample only when its write FIFO or its ring is full: the first takes
-back-to-back beats to one lane, the second TREADY of the decision stream
-held low for more than 120 symbol periods. The channelizer's interleaved
-traffic with the decision stream flowing gives neither, so the defect does
-not arise in normal operation. Where drops can happen, treat a packet as
-suspect if the lane's ``DROPS`` count rose while the packet ran and the
-packet ended without TUSER. This also discards some whole packets, since a
-drop during a payload's flush steps leaves it whole.
-
-The RTL carries a one-term fix of the abort condition (record *Abort of a
-payload that has just begun*). A metal-only change through the base
-layout's spare gates breaks the slew and load limits of two lanes, so the
-fix waits for a revision of all masks.
-
-Payload length. Both revisions take payloads of at most 1,024 symbols.
-The payload of every full 3-slot or 5-slot EDR packet is longer, and its
-packet ends with TLAST and TUSER after 253 bytes (π/4-DQPSK) or 380 bytes
-(8DPSK), which the lane's ``ABORTS`` counts. The RTL takes payloads of up
-to 4,096 symbols (design specification, section *Sample word*).
+Both revisions carry one open defect of the function, DR41 (see
+*Isar-Demod design review*), and one limit that software should know.
 
 Late last flush step (DR41). When the decision stream has held a lane
 short of packer credits, the last flush step of a payload can start one or
 two cycles later than the design specification's credit rule gives. Only
 the cycle of the packet's last byte moves. No byte changes.
+
+Very short payloads. The selection places the lane from the window metrics
+of a payload's first eight frames, and a payload of fewer than 6 symbols
+has too few of them to tell the hypotheses apart. Without noise, within the
+start and carrier bounds of the design specification, up to one in eight
+8DPSK payloads of one symbol and a few in a hundred of two to five symbols
+are released wrongly (DR46). An EDR payload is longer than that, so the
+limit does not arise with Bluetooth traffic.
+
+Release 1.1 carried three more defects, which release 1.2 mends in both
+revisions: payloads slipped a symbol or were decided wrongly at start
+offsets near 1.5 samples and carrier offsets near 10 kHz (DR21, DR42), a
+drop in the cycle after a payload began aborted nothing (DR39), and
+payloads longer than 1,024 symbols were aborted (DR43). Its AXI4-Lite port
+also took beats in the first two edges of a reset (DR44).
+

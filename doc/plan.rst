@@ -548,10 +548,12 @@ In cycle 147 the lane compares the best pair sum with its own. The compare
 has this cycle to itself, and the sums are 20 bits wide, so that a margin can
 be added to the lane's own sum there without touching the rest of the path. A
 metric stays at or below 2^7 × 2,299 = 294,272, so a sum with a margin of up
-to 7 × 2^9 still fits. In cycle 148 the current hypothesis moves one step
-toward the best pair when the compare said so and the frame is 6 or later, the
-release pointer follows a step across the 7/0 boundary, and the release reads
-are issued.
+to 7 × 2^9 still fits. In cycle 148 the current hypothesis jumps when the
+compare said so and the frame is the last of the acquisition (frame 8, or
+frame N of a shorter payload), or steps when the compare said so, the frame
+is 9 or later and the three frames before it won toward the same side. The
+win count takes the compare's result in the same cycle, the release pointer
+follows a step across the 7/0 boundary, and the release reads are issued.
 
 The lane keeps the pointer as a backlog B, the number of decided indices not
 yet released, so that p = k + 1 - B after frame k. A frame adds one to B, an

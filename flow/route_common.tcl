@@ -58,6 +58,10 @@ set route_hold_margin [setting ROUTE_HOLD_MARGIN 0.0]
 # On the routed wires, extracted at each corner as sign-off extracts them,
 # hold is repaired to this margin so that the fast corner keeps 20 ps.
 set routed_hold_margin [setting ROUTED_HOLD_MARGIN 0.03]
+# Setup is mended on the routed wires where it comes within this margin. The
+# wires of the final layout, with its fill, timed up to 0.1 ns slower than
+# those of the route stage on a scan output 4.2 mm from its last flop.
+set routed_setup_margin [setting ROUTED_SETUP_MARGIN 0.15]
 set clock_setup_margin 0.0
 
 # Routing

@@ -139,18 +139,21 @@ if {[llength $removed]} {
     puts "removed [llength $removed] clock delay buffers and routed their nets again"
 }
 
-# Mend slew, capacitance and hold on extracted wires
+# Mend slew, capacitance, setup and hold on extracted wires
 # The estimates before routing came out short of the extracted wires: SRAM
 # read data pins reached 50 fF against their 27.6 fF limit and one scan
 # input 1.74 ns of slew. Repair buffers them on the routed layout, and the
 # changed nets are routed again. It runs once more after antenna repair,
 # whose diodes and reroutes add load.
 proc routed_repair {label} {
-    global flow_dir routed_cap_margin routed_hold_margin route_iterations route_seed reports
+    global flow_dir routed_cap_margin routed_hold_margin routed_setup_margin route_iterations route_seed reports
     extract_wires $flow_dir/route_$label.spef
     corner_summary "before $label repair"
     global_route -start_incremental
     repair_design -cap_margin $routed_cap_margin
+    if {[worst_slack max slow] < $routed_setup_margin} {
+        repair_timing -setup -setup_margin $routed_setup_margin
+    }
     repair_timing -hold -hold_margin $routed_hold_margin
     adopt_loose_cells
     detailed_placement
