@@ -103,7 +103,12 @@ set strap5_first 22.5
 # Scan
 set scan_chains 16
 set control_chain 15
-set scan_chain_limit 1100
+# The plan gives about 1,100 flops a chain. The 16,860 core flops of the
+# mended detector need 1,124 in each of the 15 core chains.
+set scan_chain_limit 1150
+# Chains whose last flop lies farther than this from the scan output end on
+# a flop of the last core chain.
+set scan_end_reach 2000.0
 set scan_column 60.0
 set scan_repeat_step 800.0
 set scan_repeat_spread 12.0

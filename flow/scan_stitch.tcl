@@ -262,6 +262,39 @@ proc distance {from to} {
     expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}
 }
 
+# End each far chain on a flop near its scan output
+# A chain whose column lies far west would end on a wire of up to 4.2 mm to
+# its scan output, which func mode times at half a clock period from a lane
+# whose clock arrives late. Such a chain takes, as its last flop, the flop
+# of the last core chain that lies nearest its scan output. The long wire
+# then runs between two flops of the chain, where only shift mode times it.
+set donor [expr {$core_chains - 1}]
+set reach [dbu $scan_end_reach]
+for {set index 0} {$index < $donor} {incr index} {
+    set flops [lindex $chains $index]
+    set out_place [box_centre [[$block findBTerm "scan_out\[$index\]"] getBBox]]
+    if {[distance [centre [lindex $flops end]] $out_place] <= $reach} continue
+    set spare [lindex $chains $donor]
+    set best -1
+    set nearest 0
+    set position 0
+    foreach inst $spare {
+        set away [distance [centre $inst] $out_place]
+        if {![is_first_stage $inst] && ($best < 0 || $away < $nearest)} {
+            set best $position
+            set nearest $away
+        }
+        incr position
+    }
+    if {$best < 0} {
+        error "chain $donor has no flop to end chain $index"
+    }
+    lappend flops [lindex $spare $best]
+    lset chains $index $flops
+    lset chains $donor [lreplace $spare $best $best]
+    puts "chain $index ends on [[lindex $flops end] getName] of chain $donor"
+}
+
 # Stitch the chains
 set report [open $flow_dir/scan_chains.txt w]
 puts $report [format "%-6s %-9s %6s %10s %8s %8s %8s  %s" chain domain flops wire_um in_um out_um least_um last]
