@@ -243,20 +243,29 @@ The flip-flops are swapped for their scan twins after the floorplan, and
 16 chains are stitched after the first global placement: chains 0 to 14 in
 ``clk`` and chain 15 in ``axil_clk``. The flops of each domain are ordered
 along north-south columns 60 um wide that alternate in direction, and the
-core domain's order is cut into 15 chains of equal length. No chain ends on
-the first stage of a synchronizer. ``scan_en`` gets its buffer tree from
-repair, under a fan-out limit of 20.
+core domain's order is cut into 15 chains of equal length. Each chain runs
+west through the upper half of its flops and back east through the lower
+half, so it starts and ends at the east end of its share. A chain whose
+last flop still lies more than 2 mm from its scan output (chains 0 to 8,
+whose shares lie in the western half) ends instead on the flop of chain 14
+nearest that output, so the long wire runs between two flops of the chain,
+where only shift mode times it, and no scan output lies more than 2 mm
+from its last flop. No chain ends on the first stage of a
+synchronizer. ``scan_en`` gets its buffer tree from repair, under a fan-out
+limit of 20.
 
 ==========  ============  ===============
 chains      clock         flops per chain
 ==========  ============  ===============
-0 to 13     ``clk``       1,053
-14          ``clk``       1,052
-15          ``axil_clk``  108
+0 to 8      ``clk``       1,132
+9 to 13     ``clk``       1,131
+14          ``clk``       1,121
+15          ``axil_clk``  112
 ==========  ============  ===============
 
-The netlist has 15,902 flip-flops, 15,794 of them in ``clk``, so every core
-chain stays within the planned 1,100 flops.
+The netlist has 17,076 flip-flops, 16,964 of them in ``clk``, so a core
+chain holds 1,131 flops on average, within the plan's about 1,100. The
+flow holds every chain to 1,150.
 
 Clock tree
 ----------
