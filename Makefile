@@ -200,11 +200,15 @@ define floorplan_inputs
 endef
 
 # Check the inputs in folder $(1), wanting status $(2) and the failing rules of list $(3)
+# The open items of signoff/pending hold for every case but those that break
+# an open rule on purpose, which are checked without them.
+FLOORPLAN_OPEN_CASES := crowded written
 define floorplan_case
 	@status=0; \
 	python3 scripts/check_floorplan.py --def $(1)/placed.def --start $(1)/floorplan.def --config $(1)/config.tcl \
-		--signoff $(1)/signoff.toml > $(1).log 2>&1 || status=$$?; \
-	grep -o '\[floorplan/[^]:]*' $(1).log | tr -d '[' | LC_ALL=C sort -u > $(1).found; \
+		--signoff $(1)/signoff.toml $(if $(filter $(FLOORPLAN_OPEN_CASES),$(notdir $(1))),,--pending signoff/pending) \
+		> $(1).log 2>&1 || status=$$?; \
+	grep '^  FAIL' $(1).log | grep -o '\[floorplan/[^]:]*' | tr -d '[' | LC_ALL=C sort -u > $(1).found; \
 	if [ $$status -ne $(2) ]; then \
 		tail -5 $(1).log; echo "$(notdir $(1)): the check ended with status $$status, not $(2)"; exit 1; \
 	fi; \

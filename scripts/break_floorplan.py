@@ -171,7 +171,7 @@ def extra_cells(prefix, count, x, y, region=None, placed=True, master=EXTRA_CELL
 @case
 def views(inputs):
     """A cell of a master that has no LEF view"""
-    inputs.placed.edit("COMPONENTS", "_348_", "sky130_fd_sc_hd__buf_1 ", "sky130_fd_sc_hd__buf_99 ")
+    inputs.placed.edit("COMPONENTS", "_350_", "sky130_fd_sc_hd__buf_1 ", "sky130_fd_sc_hd__buf_99 ")
 
 
 @case
@@ -264,13 +264,13 @@ def regions_missing(inputs):
 @case
 def lane_unit(inputs):
     """A selection cell of lane 2 in no region"""
-    inputs.placed.edit("COMPONENTS", r"g_lane\[2\].u_lane.u_select._1507_", " + REGION select_2", "")
+    inputs.placed.edit("COMPONENTS", r"g_lane\[2\].u_lane.u_select._1603_", " + REGION select_2", "")
 
 
 @case
 def region_bounds(inputs):
     """A band cell placed in the control region"""
-    inputs.placed.edit("COMPONENTS", "_348_", "( 2216280 658240 )", "( 2000000 800000 )")
+    inputs.placed.edit("COMPONENTS", "_350_", "( 2200180 658240 )", "( 2000000 800000 )")
 
 
 @case
@@ -290,13 +290,13 @@ def start_density(inputs):
 @case
 def pin_edge(inputs):
     """m_axis_dec_tlast on the south edge"""
-    inputs.placed.edit("PINS", "m_axis_dec_tlast", "( 2070460 1097600 )", "( 2070460 400 )")
+    inputs.placed.edit("PINS", "m_axis_dec_tlast", "( 2072990 1097757 )", "( 2072990 243 )")
 
 
 @case
 def pin_layer(inputs):
     """m_axis_dec_tlast on met3"""
-    inputs.placed.edit("PINS", "m_axis_dec_tlast", "LAYER met4", "LAYER met3")
+    inputs.placed.edit("PINS", "m_axis_dec_tlast", "LAYER met2", "LAYER met3")
 
 
 @case
@@ -388,9 +388,9 @@ def chain_coverage(inputs):
 
 @case
 def chain_balance(inputs):
-    """The first 21 flops of chain 14 moved to the end of chain 13"""
+    """The first 16 flops of chain 14 moved to the end of chain 13"""
     connections, orders = inputs.chains()
-    first, new_first = orders[14][0], orders[14][21]
+    first, new_first = orders[14][0], orders[14][16]
     start_net = connections.net_of[(first, "SCD")]
     inputs.placed.disconnect(start_net, first, "SCD")
     inputs.placed.disconnect(connections.net_of[(new_first, "SCD")], new_first, "SCD")
