@@ -54,6 +54,12 @@ foreach {layer share} $layer_adjustments {
 }
 global_route -start_incremental -allow_congestion
 
+# Time the base on its own wires
+# New loads on base nets are chosen by their slack.
+foreach corner {slow fast} {
+    read_spef -corner $corner $flow_dir/final_$corner.spef
+}
+
 # Find the registers of the compare
 puts "[index_registers] registers by name"
 set select_lanes {}
@@ -75,8 +81,16 @@ foreach lane $select_lanes {
     if {[dict exists $registers $unit.compare_pair\[$pair_bits\]]} {
         error "lane $lane has more than $pair_bits compare_pair registers"
     }
-    set move($lane) [register $unit.move]
-    puts "  lane $lane: $pair_bits compare_pair registers, [plain_name $move($lane)]"
+    set takers($lane) [lmap name {move jump won} {register $unit.$name}]
+    set frame($lane) {}
+    for {set bit 0} {$bit < 5} {incr bit} {
+        lappend frame($lane) [register $unit.frame_index\[$bit\]]
+    }
+    if {[dict exists $registers $unit.frame_index\[5\]]} {
+        error "lane $lane has more than 5 frame_index registers"
+    }
+    set many($lane) [register $unit.many_frames]
+    puts "  lane $lane: $pair_bits compare_pair registers, move, jump and won, frame_index\[4:0\], many_frames"
 }
 
 # Find the registers of HYP_CTRL and its access
@@ -180,18 +194,31 @@ foreach lane $select_lanes {
     set high_q [lmap inst [lrange $pair($lane) $margin_shift end] {pin_net $inst Q}]
     set here [centroid [lrange $pair($lane) $margin_shift end]]
 
+    # Decode released
+    # The netlist keeps no net of that name, so released is made again from
+    # the registers it is decoded from: many_frames, or frame_index above 8.
+    set index_q [lmap inst $frame($lane) {register_tap $inst}]
+    set counter [centroid $frame($lane)]
+    set low_bits [add_gate or3_1 $unit.eco_index_low $counter [list A [lindex $index_q 0] \
+        B [lindex $index_q 1] C [lindex $index_q 2]] X]
+    set many_q [register_tap $many($lane)]
+    set released [add_gate a211o_1 $unit.eco_released $counter [list A1 [lindex $index_q 3] A2 $low_bits \
+        B1 [lindex $index_q 4] C1 $many_q] X]
+    puts "  lane $lane: released from frame_index and many_frames, taken at [join [lmap net \
+        [concat $index_q [list $many_q]] {$net getName}] {, }]"
+
     # Sort the cells ahead of the high bits by what they reach
     set cone [cone_forward $high_q]
     array unset reach
-    set move_inst $move($lane)
+    set compare_insts $takers($lane)
     set pair_insts $pair($lane)
     set compare {}
     set shared {}
     foreach inst $cone {
         set found [reach_of $inst]
-        if {$found eq "move"} {
+        if {$found eq "compare"} {
             lappend compare $inst
-        } elseif {"move" in $found} {
+        } elseif {"compare" in $found} {
             lappend shared $inst
         }
     }
@@ -200,13 +227,18 @@ foreach lane $select_lanes {
     }
 
     # Build the adder
+    # released gates the margin inside the first level of the adder, in the
+    # generate terms and ahead of the half sums, so that the carry chain
+    # gets no extra level. The propagate terms take the margin ungated,
+    # because without released no carry starts.
     set bar [dict create]
     set carry ""
     for {set bit 0} {$bit < $margin_bits} {incr bit} {
         set p [lindex $high_q $bit]
         set m [lindex $margin_nets $bit]
-        set generate [add_gate and2_1 $unit.eco_generate_$bit $here [list A $p B $m] X]
-        set half [add_gate xor2_1 $unit.eco_half_$bit $here [list A $p B $m] X]
+        set gated [add_gate and2_1 $unit.eco_margin_$bit $here [list A $m B $released] X]
+        set generate [add_gate and3_1 $unit.eco_generate_$bit $here [list A $p B $m C $released] X]
+        set half [add_gate xor2_1 $unit.eco_half_$bit $here [list A $p B $gated] X]
         if {$carry eq ""} {
             dict set bar $p $half
             set carry $generate
@@ -253,10 +285,10 @@ foreach lane $select_lanes {
 
     # Move the compare's inputs to the sum
     set moved_pins 0
-    foreach inst [concat $compare [list $move_inst]] {
+    foreach inst [concat $compare $compare_insts] {
         foreach iterm [$inst getITerms] {
             if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-            if {$inst eq $move_inst && [[$iterm getMTerm] getName] ne "D"} continue
+            if {$inst in $compare_insts && [[$iterm getMTerm] getName] ne "D"} continue
             if {[dict exists $bar [$iterm getNet]]} {
                 attach $inst [[$iterm getMTerm] getName] [dict get $bar [$iterm getNet]]
                 incr moved_pins
@@ -268,7 +300,7 @@ foreach lane $select_lanes {
 }
 set placed [new_cells]
 foreach inst $placed {
-    set target($inst) [$inst getLocation]
+    set target([$inst getName]) [$inst getLocation]
 }
 puts "[llength $placed] cells added by hand"
 
@@ -292,9 +324,13 @@ check_placement
 puts "[llength [new_cells]] cells added after timing repair"
 
 # Report the cells that landed far from where they were put
+# Repair may rebuild a cone of the new logic, so the cells are looked up
+# again by name.
 set far {}
-foreach inst $placed {
-    lassign $target($inst) x y
+foreach name [array names target] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    lassign $target($name) x y
     lassign [$inst getLocation] new_x new_y
     set distance [microns [expr {abs($new_x - $x) + abs($new_y - $y)}]]
     if {$distance > 20.0} {

@@ -84,6 +84,30 @@ proc centroid {insts} {
     list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]
 }
 
+# Take a register's value for a new load
+# A new load on Q slows every path through Q, the scan chain's path to a
+# port among them, so where Q feeds plain buffers the output with the most
+# setup slack is taken.
+proc register_tap {inst} {
+    set tap [pin_net $inst Q]
+    set best [pin_slack [pin $inst Q]]
+    foreach iterm [$tap getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set load [$iterm getInst]
+        if {![regexp {__(clk)?buf_[0-9]+$} [[$load getMaster] getName]]} continue
+        set slack [pin_slack [pin $load X]]
+        if {$slack > $best} {
+            set best $slack
+            set tap [pin_net $load X]
+        }
+    }
+    return $tap
+}
+
+proc pin_slack {iterm} {
+    get_property [sta::db_to_sta_pin $iterm] slack_max
+}
+
 # Make new nets and cells
 # Names follow the netlist's unit paths, escaped as the database keeps
 # them (g_lane\[0\]). A new cell joins the given region, else the one it
@@ -329,10 +353,11 @@ proc insert_in_chain {inst anchor} {
 }
 
 # Tell what a cell ahead of compare_pair reaches
-# move is the compare's register, hold the data input of a compare_pair
-# register, and scan a scan input. Anything else stops the ECO.
+# compare is the data input of a register that takes the compare (move,
+# jump and won), hold the data input of a compare_pair register, and scan a
+# scan input. Anything else stops the ECO.
 proc reach_of {inst} {
-    global reach move_inst pair_insts
+    global reach compare_insts pair_insts
     if {[info exists reach($inst)]} {
         return $reach($inst)
     }
@@ -344,8 +369,8 @@ proc reach_of {inst} {
             set pin [[$iterm getMTerm] getName]
             if {[is_logic $load]} {
                 set found [concat $found [reach_of $load]]
-            } elseif {$load eq $move_inst && $pin eq "D"} {
-                lappend found move
+            } elseif {$load in $compare_insts && $pin eq "D"} {
+                lappend found compare
             } elseif {$pin eq "SCD"} {
                 lappend found scan
             } elseif {$load in $pair_insts && $pin eq "D"} {
