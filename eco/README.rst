@@ -1,10 +1,11 @@
 Hysteresis ECO
 ==============
 
-The ECO revision of Isar-Demod gives the hypothesis selection hysteresis. A
-lane changes hypothesis only when the best pair sum beats its own by more
-than the margin M × 2^9, where M is ``HYP_CTRL[6:4]``. A margin of 0 gives
-the base behaviour. Both revisions ship, so the base sources, flow and
+The ECO revision of Isar-Demod gives the hypothesis selection hysteresis.
+From frame 9 on, a compare counts as a win only when the best pair sum
+beats the lane's own by more than the margin M × 2^9, where M is
+``HYP_CTRL[6:4]``. The jump after frame 8 takes no margin, and a margin of 0
+gives the base behaviour. Both revisions ship, so the base sources, flow and
 layout stay as they are, and the ECO is built beside them in ``build/eco``.
 
 Sources
@@ -55,22 +56,57 @@ written for. It then does the following:
    register's scan chain right behind it.
 #. It copies the write, reset and hold logic of the neighbouring register
    for each new one, and ORs the margin into the read data of ``HYP_CTRL``.
-#. In each lane, it adds the margin to bits [19:9] of ``compare_pair`` and
-   moves the compare's inputs from the register outputs to the sum. Cells
-   that the hold path of ``compare_pair`` shares with the compare are
-   copied for the compare.
+#. In each lane, it decodes ``released`` again from ``many_frames`` and
+   ``frame_index`` (above 8), because the netlist keeps no net of that
+   name. Where a register's output already feeds buffers, the new load
+   goes on the buffer output with the most setup slack.
+#. In each lane, it adds the gated margin to bits [19:9] of
+   ``compare_pair`` and moves the compare's inputs from the register
+   outputs to the sum. The compare is the logic ahead of the data inputs of
+   ``move``, ``jump`` and ``won``. Cells that the hold path of
+   ``compare_pair`` shares with the compare are copied for the compare.
 #. It buffers and repairs the new nets with every cell of the base held,
    legalizes the new cells with every base cell held firm and routes the
    changed nets.
 #. It extracts the routed wires and, where setup is under 0.1 ns, repairs
    the new paths again with every base cell and net held, and routes them
-   again. The margin's nets to the far lanes came out slower extracted
+   again. The margin's nets to the far lanes come out slower extracted
    than estimated.
 #. It repairs antennas on the rerouted wires with the base cells held
    firm, routes the changed nets again and fills the rows.
 #. It counts the cells added, resized and moved against the base, and
    fails above 400 added or resized, above 1% moved, or on any router or
    antenna violation.
+
+The margin is gated in the first level of each lane's adder, in its
+generate terms and ahead of its half sums. The carry chain therefore gets
+no extra level. The propagate terms take the margin ungated, because no
+carry starts while ``released`` is low.
+
+Results
+~~~~~~~
+
+The last run of ``make eco`` on the mended base gave these figures, with
+setup and hold on the script's own extraction.
+
+===============================  ==========  ===========
+figure                           ECO layout  bound
+===============================  ==========  ===========
+instances added or resized       272         400
+instances moved                  0           1104
+instances removed                0           0
+router and antenna violations    0           0
+setup of the new paths at ss     0.030 ns    0 or more
+setup of the whole layout at ss  -0.091 ns   0 or more
+hold at ss                       0.335 ns    0 or more
+hold at ff                       0.061 ns    0 or more
+===============================  ==========  ===========
+
+The only failing setup path belongs to the base. It runs from
+``g_lane[0].u_lane.u_select.many_frames`` through the scan repeaters to
+``scan_out[0]``, and misses by 0.088 ns in the base layout. The ECO takes
+``many_frames`` of that lane from the buffer beside it, so the path changes
+only by the small shift in clock latency that the new registers bring.
 
 Targets
 -------

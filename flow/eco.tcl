@@ -60,7 +60,7 @@ foreach corner {slow fast} {
     read_spef -corner $corner $flow_dir/final_$corner.spef
 }
 
-# Find the registers of the compare
+# Find the registers of the compare and of released
 puts "[index_registers] registers by name"
 set select_lanes {}
 foreach name [dict keys $registers] {
@@ -347,9 +347,9 @@ detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -droute_end_it
     -or_seed $route_seed -output_drc $reports/eco_drc_check.rpt -verbose 1
 
 # Repair the new paths on extracted wires
-# The margin's nets to the far lanes came out slower extracted than
-# estimated, and missed setup by up to 40 ps. Only the new cells and nets
-# may change here.
+# The new paths come out slower extracted than estimated, and missed setup
+# by up to 0.1 ns on the mended base. Only the new cells and nets may
+# change here.
 extract_wires $eco_dir/routed.spef
 corner_summary "eco, routed"
 if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $eco_routed_margin} {
