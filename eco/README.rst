@@ -107,6 +107,10 @@ The only failing setup path belongs to the base. It runs from
 ``scan_out[0]``, and misses by 0.088 ns in the base layout. The ECO takes
 ``many_frames`` of that lane from the buffer beside it, so the path changes
 only by the small shift in clock latency that the new registers bring.
+Sign-off's slack check on the same layout, with its own extraction, passes
+that path and puts the worst setup at 0.209 ns at ss, from
+``u_regs.margin[0]`` to ``jump`` in lane 0, and the worst hold at 0.044 ns
+at ff.
 
 Targets
 -------
