@@ -86,31 +86,25 @@ carry starts while ``released`` is low.
 Results
 ~~~~~~~
 
-The last run of ``make eco`` on the mended base gave these figures, with
-setup and hold on the script's own extraction.
+The run of ``make eco`` on the base layout of commit ``616cba8`` gave these
+figures, with setup and hold on the script's own extraction.
 
 ===============================  ==========  ===========
 figure                           ECO layout  bound
 ===============================  ==========  ===========
-instances added or resized       272         400
-instances moved                  0           1104
+instances added or resized       281         400
+instances moved                  0           1090
 instances removed                0           0
 router and antenna violations    0           0
-setup of the new paths at ss     0.030 ns    0 or more
-setup of the whole layout at ss  -0.091 ns   0 or more
-hold at ss                       0.335 ns    0 or more
-hold at ff                       0.061 ns    0 or more
+setup of the whole layout at ss  0.137 ns    0 or more
+hold at ss                       0.352 ns    0 or more
+hold at ff                       0.041 ns    0 or more
 ===============================  ==========  ===========
 
-The only failing setup path belongs to the base. It runs from
-``g_lane[0].u_lane.u_select.many_frames`` through the scan repeaters to
-``scan_out[0]``, and misses by 0.088 ns in the base layout. The ECO takes
-``many_frames`` of that lane from the buffer beside it, so the path changes
-only by the small shift in clock latency that the new registers bring.
-Sign-off's slack check on the same layout, with its own extraction, passes
-that path and puts the worst setup at 0.209 ns at ss, from
-``u_regs.margin[0]`` to ``jump`` in lane 0, and the worst hold at 0.044 ns
-at ff.
+The routed new paths first came out 0.205 ns short at ss, and the script's
+repair on the extracted wires, with every base cell and net held, mended
+them. ``make eco-check-flow`` and ``make eco-clock-report`` pass on that
+layout (insertion delay 4.365 ns, skew 0.397 ns at ss).
 
 Targets
 -------
