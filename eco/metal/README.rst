@@ -6,7 +6,9 @@ layout, as a trial of the fix of an abort in the cycle after a begin
 (*Isar-Demod design review*, DR39). The trial is no revision of the block:
 it breaks slew and load limits in two lanes (*Routed trial of the abort fix
 through spare multiplexers*), so it has no ID, no sign-off file and no
-hand-off views, and no layout of it ships.
+hand-off views, and no layout of it ships. It was made for the RTL and
+base layout of release 1.1, whose RTL now carries the fix, and it runs at
+commit ``8a23377``; on later commits its patch no longer applies.
 
 The change uses only the cells that the base already places: the spare
 clusters (seven clusters of 20 gates, ``spare_<region>_<n>``, whose inputs
