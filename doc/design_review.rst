@@ -176,11 +176,12 @@ by their plusargs in the testbench.
      - Every change whose shorter way round crosses the boundary skips one
        release (upward) or releases two (downward). A change of four steps
        takes the way that does not cross.
-     - bench run ``test=wrap``, where the model steps from 7 to 0 37 times
-       and from 0 to 7 16 times, 31 of them in short payloads that drift
-       across the wrap, and every packet is exact. Since DR21 no step comes
-       before frame 6, so a step from 0 to 7 comes after the first release
-       and the release pointer needs no floor.
+     - bench run ``test=wrap``, where the model steps from 7 to 0 12 times
+       and from 0 to 7 7 times in payloads that drift across the wrap, and
+       every packet is exact. Since DR21 a step comes from frame 12 on, after
+       four wins, and the jump after frame 8 never crosses the boundary, so a
+       step from 0 to 7 comes after the first release and the release
+       pointer needs no floor.
    * - DR15
      - Frames started two samples before the start mark gave the first
        payload symbol no earlier phase, so N payload symbols gave N - 1
