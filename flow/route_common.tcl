@@ -31,6 +31,10 @@ set trim_guard 0.08
 # The timer's estimate of a routed SRAM read net came out below its extracted
 # load, so the repair on routed wires keeps this margin on capacitance.
 set routed_cap_margin 40
+# Slew likewise: the long scan links from the western chains to their last
+# flops near the scan outputs came out 0.05 ns over the limit in sign-off
+# while the flow's own extraction kept them under it.
+set routed_slew_margin 10
 set sram_read_reach 40.0
 set sram_read_buffer sky130_fd_sc_hd__buf_4
 set balance_tolerance 0.05

@@ -146,11 +146,12 @@ if {[llength $removed]} {
 # changed nets are routed again. It runs once more after antenna repair,
 # whose diodes and reroutes add load.
 proc routed_repair {label} {
-    global flow_dir routed_cap_margin routed_hold_margin routed_setup_margin route_iterations route_seed reports
+    global flow_dir routed_cap_margin routed_slew_margin routed_hold_margin routed_setup_margin route_iterations \
+        route_seed reports
     extract_wires $flow_dir/route_$label.spef
     corner_summary "before $label repair"
     global_route -start_incremental
-    repair_design -cap_margin $routed_cap_margin
+    repair_design -cap_margin $routed_cap_margin -slew_margin $routed_slew_margin
     if {[worst_slack max slow] < $routed_setup_margin} {
         repair_timing -setup -setup_margin $routed_setup_margin
     }
