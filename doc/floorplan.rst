@@ -8,7 +8,8 @@ and the channels between the macros. The flow derives the floorplan from the
 synthesized netlist and the settings in ``flow/config.tcl``. The outline is
 the one exception, since it was frozen with the RTL by fixing the cell area
 (``FLOW_CELL_AREA``). Every figure below is taken from the layout of release
-1.1 (commit ``c5a6723``), made from a netlist of 67,309 instances (67,297
+1.2 (commit ``616cba8``, which the clean sign-off run at commit ``90c6620``
+rebuilds byte for byte), made from a netlist of 76,398 instances (76,386
 cells and the twelve SRAMs). The floorplan figures come from its floorplan
 log and region report, the placed and routed figures from its DEF files,
 the clock figures from its clock tree log and clock check, and the supply
@@ -30,12 +31,15 @@ cells. The sparse bodies take cells at 35% at most (see *Regions*), so only
 At RTL freeze the cell area was fixed at 819242 um2 by ``FLOW_CELL_AREA``
 in the Makefile, and the outline no longer moves when the netlist changes.
 The floorplan log then prints the measured area beside the fixed one
-(785,930 um2 for the netlist of release 1.1). The floorplan check holds
+(864,453 um2 for the netlist of release 1.2). The floorplan check holds
 the placed design to the same 55%, counted on its cells without taps and
 with the rows worked out as above, within 2.5 points either side, since
 repair and the spare cells add about two points and the netlist may shrink
-below the area that froze the outline. The placed design of release 1.1
-fills 54.1% (812,845 um2 in 1,503,392 um2 of rows).
+below the area that froze the outline. The placed design of release 1.2
+fills 59.4% (892,372 um2 in 1,503,392 um2 of rows), above that range,
+because the mended detector has more cells and the outline stays at
+sign-off's die area goal. The floorplan check reports it as an open item
+(``signoff/pending``) instead of a failure.
 
 ============================================  ========================================
 quantity                                      value
@@ -49,7 +53,7 @@ unused 65% of the sparse channel bodies       0.1877 mm2
 die                                           4392.00 x 1098.00 um
 core                                          (10.12, 10.88) to (4381.96, 1088.00) um
 rows left for cells                           1.4970 mm2
-cells and taps of the routed layout           0.8997 mm2
+cells and taps of the routed layout           0.9747 mm2
 ============================================  ========================================
 
 The die is exactly four times as wide as it is tall. The core starts on the
@@ -131,19 +135,19 @@ block get a lower target, which leaves room for spare cells and a late
 change beside them. The demultiplexer's target leaves room for the buffers
 of the sample pins.
 
-The table gives the region report of release 1.1
+The table gives the region report of release 1.2
 (``build/flow/floorplan_regions.txt``). Its cell counts add up to the
-67,297 cells of the netlist.
+76,386 cells of the netlist.
 
 ===========  ====================================================  ======  ==========  ========
 region       contents and place                                    cells   target      at start
 ===========  ====================================================  ======  ==========  ========
-select_N     ``u_select`` and the window search's phase array      2,438   0.53        0.530
+select_N     ``u_select`` and the window search's phase array      2,578   0.53        0.530
              (``u_search.u_history``) in the channel west of the
              lane's hypothesis SRAM, with a strip of the band
              along its data pins to 340 um east of the SRAM's
              west edge
-fifo_N       the sample buffer's write FIFO (``u_buffer.u_fifo``)  244     0.55        0.550
+fifo_N       the sample buffer's write FIFO (``u_buffer.u_fifo``)  334     0.55        0.550
              and read-capture registers (``u_buffer.window_iq*``)
              in a band strip 440 um wide along the sample
              buffer's data pins, from 100 um east of the buffer's
@@ -151,11 +155,11 @@ fifo_N       the sample buffer's write FIFO (``u_buffer.u_fifo``)  244     0.55 
 demux        the centre stage of ``u_demux`` (``centre_*``,        33      0.45        0.252
              ``ready_q``, ``bad_dest``) in a band strip 30 um
              deep above the south centre channel
-control      ``u_packer``, ``u_regs`` and the register block's     4,480   0.53        0.556
+control      ``u_packer``, ``u_regs`` and the register block's     4,523   0.53        0.556
              reset synchronizers in the north centre channel
-reset        the core reset synchronizers at the east end of the   8       30 um wide  0.035
+reset        the core reset synchronizers at the east end of the   12      30 um wide  0.053
              band, by the reset pins
-band         every other cell: interpolator, phase unit, window    46,684  rest        0.468
+band         every other cell: interpolator, phase unit, window    54,346  rest        0.538
              search core, sequencer, sample ring, the
              demultiplexer's lane stage, and the sparse channel
              bodies
@@ -289,13 +293,13 @@ driven by the ungated clock.
 ========================================  =====================  =====================================
 group                                     registers              entry
 ========================================  =====================  =====================================
-lane N, below its lane gate               1,135 each             the lane gate's clock pin
+lane N, below its lane gate               1,322 each             the lane gate's clock pin
 lane N, below a bank gate                 10 to 50               after the gate
 lane N, SRAM                              one ``clk0`` pin       after the gate, at the pin
-lane N, free-running                      235 to 281             the lane's root buffer
+lane N, free-running                      235 to 289             the lane's root buffer
 demultiplexer, centre stage               45                     its root buffer
 packer and registers                      987                    its root buffer
-``axil_clk``                              108                    its root buffer
+``axil_clk``                              112                    its root buffer
 ========================================  =====================  =====================================
 
 The lane gate stands in the band at its lane column, on the end of the
@@ -318,15 +322,15 @@ unused port are tied low and are not on the tree.
 lane   gates beside the     groups of gates     far feeds hang on
        lane gate            further away
 =====  ===================  ==================  =====================
-0      13                   4                   far branch
-1      10                   4                   hub
-2      11                   4                   hub
+0      13                   6                   far branch
+1      11                   4                   hub
+2      0                    5                   hub
 3      0                    6                   hub
-4      0                    7                   hub
-5      0                    7                   far branch
+4      0                    6                   hub
+5      11                   5                   far branch
 =====  ===================  ==================  =====================
 
-In lanes 3 to 5 no gate has its registers that close to the feed buffer,
+In lanes 2 to 4 no gate has its registers that close to the feed buffer,
 so those feed buffers are built but drive nothing.
 
 The demultiplexer's lane stages stand beside their lanes, across the die,
@@ -339,11 +343,11 @@ both clocks reach the register block through the same stages.
 Only the trunk nets (``clock_trunk_*`` and ``axil_trunk_*``) carry the
 double-width rule, and the last of them includes the short fan-out to the
 branch buffers at the centre. Every branch and hub net is routed at normal
-width. A branch buffer reaches its farthest load 0.19 mm away (the
+width. A branch buffer reaches its farthest load 0.16 mm away (the
 demultiplexer) to 1.83 mm away (lane 0). Each far branch of lanes 0 and 5
-is one buffer at the centre that drives 4 and 7 ``clkbuf_8`` feeds, 1.56 to
-2.55 mm away, over 2.7 and 3.3 mm of routed wire. The hub nets of lanes 1
-to 4 carry 1.0 to 1.9 mm of wire. The tree meets its limits on these wires.
+is one buffer at the centre that drives 6 and 5 ``clkbuf_8`` feeds, 1.56 to
+2.57 mm away, over 3.2 and 2.8 mm of routed wire. The hub nets of lanes 1
+to 4 carry 1.0 to 1.7 mm of wire. The tree meets its limits on these wires.
 The insertion delay and skew are in the tables below, and the worst clock
 slew at a register is 117.9 ps at tt_025C_1v80, against the 150 ps that
 sign-off's clock check allows.
@@ -361,7 +365,7 @@ they toggle only in the cycles in which the bank loads. The SRAM pins do not
 set the target. The estimates and the extracted wires do not agree
 exactly, so the detailed route stage trims the balance once the design is
 routed. Its target is the latest mean arrival that any lane gate's group
-reaches without its delay buffers (4.245 ns in release 1.1). A group that
+reaches without its delay buffers (4.333 ns in release 1.2). A group that
 is later loses one buffer for every 0.158 ns of its lateness, counted with
 80 ps added. The changed clock nets are then routed again.
 
@@ -377,23 +381,23 @@ Repair then fans out each group's net. In sign-off the worst recovery
 path, from the synchronizer to lane 0, has 2.21 ns of slack at
 ss_100C_1v60.
 
-The figures below are those of the layout of release 1.1, measured by
+The figures below are those of the layout of release 1.2, measured by
 ``make clock-report CLOCK_STAGE=final``.
 
 =====================================  ==============  =================
 part of the tree at ss_100C_1v60       budget          measured
 =====================================  ==============  =================
-east pin to a lane gate                2.60 ns         1.953 to 2.374 ns
-east pin to a bank gate                3.50 ns         2.612 to 3.252 ns
-through a gate and its leaf tree       2.50 ns         up to 2.207 ns
-SRAM clock pins                                        4.118 to 4.255 ns
-insertion delay                        at most 4.5 ns  4.303 ns
-skew                                   at most 0.7 ns  0.336 ns
+east pin to a lane gate                2.60 ns         2.096 to 2.553 ns
+east pin to a bank gate                3.50 ns         2.821 to 3.267 ns
+through a gate and its leaf tree       2.50 ns         up to 2.197 ns
+SRAM clock pins                                        4.157 to 4.346 ns
+insertion delay                        at most 4.5 ns  4.361 ns
+skew                                   at most 0.7 ns  0.394 ns
 =====================================  ==============  =================
 
 The part budgets add up to more than the insertion limit. The 4.0 mm from
 the east pin to an outer lane take about 2.1 ns at the slow corner, and a
-leaf tree of 1,135 registers across a lane column takes about 1.4 to 1.8 ns
+leaf tree of 1,322 registers across a lane column takes about 1.4 to 1.7 ns
 behind a gate of 0.4 to 0.6 ns. The delay buffers of a lane gate's group
 sit ahead of its gate, and those of the bank gates' feeds ahead of theirs,
 so they move time from one part to the other. Each budget leaves room for
@@ -402,18 +406,17 @@ that, and the insertion limit binds the sum.
 =====  ==============  ===================
 lane   to the gate     gate and leaf tree
 =====  ==============  ===================
-0      2.138 ns        2.148 ns
-1      1.953 ns        2.177 ns
-2      2.370 ns        1.914 ns
-3      2.374 ns        1.827 ns
-4      1.958 ns        2.207 ns
-5      2.110 ns        2.106 ns
+0      2.553 ns        1.801 ns
+1      2.534 ns        1.818 ns
+2      2.439 ns        1.922 ns
+3      2.096 ns        2.197 ns
+4      2.347 ns        1.985 ns
+5      2.168 ns        2.148 ns
 =====  ==============  ===================
 
-The lane gates are reached about 0.05 ns later than in release 1.0, since
-the centre now also drives the far branches of lanes 0 and 5 and the feeds
-load each branch end. The lane gates' own leaf trees are smaller, and the
-insertion delay came out 0.056 ns below release 1.0's 4.359 ns.
+In release 1.2 each lane gate clocks 1,322 registers, 187 more than in
+release 1.1, and the insertion delay came out 0.058 ns above release
+1.1's 4.303 ns.
 
 The clock check (``make clock-report``) measures the routed tree on the
 layout tool's own extraction with the late derate of 1.05, each corner in a
@@ -421,9 +424,9 @@ session of its own with that corner's cells and extraction rules (ss with
 the maximum, tt with the nominal, ff with the minimum). Like sign-off, it leaves the SRAM
 clock pins and the clock gates out of the insertion delay and skew, and it
 fails on any budget or limit that is missed. It names the latest and
-earliest registers. In the layout of release 1.1 the 15,794 registers of
-``clk`` see their clock between 3.966 and 4.303 ns at ss_100C_1v60,
-4.167 ns on average. On the hand-off parasitics, which are sign-off's, the
+earliest registers. In the layout of release 1.2 the 16,964 registers of
+``clk`` see their clock between 3.967 and 4.361 ns at ss_100C_1v60,
+4.267 ns on average. On the hand-off parasitics, which are sign-off's, the
 range is 3.900 to 4.248 ns (*Isar-Demod chip integration*, *Clocks*). At
-tt_025C_1v80 the insertion delay is 2.357 ns and at
-ff_n40C_1v95 1.539 ns, with skews of 0.187 and 0.119 ns.
+tt_025C_1v80 the insertion delay is 2.398 ns and at
+ff_n40C_1v95 1.568 ns, with skews of 0.234 and 0.155 ns.
