@@ -832,12 +832,21 @@ interpolator (9,498 cells) and the window search (25,236) lost the load
 multiplexers of the window entries and the history rows, and the phase
 unit (9,876) gained its 14 stage gates. The outline did not change.
 
+Release 1.2 mends the detector. Its netlist has 76,386 cells with 17,076
+flip-flops and the same 216 clock gates. The window search (31,770 cells,
+7,044 flip-flops) gained the rotation estimate, the hypothesis selection
+(11,076 cells, 1,704 flip-flops) the new selection and the lane sequencer
+(4,200 cells, 804 flip-flops) the longer payloads. A lane now takes 11,780
+cells, and the window search alone is 42% of the block. The outline still
+did not change, so the placed cells fill 59.4% of the rows left for them
+instead of 55% (*Floorplan and clocking*, *Outline*).
+
 A lane takes 11,086 cells, and the six lanes hold 92% of the block. The
 window search alone is 38%. The requirements estimated about 90,000 cells
 for the block. The frozen RTL comes out 20% below that, so the planned size
 is corrected to about 72,000 cells at six lanes and twelve SRAMs.
 
-A seventh lane would add about 11,100 cells, but it cannot be placed,
+A seventh lane would add about 11,800 cells, but it cannot be placed,
 because its two SRAMs make fourteen, seven in each row of the 4:1 strip
 (see *Floorplan and clocking*, *Macro rows*). The lanes alternate between
 the rows, so one row would hold four sample buffers and three hypothesis
