@@ -427,6 +427,6 @@ fails on any budget or limit that is missed. It names the latest and
 earliest registers. In the layout of release 1.2 the 16,964 registers of
 ``clk`` see their clock between 3.967 and 4.361 ns at ss_100C_1v60,
 4.267 ns on average. On the hand-off parasitics, which are sign-off's, the
-range is 3.900 to 4.248 ns (*Isar-Demod chip integration*, *Clocks*). At
+range is 3.840 to 4.305 ns (*Isar-Demod chip integration*, *Clocks*). At
 tt_025C_1v80 the insertion delay is 2.398 ns and at
 ff_n40C_1v95 1.568 ns, with skews of 0.234 and 0.155 ns.

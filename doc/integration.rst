@@ -9,18 +9,19 @@ revisions: the base, and the ECO revision, which adds hysteresis to the
 hypothesis selection on the base layout. Both have the same outline, pins
 and power grid, and the abstract of each release is binding.
 
-The figures below come from the base layout of release 1.1 (commit
-``c5a6723``, rebuilt in a clean checkout of commit ``205eb9b``) and the ECO
-layout on it. Release 1.1 keeps release 1.0's outline, macros, power grid
-and interface, and its power at the sustained workload fell from 217.5 mW
-to 152.7 mW, since the SRAM clocks and the register banks that load rarely
-now pass clock gates of their own. The timing figures below changed with
-it. The signal pins stay on the same edges, but the pin placer put them
-again on the new placement. 162 of the 202 moved along their edge (by
-8 um at the median and 211 um at most), 67 of them to the other layer of
-their edge, so the abstract of release 1.1 replaces that of release 1.0
-and your top must be routed to it again (``scripts/compare_views.py pins``
-on the two abstracts).
+The figures below come from the base layout of release 1.2 (commit
+``616cba8``, which the clean sign-off run at commit ``90c6620`` rebuilds
+byte for byte) and the ECO layout on it. Release 1.2 keeps the outline,
+macros, pin edges, power grid and interface of release 1.1. Its RTL mends
+the defects listed under *Known defects*, and its base layout was built again with
+setup repair on the routed wires, far scan chains that end near their scan
+outputs, and leaf clock clusters of 12, so the cell, register, clock and
+timing figures below changed with it. The pin placer put the signal pins
+again on the new placement, on the same edges and layers. The abstract of
+release 1.1 is not kept in the build, so the two were not compared pin by
+pin, but the north pins now start at x 1974.78 um instead of 1975.47 um.
+The abstract of release 1.2 therefore replaces that of release 1.1, and
+your top must be routed to it again.
 
 Hand-off views
 --------------
@@ -65,9 +66,9 @@ ss_100C_1v60   ``rules.openrcx.sky130A.max.calibre``           maximum
 ff_n40C_1v95   ``rules.openrcx.sky130A.min.calibre``           minimum
 =============  ==============================================  =====================
 
-The SPEF files of release 1.1 hold the same nets, with the same resistors
+The SPEF files of release 1.2 hold the same nets, with the same resistors
 and capacitors, as sign-off's own extraction of each layout at each corner
-(80,341 nets in the base and 80,603 in the ECO revision, compared net by
+(89,147 nets in the base and 89,429 in the ECO revision, compared net by
 net after the name maps are resolved). Release 1.0's files differed from
 sign-off's in 49 nets near the reset pin of ``sdfrtp_1``, by 1.8 fF in all.
 
@@ -79,10 +80,10 @@ about 6% more at the minimum rules.
 revision   corner        total capacitance     layout tool's own
                          in the SPEF file      extraction
 =========  ============  ====================  ====================
-base       ss_100C_1v60  618.2 pF              675.6 pF
-base       ff_n40C_1v95  509.1 pF              537.7 pF
-ECO        ss_100C_1v60  625.1 pF              682.6 pF
-ECO        ff_n40C_1v95  514.7 pF              543.2 pF
+base       ss_100C_1v60  676.6 pF              740.5 pF
+base       ff_n40C_1v95  555.4 pF              587.9 pF
+ECO        ss_100C_1v60  683.8 pF              747.8 pF
+ECO        ff_n40C_1v95  561.2 pF              593.7 pF
 =========  ============  ====================  ====================
 
 The timing models and the constraints are written by the layout tool on the
@@ -104,12 +105,12 @@ The block is 4392.00 x 1098.00 um, and its core spans (10.12, 10.88) to
 (4381.96, 1088.00) um. Every signal pin lies on the outline, two tracks from
 the next one on its layer (0.92 um on met2, 1.84 um on met4, 1.36 um on
 met3), and is reached from outside the block. The pins are the same in both
-revisions. The table gives the pins of release 1.1.
+revisions. The table gives the pins of release 1.2.
 
 =====  ===========================================  =====  ==========  =====================
 edge   pins                                         count  layers      pin centres (um)
 =====  ===========================================  =====  ==========  =====================
-north  ``m_axis_dec_*``, ``s_axil_*``               127    met2, met4  x 1975.47 to 2212.83
+north  ``m_axis_dec_*``, ``s_axil_*``               127    met2, met4  x 1974.78 to 2212.83
 south  ``s_axis_smp_*``                             37     met2, met4  x 2245.03 to 2350.14
 east   ``scan_in[15:0]``                            16     met3        y 428.74 to 449.14
 east   ``scan_en``, then ``clk``                    2      met3        y 545.70 and 548.42
@@ -205,14 +206,14 @@ revision are within 0.01 ns of them.
 ============  ============  ============  =======================
 clock         corner        mean arrival  range at the registers
 ============  ============  ============  =======================
-``clk``       ss_100C_1v60  3.885 ns      3.714 to 4.046 ns
-``axil_clk``  ss_100C_1v60  3.885 ns      3.880 to 3.891 ns
-``clk``       ff_n40C_1v95  1.430 ns      1.373 to 1.489 ns
-``axil_clk``  ff_n40C_1v95  1.442 ns      1.439 to 1.444 ns
+``clk``       ss_100C_1v60  3.976 ns      3.657 to 4.100 ns
+``axil_clk``  ss_100C_1v60  4.085 ns      3.938 to 4.101 ns
+``clk``       ff_n40C_1v95  1.459 ns      1.339 to 1.503 ns
+``axil_clk``  ff_n40C_1v95  1.504 ns      1.452 to 1.510 ns
 ============  ============  ============  =======================
 
-With the late derate, ``clk`` reaches its 15,794 registers at ss_100C_1v60
-between 3.900 and 4.248 ns, with a mean of 4.079 ns and a skew of 0.348 ns.
+With the late derate, ``clk`` reaches its 16,964 registers at ss_100C_1v60
+between 3.840 and 4.305 ns, with a mean of 4.174 ns and a skew of 0.465 ns.
 The 216 clock gates inside the block are balanced into these figures, so
 the top sees one clock pin for each clock, as in release 1.0.
 
@@ -264,7 +265,7 @@ because no path passes them.
 
 Time the models with propagated clocks. On an ideal clock the timer takes
 the clock tree delay out of the clock-to-output arcs, which then read about
-4.4 ns short for ``clk`` and 3.8 ns short for ``axil_clk`` at ss_100C_1v60.
+4.1 ns short for both ``clk`` and ``axil_clk`` at ss_100C_1v60.
 
 The setup and hold arcs carry the block's derates, but the clock-to-output
 arcs do not. Put a cell delay derate of 1.05 late and 0.95 early on the
@@ -278,33 +279,32 @@ later figure.
 ====================  ============  ==================================
 figure                corner        model less block
 ====================  ============  ==================================
-setup                 ss_100C_1v60  0.000 to +0.003 ns
+setup                 ss_100C_1v60  -0.001 to +0.002 ns
 setup                 ff_n40C_1v95  0.000 to +0.001 ns
-hold                  ss_100C_1v60  -0.001 to +0.034 ns
-hold                  ff_n40C_1v95  0.000 to +0.009 ns
-clock-to-output, max  ss_100C_1v60  -0.280 to -0.241 ns
-clock-to-output, min  ss_100C_1v60  +0.243 to +0.283 ns
-clock-to-output, max  ff_n40C_1v95  -0.100 to -0.087 ns
-clock-to-output, min  ff_n40C_1v95  +0.088 to +0.101 ns
+hold                  ss_100C_1v60  0.000 to +0.031 ns
+hold                  ff_n40C_1v95  0.000 to +0.008 ns
+clock-to-output, max  ss_100C_1v60  -0.293 to -0.253 ns
+clock-to-output, min  ss_100C_1v60  +0.258 to +0.295 ns
+clock-to-output, max  ff_n40C_1v95  -0.104 to -0.092 ns
+clock-to-output, min  ff_n40C_1v95  +0.093 to +0.105 ns
 ====================  ============  ==================================
 
 On release 1.0's models, with the derate on the instance, the
 clock-to-output arcs of the four outputs checked (``m_axis_dec_tvalid``,
 ``m_axis_dec_tdata[7]``, ``s_axis_smp_tready`` and ``s_axil_rdata[0]``)
 came within 0.010 ns of the block's at ss_100C_1v60 and within 0.003 ns at
-ff_n40C_1v95. That comparison was not repeated for release 1.1, whose arcs
-without the derate differ from the block's by the same amounts. The hold
-arcs that read most above the block are those of ``s_axil_rready``
-(+0.034 ns at ss_100C_1v60) and ``m_axis_dec_tready`` at ss_100C_1v60
-(+0.026 ns), which are pessimistic.
+ff_n40C_1v95. That comparison was not repeated for releases 1.1 and 1.2,
+whose arcs without the derate differ from the block's by about the same
+amounts. The hold arc that reads most above the block is that of
+``m_axis_dec_tready`` (+0.031 ns at ss_100C_1v60), which is pessimistic.
 
 The resets have setup arcs only. They time the release at the
 synchronizers against the clock pin, with the clock tree delay in them
-(-3.47 ns from ``rst_n`` to ``clk`` at ss_100C_1v60). The block constraints
+(-3.97 ns from ``rst_n`` to ``clk`` at ss_100C_1v60). The block constraints
 bound the delay from each reset pin to all its loads to one period of the
 reset's clock instead, without the tree, and the models do not carry that
-bound. At ss_100C_1v60 the block meets it with paths of at most 6.91 ns from
-``rst_n`` and 8.77 ns from ``axil_rst_n``. The core reset reaches the lanes
+bound. At ss_100C_1v60 the block meets it with paths of at most 6.06 ns from
+``rst_n`` and 10.16 ns from ``axil_rst_n``. The core reset reaches the lanes
 through a trunk with a buffer for each lane (*Floorplan and clocking*,
 section *Clock tree*).
 
@@ -318,7 +318,7 @@ which ``make`` writes from the kit's files. The Liberty copies leave out the
 of the kit meets through a wire and beyond which the views' tables do not
 reach. Those 252 pins (``addr0``, ``addr1`` and ``wmask0`` of the twelve
 SRAMs) are held to the constraints' 1.5 ns instead, and the worst of them
-is ``addr0[3]`` of lane 5's hypothesis SRAM at 1.098 ns at ss_100C_1v60.
+is ``addr0[3]`` of lane 1's hypothesis SRAM at 1.048 ns at ss_100C_1v60.
 If you time the block with the kit's own views, these pins show as
 transition violations that sign-off lists as exceptions. The LEF copies
 give every SRAM input pin an antenna gate area of 0.06 um2, which the kit's
@@ -339,8 +339,8 @@ abstract with a pin moved, a pin dropped, a strap dropped and a hole in the
 met3 obstructions, and each must fail with the FAIL lines of its own fault
 alone, while the abstract as it is must pass. ``make signoff`` runs it on
 the base revision. Both revisions pass, with 202 signal
-pins and 24 straps, and 246,668 instances in the base netlist for LVS and
-246,660 in the ECO one.
+pins and 24 straps, and 249,848 instances in the base netlist for LVS and
+249,859 in the ECO one.
 
 ``make handoff-timing`` (``make eco-handoff-timing``) writes the model
 comparison above and compares the slack of the views with sign-off, in
@@ -464,11 +464,11 @@ there (see *Isar-Demod interface*, *Registers*).
 =================================  ====================  ====================
 item                               base                  ECO
 =================================  ====================  ====================
-instances added by the ECO                               261, none resized or
+instances added by the ECO                               281, none resized or
                                                          moved
-registers in ``clk``               15,794                15,798
-registers in ``axil_clk``          108                   110
-instances in the netlist for LVS   246,668               246,660
+registers in ``clk``               16,964                16,968
+registers in ``axil_clk``          112                   114
+instances in the netlist for LVS   249,848               249,859
 ``HYP_CTRL[6:4]``                  reserved, reads zero  margin M, 0 to 7,
                                                          reset 0
 arcs of ``s_axil_wdata[6]``        none                  setup and hold
@@ -479,7 +479,7 @@ goes through both entries of the write skid buffer into the core domain.
 Outline, pins, power grid and clock trees are those of the base. The
 abstracts differ only in the antenna figures of ``s_axil_wdata[6]`` and in
 obstruction shapes of the edge strips, most of them in the north strip
-where the new wires run, and a few in the west and south strips.
+where the new wires run, and the rest in the west, south and east strips.
 
 Known defects
 -------------
