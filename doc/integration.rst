@@ -153,8 +153,9 @@ east end              band cells, sparse               band cells, sparse
 ====================  ===============================  ===========================
 
 In the band, each selection takes a strip from its channel along its SRAM's
-data edge to 340 um east of the SRAM's west edge, and each write FIFO a strip
-210 um wide along its sample buffer's data inputs. The demultiplexer's
+data edge to 340 um east of the SRAM's west edge, and each write FIFO, with
+the sample buffer's read-capture registers, a strip 440 um wide along the
+buffer's data pins. The demultiplexer's
 centre stage takes a strip above the south centre channel, and the reset
 synchronizers the east 30 um. The rest holds the interpolators, phase units,
 window search, sequencers, sample rings and the demultiplexer's lane stage.
@@ -387,9 +388,11 @@ window of your chip that reaches past the block reads differently, so
 check density again on the filled chip. The target fails only on a window
 over a maximum, because fill can't remove metal.
 
-The table gives the base layout as drawn. The ECO revision differs by
-0.2 point at most. The limits apply to each of the 378 windows of a layer,
-and the whole block stays within the whole-chip maxima (li1.pd.1d and
+The table gives the base layout of release 1.1 as drawn, since the report
+was not run again on the layouts of release 1.2, whose macros, grid and
+outline are the same. The ECO revision of release 1.1 differed by 0.2
+point at most. The limits apply to each of the 378 windows of a layer,
+and the whole block stayed within the whole-chip maxima (li1.pd.1d and
 m1.pd.1d to m5.pd.1d: at most 60%, and 76% on met5).
 
 =====  =============  ===========  ==========  ============  ===============
@@ -407,7 +410,7 @@ met5   45 to 76%      7.0%         7.2%        6.6%          6.9 to 7.3%
 =====  =============  ===========  ==========  ============  ===============
 
 On met5 the figure inside the SRAMs is that of the straps that cross them.
-Every window of every layer with a minimum is under it, and no window is
+Every window of every layer with a minimum was under it, and no window was
 over its maximum. Add fill as follows:
 
 - Fill diff, poly, li1 and met1 to met4 outside the twelve SRAM outlines
@@ -426,7 +429,8 @@ band must come from the finer patterns.
 
 The SRAMs cover 38 to 60% of every window, at low density on the upper
 layers. Some windows therefore stay under the minimum even if the rest of
-the window outside the SRAMs were brought to the layer's maximum:
+the window outside the SRAMs were brought to the layer's maximum. The
+table gives them for release 1.1:
 
 =====  ==============  =======================================================
 layer  windows out of  where
