@@ -13,15 +13,15 @@ The figures below come from the base layout of release 1.2 (commit
 ``616cba8``, which the clean sign-off run at commit ``90c6620`` rebuilds
 byte for byte) and the ECO layout on it. Release 1.2 keeps the outline,
 macros, pin edges, power grid and interface of release 1.1. Its RTL mends
-the defects listed under *Known defects*, and its base layout was built again with
-setup repair on the routed wires, far scan chains that end near their scan
-outputs, and leaf clock clusters of 12, so the cell, register, clock and
-timing figures below changed with it. The pin placer put the signal pins
-again on the new placement, on the same edges and layers. The abstract of
-release 1.1 is not kept in the build, so the two were not compared pin by
-pin, but the north pins now start at x 1974.78 um instead of 1975.47 um.
-The abstract of release 1.2 therefore replaces that of release 1.1, and
-your top must be routed to it again.
+the defects listed under *Known defects*, and its base layout was built
+again with setup repair on the routed wires, far scan chains that end near
+their scan outputs, and leaf clock clusters of 12, so the cell, register,
+clock and timing figures below changed with it. The pin placer put the
+signal pins again on the new placement, on the same edges and layers. The
+abstract of release 1.1 is not kept in the build, so the two were not
+compared pin by pin, but the north pins now start at x 1974.78 um instead of
+1975.47 um. The abstract of release 1.2 therefore replaces that of release
+1.1, and your top must be routed to it again.
 
 Hand-off views
 --------------
@@ -155,13 +155,13 @@ east end              band cells, sparse               band cells, sparse
 In the band, each selection takes a strip from its channel along its SRAM's
 data edge to 340 um east of the SRAM's west edge, and each write FIFO, with
 the sample buffer's read-capture registers, a strip 440 um wide along the
-buffer's data pins. The demultiplexer's
-centre stage takes a strip above the south centre channel, and the reset
-synchronizers the east 30 um. The rest holds the interpolators, phase units,
-window search, sequencers, sample rings and the demultiplexer's lane stage.
-A soft placement blockage 30 um deep keeps the placer out of every channel
-mouth, and partial blockages hold the sparse channels to 35% density, to
-leave tracks for the buses and SRAM address pins.
+buffer's data pins. The demultiplexer's centre stage takes a strip above the
+south centre channel, and the reset synchronizers the east 30 um. The rest
+holds the interpolators, phase units, window search, sequencers, sample
+rings and the demultiplexer's lane stage. A soft placement blockage 30 um
+deep keeps the placer out of every channel mouth, and partial blockages hold
+the sparse channels to 35% density, to leave tracks for the buses and SRAM
+address pins.
 
 In the abstract, met1 to met4 are obstructed over the whole block apart from
 a strip 10 um deep along the outline, where the block's own shapes are shown.
