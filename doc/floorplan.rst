@@ -378,8 +378,8 @@ the net, groups the asynchronous clears by the lane column nearest to them,
 gives each group a ``buf_16`` at its centre, and joins those buffers by a
 trunk of ``buf_16`` every 700 um along the band from the synchronizer.
 Repair then fans out each group's net. In sign-off the worst recovery
-path, from the synchronizer to lane 0, has 2.21 ns of slack at
-ss_100C_1v60.
+path, from the synchronizer to a register of lane 5's window search, has
+0.55 ns of slack at ss_100C_1v60, and every other one at least 1.41 ns.
 
 The figures below are those of the layout of release 1.2, measured by
 ``make clock-report CLOCK_STAGE=final``.

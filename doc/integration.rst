@@ -353,21 +353,21 @@ parasitics, and passes only if the netlist and constraints then give the
 sign-off figures.
 
 Both revisions give the sign-off slack on their own SPEF files, in both
-modes and at both corners, within 0.0003 ns, against the whole sign-off of
+modes and at both corners, within 0.0002 ns, against the whole sign-off of
 each revision on the same layout. At ff_n40C_1v95 the worst setup path of
-functional mode ends at a port (``scan_out[0]``), so its slack follows the
+functional mode starts at a port (``scan_in[0]``), so its slack follows the
 register that the port delays refer to. The constraint file names a
 register whose clock arrival differs from that of sign-off's own choice by
-0.0003 ns at most, which gives the differences in the table.
+0.0001 ns at most, which gives the differences in the table.
 
 =========  =====  ============  ==========  ==========  ==========  ==========
 revision   mode   corner        setup,      setup,      hold,       hold,
                                 views       sign-off    views       sign-off
 =========  =====  ============  ==========  ==========  ==========  ==========
-base       func   ss_100C_1v60  +0.1860 ns  +0.1860 ns  +0.3148 ns  +0.3148 ns
-base       func   ff_n40C_1v95  +2.9307 ns  +2.9310 ns  +0.0420 ns  +0.0420 ns
-base       shift  ss_100C_1v60  +16.136 ns  +16.136 ns  +0.3425 ns  +0.3425 ns
-base       shift  ff_n40C_1v95  +18.197 ns  +18.197 ns  +0.0589 ns  +0.0589 ns
+base       func   ss_100C_1v60  +0.2088 ns  +0.2088 ns  +0.3184 ns  +0.3184 ns
+base       func   ff_n40C_1v95  +3.1318 ns  +3.1320 ns  +0.0243 ns  +0.0244 ns
+base       shift  ss_100C_1v60  +17.951 ns  +17.951 ns  +0.3184 ns  +0.3184 ns
+base       shift  ff_n40C_1v95  +18.803 ns  +18.803 ns  +0.0243 ns  +0.0244 ns
 ECO        func   ss_100C_1v60  +0.1860 ns  +0.1860 ns  +0.3163 ns  +0.3163 ns
 ECO        func   ff_n40C_1v95  +2.9305 ns  +2.9304 ns  +0.0385 ns  +0.0385 ns
 ECO        shift  ss_100C_1v60  +16.136 ns  +16.136 ns  +0.3332 ns  +0.3332 ns
@@ -456,7 +456,7 @@ routing, so fill cannot mend them and they need a waiver at chip sign-off.
 
 The block's timing was closed without fill. Fill on met1 to met4 inside
 the block adds capacitance to its wires, and its setup margin is
-0.186 ns, so extract the block with your fill before you time the chip.
+0.209 ns, so extract the block with your fill before you time the chip.
 
 Differences between the revisions
 ---------------------------------
