@@ -236,9 +236,9 @@ stack blocks the met2 and met3 tracks beside it. A pair every 112 um leaves
 the dense band enough horizontal tracks for global routing. With a pair
 every 56 um, the last tracks of global overflow lay in the band right under
 the straps (*Global route free of overflow*, *Fixes*). The static drop
-check of sign-off judges the grid. In the layout of release 1.1 the worst
-drop is 29.8 mV (1.66%) on VPWR and 27.2 mV on VGND, against a limit of
-3%, both at the clock branch buffers at the die centre.
+check of sign-off judges the grid. In the layout of release 1.2 the worst
+drop is 32.5 mV (1.80%) on VPWR and 29.2 mV on VGND, against a limit of
+3%, both at a clock branch buffer at the die centre.
 
 Scan
 ----

@@ -66,10 +66,10 @@ ss_100C_1v60   ``rules.openrcx.sky130A.max.calibre``           maximum
 ff_n40C_1v95   ``rules.openrcx.sky130A.min.calibre``           minimum
 =============  ==============================================  =====================
 
-The SPEF files of release 1.2 hold the same nets, with the same resistors
-and capacitors, as sign-off's own extraction of each layout at each corner
-(89,147 nets in the base and 89,429 in the ECO revision, compared net by
-net after the name maps are resolved). Release 1.0's files differed from
+The SPEF files of the base hold the same nets, with the same resistors and
+capacitors, as sign-off's own extraction of the layout at each corner
+(89,147 nets, compared net by net after the name maps are resolved). Those
+of the ECO revision hold 89,429 nets. Release 1.0's files differed from
 sign-off's in 49 nets near the reset pin of ``sdfrtp_1``, by 1.8 fF in all.
 
 The layout tool's extraction is not used for the views, because it reads
@@ -182,10 +182,10 @@ from the west to the east edge, and the abstract gives its whole length and
 1.6 um at each end as the pin. Feed every strap at both ends from the chip
 grid. The block has no ring.
 
-At the sustained 8DPSK workload the block draws 152.7 mW at tt_025C_1v80,
+At the sustained 8DPSK workload the block draws 161.2 mW at tt_025C_1v80,
 of which 60 mW is the specification's allowance of 5 mW for each SRAM. Fed
-at both ends of every strap, the static drop within the block is 1.66% on
-``VPWR`` and 1.51% on ``VGND``. Figures that rest on the SRAMs' views are
+at both ends of every strap, the static drop within the block is 1.80% on
+``VPWR`` and 1.62% on ``VGND``. Figures that rest on the SRAMs' views are
 estimates.
 
 Clocks
