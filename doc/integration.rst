@@ -9,18 +9,19 @@ revisions: the base, and the ECO revision, which adds hysteresis to the
 hypothesis selection on the base layout. Both have the same outline, pins
 and power grid, and the abstract of each release is binding.
 
-The figures below come from the base layout of release 1.1 (commit
-``c5a6723``, rebuilt in a clean checkout of commit ``205eb9b``) and the ECO
-layout on it. Release 1.1 keeps release 1.0's outline, macros, power grid
-and interface, and its power at the sustained workload fell from 217.5 mW
-to 152.7 mW, since the SRAM clocks and the register banks that load rarely
-now pass clock gates of their own. The timing figures below changed with
-it. The signal pins stay on the same edges, but the pin placer put them
-again on the new placement. 162 of the 202 moved along their edge (by
-8 um at the median and 211 um at most), 67 of them to the other layer of
-their edge, so the abstract of release 1.1 replaces that of release 1.0
-and your top must be routed to it again (``scripts/compare_views.py pins``
-on the two abstracts).
+The figures below come from the base layout of release 1.2 (commit
+``616cba8``, which the clean sign-off run at commit ``90c6620`` rebuilds
+byte for byte) and the ECO layout on it. Release 1.2 keeps the outline,
+macros, pin edges, power grid and interface of release 1.1. Its RTL mends
+the defects listed under *Known defects*, and its base layout was built
+again with setup repair on the routed wires, far scan chains that end near
+their scan outputs, and leaf clock clusters of 12, so the cell, register,
+clock and timing figures below changed with it. The pin placer put the
+signal pins again on the new placement, on the same edges and layers. The
+abstract of release 1.1 is not kept in the build, so the two were not
+compared pin by pin, but the north pins now start at x 1974.78 um instead of
+1975.47 um. The abstract of release 1.2 therefore replaces that of release
+1.1, and your top must be routed to it again.
 
 Hand-off views
 --------------
@@ -65,10 +66,10 @@ ss_100C_1v60   ``rules.openrcx.sky130A.max.calibre``           maximum
 ff_n40C_1v95   ``rules.openrcx.sky130A.min.calibre``           minimum
 =============  ==============================================  =====================
 
-The SPEF files of release 1.1 hold the same nets, with the same resistors
-and capacitors, as sign-off's own extraction of each layout at each corner
-(80,341 nets in the base and 80,603 in the ECO revision, compared net by
-net after the name maps are resolved). Release 1.0's files differed from
+The SPEF files of the base hold the same nets, with the same resistors and
+capacitors, as sign-off's own extraction of the layout at each corner
+(89,147 nets, compared net by net after the name maps are resolved). Those
+of the ECO revision hold 89,429 nets. Release 1.0's files differed from
 sign-off's in 49 nets near the reset pin of ``sdfrtp_1``, by 1.8 fF in all.
 
 The layout tool's extraction is not used for the views, because it reads
@@ -79,10 +80,10 @@ about 6% more at the minimum rules.
 revision   corner        total capacitance     layout tool's own
                          in the SPEF file      extraction
 =========  ============  ====================  ====================
-base       ss_100C_1v60  618.2 pF              675.6 pF
-base       ff_n40C_1v95  509.1 pF              537.7 pF
-ECO        ss_100C_1v60  625.1 pF              682.6 pF
-ECO        ff_n40C_1v95  514.7 pF              543.2 pF
+base       ss_100C_1v60  676.6 pF              740.5 pF
+base       ff_n40C_1v95  555.4 pF              587.9 pF
+ECO        ss_100C_1v60  683.8 pF              747.8 pF
+ECO        ff_n40C_1v95  561.2 pF              593.7 pF
 =========  ============  ====================  ====================
 
 The timing models and the constraints are written by the layout tool on the
@@ -104,12 +105,12 @@ The block is 4392.00 x 1098.00 um, and its core spans (10.12, 10.88) to
 (4381.96, 1088.00) um. Every signal pin lies on the outline, two tracks from
 the next one on its layer (0.92 um on met2, 1.84 um on met4, 1.36 um on
 met3), and is reached from outside the block. The pins are the same in both
-revisions. The table gives the pins of release 1.1.
+revisions. The table gives the pins of release 1.2.
 
 =====  ===========================================  =====  ==========  =====================
 edge   pins                                         count  layers      pin centres (um)
 =====  ===========================================  =====  ==========  =====================
-north  ``m_axis_dec_*``, ``s_axil_*``               127    met2, met4  x 1975.47 to 2212.83
+north  ``m_axis_dec_*``, ``s_axil_*``               127    met2, met4  x 1974.78 to 2212.83
 south  ``s_axis_smp_*``                             37     met2, met4  x 2245.03 to 2350.14
 east   ``scan_in[15:0]``                            16     met3        y 428.74 to 449.14
 east   ``scan_en``, then ``clk``                    2      met3        y 545.70 and 548.42
@@ -152,14 +153,15 @@ east end              band cells, sparse               band cells, sparse
 ====================  ===============================  ===========================
 
 In the band, each selection takes a strip from its channel along its SRAM's
-data edge to 340 um east of the SRAM's west edge, and each write FIFO a strip
-210 um wide along its sample buffer's data inputs. The demultiplexer's
-centre stage takes a strip above the south centre channel, and the reset
-synchronizers the east 30 um. The rest holds the interpolators, phase units,
-window search, sequencers, sample rings and the demultiplexer's lane stage.
-A soft placement blockage 30 um deep keeps the placer out of every channel
-mouth, and partial blockages hold the sparse channels to 35% density, to
-leave tracks for the buses and SRAM address pins.
+data edge to 340 um east of the SRAM's west edge, and each write FIFO, with
+the sample buffer's read-capture registers, a strip 440 um wide along the
+buffer's data pins. The demultiplexer's centre stage takes a strip above the
+south centre channel, and the reset synchronizers the east 30 um. The rest
+holds the interpolators, phase units, window search, sequencers, sample
+rings and the demultiplexer's lane stage. A soft placement blockage 30 um
+deep keeps the placer out of every channel mouth, and partial blockages hold
+the sparse channels to 35% density, to leave tracks for the buses and SRAM
+address pins.
 
 In the abstract, met1 to met4 are obstructed over the whole block apart from
 a strip 10 um deep along the outline, where the block's own shapes are shown.
@@ -180,10 +182,10 @@ from the west to the east edge, and the abstract gives its whole length and
 1.6 um at each end as the pin. Feed every strap at both ends from the chip
 grid. The block has no ring.
 
-At the sustained 8DPSK workload the block draws 152.7 mW at tt_025C_1v80,
+At the sustained 8DPSK workload the block draws 161.2 mW at tt_025C_1v80,
 of which 60 mW is the specification's allowance of 5 mW for each SRAM. Fed
-at both ends of every strap, the static drop within the block is 1.66% on
-``VPWR`` and 1.51% on ``VGND``. Figures that rest on the SRAMs' views are
+at both ends of every strap, the static drop within the block is 1.80% on
+``VPWR`` and 1.62% on ``VGND``. Figures that rest on the SRAMs' views are
 estimates.
 
 Clocks
@@ -205,14 +207,14 @@ revision are within 0.01 ns of them.
 ============  ============  ============  =======================
 clock         corner        mean arrival  range at the registers
 ============  ============  ============  =======================
-``clk``       ss_100C_1v60  3.885 ns      3.714 to 4.046 ns
-``axil_clk``  ss_100C_1v60  3.885 ns      3.880 to 3.891 ns
-``clk``       ff_n40C_1v95  1.430 ns      1.373 to 1.489 ns
-``axil_clk``  ff_n40C_1v95  1.442 ns      1.439 to 1.444 ns
+``clk``       ss_100C_1v60  3.976 ns      3.657 to 4.100 ns
+``axil_clk``  ss_100C_1v60  4.085 ns      3.938 to 4.101 ns
+``clk``       ff_n40C_1v95  1.459 ns      1.339 to 1.503 ns
+``axil_clk``  ff_n40C_1v95  1.504 ns      1.452 to 1.510 ns
 ============  ============  ============  =======================
 
-With the late derate, ``clk`` reaches its 15,794 registers at ss_100C_1v60
-between 3.900 and 4.248 ns, with a mean of 4.079 ns and a skew of 0.348 ns.
+With the late derate, ``clk`` reaches its 16,964 registers at ss_100C_1v60
+between 3.840 and 4.305 ns, with a mean of 4.174 ns and a skew of 0.465 ns.
 The 216 clock gates inside the block are balanced into these figures, so
 the top sees one clock pin for each clock, as in release 1.0.
 
@@ -264,7 +266,7 @@ because no path passes them.
 
 Time the models with propagated clocks. On an ideal clock the timer takes
 the clock tree delay out of the clock-to-output arcs, which then read about
-4.4 ns short for ``clk`` and 3.8 ns short for ``axil_clk`` at ss_100C_1v60.
+4.1 ns short for both ``clk`` and ``axil_clk`` at ss_100C_1v60.
 
 The setup and hold arcs carry the block's derates, but the clock-to-output
 arcs do not. Put a cell delay derate of 1.05 late and 0.95 early on the
@@ -278,33 +280,32 @@ later figure.
 ====================  ============  ==================================
 figure                corner        model less block
 ====================  ============  ==================================
-setup                 ss_100C_1v60  0.000 to +0.003 ns
+setup                 ss_100C_1v60  -0.001 to +0.002 ns
 setup                 ff_n40C_1v95  0.000 to +0.001 ns
-hold                  ss_100C_1v60  -0.001 to +0.034 ns
-hold                  ff_n40C_1v95  0.000 to +0.009 ns
-clock-to-output, max  ss_100C_1v60  -0.280 to -0.241 ns
-clock-to-output, min  ss_100C_1v60  +0.243 to +0.283 ns
-clock-to-output, max  ff_n40C_1v95  -0.100 to -0.087 ns
-clock-to-output, min  ff_n40C_1v95  +0.088 to +0.101 ns
+hold                  ss_100C_1v60  0.000 to +0.031 ns
+hold                  ff_n40C_1v95  0.000 to +0.008 ns
+clock-to-output, max  ss_100C_1v60  -0.293 to -0.253 ns
+clock-to-output, min  ss_100C_1v60  +0.258 to +0.295 ns
+clock-to-output, max  ff_n40C_1v95  -0.104 to -0.092 ns
+clock-to-output, min  ff_n40C_1v95  +0.093 to +0.105 ns
 ====================  ============  ==================================
 
 On release 1.0's models, with the derate on the instance, the
 clock-to-output arcs of the four outputs checked (``m_axis_dec_tvalid``,
 ``m_axis_dec_tdata[7]``, ``s_axis_smp_tready`` and ``s_axil_rdata[0]``)
 came within 0.010 ns of the block's at ss_100C_1v60 and within 0.003 ns at
-ff_n40C_1v95. That comparison was not repeated for release 1.1, whose arcs
-without the derate differ from the block's by the same amounts. The hold
-arcs that read most above the block are those of ``s_axil_rready``
-(+0.034 ns at ss_100C_1v60) and ``m_axis_dec_tready`` at ss_100C_1v60
-(+0.026 ns), which are pessimistic.
+ff_n40C_1v95. That comparison was not repeated for releases 1.1 and 1.2,
+whose arcs without the derate differ from the block's by about the same
+amounts. The hold arc that reads most above the block is that of
+``m_axis_dec_tready`` (+0.031 ns at ss_100C_1v60), which is pessimistic.
 
 The resets have setup arcs only. They time the release at the
 synchronizers against the clock pin, with the clock tree delay in them
-(-3.47 ns from ``rst_n`` to ``clk`` at ss_100C_1v60). The block constraints
+(-3.97 ns from ``rst_n`` to ``clk`` at ss_100C_1v60). The block constraints
 bound the delay from each reset pin to all its loads to one period of the
 reset's clock instead, without the tree, and the models do not carry that
-bound. At ss_100C_1v60 the block meets it with paths of at most 6.91 ns from
-``rst_n`` and 8.77 ns from ``axil_rst_n``. The core reset reaches the lanes
+bound. At ss_100C_1v60 the block meets it with paths of at most 6.06 ns from
+``rst_n`` and 10.16 ns from ``axil_rst_n``. The core reset reaches the lanes
 through a trunk with a buffer for each lane (*Floorplan and clocking*,
 section *Clock tree*).
 
@@ -318,7 +319,7 @@ which ``make`` writes from the kit's files. The Liberty copies leave out the
 of the kit meets through a wire and beyond which the views' tables do not
 reach. Those 252 pins (``addr0``, ``addr1`` and ``wmask0`` of the twelve
 SRAMs) are held to the constraints' 1.5 ns instead, and the worst of them
-is ``addr0[3]`` of lane 5's hypothesis SRAM at 1.098 ns at ss_100C_1v60.
+is ``addr0[3]`` of lane 1's hypothesis SRAM at 1.048 ns at ss_100C_1v60.
 If you time the block with the kit's own views, these pins show as
 transition violations that sign-off lists as exceptions. The LEF copies
 give every SRAM input pin an antenna gate area of 0.06 um2, which the kit's
@@ -339,8 +340,8 @@ abstract with a pin moved, a pin dropped, a strap dropped and a hole in the
 met3 obstructions, and each must fail with the FAIL lines of its own fault
 alone, while the abstract as it is must pass. ``make signoff`` runs it on
 the base revision. Both revisions pass, with 202 signal
-pins and 24 straps, and 246,668 instances in the base netlist for LVS and
-246,660 in the ECO one.
+pins and 24 straps, and 249,848 instances in the base netlist for LVS and
+249,859 in the ECO one.
 
 ``make handoff-timing`` (``make eco-handoff-timing``) writes the model
 comparison above and compares the slack of the views with sign-off, in
@@ -352,21 +353,21 @@ parasitics, and passes only if the netlist and constraints then give the
 sign-off figures.
 
 Both revisions give the sign-off slack on their own SPEF files, in both
-modes and at both corners, within 0.0003 ns, against the whole sign-off of
+modes and at both corners, within 0.0002 ns, against the whole sign-off of
 each revision on the same layout. At ff_n40C_1v95 the worst setup path of
-functional mode ends at a port (``scan_out[0]``), so its slack follows the
+functional mode starts at a port (``scan_in[0]``), so its slack follows the
 register that the port delays refer to. The constraint file names a
 register whose clock arrival differs from that of sign-off's own choice by
-0.0003 ns at most, which gives the differences in the table.
+0.0001 ns at most, which gives the differences in the table.
 
 =========  =====  ============  ==========  ==========  ==========  ==========
 revision   mode   corner        setup,      setup,      hold,       hold,
                                 views       sign-off    views       sign-off
 =========  =====  ============  ==========  ==========  ==========  ==========
-base       func   ss_100C_1v60  +0.1860 ns  +0.1860 ns  +0.3148 ns  +0.3148 ns
-base       func   ff_n40C_1v95  +2.9307 ns  +2.9310 ns  +0.0420 ns  +0.0420 ns
-base       shift  ss_100C_1v60  +16.136 ns  +16.136 ns  +0.3425 ns  +0.3425 ns
-base       shift  ff_n40C_1v95  +18.197 ns  +18.197 ns  +0.0589 ns  +0.0589 ns
+base       func   ss_100C_1v60  +0.2088 ns  +0.2088 ns  +0.3184 ns  +0.3184 ns
+base       func   ff_n40C_1v95  +3.1318 ns  +3.1320 ns  +0.0243 ns  +0.0244 ns
+base       shift  ss_100C_1v60  +17.951 ns  +17.951 ns  +0.3184 ns  +0.3184 ns
+base       shift  ff_n40C_1v95  +18.803 ns  +18.803 ns  +0.0243 ns  +0.0244 ns
 ECO        func   ss_100C_1v60  +0.1860 ns  +0.1860 ns  +0.3163 ns  +0.3163 ns
 ECO        func   ff_n40C_1v95  +2.9305 ns  +2.9304 ns  +0.0385 ns  +0.0385 ns
 ECO        shift  ss_100C_1v60  +16.136 ns  +16.136 ns  +0.3332 ns  +0.3332 ns
@@ -387,9 +388,11 @@ window of your chip that reaches past the block reads differently, so
 check density again on the filled chip. The target fails only on a window
 over a maximum, because fill can't remove metal.
 
-The table gives the base layout as drawn. The ECO revision differs by
-0.2 point at most. The limits apply to each of the 378 windows of a layer,
-and the whole block stays within the whole-chip maxima (li1.pd.1d and
+The table gives the base layout of release 1.1 as drawn, since the report
+was not run again on the layouts of release 1.2, whose macros, grid and
+outline are the same. The ECO revision of release 1.1 differed by 0.2
+point at most. The limits apply to each of the 378 windows of a layer,
+and the whole block stayed within the whole-chip maxima (li1.pd.1d and
 m1.pd.1d to m5.pd.1d: at most 60%, and 76% on met5).
 
 =====  =============  ===========  ==========  ============  ===============
@@ -407,7 +410,7 @@ met5   45 to 76%      7.0%         7.2%        6.6%          6.9 to 7.3%
 =====  =============  ===========  ==========  ============  ===============
 
 On met5 the figure inside the SRAMs is that of the straps that cross them.
-Every window of every layer with a minimum is under it, and no window is
+Every window of every layer with a minimum was under it, and no window was
 over its maximum. Add fill as follows:
 
 - Fill diff, poly, li1 and met1 to met4 outside the twelve SRAM outlines
@@ -426,7 +429,8 @@ band must come from the finer patterns.
 
 The SRAMs cover 38 to 60% of every window, at low density on the upper
 layers. Some windows therefore stay under the minimum even if the rest of
-the window outside the SRAMs were brought to the layer's maximum:
+the window outside the SRAMs were brought to the layer's maximum. The
+table gives them for release 1.1:
 
 =====  ==============  =======================================================
 layer  windows out of  where
@@ -452,7 +456,7 @@ routing, so fill cannot mend them and they need a waiver at chip sign-off.
 
 The block's timing was closed without fill. Fill on met1 to met4 inside
 the block adds capacitance to its wires, and its setup margin is
-0.186 ns, so extract the block with your fill before you time the chip.
+0.209 ns, so extract the block with your fill before you time the chip.
 
 Differences between the revisions
 ---------------------------------
@@ -464,11 +468,11 @@ there (see *Isar-Demod interface*, *Registers*).
 =================================  ====================  ====================
 item                               base                  ECO
 =================================  ====================  ====================
-instances added by the ECO                               261, none resized or
+instances added by the ECO                               281, none resized or
                                                          moved
-registers in ``clk``               15,794                15,798
-registers in ``axil_clk``          108                   110
-instances in the netlist for LVS   246,668               246,660
+registers in ``clk``               16,964                16,968
+registers in ``axil_clk``          112                   114
+instances in the netlist for LVS   249,848               249,859
 ``HYP_CTRL[6:4]``                  reserved, reads zero  margin M, 0 to 7,
                                                          reset 0
 arcs of ``s_axil_wdata[6]``        none                  setup and hold
@@ -479,7 +483,7 @@ goes through both entries of the write skid buffer into the core domain.
 Outline, pins, power grid and clock trees are those of the base. The
 abstracts differ only in the antenna figures of ``s_axil_wdata[6]`` and in
 obstruction shapes of the edge strips, most of them in the north strip
-where the new wires run, and a few in the west and south strips.
+where the new wires run, and the rest in the west, south and east strips.
 
 Known defects
 -------------
