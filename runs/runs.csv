@@ -67,3 +67,10 @@ clean-e8c9bc3-eco,69735,whole sign-off of the ECO revision in the same run: SIGN
 metal-dr39-trial,67297,metal-only trial of the DR39 fix on the base layout (make metal; 6 spare mux2 reconnected; 30 nets rerouted on met1 to met3; equivalence checker: equivalent to the fixed RTL with registers matched by behaviour and its control undecided; masks from mcon up changed; slack on the layout tool's own extraction and the SRAMs' typical-only view; estimates): 20 new slew and load violators at ss in lanes 0 and 2; not a revision,0.055,0.000,0.041,,0,4.822,870669,dr39_routed.rst
 clean-212d20e-base,67297,whole sign-off of the base with the credits run in its bench (make signoff SIGNOFF_ARGS=--record in a clean checkout of commit 212d20e; layout of release 1.1; 17 steps; 3488 s): SIGNOFF PASS,0.186,0.000,0.042,0,0,4.822,870669,check_review.rst
 clean-212d20e-eco,69735,whole sign-off of the ECO revision in the same run: SIGNOFF PASS,0.186,0.000,0.038,0,0,4.822,872721,check_review.rst
+mended-01,76398,final: flow of release 1.1 on the mended RTL (flow check): func setup missed on scan_out[0] 4.2 mm from its chain's end,-0.118,-0.118,0.061,0,0,4.822,,release-1.2.rst
+mended-02,76398,final: setup repaired on the routed wires (margin 0.15 ns) (flow check),-0.063,-0.063,0.061,0,0,4.822,,release-1.2.rst
+mended-03,76398,final: far chains end near their scan outputs (flow check); clock insertion 4.607 ns at ss over its 4.5 ns limit,0.152,0.000,0.058,0,0,4.822,,release-1.2.rst
+mended-04,76398,final: leaf clock clusters of 12 (flow check); insertion 4.361 ns; sign-off electrical: one scan input 1.547 ns of slew at ss,0.147,0.000,0.041,0,0,4.822,,release-1.2.rst
+mended-04b,76398,final: leaf clusters of 16 (flow check not read); insertion 4.499 ns; not kept,,,,0,0,4.822,,release-1.2.rst
+mended-05,76398,final: repeaters on long scan links before placement (the flow's own final report); insertion 4.694 ns; not kept,0.145,0.000,0.068,0,0,4.822,,release-1.2.rst
+mended-06,76398,final: slew repaired on the routed wires within 10% (flow check; sign-off electrical 19 of 19),0.147,0.000,0.041,0,0,4.822,,release-1.2.rst
