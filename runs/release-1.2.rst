@@ -105,8 +105,18 @@ and the base sign-off's items, in the order they ended::
 
 with lock, design, size, structure, grid, crossings, antenna, placement,
 macros, parasitics, corners, exceptions, constrained, clocks and sdc
-passing too. DRC was still running, and the hysteresis revision's steps
-had not started, when this record was written.
+passing too, and then::
+
+    PASS  drc          3 of 3 items passed, 4149 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    figures: bench_throughput_mbps=18.002 synth_cells=76386 ... power_mw=161.25
+      period_ns=9.523 setup_slack_ns=0.20753 hold_slack_ns=0.02435 ...
+    SIGNOFF PASS isar_demod-base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The base sign-off took 70 minutes, beside CI. The supply drop is 1.80%
+(32.5 mV) on VPWR and 1.62% (29.2 mV) on VGND. The hysteresis revision's
+steps followed; ``eco-bench`` passed its twelve runs.
 
 CI (``bash .ci/run`` in a clean checkout of ``839da99``, beside the
 sign-off) passed in 64 minutes. Its mutant run found eight survivors,
