@@ -349,7 +349,7 @@ is one buffer at the centre that drives 6 and 5 ``clkbuf_8`` feeds, 1.56 to
 2.57 mm away, over 3.2 and 2.8 mm of routed wire. The hub nets of lanes 1
 to 4 carry 1.0 to 1.7 mm of wire. The tree meets its limits on these wires.
 The insertion delay and skew are in the tables below, and the worst clock
-slew at a register is 117.9 ps at tt_025C_1v80, against the 150 ps that
+slew at a register is 124.0 ps at tt_025C_1v80, against the 150 ps that
 sign-off's clock check allows.
 
 The groups are balanced by delay buffers. In the clock tree stage, on
