@@ -86,7 +86,7 @@ carry starts while ``released`` is low.
 Results
 ~~~~~~~
 
-The run of ``make eco`` on the base layout of commit ``616cba8`` gave these
+The run of ``make eco`` on the base layout of commit ``12f248f`` gave these
 figures, with setup and hold on the script's own extraction.
 
 ===============================  ==========  ===========
