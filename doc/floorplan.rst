@@ -9,9 +9,10 @@ synthesized netlist and the settings in ``flow/config.tcl``. The outline is
 the one exception, since it was frozen with the RTL by fixing the cell area
 (``FLOW_CELL_AREA``). Every figure below is taken from the layout of release
 1.2 as built at commit ``12f248f``, which the base of commit ``839da99``
-differs from by one slew buffer added after routing; the supply drop and
-clock slew come from the clean sign-off run of ``839da99``. It is made from a netlist of 76,398 instances (76,386
-cells and the twelve SRAMs). The floorplan figures come from its floorplan
+differs from only in a few buffers of the repair after routing. The supply
+drop and the clock slew come from the clean sign-off run of ``839da99``. The
+layout is made from a netlist of 76,398 instances (76,386 cells and the
+twelve SRAMs). The floorplan figures come from its floorplan
 log and region report, the placed and routed figures from its DEF files,
 the clock figures from its clock tree log and clock check, and the supply
 drop and clock slew from its sign-off. Run ``make placed`` to get the

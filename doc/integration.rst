@@ -10,8 +10,8 @@ hypothesis selection on the base layout. Both have the same outline, pins
 and power grid, and the abstract of each release is binding.
 
 The figures below come from the base layout of release 1.2 (commit
-``12f248f``, which the base of commit ``839da99`` differs from by one slew
-buffer added after routing) and the ECO layout on it; sign-off figures
+``12f248f``, which the base of commit ``839da99`` differs from only in a
+few buffers of the repair after routing) and the ECO layout on it; sign-off figures
 come from the clean sign-off run of ``839da99``. Release 1.2 keeps the outline,
 macros, pin edges, power grid and interface of release 1.1. Its RTL mends
 the defects listed under *Known defects*, and its base layout was built
