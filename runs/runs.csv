@@ -74,3 +74,4 @@ mended-04,76398,final: leaf clock clusters of 12 (flow check); insertion 4.361 n
 mended-04b,76398,final: leaf clusters of 16 (flow check not read); insertion 4.499 ns; not kept,,,,0,0,4.822,,release-1.2.rst
 mended-05,76398,final: repeaters on long scan links before placement (the flow's own final report); insertion 4.694 ns; not kept,0.145,0.000,0.068,0,0,4.822,,release-1.2.rst
 mended-06,76398,final: slew repaired on the routed wires within 10% (flow check; sign-off electrical 19 of 19),0.147,0.000,0.041,0,0,4.822,,release-1.2.rst
+clean-839da99-base,76386,whole sign-off of the base of release 1.2 (make signoff SIGNOFF_ARGS=--record in a clean checkout of commit 839da99; beside CI; 4176 s): SIGNOFF PASS,0.208,0.000,0.024,0,0,4.822,945610,release-1.2.rst
