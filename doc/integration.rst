@@ -353,9 +353,10 @@ them. The check passes when the worst setup and hold slack come within
 parasitics, and passes only if the netlist and constraints then give the
 sign-off figures.
 
-Both revisions give the sign-off slack on their own SPEF files, in both
-modes and at both corners, within 0.0002 ns, against the whole sign-off of
-each revision on the same layout. At ff_n40C_1v95 the worst setup path of
+The base views give the sign-off slack on their own SPEF files, in both
+modes and at both corners, within 0.0002 ns, against the sign-off's slack
+check of the same layout. The views of the ECO revision were not compared
+with its sign-off for release 1.2. At ff_n40C_1v95 the worst setup path of
 functional mode starts at a port (``scan_in[0]``), so its slack follows the
 register that the port delays refer to. The constraint file names a
 register whose clock arrival differs from that of sign-off's own choice by
@@ -369,10 +370,6 @@ base       func   ss_100C_1v60  +0.2088 ns  +0.2088 ns  +0.3184 ns  +0.3184 ns
 base       func   ff_n40C_1v95  +3.1318 ns  +3.1320 ns  +0.0243 ns  +0.0244 ns
 base       shift  ss_100C_1v60  +17.951 ns  +17.951 ns  +0.3184 ns  +0.3184 ns
 base       shift  ff_n40C_1v95  +18.803 ns  +18.803 ns  +0.0243 ns  +0.0244 ns
-ECO        func   ss_100C_1v60  +0.1860 ns  +0.1860 ns  +0.3163 ns  +0.3163 ns
-ECO        func   ff_n40C_1v95  +2.9305 ns  +2.9304 ns  +0.0385 ns  +0.0385 ns
-ECO        shift  ss_100C_1v60  +16.136 ns  +16.136 ns  +0.3332 ns  +0.3332 ns
-ECO        shift  ff_n40C_1v95  +18.196 ns  +18.196 ns  +0.0594 ns  +0.0594 ns
 =========  =====  ============  ==========  ==========  ==========  ==========
 
 Density and fill
