@@ -116,7 +116,16 @@ passing too, and then::
 
 The base sign-off took 70 minutes, beside CI. The supply drop is 1.80%
 (32.5 mV) on VPWR and 1.62% (29.2 mV) on VGND. The hysteresis revision's
-steps followed; ``eco-bench`` passed its twelve runs.
+steps followed, and every one passed: ``eco-bench`` (twelve runs),
+``eco-reset-x``, ``eco-equivalence``, ``eco-scan-shift``, ``eco-check-flow``,
+``eco-clock-report`` (insertion 4.365 ns, skew 0.397 ns at ss) and the ECO
+sign-off::
+
+    figures: ... power_mw=161.3 ... setup_slack_ns=0.19237 hold_slack_ns=0.024359 ...
+    SIGNOFF PASS isar_demod-eco: 30 passed
+
+The ECO layout adds 281 instances and resizes and moves none. The whole run
+took 162 minutes.
 
 CI (``bash .ci/run`` in a clean checkout of ``839da99``, beside the
 sign-off) passed in 64 minutes. Its mutant run found eight survivors,

@@ -75,3 +75,4 @@ mended-04b,76398,final: leaf clusters of 16 (flow check not read); insertion 4.4
 mended-05,76398,final: repeaters on long scan links before placement (the flow's own final report); insertion 4.694 ns; not kept,0.145,0.000,0.068,0,0,4.822,,release-1.2.rst
 mended-06,76398,final: slew repaired on the routed wires within 10% (flow check; sign-off electrical 19 of 19),0.147,0.000,0.041,0,0,4.822,,release-1.2.rst
 clean-839da99-base,76386,whole sign-off of the base of release 1.2 (make signoff SIGNOFF_ARGS=--record in a clean checkout of commit 839da99; beside CI; 4176 s): SIGNOFF PASS,0.208,0.000,0.024,0,0,4.822,945610,release-1.2.rst
+clean-839da99-eco,74911,whole sign-off of the ECO revision in the same run (9773 s for all 17 steps): SIGNOFF PASS,0.192,0.000,0.024,0,0,4.822,947920,release-1.2.rst
