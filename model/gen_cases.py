@@ -3,6 +3,7 @@
 
 import argparse
 import cmath
+import functools
 import math
 import os
 import random
@@ -137,6 +138,12 @@ def raised_cosine(t, beta=0.4):
     return math.sin(x) / x * math.cos(beta * x) / (1 - (2 * beta * t) ** 2)
 
 
+@functools.lru_cache(maxsize=64)
+def full_pulse_table(fraction, length):
+    """Whole raised-cosine pulse centred fraction samples after sample length."""
+    return [raised_cosine((m - length - fraction) / 4.0) for m in range(2 * length + 1)]
+
+
 def codes_for(mode, rng, count):
     if mode == model.DPSK8:
         return [rng.randrange(8) for _ in range(count)]
@@ -170,12 +177,16 @@ class TxPacket:
 class LaneStream:
     """Complex baseband of one channel, four samples a symbol.
 
+    Each symbol is a raised-cosine pulse with a roll-off of 0.4, cut at three
+    symbols with a Hann taper, or over the whole stream with full_pulse.
+
     The schedule records what happens to the lane's samples (drops, enables,
     clears and leak changes) by position.
     """
 
-    def __init__(self, lane, rng, frequency_hz=0.0, noise=12.0):
+    def __init__(self, lane, rng, frequency_hz=0.0, noise=12.0, full_pulse=False):
         self.lane = lane
+        self.full_pulse = full_pulse
         self.rng = rng
         self.omega = 2 * math.pi * frequency_hz / SAMPLE_RATE_HZ
         self.noise = noise
@@ -239,11 +250,14 @@ class LaneStream:
             length = int(self.pointer) + 16
         signal = [0j] * length
         for centre, value in self.symbols:
-            for n in range(max(0, int(math.ceil(centre - 12))),
-                           min(length, int(math.floor(centre + 12)) + 1)):
+            if self.full_pulse:
+                base = int(math.floor(centre))
+                table = full_pulse_table(round(centre - base, 9), length)
+                signal = [a + value * b for a, b in zip(signal, table[length - base:2 * length - base])]
+                continue
+            for n in range(max(0, int(math.ceil(centre - 12))), min(length, int(math.floor(centre + 12)) + 1)):
                 t = (n - centre) / 4.0
-                taper = 0.5 + 0.5 * math.cos(math.pi * t / 3.0)
-                signal[n] += value * raised_cosine(t) * taper
+                signal[n] += value * raised_cosine(t) * (0.5 + 0.5 * math.cos(math.pi * t / 3.0))
         words = []
         for n, value in enumerate(signal):
             value *= cmath.exp(1j * self.omega * n)
@@ -280,6 +294,39 @@ def clean_segment(seed, symbols, mode, tau=0.0, frequency_hz=0.0):
     stream.idle(CLEAN_TAIL, amplitude=CLEAN_AMPLITUDE)
     packet.transmitted = True
     return stream.render(), packet
+
+
+# Noiseless payloads of whole raised-cosine pulses at one amplitude, with ten
+# symbols of random phase ahead of the reference symbol and random symbols
+# after the payload. The start offset is uniform within its bound, and so is
+# the carrier offset when there is one.
+RAISED_AMPLITUDE = 900
+RAISED_LEAD = 10
+RAISED_TAIL = 30
+
+
+# Raised-cosine 8DPSK payloads of CLEAN_SYMBOLS at leak 3, as (seed, carrier),
+# from the seeds of the model study's raised and raised-carrier populations.
+# Each was decided wrongly by the selection on pair sums: a slip from a jump
+# to the wrong side, a jump 1.5 samples off, or a lane left half a sample off.
+RAISED_LEAK = 3
+RAISED_CHOSEN = [(61006506, False), (61012790, False), (61003679, False), (61000633, False),
+                 (71001571, True), (71001574, True), (61002535, False), (61000430, False),
+                 (71000272, True), (71001050, True), (71001174, True), (71000689, True)]
+
+
+def raised_payload(seed, symbols, mode, carrier):
+    """Rendered lane and packet of one raised-cosine payload, with its offsets."""
+    rng = random.Random(seed)
+    tau = rng.uniform(-TIMING_LIMIT, TIMING_LIMIT)
+    frequency_hz = frequency(rng) if carrier else 0.0
+    stream = LaneStream(0, rng, frequency_hz=frequency_hz, noise=0.0, full_pulse=True)
+    stream.idle(RAISED_LEAD, amplitude=RAISED_AMPLITUDE)
+    packet = stream.packet(symbols, mode, tau=tau, amplitude=RAISED_AMPLITUDE)
+    stream.idle(RAISED_TAIL, amplitude=RAISED_AMPLITUDE)
+    stream.render()
+    packet.transmitted = True
+    return stream, packet, tau, frequency_hz
 
 
 def append_segment(stream, words, packet):
@@ -930,7 +977,8 @@ def scenario_leak(rng, scale, planned):
             stream.idle(30, amplitude=2300)
     render(lanes, 10)
 
-    # then clean payloads at the bounds of timing and carrier offset, six at a time
+    # then clean payloads at the bounds of timing and carrier offset, and raised-cosine
+    # payloads within them, six at a time
     clean_rounds = []
     draws = clean_draws()
     for leak in CLEAN_LEAKS:
@@ -942,6 +990,14 @@ def scenario_leak(rng, scale, planned):
                 packet.tag = "%s, leak %d, seed %d" % (condition_name(mode, tau, frequency_hz), leak, seed)
                 packets.append(append_segment(lanes[lane], words, packet))
             clean_rounds.append((leak, packets))
+    for first in range(0, len(RAISED_CHOSEN), LANES):
+        packets = []
+        for lane, (seed, carrier) in enumerate(RAISED_CHOSEN[first:first + LANES]):
+            stream, packet, tau, frequency_hz = raised_payload(seed, CLEAN_SYMBOLS, model.DPSK8, carrier)
+            packet.tag = "%s, whole pulses, leak %d, seed %d" % (condition_name(model.DPSK8, tau, frequency_hz),
+                                                                 RAISED_LEAK, seed)
+            packets.append(append_segment(lanes[lane], stream.words, packet))
+        clean_rounds.append((RAISED_LEAK, packets))
     decide(lanes, planned)
 
     schedule = Schedule(lanes, rng)

@@ -17,9 +17,9 @@ HYPOTHESES = 8
 HISTORY = 6
 SYMBOL_SAMPLES = 4
 RELEASE_DELAY = 8
-ACQUISITION_FRAMES = 8
-ACQUISITION_PAIRS = range(1, 7)
-NEAR_PAIRS = (6, 7, 0, 1)
+ACQUISITION_FRAMES = 9
+JUMP_HYPOTHESES = range(1, 8)
+AGREEMENT_WEIGHT = 16
 STEP_PERSISTENCE = 4
 ROTATION_FRACTION = 4
 ROTATION_FIRST_UPDATE = 2
@@ -265,54 +265,63 @@ def metric_update(metric, valid, window_metric, leak, k=ACQUISITION_FRAMES + 1):
     return min(m - (m >> leak) + window_metric, METRIC_MAX)
 
 
-def pair_sums(metrics):
-    """Return the sum of each hypothesis's metric and the next one's, round the wheel."""
-    return [metrics[h] + metrics[(h + 1) % HYPOTHESES] for h in range(HYPOTHESES)]
-
-
-def best_pair(metrics):
-    """Return the low hypothesis of the pair with the largest sum, lowest first among equals."""
-    sums = pair_sums(metrics)
-    return max(range(HYPOTHESES), key=lambda h: (sums[h], -h))
-
-
 class SelectState:
-    """Persistence count of the lane's selection."""
+    """Code agreement and persistence count of the lane's selection."""
 
     def __init__(self):
+        self.agreement = [0] * HYPOTHESES
+        self.last_code = None
         self.way = 0
         self.count = 0
 
+    def observe(self, codes, k):
+        """Count the neighbours that decide alike in acquisition frame k.
 
-def hyp_select(current, metrics, k, state, last=False):
+        agreement[h] counts the frames in which hypotheses h and h + 1 decide
+        the same code. Hypothesis 7's neighbour is hypothesis 0 of the next
+        frame, which samples the same symbol 2 samples later.
+        """
+        if k > ACQUISITION_FRAMES:
+            return
+        for h in range(HYPOTHESES - 1):
+            self.agreement[h] += codes[h] == codes[h + 1]
+        if k >= 2:
+            self.agreement[HYPOTHESES - 1] += codes[0] == self.last_code
+        self.last_code = codes[HYPOTHESES - 1]
+
+
+def jump_score(metrics, agreement, h):
+    """Metric of hypothesis h plus 16 for each frame that a neighbour decided alike."""
+    return metrics[h] + AGREEMENT_WEIGHT * (agreement[(h - 1) % HYPOTHESES] + agreement[h])
+
+
+def hyp_select(current, metrics, k, state, last=False, margin=0):
     """Return the new current hypothesis after the eight writes of frame k.
 
-    After frame 8, or after a shorter payload's last frame (last), the lane
-    jumps to the stronger member of the best pair among pairs 1 to 6, whose
-    centres lie within 2.5 steps of hypothesis 4, when that pair's sum
-    exceeds the better pair that holds the current hypothesis.
-    From frame 9 on, only the pairs within 1.5 steps compete, and the lane
-    steps toward the best of them when it has beaten the better pair that
-    holds the current hypothesis, in the same direction, in four frames in
-    a row. state is the lane's SelectState.
+    After frame 9, or after a shorter payload's last frame (last), the lane
+    jumps to the hypothesis of 1 to 7 with the largest jump score, when that
+    beats the current hypothesis's own score by more than the margin.
+    From frame 10 on, only the two neighbours of the current hypothesis
+    compete, and the lane steps toward the stronger of them when its metric
+    has beaten the current one by more than the margin, in the same
+    direction, in four frames in a row. Among equals the lower hypothesis
+    wins. state is the lane's SelectState, which has observed frame k.
     """
-    sums = pair_sums(metrics)
-    own = max(sums[(current - 1) % HYPOTHESES], sums[current])
     if k < ACQUISITION_FRAMES and not last:
         return current
     if k <= ACQUISITION_FRAMES:
-        best = max(ACQUISITION_PAIRS, key=lambda h: (sums[h], -h))
-        if sums[best] <= own:
+        scores = [jump_score(metrics, state.agreement, h) for h in range(HYPOTHESES)]
+        best = max(JUMP_HYPOTHESES, key=lambda h: (scores[h], -h))
+        if scores[best] <= scores[current] + margin:
             return current
-        upper = (best + 1) % HYPOTHESES
-        return best if metrics[best] >= metrics[upper] else upper
-    sums = [sums[h] if (h - current) % HYPOTHESES in NEAR_PAIRS else 0 for h in range(HYPOTHESES)]
-    best = max(range(HYPOTHESES), key=lambda h: (sums[h], -h))
-    if sums[best] <= own:
+        return best
+    neighbours = sorted(((current - 1) % HYPOTHESES, (current + 1) % HYPOTHESES))
+    best = max(neighbours, key=lambda h: (metrics[h], -h))
+    if metrics[best] <= metrics[current] + margin:
         state.way = 0
         state.count = 0
         return current
-    way = 1 if (best - current) % HYPOTHESES < HYPOTHESES // 2 else -1
+    way = 1 if best == (current + 1) % HYPOTHESES else -1
     state.count = state.count + 1 if way == state.way else 1
     state.way = way
     if state.count < STEP_PERSISTENCE:
@@ -734,6 +743,7 @@ class LaneModel:
                     words[h][k] = (decision.code, decision.ref_phase)
                 old = current
                 last = sequencer.symbols is not None and k == sequencer.symbols
+                select_state.observe([results[h][3].code for h in range(HYPOTHESES)], k)
                 current = hyp_select(old, metrics, k, select_state, last)
                 hypotheses.append(current)
                 released = sequencer.frame(k, old, current)
@@ -743,7 +753,7 @@ class LaneModel:
                     entries.append(Entry(code, mode, last, False))
                     last_word = (code, ref)
                 if self.trace is not None and record:
-                    self.trace.append(("select", packet.start, k, list(metrics), best_pair(metrics),
+                    self.trace.append(("select", packet.start, k, list(metrics), list(select_state.agreement),
                                        old, current, sequencer.pointer, released))
             if k >= 1 and not sequencer.more_frames(k):
                 ended = True
@@ -890,40 +900,65 @@ def self_test():
     _check(metric_update(1000, True, 50, 3) == 1000 - 125 + 50, "leak 3")
     _check(metric_update(1000, True, 50, 0) == 50, "leak 0 keeps only the window metric")
     _check(metric_update(METRIC_MAX, True, 4095, 7) == METRIC_MAX, "saturates at 2^19 - 1")
-    _check(metric_update(1000, True, 50, 0, 8) == 1050, "acquisition frames sum without a leak")
-    _check(metric_update(1000, True, 50, 0, 9) == 50, "from frame 9 on the leak applies")
+    _check(metric_update(1000, True, 50, 0, 9) == 1050, "acquisition frames sum without a leak")
+    _check(metric_update(1000, True, 50, 0, 10) == 50, "from frame 10 on the leak applies")
 
-    def select(current, metrics, frames, state=None):
+    def select(current, metrics, frames, state=None, margin=0):
         state = state or SelectState()
         for k in frames:
-            current = hyp_select(current, metrics, k, state)
+            current = hyp_select(current, metrics, k, state, margin=margin)
         return current
 
+    def agreeing(counts):
+        state = SelectState()
+        state.agreement = list(counts)
+        return state
+
     _check(all(select(4, [0, 0, 9, 9, 0, 0, 0, 0], [k]) == 4 for k in range(1, ACQUISITION_FRAMES)),
-           "no step before frame 8")
-    _check(select(4, [0, 0, 9, 8, 0, 0, 0, 0], [8]) == 2, "frame 8 jumps to the stronger member of the best pair")
+           "no jump before frame 9")
+    _check(select(4, [0, 0, 9, 8, 0, 0, 0, 0], [9]) == 2, "frame 9 jumps to the largest score")
     _check(hyp_select(4, [0, 0, 9, 8, 0, 0, 0, 0], 5, SelectState(), last=True) == 2,
-           "a payload's last frame before frame 8 jumps too")
-    _check(select(4, [5, 5, 5, 5, 5, 5, 5, 5], [8]) == 4, "equal metrics keep hypothesis 4")
-    _check(select(4, [0, 0, 0, 9, 8, 0, 0, 0], [8]) == 4, "a best pair that holds hypothesis 4 keeps it")
-    _check(select(4, [0, 0, 8, 9, 0, 0, 0, 0], [8]) == 3, "the upper member when it is stronger")
-    _check(select(4, [0, 5, 5, 0, 1, 5, 5, 0], [8]) == 1, "equal pairs 1 and 5: the lower pair, equal members: the lower")
-    _check(select(4, [9, 9, 0, 0, 1, 0, 0, 9], [8]) == 1, "pairs 7 and 0 never take part in the jump")
-    _check(select(4, [0, 0, 0, 0, 1, 0, 8, 9], [8]) == 7, "pair 6 takes the lane to 7")
-    _check(select(4, [0, 0, 9, 9, 1, 0, 0, 0], [9, 10, 11]) == 4, "three wins in a row take no step")
-    _check(select(4, [0, 0, 9, 9, 1, 0, 0, 0], [9, 10, 11, 12]) == 3, "the fourth win in a row steps toward pair 2")
-    _check(select(4, [0, 0, 0, 0, 1, 9, 9, 0], [9, 10, 11, 12]) == 5, "pair 5 pulls up")
-    _check(select(4, [0, 9, 0, 0, 1, 0, 0, 0], [9, 10, 11, 12]) == 4, "pairs beyond 1.5 steps never pull")
-    _check(select(4, [0, 0, 0, 9, 9, 0, 0, 0], [9, 10, 11, 12]) == 4, "best pair holds the current hypothesis: it stays")
-    _check(select(0, [1, 0, 0, 0, 0, 0, 9, 9], [9, 10, 11, 12]) == 7, "pair 6 pulls 0 down to 7 across the wrap")
-    _check(select(7, [9, 9, 0, 0, 0, 0, 0, 1], [9, 10, 11, 12]) == 0, "pair 0 pulls 7 up to 0 across the wrap")
+           "a payload's last frame before frame 9 jumps too")
+    _check(select(4, [5, 5, 5, 5, 5, 5, 5, 5], [9]) == 4, "equal scores keep hypothesis 4")
+    _check(select(4, [0, 5, 0, 0, 1, 5, 0, 0], [9]) == 1, "among equal scores the lower hypothesis")
+    _check(select(4, [9, 0, 0, 0, 1, 0, 0, 0], [9]) == 4, "hypothesis 0 never takes part in the jump")
+    _check(select(4, [0, 0, 0, 0, 1, 0, 0, 9], [9]) == 7, "the jump reaches hypothesis 7")
+    _check(select(4, [0, 100, 0, 0, 110, 0, 0, 0], [9], agreeing([1, 1, 0, 0, 0, 0, 0, 0])) == 1,
+           "16 a frame of agreement on both sides outweighs a larger metric")
+    _check(select(4, [0, 100, 0, 0, 110, 0, 0, 0], [9], agreeing([1, 0, 0, 1, 0, 0, 0, 0])) == 4,
+           "agreement of the current hypothesis counts for it too")
+    _check(select(4, [0, 0, 0, 0, 110, 0, 100, 0], [9], agreeing([0, 0, 0, 0, 0, 0, 1, 1])) == 6,
+           "hypothesis 7's agreement with the next frame's hypothesis 0 counts for 6 and 7")
+    _check(select(4, [0, 0, 0, 9, 0, 0, 0, 0], [9], margin=9) == 4
+           and select(4, [0, 0, 0, 10, 0, 0, 0, 0], [9], margin=9) == 3,
+           "the jump needs more than the margin")
     state = SelectState()
-    select(4, [0, 0, 9, 9, 1, 0, 0, 0], [9, 10, 11], state)
-    _check(select(4, [0, 0, 0, 0, 1, 9, 9, 0], [12], state) == 4 and state.count == 1,
+    state.observe([1, 1, 2, 2, 2, 5, 5, 3], 1)
+    state.observe([3, 1, 2, 2, 0, 5, 5, 3], 2)
+    _check(state.agreement == [1, 0, 2, 1, 0, 2, 0, 1],
+           "neighbours decide alike, and hypothesis 7 with the next frame's 0 from frame 2")
+    state.observe([3, 3, 3, 3, 3, 3, 3, 3], ACQUISITION_FRAMES + 1)
+    _check(state.agreement == [1, 0, 2, 1, 0, 2, 0, 1], "agreement stops after the acquisition")
+    _check(select(4, [0, 0, 0, 9, 1, 0, 0, 0], [10, 11, 12]) == 4, "three wins in a row take no step")
+    _check(select(4, [0, 0, 0, 9, 1, 0, 0, 0], [10, 11, 12, 13]) == 3,
+           "the fourth win in a row steps toward the stronger neighbour")
+    _check(select(4, [0, 0, 0, 0, 1, 9, 0, 0], [10, 11, 12, 13]) == 5, "hypothesis 5 pulls up")
+    _check(select(4, [0, 0, 9, 0, 1, 0, 9, 0], [10, 11, 12, 13]) == 4, "only the neighbours pull")
+    _check(select(4, [0, 0, 0, 9, 1, 9, 0, 0], [10, 11, 12, 13]) == 3, "equal neighbours: the lower")
+    _check(select(0, [1, 5, 0, 0, 0, 0, 0, 5], [10, 11, 12, 13]) == 1,
+           "equal neighbours of 0: hypothesis 1")
+    _check(select(0, [1, 0, 0, 0, 0, 0, 0, 9], [10, 11, 12, 13]) == 7, "7 pulls 0 down across the wrap")
+    _check(select(7, [9, 0, 0, 0, 0, 0, 0, 1], [10, 11, 12, 13]) == 0, "0 pulls 7 up across the wrap")
+    _check(select(4, [0, 0, 0, 9, 1, 0, 0, 0], [10, 11, 12, 13], margin=8) == 4
+           and select(4, [0, 0, 0, 10, 1, 0, 0, 0], [10, 11, 12, 13], margin=8) == 3,
+           "a step needs more than the margin")
+    state = SelectState()
+    select(4, [0, 0, 0, 9, 1, 0, 0, 0], [10, 11, 12], state)
+    _check(select(4, [0, 0, 0, 0, 1, 9, 0, 0], [13], state) == 4 and state.count == 1,
            "a win the other way starts the count again")
     state = SelectState()
-    select(4, [0, 0, 9, 9, 1, 0, 0, 0], [9, 10, 11], state)
-    _check(select(4, [0, 0, 0, 9, 9, 0, 0, 0], [12], state) == 4 and state.count == 0,
+    select(4, [0, 0, 0, 9, 1, 0, 0, 0], [10, 11, 12], state)
+    _check(select(4, [0, 0, 0, 1, 1, 0, 0, 0], [13], state) == 4 and state.count == 0,
            "a frame without a win clears the count")
     _check([crossing(7, 0), crossing(0, 7), crossing(6, 7), crossing(1, 0)] == ["up", "down", None, None],
            "only 7 to 0 and 0 to 7 cross the wrap")

@@ -307,9 +307,12 @@ POPULATIONS = {
     "carrier": ("full", False, lambda n: PAYLOAD_SYMBOLS, 1000),
     "short": ("full", False, lambda n: 1 + n % SHORT_SYMBOLS, 100 * SHORT_SYMBOLS),
     "drift": ("full", True, lambda n: DRIFT_SYMBOLS, 400),
+    "raised": ("none", False, lambda n: PAYLOAD_SYMBOLS, 40000),
+    "raised-carrier": ("uniform", False, lambda n: PAYLOAD_SYMBOLS, 40000),
+    "raised-short": ("uniform", False, lambda n: 6 + n % (SHORT_SYMBOLS - 5), 400 * (SHORT_SYMBOLS - 5)),
 }
-POPULATION_SEEDS = {"timing": 20000000, "carrier": 30000000, "short": 40000000, "drift": 50000000}
-
+POPULATION_SEEDS = {"timing": 20000000, "carrier": 30000000, "short": 40000000, "drift": 50000000,
+                    "raised": 60000000, "raised-carrier": 70000000, "raised-short": 80000000}
 
 def population_seed(name, mode, number):
     return POPULATION_SEEDS[name] + mode * 1000000 + number
@@ -318,6 +321,10 @@ def population_seed(name, mode, number):
 def draw_population_payload(name, mode, number):
     """Render payload n of a noiseless population; return it with its offsets."""
     carrier, drifts, length, _ = POPULATIONS[name]
+    if name.startswith("raised"):
+        stream, packet, tau, frequency_hz = gen_cases.raised_payload(
+            population_seed(name, mode, number), length(number), mode, carrier != "none")
+        return stream, packet, tau, frequency_hz, 0.0
     rng = random.Random(population_seed(name, mode, number))
     tau = rng.uniform(-gen_cases.TIMING_LIMIT, gen_cases.TIMING_LIMIT)
 
@@ -349,14 +356,14 @@ def draw_population_payload(name, mode, number):
 
 def run_population_chunk(task):
     """Decide each payload of a chunk at every leak, reusing the slot results."""
-    name, mode, first, count = task
+    name, mode, first, count, leaks = task
     found = []
     for number in range(first, first + count):
         seed = population_seed(name, mode, number)
         stream, packet, tau, frequency_hz, rate = draw_population_payload(name, mode, number)
         lane = model.LaneModel(0)
         outcomes = {}
-        for leak in POPULATION_LEAKS:
+        for leak in leaks:
             lane.leak = leak
             outcome = decide(lane, stream, packet, tau, seed)
             if "fault" not in outcome:
@@ -394,16 +401,16 @@ class Tally:
             self.failing.append(seed)
 
 
-def run_population(name, modes, payloads, workers, path):
-    tasks = [(name, mode, first, min(CHUNK, payloads - first))
+def run_population(name, modes, payloads, workers, path, leaks=POPULATION_LEAKS):
+    tasks = [(name, mode, first, min(CHUNK, payloads - first), tuple(leaks))
              for mode in modes for first in range(0, payloads, CHUNK)]
     tallies = {}
     failures = []
     edges = 0
     started = time.time()
     done = 0
-    print("population %s: %d payloads a modulation, leaks 0 to 7, no noise, %d workers"
-          % (name, payloads, workers), flush=True)
+    print("population %s: %d payloads a modulation, leaks %s, no noise, %d workers"
+          % (name, payloads, ", ".join(str(leak) for leak in leaks), workers), flush=True)
     with multiprocessing.Pool(workers) as pool:
         for number, (mode, found) in enumerate(pool.imap(run_population_chunk, tasks), 1):
             for _, seed, symbols, tau, frequency_hz, rate, outcomes in found:
@@ -423,7 +430,7 @@ def run_population(name, modes, payloads, workers, path):
           % (os.path.relpath(model.__file__), name, edges))
     print("payloads whose decisions differ from the transmitted ones, by leak")
     print("leak  " + "".join("%-22s" % MODE_NAMES[mode] for mode in modes))
-    for leak in POPULATION_LEAKS:
+    for leak in leaks:
         row = []
         for mode in modes:
             cells = [t for (m, s, l), t in tallies.items() if m == mode and l == leak]
@@ -480,12 +487,11 @@ def print_trace(mode, offset, leak, number, frames, symbols):
     for record in trace:
         if record[0] != "select" or record[2] > frames:
             continue
-        _, _, k, metrics, _, old, new, pointer, released = record
-        sums = model.pair_sums(metrics)
+        _, _, k, metrics, agreement, old, new, pointer, released = record
         print("k=%-2d w   %s" % (k, " ".join("%6d" % value for value in window[k])))
         print("     m   %s" % " ".join("%6d" % value for value in metrics))
-        print("     pair%s  %d->%d released %s" % ("".join(" %6d" % value for value in sums),
-                                                   old, new, released))
+        print("     agr %s  %d->%d released %s" % ("".join(" %6d" % value for value in agreement),
+                                                  old, new, released))
     positions = [alignment(index, hypothesis, offset) for index, hypothesis in releases(trace)]
     print("symbol of releases 1 to 12: %s" % positions[:12])
 
@@ -506,7 +512,8 @@ def main():
                         help="a noiseless population with random offsets instead of the cells")
     parser.add_argument("--modes", default="8dpsk,dqpsk")
     parser.add_argument("--offsets", default=None, help="comma-separated offsets in samples")
-    parser.add_argument("--leaks", default="0,3,7")
+    parser.add_argument("--leaks", default=None, help="comma-separated leaks (default: 0, 3 and 7 "
+                        "in the cells, 0 to 7 in a population)")
     parser.add_argument("--payloads", type=int, default=None,
                         help="payloads in a cell, or a modulation of a population")
     parser.add_argument("--target-payloads", type=int, default=TARGET_PAYLOADS,
@@ -522,7 +529,7 @@ def main():
     if os.path.abspath(args.model) != MODEL_DIR:
         raise SystemExit("give the model's folder as --model DIR, which is read before the import")
 
-    workers = min(args.workers, WORKERS)
+    workers = args.workers
     os.makedirs(OUTPUT, exist_ok=True)
     modes = [model.DPSK8 if name.lower() == "8dpsk" else model.DQPSK
              for name in parse_list(args.modes, str)]
@@ -539,7 +546,8 @@ def main():
         if args.quick:
             payloads = min(payloads, 2 * CHUNK)
         path = os.path.join(OUTPUT, "detection_%s.csv" % (args.tag or args.population))
-        elapsed = run_population(args.population, modes, payloads, workers, path)
+        leaks = parse_list(args.leaks, int) if args.leaks else POPULATION_LEAKS
+        elapsed = run_population(args.population, modes, payloads, workers, path, leaks)
         print()
         print("wrote %s" % os.path.relpath(path))
         print("run time %.0f s" % elapsed)
@@ -547,7 +555,7 @@ def main():
 
     # run the study
     offsets = parse_list(args.offsets, float) if args.offsets else OFFSETS
-    leaks = parse_list(args.leaks, int)
+    leaks = parse_list(args.leaks or "0,3,7", int)
     payloads, target_payloads = args.payloads or PAYLOADS, args.target_payloads
     if args.quick:
         payloads, target_payloads = QUICK_PAYLOADS, QUICK_TARGET_PAYLOADS
