@@ -9,7 +9,7 @@ module isar_hyp_select (
   input  logic        restart,
   input  logic        payload_begin,
   input  logic [2:0]  leak,
-  input  logic [2:0]  short_symbols,
+  input  logic [3:0]  short_symbols,
   input  logic        slot_start,
   input  logic [2:0]  slot_hyp,
   input  logic        result_valid,
@@ -30,7 +30,7 @@ module isar_hyp_select (
   localparam logic [2:0]  START_HYP = 3'd4;
   localparam logic [18:0] METRIC_MAX = '1;
   localparam logic [3:0]  DELAY = 4'd8;
-  localparam logic [4:0]  LAST_ACQUISITION = 5'd8;
+  localparam logic [4:0]  LAST_ACQUISITION = 5'd9;
   localparam logic [1:0]  LAST_WIN = 2'd3;
   localparam int TAIL = 6;
 
@@ -55,28 +55,31 @@ module isar_hyp_select (
   logic [18:0]     new_metric;
   logic [18:0]     written_metric;
 
-  logic [18:0]     first_metric;
   logic [18:0]     previous_metric;
-  logic [19:0]     pair_low;
-  logic [19:0]     pair_wrap;
+  logic [2:0]      written_code;
+  logic [2:0]      previous_code;
+  logic [2:0]      last_code;
+  logic [3:0]      agreement [8];
+  logic            agree_now;
+  logic [4:0]      low_agreement;
+  logic [4:0]      wrap_agreement;
+  logic [19:0]     low_score;
+  logic [19:0]     wrap_score;
   logic            released;
-  logic [2:0]      low_offset;
-  logic [2:0]      wrap_offset;
+  logic            step_reach;
   logic            low_reach;
   logic            wrap_reach;
-  logic [19:0]     low_entry;
+  logic [19:0]     first_entry;
+  logic [2:0]      first_hyp;
   logic [19:0]     wrap_entry;
-  logic            low_wins;
-  logic [19:0]     best_after_low;
+  logic [19:0]     best_before;
+  logic            first_wins;
+  logic [19:0]     best_after_first;
   logic            wrap_wins;
-  logic            low_holds;
-  logic            wrap_holds;
-  logic [19:0]     own_after_low;
-  logic [19:0]     own_after_wrap;
+  logic            own_now;
+  logic [19:0]     own_entry;
   logic [19:0]     best_pair;
   logic [2:0]      best_hyp;
-  logic            best_upper;
-  logic [19:0]     current_pair;
   logic [19:0]     compare_pair;
   logic [19:0]     current_bar;
   logic            select_now;
@@ -93,7 +96,6 @@ module isar_hyp_select (
   logic [2:0]      distance;
   logic            step_up;
   logic            step_down;
-  logic [2:0]      jump_hyp;
   logic [2:0]      next_hyp;
   logic            cross_up;
   logic            cross_down;
@@ -152,7 +154,7 @@ module isar_hyp_select (
     end
   end
 
-  // Frames 1 to 8 sum the window metrics without a leak
+  // Frames 1 to 9 sum the window metrics without a leak
   assign acquiring = ~many_frames & (frame_index <= LAST_ACQUISITION);
 
   always_ff @(posedge clk) begin
@@ -186,69 +188,91 @@ module isar_hyp_select (
     end
   end
 
-  // Pair sums from the word being written. Pair h holds hypotheses h and h + 1, and the
-  // write of hypothesis 7 completes both pair 6 and pair 7, which wraps to hypothesis 0.
+  // Neighbours that decide alike in frames 1 to 9. Agreement h counts hypotheses h and h + 1,
+  // and agreement 7 counts hypothesis 7 with hypothesis 0 of the next frame, which samples the
+  // same symbol 2 samples later.
   assign written_metric = port_din[21:3];
-  assign pair_low = {1'b0, previous_metric} + {1'b0, written_metric};
-  assign pair_wrap = {1'b0, written_metric} + {1'b0, first_metric};
+  assign written_code = port_din[2:0];
+  assign agree_now = (result_hyp == 3'd0) ? (written_code == last_code) & (frame_index != 5'd1)
+                                          : (written_code == previous_code);
 
-  // Pairs out of reach enter as zero. Up to frame 8 pairs 1 to 6 are in reach, whose centres
-  // lie within 2.5 steps of hypothesis 4, and from frame 9 on, the first release, only pairs
-  // centred within 1.5 steps of the current hypothesis.
+  always_ff @(posedge clk) begin
+    if (payload_begin) begin
+      for (int h = 0; h < 8; h++) begin
+        agreement[h] <= '0;
+      end
+    end else if (rmw_written && acquiring && agree_now && !restart) begin
+      agreement[result_hyp - 3'd1] <= agreement[result_hyp - 3'd1] + 4'd1;
+    end
+  end
+
+  // Jump scores: the metric plus 16 for each frame that agreed on either side. Candidate h - 1
+  // is scored at the write of h, once its upper agreement is complete, and candidate 7 at its own.
+  assign low_agreement = {1'b0, agreement[result_hyp - 3'd2]} + {1'b0, agreement[result_hyp - 3'd1]}
+                         + {4'd0, agree_now};
+  assign wrap_agreement = {1'b0, agreement[6]} + {1'b0, agreement[7]} + {4'd0, agree_now};
+  assign low_score = {1'b0, previous_metric} + {11'd0, low_agreement, 4'd0};
+  assign wrap_score = {1'b0, written_metric} + {11'd0, wrap_agreement, 4'd0};
+
+  // Candidates out of reach enter as zero. The jump takes hypotheses 1 to 7, whose timing lies
+  // within 1.5 samples of hypothesis 4, and from frame 10 on only the two neighbours of the
+  // current hypothesis compete, each with its metric.
   assign released = many_frames | (frame_index > LAST_ACQUISITION);
-  assign low_offset = result_hyp - 3'd1 - hypothesis;
-  assign wrap_offset = 3'd7 - hypothesis;
-  assign low_reach = released ? (low_offset[2] == low_offset[1]) : (result_hyp[2:1] != 2'd0);
-  assign wrap_reach = released & (wrap_offset[2] == wrap_offset[1]);
-  assign low_entry = low_reach ? pair_low : '0;
-  assign wrap_entry = wrap_reach ? pair_wrap : '0;
+  assign step_reach = released & ((result_hyp == hypothesis + 3'd1) | (result_hyp == hypothesis - 3'd1));
+  assign low_reach = ~released & (result_hyp[2:1] != 2'd0);
+  assign wrap_reach = ~released & (result_hyp == 3'd7);
+  assign first_entry = released ? (step_reach ? {1'b0, written_metric} : '0)
+                                : (low_reach ? low_score : '0);
+  assign first_hyp = released ? result_hyp : result_hyp - 3'd1;
+  assign wrap_entry = wrap_reach ? wrap_score : '0;
 
-  // Best pair, lowest first among equals
-  assign low_wins = (result_hyp == 3'd1) | (low_entry > best_pair);
-  assign best_after_low = low_wins ? low_entry : best_pair;
-  assign wrap_wins = (result_hyp == 3'd7) & (wrap_entry > best_after_low);
+  // Best candidate, lowest first among equals
+  assign best_before = (result_hyp == 3'd0) ? '0 : best_pair;
+  assign first_wins = first_entry > best_before;
+  assign best_after_first = first_wins ? first_entry : best_before;
+  assign wrap_wins = wrap_entry > best_after_first;
 
-  // Better of the two pairs that hold the current hypothesis
-  assign low_holds = (result_hyp == hypothesis) | (result_hyp == hypothesis + 3'd1);
-  assign wrap_holds = (result_hyp == 3'd7) & ((hypothesis == 3'd7) | (hypothesis == 3'd0));
-  assign own_after_low = (low_holds && pair_low > current_pair) ? pair_low : current_pair;
-  assign own_after_wrap = (wrap_holds && pair_wrap > own_after_low) ? pair_wrap : own_after_low;
+  // The current hypothesis's own metric, or its score up to the jump. The lane stands at
+  // hypothesis 4 until the jump, so its score is taken at the write of hypothesis 5.
+  assign own_now = released ? (result_hyp == hypothesis) : (result_hyp == hypothesis + 3'd1);
+  assign own_entry = released ? {1'b0, written_metric} : low_score;
 
   always_ff @(posedge clk) begin
     if (rmw_written) begin
       previous_metric <= written_metric;
-      if (result_hyp == 3'd0) begin
-        first_metric <= written_metric;
-        current_pair <= '0;
+      previous_code <= written_code;
+      if (result_hyp == 3'd7) begin
+        last_code <= written_code;
+      end
+      if (own_now) begin
+        compare_pair <= own_entry;
+      end else if (result_hyp == 3'd0) begin
         compare_pair <= '0;
+      end
+      if (wrap_wins) begin
+        best_pair <= wrap_entry;
+        best_hyp <= 3'd7;
       end else begin
-        current_pair <= own_after_wrap;
-        compare_pair <= own_after_wrap;
-        if (wrap_wins) begin
-          best_pair <= wrap_entry;
-          best_hyp <= 3'd7;
-        end else if (low_wins) begin
-          best_pair <= low_entry;
-          best_hyp <= result_hyp - 3'd1;
-          best_upper <= written_metric > previous_metric;
+        best_pair <= best_after_first;
+        if (first_wins) begin
+          best_hyp <= first_hyp;
         end
       end
     end
   end
 
-  // Compare in the cycle after hypothesis 7's write. The pair sums are 20 bits wide, so that
-  // a margin can be added to the current one here. The compare reads a copy of the current
-  // pair that feeds nothing else, which keeps that addition off the accumulation path.
+  // Compare in the cycle after hypothesis 7's write. The scores are 20 bits wide, so that a
+  // margin can be added to the current one here, off the accumulation path.
   assign current_bar = compare_pair;
   assign better = best_pair > current_bar;
 
-  // Jump once, after frame 8 or after the last frame of a shorter payload. Before it no
+  // Jump once, after frame 9 or after the last frame of a shorter payload. Before it no
   // step is taken, so the lane still stands at hypothesis 4 and the jump never crosses 7/0.
   assign jump_frame = ~many_frames &
-                      ((frame_index == LAST_ACQUISITION) | (frame_index == {2'd0, short_symbols}));
+                      ((frame_index == LAST_ACQUISITION) | (frame_index == {1'b0, short_symbols}));
 
-  // From frame 9 on, step after four wins in a row in one direction. A win never has the
-  // current hypothesis in the best pair, so distance[2] gives its direction. The count
+  // From frame 10 on, step after four wins in a row in one direction. A win is always a
+  // neighbour of the current hypothesis, so distance[2] gives its direction. The count
   // takes the compare's result a cycle later, in the cycle of the step, so that only the
   // step itself follows the compare in its cycle, which leaves room for the margin there.
   assign same_way = (wins != 2'd0) & (win_down == distance[2]);
@@ -299,17 +323,15 @@ module isar_hyp_select (
     end
   end
 
-  // One step toward the centre of the best pair, the shorter way round, or the jump to the
-  // stronger member of the best pair, the lower one among equals
+  // One step to the winning neighbour, or the jump to the best candidate
   assign apply = selected | apply_flush;
   assign distance = best_hyp - hypothesis;
   assign step_up = move & ~distance[2];
   assign step_down = move & distance[2];
-  assign jump_hyp = best_hyp + {2'd0, best_upper};
-  assign next_hyp = jump ? jump_hyp : hypothesis + {2'd0, step_up} - {2'd0, step_down};
+  assign next_hyp = jump ? best_hyp : hypothesis + {2'd0, step_up} - {2'd0, step_down};
 
   // Release pointer p = frame index + 1 - backlog. A step from 7 to 0 moves p up by one, a
-  // step from 0 to 7 down by one. The latter comes in frame 16 at the earliest, after the
+  // step from 0 to 7 down by one. The latter comes in frame 17 at the earliest, after the
   // first release, so p never falls below 1.
   assign cross_up = step_up & (hypothesis == 3'd7);
   assign cross_down = step_down & (hypothesis == 3'd0);

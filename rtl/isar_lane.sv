@@ -36,7 +36,7 @@ module isar_lane (
   logic               restart;
   logic [9:0]         start_index;
   logic               mode;
-  logic [2:0]         short_symbols;
+  logic [3:0]         short_symbols;
   logic               ring_read;
   logic               slot_start;
   logic [2:0]         slot_hyp;

@@ -26,7 +26,7 @@ module isar_lane_ctrl (
   output logic        restart,
   output logic [9:0]  start_index,
   output logic        mode,
-  output logic [2:0]  short_symbols,
+  output logic [3:0]  short_symbols,
   output logic        ring_read,
   output logic        slot_start,
   output logic [2:0]  slot_hyp,
@@ -193,8 +193,8 @@ module isar_lane_ctrl (
     end
   end
 
-  // Symbol count of a payload of fewer than eight symbols once its end flag is seen, else 0
-  assign short_symbols = (end_seen && last_index < 10'd7) ? 3'(last_index + 10'd1) : 3'd0;
+  // Symbol count of a payload of fewer than nine symbols once its end flag is seen, else 0
+  assign short_symbols = (end_seen && last_index < 10'd8) ? 4'(last_index + 10'd1) : 4'd0;
 
   // Releases of the payload, cleared in the cycle after its begin, when nothing is pushed
   always_ff @(posedge clk or negedge rst_n) begin
