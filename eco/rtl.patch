@@ -62,7 +62,7 @@ index 50f0218..8cf1d6c 100644
      .lane_hypothesis   (hypothesis),
      .lane_ref_phase    (ref_phase),
 diff --git a/rtl/isar_hyp_select.sv b/rtl/isar_hyp_select.sv
-index 1a4f7cd..0ae7105 100644
+index 2c322fc..5f46e3f 100644
 --- a/rtl/isar_hyp_select.sv
 +++ b/rtl/isar_hyp_select.sv
 @@ -9,6 +9,7 @@ module isar_hyp_select (
@@ -70,28 +70,25 @@ index 1a4f7cd..0ae7105 100644
    input  logic        payload_begin,
    input  logic [2:0]  leak,
 +  input  logic [2:0]  margin,
-   input  logic [2:0]  short_symbols,
+   input  logic [3:0]  short_symbols,
    input  logic        slot_start,
    input  logic [2:0]  slot_hyp,
-@@ -236,10 +237,12 @@ module isar_hyp_select (
+@@ -261,9 +262,10 @@ module isar_hyp_select (
      end
    end
  
--  // Compare in the cycle after hypothesis 7's write. The pair sums are 20 bits wide, so that
--  // a margin can be added to the current one here. The compare reads a copy of the current
--  // pair that feeds nothing else, which keeps that addition off the accumulation path.
+-  // Compare in the cycle after hypothesis 7's write. The scores are 20 bits wide, so that a
+-  // margin can be added to the current one here, off the accumulation path.
 -  assign current_bar = compare_pair;
-+  // Compare in the cycle after hypothesis 7's write. From frame 9 on the margin is added to
-+  // the lane's own pair in units of 2^9, and the jump after frame 8 takes none. The compare
-+  // reads a copy of the current pair that feeds nothing else, which keeps the addition off
-+  // the accumulation path. A metric stays below 2^7 x 2,296 = 293,888, so a pair sum with
-+  // the largest margin (3,584) still fits in 20 bits.
-+  assign current_bar = compare_pair + {8'd0, released ? margin : 3'd0, 9'd0};
++  // Compare in the cycle after hypothesis 7's write, with the margin added to the lane's own
++  // metric or score in units of 2^9, off the accumulation path. A metric stays below
++  // 2^7 x 2,299 = 294,272, so with the largest margin (3,584) it still fits in 20 bits.
++  assign current_bar = compare_pair + {8'd0, margin, 9'd0};
    assign better = best_pair > current_bar;
  
-   // Jump once, after frame 8 or after the last frame of a shorter payload. Before it no
+   // Jump once, after frame 9 or after the last frame of a shorter payload. Before it no
 diff --git a/rtl/isar_lane.sv b/rtl/isar_lane.sv
-index cb4bf76..a600ebd 100644
+index d3852f5..9b52e93 100644
 --- a/rtl/isar_lane.sv
 +++ b/rtl/isar_lane.sv
 @@ -6,6 +6,7 @@ module isar_lane (

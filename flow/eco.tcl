@@ -55,12 +55,11 @@ foreach {layer share} $layer_adjustments {
 global_route -start_incremental -allow_congestion
 
 # Time the base on its own wires
-# New loads on base nets are chosen by their slack.
 foreach corner {slow fast} {
     read_spef -corner $corner $flow_dir/final_$corner.spef
 }
 
-# Find the registers of the compare and of released
+# Find the registers of the compare
 puts "[index_registers] registers by name"
 set select_lanes {}
 foreach name [dict keys $registers] {
@@ -82,15 +81,7 @@ foreach lane $select_lanes {
         error "lane $lane has more than $pair_bits compare_pair registers"
     }
     set takers($lane) [lmap name {move jump won} {register $unit.$name}]
-    set frame($lane) {}
-    for {set bit 0} {$bit < 5} {incr bit} {
-        lappend frame($lane) [register $unit.frame_index\[$bit\]]
-    }
-    if {[dict exists $registers $unit.frame_index\[5\]]} {
-        error "lane $lane has more than 5 frame_index registers"
-    }
-    set many($lane) [register $unit.many_frames]
-    puts "  lane $lane: $pair_bits compare_pair registers, move, jump and won, frame_index\[4:0\], many_frames"
+    puts "  lane $lane: $pair_bits compare_pair registers, move, jump and won"
 }
 
 # Find the registers of HYP_CTRL and its access
@@ -194,19 +185,6 @@ foreach lane $select_lanes {
     set high_q [lmap inst [lrange $pair($lane) $margin_shift end] {pin_net $inst Q}]
     set here [centroid [lrange $pair($lane) $margin_shift end]]
 
-    # Decode released
-    # The netlist keeps no net of that name, so released is made again from
-    # the registers it is decoded from: many_frames, or frame_index above 8.
-    set index_q [lmap inst $frame($lane) {register_tap $inst}]
-    set counter [centroid $frame($lane)]
-    set low_bits [add_gate or3_1 $unit.eco_index_low $counter [list A [lindex $index_q 0] \
-        B [lindex $index_q 1] C [lindex $index_q 2]] X]
-    set many_q [register_tap $many($lane)]
-    set released [add_gate a211o_1 $unit.eco_released $counter [list A1 [lindex $index_q 3] A2 $low_bits \
-        B1 [lindex $index_q 4] C1 $many_q] X]
-    puts "  lane $lane: released from frame_index and many_frames, taken at [join [lmap net \
-        [concat $index_q [list $many_q]] {$net getName}] {, }]"
-
     # Sort the cells ahead of the high bits by what they reach
     set cone [cone_forward $high_q]
     array unset reach
@@ -227,18 +205,13 @@ foreach lane $select_lanes {
     }
 
     # Build the adder
-    # released gates the margin inside the first level of the adder, in the
-    # generate terms and ahead of the half sums, so that the carry chain
-    # gets no extra level. The propagate terms take the margin ungated,
-    # because without released no carry starts.
     set bar [dict create]
     set carry ""
     for {set bit 0} {$bit < $margin_bits} {incr bit} {
         set p [lindex $high_q $bit]
         set m [lindex $margin_nets $bit]
-        set gated [add_gate and2_1 $unit.eco_margin_$bit $here [list A $m B $released] X]
-        set generate [add_gate and3_1 $unit.eco_generate_$bit $here [list A $p B $m C $released] X]
-        set half [add_gate xor2_1 $unit.eco_half_$bit $here [list A $p B $gated] X]
+        set generate [add_gate and2_1 $unit.eco_generate_$bit $here [list A $p B $m] X]
+        set half [add_gate xor2_1 $unit.eco_half_$bit $here [list A $p B $m] X]
         if {$carry eq ""} {
             dict set bar $p $half
             set carry $generate

@@ -84,30 +84,6 @@ proc centroid {insts} {
     list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]
 }
 
-# Take a register's value for a new load
-# A new load on Q slows every path through Q, the scan chain's path to a
-# port among them, so where Q feeds plain buffers the output with the most
-# setup slack is taken.
-proc register_tap {inst} {
-    set tap [pin_net $inst Q]
-    set best [pin_slack [pin $inst Q]]
-    foreach iterm [$tap getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set load [$iterm getInst]
-        if {![regexp {__(clk)?buf_[0-9]+$} [[$load getMaster] getName]]} continue
-        set slack [pin_slack [pin $load X]]
-        if {$slack > $best} {
-            set best $slack
-            set tap [pin_net $load X]
-        }
-    }
-    return $tap
-}
-
-proc pin_slack {iterm} {
-    get_property [sta::db_to_sta_pin $iterm] slack_max
-}
-
 # Make new nets and cells
 # Names follow the netlist's unit paths, escaped as the database keeps
 # them (g_lane\[0\]). A new cell joins the given region, else the one it
