@@ -73,6 +73,13 @@ class DefText:
             sys.exit(f"{self.path}: '{old}' is not found exactly once in {section} {name}")
         self.replace(section, name, text.replace(old, new))
 
+    def first(self, section, pattern, contains):
+        """Name of the first statement whose name matches and whose text contains a string."""
+        for (where, name), _ in sorted(self.statements.items(), key=lambda item: item[1]):
+            if where == section and re.fullmatch(pattern, name) and contains in self.text(section, name):
+                return name
+        sys.exit(f"{self.path}: no statement in {section} named like {pattern} holds '{contains}'")
+
     def drop(self, section, name):
         self.replace(section, name, "")
 
@@ -171,7 +178,8 @@ def extra_cells(prefix, count, x, y, region=None, placed=True, master=EXTRA_CELL
 @case
 def views(inputs):
     """A cell of a master that has no LEF view"""
-    inputs.placed.edit("COMPONENTS", "_350_", "sky130_fd_sc_hd__buf_1 ", "sky130_fd_sc_hd__buf_99 ")
+    name = inputs.placed.first("COMPONENTS", r"_\d+_", " sky130_fd_sc_hd__buf_1 + PLACED")
+    inputs.placed.edit("COMPONENTS", name, "sky130_fd_sc_hd__buf_1 ", "sky130_fd_sc_hd__buf_99 ")
 
 
 @case
@@ -264,13 +272,16 @@ def regions_missing(inputs):
 @case
 def lane_unit(inputs):
     """A selection cell of lane 2 in no region"""
-    inputs.placed.edit("COMPONENTS", r"g_lane\[2\].u_lane.u_select._1603_", " + REGION select_2", "")
+    name = inputs.placed.first("COMPONENTS", r"g_lane\\\[2\\\]\.u_lane\.u_select\._\d+_", " + REGION select_2")
+    inputs.placed.edit("COMPONENTS", name, " + REGION select_2", "")
 
 
 @case
 def region_bounds(inputs):
     """A band cell placed in the control region"""
-    inputs.placed.edit("COMPONENTS", "_350_", "( 2200180 658240 )", "( 2000000 800000 )")
+    name = inputs.placed.first("COMPONENTS", r"_\d+_", " + REGION band ;")
+    text = inputs.placed.text("COMPONENTS", name)
+    inputs.placed.edit("COMPONENTS", name, re.search(r"\( -?\d+ -?\d+ \)", text).group(0), "( 2000000 800000 )")
 
 
 @case
