@@ -62,7 +62,7 @@ index 50f0218..8cf1d6c 100644
      .lane_hypothesis   (hypothesis),
      .lane_ref_phase    (ref_phase),
 diff --git a/rtl/isar_hyp_select.sv b/rtl/isar_hyp_select.sv
-index 2c322fc..5f46e3f 100644
+index ae9514b..c9c5122 100644
 --- a/rtl/isar_hyp_select.sv
 +++ b/rtl/isar_hyp_select.sv
 @@ -9,6 +9,7 @@ module isar_hyp_select (
@@ -73,7 +73,7 @@ index 2c322fc..5f46e3f 100644
    input  logic [3:0]  short_symbols,
    input  logic        slot_start,
    input  logic [2:0]  slot_hyp,
-@@ -261,9 +262,10 @@ module isar_hyp_select (
+@@ -277,9 +278,10 @@ module isar_hyp_select (
      end
    end
  
@@ -84,9 +84,9 @@ index 2c322fc..5f46e3f 100644
 +  // metric or score in units of 2^9, off the accumulation path. A metric stays below
 +  // 2^7 x 2,299 = 294,272, so with the largest margin (3,584) it still fits in 20 bits.
 +  assign current_bar = compare_pair + {8'd0, margin, 9'd0};
-   assign better = best_pair > current_bar;
+   assign late_wins = late_pair > best_pair;
+   assign better = (best_pair > current_bar) | (late_pair > current_bar);
  
-   // Jump once, after frame 9 or after the last frame of a shorter payload. Before it no
 diff --git a/rtl/isar_lane.sv b/rtl/isar_lane.sv
 index d3852f5..9b52e93 100644
 --- a/rtl/isar_lane.sv

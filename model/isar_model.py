@@ -19,7 +19,7 @@ SYMBOL_SAMPLES = 4
 RELEASE_DELAY = 8
 ACQUISITION_FRAMES = 9
 JUMP_HYPOTHESES = range(1, 8)
-AGREEMENT_WEIGHT = 16
+AGREEMENT_WEIGHT = 8
 STEP_PERSISTENCE = 4
 ROTATION_FRACTION = 4
 ROTATION_FIRST_UPDATE = 2
@@ -291,8 +291,10 @@ class SelectState:
 
 
 def jump_score(metrics, agreement, h):
-    """Metric of hypothesis h plus 16 for each frame that a neighbour decided alike."""
-    return metrics[h] + AGREEMENT_WEIGHT * (agreement[(h - 1) % HYPOTHESES] + agreement[h])
+    """Metric of hypothesis h plus 16 a frame of agreement on either side and 8 one pair out."""
+    near = agreement[(h - 1) % HYPOTHESES] + agreement[h]
+    far = agreement[(h - 2) % HYPOTHESES] + agreement[(h + 1) % HYPOTHESES]
+    return metrics[h] + AGREEMENT_WEIGHT * (2 * near + far)
 
 
 def hyp_select(current, metrics, k, state, last=False, margin=0):
@@ -927,8 +929,13 @@ def self_test():
            "16 a frame of agreement on both sides outweighs a larger metric")
     _check(select(4, [0, 100, 0, 0, 110, 0, 0, 0], [9], agreeing([1, 0, 0, 1, 0, 0, 0, 0])) == 4,
            "agreement of the current hypothesis counts for it too")
+    _check(select(4, [0, 0, 0, 0, 107, 0, 100, 0], [9], agreeing([0, 0, 0, 0, 0, 0, 0, 1])) == 6
+           and select(4, [0, 0, 0, 0, 108, 0, 100, 0], [9], agreeing([0, 0, 0, 0, 0, 0, 0, 1])) == 4,
+           "8 a frame one pair out")
     _check(select(4, [0, 0, 0, 0, 110, 0, 100, 0], [9], agreeing([0, 0, 0, 0, 0, 0, 1, 1])) == 6,
            "hypothesis 7's agreement with the next frame's hypothesis 0 counts for 6 and 7")
+    _check(select(4, [0, 100, 0, 0, 107, 0, 0, 0], [9], agreeing([0, 0, 0, 0, 0, 0, 0, 1])) == 1,
+           "that agreement counts one pair out for hypothesis 1")
     _check(select(4, [0, 0, 0, 9, 0, 0, 0, 0], [9], margin=9) == 4
            and select(4, [0, 0, 0, 10, 0, 0, 0, 0], [9], margin=9) == 3,
            "the jump needs more than the margin")
