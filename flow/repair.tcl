@@ -137,13 +137,17 @@ if {$reset_net eq ""} {
 }
 
 # Take out the buffers that placement hung on the net
+# Its tree holds clock buffers too. Left in, one of them went as a single
+# load to the lane column nearest to it, and the flops of three lanes
+# behind it hung from lane 2's buffer, 0.74 ns short of recovery at ss.
 proc buffered_loads {net} {
     set buffers {}
     set loads {}
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
-        if {[string match *__buf_* [[$inst getMaster] getName]]} {
+        set master [[$inst getMaster] getName]
+        if {[string match *__buf_* $master] || [string match *__clkbuf_* $master]} {
             lassign [buffered_loads [[$inst findITerm X] getNet]] more_buffers more_loads
             set buffers [concat $buffers [list $inst] $more_buffers]
             set loads [concat $loads $more_loads]
