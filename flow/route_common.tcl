@@ -16,12 +16,12 @@ set trunk_step 1100.0
 set branch_step [setting BRANCH_STEP 1800.0]
 set axil_offset 20.0
 set leaf_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-# Leaf clusters of 12 registers: with 8, the 1,322 registers of a lane gate
-# of the mended detector took four buffer levels in lane 5 and 2.42 ns below
-# the gate, and the tree balanced every group to 4.61 ns at the slow corner.
-# With 12 the tree reaches 4.36 ns, and with 16 the clusters themselves grew
-# slow (4.50 ns).
-set leaf_cluster 12
+# Leaf clusters of 14 registers. With the 1,359 registers of a lane gate,
+# clusters of 12 left lane 5's leaves 2.56 ns below its gate, and the tree
+# balanced every group up to 4.73 ns at the slow corner, over the 4.5 ns
+# limit. Clusters of 14 reach 4.48 ns. With 10 or 16 global routing
+# overflowed, and with 8 lane 5 took four buffer levels.
+set leaf_cluster 14
 set sram_clock_reach 150.0
 set delay_buffer sky130_fd_sc_hd__clkbuf_2
 set delay_buffer_step 0.158
