@@ -329,6 +329,63 @@ def raised_payload(seed, symbols, mode, carrier):
     return stream, packet, tau, frequency_hz
 
 
+# Payloads of 9 symbols of whole pulses, whose last selection is the jump, so
+# that STATUS shows the hypothesis that the jump took. Each is chosen so that
+# its jump is decided by less than JUMP_LEAD jump-score points, and the
+# winner's agreement sum, 2 (a[h-1] + a[h]) + a[h-2] + a[h+1], has bit 2 set,
+# so that the loss of any of its bits from bit 2 up, or of one frame of
+# agreement on either side, overturns the jump. Round r gives lane l the
+# payload whose jump ends on hypothesis 1 + (r + l) mod 7, so every lane sees
+# each of hypotheses 1 to 7 win narrowly. The seeds are searched upward from
+# JUMP_FIRST_SEED.
+JUMP_SYMBOLS = 9
+JUMP_LEAD = 32
+JUMP_ROUNDS = 7
+JUMP_FIRST_SEED = 9000
+
+
+def jump_payload(seed):
+    """Rendered lane and packet of one short raised-cosine payload, with its offsets."""
+    rng = random.Random(seed)
+    tau = rng.uniform(-TIMING_LIMIT, TIMING_LIMIT)
+    frequency_hz = frequency(rng)
+    stream = LaneStream(0, rng, frequency_hz=frequency_hz, noise=0.0, full_pulse=True)
+    stream.idle(RAISED_LEAD, amplitude=RAISED_AMPLITUDE)
+    packet = stream.packet(JUMP_SYMBOLS, model.DPSK8, tau=tau, amplitude=RAISED_AMPLITUDE)
+    stream.idle(RAISED_TAIL, amplitude=RAISED_AMPLITUDE)
+    stream.render()
+    packet.transmitted = True
+    packet.check_status = True
+    return stream, packet, tau, frequency_hz
+
+
+def jump_outcome(stream):
+    """Hypothesis after the jump of a payload's last frame, the lead that decided it and its agreement sum."""
+    trace = []
+    model.LaneModel(RAISED_LEAK, trace).run(stream.words)
+    _, _, _, metrics, agreement, old, new, _, _ = [r for r in trace if r[0] == "select"][-1]
+    scores = [model.jump_score(metrics, agreement, h) for h in range(model.HYPOTHESES)]
+    rivals = [scores[h] for h in model.JUMP_HYPOTHESES if h != new]
+    if new == old:
+        rivals = [score for h, score in enumerate(scores) if h in model.JUMP_HYPOTHESES and h != old]
+    return new, scores[new] - max(rivals), (scores[new] - metrics[new]) // model.AGREEMENT_WEIGHT
+
+
+def jump_seeds():
+    """Seeds of the jump rounds, round by round and lane by lane."""
+    wanted = [1 + (r + lane) % 7 for r in range(JUMP_ROUNDS) for lane in range(LANES)]
+    found = {}
+    seed = JUMP_FIRST_SEED
+    while any(wanted.count(h) > len(found.get(h, [])) for h in set(wanted)):
+        stream, _, _, _ = jump_payload(seed)
+        hypothesis, lead, agreement = jump_outcome(stream)
+        if (0 < lead < JUMP_LEAD and agreement & 4
+                and len(found.get(hypothesis, [])) < wanted.count(hypothesis)):
+            found.setdefault(hypothesis, []).append(seed)
+        seed += 1
+    return [found[h].pop(0) for h in wanted]
+
+
 def append_segment(stream, words, packet):
     """Append a segment's samples to a rendered lane, and its packet."""
     base = len(stream.words)
@@ -978,7 +1035,7 @@ def scenario_leak(rng, scale, planned):
     render(lanes, 10)
 
     # then clean payloads at the bounds of timing and carrier offset, and raised-cosine
-    # payloads within them, six at a time
+    # payloads within them, six at a time, the short ones with STATUS
     clean_rounds = []
     draws = clean_draws()
     for leak in CLEAN_LEAKS:
@@ -996,6 +1053,15 @@ def scenario_leak(rng, scale, planned):
             stream, packet, tau, frequency_hz = raised_payload(seed, CLEAN_SYMBOLS, model.DPSK8, carrier)
             packet.tag = "%s, whole pulses, leak %d, seed %d" % (condition_name(model.DPSK8, tau, frequency_hz),
                                                                  RAISED_LEAK, seed)
+            packets.append(append_segment(lanes[lane], stream.words, packet))
+        clean_rounds.append((RAISED_LEAK, packets))
+    seeds = jump_seeds()
+    for first in range(0, len(seeds), LANES):
+        packets = []
+        for lane, seed in enumerate(seeds[first:first + LANES]):
+            stream, packet, tau, frequency_hz = jump_payload(seed)
+            packet.tag = "%s, %d symbols of whole pulses, seed %d" % (
+                condition_name(model.DPSK8, tau, frequency_hz), JUMP_SYMBOLS, seed)
             packets.append(append_segment(lanes[lane], stream.words, packet))
         clean_rounds.append((RAISED_LEAK, packets))
     decide(lanes, planned)
@@ -1035,6 +1101,9 @@ def scenario_leak(rng, scale, planned):
                         for lane, packet in enumerate(packets)})
         schedule.run_each_until(targets)
         schedule.drain(300)
+        for lane, packet in enumerate(packets):
+            if packet.check_status:
+                read_status(schedule, lane, packet)
         schedule.resync()
     schedule.run_out()
     schedule.drain(500)
