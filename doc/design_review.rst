@@ -14,7 +14,8 @@ DR38. The proofs of the surviving mutants found DR39 and DR40, and an
 earlier draw of the credits bench run found DR41. Five defects seen at the
 ports of release 1.1 gave DR42 to DR44 and the fixes of DR21 and DR39, and
 the review of the mended plan, in the same way as the first, gave DR45 to
-DR48. Each row
+DR48. Clean payloads of whole raised-cosine pulses gave DR49, and the
+hysteresis revision's jump DR50. Each row
 gives the failing case as found, its severity, the fix now in the
 specification, and the test or run that covers it. Bench runs are named
 by their plusargs in the testbench.
@@ -178,10 +179,10 @@ by their plusargs in the testbench.
        takes the way that does not cross.
      - bench run ``test=wrap``, where the model steps from 7 to 0 12 times
        and from 0 to 7 7 times in payloads that drift across the wrap, and
-       every packet is exact. Since DR21 a step comes from frame 12 on, after
-       four wins, and the jump after frame 8 never crosses the boundary, so a
-       step from 0 to 7 comes after the first release and the release
-       pointer needs no floor.
+       every packet is exact. A step comes from frame 13 on, after four wins,
+       and the jump after frame 9 never crosses the boundary, so a step from
+       0 to 7 comes after the first release and the release pointer needs
+       no floor.
    * - DR15
      - Frames started two samples before the start mark gave the first
        payload symbol no earlier phase, so N payload symbols gave N - 1
@@ -266,20 +267,18 @@ by their plusargs in the testbench.
      - serious
      - The interpolator's cutoff rises from 0.75 to 1.25 MHz, which takes
        the intersymbol interference on the true timing from about 20 phase
-       units to 1. The selection sums the window metrics of frames 1 to 8
-       without the leak, jumps once after frame 8 to the stronger member of
-       the best pair among pairs 1 to 6, and from frame 9 steps only after
-       four wins in a row (DR42 gives the carrier offset's part).
+       units to 1. The selection sums the window metrics of the acquisition
+       without the leak, jumps once after it, and then steps only after
+       four wins in a row (DR42 gives the carrier offset's part, DR49 the
+       jump score).
      - bench run ``test=leak``: 30 noiseless 200-symbol payloads, 8DPSK
        at ±1.25 and ±1.5 samples with leak 0, 3 and 7 and at ±10 kHz, and
        π/4-DQPSK at ±1.5 samples and ±10 kHz, each checked against its
        transmitted bits, eight of them draws that release 1.1 decided
        wrongly; the case generator stops if the model decides any
-       of them unlike its bits. In the reference model no payload of 6
-       symbols or more within the start bound is released wrongly without
-       noise, at any leak (run record *Detection of the reference model
-       after the mend*), and the slips of the noisy population at 1.25 to
-       1.5 samples and leak 3 fall from 90 to 2 of 4,000
+       of them unlike its bits. The slip study's noisy population at 1.25
+       to 1.5 samples and leak 3 has no slip in 4,000 payloads (run record
+       *Hypothesis selection by jump score*)
    * - DR22
      - Behind a payload that had waited itself, and so finished late, a
        start flag 48 samples after a waiting one replaced it, and the
@@ -568,10 +567,8 @@ by their plusargs in the testbench.
        of DR21.
      - bench run ``test=leak``: noiseless 8DPSK at +10 and -10 kHz, on
        time and at ±1.25 samples, and π/4-DQPSK at ±10 kHz, checked against
-       their transmitted bits. In the reference model, 1,000 payloads a
-       modulation within ±10 kHz and ±1.5 samples, leaks 0 to 7, none
-       released wrongly (run record *Detection of the reference model
-       after the mend*)
+       their transmitted bits, and six payloads of whole pulses within
+       ±10 kHz (DR49)
    * - DR43
      - A full 2-DH3, 3-DH3, 2-DH5 or 3-DH5 packet was aborted after 253
        bytes (π/4-DQPSK) or 380 bytes (8DPSK). The lane's 12-bit sample
@@ -605,28 +602,29 @@ by their plusargs in the testbench.
        that run, readies low from each fall and responses low from the first
        edge
    * - DR45
-     - Review of the mended selection: when the best pair after frame 8 is
-       one of the two that hold hypothesis 4, the lane stays at 4 even if
-       the pair's other member is stronger. With noise 12 at leak 7 and the
-       timing half a sample off, 30 of 40 payloads stay one step off, some
-       for the whole payload. No decision was wrong in that population.
+     - Review of the mended selection: when the best pair after frame 8 was
+       one of the two that hold hypothesis 4, the lane stayed at 4 even if
+       the pair's other member was stronger. With noise 12 at leak 7 and the
+       timing half a sample off, 30 of 40 payloads stayed one step off, some
+       for the whole payload.
      - minor
-     - None. Taking the stronger member there made a noiseless 9-symbol
-       payload at +10 kHz fail in the model, where the rule as it stands
-       released it correctly, so the rule is kept and the behaviour is
-       described in the design specification.
-     - design specification, *Hypothesis selection*; reference model
+     - The steps compare the metrics of the current hypothesis's two
+       neighbours with its own, so the lane moves to the stronger member of
+       its own pair (DR49).
+     - bench run ``test=leak``: whole-pulse payloads half a sample off,
+       which the lane decides as sent only when it leaves hypothesis 4 for
+       the nearer one
    * - DR46
      - Review of the mended selection: payloads of 1 to 5 symbols make
        their jump from nearly equal metrics, and a 1-symbol payload gives
        every hypothesis the metric 63. In the model, without noise, within
-       the start and carrier bounds, up to 12 of 100 8DPSK payloads of one
-       symbol and 4 to 10 of 100 of two or three symbols are released
-       wrongly.
+       the start and carrier bounds, 4, 2 and 1 of 100 8DPSK payloads of one
+       to three symbols and 1, 0 and 1 of 100 π/4-DQPSK ones are released
+       wrongly, and none of 4 symbols or more.
      - minor
      - None in the RTL. The design specification says that only payloads
        of 6 symbols or more are covered, and why. An EDR payload is longer.
-     - run record *Detection of the reference model after the mend*
+     - run record *Hypothesis selection by jump score*
    * - DR47
      - Review of the mended selection: the frame count of the rotation
        estimate could be read as counting the load frames, and the order
@@ -642,10 +640,41 @@ by their plusargs in the testbench.
        patch no longer applied to the new text, so ``make eco-src`` and
        everything behind it failed.
      - serious
-     - The revision's patches are written against the mended base. The
-       margin gates the step compare from frame 9 and not the jump, since a
-       margin there would hold the lane at hypothesis 4 for timing up to
-       three steps away.
+     - The revision's patches are written against the mended base.
      - ``make eco-src``, the revision's twelve bench runs including
-       ``test=margin``, which fails when the margin is ignored and when it
-       also holds back the jump
+       ``test=margin``, which fails when the margin is ignored (DR50)
+   * - DR49
+     - Clean 8DPSK payloads of whole raised-cosine pulses (roll-off 0.4,
+       neither cut nor tapered) within both input bounds were released
+       wrongly: 131 of 40,000 at leak 3 without a carrier offset, 14 of them
+       a symbol off, and 145 of 40,000 within ±10 kHz. After frame 8 the
+       pair sums could rank the flank half a symbol away above the true
+       timing, the jump then went to the wrong side, and the steps reached
+       the true timing across the 7/0 boundary, which moved the release
+       index. Neither the jump nor a step moved the lane to the stronger
+       member of its own pair. The case generator's transmitter cut the
+       pulse at three symbols with a Hann taper, which hid the defect.
+     - serious
+     - The acquisition is frames 1 to 9. The jump after it takes the
+       hypothesis of 1 to 7 with the largest jump score, its metric plus
+       the agreement of neighbouring decisions, and from frame 10 the steps
+       compare the two neighbours' metrics with the current one (design
+       specification, *Selection*).
+     - bench run ``test=leak``: twelve noiseless 200-symbol payloads of
+       whole pulses at leak 3, each decided wrongly by the selection on
+       pair sums, checked against their transmitted bits. In the reference
+       model 1 of 40,000 such 8DPSK payloads at leak 3 is released wrongly
+       without a carrier offset and 1 of 40,000 within ±10 kHz, neither a
+       symbol off (run record *Hypothesis selection by jump score*)
+   * - DR50
+     - The hysteresis revision's jump changed the hypothesis without the
+       margin. With ``HYP_CTRL`` = 0x73 and payloads of eight symbols 1 to
+       1.5 samples off, whose last selection is the jump, ``STATUS`` showed
+       hypothesis 1, 2, 6 or 7 although the best candidate led by 258 to
+       1,251.
+     - serious
+     - The margin is added to the lane's own score or metric in every
+       compare, the jump's as well as the steps'.
+     - ``test=margin`` of the revision: six clean eight-symbol payloads 1
+       to 1.5 samples off at margin 7, in which the lane must stay at
+       hypothesis 4; with the margin taken from frame 10 only, the run fails

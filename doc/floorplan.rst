@@ -375,8 +375,9 @@ The core reset is built in the same way before placement repair. Its
 release left the synchronizer at the east end through one chain of about
 34 buffers to lane 0 in release 1.0 (8.6 ns at the slow corner, the worst
 recovery path of the block), and the gated netlist made that chain miss
-its recovery check. The flow now takes the buffers that placement put on
-the net, groups the asynchronous clears by the lane column nearest to them,
+its recovery check. The flow now takes the buffers and clock buffers that
+placement put on the net, groups the asynchronous clears by the lane column
+nearest to them,
 gives each group a ``buf_16`` at its centre, and joins those buffers by a
 trunk of ``buf_16`` every 700 um along the band from the synchronizer.
 Repair then fans out each group's net. In sign-off the worst recovery

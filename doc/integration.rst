@@ -487,7 +487,7 @@ Known defects
 -------------
 
 Both revisions carry one open defect of the function, DR41 (see
-*Isar-Demod design review*), and one limit that software should know.
+*Isar-Demod design review*), and limits that software should know.
 
 Late last flush step (DR41). When the decision stream has held a lane
 short of packer credits, the last flush step of a payload can start one or
@@ -495,17 +495,14 @@ two cycles later than the design specification's credit rule gives. Only
 the cycle of the packet's last byte moves. No byte changes.
 
 Very short payloads. The selection places the lane from the window metrics
-of a payload's first eight frames, and a payload of fewer than 6 symbols
-has too few of them to tell the hypotheses apart. Without noise, within the
-start and carrier bounds of the design specification, up to one in eight
-8DPSK payloads of one symbol and a few in a hundred of two to five symbols
-are released wrongly (DR46). An EDR payload is longer than that, so the
+and decisions of a payload's first nine frames, and a payload of fewer than
+6 symbols has too few of them to tell the hypotheses apart. Without noise,
+within the start and carrier bounds of the design specification, up to 4
+of 100 8DPSK payloads of one symbol and 1 or 2 of 100 of two or three
+symbols are released wrongly (DR46). An EDR payload is longer than that, so the
 limit does not arise with Bluetooth traffic.
 
-Release 1.1 carried three more defects, which release 1.2 mends in both
-revisions: payloads slipped a symbol or were decided wrongly at start
-offsets near 1.5 samples and carrier offsets near 10 kHz (DR21, DR42), a
-drop in the cycle after a payload began aborted nothing (DR39), and
-payloads longer than 1,024 symbols were aborted (DR43). Its AXI4-Lite port
-also took beats in the first two edges of a reset (DR44).
+Release 1.2 carried two more defects, which release 1.3 mends: clean 8DPSK
+payloads within the input bounds were released wrongly, some a symbol off
+(DR49), and the hysteresis revision's jump took no margin (DR50).
 

@@ -93,7 +93,18 @@ The detector assumes that the channelizer has removed the carrier frequency
 offset to within ±10 kHz, since a multiple-symbol reference turns an offset
 into a residual that grows with the reference's age, and that the start flag
 lies within 1.5 samples of the true centre of the first payload symbol, so
-that the best hypothesis is at most three steps from hypothesis 4.
+that the best hypothesis is at most three steps from hypothesis 4. Within
+these bounds and without noise, at a margin of 0, the reference model
+decides nearly every payload of 6 symbols or more as sent. In its
+populations of whole raised-cosine pulses, 2 of 80,000 8DPSK payloads of
+200 symbols at leak 3 (3 and 5 errors in their first 17 symbols) and 1 of
+28,000 payloads of 6 to 40 symbols at leak 0 (8DPSK, 20 symbols, 3 errors)
+were released wrongly, and none of 20,000 payloads of 200 symbols of either
+modulation at any leak (run record *Hypothesis selection by jump score*).
+A payload of fewer than 6 symbols can be released wrongly, since its jump
+rests on too few frames. The first symbol of every payload is decided from the reference
+symbol alone, whose phase carries the interference of the signal before it,
+so it can be wrong where that signal is much stronger than the payload.
 
 Lane data flow
 --------------
@@ -294,8 +305,8 @@ word of frame k with
    m' = \min\big(m - (m \gg L) + w,\; 2^{19} - 1\big)
 
 where L is the leak from ``HYP_CTRL`` (0 to 7), read when the slot starts.
-Frames 1 to 8 are the acquisition and add w without the leak term, so each
-metric is the plain sum of its first eight window metrics, whatever the leak.
+Frames 1 to 9 are the acquisition and add w without the leak term, so each
+metric is the plain sum of its first nine window metrics, whatever the leak.
 The valid bits (one for each hypothesis, in flip-flops) are cleared by reset
 and payload start and set by the write. Since w < 2^12 and L ≤ 7, the steady
 state 2^L w stays below 2^19, and the saturation only guards the arithmetic.
@@ -303,39 +314,46 @@ The read-modify-write takes at most five cycles from address to write.
 
 **Selection.** The lane's current hypothesis c is 4 at payload start. After
 hypothesis 7's write of frame k (k ≥ 1), at a fixed cycle early in the next
-frame, the unit compares sums of adjacent metrics. Pair h holds hypotheses h
-and h + 1, so pair 7 holds hypotheses 7 and 0, and its centre lies half-way
-between them. The lane's own sum is the larger of pairs c - 1 and c, the two
-that hold the current hypothesis.
+frame, the unit compares a candidate with the current hypothesis. In the
+acquisition it also counts agreement between neighbours. Agreement a_h
+(h = 0 to 6) counts the frames in which hypotheses h and h + 1 decide the
+same code. Agreement a_7 counts the frames in which hypothesis 7 and the next
+frame's hypothesis 0 do, since the two sample the same symbol 2 samples
+apart, so it covers frames 1 to 8. The jump score of hypothesis h is
+
+.. math::
+
+   s_h = m_h + 8\,(a_{h-2} + 2 a_{h-1} + 2 a_h + a_{h+1})
+
+with the indices of a taken modulo 8. Each frame of agreement on either side
+of h adds 16, and each frame of agreement one pair farther out adds 8.
 
 =============  ======================================================================
 frame k        selection
 =============  ======================================================================
-1 to 7         none, the current hypothesis stays
-8              jump: b is the pair with the largest sum among pairs 1 to 6, the
-               lowest index among equals. When b's sum is strictly greater than
-               the lane's own, the current hypothesis becomes the member of b
-               with the larger metric (h among equals).
-9 and later    step: b is the pair with the largest sum among pairs c - 2 to c + 1,
-               whose centres lie within 1.5 steps of c, the lowest pair number
-               (0 to 7) among equals. Each frame in which b's sum is strictly greater than the
-               lane's own is a win toward b's centre, the shorter way round the
-               eight. After four wins in a row toward the same side, the current
-               hypothesis moves one step that way, and the count starts again.
+1 to 8         none, the current hypothesis stays
+9              jump: b is the hypothesis of 1 to 7 with the largest jump score,
+               the lowest among equals. When s_b is strictly greater than s_c,
+               the current hypothesis becomes b.
+10 and later   step: b is the neighbour c - 1 or c + 1 (modulo 8) with the larger
+               metric, the lower hypothesis number among equals. Each frame in
+               which m_b is strictly greater than m_c is a win toward b. After
+               four wins in a row toward the same side, the current hypothesis
+               moves one step that way, and the count starts again.
 =============  ======================================================================
 
 A frame without a win clears the count, and a win toward the other side
-counts as the first of a new row. Payload start clears the count. A payload
-of fewer than eight symbols has fewer than eight frames, and makes its jump
-after its last frame, frame N, instead.
+counts as the first of a new row. Payload start clears the count and the
+agreement. A payload of fewer than nine symbols has fewer than nine frames,
+and makes its jump after its last frame, frame N, instead.
 
-Pairs 1 to 6 have their centres within 2.5 steps of hypothesis 4, so the
-jump lands within three steps of it and never crosses the 7/0 boundary. The
-start flag lies within 1.5 samples (three steps) of the true timing, so the
-jump never needs to go farther. After the jump, a step is a small correction,
-and four wins in a row follow the symbol timing drift of a Bluetooth link
-(±20 ppm) with a wide margin, since that drift moves the timing by about two
-thirds of a step over the longest payload (4,096 symbols).
+Hypotheses 1 to 7 lie within three steps of hypothesis 4, so the jump never
+crosses the 7/0 boundary, and the start flag lies within 1.5 samples (three
+steps) of the true timing, so the jump never needs to go farther. After the
+jump, a step is a small correction toward the stronger neighbour, and four
+wins in a row follow the symbol timing drift of a Bluetooth link (±20 ppm)
+with a wide margin, since that drift moves the timing by about two thirds of
+a step over the longest payload (4,096 symbols).
 
 The rule is shaped by the window metric, which is a weak timing detector. The
 phasor of a residual turns once per 1,024 phase units while a residual spans
@@ -343,22 +361,17 @@ only Q, so even a sample half-way between two symbols, whose residuals fall
 on the grid points or half-way between them, scores at least 96% of the
 metric on the true timing (2,207 against 2,295 for 8DPSK), and more for some
 data. The metric does not saturate, since ``|S|² >> 12`` stays at or below
-2,299 (six equal residuals of 99, whose rounded phasor is longest), but it is
-flat away from the true timing, and a few frames of data can rank a
-hypothesis 2.5 steps away as high as the true timing. Summed over frames 1 to
-8, the pair around the true timing leads. A step after the jump needs the
-same side to lead in four frames in a row, so single frames of misleading
-data, which is all a leak of 0 keeps, move the lane nowhere.
-
-In the reference model, with the case generator's transmitter and no noise,
-none of the record's payloads of 6 symbols or more whose start flag lies
-within 1.5 samples of the true timing, at a carrier offset within ±10 kHz and
-a drift within ±20 ppm, was released other than as sent, at any leak, for
-either modulation (run record *Detection of the reference model after the
-mend*). A payload of fewer symbols makes its jump from nearly equal metrics.
-The first symbol of every payload is decided from the reference symbol alone,
-whose phase carries the interference of the signal before it, so it can still
-be wrong where that signal is much stronger than the payload.
+2,299 (six equal residuals of 99, whose rounded phasor is longest). Summed
+over the acquisition, it peaks within about a step of the true timing and is
+flat elsewhere, and on a few frames of data a hypothesis on the flat part, the
+one half a symbol away among them, can score as high as the peak. Agreement
+tells them apart. Within about two steps of the true timing every hypothesis
+decides the transmitted codes, so neighbours there agree in nearly every
+frame, while away from it they decide blends of adjacent symbols and agree
+far less often. The jump therefore takes the candidate that both scores high
+and lies in a run of agreeing neighbours. A step needs the same side to lead
+in four frames in a row, so single frames of misleading data, which is all a
+leak of 0 keeps, move the lane nowhere.
 
 Release
 ~~~~~~~
@@ -371,13 +384,13 @@ crosses that boundary.
 
 Decisions are released eight frames late (delay D = 8), from the hypothesis
 that is current when they are released. The early symbols of a payload are
-therefore released from a hypothesis chosen with eight frames of metrics. The
+therefore released from the hypothesis of the jump after frame 9. The
 lane keeps a release pointer p, the next index to release, which starts at 1
 at payload start. In frame k, after the selection, the unit first moves p by
 the step: plus one after an upward step, since the new hypothesis's index p
 holds the symbol that was released last, and minus one after a downward step.
-The jump never crosses the boundary, and a step needs four wins from frame 9
-on, so a step from 0 to 7 comes in frame 16 at the earliest, after the first
+The jump never crosses the boundary, and a step needs four wins from frame 10
+on, so a step from 0 to 7 comes in frame 17 at the earliest, after the first
 release, and p is at least 2 before it. It then
 releases indices p to k - D of the current
 hypothesis in order, advancing p past each. Normally that is one release a
@@ -519,9 +532,12 @@ Hypothesis SRAM
 
 The read-modify-write of slot h reads in cycle T + 51, applies the leak in
 cycle T + 54 to the word captured in T + 53, and writes in T + 55. In that
-cycle the written metric is added to the one written before, and for
-hypothesis 7 also to hypothesis 0's, and the best pair and the lane's own sum
-take the new sums in T + 56. Port 0 serves 18
+cycle the written code is compared with the one written before (for
+hypothesis 0, with hypothesis 7's of the frame before), the jump score of
+candidate h - 2 is formed from the metric written two slots before, and the
+best candidate and the lane's own score or metric are taken in T + 56. The
+write of hypothesis 7 scores candidates 5, 6 and 7, and candidate 7's score
+is held apart for the compare. Port 0 serves 18
 accesses a frame at most:
 
 =========================  ========================================================
@@ -544,14 +560,15 @@ frames.
 Selection and release
 ~~~~~~~~~~~~~~~~~~~~~
 
-In cycle 147 the lane compares the best pair sum with its own. The compare
-has this cycle to itself, and the sums are 20 bits wide, so that a margin can
-be added to the lane's own sum there without touching the rest of the path. A
-metric stays at or below 2^7 × 2,299 = 294,272, so a sum with a margin of up
-to 7 × 2^9 still fits. In cycle 148 the current hypothesis jumps when the
-compare said so and the frame is the last of the acquisition (frame 8, or
-frame N of a shorter payload), or steps when the compare said so, the frame
-is 9 or later and the three frames before it won toward the same side. The
+In cycle 147 the lane compares the best candidate and candidate 7 with its
+own score or metric. The compare has this cycle to itself, and the scores are
+20 bits wide, so that a margin can be added to the lane's own there without
+touching the rest of the path. A metric stays at or below 2^7 × 2,299 =
+294,272, so with a margin of up to 7 × 2^9 it still fits. In cycle 148 the
+current hypothesis jumps when the compare said so and the frame is the last
+of the acquisition (frame 9, or frame N of a shorter payload), or steps when
+the compare said so, the frame is 10 or later and the three frames before it
+won toward the same side. The
 win count takes the compare's result in the same cycle, the release pointer
 follows a step across the 7/0 boundary, and the release reads are issued.
 
