@@ -111,6 +111,17 @@ foreach group [lsort [array names delay_buffers]] {
     set insts $delay_buffers($group)
     set mean [group_mean $insts]
     set count [expr {min([llength $insts], int(floor(($mean - $target + $trim_guard) / $delay_buffer_step + 0.4)))}]
+
+    # Keep a lane gate within its budget
+    # An inner lane's buffers sit ahead of its gate, so where the balance
+    # holds the gate past its budget, the group loses buffers until the
+    # gate is within it again, with a guard for the second route.
+    set gate_trim_guard 0.03
+    if {[regexp {^gated_([0-9]+)$} $group -> lane] && [info exists lane_gate($lane)]} {
+        set arrival [get_property [sta_pin [$lane_gate($lane) findITerm CLK]] arrival_max_rise]
+        set over [expr {int(ceil(($arrival - $gate_budget + $gate_trim_guard) / $delay_buffer_step))}]
+        set count [expr {min([llength $insts], max($count, $over))}]
+    }
     puts [format "%-10s %2d delay buffers, mean %.3f ns, %d to remove" $group [llength $insts] $mean [expr {max(0, $count)}]]
     if {$count > 0} {
         set removed [concat $removed [lrange $insts 0 [expr {$count - 1}]]]
