@@ -258,8 +258,12 @@ def mouth_missing(inputs):
 @case
 def mouth_shallow(inputs):
     """The mouth of the north channel at the west end only 20 um deep"""
-    index = blockage(inputs, (10120, 689200, 109080, 719200))
-    inputs.placed.lines[index] = inputs.placed.lines[index].replace("( 109080 719200 )", "( 109080 709200 )")
+    pattern = re.compile(r"- PLACEMENT \+ SOFT RECT \( 10120 689200 \) \( (\d+) 719200 \) ;")
+    index = next((n for n, line in enumerate(inputs.placed.lines) if pattern.fullmatch(line.strip())), None)
+    if index is None:
+        sys.exit("no soft blockage in the mouth of the north channel at the west end")
+    east = pattern.fullmatch(inputs.placed.lines[index].strip()).group(1)
+    inputs.placed.lines[index] = inputs.placed.lines[index].replace(f"( {east} 719200 )", f"( {east} 709200 )")
     inputs.placed.changed = True
 
 
@@ -301,7 +305,8 @@ def start_density(inputs):
 @case
 def pin_edge(inputs):
     """m_axis_dec_tlast on the south edge"""
-    inputs.placed.edit("PINS", "m_axis_dec_tlast", "( 2072990 1097757 )", "( 2072990 243 )")
+    place = re.search(r"PLACED (\( -?\d+ -?\d+ \))", inputs.placed.text("PINS", "m_axis_dec_tlast")).group(1)
+    inputs.placed.edit("PINS", "m_axis_dec_tlast", place, f"( {place.split()[1]} 243 )")
 
 
 @case
@@ -399,9 +404,16 @@ def chain_coverage(inputs):
 
 @case
 def chain_balance(inputs):
-    """The first 16 flops of chain 14 moved to the end of chain 13"""
+    """The first flops of chain 14 moved to the end of chain 13, as few as unbalance the core chains"""
     connections, orders = inputs.chains()
-    first, new_first = orders[14][0], orders[14][16]
+    settings = read_settings(inputs.arguments.config)
+    core = [len(order) for chain, order in enumerate(orders) if chain != int(settings["control_chain"])]
+    moved = 1
+    while max(max(core), len(orders[13]) + moved) - (len(orders[14]) - moved) < len(core):
+        moved += 1
+    if len(orders[13]) + moved > int(settings["scan_chain_limit"]):
+        sys.exit(f"moving {moved} flops would also make chain 13 too long")
+    first, new_first = orders[14][0], orders[14][moved]
     start_net = connections.net_of[(first, "SCD")]
     inputs.placed.disconnect(start_net, first, "SCD")
     inputs.placed.disconnect(connections.net_of[(new_first, "SCD")], new_first, "SCD")
