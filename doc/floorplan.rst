@@ -8,10 +8,8 @@ and the channels between the macros. The flow derives the floorplan from the
 synthesized netlist and the settings in ``flow/config.tcl``. The outline is
 the one exception, since it was frozen with the RTL by fixing the cell area
 (``FLOW_CELL_AREA``). Every figure below is taken from the layout of release
-1.2 as built at commit ``12f248f``, which the base of commit ``839da99``
-differs from only in a few buffers of the repair after routing. The supply
-drop and the clock slew come from the clean sign-off run of ``839da99``. The
-layout is made from a netlist of 76,398 instances (76,386 cells and the
+1.3 as built by the clean sign-off run of commit ``51b03c7``. The
+layout is made from a netlist of 77,720 instances (77,708 cells and the
 twelve SRAMs). The floorplan figures come from its floorplan
 log and region report, the placed and routed figures from its DEF files,
 the clock figures from its clock tree log and clock check, and the supply
@@ -33,12 +31,12 @@ cells. The sparse bodies take cells at 35% at most (see *Regions*), so only
 At RTL freeze the cell area was fixed at 819242 um2 by ``FLOW_CELL_AREA``
 in the Makefile, and the outline no longer moves when the netlist changes.
 The floorplan log then prints the measured area beside the fixed one
-(864,453 um2 for the netlist of release 1.2). The floorplan check holds
+(879,731 um2 for the netlist of release 1.3). The floorplan check holds
 the placed design to the same 55%, counted on its cells without taps and
 with the rows worked out as above, within 2.5 points either side, since
 repair and the spare cells add about two points and the netlist may shrink
-below the area that froze the outline. The placed design of release 1.2
-fills 59.4% (892,372 um2 in 1,503,392 um2 of rows), above that range,
+below the area that froze the outline. The placed design of release 1.3
+fills 60.3% (907,128 um2 in 1,503,489 um2 of rows), above that range,
 because the mended detector has more cells and the outline stays at
 sign-off's die area goal. The floorplan check reports it as an open item
 (``signoff/pending``) instead of a failure.
@@ -137,19 +135,19 @@ block get a lower target, which leaves room for spare cells and a late
 change beside them. The demultiplexer's target leaves room for the buffers
 of the sample pins.
 
-The table gives the region report of release 1.2
+The table gives the region report of release 1.3
 (``build/flow/floorplan_regions.txt``). Its cell counts add up to the
-76,386 cells of the netlist.
+77,708 cells of the netlist.
 
 ===========  ====================================================  ======  ==========  ========
 region       contents and place                                    cells   target      at start
 ===========  ====================================================  ======  ==========  ========
-select_N     ``u_select`` and the window search's phase array      2,578   0.53        0.530
+select_N     ``u_select`` and the window search's phase array      2,994   0.53        0.530
              (``u_search.u_history``) in the channel west of the
              lane's hypothesis SRAM, with a strip of the band
              along its data pins to 340 um east of the SRAM's
              west edge
-fifo_N       the sample buffer's write FIFO (``u_buffer.u_fifo``)  334     0.55        0.550
+fifo_N       the sample buffer's write FIFO (``u_buffer.u_fifo``)  356     0.55        0.550
              and read-capture registers (``u_buffer.window_iq*``)
              in a band strip 440 um wide along the sample
              buffer's data pins, from 100 um east of the buffer's
@@ -157,11 +155,11 @@ fifo_N       the sample buffer's write FIFO (``u_buffer.u_fifo``)  334     0.55 
 demux        the centre stage of ``u_demux`` (``centre_*``,        33      0.45        0.252
              ``ready_q``, ``bad_dest``) in a band strip 30 um
              deep above the south centre channel
-control      ``u_packer``, ``u_regs`` and the register block's     4,523   0.53        0.556
+control      ``u_packer``, ``u_regs`` and the register block's     4,512   0.53        0.556
              reset synchronizers in the north centre channel
 reset        the core reset synchronizers at the east end of the   12      30 um wide  0.053
              band, by the reset pins
-band         every other cell: interpolator, phase unit, window    54,346  rest        0.538
+band         every other cell: interpolator, phase unit, window    53,051  rest        0.553
              search core, sequencer, sample ring, the
              demultiplexer's lane stage, and the sparse channel
              bodies
@@ -263,14 +261,14 @@ limit of 20.
 ==========  ============  ===============
 chains      clock         flops per chain
 ==========  ============  ===============
-0 to 8      ``clk``       1,132
-9 to 13     ``clk``       1,131
-14          ``clk``       1,121
+0 to 8      ``clk``       1,147
+9 to 13     ``clk``       1,146
+14          ``clk``       1,133
 15          ``axil_clk``  112
 ==========  ============  ===============
 
-The netlist has 17,076 flip-flops, 16,964 of them in ``clk``, so a core
-chain holds 1,131 flops on average, within the plan's about 1,100. The
+The netlist has 17,298 flip-flops, 17,186 of them in ``clk``, so a core
+chain holds 1,146 flops on average, over the plan's about 1,100. The
 flow holds every chain to 1,150.
 
 Clock tree
@@ -367,9 +365,11 @@ they toggle only in the cycles in which the bank loads. The SRAM pins do not
 set the target. The estimates and the extracted wires do not agree
 exactly, so the detailed route stage trims the balance once the design is
 routed. Its target is the latest mean arrival that any lane gate's group
-reaches without its delay buffers (4.333 ns in release 1.2). A group that
+reaches without its delay buffers (4.393 ns in release 1.3). A group that
 is later loses one buffer for every 0.158 ns of its lateness, counted with
-80 ps added. The changed clock nets are then routed again.
+80 ps added. A lane's gated group also loses buffers until its gate is
+reached at least 0.03 ns within the gate budget of 2.60 ns. The changed
+clock nets are then routed again.
 
 The core reset is built in the same way before placement repair. Its
 release left the synchronizer at the east end through one chain of about
@@ -384,18 +384,18 @@ Repair then fans out each group's net. In sign-off the worst recovery
 path, from the synchronizer to a register of lane 5's window search, has
 0.55 ns of slack at ss_100C_1v60, and every other one at least 1.41 ns.
 
-The figures below are those of the layout of release 1.2, measured by
+The figures below are those of the layout of release 1.3, measured by
 ``make clock-report CLOCK_STAGE=final``.
 
 =====================================  ==============  =================
 part of the tree at ss_100C_1v60       budget          measured
 =====================================  ==============  =================
-east pin to a lane gate                2.60 ns         2.096 to 2.553 ns
-east pin to a bank gate                3.50 ns         2.821 to 3.267 ns
-through a gate and its leaf tree       2.50 ns         up to 2.197 ns
-SRAM clock pins                                        4.157 to 4.346 ns
-insertion delay                        at most 4.5 ns  4.361 ns
-skew                                   at most 0.7 ns  0.394 ns
+east pin to a lane gate                2.60 ns         2.154 to 2.565 ns
+east pin to a bank gate                3.50 ns         2.799 to 3.343 ns
+through a gate and its leaf tree       2.50 ns         up to 2.301 ns
+SRAM clock pins                                        4.267 to 4.402 ns
+insertion delay                        at most 4.5 ns  4.479 ns
+skew                                   at most 0.7 ns  0.340 ns
 =====================================  ==============  =================
 
 The part budgets add up to more than the insertion limit. The 4.0 mm from
@@ -409,17 +409,18 @@ that, and the insertion limit binds the sum.
 =====  ==============  ===================
 lane   to the gate     gate and leaf tree
 =====  ==============  ===================
-0      2.553 ns        1.801 ns
-1      2.534 ns        1.818 ns
-2      2.439 ns        1.922 ns
-3      2.096 ns        2.197 ns
-4      2.347 ns        1.985 ns
-5      2.168 ns        2.148 ns
+0      2.513 ns        1.774 ns
+1      2.491 ns        1.903 ns
+2      2.418 ns        1.808 ns
+3      2.565 ns        1.913 ns
+4      2.500 ns        1.860 ns
+5      2.154 ns        2.301 ns
 =====  ==============  ===================
 
-In release 1.2 each lane gate clocks 1,322 registers, 187 more than in
-release 1.1, and the insertion delay came out 0.058 ns above release
-1.1's 4.303 ns.
+In release 1.3 each lane gate clocks 1,359 registers, 37 more than in
+release 1.2, and its leaf clusters hold 14 registers instead of 12. The
+insertion delay came out 0.118 ns above release 1.2's 4.361 ns, set by
+lane 5's leaf tree.
 
 The clock check (``make clock-report``) measures the routed tree on the
 layout tool's own extraction with the late derate of 1.05, each corner in a
@@ -427,9 +428,9 @@ session of its own with that corner's cells and extraction rules (ss with
 the maximum, tt with the nominal, ff with the minimum). Like sign-off, it leaves the SRAM
 clock pins and the clock gates out of the insertion delay and skew, and it
 fails on any budget or limit that is missed. It names the latest and
-earliest registers. In the layout of release 1.2 the 16,964 registers of
-``clk`` see their clock between 3.967 and 4.361 ns at ss_100C_1v60,
-4.267 ns on average. On the hand-off parasitics, which are sign-off's, the
+earliest registers. In the layout of release 1.3 the 17,186 registers of
+``clk`` see their clock between 4.139 and 4.479 ns at ss_100C_1v60,
+4.313 ns on average. On the hand-off parasitics, which are sign-off's, the
 range is 3.840 to 4.305 ns (*Isar-Demod chip integration*, *Clocks*). At
-tt_025C_1v80 the insertion delay is 2.398 ns and at
-ff_n40C_1v95 1.568 ns, with skews of 0.234 and 0.155 ns.
+tt_025C_1v80 the insertion delay is 2.447 ns and at
+ff_n40C_1v95 1.599 ns, with skews of 0.187 and 0.120 ns.

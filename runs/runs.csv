@@ -76,3 +76,9 @@ mended-05,76398,final: repeaters on long scan links before placement (the flow's
 mended-06,76398,final: slew repaired on the routed wires within 10% (flow check; sign-off electrical 19 of 19),0.147,0.000,0.041,0,0,4.822,,release-1.2.rst
 clean-839da99-base,76386,whole sign-off of the base of release 1.2 (make signoff SIGNOFF_ARGS=--record in a clean checkout of commit 839da99; beside CI; 4176 s): SIGNOFF PASS,0.208,0.000,0.024,0,0,4.822,945610,release-1.2.rst
 clean-839da99-eco,74911,whole sign-off of the ECO revision in the same run (9773 s for all 17 steps): SIGNOFF PASS,0.192,0.000,0.024,0,0,4.822,947920,release-1.2.rst
+r13-01,77720,final: flow of release 1.2 on the new selection (clean run of 3fcb92c; stopped); core reset recovery to lane 5 behind lane 2's buffer,-0.744,-164.618,0.050,0,0,4.822,,release-1.3.rst
+r13-02,77720,final: reset trunk also takes clock buffers off its net (c76f7a8); clock check 4.732 ns of insertion at ss (clean run; stopped),0.171,0.000,0.045,0,0,4.822,,release-1.3.rst
+r13-03,77720,global route: leaf clock clusters of 10 (from r13-02's placement); overflow; not kept,,,,85,,4.822,,release-1.3.rst
+r13-04,77720,global route: leaf clock clusters of 16 (from r13-02's placement); overflow; not kept,,,,71,,4.822,,release-1.3.rst
+r13-05,77720,final: leaf clock clusters of 14 (c8d06ca); insertion 4.479 ns; lane 2's gate at 2.600 ns over its budget (clean run; stopped),0.150,0.000,0.062,0,0,4.822,,release-1.3.rst
+r13-06,77720,final: clock trim keeps each lane gate within its budget (51b03c7; from r13-05's routed placement); insertion 4.479 ns; skew 0.340 ns,0.150,0.000,0.062,0,0,4.822,,release-1.3.rst
