@@ -236,9 +236,9 @@ stack blocks the met2 and met3 tracks beside it. A pair every 112 um leaves
 the dense band enough horizontal tracks for global routing. With a pair
 every 56 um, the last tracks of global overflow lay in the band right under
 the straps (*Global route free of overflow*, *Fixes*). The static drop
-check of sign-off judges the grid. In the layout of release 1.2 the worst
-drop is 32.5 mV (1.80%) on VPWR and 29.2 mV on VGND, against a limit of
-3%, both at a clock branch buffer at the die centre.
+check of sign-off judges the grid. In the layout of release 1.3 the worst
+drop is 33.2 mV (1.84%) on VPWR and 29.5 mV (1.64%) on VGND, against a
+limit of 3%.
 
 Scan
 ----
@@ -381,8 +381,8 @@ nearest to them,
 gives each group a ``buf_16`` at its centre, and joins those buffers by a
 trunk of ``buf_16`` every 700 um along the band from the synchronizer.
 Repair then fans out each group's net. In sign-off the worst recovery
-path, from the synchronizer to a register of lane 5's window search, has
-0.55 ns of slack at ss_100C_1v60, and every other one at least 1.41 ns.
+path, from the synchronizer to a register of lane 1's window search, has
+2.18 ns of slack at ss_100C_1v60.
 
 The figures below are those of the layout of release 1.3, measured by
 ``make clock-report CLOCK_STAGE=final``.
@@ -431,6 +431,6 @@ fails on any budget or limit that is missed. It names the latest and
 earliest registers. In the layout of release 1.3 the 17,186 registers of
 ``clk`` see their clock between 4.139 and 4.479 ns at ss_100C_1v60,
 4.313 ns on average. On the hand-off parasitics, which are sign-off's, the
-range is 3.840 to 4.305 ns (*Isar-Demod chip integration*, *Clocks*). At
+range is 4.017 to 4.386 ns (*Isar-Demod chip integration*, *Clocks*). At
 tt_025C_1v80 the insertion delay is 2.447 ns and at
 ff_n40C_1v95 1.599 ns, with skews of 0.187 and 0.120 ns.
