@@ -9,20 +9,17 @@ revisions: the base, and the ECO revision, which adds hysteresis to the
 hypothesis selection on the base layout. Both have the same outline, pins
 and power grid, and the abstract of each release is binding.
 
-The figures below come from the base layout of release 1.2 (commit
-``12f248f``, which the base of commit ``839da99`` differs from only in a
-few buffers of the repair after routing) and the ECO layout on it; sign-off figures
-come from the clean sign-off run of ``839da99``. Release 1.2 keeps the outline,
-macros, pin edges, power grid and interface of release 1.1. Its RTL mends
-the defects listed under *Known defects*, and its base layout was built
-again with setup repair on the routed wires, far scan chains that end near
-their scan outputs, and leaf clock clusters of 12, so the cell, register,
-clock and timing figures below changed with it. The pin placer put the
-signal pins again on the new placement, on the same edges and layers. The
-abstract of release 1.1 is not kept in the build, so the two were not
-compared pin by pin, but the north pins now start at x 1974.78 um instead of
-1975.47 um. The abstract of release 1.2 therefore replaces that of release
-1.1, and your top must be routed to it again.
+The figures below come from the base layout of release 1.3 and the ECO
+layout on it, both built by the clean sign-off run of commit ``51b03c7``.
+Release 1.3 keeps the outline, macros, pin edges, power grid and interface
+of release 1.2. Its RTL mends the defects listed under *Known defects*, and
+its base layout was built again, so the cell, register, clock and timing
+figures below changed with it. The pin placer put the signal pins again on
+the new placement, on the same edges and layers, and 170 of the 202 signal
+pins lie elsewhere than in the abstract of release 1.2 (compared pin by
+pin; the north pins now run from x 1974.55 um to 2213.98 um). The abstract
+of release 1.3 therefore replaces that of release 1.2, and your top must be
+routed to it again.
 
 Hand-off views
 --------------
@@ -67,24 +64,24 @@ ss_100C_1v60   ``rules.openrcx.sky130A.max.calibre``           maximum
 ff_n40C_1v95   ``rules.openrcx.sky130A.min.calibre``           minimum
 =============  ==============================================  =====================
 
-The SPEF files of the base hold the same nets, with the same resistors and
-capacitors, as sign-off's own extraction of the layout at each corner
-(89,147 nets, compared net by net after the name maps are resolved). Those
-of the ECO revision hold 89,429 nets. Release 1.0's files differed from
-sign-off's in 49 nets near the reset pin of ``sdfrtp_1``, by 1.8 fF in all.
+The SPEF files of the base hold as many nets as sign-off's own extraction
+of the layout at each corner (90,231), with the same total capacitance
+(compared by count and sum for release 1.3; release 1.2's files were
+compared net by net and agreed). Those of the ECO revision hold 90,516
+nets.
 
 The layout tool's extraction is not used for the views, because it reads
-about 9% more capacitance in all than sign-off's at the maximum rules and
+about 10% more capacitance in all than sign-off's at the maximum rules and
 about 6% more at the minimum rules.
 
 =========  ============  ====================  ====================
 revision   corner        total capacitance     layout tool's own
                          in the SPEF file      extraction
 =========  ============  ====================  ====================
-base       ss_100C_1v60  676.6 pF              740.5 pF
-base       ff_n40C_1v95  555.4 pF              587.9 pF
-ECO        ss_100C_1v60  683.8 pF              747.8 pF
-ECO        ff_n40C_1v95  561.2 pF              593.7 pF
+base       ss_100C_1v60  696.4 pF              762.7 pF
+base       ff_n40C_1v95  570.5 pF              604.8 pF
+ECO        ss_100C_1v60  703.8 pF              770.4 pF
+ECO        ff_n40C_1v95  576.4 pF              610.8 pF
 =========  ============  ====================  ====================
 
 The timing models and the constraints are written by the layout tool on the
@@ -106,12 +103,12 @@ The block is 4392.00 x 1098.00 um, and its core spans (10.12, 10.88) to
 (4381.96, 1088.00) um. Every signal pin lies on the outline, two tracks from
 the next one on its layer (0.92 um on met2, 1.84 um on met4, 1.36 um on
 met3), and is reached from outside the block. The pins are the same in both
-revisions. The table gives the pins of release 1.2.
+revisions. The table gives the pins of release 1.3.
 
 =====  ===========================================  =====  ==========  =====================
 edge   pins                                         count  layers      pin centres (um)
 =====  ===========================================  =====  ==========  =====================
-north  ``m_axis_dec_*``, ``s_axil_*``               127    met2, met4  x 1974.78 to 2212.83
+north  ``m_axis_dec_*``, ``s_axil_*``               127    met2, met4  x 1974.55 to 2213.98
 south  ``s_axis_smp_*``                             37     met2, met4  x 2245.03 to 2350.14
 east   ``scan_in[15:0]``                            16     met3        y 428.74 to 449.14
 east   ``scan_en``, then ``clk``                    2      met3        y 545.70 and 548.42
@@ -183,10 +180,10 @@ from the west to the east edge, and the abstract gives its whole length and
 1.6 um at each end as the pin. Feed every strap at both ends from the chip
 grid. The block has no ring.
 
-At the sustained 8DPSK workload the block draws 161.2 mW at tt_025C_1v80,
+At the sustained 8DPSK workload the block draws 163.0 mW at tt_025C_1v80,
 of which 60 mW is the specification's allowance of 5 mW for each SRAM. Fed
-at both ends of every strap, the static drop within the block is 1.80% on
-``VPWR`` and 1.62% on ``VGND``. Figures that rest on the SRAMs' views are
+at both ends of every strap, the static drop within the block is 1.84% on
+``VPWR`` and 1.64% on ``VGND``. Figures that rest on the SRAMs' views are
 estimates.
 
 Clocks
@@ -208,14 +205,14 @@ revision are within 0.01 ns of them.
 ============  ============  ============  =======================
 clock         corner        mean arrival  range at the registers
 ============  ============  ============  =======================
-``clk``       ss_100C_1v60  3.976 ns      3.657 to 4.100 ns
-``axil_clk``  ss_100C_1v60  4.085 ns      3.938 to 4.101 ns
-``clk``       ff_n40C_1v95  1.459 ns      1.339 to 1.503 ns
-``axil_clk``  ff_n40C_1v95  1.504 ns      1.452 to 1.510 ns
+``clk``       ss_100C_1v60  4.013 ns      3.826 to 4.177 ns
+``axil_clk``  ss_100C_1v60  4.068 ns      3.966 to 4.096 ns
+``clk``       ff_n40C_1v95  1.472 ns      1.406 to 1.525 ns
+``axil_clk``  ff_n40C_1v95  1.486 ns      1.458 to 1.490 ns
 ============  ============  ============  =======================
 
-With the late derate, ``clk`` reaches its 16,964 registers at ss_100C_1v60
-between 3.840 and 4.305 ns, with a mean of 4.174 ns and a skew of 0.465 ns.
+With the late derate, ``clk`` reaches its 17,186 registers at ss_100C_1v60
+between 4.017 and 4.386 ns, with a mean of 4.213 ns and a skew of 0.369 ns.
 The 216 clock gates inside the block are balanced into these figures, so
 the top sees one clock pin for each clock, as in release 1.0.
 
@@ -281,32 +278,32 @@ later figure.
 ====================  ============  ==================================
 figure                corner        model less block
 ====================  ============  ==================================
-setup                 ss_100C_1v60  -0.001 to +0.002 ns
+setup                 ss_100C_1v60  0.000 to +0.003 ns
 setup                 ff_n40C_1v95  0.000 to +0.001 ns
-hold                  ss_100C_1v60  0.000 to +0.031 ns
-hold                  ff_n40C_1v95  0.000 to +0.008 ns
-clock-to-output, max  ss_100C_1v60  -0.293 to -0.253 ns
-clock-to-output, min  ss_100C_1v60  +0.258 to +0.295 ns
-clock-to-output, max  ff_n40C_1v95  -0.104 to -0.092 ns
-clock-to-output, min  ff_n40C_1v95  +0.093 to +0.105 ns
+hold                  ss_100C_1v60  -0.001 to +0.029 ns
+hold                  ff_n40C_1v95  0.000 to +0.009 ns
+clock-to-output, max  ss_100C_1v60  -0.290 to -0.248 ns
+clock-to-output, min  ss_100C_1v60  +0.250 to +0.290 ns
+clock-to-output, max  ff_n40C_1v95  -0.103 to -0.090 ns
+clock-to-output, min  ff_n40C_1v95  +0.091 to +0.103 ns
 ====================  ============  ==================================
 
 On release 1.0's models, with the derate on the instance, the
 clock-to-output arcs of the four outputs checked (``m_axis_dec_tvalid``,
 ``m_axis_dec_tdata[7]``, ``s_axis_smp_tready`` and ``s_axil_rdata[0]``)
 came within 0.010 ns of the block's at ss_100C_1v60 and within 0.003 ns at
-ff_n40C_1v95. That comparison was not repeated for releases 1.1 and 1.2,
+ff_n40C_1v95. That comparison was not repeated for releases 1.1 to 1.3,
 whose arcs without the derate differ from the block's by about the same
 amounts. The hold arc that reads most above the block is that of
-``m_axis_dec_tready`` (+0.031 ns at ss_100C_1v60), which is pessimistic.
+``s_axis_smp_tvalid`` (+0.029 ns at ss_100C_1v60), which is pessimistic.
 
 The resets have setup arcs only. They time the release at the
 synchronizers against the clock pin, with the clock tree delay in them
-(-3.97 ns from ``rst_n`` to ``clk`` at ss_100C_1v60). The block constraints
+(-3.85 ns from ``rst_n`` to ``clk`` at ss_100C_1v60). The block constraints
 bound the delay from each reset pin to all its loads to one period of the
 reset's clock instead, without the tree, and the models do not carry that
-bound. At ss_100C_1v60 the block meets it with paths of at most 6.06 ns from
-``rst_n`` and 10.16 ns from ``axil_rst_n``. The core reset reaches the lanes
+bound. At ss_100C_1v60 the block meets it with paths of at most 5.82 ns from
+``rst_n`` and 13.64 ns from ``axil_rst_n``. The core reset reaches the lanes
 through a trunk with a buffer for each lane (*Floorplan and clocking*,
 section *Clock tree*).
 
@@ -320,7 +317,7 @@ which ``make`` writes from the kit's files. The Liberty copies leave out the
 of the kit meets through a wire and beyond which the views' tables do not
 reach. Those 252 pins (``addr0``, ``addr1`` and ``wmask0`` of the twelve
 SRAMs) are held to the constraints' 1.5 ns instead, and the worst of them
-is ``addr0[3]`` of lane 1's hypothesis SRAM at 1.048 ns at ss_100C_1v60.
+is ``addr0[6]`` of lane 1's hypothesis SRAM at 1.218 ns at ss_100C_1v60.
 If you time the block with the kit's own views, these pins show as
 transition violations that sign-off lists as exceptions. The LEF copies
 give every SRAM input pin an antenna gate area of 0.06 um2, which the kit's
@@ -341,8 +338,8 @@ abstract with a pin moved, a pin dropped, a strap dropped and a hole in the
 met3 obstructions, and each must fail with the FAIL lines of its own fault
 alone, while the abstract as it is must pass. ``make signoff`` runs it on
 the base revision. Both revisions pass, with 202 signal
-pins and 24 straps, and 249,848 instances in the base netlist for LVS and
-249,859 in the ECO one.
+pins and 24 straps, and 244,908 instances in the base netlist for LVS and
+244,891 in the ECO one.
 
 ``make handoff-timing`` (``make eco-handoff-timing``) writes the model
 comparison above and compares the slack of the views with sign-off, in
@@ -353,23 +350,26 @@ them. The check passes when the worst setup and hold slack come within
 parasitics, and passes only if the netlist and constraints then give the
 sign-off figures.
 
-The base views give the sign-off slack on their own SPEF files, in both
-modes and at both corners, within 0.0002 ns, against the sign-off's slack
-check of the same layout. The views of the ECO revision were not compared
-with its sign-off for release 1.2. At ff_n40C_1v95 the worst setup path of
-functional mode starts at a port (``scan_in[0]``), so its slack follows the
-register that the port delays refer to. The constraint file names a
-register whose clock arrival differs from that of sign-off's own choice by
-0.0001 ns at most, which gives the differences in the table.
+The views of both revisions give the sign-off slack on their own SPEF
+files, in both modes and at both corners, within 0.0001 ns, against the
+sign-off's slack check of the same layout. At ff_n40C_1v95 the worst setup
+path of functional mode starts at a port (``scan_in[4]``), so its slack
+follows the register that the port delays refer to. The constraint file
+names a register whose clock arrival differs from that of sign-off's own
+choice by 0.0002 ns at most.
 
 =========  =====  ============  ==========  ==========  ==========  ==========
 revision   mode   corner        setup,      setup,      hold,       hold,
                                 views       sign-off    views       sign-off
 =========  =====  ============  ==========  ==========  ==========  ==========
-base       func   ss_100C_1v60  +0.2088 ns  +0.2088 ns  +0.3184 ns  +0.3184 ns
-base       func   ff_n40C_1v95  +3.1318 ns  +3.1320 ns  +0.0243 ns  +0.0244 ns
-base       shift  ss_100C_1v60  +17.951 ns  +17.951 ns  +0.3184 ns  +0.3184 ns
-base       shift  ff_n40C_1v95  +18.803 ns  +18.803 ns  +0.0243 ns  +0.0244 ns
+base       func   ss_100C_1v60  +0.2379 ns  +0.2379 ns  +0.3092 ns  +0.3092 ns
+base       func   ff_n40C_1v95  +3.1166 ns  +3.1166 ns  +0.0522 ns  +0.0522 ns
+base       shift  ss_100C_1v60  +17.864 ns  +17.864 ns  +0.3092 ns  +0.3092 ns
+base       shift  ff_n40C_1v95  +18.814 ns  +18.814 ns  +0.0631 ns  +0.0631 ns
+ECO        func   ss_100C_1v60  +0.2382 ns  +0.2382 ns  +0.3074 ns  +0.3074 ns
+ECO        func   ff_n40C_1v95  +3.1155 ns  +3.1155 ns  +0.0530 ns  +0.0530 ns
+ECO        shift  ss_100C_1v60  +17.864 ns  +17.864 ns  +0.3074 ns  +0.3074 ns
+ECO        shift  ff_n40C_1v95  +18.814 ns  +18.814 ns  +0.0631 ns  +0.0631 ns
 =========  =====  ============  ==========  ==========  ==========  ==========
 
 Density and fill
@@ -454,7 +454,7 @@ routing, so fill cannot mend them and they need a waiver at chip sign-off.
 
 The block's timing was closed without fill. Fill on met1 to met4 inside
 the block adds capacitance to its wires, and its setup margin is
-0.209 ns, so extract the block with your fill before you time the chip.
+0.238 ns, so extract the block with your fill before you time the chip.
 
 Differences between the revisions
 ---------------------------------
@@ -466,11 +466,11 @@ there (see *Isar-Demod interface*, *Registers*).
 =================================  ====================  ====================
 item                               base                  ECO
 =================================  ====================  ====================
-instances added by the ECO                               281, none resized or
+instances added by the ECO                               284, none resized or
                                                          moved
-registers in ``clk``               16,964                16,968
+registers in ``clk``               17,186                17,190
 registers in ``axil_clk``          112                   114
-instances in the netlist for LVS   249,848               249,859
+instances in the netlist for LVS   244,908               244,891
 ``HYP_CTRL[6:4]``                  reserved, reads zero  margin M, 0 to 7,
                                                          reset 0
 arcs of ``s_axil_wdata[6]``        none                  setup and hold

@@ -2,9 +2,9 @@ Hysteresis ECO
 ==============
 
 The ECO revision of Isar-Demod gives the hypothesis selection hysteresis.
-From frame 9 on, a compare counts as a win only when the best pair sum
-beats the lane's own by more than the margin M × 2^9, where M is
-``HYP_CTRL[6:4]``. The jump after frame 8 takes no margin, and a margin of 0
+The jump after frame 9 and every step from frame 10 on change the
+hypothesis only when the candidate's score or metric beats the lane's own by
+more than the margin M × 2^9, where M is ``HYP_CTRL[6:4]``. A margin of 0
 gives the base behaviour. Both revisions ship, so the base sources, flow and
 layout stay as they are, and the ECO is built beside them in ``build/eco``.
 
@@ -21,7 +21,7 @@ patch               what it changes
 ``rtl.patch``       the margin register in ``isar_regs``, its write and read
                     path, write data bit 6 through the AXI4-Lite front end,
                     and the margin added to the compare copy of the lane's
-                    own pair sum in ``isar_hyp_select``
+                    own score or metric in ``isar_hyp_select``
 ``model.patch``     the margin in the reference model, and the ``margin``
                     case in the case generator
 ``tb.patch``        the margin in the testbench's copy of ``HYP_CTRL``, and
@@ -56,15 +56,11 @@ written for. It then does the following:
    register's scan chain right behind it.
 #. It copies the write, reset and hold logic of the neighbouring register
    for each new one, and ORs the margin into the read data of ``HYP_CTRL``.
-#. In each lane, it decodes ``released`` again from ``many_frames`` and
-   ``frame_index`` (above 8), because the netlist keeps no net of that
-   name. Where a register's output already feeds buffers, the new load
-   goes on the buffer output with the most setup slack.
-#. In each lane, it adds the gated margin to bits [19:9] of
-   ``compare_pair`` and moves the compare's inputs from the register
-   outputs to the sum. The compare is the logic ahead of the data inputs of
-   ``move``, ``jump`` and ``won``. Cells that the hold path of
-   ``compare_pair`` shares with the compare are copied for the compare.
+#. In each lane, it adds the margin to bits [19:9] of ``compare_pair``
+   and moves the compare's inputs from the register outputs to the sum.
+   The compare is the logic ahead of the data inputs of ``move``, ``jump``
+   and ``won``. Cells that the hold path of ``compare_pair`` shares with the
+   compare are copied for the compare.
 #. It buffers and repairs the new nets with every cell of the base held,
    legalizes the new cells with every base cell held firm and routes the
    changed nets.
@@ -78,33 +74,31 @@ written for. It then does the following:
    fails above 400 added or resized, above 1% moved, or on any router or
    antenna violation.
 
-The margin is gated in the first level of each lane's adder, in its
-generate terms and ahead of its half sums. The carry chain therefore gets
-no extra level. The propagate terms take the margin ungated, because no
-carry starts while ``released`` is low.
-
 Results
 ~~~~~~~
 
-The run of ``make eco`` on the base layout of commit ``12f248f`` gave these
-figures, with setup and hold on the script's own extraction.
+The run of ``make eco`` on the base layout of commit ``51b03c7``, in the
+build of a clean checkout, gave these figures, with setup and hold on the
+script's own extraction.
 
 ===============================  ==========  ===========
 figure                           ECO layout  bound
 ===============================  ==========  ===========
-instances added or resized       281         400
-instances moved                  0           1090
+instances added or resized       284         400
+instances moved                  0           1100
 instances removed                0           0
 router and antenna violations    0           0
-setup of the whole layout at ss  0.137 ns    0 or more
-hold at ss                       0.352 ns    0 or more
-hold at ff                       0.041 ns    0 or more
+setup of the whole layout at ss  0.101 ns    0 or more
+hold at ss                       0.346 ns    0 or more
+hold at ff                       0.062 ns    0 or more
 ===============================  ==========  ===========
 
-The routed new paths first came out 0.205 ns short at ss, and the script's
+The routed new paths first came out 0.016 ns short at ss, and the script's
 repair on the extracted wires, with every base cell and net held, mended
 them. ``make eco-check-flow`` and ``make eco-clock-report`` pass on that
-layout (insertion delay 4.365 ns, skew 0.397 ns at ss).
+layout (insertion delay 4.482 ns, skew 0.341 ns at ss), and the
+equivalence checker proved the layout's netlist equal to the revision's
+RTL in 1,647 s of its budget of 1,800 s.
 
 Targets
 -------

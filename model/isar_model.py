@@ -257,7 +257,7 @@ def rotation_term(rotation, age, frame):
 def metric_update(metric, valid, window_metric, leak, k=ACQUISITION_FRAMES + 1):
     """Return the accumulated metric written for one decided slot of frame k.
 
-    The acquisition frames 1 to 8 sum the window metrics without a leak.
+    The acquisition frames 1 to 9 sum the window metrics without a leak.
     """
     m = metric if valid else 0
     if k <= ACQUISITION_FRAMES:
