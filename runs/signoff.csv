@@ -1,18 +1,18 @@
 name,figure,value
 isar_demod-base,bench_throughput_mbps,18.0015
-isar_demod-base,cell_area_um2,945614
+isar_demod-base,cell_area_um2,973016
 isar_demod-base,core_area_um2,4.709e+06
 isar_demod-base,die_area_um2,4.82242e+06
 isar_demod-base,excepted_endpoints,6306
 isar_demod-base,exceptions,12
-isar_demod-base,hold_slack_ns,0.02435
+isar_demod-base,hold_slack_ns,0.052206
 isar_demod-base,max_delays_ns,68.569
 isar_demod-base,period_ns,9.523
-isar_demod-base,power_mw,161.246
-isar_demod-base,setup_slack_ns,0.207533
-isar_demod-base,synth_cells,76386
-isar_demod-base,timed_endpoints,75043
-isar_demod-base,wire_length_um,3.60848e+06
+isar_demod-base,power_mw,162.964
+isar_demod-base,setup_slack_ns,0.237887
+isar_demod-base,synth_cells,77708
+isar_demod-base,timed_endpoints,75931
+isar_demod-base,wire_length_um,3.68455e+06
 isar_demod-eco,bench_throughput_mbps,18.0015
 isar_demod-eco,cell_area_um2,947918
 isar_demod-eco,core_area_um2,4.709e+06
