@@ -120,9 +120,23 @@ was stopped at its start, because the same step was already running in a
 second clean checkout of ``51b03c7``, on a copy of the first run's base
 build, to finish sooner (``make eco-signoff SIGNOFF_JOBS=8
 SIGNOFF_ARGS=--record``). There the ECO layout came out the same as in
-the first run (the same final DEF). That ECO sign-off had passed every
-item up to ``rtl`` when this record was written, and its verdict is not
-in it.
+the first run (the same final DEF). That ECO sign-off ran beside CI's
+flow and the hand-off timing of the ECO views, and failed on one item::
+
+    ERROR equiv        5 of 6 items passed, 1209 s
+            error registers: 142 of 17316 registers' next states are undecided:
+              g_lane[0].u_lane.u_interp.low_i[10], g_lane[0].u_lane.u_interp.low_i[11], ...
+    figures: bench_throughput_mbps=18.002 synth_cells=79876 ... power_mw=163.02
+      period_ns=9.523 setup_slack_ns=0.23816 hold_slack_ns=0.053024 ...
+    SIGNOFF FAIL isar_demod-eco (not signed off): 29 passed; failed: equiv
+
+Every other item passed, lvs, drc, mutants and gatesim among them. The
+undecided registers are interpolator registers of lane 0, which the ECO
+does not change, and the base's ``equiv`` passed in 360 s; whether the
+check gave up for time under the load was not found out. A rerun of that
+check alone (``signoff run ... --only equiv --out build/eco/so_equiv``) was
+started on the idle machine and had not ended when this record was
+written. The hysteresis revision is therefore not signed off.
 
 The ECO layout adds 284 instances and resizes and moves none. The views
 of both revisions give the sign-off slack within 0.0001 ns
@@ -131,6 +145,5 @@ of both revisions give the sign-off slack within 0.0001 ns
 CI (``bash .ci/run`` in a clean checkout of ``51b03c7``) failed in
 ``check-selftest``: three bad copies of the floorplan check's self-test
 named objects of the release 1.2 layout. Commit ``d884211`` mends them,
-and CI of a clean checkout of ``d884211`` was still running when this
-record was written. Its mutant run caught 26 of 30 mutants of the main
-draw, as sign-off's did.
+and CI of a clean checkout of ``d884211`` passed in 57 minutes. Its mutant
+run caught 26 of 30 mutants of the main draw, as sign-off's did.

@@ -83,3 +83,4 @@ r13-04,77720,global route: leaf clock clusters of 16 (from r13-02's placement); 
 r13-05,77720,final: leaf clock clusters of 14 (c8d06ca); insertion 4.479 ns; lane 2's gate at 2.600 ns over its budget (clean run; stopped),0.150,0.000,0.062,0,0,4.822,,release-1.3.rst
 r13-06,77720,final: clock trim keeps each lane gate within its budget (51b03c7; from r13-05's routed placement); insertion 4.479 ns; skew 0.340 ns,0.150,0.000,0.062,0,0,4.822,,release-1.3.rst
 clean-51b03c7-base,77708,whole sign-off of the base of release 1.3 (make signoff SIGNOFF_ARGS=--record in a clean checkout of commit 51b03c7; beside CI; 3222 s): SIGNOFF PASS,0.238,0.000,0.052,0,0,4.822,973016,release-1.3.rst
+clean-51b03c7-eco,79876,whole sign-off of the ECO revision (make eco-signoff SIGNOFF_ARGS=--record in a second clean checkout of 51b03c7 on a copy of the base build; beside CI): SIGNOFF FAIL on equiv (142 register next states undecided),0.238,0.000,0.053,0,0,4.822,975194,release-1.3.rst

@@ -14,16 +14,16 @@ isar_demod-base,synth_cells,77708
 isar_demod-base,timed_endpoints,75931
 isar_demod-base,wire_length_um,3.68455e+06
 isar_demod-eco,bench_throughput_mbps,18.0015
-isar_demod-eco,cell_area_um2,947918
+isar_demod-eco,cell_area_um2,975194
 isar_demod-eco,core_area_um2,4.709e+06
 isar_demod-eco,die_area_um2,4.82242e+06
 isar_demod-eco,excepted_endpoints,6316
 isar_demod-eco,exceptions,12
-isar_demod-eco,hold_slack_ns,0.024359
+isar_demod-eco,hold_slack_ns,0.053024
 isar_demod-eco,max_delays_ns,68.569
 isar_demod-eco,period_ns,9.523
-isar_demod-eco,power_mw,161.297
-isar_demod-eco,setup_slack_ns,0.192375
-isar_demod-eco,synth_cells,74911
-isar_demod-eco,timed_endpoints,75067
-isar_demod-eco,wire_length_um,3.64254e+06
+isar_demod-eco,power_mw,163.018
+isar_demod-eco,setup_slack_ns,0.238155
+isar_demod-eco,synth_cells,79876
+isar_demod-eco,timed_endpoints,75955
+isar_demod-eco,wire_length_um,3.71555e+06
