@@ -132,11 +132,14 @@ flow and the hand-off timing of the ECO views, and failed on one item::
 
 Every other item passed, lvs, drc, mutants and gatesim among them. The
 undecided registers are interpolator registers of lane 0, which the ECO
-does not change, and the base's ``equiv`` passed in 360 s; whether the
-check gave up for time under the load was not found out. A rerun of that
-check alone (``signoff run ... --only equiv --out build/eco/so_equiv``) was
-started on the idle machine and had not ended when this record was
-written. The hysteresis revision is therefore not signed off.
+does not change, and the base's ``equiv`` passed in 360 s. A rerun of that
+check alone on the idle machine (``signoff run signoff/isar_demod.toml -D
+rev=eco -D flow=build/eco -D base=build/flow -j 8 --only equiv --out
+build/eco/so_equiv``) left the same 142 registers undecided in 685 s, so
+the load was not the cause. Why the check cannot decide them in the ECO's
+synthesized netlist was not found out. The project's own proof of the ECO
+layout's netlist against its RTL (``make eco-equivalence``) is complete.
+The hysteresis revision is therefore not signed off.
 
 The ECO layout adds 284 instances and resizes and moves none. The views
 of both revisions give the sign-off slack within 0.0001 ns
