@@ -41,7 +41,15 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # Keep the inner stages, which guide the equivalence check
 file delete -force $results/stages
-synthesize -effort high -stages $results/stages
+# A revision of a laid-out netlist builds its operators as the run that
+# wrote SYNTH_LIKE did, so that its unchanged logic keeps its form and the
+# layout's equivalence to it can be proved
+set like {}
+if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
+    set like [list -like $::env(SYNTH_LIKE)]
+}
+synthesize -effort high -stages $results/stages {*}$like
+report_choices > $results/synth_choices.txt
 report_results > $results/synth_results.txt
 report_cell_usage -flat > $results/synth_cells.txt
 report_checks -path_count 20 > $results/synth_paths.txt
