@@ -43,8 +43,13 @@ eco-reset-x: $(ECO_SRC)/patched
 # Synthesis of the patched RTL
 eco-synth: $(ECO_DIR)/synth/$(TOP).v
 
-$(ECO_DIR)/synth/$(TOP).v: $(ECO_SRC)/patched constraints/func.sdc tools/synth.tcl
+# It builds its operators as the base synthesis did (that run's record of
+# choices), so that the base layout's unchanged logic keeps the form of the
+# new netlist and the equivalence of the two can be proved
+$(ECO_DIR)/synth/$(TOP).v: $(ECO_SRC)/patched constraints/func.sdc tools/synth.tcl $(SYNTH_DIR)/$(TOP).v
 	@mkdir -p $(@D)
+	cp $(SYNTH_DIR)/synth_choices.txt $(ECO_DIR)/synth/base_choices.txt
+	SYNTH_LIKE=$(abspath $(ECO_DIR)/synth/base_choices.txt) \
 	$(call synthesize,$(TOP),$(ECO_RTL),constraints/func.sdc,$(ECO_DIR)/synth)
 	cat $(ECO_DIR)/synth/synth_units.txt
 
