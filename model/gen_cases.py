@@ -190,6 +190,7 @@ class LaneStream:
         self.rng = rng
         self.omega = 2 * math.pi * frequency_hz / SAMPLE_RATE_HZ
         self.noise = noise
+        self.noise_spans = []
         self.symbols = []
         self.pointer = 12.0
         self.flags = {}
@@ -215,8 +216,12 @@ class LaneStream:
             self.pointer += 4.0
 
     def packet(self, symbols, mode, tau=0.0, drift=None, amplitude=None,
-               has_end=True, codes=None, start=None):
-        """Add a reference symbol and a payload; tau is the timing offset in samples."""
+               has_end=True, codes=None, start=None, noise=None):
+        """Add a reference symbol and a payload; tau is the timing offset in samples.
+
+        A noise level given here holds from the reference symbol to the end of the
+        payload, in place of the stream's.
+        """
         if abs(tau) > TIMING_LIMIT + 1e-9:
             raise ValueError("timing offset %.2f is outside the specified bound" % tau)
 
@@ -241,6 +246,8 @@ class LaneStream:
         if has_end:
             self.flags[packet.end] = self.flags.get(packet.end, 0) | 1 << 26
         self.pointer = start + 4 * symbols + offset(symbols)
+        if noise is not None:
+            self.noise_spans.append((start - 8, int(math.ceil(self.pointer)) + 4, noise))
         self.packets.append(packet)
         return packet
 
@@ -258,11 +265,15 @@ class LaneStream:
             for n in range(max(0, int(math.ceil(centre - 12))), min(length, int(math.floor(centre + 12)) + 1)):
                 t = (n - centre) / 4.0
                 signal[n] += value * raised_cosine(t) * (0.5 + 0.5 * math.cos(math.pi * t / 3.0))
+        levels = [self.noise] * length
+        for first, last, level in self.noise_spans:
+            for n in range(max(0, first), min(length, last)):
+                levels[n] = level
         words = []
         for n, value in enumerate(signal):
             value *= cmath.exp(1j * self.omega * n)
-            i = int(round(value.real + self.rng.gauss(0, self.noise)))
-            q = int(round(value.imag + self.rng.gauss(0, self.noise)))
+            i = int(round(value.real + self.rng.gauss(0, levels[n])))
+            q = int(round(value.imag + self.rng.gauss(0, levels[n])))
             i = max(-2048, min(2047, i))
             q = max(-2048, min(2047, q))
             flags = self.flags.get(n)
@@ -1644,6 +1655,12 @@ def scenario_mixed(rng, scale, planned):
             if cut:
                 packet.kind = ABORTED
                 continue
+            stream.idle(rng.randrange(12, 40))
+        # A payload near the noise floor on every lane, whose wide residuals reach
+        # the window search's ordering of the newest terms
+        for _ in range(3):
+            stream.packet(250, rng.randrange(2), tau=timing(rng), amplitude=rng.uniform(200, 400),
+                          noise=260)
             stream.idle(rng.randrange(12, 40))
         stream.idle(30)
         stream.render()
