@@ -727,6 +727,54 @@ credits-late:
 	echo "DR41 open: the RTL starts flush step 8 of lane 0's payload 1 a cycle after the credit rule allows, 942 cycles after frame 16 where 941 are due"; \
 	exit 1
 
+# Mutant 28 of the sign-off's draw, rebuilt in the RTL, against the mixed run
+# The mutant holds bit 6 of the newest term's residual at 0 where one later
+# term is compared with it for the newest term's position in the window
+# search. tests/cases/mutants/28.patch puts it into lane 5 at term 1; each
+# LANE:TERM of MUTANT28_CASES moves it to another lane or term by sed. The
+# mixed run must fail on every one, with errors in that lane alone, and pass
+# on the RTL itself.
+MUTANT28_DIR ?= build/mutant28
+MUTANT28_CASES := 5:1 0:1 1:1 2:1 3:1 4:1 5:2 5:3 5:4 5:5
+
+.PHONY: mutant-28
+
+mutant-28:
+	@out=$(abspath $(MUTANT28_DIR)); wrong=""; \
+	rm -rf $$out && mkdir -p $$out || { echo "mutant 28 run FAILED: no folder $$out"; exit 1; }; \
+	for case in rtl $(MUTANT28_CASES); do \
+		lane=$${case%%:*}; term=$${case##*:}; name=$$(echo $$case | tr : _); root=$$out/$$name/root; \
+		mkdir -p $$root/tools $$root/tests && cp -r rtl $$root/ \
+			&& ln -s $(abspath tb) $$root/tb && ln -s $(abspath tests/cases) $$root/tests/cases \
+			&& cp tools/run_bench.sh $$root/tools/ \
+			|| { echo "mutant 28 run FAILED: no copy of the bench's root"; exit 1; }; \
+		if [ $$case != rtl ]; then \
+			patch -d $$root/rtl -p1 --fuzz=0 --no-backup-if-mismatch -s < tests/cases/mutants/28.patch \
+				|| { echo "mutant 28 run FAILED: tests/cases/mutants/28.patch does not apply"; exit 1; }; \
+			sed -i "s/HIT(lane == 5)/HIT(lane == $$lane)/" $$root/rtl/isar_demod.sv; \
+			sed -i "s/(HIT \&\& term == 1)/(HIT \&\& term == $$term)/" $$root/rtl/isar_window_search.sv; \
+			grep -q "HIT(lane == $$lane)" $$root/rtl/isar_demod.sv \
+				&& grep -q "(HIT && term == $$term)" $$root/rtl/isar_window_search.sv \
+				|| { echo "mutant 28 run FAILED: $$case not set in the copy"; exit 1; }; \
+		fi; \
+		BENCH_OUT=$$out/$$name/bench $$root/tools/run_bench.sh verilator mixed > $$out/$$name.txt; \
+		log=$$out/$$name/bench/verilator/mixed.log; \
+		lanes=$$(grep -oE 'ERROR lane [0-9]+' $$log 2>/dev/null | sort -u | grep -oE '[0-9]+$$' | tr '\n' ' '); \
+		if ! grep -q '^all runs' $$out/$$name.txt; then \
+			echo "$$case: the bench did not build or run"; wrong="$$wrong $$case"; \
+		elif [ $$case = rtl ]; then \
+			if grep -q '^mixed  *pass' $$out/$$name.txt; then echo "rtl: pass"; \
+			else echo "rtl: FAIL"; wrong="$$wrong rtl"; fi; \
+		elif grep -q '^mixed  *FAIL' $$out/$$name.txt && [ "$$lanes" = "$$lane " ]; then \
+			echo "lane $$lane, term $$term: FAIL, $$(grep -c 'ERROR lane' $$log) errors in lane $$lane, first:"; \
+			grep -m1 'ERROR lane' $$log; \
+		else \
+			echo "lane $$lane, term $$term: wrong outcome (errors in lanes: $${lanes:-none})"; wrong="$$wrong $$case"; \
+		fi; \
+	done; \
+	if [ -n "$$wrong" ]; then echo "mutant 28 run FAILED, wrong outcome of:$$wrong"; exit 1; fi; \
+	echo "the RTL passes the mixed run, and mutant 28 fails it in every lane and term tried"
+
 # Constraints and taps before routing
 SIGNOFF_JOBS ?= 4
 
