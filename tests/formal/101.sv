@@ -78,12 +78,12 @@
   wire [2:0] search_ahead = gold.u_search.next_hyp - gold.u_search.decided_hyp;
 
   always @* begin
-    if (gold.u_search.fill == 3'd0)
+    if (gold.u_search.frame == 5'd0)
       invariant_reference: assert (gold.u_search.decided_hyp == 3'd0 && deciding == 3'd0);
     else
       invariant_search: assert (search_ahead == deciding);
     if (gold.u_search.result_valid || gold.u_select.rmw_read)
-      invariant_decided: assert (gold.u_search.fill != 3'd0 &&
+      invariant_decided: assert (gold.u_search.frame != 5'd0 &&
                                  gold.u_search.result_hyp + 3'd1 == gold.u_search.decided_hyp);
   end
 

@@ -55,12 +55,12 @@
   wire [2:0] search_ahead = gold.u_search.next_hyp - gold.u_search.decided_hyp;
 
   always @* begin
-    if (gold.u_search.fill == 3'd0)
+    if (gold.u_search.frame == 5'd0)
       invariant_reference: assert (gold.u_search.decided_hyp == 3'd0 && deciding == 3'd0);
     else
       invariant_search: assert (search_ahead == deciding);
     if (gold.u_search.result_valid || gold.u_select.rmw_read)
-      invariant_decided: assert (gold.u_search.fill != 3'd0 &&
+      invariant_decided: assert (gold.u_search.frame != 5'd0 &&
                                  gold.u_search.result_hyp + 3'd1 == gold.u_search.decided_hyp);
   end
 
@@ -76,7 +76,7 @@
   // in the read-modify-write or in the selection
   wire hyp7_waits = gold.u_ctrl.running && !gold.u_ctrl.stepping && gold.u_ctrl.frame_number == 3'd4 &&
                     (gold.u_ctrl.slot < 4'd7 || (gold.u_ctrl.slot == 4'd7 && gold.u_ctrl.tick == 4'd0));
-  wire hyp7_phase = gold.u_search.fill != 3'd0 &&
+  wire hyp7_phase = gold.u_search.frame != 5'd0 &&
                     ((in_phase != 4'd0 && gold.u_search.next_hyp == 3'd7) ||
                      (in_phase == 4'd2 && gold.u_search.next_hyp == 3'd6) ||
                      (in_taps && gold.u_search.next_hyp + in_phase[2:0] == 3'd7));
@@ -97,7 +97,7 @@
       invariant_frames: assert (!gold.u_ctrl.stepping && gold.u_ctrl.step_tail == 6'd0);
       if (gold.u_ctrl.running && !gold.u_ctrl.stepping && gold.u_ctrl.frame_number == 3'd4 &&
           gold.u_ctrl.slot != 4'd0)
-        invariant_filled: assert (gold.u_search.fill != 3'd0);
+        invariant_filled: assert (gold.u_search.frame != 5'd0);
       if (hyp7_search || hyp7_write || hyp7_select || tail_count != 3'd0)
         invariant_late: assert (!gold.u_ctrl.running || gold.u_ctrl.slot <= 4'd3);
       if (hyp7_phase)
@@ -151,7 +151,7 @@
     if ((gold.u_ctrl.frame_number == 3'd7 && gold.u_ctrl.payload_active && !gold.u_ctrl.restart) ||
         gold.u_ctrl.frame_number < 3'd3 ||
         (gold.u_ctrl.frame_number == 3'd3 && gold.u_ctrl.running && !gold.u_ctrl.stepping))
-      link_fill: assert (gold.u_search.fill == 3'd0);
+      link_fill: assert (gold.u_search.frame == 5'd0);
   end
 
   // Check that at most one hypothesis 7 is on its way from the phase unit to its release,
