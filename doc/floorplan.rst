@@ -8,7 +8,8 @@ and the channels between the macros. The flow derives the floorplan from the
 synthesized netlist and the settings in ``flow/config.tcl``. The outline is
 the one exception, since it was frozen with the RTL by fixing the cell area
 (``FLOW_CELL_AREA``). Every figure below is taken from the layout of release
-1.3 as built by the clean sign-off run of commit ``51b03c7``. The
+1.3 as built by the clean sign-off run of commit ``51b03c7``, whose DEF
+the clean runs of ``66a41e9`` and ``c033e9d`` built again unchanged. The
 layout is made from a netlist of 77,720 instances (77,708 cells and the
 twelve SRAMs). The floorplan figures come from its floorplan
 log and region report, the placed and routed figures from its DEF files,

@@ -10,7 +10,9 @@ hypothesis selection on the base layout. Both have the same outline, pins
 and power grid, and the abstract of each release is binding.
 
 The figures below come from the base layout of release 1.3 and the ECO
-layout on it, both built by the clean sign-off run of commit ``51b03c7``.
+layout on it, both built by the clean sign-off run of commit ``51b03c7``;
+the clean sign-off runs of commits ``66a41e9`` and ``c033e9d`` built the
+same DEFs of both.
 Release 1.3 keeps the outline, macros, pin edges, power grid and interface
 of release 1.2. Its RTL mends the defects listed under *Known defects*, and
 its base layout was built again, so the cell, register, clock and timing

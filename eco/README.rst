@@ -42,6 +42,20 @@ To change a patch, edit the files in ``build/eco/src`` and write their diff
 against the base with ``git diff --no-index``, with paths that start at
 ``rtl/``, ``tb/`` and so on.
 
+Synthesis
+---------
+
+``make eco-synth`` synthesizes the patched RTL with the base's script and
+constraints, and builds its operators (sums, products, compares) as the
+base synthesis built them, from the record of choices that the base run
+writes (``tools/README.rst``, *Synthesis*). The layout ECO does not read
+this netlist; sign-off proves the ECO layout equal to it. Built freely, the
+ECO netlist of release 1.3 had the interpolators' products and the window
+searches' middle partial sums in another form than the base layout keeps,
+although their RTL is the same, and sign-off's equivalence of the two left
+142 register next states undecided. Built like the base, the same check on
+the same layout passed in 58 s.
+
 Layout
 ------
 
@@ -79,7 +93,8 @@ Results
 
 The run of ``make eco`` on the base layout of commit ``51b03c7``, in the
 build of a clean checkout, gave these figures, with setup and hold on the
-script's own extraction.
+script's own extraction. The clean runs of ``66a41e9`` and ``c033e9d``
+gave the same ECO layout (the same DEF).
 
 ===============================  ==========  ===========
 figure                           ECO layout  bound
@@ -96,9 +111,11 @@ hold at ff                       0.062 ns    0 or more
 The routed new paths first came out 0.016 ns short at ss, and the script's
 repair on the extracted wires, with every base cell and net held, mended
 them. ``make eco-check-flow`` and ``make eco-clock-report`` pass on that
-layout (insertion delay 4.482 ns, skew 0.341 ns at ss), and the
-equivalence checker proved the layout's netlist equal to the revision's
-RTL in 1,647 s of its budget of 1,800 s.
+layout (insertion delay 4.482 ns, skew 0.341 ns at ss). The equivalence
+checker proved the layout's netlist equal to the revision's RTL in 1,647 s
+of its budget of 1,800 s with the freely built ECO netlist's stages as
+hints, and within ``make eco-equivalence``'s 104 s in the clean run of
+``c033e9d``, with those of the netlist built like the base.
 
 Targets
 -------
@@ -112,7 +129,9 @@ target                     what it does
 ``make eco-src``           the patched copy of the sources
 ``make eco-bench``         every bench run of the copy, the ``margin`` run
                            included
-``make eco-synth``         synthesis of the patched RTL into ``build/eco/synth``
+``make eco-synth``         synthesis of the patched RTL into ``build/eco/synth``,
+                           with its operators built as the base synthesis
+                           built them
 ``make eco``               the layout ECO on the base layout
 ``make eco-netlist``       the netlist of the ECO layout
 ``make eco-equivalence``   the ECO netlist proved against the patched RTL

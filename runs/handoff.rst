@@ -90,6 +90,17 @@ byte for byte the release's, the SPEF files differ only in their date
 line, and the constraint files only in the new header that gives the
 reasons for their exceptions.
 
+The views of release 1.3 were written in the clean checkout of commit
+``c033e9d``, after its ``make signoff``, with ``make handoff handoff-check
+handoff-timing eco-handoff eco-handoff-check eco-handoff-timing``. Every
+check passed: 202 signal pins in the DEF and in each abstract, 244,908
+and 244,891 instances in the LVS netlists of the base and the ECO, and the
+views' worst setup and hold slack within 0.002 ns of sign-off in both modes
+at both corners of both revisions. The abstracts, netlists, timing models
+and constraint files are byte for byte those written from the layouts of
+commit ``51b03c7``, and the SPEF files differ from them only in their date
+line.
+
 The rest of this record describes the views of release 1.0, which release
 1.1 writes in the same way.
 

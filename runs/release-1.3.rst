@@ -131,15 +131,14 @@ flow and the hand-off timing of the ECO views, and failed on one item::
     SIGNOFF FAIL isar_demod-eco (not signed off): 29 passed; failed: equiv
 
 Every other item passed, lvs, drc, mutants and gatesim among them. The
-undecided registers are interpolator registers of lane 0, which the ECO
-does not change, and the base's ``equiv`` passed in 360 s. A rerun of that
-check alone on the idle machine (``signoff run signoff/isar_demod.toml -D
-rev=eco -D flow=build/eco -D base=build/flow -j 8 --only equiv --out
+report named lane 0's registers first; its list of points holds the same
+registers in all six lanes: 6 or 7 bits of each interpolator's ``low_i``
+and ``low_q`` and 11 bits of each window search's ``part_middle``, none of
+which the ECO changes. The base's ``equiv`` passed in 360 s. A rerun of
+that check alone on the idle machine (``signoff run signoff/isar_demod.toml
+-D rev=eco -D flow=build/eco -D base=build/flow -j 8 --only equiv --out
 build/eco/so_equiv``) left the same 142 registers undecided in 685 s, so
-the load was not the cause. Why the check cannot decide them in the ECO's
-synthesized netlist was not found out. The project's own proof of the ECO
-layout's netlist against its RTL (``make eco-equivalence``) is complete.
-The hysteresis revision is therefore not signed off.
+the load was not the cause.
 
 The ECO layout adds 284 instances and resizes and moves none. The views
 of both revisions give the sign-off slack within 0.0001 ns
@@ -150,3 +149,93 @@ CI (``bash .ci/run`` in a clean checkout of ``51b03c7``) failed in
 named objects of the release 1.2 layout. Commit ``d884211`` mends them,
 and CI of a clean checkout of ``d884211`` passed in 57 minutes. Its mutant
 run caught 26 of 30 mutants of the main draw, as sign-off's did.
+
+ECO synthesis built like the base
+---------------------------------
+
+The check compares the final netlist with the synthesized one. The ECO's
+synthesized netlist was a free build of the patched RTL, and synthesis had
+built the unchanged products and partial sums otherwise than in the base
+run (interpolators 9,294 cells against the base's 9,558, window searches
+31,350 against 31,098), since a change anywhere in the text draws the
+cells anew. The ECO layout keeps the base's cells for that logic, so the
+check had to prove two builds of the same products equal, and gave up on
+these.
+
+Synthesis now writes a record of how it built each operator, and the ECO
+synthesis builds its operators as the base run did (commits ``2d1027c``
+and ``66a41e9``; ``tools/README.rst``, *Synthesis*). The base netlist is
+the same, byte for byte, with the record written. On the unchanged ECO
+layout of ``51b03c7``, with the new ECO netlist (78,681 cells), sign-off's
+``equiv`` alone passed, 6 of 6 items in 58 s, and the equivalence
+checker's proof of the layout's netlist against the revision's RTL took
+31 s, where it had taken 1,661 s.
+
+A whole ``make signoff SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record`` in a clean
+checkout of ``66a41e9`` then rebuilt both layouts, the same DEFs as those
+of ``51b03c7``, passed every project step of both revisions, and gave::
+
+    PASS  equiv        6 of 6 items passed, 328 s
+    SIGNOFF PASS isar_demod-base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    PASS  equiv        6 of 6 items passed, 362 s
+    SIGNOFF PASS isar_demod-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+with ``eco-equivalence`` done in 118 s. Each sign-off took 46 minutes.
+The base's mutant runs still left mutant 28, for
+which the next commits add a case (``runs/mutant28.rst``), so the record
+of release 1.3 is the sign-off of ``c033e9d`` below.
+
+Sign-off of ``c033e9d``
+-----------------------
+
+``make signoff SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record`` ran in a clean
+checkout of commit ``c033e9d``, beside proofs of the surviving mutants
+(``make survivor-proofs``, one process at a time). It rebuilt both
+layouts, the same DEFs as those of ``51b03c7``, and ended with ``sign-off
+steps failed: none``. Every project check of the base passed::
+
+    == check            368 passed, 0 failed (utilization open, as listed)
+    == check-flow       30 passed, 0 failed
+    == clock-report     insertion delay 4.479 ns (limit 4.5), skew 0.340 ns (limit 0.7)
+    == scan-shift       all 16 chains shift intact
+
+and so did the equivalence of the final netlist (29 s), the self-tests of
+the clock, scan and hand-off checks and the four-state reset run. The
+base sign-off, in 2,447 s::
+
+    PASS  bench        15 of 15 items passed, 168 s
+    PASS  equiv        6 of 6 items passed, 244 s
+    PASS  slack        45 of 45 items passed, 454 s
+    PASS  routing      6 of 6 items passed, 1011 s
+    PASS  gatesim      22 of 22 items passed, 1180 s
+    PASS  lvs          11 of 11 items passed, 1321 s
+    PASS  rtl          7 of 7 items passed, 1414 s
+    PASS  mutants      2 of 2 items passed, 1947 s
+            note: all: 90.0% by the design's own bench alone, which is what binds at a release
+    PASS  drc          3 of 3 items passed, 2430 s
+    figures: bench_throughput_mbps=18.002 synth_cells=77708 ... power_mw=162.96
+      period_ns=9.523 setup_slack_ns=0.23789 hold_slack_ns=0.052206 ...
+    SIGNOFF PASS isar_demod-base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+with the other 20 checks passing too. The mutant run caught 27 of 30
+mutants of its main draw, mutant 28 among them, and left seven survivors.
+The hysteresis revision's steps all passed: ``eco-bench`` (twelve runs,
+102 s), ``eco-reset-x``, ``eco-equivalence`` (104 s), ``eco-scan-shift``,
+``eco-check-flow`` and ``eco-clock-report`` (insertion 4.482 ns, skew
+0.341 ns at ss), and its sign-off, in 2,502 s::
+
+    PASS  equiv        6 of 6 items passed, 365 s
+    PASS  mutants      2 of 2 items passed, 1959 s
+    figures: bench_throughput_mbps=18.002 synth_cells=78681 ... power_mw=163.02
+      period_ns=9.523 setup_slack_ns=0.23816 hold_slack_ns=0.053024 ...
+    SIGNOFF PASS isar_demod-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The hand-off views, written again in the same checkout after the run,
+passed their checks and are the same as those of ``51b03c7``
+(``runs/handoff.rst``). ``runs/signoff.csv`` holds the figures that
+``--record`` wrote. The ECO's
+cell count is that of its synthesized netlist, now built like the base.
+
+CI (``bash .ci/run`` in a clean checkout of ``c033e9d``, with an empty
+HOME) passed in 44 minutes. Its mutant run caught 27 of 30 mutants of the
+main draw and left the same seven survivors.

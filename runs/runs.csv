@@ -84,3 +84,8 @@ r13-05,77720,final: leaf clock clusters of 14 (c8d06ca); insertion 4.479 ns; lan
 r13-06,77720,final: clock trim keeps each lane gate within its budget (51b03c7; from r13-05's routed placement); insertion 4.479 ns; skew 0.340 ns,0.150,0.000,0.062,0,0,4.822,,release-1.3.rst
 clean-51b03c7-base,77708,whole sign-off of the base of release 1.3 (make signoff SIGNOFF_ARGS=--record in a clean checkout of commit 51b03c7; beside CI; 3222 s): SIGNOFF PASS,0.238,0.000,0.052,0,0,4.822,973016,release-1.3.rst
 clean-51b03c7-eco,79876,whole sign-off of the ECO revision (make eco-signoff SIGNOFF_ARGS=--record in a second clean checkout of 51b03c7 on a copy of the base build; beside CI): SIGNOFF FAIL on equiv (142 register next states undecided),0.238,0.000,0.053,0,0,4.822,975194,release-1.3.rst
+eco-equiv-like,78681,sign-off equiv alone of the unchanged ECO layout of 51b03c7 against the ECO netlist built like the base synthesis (2d1027c; 66a41e9): 6 of 6 items in 58 s,,,,,,4.822,,release-1.3.rst
+clean-66a41e9-base,77708,whole sign-off of the base (make signoff SIGNOFF_ARGS=--record in a clean checkout of commit 66a41e9; 2772 s): SIGNOFF PASS; the same DEF as 51b03c7,0.238,0.000,0.052,0,0,4.822,973016,release-1.3.rst
+clean-66a41e9-eco,78681,whole sign-off of the ECO revision in the same run (2777 s): SIGNOFF PASS; mutant 28 still survives the base's bench,0.238,0.000,0.053,0,0,4.822,975194,release-1.3.rst
+clean-c033e9d-base,77708,whole sign-off of the base (make signoff SIGNOFF_ARGS=--record in a clean checkout of commit c033e9d; 2447 s): SIGNOFF PASS; 27 of 30 mutants caught; the same DEF as 51b03c7,0.238,0.000,0.052,0,0,4.822,973016,release-1.3.rst
+clean-c033e9d-eco,78681,whole sign-off of the ECO revision in the same run (2502 s): SIGNOFF PASS,0.238,0.000,0.053,0,0,4.822,975194,release-1.3.rst

@@ -24,6 +24,6 @@ isar_demod-eco,max_delays_ns,68.569
 isar_demod-eco,period_ns,9.523
 isar_demod-eco,power_mw,163.018
 isar_demod-eco,setup_slack_ns,0.238155
-isar_demod-eco,synth_cells,79876
+isar_demod-eco,synth_cells,78681
 isar_demod-eco,timed_endpoints,75955
 isar_demod-eco,wire_length_um,3.71555e+06
