@@ -176,3 +176,40 @@ on the typical corner alone. The last whole run from the committed files
 took 3 min 14 s, 44 s of it in the timed simulation. An earlier run took
 9 min 39 s, 412 s of it in the timed simulation, and gave the same
 tables.
+
+Release 1.3
+-----------
+
+``make glitch-power`` ran on the base layout of release 1.3 in the clean
+checkout of commit ``c033e9d``, after its ``make signoff``, in 4 min 34 s.
+The window is the same (30.0 to 50.0 us); each lane took 80 sample beats
+and delivered 7 or 8 bytes in both runs. The simulator matched all 86,420
+cells and the twelve macros of the SDF and applied 224,030 of 224,030 cell
+paths and 248,364 of 248,436 wires. The timed run reported five timing
+checks, all removal at the reset release at 149.844 ns, long before the
+window, on the flops of the reset synchronizers ``u_rst_core_sync``,
+``u_rst_core`` and ``u_rst_axil_core``, whose purpose is to absorb a
+release near the clock. Every one of the 338,948 pins got its activity
+from the window; 3,136 nets in the zero-delay run and 3,344 in the timed
+one were unknown for part of it, 472 for all of it.
+
+=====================  ==========  ==========  ==========  ==========
+part (mW)              sign-off    zero delay  timed       glitches
+=====================  ==========  ==========  ==========  ==========
+flip-flops                         53.88       54.30       +0.42
+clock buffers                      31.75       31.77       +0.02
+clock gates                        0.81        0.81        0.00
+other logic                        15.66       20.64       +4.99
+SRAMs, by their views              3.44        3.44        0.00
+SRAMs, 5 mW each                   60.00       60.00
+total                  162.96      165.54      170.97      +5.43
+=====================  ==========  ==========  ==========  ==========
+
+The sign-off column gives only the total of the base sign-off of
+``c033e9d``; its parts were not broken down for this release. The glitch
+power of the window is 5.43 mW, almost all of it in the lanes' window
+searches (+3.19 mW), interpolators (+1.46 mW), phase units (+0.30 mW) and
+selections (+0.21 mW). If the whole workload glitches as the window does,
+the figure with glitches would be about 168.4 mW, which leaves 16.6 mW of
+margin to the goal of 185.0 mW. Like sign-off's power, it is an estimate
+on the SRAMs' typical-only view.
