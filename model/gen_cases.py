@@ -325,6 +325,12 @@ RAISED_CHOSEN = [(61006506, False), (61012790, False), (61003679, False), (61000
                  (71001571, True), (71001574, True), (61002535, False), (61000430, False),
                  (71000272, True), (71001050, True), (71001174, True), (71000689, True)]
 
+# Raised-cosine 8DPSK payloads of the model study's populations, as (seed,
+# symbols, carrier, leak), that the selection by jump score, on window
+# metrics and the agreement of neighbouring decisions, released wrongly: each
+# jumped to a hypothesis about 1.2 samples off.
+RESIDUAL_CHOSEN = [(61006711, 200, False, 3), (71036243, 200, True, 3), (81005964, 20, True, 0)]
+
 
 def raised_payload(seed, symbols, mode, carrier):
     """Rendered lane and packet of one raised-cosine payload, with its offsets."""
@@ -342,15 +348,14 @@ def raised_payload(seed, symbols, mode, carrier):
 
 # Payloads of 9 symbols of whole pulses, whose last selection is the jump, so
 # that STATUS shows the hypothesis that the jump took. Each is chosen so that
-# its jump is decided by less than JUMP_LEAD jump-score points, and the
-# winner's agreement sum, 2 (a[h-1] + a[h]) + a[h-2] + a[h+1], has bit 2 set,
-# so that the loss of any of its bits from bit 2 up, or of one frame of
-# agreement on either side, overturns the jump. Round r gives lane l the
-# payload whose jump ends on hypothesis 1 + (r + l) mod 7, so every lane sees
-# each of hypotheses 1 to 7 win narrowly. The seeds are searched upward from
-# JUMP_FIRST_SEED.
+# its jump is decided by less than JUMP_LEAD metric points, and so that the
+# window metrics without the magnitude penalties would have jumped elsewhere:
+# a penalty lost, mistimed or taken from the wrong hypothesis overturns it.
+# Round r gives lane l the payload whose jump ends on hypothesis
+# 1 + (r + l) mod 7, so every lane sees each of hypotheses 1 to 7 win
+# narrowly. The seeds are searched upward from JUMP_FIRST_SEED.
 JUMP_SYMBOLS = 9
-JUMP_LEAD = 32
+JUMP_LEAD = 128
 JUMP_ROUNDS = 7
 JUMP_FIRST_SEED = 9000
 
@@ -371,15 +376,21 @@ def jump_payload(seed):
 
 
 def jump_outcome(stream):
-    """Hypothesis after the jump of a payload's last frame, the lead that decided it and its agreement sum."""
+    """Hypothesis after the jump of a payload's last frame, the lead that decided it, and
+    the hypothesis that the window metrics alone would have given."""
     trace = []
     model.LaneModel(RAISED_LEAK, trace).run(stream.words)
-    _, _, _, metrics, agreement, old, new, _, _ = [r for r in trace if r[0] == "select"][-1]
-    scores = [model.jump_score(metrics, agreement, h) for h in range(model.HYPOTHESES)]
-    rivals = [scores[h] for h in model.JUMP_HYPOTHESES if h != new]
+    _, _, _, metrics, _, old, new, _, _ = [r for r in trace if r[0] == "select"][-1]
+    rivals = [metrics[h] for h in model.JUMP_HYPOTHESES if h != new]
     if new == old:
-        rivals = [score for h, score in enumerate(scores) if h in model.JUMP_HYPOTHESES and h != old]
-    return new, scores[new] - max(rivals), (scores[new] - metrics[new]) // model.AGREEMENT_WEIGHT
+        rivals = [metrics[h] for h in model.JUMP_HYPOTHESES if h != old]
+    raw = [0] * model.HYPOTHESES
+    for record in trace:
+        if record[0] == "slot" and record[7] is not None and 1 <= record[2] <= model.ACQUISITION_FRAMES:
+            raw[record[3]] += record[7].metric
+    best = max(model.JUMP_HYPOTHESES, key=lambda h: (raw[h], -h))
+    plain = best if raw[best] > raw[old] else old
+    return new, metrics[new] - max(rivals), plain
 
 
 def jump_seeds():
@@ -389,8 +400,8 @@ def jump_seeds():
     seed = JUMP_FIRST_SEED
     while any(wanted.count(h) > len(found.get(h, [])) for h in set(wanted)):
         stream, _, _, _ = jump_payload(seed)
-        hypothesis, lead, agreement = jump_outcome(stream)
-        if (0 < lead < JUMP_LEAD and agreement & 4
+        hypothesis, lead, plain = jump_outcome(stream)
+        if (0 < lead < JUMP_LEAD and plain != hypothesis
                 and len(found.get(hypothesis, [])) < wanted.count(hypothesis)):
             found.setdefault(hypothesis, []).append(seed)
         seed += 1
@@ -1066,6 +1077,14 @@ def scenario_leak(rng, scale, planned):
                                                                  RAISED_LEAK, seed)
             packets.append(append_segment(lanes[lane], stream.words, packet))
         clean_rounds.append((RAISED_LEAK, packets))
+    for leak in sorted(set(chosen[3] for chosen in RESIDUAL_CHOSEN)):
+        packets = []
+        for lane, (seed, symbols, carrier, _) in enumerate(c for c in RESIDUAL_CHOSEN if c[3] == leak):
+            stream, packet, tau, frequency_hz = raised_payload(seed, symbols, model.DPSK8, carrier)
+            packet.tag = "%s, %d symbols of whole pulses, leak %d, seed %d" % (
+                condition_name(model.DPSK8, tau, frequency_hz), symbols, leak, seed)
+            packets.append(append_segment(lanes[lane], stream.words, packet))
+        clean_rounds.append((leak, packets))
     seeds = jump_seeds()
     for first in range(0, len(seeds), LANES):
         packets = []

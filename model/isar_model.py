@@ -19,7 +19,9 @@ SYMBOL_SAMPLES = 4
 RELEASE_DELAY = 8
 ACQUISITION_FRAMES = 9
 JUMP_HYPOTHESES = range(1, 8)
-AGREEMENT_WEIGHT = 8
+MAGNITUDE_SHIFT = 4
+MAGNITUDE_MAX = 255
+CORDIC_MAGNITUDE_STEPS = 10
 STEP_PERSISTENCE = 4
 ROTATION_FRACTION = 4
 ROTATION_FIRST_UPDATE = 2
@@ -127,6 +129,26 @@ def cordic_phase(i, q):
     return ((z + 8) >> 4) % PHASE_TURN
 
 
+def cordic_magnitude(i, q):
+    """Return the 8-bit magnitude of an (I, Q) pair: x after ten CORDIC steps, over 16.
+
+    The phase unit's x after its tenth step is about 1.647 |(I, Q)|.
+    """
+    if i < 0:
+        i, q = -i, -q
+    for step in range(CORDIC_MAGNITUDE_STEPS):
+        if q >= 0:
+            i, q = i + (q >> step), q - (i >> step)
+        else:
+            i, q = i - (q >> step), q + (i >> step)
+    return min(i >> MAGNITUDE_SHIFT, MAGNITUDE_MAX)
+
+
+def magnitude_penalty(magnitude, previous):
+    """Penalty of a slot: 16 times the change of its magnitude since the previous frame."""
+    return abs(magnitude - previous) << MAGNITUDE_SHIFT
+
+
 # window search
 
 def _round_half_up(x):
@@ -155,17 +177,19 @@ class WindowState:
         self.fill = 0
         self.frame = 0
         self.rotation = 0
+        self.magnitude = 0
 
 
 class Decision:
-    def __init__(self, code, metric, ref_phase):
+    def __init__(self, code, metric, ref_phase, penalty=0):
         self.code = code
         self.metric = metric
         self.ref_phase = ref_phase
+        self.penalty = penalty
 
     def __repr__(self):
-        return "Decision(code=%d, metric=%d, ref_phase=%d)" % (
-            self.code, self.metric, self.ref_phase)
+        return "Decision(code=%d, metric=%d, ref_phase=%d, penalty=%d)" % (
+            self.code, self.metric, self.ref_phase, self.penalty)
 
 
 def window_search(state, phase, mode):
@@ -254,67 +278,43 @@ def rotation_term(rotation, age, frame):
 
 # hypothesis selection
 
-def metric_update(metric, valid, window_metric, leak, k=ACQUISITION_FRAMES + 1):
+def metric_update(metric, valid, window_metric, leak, k=ACQUISITION_FRAMES + 1, penalty=0):
     """Return the accumulated metric written for one decided slot of frame k.
 
-    The acquisition frames 1 to 9 sum the window metrics without a leak.
+    The acquisition frames 1 to 9 sum, without a leak, the window metrics
+    less the slot's magnitude penalty, each at least 0.
     """
     m = metric if valid else 0
     if k <= ACQUISITION_FRAMES:
-        return min(m + window_metric, METRIC_MAX)
+        return min(m + max(window_metric - penalty, 0), METRIC_MAX)
     return min(m - (m >> leak) + window_metric, METRIC_MAX)
 
 
 class SelectState:
-    """Code agreement and persistence count of the lane's selection."""
+    """Persistence count of the lane's selection."""
 
     def __init__(self):
-        self.agreement = [0] * HYPOTHESES
-        self.last_code = None
         self.way = 0
         self.count = 0
-
-    def observe(self, codes, k):
-        """Count the neighbours that decide alike in acquisition frame k.
-
-        agreement[h] counts the frames in which hypotheses h and h + 1 decide
-        the same code. Hypothesis 7's neighbour is hypothesis 0 of the next
-        frame, which samples the same symbol 2 samples later.
-        """
-        if k > ACQUISITION_FRAMES:
-            return
-        for h in range(HYPOTHESES - 1):
-            self.agreement[h] += codes[h] == codes[h + 1]
-        if k >= 2:
-            self.agreement[HYPOTHESES - 1] += codes[0] == self.last_code
-        self.last_code = codes[HYPOTHESES - 1]
-
-
-def jump_score(metrics, agreement, h):
-    """Metric of hypothesis h plus 16 a frame of agreement on either side and 8 one pair out."""
-    near = agreement[(h - 1) % HYPOTHESES] + agreement[h]
-    far = agreement[(h - 2) % HYPOTHESES] + agreement[(h + 1) % HYPOTHESES]
-    return metrics[h] + AGREEMENT_WEIGHT * (2 * near + far)
 
 
 def hyp_select(current, metrics, k, state, last=False, margin=0):
     """Return the new current hypothesis after the eight writes of frame k.
 
     After frame 9, or after a shorter payload's last frame (last), the lane
-    jumps to the hypothesis of 1 to 7 with the largest jump score, when that
-    beats the current hypothesis's own score by more than the margin.
+    jumps to the hypothesis of 1 to 7 with the largest metric, when that
+    beats the current hypothesis's own metric by more than the margin.
     From frame 10 on, only the two neighbours of the current hypothesis
     compete, and the lane steps toward the stronger of them when its metric
     has beaten the current one by more than the margin, in the same
     direction, in four frames in a row. Among equals the lower hypothesis
-    wins. state is the lane's SelectState, which has observed frame k.
+    wins. state is the lane's SelectState.
     """
     if k < ACQUISITION_FRAMES and not last:
         return current
     if k <= ACQUISITION_FRAMES:
-        scores = [jump_score(metrics, state.agreement, h) for h in range(HYPOTHESES)]
-        best = max(JUMP_HYPOTHESES, key=lambda h: (scores[h], -h))
-        if scores[best] <= scores[current] + margin:
+        best = max(JUMP_HYPOTHESES, key=lambda h: (metrics[h], -h))
+        if metrics[best] <= metrics[current] + margin:
             return current
         return best
     neighbours = sorted(((current - 1) % HYPOTHESES, (current + 1) % HYPOTHESES))
@@ -695,7 +695,11 @@ class LaneModel:
             for h in range(HYPOTHESES):
                 i, q = interpolate(window, h)
                 phase = cordic_phase(i, q)
+                magnitude = cordic_magnitude(i, q)
                 decision = window_search(windows[h], phase, mode)
+                if decision is not None:
+                    decision.penalty = magnitude_penalty(magnitude, windows[h].magnitude)
+                windows[h].magnitude = magnitude
                 results.append((i, q, phase, decision))
             frames.append(results)
         return frames[k]
@@ -740,12 +744,11 @@ class LaneModel:
                 for h in range(HYPOTHESES):
                     decision = results[h][3]
                     leak = self._leak(packet.start, k, h, time)
-                    metrics[h] = metric_update(metrics[h], valid[h], decision.metric, leak, k)
+                    metrics[h] = metric_update(metrics[h], valid[h], decision.metric, leak, k, decision.penalty)
                     valid[h] = True
                     words[h][k] = (decision.code, decision.ref_phase)
                 old = current
                 last = sequencer.symbols is not None and k == sequencer.symbols
-                select_state.observe([results[h][3].code for h in range(HYPOTHESES)], k)
                 current = hyp_select(old, metrics, k, select_state, last)
                 hypotheses.append(current)
                 released = sequencer.frame(k, old, current)
@@ -755,7 +758,7 @@ class LaneModel:
                     entries.append(Entry(code, mode, last, False))
                     last_word = (code, ref)
                 if self.trace is not None and record:
-                    self.trace.append(("select", packet.start, k, list(metrics), list(select_state.agreement),
+                    self.trace.append(("select", packet.start, k, list(metrics), [results[h][3].penalty for h in range(HYPOTHESES)],
                                        old, current, sequencer.pointer, released))
             if k >= 1 and not sequencer.more_frames(k):
                 ended = True
@@ -904,6 +907,15 @@ def self_test():
     _check(metric_update(METRIC_MAX, True, 4095, 7) == METRIC_MAX, "saturates at 2^19 - 1")
     _check(metric_update(1000, True, 50, 0, 9) == 1050, "acquisition frames sum without a leak")
     _check(metric_update(1000, True, 50, 0, 10) == 50, "from frame 10 on the leak applies")
+    _check(metric_update(1000, True, 50, 0, 9, 20) == 1030, "an acquisition frame adds the metric less the penalty")
+    _check(metric_update(1000, True, 50, 0, 9, 60) == 1000, "at least 0")
+    _check(metric_update(1000, True, 50, 3, 10, 60) == 1000 - 125 + 50, "no penalty from frame 10 on")
+    _check(cordic_magnitude(900, 0) == (1482 >> 4) and cordic_magnitude(-900, 0) == cordic_magnitude(900, 0),
+           "magnitude: x after ten steps over 16, the left half-plane folded")
+    _check(cordic_magnitude(0, 900) == cordic_magnitude(0, -900) and abs(cordic_magnitude(0, 900) - 92) <= 1,
+           "magnitude on the q axis")
+    _check(cordic_magnitude(2558, 2558) == MAGNITUDE_MAX, "magnitude saturates at 255")
+    _check(magnitude_penalty(60, 52) == 128 and magnitude_penalty(52, 60) == 128, "penalty 16 |change|")
 
     def select(current, metrics, frames, state=None, margin=0):
         state = state or SelectState()
@@ -911,41 +923,18 @@ def self_test():
             current = hyp_select(current, metrics, k, state, margin=margin)
         return current
 
-    def agreeing(counts):
-        state = SelectState()
-        state.agreement = list(counts)
-        return state
-
     _check(all(select(4, [0, 0, 9, 9, 0, 0, 0, 0], [k]) == 4 for k in range(1, ACQUISITION_FRAMES)),
            "no jump before frame 9")
-    _check(select(4, [0, 0, 9, 8, 0, 0, 0, 0], [9]) == 2, "frame 9 jumps to the largest score")
+    _check(select(4, [0, 0, 9, 8, 0, 0, 0, 0], [9]) == 2, "frame 9 jumps to the largest metric")
     _check(hyp_select(4, [0, 0, 9, 8, 0, 0, 0, 0], 5, SelectState(), last=True) == 2,
            "a payload's last frame before frame 9 jumps too")
-    _check(select(4, [5, 5, 5, 5, 5, 5, 5, 5], [9]) == 4, "equal scores keep hypothesis 4")
-    _check(select(4, [0, 5, 0, 0, 1, 5, 0, 0], [9]) == 1, "among equal scores the lower hypothesis")
+    _check(select(4, [5, 5, 5, 5, 5, 5, 5, 5], [9]) == 4, "equal metrics keep hypothesis 4")
+    _check(select(4, [0, 5, 0, 0, 1, 5, 0, 0], [9]) == 1, "among equal metrics the lower hypothesis")
     _check(select(4, [9, 0, 0, 0, 1, 0, 0, 0], [9]) == 4, "hypothesis 0 never takes part in the jump")
     _check(select(4, [0, 0, 0, 0, 1, 0, 0, 9], [9]) == 7, "the jump reaches hypothesis 7")
-    _check(select(4, [0, 100, 0, 0, 110, 0, 0, 0], [9], agreeing([1, 1, 0, 0, 0, 0, 0, 0])) == 1,
-           "16 a frame of agreement on both sides outweighs a larger metric")
-    _check(select(4, [0, 100, 0, 0, 110, 0, 0, 0], [9], agreeing([1, 0, 0, 1, 0, 0, 0, 0])) == 4,
-           "agreement of the current hypothesis counts for it too")
-    _check(select(4, [0, 0, 0, 0, 107, 0, 100, 0], [9], agreeing([0, 0, 0, 0, 0, 0, 0, 1])) == 6
-           and select(4, [0, 0, 0, 0, 108, 0, 100, 0], [9], agreeing([0, 0, 0, 0, 0, 0, 0, 1])) == 4,
-           "8 a frame one pair out")
-    _check(select(4, [0, 0, 0, 0, 110, 0, 100, 0], [9], agreeing([0, 0, 0, 0, 0, 0, 1, 1])) == 6,
-           "hypothesis 7's agreement with the next frame's hypothesis 0 counts for 6 and 7")
-    _check(select(4, [0, 100, 0, 0, 107, 0, 0, 0], [9], agreeing([0, 0, 0, 0, 0, 0, 0, 1])) == 1,
-           "that agreement counts one pair out for hypothesis 1")
     _check(select(4, [0, 0, 0, 9, 0, 0, 0, 0], [9], margin=9) == 4
            and select(4, [0, 0, 0, 10, 0, 0, 0, 0], [9], margin=9) == 3,
            "the jump needs more than the margin")
-    state = SelectState()
-    state.observe([1, 1, 2, 2, 2, 5, 5, 3], 1)
-    state.observe([3, 1, 2, 2, 0, 5, 5, 3], 2)
-    _check(state.agreement == [1, 0, 2, 1, 0, 2, 0, 1],
-           "neighbours decide alike, and hypothesis 7 with the next frame's 0 from frame 2")
-    state.observe([3, 3, 3, 3, 3, 3, 3, 3], ACQUISITION_FRAMES + 1)
-    _check(state.agreement == [1, 0, 2, 1, 0, 2, 0, 1], "agreement stops after the acquisition")
     _check(select(4, [0, 0, 0, 9, 1, 0, 0, 0], [10, 11, 12]) == 4, "three wins in a row take no step")
     _check(select(4, [0, 0, 0, 9, 1, 0, 0, 0], [10, 11, 12, 13]) == 3,
            "the fourth win in a row steps toward the stronger neighbour")
@@ -1196,9 +1185,9 @@ def print_lane(words, leak, trace, drops=(), restarts=(0,)):
             print("slot   s=%d k=%d h=%d I=%d Q=%d phase=%d %s"
                   % (start, k, h, i, q, phase, decision))
         elif record[0] == "select":
-            _, start, k, metrics, best, old, new, pointer, released = record
-            print("select s=%d k=%d metrics=%s best=%d current=%d->%d%s pointer=%d released=%s"
-                  % (start, k, metrics, best, old, new,
+            _, start, k, metrics, penalties, old, new, pointer, released = record
+            print("select s=%d k=%d metrics=%s penalties=%s current=%d->%d%s pointer=%d released=%s"
+                  % (start, k, metrics, penalties, old, new,
                      " (%s)" % crossing(old, new) if crossing(old, new) else "",
                      pointer, released))
         else:

@@ -157,7 +157,7 @@ def magnitude_penalty(d):
     return penalty
 
 
-MODEL_RULE = "release-1.3"
+MODEL_RULE = "magnitude"
 
 RULES = {
     # the RTL's rule: metric + 16 a frame of agreement on either side + 8 one pair out

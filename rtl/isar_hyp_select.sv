@@ -17,6 +17,7 @@ module isar_hyp_select (
   input  logic [11:0] result_metric,
   input  logic [2:0]  result_code,
   input  logic [8:0]  result_ref,
+  input  logic [7:0]  result_change,
   input  logic        flush_release,
   output logic [2:0]  hypothesis,
   output logic [3:0]  backlog,
@@ -49,39 +50,20 @@ module isar_hyp_select (
   logic            rmw_acquire;
   logic            rmw_valid;
   logic [11:0]     rmw_metric;
+  logic [12:0]     steady_metric;
   logic [18:0]     stored_metric;
   logic [18:0]     leaked;
   logic [19:0]     total;
   logic [18:0]     new_metric;
   logic [18:0]     written_metric;
 
-  logic [18:0]     previous_metric;
-  logic [18:0]     earlier_metric;
-  logic [2:0]      written_code;
-  logic [2:0]      previous_code;
-  logic [2:0]      last_code;
-  logic [3:0]      agreement [8];
-  logic            agree_now;
-  logic [3:0]      upper_agreement;
-  logic [5:0]      low_agreement;
-  logic [5:0]      middle_agreement;
-  logic [5:0]      late_agreement;
-  logic [19:0]     low_score;
-  logic [19:0]     middle_score;
-  logic [19:0]     late_score;
   logic            released;
   logic            step_reach;
-  logic            low_reach;
-  logic            middle_reach;
+  logic            jump_reach;
   logic [19:0]     first_entry;
-  logic [2:0]      first_hyp;
-  logic [19:0]     middle_entry;
   logic [19:0]     best_before;
   logic            first_wins;
   logic [19:0]     best_after_first;
-  logic            middle_wins;
-  logic [19:0]     late_pair;
-  logic            late_wins;
   logic            own_now;
   logic [19:0]     own_entry;
   logic [19:0]     best_pair;
@@ -160,15 +142,21 @@ module isar_hyp_select (
     end
   end
 
-  // Frames 1 to 9 sum the window metrics without a leak
+  // Frames 1 to 9 sum, without a leak, the window metrics less 16 times the change of the
+  // slot's magnitude since the hypothesis's previous slot, each at least 0
   assign acquiring = ~many_frames & (frame_index <= LAST_ACQUISITION);
+  assign steady_metric = {1'b0, result_metric} - {1'b0, result_change, 4'd0};
 
   always_ff @(posedge clk) begin
     if (rmw_read) begin
       rmw_acquire <= acquiring;
       rmw_leak <= leak_tag[result_hyp];
       rmw_valid <= hyp_valid[result_hyp];
-      rmw_metric <= result_metric;
+      if (acquiring) begin
+        rmw_metric <= steady_metric[12] ? 12'd0 : steady_metric[11:0];
+      end else begin
+        rmw_metric <= result_metric;
+      end
     end
   end
 
@@ -194,94 +182,43 @@ module isar_hyp_select (
     end
   end
 
-  // Neighbours that decide alike in frames 1 to 9. Agreement h counts hypotheses h and h + 1,
-  // and agreement 7 counts hypothesis 7 with hypothesis 0 of the next frame, which samples the
-  // same symbol 2 samples later.
   assign written_metric = port_din[21:3];
-  assign written_code = port_din[2:0];
-  assign agree_now = (result_hyp == 3'd0) ? (written_code == last_code) & (frame_index != 5'd1)
-                                          : (written_code == previous_code);
-
-  always_ff @(posedge clk) begin
-    if (payload_begin) begin
-      for (int h = 0; h < 8; h++) begin
-        agreement[h] <= '0;
-      end
-    end else if (rmw_written && acquiring && agree_now && !restart) begin
-      agreement[result_hyp - 3'd1] <= agreement[result_hyp - 3'd1] + 4'd1;
-    end
-  end
-
-  // Jump scores: the metric plus 16 for each frame that agreed on either side of the candidate
-  // and 8 for each frame that agreed one pair farther out. Candidate h - 2 is scored at the write
-  // of h, once its outer agreement is complete, and candidates 6 and 7 at the write of 7.
-  assign upper_agreement = agreement[result_hyp - 3'd1] + {3'd0, agree_now};
-  assign low_agreement = {2'd0, agreement[result_hyp - 3'd4]} + {1'b0, agreement[result_hyp - 3'd3], 1'b0}
-                         + {1'b0, agreement[result_hyp - 3'd2], 1'b0} + {2'd0, upper_agreement};
-  assign middle_agreement = {2'd0, agreement[4]} + {1'b0, agreement[5], 1'b0} + {1'b0, upper_agreement, 1'b0}
-                            + {2'd0, agreement[7]};
-  assign late_agreement = {2'd0, agreement[5]} + {1'b0, upper_agreement, 1'b0} + {1'b0, agreement[7], 1'b0}
-                          + {2'd0, agreement[0]};
-  assign low_score = {1'b0, earlier_metric} + {11'd0, low_agreement, 3'd0};
-  assign middle_score = {1'b0, previous_metric} + {11'd0, middle_agreement, 3'd0};
-  assign late_score = {1'b0, written_metric} + {11'd0, late_agreement, 3'd0};
 
   // Candidates out of reach enter as zero. The jump takes hypotheses 1 to 7, whose timing lies
   // within 1.5 samples of hypothesis 4, and from frame 10 on only the two neighbours of the
   // current hypothesis compete, each with its metric.
   assign released = many_frames | (frame_index > LAST_ACQUISITION);
   assign step_reach = released & ((result_hyp == hypothesis + 3'd1) | (result_hyp == hypothesis - 3'd1));
-  assign low_reach = ~released & (result_hyp >= 3'd3);
-  assign middle_reach = ~released & (result_hyp == 3'd7);
-  assign first_entry = released ? (step_reach ? {1'b0, written_metric} : '0)
-                                : (low_reach ? low_score : '0);
-  assign first_hyp = released ? result_hyp : result_hyp - 3'd2;
-  assign middle_entry = middle_reach ? middle_score : '0;
+  assign jump_reach = ~released & (result_hyp != 3'd0);
+  assign first_entry = (step_reach | jump_reach) ? {1'b0, written_metric} : '0;
 
-  // Best candidate, lowest first among equals. Candidate 7 is kept apart and joins in the compare.
+  // Best candidate, lowest first among equals
   assign best_before = (result_hyp == 3'd0) ? '0 : best_pair;
   assign first_wins = first_entry > best_before;
   assign best_after_first = first_wins ? first_entry : best_before;
-  assign middle_wins = middle_entry > best_after_first;
 
-  // The current hypothesis's own metric, or its score up to the jump. The lane stands at
-  // hypothesis 4 until the jump, so its score is taken at the write of hypothesis 6.
-  assign own_now = released ? (result_hyp == hypothesis) : (result_hyp == hypothesis + 3'd2);
-  assign own_entry = released ? {1'b0, written_metric} : low_score;
+  // The current hypothesis's own metric
+  assign own_now = result_hyp == hypothesis;
+  assign own_entry = {1'b0, written_metric};
 
   always_ff @(posedge clk) begin
     if (rmw_written) begin
-      previous_metric <= written_metric;
-      earlier_metric <= previous_metric;
-      previous_code <= written_code;
-      if (result_hyp == 3'd7) begin
-        last_code <= written_code;
-        late_pair <= released ? '0 : late_score;
-      end
       if (own_now) begin
         compare_pair <= own_entry;
       end else if (result_hyp == 3'd0) begin
         compare_pair <= '0;
       end
-      if (middle_wins) begin
-        best_pair <= middle_entry;
-        best_hyp <= 3'd6;
-      end else begin
-        best_pair <= best_after_first;
-        if (first_wins) begin
-          best_hyp <= first_hyp;
-        end
+      best_pair <= best_after_first;
+      if (first_wins) begin
+        best_hyp <= result_hyp;
       end
-    end else if (select_now && late_wins) begin
-      best_hyp <= 3'd7;
     end
   end
 
   // Compare in the cycle after hypothesis 7's write. The scores are 20 bits wide, so that a
   // margin can be added to the current one here, off the accumulation path.
   assign current_bar = compare_pair;
-  assign late_wins = late_pair > best_pair;
-  assign better = (best_pair > current_bar) | (late_pair > current_bar);
+  assign better = best_pair > current_bar;
 
   // Jump once, after frame 9 or after the last frame of a shorter payload. Before it no
   // step is taken, so the lane still stands at hypothesis 4 and the jump never crosses 7/0.

@@ -48,12 +48,14 @@ module isar_lane (
   logic               phase_early;
   logic               phase_valid;
   logic [9:0]         phase;
+  logic [7:0]         magnitude;
 
   logic               result_valid;
   logic [2:0]         result_hyp;
   logic [11:0]        result_metric;
   logic [2:0]         result_code;
   logic [8:0]         result_ref;
+  logic [7:0]         result_change;
 
   logic               selected;
   logic [3:0]         backlog;
@@ -165,7 +167,8 @@ module isar_lane (
     .q_in        (q_value),
     .phase_early (phase_early),
     .phase_valid (phase_valid),
-    .phase       (phase)
+    .phase       (phase),
+    .magnitude   (magnitude)
   );
 
   isar_window_search u_search (
@@ -180,11 +183,13 @@ module isar_lane (
     .phase_early   (phase_early),
     .phase_valid   (phase_valid),
     .phase         (phase),
+    .magnitude     (magnitude),
     .result_valid  (result_valid),
     .result_hyp    (result_hyp),
     .result_metric (result_metric),
     .result_code   (result_code),
-    .result_ref    (result_ref)
+    .result_ref    (result_ref),
+    .result_change (result_change)
   );
 
   isar_hyp_select u_select (
@@ -204,6 +209,7 @@ module isar_lane (
     .result_metric (result_metric),
     .result_code   (result_code),
     .result_ref    (result_ref),
+    .result_change (result_change),
     .flush_release (flush_release),
     .hypothesis    (hypothesis),
     .backlog       (backlog),

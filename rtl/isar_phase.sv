@@ -12,7 +12,8 @@ module isar_phase (
   input  logic signed [13:0] q_in,
   output logic               phase_early,
   output logic               phase_valid,
-  output logic [9:0]         phase
+  output logic [9:0]         phase,
+  output logic [7:0]         magnitude
 );
 
   localparam int STEPS = 12;
@@ -169,6 +170,12 @@ module isar_phase (
   always_ff @(posedge stage_clk[STEPS+1]) begin
     phase <= 10'((angle_high + {5'd0, angle_low}) >> 3);
   end
+
+  // Magnitude: x after the tenth step, about 1.647 |(i, q)|, over 16 and at most 255. It is
+  // read from the step register, which holds until the next slot's value reaches it, at
+  // least a slot later: the phase history takes it with the phase, four cycles after that
+  // register loads.
+  assign magnitude = (x[STEPS-2][13:12] != 2'd0) ? 8'hFF : 8'(x[STEPS-2][11:4]);
 
   assign phase_early = stage_valid[STEPS];
   assign phase_valid = stage_valid[STEPS+1];

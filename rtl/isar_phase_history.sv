@@ -11,8 +11,10 @@ module isar_phase_history #(
   input  logic                  write_early,
   input  logic [2:0]            write_hyp,
   input  logic [9:0]            write_phase,
+  input  logic [7:0]            write_magnitude,
   output logic [9:0]            selected_newest,
-  output logic [TERMS-2:0][7:0] selected_older
+  output logic [TERMS-2:0][7:0] selected_older,
+  output logic [7:0]            selected_change
 );
 
   // The older terms reach the decision only through a residual modulo Q, at most 256, so
@@ -23,6 +25,8 @@ module isar_phase_history #(
   logic [7:0]            row_clk;
   logic [9:0]            read_newest;
   logic [TERMS-2:0][7:0] read_older;
+  logic [7:0][7:0]       history_magnitude;
+  logic [7:0]            read_magnitude;
 
   // Decode the hypothesis of the next phase a cycle ahead
   always_ff @(posedge clk or negedge rst_n) begin
@@ -46,9 +50,11 @@ module isar_phase_history #(
     // own would otherwise read as one memory with eight write ports.
     logic [9:0]            newest;
     logic [TERMS-2:0][7:0] older;
+    logic [7:0]            magnitude;
 
     always_ff @(posedge row_clk[hyp]) begin
       newest <= write_phase;
+      magnitude <= write_magnitude;
       older[0] <= newest[7:0];
       for (int term = 1; term < TERMS - 1; term++) begin
         older[term] <= older[term-1];
@@ -57,15 +63,18 @@ module isar_phase_history #(
 
     assign history_newest[hyp] = newest;
     assign history_older[hyp] = older;
+    assign history_magnitude[hyp] = magnitude;
   end
 
   // Select the written hypothesis, before the update
   always_comb begin
     read_newest = '0;
     read_older = '0;
+    read_magnitude = '0;
     for (int hyp = 0; hyp < 8; hyp++) begin
       if (history_strobe[hyp]) begin
         read_newest = read_newest | history_newest[hyp];
+        read_magnitude = read_magnitude | history_magnitude[hyp];
         for (int term = 0; term < TERMS - 1; term++) begin
           read_older[term] = read_older[term] | history_older[hyp][term];
         end
@@ -77,6 +86,15 @@ module isar_phase_history #(
   always_ff @(posedge clk) begin
     selected_newest <= read_newest;
     selected_older <= read_older;
+  end
+
+  // The change of the magnitude since the hypothesis's previous slot holds until the next
+  // write, so that the window search takes it when its sort is done with the slot
+  always_ff @(posedge clk) begin
+    if (history_strobe != 8'd0) begin
+      selected_change <= (write_magnitude > read_magnitude) ? write_magnitude - read_magnitude
+                                                            : read_magnitude - write_magnitude;
+    end
   end
 
 endmodule

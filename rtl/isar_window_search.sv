@@ -12,11 +12,13 @@ module isar_window_search (
   input  logic        phase_early,
   input  logic        phase_valid,
   input  logic [9:0]  phase,
+  input  logic [7:0]  magnitude,
   output logic        result_valid,
   output logic [2:0]  result_hyp,
   output logic [11:0] result_metric,
   output logic [2:0]  result_code,
-  output logic [8:0]  result_ref
+  output logic [8:0]  result_ref,
+  output logic [7:0]  result_change
 );
 
   localparam int TERMS = 6;
@@ -53,6 +55,7 @@ module isar_window_search (
   logic [7:0]         a_rotation [TERMS];
   logic [9:0]         a_newest;
   logic [TERMS-2:0][7:0] a_older;
+  logic [7:0]         a_change;
 
   // Residuals
   logic [9:0]         first_step;
@@ -81,6 +84,7 @@ module isar_window_search (
   logic [2:0]         held_grid;
   logic [10:0]        held_sum;
   logic [2:0]         held_position;
+  logic [7:0]         held_change;
 
   // Candidate scan stream
   logic               stream_run;
@@ -121,6 +125,7 @@ module isar_window_search (
   logic [2:0]         m_grid;
   logic [10:0]        m_sum;
   logic [2:0]         m_position;
+  logic [7:0]         m_change;
 
   // Mean residual and decision
   logic               g1_valid;
@@ -533,8 +538,10 @@ module isar_window_search (
     .write_early     (phase_early & ~restart),
     .write_hyp       (next_hyp),
     .write_phase     (phase),
+    .write_magnitude (magnitude),
     .selected_newest (a_newest),
-    .selected_older  (a_older)
+    .selected_older  (a_older),
+    .selected_change (a_change)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -702,6 +709,7 @@ module isar_window_search (
       held_grid <= b_grid;
       held_sum <= residual_sum;
       held_position <= term1_position;
+      held_change <= a_change;
       for (int term = 0; term < TERMS; term++) begin
         sorted[term] <= g_layer[LAST_LAYER].keys_out[term][7:0];
       end
@@ -862,6 +870,7 @@ module isar_window_search (
       m_grid <= held_grid;
       m_sum <= held_sum;
       m_position <= held_position;
+      m_change <= held_change;
     end
   end
 
@@ -954,7 +963,9 @@ module isar_window_search (
     end
   end
 
-  // The window metric holds until the next slot's scan ends
+  // The window metric holds until the next slot's scan ends, and the magnitude change of
+  // the slot with the rest of its slot data
   assign result_metric = g1_metric;
+  assign result_change = m_change;
 
 endmodule
