@@ -14,8 +14,9 @@ DR38. The proofs of the surviving mutants found DR39 and DR40, and an
 earlier draw of the credits bench run found DR41. Five defects seen at the
 ports of release 1.1 gave DR42 to DR44 and the fixes of DR21 and DR39, and
 the review of the mended plan, in the same way as the first, gave DR45 to
-DR48. Clean payloads of whole raised-cosine pulses gave DR49, and the
-hysteresis revision's jump DR50. Each row
+DR48. Clean payloads of whole raised-cosine pulses gave DR49, the
+hysteresis revision's jump DR50, and the payloads that the selection by jump
+score still released wrongly DR51. Each row
 gives the failing case as found, its severity, the fix now in the
 specification, and the test or run that covers it. Bench runs are named
 by their plusargs in the testbench.
@@ -656,16 +657,14 @@ by their plusargs in the testbench.
        pulse at three symbols with a Hann taper, which hid the defect.
      - serious
      - The acquisition is frames 1 to 9. The jump after it takes the
-       hypothesis of 1 to 7 with the largest jump score, its metric plus
-       the agreement of neighbouring decisions, and from frame 10 the steps
-       compare the two neighbours' metrics with the current one (design
+       hypothesis of 1 to 7 with the largest acquisition sum, whose terms
+       carry a magnitude penalty (DR51), and from frame 10 the steps compare
+       the two neighbours' metrics with the current one (design
        specification, *Selection*).
      - bench run ``test=leak``: twelve noiseless 200-symbol payloads of
        whole pulses at leak 3, each decided wrongly by the selection on
-       pair sums, checked against their transmitted bits. In the reference
-       model 1 of 40,000 such 8DPSK payloads at leak 3 is released wrongly
-       without a carrier offset and 1 of 40,000 within ±10 kHz, neither a
-       symbol off (run record *Hypothesis selection by jump score*)
+       pair sums, checked against their transmitted bits; the populations
+       of DR51
    * - DR50
      - The hysteresis revision's jump changed the hypothesis without the
        margin. With ``HYP_CTRL`` = 0x73 and payloads of eight symbols 1 to
@@ -678,3 +677,31 @@ by their plusargs in the testbench.
      - ``test=margin`` of the revision: six clean eight-symbol payloads 1
        to 1.5 samples off at margin 7, in which the lane must stay at
        hypothesis 4; with the margin taken from frame 10 only, the run fails
+   * - DR51
+     - Review of the selection by jump score (the metric plus 16 for each
+       frame of agreement of neighbouring decisions on either side and 8
+       one pair farther out): without noise, within both input bounds, the
+       reference model released 3 payloads of whole raised-cosine pulses
+       wrongly, 2 of 80,000 of 200 symbols at leak 3 (seeds 61,006,711 and
+       71,036,243) and 1 of 28,000 of 6 to 40 symbols at leak 0 (seed
+       81,005,964, 20 symbols). Each jumped to a hypothesis about 1.2
+       samples off that won by 8 or 9 points. The window metric, from the
+       phases alone, is nearly flat across the symbol, and in nine frames
+       the agreement does not always tell the flank from the true timing:
+       none of 720 rules built from these inputs (weights, and the first
+       frames of the sums) jumped right on all of 114,000 payloads.
+     - serious
+     - The phase unit gives each slot's magnitude. In frames 1 to 9 each
+       hypothesis adds its window metric less 16 times the change of its
+       magnitude since its previous slot, at least 0, and the jump takes
+       the largest sum of hypotheses 1 to 7. On the true timing whole
+       pulses meet the Nyquist condition and the magnitude stays constant
+       from symbol to symbol. The agreement counters are gone (design
+       specification, *Phase unit*, *Hypothesis selection*).
+     - bench run ``test=leak``: the three payloads, which the RTL of
+       release 1.3 releases wrongly, checked against their transmitted
+       bits, and 42 nine-symbol payloads whose jump the magnitude penalty
+       decides by less than 128 points. In the reference model none of
+       the 178,000 such payloads within both bounds, 8DPSK and
+       π/4-DQPSK at amplitudes of 250 to 1,800, is released wrongly at any
+       leak (run record *Selection by metric and magnitude*)

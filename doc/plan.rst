@@ -94,15 +94,14 @@ offset to within ±10 kHz, since a multiple-symbol reference turns an offset
 into a residual that grows with the reference's age, and that the start flag
 lies within 1.5 samples of the true centre of the first payload symbol, so
 that the best hypothesis is at most three steps from hypothesis 4. Within
-these bounds and without noise, at a margin of 0, the reference model
-decides nearly every payload of 6 symbols or more as sent. In its
-populations of whole raised-cosine pulses, 2 of 80,000 8DPSK payloads of
-200 symbols at leak 3 (3 and 5 errors in their first 17 symbols) and 1 of
-28,000 payloads of 6 to 40 symbols at leak 0 (8DPSK, 20 symbols, 3 errors)
-were released wrongly, and none of 20,000 payloads of 200 symbols of either
-modulation at any leak (run record *Hypothesis selection by jump score*).
-A payload of fewer than 6 symbols can be released wrongly, since its jump
-rests on too few frames. The first symbol of every payload is decided from the reference
+these bounds and without noise, every payload of 6 symbols or more is
+decided as sent (margin 0). In the reference model's populations of whole
+raised-cosine pulses within both bounds, none of 178,000 payloads was
+released wrongly at any leak from 0 to 7: 134,000 8DPSK and 24,000
+π/4-DQPSK payloads at an amplitude of 900, and 20,000 8DPSK payloads at 250
+and 1,800 (run record *Selection by metric and magnitude*). A payload of
+fewer than 6 symbols can be released wrongly, since its jump rests on too
+few frames. The first symbol of every payload is decided from the reference
 symbol alone, whose phase carries the interference of the signal before it,
 so it can be wrong where that signal is much stronger than the payload.
 
@@ -205,12 +204,17 @@ use the values from before the step. Internal widths are such that no step
 overflows (the magnitude grows to at most 5,962). An input of I = Q = 0 gives
 the phase 284, as the steps give.
 
+The unit also gives the slot's magnitude ``M = min(I₁₀ >> 4, 255)``, where
+I₁₀ is I after the steps i = 0 to 9, about 1.647 times the magnitude of the
+input pair. The hypothesis selection uses it in the acquisition.
+
 Window search
 ~~~~~~~~~~~~~
 
 For each hypothesis the window search keeps, in flip-flops, the last six
 phases before the current one, the last five decisions, a fill count of the
-stored phases (0 to 6) and a rotation estimate E. The lane keeps a copy of
+stored phases (0 to 6), a rotation estimate E and the magnitude M of its
+previous slot. The lane keeps a copy of
 the frame index k (0 in the reference frame) that stops at 17. Payload start
 clears the fill counts, the estimates and that copy.
 
@@ -305,36 +309,32 @@ word of frame k with
    m' = \min\big(m - (m \gg L) + w,\; 2^{19} - 1\big)
 
 where L is the leak from ``HYP_CTRL`` (0 to 7), read when the slot starts.
-Frames 1 to 9 are the acquisition and add w without the leak term, so each
-metric is the plain sum of its first nine window metrics, whatever the leak.
-The valid bits (one for each hypothesis, in flip-flops) are cleared by reset
+Frames 1 to 9 are the acquisition. They add, without the leak term,
+
+.. math::
+
+   m' = \min\big(m + \max(w - 16\,\Delta,\; 0),\; 2^{19} - 1\big)
+
+where ``Δ = |M - M'|`` is the change of the slot's magnitude M since M' of
+the same hypothesis's slot in the previous frame (the reference frame's for
+frame 1). Each metric after frame 9 is therefore the sum of its first nine
+window metrics, each less its magnitude penalty, whatever the leak. The
+valid bits (one for each hypothesis, in flip-flops) are cleared by reset
 and payload start and set by the write. Since w < 2^12 and L ≤ 7, the steady
 state 2^L w stays below 2^19, and the saturation only guards the arithmetic.
 The read-modify-write takes at most five cycles from address to write.
 
 **Selection.** The lane's current hypothesis c is 4 at payload start. After
 hypothesis 7's write of frame k (k ≥ 1), at a fixed cycle early in the next
-frame, the unit compares a candidate with the current hypothesis. In the
-acquisition it also counts agreement between neighbours. Agreement a_h
-(h = 0 to 6) counts the frames in which hypotheses h and h + 1 decide the
-same code. Agreement a_7 counts the frames in which hypothesis 7 and the next
-frame's hypothesis 0 do, since the two sample the same symbol 2 samples
-apart, so it covers frames 1 to 8. The jump score of hypothesis h is
-
-.. math::
-
-   s_h = m_h + 8\,(a_{h-2} + 2 a_{h-1} + 2 a_h + a_{h+1})
-
-with the indices of a taken modulo 8. Each frame of agreement on either side
-of h adds 16, and each frame of agreement one pair farther out adds 8.
+frame, the unit compares a candidate with the current hypothesis.
 
 =============  ======================================================================
 frame k        selection
 =============  ======================================================================
 1 to 8         none, the current hypothesis stays
-9              jump: b is the hypothesis of 1 to 7 with the largest jump score,
-               the lowest among equals. When s_b is strictly greater than s_c,
-               the current hypothesis becomes b.
+9              jump: b is the hypothesis of 1 to 7 with the largest metric, the
+               lowest among equals. When m_b is strictly greater than m_c, the
+               current hypothesis becomes b.
 10 and later   step: b is the neighbour c - 1 or c + 1 (modulo 8) with the larger
                metric, the lower hypothesis number among equals. Each frame in
                which m_b is strictly greater than m_c is a win toward b. After
@@ -343,9 +343,9 @@ frame k        selection
 =============  ======================================================================
 
 A frame without a win clears the count, and a win toward the other side
-counts as the first of a new row. Payload start clears the count and the
-agreement. A payload of fewer than nine symbols has fewer than nine frames,
-and makes its jump after its last frame, frame N, instead.
+counts as the first of a new row. Payload start clears the count. A payload
+of fewer than nine symbols has fewer than nine frames, and makes its jump
+after its last frame, frame N, instead.
 
 Hypotheses 1 to 7 lie within three steps of hypothesis 4, so the jump never
 crosses the 7/0 boundary, and the start flag lies within 1.5 samples (three
@@ -362,14 +362,16 @@ on the grid points or half-way between them, scores at least 96% of the
 metric on the true timing (2,207 against 2,295 for 8DPSK), and more for some
 data. The metric does not saturate, since ``|S|² >> 12`` stays at or below
 2,299 (six equal residuals of 99, whose rounded phasor is longest). Summed
-over the acquisition, it peaks within about a step of the true timing and is
-flat elsewhere, and on a few frames of data a hypothesis on the flat part, the
-one half a symbol away among them, can score as high as the peak. Agreement
-tells them apart. Within about two steps of the true timing every hypothesis
-decides the transmitted codes, so neighbours there agree in nearly every
-frame, while away from it they decide blends of adjacent symbols and agree
-far less often. The jump therefore takes the candidate that both scores high
-and lies in a run of agreeing neighbours. A step needs the same side to lead
+over the acquisition, it is nearly flat across the symbol, and on a few frames
+of data a hypothesis 1 to 1.5 samples from the true timing can score as high
+as the one nearest it. The magnitude tells them apart. The raised-cosine
+pulses meet the Nyquist condition, so on the true timing every sample of a
+payload has the symbols' own constant amplitude, while away from it the
+neighbouring symbols add to it by their data, and the magnitude changes from
+symbol to symbol. The penalty of 16 Δ, about 1.6 times the change of the
+input's amplitude, outweighs the metric's spread across the symbol on the
+flank, and the jump therefore takes the hypothesis whose samples keep both
+their phase steps and their amplitude. A step needs the same side to lead
 in four frames in a row, so single frames of misleading data, which is all a
 leak of 0 keeps, move the lane nowhere.
 
@@ -514,14 +516,14 @@ T + 1 to T + 8     taps 0 to 7 are read from the window, one a cycle, I and Q
 T + 11             interpolated pair
 T + 12 to T + 24   phase unit, with the fold, 11 rotation steps and the angle sums
 T + 25             phase θ(0), held for the rest of the slot
-T + 26             history of hypothesis h read, θ(0) shifted in
+T + 26             history of hypothesis h read, θ(0) and M shifted in, Δ taken
 T + 27             residuals
 T + 28 to T + 30   sort, two network layers a cycle and then the last one
 T + 30 to T + 40   candidate stream of six phasors for S(0) and five differences
 T + 32 to T + 42   running sum S, one update a cycle
 T + 35 to T + 45   best candidate, one compare-select a cycle
 T + 47 to T + 49   mean residual
-T + 50             decision, window metric and reference phase
+T + 50             decision, window metric and reference phase, with Δ
 =================  ==============================================================
 
 The stream, the running sum and the best candidate are each busy for 11 of the
@@ -531,13 +533,10 @@ Hypothesis SRAM
 ~~~~~~~~~~~~~~~
 
 The read-modify-write of slot h reads in cycle T + 51, applies the leak in
-cycle T + 54 to the word captured in T + 53, and writes in T + 55. In that
-cycle the written code is compared with the one written before (for
-hypothesis 0, with hypothesis 7's of the frame before), the jump score of
-candidate h - 2 is formed from the metric written two slots before, and the
-best candidate and the lane's own score or metric are taken in T + 56. The
-write of hypothesis 7 scores candidates 5, 6 and 7, and candidate 7's score
-is held apart for the compare. Port 0 serves 18
+cycle T + 54 to the word captured in T + 53, and writes in T + 55. In the
+acquisition the window metric less 16 Δ, at least 0, is taken at the read.
+The written metric enters the best candidate, and the lane's own metric is
+taken, in T + 56. Port 0 serves 18
 accesses a frame at most:
 
 =========================  ========================================================

@@ -3,7 +3,7 @@ Hysteresis ECO
 
 The ECO revision of Isar-Demod gives the hypothesis selection hysteresis.
 The jump after frame 9 and every step from frame 10 on change the
-hypothesis only when the candidate's score or metric beats the lane's own by
+hypothesis only when the candidate's metric beats the lane's own by
 more than the margin M × 2^9, where M is ``HYP_CTRL[6:4]``. A margin of 0
 gives the base behaviour. Both revisions ship, so the base sources, flow and
 layout stay as they are, and the ECO is built beside them in ``build/eco``.
@@ -21,7 +21,7 @@ patch               what it changes
 ``rtl.patch``       the margin register in ``isar_regs``, its write and read
                     path, write data bit 6 through the AXI4-Lite front end,
                     and the margin added to the compare copy of the lane's
-                    own score or metric in ``isar_hyp_select``
+                    own metric in ``isar_hyp_select``
 ``model.patch``     the margin in the reference model, and the ``margin``
                     case in the case generator
 ``tb.patch``        the margin in the testbench's copy of ``HYP_CTRL``, and

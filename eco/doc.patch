@@ -24,26 +24,26 @@ index 05b8069..8f7f126 100644
  The hypothesis in ``STATUS`` returns to 4 at the start of each payload. A
  disable, and a waiting payload that is aborted before it begins, leave
 diff --git a/doc/plan.rst b/doc/plan.rst
-index f7909d6..3acf382 100644
+index bc166e9..a6ddeed 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
-@@ -347,6 +347,20 @@ counts as the first of a new row. Payload start clears the count and the
- agreement. A payload of fewer than nine symbols has fewer than nine frames,
- and makes its jump after its last frame, frame N, instead.
+@@ -347,6 +347,20 @@ counts as the first of a new row. Payload start clears the count. A payload
+ of fewer than nine symbols has fewer than nine frames, and makes its jump
+ after its last frame, frame N, instead.
  
-+**Hysteresis.** The lane's own score (at the jump) or metric (at a step) is
-+raised by the margin M × 2^9 before each compare, where M is
-+``HYP_CTRL[6:4]`` (0 to 7), so that b must lead by more than the margin to
-+win. A margin of 0 gives the rule above exactly. A lane whose timing lies
-+about half-way between two hypotheses sees their metrics lead by turns on
-+noise, and the margin keeps such wins from adding up to a step. With a
-+margin the lane can stay off the true timing. The scores at the jump lie
-+within about 3% of each other (about 13,000 for 8DPSK), so a margin of 1 or
-+more usually keeps the lane at hypothesis 4 after the jump, and the steps
-+then have to bring it to the true timing against the same margin. The margin
-+should therefore stay small against the metrics of the leak in use (about
-+2^L × 2,295). The input bounds of the *Sample word* section promise the
-+decisions only at a margin of 0.
++**Hysteresis.** The lane's own metric is raised by the margin M × 2^9 before
++each compare, at the jump as at a step, where M is ``HYP_CTRL[6:4]`` (0 to
++7), so that b must lead by more than the margin to win. A margin of 0 gives
++the rule above exactly. A lane whose timing lies about half-way between two
++hypotheses sees their metrics lead by turns on noise, and the margin keeps
++such wins from adding up to a step. With a margin the lane can stay off the
++true timing. At the jump the best sum leads hypothesis 4's by a few thousand
++(for clean 8DPSK at an amplitude of 900, by about 2,100 in half of the
++payloads and by 512 or less in a fifth), so a margin can keep the lane at
++hypothesis 4 after the jump, and the steps then have to bring it to the true
++timing against the same margin. The margin should therefore stay small
++against the metrics of the leak in use (about 2^L × 2,295). The input bounds
++of the *Sample word* section promise the decisions only at a margin of 0.
 +
  Hypotheses 1 to 7 lie within three steps of hypothesis 4, so the jump never
  crosses the 7/0 boundary, and the start flag lies within 1.5 samples (three

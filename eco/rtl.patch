@@ -62,7 +62,7 @@ index 50f0218..8cf1d6c 100644
      .lane_hypothesis   (hypothesis),
      .lane_ref_phase    (ref_phase),
 diff --git a/rtl/isar_hyp_select.sv b/rtl/isar_hyp_select.sv
-index ae9514b..c9c5122 100644
+index 4d29f48..dd8abe6 100644
 --- a/rtl/isar_hyp_select.sv
 +++ b/rtl/isar_hyp_select.sv
 @@ -9,6 +9,7 @@ module isar_hyp_select (
@@ -73,7 +73,7 @@ index ae9514b..c9c5122 100644
    input  logic [3:0]  short_symbols,
    input  logic        slot_start,
    input  logic [2:0]  slot_hyp,
-@@ -277,9 +278,10 @@ module isar_hyp_select (
+@@ -215,9 +216,10 @@ module isar_hyp_select (
      end
    end
  
@@ -81,14 +81,14 @@ index ae9514b..c9c5122 100644
 -  // margin can be added to the current one here, off the accumulation path.
 -  assign current_bar = compare_pair;
 +  // Compare in the cycle after hypothesis 7's write, with the margin added to the lane's own
-+  // metric or score in units of 2^9, off the accumulation path. A metric stays below
++  // metric in units of 2^9, off the accumulation path. A metric stays below
 +  // 2^7 x 2,299 = 294,272, so with the largest margin (3,584) it still fits in 20 bits.
 +  assign current_bar = compare_pair + {8'd0, margin, 9'd0};
-   assign late_wins = late_pair > best_pair;
-   assign better = (best_pair > current_bar) | (late_pair > current_bar);
+   assign better = best_pair > current_bar;
  
+   // Jump once, after frame 9 or after the last frame of a shorter payload. Before it no
 diff --git a/rtl/isar_lane.sv b/rtl/isar_lane.sv
-index d3852f5..9b52e93 100644
+index 335a907..ead0b31 100644
 --- a/rtl/isar_lane.sv
 +++ b/rtl/isar_lane.sv
 @@ -6,6 +6,7 @@ module isar_lane (
@@ -99,7 +99,7 @@ index d3852f5..9b52e93 100644
    input  logic        sample_valid,
    input  logic [31:0] sample_data,
    output logic        drop,
-@@ -196,6 +197,7 @@ module isar_lane (
+@@ -201,6 +202,7 @@ module isar_lane (
      .restart       (restart),
      .payload_begin (payload_begin),
      .leak          (leak),

@@ -487,10 +487,10 @@ def print_trace(mode, offset, leak, number, frames, symbols):
     for record in trace:
         if record[0] != "select" or record[2] > frames:
             continue
-        _, _, k, metrics, agreement, old, new, pointer, released = record
+        _, _, k, metrics, penalties, old, new, pointer, released = record
         print("k=%-2d w   %s" % (k, " ".join("%6d" % value for value in window[k])))
         print("     m   %s" % " ".join("%6d" % value for value in metrics))
-        print("     agr %s  %d->%d released %s" % ("".join(" %6d" % value for value in agreement),
+        print("     pen %s  %d->%d released %s" % ("".join(" %6d" % value for value in penalties),
                                                   old, new, released))
     positions = [alignment(index, hypothesis, offset) for index, hypothesis in releases(trace)]
     print("symbol of releases 1 to 12: %s" % positions[:12])
