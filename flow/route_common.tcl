@@ -65,8 +65,11 @@ set hold_margin 0.05
 # a further margin on the global routes added enough buffers to overflow.
 set route_hold_margin [setting ROUTE_HOLD_MARGIN 0.0]
 # On the routed wires, extracted at each corner as sign-off extracts them,
-# hold is repaired to this margin so that the fast corner keeps 20 ps.
-set routed_hold_margin [setting ROUTED_HOLD_MARGIN 0.03]
+# hold is repaired to this margin so that the fast corner keeps 20 ps. On the
+# second layout of release 1.3 sign-off read the worst hold path (a scan input
+# of the demultiplexer, at ff) 15 ps below this extraction, 0.019 against
+# 0.034 ns after a repair to 0.03 ns, so the margin leaves room for that.
+set routed_hold_margin [setting ROUTED_HOLD_MARGIN 0.045]
 # Setup is mended on the routed wires where it comes within this margin. The
 # wires of the final layout, with its fill, timed up to 0.1 ns slower than
 # those of the route stage on a scan output 4.2 mm from its last flop.
