@@ -619,13 +619,13 @@ by their plusargs in the testbench.
      - Review of the mended selection: payloads of 1 to 5 symbols make
        their jump from nearly equal metrics, and a 1-symbol payload gives
        every hypothesis the metric 63. In the model, without noise, within
-       the start and carrier bounds, 4, 2 and 1 of 100 8DPSK payloads of one
-       to three symbols and 1, 0 and 1 of 100 π/4-DQPSK ones are released
-       wrongly, and none of 4 symbols or more.
+       the start and carrier bounds, 5 and 3 of 100 8DPSK payloads of one
+       and two symbols and 6, 5 and 1 of 100 π/4-DQPSK ones of one to three
+       symbols are released wrongly, and none of 4 symbols or more.
      - minor
      - None in the RTL. The design specification says that only payloads
        of 6 symbols or more are covered, and why. An EDR payload is longer.
-     - run record *Hypothesis selection by jump score*
+     - run record *Selection by metric and magnitude*
    * - DR47
      - Review of the mended selection: the frame count of the rotation
        estimate could be read as counting the load frames, and the order

@@ -5,7 +5,9 @@ Mutant 28 of the sign-off's draw holds bit 6 of the newest term's residual
 (``b_residual[0]``) at 0 in the logic of ``term1_position`` of lane 5's
 window search, and survived every bench run in the sign-offs of
 ``51b03c7`` and ``66a41e9``. This record gives what it changes, why the
-runs missed it, and the case that now catches it.
+runs missed it, and the case that now catches it. The draw on the RTL of
+the second layout of release 1.3 (commit ``9256e99``) holds the same
+mutation as number 27, and the ``mixed`` run catches it there too.
 
 What it changes
 ---------------

@@ -1,6 +1,11 @@
 Hypothesis selection by jump score
 ==================================
 
+This record is of the first layout of release 1.3. Commit ``9256e99``
+replaced the jump score by the acquisition sums with a magnitude penalty
+(run record *Selection by metric and magnitude*), which the three payloads
+that this record leaves wrong prompted.
+
 Release 1.3 changes the hypothesis selection in two steps. Commits
 ``0715c00`` (model) and ``e0e7f86`` (RTL) make the acquisition frames 1 to
 9, replace the jump to the best pair sum by a jump to the largest jump
