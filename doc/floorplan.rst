@@ -7,11 +7,10 @@ the west, and the logic of the lanes fills the middle band between the rows
 and the channels between the macros. The flow derives the floorplan from the
 synthesized netlist and the settings in ``flow/config.tcl``. The outline is
 the one exception, since it was frozen with the RTL by fixing the cell area
-(``FLOW_CELL_AREA``). Every figure below is taken from the layout of release
-1.3 as built by the clean sign-off run of commit ``51b03c7``, whose DEF
-the clean runs of ``66a41e9`` and ``c033e9d`` built again unchanged. The
-layout is made from a netlist of 77,720 instances (77,708 cells and the
-twelve SRAMs). The floorplan figures come from its floorplan
+(``FLOW_CELL_AREA``). Every figure below is taken from the second layout of
+release 1.3, of the selection by metric and magnitude, as built by the
+clean sign-off run of commit ``801f856``. The layout is made from a netlist
+of 72,156 instances (72,144 cells and the twelve SRAMs). The floorplan figures come from its floorplan
 log and region report, the placed and routed figures from its DEF files,
 the clock figures from its clock tree log and clock check, and the supply
 drop and clock slew from its sign-off. Run ``make placed`` to get the
@@ -32,12 +31,12 @@ cells. The sparse bodies take cells at 35% at most (see *Regions*), so only
 At RTL freeze the cell area was fixed at 819242 um2 by ``FLOW_CELL_AREA``
 in the Makefile, and the outline no longer moves when the netlist changes.
 The floorplan log then prints the measured area beside the fixed one
-(879,731 um2 for the netlist of release 1.3). The floorplan check holds
+(849,158 um2 for the netlist of release 1.3). The floorplan check holds
 the placed design to the same 55%, counted on its cells without taps and
 with the rows worked out as above, within 2.5 points either side, since
 repair and the spare cells add about two points and the netlist may shrink
 below the area that froze the outline. The placed design of release 1.3
-fills 60.3% (907,128 um2 in 1,503,489 um2 of rows), above that range,
+fills 58.4% (878,355 um2 in 1,503,489 um2 of rows), above that range,
 because the mended detector has more cells and the outline stays at
 sign-off's die area goal. The floorplan check reports it as an open item
 (``signoff/pending``) instead of a failure.
@@ -54,7 +53,7 @@ unused 65% of the sparse channel bodies       0.1877 mm2
 die                                           4392.00 x 1098.00 um
 core                                          (10.12, 10.88) to (4381.96, 1088.00) um
 rows left for cells                           1.4970 mm2
-cells and taps of the routed layout           0.9747 mm2
+cells and taps of the routed layout           0.9362 mm2
 ============================================  ========================================
 
 The die is exactly four times as wide as it is tall. The core starts on the
@@ -138,17 +137,17 @@ of the sample pins.
 
 The table gives the region report of release 1.3
 (``build/flow/floorplan_regions.txt``). Its cell counts add up to the
-77,708 cells of the netlist.
+72,144 cells of the netlist.
 
 ===========  ====================================================  ======  ==========  ========
 region       contents and place                                    cells   target      at start
 ===========  ====================================================  ======  ==========  ========
-select_N     ``u_select`` and the window search's phase array      2,994   0.53        0.530
+select_N     ``u_select`` and the window search's phase array      2,040   0.53        0.530
              (``u_search.u_history``) in the channel west of the
              lane's hypothesis SRAM, with a strip of the band
              along its data pins to 340 um east of the SRAM's
              west edge
-fifo_N       the sample buffer's write FIFO (``u_buffer.u_fifo``)  356     0.55        0.550
+fifo_N       the sample buffer's write FIFO (``u_buffer.u_fifo``)  358     0.55        0.550
              and read-capture registers (``u_buffer.window_iq*``)
              in a band strip 440 um wide along the sample
              buffer's data pins, from 100 um east of the buffer's
@@ -156,11 +155,11 @@ fifo_N       the sample buffer's write FIFO (``u_buffer.u_fifo``)  356     0.55 
 demux        the centre stage of ``u_demux`` (``centre_*``,        33      0.45        0.252
              ``ready_q``, ``bad_dest``) in a band strip 30 um
              deep above the south centre channel
-control      ``u_packer``, ``u_regs`` and the register block's     4,512   0.53        0.556
+control      ``u_packer``, ``u_regs`` and the register block's     4,503   0.53        0.556
              reset synchronizers in the north centre channel
 reset        the core reset synchronizers at the east end of the   12      30 um wide  0.053
              band, by the reset pins
-band         every other cell: interpolator, phase unit, window    53,051  rest        0.553
+band         every other cell: interpolator, phase unit, window    53,208  rest        0.525
              search core, sequencer, sample ring, the
              demultiplexer's lane stage, and the sparse channel
              bodies
@@ -238,7 +237,7 @@ the dense band enough horizontal tracks for global routing. With a pair
 every 56 um, the last tracks of global overflow lay in the band right under
 the straps (*Global route free of overflow*, *Fixes*). The static drop
 check of sign-off judges the grid. In the layout of release 1.3 the worst
-drop is 33.2 mV (1.84%) on VPWR and 29.5 mV (1.64%) on VGND, against a
+drop is 33.0 mV (1.84%) on VPWR and 30.2 mV (1.68%) on VGND, against a
 limit of 3%.
 
 Scan
@@ -262,14 +261,14 @@ limit of 20.
 ==========  ============  ===============
 chains      clock         flops per chain
 ==========  ============  ===============
-0 to 8      ``clk``       1,147
-9 to 13     ``clk``       1,146
-14          ``clk``       1,133
+0 to 8      ``clk``       1,146
+9 to 13     ``clk``       1,145
+14          ``clk``       1,135
 15          ``axil_clk``  112
 ==========  ============  ===============
 
-The netlist has 17,298 flip-flops, 17,186 of them in ``clk``, so a core
-chain holds 1,146 flops on average, over the plan's about 1,100. The
+The netlist has 17,286 flip-flops, 17,174 of them in ``clk``, so a core
+chain holds 1,145 flops on average, over the plan's about 1,100. The
 flow holds every chain to 1,150.
 
 Clock tree
@@ -294,11 +293,11 @@ driven by the ungated clock.
 ========================================  =====================  =====================================
 group                                     registers              entry
 ========================================  =====================  =====================================
-lane N, below its lane gate               1,322 each             the lane gate's clock pin
-lane N, below a bank gate                 10 to 50               after the gate
+lane N, below its lane gate               1,287 each             the lane gate's clock pin
+lane N, below a bank gate                 10 to 58               after the gate
 lane N, SRAM                              one ``clk0`` pin       after the gate, at the pin
-lane N, free-running                      235 to 289             the lane's root buffer
-demultiplexer, centre stage               45                     its root buffer
+lane N, free-running                      235 to 290             the lane's root buffer
+demultiplexer, centre stage               44                     its root buffer
 packer and registers                      987                    its root buffer
 ``axil_clk``                              112                    its root buffer
 ========================================  =====================  =====================================
@@ -323,15 +322,15 @@ unused port are tied low and are not on the tree.
 lane   gates beside the     groups of gates     far feeds hang on
        lane gate            further away
 =====  ===================  ==================  =====================
-0      13                   6                   far branch
-1      11                   4                   hub
-2      0                    5                   hub
-3      0                    6                   hub
-4      0                    6                   hub
-5      11                   5                   far branch
+0      9                    5                   far branch
+1      8                    5                   hub
+2      12                   5                   hub
+3      0                    4                   hub
+4      0                    8                   hub
+5      0                    7                   far branch
 =====  ===================  ==================  =====================
 
-In lanes 2 to 4 no gate has its registers that close to the feed buffer,
+In lanes 3 to 5 no gate has its registers that close to the feed buffer,
 so those feed buffers are built but drive nothing.
 
 The demultiplexer's lane stages stand beside their lanes, across the die,
@@ -349,9 +348,10 @@ demultiplexer) to 1.83 mm away (lane 0). Each far branch of lanes 0 and 5
 is one buffer at the centre that drives 6 and 5 ``clkbuf_8`` feeds, 1.56 to
 2.57 mm away, over 3.2 and 2.8 mm of routed wire. The hub nets of lanes 1
 to 4 carry 1.0 to 1.7 mm of wire. The tree meets its limits on these wires.
-The insertion delay and skew are in the tables below, and the worst clock
-slew at a register is 124.0 ps at tt_025C_1v80, against the 150 ps that
-sign-off's clock check allows.
+The insertion delay and skew are in the tables below. Sign-off's clock
+check holds the clock slew at a register to 150 ps at tt_025C_1v80 and
+passes; the worst slew, 124.0 ps on the first layout of release 1.3, was
+not read out for the second.
 
 The groups are balanced by delay buffers. In the clock tree stage, on
 estimated wires, the latest mean arrival of any group at ss_100C_1v60 is
@@ -382,26 +382,26 @@ nearest to them,
 gives each group a ``buf_16`` at its centre, and joins those buffers by a
 trunk of ``buf_16`` every 700 um along the band from the synchronizer.
 Repair then fans out each group's net. In sign-off the worst recovery
-path, from the synchronizer to a register of lane 1's window search, has
-2.18 ns of slack at ss_100C_1v60.
+path, from the synchronizer to a register of lane 2's phase unit, has
+1.46 ns of slack at ss_100C_1v60.
 
-The figures below are those of the layout of release 1.3, measured by
-``make clock-report CLOCK_STAGE=final``.
+The figures below are those of the second layout of release 1.3, measured
+by ``make clock-report CLOCK_STAGE=final``.
 
 =====================================  ==============  =================
 part of the tree at ss_100C_1v60       budget          measured
 =====================================  ==============  =================
-east pin to a lane gate                2.60 ns         2.154 to 2.565 ns
-east pin to a bank gate                3.50 ns         2.799 to 3.343 ns
-through a gate and its leaf tree       2.50 ns         up to 2.301 ns
-SRAM clock pins                                        4.267 to 4.402 ns
-insertion delay                        at most 4.5 ns  4.479 ns
-skew                                   at most 0.7 ns  0.340 ns
+east pin to a lane gate                2.60 ns         2.129 to 2.473 ns
+east pin to a bank gate                3.50 ns         2.723 to 3.335 ns
+through a gate and its leaf tree       2.50 ns         up to 2.151 ns
+SRAM clock pins                                        4.147 to 4.295 ns
+insertion delay                        at most 4.5 ns  4.361 ns
+skew                                   at most 0.7 ns  0.442 ns
 =====================================  ==============  =================
 
 The part budgets add up to more than the insertion limit. The 4.0 mm from
 the east pin to an outer lane take about 2.1 ns at the slow corner, and a
-leaf tree of 1,322 registers across a lane column takes about 1.4 to 1.7 ns
+leaf tree of 1,287 registers across a lane column takes about 1.7 to 2.0 ns
 behind a gate of 0.4 to 0.6 ns. The delay buffers of a lane gate's group
 sit ahead of its gate, and those of the bank gates' feeds ahead of theirs,
 so they move time from one part to the other. Each budget leaves room for
@@ -410,18 +410,19 @@ that, and the insertion limit binds the sum.
 =====  ==============  ===================
 lane   to the gate     gate and leaf tree
 =====  ==============  ===================
-0      2.513 ns        1.774 ns
-1      2.491 ns        1.903 ns
-2      2.418 ns        1.808 ns
-3      2.565 ns        1.913 ns
-4      2.500 ns        1.860 ns
-5      2.154 ns        2.301 ns
+0      2.129 ns        2.082 ns
+1      2.473 ns        1.777 ns
+2      2.434 ns        1.764 ns
+3      2.408 ns        1.865 ns
+4      2.315 ns        1.997 ns
+5      2.138 ns        2.151 ns
 =====  ==============  ===================
 
-In release 1.3 each lane gate clocks 1,359 registers, 37 more than in
-release 1.2, and its leaf clusters hold 14 registers instead of 12. The
-insertion delay came out 0.118 ns above release 1.2's 4.361 ns, set by
-lane 5's leaf tree.
+In the second layout of release 1.3 each lane gate clocks 1,287 registers,
+72 fewer than in the first, since the selection lost its agreement
+counters and scores, and its leaf clusters hold 14 registers, as in the
+first. The insertion delay came out 0.118 ns below the first layout's
+4.479 ns.
 
 The clock check (``make clock-report``) measures the routed tree on the
 layout tool's own extraction with the late derate of 1.05, each corner in a
@@ -429,9 +430,9 @@ session of its own with that corner's cells and extraction rules (ss with
 the maximum, tt with the nominal, ff with the minimum). Like sign-off, it leaves the SRAM
 clock pins and the clock gates out of the insertion delay and skew, and it
 fails on any budget or limit that is missed. It names the latest and
-earliest registers. In the layout of release 1.3 the 17,186 registers of
-``clk`` see their clock between 4.139 and 4.479 ns at ss_100C_1v60,
-4.313 ns on average. On the hand-off parasitics, which are sign-off's, the
+earliest registers. In the second layout of release 1.3 the 17,174
+registers of ``clk`` see their clock between 3.920 and 4.361 ns at
+ss_100C_1v60, 4.223 ns on average. On the hand-off parasitics, which are sign-off's, the
 range is 4.017 to 4.386 ns (*Isar-Demod chip integration*, *Clocks*). At
-tt_025C_1v80 the insertion delay is 2.447 ns and at
-ff_n40C_1v95 1.599 ns, with skews of 0.187 and 0.120 ns.
+tt_025C_1v80 the insertion delay is 2.386 ns and at
+ff_n40C_1v95 1.562 ns, with skews of 0.261 and 0.180 ns.

@@ -9,19 +9,20 @@ revisions: the base, and the ECO revision, which adds hysteresis to the
 hypothesis selection on the base layout. Both have the same outline, pins
 and power grid, and the abstract of each release is binding.
 
-The figures below come from the base layout of release 1.3 and the ECO
-layout on it, both built by the clean sign-off run of commit ``51b03c7``;
-the clean sign-off runs of commits ``66a41e9`` and ``c033e9d`` built the
-same DEFs of both.
-Release 1.3 keeps the outline, macros, pin edges, power grid and interface
-of release 1.2. Its RTL mends the defects listed under *Known defects*, and
-its base layout was built again, so the cell, register, clock and timing
-figures below changed with it. The pin placer put the signal pins again on
-the new placement, on the same edges and layers, and 170 of the 202 signal
-pins lie elsewhere than in the abstract of release 1.2 (compared pin by
-pin; the north pins now run from x 1974.55 um to 2213.98 um). The abstract
-of release 1.3 therefore replaces that of release 1.2, and your top must be
-routed to it again.
+The figures below come from the second base layout of release 1.3 and the
+ECO layout on it, both built by the clean sign-off run of commit
+``801f856``. Release 1.3 keeps the outline, macros, pin edges, power grid
+and interface of release 1.2. Its RTL mends the defects listed under
+*Known defects*, and its base layout was built twice: first for the
+selection by jump score (commit ``51b03c7``), then for the selection by
+metric and magnitude, so the cell, register, clock and timing figures
+below changed with it. The pin placer put the signal pins again on each
+new placement, on the same edges and layers and within the same spans;
+131 of the 202 signal pins of the second layout lie elsewhere than in the
+abstract of the first (43 on the other layer of their edge, moved by 15.64
+um at the median and 76.29 um at most). The abstract of the second layout
+therefore replaces the earlier ones, and your top must be routed to it
+again.
 
 Hand-off views
 --------------
@@ -66,11 +67,10 @@ ss_100C_1v60   ``rules.openrcx.sky130A.max.calibre``           maximum
 ff_n40C_1v95   ``rules.openrcx.sky130A.min.calibre``           minimum
 =============  ==============================================  =====================
 
-The SPEF files of the base hold as many nets as sign-off's own extraction
-of the layout at each corner (90,231), with the same total capacitance
-(compared by count and sum for release 1.3; release 1.2's files were
-compared net by net and agreed). Those of the ECO revision hold 90,516
-nets.
+The SPEF files of the base hold the same nets as sign-off's own extraction
+of the layout at each corner (85,178), with the same elements and values
+(compared net by net with ``scripts/compare_views.py``). Those of the ECO
+revision hold 85,417 nets.
 
 The layout tool's extraction is not used for the views, because it reads
 about 10% more capacitance in all than sign-off's at the maximum rules and
@@ -80,10 +80,10 @@ about 6% more at the minimum rules.
 revision   corner        total capacitance     layout tool's own
                          in the SPEF file      extraction
 =========  ============  ====================  ====================
-base       ss_100C_1v60  696.4 pF              762.7 pF
-base       ff_n40C_1v95  570.5 pF              604.8 pF
-ECO        ss_100C_1v60  703.8 pF              770.4 pF
-ECO        ff_n40C_1v95  576.4 pF              610.8 pF
+base       ss_100C_1v60  700.7 pF              761.5 pF
+base       ff_n40C_1v95  574.6 pF              605.0 pF
+ECO        ss_100C_1v60  708.2 pF              769.2 pF
+ECO        ff_n40C_1v95  580.6 pF              611.0 pF
 =========  ============  ====================  ====================
 
 The timing models and the constraints are written by the layout tool on the
@@ -113,7 +113,7 @@ edge   pins                                         count  layers      pin centr
 north  ``m_axis_dec_*``, ``s_axil_*``               127    met2, met4  x 1974.55 to 2213.98
 south  ``s_axis_smp_*``                             37     met2, met4  x 2245.03 to 2350.14
 east   ``scan_in[15:0]``                            16     met3        y 428.74 to 449.14
-east   ``scan_en``, then ``clk``                    2      met3        y 545.70 and 548.42
+east   ``scan_en``, then ``clk``                    2      met3        y 484.50 and 548.42
 east   ``rst_n``, ``axil_rst_n``, ``axil_clk``,     20     met3        y 642.26 to 668.10
        ``scan_mode`` and ``scan_out[15:0]``,
        interleaved
@@ -182,10 +182,10 @@ from the west to the east edge, and the abstract gives its whole length and
 1.6 um at each end as the pin. Feed every strap at both ends from the chip
 grid. The block has no ring.
 
-At the sustained 8DPSK workload the block draws 163.0 mW at tt_025C_1v80,
+At the sustained 8DPSK workload the block draws 159.6 mW at tt_025C_1v80,
 of which 60 mW is the specification's allowance of 5 mW for each SRAM. Fed
 at both ends of every strap, the static drop within the block is 1.84% on
-``VPWR`` and 1.64% on ``VGND``. Figures that rest on the SRAMs' views are
+``VPWR`` and 1.68% on ``VGND``. Figures that rest on the SRAMs' views are
 estimates.
 
 Clocks
@@ -202,19 +202,20 @@ Each arrival is taken midway between the early and late derates (0.95 and
 1.05), as the port delays of the block constraints take it, and only
 flip-flops count, without the SRAM clock pins and the lane clock gates. The
 wires of each corner are those of its SPEF file. The figures of the ECO
-revision are within 0.01 ns of them.
+revision are within 0.016 ns of them (the latest ``axil_clk`` register at
+ss_100C_1v60), and within 0.005 ns for ``clk``.
 
 ============  ============  ============  =======================
 clock         corner        mean arrival  range at the registers
 ============  ============  ============  =======================
-``clk``       ss_100C_1v60  4.013 ns      3.826 to 4.177 ns
-``axil_clk``  ss_100C_1v60  4.068 ns      3.966 to 4.096 ns
-``clk``       ff_n40C_1v95  1.472 ns      1.406 to 1.525 ns
-``axil_clk``  ff_n40C_1v95  1.486 ns      1.458 to 1.490 ns
+``clk``       ss_100C_1v60  3.938 ns      3.609 to 4.097 ns
+``axil_clk``  ss_100C_1v60  4.206 ns      3.948 to 4.269 ns
+``clk``       ff_n40C_1v95  1.445 ns      1.306 to 1.504 ns
+``axil_clk``  ff_n40C_1v95  1.538 ns      1.446 to 1.561 ns
 ============  ============  ============  =======================
 
-With the late derate, ``clk`` reaches its 17,186 registers at ss_100C_1v60
-between 4.017 and 4.386 ns, with a mean of 4.213 ns and a skew of 0.369 ns.
+With the late derate, ``clk`` reaches its 17,174 registers at ss_100C_1v60
+between 3.790 and 4.301 ns, with a mean of 4.135 ns and a skew of 0.511 ns.
 The 216 clock gates inside the block are balanced into these figures, so
 the top sees one clock pin for each clock, as in release 1.0.
 
@@ -282,12 +283,12 @@ figure                corner        model less block
 ====================  ============  ==================================
 setup                 ss_100C_1v60  0.000 to +0.003 ns
 setup                 ff_n40C_1v95  0.000 to +0.001 ns
-hold                  ss_100C_1v60  -0.001 to +0.029 ns
+hold                  ss_100C_1v60  -0.001 to +0.030 ns
 hold                  ff_n40C_1v95  0.000 to +0.009 ns
-clock-to-output, max  ss_100C_1v60  -0.290 to -0.248 ns
-clock-to-output, min  ss_100C_1v60  +0.250 to +0.290 ns
-clock-to-output, max  ff_n40C_1v95  -0.103 to -0.090 ns
-clock-to-output, min  ff_n40C_1v95  +0.091 to +0.103 ns
+clock-to-output, max  ss_100C_1v60  -0.288 to -0.260 ns
+clock-to-output, min  ss_100C_1v60  +0.264 to +0.292 ns
+clock-to-output, max  ff_n40C_1v95  -0.103 to -0.094 ns
+clock-to-output, min  ff_n40C_1v95  +0.095 to +0.104 ns
 ====================  ============  ==================================
 
 On release 1.0's models, with the derate on the instance, the
@@ -297,15 +298,16 @@ came within 0.010 ns of the block's at ss_100C_1v60 and within 0.003 ns at
 ff_n40C_1v95. That comparison was not repeated for releases 1.1 to 1.3,
 whose arcs without the derate differ from the block's by about the same
 amounts. The hold arc that reads most above the block is that of
-``s_axis_smp_tvalid`` (+0.029 ns at ss_100C_1v60), which is pessimistic.
+``m_axis_dec_tready`` (+0.030 ns at ss_100C_1v60, rising edge), which is
+pessimistic.
 
 The resets have setup arcs only. They time the release at the
 synchronizers against the clock pin, with the clock tree delay in them
-(-3.85 ns from ``rst_n`` to ``clk`` at ss_100C_1v60). The block constraints
+(-3.99 ns from ``rst_n`` to ``clk`` at ss_100C_1v60). The block constraints
 bound the delay from each reset pin to all its loads to one period of the
 reset's clock instead, without the tree, and the models do not carry that
-bound. At ss_100C_1v60 the block meets it with paths of at most 5.82 ns from
-``rst_n`` and 13.64 ns from ``axil_rst_n``. The core reset reaches the lanes
+bound. At ss_100C_1v60 the block meets it with paths of at most 6.01 ns from
+``rst_n`` and 14.33 ns from ``axil_rst_n``. The core reset reaches the lanes
 through a trunk with a buffer for each lane (*Floorplan and clocking*,
 section *Clock tree*).
 
@@ -319,7 +321,7 @@ which ``make`` writes from the kit's files. The Liberty copies leave out the
 of the kit meets through a wire and beyond which the views' tables do not
 reach. Those 252 pins (``addr0``, ``addr1`` and ``wmask0`` of the twelve
 SRAMs) are held to the constraints' 1.5 ns instead, and the worst of them
-is ``addr0[6]`` of lane 1's hypothesis SRAM at 1.218 ns at ss_100C_1v60.
+is ``addr0[7]`` of lane 1's hypothesis SRAM at 1.283 ns at ss_100C_1v60.
 If you time the block with the kit's own views, these pins show as
 transition violations that sign-off lists as exceptions. The LEF copies
 give every SRAM input pin an antenna gate area of 0.06 um2, which the kit's
@@ -354,24 +356,22 @@ sign-off figures.
 
 The views of both revisions give the sign-off slack on their own SPEF
 files, in both modes and at both corners, within 0.0001 ns, against the
-sign-off's slack check of the same layout. At ff_n40C_1v95 the worst setup
-path of functional mode starts at a port (``scan_in[4]``), so its slack
-follows the register that the port delays refer to. The constraint file
-names a register whose clock arrival differs from that of sign-off's own
-choice by 0.0002 ns at most.
+sign-off's slack check of the same layout. The constraint files name a
+register whose clock arrival differs from that of sign-off's own choice by
+0.0003 ns at most, which moves only the slack of paths from or to a port.
 
 =========  =====  ============  ==========  ==========  ==========  ==========
 revision   mode   corner        setup,      setup,      hold,       hold,
                                 views       sign-off    views       sign-off
 =========  =====  ============  ==========  ==========  ==========  ==========
-base       func   ss_100C_1v60  +0.2379 ns  +0.2379 ns  +0.3092 ns  +0.3092 ns
-base       func   ff_n40C_1v95  +3.1166 ns  +3.1166 ns  +0.0522 ns  +0.0522 ns
-base       shift  ss_100C_1v60  +17.864 ns  +17.864 ns  +0.3092 ns  +0.3092 ns
-base       shift  ff_n40C_1v95  +18.814 ns  +18.814 ns  +0.0631 ns  +0.0631 ns
-ECO        func   ss_100C_1v60  +0.2382 ns  +0.2382 ns  +0.3074 ns  +0.3074 ns
-ECO        func   ff_n40C_1v95  +3.1155 ns  +3.1155 ns  +0.0530 ns  +0.0530 ns
-ECO        shift  ss_100C_1v60  +17.864 ns  +17.864 ns  +0.3074 ns  +0.3074 ns
-ECO        shift  ff_n40C_1v95  +18.814 ns  +18.814 ns  +0.0631 ns  +0.0631 ns
+base       func   ss_100C_1v60  +0.3833 ns  +0.3833 ns  +0.3159 ns  +0.3159 ns
+base       func   ff_n40C_1v95  +2.9992 ns  +2.9992 ns  +0.0484 ns  +0.0484 ns
+base       shift  ss_100C_1v60  +16.305 ns  +16.305 ns  +0.3159 ns  +0.3159 ns
+base       shift  ff_n40C_1v95  +18.238 ns  +18.238 ns  +0.0484 ns  +0.0484 ns
+ECO        func   ss_100C_1v60  +0.1641 ns  +0.1641 ns  +0.3158 ns  +0.3158 ns
+ECO        func   ff_n40C_1v95  +2.9991 ns  +2.9991 ns  +0.0476 ns  +0.0476 ns
+ECO        shift  ss_100C_1v60  +16.304 ns  +16.304 ns  +0.3158 ns  +0.3158 ns
+ECO        shift  ff_n40C_1v95  +18.238 ns  +18.238 ns  +0.0476 ns  +0.0476 ns
 =========  =====  ============  ==========  ==========  ==========  ==========
 
 Density and fill
@@ -456,7 +456,8 @@ routing, so fill cannot mend them and they need a waiver at chip sign-off.
 
 The block's timing was closed without fill. Fill on met1 to met4 inside
 the block adds capacitance to its wires, and its setup margin is
-0.238 ns, so extract the block with your fill before you time the chip.
+0.383 ns (0.164 ns in the ECO revision), so extract the block with your
+fill before you time the chip.
 
 Differences between the revisions
 ---------------------------------
@@ -468,11 +469,11 @@ there (see *Isar-Demod interface*, *Registers*).
 =================================  ====================  ====================
 item                               base                  ECO
 =================================  ====================  ====================
-instances added by the ECO                               284, none resized or
+instances added by the ECO                               238, none resized or
                                                          moved
-registers in ``clk``               17,186                17,190
+registers in ``clk``               17,174                17,178
 registers in ``axil_clk``          112                   114
-instances in the netlist for LVS   244,908               244,891
+instances in the netlist for LVS   245,367               245,326
 ``HYP_CTRL[6:4]``                  reserved, reads zero  margin M, 0 to 7,
                                                          reset 0
 arcs of ``s_axil_wdata[6]``        none                  setup and hold
@@ -497,14 +498,18 @@ two cycles later than the design specification's credit rule gives. Only
 the cycle of the packet's last byte moves. No byte changes.
 
 Very short payloads. The selection places the lane from the window metrics
-and decisions of a payload's first nine frames, and a payload of fewer than
-6 symbols has too few of them to tell the hypotheses apart. Without noise,
-within the start and carrier bounds of the design specification, up to 4
-of 100 8DPSK payloads of one symbol and 1 or 2 of 100 of two or three
-symbols are released wrongly (DR46). An EDR payload is longer than that, so the
-limit does not arise with Bluetooth traffic.
+and sample magnitudes of a payload's first nine frames, and a payload of
+fewer than 6 symbols has too few of them to tell the hypotheses apart.
+Without noise, within the start and carrier bounds of the design
+specification, 5 and 3 of 100 8DPSK payloads of one and two symbols and 6,
+5 and 1 of 100 π/4-DQPSK payloads of one to three symbols are released
+wrongly (DR46). An EDR payload is longer than that, so the limit does not
+arise with Bluetooth traffic.
 
 Release 1.2 carried two more defects, which release 1.3 mends: clean 8DPSK
 payloads within the input bounds were released wrongly, some a symbol off
-(DR49), and the hysteresis revision's jump took no margin (DR50).
+(DR49), and the hysteresis revision's jump took no margin (DR50). The first
+layout of release 1.3 still released 3 of the reference model's payloads
+of whole raised-cosine pulses wrongly (DR51), which its second layout
+mends.
 

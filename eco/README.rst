@@ -91,31 +91,29 @@ written for. It then does the following:
 Results
 ~~~~~~~
 
-The run of ``make eco`` on the base layout of commit ``51b03c7``, in the
-build of a clean checkout, gave these figures, with setup and hold on the
-script's own extraction. The clean runs of ``66a41e9`` and ``c033e9d``
-gave the same ECO layout (the same DEF).
+The run of ``make eco`` on the base layout of commit ``801f856`` (the
+second layout of release 1.3), in the build of a clean checkout, gave these
+figures, with setup and hold on the script's own extraction.
 
 ===============================  ==========  ===========
 figure                           ECO layout  bound
 ===============================  ==========  ===========
-instances added or resized       284         400
-instances moved                  0           1100
+instances added or resized       238         400
+instances moved                  0           1051
 instances removed                0           0
 router and antenna violations    0           0
-setup of the whole layout at ss  0.101 ns    0 or more
-hold at ss                       0.346 ns    0 or more
-hold at ff                       0.062 ns    0 or more
+setup of the whole layout at ss  0.119 ns    0 or more
+hold at ss                       0.314 ns    0 or more
+hold at ff                       0.059 ns    0 or more
 ===============================  ==========  ===========
 
-The routed new paths first came out 0.016 ns short at ss, and the script's
+The routed new paths first came out 0.104 ns short at ss, and the script's
 repair on the extracted wires, with every base cell and net held, mended
 them. ``make eco-check-flow`` and ``make eco-clock-report`` pass on that
-layout (insertion delay 4.482 ns, skew 0.341 ns at ss). The equivalence
-checker proved the layout's netlist equal to the revision's RTL in 1,647 s
-of its budget of 1,800 s with the freely built ECO netlist's stages as
-hints, and within ``make eco-equivalence``'s 104 s in the clean run of
-``c033e9d``, with those of the netlist built like the base.
+layout (insertion delay 4.368 ns, skew 0.447 ns at ss), and ``make
+eco-equivalence`` proved the layout's netlist equal to the revision's RTL
+in 82 s. The first layout of release 1.3 (commit ``51b03c7``) took 284
+instances.
 
 Targets
 -------

@@ -213,3 +213,38 @@ selections (+0.21 mW). If the whole workload glitches as the window does,
 the figure with glitches would be about 168.4 mW, which leaves 16.6 mW of
 margin to the goal of 185.0 mW. Like sign-off's power, it is an estimate
 on the SRAMs' typical-only view.
+
+Second layout of release 1.3
+----------------------------
+
+``make glitch-power`` ran on the base layout of the selection by metric and
+magnitude in a working copy of commit ``801f856`` whose DEF is that of the
+clean sign-off run of the same commit (the same SHA-256), in 5 min 4 s. The
+window is the same (30.0 to 50.0 us); each lane took 80 sample beats and
+delivered 7 or 8 bytes in both runs. The simulator matched all 81,512 cells
+and the twelve macros of the SDF and applied 210,783 of 210,783 cell paths
+and 236,197 of 236,269 wires. The timed run reported six timing checks, all
+removal at the reset release near 149.84 ns, long before the window, on
+the flops of the reset synchronizers ``u_rst_core_sync``, ``u_rst_core``
+and ``u_rst_axil_core``. Every one of the 321,760 pins got its activity
+from the window.
+
+=====================  ==========  ==========  ==========  ==========
+part (mW)              sign-off    zero delay  timed       glitches
+=====================  ==========  ==========  ==========  ==========
+flip-flops                         52.10       52.53       +0.43
+clock buffers                      30.15       30.19       +0.04
+clock gates                        0.82        0.82        0.00
+other logic                        15.43       20.40       +4.97
+SRAMs, by their views              3.44        3.44        0.00
+SRAMs, 5 mW each                   60.00       60.00
+total                  159.57      161.94      167.37      +5.43
+=====================  ==========  ==========  ==========  ==========
+
+The sign-off column gives only the total of the base sign-off of
+``801f856``. The glitch power of the window is 5.43 mW, almost all of it in
+the lanes' window searches (+3.23 mW), interpolators (+1.56 mW) and phase
+units (+0.31 mW). If the whole workload glitches as the window does, the
+figure with glitches would be about 165.0 mW, which leaves 20.0 mW of
+margin to the goal of 185.0 mW. Like sign-off's power, it is an estimate on
+the SRAMs' typical-only view.

@@ -101,6 +101,25 @@ and constraint files are byte for byte those written from the layouts of
 commit ``51b03c7``, and the SPEF files differ from them only in their date
 line.
 
+The views of the second layout of release 1.3 were written in the clean
+checkout of commit ``801f856``, after its ``make signoff``, with ``make
+handoff handoff-check handoff-timing`` (6 min 49 s) and ``make eco-handoff
+eco-handoff-check eco-handoff-timing ECO_HANDOFF_SIGNOFF=build/eco/signoff``.
+Every check passed: 202 signal pins in the DEF and in each abstract,
+245,367 and 245,326 instances in the LVS netlists of the base and the ECO,
+and the views' worst setup and hold slack within 0.002 ns of sign-off in
+both modes at both corners of both revisions (the base's within 0.0001
+ns). The base's SPEF files hold the same 85,178 nets as sign-off's own
+extraction at each corner, with the same elements and values
+(``scripts/compare_views.py spef``). Against the base abstract of the
+first layout, 131 of the 202 signal pins moved (43 to the other layer of
+their edge; 15.64 um at the median, 76.29 um at most), on the same edges
+and within the same spans. The models differ from the block as before:
+31 figures at ss_100C_1v60 and 28 at ff_n40C_1v95 more than 0.010 ns
+apart, the clock-to-output arcs without the derate and the pessimistic
+hold arcs of ``m_axis_dec_tready`` (+0.030 ns) and ``s_axis_smp_tvalid``
+(+0.029 ns) at ss_100C_1v60.
+
 The rest of this record describes the views of release 1.0, which release
 1.1 writes in the same way.
 

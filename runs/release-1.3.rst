@@ -5,8 +5,12 @@ Release 1.3 mends two defects of the hypothesis selection of release 1.2
 (*Isar-Demod design review*, DR49 and DR50) and lays the base revision out
 again, with the hysteresis revision rebuilt on it as an ECO. The outline,
 macros, pin edges and power grid are those of release 1.2
-(``runs/release-1.2.rst``). The detection figures of the reference model
-are in ``runs/selection.rst``.
+(``runs/release-1.2.rst``). The first layout, of the selection by jump
+score, is recorded below up to the sign-off of ``c033e9d``; its detection
+figures are in ``runs/selection.rst``. Three payloads of the model that it
+still released wrongly (DR51) led to the selection by metric and magnitude
+and a second layout (*Second layout*), whose detection figures are in
+``runs/magnitude.rst``.
 
 Layout runs
 -----------
@@ -238,4 +242,109 @@ cell count is that of its synthesized netlist, now built like the base.
 
 CI (``bash .ci/run`` in a clean checkout of ``c033e9d``, with an empty
 HOME) passed in 44 minutes. Its mutant run caught 27 of 30 mutants of the
+main draw and left the same seven survivors.
+
+Second layout
+-------------
+
+The selection by metric and magnitude (commit ``9256e99``, DR51,
+``runs/magnitude.rst``) gives each lane eight 8-bit magnitudes and two
+registers that carry the change with the slot, keeps 6 more bits of the
+CORDIC's tenth step, and takes the agreement counters and the delayed
+scores out of the selection: synthesis gives 17,286 registers against
+17,298 and 72,144 cells against 77,708. The flow ran unchanged on the new
+netlist.
+
+================================  ==========  ==========  =========  ==============================
+run                               setup, ss   hold, ff    insertion  verdict
+                                                          at ss
+================================  ==========  ==========  =========  ==============================
+flow of ``fea8d5b``, layout of    +0.272 ns   +0.034 ns   4.361 ns   routed clean; base sign-off
+the first layout's settings       (flow)      (flow)                 passed with 0.019 ns of hold
+                                  +0.383 ns   +0.019 ns              at ff, under the flow's 20 ps
+                                  (sign-off)  (sign-off)
+routed hold repair to 0.045 ns    +0.272 ns   +0.060 ns   4.361 ns   sign-off below
+(``801f856``)                     (flow)      (flow)
+                                  +0.383 ns   +0.048 ns
+                                  (sign-off)  (sign-off)
+================================  ==========  ==========  =========  ==============================
+
+The flow stages of a layout take about 5 minutes on this machine. The chains
+hold 1,135 to 1,146 flops, and the placed cells fill 58.4% of the rows.
+
+**Hold margin.** ``make signoff`` in a clean checkout of ``fea8d5b`` passed
+every project check and the base sign-off (``SIGNOFF PASS
+isar_demod-base``, 29 checks, in 2,512 s), but its worst hold slack was::
+
+    Startpoint: g_lane[1].u_lane.u_phase.phase[9]$_DFF_P_
+    Endpoint: u_demux.lane_data[5]$_DFFE_PP_ (SCD, the scan input)
+      0.0500 clock uncertainty, -0.0683 clock reconvergence pessimism
+      0.0192 slack (MET)   func and shift, ff_n40C_1v95
+
+The flow's own extraction had read the same path at 0.034 ns after its
+repair on the routed wires to 0.03 ns, so sign-off's parasitics read it
+15 ps lower, and the flow's intent of 20 ps at ff was missed by 0.8 ps.
+That run was stopped at the start of the hysteresis revision's sign-off.
+The repair margin on the routed wires went to 0.045 ns (commit
+``801f856``); on the rebuilt layout sign-off's parasitics and slack alone
+(``signoff run --only parasitics,slack``) gave 0.048 ns of hold and the same
+setup, and the layout ECO still added 238 instances.
+
+Sign-off of ``801f856``
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record`` ran in a clean
+checkout of commit ``801f856``, beside a CI run and the mutant proofs. Its
+layout is the same DEF as the one above. Every project check of the base
+passed::
+
+    == check            368 passed, 0 failed (utilization open, as listed)
+    == check-flow       30 passed, 0 failed
+    == clock-report     insertion delay 4.361 ns (limit 4.5), skew 0.442 ns (limit 0.7)
+    == scan-shift       all 16 chains shift intact
+
+and so did the equivalence of the final netlist (24 s), the self-tests of
+the clock, scan and hand-off checks and the four-state reset run. The base
+sign-off, in 2,458 s::
+
+    PASS  bench        15 of 15 items passed, 314 s
+    PASS  equiv        6 of 6 items passed, 236 s
+    PASS  slack        45 of 45 items passed, 554 s
+    PASS  gatesim      22 of 22 items passed, 1243 s
+    PASS  ir           2 of 2 items passed, 1272 s
+    PASS  lvs          11 of 11 items passed, 1644 s
+    PASS  mutants      2 of 2 items passed, 2116 s
+            note: all: 90.0% by the design's own bench alone, which is what binds at a release
+    PASS  drc          3 of 3 items passed, 2443 s
+    figures: bench_throughput_mbps=18.002 synth_cells=72144 ... power_mw=159.57
+      period_ns=9.523 setup_slack_ns=0.38333 hold_slack_ns=0.048386 ...
+    SIGNOFF PASS isar_demod-base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+with the other 21 checks passing too. The supply drop is 1.84% (33.0 mV)
+on VPWR and 1.68% (30.2 mV) on VGND. The mutant run caught 27 of 30 mutants
+of its main draw and left seven survivors, the same mutations as on the
+first layout (README, ``runs/survivors.rst``). The hysteresis revision's
+steps all passed: ``eco-bench`` (twelve runs, 109 s), ``eco-reset-x``,
+``eco-equivalence`` (82 s), ``eco-scan-shift``, ``eco-check-flow`` and
+``eco-clock-report`` (insertion 4.368 ns, skew 0.447 ns at ss), and its
+sign-off, in 2,719 s::
+
+    PASS  equiv        6 of 6 items passed, 384 s
+    PASS  mutants      2 of 2 items passed, 2188 s
+            note: all: 90.0% by the design's own bench alone, which is what binds at a release
+    figures: bench_throughput_mbps=18.002 synth_cells=72159 ... power_mw=159.63
+      period_ns=9.523 setup_slack_ns=0.16407 hold_slack_ns=0.047575 ...
+    SIGNOFF PASS isar_demod-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+and the run ended with ``sign-off steps failed: none``. The revision's setup
+margin, 0.164 ns at ss, is the smallest of the release. Its worst path runs
+from ``u_regs.margin[1]`` in the north centre channel through the sum that
+the layout ECO added to lane 0's compare, at the west end, into
+``g_lane[0].u_lane.u_select.move``, with the base's cells held.
+
+The ECO layout adds 238 instances and resizes and moves none.
+``runs/signoff.csv`` holds the figures that ``--record`` wrote.
+
+CI (``bash .ci/run`` in a clean checkout of ``801f856``, with an empty
+HOME) passed in 43 minutes. Its mutant run caught 27 of 30 mutants of the
 main draw and left the same seven survivors.

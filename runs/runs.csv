@@ -89,3 +89,8 @@ clean-66a41e9-base,77708,whole sign-off of the base (make signoff SIGNOFF_ARGS=-
 clean-66a41e9-eco,78681,whole sign-off of the ECO revision in the same run (2777 s): SIGNOFF PASS; mutant 28 still survives the base's bench,0.238,0.000,0.053,0,0,4.822,975194,release-1.3.rst
 clean-c033e9d-base,77708,whole sign-off of the base (make signoff SIGNOFF_ARGS=--record in a clean checkout of commit c033e9d; 2447 s): SIGNOFF PASS; 27 of 30 mutants caught; the same DEF as 51b03c7,0.238,0.000,0.052,0,0,4.822,973016,release-1.3.rst
 clean-c033e9d-eco,78681,whole sign-off of the ECO revision in the same run (2502 s): SIGNOFF PASS,0.238,0.000,0.053,0,0,4.822,975194,release-1.3.rst
+magnitude-fea8d5b,72144,final layout of the selection by metric and magnitude (make flow of fea8d5b; the flow's own extraction),0.272,0.000,0.034,0,0,4.822,,release-1.3.rst
+clean-fea8d5b-base,72144,whole sign-off of the base (make signoff SIGNOFF_ARGS=--record in a clean checkout of fea8d5b; 2512 s): SIGNOFF PASS; hold 0.019 ns at ff under the flow's 20 ps; stopped at the ECO's sign-off,0.383,0.000,0.019,0,0,4.822,936080,release-1.3.rst
+hold-repair-045,72144,final layout with the routed hold repair to 0.045 ns (801f856); sign-off parasitics and slack alone,0.383,0.000,0.048,0,0,4.822,,release-1.3.rst
+clean-801f856-base,72144,whole sign-off of the base (make signoff SIGNOFF_ARGS=--record in a clean checkout of commit 801f856; 2458 s): SIGNOFF PASS; 27 of 30 mutants caught,0.383,0.000,0.048,0,0,4.822,936219,release-1.3.rst
+clean-801f856-eco,72159,whole sign-off of the ECO revision in the same run (2719 s): SIGNOFF PASS; 238 instances added by the layout ECO,0.164,0.000,0.048,0,0,4.822,938170,release-1.3.rst
