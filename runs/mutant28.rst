@@ -7,7 +7,10 @@ window search, and survived every bench run in the sign-offs of
 ``51b03c7`` and ``66a41e9``. This record gives what it changes, why the
 runs missed it, and the case that now catches it. The draw on the RTL of
 the second layout of release 1.3 (commit ``9256e99``) holds the same
-mutation as number 27, and the ``mixed`` run catches it there too.
+mutation as number 27, and the ``mixed`` run catches it there too; ``make
+mutant-28`` on that RTL (``5395506``), with the patch rebased, again
+passes the unchanged RTL and fails the mutant in every lane and term
+tried.
 
 What it changes
 ---------------
