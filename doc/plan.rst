@@ -94,12 +94,16 @@ offset to within ±10 kHz, since a multiple-symbol reference turns an offset
 into a residual that grows with the reference's age, and that the start flag
 lies within 1.5 samples of the true centre of the first payload symbol, so
 that the best hypothesis is at most three steps from hypothesis 4. Within
-these bounds and without noise, every payload of 6 symbols or more is
-decided as sent (margin 0). In the reference model's populations of whole
-raised-cosine pulses within both bounds, none of 178,000 payloads was
-released wrongly at any leak from 0 to 7: 134,000 8DPSK and 24,000
-π/4-DQPSK payloads at an amplitude of 900, and 20,000 8DPSK payloads at 250
-and 1,800 (run record *Selection by metric and magnitude*). A payload of
+these bounds, without noise and with a symbol amplitude of 250 or more in
+the units of I and Q, every payload of 6 symbols or more is decided as sent
+(margin 0). In the reference model's populations of whole raised-cosine
+pulses within both bounds, none of 178,000 payloads was released wrongly at
+any leak from 0 to 7: 134,000 8DPSK and 24,000 π/4-DQPSK payloads at an
+amplitude of 900, and 20,000 8DPSK payloads at 250 and 1,800. At an
+amplitude of 100, 1 of 10,000 8DPSK payloads had one symbol wrong at leak
+0, since the magnitude penalty, which counts in the units of the input,
+then weighs little against the window metric (run record *Selection by
+metric and magnitude*). A payload of
 fewer than 6 symbols can be released wrongly, since its jump rests on too
 few frames. The first symbol of every payload is decided from the reference
 symbol alone, whose phase carries the interference of the signal before it,

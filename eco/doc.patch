@@ -24,10 +24,10 @@ index 05b8069..8f7f126 100644
  The hypothesis in ``STATUS`` returns to 4 at the start of each payload. A
  disable, and a waiting payload that is aborted before it begins, leave
 diff --git a/doc/plan.rst b/doc/plan.rst
-index bc166e9..a6ddeed 100644
+index 59d2c4f..5c7355c 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
-@@ -347,6 +347,20 @@ counts as the first of a new row. Payload start clears the count. A payload
+@@ -351,6 +351,20 @@ counts as the first of a new row. Payload start clears the count. A payload
  of fewer than nine symbols has fewer than nine frames, and makes its jump
  after its last frame, frame N, instead.
  

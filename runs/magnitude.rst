@@ -93,6 +93,7 @@ raised-carrier, π/4-DQPSK   10,000    200        0             0          0
 raised-short, π/4-DQPSK     14,000    6 to 40    0             0          0
 raised, 8DPSK, amp. 250     10,000    200        2             0          9
 raised, 8DPSK, amp. 1,800   10,000    200        1             0          6 to 7
+raised, 8DPSK, amp. 100     10,000    200        1 to 2        0 to 1     10 to 11
 ==========================  ========  =========  ============  =========  =========
 
 The commands were ``python3 model/selection_study.py collect --population
@@ -103,6 +104,14 @@ leaks took 248 s and 17 s. With the magnitude none of the 178,000 payloads is
 released wrongly at any leak; the first layout's rule released 7 of them
 wrongly at one leak or more (49 payload-leaks), and the metric alone 721
 payload-leaks.
+
+At an amplitude of 100 (the last row, collected and replayed after the
+sign-off of the second layout), the magnitude rule released one payload
+wrongly, at leak 0 only: seed 61,001,734, 0.22 samples early, with one
+symbol wrong. The penalty counts in the units of the input, 16 times a
+change of x/16, so at a low amplitude it weighs little against the window
+metric, which does not depend on the amplitude. The design specification
+therefore states the guarantee for amplitudes of 250 or more.
 
 The model of ``9256e99`` then ran the earlier populations of the case
 generator's cut pulses with ``model/slip_study.py --population NAME``, all
