@@ -53,8 +53,9 @@ and 1,479 at hypothesis 5.
 The rule: the phase unit gives each slot's magnitude M, x after ten CORDIC
 steps over 16, at most 255; in frames 1 to 9 each hypothesis adds its
 window metric less 16 times ``|M - M'|``, M' its magnitude in the previous
-frame, at least 0; the jump takes the largest sum of hypotheses 1 to 7, and the steps
-are as before. The agreement counters and the delayed scoring go. Per lane
+frame, at least 0; the jump takes the largest sum of hypotheses 1 to 7, and
+the steps are as before. The agreement counters and the delayed scoring go.
+Per lane
 the phase history gains eight 8-bit magnitudes and a register for the
 change, the window search two registers that carry it with the slot, and the
 phase unit keeps 6 more bits of its tenth step, while the selection loses 96
