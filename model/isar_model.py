@@ -23,6 +23,7 @@ MAGNITUDE_SHIFT = 4
 MAGNITUDE_MAX = 255
 CORDIC_MAGNITUDE_STEPS = 10
 STEP_PERSISTENCE = 4
+STEP_LEAD = 8
 ROTATION_FRACTION = 4
 ROTATION_FIRST_UPDATE = 2
 ROTATION_FIRST_USE = 4
@@ -319,7 +320,7 @@ def hyp_select(current, metrics, k, state, last=False, margin=0):
         return best
     neighbours = sorted(((current - 1) % HYPOTHESES, (current + 1) % HYPOTHESES))
     best = max(neighbours, key=lambda h: (metrics[h], -h))
-    if metrics[best] <= metrics[current] + margin:
+    if metrics[best] <= metrics[current] + STEP_LEAD + margin:
         state.way = 0
         state.count = 0
         return current
@@ -935,26 +936,29 @@ def self_test():
     _check(select(4, [0, 0, 0, 9, 0, 0, 0, 0], [9], margin=9) == 4
            and select(4, [0, 0, 0, 10, 0, 0, 0, 0], [9], margin=9) == 3,
            "the jump needs more than the margin")
-    _check(select(4, [0, 0, 0, 9, 1, 0, 0, 0], [10, 11, 12]) == 4, "three wins in a row take no step")
-    _check(select(4, [0, 0, 0, 9, 1, 0, 0, 0], [10, 11, 12, 13]) == 3,
+    _check(select(4, [0, 0, 0, 20, 1, 0, 0, 0], [10, 11, 12]) == 4, "three wins in a row take no step")
+    _check(select(4, [0, 0, 0, 20, 1, 0, 0, 0], [10, 11, 12, 13]) == 3,
            "the fourth win in a row steps toward the stronger neighbour")
-    _check(select(4, [0, 0, 0, 0, 1, 9, 0, 0], [10, 11, 12, 13]) == 5, "hypothesis 5 pulls up")
-    _check(select(4, [0, 0, 9, 0, 1, 0, 9, 0], [10, 11, 12, 13]) == 4, "only the neighbours pull")
-    _check(select(4, [0, 0, 0, 9, 1, 9, 0, 0], [10, 11, 12, 13]) == 3, "equal neighbours: the lower")
-    _check(select(0, [1, 5, 0, 0, 0, 0, 0, 5], [10, 11, 12, 13]) == 1,
+    _check(select(4, [0, 0, 0, 9, 1, 0, 0, 0], [10, 11, 12, 13]) == 4
+           and select(4, [0, 0, 0, 10, 1, 0, 0, 0], [10, 11, 12, 13]) == 3,
+           "a step's win needs a lead of more than 8")
+    _check(select(4, [0, 0, 0, 0, 1, 20, 0, 0], [10, 11, 12, 13]) == 5, "hypothesis 5 pulls up")
+    _check(select(4, [0, 0, 20, 0, 1, 0, 20, 0], [10, 11, 12, 13]) == 4, "only the neighbours pull")
+    _check(select(4, [0, 0, 0, 20, 1, 20, 0, 0], [10, 11, 12, 13]) == 3, "equal neighbours: the lower")
+    _check(select(0, [1, 20, 0, 0, 0, 0, 0, 20], [10, 11, 12, 13]) == 1,
            "equal neighbours of 0: hypothesis 1")
-    _check(select(0, [1, 0, 0, 0, 0, 0, 0, 9], [10, 11, 12, 13]) == 7, "7 pulls 0 down across the wrap")
-    _check(select(7, [9, 0, 0, 0, 0, 0, 0, 1], [10, 11, 12, 13]) == 0, "0 pulls 7 up across the wrap")
-    _check(select(4, [0, 0, 0, 9, 1, 0, 0, 0], [10, 11, 12, 13], margin=8) == 4
-           and select(4, [0, 0, 0, 10, 1, 0, 0, 0], [10, 11, 12, 13], margin=8) == 3,
-           "a step needs more than the margin")
+    _check(select(0, [1, 0, 0, 0, 0, 0, 0, 20], [10, 11, 12, 13]) == 7, "7 pulls 0 down across the wrap")
+    _check(select(7, [20, 0, 0, 0, 0, 0, 0, 1], [10, 11, 12, 13]) == 0, "0 pulls 7 up across the wrap")
+    _check(select(4, [0, 0, 0, 17, 1, 0, 0, 0], [10, 11, 12, 13], margin=8) == 4
+           and select(4, [0, 0, 0, 18, 1, 0, 0, 0], [10, 11, 12, 13], margin=8) == 3,
+           "a step needs more than the lead and the margin")
     state = SelectState()
-    select(4, [0, 0, 0, 9, 1, 0, 0, 0], [10, 11, 12], state)
-    _check(select(4, [0, 0, 0, 0, 1, 9, 0, 0], [13], state) == 4 and state.count == 1,
+    select(4, [0, 0, 0, 20, 1, 0, 0, 0], [10, 11, 12], state)
+    _check(select(4, [0, 0, 0, 0, 1, 20, 0, 0], [13], state) == 4 and state.count == 1,
            "a win the other way starts the count again")
     state = SelectState()
-    select(4, [0, 0, 0, 9, 1, 0, 0, 0], [10, 11, 12], state)
-    _check(select(4, [0, 0, 0, 1, 1, 0, 0, 0], [13], state) == 4 and state.count == 0,
+    select(4, [0, 0, 0, 20, 1, 0, 0, 0], [10, 11, 12], state)
+    _check(select(4, [0, 0, 0, 9, 1, 0, 0, 0], [13], state) == 4 and state.count == 0,
            "a frame without a win clears the count")
     _check([crossing(7, 0), crossing(0, 7), crossing(6, 7), crossing(1, 0)] == ["up", "down", None, None],
            "only 7 to 0 and 0 to 7 cross the wrap")

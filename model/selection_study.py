@@ -157,7 +157,7 @@ def magnitude_penalty(d):
     return penalty
 
 
-MODEL_RULE = "magnitude"
+MODEL_RULE = "lead-8"
 
 RULES = {
     # the RTL's rule: metric + 16 a frame of agreement on either side + 8 one pair out
@@ -166,13 +166,18 @@ RULES = {
     # slot's magnitude since the previous frame, at least 0; the jump takes the
     # largest sum of hypotheses 1 to 7
     "magnitude": {"score": lambda m, agr: m, "penalty": magnitude_penalty},
+    # as magnitude, and a step's win needs a lead of more than 8 points
+    "lead-8": {"score": lambda m, agr: m, "penalty": magnitude_penalty, "lead": 8},
     # the window metric alone
     "metric": {"score": lambda m, agr: m, "penalty": None},
 }
 
 
-def replay(d, leak, score, penalty=None, margin=0, forced=None):
-    """Released codes of every payload under a rule; returns (failed, symbol errors)."""
+def replay(d, leak, score, penalty=None, margin=0, forced=None, lead=0, held=False):
+    """Released codes of every payload under a rule; returns (failed, symbol errors).
+
+    forced gives each payload's jump target; held keeps the lane there, without steps.
+    """
     wm, code, sent, symbols, kmax = d["wm"], d["code"], d["sent"], d["symbols"], d["kmax"]
     n, frames, _ = wm.shape
     rows = np.arange(n)
@@ -218,12 +223,12 @@ def replay(d, leak, score, penalty=None, margin=0, forced=None):
             best = np.argmax(candidates, axis=1)
             take = jump & (candidates[rows, best] > s[rows, current] + margin)
             current = np.where(take, best, current)
-        step = active & (k > ACQ)
+        step = active & (k > ACQ) & (not held)
         if step.any():
             low, high = (current - 1) % H, (current + 1) % H
             first, second = np.minimum(low, high), np.maximum(low, high)
             best = np.where(m[rows, second] > m[rows, first], second, first)
-            win = m[rows, best] > m[rows, current] + margin
+            win = m[rows, best] > m[rows, current] + lead + margin
             direction = np.where(best == high, 1, -1)
             wins = np.where(direction == way, count + 1, 1)
             move = step & win & (wins >= model.STEP_PERSISTENCE)
@@ -261,22 +266,34 @@ def load(path):
     return dict(np.load(path))
 
 
+def nearest(d):
+    """The hypothesis nearest each payload's true timing, 4 + 2 tau."""
+    return np.rint(4 + 2 * d["tau"]).astype(np.int64) % H
+
+
 def run_replay(args):
     leaks = [int(x) for x in args.leaks.split(",")]
     total = {}
     for path in args.files:
         d = load(path)
+        if args.payloads:
+            d = {key: value[:args.payloads] for key, value in d.items()}
         own = RULES[MODEL_RULE]
-        check, _ = replay(d, 3, own["score"], own["penalty"](d) if own["penalty"] else None)
+        check, _ = replay(d, 3, own["score"], own["penalty"](d) if own["penalty"] else None,
+                          lead=own.get("lead", 0))
         if not np.array_equal(check, d["failed"].astype(bool)):
             raise SystemExit("%s: the replay of %s at leak 3 differs from the model in %d payloads"
                              % (path, MODEL_RULE, int((check != d["failed"].astype(bool)).sum())))
         for rule in args.rules.split(","):
-            spec = RULES[rule]
-            penalty = spec["penalty"](d) if spec["penalty"] else None
             counts = []
             for leak in leaks:
-                failed, errors = replay(d, leak, spec["score"], penalty, args.margin)
+                if rule == "held":
+                    failed, errors = replay(d, leak, None, forced=nearest(d), held=True)
+                else:
+                    spec = RULES[rule]
+                    penalty = spec["penalty"](d) if spec["penalty"] else None
+                    failed, errors = replay(d, leak, spec["score"], penalty, args.margin,
+                                            lead=spec.get("lead", 0))
                 counts.append(int(failed.sum()))
                 for index in np.where(failed)[0][:args.show]:
                     print("    %s leak %d seed %d: tau %+.3f, %+.0f Hz, %d symbols, %d wrong"
@@ -373,7 +390,9 @@ def main():
     c.add_argument("--out", default=None)
     r = sub.add_parser("replay")
     r.add_argument("files", nargs="+")
-    r.add_argument("--rules", default="release-1.3,magnitude")
+    r.add_argument("--rules", default="magnitude,lead-8",
+                   help="rules by name, and held: the lane held on the hypothesis nearest the true timing")
+    r.add_argument("--payloads", type=int, default=None, help="only the first N payloads of each file")
     r.add_argument("--leaks", default="0,1,2,3,4,5,6,7")
     r.add_argument("--margin", type=int, default=0)
     r.add_argument("--show", type=int, default=3)
