@@ -331,16 +331,24 @@ RAISED_CHOSEN = [(61006506, False), (61012790, False), (61003679, False), (61000
 # jumped to a hypothesis about 1.2 samples off.
 RESIDUAL_CHOSEN = [(61006711, 200, False, 3), (71036243, 200, True, 3), (81005964, 20, True, 0)]
 
+# Raised-cosine 8DPSK payloads of the model study's raised population at an
+# amplitude of 100, as (seed, symbols, carrier, leak), that the steps
+# released wrongly when a single frame's lead of a few points counted as a
+# win: the lane stepped half a sample off the true timing and back.
+QUIET_AMPLITUDE = 100
+QUIET_CHOSEN = [(61001734, 200, False, 0), (61042805, 200, False, 0)]
 
-def raised_payload(seed, symbols, mode, carrier):
+
+def raised_payload(seed, symbols, mode, carrier, amplitude=None):
     """Rendered lane and packet of one raised-cosine payload, with its offsets."""
+    amplitude = amplitude or RAISED_AMPLITUDE
     rng = random.Random(seed)
     tau = rng.uniform(-TIMING_LIMIT, TIMING_LIMIT)
     frequency_hz = frequency(rng) if carrier else 0.0
     stream = LaneStream(0, rng, frequency_hz=frequency_hz, noise=0.0, full_pulse=True)
-    stream.idle(RAISED_LEAD, amplitude=RAISED_AMPLITUDE)
-    packet = stream.packet(symbols, mode, tau=tau, amplitude=RAISED_AMPLITUDE)
-    stream.idle(RAISED_TAIL, amplitude=RAISED_AMPLITUDE)
+    stream.idle(RAISED_LEAD, amplitude=amplitude)
+    packet = stream.packet(symbols, mode, tau=tau, amplitude=amplitude)
+    stream.idle(RAISED_TAIL, amplitude=amplitude)
     stream.render()
     packet.transmitted = True
     return stream, packet, tau, frequency_hz
@@ -1077,12 +1085,13 @@ def scenario_leak(rng, scale, planned):
                                                                  RAISED_LEAK, seed)
             packets.append(append_segment(lanes[lane], stream.words, packet))
         clean_rounds.append((RAISED_LEAK, packets))
-    for leak in sorted(set(chosen[3] for chosen in RESIDUAL_CHOSEN)):
+    chosen = [c + (RAISED_AMPLITUDE,) for c in RESIDUAL_CHOSEN] + [c + (QUIET_AMPLITUDE,) for c in QUIET_CHOSEN]
+    for leak in sorted(set(c[3] for c in chosen)):
         packets = []
-        for lane, (seed, symbols, carrier, _) in enumerate(c for c in RESIDUAL_CHOSEN if c[3] == leak):
-            stream, packet, tau, frequency_hz = raised_payload(seed, symbols, model.DPSK8, carrier)
-            packet.tag = "%s, %d symbols of whole pulses, leak %d, seed %d" % (
-                condition_name(model.DPSK8, tau, frequency_hz), symbols, leak, seed)
+        for lane, (seed, symbols, carrier, _, amplitude) in enumerate(c for c in chosen if c[3] == leak):
+            stream, packet, tau, frequency_hz = raised_payload(seed, symbols, model.DPSK8, carrier, amplitude)
+            packet.tag = "%s, %d symbols of whole pulses at amplitude %d, leak %d, seed %d" % (
+                condition_name(model.DPSK8, tau, frequency_hz), symbols, amplitude, leak, seed)
             packets.append(append_segment(lanes[lane], stream.words, packet))
         clean_rounds.append((leak, packets))
     seeds = jump_seeds()

@@ -33,6 +33,7 @@ module isar_hyp_select (
   localparam logic [3:0]  DELAY = 4'd8;
   localparam logic [4:0]  LAST_ACQUISITION = 5'd9;
   localparam logic [1:0]  LAST_WIN = 2'd3;
+  localparam logic [19:0] STEP_LEAD = 20'd8;
   localparam int TAIL = 6;
 
   logic [2:0]      leak_tag [8];
@@ -197,9 +198,12 @@ module isar_hyp_select (
   assign first_wins = first_entry > best_before;
   assign best_after_first = first_wins ? first_entry : best_before;
 
-  // The current hypothesis's own metric
+  // The current hypothesis's own metric. From frame 10 on it is raised by 8, so a step's win
+  // needs a lead of more than 8 points. Near the true timing the neighbours' window metrics
+  // lie within a few points of it, and at leak 0 and a low input level the quantization of
+  // the samples decides their order.
   assign own_now = result_hyp == hypothesis;
-  assign own_entry = {1'b0, written_metric};
+  assign own_entry = {1'b0, written_metric} + (released ? STEP_LEAD : 20'd0);
 
   always_ff @(posedge clk) begin
     if (rmw_written) begin
