@@ -82,10 +82,13 @@ set route_threads 8
 set route_seed 0
 set route_iterations 64
 set congestion_iterations 100
-# An overflow of up to 60 tracks at the full reservation is routed again with
+# An overflow of up to 250 tracks at the full reservation is routed again with
 # less of it. The gated netlist left 32 tracks in single gcells at the band
-# edge, where release 1.0 had left up to 20.
-set overflow_retry 60
+# edge, where release 1.0 had left up to 20. The netlist of release 1.4 left
+# 110 before the repair and 185 after it, at most 2 in a gcell, along lane 0's
+# write FIFO strip and beside lane 3's selection, and closed only with none
+# of the reservation.
+set overflow_retry 250
 set antenna_margin 30
 # The run-time cell LEF lets the router's check count as the antenna rules
 # do, so the margin only keeps a net clear of small changes of its wires.
