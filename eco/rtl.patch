@@ -62,7 +62,7 @@ index 50f0218..8cf1d6c 100644
      .lane_hypothesis   (hypothesis),
      .lane_ref_phase    (ref_phase),
 diff --git a/rtl/isar_hyp_select.sv b/rtl/isar_hyp_select.sv
-index 4d29f48..dd8abe6 100644
+index 7ed7adf..4819619 100644
 --- a/rtl/isar_hyp_select.sv
 +++ b/rtl/isar_hyp_select.sv
 @@ -9,6 +9,7 @@ module isar_hyp_select (
@@ -73,16 +73,17 @@ index 4d29f48..dd8abe6 100644
    input  logic [3:0]  short_symbols,
    input  logic        slot_start,
    input  logic [2:0]  slot_hyp,
-@@ -215,9 +216,10 @@ module isar_hyp_select (
+@@ -219,9 +220,11 @@ module isar_hyp_select (
      end
    end
  
 -  // Compare in the cycle after hypothesis 7's write. The scores are 20 bits wide, so that a
 -  // margin can be added to the current one here, off the accumulation path.
 -  assign current_bar = compare_pair;
-+  // Compare in the cycle after hypothesis 7's write, with the margin added to the lane's own
-+  // metric in units of 2^9, off the accumulation path. A metric stays below
-+  // 2^7 x 2,299 = 294,272, so with the largest margin (3,584) it still fits in 20 bits.
++  // Compare in the cycle after hypothesis 7's write, with the margin added in units of 2^9 to
++  // the lane's own metric, which carries the step's lead from frame 10 on, off the accumulation
++  // path. A metric stays below 2^19, so with the lead and the largest margin (3,584) the sum
++  // still fits in 20 bits.
 +  assign current_bar = compare_pair + {8'd0, margin, 9'd0};
    assign better = best_pair > current_bar;
  
