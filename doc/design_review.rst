@@ -15,8 +15,9 @@ earlier draw of the credits bench run found DR41. Five defects seen at the
 ports of release 1.1 gave DR42 to DR44 and the fixes of DR21 and DR39, and
 the review of the mended plan, in the same way as the first, gave DR45 to
 DR48. Clean payloads of whole raised-cosine pulses gave DR49, the
-hysteresis revision's jump DR50, and the payloads that the selection by jump
-score still released wrongly DR51. Each row
+hysteresis revision's jump DR50, the payloads that the selection by jump
+score still released wrongly DR51, and payloads that the steps released
+wrongly at a low input level DR52. Each row
 gives the failing case as found, its severity, the fix now in the
 specification, and the test or run that covers it. Bench runs are named
 by their plusargs in the testbench.
@@ -705,3 +706,21 @@ by their plusargs in the testbench.
        the 178,000 such payloads within both bounds, 8DPSK and
        π/4-DQPSK at amplitudes of 250 to 1,800, is released wrongly at any
        leak (run record *Selection by metric and magnitude*)
+   * - DR52
+     - Review of the steps of release 1.3: clean 8DPSK payloads within both
+       bounds at an amplitude of 100 and leak 0 were released wrongly, 2 of
+       200,000 of 200 symbols (seeds 61,001,734 and 61,042,805, one symbol
+       each). Within about half a sample of the true timing the window
+       metrics lie within a few points of each other, at leak 0 each is one
+       frame's, and a neighbour that led by 1 to 8 points in four frames in
+       a row moved the lane half a sample or more off the true timing.
+     - serious
+     - A frame counts as a step's win only when the neighbour's metric
+       exceeds the lane's own by more than 8. The lane's own metric is
+       raised by 8 in the step's compare, not at the jump, and the
+       hysteresis margin adds to it (design specification, *Selection*).
+     - bench run ``test=leak``: the two payloads at leak 0, which the RTL
+       of release 1.3 releases with one wrong byte each. In the reference
+       model none of 458,000 payloads within both bounds at amplitudes of
+       40 to 1,800 is released wrongly at any leak (run record *Release
+       1.4*)

@@ -94,16 +94,15 @@ offset to within ±10 kHz, since a multiple-symbol reference turns an offset
 into a residual that grows with the reference's age, and that the start flag
 lies within 1.5 samples of the true centre of the first payload symbol, so
 that the best hypothesis is at most three steps from hypothesis 4. Within
-these bounds, without noise and with a symbol amplitude of 250 or more in
-the units of I and Q, every payload of 6 symbols or more is decided as sent
-(margin 0). In the reference model's populations of whole raised-cosine
-pulses within both bounds, none of 178,000 payloads was released wrongly at
-any leak from 0 to 7: 134,000 8DPSK and 24,000 π/4-DQPSK payloads at an
-amplitude of 900, and 20,000 8DPSK payloads at 250 and 1,800. At an
-amplitude of 100, 1 of 10,000 8DPSK payloads had one symbol wrong at leak
-0, since the magnitude penalty, which counts in the units of the input,
-then weighs little against the window metric (run record *Selection by
-metric and magnitude*). A payload of
+these bounds and without noise, every payload of 6 symbols or more is
+decided as sent (margin 0). In the reference model's populations of whole
+raised-cosine pulses within both bounds, none of 458,000 payloads was
+released wrongly at any leak from 0 to 7: 134,000 8DPSK and 24,000
+π/4-DQPSK payloads at an amplitude of 900 in the units of I and Q, and
+8DPSK payloads at amplitudes of 40 to 1,800, 240,000 of them at 100 (run
+record *Release 1.4*). The window search itself sets the lowest level: at
+an amplitude of 25, a lane held on the hypothesis nearest the true timing
+released 3 of 20,000 8DPSK payloads wrongly at every leak. A payload of
 fewer than 6 symbols can be released wrongly, since its jump rests on too
 few frames. The first symbol of every payload is decided from the reference
 symbol alone, whose phase carries the interference of the signal before it,
@@ -341,15 +340,16 @@ frame k        selection
                current hypothesis becomes b.
 10 and later   step: b is the neighbour c - 1 or c + 1 (modulo 8) with the larger
                metric, the lower hypothesis number among equals. Each frame in
-               which m_b is strictly greater than m_c is a win toward b. After
-               four wins in a row toward the same side, the current hypothesis
+               which m_b is greater than m_c + 8 is a win toward b. After four
+               wins in a row toward the same side, the current hypothesis
                moves one step that way, and the count starts again.
 =============  ======================================================================
 
 A frame without a win clears the count, and a win toward the other side
 counts as the first of a new row. Payload start clears the count. A payload
 of fewer than nine symbols has fewer than nine frames, and makes its jump
-after its last frame, frame N, instead.
+after its last frame, frame N, instead. The lead of 8 applies to the steps
+only, and the jump takes any larger sum.
 
 Hypotheses 1 to 7 lie within three steps of hypothesis 4, so the jump never
 crosses the 7/0 boundary, and the start flag lies within 1.5 samples (three
@@ -375,9 +375,16 @@ neighbouring symbols add to it by their data, and the magnitude changes from
 symbol to symbol. The penalty of 16 Δ, about 1.6 times the change of the
 input's amplitude, outweighs the metric's spread across the symbol on the
 flank, and the jump therefore takes the hypothesis whose samples keep both
-their phase steps and their amplitude. A step needs the same side to lead
-in four frames in a row, so single frames of misleading data, which is all a
-leak of 0 keeps, move the lane nowhere.
+their phase steps and their amplitude.
+
+Within about half a sample of the true timing the window metrics lie within
+a few points of the ceiling, so the order of two neighbours there is decided
+by the quantization of the samples, and at leak 0 each metric is that of a
+single frame. A lead of a few points therefore counts as no win. A
+neighbour half a step or more nearer the true timing leads by more than 8 in
+about two frames of three at leak 0 (reference model, 5,000 payloads each at
+amplitudes of 900 and 100), and by more at a higher leak, whose metrics sum
+several frames, so the steps still follow the drift.
 
 Release
 ~~~~~~~

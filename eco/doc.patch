@@ -24,16 +24,17 @@ index 05b8069..8f7f126 100644
  The hypothesis in ``STATUS`` returns to 4 at the start of each payload. A
  disable, and a waiting payload that is aborted before it begins, leave
 diff --git a/doc/plan.rst b/doc/plan.rst
-index 59d2c4f..5c7355c 100644
+index db0cb7e..34cd193 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
-@@ -351,6 +351,20 @@ counts as the first of a new row. Payload start clears the count. A payload
- of fewer than nine symbols has fewer than nine frames, and makes its jump
- after its last frame, frame N, instead.
+@@ -351,6 +351,21 @@ of fewer than nine symbols has fewer than nine frames, and makes its jump
+ after its last frame, frame N, instead. The lead of 8 applies to the steps
+ only, and the jump takes any larger sum.
  
 +**Hysteresis.** The lane's own metric is raised by the margin M × 2^9 before
 +each compare, at the jump as at a step, where M is ``HYP_CTRL[6:4]`` (0 to
-+7), so that b must lead by more than the margin to win. A margin of 0 gives
++7). The margin adds to the step's lead, so at the jump b must lead by more
++than M × 2^9 and at a step by more than 8 + M × 2^9. A margin of 0 gives
 +the rule above exactly. A lane whose timing lies about half-way between two
 +hypotheses sees their metrics lead by turns on noise, and the margin keeps
 +such wins from adding up to a step. With a margin the lane can stay off the
