@@ -7,13 +7,14 @@ the west, and the logic of the lanes fills the middle band between the rows
 and the channels between the macros. The flow derives the floorplan from the
 synthesized netlist and the settings in ``flow/config.tcl``. The outline is
 the one exception, since it was frozen with the RTL by fixing the cell area
-(``FLOW_CELL_AREA``). Every figure below is taken from the second layout of
-release 1.3, of the selection by metric and magnitude, as built by the
-clean sign-off run of commit ``801f856``. The layout is made from a netlist
-of 72,156 instances (72,144 cells and the twelve SRAMs). The floorplan figures come from its floorplan
-log and region report, the placed and routed figures from its DEF files,
-the clock figures from its clock tree log and clock check, and the supply
-drop and clock slew from its sign-off. Run ``make placed`` to get the
+(``FLOW_CELL_AREA``). The figures below are taken from the layout of
+release 1.4 as built by the clean sign-off run of commit ``0b5b28e``,
+unless another release is named. The layout is made from a netlist of
+72,650 instances (72,638 cells and the twelve SRAMs). The floorplan figures
+come from its floorplan log and region report, the clock figures from its
+clock check, and the supply drop from its sign-off. The lengths of the
+clock branches and the recovery slack of the core reset were read on the
+layouts of release 1.3 and not again. Run ``make placed`` to get the
 floorplan figures of a new netlist, and ``make clock-report
 CLOCK_STAGE=final`` to get those of the routed clock tree.
 
@@ -31,12 +32,12 @@ cells. The sparse bodies take cells at 35% at most (see *Regions*), so only
 At RTL freeze the cell area was fixed at 819242 um2 by ``FLOW_CELL_AREA``
 in the Makefile, and the outline no longer moves when the netlist changes.
 The floorplan log then prints the measured area beside the fixed one
-(849,158 um2 for the netlist of release 1.3). The floorplan check holds
+(849,355 um2 for the netlist of release 1.4). The floorplan check holds
 the placed design to the same 55%, counted on its cells without taps and
 with the rows worked out as above, within 2.5 points either side, since
 repair and the spare cells add about two points and the netlist may shrink
-below the area that froze the outline. The placed design of release 1.3
-fills 58.4% (878,355 um2 in 1,503,489 um2 of rows), above that range,
+below the area that froze the outline. The placed design of release 1.4
+fills 58.6% (880,730 um2 in 1,503,489 um2 of rows), above that range,
 because the mended detector has more cells and the outline stays at
 sign-off's die area goal. The floorplan check reports it as an open item
 (``signoff/pending``) instead of a failure.
@@ -135,14 +136,14 @@ block get a lower target, which leaves room for spare cells and a late
 change beside them. The demultiplexer's target leaves room for the buffers
 of the sample pins.
 
-The table gives the region report of release 1.3
+The table gives the region report of release 1.4
 (``build/flow/floorplan_regions.txt``). Its cell counts add up to the
-72,144 cells of the netlist.
+72,638 cells of the netlist.
 
 ===========  ====================================================  ======  ==========  ========
 region       contents and place                                    cells   target      at start
 ===========  ====================================================  ======  ==========  ========
-select_N     ``u_select`` and the window search's phase array      2,040   0.53        0.530
+select_N     ``u_select`` and the window search's phase array      2,053   0.53        0.530
              (``u_search.u_history``) in the channel west of the
              lane's hypothesis SRAM, with a strip of the band
              along its data pins to 340 um east of the SRAM's
@@ -159,7 +160,7 @@ control      ``u_packer``, ``u_regs`` and the register block's     4,503   0.53 
              reset synchronizers in the north centre channel
 reset        the core reset synchronizers at the east end of the   12      30 um wide  0.053
              band, by the reset pins
-band         every other cell: interpolator, phase unit, window    53,208  rest        0.525
+band         every other cell: interpolator, phase unit, window    53,624  rest        0.525
              search core, sequencer, sample ring, the
              demultiplexer's lane stage, and the sparse channel
              bodies
@@ -236,8 +237,8 @@ stack blocks the met2 and met3 tracks beside it. A pair every 112 um leaves
 the dense band enough horizontal tracks for global routing. With a pair
 every 56 um, the last tracks of global overflow lay in the band right under
 the straps (*Global route free of overflow*, *Fixes*). The static drop
-check of sign-off judges the grid. In the layout of release 1.3 the worst
-drop is 33.0 mV (1.84%) on VPWR and 30.2 mV (1.68%) on VGND, against a
+check of sign-off judges the grid. In the layout of release 1.4 the worst
+drop is 33.5 mV (1.86%) on VPWR and 29.9 mV (1.66%) on VGND, against a
 limit of 3%.
 
 Scan
@@ -351,7 +352,7 @@ to 4 carry 1.0 to 1.7 mm of wire. The tree meets its limits on these wires.
 The insertion delay and skew are in the tables below. Sign-off's clock
 check holds the clock slew at a register to 150 ps at tt_025C_1v80 and
 passes; the worst slew, 124.0 ps on the first layout of release 1.3, was
-not read out for the second.
+not read out for later layouts.
 
 The groups are balanced by delay buffers. In the clock tree stage, on
 estimated wires, the latest mean arrival of any group at ss_100C_1v60 is
@@ -366,7 +367,7 @@ they toggle only in the cycles in which the bank loads. The SRAM pins do not
 set the target. The estimates and the extracted wires do not agree
 exactly, so the detailed route stage trims the balance once the design is
 routed. Its target is the latest mean arrival that any lane gate's group
-reaches without its delay buffers (4.393 ns in release 1.3). A group that
+reaches without its delay buffers (4.207 ns in release 1.4). A group that
 is later loses one buffer for every 0.158 ns of its lateness, counted with
 80 ps added. A lane's gated group also loses buffers until its gate is
 reached at least 0.03 ns within the gate budget of 2.60 ns. The changed
@@ -385,18 +386,18 @@ Repair then fans out each group's net. In sign-off the worst recovery
 path, from the synchronizer to a register of lane 2's phase unit, has
 1.46 ns of slack at ss_100C_1v60.
 
-The figures below are those of the second layout of release 1.3, measured
+The figures below are those of the layout of release 1.4, measured
 by ``make clock-report CLOCK_STAGE=final``.
 
 =====================================  ==============  =================
 part of the tree at ss_100C_1v60       budget          measured
 =====================================  ==============  =================
-east pin to a lane gate                2.60 ns         2.129 to 2.473 ns
-east pin to a bank gate                3.50 ns         2.723 to 3.335 ns
-through a gate and its leaf tree       2.50 ns         up to 2.151 ns
-SRAM clock pins                                        4.147 to 4.295 ns
-insertion delay                        at most 4.5 ns  4.361 ns
-skew                                   at most 0.7 ns  0.442 ns
+east pin to a lane gate                2.60 ns         2.107 to 2.392 ns
+east pin to a bank gate                3.50 ns         2.713 to 3.193 ns
+through a gate and its leaf tree       2.50 ns         up to 2.097 ns
+SRAM clock pins                                        4.059 to 4.215 ns
+insertion delay                        at most 4.5 ns  4.413 ns
+skew                                   at most 0.7 ns  0.458 ns
 =====================================  ==============  =================
 
 The part budgets add up to more than the insertion limit. The 4.0 mm from
@@ -410,19 +411,19 @@ that, and the insertion limit binds the sum.
 =====  ==============  ===================
 lane   to the gate     gate and leaf tree
 =====  ==============  ===================
-0      2.129 ns        2.082 ns
-1      2.473 ns        1.777 ns
-2      2.434 ns        1.764 ns
-3      2.408 ns        1.865 ns
-4      2.315 ns        1.997 ns
-5      2.138 ns        2.151 ns
+0      2.122 ns        2.097 ns
+1      2.285 ns        1.862 ns
+2      2.370 ns        1.840 ns
+3      2.392 ns        1.865 ns
+4      2.277 ns        1.891 ns
+5      2.107 ns        2.039 ns
 =====  ==============  ===================
 
-In the second layout of release 1.3 each lane gate clocks 1,287 registers,
-72 fewer than in the first, since the selection lost its agreement
-counters and scores, and its leaf clusters hold 14 registers, as in the
-first. The insertion delay came out 0.118 ns below the first layout's
-4.479 ns.
+In release 1.4 each lane gate clocks 1,287 registers, as in the second
+layout of release 1.3, 72 fewer than in the first, since the selection lost
+its agreement counters and scores, and its leaf clusters hold 14
+registers. The insertion delay came out 0.052 ns above that of the second
+layout of release 1.3 (4.361 ns).
 
 The clock check (``make clock-report``) measures the routed tree on the
 layout tool's own extraction with the late derate of 1.05, each corner in a
@@ -430,9 +431,9 @@ session of its own with that corner's cells and extraction rules (ss with
 the maximum, tt with the nominal, ff with the minimum). Like sign-off, it leaves the SRAM
 clock pins and the clock gates out of the insertion delay and skew, and it
 fails on any budget or limit that is missed. It names the latest and
-earliest registers. In the second layout of release 1.3 the 17,174
-registers of ``clk`` see their clock between 3.920 and 4.361 ns at
-ss_100C_1v60, 4.223 ns on average. On the hand-off parasitics, which are sign-off's, the
-range is 4.017 to 4.386 ns (*Isar-Demod chip integration*, *Clocks*). At
-tt_025C_1v80 the insertion delay is 2.386 ns and at
-ff_n40C_1v95 1.562 ns, with skews of 0.261 and 0.180 ns.
+earliest registers. In release 1.4 the 17,174
+registers of ``clk`` see their clock between 3.955 and 4.413 ns at
+ss_100C_1v60, 4.147 ns on average. On the hand-off parasitics, which are sign-off's, the
+range is 3.857 to 4.331 ns (*Isar-Demod chip integration*, *Clocks*). At
+tt_025C_1v80 the insertion delay is 2.425 ns and at
+ff_n40C_1v95 1.574 ns, with skews of 0.260 and 0.159 ns.

@@ -9,20 +9,17 @@ revisions: the base, and the ECO revision, which adds hysteresis to the
 hypothesis selection on the base layout. Both have the same outline, pins
 and power grid, and the abstract of each release is binding.
 
-The figures below come from the second base layout of release 1.3 and the
-ECO layout on it, both built by the clean sign-off run of commit
-``801f856``. Release 1.3 keeps the outline, macros, pin edges, power grid
-and interface of release 1.2. Its RTL mends the defects listed under
-*Known defects*, and its base layout was built twice: first for the
-selection by jump score (commit ``51b03c7``), then for the selection by
-metric and magnitude, so the cell, register, clock and timing figures
-below changed with it. The pin placer put the signal pins again on each
-new placement, on the same edges and layers and within the same spans;
-131 of the 202 signal pins of the second layout lie elsewhere than in the
-abstract of the first (43 on the other layer of their edge, moved by 15.64
-um at the median and 76.29 um at most). The abstract of the second layout
-therefore replaces the earlier ones, and your top must be routed to it
-again.
+The figures below come from the base layout of release 1.4 and the ECO
+layout on it, both built by the clean sign-off run of commit ``0b5b28e``.
+Release 1.4 keeps the outline, macros, pin edges, power grid and interface
+of release 1.3. Its RTL mends the defect of the hypothesis selection listed
+under *Known defects*, so the cell, clock and timing figures below changed
+with it. The pin placer put the signal pins again on the new netlist, on
+the same edges and layers and within the same spans. 121 of the 202 signal
+pins lie elsewhere than in the abstract of release 1.3 (40 on the other
+layer of their edge, moved by 9.20 um at the median and 77.52 um at most).
+The abstract of release 1.4 therefore replaces the earlier ones, and your
+top must be routed to it again.
 
 Hand-off views
 --------------
@@ -68,22 +65,22 @@ ff_n40C_1v95   ``rules.openrcx.sky130A.min.calibre``           minimum
 =============  ==============================================  =====================
 
 The SPEF files of the base hold the same nets as sign-off's own extraction
-of the layout at each corner (85,178), with the same elements and values
-(compared net by net with ``scripts/compare_views.py``). Those of the ECO
-revision hold 85,417 nets.
+of the layout at each corner (85,421), with the same elements and values
+(compared net by net with ``scripts/compare_views.py``), and so do those of
+the ECO revision (85,678 nets).
 
 The layout tool's extraction is not used for the views, because it reads
-about 10% more capacitance in all than sign-off's at the maximum rules and
-about 6% more at the minimum rules.
+about 8% more capacitance in all than sign-off's at the maximum rules and
+about 5% more at the minimum rules.
 
 =========  ============  ====================  ====================
 revision   corner        total capacitance     layout tool's own
                          in the SPEF file      extraction
 =========  ============  ====================  ====================
-base       ss_100C_1v60  700.7 pF              761.5 pF
-base       ff_n40C_1v95  574.6 pF              605.0 pF
-ECO        ss_100C_1v60  708.2 pF              769.2 pF
-ECO        ff_n40C_1v95  580.6 pF              611.0 pF
+base       ss_100C_1v60  739.3 pF              800.8 pF
+base       ff_n40C_1v95  606.3 pF              636.5 pF
+ECO        ss_100C_1v60  746.6 pF              808.3 pF
+ECO        ff_n40C_1v95  612.0 pF              642.4 pF
 =========  ============  ====================  ====================
 
 The timing models and the constraints are written by the layout tool on the
@@ -105,7 +102,7 @@ The block is 4392.00 x 1098.00 um, and its core spans (10.12, 10.88) to
 (4381.96, 1088.00) um. Every signal pin lies on the outline, two tracks from
 the next one on its layer (0.92 um on met2, 1.84 um on met4, 1.36 um on
 met3), and is reached from outside the block. The pins are the same in both
-revisions. The table gives the pins of release 1.3.
+revisions. The table gives the pins of release 1.4.
 
 =====  ===========================================  =====  ==========  =====================
 edge   pins                                         count  layers      pin centres (um)
@@ -113,7 +110,7 @@ edge   pins                                         count  layers      pin centr
 north  ``m_axis_dec_*``, ``s_axil_*``               127    met2, met4  x 1974.55 to 2213.98
 south  ``s_axis_smp_*``                             37     met2, met4  x 2245.03 to 2350.14
 east   ``scan_in[15:0]``                            16     met3        y 428.74 to 449.14
-east   ``scan_en``, then ``clk``                    2      met3        y 484.50 and 548.42
+east   ``clk``, then ``scan_en``                    2      met3        y 548.42 and 562.02
 east   ``rst_n``, ``axil_rst_n``, ``axil_clk``,     20     met3        y 642.26 to 668.10
        ``scan_mode`` and ``scan_out[15:0]``,
        interleaved
@@ -163,6 +160,15 @@ deep keeps the placer out of every channel mouth, and partial blockages hold
 the sparse channels to 35% density, to leave tracks for the buses and SRAM
 address pins.
 
+The flow reserves a share of met1 to met4 for pin access in global routing
+(35% of met1, 30% of met2, 10% of met3 and met4). The base layout of
+release 1.4 overflows by 110 tracks with that reservation, at most 2 in a
+gcell, along lane 0's write FIFO strip at the band's south edge and beside
+lane 3's selection, and it routes only with none of it. Detailed routing
+then finishes with no violation, and sign-off's routing, DRC and LVS pass.
+The block therefore has no routing room to spare inside, which does not
+concern your top, since the abstract obstructs it.
+
 In the abstract, met1 to met4 are obstructed over the whole block apart from
 a strip 10 um deep along the outline, where the block's own shapes are shown.
 No layer crosses the block from north to south, so route such signals around
@@ -182,10 +188,10 @@ from the west to the east edge, and the abstract gives its whole length and
 1.6 um at each end as the pin. Feed every strap at both ends from the chip
 grid. The block has no ring.
 
-At the sustained 8DPSK workload the block draws 159.6 mW at tt_025C_1v80,
+At the sustained 8DPSK workload the block draws 160.1 mW at tt_025C_1v80,
 of which 60 mW is the specification's allowance of 5 mW for each SRAM. Fed
-at both ends of every strap, the static drop within the block is 1.84% on
-``VPWR`` and 1.68% on ``VGND``. Figures that rest on the SRAMs' views are
+at both ends of every strap, the static drop within the block is 1.86% on
+``VPWR`` and 1.66% on ``VGND``. Figures that rest on the SRAMs' views are
 estimates.
 
 Clocks
@@ -202,20 +208,20 @@ Each arrival is taken midway between the early and late derates (0.95 and
 1.05), as the port delays of the block constraints take it, and only
 flip-flops count, without the SRAM clock pins and the lane clock gates. The
 wires of each corner are those of its SPEF file. The figures of the ECO
-revision are within 0.016 ns of them (the latest ``axil_clk`` register at
-ss_100C_1v60), and within 0.005 ns for ``clk``.
+revision are within 0.012 ns of them (the mean of ``axil_clk`` at
+ss_100C_1v60), and within 0.003 ns for ``clk``.
 
 ============  ============  ============  =======================
 clock         corner        mean arrival  range at the registers
 ============  ============  ============  =======================
-``clk``       ss_100C_1v60  3.938 ns      3.609 to 4.097 ns
-``axil_clk``  ss_100C_1v60  4.206 ns      3.948 to 4.269 ns
-``clk``       ff_n40C_1v95  1.445 ns      1.306 to 1.504 ns
-``axil_clk``  ff_n40C_1v95  1.538 ns      1.446 to 1.561 ns
+``clk``       ss_100C_1v60  3.861 ns      3.673 to 4.125 ns
+``axil_clk``  ss_100C_1v60  3.936 ns      3.733 to 3.953 ns
+``clk``       ff_n40C_1v95  1.420 ns      1.347 to 1.511 ns
+``axil_clk``  ff_n40C_1v95  1.444 ns      1.374 to 1.451 ns
 ============  ============  ============  =======================
 
 With the late derate, ``clk`` reaches its 17,174 registers at ss_100C_1v60
-between 3.790 and 4.301 ns, with a mean of 4.135 ns and a skew of 0.511 ns.
+between 3.857 and 4.331 ns, with a mean of 4.055 ns and a skew of 0.474 ns.
 The 216 clock gates inside the block are balanced into these figures, so
 the top sees one clock pin for each clock, as in release 1.0.
 
@@ -281,21 +287,21 @@ later figure.
 ====================  ============  ==================================
 figure                corner        model less block
 ====================  ============  ==================================
-setup                 ss_100C_1v60  0.000 to +0.003 ns
+setup                 ss_100C_1v60  0.000 to +0.004 ns
 setup                 ff_n40C_1v95  0.000 to +0.001 ns
 hold                  ss_100C_1v60  -0.001 to +0.030 ns
-hold                  ff_n40C_1v95  0.000 to +0.009 ns
-clock-to-output, max  ss_100C_1v60  -0.288 to -0.260 ns
-clock-to-output, min  ss_100C_1v60  +0.264 to +0.292 ns
-clock-to-output, max  ff_n40C_1v95  -0.103 to -0.094 ns
-clock-to-output, min  ff_n40C_1v95  +0.095 to +0.104 ns
+hold                  ff_n40C_1v95  0.000 to +0.008 ns
+clock-to-output, max  ss_100C_1v60  -0.284 to -0.245 ns
+clock-to-output, min  ss_100C_1v60  +0.245 to +0.283 ns
+clock-to-output, max  ff_n40C_1v95  -0.101 to -0.087 ns
+clock-to-output, min  ff_n40C_1v95  +0.090 to +0.101 ns
 ====================  ============  ==================================
 
 On release 1.0's models, with the derate on the instance, the
 clock-to-output arcs of the four outputs checked (``m_axis_dec_tvalid``,
 ``m_axis_dec_tdata[7]``, ``s_axis_smp_tready`` and ``s_axil_rdata[0]``)
 came within 0.010 ns of the block's at ss_100C_1v60 and within 0.003 ns at
-ff_n40C_1v95. That comparison was not repeated for releases 1.1 to 1.3,
+ff_n40C_1v95. That comparison was not repeated for releases 1.1 to 1.4,
 whose arcs without the derate differ from the block's by about the same
 amounts. The hold arc that reads most above the block is that of
 ``m_axis_dec_tready`` (+0.030 ns at ss_100C_1v60, rising edge), which is
@@ -342,8 +348,8 @@ abstract with a pin moved, a pin dropped, a strap dropped and a hole in the
 met3 obstructions, and each must fail with the FAIL lines of its own fault
 alone, while the abstract as it is must pass. ``make signoff`` runs it on
 the base revision. Both revisions pass, with 202 signal
-pins and 24 straps, and 244,908 instances in the base netlist for LVS and
-244,891 in the ECO one.
+pins and 24 straps, and 245,921 instances in the base netlist for LVS and
+245,913 in the ECO one.
 
 ``make handoff-timing`` (``make eco-handoff-timing``) writes the model
 comparison above and compares the slack of the views with sign-off, in
@@ -364,14 +370,14 @@ register whose clock arrival differs from that of sign-off's own choice by
 revision   mode   corner        setup,      setup,      hold,       hold,
                                 views       sign-off    views       sign-off
 =========  =====  ============  ==========  ==========  ==========  ==========
-base       func   ss_100C_1v60  +0.3833 ns  +0.3833 ns  +0.3159 ns  +0.3159 ns
-base       func   ff_n40C_1v95  +2.9992 ns  +2.9992 ns  +0.0484 ns  +0.0484 ns
-base       shift  ss_100C_1v60  +16.305 ns  +16.305 ns  +0.3159 ns  +0.3159 ns
-base       shift  ff_n40C_1v95  +18.238 ns  +18.238 ns  +0.0484 ns  +0.0484 ns
-ECO        func   ss_100C_1v60  +0.1641 ns  +0.1641 ns  +0.3158 ns  +0.3158 ns
-ECO        func   ff_n40C_1v95  +2.9991 ns  +2.9991 ns  +0.0476 ns  +0.0476 ns
-ECO        shift  ss_100C_1v60  +16.304 ns  +16.304 ns  +0.3158 ns  +0.3158 ns
-ECO        shift  ff_n40C_1v95  +18.238 ns  +18.238 ns  +0.0476 ns  +0.0476 ns
+base       func   ss_100C_1v60  +0.3033 ns  +0.3033 ns  +0.3182 ns  +0.3182 ns
+base       func   ff_n40C_1v95  +2.7739 ns  +2.7739 ns  +0.0646 ns  +0.0646 ns
+base       shift  ss_100C_1v60  +15.645 ns  +15.645 ns  +0.3182 ns  +0.3182 ns
+base       shift  ff_n40C_1v95  +18.012 ns  +18.012 ns  +0.0646 ns  +0.0646 ns
+ECO        func   ss_100C_1v60  +0.2999 ns  +0.2999 ns  +0.3120 ns  +0.3120 ns
+ECO        func   ff_n40C_1v95  +2.7733 ns  +2.7733 ns  +0.0647 ns  +0.0647 ns
+ECO        shift  ss_100C_1v60  +15.643 ns  +15.643 ns  +0.3120 ns  +0.3120 ns
+ECO        shift  ff_n40C_1v95  +18.012 ns  +18.012 ns  +0.0647 ns  +0.0647 ns
 =========  =====  ============  ==========  ==========  ==========  ==========
 
 Density and fill
@@ -456,7 +462,7 @@ routing, so fill cannot mend them and they need a waiver at chip sign-off.
 
 The block's timing was closed without fill. Fill on met1 to met4 inside
 the block adds capacitance to its wires, and its setup margin is
-0.383 ns (0.164 ns in the ECO revision), so extract the block with your
+0.303 ns (0.300 ns in the ECO revision), so extract the block with your
 fill before you time the chip.
 
 Differences between the revisions
@@ -469,11 +475,11 @@ there (see *Isar-Demod interface*, *Registers*).
 =================================  ====================  ====================
 item                               base                  ECO
 =================================  ====================  ====================
-instances added by the ECO                               238, none resized or
+instances added by the ECO                               257, none resized or
                                                          moved
 registers in ``clk``               17,174                17,178
 registers in ``axil_clk``          112                   114
-instances in the netlist for LVS   245,367               245,326
+instances in the netlist for LVS   245,921               245,913
 ``HYP_CTRL[6:4]``                  reserved, reads zero  margin M, 0 to 7,
                                                          reset 0
 arcs of ``s_axil_wdata[6]``        none                  setup and hold
@@ -483,8 +489,7 @@ The six new registers are the three margin bits and write data bit 6, which
 goes through both entries of the write skid buffer into the core domain.
 Outline, pins, power grid and clock trees are those of the base. The
 abstracts differ only in the antenna figures of ``s_axil_wdata[6]`` and in
-obstruction shapes of the edge strips, most of them in the north strip
-where the new wires run, and the rest in the west, south and east strips.
+obstruction shapes near the north edge, where the new wires run.
 
 Known defects
 -------------
@@ -511,5 +516,13 @@ payloads within the input bounds were released wrongly, some a symbol off
 (DR49), and the hysteresis revision's jump took no margin (DR50). The first
 layout of release 1.3 still released 3 of the reference model's payloads
 of whole raised-cosine pulses wrongly (DR51), which its second layout
-mends.
+mends. Release 1.3 released 2 of 200,000 clean 8DPSK payloads at an
+amplitude of 100 and leak 0 with a wrong symbol, because its steps counted
+single-frame leads of a few points (DR52), which release 1.4 mends.
+
+Low input level. In the reference model, without noise and within the
+input bounds, no payload of 6 symbols or more at amplitudes of 40 to 1,800
+is released wrongly. At an amplitude of 25 (about 38 dB below full scale)
+the window search itself fails some payloads, and the selection a few
+more, about 3 in 10,000 8DPSK payloads.
 

@@ -2,10 +2,12 @@ Hysteresis ECO
 ==============
 
 The ECO revision of Isar-Demod gives the hypothesis selection hysteresis.
-The jump after frame 9 and every step from frame 10 on change the
-hypothesis only when the candidate's metric beats the lane's own by
-more than the margin M × 2^9, where M is ``HYP_CTRL[6:4]``. A margin of 0
-gives the base behaviour. Both revisions ship, so the base sources, flow and
+The margin M × 2^9, where M is ``HYP_CTRL[6:4]``, adds to what the base
+rule requires. The jump after frame 9 changes the hypothesis only when the
+candidate's metric beats the lane's own by more than the margin, and a
+frame from frame 10 on counts as a step's win only when the neighbour's
+metric beats it by more than 8 plus the margin. A margin of 0 gives the
+base behaviour. Both revisions ship, so the base sources, flow and
 layout stay as they are, and the ECO is built beside them in ``build/eco``.
 
 Sources
@@ -70,7 +72,8 @@ written for. It then does the following:
    register's scan chain right behind it.
 #. It copies the write, reset and hold logic of the neighbouring register
    for each new one, and ORs the margin into the read data of ``HYP_CTRL``.
-#. In each lane, it adds the margin to bits [19:9] of ``compare_pair``
+#. In each lane, it adds the margin to bits [19:9] of ``compare_pair``,
+   which holds the lane's own metric, raised by 8 from frame 10 on,
    and moves the compare's inputs from the register outputs to the sum.
    The compare is the logic ahead of the data inputs of ``move``, ``jump``
    and ``won``. Cells that the hold path of ``compare_pair`` shares with the
