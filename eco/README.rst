@@ -94,29 +94,30 @@ written for. It then does the following:
 Results
 ~~~~~~~
 
-The run of ``make eco`` on the base layout of commit ``801f856`` (the
-second layout of release 1.3), in the build of a clean checkout, gave these
-figures, with setup and hold on the script's own extraction.
+The run of ``make eco`` on the base layout of commit ``0b5b28e`` (release
+1.4), in the build of a clean checkout, gave these figures, with setup and
+hold on the script's own extraction.
 
 ===============================  ==========  ===========
 figure                           ECO layout  bound
 ===============================  ==========  ===========
-instances added or resized       238         400
-instances moved                  0           1051
+instances added or resized       257         400
+instances moved                  0           1054
 instances removed                0           0
 router and antenna violations    0           0
-setup of the whole layout at ss  0.119 ns    0 or more
-hold at ss                       0.314 ns    0 or more
-hold at ff                       0.059 ns    0 or more
+setup of the whole layout at ss  0.184 ns    0 or more
+hold at ss                       0.347 ns    0 or more
+hold at ff                       0.062 ns    0 or more
 ===============================  ==========  ===========
 
-The routed new paths first came out 0.104 ns short at ss, and the script's
-repair on the extracted wires, with every base cell and net held, mended
-them. ``make eco-check-flow`` and ``make eco-clock-report`` pass on that
-layout (insertion delay 4.368 ns, skew 0.447 ns at ss), and ``make
-eco-equivalence`` proved the layout's netlist equal to the revision's RTL
-in 82 s. The first layout of release 1.3 (commit ``51b03c7``) took 284
-instances.
+The routed new paths came out at +0.098 ns at ss, and the script's repair
+on the extracted wires, with every base cell and net held, took them to
+the figures above. ``make eco-check-flow`` and ``make eco-clock-report``
+pass on that layout (insertion delay 4.415 ns, skew 0.458 ns at ss), and
+``make eco-equivalence`` proved the layout's netlist equal to the
+revision's RTL in 21 s. The ECO on the second layout of release 1.3
+(commit ``801f856``) took 238 instances, and that on its first layout
+(commit ``51b03c7``) 284.
 
 Targets
 -------

@@ -120,6 +120,24 @@ apart, the clock-to-output arcs without the derate and the pessimistic
 hold arcs of ``m_axis_dec_tready`` (+0.030 ns) and ``s_axis_smp_tvalid``
 (+0.029 ns) at ss_100C_1v60.
 
+The views of release 1.4 were written in the clean checkout of commit
+``0b5b28e``, after its ``make signoff``, with the same commands. Every
+check passed: 202 signal pins in the DEF and in each abstract, 245,921 and
+245,913 instances in the LVS netlists of the base and the ECO, and the
+views' worst setup and hold slack within 0.0001 ns of sign-off in both
+modes at both corners of both revisions. The SPEF files of both revisions
+hold the same nets, elements and values as sign-off's own extraction at
+each corner (85,421 and 85,678 nets, ``scripts/compare_views.py spef``),
+and the base and ECO abstracts have the same pins (``scripts/compare_views.py
+pins``). Against the pins of the floorplan of ``801f856``, which the later
+stages do not move, compared by position and layer in the DEF files, 121
+of the 202 signal pins moved (40 to the other layer
+of their edge; 9.20 um at the median, 77.52 um at most), on the same edges
+and within the same spans. The models differ from the block as before: 29
+figures at ss_100C_1v60 and 28 at ff_n40C_1v95 more than 0.010 ns apart,
+the clock-to-output arcs without the derate and the pessimistic hold arc of
+``m_axis_dec_tready`` (+0.030 ns) at ss_100C_1v60.
+
 The rest of this record describes the views of release 1.0, which release
 1.1 writes in the same way.
 

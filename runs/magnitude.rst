@@ -109,10 +109,10 @@ payload-leaks.
 At an amplitude of 100 (the last row, collected and replayed after the
 sign-off of the second layout), the magnitude rule released one payload
 wrongly, at leak 0 only: seed 61,001,734, 0.22 samples early, with one
-symbol wrong. The penalty counts in the units of the input, 16 times a
-change of x/16, so at a low amplitude it weighs little against the window
-metric, which does not depend on the amplitude. The design specification
-therefore states the guarantee for amplitudes of 250 or more.
+symbol wrong. Its jump took the hypothesis nearest the true timing; the
+steps then moved the lane half a sample off it on single-frame leads of a
+few points, which release 1.4 no longer counts as wins (run record
+*Release 1.4*).
 
 The model of ``9256e99`` then ran the earlier populations of the case
 generator's cut pulses with ``model/slip_study.py --population NAME``, all

@@ -81,3 +81,22 @@ the mixed case of ``66a41e9`` in place failed, as it must: lane 5 at term 1
 gave no error (``mutant 28 run FAILED, wrong outcome of: 5:1``). The
 errors are few in each lane, so a later draw of the noise could let a
 mutant of this kind through in one lane; the target shows it if so.
+
+On the RTL of release 1.4 (commit ``0b5b28e``), whose step rule changes the
+expected output of ``mixed``, ``make mutant-28`` again gave a failure in
+the mutated lane alone at every term tried, and the RTL passed::
+
+    rtl: pass
+    lane 5, term 1: FAIL, 5 errors in lane 5
+    lane 0, term 1: FAIL, 4 errors in lane 0
+    lane 1, term 1: FAIL, 8 errors in lane 1
+    lane 2, term 1: FAIL, 9 errors in lane 2
+    lane 3, term 1: FAIL, 15 errors in lane 3
+    lane 4, term 1: FAIL, 5 errors in lane 4
+    lane 5, term 2: FAIL, 5 errors in lane 5
+    lane 5, term 3: FAIL, 5 errors in lane 5
+    lane 5, term 4: FAIL, 1 errors in lane 5
+    lane 5, term 5: FAIL, 3 errors in lane 5
+
+Lane 5 at term 4 fails on a single byte, so the margin of the run there is
+one error.

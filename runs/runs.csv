@@ -94,3 +94,8 @@ clean-fea8d5b-base,72144,whole sign-off of the base (make signoff SIGNOFF_ARGS=-
 hold-repair-045,72144,final layout with the routed hold repair to 0.045 ns (801f856); sign-off parasitics and slack alone,0.383,0.000,0.048,0,0,4.822,,release-1.3.rst
 clean-801f856-base,72144,whole sign-off of the base (make signoff SIGNOFF_ARGS=--record in a clean checkout of commit 801f856; 2458 s): SIGNOFF PASS; 27 of 30 mutants caught,0.383,0.000,0.048,0,0,4.822,936219,release-1.3.rst
 clean-801f856-eco,72159,whole sign-off of the ECO revision in the same run (2719 s): SIGNOFF PASS; 238 instances added by the layout ECO,0.164,0.000,0.048,0,0,4.822,938170,release-1.3.rst
+lead-116d20e,72638,global route of the step lead (make flow of 116d20e; stopped on 110 tracks of overflow at the full reservation over the retry limit of 60),,,,110,,4.822,,release-1.4.rst
+lead-routability,72638,detailed route of the step lead with PLACE_ROUTABILITY=1 and the retry limit lifted (trial outside the tree; 52 tracks at the full reservation and none at none),-0.695,-0.695,0.068,0,0,4.822,,release-1.4.rst
+lead-81bc586,72638,final layout of the step lead with the retry limit at 250 (make flow of 81bc586; closes at none of the reservation; the flow's own extraction),0.187,0.000,0.062,0,0,4.822,,release-1.4.rst
+clean-0b5b28e-base,72638,whole sign-off of the base (make signoff SIGNOFF_ARGS=--record in a clean checkout of commit 0b5b28e; 1910 s): SIGNOFF PASS; 27 of 30 mutants caught,0.303,0.000,0.065,0,0,4.822,932940,release-1.4.rst
+clean-0b5b28e-eco,72614,whole sign-off of the ECO revision in the same run (2058 s): SIGNOFF PASS; 257 instances added by the layout ECO,0.300,0.000,0.065,0,0,4.822,935010,release-1.4.rst
