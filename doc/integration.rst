@@ -522,7 +522,8 @@ single-frame leads of a few points (DR52), which release 1.4 mends.
 
 Low input level. In the reference model, without noise and within the
 input bounds, no payload of 6 symbols or more at amplitudes of 40 to 1,800
-is released wrongly. At an amplitude of 25 (about 38 dB below full scale)
-the window search itself fails some payloads, and the selection a few
-more, about 3 in 10,000 8DPSK payloads.
+is released wrongly. At amplitudes of 30 and 25 (about 37 and 38 dB below
+full scale) the window search itself fails some payloads, and the selection
+a few more. The selection releases about 1.5 and 3 in 10,000 8DPSK
+payloads wrongly there.
 

@@ -101,8 +101,8 @@ released wrongly at any leak from 0 to 7: 134,000 8DPSK and 24,000
 π/4-DQPSK payloads at an amplitude of 900 in the units of I and Q, and
 8DPSK payloads at amplitudes of 40 to 1,800, 240,000 of them at 100 (run
 record *Release 1.4*). The window search itself sets the lowest level: at
-an amplitude of 25, a lane held on the hypothesis nearest the true timing
-released 3 of 20,000 8DPSK payloads wrongly at every leak. A payload of
+amplitudes of 30 and 25, a lane held on the hypothesis nearest the true
+timing released 1 and 3 of 20,000 8DPSK payloads wrongly at every leak. A payload of
 fewer than 6 symbols can be released wrongly, since its jump rests on too
 few frames. The first symbol of every payload is decided from the reference
 symbol alone, whose phase carries the interference of the signal before it,
@@ -357,7 +357,9 @@ steps) of the true timing, so the jump never needs to go farther. After the
 jump, a step is a small correction toward the stronger neighbour, and four
 wins in a row follow the symbol timing drift of a Bluetooth link (±20 ppm)
 with a wide margin, since that drift moves the timing by about two thirds of
-a step over the longest payload (4,096 symbols).
+a step over the longest payload (4,096 symbols). In the reference model none
+of 2,000 payloads of 4,096 symbols at ±20 ppm was released wrongly at any
+leak (run record *Release 1.4*).
 
 The rule is shaped by the window metric, which is a weak timing detector. The
 phasor of a residual turns once per 1,024 phase units while a residual spans

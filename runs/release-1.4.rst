@@ -84,15 +84,24 @@ raised, 8DPSK, amp. 100             200,000   0 to 2     0            0
 raised-carrier, 8DPSK, amp. 100     40,000    0          0            0
 raised, 8DPSK, amp. 60              20,000    0          0            0
 raised, 8DPSK, amp. 40              20,000    0 to 1     0            0
+raised, 8DPSK, amp. 30              20,000    3 to 5     3            1
 raised, 8DPSK, amp. 25              20,000    6 to 7     5 to 7       3
 ==================================  ========  =========  ===========  =========
 
-The release 1.3 counts above 0 fall at leak 0 alone, but for amplitude 25.
+The release 1.3 counts above 0 fall at leak 0 alone, but for amplitudes 30
+and 25.
 The first 10,000 payloads at amplitude 100 are the row of
 ``runs/magnitude.rst``, with seed 61,001,734 wrong at leak 0 before the
 mend and none after. The amplitude 40 payload is seed 61,004,924, 0.76
-samples late. Without amplitude 25, none of the 458,000 payloads is released
+samples late. Without the rows at 30 and 25, none of the 458,000 payloads is released
 wrongly at any leak by the mended rule.
+
+At amplitudes of 30 and 25 (the row at 30 was collected and replayed after
+the sign-off) the held lane itself releases payloads wrongly, 1 at 30
+(seed 61,008,519) and 3 at 25. At 30 the selection releases 3 others
+wrongly at every leak (seeds 61,000,193, 61,000,402 and 61,009,513), and
+with the jump forced to the nearest hypothesis only the held lane's one at
+leak 0 and none at leak 3, so the jump fails them.
 
 At an amplitude of 25 the held lane itself releases 3 payloads wrongly
 (seeds 61,005,691, 61,017,306 and 61,019,778), so the window search no
@@ -102,7 +111,7 @@ lane's. With the jump forced to the nearest hypothesis and the
 mended steps after it, only 3 payloads at leak 0 and 2 at leak 3 are wrong,
 all of them among the held lane's, so at that level the jump's magnitude
 penalty, which counts in the units of the input, is what fails. Amplitudes
-between 25 and 40 were not run.
+between 30 and 40 were not run.
 
 The earlier populations of the case generator's cut pulses, with
 ``model/slip_study.py --population NAME`` on the model of ``81d1ef4``, every
