@@ -119,7 +119,9 @@ leak and both modulations: ``timing`` (1,000 a modulation), ``carrier``
 (1,000) and ``drift`` (400 of 400 symbols) have no wrong payload. The
 drift population run again with 4,096 symbols and 1,000 payloads a
 modulation, each ±20 ppm, had no wrong payload at any leak (928 s with six
-workers). In ``short``, the payloads of 1 to 3 symbols fail as in release
+workers), from ``slip_study.main()`` with ``slip_study.DRIFT_SYMBOLS =
+4096`` set first and the arguments ``--population drift --payloads 1000
+--workers 6 --tag drift4096``. In ``short``, the payloads of 1 to 3 symbols fail as in release
 1.3, the same at every leak: 8 of 4,000 8DPSK and 12 of 4,000 π/4-DQPSK
 payloads, 88, 64 and 8 payload-leaks at 1, 2 and 3 symbols; none of 4
 symbols or more.
