@@ -161,10 +161,10 @@ Synthesis of ``116d20e`` gives 72,638 cells against 72,144 for release 1.3;
 the registers are the same 17,286. The placement moved with the netlist, and
 global routing overflowed by 110 tracks at the full room that the flow
 reserves for pin access, over the flow's retry limit of 60, so the stage
-stopped (``lead-116d20e`` in the run table)::
+stopped (``lead-116d20e`` in the run table). The router put the tightest
+gcell at (2470.2, 593.4) um, at 117% of what detailed routing can fill,
+with 1.7% of the die above 100%, and the flow's stage printed::
 
-    Total          1343212        559862           41.68%             3 /  2 / 110
-    [INFO GRT-9011] Tightest area (2470.2, 593.4) (2497.8, 621.0) um: 117% of what detailed routing can fill; 1.7% of the die is above 100%.
     global_route overflow: 110 tracks with 100.0% of the reserved room
 
 The congestion report lists 101 gcells over their capacity, by 74 tracks
